@@ -245,3 +245,93 @@ Slot headers          66,682,880      32,768 (32 bytes a slot)
 ===================== =============== ==================================
 
 A compounded frame is stored row by row, pixel (x, z) at byte z·384 + x of its slot. A raw PA frame stores line l at byte 640·l of its slot.
+
+Slot headers
+^^^^^^^^^^^^
+
+Each slot has a 32-byte header at 66,682,880 + 32·h, where h is the cine slot index (0 to 480), 481 plus the raw slot index (0 to 87), or 569 plus the overlay buffer index (0 to 2). Words are 32 bits, little-endian.
+
+====== =================================================================
+Word   Content
+====== =================================================================
+0      status (bits 7:0: 0 open, 1 good, 2 bad), type (bits 15:8: 1 cine, 2 raw PA, 3 overlay)
+1      set number, or PA frame number
+2      N (bits 3:0), configuration (bit 8), U (bits 23:16)
+3      publish sequence number, counted per type
+4–7    zero
+====== =================================================================
+
+The drain writes its slot's header as open before the first data write of a set, and as good after the last data write, on the same port, so the SDRAM holds every byte of a frame before its header says good. A frame is published when its good header is written. The raw PA path does the same for its slots.
+
+Top-level ports
+---------------
+
+================ ====== ======== ===========================================
+Port             Dir    Bits     Function
+================ ====== ======== ===========================================
+link_clk_p       in     1        forwarded 200 MHz link clock, LVDS
+link_data_p      in     8        link lanes, LVDS
+link_fc_p        out    1        flow-control return pair, LVDS: high while the link is up and the line FIFO is below its high-water mark
+osc25_clk        in     1        25 MHz oscillator
+osc27_clk        in     1        27 MHz oscillator
+reset_n          in     1        board reset, active low
+sdram_clk        out    1        SDRAM clock
+sdram_cke        out    1
+sdram_cs_n       out    1
+sdram_ras_n      out    1
+sdram_cas_n      out    1
+sdram_we_n       out    1
+sdram_ba         out    2
+sdram_a          out    13
+sdram_dqm        out    4
+sdram_dq         inout  32
+usb_clk          in     1        100 MHz from the USB FIFO bridge
+usb_data         inout  32
+usb_be           inout  4
+usb_txe_n        in     1
+usb_rxf_n        in     1
+usb_wr_n         out    1
+usb_rd_n         out    1
+usb_oe_n         out    1
+usb_reset_n      out    1
+usb_wakeup_n     out    1
+vid_clk          out    1        pixel clock, forwarded through an output DDR cell
+vid_rgb          out    24       red in bits 23:16, blue in bits 7:0
+vid_hsync        out    1
+vid_vsync        out    1
+vid_de           out    1
+vid_scl          inout  1        transmitter I2C
+vid_sda          inout  1
+led              out    4        status LEDs, active high
+================ ====== ======== ===========================================
+
+Differential ports are declared by their positive leg only. The LPF sets IO_TYPE=LVDS on it and the tools place the negative leg on the paired ball.
+
+Global registers
+^^^^^^^^^^^^^^^^
+
+======== ====== ===================================================================
+Address  Access Content
+======== ====== ===================================================================
+0x0000   R      identity 0x53545231
+0x0004   R      status: bit 0 link up, bit 1 core PLL locked, bit 2 SDRAM PLL locked, bit 3 pixel PLL locked, bit 4 bank clear done
+0x0008   W      software reset: bit 0 link, bit 1 core, bit 2 SDRAM, bit 3 pixel. Each set bit asserts that domain's reset for 64 cycles of the 25 MHz oscillator clock.
+0x000C   RW     LED override (bits 3:0), enable (bit 8)
+======== ====== ===================================================================
+
+The reset controller runs on the 25 MHz oscillator clock and is reset only at power-on and by the reset pin, so a software reset of the core domain completes even though the register bus is in that domain. A software reset of the core domain acknowledges the write before the reset is asserted.
+
+Host protocol
+^^^^^^^^^^^^^
+
+The USB FIFO bridge runs in 32-bit synchronous FIFO mode on usb_clk. Every host request starts with a command word.
+
+=============== =================================== =====================================
+Request         Words from the host                 Words to the host
+=============== =================================== =====================================
+register write  0x1000_0000 | addr[15:0], data      none
+register read   0x2000_0000 | addr[15:0]            data
+DMA read        0x3000_0000 | words[23:0], address  the words, from SDRAM byte address
+=============== =================================== =====================================
+
+The bridge reads a word when usb_rxf_n is low, by driving usb_oe_n low in one cycle and usb_rd_n low from the next. A word is taken on every rising edge at which usb_rd_n and usb_rxf_n are both low. It writes a word to the host by driving usb_data and usb_be with usb_wr_n low on a rising edge at which usb_txe_n is low.
