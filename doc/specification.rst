@@ -10,6 +10,99 @@ Frames and sets
 
 A steered frame has U lines of 640 samples (U is 192 for every probe in service and can be set from 2 to 192 for short test frames). A set interleaves N steered frames (N is 5 to 11): line k of a set, with k = u·N + a, is the line of lateral position u and angle a. A set therefore has N·U lines. The output grid has 384 columns (x) and 320 rows (z) with a pitch of one pixel. Every geometric quantity below is in grid pixels or in samples.
 
+Units
+-----
+
+A line passes through the units in the order below. The link receiver runs on link_clk, the SDRAM controller on sdram_clk, video on pixel_clk and the USB side of the host bridge on usb_clk. Every other unit runs on core_clk.
+
+Link receiver
+^^^^^^^^^^^^^
+
+The receiver captures the eight lanes in IDDRX2F cells behind one DELAYF per lane. It trains each delay on the idle pattern, aligns every lane on commas, decodes 8b/10b and aligns the lanes to one another on a comma column. Up to four symbol times of skew between lanes are tolerated. It frames each line as in "Link line format", checks the CRC and writes the line into the line FIFO, where the line becomes visible to the sequencer only after the CRC has checked. A line that fails, or that does not fit in the FIFO, is dropped and counted in the dropped-line count of the next committed line. The receiver does not check tags.
+
+The line FIFO has two EBRs as 512 words of 64 bits (72 stored), so it holds six lines of 82 words. It also crosses from link_clk to core_clk with Gray-coded pointers. link_fc_p is high while link_up is high and the FIFO has room for at least two lines.
+
+Set sequencer
+^^^^^^^^^^^^^
+
+The sequencer reads good lines from the line FIFO and runs the set protocol. A set starts with a B-mode line with k = 0 whose configuration is valid. The sequencer then expects the lines of that set in order, each with the previous tag plus one, the same set number and configuration, and k one higher than the previous B-mode line of the set. PA lines may lie between them, because tags count lines of both types. The set is complete when its line k = N·U − 1 has been written to the lanes.
+
+The sequencer aborts the set in progress on any of these events: a tag gap, link_up falling, a lane geometry error, a B-mode line with an unexpected set number, configuration or k, a line that names a configuration that is not valid, and a lane request into a stripe that is already released for its own set. The lanes are then flushed and the sequencer waits for the next B-mode line with k = 0. The line that reveals a tag gap is itself that first line when it has k = 0.
+
+For each B-mode line the sequencer performs the two lane writes of "Sequencer to lane" and issues the strip command of the right write after the last word of the line. It holds the configuration tables (see "Configuration tables") and checks a configuration when you commit it. PA lines go to the PA raw path.
+
+Resampler lanes
+^^^^^^^^^^^^^^^
+
+Each of the six lanes stores lines and walks strips as defined in "Ray formulation". Strip setup takes at most 64 core cycles. The walk covers rows z = 0 to 319 in order and, within a row, the member pixels in increasing x. Every member pixel costs one cycle, whether or not both rays are valid there, and a row without a member pixel costs one cycle. A lane sends at most one request a cycle and only while it holds a credit.
+
+Accumulation banks
+^^^^^^^^^^^^^^^^^^
+
+The 384 × 320 grid is held in 120 EBRs of 1,024 × 18 bits. Pixel (x, z) is in bank column x mod 12 and bank row z mod 10, at address 32·(x div 12) + (z div 10). A group is one bank column and one parity of z, which gives 24 groups of five banks. A group accepts one read-modify-write per cycle.
+
+Each lane feeds a queue of 16 entries beside the central arbiter. In every cycle the arbiter grants at most one request per group, the drain first and then the lanes in rotation. Granted requests pass through registered pipelines of equal latency to their group, where the read, add, write and forward loop is closed. The pipeline stages and the forwarding rule are given in "Protocol models".
+
+The arbiter holds a lane request in its queue, without granting it, in two cases. The first is a request of set k + 1 to a stripe that the drain of set k has not yet finished. The second is a request to a 12-column block that an aborted set has dirtied and that has not yet been cleared. When a set is aborted, the arbiter drops the queued requests of that set (its epoch) and returns their credits.
+
+The banks are cleared in two ways. After a core-domain reset all 120 banks are written with zero in parallel, which takes 1,024 cycles, before the first set is accepted. After an abort, only the dirty 12-column blocks are cleared, again in all 120 banks at once, at 32 cycles a block (addresses 32·b to 32·b + 31 for block b). Lane and drain traffic waits while a block is written.
+
+Drain and normalization
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The drain releases the grid in 12 stripes of 32 columns, using R[s] from the configuration. It drains the released stripes in increasing s and finishes every stripe of a set before it starts on the next set. For each row z of a stripe it reads four pixels a cycle through the same read-modify-write path, writes zero back, computes out = min(255, (S·G + 2^19) >> 20) with its four multipliers and sends the 32 bytes as one 8-word write to byte z·384 + 32·s of the set's cine slot. The usual gain under "Interpolation and weighting" is G = 2^23 / Σw, rounded, with w in raw u1.8 units.
+
+The drain writes the slot header as open before the first data write of a set and as good after the last, on its own port (see "Slot headers"), and then sends the publish notice to video. Slots are used in ring order. The slot of an aborted set and a slot marked bad are reused by the next set.
+
+SDRAM controller and arbiter
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The controller drives a 32-bit SDR SDRAM of 512 Mbit (4 banks, 8,192 rows, 512 columns, CAS latency 3) at 125 MHz. Six ports, each behind its own clock-crossing FIFO of one EBR, are served in a fixed priority below refresh. A command once started completes, and commands of one port complete in their order.
+
+==== ============================ =========== ========= ==========
+Port Client                       Clock       Direction Priority
+==== ============================ =========== ========= ==========
+0    video, B-mode and overlay    pixel_clk   read      1 (highest)
+1    PA raw path                  core_clk    write     2
+2    drain                        core_clk    write     3
+3    overlay converter, raw       core_clk    read      4
+4    overlay converter, overlay   core_clk    write     5
+5    host DMA                     usb_clk     read      6
+==== ============================ =========== ========= ==========
+
+A write command starts only when all its words are in the port's write FIFO. A read port issues a command only when its read FIFO has room for every word. The controller splits a burst that crosses an SDRAM row.
+
+PA raw path and overlay converter
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+PA lines bypass the lanes. A PA frame starts at a PA line with k = 0 and is complete at k = 127 when its 128 lines arrived with consecutive tags. The raw path writes the frame into the next raw slot, line l at byte 640·l, with the open and good headers as for cine slots. A tag gap, link loss or SDRAM-domain reset inside the frame, a missing PA line, or a B-mode line between two of its lines marks the slot bad and cancels its conversion. The next PA frame starts a fresh slot. PA frames are accepted at up to 100 a second. A PA frame of 128 lines and a B-mode frame of 192 lines, interleaved and shown superimposed, match the hybrid mode described in "An open real-time photoacoustic imaging scanner", Section II.D, where the photoacoustic frame rate follows the laser at 10 Hz (Section II.C).
+
+When a raw slot is published and its configuration is valid, the converter reads it back and produces an overlay of 384 × 320 bytes. PA line l is the ray of lateral position pa_first + l of the configuration that the PA frame names, without rotation, taper or weight, with sample pitch P_pa (see "Added table words"). Each overlay pixel uses the membership and interpolation rules of the lanes with t and w replaced by 256, and its value is min(255, (v + 8) >> 4). Pixels that no PA strip covers, or where a ray is invalid, are zero. The converter walks the output in row order, keeps a window of 32 samples per ray around the depth at which the current row crosses that ray, writes each 384-byte row in one command pair (64 and 32 words) and publishes the buffer after its last row. If a newer raw frame is published while a conversion runs, the converter finishes the current one and then converts the newest.
+
+Video
+^^^^^
+
+Video drives 1280 × 720 at 60 Hz (74.25 MHz, 1650 × 750 total) as 24-bit RGB with the pixel clock forwarded through an output DDR cell. The 768 × 640 image is placed at the offset (x0, y0) from the top-left active pixel, with 0 ≤ x0 ≤ 512 and 0 ≤ y0 ≤ 80. Outside the image the output is the background colour.
+
+Video reads the B-mode slot and the overlay buffer it holds row by row and scales both by two. For source row j with samples s_j[i], the horizontal pass gives the output columns X = 2i and X = 2i + 1::
+
+    h_j(2i)   = s_j[max(i−1, 0)] + 3·s_j[i]
+    h_j(2i+1) = 3·s_j[i] + s_j[min(i+1, 383)]
+
+and the vertical pass gives the output rows Y = 2j and Y = 2j + 1::
+
+    p(X, 2j)   = (h_{max(j−1, 0)}(X) + 3·h_j(X) + 8) >> 4
+    p(X, 2j+1) = (3·h_j(X) + h_{min(j+1, 319)}(X) + 8) >> 4
+
+The overlay value p_o is mapped through the 256-entry colour table to (R, G, B, A). With the B-mode value p_b, every colour channel c of the output is (c·A + p_b·(256 − A) + 128) >> 8, so A = 255 leaves 1/256 of the B-mode value. With the overlay disabled, or while no overlay is held, the output is (p_b, p_b, p_b).
+
+At the first line of vertical sync, video reads the header of the newest cine slot and overlay buffer that it has been notified of. It switches to a slot only when the header says good and carries the notified publish sequence number, and otherwise keeps what it shows. Until the first switch the image area shows zero.
+
+Host bridge
+^^^^^^^^^^^
+
+The host bridge talks to the USB FIFO bridge in 32-bit synchronous FIFO mode on usb_clk, following "Host protocol". A register access crosses to the core domain through a request and acknowledge handshake and is performed on the register bus. While the core domain is in reset, the bridge waits with the access and loses or repeats no host word. A DMA read is split into read commands of at most 64 words on port 5, and the words are returned in address order. Byte addresses must be multiples of four. An address beyond 64 MiB wraps to zero.
+
 Ray formulation
 ---------------
 
@@ -35,7 +128,7 @@ R0                          s.16                    −((ox·Rx + oz·Rz + 2^7) 
 D0                          s.16                    −((ox·Dx + oz·Dz + 2^7) >>> 8)
 =========================== ======================= ===================================
 
-Each rotated ray must satisfy 2·|ex'| ≤ ez', that is, it leans at most 26.57 degrees from the z axis and shifts at most 160 columns over the grid depth. A lane that finds a ray outside this limit at setup reports a geometry error and the set is aborted. The sequencer checks the same limit for the first and last ray of every angle when a configuration is committed, and rejects the configuration if any fails.
+Each rotated ray must satisfy 2·\|ex'\| ≤ ez', that is, it leans at most 26.57 degrees from the z axis and shifts at most 160 columns over the grid depth. A lane that finds a ray outside this limit at setup reports a geometry error and the set is aborted. The sequencer checks the same limit for the first and last ray of every angle when a configuration is committed, and rejects the configuration if any fails.
 
 Pixel membership
 ^^^^^^^^^^^^^^^^
@@ -69,6 +162,66 @@ out         u8         min(255, (S·G + 2^19) >> 20), G the gain in u1.15
 Taper and weight are u1.8 values from 0 to 256 (1.0). S holds up to 32 contributions of 8,160 without overflow (261,120 < 2^18). Every pixel is updated at most N ≤ 11 times per set. The gain G is normally 32,768 / Σw·256, rounded, so that equal weights give the mean.
 
 The pixel order within a strip, and the order in which lanes reach a pixel, does not change S, because every update is an integer addition.
+
+Geometry limits
+---------------
+
+The grid pitch is one pixel in both directions, and every table value is in pixels or samples. You choose the physical pixel size through P, which is the pixel pitch divided by the sample spacing along a ray. At P = 2.0 the 640 samples of an unsteered ray span exactly the 320 rows.
+
+================= =========== ===================================================
+Quantity          Format      Allowed range
+================= =========== ===================================================
+ox, oz            s11.8       −1,024 to +1,023.996 pixels, in steps of 1/256
+ex, ez            s1.14       a unit vector with ez > 0
+c, s              s1.14       cos θa and sin θa of the steering angle
+P                 u4.12       nonzero, below 16 samples per pixel
+taper, weight     u1.8        0 to 256
+N, U                          5 to 11, 2 to 192
+R[s]              u8          0 to U − 1
+================= =========== ===================================================
+
+These ranges bound the stepped quantities of a strip. A pixel lies at most 1,407 columns and 1,343 rows from an origin, so at most 1,946 pixels away, and with P below 16 the depth \|r\| stays below 31,121 samples, which is less than 2^15. r therefore fits a 32-bit signed register with 16 fraction bits, and d, which stays below 2^11 pixels, fits 28 bits.
+
+Steering and tilt
+^^^^^^^^^^^^^^^^^
+
+The tilt limit 2·\|ex'\| ≤ ez' is checked on the rounded integers. For an unsteered vertical ray it admits steering angles up to 26.565 degrees (ex' = 7,327, ez' = 14,654) and rejects 26.57 degrees. A ray at the limit shifts 160 columns over the 320 rows, so any strip spans at most 160 columns plus its own width.
+
+A steered-linear probe has vertical unsteered rays (ex = 0, ez = 1.0) with origins on the top row. Its steering angles must satisfy \|θa\| ≤ 26.56 degrees. The reference linear geometry has 192 rays at ox = 2u + 0.5, oz = 0 and P = 2.0.
+
+A convex probe has its origins on an arc of radius Rc about an apex at or above the top row, and the unsteered ray of position u leans φu away from the apex direction, with \|φu\| ≤ φ0. A rotated ray then leans φu + θa, so the sector half-angle and the largest steering angle must satisfy φ0 + max|θa| ≤ 26.56 degrees. The origins must stay inside the s11.8 range, which for an apex above column 192 means Rc·sin φ0 ≤ 831 pixels. The reference convex geometry has Rc = 300, φ0 = 20 degrees, steering within ±6.5 degrees and its apex at (192, −300).
+
+Rules for the full line rate
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two further rules are not checked by the engine. The tables generator keeps them, and the rates under "Rates and budgets" rely on them. A table that breaks rule 1 gives pixel values that are not specified, but every set still completes or aborts. A table that breaks rule 2 gives correct frames, but the next set can be held longer than the line FIFO absorbs, which aborts that set.
+
+1. Rays of one angle do not cross inside the grid, and neighbouring rays are less than 256 pixels apart everywhere in it, so the divisor nL − nR of the lateral fraction stays below 2^16.
+2. The strips with u ≤ 1 of every angle touch only stripes 0 to 5, and the strips with u ≥ U − 2 touch only stripes 6 to 11.
+
+Both reference geometries meet both rules. In the linear geometry at the tilt limit, the strip at u = 1 reaches column 161 (stripe 5) and the strip at u = 190 comes down to column 219 (stripe 6).
+
+Commit checks
+^^^^^^^^^^^^^
+
+When you write 1 to offset 0x00C of a configuration, the sequencer checks the tables in the order below and stops at the first failure. The check finishes within 1,024 core cycles, and bit 2 of offset 0x00C reads 1 while it runs. A passed check sets bit 0 (valid). A failed check sets bit 1 (rejected) and writes the reason code into bits 15:8.
+
+====== ==================================================================================
+Reason Check
+====== ==================================================================================
+1      N is 5 to 11
+2      U is 2 to 192
+3      P is not zero
+4      every weight and every taper of rays 0 to U − 1 is at most 256
+5      every R[s] is at most U − 1
+6      the first and the last ray (u = 0 and u = U − 1) of every angle, rotated as in "Strip setup", meet 2·\|ex'\| ≤ ez'
+7      curve mode (bit 16 of offset 0x000) is set in a build without depth-dependent weights
+8      pa_first is at most 64
+9      later build only: segment 0 of every curve starts at row 0 and the start rows of a curve increase
+10     later build only: every weight curve stays within 0 to 256 at the start and end of each segment
+====== ==================================================================================
+
+The lane checks the tilt limit of both rays of every strip at setup as well, so a middle ray outside the limit aborts the set without corrupting the frame. A configuration that is in use while you write any of its table words loses its valid status, and the set in progress that names it is aborted at its next line.
 
 Link line format
 ----------------
@@ -139,7 +292,7 @@ lane_error          1     pulse from lane: geometry error at strip setup
 
 The sequencer starts a line only when the target lanes have space on that side. Lines are paired with strips in order: a strip command uses the oldest stored left line and the oldest stored right line, and frees both slots when its last pixel request has been sent. Words arrive at most every other cycle because each EBR write port takes four samples per cycle and a 64-bit word spans two words of each EBR.
 
-The plan gave each lane two EBRs. Two EBRs cannot deliver the four samples per pixel (s[i] and s[i+1] of two rays) and accept a line write in the same cycle, so the line store uses four. Each ray side has one EBR of four-sample words starting at sample 4·m and one starting at 4·m + 2, so any pair s[i], s[i+1] lies within one word of one of them, and the write port is never shared with a read.
+Two EBRs per lane cannot deliver the four samples per pixel (s[i] and s[i+1] of two rays) and accept a line write in the same cycle, so the line store uses four. Each ray side has one EBR of four-sample words starting at sample 4·m and one starting at 4·m + 2, so any pair s[i], s[i+1] lies within one word of one of them, and the write port is never shared with a read.
 
 Lane to accumulation banks
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -190,6 +343,34 @@ rd_valid            1     read data (no backpressure: a port issues a read only 
 rd_data             32
 =================== ===== ==================================================
 
+Port loss and publish notices
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each SDRAM port adds one signal to the table above, in its client's clock domain.
+
+=================== ===== ==============================================================
+Signal              Bits  Meaning
+=================== ===== ==============================================================
+port_lost           1     high from an SDRAM-domain reset until the port accepts commands again; every command and word not yet executed is lost
+=================== ===== ==============================================================
+
+The publish notices and the read-back of what video holds are quasi-static words, each crossed with a request and acknowledge handshake. The sending side holds its newest value and sends it again after the receiving side leaves reset.
+
+======================== ======================= ===== =============================================
+Signal                   Direction               Bits  Meaning
+======================== ======================= ===== =============================================
+cine_notice_slot         core to pixel           9     cine slot of the newest publish
+cine_notice_sequence     core to pixel           32    its publish sequence number
+overlay_notice_buffer    core to pixel           2     overlay buffer of the newest publish
+overlay_notice_sequence  core to pixel           32    its publish sequence number
+video_held_slot          pixel to core           9     newest cine notice that video holds, 511 if none
+video_held_sequence      pixel to core           32    its sequence number
+video_held_overlay       pixel to core           2     newest overlay notice that video holds, 3 if none
+video_held_overlay_seq   pixel to core           32    its sequence number
+video_shown_slot         pixel to core           9     cine slot on screen, 511 if none
+video_shown_overlay      pixel to core           2     overlay buffer on screen, 3 if none
+======================== ======================= ===== =============================================
+
 Register map
 ------------
 
@@ -230,6 +411,48 @@ Offset                    Content
 
 Stripe s covers columns 32·s to 32·s + 31. R[s] is the lateral position beyond which no strip of any angle has a member pixel in stripe s: the stripe can be drained once every strip with u ≤ R[s] is complete. The tables generator computes R[s] from the geometry.
 
+Added table words
+^^^^^^^^^^^^^^^^^
+
+The words below complete the configuration tables for the PA conversion and fix the format of the depth-dependent weights now, so that no format changes when that build comes. The release build stores the curve words and returns them on a read, but uses them only in curve mode, which it rejects at commit (reason 7).
+
+=========================== =====================================================================
+Offset                      Content
+=========================== =====================================================================
+0x000                       bit 16: curve mode, weights and gain follow the curves below
+0x010                       pa_first, lateral position of PA line 0 (bits 7:0)
+0x014                       P_pa, samples per pixel of PA lines, u4.12 (bits 15:0)
+0x200 + 128·a + 16·j        angle a, weight curve segment j (0 to 7): start row z_j (bits 8:0)
+0x204 + 128·a + 16·j        start value, u1.16 (bits 16:0)
+0x208 + 128·a + 16·j        slope per row, s1.16 (bits 17:0, sign-extended)
+0x780 + 16·j                gain curve segment j: start row z_j (bits 8:0)
+0x784 + 16·j                start value, u1.23 (bits 23:0)
+0x788 + 16·j                slope per row, s1.23 (bits 24:0, sign-extended)
+=========================== =====================================================================
+
+A curve is evaluated row by row with one adder. At row 0, and at every row that equals the start row of a later segment, the accumulator is loaded with that segment's start value. At every other row the slope of the current segment is added. A segment whose start row is above 319 is never entered. The lane uses w(z) = min(256, max(0, (acc + 2^7) >> 8)) in place of w, and the drain uses G(z) = min(65,535, max(0, (acc + 2^7) >> 8)) in place of G. Eight segments of three words are enough for the weight profiles in use, and the extra eight fraction bits keep the stepping error below one unit of w or G over 320 rows for any slope a segment can hold.
+
+Table size
+^^^^^^^^^^
+
+The sequencer keeps the tables of both configurations in its four EBRs of 1,024 × 18 bits (73,728 bits). Each configuration needs the bits below.
+
+==================================== ======= ========= =========
+Item                                 Count   Bits each Bits
+==================================== ======= ========= =========
+N, U, P, G, curve mode               1       45        45
+pa_first, P_pa                       1       24        24
+rotation and weight of an angle      11      41        451
+stripe release R[s]                  12      8         96
+ray (ox, oz, ex, ez, taper)          192     81        15,552
+release total                                          16,168
+weight curve segments                88      44        3,872
+gain curve segments                  8       58        464
+total with curves                                      20,504
+==================================== ======= ========= =========
+
+Two configurations take 32,336 bits without curves and 41,008 bits with them. Stored as 18-bit words, a ray takes five words, so the rays of one configuration fill 960 words of one EBR. The header, angle and release words of both configurations share a third EBR, and the curves of both (296 words each) fit in the fourth.
+
 SDRAM memory map
 ----------------
 
@@ -262,6 +485,13 @@ Word   Content
 ====== =================================================================
 
 The drain writes its slot's header as open before the first data write of a set, and as good after the last data write, on the same port, so the SDRAM holds every byte of a frame before its header says good. A frame is published when its good header is written. The raw PA path does the same for its slots.
+
+Slot ownership and publish
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each header is written by one unit only, on its own port: cine headers by the drain, raw headers by the PA raw path and overlay headers by the converter. Because the order on a port is kept, a good header never reaches the SDRAM before the data it covers. After a board reset each of these units writes every header it owns with status 2 (bad) before its first frame, so stale or random headers are never read as good.
+
+Publish sequence numbers start at 1 after a board reset and count each type on its own. Video latches only a slot whose good header it has read back, as described under "Video", which also covers a notice that runs ahead of its header write through the port FIFOs. The rules for a reset of one domain are in "Errors, resets and recovery".
 
 Top-level ports
 ---------------
@@ -335,3 +565,435 @@ DMA read        0x3000_0000 | words[23:0], address  the words, from SDRAM byte a
 =============== =================================== =====================================
 
 The bridge reads a word when usb_rxf_n is low, by driving usb_oe_n low in one cycle and usb_rd_n low from the next. A word is taken on every rising edge at which usb_rd_n and usb_rxf_n are both low. It writes a word to the host by driving usb_data and usb_be with usb_wr_n low on a rising edge at which usb_txe_n is low.
+
+Rates and budgets
+-----------------
+
+At 2,000 steered frames a second of 192 lines, a line arrives every 2.604 µs, which is 234.4 core cycles and 325.5 SDRAM cycles. The budgets below use 234 core cycles a line, so a lane receives one strip every 6 × 234 = 1,404 cycles.
+
+Link
+^^^^
+
+A line takes 85 symbol times per lane, 2.125 µs, so the link is 81.6% busy at the full line rate. The eight lanes carry 8 × 400 Mb/s × 8/10 = 2.56 Gb/s after 8b/10b decoding, the same coding overhead as in "Validation of a Software-Defined 100-Gb/s RDMA Streaming Architecture for Ultrafast Optoacoustic and Ultrasound Imaging", Section 4.3. The samples need 384,000 × 640 × 8 bits = 1.966 Gb/s, and the rest of each line is header, CRC and framing.
+
+Lane load
+^^^^^^^^^
+
+Every B-mode line with u ≥ 1 closes one strip, and strip k goes to lane k mod 6, so each lane receives one strip every 1,404 cycles for any N. A strip costs at most 64 setup cycles, one cycle per member pixel and one cycle per row without a member pixel. The table gives the mean over every strip of a set in the reference geometries, found by applying the membership rule to them.
+
+=========== ========= ==== ============== ========== =================== =====
+Geometry    Steering  N    Member pixels  Empty rows Cycles with setup   Load
+=========== ========= ==== ============== ========== =================== =====
+linear      ±12°      5    607            16         687                 49%
+linear      ±12°      11   611            14         689                 49%
+linear      ±26.5°    5    563            38         665                 47%
+linear      ±26.5°    11   571            34         669                 48%
+convex      ±6.5°     5    538            10         612                 44%
+convex      ±6.5°     11   539            9          612                 44%
+=========== ========= ==== ============== ========== =================== =====
+
+The load hardly depends on N because the strips are dealt round robin. A linear strip has at most two member pixels a row, so it never costs more than 640 + 64 cycles. The largest convex strip costs 704 + 64 = 768 cycles.
+
+Group conflicts
+^^^^^^^^^^^^^^^
+
+Two requests that one lane sends in consecutive cycles never fall in the same group, because the next pixel of a row lies in the next bank column and the first pixel of the next row has the other z parity. Two lanes that meet on one group are therefore one cycle apart after the arbiter has served one of them, and they stay apart while their patterns run in step. A lasting loss needs more active lanes on the same few bank columns than those columns have groups. At the full line rate a strip of 640 cycles starts every 234 cycles, so about 2.7 lanes are active at a time.
+
+The worst case is an angle set whose angles lie so close together that the strips of one lateral position coincide over the whole depth. That needs a spread below 0.18 degrees (320·tan δ < 1 pixel) and N ≥ 6, so that six consecutive strips share one u. An example is a linear set of 11 angles spaced 0.016 degrees around zero. Every active lane then walks the same two bank columns, which gives four groups. In steady state the 2.7 active lanes fit in them without a lasting loss.
+
+After a backlog, all six lanes can be active at once. The drain is served first and takes a given group in one cycle out of six while it runs, because it reads four pixels of one row across the 12 bank columns and the parity alternates by row. The four groups then grant 4 × 5/6 = 3.33 requests a cycle to six lanes, 0.556 each, and a 640-pixel strip takes 1,152 cycles, or 1,216 with setup. That is still below 1,404, so the lanes keep pace and the backlog drains. Strips one pixel wide give two groups and 320 pixels, which is again 1,152 cycles. Wider strips spread over more groups and lose less.
+
+Line store residency
+^^^^^^^^^^^^^^^^^^^^
+
+A line is written into a lane in 160 cycles (80 words, one every other cycle). The table uses a strip time of 704 cycles with setup for the nominal case and 1,216 cycles for the worst group conflict.
+
+===================== =================================== ================= ============== =====
+Line in lane          Resident until                      N                 Cycles         Slots
+===================== =================================== ================= ============== =====
+right line, strip k   strip k complete                    any               864 / 1,376    1
+left line, strip k+N  strip k + N complete                5                 2,034 / 2,546  2
+left line, strip k+N  strip k + N complete                11                3,438 / 3,950  3
+===================== =================================== ================= ============== =====
+
+A left line stays N·234 + 160 + strip cycles, and a lane receives a new left line every 1,404 cycles. At N = 11 the worst residency of 3,950 cycles is 2.8 line intervals, so three left slots are enough, and the fourth left line arrives at 4,212 cycles, 262 cycles after the first is freed. A right line is freed before the next one for the same lane arrives, which leaves two right slots for holds.
+
+Next-set hold and line FIFO
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The worst allowed case is the linear reference geometry with steering at the tilt limit. The left-leaning angle reaches 160 columns left of its origin, so R[s] = 16·s + 95 for s ≤ 5. Stripe 5 is released after u = 175, 16·N lines before the set ends, which leaves 208 µs at N = 5 to drain it. Stripes 6 to 11 have R[s] = U − 1 and are released when the set's last strip completes, at most 160 + 1,216 = 1,376 cycles (15.3 µs) after its last line.
+
+The right-leaning angle of set k + 1 reaches 2·u + 160 columns, so it first touches stripe s at u = 16·s − 80, which is u = 16 for stripe 6. At N = 5, the fastest case, that happens 81 lines (211 µs) after the last line of set k, and stripe 6 + j is reached 208·j µs later. The drain of set k finishes stripe 6 + j at 15.3 + 43.2·(j + 1) µs (see "SDRAM budget"), that is at 58.5 µs for stripe 6 and at 274.7 µs for stripe 11. Every stripe is drained long before set k + 1 reaches it, so the normal hold is zero as long as the drain keeps this pace. The last strips of set k and the first strips of set k + 1 touch disjoint stripes (rule 2 of "Rules for the full line rate"). A PA frame between the sets stops the B-mode lines for 333 µs while the drain still advances, so it only adds margin.
+
+The largest hold comes from the clear after an abort, at most 1,024 cycles (11.4 µs), see "Clearing an aborted set". The line FIFO holds six lines, which is 15.6 µs at the full line rate, and the free lane slots add to this at small N. The FIFO therefore absorbs the worst hold without help from flow control.
+
+SDRAM budget
+^^^^^^^^^^^^
+
+The SDRAM timings below are assumed figures for a 125 MHz part with CAS latency 3 and must be checked against the part fitted.
+
+================= ======= ==========================================
+Parameter         Cycles  Note
+================= ======= ==========================================
+tRCD              3       assumed
+tRP               3       assumed
+tRAS              6       assumed
+tRC               8       assumed
+tWR               2       assumed
+tRFC              9       assumed
+tMRD              2       assumed
+refresh interval  976     assumed, 8,192 refreshes per 64 ms
+================= ======= ==========================================
+
+The budget counts every burst as a row miss in a busy bank, whatever the controller's address mapping and page policy. A burst of n words then costs n + 8 cycles: precharge (3), activate to command (3), n data cycles and write recovery or the read turnaround (2). A refresh costs a precharge of all banks and tRFC, 12 cycles. The shares are for N = 5 and 100 PA frames a second.
+
+=================== ================================================= ============= ===========
+Port                Commands                                          Cycles        Share
+=================== ================================================= ============= ===========
+refresh             one every 7.8125 µs                               12            1.2%
+video               640 rows a frame of 64 + 32 words, 60 frames/s     112 a row     3.4%
+PA raw              128 lines of 64 + 64 + 32 words, 2 headers         184 a line    1.9%
+drain               3,840 bursts of 8 words a set, 400 sets/s          16 a burst    19.7%
+converter, raw      2,560 bursts of 8 words a frame                    16 a burst    3.3%
+converter, overlay  320 rows of 64 + 32 words a frame                  112 a row     2.9%
+host DMA            100 MB/s in bursts of 64 words                     72 a burst    22.5%
+total                                                                                 54.9%
+=================== ================================================= ============= ===========
+
+The drain share falls with N (8.9% at N = 11). While a PA frame arrives, the PA raw port takes 184 of every 325.5 cycles (56.5%), and video takes 4.0% during the image lines.
+
+The drain is served after refresh, video and PA raw, and it always has a burst ready while it drains, so its share is what these leave. Without a PA frame that is 100% − 1.2% − 4.0% = 94.7%, or 236.8 MB/s in 32-byte bursts, and a stripe of 10,240 bytes takes 43.2 µs. During a PA frame the share is 38.2% (95.5 MB/s) and a stripe takes 107.2 µs. The bank side could read 4 pixels a cycle (360 MB/s), so the SDRAM sets the pace. The converter and the host are served only when the drain has no burst ready, so a drain can delay them by up to its full length.
+
+A command once started is never interrupted, so every port can wait for one command of a lower port. The longest command is 64 words, 72 cycles.
+
+=========== ============================================= ============= =============================================================
+Port        Waits at most for                             Worst wait    Why it is enough
+=========== ============================================= ============= =============================================================
+refresh     one command in progress                       72 cycles     a refresh is due every 976 cycles
+video       one command and one refresh                   84 cycles     a source row is needed every 44.4 µs and is fetched one row ahead
+PA raw      one command, one refresh and two video rows   308 cycles    the port FIFO holds 3.2 lines, and a line needs 184 of 325.5 cycles
+drain       the ports above it                            not bounded   its data waits in the banks, and its pace is set by its share
+=========== ============================================= ============= =============================================================
+
+Frame in memory within 1 ms
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The last strip of a set completes at most 15.3 µs after the set's last line. In the worst geometry every stripe is still undrained at that point (122,880 bytes). This can happen within the tilt limit when every stripe is touched by the last strips, for example with a narrow aperture that breaks rule 2 of "Rules for the full line rate". A PA frame that starts on the next line takes the SDRAM for 333.3 µs, during which the drain runs at 95.5 MB/s instead of 236.8 MB/s. The frame is then in memory after::
+
+    15.3 + 122,880 / 236.8 + 333.3 × (1 − 95.5 / 236.8) = 15.3 + 518.9 + 198.9 = 733 µs
+
+With the six stripes that remain in the reference geometries the figure is 474 µs, and without a PA frame it is 534 µs and 275 µs. A PA frame that starts before the set's last line delays that line, and the figure is then counted from it. PA frames come at most 100 a second, so a second one cannot fall within the same millisecond. The good header is written on the same port directly after the last burst, which adds less than 1 µs.
+
+Errors, resets and recovery
+---------------------------
+
+The engine never publishes a partial or mixed set, keeps the last good frame on screen and resumes on the next complete set without host action. The table gives the effect of every error event.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Event
+     - Set in progress
+     - PA frame in progress
+     - Published frames
+   * - tag gap (CRC or code error, dropped line, line FIFO overflow)
+     - aborted, and the revealing line starts a new set if k = 0
+     - marked bad
+     - kept
+   * - link_up falling or clock loss
+     - aborted
+     - marked bad
+     - kept
+   * - lane geometry error
+     - aborted
+     - unaffected
+     - kept
+   * - lane request into a released stripe
+     - aborted
+     - unaffected
+     - kept
+   * - line with an unexpected set number, configuration or k, or a configuration that is not valid
+     - aborted
+     - marked bad if the line lies inside the frame
+     - kept
+   * - core-domain reset
+     - lost and never published
+     - lost, its header stays open
+     - kept, video keeps its slot
+   * - SDRAM-domain reset
+     - slot marked bad, the set is still cleared
+     - marked bad, conversion cancelled
+     - kept
+
+An aborted set is counted in the drain's abort count, and its slot is reused by the next set. A PA slot marked bad gets a header with status 2 and is never converted.
+
+Reset of one domain
+^^^^^^^^^^^^^^^^^^^
+
+Each domain has its own reset, asserted asynchronously and released synchronously to its clock. The sources are the board reset (power-on counter and reset_n), loss of lock of the PLL that feeds the domain, the link monitor (link domain only) and the software reset register. The reset controller runs on osc25_clk and only the board reset resets it. No port accepts a transfer while the logic behind it is in reset, and a FIFO or handshake between two domains is held in reset on both sides while either side is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 34 34
+
+   * - Domain
+     - Logic reset
+     - Ports while in reset
+     - After release
+   * - link
+     - receiver, training, framing
+     - line FIFO reset on both sides, line_valid and link_up low, link_fc_p low
+     - the lanes are trained and aligned again, and the next set starts at a line with k = 0
+   * - core
+     - sequencer, lanes, bank control, drain, PA raw path, converter, register bus
+     - line FIFO and SDRAM ports 1 to 4 reset on both sides, register accesses wait in the host bridge
+     - all 120 banks are cleared (1,024 cycles), the cine slot and overlay buffer follow what video holds, the raw ring restarts at slot 0 with sequence 1, and the first set starts at a line with k = 0
+   * - SDRAM
+     - controller and arbiter
+     - cmd_ready and wr_ready low on every port, port_lost high, port FIFOs reset on both sides
+     - initialization without the 200 µs power-up wait (precharge all, 8 refreshes, mode register), then every open slot is marked bad
+   * - pixel
+     - video timing, line buffers, held slots
+     - port 0 reset on both sides, vid_de low, syncs inactive, vid_rgb zero, vid_clk running
+     - timing restarts at the first line, and video takes the newest notices, which the core domain sends again
+   * - usb
+     - host bridge
+     - port 5 and the register handshake reset on both sides, usb_rd_n, usb_wr_n and usb_oe_n high
+     - the bridge waits for the next command word, and a DMA read in progress is lost and must be repeated by the host
+
+The configuration tables and their valid bits survive a core-domain reset. They are held in flops and EBRs that only the board reset clears, so the engine resumes after a core-domain reset without the host loading the tables again. A commit in progress when a core-domain reset asserts is abandoned, and that configuration reads not valid. usb_reset_n is asserted only by the board reset, because the USB bridge supplies usb_clk and would stop it. The SDRAM keeps its contents through an SDRAM-domain reset, since the refresh pause is far below 64 ms.
+
+Bank clear after a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A core-domain reset alone loses the record of which columns hold partial sums, but not the EBR contents. After its release the banks write zero to all 1,024 addresses of all 120 banks in parallel, which takes 1,024 cycles, and bit 4 of the global status goes high. The sequencer discards every line until the clear is done and then waits for a line with k = 0. Lines that arrive during the clear wait in the line FIFO, which holds 15.6 µs of lines against the 11.4 µs of the clear.
+
+Cine ring after a core reset
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A core-domain reset also loses the drain's ring position. After the release the drain reads video_held_slot and video_held_sequence back from the pixel domain and starts at slot (video_held_slot + 1) mod 481 with the next sequence number. video_held_slot is the newest notice that video holds, which is the slot it will latch at the next vertical sync, not only the slot on screen. Starting after it therefore leaves both the slot on screen and the slot about to be shown untouched. If video holds no notice, the ring starts at slot 0. A notice that was in flight when the reset asserted was either taken by video, and is then skipped, or lost, and its slot is then overwritten without ever being shown.
+
+The overlay converter chooses its next buffer the same way and continues from video_held_overlay_seq + 1. It writes a buffer that is neither video_held_overlay nor video_shown_overlay, which among three buffers always exists.
+
+SDRAM reset during a drain
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An SDRAM-domain reset empties the drain's port FIFO, whose pixels are already zero in the banks. The drain therefore marks the open slot bad and never publishes it. It keeps reading and clearing the rest of the set without writing to the SDRAM, so the stripes are still released and the next-set hold still ends. When port_lost falls, the drain writes the slot's header with status 2, and the next set reuses the slot.
+
+SDRAM reset during a PA frame
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An SDRAM-domain reset while a PA frame is written marks the open raw slot bad and cancels its conversion. The remaining lines of that frame are discarded, and the raw path writes the bad header when port_lost falls. The next PA frame starts a fresh slot.
+
+The converter abandons its outstanding reads and writes. If the raw frame it was converting is good, it restarts that conversion from row 0 into the same overlay buffer, whose header it writes as open again first. The host DMA abandons its outstanding reads, sends the rest of the requested words as zero so that the host stays in step, and sets the DMA error status (see "Global registers" in "Compounding engine interface"). Video shows the background for the rows whose data did not arrive until the next vertical sync and then reads its slot again.
+
+Clearing an aborted set
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The banks keep a record of the 12-column blocks (x div 12, 32 blocks) that the granted requests of an aborted set wrote. On abort, the arbiter drops the queued requests of that set and the clear starts when its granted requests have left the group pipelines. A block is cleared by writing zero to addresses 32·b to 32·b + 31 of all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles for the whole grid.
+
+A block can overlap two stripes (block 18, columns 216 to 227, lies in stripes 6 and 7). Its clear must not erase pixels of an earlier complete set that the drain has not yet read. A block is therefore cleared as soon as the drain of every earlier set has finished every stripe that the block overlaps. An aborted set can only have written stripes that the earlier set had already drained, so at most its last block waits, and blocks 0 to 15 (columns 0 to 191) are always cleared at once. The drain does not wait for the clear, and the clear does not wait for the whole earlier drain, so the next set is held for at most 1,024 cycles.
+
+If the line that reveals a tag gap has k = 0, it starts the new set at once. Its lane requests to a block that is still dirty are held at the arbiter until the block is cleared. Two aborts in a row add their blocks to the same record.
+
+Link monitor
+^^^^^^^^^^^^
+
+A toggle flop clocked by link_clk and outside the link reset is synchronized by two flops into core_clk. The link clock counts as absent when the toggle has not changed for 64 core cycles (0.71 µs). The monitor requests the link reset while the clock is absent and releases it 1,024 core cycles (11.4 µs) after the toggle resumes, after which the lanes are trained again. Because the toggle is outside the link reset, the reset that follows a clock loss never hides the clock's return, and a software reset of the link domain is never read as clock loss. link_up falls at the first sign of either, and the set in progress is aborted.
+
+PA frame errors
+^^^^^^^^^^^^^^^
+
+A PA frame is handled as a unit. An error, tag gap or link loss inside it marks its raw slot bad and cancels its conversion and publish, even when the lines after the error are good. The next PA line with k = 0 starts a fresh slot. A PA frame that is cut by a set boundary or by B-mode lines is treated the same way.
+
+Clocks and clock crossings
+--------------------------
+
+============ ======= ======= ================================================ ===============================================
+Clock        MHz     Period  Source                                           Contents
+============ ======= ======= ================================================ ===============================================
+link_eclk    200     5.00 ns forwarded LVDS clock on a PCLK pin, ECLKSYNCB    IDDRX2F input cells
+link_clk     100     10.0 ns CLKDIVF divide by 2 of link_eclk                 gearbox, 8b/10b, framing, CRC, line FIFO write
+core_clk     90      11.1 ns PLL from osc25_clk                               sequencer, lanes, banks, drain, PA path, converter, register bus
+sdram_clk    125     8.00 ns PLL from osc25_clk                               SDRAM controller and arbiter
+pixel_clk    74.25   13.5 ns PLL from osc27_clk                               video
+usb_clk      100     10.0 ns USB FIFO bridge, deskewed by a PLL               host bridge
+osc25_clk    25      40.0 ns oscillator                                       reset controller
+============ ======= ======= ================================================ ===============================================
+
+PLL settings
+^^^^^^^^^^^^
+
+With feedback from CLKOP, an ECP5 PLL gives f_out = f_in × CLKFB_DIV / CLKI_DIV, and its VCO runs at f_out × CLKOP_DIV, which must lie between 400 and 800 MHz. One VCO can only serve outputs that divide it by an integer. Between 400 and 800 MHz the multiples of 90 MHz are 450, 540, 630 and 720 MHz and those of 125 MHz are 500, 625 and 750 MHz, with no value in common, so core_clk and sdram_clk need two PLLs.
+
+====== ========== ======== ========= ========= ======= ========= ==================================================
+PLL    Input      CLKI_DIV CLKFB_DIV CLKOP_DIV VCO     PFD       Outputs
+====== ========== ======== ========= ========= ======= ========= ==================================================
+core   osc25_clk  5        18        7         630 MHz 5 MHz     core_clk 90 MHz
+SDRAM  osc25_clk  1        5         5         625 MHz 25 MHz    sdram_clk 125 MHz, sdram_clk_shift 125 MHz at 144°
+pixel  osc27_clk  4        11        8         594 MHz 6.75 MHz  pixel_clk 74.25 MHz
+USB    usb_clk    1        1         6         600 MHz 100 MHz   usb_clk 100 MHz, aligned with the pin
+====== ========== ======== ========= ========= ======= ========= ==================================================
+
+sdram_clk_shift is the secondary output with divider 5 and a phase of two VCO periods (3.2 ns) after sdram_clk, see "SDRAM interface". The SDRAM PLL takes osc25_clk on its dedicated input, and the core PLL takes the same oscillator from the clock network. The device has four PLLs, and the USB PLL is the fourth. Its input must be the PLL input pin of bank 1 (URC_GPLL1T_IN), and its feedback runs through the primary clock network so that the registers see usb_clk at the phase of the pin, see "USB FIFO bridge". The balls are listed in "Pin and bank plan".
+
+Clock crossings
+^^^^^^^^^^^^^^^
+
+Every crossing is one of three kinds, and each kind has a bound that the routed design must meet.
+
+* A Gray-coded FIFO pointer. The routed delays of the pointer bits, from the launching flop to the first synchronizer flop, must differ by less than one period of the destination clock, so a reader never sees two bits of one change in different cycles.
+* A two-flop synchronizer for a single bit. The value on the path into the first flop is not constrained, but its routed delay is checked against one destination period, and the route between the two flops must be below 2.0 ns to leave the first flop its settling time.
+* A request and acknowledge handshake for a quasi-static word. The data bits must arrive within one destination period, because the request passes two flops before the word is sampled.
+
+Resets are asserted asynchronously and released through a two-flop synchronizer in each domain, which is checked like any two-flop synchronizer.
+
+====================================== =================== ===== ================== ===========
+Crossing                               From, to            Bits  Kind               Bound
+====================================== =================== ===== ================== ===========
+line FIFO write pointer                link, core          10    Gray pointer       11.1 ns
+line FIFO read pointer                 core, link          10    Gray pointer       10.0 ns
+link clock toggle                      link, core          1     two-flop           11.1 ns
+link_up                                link, core          1     two-flop           11.1 ns
+link status and counters               link, core          word  handshake          11.1 ns
+link counter clear                     core, link          1     toggle, two-flop   10.0 ns
+port 0 command and read data pointers  pixel, SDRAM, both  ptr   Gray pointer       8.0 ns, 13.5 ns
+ports 1 to 4 command and data pointers core, SDRAM, both   ptr   Gray pointer       8.0 ns, 11.1 ns
+port 5 command and read data pointers  usb, SDRAM, both    ptr   Gray pointer       8.0 ns, 10.0 ns
+port_lost                              SDRAM, pixel        1     two-flop           13.5 ns
+port_lost                              SDRAM, core         1     two-flop           11.1 ns
+port_lost                              SDRAM, usb          1     two-flop           10.0 ns
+SDRAM status and counters              SDRAM, core         word  handshake          11.1 ns
+cine and overlay notices               core, pixel         word  handshake          13.5 ns
+video held and shown slots             pixel, core         word  handshake          11.1 ns
+video control, offset, background      core, pixel         word  handshake          13.5 ns
+colour table                           core, pixel         EBR   dual-clock EBR     none
+register request                       usb, core           word  handshake          11.1 ns
+register response                      core, usb           word  handshake          10.0 ns
+DMA status                             usb, core           word  handshake          11.1 ns
+PLL lock, four signals                 PLL, osc25          1     two-flop           40.0 ns
+PLL lock, status register              PLL, core           1     two-flop           11.1 ns
+reset_n pin                            pin, osc25          1     two-flop           40.0 ns
+software reset request                 core, osc25         1     toggle, two-flop   40.0 ns
+link reset request                     core, osc25         1     two-flop           40.0 ns
+domain resets, six                     osc25, each domain  1     reset synchronizer destination period
+====================================== =================== ===== ================== ===========
+
+The six domain resets are link, core, core board reset (configuration store only), SDRAM, pixel and usb. The colour table is a DP16KD with its write port on core_clk and its read port on pixel_clk. A colour read in the same cycle as a write of the same entry may return either value, and every later read returns the new one.
+
+External timing budgets
+-----------------------
+
+The timer does not see the four external interfaces, so their budgets are kept here on paper. Every figure that does not come from this design is marked assumed and must be checked against the data sheets of the parts fitted and the board.
+
+Link capture
+^^^^^^^^^^^^
+
+Each lane runs at 400 Mb/s (unit interval 2,500 ps) into an IDDRX2F cell clocked by link_eclk, behind a DELAYF that is trained on the idle pattern. Training removes the static skew of transmitter and board between each lane and the forwarded clock, as long as it lies within the DELAYF range of 128 taps (about 3.2 ns, more than one unit interval), and parks the delay in the middle of the stable window. Skew between lanes beyond one unit interval is removed by the comma alignment, up to four symbol times. What remains must fit in one unit interval.
+
+=============================================================== ========= ==========
+Item                                                            ps        Status
+=============================================================== ========= ==========
+unit interval                                                   2,500
+transmitter data jitter, peak to peak                           250       assumed
+forwarded clock jitter against the data                         100       assumed
+edge clock duty-cycle distortion and skew across bank 7         100       assumed
+drift of board and delay after training (temperature, supply)   150       assumed
+DELAYF step of 25 ps, half a step either side                   25        assumed
+IDDRX2F setup and hold window, 330 ps each                      660       assumed
+sum of losses                                                   1,285
+margin                                                          1,215     about 600 ps either side
+=============================================================== ========= ==========
+
+SDRAM interface
+^^^^^^^^^^^^^^^
+
+Command, address, DQM and write data leave I/O registers on sdram_clk. The SDRAM clock leaves an ODDRX1F on sdram_clk_shift, which runs td after sdram_clk. Read data are captured in I/O registers on sdram_clk.
+
+=================================================== ================= ==========
+Figure                                              Value             Status
+=================================================== ================= ==========
+SDRAM input setup tIS, hold tIH                     1.5 ns, 0.8 ns    assumed
+SDRAM access time tAC at CAS latency 3              5.4 ns            assumed
+SDRAM output hold tOH                               2.5 ns            assumed
+FPGA output delay, I/O register or ODDRX1F          3.5 to 4.5 ns     assumed
+FPGA input register setup, hold                     1.0 ns, 0.5 ns    assumed
+board delay, each net                               0.3 to 0.7 ns     assumed
+=================================================== ================= ==========
+
+Outputs reach the SDRAM 3.8 to 5.2 ns after their launching edge, and the SDRAM clock edge arrives td + 3.8 to td + 5.2 ns after the same edge. Setup at the SDRAM needs td + 3.8 − 5.2 ≥ 1.5, so td ≥ 2.9 ns. Hold needs the next launch, at 8 + 3.8 ns, to come at least tIH after the latest clock edge at td + 5.2 ns, so td ≤ 5.8 ns.
+
+For a READ taken at SDRAM clock edge 0, the data are driven tAC after edge 2 and held until tOH after edge 3. At the FPGA pins they are valid from 16 + td + 5.2 + 5.4 + 0.7 = td + 27.3 ns until 24 + td + 3.8 + 2.5 + 0.3 = td + 30.6 ns. The input register captures them at the sdram_clk edge at 32 ns, four cycles after the READ. Setup needs td + 27.3 ≤ 32 − 1.0, so td ≤ 3.7 ns, and hold needs td + 30.6 ≥ 32 + 0.5, so td ≥ 1.9 ns.
+
+The phase must therefore lie between 2.9 and 3.7 ns (131 to 167 degrees). It is set to 3.2 ns (144 degrees), which is exactly two VCO periods at 625 MHz.
+
+===================== ============ ==========
+Path at td = 3.2 ns   Setup slack  Hold slack
+===================== ============ ==========
+outputs at the SDRAM  0.3 ns       2.6 ns
+read data at the FPGA 0.5 ns       1.3 ns
+===================== ============ ==========
+
+A phase of 180 degrees (4.0 ns) fails the read setup by 0.3 ns with these figures. The slacks are small, so the board delays and the part's figures must be checked before the phase is frozen. If they do not fit, read data can be captured on a second shifted clock.
+
+Video output
+^^^^^^^^^^^^
+
+vid_clk leaves an ODDRX1F with D0 = 0 and D1 = 1, so its rising edge comes half a pixel period (6.73 ns) after the data change. The transmitter must capture on the rising edge of vid_clk.
+
+================================================= ================= ==========
+Figure                                            Value             Status
+================================================= ================= ==========
+output delay mismatch, vid_clk against data       ±0.5 ns           assumed
+board skew, vid_clk against data                  ±0.2 ns           assumed
+transmitter setup, hold                           1.0 ns, 0.8 ns    assumed
+setup slack, 6.73 − 0.7 − 1.0                     5.0 ns
+hold slack, 6.73 − 0.7 − 0.8                      5.2 ns
+================================================= ================= ==========
+
+USB FIFO bridge
+^^^^^^^^^^^^^^^
+
+The bridge supplies usb_clk and launches its outputs on it. Without compensation, the clock reaches the FPGA registers one clock insertion delay after the pin, which breaks the interface. The USB PLL removes that delay (see "PLL settings").
+
+================================================= ================= ==========
+Figure                                            Value             Status
+================================================= ================= ==========
+bridge output delay from its clock                1.0 to 7.0 ns     assumed
+bridge input setup, hold                          1.0 ns, 0.0 ns    assumed
+board delay, each net                             0.3 to 0.7 ns     assumed
+FPGA input register setup, hold                   0.6 ns, 0.0 ns    assumed
+FPGA output delay from the register clock         3.5 to 5.0 ns     assumed
+PLL phase error after deskew                      ±0.2 ns           assumed
+clock insertion delay without a PLL               2.5 to 3.5 ns     assumed
+================================================= ================= ==========
+
+With the PLL, the FPGA register clock comes 0.1 to 0.9 ns after the bridge's clock edge. Data from the bridge reach the FPGA pins 1.3 to 7.7 ns after that edge, which gives a setup slack of 10 + 0.1 − 7.7 − 0.6 = 1.8 ns and a hold slack of 1.3 − 0.9 = 0.4 ns. FPGA outputs reach the bridge 3.9 to 6.6 ns after the edge, which gives a setup slack of 10 − 6.6 − 1.0 = 2.4 ns and a hold slack of 3.9 ns. Without the PLL the register clock comes 2.6 to 4.4 ns after the edge, the input hold slack becomes 1.3 − 4.4 = −3.1 ns and the output setup slack 10 − 10.1 − 1.0 = −1.1 ns.
+
+Later build
+-----------
+
+After release the lanes take depth-dependent angle weights and sets of 11 angles, on the same pins and clocks, and no unit may grow by more than a tenth. The formats already hold 11 angles, the line store already covers N = 11, and the weight already enters every pixel's product. A full weight table of 11 angles by 320 rows would need two more EBRs and three reads a cycle, so each angle's weight and the drain's gain become curves of eight segments, stepped per row with an adder, in the table format of "Added table words".
+
+In the later build, the sequencer sends the curves of the configuration to every lane over a narrow write port when a set starts with a configuration that differs from the one loaded. The first strip of a set starts N lines after its first line, which leaves more than 1,100 cycles for the 88 segment writes. Each lane keeps the 88 segments in distributed RAM and steps the weight of its strip's angle per row. The drain keeps the eight gain segments and steps G per row of a stripe. No multiplier is added, because t·w and S·G are already products per pixel.
+
+The growth per unit is estimated below against the release figures. The `make later` target builds the later variant and compares each unit's LUTs, EBRs and multipliers with 110% of the release figures. That target is not built yet, so the table holds estimates only.
+
+The sequencer adds the decode of the curve words, commit checks 9 and 10 and the curve write port. Each lane adds a distributed RAM of 88 × 44 bits, a row adder and a segment compare. The drain adds a store of 8 × 58 bits, a row adder and a compare.
+
+================= ============= =========== =======
+Unit              Release LUTs  Added LUTs  Growth
+================= ============= =========== =======
+set sequencer     2,200         about 150   6.8%
+resampler lane    3,200 each    about 170   5.3%
+drain             1,800         about 90    5.0%
+================= ============= =========== =======
+
+EBRs and multipliers do not change. The curves of both configurations fit in the fourth EBR of the sequencer (see "Table size").
+
+References
+----------
+
+* "An open real-time photoacoustic imaging scanner", Section II.C (photoacoustic acquisition triggered per laser pulse at 10 Hz) and Section II.D (interleaved passive frames of 128 lines and active frames of 192 lines, shown superimposed).
+* "Validation of a Software-Defined 100-Gb/s RDMA Streaming Architecture for Ultrafast Optoacoustic and Ultrasound Imaging", Section 4.3 (payload of an 8b/10b link at 80% of its line rate).

@@ -1,0 +1,1 @@
+# Straiten reference model

@@ -1,0 +1,117 @@
+# Case generator
+
+import argparse
+import hashlib
+import json
+import shutil
+import sys
+import time
+from pathlib import Path
+
+import numpy as np
+
+from .fixed import compound_frame
+from .sequence import CaseBuilder, CaseError
+
+HEX_BYTES = np.array([f"{value:02x}\n".encode() for value in range(256)], dtype=object)
+FRAME_FOLDER = "frames"
+PA_FOLDER = "pa"
+
+
+def hex_lines(data):
+    return b"".join(HEX_BYTES[np.asarray(data, dtype=np.uint8).ravel()])
+
+
+class FrameStore:
+    """Writes each distinct frame once, named after the first set or PA frame that carries it."""
+
+    def __init__(self, output_folder):
+        self.output_folder = output_folder
+        self.names = {}
+
+    def add(self, folder, stem, data):
+        digest = hashlib.sha256(data.tobytes()).hexdigest()
+        if digest not in self.names:
+            name = f"{folder}/{stem}.hex"
+            (self.output_folder / folder).mkdir(parents=True, exist_ok=True)
+            (self.output_folder / name).write_bytes(hex_lines(data))
+            self.names[digest] = name
+        return self.names[digest]
+
+
+def expected_entry(record, store):
+    if record.kind == "set":
+        if record.outcome != "published":
+            return f"N {record.number:04x}", "never published"
+        record.file = store.add(FRAME_FOLDER, f"set_{record.number:04x}", compound_frame(record.tables, record.samples))
+        return f"F {record.number:04x} {record.file}", "published"
+
+    if record.first_ns is None:
+        return None, "never started"
+    if not record.header:
+        return None, "lost, header left open"
+    if record.outcome != "published":
+        return f"P {record.number:04x} bad -", "bad"
+    record.file = store.add(PA_FOLDER, f"pa_{record.number:04x}", record.samples)
+    return f"P {record.number:04x} good {record.file}", "good"
+
+
+def build_case(case_path, output_folder, report=print):
+    start = time.time()
+    case = json.loads(Path(case_path).read_text())
+    output_folder = Path(output_folder)
+    output_folder.mkdir(parents=True, exist_ok=True)
+
+    # clear the previous results first, so that a failed run leaves no expect.txt
+    (output_folder / "expect.txt").unlink(missing_ok=True)
+    for folder in (FRAME_FOLDER, PA_FOLDER):
+        shutil.rmtree(output_folder / folder, ignore_errors=True)
+    report(f"case {case['name']}: building timeline")
+
+    builder = CaseBuilder(case, report=report)
+    records = builder.build()
+
+    # write the stimulus
+    (output_folder / "stim.txt").write_text("\n".join(builder.commands) + "\n")
+    lines = sum(1 for command in builder.commands if command.startswith("L "))
+    report(f"  stim.txt: {len(builder.commands)} commands, {lines} lines, {builder.time_ns / 1e6:.3f} ms")
+
+    # compute the expected frames
+    store = FrameStore(output_folder)
+    expect = []
+    summary = []
+    for record in records:
+        entry, verdict = expected_entry(record, store)
+        if entry:
+            expect.append(entry)
+        detail = f" ({record.reason})" if record.reason else ""
+        report(f"  {record.kind} {record.number:04x} configuration {record.slot}: {verdict}{detail}")
+        summary.append({"kind": record.kind, "number": record.number, "configuration": record.slot,
+                        "outcome": verdict, "reason": record.reason, "file": record.file,
+                        "first_line_ns": record.first_ns, "last_line_ns": record.last_ns})
+
+    (output_folder / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
+    (output_folder / "expect.txt").write_text("\n".join(expect) + "\n")
+    report(f"  expect.txt: {len(expect)} entries, {len(store.names)} distinct files, {time.time() - start:.1f} s")
+    return records
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m straiten_model.cases",
+                                     description="Build a case's stimulus and expected results.")
+    parser.add_argument("--case", required=True, help="case description (JSON)")
+    parser.add_argument("--out", required=True, help="output folder")
+    args = parser.parse_args(argv)
+    try:
+        build_case(args.case, args.out, report=lambda text: print(text, flush=True))
+    except KeyError as error:
+        print(f"error: {args.case}: missing field {error}", file=sys.stderr)
+        return 1
+    except (CaseError, ValueError) as error:
+        print(f"error: {args.case}: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,410 @@
+# Case timeline, stimulus and expected results
+
+from dataclasses import dataclass
+
+import numpy as np
+
+from .fixed import HEIGHT, PA_LINES, STRIPE_WIDTH
+from .geometry import (COMMIT_OFFSET, CONFIGURATION_BASE, FULL_LINES, STATUS_BUSY, STATUS_REJECTED, STATUS_VALID,
+                       build_geometry, commit_reason, full_rate_rules, make_tables, register_writes)
+from .scene import synthesize_pa, synthesize_set
+
+COLUMN_NS = 25
+LINE_COLUMNS = 85
+COLUMNS_PER_SIX_LINES = 625
+RESET_WAIT_NS = 20_000
+LOAD_WAIT_NS = 20_000
+CORE_CLOCK_HZ = 90e6
+DRAIN_PIXELS_PER_CYCLE = 4
+PUBLISH_LIMIT_NS = 1_000_000
+PA_PUBLISH_LIMIT_NS = 100_000
+HOST_MARGIN_NS = 10_000
+SHORT_SET_PERIOD_US = 1000
+DRAINED_PERIOD_US = 1000
+
+IDENTITY_ADDRESS = 0x0000
+IDENTITY = 0x53545231
+STATUS_ADDRESS = 0x0004
+BANK_CLEAR_DONE = 0x10
+SOFTWARE_RESET_ADDRESS = 0x0008
+RESET_BITS = {"link": 0x1, "core": 0x2, "sdram": 0x4, "pixel": 0x8}
+
+TYPE_BMODE = 0x01
+TYPE_PA = 0x02
+
+
+class CaseError(ValueError):
+    pass
+
+
+@dataclass
+class Slot:
+    name: str
+    geometry: object
+    tables: object
+    reason: int
+
+    @property
+    def valid(self):
+        return self.reason == 0
+
+
+@dataclass
+class Record:
+    kind: str
+    number: int
+    slot: int
+    total: int
+    samples: np.ndarray
+    tables: object = None
+    sent: int = 0
+    received: int = 0
+    start_ns: int = None
+    first_ns: int = None
+    last_ns: int = None
+    state: str = "open"
+    reason: str = ""
+    earliest_ns: int = None
+    latest_ns: int = None
+    outcome: str = None
+    file: str = None
+    header: bool = True
+
+
+class CaseBuilder:
+    def __init__(self, case, report=print):
+        self.case = case
+        self.report = report
+        self.seed = int(case.get("seed", 1))
+        self.scene = case["scene"]
+        self.pa_scene = case.get("pa_scene", {})
+
+        # configurations by name
+        self.geometries = {}
+        for name, spec in case["configurations"].items():
+            self.geometries[name] = (build_geometry(name, spec), bool(spec.get("beyond_limit", False)))
+
+        # stimulus state
+        self.commands = []
+        self.time_ns = 0
+        self.slot_index = 0
+        self.tag = int(case.get("tag_start", 0)) & 0xFFFF
+        self.next_set = int(case.get("first_set", 1))
+        self.next_pa = int(case.get("first_pa_frame", 1))
+        self.pending_error = None
+        self.last_slot = 0
+        self.period_anchor = None
+
+        # engine state
+        self.slots = {}
+        self.records = []
+        self.open_set = None
+        self.open_pa = None
+        self.current_set = None
+        self.current_pa = None
+        self.resets = []
+
+    # stimulus primitives
+
+    def emit(self, text):
+        self.commands.append(text)
+
+    def wait(self, ns):
+        ns = int(round(ns))
+        if ns > 0:
+            self.emit(f"T {ns}")
+            self.time_ns += ns
+
+    def write(self, address, data):
+        self.emit(f"W {address:04x} {data & 0xFFFFFFFF:08x}")
+
+    def read(self, address, data, mask):
+        self.emit(f"R {address:04x} {data:08x} {mask:08x}")
+
+    def idle_columns(self):
+        n = self.slot_index
+        return (n + 1) * COLUMNS_PER_SIX_LINES // 6 - n * COLUMNS_PER_SIX_LINES // 6 - LINE_COLUMNS
+
+    def send_line(self, line_type, slot, number, k, samples):
+        error = self.pending_error
+        self.pending_error = None
+        if error:
+            self.emit(f"X {error}")
+        header = f"{line_type:02x} {slot:02x} {number & 0xFFFF:04x} {k:04x} {self.tag:04x}"
+        self.emit(f"L {header} {samples.tobytes().hex()}")
+        idle = self.idle_columns()
+        self.emit(f"I {idle}")
+        start = self.time_ns
+        self.time_ns += (LINE_COLUMNS + idle) * COLUMN_NS
+        self.slot_index += 1
+        self.tag = (self.tag + 1) & 0xFFFF
+        end = start + LINE_COLUMNS * COLUMN_NS
+        if error:
+            self.line_lost(end, f"{error} error")
+        else:
+            self.line_received(line_type, slot, number, k, start, end)
+
+    # engine behaviour
+
+    def abort(self, record, reason):
+        if record is not None and record.state == "open":
+            record.state = "aborted"
+            record.reason = reason
+
+    def abort_both(self, reason):
+        self.abort(self.open_set, reason)
+        self.abort(self.open_pa, reason)
+        self.open_set = None
+        self.open_pa = None
+
+    def line_lost(self, time_ns, reason):
+        self.abort_both(f"{reason} at {time_ns / 1000:.1f} us")
+
+    def line_received(self, line_type, slot, number, k, start_ns, end_ns):
+        kind = "set" if line_type == TYPE_BMODE else "pa"
+        if kind == "set" and self.open_pa is not None:
+            self.abort(self.open_pa, f"cut by line {k} of set {number:04x}")
+            self.open_pa = None
+        record = self.open_set if kind == "set" else self.open_pa
+        candidate = self.current_set if kind == "set" else self.current_pa
+
+        if record is not None and record is candidate and record.number == number and record.slot == slot \
+                and k == record.received:
+            self.accept(record, start_ns, end_ns)
+            return
+
+        if record is not None:
+            self.abort(record, f"cut off by line {k} of {kind} {number:04x}")
+        if kind == "set":
+            self.open_set = None
+        else:
+            self.open_pa = None
+        if k != 0 or candidate is None or candidate.number != number:
+            return
+
+        # start a new set or PA frame with this line
+        if kind == "set" and not (slot in self.slots and self.slots[slot].valid):
+            candidate.state = "aborted"
+            candidate.reason = f"configuration {slot} is not valid"
+            return
+        candidate.received = 0
+        if kind == "set":
+            self.open_set = candidate
+        else:
+            self.open_pa = candidate
+        self.accept(candidate, start_ns, end_ns)
+
+    def accept(self, record, start_ns, end_ns):
+        if record.received == 0:
+            record.first_ns = start_ns
+        record.received += 1
+        if record.received == record.total:
+            record.state = "complete"
+            record.last_ns = end_ns
+            if record.kind == "set":
+                tables = record.tables
+                final = int(np.count_nonzero(tables.release == tables.lines - 1))
+                drain_ns = final * STRIPE_WIDTH * HEIGHT / DRAIN_PIXELS_PER_CYCLE / CORE_CLOCK_HZ * 1e9
+                record.earliest_ns = end_ns + int(drain_ns)
+                record.latest_ns = end_ns + PUBLISH_LIMIT_NS
+                self.open_set = None
+            else:
+                record.earliest_ns = end_ns
+                record.latest_ns = end_ns + PA_PUBLISH_LIMIT_NS
+                self.open_pa = None
+
+    def link_down(self, reason):
+        self.abort_both(f"{reason} at {self.time_ns / 1000:.1f} us")
+
+    # steps
+
+    def load(self, slot, name, preload=False):
+        if name not in self.geometries:
+            raise CaseError(f"unknown configuration {name!r}")
+        geometry, beyond = self.geometries[name]
+        tables = make_tables(geometry, allow_beyond_limit=beyond)
+        reason = commit_reason(tables)
+        if beyond and not reason:
+            raise CaseError(f"{name} breaks the tilt limit only on inner rays, which the commit check does not see")
+
+        # a set must not follow this configuration until the previous set has drained
+        holds = [message for rule, message in full_rate_rules(tables) if rule == 2]
+        if holds and not reason and self.set_period_us(tables) < DRAINED_PERIOD_US:
+            raise CaseError(f"{name}: {holds[0]}, so its sets need set_period_us of at least {DRAINED_PERIOD_US}")
+
+        # rewriting the tables of a slot in use aborts the set that names it
+        if self.open_set is not None and self.open_set.slot == slot:
+            self.abort(self.open_set, f"configuration {slot} rewritten")
+            self.open_set = None
+
+        self.emit(f"# load {name} into configuration {slot}")
+        for address, data in register_writes(tables, slot):
+            self.write(address, data)
+        self.slots[slot] = Slot(name, geometry, tables, reason)
+        verdict = f"rejected, reason {reason}" if reason else "valid"
+        self.report(f"  load {name} into configuration {slot}: N={tables.angles} U={tables.lines} "
+                    f"R={tables.release.tolist()} {verdict}")
+        if not preload:
+            self.wait(LOAD_WAIT_NS)
+            self.check_configuration(slot)
+
+    def check_configuration(self, slot):
+        reason = self.slots[slot].reason
+        if reason:
+            self.read(CONFIGURATION_BASE[slot] + COMMIT_OFFSET, (reason << 8) | STATUS_REJECTED,
+                      0xFF00 | STATUS_BUSY | STATUS_REJECTED | STATUS_VALID)
+        else:
+            self.read(CONFIGURATION_BASE[slot] + COMMIT_OFFSET, STATUS_VALID,
+                      STATUS_BUSY | STATUS_REJECTED | STATUS_VALID)
+
+    def start_set(self, slot):
+        if slot not in self.slots:
+            raise CaseError(f"set names configuration {slot}, which was never loaded")
+        content = self.slots[slot]
+        if self.period_anchor is not None:
+            self.wait(self.period_anchor + self.set_period_us(content.tables) * 1000 - self.time_ns)
+        number = self.next_set
+        self.next_set = (self.next_set + 1) & 0xFFFF
+        samples = synthesize_set(content.geometry, self.scene, self.seed, number)
+        record = Record("set", number, slot, content.tables.angles * content.tables.lines, samples,
+                        tables=content.tables)
+        record.start_ns = self.time_ns
+        self.records.append(record)
+        self.current_set = record
+        self.last_slot = slot
+        return record
+
+    def set_period_us(self, tables):
+        default = SHORT_SET_PERIOD_US if tables.lines < FULL_LINES else 0
+        return self.case.get("set_period_us", default)
+
+    def send_set_lines(self, record, until):
+        angles = record.tables.angles
+        until = self.resolve_until(record, until)
+        self.emit(f"# set {record.number:04x} configuration {record.slot} lines {record.sent} to {until - 1}")
+        for k in range(record.sent, until):
+            self.send_line(TYPE_BMODE, record.slot, record.number, k, record.samples[k % angles, k // angles])
+        record.sent = until
+        if until == record.total:
+            self.period_anchor = record.start_ns
+
+    def start_pa(self):
+        if self.last_slot not in self.slots:
+            raise CaseError("a PA frame names a configuration that was never loaded")
+        number = self.next_pa
+        self.next_pa = (self.next_pa + 1) & 0xFFFF
+        geometry = self.slots[self.last_slot].geometry
+        samples = synthesize_pa(geometry, self.pa_scene, self.seed, number)
+        record = Record("pa", number, self.last_slot, PA_LINES, samples)
+        self.records.append(record)
+        self.current_pa = record
+        return record
+
+    def send_pa_lines(self, record, until):
+        until = self.resolve_until(record, until)
+        self.emit(f"# PA frame {record.number:04x} lines {record.sent} to {until - 1}")
+        for k in range(record.sent, until):
+            self.send_line(TYPE_PA, record.slot, record.number, k, record.samples[k])
+        record.sent = until
+
+    @staticmethod
+    def resolve_until(record, until):
+        if until is None:
+            until = record.total
+        elif until < 0:
+            until += record.total
+        if not record.sent <= until <= record.total:
+            raise CaseError(f"line range {record.sent} to {until} is outside {record.kind} {record.number}")
+        return until
+
+    def reset(self, domain):
+        if domain not in RESET_BITS:
+            raise CaseError(f"unknown reset domain {domain!r}")
+        self.emit(f"# software reset of the {domain} domain")
+        self.write(SOFTWARE_RESET_ADDRESS, RESET_BITS[domain])
+        at = self.time_ns
+        if domain == "link":
+            self.link_down("link software reset")
+        elif domain in ("core", "sdram"):
+            if domain == "core" and self.open_pa is not None:
+                self.open_pa.header = False
+            self.resets.append((at, domain))
+            self.abort_both(f"{domain} reset at {at / 1000:.1f} us")
+        self.wait(RESET_WAIT_NS)
+        if domain == "core":
+            self.read(STATUS_ADDRESS, BANK_CLEAR_DONE, BANK_CLEAR_DONE)
+            for slot in sorted(self.slots):
+                self.check_configuration(slot)
+
+    def stop(self, us):
+        self.emit(f"# stop the forwarded clock for {us} us")
+        self.link_down("link clock stop")
+        ns = int(round(us * 1000))
+        self.emit(f"S {ns}")
+        self.time_ns += ns
+        self.wait(RESET_WAIT_NS)
+
+    def run_step(self, step):
+        if "repeat" in step:
+            for _ in range(int(step["repeat"])):
+                for inner in step["steps"]:
+                    self.run_step(inner)
+        elif "set" in step:
+            self.send_set_lines(self.start_set(int(step["set"])), step.get("until"))
+        elif "pa" in step:
+            self.send_pa_lines(self.start_pa(), step.get("until"))
+        elif step.get("resume") == "set":
+            self.send_set_lines(self.current_set, step.get("until"))
+        elif step.get("resume") == "pa":
+            self.send_pa_lines(self.current_pa, step.get("until"))
+        elif "error" in step:
+            if step["error"] not in ("crc", "code"):
+                raise CaseError(f"unknown line error {step['error']!r}")
+            self.pending_error = step["error"]
+        elif "stop_us" in step:
+            self.stop(step["stop_us"])
+        elif "reset" in step:
+            self.reset(step["reset"])
+        elif "wait_us" in step:
+            self.emit(f"# wait {step['wait_us']} us")
+            self.wait(step["wait_us"] * 1000)
+        elif "load" in step:
+            self.load(int(step["load"]["slot"]), step["load"]["configuration"])
+        else:
+            raise CaseError(f"unknown step {step}")
+
+    # outcome
+
+    def decide(self, record):
+        if record.state == "open":
+            record.reason = record.reason or ("first line never accepted" if record.received == 0 else "incomplete")
+        if record.state != "complete":
+            record.outcome = "lost"
+            return
+        for at, domain in self.resets:
+            if at < record.first_ns or at > record.latest_ns + HOST_MARGIN_NS:
+                continue
+            if at < record.earliest_ns - HOST_MARGIN_NS:
+                record.outcome = "lost"
+                record.reason = f"{domain} reset at {at / 1000:.1f} us before publish"
+                return
+            raise CaseError(f"{record.kind} {record.number}: {domain} reset at {at / 1000:.1f} us falls inside the "
+                            f"publish window {record.earliest_ns / 1000:.1f} to {record.latest_ns / 1000:.1f} us")
+        record.outcome = "published"
+
+    def build(self):
+        self.emit(f"# case {self.case['name']}")
+        self.read(IDENTITY_ADDRESS, IDENTITY, 0xFFFFFFFF)
+        for slot, name in sorted(self.case.get("preload", {}).items()):
+            self.load(int(slot), name, preload=True)
+        self.wait(LOAD_WAIT_NS)
+        for slot in sorted(self.slots):
+            self.check_configuration(slot)
+
+        for step in self.case["steps"]:
+            self.run_step(step)
+        if self.pending_error:
+            raise CaseError("a line error is pending at the end of the stimulus")
+        for record in self.records:
+            self.decide(record)
+        return self.records
