@@ -32,3 +32,70 @@ P frame status file                         the next raw PA header write for thi
 =========================================== ==========================================================
 
 A publish that the file does not expect, or an expected publish that does not arrive before the stimulus ends plus 2 ms, fails the case.
+
+Case descriptions
+-----------------
+
+A case is a JSON object. You build it with ``PYTHONPATH=model python3 -m straiten_model.cases --case tests/cases/<name>.json --out build/cases/<name>``, or all of them with ``make cases`` (``make cases-ci`` for the cases whose suite is ``ci``). The folder then holds stim.txt, expect.txt, frames/ and pa/ with one file per distinct frame, and summary.json with the outcome and reason of every set and PA frame.
+
+=================== ===========================================================================
+Field               Meaning
+=================== ===========================================================================
+name, suite, note   case name, ``ci`` or ``full``, and what the case shows
+seed                seed of the speckle, the noise floor and the PA frames
+configurations      named geometries (below)
+preload             configuration slot (``"0"``, ``"1"``) to geometry name, loaded before the first line
+scene               ``{"kind": "points", "targets": [[x, z], ...], "drift": [dx, dz]}`` or ``{"kind": "speckle"}``
+steps               the timeline (below)
+tag_start           first tag (default 0)
+set_period_us       least time from one complete set's first line to the next set's first line
+=================== ===========================================================================
+
+A geometry has ``geometry`` (``linear`` or ``convex``), ``lines`` (U, default 192, a centred window of the 192-line probe), ``angles`` and ``span`` (N angles evenly spread over ±span degrees) or an explicit ``steering`` list, and optionally ``first_line``, ``pitch`` (linear, 2 px), ``radius`` (convex, 300 px), ``apex_x`` (convex, 192), ``sector`` (convex half-angle, default 26.5 degrees less the largest steering), ``weights``, ``pa_first`` (default (U − 128)/2, at least 0) and ``beyond_limit`` (load it even though it breaks the tilt limit, to test the rejection). The defaults give the reference geometries of the specification: linear rays at ox = 2u + 0.5, convex rays on an arc of radius 300 about (192, −300) with a sector half-angle of 20 degrees at ±6.5 degrees of steering. PA line l follows probe element first_line + pa_first + l, unsteered, also beyond the U rays of a short frame.
+
+============================================== ===========================================================
+Step                                           Stimulus
+============================================== ===========================================================
+``{"set": c}``, ``{"set": c, "until": k}``     a new set in slot c, lines 0 to k − 1 (negative k counts from the end)
+``{"resume": "set"}`` or ``"pa"``              the rest of the last set or PA frame, or up to ``until``
+``{"pa": true}``                               a new PA frame of 128 lines
+``{"error": "crc"}`` or ``"code"``             the next line is sent with that error
+``{"stop_us": t}``                             stop the forwarded clock, then wait 20 µs
+``{"reset": d}``                               software reset of domain d (link, core, sdram, pixel), then wait 20 µs
+``{"wait_us": t}``                             idle on the link
+``{"load": {"slot": c, "configuration": n}}``  load and commit, wait 20 µs, read the status back
+``{"repeat": n, "steps": [...]}``              repeat the inner steps
+============================================== ===========================================================
+
+Lines follow each other at 2,000 steered frames a second: 85 columns of line and then 19 or 20 idle columns, five 19s and one 20, so that six lines take exactly 625 columns. Tags count every line that is sent, including lines sent with an error. Set numbers and PA frame numbers start at 1 and increase by one for every set or frame that is started. Every configuration load is followed by a status read of its offset 0x00C, expecting 0x001 under mask 0x007 when valid and the reason code in bits 15:8 with bit 1 set under mask 0xFF07 when rejected. After a core reset, the stimulus reads the global status for bank clear done and the status of every loaded configuration, which must still be valid.
+
+The expected results follow these rules. A set is published only if all its N·U lines arrive in order with no tag gap, no link loss and no reset of the core or SDRAM domain between its first line and its publish, and its configuration is valid. A line with k = 0 always starts a new set, and aborts a set still in progress. A PA line never changes the state of the set, but a lost line of either type aborts both the set and the PA frame in progress, and a B-mode line inside a PA frame makes the frame bad. A PA frame is good if its 128 lines arrive in order with no tag gap, link loss or SDRAM reset until its last line is stored. A PA frame whose line 0 never arrives, or that a core reset cuts (its header stays open), gets no entry. The generator refuses a case in which a core or SDRAM reset falls between the earliest possible publish of a set (its last line plus 2,560 core cycles for every stripe that only the last strips release) and 1 ms after its last line, because that outcome is not fixed. It also refuses a configuration that breaks rule 2 of the full-rate rules unless its sets start at least 1 ms apart, and it raises on a configuration that breaks rule 1 or the tilt limit unless the case marks it beyond_limit.
+
+Fixed-point error
+-----------------
+
+The floating-point model uses the same geometry before quantization: real ray origins and directions, real rotation by the steering angle, real depth and distance, linear interpolation at the real depth and lateral fraction, the real raised-cosine taper, the weight w/256 and the real gain 256/Σw. Nothing in it is rounded. Its output is compared with the fixed-point output before any saturation of the real value, which never exceeds 255.
+
+The depth error δr of a member pixel comes from four sources: the rounding of the rotated direction to 2^-14 (each component is off by at most (1 + 2√2)·2^-15 after the table rounding of ex, ez, c and s), the origin rounding to 2^-8 pixel, the rounding of Rx, Rz, R0 to 2^-16 sample, and the rounding of P to 2^-12. With ρ the largest distance from a ray origin to a valid member pixel (ρ ≤ 320 px at P = 2) and X, Z the largest column and row distance from an origin::
+
+    δr ≤ P·(√2·(1 + 2√2)·2^-15·ρ + √2·2^-9) + (X + Z + 1)·2^-17 + abs(P̂ − P)·ρ
+    δd ≤ √2·(1 + 2√2)·2^-15·ρ + √2·2^-9 + 2^-17 + 2^-8
+
+δd includes the floor of nL and nR to 2^-8 pixel. For the geometries of the cases, δr ≤ 0.117 samples and δd ≤ 0.060 pixel. The largest errors measured on the cases are 0.052 samples and 0.030 pixel.
+
+Per angle, with Λ the largest sample step within one sample of the pixel's depth on either ray, Δ = abs(vR − vL), W the strip width at the pixel (nL − nR in pixels), Δτ the taper step between the two rays, v the interpolated sample and tw the product of taper and weight (u1.8 as a fraction)::
+
+    δf = 2^-8 + δd / W
+    e_v = 2^-5 + Λ·(δr + 2^-4) + Δ·δf
+    e_t = 2^-8 + Δτ·δf
+    e_q = 2^-6 + tw·e_v + v·(2^-9 + (w/256)·e_t)
+
+The terms 2^-4 and 2^-8 are the truncation of fr and f. The terms 2^-5, 2^-8, 2^-9 and 2^-6 are the roundings of v, t (with the taper table), tw and q. For the output, with Ĝ = G/2^15 and W = Σw/256::
+
+    abs(out − out_real) ≤ 1/2 + Ĝ·Σ_a e_q,a + (Σ_a c_a)·abs(Ĝ − 1/W)
+
+where c_a are the real contributions. Pixels where only one of the two models takes a contribution from an angle are left out. These are pixels within about δr of the last valid depth (639 samples) or within δd of the first or last ray, at most 46 pixels in any frame of the cases. Where the two models put a pixel in neighbouring strips, the interpolated value is continuous across the ray, and the same bound holds.
+
+For any data (Λ = Δ = 255 and v = 255 everywhere) the bound is at most 59 LSB for the steered-linear probes and 65 LSB for the convex probes, because a full-scale step between neighbouring samples turns the 1/16-sample truncation of fr into 16 LSB. On the speckle and point scenes of the cases the largest error is 3.0 LSB, the mean error is at most 0.31 LSB, and no pixel exceeds its own bound (largest ratio 0.94).
+
+Check it with ``PYTHONPATH=model python3 -m straiten_model.bound --case tests/cases/<name>.json``. It ends with ``N passed, N failed`` and exits nonzero when any pixel exceeds its bound.
