@@ -1,0 +1,200 @@
+Protocol models
+===============
+
+Two Murphi models fix the protocols of the accumulation banks and of the set sequence before their RTL is written. The first model is the read-modify-write (RMW) pipeline of one bank group, cycle by cycle. The second is the set protocol between the link, the sequencer, the lanes, the arbiter, the drain, the SDRAM port and video, as messages. The rules below are what the models checked, so you build the banks, the drain and the sequencer to them. You run both models with ``make model`` (outside CI). It needs the rumur package and gcc, and it fails if a model reports an error or runs longer than five minutes, or if a planted fault goes undetected.
+
+Group RMW pipeline
+------------------
+
+Pipeline stages
+^^^^^^^^^^^^^^^
+
+A group accepts one granted request per cycle and never stalls. The request travels through four registered stages. Cycle t is the cycle in which the request sits in RD.
+
+===== ====== =========================================================================
+Stage Cycle  Action
+===== ====== =========================================================================
+RD    t      Address on EBR port A of the target bank. The read is sampled at the edge that ends the cycle.
+DT    t + 1  Port A data is valid. The forwarding multiplexer selects the operand. The adder forms operand + q for a lane request and 0 for a drain request. A drain request returns the operand as the pixel value.
+WR    t + 2  The registered sum is on port B and is written at the edge that ends the cycle.
+RT    t + 3  The sum is held for one more cycle as a forwarding source. No bank access.
+===== ====== =========================================================================
+
+Forwarding rule
+^^^^^^^^^^^^^^^
+
+In DT, the bank index and address of the request are compared with those of the valid requests in WR and RT. The operand is:
+
+1. the sum in WR if WR matches (this write has not reached the EBR yet),
+2. otherwise the sum in RT if RT matches (this write hit the EBR at the same edge at which the read was sampled, so port A returned undefined data),
+3. otherwise port A data.
+
+WR wins over RT because it is the younger write. The comparison covers the bank index within the group ((z mod 10) div 2) and the 10-bit address, because the same address in another bank of the group is another pixel. The drain request uses the same rule, and its sum of 0 is forwarded like any other sum, so a lane update granted after a drain read starts from zero.
+
+Arbitration and flow control
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The arbiter looks at the head of each lane queue only, so a lane's requests are granted in order. Per group and cycle, a drain request is granted first, otherwise the next lane in rotation after the last granted lane. A credit is returned to the lane in the cycle after its request is granted. The drain reads four adjacent pixels a cycle along a row, so it reaches a given group at most once every three cycles. With two lanes and that spacing, the model shows that a queue head is granted within two cycles of reaching the head. The bound for six lanes is not modelled.
+
+Model and sizes
+^^^^^^^^^^^^^^^
+
+The model (``formal/murphi/group_rmw.m``) has one group, two lanes and the drain. The two addresses lie in the same bank, which is the case in which the port collision can happen. Each lane queue holds two entries. Every update adds 1 and sums are kept modulo 3, so any lost or repeated update changes the value.
+
+========================================== ============================================================
+Check                                      How it is expressed
+========================================== ============================================================
+Every update counted exactly once          In DT, the operand of every lane request equals the sum of all updates granted earlier to the address since its last drain read.
+Drain read value                           In DT, the operand of a drain request equals the sum of all updates granted before it. The reference is then reset to zero, so later updates must start from zero.
+Undefined read never used                  The operand is never taken from a port A read that collided with a port B write.
+Credits                                    Credits, queue entries and credits in return add up to the queue depth.
+Bounded wait                               A lane queue head waits at most two cycles.
+Idle state                                 An idle group holds exactly the reference sums.
+Deadlock                                   Every state has a successor, and an idle group with empty queues is reachable from every state.
+========================================== ============================================================
+
+What it leaves out
+^^^^^^^^^^^^^^^^^^
+
+The transport pipeline from the arbiter to the group is not modelled, because it has the same latency for every requester and keeps order. Five banks are reduced to one, the value width to a count modulo 3, and the lane queue from 16 entries to two. Other groups, the clear engine and resets are not part of this model. The bank clear uses port B of every bank while no request is in any group pipeline, which the set protocol model guarantees.
+
+Counterexamples
+^^^^^^^^^^^^^^^
+
+With the forwarding from WR disabled, the model fails after four cycles. Lane 1 sends two updates to address 1 on consecutive cycles. In cycle 4 the first update is in WR with sum 1, and the second is in DT and takes port A data, which is still 0. The assertion "update lost or counted twice" fires. Depending on the search order, the run can instead report a drain read that misses an update, which is the same fault.
+
+With the forwarding from RT disabled, a drain request to address 0 is written in the same edge at which a lane update to address 0 is read. In the next cycle the update takes the undefined port A data, and the assertion "operand taken from an EBR read that collided with the port B write" fires.
+
+Set protocol
+------------
+
+Normal operation
+^^^^^^^^^^^^^^^^
+
+Every set carries a one-bit epoch (``sc_epoch``, ``rq_epoch``) that toggles at each set start. At most two sets hold state in the banks, an older set that is being drained and a younger set that is accumulating. The sequencer starts a set only when the previous set of the same epoch has been passed completely by the drain, or was aborted and cleared.
+
+Line k = 0 starts a set. Each following line without a tag gap must be the next line of that set. A line with u ≥ 1 closes strip k, which the sequencer gives to lane k mod 6. A strip is complete when the arbiter grants its request with ``rq_last``. The arbiter reports this with ``strip_done``, and the sequencer releases stripe s once every strip with u ≤ R[s] is complete.
+
+The sequencer sends the releases of a set strictly in stripe order, 0 to 11, and sends every release of a set before the first release of the next set. The release of stripe 0 carries the set header fields, so there is no separate start command. The drain reads each released stripe through the group pipelines and writes zero back. A stripe is passed when the drain has been granted its last read in that stripe.
+
+Next-set hold
+^^^^^^^^^^^^^
+
+The arbiter keeps, for each epoch e, a pending flag (the set has stripes that the drain has not passed), a count of passed stripes, and a behind flag. When a set of epoch e starts, pending[e] is set, the count is cleared, and behind[e] is set if pending[1 − e] is set. A lane request of epoch e into stripe s (x div 32) is held while
+
+    behind[e] and pending[1 − e] and passed[1 − e] ≤ s.
+
+pending[e] is cleared when the drain passes the last stripe of that set or when the set is aborted, and behind[1 − e] is cleared at the same time. A request of epoch e into a stripe with passed[e] > s enters a stripe that is already released for its own set. The arbiter reports it with ``release_error`` and the set is aborted. With correct release positions R[s] this never happens, and the model asserts that.
+
+Abort and clear
+^^^^^^^^^^^^^^^
+
+A tag gap, link loss or lane geometry error aborts the set in progress. The steps are ordered as follows.
+
+1. The sequencer stops issuing strips and line writes of the aborted set and discards its further lines. A line with k = 0 stays at the head of the line FIFO until step 5.
+2. The sequencer waits until the older set, if there is one, has sent its last release. Its strips are then complete, so no lane holds work of that set.
+3. The sequencer asserts ``lane_flush``. The lanes discard every line and strip, and the arbiter empties every lane queue and restores the credits.
+4. The sequencer sends an abort command to the drain with the mask of 12-column blocks that the aborted set touched. The arbiter sets bit x div 12 of that mask for every granted lane request of the epoch.
+5. The drain finishes the older set, including its good header. If it was draining the aborted set, it waits for its reads in flight and writes the slot header as bad, and the slot is reused. It then waits for ``bank_idle`` (no lane request in any group pipeline), clears the touched blocks (32 cycles per block, all 120 banks in parallel) and pulses ``clear_done``. The sequencer then accepts the next line with k = 0.
+
+Publish
+^^^^^^^
+
+The drain writes the slot header as open before the first data write of a set and as good after the last, on its own port. It then reads word 0 of the header back on the same port. The read-back returns only after every earlier write of the port has reached the SDRAM, so the drain publishes (updates the published slot that video latches) when the read-back data arrives with status good. Without the read-back, video could latch a slot whose last rows are still in the port FIFO. The SDRAM controller must therefore execute the commands of one port in order. The next set uses the following slot modulo 481. A slot marked bad is reused by the next set.
+
+Resets
+^^^^^^
+
+============ ===========================================================================================
+Reset        Effect on the set protocol
+============ ===========================================================================================
+Core         Every core-domain register is reset, and the line FIFO and the drain port FIFO are emptied. The drain clears all 120 banks (1,024 cycles) and then sets ``bank_clear_done`` (global status bit 4). The sequencer accepts no line before that. The drain restarts the cine ring at the slot after the one that video holds, and video keeps its slot until the next publish.
+SDRAM        The drain port FIFO is emptied and the drain sets its sticky ``port_lost`` flag. The drain keeps reading and clearing the released stripes of the set without writing them, so the passed counts and the next-set hold still advance. At the end of the set, or at once if it was waiting for the read-back, it writes the slot header as bad after the port leaves reset. The slot is never published and is reused.
+Link         The link monitor aborts the set in progress, and the line FIFO is emptied. After training, the sequencer waits for a line with k = 0.
+============ ===========================================================================================
+
+Signals
+^^^^^^^
+
+The drain command channel runs from the sequencer to the drain, in the core clock domain, with the usual valid and ready rule.
+
+=============== ===== ====================================================================
+Signal          Bits  Meaning
+=============== ===== ====================================================================
+dc_valid        1     command
+dc_ready        1     from the drain
+dc_abort        1     0 release, 1 abort
+dc_epoch        1     epoch of the set
+dc_stripe       4     stripe released, 0 to 11, in order
+dc_set          16    set number, valid with stripe 0
+dc_angles       4     N, valid with stripe 0
+dc_config       1     configuration, valid with stripe 0
+dc_lines        8     U, valid with stripe 0
+dc_touched      32    abort: 12-column blocks to clear, bit b covers columns 12·b to 12·b + 11
+=============== ===== ====================================================================
+
+The other signals that the protocol needs are listed below.
+
+================== ===== ================== =====================================================
+Signal             Bits  From, to           Meaning
+================== ===== ================== =====================================================
+set_start          1     sequencer, arbiter pulse: a set of epoch set_epoch starts
+set_epoch          1     sequencer, arbiter epoch of the starting set
+strip_done         1     arbiter, sequencer pulse: last request of a strip granted
+strip_done_lane    3     arbiter, sequencer lane of the strip
+strip_done_epoch   1     arbiter, sequencer epoch of the strip
+release_error      1     arbiter, sequencer pulse: own-set request into a passed stripe
+touched            32    arbiter, sequencer block mask of the running epoch, read at abort
+lane_flush         1     sequencer, lanes   discard lines and strips, empty arbiter queues
+dr_epoch           1     drain, arbiter     epoch of a drain read
+dr_stripe_last     1     drain, arbiter     this read is the last of its stripe
+bank_idle          1     banks, drain       no lane request in any group pipeline
+clear_done         1     drain, sequencer   pulse: abort clear finished
+bank_clear_done    1     drain, sequencer   level: all banks cleared after a core reset
+port_lost          1     drain (internal)   synchronized SDRAM reset of the port FIFO, sticky to the end of the set
+published_slot     9     drain, video       slot of the newest publish, crossed with a handshake
+video_slot         9     video, drain       slot that video shows, crossed with a handshake
+================== ===== ================== =====================================================
+
+Model and sizes
+^^^^^^^^^^^^^^^
+
+The model (``formal/murphi/set_protocol.m``) uses two lanes, one angle and three lateral positions, so a set has lines 0 to 2 and strips 1 and 2 on lanes 1 and 0. The grid has two stripes with R = (1, 2). Strip 1 covers both stripes and strip 2 only stripe 1, which gives the tilt that makes the hold necessary. The cine ring has three slots. The line FIFO holds one line, the group pipelines two operations, the drain command channel one command and the port FIFO two entries. Set numbers are kept modulo 3.
+
+The checker explores every run with at most one fault, which can be a dropped line (tag gap), link loss, a lane geometry error, a core reset or an SDRAM reset. After link loss the link may return at any line of a set.
+
+========================================== ============================================================
+Check                                      How it is expressed
+========================================== ============================================================
+Unexpected message                         Every receiver asserts that the message fits its state: a release out of order or for another epoch, a first release while the drain is busy, an abort of a set that the drain does not hold, a clear done or bank clear done that the sequencer does not wait for, a strip completion for a strip that is not outstanding, a line out of order without a tag gap.
+No set mixes into another                  A lane update lands only on an empty stripe or one that holds partial sums of its own set.
+Published frame is one complete set        When the good header is written, every stripe of the slot was written after the open header and held every strip of that set and nothing else.
+Displayed frame                            The slot that video shows always has a good header and a complete frame.
+Slot ownership                             The drain never opens or marks bad the slot that video shows, and frame data goes only to an open slot.
+Release                                    No request enters a stripe already passed for its own set.
+Resumption without host action             From every state, a publish is reachable. The model has no host actions.
+Deadlock                                   Every state has a successor.
+========================================== ============================================================
+
+What it leaves out
+^^^^^^^^^^^^^^^^^^
+
+Time and rates are not modelled, so the line FIFO depth that the hold needs is not checked. Note that after an abort the next set also waits for the rest of the drain of the older set and for the clear (up to 11.4 µs for the whole grid), which the line FIFO must absorb. Line stores and the pixel walk are left out, and the model grants requests in any order instead of by priority. Only one fault occurs per run. A geometry error is raised only while the set is still receiving lines. Video latches the newest publish before the drain may publish again, which stands in for a ring of 481 slots that video follows at every vertical sync. The pixel domain is not reset, the host is absent, PA lines are not part of the model, and a tag gap is a flag rather than a tag value.
+
+Counterexamples
+^^^^^^^^^^^^^^^
+
+The first version of the model held a request whenever the set of the other epoch was pending. The liveness check failed: set 1 was still waiting for strip 2 on lane 0, whose request into stripe 1 was held because set 2 had started. Set 2 was itself held behind set 1, so neither set could finish. The hold now applies only to the younger set (the behind flag).
+
+The second version never cleared the behind flag. After an older set finished, the younger set kept its flag, and when a third set started, both sets were behind each other. The liveness check failed again. The behind flag of the other epoch is now cleared when a set is fully passed or aborted.
+
+Each planted fault below is run by ``make model`` and must be caught.
+
+================================== =====================================================================
+Planted fault                      Result
+================================== =====================================================================
+Clear before in-flight requests    After a link loss, a granted update of the aborted set retires after the clear, and the next set's update lands on it ("update of one set lands on partial sums of another").
+No bank clear after a core reset   The next set's update lands on partial sums of the set cut by the reset (same assertion).
+Lane flush at once on abort        The older set loses its last strip and is never published (liveness).
+Hold on both sets                  The older set is held behind the younger one (liveness).
+================================== =====================================================================

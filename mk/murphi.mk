@@ -1,0 +1,26 @@
+# Protocol models
+
+MURPHI_SOURCE := formal/murphi
+MURPHI_OUTPUT := $(BUILD)/murphi
+MURPHI_CHECK := sh $(MURPHI_SOURCE)/check.sh
+
+.PHONY: model
+
+model:
+	@echo "model: group RMW pipeline"
+	$(MURPHI_CHECK) $(MURPHI_SOURCE)/group_rmw.m $(MURPHI_OUTPUT) group_rmw pass
+	$(MURPHI_CHECK) $(MURPHI_SOURCE)/group_rmw.m $(MURPHI_OUTPUT) group_rmw_no_write_forward \
+	  "update lost or counted twice|drain read differs" FORWARD_WRITE_STAGE=false
+	$(MURPHI_CHECK) $(MURPHI_SOURCE)/group_rmw.m $(MURPHI_OUTPUT) group_rmw_no_retire_forward \
+	  "operand taken from an EBR read that collided" FORWARD_RETIRE_STAGE=false
+	@echo "model: set protocol"
+	$(MURPHI_CHECK) $(MURPHI_SOURCE)/set_protocol.m $(MURPHI_OUTPUT) set_protocol pass
+	$(MURPHI_CHECK) $(MURPHI_SOURCE)/set_protocol.m $(MURPHI_OUTPUT) set_protocol_early_clear \
+	  "update of one set lands on partial sums of another" CLEAR_WAITS_FOR_RETIRE=false
+	$(MURPHI_CHECK) $(MURPHI_SOURCE)/set_protocol.m $(MURPHI_OUTPUT) set_protocol_no_bank_clear \
+	  "update of one set lands on partial sums of another" CLEAR_BANKS_AFTER_CORE_RESET=false
+	$(MURPHI_CHECK) $(MURPHI_SOURCE)/set_protocol.m $(MURPHI_OUTPUT) set_protocol_early_flush \
+	  "a publish is reachable from every state" FLUSH_WAITS_FOR_PREVIOUS_SET=false
+	$(MURPHI_CHECK) $(MURPHI_SOURCE)/set_protocol.m $(MURPHI_OUTPUT) set_protocol_symmetric_hold \
+	  "a publish is reachable from every state" HOLD_YOUNGER_SET_ONLY=false
+	@echo "model: all runs passed"

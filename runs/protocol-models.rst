@@ -1,0 +1,71 @@
+Protocol models, first runs
+===========================
+
+Run on 2026-12-20 from the working tree on top of 7d01ef7, with rumur v2025.02.02-1 and gcc 12.4.0 (``-O2 -mcx16``), two verifier threads per run. The command was ``make model``. The rules that these runs decided are in the Protocol models document.
+
+Group RMW pipeline
+------------------
+
+The first version of the model used two contributions (1 and 2), sums modulo 4 and lane queues of two entries. It was still exploring after five minutes with more than eight million states, so it was cut down to a contribution of 1 and sums modulo 3, which still changes the value for any lost or repeated update. The model then passed, and both planted faults were caught within five cycles of reset.
+
+Set protocol
+------------
+
+The first full version (line FIFO of two lines, command channel of two, port FIFO of three, set numbers modulo 4) explored its safety properties in about three minutes but did not finish the liveness proof within five minutes. It was cut down: set numbers are kept modulo 3, the release of stripe 0 carries the set header, the good header carries its own read-back, and the line FIFO, the channel and the port FIFO hold one, one and two entries. That gave 3.5 million states and a run of 82 s to 88 s. The two failing runs below were made by hand with a ten-minute limit.
+
+Two liveness failures on the way were protocol faults, not model faults. In the first, the hold compared epochs only, so the older set's last strip was held behind the younger set, and neither could finish. In the second, the flag that marks the younger set was never cleared, so two sets ended up held behind each other. Both were fixed in the hold rule (hold only the younger set, clear its flag when the older set is passed or aborted). The first fault is kept as a planted fault.
+
+Results
+-------
+
+=============================== ========================================== ============ ======
+Run                             Result                                     States       Time
+=============================== ========================================== ============ ======
+group_rmw, first version        time-out, cut down                         > 8,400,000  300 s
+group_rmw                       no error                                   210,114      16 s
+set_protocol, first version     time-out in the liveness proof             17,800,000   300 s
+set_protocol, symmetric hold    liveness violated                          5,097,156    203 s
+set_protocol, behind flag kept  liveness violated                          10,908,385   346 s
+set_protocol                    no error                                   3,482,183    82 s
+=============================== ========================================== ============ ======
+
+Planted faults, each of which must be caught:
+
+=============================== ====================================================================
+Run                             Error reported
+=============================== ====================================================================
+no forwarding from WR           drain read differs from the sum of the updates granted before it (an earlier run reported update lost or counted twice, because the search order of two threads varies)
+no forwarding from RT           operand taken from an EBR read that collided with the port B write
+clear before retire             update of one set lands on partial sums of another
+no bank clear after core reset  update of one set lands on partial sums of another
+lane flush at once on abort     liveness property "a publish is reachable from every state" violated
+hold on both sets               liveness property "a publish is reachable from every state" violated
+=============================== ====================================================================
+
+Lines from the output::
+
+    group_rmw: PASS, 210114 states, 1616166 rules fired (16 s)
+    group_rmw_no_write_forward: PASS, planted fault caught after 1995 states, 2229 rules fired (0 s)
+    group_rmw_no_write_forward: Assertion failed: ...: drain read differs from the sum of the updates granted before it
+    set_protocol: PASS, 3482183 states, 15810406 rules fired (82 s)
+    set_protocol_early_clear: PASS, planted fault caught after 653 states, 1286 rules fired (0 s)
+    set_protocol_symmetric_hold: liveness property "a publish is reachable from every state" violated:
+    model: all runs passed
+
+The run script was given bad inputs by hand, and each run failed as it should.
+
+=============================================== =============================================
+Input                                           Script output
+=============================================== =============================================
+planted fault run with EXPECT = pass            FAIL, exit status 1
+clean model run with an expected error          FAIL, expected the error "update lost"
+constant that the model does not have           FAIL, constant FORWARD_EVERYTHING not found
+PATH without rumur                              FAIL, rumur is not installed
+model with a state that has no successor        deadlock, FAIL, exit status 1
+set_protocol with MURPHI_TIME_LIMIT=3           FAIL, time-out after 3 s
+=============================================== =============================================
+
+Not checked
+-----------
+
+The models do not cover time, so the line FIFO depth for the hold after an abort is not checked. Each set protocol run allows one fault only. ``make model`` takes about 6 min 10 s in all, because two planted faults are found only by the liveness proof.
