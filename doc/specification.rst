@@ -621,9 +621,9 @@ A left line stays N·234 + 160 + strip cycles, and a lane receives a new left li
 Next-set hold and line FIFO
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The worst allowed case is the linear reference geometry with steering at the tilt limit. The left-leaning angle reaches 160 columns left of its origin, so R[s] = 16·s + 95 for s ≤ 5. Stripe 5 is released after u = 175, 16·N lines before the set ends, which leaves 208 µs at N = 5 to drain it. Stripes 6 to 11 have R[s] = U − 1 and are released when the set's last strip completes, at most 160 + 1,216 = 1,376 cycles (15.3 µs) after its last line.
+The worst allowed case is the linear reference geometry with steering at the tilt limit. The left-leaning angle reaches 159.5 columns left of its origin at the bottom row (z = 319), so R[s] = 16·s + 96 for s ≤ 5. Stripe 5 is released after u = 176, 15·N lines before the set ends, which leaves about 195 µs at N = 5 to drain it. Stripes 6 to 11 have R[s] = U − 1 and are released when the set's last strip completes, at most 160 + 1,216 = 1,376 cycles (15.3 µs) after its last line.
 
-The right-leaning angle of set k + 1 reaches 2·u + 160 columns, so it first touches stripe s at u = 16·s − 80, which is u = 16 for stripe 6. At N = 5, the fastest case, that happens 81 lines (211 µs) after the last line of set k, and stripe 6 + j is reached 208·j µs later. The drain of set k finishes stripe 6 + j at 15.3 + 43.2·(j + 1) µs (see "SDRAM budget"), that is at 58.5 µs for stripe 6 and at 274.7 µs for stripe 11. Every stripe is drained long before set k + 1 reaches it, so the normal hold is zero as long as the drain keeps this pace. The last strips of set k and the first strips of set k + 1 touch disjoint stripes (rule 2 of "Rules for the full line rate"). A PA frame between the sets stops the B-mode lines for 333 µs while the drain still advances, so it only adds margin.
+The right-leaning angle of set k + 1 reaches 2·u + 160 columns, so it first touches stripe s at u = 16·s − 79, which is u = 17 for stripe 6. At N = 5, the fastest case, that happens 86 lines (224 µs) after the last line of set k, and stripe 6 + j is reached 208·j µs later. The drain of set k finishes stripe 6 + j at 15.3 + 43.2·(j + 1) µs (see "SDRAM budget"), that is at 58.5 µs for stripe 6 and at 274.7 µs for stripe 11. Every stripe is drained long before set k + 1 reaches it, so the normal hold is zero as long as the drain keeps this pace. The last strips of set k and the first strips of set k + 1 touch disjoint stripes (rule 2 of "Rules for the full line rate"). A PA frame between the sets stops the B-mode lines for 333 µs while the drain still advances, so it only adds margin.
 
 The largest hold comes from the clear after an abort, at most 1,024 cycles (11.4 µs), see "Clearing an aborted set". The line FIFO holds six lines, which is 15.6 µs at the full line rate, and the free lane slots add to this at small N. The FIFO therefore absorbs the worst hold without help from flow control.
 
