@@ -1,0 +1,100 @@
+# Top-level testbench builds and case runs
+
+SIM_DIR := $(BUILD)/sim
+SIM_CASES_DIR ?= $(BUILD)/cases
+SIM_RTL_LIST ?= rtl/files.f
+SIM_SEED ?= 1
+SIM_JOBS ?= 2
+SIM_CASE_TIMEOUT ?= 1200
+SIM_FULL_TIMEOUT ?= 21600
+SIM_PLUSARGS ?=
+SIM_CASE_DEPS ?= cases-ci
+SIM_FULL_DEPS ?= cases
+SIM_COVERAGE_MIN ?= 90
+
+# Case lists follow the suites of mk/model.mk, with fixed names if it defines none
+SIM_CI_CASES ?= $(or $(MODEL_CI_CASES),point_linear_n5 speckle_convex_n9 pileup_group probe_swap \
+	pa_midset link_stop_midset link_soft_reset core_reset_midset sdram_reset_drain \
+	gap_reveals_new_set crc_error_midset)
+SIM_FULL_CASES ?= $(or $(filter-out $(MODEL_CI_CASES),$(MODEL_CASES)),point_linear_n5_full \
+	speckle_convex_n9_full speckle_linear_n11_full pa_at_set_end core_reset_after_set \
+	core_reset_twice sdram_reset_pa pa_error_line60 pa_stop_line60 tilt_limit convex11_swap \
+	cine_ring_wrap)
+SIM_COVERAGE_CASES ?= $(SIM_CI_CASES)
+SIM_ICARUS_CASE ?= point_linear_n5
+SIM_ICARUS_STOP_US ?= 300
+SIM_ICARUS_TIMEOUT ?= 5400
+
+SIM_TB_PACKAGE := tb/tb_pkg.sv
+SIM_TB_MODULES := tb/tb_clock.sv tb/link_model.sv tb/usb_bridge_model.sv tb/sdram_model.sv \
+	tb/publish_checker.sv tb/video_sink.sv tb/straiten_tb.sv
+SIM_RTL_SOURCES := $(wildcard rtl/*/*.sv rtl/*/*.svh rtl/*/*.v \
+	$(shell sed -e 's:#.*::' -e 's://.*::' $(SIM_RTL_LIST) 2>/dev/null | grep -v '^[[:space:]]*[-+]'))
+SIM_INPUTS := $(SIM_TB_PACKAGE) $(SIM_TB_MODULES) $(SIM_RTL_SOURCES) $(wildcard $(SIM_RTL_LIST)) mk/sim.mk
+SIM_RUNNER := $(PYTHON) tb/run_cases.py --seed $(SIM_SEED) --jobs $(SIM_JOBS) \
+	$(foreach arg,$(SIM_PLUSARGS),--plusarg=$(arg))
+
+SIM_VERILATOR := verilator --binary --timing --build-jobs 2 --top-module straiten_tb \
+	--timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
+
+.PHONY: sim-build sim-ci sim-full sim-icarus coverage
+
+# Verilator build, removed first so a failed build leaves no stale binary
+$(SIM_DIR)/verilator/Vstraiten_tb: $(SIM_INPUTS)
+	@echo "sim: building the testbench with Verilator, log $(@D)/build.log"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@test -f $(SIM_RTL_LIST) || { echo "sim: $(SIM_RTL_LIST) is missing"; exit 1; }
+	@$(SIM_VERILATOR) -Mdir $(@D) -o Vstraiten_tb $(SIM_TB_PACKAGE) -f $(SIM_RTL_LIST) $(SIM_TB_MODULES) \
+		> $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; rm -f $@; exit 1; }
+	@echo "sim: testbench built"
+
+sim-build: $(SIM_DIR)/verilator/Vstraiten_tb
+
+# A failed build still reaches the runner, which then counts every case as failed
+sim-ci: $(SIM_CASE_DEPS)
+	-@$(MAKE) --no-print-directory $(SIM_DIR)/verilator/Vstraiten_tb
+	$(SIM_RUNNER) --simulator $(SIM_DIR)/verilator/Vstraiten_tb --cases-dir $(SIM_CASES_DIR) \
+		--out-dir $(SIM_DIR)/ci --timeout $(SIM_CASE_TIMEOUT) $(SIM_CI_CASES)
+
+sim-full: $(SIM_FULL_DEPS)
+	-@$(MAKE) --no-print-directory $(SIM_DIR)/verilator/Vstraiten_tb
+	$(SIM_RUNNER) --simulator $(SIM_DIR)/verilator/Vstraiten_tb --cases-dir $(SIM_CASES_DIR) \
+		--out-dir $(SIM_DIR)/full --timeout $(SIM_FULL_TIMEOUT) $(SIM_FULL_CASES)
+
+# Icarus build for the four-state check after reset
+$(SIM_DIR)/icarus/straiten_tb.vvp: $(SIM_INPUTS)
+	@echo "sim: building the testbench with Icarus, log $(@D)/build.log"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@test -f $(SIM_RTL_LIST) || { echo "sim: $(SIM_RTL_LIST) is missing"; exit 1; }
+	@{ echo "+timescale+1ns/1ps"; echo $(SIM_TB_PACKAGE); cat $(SIM_RTL_LIST); \
+		for file in $(SIM_TB_MODULES); do echo $$file; done; } > $(@D)/sources.f
+	@iverilog -g2012 -s straiten_tb -o $@ -c $(@D)/sources.f > $(@D)/build.log 2>&1 \
+		|| { tail -n 40 $(@D)/build.log; rm -f $@; exit 1; }
+	@echo "sim: testbench built"
+
+sim-icarus: $(SIM_CASE_DEPS)
+	-@$(MAKE) --no-print-directory $(SIM_DIR)/icarus/straiten_tb.vvp
+	$(SIM_RUNNER) --simulator "vvp -n $(SIM_DIR)/icarus/straiten_tb.vvp" --cases-dir $(SIM_CASES_DIR) \
+		--out-dir $(SIM_DIR)/icarus-runs --timeout $(SIM_ICARUS_TIMEOUT) \
+		--plusarg=+stop_after_us=$(SIM_ICARUS_STOP_US) $(SIM_ICARUS_CASE)
+
+# Line coverage of the RTL over the coverage cases
+$(SIM_DIR)/coverage/Vstraiten_tb: $(SIM_INPUTS)
+	@echo "sim: building the coverage testbench with Verilator, log $(@D)/build.log"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@test -f $(SIM_RTL_LIST) || { echo "sim: $(SIM_RTL_LIST) is missing"; exit 1; }
+	@$(SIM_VERILATOR) --coverage-line -Mdir $(@D) -o Vstraiten_tb $(SIM_TB_PACKAGE) -f $(SIM_RTL_LIST) $(SIM_TB_MODULES) \
+		> $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; rm -f $@; exit 1; }
+	@echo "sim: coverage testbench built"
+
+coverage: $(SIM_CASE_DEPS)
+	-@$(MAKE) --no-print-directory $(SIM_DIR)/coverage/Vstraiten_tb
+	@rm -rf $(SIM_DIR)/coverage-runs
+	$(SIM_RUNNER) --coverage --simulator $(SIM_DIR)/coverage/Vstraiten_tb --cases-dir $(SIM_CASES_DIR) \
+		--out-dir $(SIM_DIR)/coverage-runs --timeout $(SIM_CASE_TIMEOUT) $(SIM_COVERAGE_CASES); \
+	runs=$$?; \
+	verilator_coverage --write-info $(SIM_DIR)/coverage.info $(SIM_DIR)/coverage-runs/*/coverage.dat \
+		&& $(PYTHON) tb/coverage_summary.py --info $(SIM_DIR)/coverage.info --under rtl \
+			--minimum $(SIM_COVERAGE_MIN); \
+	summary=$$?; \
+	test $$runs -eq 0 -a $$summary -eq 0

@@ -1,0 +1,325 @@
+// Beamformer link model
+`timescale 1ps/1ps
+
+module link_model #(
+  parameter real OFFSET_PPM_LIMIT = 100.0,
+  parameter real WANDER_PPM = 20.0,
+  parameter int unsigned STREAM = 4
+) (
+  output bit       link_clk_p,
+  output bit [7:0] link_data_p,
+  input  wire      link_fc_p
+);
+  import tb_pkg::*;
+
+  localparam real UNIT_INTERVAL_PS = 2500.0;
+  localparam int RING = 64;
+  localparam int LEAD_UNITS = 24;
+  localparam int QUEUE_LIMIT = 256;
+  localparam int CODE_FAULT_COLUMN = 42;
+  localparam int CODE_FAULT_LANE = 3;
+
+  // Run settings
+  int unsigned run_seed;
+  real offset_ppm;
+  real wander_period_ps;
+  real wander_phase;
+  real wander_ppm;
+  real lane_skew_ps [8];
+  real jitter_ps;
+  realtime training_ps;
+
+  // Columns waiting for the wire: fault lanes, control lanes, bytes
+  bit [79:0] columns [$];
+  int queued_columns;
+
+  // Bit timeline shared by the clock and lane drivers
+  realtime unit_start [RING];
+  realtime unit_length [RING];
+  bit [7:0] unit_bits [RING];
+  longint units_written;
+  longint units_clocked;
+
+  // Clock stop handshake
+  bit stop_pending;
+  realtime stop_length_ps;
+  realtime resume_time;
+  int stops_done;
+
+  // Faults armed for the next line
+  bit crc_fault_armed;
+  bit code_fault_armed;
+
+  // Counters
+  int lines_queued;
+  int lines_sent;
+  int lines_sent_while_held;
+  bit first_line_queued;
+
+  function automatic real unit_interval(realtime now);
+    real ppm;
+    ppm = offset_ppm + wander_ppm * triangle(now, wander_period_ps, wander_phase);
+    return UNIT_INTERVAL_PS / (1.0 + ppm * 1.0e-6);
+  endfunction
+
+  // Draw the run settings
+  initial begin
+    int unsigned state;
+    int skew_limit_ui;
+    real skew_fraction;
+    real jitter_ui;
+    int training_us;
+
+    if (!$value$plusargs("seed=%d", run_seed)) run_seed = 1;
+    if (!$value$plusargs("link_skew_ui=%d", skew_limit_ui)) skew_limit_ui = 3;
+    if (!$value$plusargs("link_skew_fraction=%f", skew_fraction)) skew_fraction = 0.1;
+    if (!$value$plusargs("link_jitter_ui=%f", jitter_ui)) jitter_ui = 0.03;
+    if (!$value$plusargs("link_train_us=%d", training_us)) training_us = 100;
+    training_ps = training_us * 1.0e6;
+    jitter_ps = jitter_ui * UNIT_INTERVAL_PS;
+
+    state = random_seed(run_seed, STREAM);
+    offset_ppm = (2.0 * random_unit(state) - 1.0) * OFFSET_PPM_LIMIT;
+    state = random_next(state);
+    wander_period_ps = (200.0 + 400.0 * random_unit(state)) * 1.0e6;
+    state = random_next(state);
+    wander_phase = random_unit(state);
+    wander_ppm = WANDER_PPM;
+    if ($test$plusargs("no_drift")) begin
+      offset_ppm = 0.0;
+      wander_ppm = 0.0;
+    end
+
+    // Skew each lane by whole unit intervals and a small fraction around the eye centre
+    for (int lane = 0; lane < 8; lane++) begin
+      state = random_next(state);
+      lane_skew_ps[lane] = (state % (skew_limit_ui + 1)) * UNIT_INTERVAL_PS;
+      state = random_next(state);
+      lane_skew_ps[lane] += (2.0 * random_unit(state) - 1.0) * skew_fraction * UNIT_INTERVAL_PS;
+    end
+
+    report_note(0, "link", $sformatf("forwarded clock 200 MHz, offset %0.1f ppm, wander +-%0.1f ppm over %0.0f us",
+                offset_ppm, wander_ppm, wander_period_ps / 1.0e6));
+    report_note(0, "link", $sformatf("lane skew ps: %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f, jitter +-%0.0f ps, training idles %0d us",
+                lane_skew_ps[0], lane_skew_ps[1], lane_skew_ps[2], lane_skew_ps[3],
+                lane_skew_ps[4], lane_skew_ps[5], lane_skew_ps[6], lane_skew_ps[7], jitter_ps, training_us));
+  end
+
+  // Serialize columns onto the bit timeline
+  initial begin : serializer
+    bit [79:0] column;
+    bit [9:0] symbols [8];
+    bit [10:0] coded;
+    bit disparity [8];
+    realtime next_start;
+    realtime length;
+    longint written;
+
+    for (int lane = 0; lane < 8; lane++) disparity[lane] = 0;
+    next_start = 1000.0;
+    written = 0;
+
+    // Start 1 ps late, so the run settings are drawn before they are used
+    #1;
+
+    forever begin
+      wait (units_written - units_clocked < LEAD_UNITS);
+
+      // Apply a clock stop between columns
+      if (stop_pending) begin
+        next_start += stop_length_ps;
+        resume_time = next_start;
+        stop_pending = 0;
+      end
+
+      // Take the next column or an idle comma
+      if (columns.size() > 0) begin
+        column = columns.pop_front();
+        queued_columns = columns.size();
+      end else begin
+        column = {8'h00, 8'hFF, {8{K28_5}}};
+      end
+      if (column[71:64] == 8'hFF && column[7:0] == K27_7) begin
+        lines_sent++;
+        if (link_fc_p !== 1'b1) begin
+          lines_sent_while_held++;
+          if (lines_sent_while_held <= 5)
+            report_note(next_start, "link", $sformatf("line %0d starts while link_fc_p is %b", lines_sent, link_fc_p));
+        end
+      end
+
+      // Encode every lane
+      for (int lane = 0; lane < 8; lane++) begin
+        if (column[72 + lane]) begin
+          symbols[lane] = invalid_symbol(disparity[lane]);
+        end else begin
+          coded = encode_8b10b(column[8 * lane +: 8], column[64 + lane], disparity[lane]);
+          symbols[lane] = coded[9:0];
+          disparity[lane] = coded[10];
+        end
+      end
+
+      // Publish ten unit intervals, bit a first
+      for (int b = 9; b >= 0; b--) begin
+        length = unit_interval(next_start);
+        unit_start[written % RING] = next_start;
+        unit_length[written % RING] = length;
+        for (int lane = 0; lane < 8; lane++) unit_bits[written % RING][lane] = symbols[lane][b];
+        next_start += length;
+        written++;
+      end
+      units_written = written;
+    end
+  end
+
+  // Forwarded clock, one edge in the middle of every unit interval
+  initial begin : forwarded_clock
+    int unsigned state;
+    longint unit;
+    realtime edge_time;
+
+    #1;
+    state = random_seed(run_seed, STREAM + 100);
+    unit = 0;
+    forever begin
+      wait (units_written > unit);
+      state = random_next(state);
+      edge_time = unit_start[unit % RING] + 0.5 * unit_length[unit % RING]
+                + (random_unit(state) - 0.5) * jitter_ps;
+      if (edge_time > $realtime) #(edge_time - $realtime);
+      link_clk_p = ~link_clk_p;
+      unit++;
+      units_clocked = unit;
+    end
+  end
+
+  // Lane drivers, each with its own skew and jitter
+  for (genvar lane = 0; lane < 8; lane++) begin : lane_driver
+    initial begin
+      int unsigned state;
+      longint unit;
+      realtime change_time;
+      bit value;
+
+      #1;
+      state = random_seed(run_seed, STREAM + 10 + lane);
+      unit = 0;
+      forever begin
+        wait (units_written > unit);
+        value = unit_bits[unit % RING][lane];
+        if (value != link_data_p[lane]) begin
+          state = random_next(state);
+          change_time = unit_start[unit % RING] + lane_skew_ps[lane]
+                      + (2.0 * random_unit(state) - 1.0) * jitter_ps;
+          if (change_time > $realtime) #(change_time - $realtime);
+          link_data_p[lane] = value;
+        end
+        unit++;
+      end
+    end
+  end
+
+  // Report how long the receiver takes to raise flow control, counting short dips only
+  int flow_control_dips;
+
+  initial begin : flow_control_watch
+    realtime reference;
+    int reported_stops;
+    string cause;
+
+    reported_stops = 0;
+    reference = 0;
+    cause = "after the forwarded clock started";
+    forever begin
+      @(posedge link_fc_p);
+      if (stops_done != reported_stops) begin
+        reported_stops = stops_done;
+        reference = resume_time;
+        cause = "after the forwarded clock resumed";
+      end
+      if ($realtime - reference >= 1.0e6 || cause != "after it fell")
+        report_note($realtime, "link", $sformatf("link_fc_p high %0.1f us %s", ($realtime - reference) / 1.0e6, cause));
+      else
+        flow_control_dips++;
+      @(negedge link_fc_p);
+      reference = $realtime;
+      cause = "after it fell";
+    end
+  end
+
+  // Queue columns without letting the queue grow without bound
+  task automatic push_column(bit [7:0] faults, bit [7:0] control, bit [63:0] data);
+    while (columns.size() >= QUEUE_LIMIT) #(100 * UNIT_INTERVAL_PS);
+    columns.push_back({faults, control, data});
+    queued_columns = columns.size();
+  endtask
+
+  // Queue one line with framing and CRC, samples with sample 0 in the low byte
+  task automatic send_line(bit [7:0] line_type, bit [7:0] configuration, bit [15:0] set_number,
+                           bit [15:0] index, bit [15:0] tag, bit [5119:0] samples);
+    bit [63:0] header0;
+    bit [63:0] header1;
+    bit [31:0] crc;
+    bit [7:0] faults;
+
+    // Give the receiver its training time before the first line
+    if (!first_line_queued) begin
+      if ($realtime < training_ps) #(training_ps - $realtime);
+      first_line_queued = 1;
+    end
+
+    // Header and CRC
+    header0 = {tag, index, set_number, configuration, line_type};
+    header1 = 64'd0;
+    crc = 32'hFFFFFFFF;
+    for (int i = 0; i < 8; i++) crc = crc32_byte(crc, header0[8 * i +: 8]);
+    for (int i = 0; i < 8; i++) crc = crc32_byte(crc, header1[8 * i +: 8]);
+    for (int i = 0; i < LINE_SAMPLES; i++) crc = crc32_byte(crc, samples[8 * i +: 8]);
+    crc = ~crc;
+    if (crc_fault_armed) crc[0] = ~crc[0];
+
+    // Columns
+    push_column(8'h00, 8'hFF, {8{K27_7}});
+    push_column(8'h00, 8'h00, header0);
+    push_column(8'h00, 8'h00, header1);
+    for (int m = 0; m < 80; m++) begin
+      faults = (code_fault_armed && m + 3 == CODE_FAULT_COLUMN) ? (8'd1 << CODE_FAULT_LANE) : 8'h00;
+      push_column(faults, 8'h00, samples[64 * m +: 64]);
+    end
+    push_column(8'h00, 8'h00, {32'd0, crc});
+    push_column(8'h00, 8'hFF, {8{K29_7}});
+
+    crc_fault_armed = 0;
+    code_fault_armed = 0;
+    lines_queued++;
+  endtask
+
+  task automatic send_idle(int count);
+    for (int i = 0; i < count; i++) push_column(8'h00, 8'hFF, {8{K28_5}});
+  endtask
+
+  task automatic arm_crc_fault();
+    crc_fault_armed = 1;
+  endtask
+
+  task automatic arm_code_fault();
+    code_fault_armed = 1;
+  endtask
+
+  // Wait until every queued column has gone to the bit timeline
+  task automatic wait_drained();
+    wait (queued_columns == 0);
+  endtask
+
+  // Stop the forwarded clock and data, then resume with idles
+  task automatic stop_clock(int length_ns);
+    wait_drained();
+    stop_length_ps = length_ns * 1000.0;
+    stop_pending = 1;
+    wait (stop_pending == 0);
+    stops_done++;
+    report_note($realtime, "link", $sformatf("forwarded clock stops for %0d ns", length_ns));
+    #(resume_time - $realtime);
+  endtask
+
+endmodule
