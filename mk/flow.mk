@@ -1,0 +1,91 @@
+# FPGA build flow
+
+.PHONY: synth pack pnr bit pinplan pincheck
+
+TOP := straiten_top
+RTL_LIST ?= rtl/files.f
+LPF := constraints/straiten.lpf
+SEED ?= 1
+THREADS ?= 2
+FLOW := $(BUILD)/flow
+
+# Key each stage on the content of its inputs, its options and its tool version
+flow_key = $(shell { printf '%s\n' '$(2)'; cat $(1); } 2>/dev/null | sha256sum | cut -c1-16)
+
+RTL_SOURCES := $(shell cat $(RTL_LIST) 2>/dev/null) $(sort $(shell find rtl -name '*.svh' -o -name '*.vh' 2>/dev/null))
+CELL_LIBRARY := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+DEVICE := --85k --package CABGA381 --speed 8
+
+# Synthesis
+SYNTH_SCRIPT := read_verilog -lib -specify +/ecp5/cells_sim.v; read_slang -D SYNTHESIS --empty-blackboxes -v $(CELL_LIBRARY) -f $(RTL_LIST) --top $(TOP); synth_ecp5 -top $(TOP)
+SYNTH_KEY := $(call flow_key,$(RTL_LIST) $(RTL_SOURCES),$(SYNTH_SCRIPT) $(shell yosys -V 2>/dev/null))
+SYNTH_DIR := $(FLOW)/synth-$(SYNTH_KEY)
+NETLIST := $(SYNTH_DIR)/$(TOP).json
+
+synth: $(NETLIST)
+	@echo "synth: $(NETLIST)"
+	@grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL)$$" $(SYNTH_DIR)/stat.txt
+
+$(NETLIST):
+	@echo "synth: running yosys on $(RTL_LIST) into $(SYNTH_DIR)"
+	rm -rf $(SYNTH_DIR).partial && mkdir -p $(SYNTH_DIR).partial
+	yosys -q -l $(SYNTH_DIR).partial/yosys.log \
+		-p "$(SYNTH_SCRIPT) -json $(SYNTH_DIR).partial/$(TOP).json; tee -q -o $(SYNTH_DIR).partial/stat.txt stat" \
+		|| { grep -E ": error:" $(SYNTH_DIR).partial/yosys.log; exit 1; }
+	mv $(SYNTH_DIR).partial $(SYNTH_DIR)
+
+# Packing
+NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1)
+PACK_OPTIONS := $(DEVICE) --lpf $(LPF) --pack-only
+PACK_KEY := $(call flow_key,$(LPF),$(SYNTH_KEY) $(PACK_OPTIONS) $(NEXTPNR_VERSION))
+PACK_DIR := $(FLOW)/pack-$(PACK_KEY)
+
+pack: $(PACK_DIR)/pack.log
+	@echo "pack: $(PACK_DIR)"
+	@grep -E "(TRELLIS_IO|TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL):" $(PACK_DIR)/pack.log
+
+$(PACK_DIR)/pack.log: | $(NETLIST)
+	@echo "pack: running nextpnr-ecp5 --pack-only into $(PACK_DIR)"
+	rm -rf $(PACK_DIR).partial && mkdir -p $(PACK_DIR).partial
+	nextpnr-ecp5 $(PACK_OPTIONS) --json $(NETLIST) --threads $(THREADS) -q -l $(PACK_DIR).partial/pack.log
+	mv $(PACK_DIR).partial $(PACK_DIR)
+
+# Place and route
+PNR_OPTIONS := $(DEVICE) --lpf $(LPF) --placer static --seed $(SEED)
+PNR_KEY := $(call flow_key,$(LPF),$(SYNTH_KEY) $(PNR_OPTIONS) $(NEXTPNR_VERSION))
+PNR_DIR := $(FLOW)/pnr-$(PNR_KEY)
+ROUTED := $(PNR_DIR)/$(TOP).config
+
+pnr: $(ROUTED)
+	@echo "pnr: $(PNR_DIR) (seed $(SEED))"
+	@sed -n '/Routing complete/,$$p' $(PNR_DIR)/pnr.log | grep "Max frequency for clock"
+
+$(ROUTED): | $(NETLIST)
+	@echo "pnr: running nextpnr-ecp5 with seed $(SEED) into $(PNR_DIR)"
+	rm -rf $(PNR_DIR).partial && mkdir -p $(PNR_DIR).partial
+	nextpnr-ecp5 $(PNR_OPTIONS) --json $(NETLIST) --threads $(THREADS) -q -l $(PNR_DIR).partial/pnr.log \
+		--report $(PNR_DIR).partial/report.json --textcfg $(PNR_DIR).partial/$(TOP).config
+	mv $(PNR_DIR).partial $(PNR_DIR)
+
+# Bitstream
+BIT_OPTIONS := --compress
+BIT_KEY := $(call flow_key,/dev/null,$(PNR_KEY) $(BIT_OPTIONS) $(shell ecppack --version 2>&1))
+BIT_DIR := $(FLOW)/bit-$(BIT_KEY)
+BITSTREAM := $(BIT_DIR)/$(TOP).bit
+
+bit: $(BITSTREAM)
+	@echo "bit: $(BITSTREAM)"
+
+$(BITSTREAM): | $(ROUTED)
+	@echo "bit: running ecppack into $(BIT_DIR)"
+	rm -rf $(BIT_DIR).partial && mkdir -p $(BIT_DIR).partial
+	ecppack $(BIT_OPTIONS) --input $(ROUTED) --bit $(BIT_DIR).partial/$(TOP).bit
+	mv $(BIT_DIR).partial $(BIT_DIR)
+
+# Pin plan
+pinplan:
+	$(PYTHON) scripts/pinplan.py
+
+pincheck:
+	$(PYTHON) scripts/pinplan.py --check
+	$(PYTHON) scripts/pinplan.py --self-test

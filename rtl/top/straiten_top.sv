@@ -1,0 +1,613 @@
+// Straiten compounding engine
+
+module straiten_top #(
+    parameter int SDRAM_CLOCK_PHASE = 180,
+    parameter int POWER_ON_CYCLES = 1024
+) (
+    input  logic        link_clk_p,
+    input  logic [7:0]  link_data_p,
+    output logic        link_fc_p,
+
+    input  logic        osc25_clk,
+    input  logic        osc27_clk,
+    input  logic        reset_n,
+
+    output logic        sdram_clk,
+    output logic        sdram_cke,
+    output logic        sdram_cs_n,
+    output logic        sdram_ras_n,
+    output logic        sdram_cas_n,
+    output logic        sdram_we_n,
+    output logic [1:0]  sdram_ba,
+    output logic [12:0] sdram_a,
+    output logic [3:0]  sdram_dqm,
+    inout  wire  [31:0] sdram_dq,
+
+    input  logic        usb_clk,
+    inout  wire  [31:0] usb_data,
+    inout  wire  [3:0]  usb_be,
+    input  logic        usb_txe_n,
+    input  logic        usb_rxf_n,
+    output logic        usb_wr_n,
+    output logic        usb_rd_n,
+    output logic        usb_oe_n,
+    output logic        usb_reset_n,
+    output logic        usb_wakeup_n,
+
+    output logic        vid_clk,
+    output logic [23:0] vid_rgb,
+    output logic        vid_hsync,
+    output logic        vid_vsync,
+    output logic        vid_de,
+    inout  wire         vid_scl,
+    inout  wire         vid_sda,
+
+    output logic [3:0]  led
+);
+    localparam int LANES = 6;
+
+    // Register blocks by address bits 10:8
+    localparam int GLOBAL = 0;
+    localparam int LINK = 1;
+    localparam int SEQUENCER = 2;
+    localparam int DRAIN = 3;
+    localparam int SDRAM = 4;
+    localparam int BLOCKS = 7;
+    localparam logic [BLOCKS-1:0] PRESENT = 7'b001_1111;
+
+    // Clocks
+    logic core_clk;
+    logic core_pll_locked;
+    logic sdram_clock;
+    logic sdram_clock_shift;
+    logic sdram_pll_locked;
+    logic pixel_clk;
+    logic pixel_pll_locked;
+    logic link_clk;
+    logic core_pll_unused;
+    logic pixel_pll_unused;
+
+    clock_pll #(
+        .INPUT_MHZ(25.0),
+        .CLKI_DIV(5),
+        .CLKFB_DIV(18),
+        .CLKOP_DIV(7)
+    ) core_pll (
+        .clock_in(osc25_clk),
+        .primary(core_clk),
+        .secondary(core_pll_unused),
+        .locked(core_pll_locked)
+    );
+
+    clock_pll #(
+        .INPUT_MHZ(25.0),
+        .CLKI_DIV(1),
+        .CLKFB_DIV(5),
+        .CLKOP_DIV(5),
+        .CLKOS_PHASE(SDRAM_CLOCK_PHASE)
+    ) sdram_pll (
+        .clock_in(osc25_clk),
+        .primary(sdram_clock),
+        .secondary(sdram_clock_shift),
+        .locked(sdram_pll_locked)
+    );
+
+    clock_pll #(
+        .INPUT_MHZ(27.0),
+        .CLKI_DIV(4),
+        .CLKFB_DIV(11),
+        .CLKOP_DIV(8)
+    ) pixel_pll (
+        .clock_in(osc27_clk),
+        .primary(pixel_clk),
+        .secondary(pixel_pll_unused),
+        .locked(pixel_pll_locked)
+    );
+
+    // Resets, with one core reset copy per unit
+    localparam int CORE_BUS = 0;
+    localparam int CORE_LINK = 1;
+    localparam int CORE_SEQUENCER = 2;
+    localparam int CORE_LANES = 3;
+    localparam int CORE_BANKS = CORE_LANES + LANES;
+    localparam int CORE_DRAIN = CORE_BANKS + 1;
+    localparam int CORE_SDRAM = CORE_DRAIN + 1;
+    localparam int CORE_COPIES = CORE_SDRAM + 1;
+
+    logic [CORE_COPIES-1:0] core_reset;
+    logic                   link_reset;
+    logic                   sdram_reset;
+    logic                   pixel_reset;
+    logic                   usb_reset;
+    logic                   core_hold;
+    logic                   link_reset_request;
+    logic [3:0]             software_reset_request;
+    logic [3:0]             software_reset_ack;
+
+    reset_controller #(
+        .POWER_ON_CYCLES(POWER_ON_CYCLES),
+        .CORE_COPIES(CORE_COPIES)
+    ) resets (
+        .oscillator_clock(osc25_clk),
+        .reset_pin_n(reset_n),
+        .core_pll_locked(core_pll_locked),
+        .sdram_pll_locked(sdram_pll_locked),
+        .pixel_pll_locked(pixel_pll_locked),
+        .link_reset_request(link_reset_request),
+        .software_reset_request(software_reset_request),
+        .software_reset_ack(software_reset_ack),
+        .link_clock(link_clk),
+        .core_clock(core_clk),
+        .sdram_clock(sdram_clock),
+        .pixel_clock(pixel_clk),
+        .usb_clock(usb_clk),
+        .link_reset(link_reset),
+        .core_reset(core_reset),
+        .sdram_reset(sdram_reset),
+        .pixel_reset(pixel_reset),
+        .usb_reset(usb_reset),
+        .core_hold(core_hold),
+        .usb_device_reset_n(usb_reset_n)
+    );
+
+    // Register bus
+    logic                          host_valid;
+    logic                          host_write;
+    logic [15:0]                   host_addr;
+    logic [31:0]                   host_wdata;
+    logic                          host_ready;
+    logic [31:0]                   host_rdata;
+    logic                          bus_quiet;
+    logic                          bus_hold;
+    logic                          bus_access;
+    logic [15:0]                   bus_timeout_count;
+    logic [BLOCKS-1:0]             rb_valid;
+    logic                          rb_write;
+    logic [15:0]                   rb_addr;
+    logic [31:0]                   rb_wdata;
+    logic [BLOCKS-1:0]             rb_ready;
+    logic [BLOCKS-1:0][31:0]       rb_rdata;
+
+    register_decode #(
+        .BLOCKS(BLOCKS),
+        .PRESENT(PRESENT)
+    ) decode (
+        .clock(core_clk),
+        .reset(core_reset[CORE_BUS]),
+        .host_valid(host_valid),
+        .host_write(host_write),
+        .host_addr(host_addr),
+        .host_wdata(host_wdata),
+        .host_ready(host_ready),
+        .host_rdata(host_rdata),
+        .hold(bus_hold),
+        .rb_valid(rb_valid),
+        .rb_write(rb_write),
+        .rb_addr(rb_addr),
+        .rb_wdata(rb_wdata),
+        .rb_ready(rb_ready),
+        .rb_rdata(rb_rdata),
+        .access(bus_access),
+        .timeout_count(bus_timeout_count)
+    );
+
+    // Blocks that are not built answer through the decode
+    assign rb_ready[BLOCKS-1:SDRAM+1] = '0;
+    assign rb_rdata[BLOCKS-1:SDRAM+1] = '0;
+
+    // Host bridge
+    logic [15:0] dma_unsupported_count;
+    logic [15:0] unknown_command_count;
+
+    host_bridge host (
+        .usb_clk(usb_clk),
+        .usb_reset(usb_reset),
+        .usb_data(usb_data),
+        .usb_be(usb_be),
+        .usb_txe_n(usb_txe_n),
+        .usb_rxf_n(usb_rxf_n),
+        .usb_wr_n(usb_wr_n),
+        .usb_rd_n(usb_rd_n),
+        .usb_oe_n(usb_oe_n),
+        .core_clk(core_clk),
+        .core_reset(core_reset[CORE_BUS]),
+        .core_in_reset(core_hold),
+        .host_valid(host_valid),
+        .host_write(host_write),
+        .host_addr(host_addr),
+        .host_wdata(host_wdata),
+        .host_ready(host_ready),
+        .host_rdata(host_rdata),
+        .bus_quiet(bus_quiet),
+        .dma_unsupported_count(dma_unsupported_count),
+        .unknown_command_count(unknown_command_count)
+    );
+
+    assign usb_wakeup_n = 1'b1;
+
+    // Global registers
+    logic link_up;
+    logic bank_clear_done;
+
+    global_registers globals (
+        .clock(core_clk),
+        .reset(core_reset[CORE_BUS]),
+        .rb_valid(rb_valid[GLOBAL]),
+        .rb_write(rb_write),
+        .rb_addr(rb_addr),
+        .rb_wdata(rb_wdata),
+        .rb_ready(rb_ready[GLOBAL]),
+        .rb_rdata(rb_rdata[GLOBAL]),
+        .link_up(link_up),
+        .core_pll_locked(core_pll_locked),
+        .sdram_pll_locked(sdram_pll_locked),
+        .pixel_pll_locked(pixel_pll_locked),
+        .bank_clear_done(bank_clear_done),
+        .dma_unsupported_count(dma_unsupported_count),
+        .unknown_command_count(unknown_command_count),
+        .bus_timeout_count(bus_timeout_count),
+        .bus_quiet(bus_quiet),
+        .bus_access(bus_access),
+        .bus_hold(bus_hold),
+        .software_reset_request(software_reset_request),
+        .software_reset_ack(software_reset_ack),
+        .led(led)
+    );
+
+    // Link receiver
+    logic        line_valid;
+    logic        line_ready;
+    logic [63:0] line_data;
+    logic        line_first;
+    logic        line_last;
+
+    link_receiver link (
+        .link_clk_p(link_clk_p),
+        .link_data_p(link_data_p),
+        .link_fc_p(link_fc_p),
+        .link_clk(link_clk),
+        .link_rst(link_reset),
+        .core_clk(core_clk),
+        .core_rst(core_reset[CORE_LINK]),
+        .line_valid(line_valid),
+        .line_ready(line_ready),
+        .line_data(line_data),
+        .line_first(line_first),
+        .line_last(line_last),
+        .link_up(link_up),
+        .link_reset_request(link_reset_request),
+        .rb_valid(rb_valid[LINK]),
+        .rb_write(rb_write),
+        .rb_addr(rb_addr),
+        .rb_wdata(rb_wdata),
+        .rb_ready(rb_ready[LINK]),
+        .rb_rdata(rb_rdata[LINK])
+    );
+
+    // Sequencer to lanes
+    logic [LANES-1:0]        lw_valid;
+    logic [LANES-1:0]        lw_side;
+    logic [LANES-1:0]        lw_last;
+    logic [LANES-1:0][63:0]  lw_data;
+    logic [LANES-1:0]        lw_space_left;
+    logic [LANES-1:0]        lw_space_right;
+    logic [LANES-1:0]        sc_valid;
+    logic [LANES-1:0]        sc_ready;
+    logic [LANES-1:0]        sc_epoch;
+    logic [LANES-1:0][3:0]   sc_angle;
+    logic [LANES-1:0][7:0]   sc_u;
+    logic [LANES-1:0][15:0]  sc_cos;
+    logic [LANES-1:0][15:0]  sc_sin;
+    logic [LANES-1:0][8:0]   sc_weight;
+    logic [LANES-1:0][15:0]  sc_pitch;
+    logic [LANES-1:0][80:0]  sc_left;
+    logic [LANES-1:0][80:0]  sc_right;
+    logic [LANES-1:0]        lane_flush;
+    logic [LANES-1:0]        lane_error;
+
+    // Lanes to accumulation banks
+    logic [LANES-1:0]        rq_valid;
+    logic [LANES-1:0]        rq_credit;
+    logic [LANES-1:0]        rq_null;
+    logic [LANES-1:0]        rq_last;
+    logic [LANES-1:0]        rq_epoch;
+    logic [LANES-1:0][8:0]   rq_x;
+    logic [LANES-1:0][8:0]   rq_z;
+    logic [LANES-1:0][12:0]  rq_q;
+
+    // Set control between sequencer, banks and drain (provisional)
+    logic                    set_start;
+    logic                    set_epoch;
+    logic [15:0]             set_number;
+    logic [3:0]              set_angles;
+    logic [7:0]              set_lines;
+    logic                    set_config;
+    logic [15:0]             set_gain;
+    logic [11:0]             stripe_release;
+    logic                    set_abort;
+    logic [LANES-1:0]        strip_complete;
+    logic                    drain_done;
+
+    // Drain to accumulation banks (provisional)
+    logic                    drain_valid;
+    logic                    drain_ready;
+    logic [8:0]              drain_x;
+    logic [8:0]              drain_z;
+    logic                    drain_data_valid;
+    logic [71:0]             drain_data;
+    logic [3:0]              drain_stripe;
+
+    set_sequencer sequencer (
+        .clk(core_clk),
+        .rst(core_reset[CORE_SEQUENCER]),
+        .line_valid(line_valid),
+        .line_ready(line_ready),
+        .line_data(line_data),
+        .line_first(line_first),
+        .line_last(line_last),
+        .link_up(link_up),
+        .lw_valid(lw_valid),
+        .lw_side(lw_side),
+        .lw_last(lw_last),
+        .lw_data(lw_data),
+        .lw_space_left(lw_space_left),
+        .lw_space_right(lw_space_right),
+        .sc_valid(sc_valid),
+        .sc_ready(sc_ready),
+        .sc_epoch(sc_epoch),
+        .sc_angle(sc_angle),
+        .sc_u(sc_u),
+        .sc_cos(sc_cos),
+        .sc_sin(sc_sin),
+        .sc_weight(sc_weight),
+        .sc_pitch(sc_pitch),
+        .sc_left(sc_left),
+        .sc_right(sc_right),
+        .lane_flush(lane_flush),
+        .lane_error(lane_error),
+        .strip_complete(strip_complete),
+        .set_start(set_start),
+        .set_epoch(set_epoch),
+        .set_number(set_number),
+        .set_angles(set_angles),
+        .set_lines(set_lines),
+        .set_config(set_config),
+        .set_gain(set_gain),
+        .stripe_release(stripe_release),
+        .set_abort(set_abort),
+        .drain_done(drain_done),
+        .bank_clear_done(bank_clear_done),
+        .rb_valid(rb_valid[SEQUENCER]),
+        .rb_write(rb_write),
+        .rb_addr(rb_addr),
+        .rb_wdata(rb_wdata),
+        .rb_ready(rb_ready[SEQUENCER]),
+        .rb_rdata(rb_rdata[SEQUENCER])
+    );
+
+    for (genvar n = 0; n < LANES; n++) begin : lanes
+        lane resampler (
+            .clk(core_clk),
+            .rst(core_reset[CORE_LANES + n]),
+            .lw_valid(lw_valid[n]),
+            .lw_side(lw_side[n]),
+            .lw_last(lw_last[n]),
+            .lw_data(lw_data[n]),
+            .lw_space_left(lw_space_left[n]),
+            .lw_space_right(lw_space_right[n]),
+            .sc_valid(sc_valid[n]),
+            .sc_ready(sc_ready[n]),
+            .sc_epoch(sc_epoch[n]),
+            .sc_angle(sc_angle[n]),
+            .sc_u(sc_u[n]),
+            .sc_cos(sc_cos[n]),
+            .sc_sin(sc_sin[n]),
+            .sc_weight(sc_weight[n]),
+            .sc_pitch(sc_pitch[n]),
+            .sc_left(sc_left[n]),
+            .sc_right(sc_right[n]),
+            .lane_flush(lane_flush[n]),
+            .lane_error(lane_error[n]),
+            .rq_valid(rq_valid[n]),
+            .rq_credit(rq_credit[n]),
+            .rq_null(rq_null[n]),
+            .rq_last(rq_last[n]),
+            .rq_epoch(rq_epoch[n]),
+            .rq_x(rq_x[n]),
+            .rq_z(rq_z[n]),
+            .rq_q(rq_q[n])
+        );
+    end
+
+    accumulation_banks banks (
+        .clk(core_clk),
+        .rst(core_reset[CORE_BANKS]),
+        .rq_valid(rq_valid),
+        .rq_credit(rq_credit),
+        .rq_null(rq_null),
+        .rq_last(rq_last),
+        .rq_epoch(rq_epoch),
+        .rq_x(rq_x),
+        .rq_z(rq_z),
+        .rq_q(rq_q),
+        .strip_complete(strip_complete),
+        .set_start(set_start),
+        .set_epoch(set_epoch),
+        .set_abort(set_abort),
+        .drain_valid(drain_valid),
+        .drain_ready(drain_ready),
+        .drain_x(drain_x),
+        .drain_z(drain_z),
+        .drain_data_valid(drain_data_valid),
+        .drain_data(drain_data),
+        .drain_stripe(drain_stripe),
+        .bank_clear_done(bank_clear_done)
+    );
+
+    // Drain port of the SDRAM controller
+    logic        drain_cmd_valid;
+    logic        drain_cmd_ready;
+    logic        drain_cmd_write;
+    logic [23:0] drain_cmd_addr;
+    logic [5:0]  drain_cmd_len;
+    logic        drain_wr_valid;
+    logic        drain_wr_ready;
+    logic [31:0] drain_wr_data;
+    logic        drain_port_lost;
+
+    drain_unit drain (
+        .clk(core_clk),
+        .rst(core_reset[CORE_DRAIN]),
+        .set_start(set_start),
+        .set_epoch(set_epoch),
+        .set_number(set_number),
+        .set_angles(set_angles),
+        .set_lines(set_lines),
+        .set_config(set_config),
+        .set_gain(set_gain),
+        .stripe_release(stripe_release),
+        .set_abort(set_abort),
+        .drain_done(drain_done),
+        .drain_valid(drain_valid),
+        .drain_ready(drain_ready),
+        .drain_x(drain_x),
+        .drain_z(drain_z),
+        .drain_data_valid(drain_data_valid),
+        .drain_data(drain_data),
+        .drain_stripe(drain_stripe),
+        .cmd_valid(drain_cmd_valid),
+        .cmd_ready(drain_cmd_ready),
+        .cmd_write(drain_cmd_write),
+        .cmd_addr(drain_cmd_addr),
+        .cmd_len(drain_cmd_len),
+        .wr_valid(drain_wr_valid),
+        .wr_ready(drain_wr_ready),
+        .wr_data(drain_wr_data),
+        .port_lost(drain_port_lost),
+        .rb_valid(rb_valid[DRAIN]),
+        .rb_write(rb_write),
+        .rb_addr(rb_addr),
+        .rb_wdata(rb_wdata),
+        .rb_ready(rb_ready[DRAIN]),
+        .rb_rdata(rb_rdata[DRAIN])
+    );
+
+    // Ports of the units that are not built, held idle
+    logic        unused_video_cmd_ready;
+    logic        unused_video_rd_valid;
+    logic [31:0] unused_video_rd_data;
+    logic        unused_video_port_lost;
+    logic        unused_raw_cmd_ready;
+    logic        unused_raw_wr_ready;
+    logic        unused_raw_port_lost;
+    logic        unused_convert_cmd_ready;
+    logic        unused_convert_rd_valid;
+    logic [31:0] unused_convert_rd_data;
+    logic        unused_convert_port_lost;
+    logic        unused_overlay_cmd_ready;
+    logic        unused_overlay_wr_ready;
+    logic        unused_overlay_port_lost;
+    logic        unused_host_cmd_ready;
+    logic        unused_host_rd_valid;
+    logic [31:0] unused_host_rd_data;
+    logic        unused_host_port_lost;
+
+    sdram_controller sdram (
+        .clk(sdram_clock),
+        .sdram_clk_shift(sdram_clock_shift),
+        .rst(sdram_reset),
+        .pixel_clk(pixel_clk),
+        .pixel_rst(pixel_reset),
+        .core_clk(core_clk),
+        .core_rst(core_reset[CORE_SDRAM]),
+        .usb_clk(usb_clk),
+        .usb_rst(usb_reset),
+
+        .video_cmd_valid(1'b0),
+        .video_cmd_ready(unused_video_cmd_ready),
+        .video_cmd_write(1'b0),
+        .video_cmd_addr(24'd0),
+        .video_cmd_len(6'd0),
+        .video_rd_valid(unused_video_rd_valid),
+        .video_rd_data(unused_video_rd_data),
+        .video_port_lost(unused_video_port_lost),
+
+        .raw_cmd_valid(1'b0),
+        .raw_cmd_ready(unused_raw_cmd_ready),
+        .raw_cmd_write(1'b0),
+        .raw_cmd_addr(24'd0),
+        .raw_cmd_len(6'd0),
+        .raw_wr_valid(1'b0),
+        .raw_wr_ready(unused_raw_wr_ready),
+        .raw_wr_data(32'd0),
+        .raw_port_lost(unused_raw_port_lost),
+
+        .drain_cmd_valid(drain_cmd_valid),
+        .drain_cmd_ready(drain_cmd_ready),
+        .drain_cmd_write(drain_cmd_write),
+        .drain_cmd_addr(drain_cmd_addr),
+        .drain_cmd_len(drain_cmd_len),
+        .drain_wr_valid(drain_wr_valid),
+        .drain_wr_ready(drain_wr_ready),
+        .drain_wr_data(drain_wr_data),
+        .drain_port_lost(drain_port_lost),
+
+        .convert_cmd_valid(1'b0),
+        .convert_cmd_ready(unused_convert_cmd_ready),
+        .convert_cmd_write(1'b0),
+        .convert_cmd_addr(24'd0),
+        .convert_cmd_len(6'd0),
+        .convert_rd_valid(unused_convert_rd_valid),
+        .convert_rd_data(unused_convert_rd_data),
+        .convert_port_lost(unused_convert_port_lost),
+
+        .overlay_cmd_valid(1'b0),
+        .overlay_cmd_ready(unused_overlay_cmd_ready),
+        .overlay_cmd_write(1'b0),
+        .overlay_cmd_addr(24'd0),
+        .overlay_cmd_len(6'd0),
+        .overlay_wr_valid(1'b0),
+        .overlay_wr_ready(unused_overlay_wr_ready),
+        .overlay_wr_data(32'd0),
+        .overlay_port_lost(unused_overlay_port_lost),
+
+        .host_cmd_valid(1'b0),
+        .host_cmd_ready(unused_host_cmd_ready),
+        .host_cmd_write(1'b0),
+        .host_cmd_addr(24'd0),
+        .host_cmd_len(6'd0),
+        .host_rd_valid(unused_host_rd_valid),
+        .host_rd_data(unused_host_rd_data),
+        .host_port_lost(unused_host_port_lost),
+
+        .rb_valid(rb_valid[SDRAM]),
+        .rb_write(rb_write),
+        .rb_addr(rb_addr),
+        .rb_ready(rb_ready[SDRAM]),
+        .rb_rdata(rb_rdata[SDRAM]),
+
+        .sdram_clk(sdram_clk),
+        .sdram_cke(sdram_cke),
+        .sdram_cs_n(sdram_cs_n),
+        .sdram_ras_n(sdram_ras_n),
+        .sdram_cas_n(sdram_cas_n),
+        .sdram_we_n(sdram_we_n),
+        .sdram_ba(sdram_ba),
+        .sdram_a(sdram_a),
+        .sdram_dqm(sdram_dqm),
+        .sdram_dq(sdram_dq)
+    );
+
+    // Video output held idle with its pixel clock running
+    clock_forward video_clock (
+        .clock(pixel_clk),
+        .pin(vid_clk)
+    );
+
+    assign vid_rgb = '0;
+    assign vid_hsync = 1'b0;
+    assign vid_vsync = 1'b0;
+    assign vid_de = 1'b0;
+
+    // Leave vid_scl and vid_sda undriven, so they stay inputs and the pull-ups hold the bus idle
+endmodule
