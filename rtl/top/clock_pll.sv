@@ -142,10 +142,27 @@ module clock_pll #(
     end
 
     // Delay a copy of the primary output by the secondary phase
-    always @(primary) begin
-        realtime delay;
-        delay = input_period * CLKI_DIV / CLKFB_DIV * PHASE_EIGHTHS / (8.0 * CLKOP_DIV);
-        secondary <= #(delay) primary;
+    // Each edge is scheduled in its own thread, because a delayed nonblocking assignment in Verilator suspends the process and drops edges that arrive within the delay.
+    function automatic realtime secondary_delay();
+        return input_period * CLKI_DIV / CLKFB_DIV * PHASE_EIGHTHS / (8.0 * CLKOP_DIV);
+    endfunction
+
+    always @(posedge primary) begin
+        fork
+            begin
+                #(secondary_delay());
+                secondary = 1'b1;
+            end
+        join_none
+    end
+
+    always @(negedge primary) begin
+        fork
+            begin
+                #(secondary_delay());
+                secondary = 1'b0;
+            end
+        join_none
     end
     // verilator lint_on ZERODLY
 `endif
