@@ -1,0 +1,12 @@
+# Planted bugs
+
+PLANTED_TABLE ?= tests/planted/table.tsv
+PLANTED_JOBS ?= 1
+
+.PHONY: planted
+
+# Show the flow and timing checks failing on bad input, then run the table
+planted:
+	$(PYTHON) scripts/check_flow.py --self-test
+	$(PYTHON) scripts/check_timing.py --self-test
+	$(PYTHON) scripts/plant.py run --table $(PLANTED_TABLE) --work $(BUILD)/planted --jobs $(PLANTED_JOBS)
