@@ -1,0 +1,155 @@
+// Bank clear engine
+
+module accum_clear #(
+    parameter int QUIET_CYCLES = 8,
+    parameter int LANDING_CYCLES = 4
+) (
+    input  logic            clk,
+    input  logic            rst,
+
+    input  logic            abort_valid,
+    input  logic            abort_epoch,
+    input  logic [31:0]     abort_touched,
+    input  logic [1:0][31:0] touched_by_epoch,
+    input  logic [1:0]      pending,
+    input  logic [1:0][3:0] passed,
+    input  logic            granted,
+
+    output logic            pause,
+    output logic [31:0]     dirty,
+    output logic            clear_write,
+    output logic [9:0]      clear_address,
+
+    output logic            bank_clear_done,
+    output logic            clear_done,
+    output logic            block_cleared,
+    output logic            bank_idle
+);
+
+    typedef enum logic [2:0] {FULL, LANDING, IDLE, QUIET, BLOCK} state_t;
+
+    state_t     state;
+    logic [9:0] counter;
+    logic [4:0] block;
+    logic       older_epoch;
+    logic       outstanding;
+    logic [$clog2(QUIET_CYCLES+1)-1:0] quiet;
+
+    // Count cycles without a grant in flight
+    always_ff @(posedge clk) begin
+        if (rst || granted)                      quiet <= '0;
+        else if (quiet != $bits(quiet)'(QUIET_CYCLES)) quiet <= quiet + 1'b1;
+    end
+
+    assign bank_idle = quiet == $bits(quiet)'(QUIET_CYCLES);
+
+    // Mark the block clean with its last write
+    logic [31:0] cleared;
+
+    always_comb begin
+        cleared = '0;
+        if (state == BLOCK && counter == 10'd31) cleared[block] = 1'b1;
+    end
+
+    // Clear a block only where the older set's drain has passed every stripe it overlaps
+    logic [31:0] eligible;
+    logic [4:0]  first_eligible;
+
+    always_comb begin
+        for (int b = 0; b < 32; b++) begin
+            logic [3:0] last_stripe;
+            last_stripe = 4'((12 * b + 11) / 32);
+            eligible[b] = dirty[b] && (!pending[older_epoch] || passed[older_epoch] > last_stripe);
+        end
+        first_eligible = '0;
+        for (int b = 31; b >= 0; b--)
+            if (eligible[b]) first_eligible = 5'(b);
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state           <= FULL;
+            counter         <= '0;
+            block           <= '0;
+            dirty           <= '0;
+            older_epoch     <= 1'b0;
+            outstanding     <= 1'b0;
+            pause           <= 1'b1;
+            clear_write     <= 1'b0;
+            bank_clear_done <= 1'b0;
+            clear_done      <= 1'b0;
+            block_cleared   <= 1'b0;
+        end else begin
+            clear_done    <= 1'b0;
+            block_cleared <= 1'b0;
+            clear_write   <= 1'b0;
+
+            dirty <= (dirty & ~cleared) | (abort_valid ? abort_touched | touched_by_epoch[abort_epoch] : '0);
+            if (abort_valid) begin
+                older_epoch <= !abort_epoch;
+                outstanding <= 1'b1;
+            end
+
+            case (state)
+                // Zero every address of every bank after reset
+                FULL: begin
+                    clear_write   <= 1'b1;
+                    clear_address <= counter;
+                    counter       <= counter + 10'd1;
+                    if (counter == 10'd1023) begin
+                        state   <= LANDING;
+                        counter <= '0;
+                    end
+                end
+
+                // Let the last writes land before the sequencer may start
+                LANDING: begin
+                    counter <= counter + 10'd1;
+                    if (counter == 10'(LANDING_CYCLES)) begin
+                        state           <= IDLE;
+                        pause           <= 1'b0;
+                        bank_clear_done <= 1'b1;
+                    end
+                end
+
+                IDLE: begin
+                    if (|eligible && !abort_valid) begin
+                        state   <= QUIET;
+                        block   <= first_eligible;
+                        pause   <= 1'b1;
+                        counter <= '0;
+                    end else if (outstanding && dirty == '0 && !abort_valid) begin
+                        outstanding <= 1'b0;
+                        clear_done  <= 1'b1;
+                    end
+                end
+
+                // Wait until no request is left in any group pipeline
+                // Count from the pause itself, because a grant in the cycle that
+                // raised it is not yet visible to the idle counter.
+                QUIET: begin
+                    counter <= counter + 10'd1;
+                    if (counter == 10'(QUIET_CYCLES)) begin
+                        state   <= BLOCK;
+                        counter <= '0;
+                    end
+                end
+
+                // Write zero to the 32 addresses of the block in all banks
+                BLOCK: begin
+                    clear_write   <= 1'b1;
+                    clear_address <= {block, counter[4:0]};
+                    counter       <= counter + 10'd1;
+                    if (counter == 10'd31) begin
+                        state         <= IDLE;
+                        pause         <= 1'b0;
+                        block_cleared <= 1'b1;
+                    end
+                end
+
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,43 @@
+// Bank geometry
+
+package accum_pkg;
+
+    // Replace division by 12 and 10 with x * 683 >> 13 and z * 205 >> 11, exact for x < 384 and z < 320
+    // Write the products as sums of shifts, because a product operator is mapped onto a multiplier block.
+    function automatic logic [4:0] block_of(input logic [8:0] x);
+        logic [18:0] wide;
+        wide = 19'(x);
+        return 5'(((wide << 9) + (wide << 7) + (wide << 5) + (wide << 3) + (wide << 1) + wide) >> 13);
+    endfunction
+
+    function automatic logic [4:0] row_of(input logic [8:0] z);
+        logic [17:0] wide;
+        wide = 18'(z);
+        return 5'(((wide << 7) + (wide << 6) + (wide << 3) + (wide << 2) + wide) >> 11);
+    endfunction
+
+    function automatic logic [3:0] column_of(input logic [8:0] x);
+        logic [8:0] block;
+        block = 9'(block_of(x));
+        return 4'(x - (block << 3) - (block << 2));
+    endfunction
+
+    function automatic logic [2:0] bank_of(input logic [8:0] z);
+        logic [8:0] row;
+        row = 9'(row_of(z));
+        return 3'((z - (row << 3) - (row << 1)) >> 1);
+    endfunction
+
+    // Pick the first requester after the last one granted
+    function automatic logic [2:0] first_one(input logic [5:0] request);
+        for (int i = 0; i < 6; i++) if (request[i]) return 3'(i);
+        return 3'd0;
+    endfunction
+
+    function automatic logic [2:0] rotate_pick(input logic [5:0] request, input logic [2:0] last);
+        logic [5:0] after_last;
+        after_last = request & ~((6'd2 << last) - 6'd1);
+        return (after_last != 6'd0) ? first_one(after_last) : first_one(request);
+    endfunction
+
+endpackage
