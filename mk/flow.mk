@@ -1,6 +1,6 @@
 # FPGA build flow
 
-.PHONY: synth pack pnr bit pinplan pincheck
+.PHONY: synth pack pnr bit pinplan pincheck timing placement
 
 TOP := straiten_top
 RTL_LIST ?= rtl/files.f
@@ -64,8 +64,16 @@ $(ROUTED): | $(NETLIST)
 	@echo "pnr: running nextpnr-ecp5 with seed $(SEED) into $(PNR_DIR)"
 	rm -rf $(PNR_DIR).partial && mkdir -p $(PNR_DIR).partial
 	nextpnr-ecp5 $(PNR_OPTIONS) --json $(NETLIST) --threads $(THREADS) -q -l $(PNR_DIR).partial/pnr.log \
-		--report $(PNR_DIR).partial/report.json --textcfg $(PNR_DIR).partial/$(TOP).config
+		--report $(PNR_DIR).partial/report.json --textcfg $(PNR_DIR).partial/$(TOP).config \
+		--write $(PNR_DIR).partial/$(TOP)_routed.json
 	mv $(PNR_DIR).partial $(PNR_DIR)
+
+# Timing and placement of the routed run
+timing: $(ROUTED)
+	$(PYTHON) scripts/check_timing.py --report $(PNR_DIR)/report.json --log $(PNR_DIR)/pnr.log
+
+placement: $(ROUTED)
+	$(PYTHON) scripts/placement_png.py --out $(PNR_DIR)/placement.png $(PNR_DIR)/$(TOP)_routed.json
 
 # Bitstream
 BIT_OPTIONS := --compress
