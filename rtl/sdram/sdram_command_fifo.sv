@@ -1,0 +1,95 @@
+// Port command FIFO
+
+module sdram_command_fifo #(
+    parameter int WIDTH = 30,
+    parameter int ADDRESS_BITS = 4
+) (
+    input  logic             client_clk,
+    input  logic             client_hold,
+    input  logic             client_clear,
+    input  logic             client_valid,
+    output logic             client_ready,
+    input  logic [WIDTH-1:0] client_data,
+
+    input  logic             clk,
+    input  logic             clear,
+    output logic             available,
+    output logic [WIDTH-1:0] head,
+    input  logic             pop
+);
+
+    localparam int DEPTH = 1 << ADDRESS_BITS;
+
+    logic [WIDTH-1:0]      memory [DEPTH];
+    logic [ADDRESS_BITS:0] write_pointer;
+    logic [ADDRESS_BITS:0] write_gray;
+    logic [ADDRESS_BITS:0] read_seen;
+    logic [ADDRESS_BITS:0] read_pointer;
+    logic [ADDRESS_BITS:0] read_gray;
+    logic [ADDRESS_BITS:0] write_seen;
+    logic [ADDRESS_BITS:0] write_next;
+    logic [ADDRESS_BITS:0] read_next;
+    logic                  push;
+    logic                  room;
+    logic [ADDRESS_BITS:0] filled;
+
+    initial begin
+        write_pointer = '0;
+        room = 1'b1;
+        write_gray = '0;
+        read_pointer = '0;
+        read_gray = '0;
+    end
+
+    // Client side
+    assign client_ready = !client_hold && room;
+    assign push = client_valid && client_ready;
+    assign write_next = write_pointer + (ADDRESS_BITS+1)'(push);
+
+    // Work out the room for the next cycle
+    // The read pointer seen here only moves forward, so a flag from this cycle's view is safe one cycle later.
+    // Both outcomes of a push are prepared, to keep the push itself off the count.
+    assign filled = write_pointer - read_seen;
+
+    always_ff @(posedge client_clk) begin
+        room <= client_clear || (push ? filled < (ADDRESS_BITS+1)'(DEPTH - 1) : filled != (ADDRESS_BITS+1)'(DEPTH));
+    end
+
+    always_ff @(posedge client_clk) begin
+        if (push) memory[write_pointer[ADDRESS_BITS-1:0]] <= client_data;
+    end
+
+    always_ff @(posedge client_clk) begin
+        if (client_clear) begin
+            write_pointer <= '0;
+            write_gray <= '0;
+        end else begin
+            write_pointer <= write_next;
+            write_gray <= write_next ^ (write_next >> 1);
+        end
+    end
+
+    sdram_gray_sync #(.WIDTH(ADDRESS_BITS + 1)) read_to_client (
+        .clk(client_clk), .clear(client_clear), .gray(read_gray), .binary(read_seen)
+    );
+
+    // SDRAM side
+    assign available = (write_seen != read_pointer);
+    assign head = memory[read_pointer[ADDRESS_BITS-1:0]];
+    assign read_next = read_pointer + (ADDRESS_BITS+1)'(pop);
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            read_pointer <= '0;
+            read_gray <= '0;
+        end else begin
+            read_pointer <= read_next;
+            read_gray <= read_next ^ (read_next >> 1);
+        end
+    end
+
+    sdram_gray_sync #(.WIDTH(ADDRESS_BITS + 1)) write_to_sdram (
+        .clk(clk), .clear(clear), .gray(write_gray), .binary(write_seen)
+    );
+
+endmodule

@@ -1,0 +1,93 @@
+// SDRAM status registers
+
+module sdram_status #(
+    parameter int PORTS = 6,
+    parameter logic [7:0] BLOCK = 8'h04
+) (
+    input  logic                   clk,
+    input  logic                   init_done,
+    input  logic                   calibration_error,
+    input  logic [3:0]             read_latency,
+    input  logic [PORTS-1:0]       hold,
+    input  logic [31:0]            refresh_count,
+    input  logic [PORTS-1:0][31:0] command_count,
+
+    input  logic                   core_clk,
+    input  logic                   core_rst,
+    input  logic                   rb_valid,
+    input  logic                   rb_write,
+    input  logic [15:0]            rb_addr,
+    output logic                   rb_ready,
+    output logic [31:0]            rb_rdata
+);
+
+    localparam int WIDTH = 32 + 32 * PORTS + 16;
+
+    logic             request;
+    logic             request_seen;
+    logic             acknowledge;
+    logic             acknowledge_seen;
+    logic [WIDTH-1:0] snapshot;
+    logic [WIDTH-1:0] copy;
+    logic [15:0]      status_word;
+    logic [31:0]      refresh_copy;
+    logic [PORTS-1:0][31:0] count_copy;
+    logic             selected;
+    logic [7:0]       offset;
+    logic [7:0]       count_index;
+    logic [31:0]      read_value;
+
+    initial begin
+        request = 1'b0;
+        acknowledge = 1'b0;
+        snapshot = '0;
+    end
+
+    // Take a snapshot in the SDRAM domain on every new request
+    sdram_sync_bit request_to_sdram (.clk(clk), .in(request), .out(request_seen));
+
+    always_ff @(posedge clk) begin
+        if (request_seen != acknowledge) begin
+            snapshot <= {refresh_count, command_count,
+                {2'b00, hold, read_latency, 2'b00, calibration_error, init_done}};
+            acknowledge <= request_seen;
+        end
+    end
+
+    // Copy it in the core domain once it has settled
+    // The snapshot holds still from the acknowledge until the next request, so the copy is quasi-static.
+    sdram_sync_bit acknowledge_to_core (.clk(core_clk), .in(acknowledge), .out(acknowledge_seen));
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            request <= 1'b0;
+            copy <= '0;
+        end else if (acknowledge_seen == request) begin
+            copy <= snapshot;
+            request <= !request;
+        end
+    end
+
+    assign {refresh_copy, count_copy, status_word} = copy;
+
+    // Register bus
+    assign selected = rb_valid && rb_addr[15:8] == BLOCK;
+
+    assign offset = rb_addr[7:0];
+    assign count_index = (offset - 8'h10) >> 2;
+    assign read_value = offset == 8'h00 ? {16'h0000, status_word}
+        : offset == 8'h04 ? refresh_copy
+        : (offset >= 8'h10 && offset[1:0] == 2'b00 && count_index < 8'(PORTS)) ? count_copy[count_index[2:0]]
+        : '0;
+
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            rb_ready <= 1'b0;
+            rb_rdata <= '0;
+        end else begin
+            rb_ready <= selected && !rb_ready;
+            rb_rdata <= (selected && !rb_ready && !rb_write) ? read_value : '0;
+        end
+    end
+
+endmodule
