@@ -242,6 +242,10 @@ module publish_checker #(
       end
     end
 
+    // Skip the bad marks written to every header after a board reset, which carry number and sequence zero
+    if (status == 2 && number == 0 && words[3] == 0)
+      return;
+
     // Raw PA header with a final status
     if (expected_kind == 2 && (status == 1 || status == 2)) begin
       pa_judged++;

@@ -23,6 +23,7 @@ module sdram_controller #(
     output logic        video_rd_valid,
     output logic [31:0] video_rd_data,
     output logic        video_port_lost,
+    output logic        video_port_idle,
 
     // Port 1, PA raw write
     input  logic        raw_cmd_valid,
@@ -34,6 +35,7 @@ module sdram_controller #(
     output logic        raw_wr_ready,
     input  logic [31:0] raw_wr_data,
     output logic        raw_port_lost,
+    output logic        raw_port_idle,
 
     // Port 2, drain write
     input  logic        drain_cmd_valid,
@@ -45,6 +47,7 @@ module sdram_controller #(
     output logic        drain_wr_ready,
     input  logic [31:0] drain_wr_data,
     output logic        drain_port_lost,
+    output logic        drain_port_idle,
 
     // Port 3, overlay converter raw read
     input  logic        convert_cmd_valid,
@@ -55,6 +58,7 @@ module sdram_controller #(
     output logic        convert_rd_valid,
     output logic [31:0] convert_rd_data,
     output logic        convert_port_lost,
+    output logic        convert_port_idle,
 
     // Port 4, overlay write
     input  logic        overlay_cmd_valid,
@@ -66,6 +70,7 @@ module sdram_controller #(
     output logic        overlay_wr_ready,
     input  logic [31:0] overlay_wr_data,
     output logic        overlay_port_lost,
+    output logic        overlay_port_idle,
 
     // Port 5, host DMA read
     input  logic        host_cmd_valid,
@@ -76,6 +81,7 @@ module sdram_controller #(
     output logic        host_rd_valid,
     output logic [31:0] host_rd_data,
     output logic        host_port_lost,
+    output logic        host_port_idle,
 
     // Register bus
     input  logic        rb_valid,
@@ -110,6 +116,7 @@ module sdram_controller #(
     logic [5:0][31:0] rd_data;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [5:0]       port_lost;
+    logic [5:0]       port_idle;
 
     logic        cke;
     logic        cs_n;
@@ -130,6 +137,7 @@ module sdram_controller #(
     assign cmd_len[0] = video_cmd_len;
     assign video_cmd_ready = cmd_ready[0];
     assign video_port_lost = port_lost[0];
+    assign video_port_idle = port_idle[0];
     assign wr_valid[0] = 1'b0;
     assign wr_data[0] = '0;
     assign video_rd_valid = rd_valid[0];
@@ -141,6 +149,7 @@ module sdram_controller #(
     assign cmd_len[1] = raw_cmd_len;
     assign raw_cmd_ready = cmd_ready[1];
     assign raw_port_lost = port_lost[1];
+    assign raw_port_idle = port_idle[1];
     assign wr_valid[1] = raw_wr_valid;
     assign wr_data[1] = raw_wr_data;
     assign raw_wr_ready = wr_ready[1];
@@ -151,6 +160,7 @@ module sdram_controller #(
     assign cmd_len[2] = drain_cmd_len;
     assign drain_cmd_ready = cmd_ready[2];
     assign drain_port_lost = port_lost[2];
+    assign drain_port_idle = port_idle[2];
     assign wr_valid[2] = drain_wr_valid;
     assign wr_data[2] = drain_wr_data;
     assign drain_wr_ready = wr_ready[2];
@@ -161,6 +171,7 @@ module sdram_controller #(
     assign cmd_len[3] = convert_cmd_len;
     assign convert_cmd_ready = cmd_ready[3];
     assign convert_port_lost = port_lost[3];
+    assign convert_port_idle = port_idle[3];
     assign wr_valid[3] = 1'b0;
     assign wr_data[3] = '0;
     assign convert_rd_valid = rd_valid[3];
@@ -172,6 +183,7 @@ module sdram_controller #(
     assign cmd_len[4] = overlay_cmd_len;
     assign overlay_cmd_ready = cmd_ready[4];
     assign overlay_port_lost = port_lost[4];
+    assign overlay_port_idle = port_idle[4];
     assign wr_valid[4] = overlay_wr_valid;
     assign wr_data[4] = overlay_wr_data;
     assign overlay_wr_ready = wr_ready[4];
@@ -182,6 +194,7 @@ module sdram_controller #(
     assign cmd_len[5] = host_cmd_len;
     assign host_cmd_ready = cmd_ready[5];
     assign host_port_lost = port_lost[5];
+    assign host_port_idle = port_idle[5];
     assign wr_valid[5] = 1'b0;
     assign wr_data[5] = '0;
     assign host_rd_valid = rd_valid[5];
@@ -192,7 +205,7 @@ module sdram_controller #(
         .core_clk(core_clk), .core_rst(core_rst), .usb_clk(usb_clk), .usb_rst(usb_rst),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_write(cmd_write), .cmd_addr(cmd_addr),
         .cmd_len(cmd_len), .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_data(wr_data),
-        .rd_valid(rd_valid), .rd_data(rd_data), .port_lost(port_lost),
+        .rd_valid(rd_valid), .rd_data(rd_data), .port_lost(port_lost), .port_idle(port_idle),
         .rb_valid(rb_valid), .rb_write(rb_write), .rb_addr(rb_addr), .rb_ready(rb_ready),
         .rb_rdata(rb_rdata),
         .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n), .ba(ba), .a(a),

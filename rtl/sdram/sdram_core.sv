@@ -24,6 +24,7 @@ module sdram_core #(
     output logic [5:0]       rd_valid,
     output logic [5:0][31:0] rd_data,
     output logic [5:0]       port_lost,
+    output logic [5:0]       port_idle,
 
     input  logic            rb_valid,
     input  logic            rb_write,
@@ -100,7 +101,7 @@ module sdram_core #(
             .cmd_valid(cmd_valid[p]), .cmd_ready(cmd_ready[p]), .cmd_write(cmd_write[p]),
             .cmd_addr(cmd_addr[p]), .cmd_len(cmd_len[p]),
             .wr_valid(wr_valid[p]), .wr_ready(wr_ready[p]), .wr_data(wr_data[p]),
-            .rd_valid(rd_valid[p]), .rd_data(rd_data[p]), .port_lost(port_lost[p]),
+            .rd_valid(rd_valid[p]), .rd_data(rd_data[p]), .port_lost(port_lost[p]), .port_idle(port_idle[p]),
             .clk(clk), .rst(rst), .hold(hold[p]), .ready(ready[p]),
             .address(address[p]), .length(length[p]), .grant(grant[p]),
             .fetch(fetch[p]), .fetch_data(fetch_data[p]),

@@ -19,6 +19,7 @@ module sdram_port #(
     output logic        rd_valid,
     output logic [31:0] rd_data,
     output logic        port_lost,
+    output logic        port_idle,
 
     input  logic        clk,
     input  logic        rst,
@@ -62,10 +63,14 @@ module sdram_port #(
 
     assign port_lost = client_hold;
 
+    logic commands_empty;
+    logic data_empty;
+
     // Commands
     sdram_command_fifo #(.WIDTH(30), .ADDRESS_BITS(4)) commands (
         .client_clk(client_clk), .client_hold(client_hold), .client_clear(client_clear),
         .client_valid(cmd_valid), .client_ready(cmd_ready), .client_data({cmd_len, cmd_addr}),
+        .client_empty(commands_empty),
         .clk(clk), .clear(clear), .available(available), .head(head_word), .pop(granted)
     );
 
@@ -85,6 +90,7 @@ module sdram_port #(
         sdram_write_fifo #(.ADDRESS_BITS(9)) data_fifo (
             .client_clk(client_clk), .client_hold(client_hold), .client_clear(client_clear),
             .client_valid(wr_valid), .client_ready(wr_ready), .client_data(wr_data),
+            .client_empty(data_empty),
             .clk(clk), .clear(clear), .unclaimed(space), .claim(granted), .claim_words(words),
             .fetch(fetch), .data(fetch_data)
         );
@@ -101,6 +107,24 @@ module sdram_port #(
 
         assign wr_ready = 1'b0;
         assign fetch_data = '0;
+        assign data_empty = 1'b1;
+    end
+
+    // Report the port idle after both FIFOs have looked empty for IDLE_CYCLES client cycles
+    // The words leave the write FIFO a few SDRAM cycles before they reach the pins, so the extra client cycles
+    // cover that pipeline as well as the pointer synchronizer.
+    logic [2:0] idle_count;
+
+    always_ff @(posedge client_clk) begin
+        if (client_hold || !commands_empty || !data_empty || (cmd_valid && cmd_ready) || (wr_valid && wr_ready)) begin
+            idle_count <= '0;
+            port_idle <= 1'b0;
+        end else if (idle_count != 3'd4) begin
+            idle_count <= idle_count + 1'b1;
+            port_idle <= 1'b0;
+        end else begin
+            port_idle <= 1'b1;
+        end
     end
 
     // Offer the head command once its data or its room is complete

@@ -8,6 +8,7 @@ module sdram_write_fifo #(
     input  logic                  client_clear,
     input  logic                  client_valid,
     output logic                  client_ready,
+    output logic                  client_empty,
     input  logic [31:0]           client_data,
 
     input  logic                  clk,
@@ -73,6 +74,11 @@ module sdram_write_fifo #(
             write_pointer <= write_next;
             write_gray <= write_next ^ (write_next >> 1);
         end
+    end
+
+    // Report empty only from the pointer seen on this side, which lags the SDRAM side
+    always_ff @(posedge client_clk) begin
+        client_empty <= client_clear || (write_pointer == read_seen && !push);
     end
 
     sdram_gray_sync #(.WIDTH(ADDRESS_BITS + 1)) read_to_client (

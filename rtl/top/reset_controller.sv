@@ -23,6 +23,7 @@ module reset_controller #(
     input  logic       usb_clock,
     output logic       link_reset,
     output logic [CORE_COPIES-1:0] core_reset,
+    output logic       core_board_reset,
     output logic       sdram_reset,
     output logic       pixel_reset,
     output logic       usb_reset,
@@ -118,7 +119,10 @@ module reset_controller #(
     logic pixel_hold;
     logic usb_hold;
 
+    logic board_hold;
+
     initial begin
+        board_hold = 1'b1;
         link_hold = 1'b1;
         core_hold = 1'b1;
         sdram_hold = 1'b1;
@@ -133,12 +137,14 @@ module reset_controller #(
         sdram_hold <= board_reset || software_active[SDRAM] || !pll_good[1];
         pixel_hold <= board_reset || software_active[PIXEL] || !pll_good[2];
         usb_hold <= board_reset;
+        board_hold <= board_reset;
         usb_device_reset_n <= !board_reset;
     end
 
     // Release each domain in its own clock
     domain_reset_sync link_sync (.clock(link_clock), .reset_request(link_hold), .reset(link_reset));
     domain_reset_sync #(.COPIES(CORE_COPIES)) core_sync (.clock(core_clock), .reset_request(core_hold), .reset(core_reset));
+    domain_reset_sync core_board_sync (.clock(core_clock), .reset_request(board_hold), .reset(core_board_reset));
     domain_reset_sync sdram_sync (.clock(sdram_clock), .reset_request(sdram_hold), .reset(sdram_reset));
     domain_reset_sync pixel_sync (.clock(pixel_clock), .reset_request(pixel_hold), .reset(pixel_reset));
     domain_reset_sync usb_sync (.clock(usb_clock), .reset_request(usb_hold), .reset(usb_reset));

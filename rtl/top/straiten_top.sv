@@ -1,7 +1,7 @@
 // Straiten compounding engine
 
 module straiten_top #(
-    parameter int SDRAM_CLOCK_PHASE = 180,
+    parameter int SDRAM_CLOCK_PHASE = 144,
     parameter int POWER_ON_CYCLES = 1024
 ) (
     input  logic        link_clk_p,
@@ -52,8 +52,9 @@ module straiten_top #(
     localparam int SEQUENCER = 2;
     localparam int DRAIN = 3;
     localparam int SDRAM = 4;
+    localparam int PA = 6;
     localparam int BLOCKS = 7;
-    localparam logic [BLOCKS-1:0] PRESENT = 7'b001_1111;
+    localparam logic [BLOCKS-1:0] PRESENT = 7'b101_1111;
 
     // Clocks
     logic core_clk;
@@ -115,6 +116,7 @@ module straiten_top #(
     localparam int CORE_COPIES = CORE_SDRAM + 1;
 
     logic [CORE_COPIES-1:0] core_reset;
+    logic                   core_board_reset;
     logic                   link_reset;
     logic                   sdram_reset;
     logic                   pixel_reset;
@@ -143,6 +145,7 @@ module straiten_top #(
         .usb_clock(usb_clk),
         .link_reset(link_reset),
         .core_reset(core_reset),
+        .core_board_reset(core_board_reset),
         .sdram_reset(sdram_reset),
         .pixel_reset(pixel_reset),
         .usb_reset(usb_reset),
@@ -191,9 +194,9 @@ module straiten_top #(
         .timeout_count(bus_timeout_count)
     );
 
-    // Blocks that are not built answer through the decode
-    assign rb_ready[BLOCKS-1:SDRAM+1] = '0;
-    assign rb_rdata[BLOCKS-1:SDRAM+1] = '0;
+    // Video is not built and answers through the decode
+    assign rb_ready[5] = 1'b0;
+    assign rb_rdata[5] = '0;
 
     // Host bridge
     logic [15:0] dma_unsupported_count;
@@ -287,22 +290,22 @@ module straiten_top #(
     // Sequencer to lanes
     logic [LANES-1:0]        lw_valid;
     logic [LANES-1:0]        lw_side;
-    logic [LANES-1:0]        lw_last;
-    logic [LANES-1:0][63:0]  lw_data;
+    logic                    lw_last;
+    logic [63:0]             lw_data;
     logic [LANES-1:0]        lw_space_left;
     logic [LANES-1:0]        lw_space_right;
     logic [LANES-1:0]        sc_valid;
     logic [LANES-1:0]        sc_ready;
-    logic [LANES-1:0]        sc_epoch;
-    logic [LANES-1:0][3:0]   sc_angle;
-    logic [LANES-1:0][7:0]   sc_u;
-    logic [LANES-1:0][15:0]  sc_cos;
-    logic [LANES-1:0][15:0]  sc_sin;
-    logic [LANES-1:0][8:0]   sc_weight;
-    logic [LANES-1:0][15:0]  sc_pitch;
-    logic [LANES-1:0][80:0]  sc_left;
-    logic [LANES-1:0][80:0]  sc_right;
-    logic [LANES-1:0]        lane_flush;
+    logic                    sc_epoch;
+    logic [3:0]              sc_angle;
+    logic [7:0]              sc_u;
+    logic [15:0]             sc_cos;
+    logic [15:0]             sc_sin;
+    logic [8:0]              sc_weight;
+    logic [15:0]             sc_pitch;
+    logic [80:0]             sc_left;
+    logic [80:0]             sc_right;
+    logic                    lane_flush;
     logic [LANES-1:0]        lane_error;
 
     // Lanes to accumulation banks
@@ -315,31 +318,71 @@ module straiten_top #(
     logic [LANES-1:0][8:0]   rq_z;
     logic [LANES-1:0][12:0]  rq_q;
 
-    // Set control between sequencer, banks and drain (provisional)
+    // Set protocol between sequencer, banks and drain
     logic                    set_start;
     logic                    set_epoch;
-    logic [15:0]             set_number;
-    logic [3:0]              set_angles;
-    logic [7:0]              set_lines;
-    logic                    set_config;
-    logic [15:0]             set_gain;
-    logic [11:0]             stripe_release;
-    logic                    set_abort;
-    logic [LANES-1:0]        strip_complete;
-    logic                    drain_done;
+    logic                    strip_done;
+    logic [2:0]              strip_done_lane;
+    logic                    strip_done_epoch;
+    logic                    release_error;
+    logic [31:0]             touched;
+    logic                    lane_held;
+    logic [1:0]              epoch_pending;
+    logic                    clear_done;
+    logic                    dc_valid;
+    logic                    dc_ready;
+    logic                    dc_abort;
+    logic                    dc_epoch;
+    logic [3:0]              dc_stripe;
+    logic [15:0]             dc_set;
+    logic [3:0]              dc_angles;
+    logic                    dc_config;
+    logic [7:0]              dc_lines;
+    logic [15:0]             dc_gain;
+    logic [31:0]             dc_touched;
 
-    // Drain to accumulation banks (provisional)
-    logic                    drain_valid;
-    logic                    drain_ready;
-    logic [8:0]              drain_x;
-    logic [8:0]              drain_z;
-    logic                    drain_data_valid;
-    logic [71:0]             drain_data;
-    logic [3:0]              drain_stripe;
+    // Drain to accumulation banks
+    logic                    dr_valid;
+    logic                    dr_ready;
+    logic [8:0]              dr_x;
+    logic [8:0]              dr_z;
+    logic                    dr_epoch;
+    logic                    dr_stripe_last;
+    logic                    dr_data_valid;
+    logic [3:0][17:0]        dr_data;
+    logic                    abort_valid;
+    logic                    abort_epoch;
+    logic [31:0]             abort_touched;
+    logic                    block_cleared;
+    logic                    bank_idle;
+    logic                    clear_running;
+
+    // PA raw port of the SDRAM controller
+    logic        raw_cmd_valid;
+    logic        raw_cmd_ready;
+    logic        raw_cmd_write;
+    logic [23:0] raw_cmd_addr;
+    logic [5:0]  raw_cmd_len;
+    logic        raw_wr_valid;
+    logic        raw_wr_ready;
+    logic [31:0] raw_wr_data;
+    logic        raw_port_lost;
+    logic        raw_port_idle;
+
+    // PA publish, read by the overlay converter once it is built
+    logic        raw_publish;
+    logic [6:0]  raw_publish_slot;
+    logic [15:0] raw_publish_frame;
+    logic        raw_publish_config;
+    logic [31:0] raw_publish_sequence;
+    logic [1:0][7:0]  pa_first;
+    logic [1:0][15:0] pa_pitch;
+    logic        pa_counters_clear;
 
     set_sequencer sequencer (
         .clk(core_clk),
         .rst(core_reset[CORE_SEQUENCER]),
+        .board_rst(core_board_reset),
         .line_valid(line_valid),
         .line_ready(line_ready),
         .line_data(line_data),
@@ -365,24 +408,57 @@ module straiten_top #(
         .sc_right(sc_right),
         .lane_flush(lane_flush),
         .lane_error(lane_error),
-        .strip_complete(strip_complete),
         .set_start(set_start),
         .set_epoch(set_epoch),
-        .set_number(set_number),
-        .set_angles(set_angles),
-        .set_lines(set_lines),
-        .set_config(set_config),
-        .set_gain(set_gain),
-        .stripe_release(stripe_release),
-        .set_abort(set_abort),
-        .drain_done(drain_done),
+        .strip_done(strip_done),
+        .strip_done_lane(strip_done_lane),
+        .strip_done_epoch(strip_done_epoch),
+        .release_error(release_error),
+        .touched(touched),
+        .epoch_pending(epoch_pending),
+        .request_held(lane_held),
+        .dc_valid(dc_valid),
+        .dc_ready(dc_ready),
+        .dc_abort(dc_abort),
+        .dc_epoch(dc_epoch),
+        .dc_stripe(dc_stripe),
+        .dc_set(dc_set),
+        .dc_angles(dc_angles),
+        .dc_config(dc_config),
+        .dc_lines(dc_lines),
+        .dc_gain(dc_gain),
+        .dc_touched(dc_touched),
+        .clear_done(clear_done),
         .bank_clear_done(bank_clear_done),
+        .raw_cmd_valid(raw_cmd_valid),
+        .raw_cmd_ready(raw_cmd_ready),
+        .raw_cmd_write(raw_cmd_write),
+        .raw_cmd_addr(raw_cmd_addr),
+        .raw_cmd_len(raw_cmd_len),
+        .raw_wr_valid(raw_wr_valid),
+        .raw_wr_ready(raw_wr_ready),
+        .raw_wr_data(raw_wr_data),
+        .raw_port_lost(raw_port_lost),
+        .raw_publish(raw_publish),
+        .raw_publish_slot(raw_publish_slot),
+        .raw_publish_frame(raw_publish_frame),
+        .raw_publish_config(raw_publish_config),
+        .raw_publish_sequence(raw_publish_sequence),
+        .pa_first(pa_first),
+        .pa_pitch(pa_pitch),
+        .overlay_buffer(2'd3),
+        .overlay_publish_count(32'd0),
+        .conversions_cancelled(32'd0),
+        .pa_counters_clear(pa_counters_clear),
         .rb_valid(rb_valid[SEQUENCER]),
+        .rb_pa_valid(rb_valid[PA]),
         .rb_write(rb_write),
         .rb_addr(rb_addr),
         .rb_wdata(rb_wdata),
         .rb_ready(rb_ready[SEQUENCER]),
-        .rb_rdata(rb_rdata[SEQUENCER])
+        .rb_rdata(rb_rdata[SEQUENCER]),
+        .rb_pa_ready(rb_ready[PA]),
+        .rb_pa_rdata(rb_rdata[PA])
     );
 
     for (genvar n = 0; n < LANES; n++) begin : lanes
@@ -391,22 +467,22 @@ module straiten_top #(
             .rst(core_reset[CORE_LANES + n]),
             .lw_valid(lw_valid[n]),
             .lw_side(lw_side[n]),
-            .lw_last(lw_last[n]),
-            .lw_data(lw_data[n]),
+            .lw_last(lw_last),
+            .lw_data(lw_data),
             .lw_space_left(lw_space_left[n]),
             .lw_space_right(lw_space_right[n]),
             .sc_valid(sc_valid[n]),
             .sc_ready(sc_ready[n]),
-            .sc_epoch(sc_epoch[n]),
-            .sc_angle(sc_angle[n]),
-            .sc_u(sc_u[n]),
-            .sc_cos(sc_cos[n]),
-            .sc_sin(sc_sin[n]),
-            .sc_weight(sc_weight[n]),
-            .sc_pitch(sc_pitch[n]),
-            .sc_left(sc_left[n]),
-            .sc_right(sc_right[n]),
-            .lane_flush(lane_flush[n]),
+            .sc_epoch(sc_epoch),
+            .sc_angle(sc_angle),
+            .sc_u(sc_u),
+            .sc_cos(sc_cos),
+            .sc_sin(sc_sin),
+            .sc_weight(sc_weight),
+            .sc_pitch(sc_pitch),
+            .sc_left(sc_left),
+            .sc_right(sc_right),
+            .lane_flush(lane_flush),
             .lane_error(lane_error[n]),
             .rq_valid(rq_valid[n]),
             .rq_credit(rq_credit[n]),
@@ -430,18 +506,32 @@ module straiten_top #(
         .rq_x(rq_x),
         .rq_z(rq_z),
         .rq_q(rq_q),
-        .strip_complete(strip_complete),
         .set_start(set_start),
         .set_epoch(set_epoch),
-        .set_abort(set_abort),
-        .drain_valid(drain_valid),
-        .drain_ready(drain_ready),
-        .drain_x(drain_x),
-        .drain_z(drain_z),
-        .drain_data_valid(drain_data_valid),
-        .drain_data(drain_data),
-        .drain_stripe(drain_stripe),
-        .bank_clear_done(bank_clear_done)
+        .lane_flush(lane_flush),
+        .strip_done(strip_done),
+        .strip_done_lane(strip_done_lane),
+        .strip_done_epoch(strip_done_epoch),
+        .release_error(release_error),
+        .touched(touched),
+        .lane_held(lane_held),
+        .epoch_pending(epoch_pending),
+        .dr_valid(dr_valid),
+        .dr_ready(dr_ready),
+        .dr_x(dr_x),
+        .dr_z(dr_z),
+        .dr_epoch(dr_epoch),
+        .dr_stripe_last(dr_stripe_last),
+        .dr_data_valid(dr_data_valid),
+        .dr_data(dr_data),
+        .abort_valid(abort_valid),
+        .abort_epoch(abort_epoch),
+        .abort_touched(abort_touched),
+        .clear_done(clear_done),
+        .bank_clear_done(bank_clear_done),
+        .block_cleared(block_cleared),
+        .bank_idle(bank_idle),
+        .clear_running(clear_running)
     );
 
     // Drain port of the SDRAM controller
@@ -454,27 +544,49 @@ module straiten_top #(
     logic        drain_wr_ready;
     logic [31:0] drain_wr_data;
     logic        drain_port_lost;
+    logic        drain_port_idle;
+
+    // Publish notices between the drain and the pixel domain
+    logic        cine_notice_request;
+    logic        cine_notice_acknowledge;
+    logic [8:0]  cine_notice_slot;
+    logic [31:0] cine_notice_sequence;
+    logic        video_held_request;
+    logic        video_held_acknowledge;
+    logic [8:0]  video_held_slot;
+    logic [31:0] video_held_sequence;
+    logic [8:0]  video_shown_slot;
+    logic [8:0]  drain_shown_slot;
+    logic        vsync_tick;
+    logic [8:0]  pixel_shown_slot;
 
     drain_unit drain (
         .clk(core_clk),
         .rst(core_reset[CORE_DRAIN]),
-        .set_start(set_start),
-        .set_epoch(set_epoch),
-        .set_number(set_number),
-        .set_angles(set_angles),
-        .set_lines(set_lines),
-        .set_config(set_config),
-        .set_gain(set_gain),
-        .stripe_release(stripe_release),
-        .set_abort(set_abort),
-        .drain_done(drain_done),
-        .drain_valid(drain_valid),
-        .drain_ready(drain_ready),
-        .drain_x(drain_x),
-        .drain_z(drain_z),
-        .drain_data_valid(drain_data_valid),
-        .drain_data(drain_data),
-        .drain_stripe(drain_stripe),
+        .board_rst(core_board_reset),
+        .dc_valid(dc_valid),
+        .dc_ready(dc_ready),
+        .dc_abort(dc_abort),
+        .dc_epoch(dc_epoch),
+        .dc_stripe(dc_stripe),
+        .dc_set(dc_set),
+        .dc_angles(dc_angles),
+        .dc_config(dc_config),
+        .dc_lines(dc_lines),
+        .dc_touched(dc_touched),
+        .dc_gain(dc_gain),
+        .dr_valid(dr_valid),
+        .dr_ready(dr_ready),
+        .dr_x(dr_x),
+        .dr_z(dr_z),
+        .dr_epoch(dr_epoch),
+        .dr_stripe_last(dr_stripe_last),
+        .dr_data_valid(dr_data_valid),
+        .dr_data(dr_data),
+        .abort_valid(abort_valid),
+        .abort_epoch(abort_epoch),
+        .abort_touched(abort_touched),
+        .block_cleared(block_cleared),
         .cmd_valid(drain_cmd_valid),
         .cmd_ready(drain_cmd_ready),
         .cmd_write(drain_cmd_write),
@@ -484,6 +596,17 @@ module straiten_top #(
         .wr_ready(drain_wr_ready),
         .wr_data(drain_wr_data),
         .port_lost(drain_port_lost),
+        .port_idle(drain_port_idle),
+        .cine_notice_request(cine_notice_request),
+        .cine_notice_acknowledge(cine_notice_acknowledge),
+        .cine_notice_slot(cine_notice_slot),
+        .cine_notice_sequence(cine_notice_sequence),
+        .video_held_request(video_held_request),
+        .video_held_acknowledge(video_held_acknowledge),
+        .video_held_slot(video_held_slot),
+        .video_held_sequence(video_held_sequence),
+        .video_shown_slot(video_shown_slot),
+        .shown_slot(drain_shown_slot),
         .rb_valid(rb_valid[DRAIN]),
         .rb_write(rb_write),
         .rb_addr(rb_addr),
@@ -492,25 +615,42 @@ module straiten_top #(
         .rb_rdata(rb_rdata[DRAIN])
     );
 
+    video_notice notices (
+        .pixel_clk(pixel_clk),
+        .pixel_rst(pixel_reset),
+        .cine_notice_request(cine_notice_request),
+        .cine_notice_acknowledge(cine_notice_acknowledge),
+        .cine_notice_slot(cine_notice_slot),
+        .cine_notice_sequence(cine_notice_sequence),
+        .video_held_request(video_held_request),
+        .video_held_acknowledge(video_held_acknowledge),
+        .video_held_slot(video_held_slot),
+        .video_held_sequence(video_held_sequence),
+        .video_shown_slot(video_shown_slot),
+        .vsync_tick(vsync_tick),
+        .shown_slot(pixel_shown_slot)
+    );
+
     // Ports of the units that are not built, held idle
     logic        unused_video_cmd_ready;
     logic        unused_video_rd_valid;
     logic [31:0] unused_video_rd_data;
     logic        unused_video_port_lost;
-    logic        unused_raw_cmd_ready;
-    logic        unused_raw_wr_ready;
-    logic        unused_raw_port_lost;
+    logic        unused_video_port_idle;
     logic        unused_convert_cmd_ready;
     logic        unused_convert_rd_valid;
     logic [31:0] unused_convert_rd_data;
     logic        unused_convert_port_lost;
+    logic        unused_convert_port_idle;
     logic        unused_overlay_cmd_ready;
     logic        unused_overlay_wr_ready;
     logic        unused_overlay_port_lost;
+    logic        unused_overlay_port_idle;
     logic        unused_host_cmd_ready;
     logic        unused_host_rd_valid;
     logic [31:0] unused_host_rd_data;
     logic        unused_host_port_lost;
+    logic        unused_host_port_idle;
 
     sdram_controller sdram (
         .clk(sdram_clock),
@@ -531,16 +671,18 @@ module straiten_top #(
         .video_rd_valid(unused_video_rd_valid),
         .video_rd_data(unused_video_rd_data),
         .video_port_lost(unused_video_port_lost),
+        .video_port_idle(unused_video_port_idle),
 
-        .raw_cmd_valid(1'b0),
-        .raw_cmd_ready(unused_raw_cmd_ready),
-        .raw_cmd_write(1'b0),
-        .raw_cmd_addr(24'd0),
-        .raw_cmd_len(6'd0),
-        .raw_wr_valid(1'b0),
-        .raw_wr_ready(unused_raw_wr_ready),
-        .raw_wr_data(32'd0),
-        .raw_port_lost(unused_raw_port_lost),
+        .raw_cmd_valid(raw_cmd_valid),
+        .raw_cmd_ready(raw_cmd_ready),
+        .raw_cmd_write(raw_cmd_write),
+        .raw_cmd_addr(raw_cmd_addr),
+        .raw_cmd_len(raw_cmd_len),
+        .raw_wr_valid(raw_wr_valid),
+        .raw_wr_ready(raw_wr_ready),
+        .raw_wr_data(raw_wr_data),
+        .raw_port_lost(raw_port_lost),
+        .raw_port_idle(raw_port_idle),
 
         .drain_cmd_valid(drain_cmd_valid),
         .drain_cmd_ready(drain_cmd_ready),
@@ -551,6 +693,7 @@ module straiten_top #(
         .drain_wr_ready(drain_wr_ready),
         .drain_wr_data(drain_wr_data),
         .drain_port_lost(drain_port_lost),
+        .drain_port_idle(drain_port_idle),
 
         .convert_cmd_valid(1'b0),
         .convert_cmd_ready(unused_convert_cmd_ready),
@@ -560,6 +703,7 @@ module straiten_top #(
         .convert_rd_valid(unused_convert_rd_valid),
         .convert_rd_data(unused_convert_rd_data),
         .convert_port_lost(unused_convert_port_lost),
+        .convert_port_idle(unused_convert_port_idle),
 
         .overlay_cmd_valid(1'b0),
         .overlay_cmd_ready(unused_overlay_cmd_ready),
@@ -570,6 +714,7 @@ module straiten_top #(
         .overlay_wr_ready(unused_overlay_wr_ready),
         .overlay_wr_data(32'd0),
         .overlay_port_lost(unused_overlay_port_lost),
+        .overlay_port_idle(unused_overlay_port_idle),
 
         .host_cmd_valid(1'b0),
         .host_cmd_ready(unused_host_cmd_ready),
@@ -579,6 +724,7 @@ module straiten_top #(
         .host_rd_valid(unused_host_rd_valid),
         .host_rd_data(unused_host_rd_data),
         .host_port_lost(unused_host_port_lost),
+        .host_port_idle(unused_host_port_idle),
 
         .rb_valid(rb_valid[SDRAM]),
         .rb_write(rb_write),
