@@ -1,0 +1,975 @@
+// Set sequencer
+
+module set_sequencer (
+    input  logic              clk,
+    input  logic              rst,
+    input  logic              board_rst,
+
+    // Line FIFO read side
+    input  logic              line_valid,
+    output logic              line_ready,
+    input  logic [63:0]       line_data,
+    input  logic              line_first,
+    input  logic              line_last,
+    input  logic              link_up,
+
+    // Line writes to the lanes
+    output logic [5:0]        lw_valid,
+    output logic [5:0]        lw_side,
+    output logic              lw_last,
+    output logic [63:0]       lw_data,
+    input  logic [5:0]        lw_space_left,
+    input  logic [5:0]        lw_space_right,
+
+    // Strip commands, fields shared by the six lanes
+    output logic [5:0]        sc_valid,
+    input  logic [5:0]        sc_ready,
+    output logic              sc_epoch,
+    output logic [3:0]        sc_angle,
+    output logic [7:0]        sc_u,
+    output logic [15:0]       sc_cos,
+    output logic [15:0]       sc_sin,
+    output logic [8:0]        sc_weight,
+    output logic [15:0]       sc_pitch,
+    output logic [80:0]       sc_left,
+    output logic [80:0]       sc_right,
+    output logic              lane_flush,
+    input  logic [5:0]        lane_error,
+
+    // Arbiter
+    output logic              set_start,
+    output logic              set_epoch,
+    input  logic              strip_done,
+    input  logic [2:0]        strip_done_lane,
+    input  logic              strip_done_epoch,
+    input  logic              release_error,
+    input  logic [31:0]       touched,
+    input  logic [1:0]        epoch_pending,
+    input  logic              request_held,
+
+    // Drain command channel
+    output logic              dc_valid,
+    input  logic              dc_ready,
+    output logic              dc_abort,
+    output logic              dc_epoch,
+    output logic [3:0]        dc_stripe,
+    output logic [15:0]       dc_set,
+    output logic [3:0]        dc_angles,
+    output logic              dc_config,
+    output logic [7:0]        dc_lines,
+    output logic [15:0]       dc_gain,
+    output logic [31:0]       dc_touched,
+    input  logic              clear_done,
+    input  logic              bank_clear_done,
+
+    // SDRAM port 1, raw PA writes
+    output logic              raw_cmd_valid,
+    input  logic              raw_cmd_ready,
+    output logic              raw_cmd_write,
+    output logic [23:0]       raw_cmd_addr,
+    output logic [5:0]        raw_cmd_len,
+    output logic              raw_wr_valid,
+    input  logic              raw_wr_ready,
+    output logic [31:0]       raw_wr_data,
+    input  logic              raw_port_lost,
+
+    // Raw publish notice and converter figures
+    output logic              raw_publish,
+    output logic [6:0]        raw_publish_slot,
+    output logic [15:0]       raw_publish_frame,
+    output logic              raw_publish_config,
+    output logic [31:0]       raw_publish_sequence,
+    output logic [1:0][7:0]   pa_first,
+    output logic [1:0][15:0]  pa_pitch,
+    input  logic [1:0]        overlay_buffer,
+    input  logic [31:0]       overlay_publish_count,
+    input  logic [31:0]       conversions_cancelled,
+    output logic              pa_counters_clear,
+
+    // Register bus: block 0x0200 with the tables at 0x2000 and 0x4000, and block 0x0600
+    input  logic              rb_valid,
+    input  logic              rb_pa_valid,
+    input  logic              rb_write,
+    input  logic [15:0]       rb_addr,
+    input  logic [31:0]       rb_wdata,
+    output logic              rb_ready,
+    output logic [31:0]       rb_rdata,
+    output logic              rb_pa_ready,
+    output logic [31:0]       rb_pa_rdata
+);
+    localparam logic [7:0] TYPE_BMODE = 8'h01;
+    localparam logic [7:0] TYPE_PA = 8'h02;
+
+    localparam logic [7:0] REASON_GAP = 8'd1;
+    localparam logic [7:0] REASON_LINK = 8'd2;
+    localparam logic [7:0] REASON_GEOMETRY = 8'd3;
+    localparam logic [7:0] REASON_RELEASE = 8'd4;
+    localparam logic [7:0] REASON_UNEXPECTED = 8'd5;
+    localparam logic [7:0] REASON_CONFIG = 8'd6;
+
+    // Configuration tables
+    logic                  table_start;
+    logic                  table_done;
+    logic [31:0]           table_rdata;
+    logic [1:0]            config_valid;
+    logic [1:0][3:0]       config_angles;
+    logic [1:0][7:0]       config_lines;
+    logic [1:0][15:0]      config_pitch;
+    logic [1:0][15:0]      config_gain;
+    logic [1:0][11:0][7:0] config_release;
+    logic                  fetch_start;
+    logic                  fetch_done;
+    logic [80:0]           fetch_left;
+    logic [80:0]           fetch_right;
+    logic [15:0]           fetch_cos;
+    logic [15:0]           fetch_sin;
+    logic [8:0]            fetch_weight;
+
+    logic        run_config;
+    logic [7:0]  line_position;
+    logic [3:0]  line_angle;
+
+    sequencer_tables tables (
+        .clk(clk),
+        .rst(rst),
+        .board_rst(board_rst),
+        .access_start(table_start),
+        .access_write(rb_write),
+        .access_config(rb_addr[14]),
+        .access_offset(rb_addr[12:0]),
+        .access_wdata(rb_wdata),
+        .access_done(table_done),
+        .access_rdata(table_rdata),
+        .config_valid(config_valid),
+        .config_angles(config_angles),
+        .config_lines(config_lines),
+        .config_pitch(config_pitch),
+        .config_gain(config_gain),
+        .config_release(config_release),
+        .config_pa_first(pa_first),
+        .config_pa_pitch(pa_pitch),
+        .fetch_start(fetch_start),
+        .fetch_config(run_config),
+        .fetch_position(line_position),
+        .fetch_angle(line_angle),
+        .fetch_done(fetch_done),
+        .fetch_left(fetch_left),
+        .fetch_right(fetch_right),
+        .fetch_cos(fetch_cos),
+        .fetch_sin(fetch_sin),
+        .fetch_weight(fetch_weight)
+    );
+
+    // Held line header
+    logic [63:0] header;
+    logic [7:0]  dropped;
+    logic [7:0]  header_type;
+    logic [7:0]  header_config;
+    logic [15:0] header_set;
+    logic [15:0] header_k;
+    logic [15:0] header_tag;
+
+    assign header_type = header[7:0];
+    assign header_config = header[15:8];
+    assign header_set = header[31:16];
+    assign header_k = header[47:32];
+    assign header_tag = header[63:48];
+
+    logic header_config_ok;
+    assign header_config_ok = header_config[7:1] == 7'd0 && config_valid[header_config[0]];
+
+    // Set state
+    typedef enum logic [2:0] {
+        SET_IDLE,
+        SET_RUN,
+        SET_ABORT_WAIT,
+        SET_ABORT_FLUSH,
+        SET_ABORT_SETTLE,
+        SET_ABORT_COMMAND,
+        SET_ABORT_CLEAR
+    } set_state_t;
+
+    set_state_t  set_state;
+    logic        run_epoch;
+    logic [15:0] run_set;
+    logic [3:0]  run_angles;
+    logic [7:0]  run_lines;
+    logic [15:0] expected_k;
+    logic [2:0]  lane_right;
+    logic [2:0]  lane_left;
+    logic        aborted_epoch;
+    logic [1:0]  settle_count;
+    logic        clear_seen;
+
+    // Line intake
+    typedef enum logic [3:0] {
+        INTAKE_CLEAR,
+        INTAKE_HEADER,
+        INTAKE_SECOND,
+        INTAKE_CLASSIFY,
+        INTAKE_ROUTE,
+        INTAKE_SPACE,
+        INTAKE_WRITE,
+        INTAKE_END,
+        INTAKE_PA_HEADER,
+        INTAKE_PA_WORDS,
+        INTAKE_DISCARD
+    } intake_t;
+
+    intake_t     intake;
+    logic [15:0] last_tag;
+    logic        tag_known;
+    logic        line_gap;
+    logic [1:0]  write_phase;
+    logic        last_taken;
+    logic        fetch_ready;
+
+    logic line_cut;
+    logic link_up_now;
+    logic link_up_before;
+    logic link_down;
+    logic gap_now;
+    logic lane_error_seen;
+    logic release_error_seen;
+    logic line_cut_seen;
+    logic [1:0] pending_seen;
+
+    assign gap_now = (tag_known && header_tag != last_tag + 16'd1) || dropped != 8'd0;
+
+    // Register the abort sources, so the abort decision starts from flops
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            link_up_now <= 1'b0;
+            link_up_before <= 1'b0;
+            lane_error_seen <= 1'b0;
+            release_error_seen <= 1'b0;
+            line_cut_seen <= 1'b0;
+            pending_seen <= '1;
+        end else begin
+            link_up_now <= link_up;
+            link_up_before <= link_up_now;
+            lane_error_seen <= lane_error != 6'd0;
+            release_error_seen <= release_error;
+            line_cut_seen <= line_cut;
+            pending_seen <= epoch_pending;
+        end
+    end
+
+    assign link_down = link_up_before && !link_up_now;
+
+    // Targets of the line in hand
+    logic need_right;
+    logic need_left;
+    logic same_lane;
+    logic last_line_of_set;
+    logic space_ok;
+
+    assign need_right = line_position != 8'd0;
+    assign need_left = line_position != run_lines - 8'd1;
+    assign same_lane = need_right && need_left && lane_right == lane_left;
+    assign last_line_of_set = line_position == run_lines - 8'd1 && line_angle == run_angles - 4'd1;
+    assign space_ok = (!need_right || lw_space_right[lane_right]) && (!need_left || lw_space_left[lane_left]);
+
+    // Trackers, one per epoch
+    logic [1:0]        tracker_start;
+    logic [1:0]        tracker_stop;
+    logic [1:0]        tracker_clear;
+    logic [1:0]        tracker_strip_done;
+    logic [1:0]        tracker_release_taken;
+    logic [1:0]        tracker_active;
+    logic [1:0]        tracker_stopped;
+    logic [1:0]        tracker_release_ready;
+    logic [1:0][3:0]   tracker_stripe;
+    logic [1:0]        tracker_completed;
+    logic [1:0][15:0]  tracker_set;
+    logic [1:0]        tracker_config;
+    logic [1:0][3:0]   tracker_angles;
+    logic [1:0][7:0]   tracker_lines;
+    logic              release_epoch;
+
+    for (genvar e = 0; e < 2; e++) begin : trackers
+        set_tracker tracker (
+            .clk(clk),
+            .rst(rst),
+            .start(tracker_start[e]),
+            .start_set(header_set),
+            .start_config(header_config[0]),
+            .start_angles(config_angles[header_config[0]]),
+            .start_lines(config_lines[header_config[0]]),
+            .stop(tracker_stop[e]),
+            .clear(tracker_clear[e]),
+            .strip_done(tracker_strip_done[e]),
+            .strip_lane(strip_done_lane),
+            .release_position(config_release[tracker_config[e]]),
+            .release_taken(tracker_release_taken[e]),
+            .active(tracker_active[e]),
+            .stopped(tracker_stopped[e]),
+            .release_ready(tracker_release_ready[e]),
+            .release_stripe(tracker_stripe[e]),
+            .completed(tracker_completed[e]),
+            .set_number(tracker_set[e]),
+            .set_config(tracker_config[e]),
+            .set_angles(tracker_angles[e]),
+            .set_lines(tracker_lines[e])
+        );
+
+        assign tracker_strip_done[e] = strip_done && strip_done_epoch == 1'(e);
+    end
+
+    // Abort sources, lowest reason first
+    logic       route_abort;
+    logic [7:0] route_reason;
+    logic       external_abort;
+    logic       abort_now;
+    logic [7:0] abort_reason;
+
+    assign external_abort = line_cut_seen || link_down || lane_error_seen || release_error_seen;
+
+    always_comb begin
+        abort_now = 1'b0;
+        abort_reason = REASON_GAP;
+        if (set_state == SET_RUN) begin
+            if (route_abort) begin
+                abort_now = 1'b1;
+                abort_reason = route_reason;
+            end else if (line_cut_seen) begin
+                abort_now = 1'b1;
+                abort_reason = REASON_GAP;
+            end else if (link_down) begin
+                abort_now = 1'b1;
+                abort_reason = REASON_LINK;
+            end else if (lane_error_seen) begin
+                abort_now = 1'b1;
+                abort_reason = REASON_GEOMETRY;
+            end else if (release_error_seen) begin
+                abort_now = 1'b1;
+                abort_reason = REASON_RELEASE;
+            end
+        end
+    end
+
+    // Route the held line
+    logic new_epoch;
+    logic can_start;
+    logic route_start;
+    logic route_continue;
+    logic route_discard;
+    logic line_matches;
+
+    logic config_ok;
+    logic k_zero;
+
+    assign new_epoch = !run_epoch;
+    assign can_start = !tracker_active[new_epoch] && !pending_seen[new_epoch];
+
+    // Compare the held header a cycle ahead of its use
+    always_ff @(posedge clk) begin
+        line_matches <= header_set == run_set && header_config == {7'd0, run_config} && header_k == expected_k;
+        config_ok <= header_config_ok;
+        k_zero <= header_k == 16'd0;
+    end
+
+    always_comb begin
+        route_abort = 1'b0;
+        route_reason = REASON_GAP;
+        route_start = 1'b0;
+        route_continue = 1'b0;
+        route_discard = 1'b0;
+        if (intake == INTAKE_ROUTE && header_type == TYPE_BMODE) begin
+            unique case (set_state)
+                SET_IDLE: begin
+                    if (!k_zero || !config_ok)
+                        route_discard = 1'b1;
+                    else if (can_start)
+                        route_start = 1'b1;
+                end
+                SET_RUN: begin
+                    if (line_gap || !line_matches || !config_ok) begin
+                        route_abort = 1'b1;
+                        route_reason = line_gap ? REASON_GAP : !line_matches ? REASON_UNEXPECTED : REASON_CONFIG;
+                        route_discard = !k_zero;
+                    end else if (!external_abort) begin
+                        route_continue = 1'b1;
+                    end
+                end
+                default: route_discard = !k_zero;
+            endcase
+        end
+    end
+
+    // PA path hookup
+    logic pa_line_valid;
+    logic pa_line_ready;
+    logic pa_word_valid;
+    logic pa_word_ready;
+    logic pa_cut;
+    logic pa_break;
+
+    assign pa_line_valid = intake == INTAKE_PA_HEADER && !link_down;
+    assign pa_word_valid = intake == INTAKE_PA_WORDS && line_valid && !line_first;
+    assign pa_cut = intake == INTAKE_PA_WORDS && (link_down || (line_valid && line_first));
+    assign pa_break = (intake == INTAKE_CLASSIFY && (gap_now || header_type == TYPE_BMODE)) || link_down;
+
+    pa_raw_path pa (
+        .clk(clk),
+        .rst(rst),
+        .board_rst(board_rst),
+        .line_valid(pa_line_valid),
+        .line_ready(pa_line_ready),
+        .line_k(header_k),
+        .line_frame(header_set),
+        .line_config(header_config[0]),
+        .word_valid(pa_word_valid),
+        .word_ready(pa_word_ready),
+        .word_data(line_data),
+        .word_last(line_last),
+        .line_cut(pa_cut),
+        .frame_break(pa_break),
+        .cmd_valid(raw_cmd_valid),
+        .cmd_ready(raw_cmd_ready),
+        .cmd_write(raw_cmd_write),
+        .cmd_addr(raw_cmd_addr),
+        .cmd_len(raw_cmd_len),
+        .wr_valid(raw_wr_valid),
+        .wr_ready(raw_wr_ready),
+        .wr_data(raw_wr_data),
+        .port_lost(raw_port_lost),
+        .publish(raw_publish),
+        .publish_slot(raw_publish_slot),
+        .publish_frame(raw_publish_frame),
+        .publish_config(raw_publish_config),
+        .publish_sequence(raw_publish_sequence),
+        .overlay_buffer(overlay_buffer),
+        .overlay_publish_count(overlay_publish_count),
+        .conversions_cancelled(conversions_cancelled),
+        .counters_clear(pa_counters_clear),
+        .rb_valid(rb_pa_valid),
+        .rb_write(rb_write),
+        .rb_addr(rb_addr[7:0]),
+        .rb_wdata(rb_wdata[0]),
+        .rb_ready(rb_pa_ready),
+        .rb_rdata(rb_pa_rdata)
+    );
+
+    // Gate every handshake while in reset
+    logic [5:0] write_valid;
+    logic [5:0] command_valid;
+    logic       drain_valid;
+    logic       register_ready;
+    logic       flush;
+    logic       start_pulse;
+
+    assign lw_valid = rst ? '0 : write_valid;
+    assign sc_valid = rst ? '0 : command_valid;
+    assign dc_valid = drain_valid && !rst;
+    assign rb_ready = register_ready && !rst;
+    assign lane_flush = flush && !rst;
+    assign set_start = start_pulse && !rst;
+
+    // Line FIFO handshake
+    logic take_word;
+
+    always_comb begin
+        unique case (intake)
+            INTAKE_HEADER, INTAKE_SECOND: line_ready = 1'b1;
+            INTAKE_DISCARD: line_ready = !line_first;
+            INTAKE_WRITE: line_ready = write_phase == 2'd0 && !last_taken && !line_first && set_state == SET_RUN
+                                    && !external_abort;
+            INTAKE_PA_WORDS: line_ready = pa_word_ready && !line_first;
+            default: line_ready = 1'b0;
+        endcase
+        if (rst)
+            line_ready = 1'b0;
+    end
+
+    assign take_word = line_valid && line_ready;
+
+    // Pending strip command
+    logic       strip_pending;
+    logic [2:0] strip_lane;
+    logic       strip_accepted;
+    logic       strip_load;
+
+    assign strip_accepted = strip_pending && sc_ready[strip_lane];
+    // Outside the route state only the registered sources can abort, so they are used directly
+    assign strip_load = intake == INTAKE_END && set_state == SET_RUN && !external_abort && need_right
+                     && fetch_ready && (!strip_pending || strip_accepted);
+
+    always_comb begin
+        command_valid = '0;
+        if (strip_pending)
+            command_valid[strip_lane] = 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            strip_pending <= 1'b0;
+        end else begin
+            if (strip_load)
+                strip_pending <= 1'b1;
+            else if (strip_accepted || (abort_now && sc_epoch == run_epoch))
+                strip_pending <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (strip_load) begin
+            strip_lane <= lane_right;
+            sc_epoch <= run_epoch;
+            sc_angle <= line_angle;
+            sc_u <= line_position;
+            sc_cos <= fetch_cos;
+            sc_sin <= fetch_sin;
+            sc_weight <= fetch_weight;
+            sc_pitch <= config_pitch[run_config];
+            sc_left <= fetch_left;
+            sc_right <= fetch_right;
+        end
+    end
+
+    // Intake sequence
+    logic line_end;
+    logic lines_complete;
+    logic [15:0] accepted_k;
+
+    assign line_end = intake == INTAKE_END
+                   && (set_state != SET_RUN || external_abort || !need_right || strip_load);
+    assign lines_complete = line_end && set_state == SET_RUN && !external_abort && last_line_of_set;
+    assign line_cut = (intake == INTAKE_SPACE || (intake == INTAKE_WRITE && !last_taken)) && line_valid && line_first;
+    assign fetch_start = intake == INTAKE_SPACE && set_state == SET_RUN && space_ok && need_right && !line_cut;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            intake <= INTAKE_CLEAR;
+            tag_known <= 1'b0;
+            write_valid <= '0;
+            write_phase <= '0;
+            fetch_ready <= 1'b0;
+        end else begin
+            if (fetch_start)
+                fetch_ready <= 1'b0;
+            else if (fetch_done)
+                fetch_ready <= 1'b1;
+
+            if (link_down)
+                tag_known <= 1'b0;
+
+            unique case (intake)
+                INTAKE_CLEAR: begin
+                    if (bank_clear_done)
+                        intake <= INTAKE_HEADER;
+                end
+
+                // Take the two header words
+                INTAKE_HEADER: begin
+                    if (take_word && line_first) begin
+                        header <= line_data;
+                        intake <= INTAKE_SECOND;
+                    end
+                end
+
+                INTAKE_SECOND: begin
+                    if (link_down) begin
+                        intake <= INTAKE_HEADER;
+                    end else if (take_word) begin
+                        if (line_first) begin
+                            header <= line_data;
+                        end else begin
+                            dropped <= line_data[15:8];
+                            intake <= INTAKE_CLASSIFY;
+                        end
+                    end
+                end
+
+                // Check the tag once per line
+                INTAKE_CLASSIFY: begin
+                    if (!link_down) begin
+                        line_gap <= gap_now;
+                        last_tag <= header_tag;
+                        tag_known <= 1'b1;
+                    end
+                    intake <= link_down ? INTAKE_HEADER : INTAKE_ROUTE;
+                end
+
+                INTAKE_ROUTE: begin
+                    if (link_down) begin
+                        intake <= INTAKE_HEADER;
+                    end else if (header_type == TYPE_PA) begin
+                        intake <= INTAKE_PA_HEADER;
+                    end else if (header_type != TYPE_BMODE || route_discard) begin
+                        intake <= INTAKE_DISCARD;
+                    end else if (route_start || route_continue) begin
+                        intake <= INTAKE_SPACE;
+                    end
+                    if (route_abort)
+                        line_gap <= 1'b0;
+                end
+
+                // Wait for both target slots
+                INTAKE_SPACE: begin
+                    if (link_down || line_cut)
+                        intake <= INTAKE_HEADER;
+                    else if (set_state != SET_RUN)
+                        intake <= INTAKE_DISCARD;
+                    else if (space_ok) begin
+                        intake <= INTAKE_WRITE;
+                        write_phase <= '0;
+                        last_taken <= 1'b0;
+                    end
+                end
+
+                // Write each word to its lanes, never on consecutive cycles
+                INTAKE_WRITE: begin
+                    write_valid <= '0;
+                    if (link_down || line_cut) begin
+                        intake <= INTAKE_HEADER;
+                    end else if (set_state != SET_RUN || external_abort) begin
+                        intake <= last_taken ? INTAKE_HEADER : INTAKE_DISCARD;
+                    end else begin
+                        unique case (write_phase)
+                            2'd0: begin
+                                if (take_word) begin
+                                    lw_data <= line_data;
+                                    lw_last <= line_last;
+                                    last_taken <= line_last;
+                                    write_valid <= '0;
+                                    lw_side <= '0;
+                                    if (need_right) begin
+                                        write_valid[lane_right] <= 1'b1;
+                                        lw_side[lane_right] <= 1'b1;
+                                    end
+                                    if (need_left && !same_lane)
+                                        write_valid[lane_left] <= 1'b1;
+                                    write_phase <= 2'd1;
+                                end
+                            end
+                            2'd1: begin
+                                if (same_lane)
+                                    write_phase <= 2'd2;
+                                else begin
+                                    write_phase <= 2'd0;
+                                    if (last_taken)
+                                        intake <= INTAKE_END;
+                                end
+                            end
+                            2'd2: begin
+                                write_valid[lane_left] <= 1'b1;
+                                lw_side[lane_left] <= 1'b0;
+                                write_phase <= 2'd3;
+                            end
+                            default: begin
+                                write_phase <= 2'd0;
+                                if (last_taken)
+                                    intake <= INTAKE_END;
+                            end
+                        endcase
+                    end
+                end
+
+                INTAKE_END: begin
+                    if (line_end)
+                        intake <= INTAKE_HEADER;
+                end
+
+                INTAKE_PA_HEADER: begin
+                    if (link_down)
+                        intake <= INTAKE_HEADER;
+                    else if (pa_line_ready)
+                        intake <= INTAKE_PA_WORDS;
+                end
+
+                INTAKE_PA_WORDS: begin
+                    if (pa_cut || (take_word && line_last))
+                        intake <= INTAKE_HEADER;
+                end
+
+                INTAKE_DISCARD: begin
+                    if (link_down || (line_valid && line_first) || (take_word && line_last))
+                        intake <= INTAKE_HEADER;
+                end
+
+                default: intake <= INTAKE_HEADER;
+            endcase
+        end
+    end
+
+    // Line position within the set
+    logic [2:0] angles_mod_six;
+
+    assign angles_mod_six = config_angles[header_config[0]] >= 4'd6 ? 3'(config_angles[header_config[0]] - 4'd6)
+                                                                     : 3'(config_angles[header_config[0]]);
+
+    always_ff @(posedge clk) begin
+        if (route_start) begin
+            run_set <= header_set;
+            run_config <= header_config[0];
+            run_angles <= config_angles[header_config[0]];
+            run_lines <= config_lines[header_config[0]];
+            expected_k <= '0;
+            line_position <= '0;
+            line_angle <= '0;
+            lane_right <= '0;
+            lane_left <= angles_mod_six;
+        end else if (line_end && set_state == SET_RUN && !external_abort) begin
+            accepted_k <= expected_k;
+            expected_k <= expected_k + 16'd1;
+            lane_right <= lane_right == 3'd5 ? 3'd0 : lane_right + 3'd1;
+            lane_left <= lane_left == 3'd5 ? 3'd0 : lane_left + 3'd1;
+            if (line_angle == run_angles - 4'd1) begin
+                line_angle <= '0;
+                line_position <= line_position + 8'd1;
+            end else begin
+                line_angle <= line_angle + 4'd1;
+            end
+        end
+    end
+
+    // Set control and the abort steps
+    logic release_load;
+    logic abort_load;
+    logic dc_fire;
+
+    assign dc_fire = drain_valid && dc_ready;
+
+    always_comb begin
+        tracker_start = '0;
+        tracker_stop = '0;
+        tracker_clear = '0;
+        if (route_start)
+            tracker_start[new_epoch] = 1'b1;
+        if (abort_now)
+            tracker_stop[run_epoch] = 1'b1;
+        if (set_state == SET_ABORT_FLUSH)
+            tracker_clear[aborted_epoch] = 1'b1;
+    end
+
+    assign start_pulse = route_start;
+    assign set_epoch = new_epoch;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            set_state <= SET_IDLE;
+            run_epoch <= 1'b1;
+            release_epoch <= 1'b0;
+            flush <= 1'b0;
+            clear_seen <= 1'b0;
+        end else begin
+            flush <= 1'b0;
+            if (clear_done)
+                clear_seen <= 1'b1;
+
+            // Follow the oldest set that still has releases to send
+            if (route_start) begin
+                run_epoch <= new_epoch;
+                if (!tracker_active[release_epoch] || (release_load && tracker_stripe[release_epoch] == 4'd11))
+                    release_epoch <= new_epoch;
+            end else if (release_load && tracker_stripe[release_epoch] == 4'd11) begin
+                release_epoch <= !release_epoch;
+            end
+
+            unique case (set_state)
+                SET_IDLE: begin
+                    if (route_start)
+                        set_state <= SET_RUN;
+                end
+                SET_RUN: begin
+                    if (abort_now) begin
+                        set_state <= SET_ABORT_WAIT;
+                        aborted_epoch <= run_epoch;
+                    end else if (lines_complete) begin
+                        set_state <= SET_IDLE;
+                    end
+                end
+
+                // Let the older set send its last release, then flush the lanes
+                SET_ABORT_WAIT: begin
+                    if (!tracker_active[!aborted_epoch]) begin
+                        set_state <= SET_ABORT_FLUSH;
+                        flush <= 1'b1;
+                    end
+                end
+                SET_ABORT_FLUSH: begin
+                    if (release_epoch == aborted_epoch)
+                        release_epoch <= !aborted_epoch;
+                    settle_count <= '0;
+                    set_state <= SET_ABORT_SETTLE;
+                end
+
+                // Give the arbiter two cycles to record the last grants in the touched mask
+                SET_ABORT_SETTLE: begin
+                    settle_count <= settle_count + 2'd1;
+                    if (settle_count == 2'd1)
+                        set_state <= SET_ABORT_COMMAND;
+                end
+                SET_ABORT_COMMAND: begin
+                    clear_seen <= 1'b0;
+                    if (abort_load)
+                        set_state <= SET_ABORT_CLEAR;
+                end
+
+                // The set after an abort takes the aborted epoch, whose pending flag the abort cleared
+                SET_ABORT_CLEAR: begin
+                    if (clear_seen || clear_done) begin
+                        set_state <= SET_IDLE;
+                        run_epoch <= !aborted_epoch;
+                    end
+                end
+                default: set_state <= SET_IDLE;
+            endcase
+        end
+    end
+
+    // Drain commands
+    assign abort_load = set_state == SET_ABORT_COMMAND && (!drain_valid || dc_fire);
+    assign release_load = !abort_load && tracker_release_ready[release_epoch] && (!drain_valid || dc_fire)
+                       && set_state != SET_ABORT_COMMAND;
+
+    always_comb begin
+        tracker_release_taken = '0;
+        if (release_load)
+            tracker_release_taken[release_epoch] = 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            drain_valid <= 1'b0;
+        end else begin
+            if (abort_load || release_load)
+                drain_valid <= 1'b1;
+            else if (dc_fire)
+                drain_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (abort_load) begin
+            dc_abort <= 1'b1;
+            dc_epoch <= aborted_epoch;
+            dc_touched <= touched;
+        end else if (release_load) begin
+            dc_abort <= 1'b0;
+            dc_epoch <= release_epoch;
+            dc_stripe <= tracker_stripe[release_epoch];
+            dc_set <= tracker_set[release_epoch];
+            dc_angles <= tracker_angles[release_epoch];
+            dc_config <= tracker_config[release_epoch];
+            dc_lines <= tracker_lines[release_epoch];
+            dc_gain <= config_gain[tracker_config[release_epoch]];
+            dc_touched <= '0;
+        end
+    end
+
+    // Counters of block 0x0200
+    logic [31:0] sets_started;
+    logic [31:0] sets_completed;
+    logic [31:0] sets_aborted;
+    logic [7:0]  last_abort_reason;
+    logic [15:0] last_abort_set;
+    logic [31:0] lines_discarded;
+    logic [31:0] pa_lines;
+    logic [31:0] held_cycles;
+    logic [31:0] hold_length;
+    logic [31:0] longest_hold;
+    logic [31:0] tag_gaps;
+    logic        counters_clear;
+
+    always_ff @(posedge clk) begin
+        if (rst || counters_clear) begin
+            sets_started <= '0;
+            sets_completed <= '0;
+            sets_aborted <= '0;
+            lines_discarded <= '0;
+            pa_lines <= '0;
+            held_cycles <= '0;
+            hold_length <= '0;
+            longest_hold <= '0;
+            tag_gaps <= '0;
+        end else begin
+            if (route_start)
+                sets_started <= sets_started + 32'd1;
+            if (tracker_completed != 2'd0)
+                sets_completed <= sets_completed + 32'd1;
+            if (abort_now)
+                sets_aborted <= sets_aborted + 32'd1;
+            if (intake == INTAKE_ROUTE && header_type == TYPE_BMODE && route_discard && !link_down)
+                lines_discarded <= lines_discarded + 32'd1;
+            if (pa_line_valid && pa_line_ready)
+                pa_lines <= pa_lines + 32'd1;
+            if (intake == INTAKE_CLASSIFY && !link_down && gap_now)
+                tag_gaps <= tag_gaps + 32'd1;
+            if (request_held) begin
+                if (held_cycles != '1)
+                    held_cycles <= held_cycles + 32'd1;
+                if (hold_length != '1)
+                    hold_length <= hold_length + 32'd1;
+                if (hold_length + 32'd1 > longest_hold && hold_length != '1)
+                    longest_hold <= hold_length + 32'd1;
+            end else begin
+                hold_length <= '0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            last_abort_reason <= '0;
+            last_abort_set <= '0;
+        end else if (abort_now) begin
+            last_abort_reason <= abort_reason;
+            last_abort_set <= run_set;
+        end
+    end
+
+    // Register bus, with table accesses handed to the tables
+    logic access;
+    logic table_busy;
+    logic table_window;
+
+    assign table_window = rb_addr[15:13] == 3'd1 || rb_addr[15:13] == 3'd2;
+    assign access = rb_valid && !register_ready && !table_busy;
+    assign table_start = access && table_window;
+    assign counters_clear = access && !table_window && rb_write && rb_addr[7:0] == 8'h2C && rb_wdata[0];
+
+    logic [31:0] status_word;
+
+    assign status_word = {20'd0, run_angles, 3'd0, run_config, request_held, !bank_clear_done,
+                          set_state != SET_RUN, set_state == SET_RUN};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            register_ready <= 1'b0;
+            rb_rdata <= '0;
+            table_busy <= 1'b0;
+        end else begin
+            register_ready <= 1'b0;
+            if (table_start)
+                table_busy <= 1'b1;
+            if (table_done) begin
+                table_busy <= 1'b0;
+                register_ready <= 1'b1;
+                rb_rdata <= table_rdata;
+            end
+            if (access && !table_window) begin
+                register_ready <= 1'b1;
+                unique case (rb_addr[7:0])
+                    8'h00: rb_rdata <= status_word;
+                    8'h04: rb_rdata <= {accepted_k, run_set};
+                    8'h08: rb_rdata <= sets_started;
+                    8'h0C: rb_rdata <= sets_completed;
+                    8'h10: rb_rdata <= sets_aborted;
+                    8'h14: rb_rdata <= {last_abort_set, 8'd0, last_abort_reason};
+                    8'h18: rb_rdata <= lines_discarded;
+                    8'h1C: rb_rdata <= pa_lines;
+                    8'h20: rb_rdata <= held_cycles;
+                    8'h24: rb_rdata <= longest_hold;
+                    8'h28: rb_rdata <= tag_gaps;
+                    8'h2C: rb_rdata <= '0;
+                    default: rb_rdata <= 32'hDEAD_BEEF;
+                endcase
+            end
+        end
+    end
+
+    logic unused_inputs;
+    assign unused_inputs = ^{tracker_stopped, rb_wdata[31:1]};
+endmodule
