@@ -14,6 +14,10 @@ LINE_COLUMNS = 85
 COLUMNS_PER_SIX_LINES = 625
 RESET_WAIT_NS = 20_000
 LOAD_WAIT_NS = 20_000
+# Start the beamformer only once the SDRAM has finished its 200 us power-up and every header is marked,
+# as host software does by reading the SDRAM status first.
+START_WAIT_NS = 250_000
+SDRAM_STATUS_ADDRESS = 0x0400
 CORE_CLOCK_HZ = 90e6
 DRAIN_PIXELS_PER_CYCLE = 4
 PUBLISH_LIMIT_NS = 1_000_000
@@ -397,7 +401,8 @@ class CaseBuilder:
         self.read(IDENTITY_ADDRESS, IDENTITY, 0xFFFFFFFF)
         for slot, name in sorted(self.case.get("preload", {}).items()):
             self.load(int(slot), name, preload=True)
-        self.wait(LOAD_WAIT_NS)
+        self.wait(START_WAIT_NS)
+        self.read(SDRAM_STATUS_ADDRESS, 1, 1)
         for slot in sorted(self.slots):
             self.check_configuration(slot)
 

@@ -643,30 +643,24 @@ module set_sequencer (
                                     write_phase <= 2'd1;
                                 end
                             end
+                            // Write the left copy of a same-lane line in the next cycle, because the lane takes
+                            // one word every other cycle on each side, not one per lane.
                             2'd1: begin
-                                if (same_lane)
-                                    write_phase <= 2'd2;
-                                else begin
-                                    write_phase <= 2'd0;
-                                    if (last_taken)
-                                        intake <= INTAKE_END;
+                                if (same_lane) begin
+                                    write_valid[lane_left] <= 1'b1;
+                                    lw_side[lane_left] <= 1'b0;
                                 end
-                            end
-                            2'd2: begin
-                                write_valid[lane_left] <= 1'b1;
-                                lw_side[lane_left] <= 1'b0;
-                                write_phase <= 2'd3;
-                            end
-                            default: begin
                                 write_phase <= 2'd0;
                                 if (last_taken)
                                     intake <= INTAKE_END;
                             end
+                            default: write_phase <= 2'd0;
                         endcase
                     end
                 end
 
                 INTAKE_END: begin
+                    write_valid <= '0;
                     if (line_end)
                         intake <= INTAKE_HEADER;
                 end
