@@ -100,7 +100,7 @@ A tag gap, link loss or lane geometry error aborts the set in progress. The step
 Publish
 ^^^^^^^
 
-The drain writes the slot header as open before the first data write of a set and as good after the last, on its own port. It then reads word 0 of the header back on the same port. The read-back returns only after every earlier write of the port has reached the SDRAM, so the drain publishes (updates the published slot that video latches) when the read-back data arrives with status good. Without the read-back, video could latch a slot whose last rows are still in the port FIFO. The SDRAM controller must therefore execute the commands of one port in order. The next set uses the following slot modulo 481. A slot marked bad is reused by the next set.
+The drain writes the slot header as open before the first data write of a set and as good after the last, on its own port. The port is write-only, so the drain cannot read the header back. Instead the port reports ``port_idle`` (in the client domain) once its command and write FIFOs have both looked empty for four client cycles after the last accepted command or word, which covers the pointer synchronizer and the pipeline to the pins. The drain publishes when its own writer has been empty for two cycles with ``port_idle`` high and the port not lost. This gives the same guarantee as the read-back that the model assumes: every earlier write of the port has reached the SDRAM before video can latch the slot. The SDRAM controller must still execute the commands of one port in order. The next set uses the following slot modulo 481. A slot marked bad is reused by the next set.
 
 Resets
 ^^^^^^
@@ -109,7 +109,7 @@ Resets
 Reset        Effect on the set protocol
 ============ ===========================================================================================
 Core         Every core-domain register is reset, and the line FIFO and the drain port FIFO are emptied. The drain clears all 120 banks (1,024 cycles) and then sets ``bank_clear_done`` (global status bit 4). The sequencer accepts no line before that. The drain restarts the cine ring at the slot after the one that video holds, and video keeps its slot until the next publish.
-SDRAM        The drain port FIFO is emptied and the drain sets its sticky ``port_lost`` flag. The drain keeps reading and clearing the released stripes of the set without writing them, so the passed counts and the next-set hold still advance. At the end of the set, or at once if it was waiting for the read-back, it writes the slot header as bad after the port leaves reset. The slot is never published and is reused.
+SDRAM        The drain port FIFO is emptied and the drain sets its sticky ``port_lost`` flag. The drain keeps reading and clearing the released stripes of the set without writing them, so the passed counts and the next-set hold still advance. At the end of the set, or at once if it was waiting for the port to go idle, it writes the slot header as bad after the port leaves reset. The slot is never published and is reused.
 Link         The link monitor aborts the set in progress, and the line FIFO is emptied. After training, the sequencer waits for a line with k = 0.
 ============ ===========================================================================================
 
@@ -131,6 +131,7 @@ dc_angles       4     N, valid with stripe 0
 dc_config       1     configuration, valid with stripe 0
 dc_lines        8     U, valid with stripe 0
 dc_touched      32    abort: 12-column blocks to clear, bit b covers columns 12·b to 12·b + 11
+dc_gain         16    gain G (u1.15), valid with stripe 0
 =============== ===== ====================================================================
 
 The other signals that the protocol needs are listed below.
@@ -149,11 +150,14 @@ lane_flush         1     sequencer, lanes   discard lines and strips, empty arbi
 dr_epoch           1     drain, arbiter     epoch of a drain read
 dr_stripe_last     1     drain, arbiter     this read is the last of its stripe
 bank_idle          1     banks, drain       no lane request in any group pipeline
-clear_done         1     drain, sequencer   pulse: abort clear finished
-bank_clear_done    1     drain, sequencer   level: all banks cleared after a core reset
+clear_done         1     banks, sequencer   pulse: abort clear finished
+bank_clear_done    1     banks, sequencer   level: all banks cleared after a core reset
 port_lost          1     drain (internal)   synchronized SDRAM reset of the port FIFO, sticky to the end of the set
 published_slot     9     drain, video       slot of the newest publish, crossed with a handshake
 video_slot         9     video, drain       slot that video shows, crossed with a handshake
+epoch_pending      2     banks, sequencer   pending flag of each epoch; a set starts only when its epoch is not pending
+lane_held          1     banks, sequencer   a lane request is held by the next-set hold (status)
+port_idle          1     SDRAM, drain       every accepted command and word of the port has reached the SDRAM
 ================== ===== ================== =====================================================
 
 Model and sizes

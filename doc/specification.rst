@@ -272,7 +272,7 @@ The sequencer writes each B-mode line into two lanes: as the right (new) line of
 =================== ===== ==============================================================
 Signal              Bits  Meaning
 =================== ===== ==============================================================
-lw_valid            1     line word write, never on two consecutive cycles
+lw_valid            1     line word write, never on two consecutive cycles for one side
 lw_side             1     0 left, 1 right
 lw_last             1     last of the 80 words of the line
 lw_data             64    eight samples, sample 8·m + j in byte j of word m
@@ -290,7 +290,7 @@ lane_flush          1     discard every stored line and pending strip
 lane_error          1     pulse from lane: geometry error at strip setup
 =================== ===== ==============================================================
 
-The sequencer starts a line only when the target lanes have space on that side. Lines are paired with strips in order: a strip command uses the oldest stored left line and the oldest stored right line, and frees both slots when its last pixel request has been sent. Words arrive at most every other cycle because each EBR write port takes four samples per cycle and a 64-bit word spans two words of each EBR.
+The sequencer starts a line only when the target lanes have space on that side. At N = 6 (and any N with N mod 6 = 0) both copies of a line go to one lane, and the sequencer then writes the right and left copies of each word in alternate cycles, so a line still takes 160 cycles. Lines are paired with strips in order: a strip command uses the oldest stored left line and the oldest stored right line, and frees both slots when its last pixel request has been sent. Words arrive at most every other cycle because each EBR write port takes four samples per cycle and a 64-bit word spans two words of each EBR.
 
 Two EBRs per lane cannot deliver the four samples per pixel (s[i] and s[i+1] of two rays) and accept a line write in the same cycle, so the line store uses four. Each ray side has one EBR of four-sample words starting at sample 4·m and one starting at 4·m + 2, so any pair s[i], s[i+1] lies within one word of one of them, and the write port is never shared with a read.
 
