@@ -26,7 +26,7 @@ Expected-results file (expect.txt):
 =========================================== ==========================================================
 Entry                                       Meaning
 =========================================== ==========================================================
-F set file                                  the next cine publish carries this set number and this frame (file of 122,880 bytes, one hexadecimal byte a line)
+F set file N U cfg                          the next cine publish carries this set number and this frame (file of 122,880 bytes, one hexadecimal byte a line), and its header carries N, U and the configuration
 N set                                       this set number is never published
 P frame status file                         the next raw PA header write for this PA frame has this status (good or bad); a good slot holds the file's 81,920 bytes
 =========================================== ==========================================================

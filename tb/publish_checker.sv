@@ -17,6 +17,7 @@ module publish_checker #(
   // Expected cine publishes, never-published sets and PA headers
   int cine_sets [$];
   string cine_files [$];
+  bit [13:0] cine_fields [$];
   int never_sets [$];
   int pa_frames [$];
   bit pa_good [$];
@@ -74,6 +75,9 @@ module publish_checker #(
     string kind;
     string word;
     string file;
+    int angles;
+    int lines;
+    int configuration;
 
     case_dir = directory;
     fd = $fopen({directory, "/expect.txt"}, "r");
@@ -89,10 +93,11 @@ module publish_checker #(
       count = $sscanf(text, "%s", kind);
       if (count < 1 || kind[0] == "#") continue;
       if (kind == "F") begin
-        count = $sscanf(text, "F %h %s", number, file);
-        if (count != 2) report_error($realtime, "publish", $sformatf("expect.txt line %0d: cannot parse '%s'", line_number, text));
+        count = $sscanf(text, "F %h %s %h %h %h", number, file, angles, lines, configuration);
+        if (count != 2 && count != 5) report_error($realtime, "publish", $sformatf("expect.txt line %0d: cannot parse '%s'", line_number, text));
         cine_sets.push_back(number);
         cine_files.push_back(file);
+        cine_fields.push_back(count == 5 ? {1'b1, configuration[0], lines[7:0], angles[3:0]} : 14'd0);
         if (number > last_expected_set) last_expected_set = number;
       end else if (kind == "N") begin
         count = $sscanf(text, "N %h", number);
@@ -190,6 +195,7 @@ module publish_checker #(
     string name;
     string file;
     bit ok;
+    bit [13:0] fields;
 
     for (int i = 0; i < 8; i++) words[i] = sdram.peek(HEADER_FIRST_WORD + 8 * slot + i);
     header_written[slot] = 0;
@@ -234,6 +240,10 @@ module publish_checker #(
         report_error($realtime, "publish", $sformatf("unexpected publish of set %0d in %s", number, name));
       end else begin
         file = cine_files.pop_front();
+        fields = cine_fields.pop_front();
+        if (fields[13] && (words[2][3:0] != fields[3:0] || words[2][23:16] != fields[11:4] || words[2][8] != fields[12]))
+          report_error($realtime, "publish", $sformatf("%s header says N %0d, U %0d, configuration %0d, expected N %0d, U %0d, configuration %0d",
+                       name, words[2][3:0], words[2][23:16], words[2][8], fields[3:0], fields[11:4], fields[12]));
         if (cine_sets[0] != number)
           report_error($realtime, "publish", $sformatf("publish of set %0d in %s, expected set %0d", number, name, cine_sets[0]));
         void'(cine_sets.pop_front());

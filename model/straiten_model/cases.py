@@ -44,7 +44,8 @@ def expected_entry(record, store):
         if record.outcome != "published":
             return f"N {record.number:04x}", "never published"
         record.file = store.add(FRAME_FOLDER, f"set_{record.number:04x}", compound_frame(record.tables, record.samples))
-        return f"F {record.number:04x} {record.file}", "published"
+        return (f"F {record.number:04x} {record.file} {record.tables.angles:x} {record.tables.lines:02x} {record.slot:x}",
+                "published")
 
     if record.first_ns is None:
         return None, "never started"

@@ -24,7 +24,7 @@ COMMAND_PATTERNS = {
     "S": re.compile(r"^S ([0-9]+)$"),
 }
 EXPECT_PATTERNS = {
-    "F": re.compile(rf"^F ({HEX}) (\S+)$"),
+    "F": re.compile(rf"^F ({HEX}) (\S+)(?: {HEX} {HEX} {HEX})?$"),
     "N": re.compile(rf"^N ({HEX})$"),
     "P": re.compile(rf"^P ({HEX}) (good|bad) (\S+)$"),
 }
