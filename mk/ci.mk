@@ -7,7 +7,8 @@ test:
 
 lint:
 	@mkdir -p $(BUILD)/lint
-	verilator --lint-only -Wall --timing -Wno-DECLFILENAME -f rtl/files.f --top-module straiten_top 2>&1 | tee $(BUILD)/lint/lint.log
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps -Wno-DECLFILENAME -f rtl/files.f --top-module straiten_top \
+		> $(BUILD)/lint/lint.log 2>&1 || { cat $(BUILD)/lint/lint.log; exit 1; }
 	@echo "lint clean"
 
 model-test:

@@ -147,6 +147,7 @@ module clock_pll #(
         return input_period * CLKI_DIV / CLKFB_DIV * PHASE_EIGHTHS / (8.0 * CLKOP_DIV);
     endfunction
 
+    // verilator lint_off BLKSEQ
     always @(posedge primary) begin
         fork
             begin
@@ -164,6 +165,7 @@ module clock_pll #(
             end
         join_none
     end
+    // verilator lint_on BLKSEQ
     // verilator lint_on ZERODLY
 `endif
 endmodule

@@ -744,6 +744,12 @@ module straiten_top #(
         .sdram_dq(sdram_dq)
     );
 
+    // Outputs for the units that are not built yet, and status that no register shows yet
+    logic unused_outputs;
+    assign unused_outputs = ^{bank_idle, clear_running, raw_port_idle, raw_publish, raw_publish_slot,
+                              raw_publish_frame, raw_publish_config, raw_publish_sequence, pa_first, pa_pitch,
+                              pa_counters_clear, drain_shown_slot, vsync_tick, pixel_shown_slot};
+
     // Video output held idle with its pixel clock running
     clock_forward video_clock (
         .clock(pixel_clk),
