@@ -3,13 +3,13 @@
 module link_capture
   import link_pkg::*;
 (
-  input  logic             link_clk_p,
-  input  logic [LANES-1:0] link_data_p,
-  input  logic [LANES-1:0] delay_loadn,
-  input  logic [LANES-1:0] delay_move,
-  input  logic [LANES-1:0] delay_direction,
-  output logic             link_clk,
-  output logic [LANES-1:0][3:0]       lane_bits
+  input  logic                  link_clk_p,
+  input  logic [LANES-1:0]      link_data_p,
+  input  logic [LANES-1:0]      delay_loadn,
+  input  logic [LANES-1:0]      delay_move,
+  input  logic [LANES-1:0]      delay_direction,
+  output logic                  link_clk,
+  output logic [LANES-1:0][3:0] lane_bits
 );
 
   logic link_eclk;
@@ -41,6 +41,7 @@ module link_capture
       .delayed  (delayed)
     );
 
+    // The lanes find their word boundaries on commas, so the gearing needs no bus reset.
     link_iddrx2f ddr (
       .data      (delayed),
       .edge_clock(link_eclk),

@@ -11,8 +11,8 @@ module link_decoder
 );
 
   // Sub-block classes. A plus block carries two more ones than zeros and is only legal at
-  // negative running disparity; a minus block is the opposite. The 111000, 000111, 1100
-  // and 0011 blocks are balanced but still tied to one disparity.
+  // negative running disparity, and a minus block the other way round. The blocks 111000,
+  // 000111, 1100 and 0011 are balanced but still tied to one disparity.
   typedef struct packed {
     logic       valid;
     logic [4:0] value;
@@ -149,8 +149,8 @@ module link_decoder
                     && !(alternate_low && four == 4'b0111) && !(alternate_high && four == 4'b1000))
                 || (primary && ((alternate_low && four == 4'b1110) || (alternate_high && four == 4'b0001)));
 
-  // Running disparity, 1 for positive. On restart the entry disparity is taken from the
-  // code itself, as a start character is only checked for its own table entry.
+  // Running disparity, 1 for positive. On restart the entry disparity is taken from the code
+  // itself, because the idle symbols before a start character are dropped without decoding.
   logic entry;
   logic middle;
   logic wrong;

@@ -28,10 +28,15 @@ module link_delayf (
 
   localparam int TAP_PICOSECONDS = 25;
   localparam int TAP_MAXIMUM = 127;
+  localparam int SLOTS = 16;
 
-  int tap;
+  int   tap;
+  time  due [SLOTS];
+  logic level [SLOTS];
+  int   written;
+  int   applied;
 
-  initial tap = 0;
+  initial delayed = 1'b0;
 
   // step on the rising edge of move, direction 1 shortens
   always @(negedge loadn or posedge move) begin
@@ -40,10 +45,26 @@ module link_delayf (
     else if (!direction && tap < TAP_MAXIMUM) tap <= tap + 1;
   end
 
-  // Tap 0 is a real zero delay, so the zero-delay warning does not apply.
-  /* verilator lint_off ZERODLY */
-  always @(pad) delayed <= #(tap * TAP_PICOSECONDS) pad;
-  /* verilator lint_on ZERODLY */
+  // queue every pad change with the delay in force when it arrives
+  always @(pad) begin
+    due[written % SLOTS] = $time + time'(tap * TAP_PICOSECONDS);
+    level[written % SLOTS] = pad;
+    written++;
+  end
+
+  // Apply the changes in order from one process, so that a delay near one bit time never
+  // reorders or loses a change, as overlapping delayed assignments can. The wait is only
+  // taken when it is positive.
+  initial begin
+    forever begin
+      wait (applied != written);
+      /* verilator lint_off ZERODLY */
+      if (due[applied % SLOTS] > $time) #(due[applied % SLOTS] - $time);
+      /* verilator lint_on ZERODLY */
+      delayed = level[applied % SLOTS];
+      applied++;
+    end
+  end
 `endif
 
 endmodule

@@ -5,17 +5,17 @@ module link_deskew
 #(
   parameter int SKEW_LIMIT = 24
 ) (
-  input  logic             link_clk,
-  input  logic             link_rst,
-  input  logic             lanes_aligned,
-  input  logic [LANES-1:0] code_valid,
-  input  logic [LANES-1:0][9:0]       code,
-  input  logic [LANES-1:0] code_start,
-  input  logic [LANES-1:0] code_stop,
-  output logic             column_valid,
-  output logic [LANES-1:0][9:0]       column,
-  output logic             line_abort,
-  output logic             skew_error
+  input  logic                  link_clk,
+  input  logic                  link_rst,
+  input  logic                  lanes_aligned,
+  input  logic [LANES-1:0]      code_valid,
+  input  logic [LANES-1:0][9:0] code,
+  input  logic [LANES-1:0]      code_start,
+  input  logic [LANES-1:0]      code_stop,
+  output logic                  column_valid,
+  output logic [LANES-1:0][9:0] column,
+  output logic                  line_abort,
+  output logic                  skew_error
 );
 
   localparam int DEPTH = 16;
@@ -26,14 +26,14 @@ module link_deskew
     LINE
   } state_t;
 
-  state_t               state;
-  logic [WAIT_BITS-1:0] wait_count;
-  logic [LANES-1:0]     empty;
-  logic [LANES-1:0]     nearly_full;
-  logic [LANES-1:0]     head_start;
-  logic [LANES-1:0]     head_stop;
-  logic [LANES-1:0]     pop;
-  logic [LANES-1:0][9:0]           head;
+  state_t                state;
+  logic [WAIT_BITS-1:0]  wait_count;
+  logic [LANES-1:0]      empty;
+  logic [LANES-1:0]      nearly_full;
+  logic [LANES-1:0]      head_start;
+  logic [LANES-1:0]      head_stop;
+  logic [LANES-1:0]      pop;
+  logic [LANES-1:0][9:0] head;
 
   // Lane FIFOs with a registered head, so the pop decision starts from flops rather
   // than from the distributed RAM read.
@@ -94,8 +94,9 @@ module link_deskew
 
   assign all_ready = empty == '0;
   assign all_start = head_start == '1;
-  // Take a column at most every other cycle, which leaves the framer two cycles for its CRC.
-  // The lanes deliver 0.4 columns a cycle, and the FIFOs absorb the difference.
+
+  // Take a column at most every other cycle, which leaves two cycles for each column
+  // downstream. The lanes deliver 0.4 columns a cycle, and the FIFOs absorb the difference.
   assign take_column = !column_valid && (state == HUNT ? all_start : all_ready);
   assign give_up = state == HUNT && !all_start && head_start != '0
                 && wait_count == WAIT_BITS'(SKEW_LIMIT - 1);
@@ -125,7 +126,7 @@ module link_deskew
       end else if (state == HUNT) begin
         // hold the lanes that show a start until every lane does
         if (all_start) begin
-          state <= LINE;
+          if (take_column) state <= LINE;
           wait_count <= '0;
         end else if (head_start != '0) begin
           wait_count <= wait_count + 1'b1;

@@ -11,6 +11,7 @@ module link_framer
   input  logic [LANES-1:0] column_end,
   input  logic [LANES-1:0] column_stop,
   input  logic [LANES-1:0] column_clean,
+  input  logic [LANES-1:0] column_error,
   input  logic             line_abort,
   input  logic             skew_error,
   input  logic             fifo_room,
@@ -23,6 +24,7 @@ module link_framer
   output logic             committed,
   output logic             dropped,
   output logic             crc_failed,
+  output logic             code_failed,
   output logic             overflowed
 );
 
@@ -42,6 +44,7 @@ module link_framer
   logic [6:0]  index;
   logic        accepted;
   logic        bad;
+  logic        code_seen;
   logic        crc_match;
   logic        crc_high;
   logic [31:0] crc;
@@ -63,6 +66,8 @@ module link_framer
   // enters the CRC, the lower half with the column and the upper half from the word register
   // a cycle later, so the CRC network starts from flops.
   assign crc_low = column_valid && !is_start && in_line && word_column;
+
+  // commit or drop
 
   always_comb begin
     drop_now = 1'b0;
@@ -93,6 +98,7 @@ module link_framer
       end_column <= 1'b0;
       accepted <= 1'b0;
       bad <= 1'b0;
+      code_seen <= 1'b0;
       crc_match <= 1'b0;
       crc_high <= 1'b0;
       crc_step <= 1'b0;
@@ -110,8 +116,10 @@ module link_framer
       committed <= 1'b0;
       dropped <= 1'b0;
       crc_failed <= 1'b0;
+      code_failed <= 1'b0;
       overflowed <= 1'b0;
     end else begin
+      // events
       line_open <= 1'b0;
       word_write <= 1'b0;
       line_commit <= commit_now;
@@ -120,12 +128,15 @@ module link_framer
       dropped <= drop_now;
       crc_failed <= 1'b0;
       overflowed <= 1'b0;
+      code_failed <= drop_now && in_line && (code_seen || (column_valid && column_error != '0));
+
+      // CRC, one half column a cycle
       crc_high <= crc_low;
       crc_step <= crc_low || crc_high;
       crc_data <= crc_high ? word_data[63:32] : column_data[31:0];
       if (crc_step) crc <= crc32_update(crc, crc_data);
 
-      // compare a cycle after the CRC column, once the last term is in
+      // compare a cycle after the CRC column, once the last half is in
       crc_check <= 1'b0;
       if (crc_check) crc_match <= crc_clean && crc_received == ~crc;
 
@@ -134,6 +145,7 @@ module link_framer
       if (committed) drop_count <= '0;
       else if (dropped && drop_count != 8'hFF) drop_count <= drop_count + 1'b1;
 
+      // line state
       if (column_valid && is_start) begin
         in_line <= 1'b1;
         index <= 7'd1;
@@ -143,18 +155,19 @@ module link_framer
         end_column <= 1'b0;
         accepted <= fifo_room;
         bad <= 1'b0;
+        code_seen <= 1'b0;
         crc_match <= 1'b0;
         crc <= '1;
         line_open <= 1'b1;
         overflowed <= !fifo_room;
       end else if (column_valid && in_line) begin
         index <= index + 1'b1;
-        // flag the kind of the next column
         word_column <= index < 7'(LINE_WORDS);
         header_column <= index == 7'd1;
         crc_column <= index == 7'(COLUMN_CRC - 1);
         end_column <= index == 7'(COLUMN_END - 1);
         if (!is_clean) bad <= 1'b1;
+        if (column_error != '0) code_seen <= 1'b1;
 
         if (word_column) begin
           // header word 1 byte 1 carries the drop count

@@ -14,6 +14,8 @@ module link_line_fifo
   output logic        room_for_line,
   output logic        room_for_two_lines,
   output logic        open,
+  input  logic        clear_peak,
+  output logic [9:0]  peak_fill,
 
   // read side
   input  logic        core_clk,
@@ -99,11 +101,15 @@ module link_line_fifo
       open <= 1'b0;
       room_for_line <= 1'b0;
       room_for_two_lines <= 1'b0;
+      peak_fill <= '0;
     end else begin
+      // synchronize the read pointer
       read_gray_meta <= read_gray;
       read_gray_sync <= read_gray_meta;
       read_pointer_seen <= gray_decode(read_gray_sync);
 
+      // Open a line only with room for all of it, and roll back a line that is not committed.
+      // A reset while a line is open closes it, so its commit is refused.
       if (line_open) begin
         open <= room_for_line;
         write_pointer <= commit_pointer;
@@ -117,10 +123,14 @@ module link_line_fifo
         write_pointer <= write_pointer + 1'b1;
       end
 
+      // publish and measure the fill
       publish_pointer <= publish_next;
       publish_gray <= gray_encode(publish_next);
       room_for_line <= used <= 10'(DEPTH - LINE_WORDS);
       room_for_two_lines <= used <= 10'(DEPTH - 2 * LINE_WORDS);
+
+      if (clear_peak) peak_fill <= '0;
+      else if (used > peak_fill) peak_fill <= used;
     end
   end
 
@@ -159,10 +169,12 @@ module link_line_fifo
       fill_slot <= 1'b0;
       drain_slot <= 1'b0;
     end else begin
+      // synchronize the published write pointer
       write_gray_meta <= publish_gray;
       write_gray_sync <= write_gray_meta;
       write_pointer_seen <= gray_decode(write_gray_sync);
 
+      // fetch into the queue
       if (ram_read) begin
         read_pointer <= read_pointer + 1'b1;
         read_gray <= gray_encode(read_pointer + 1'b1);

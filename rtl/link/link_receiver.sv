@@ -15,32 +15,32 @@ module link_receiver
   output logic             link_fc_p,
 
   // link domain
-  output logic             link_clk,
-  input  logic             link_rst,
+  output logic link_clk,
+  input  logic link_rst,
 
   // core domain
-  input  logic             core_clk,
-  input  logic             core_rst,
-  output logic             link_reset_request,
-  output logic             link_up,
-  output logic             line_valid,
-  input  logic             line_ready,
-  output logic [63:0]      line_data,
-  output logic             line_first,
-  output logic             line_last,
-  input  logic             rb_valid,
-  input  logic             rb_write,
-  input  logic [15:0]      rb_addr,
-  input  logic [31:0]      rb_wdata,
-  output logic             rb_ready,
-  output logic [31:0]      rb_rdata
+  input  logic        core_clk,
+  input  logic        core_rst,
+  output logic        link_reset_request,
+  output logic        link_up,
+  output logic        line_valid,
+  input  logic        line_ready,
+  output logic [63:0] line_data,
+  output logic        line_first,
+  output logic        line_last,
+  input  logic        rb_valid,
+  input  logic        rb_write,
+  input  logic [15:0] rb_addr,
+  input  logic [31:0] rb_wdata,
+  output logic        rb_ready,
+  output logic [31:0] rb_rdata
 );
 
   // capture
-  logic [LANES-1:0] delay_loadn;
-  logic [LANES-1:0] delay_move;
-  logic [LANES-1:0] delay_direction;
-  logic [LANES-1:0][3:0]       lane_bits;
+  logic [LANES-1:0]      delay_loadn;
+  logic [LANES-1:0]      delay_move;
+  logic [LANES-1:0]      delay_direction;
+  logic [LANES-1:0][3:0] lane_bits;
 
   link_capture capture (
     .link_clk_p     (link_clk_p),
@@ -53,11 +53,10 @@ module link_receiver
   );
 
   // training
-  logic [LANES-1:0]    aligned;
+  logic [LANES-1:0]               aligned;
   logic [LANES-1:0][TAP_BITS-1:0] window_end;
   logic [LANES-1:0][TAP_BITS:0]   window_width;
-  logic                trained;
-  logic                training_finished;
+  logic                           trained;
 
   link_training #(
     .SETTLE_CYCLES  (SETTLE_CYCLES),
@@ -72,16 +71,15 @@ module link_receiver
     .delay_direction(delay_direction),
     .window_end     (window_end),
     .window_width   (window_width),
-    .trained        (trained),
-    .finished       (training_finished)
+    .trained        (trained)
   );
 
   // lanes
-  logic [LANES-1:0] code_valid;
-  logic [LANES-1:0][9:0]       code;
-  logic [LANES-1:0] code_start;
-  logic [LANES-1:0] code_stop;
-  logic [LANES-1:0] alignment_lost;
+  logic [LANES-1:0]      code_valid;
+  logic [LANES-1:0][9:0] code;
+  logic [LANES-1:0]      code_start;
+  logic [LANES-1:0]      code_stop;
+  logic [LANES-1:0]      alignment_lost;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     link_lane lane_receiver (
@@ -98,6 +96,7 @@ module link_receiver
     );
   end
 
+  // every lane aligned
   logic link_ready;
 
   always_ff @(posedge link_clk or posedge link_rst) begin
@@ -106,10 +105,10 @@ module link_receiver
   end
 
   // deskew, decoding and framing
-  logic       column_valid;
+  logic                  column_valid;
   logic [LANES-1:0][9:0] column;
-  logic       line_abort;
-  logic       skew_error;
+  logic                  line_abort;
+  logic                  skew_error;
 
   link_deskew #(
     .SKEW_LIMIT(SKEW_LIMIT)
@@ -160,7 +159,10 @@ module link_receiver
   logic        committed;
   logic        dropped;
   logic        crc_failed;
+  logic        code_failed;
   logic        overflowed;
+  logic        clear_peak;
+  logic [9:0]  peak_fill;
 
   link_framer framer (
     .link_clk    (link_clk),
@@ -171,6 +173,7 @@ module link_receiver
     .column_end  (decoded_end),
     .column_stop (decoded_stop),
     .column_clean(decoded_clean),
+    .column_error(decoded_error),
     .line_abort  (line_abort),
     .skew_error  (skew_error),
     .fifo_room   (fifo_room),
@@ -183,6 +186,7 @@ module link_receiver
     .committed   (committed),
     .dropped     (dropped),
     .crc_failed  (crc_failed),
+    .code_failed (code_failed),
     .overflowed  (overflowed)
   );
 
@@ -198,6 +202,8 @@ module link_receiver
     .room_for_line     (fifo_room),
     .room_for_two_lines(fifo_room_for_two),
     .open              (fifo_open),
+    .clear_peak        (clear_peak),
+    .peak_fill         (peak_fill),
     .core_clk          (core_clk),
     .core_rst          (core_rst),
     .line_valid        (line_valid),
@@ -243,37 +249,33 @@ module link_receiver
   end
 
   // status registers
-  logic [LANES-1:0] symbol_error;
-
-  assign symbol_error = decoded_valid ? decoded_error : '0;
-
   link_status status (
-    .link_clk          (link_clk),
-    .link_rst          (link_rst),
-    .committed         (committed),
-    .dropped           (dropped),
-    .crc_failed        (crc_failed),
-    .overflowed        (overflowed),
-    .skew_error        (skew_error),
-    .alignment_lost    (alignment_lost),
-    .symbol_error      (symbol_error),
-    .training_finished (training_finished),
-    .trained           (trained),
-    .aligned           (aligned),
-    .window_end        (window_end),
-    .window_width      (window_width),
-    .core_clk          (core_clk),
-    .core_rst          (core_rst),
-    .link_up           (link_up),
-    .clock_present     (clock_present),
-    .link_reset_request(link_reset_request),
-    .clock_lost        (clock_lost),
-    .rb_valid          (rb_valid),
-    .rb_write          (rb_write),
-    .rb_addr           (rb_addr),
-    .rb_wdata          (rb_wdata),
-    .rb_ready          (rb_ready),
-    .rb_rdata          (rb_rdata)
+    .link_clk        (link_clk),
+    .link_rst        (link_rst),
+    .committed       (committed),
+    .dropped         (dropped),
+    .crc_failed      (crc_failed),
+    .code_failed     (code_failed),
+    .overflowed      (overflowed),
+    .skew_error      (skew_error),
+    .alignment_lost  (alignment_lost),
+    .trained         (trained),
+    .aligned         (aligned),
+    .window_end      (window_end),
+    .window_width    (window_width),
+    .peak_fill       (peak_fill),
+    .clear_peak      (clear_peak),
+    .core_clk        (core_clk),
+    .core_rst        (core_rst),
+    .link_up         (link_up),
+    .clock_present   (clock_present),
+    .clock_lost      (clock_lost),
+    .rb_valid        (rb_valid),
+    .rb_write        (rb_write),
+    .rb_addr         (rb_addr),
+    .rb_wdata        (rb_wdata),
+    .rb_ready        (rb_ready),
+    .rb_rdata        (rb_rdata)
   );
 
 endmodule

@@ -4,101 +4,112 @@ module link_status
   import link_pkg::*;
 (
   // link domain
-  input  logic                link_clk,
-  input  logic                link_rst,
-  input  logic                committed,
-  input  logic                dropped,
-  input  logic                crc_failed,
-  input  logic                overflowed,
-  input  logic                skew_error,
-  input  logic [LANES-1:0]    alignment_lost,
-  input  logic [LANES-1:0]    symbol_error,
-  input  logic                training_finished,
-  input  logic                trained,
-  input  logic [LANES-1:0]    aligned,
+  input  logic                           link_clk,
+  input  logic                           link_rst,
+  input  logic                           committed,
+  input  logic                           dropped,
+  input  logic                           crc_failed,
+  input  logic                           code_failed,
+  input  logic                           overflowed,
+  input  logic                           skew_error,
+  input  logic [LANES-1:0]               alignment_lost,
+  input  logic                           trained,
+  input  logic [LANES-1:0]               aligned,
   input  logic [LANES-1:0][TAP_BITS-1:0] window_end,
   input  logic [LANES-1:0][TAP_BITS:0]   window_width,
+  input  logic [9:0]                     peak_fill,
+  output logic                           clear_peak,
 
   // core domain
-  input  logic                core_clk,
-  input  logic                core_rst,
-  input  logic                link_up,
-  input  logic                clock_present,
-  input  logic                link_reset_request,
-  input  logic                clock_lost,
-  input  logic                rb_valid,
-  input  logic                rb_write,
-  input  logic [15:0]         rb_addr,
-  input  logic [31:0]         rb_wdata,
-  output logic                rb_ready,
-  output logic [31:0]         rb_rdata
+  input  logic                           core_clk,
+  input  logic                           core_rst,
+  input  logic                           link_up,
+  input  logic                           clock_present,
+  input  logic                           clock_lost,
+  input  logic                           rb_valid,
+  input  logic                           rb_write,
+  input  logic [15:0]                    rb_addr,
+  input  logic [31:0]                    rb_wdata,
+  output logic                           rb_ready,
+  output logic [31:0]                    rb_rdata
 );
 
   typedef struct packed {
-    logic [31:0]                  committed_lines;
-    logic [31:0]                  dropped_lines;
-    logic [15:0]                  crc_errors;
-    logic [15:0]                  code_errors;
-    logic [15:0]                  alignment_losses;
-    logic [15:0]                  overflow_drops;
-    logic [15:0]                  trainings;
-    logic                         trained;
-    logic [LANES-1:0]             aligned;
-    logic [LANES-1:0][TAP_BITS-1:0] window_end;
-    logic [LANES-1:0][TAP_BITS:0]   window_width;
+    logic [31:0]                    committed_lines;
+    logic [31:0]                    crc_errors;
+    logic [31:0]                    code_errors;
+    logic [31:0]                    alignment_losses;
+    logic [31:0]                    dropped_lines;
+    logic [31:0]                    overflow_drops;
+    logic [9:0]                     peak_fill;
+    logic                           trained;
+    logic [LANES-1:0]               aligned;
+    logic [LANES-1:0][TAP_BITS-1:0] taps;
   } snapshot_t;
 
-  function automatic logic [3:0] count_ones(logic [LANES-1:0] flags);
-    logic [3:0] total;
-    total = '0;
-    for (int i = 0; i < LANES; i++) total = total + 4'(flags[i]);
-    return total;
-  endfunction
+  // clear command from the core domain
+  logic       clear_toggle;
+  logic [2:0] clear_sync;
+  logic       clear;
 
-  function automatic logic [15:0] saturate(logic [15:0] count, logic [3:0] step);
-    logic [16:0] sum;
-    sum = 17'(count) + 17'(step);
-    return sum[16] ? 16'hFFFF : sum[15:0];
-  endfunction
+  always_ff @(posedge link_clk or posedge link_rst) begin
+    if (link_rst) clear_sync <= '0;
+    else clear_sync <= {clear_sync[1:0], clear_toggle};
+  end
 
-  function automatic logic [15:0] count_up(logic [15:0] count, logic event_seen);
-    return (event_seen && count != 16'hFFFF) ? count + 1'b1 : count;
-  endfunction
+  assign clear = clear_sync[2] != clear_sync[1];
+  assign clear_peak = clear;
 
   // link domain counters
   logic [31:0] committed_lines;
+  logic [31:0] crc_errors;
+  logic [31:0] code_errors;
+  logic [31:0] alignment_losses;
   logic [31:0] dropped_lines;
-  logic [15:0] crc_errors;
-  logic [15:0] code_errors;
-  logic [15:0] alignment_losses;
-  logic [15:0] overflow_drops;
-  logic [15:0] trainings;
+  logic [31:0] overflow_drops;
+  logic [3:0]  losses;
+
+  always_comb begin
+    losses = 4'(skew_error);
+    for (int lane = 0; lane < LANES; lane++) losses = losses + 4'(alignment_lost[lane]);
+  end
 
   always_ff @(posedge link_clk or posedge link_rst) begin
     if (link_rst) begin
       committed_lines <= '0;
-      dropped_lines <= '0;
       crc_errors <= '0;
       code_errors <= '0;
       alignment_losses <= '0;
+      dropped_lines <= '0;
       overflow_drops <= '0;
-      trainings <= '0;
+    end else if (clear) begin
+      committed_lines <= '0;
+      crc_errors <= '0;
+      code_errors <= '0;
+      alignment_losses <= '0;
+      dropped_lines <= '0;
+      overflow_drops <= '0;
     end else begin
       committed_lines <= committed_lines + 32'(committed);
+      crc_errors <= crc_errors + 32'(crc_failed);
+      code_errors <= code_errors + 32'(code_failed);
+      alignment_losses <= alignment_losses + 32'(losses);
       dropped_lines <= dropped_lines + 32'(dropped);
-      crc_errors <= count_up(crc_errors, crc_failed);
-      code_errors <= saturate(code_errors, count_ones(symbol_error));
-      alignment_losses <= saturate(alignment_losses,
-                                   count_ones(alignment_lost | {{(LANES - 1){1'b0}}, skew_error}));
-      overflow_drops <= count_up(overflow_drops, overflowed);
-      trainings <= count_up(trainings, training_finished);
+      overflow_drops <= overflow_drops + 32'(overflowed);
     end
+  end
+
+  // Each lane parks half its window below the end of the window.
+  logic [LANES-1:0][TAP_BITS-1:0] taps;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    assign taps[lane] = window_end[lane] - window_width[lane][TAP_BITS:1];
   end
 
   snapshot_t live;
 
-  assign live = {committed_lines, dropped_lines, crc_errors, code_errors, alignment_losses,
-                 overflow_drops, trainings, trained, aligned, window_end, window_width};
+  assign live = {committed_lines, crc_errors, code_errors, alignment_losses, dropped_lines,
+                 overflow_drops, peak_fill, trained, aligned, taps};
 
   // Hand a snapshot over with a toggle request and acknowledge. The held copy only
   // changes after a new request, so the core side copies it while it is still.
@@ -137,57 +148,44 @@ module link_status
     end
   end
 
-  // clock losses in the core domain
-  logic [15:0] clock_losses;
-
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst) clock_losses <= '0;
-    else clock_losses <= count_up(clock_losses, clock_lost);
-  end
-
-  // lane window, parked half its width below its end
-  logic [2:0]          lane;
-  logic [TAP_BITS-1:0] lane_end;
-  logic [TAP_BITS:0]   lane_width;
-  logic [TAP_BITS-1:0] lane_tap;
-
-  logic [LANES-1:0][TAP_BITS-1:0] window_end_copy;
-  logic [LANES-1:0][TAP_BITS:0]   window_width_copy;
-  logic [LANES-1:0]               aligned_copy;
-
-  assign window_end_copy = copy.window_end;
-  assign window_width_copy = copy.window_width;
-  assign aligned_copy = copy.aligned;
-  assign lane = rb_addr[4:2];
-  assign lane_end = window_end_copy[lane];
-  assign lane_width = window_width_copy[lane];
-  assign lane_tap = lane_end - lane_width[TAP_BITS:1];
-
-  // register read
+  // register access
+  logic        selected;
+  logic        clear_write;
+  logic [31:0] clock_losses;
   logic [31:0] value;
 
+  assign selected = rb_valid && rb_addr[15:8] == 8'h01 && !rb_ready;
+  assign clear_write = selected && rb_write && rb_addr[7:0] == 8'h0C && rb_wdata[0];
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      clock_losses <= '0;
+      clear_toggle <= 1'b0;
+    end else begin
+      clock_losses <= clear_write ? '0 : clock_losses + 32'(clock_lost);
+      if (clear_write) clear_toggle <= !clear_toggle;
+    end
+  end
+
   always_comb begin
-    case (rb_addr[7:2])
-      6'h00: value = {16'd0, copy.aligned, 4'd0, copy.trained, link_reset_request, clock_present, link_up};
-      6'h01: value = copy.committed_lines;
-      6'h02: value = copy.dropped_lines;
-      6'h03: value = {16'd0, copy.crc_errors};
-      6'h04: value = {16'd0, copy.code_errors};
-      6'h05: value = {16'd0, copy.alignment_losses};
-      6'h06: value = {16'd0, copy.overflow_drops};
-      6'h07: value = {16'd0, copy.trainings};
-      6'h08: value = {16'd0, clock_losses};
-      6'h10, 6'h11, 6'h12, 6'h13, 6'h14, 6'h15, 6'h16, 6'h17:
-        value = {14'd0, aligned_copy[lane], copy.trained, lane_width, 1'b0, lane_tap};
-      default: value = '0;
+    case (rb_addr[7:0])
+      8'h00: value = {8'd0, copy.aligned, {LANES{copy.trained}}, 6'd0, clock_present, link_up};
+      8'h04: value = {1'b0, copy.taps[3], 1'b0, copy.taps[2], 1'b0, copy.taps[1], 1'b0, copy.taps[0]};
+      8'h08: value = {1'b0, copy.taps[7], 1'b0, copy.taps[6], 1'b0, copy.taps[5], 1'b0, copy.taps[4]};
+      8'h0C: value = '0;
+      8'h10: value = copy.committed_lines;
+      8'h14: value = copy.crc_errors;
+      8'h18: value = copy.code_errors;
+      8'h1C: value = copy.alignment_losses;
+      8'h20: value = copy.dropped_lines;
+      8'h24: value = copy.overflow_drops;
+      8'h28: value = clock_losses;
+      8'h2C: value = {22'd0, copy.peak_fill};
+      default: value = 32'hDEAD_BEEF;
     endcase
   end
 
   // Acknowledge one cycle after the access, and never twice for a held request.
-  logic selected;
-
-  assign selected = rb_valid && rb_addr[15:8] == 8'h01 && !rb_ready;
-
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       rb_ready <= 1'b0;
@@ -199,6 +197,6 @@ module link_status
   end
 
   logic unused;
-  assign unused = ^{rb_wdata, rb_addr[1:0]};
+  assign unused = ^rb_wdata[31:1];
 
 endmodule

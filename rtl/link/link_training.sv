@@ -8,17 +8,16 @@ module link_training
   parameter int MINIMUM_EYE = 8,
   parameter int ALIGN_TIMEOUT = 4096
 ) (
-  input  logic                link_clk,
-  input  logic                link_rst,
+  input  logic                           link_clk,
+  input  logic                           link_rst,
   input  logic [LANES-1:0][3:0]          lane_bits,
-  input  logic [LANES-1:0]    aligned,
-  output logic [LANES-1:0]    delay_loadn,
-  output logic [LANES-1:0]    delay_move,
-  output logic [LANES-1:0]    delay_direction,
+  input  logic [LANES-1:0]               aligned,
+  output logic [LANES-1:0]               delay_loadn,
+  output logic [LANES-1:0]               delay_move,
+  output logic [LANES-1:0]               delay_direction,
   output logic [LANES-1:0][TAP_BITS-1:0] window_end,
   output logic [LANES-1:0][TAP_BITS:0]   window_width,
-  output logic                trained,
-  output logic                finished
+  output logic                           trained
 );
 
   localparam int TAP_LAST = (1 << TAP_BITS) - 1;
@@ -46,7 +45,7 @@ module link_training
   logic [TAP_BITS-1:0]     sweep_tap;
   logic [TIMEOUT_BITS-1:0] timeout;
   logic                    measure_end;
-  logic                    centre_pick;
+  logic                    last_tap;
   logic [TAP_BITS-1:0]     half_count;
   logic [LANES-1:0]        eye_too_small;
   logic [LANES-1:0]        moving;
@@ -59,7 +58,7 @@ module link_training
   end
 
   assign measure_end = state == MEASURE && wait_count == WAIT_BITS'(MEASURE_CYCLES - 1);
-  assign centre_pick = state == STEP_UP && sweep_tap == TAP_BITS'(TAP_LAST);
+  assign last_tap = state == STEP_UP && sweep_tap == TAP_BITS'(TAP_LAST);
 
   // shared sweep
   always_ff @(posedge link_clk or posedge link_rst) begin
@@ -70,10 +69,7 @@ module link_training
       half_count <= '0;
       timeout <= '0;
       trained <= 1'b0;
-      finished <= 1'b0;
     end else begin
-      finished <= 1'b0;
-
       case (state)
         // return every delay to tap 0
         LOAD: begin
@@ -108,7 +104,7 @@ module link_training
 
         // move up one tap, or check the windows after the last tap
         STEP_UP: begin
-          if (!centre_pick) begin
+          if (!last_tap) begin
             sweep_tap <= sweep_tap + 1'b1;
             state <= STEP_RELEASE;
           end else if (eye_too_small != '0) begin
@@ -139,7 +135,6 @@ module link_training
         HALF: begin
           if (moving == '0) begin
             trained <= 1'b1;
-            finished <= 1'b1;
             timeout <= '0;
             state <= DONE;
           end else begin
@@ -243,7 +238,7 @@ module link_training
           // delay samples it.
           STEP_UP: begin
             parked <= 1'b0;
-            if (!centre_pick) delay_move[lane] <= 1'b1;
+            if (!last_tap) delay_move[lane] <= 1'b1;
             else delay_direction[lane] <= 1'b1;
           end
 
