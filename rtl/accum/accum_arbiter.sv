@@ -4,185 +4,291 @@ module accum_arbiter #(
     parameter int LANES = 6,
     parameter int GROUPS = 24
 ) (
-    input  logic                         clk,
-    input  logic                         rst,
+    input  logic                              clk,
+    input  logic                              rst,
 
-    input  logic [LANES-1:0]             head_valid,
-    input  logic [LANES-1:0]             head_null,
-    input  logic [LANES-1:0]             head_last,
-    input  logic [LANES-1:0]             head_epoch,
-    input  logic [LANES-1:0][GROUPS-1:0] head_group,
-    input  logic [LANES-1:0][2:0]        head_bank,
-    input  logic [LANES-1:0][9:0]        head_address,
-    input  logic [LANES-1:0][3:0]        head_stripe,
-    input  logic [LANES-1:0][12:0]       head_q,
-    output logic [LANES-1:0]             pop,
+    input  accum_pkg::entry_t [LANES-1:0]     head,
+    input  logic [LANES-1:0]                  head_valid,
+    input  accum_pkg::entry_t [LANES-1:0]     second,
+    input  logic [LANES-1:0]                  second_valid,
+    output logic [LANES-1:0]                  pop,
 
-    input  logic                         dr_valid,
-    output logic                         dr_ready,
-    input  logic [8:0]                   dr_x,
-    input  logic [8:0]                   dr_z,
-    input  logic                         dr_epoch,
-    input  logic                         dr_stripe_last,
+    input  logic                              dr_valid,
+    output logic                              dr_ready,
+    input  logic [8:0]                        dr_x,
+    input  logic [8:0]                        dr_z,
+    input  logic                              dr_epoch,
+    input  logic                              dr_stripe_last,
 
-    input  logic                         set_start,
-    input  logic                         set_epoch,
-    input  logic                         abort_valid,
-    input  logic                         abort_epoch,
-    input  logic                         lane_flush,
-    output logic                         running_epoch,
+    input  logic                              set_start,
+    input  logic                              set_epoch,
+    input  logic                              abort_valid,
+    input  logic                              abort_epoch,
+    input  logic                              lane_flush,
+    output logic                              running_epoch,
 
-    input  logic                         pause,
-    input  logic [31:0]                  dirty,
+    input  logic                              pause,
+    input  logic [31:0]                       dirty,
 
-    output logic [GROUPS-1:0]            grant_valid,
-    output logic [GROUPS-1:0]            grant_drain,
-    output logic [GROUPS-1:0][1:0]       grant_slot,
-    output logic [GROUPS-1:0][2:0]       grant_bank,
-    output logic [GROUPS-1:0][9:0]       grant_address,
-    output logic [GROUPS-1:0][12:0]      grant_q,
+    output logic [GROUPS-1:0][LANES-1:0]      lane_select,
+    output logic [LANES-1:0][25:0]            lane_payload,
+    output logic [GROUPS-1:0]                 drain_select,
+    output logic [2:0]                        drain_bank,
+    output logic [9:0]                        drain_address,
 
-    output logic [1:0]                   pending,
-    output logic [1:0][3:0]              passed,
-    output logic [1:0][31:0]             touched_by_epoch,
+    output logic [1:0]                        pending,
+    output logic [1:0][3:0]                   passed,
+    output logic [1:0][31:0]                  touched_by_epoch,
 
-    output logic                         strip_done,
-    output logic [2:0]                   strip_done_lane,
-    output logic                         strip_done_epoch,
-    output logic                         release_error,
-    output logic [31:0]                  touched,
-    output logic                         lane_held
+    output logic                              strip_done,
+    output logic [2:0]                        strip_done_lane,
+    output logic                              strip_done_epoch,
+    output logic                              release_error,
+    output logic [31:0]                       touched,
+    output logic                              lane_held
 );
 
     localparam int STRIPES = 12;
 
-    logic [1:0] behind;
+    // Registered view of every head
+    // request and null_ready already include the hold, the drain and the strip-end token,
+    // so the grant below is one AND over registers. same and pointer give each pair's
+    // group equality and the last lane granted in the head's group.
+    logic [LANES-1:0]            request;
+    logic [LANES-1:0]            null_ready;
+    logic [LANES-1:0]            held;
+    logic [LANES*LANES-1:0]      same;
+    logic [LANES-1:0][2:0]       pointer;
+    logic [LANES-1:0]            token;
+    logic [2:0]                  token_pointer;
+    logic [GROUPS-1:0][2:0]      last_granted;
+    logic [1:0]                  behind;
 
-    // Hold a head behind the older set's drain or on a dirty block
-    logic [LANES-1:0]  hold;
-    logic [4:0]        head_block [LANES];
-    logic [GROUPS-1:0] lane_group [LANES];
-
-    for (genvar l = 0; l < LANES; l++) begin : heads
-        assign head_block[l] = head_address[l][9:5];
-        assign lane_group[l] = head_group[l];
-    end
+    // Group of every head and second
+    logic [LANES-1:0][4:0] head_group;
+    logic [LANES-1:0][4:0] second_group;
+    logic [LANES-1:0]      head_null;
 
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
-            logic e;
-            e = head_epoch[l];
-            hold[l] = (behind[e] && pending[!e] && passed[!e] <= head_stripe[l])
-                      || dirty[head_block[l]];
+            head_group[l]   = {head[l].column, head[l].parity};
+            second_group[l] = {second[l].column, second[l].parity};
+            head_null[l]    = head[l].null_request;
         end
     end
 
-    assign lane_held = |(head_valid & ~head_null & hold);
+    // Grant per lane
+    logic             enable;
+    logic [LANES-1:0] blocked;
+    logic [LANES-1:0] granted;
+    logic [LANES-1:0] advance;
 
-    // Let one strip end through per cycle, so strip_done reports every one
-    // The token is chosen a cycle ahead to keep it out of the grant path, so a
-    // head that has just become last waits one cycle.
-    logic [LANES-1:0] last_ready;
-    logic [LANES-1:0] last_allowed;
-    logic [2:0]       last_pointer;
+    assign enable = !lane_flush && !pause;
 
-    assign last_ready = head_valid & head_last & (head_null | ~hold) & ~pop;
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            blocked[l] = 1'b0;
+            for (int m = 0; m < LANES; m++)
+                if (m != l && request[m] && same[m * LANES + l] && accum_pkg::precedes(m, l, pointer[l]))
+                    blocked[l] = 1'b1;
+            granted[l] = enable && request[l] && !blocked[l];
+            pop[l]     = granted[l] || (null_ready[l] && !lane_flush);
+            advance[l] = pop[l] || !head_valid[l];
+        end
+    end
+
+    // Take drain reads into two stages ahead of their grant
+    // The first stage gives the column quad and parity that the lane requests are checked
+    // against, the second is the drain's grant, ahead of every lane in its four groups.
+    logic       drain_go;
+    logic       accepted_valid;
+    logic [1:0] accepted_quad;
+    logic       accepted_parity;
+    logic [8:0] accepted_x;
+    logic [8:0] accepted_z;
+    logic       accepted_epoch;
+    logic       accepted_stripe_last;
+    logic       grant_valid;
+    logic [1:0] grant_quad;
+    logic       grant_parity;
+    logic [2:0] grant_bank;
+    logic [9:0] grant_address;
+    logic       grant_epoch;
+    logic       grant_stripe_last;
+
+    assign dr_ready = !pause && !rst;
+    assign drain_go = dr_valid && dr_ready;
 
     always_ff @(posedge clk) begin
-        if (rst || lane_flush) begin
-            last_allowed <= '0;
+        if (rst) begin
+            accepted_valid <= 1'b0;
+            grant_valid    <= 1'b0;
         end else begin
-            last_allowed <= '0;
-            if (|last_ready) last_allowed[accum_pkg::rotate_pick(last_ready, last_pointer)] <= 1'b1;
+            accepted_valid <= drain_go;
+            grant_valid    <= accepted_valid;
         end
+        accepted_quad        <= accum_pkg::quad_of(dr_x);
+        accepted_parity      <= dr_z[0];
+        accepted_x           <= dr_x;
+        accepted_z           <= dr_z;
+        accepted_epoch       <= dr_epoch;
+        accepted_stripe_last <= dr_stripe_last;
+        grant_quad           <= accepted_quad;
+        grant_parity         <= accepted_parity;
+        grant_bank           <= accum_pkg::bank_of(accepted_z);
+        grant_address        <= {accum_pkg::block_of(accepted_x), accum_pkg::row_of(accepted_z)};
+        grant_epoch          <= accepted_epoch;
+        grant_stripe_last    <= accepted_stripe_last;
     end
 
-    // Find the lanes that may be granted this cycle
-    logic [LANES-1:0] eligible;
-    logic [LANES-1:0] null_retire;
-
-    assign eligible    = head_valid & ~head_null & ~hold & ~(head_last & ~last_allowed)
-                         & {LANES{!lane_flush && !pause}};
-    assign null_retire = head_valid & head_null & ~(head_last & ~last_allowed)
-                         & {LANES{!lane_flush}};
-
-    // Decode the drain's four pixels
-    logic [4:0]        drain_block;
-    logic [4:0]        drain_row;
-    logic [3:0]        drain_column;
-    logic [2:0]        drain_bank;
-    logic              drain_go;
     logic [GROUPS-1:0] drain_groups;
-    logic [GROUPS-1:0][1:0] drain_slot;
-
-    assign dr_ready          = !pause && !rst;
-    assign drain_go          = dr_valid && dr_ready;
-    assign drain_block       = accum_pkg::block_of(dr_x);
-    assign drain_row         = accum_pkg::row_of(dr_z);
-    assign drain_column      = accum_pkg::column_of(dr_x);
-    assign drain_bank        = accum_pkg::bank_of(dr_z);
 
     always_comb begin
-        drain_groups = '0;
-        drain_slot   = '0;
-        for (int i = 0; i < 4; i++) begin
-            drain_groups[2 * (int'(drain_column) + i) + int'(dr_z[0])] = drain_go;
-            drain_slot[2 * (int'(drain_column) + i) + int'(dr_z[0])]   = 2'(i);
-        end
+        for (int g = 0; g < GROUPS; g++)
+            drain_groups[g] = grant_valid && grant_parity == 1'(g % 2) && grant_quad == 2'(g / 8);
     end
 
-    // Grant per group: the drain first, then the lanes in rotation
-    logic [GROUPS-1:0][2:0]       last_granted;
-    logic [GROUPS-1:0]            lane_wins;
-    logic [GROUPS-1:0][2:0]       winner;
-    logic [LANES-1:0]             lane_grant;
+    always_ff @(posedge clk) begin
+        if (rst) drain_select <= '0;
+        else     drain_select <= drain_groups;
+        drain_bank    <= grant_bank;
+        drain_address <= grant_address;
+    end
+
+    // Evaluate both candidates for the next head
+    // The hold uses this cycle's state, so it is one cycle late. It is only late in the
+    // releasing direction, because the cycles after set_start and abort_valid, the only
+    // events that raise a hold, grant no lane request.
+    function automatic logic hold_of(input logic epoch, input logic [3:0] stripe, input logic [4:0] block);
+        return (behind[epoch] && pending[!epoch] && passed[!epoch] <= stripe) || dirty[block];
+    endfunction
+
+    function automatic logic drain_hit_of(input logic [1:0] quad, input logic parity);
+        return accepted_valid && accepted_parity == parity && accepted_quad == quad;
+    endfunction
+
+    // Pass the strip-end token to one waiting last head
+    // The holder is left out whether or not it was granted, so the token never depends on
+    // this cycle's grant. A head that has just become last waits one cycle.
+    logic [LANES-1:0] token_candidates;
+    logic [LANES-1:0] token_next;
+    logic [2:0]       token_pick;
+
+    assign token_pick = accum_pkg::rotate_pick(token_candidates, token_pointer);
 
     always_comb begin
-        lane_grant = '0;
-        for (int g = 0; g < GROUPS; g++) begin
-            logic [LANES-1:0] request;
-            for (int l = 0; l < LANES; l++) request[l] = eligible[l] && lane_group[l][g];
-            winner[g] = accum_pkg::rotate_pick(request, last_granted[g]);
-            lane_wins[g] = |request && !drain_groups[g];
-            if (lane_wins[g]) lane_grant[winner[g]] = 1'b1;
+        for (int l = 0; l < LANES; l++)
+            token_candidates[l] = head_valid[l] && head[l].last && (head_null[l] || !held[l]) && !token[l];
+    end
+
+    always_comb begin
+        token_next = '0;
+        if (|token_candidates && !lane_flush) token_next[token_pick] = 1'b1;
+    end
+
+    logic [LANES-1:0] request_next;
+    logic [LANES-1:0] null_next;
+    logic [LANES-1:0] held_next;
+    logic             quiet_next;
+
+    assign quiet_next = set_start || abort_valid || lane_flush;
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            logic hold_head;
+            logic hold_second;
+            logic request_head;
+            logic request_second;
+            logic null_head;
+            logic null_second;
+            hold_head      = hold_of(head[l].epoch, head[l].stripe, head[l].address[9:5]);
+            hold_second    = hold_of(second[l].epoch, second[l].stripe, second[l].address[9:5]);
+            request_head   = head_valid[l] && !head[l].null_request && !hold_head
+                             && (!head[l].last || token_next[l]) && !drain_hit_of(head[l].column[3:2], head[l].parity);
+            request_second = second_valid[l] && !second[l].null_request && !hold_second
+                             && !second[l].last && !drain_hit_of(second[l].column[3:2], second[l].parity);
+            null_head      = head_valid[l] && head[l].null_request && (!head[l].last || token_next[l]);
+            null_second    = second_valid[l] && second[l].null_request && !second[l].last;
+            request_next[l] = (advance[l] ? request_second : request_head) && !quiet_next;
+            null_next[l]    = (advance[l] ? null_second : null_head) && !lane_flush;
+            held_next[l]    = advance[l] ? hold_second : hold_head;
         end
     end
 
-    assign pop = lane_grant | null_retire;
+    // Track group equality and rotation pointers of the next heads
+    logic [LANES*LANES-1:0]      same_next;
+    logic [LANES-1:0][2:0]       pointer_next;
+    logic [GROUPS-1:0][2:0]      last_granted_next;
+    logic [GROUPS-1:0][LANES-1:0] select_next;
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            last_granted <= '0;
-            last_pointer <= '0;
-        end else begin
-            for (int g = 0; g < GROUPS; g++)
-                if (lane_wins[g]) last_granted[g] <= winner[g];
-            for (int l = 0; l < LANES; l++)
-                if (pop[l] && head_last[l]) last_pointer <= 3'(l);
-        end
-    end
-
-    // Register the granted request of every group
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            grant_valid <= '0;
-        end else begin
-            grant_valid <= drain_groups | lane_wins;
-        end
-        for (int g = 0; g < GROUPS; g++) begin
-            grant_drain[g] <= drain_groups[g];
-            grant_slot[g]  <= drain_slot[g];
-            if (drain_groups[g]) begin
-                grant_bank[g]    <= drain_bank;
-                grant_address[g] <= {drain_block, drain_row};
-                grant_q[g]       <= '0;
-            end else begin
-                grant_bank[g]    <= head_bank[winner[g]];
-                grant_address[g] <= head_address[winner[g]];
-                grant_q[g]       <= head_q[winner[g]];
+    always_comb begin
+        for (int m = 0; m < LANES; m++) begin
+            for (int l = 0; l < LANES; l++) begin
+                logic head_second;
+                logic second_head;
+                logic second_second;
+                head_second   = head_group[m] == second_group[l];
+                second_head   = second_group[m] == head_group[l];
+                second_second = second_group[m] == second_group[l];
+                case ({advance[m], advance[l]})
+                    2'b00:   same_next[m * LANES + l] = same[m * LANES + l];
+                    2'b01:   same_next[m * LANES + l] = head_second;
+                    2'b10:   same_next[m * LANES + l] = second_head;
+                    default: same_next[m * LANES + l] = second_second;
+                endcase
             end
         end
+
+        for (int g = 0; g < GROUPS; g++) begin
+            logic [LANES-1:0] winner;
+            last_granted_next[g] = last_granted[g];
+            for (int l = 0; l < LANES; l++) begin
+                winner[l] = granted[l] && head_group[l] == 5'(g);
+                if (winner[l]) last_granted_next[g] = 3'(l);
+            end
+            select_next[g] = winner;
+        end
+
+        for (int l = 0; l < LANES; l++) begin
+            logic [2:0] pointer_head;
+            logic [2:0] pointer_second;
+            pointer_head   = pointer[l];
+            pointer_second = last_granted[second_group[l]];
+            for (int k = 0; k < LANES; k++) begin
+                if (k != l && granted[k] && same[k * LANES + l]) pointer_head = 3'(k);
+                if (granted[k] && head_group[k] == second_group[l]) pointer_second = 3'(k);
+            end
+            pointer_next[l] = advance[l] ? pointer_second : pointer_head;
+        end
     end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            request       <= '0;
+            null_ready    <= '0;
+            held          <= '0;
+            same          <= '0;
+            pointer       <= '0;
+            token         <= '0;
+            token_pointer <= '0;
+            last_granted  <= '0;
+            lane_select   <= '0;
+        end else begin
+            request       <= request_next;
+            null_ready    <= null_next;
+            held          <= held_next;
+            same          <= same_next;
+            pointer       <= pointer_next;
+            token         <= token_next;
+            if (|token_next) token_pointer <= token_pick;
+            last_granted  <= last_granted_next;
+            lane_select   <= select_next;
+        end
+        for (int l = 0; l < LANES; l++)
+            lane_payload[l] <= {head[l].bank, head[l].address, head[l].q};
+    end
+
+    assign lane_held = |(head_valid & ~head_null & held);
 
     // Track pending, passed and behind per epoch
     always_ff @(posedge clk) begin
@@ -192,11 +298,11 @@ module accum_arbiter #(
             passed        <= '0;
             running_epoch <= 1'b0;
         end else begin
-            if (drain_go && dr_stripe_last) begin
-                passed[dr_epoch] <= passed[dr_epoch] + 4'd1;
-                if (passed[dr_epoch] == 4'(STRIPES - 1)) begin
-                    pending[dr_epoch] <= 1'b0;
-                    behind[!dr_epoch] <= 1'b0;
+            if (grant_valid && grant_stripe_last) begin
+                passed[grant_epoch] <= passed[grant_epoch] + 4'd1;
+                if (passed[grant_epoch] == 4'(STRIPES - 1)) begin
+                    pending[grant_epoch] <= 1'b0;
+                    behind[!grant_epoch] <= 1'b0;
                 end
             end
             if (abort_valid) begin
@@ -219,7 +325,7 @@ module accum_arbiter #(
         granted_blocks[0] = '0;
         granted_blocks[1] = '0;
         for (int l = 0; l < LANES; l++)
-            if (lane_grant[l]) granted_blocks[head_epoch[l]] = granted_blocks[head_epoch[l]] | (32'd1 << head_block[l]);
+            if (granted[l]) granted_blocks[head[l].epoch][head[l].address[9:5]] = 1'b1;
     end
 
     always_ff @(posedge clk) begin
@@ -237,29 +343,63 @@ module accum_arbiter #(
             strip_done    <= 1'b0;
             release_error <= 1'b0;
         end else begin
-            strip_done    <= |(pop & head_last);
+            strip_done    <= |(pop & token);
             release_error <= 1'b0;
             for (int l = 0; l < LANES; l++)
-                if (lane_grant[l] && passed[head_epoch[l]] > head_stripe[l]) release_error <= 1'b1;
+                if (granted[l] && passed[head[l].epoch] > head[l].stripe) release_error <= 1'b1;
         end
         for (int l = 0; l < LANES; l++) begin
-            if (pop[l] && head_last[l]) begin
+            if (pop[l] && token[l]) begin
                 strip_done_lane  <= 3'(l);
-                strip_done_epoch <= head_epoch[l];
+                strip_done_epoch <= head[l].epoch;
             end
         end
     end
 
 `ifndef SYNTHESIS
+    // Check the grant against the rotation rule with the exact hold
+    // Requests are taken from the registered view, so this compares the one-level grant
+    // with a per-group rotation over the same requests, and the late hold with the
+    // hold of this cycle's state.
+    logic [LANES-1:0] exact_hold;
+    logic [LANES-1:0] strip_end;
+
+    always_comb begin
+        for (int l = 0; l < LANES; l++) begin
+            logic e;
+            e = head[l].epoch;
+            exact_hold[l] = (behind[e] && pending[!e] && passed[!e] <= head[l].stripe) || dirty[head[l].address[9:5]];
+            strip_end[l]  = pop[l] && head[l].last;
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (!rst) begin
             for (int g = 0; g < GROUPS; g++) begin
-                int grants;
-                grants = int'(drain_groups[g]);
-                for (int l = 0; l < LANES; l++) grants += int'(lane_grant[l] && lane_group[l][g]);
-                if (grants > 1) $error("%m: %0d requests granted to group %0d in one cycle", grants, g);
+                logic [LANES-1:0] contenders;
+                logic [LANES-1:0] winners;
+                for (int l = 0; l < LANES; l++) begin
+                    contenders[l] = enable && request[l] && head_group[l] == 5'(g);
+                    winners[l]    = granted[l] && head_group[l] == 5'(g);
+                end
+                if (|contenders && winners != (6'd1 << accum_pkg::rotate_pick(contenders, last_granted[g])))
+                    $error("%m: group %0d granted %b of %b after lane %0d", g, winners, contenders, last_granted[g]);
+                if (|winners && drain_groups[g])
+                    $error("%m: lane and drain granted to group %0d in one cycle", g);
             end
-            if ($countones(pop & head_last) > 1) $error("%m: two strip ends in one cycle");
+            for (int l = 0; l < LANES; l++) begin
+                if (granted[l] && exact_hold[l])
+                    $error("%m: lane %0d granted while its request is held", l);
+                if (request[l] && (!head_valid[l] || head[l].null_request || (head[l].last && !token[l])))
+                    $error("%m: lane %0d request flag does not match its head", l);
+                if (head_valid[l] && pointer[l] != last_granted[head_group[l]])
+                    $error("%m: lane %0d rotation pointer is stale", l);
+                for (int m = 0; m < LANES; m++)
+                    if (head_valid[l] && head_valid[m] && same[m * LANES + l] != (head_group[m] == head_group[l]))
+                        $error("%m: lanes %0d and %0d group equality is stale", m, l);
+            end
+            if ($countones(strip_end) > 1) $error("%m: two strip ends in one cycle");
+            if (strip_end != (pop & token)) $error("%m: strip end without the token");
             if (dr_valid && (dr_x[1:0] != 2'd0 || dr_x > 9'd380 || dr_z > 9'd319))
                 $error("%m: drain read outside the grid");
         end

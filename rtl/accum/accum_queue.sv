@@ -1,55 +1,37 @@
 // Lane request queue
 
 module accum_queue (
-    input  logic        clk,
-    input  logic        rst,
-    input  logic        flush,
-    input  logic        flush_epoch,
+    input  logic               clk,
+    input  logic               rst,
+    input  logic               flush,
+    input  logic               flush_epoch,
 
-    input  logic        rq_valid,
-    output logic        rq_credit,
-    input  logic        rq_null,
-    input  logic        rq_last,
-    input  logic        rq_epoch,
-    input  logic [8:0]  rq_x,
-    input  logic [8:0]  rq_z,
-    input  logic [12:0] rq_q,
+    input  logic               rq_valid,
+    output logic               rq_credit,
+    input  logic               rq_null,
+    input  logic               rq_last,
+    input  logic               rq_epoch,
+    input  logic [8:0]         rq_x,
+    input  logic [8:0]         rq_z,
+    input  logic [12:0]        rq_q,
 
-    output logic        head_valid,
-    output logic        head_null,
-    output logic        head_last,
-    output logic        head_epoch,
-    output logic [23:0] head_group,
-    output logic [2:0]  head_bank,
-    output logic [9:0]  head_address,
-    output logic [3:0]  head_stripe,
-    output logic [12:0] head_q,
-    input  logic        pop
+    output accum_pkg::entry_t  head,
+    output logic               head_valid,
+    output accum_pkg::entry_t  second,
+    output logic               second_valid,
+    input  logic               pop
 );
 
     localparam int DEPTH = 16;
 
-    typedef struct packed {
-        logic        null_request;
-        logic        last;
-        logic        epoch;
-        logic [4:0]  group;
-        logic [2:0]  bank;
-        logic [9:0]  address;
-        logic [3:0]  stripe;
-        logic [12:0] q;
-    } entry_t;
-
-    entry_t      decoded;
-    logic        decoded_valid;
-    entry_t      storage [DEPTH];
-    entry_t      head;
-    entry_t      second;
-    logic [3:0]  write_pointer;
-    logic [3:0]  read_pointer;
-    logic [4:0]  count;
-    logic [4:0]  owed_credits;
-    logic [4:0]  dropped;
+    accum_pkg::entry_t decoded;
+    logic              decoded_valid;
+    accum_pkg::entry_t storage [DEPTH];
+    logic [3:0]        write_pointer;
+    logic [3:0]        read_pointer;
+    logic [4:0]        stored;
+    logic [4:0]        owed_credits;
+    logic [4:0]        dropped;
 
     // Split x and z into group, bank and address
     always_ff @(posedge clk) begin
@@ -58,42 +40,53 @@ module accum_queue (
         decoded.null_request <= rq_null;
         decoded.last         <= rq_last;
         decoded.epoch        <= rq_epoch;
-        decoded.group        <= {accum_pkg::column_of(rq_x), rq_z[0]};
+        decoded.column       <= accum_pkg::column_of(rq_x);
+        decoded.parity       <= rq_z[0];
         decoded.bank         <= accum_pkg::bank_of(rq_z);
         decoded.address      <= {accum_pkg::block_of(rq_x), accum_pkg::row_of(rq_z)};
         decoded.stripe       <= rq_x[8:5];
         decoded.q            <= rq_q;
     end
 
-    // Store behind a registered head
-    // The second entry is read from a registered pointer, so the grant only
-    // selects between registers when it loads the next head.
+    // Store every entry before it moves up
     logic push;
+    logic advance;
+    logic second_free;
+    logic take;
 
-    assign push   = decoded_valid && !flush;
-    assign second = storage[read_pointer + 4'd1];
+    assign push        = decoded_valid && !flush;
+    assign advance     = pop || !head_valid;
+    assign second_free = advance || !second_valid;
+    assign take        = second_free && stored != 5'd0;
 
     always_ff @(posedge clk) begin
         if (push) storage[write_pointer] <= decoded;
     end
 
+    // Move the stored entry to second and second to head
+    // Both registers only load, so a pop selects nothing wider than a clock enable.
     always_ff @(posedge clk) begin
         if (rst || flush) begin
             write_pointer <= '0;
             read_pointer  <= '0;
-            count         <= '0;
+            stored        <= '0;
+            head_valid    <= 1'b0;
+            second_valid  <= 1'b0;
         end else begin
-            if (push) write_pointer <= write_pointer + 4'd1;
-            if (pop)  read_pointer  <= read_pointer + 4'd1;
-            count <= count + 5'(push) - 5'(pop);
+            if (push)        write_pointer <= write_pointer + 4'd1;
+            if (take)        read_pointer  <= read_pointer + 4'd1;
+            stored <= stored + 5'(push) - 5'(take);
+            if (advance)     head_valid    <= second_valid;
+            if (second_free) second_valid  <= stored != 5'd0;
         end
 
-        if (push && (count == 5'd0 || (count == 5'd1 && pop))) head <= decoded;
-        else if (pop && count >= 5'd2)                           head <= second;
+        if (advance)     head   <= second;
+        if (second_free) second <= storage[read_pointer];
     end
 
     // Return one credit a cycle, a grant ahead of a flushed entry
-    assign dropped = flush ? count + 5'(decoded_valid) + 5'(rq_valid) : 5'd0;
+    assign dropped = flush ? stored + 5'(head_valid) + 5'(second_valid) + 5'(decoded_valid) + 5'(rq_valid)
+                           : 5'd0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -105,38 +98,27 @@ module accum_queue (
         end
     end
 
-    assign head_valid   = count != 5'd0;
-    assign head_null    = head.null_request;
-    assign head_last    = head.last;
-    assign head_epoch   = head.epoch;
-    assign head_bank    = head.bank;
-    assign head_address = head.address;
-    assign head_stripe  = head.stripe;
-    assign head_q       = head.q;
-
-    always_comb begin
-        head_group = '0;
-        head_group[head.group] = 1'b1;
-    end
-
 `ifdef SYNTHESIS
     // verilator lint_off UNUSEDSIGNAL
     logic unused_flush_epoch;
     assign unused_flush_epoch = flush_epoch;
     // verilator lint_on UNUSEDSIGNAL
 `else
-    logic older_queued;
-    logic queued_epoch [DEPTH];
+    logic       older_queued;
+    logic [4:0] occupancy;
+    logic       stored_epoch [DEPTH];
 
     always_ff @(posedge clk) begin
-        if (push) queued_epoch[write_pointer] <= decoded.epoch;
+        if (push) stored_epoch[write_pointer] <= decoded.epoch;
     end
 
     always_comb begin
-        older_queued = 1'b0;
+        older_queued = (head_valid && head.epoch != flush_epoch)
+                       || (second_valid && second.epoch != flush_epoch)
+                       || (decoded_valid && decoded.epoch != flush_epoch);
         for (int i = 0; i < DEPTH; i++)
-            if (5'(i) < count && queued_epoch[4'(read_pointer + 4'(i))] != flush_epoch)
-                older_queued = 1'b1;
+            if (5'(i) < stored && stored_epoch[4'(read_pointer + 4'(i))] != flush_epoch) older_queued = 1'b1;
+        occupancy = stored + 5'(head_valid) + 5'(second_valid) + 5'(decoded_valid);
     end
 
     always_ff @(posedge clk) begin
@@ -144,7 +126,9 @@ module accum_queue (
             $error("%m: lane_flush drops a request of the older set");
         if (!rst && pop && !head_valid)
             $error("%m: pop from an empty queue");
-        if (!rst && push && !pop && count == 5'(DEPTH))
+        if (!rst && pop && flush)
+            $error("%m: pop in the flush cycle");
+        if (!rst && occupancy > 5'(DEPTH))
             $error("%m: queue overflow, lane sent without credit");
     end
 `endif

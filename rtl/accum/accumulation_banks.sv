@@ -25,6 +25,7 @@ module accumulation_banks #(
     output logic                   release_error,
     output logic [31:0]            touched,
     output logic                   lane_held,
+    output logic [1:0]             epoch_pending,
 
     input  logic                   dr_valid,
     output logic                   dr_ready,
@@ -48,17 +49,12 @@ module accumulation_banks #(
     localparam int GROUPS = 24;
 
     // Lane queues
-    logic [LANES-1:0]             head_valid;
-    logic [LANES-1:0]             head_null;
-    logic [LANES-1:0]             head_last;
-    logic [LANES-1:0]             head_epoch;
-    logic [LANES-1:0][GROUPS-1:0] head_group;
-    logic [LANES-1:0][2:0]        head_bank;
-    logic [LANES-1:0][9:0]        head_address;
-    logic [LANES-1:0][3:0]        head_stripe;
-    logic [LANES-1:0][12:0]       head_q;
-    logic [LANES-1:0]             pop;
-    logic                         running_epoch;
+    accum_pkg::entry_t [LANES-1:0] head;
+    accum_pkg::entry_t [LANES-1:0] second;
+    logic [LANES-1:0]              head_valid;
+    logic [LANES-1:0]              second_valid;
+    logic [LANES-1:0]              pop;
+    logic                          running_epoch;
 
     for (genvar l = 0; l < LANES; l++) begin : queues
         accum_queue queue (
@@ -74,44 +70,33 @@ module accumulation_banks #(
             .rq_x(rq_x[l]),
             .rq_z(rq_z[l]),
             .rq_q(rq_q[l]),
+            .head(head[l]),
             .head_valid(head_valid[l]),
-            .head_null(head_null[l]),
-            .head_last(head_last[l]),
-            .head_epoch(head_epoch[l]),
-            .head_group(head_group[l]),
-            .head_bank(head_bank[l]),
-            .head_address(head_address[l]),
-            .head_stripe(head_stripe[l]),
-            .head_q(head_q[l]),
+            .second(second[l]),
+            .second_valid(second_valid[l]),
             .pop(pop[l])
         );
     end
 
     // Arbiter
-    logic                    pause;
-    logic [31:0]             dirty;
-    logic [GROUPS-1:0]       grant_valid;
-    logic [GROUPS-1:0]       grant_drain;
-    logic [GROUPS-1:0][1:0]  grant_slot;
-    logic [GROUPS-1:0][2:0]  grant_bank;
-    logic [GROUPS-1:0][9:0]  grant_address;
-    logic [GROUPS-1:0][12:0] grant_q;
-    logic [1:0]              pending;
-    logic [1:0][3:0]         passed;
-    logic [1:0][31:0]        touched_by_epoch;
+    logic                         pause;
+    logic [31:0]                  dirty;
+    logic [GROUPS-1:0][LANES-1:0] lane_select;
+    logic [LANES-1:0][25:0]       lane_payload;
+    logic [GROUPS-1:0]            drain_select;
+    logic [2:0]                   drain_bank;
+    logic [9:0]                   drain_address;
+    logic [1:0]                   pending;
+    logic [1:0][3:0]              passed;
+    logic [1:0][31:0]             touched_by_epoch;
 
     accum_arbiter #(.LANES(LANES), .GROUPS(GROUPS)) arbiter (
         .clk(clk),
         .rst(rst),
+        .head(head),
         .head_valid(head_valid),
-        .head_null(head_null),
-        .head_last(head_last),
-        .head_epoch(head_epoch),
-        .head_group(head_group),
-        .head_bank(head_bank),
-        .head_address(head_address),
-        .head_stripe(head_stripe),
-        .head_q(head_q),
+        .second(second),
+        .second_valid(second_valid),
         .pop(pop),
         .dr_valid(dr_valid),
         .dr_ready(dr_ready),
@@ -127,12 +112,11 @@ module accumulation_banks #(
         .running_epoch(running_epoch),
         .pause(pause),
         .dirty(dirty),
-        .grant_valid(grant_valid),
-        .grant_drain(grant_drain),
-        .grant_slot(grant_slot),
-        .grant_bank(grant_bank),
-        .grant_address(grant_address),
-        .grant_q(grant_q),
+        .lane_select(lane_select),
+        .lane_payload(lane_payload),
+        .drain_select(drain_select),
+        .drain_bank(drain_bank),
+        .drain_address(drain_address),
         .pending(pending),
         .passed(passed),
         .touched_by_epoch(touched_by_epoch),
@@ -143,6 +127,8 @@ module accumulation_banks #(
         .touched(touched),
         .lane_held(lane_held)
     );
+
+    assign epoch_pending = pending;
 
     // Clear engine
     logic       clear_write;
@@ -157,7 +143,7 @@ module accumulation_banks #(
         .touched_by_epoch(touched_by_epoch),
         .pending(pending),
         .passed(passed),
-        .granted(|grant_valid),
+        .granted(|lane_select || |drain_select),
         .pause(pause),
         .dirty(dirty),
         .clear_write(clear_write),
@@ -170,56 +156,62 @@ module accumulation_banks #(
 
     assign clear_running = pause;
 
-    // Transport to the groups
-    // Every group gets its own register chain of one length for lanes, drain and
-    // clear, so the order at the group is the grant order and no path spans the die.
-    typedef struct packed {
-        logic        valid;
-        logic        drain;
-        logic [1:0]  slot;
-        logic [2:0]  bank;
-        logic [9:0]  address;
-        logic [12:0] q;
-        logic        clear;
-        logic [9:0]  clear_address;
-    } transport_t;
+    // Select each group's request and carry it to the group
+    // Each group has its own register chain of one length for lanes, drain and clear, so
+    // the order at the group is the grant order and no path spans the die.
+    accum_pkg::request_t [GROUPS-1:0] selected;
+
+    accum_crossbar #(.LANES(LANES), .GROUPS(GROUPS)) crossbar (
+        .clk(clk),
+        .rst(rst),
+        .lane_select(lane_select),
+        .lane_payload(lane_payload),
+        .drain_select(drain_select),
+        .drain_bank(drain_bank),
+        .drain_address(drain_address),
+        .clear_write(clear_write),
+        .clear_address(clear_address),
+        .request(selected)
+    );
 
     logic [GROUPS-1:0]       return_valid;
-    logic [GROUPS-1:0][1:0]  return_slot;
     logic [GROUPS-1:0][17:0] return_value;
 
     for (genvar g = 0; g < GROUPS; g++) begin : groups
-        (* keep *) transport_t chain [TRANSPORT_STAGES];
-        transport_t arrival;
+        accum_pkg::request_t arrival;
 
-        always_ff @(posedge clk) begin
-            if (rst) chain[0] <= '0;
-            else     chain[0] <= {grant_valid[g], grant_drain[g], grant_slot[g], grant_bank[g],
-                                  grant_address[g], grant_q[g], clear_write, clear_address};
-            for (int s = 1; s < TRANSPORT_STAGES; s++)
-                chain[s] <= rst ? '0 : chain[s-1];
+        // Count the crossbar register as the first transport stage
+        if (TRANSPORT_STAGES == 1) begin : direct
+            assign arrival = selected[g];
+        end else begin : delayed
+            accum_pkg::request_t [TRANSPORT_STAGES-2:0] chain;
+            logic [TRANSPORT_STAGES-2:0]                chain_valid;
+
+            always_ff @(posedge clk) begin
+                chain[0] <= selected[g];
+                for (int s = 1; s < TRANSPORT_STAGES - 1; s++) chain[s] <= chain[s-1];
+                chain_valid[0] <= !rst && selected[g].valid;
+                for (int s = 1; s < TRANSPORT_STAGES - 1; s++) chain_valid[s] <= !rst && chain_valid[s-1];
+            end
+
+            always_comb begin
+                arrival       = chain[TRANSPORT_STAGES-2];
+                arrival.valid = chain_valid[TRANSPORT_STAGES-2];
+            end
         end
-
-        assign arrival = chain[TRANSPORT_STAGES-1];
 
         accum_group group (
             .clk(clk),
             .rst(rst),
-            .request_valid(arrival.valid),
-            .request_drain(arrival.drain),
-            .request_slot(arrival.slot),
-            .request_bank(arrival.bank),
-            .request_address(arrival.address),
-            .request_q(arrival.q),
-            .clear_write(arrival.clear),
-            .clear_address(arrival.clear_address),
+            .request(arrival),
             .return_valid(return_valid[g]),
-            .return_slot(return_slot[g]),
             .return_value(return_value[g])
         );
     end
 
     // Gather the four drained pixels
+    // Group g holds column g div 2, and the drain reads from a multiple of four, so pixel
+    // (g div 2) mod 4 of the read comes from group g. Groups that return nothing give zero.
     always_ff @(posedge clk) begin
         if (rst) dr_data_valid <= 1'b0;
         else     dr_data_valid <= |return_valid;
@@ -227,7 +219,7 @@ module accumulation_banks #(
             logic [17:0] value;
             value = '0;
             for (int g = 0; g < GROUPS; g++)
-                if (return_valid[g] && return_slot[g] == 2'(i)) value = value | return_value[g];
+                if ((g / 2) % 4 == i) value = value | return_value[g];
             dr_data[i] <= value;
         end
     end
