@@ -29,7 +29,18 @@ DERIVED_CLOCKS = {
     "sdram_clk": 125.0,
     "pixel_clk": 74.25,
     "link_clk": 100.0,
-    "link_eclk": 200.0,
+}
+
+# Clocks that nextpnr cannot time, with the reason the report gives for each
+UNTIMED_CLOCKS = {
+    "link_eclk": "drives only the IDDRX2F edge-clock pins and no fabric path, so its capture window is "
+                 "the paper budget of the specification (section \"Link capture\")",
+}
+
+# Net names of the top level that carry a clock of the plan under another name
+CLOCK_NET_ALIASES = {
+    "sdram_clock": "sdram_clk",
+    "sdram_clock_shift": "sdram_clk_shift",
 }
 
 # Input clocks that also drive logic directly, so a routed run reports them

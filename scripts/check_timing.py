@@ -8,7 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_flow import DERIVED_CLOCKS, DIRECT_CLOCKS, OPTIONAL_CLOCKS
+from check_flow import CLOCK_NET_ALIASES, DERIVED_CLOCKS, DIRECT_CLOCKS, OPTIONAL_CLOCKS, UNTIMED_CLOCKS
 
 RESOURCES = [
     ("TRELLIS_COMB", "LUT4 and carry"),
@@ -31,7 +31,8 @@ class ReportError(Exception):
 
 def plain_clock_name(name):
     name = re.sub(r"^(posedge|negedge)\s+", "", name)
-    return re.sub(r"\$TRELLIS_IO_IN$", "", name.replace("$glbnet$", ""))
+    name = re.sub(r"\$TRELLIS_IO_IN$", "", name.replace("$glbnet$", ""))
+    return CLOCK_NET_ALIASES.get(name, name)
 
 
 def match_clock(reported, expected):
@@ -178,8 +179,21 @@ def check(report, log_text, expected, say=print, optional=None):
     # List cross-domain paths
     paths = cross_domain_paths(report)
     say(f"check_timing: {len(paths)} cross-domain paths listed by nextpnr")
+    # Bound each crossing by the shorter period of its two clocks, the routed skew that a Gray-coded pointer
+    # or a request and acknowledge pair tolerates; paths to or from a pin are I/O and have their own budgets
+    periods = {}
+    for name, mhz in {**DERIVED_CLOCKS, **DIRECT_CLOCKS, **OPTIONAL_CLOCKS}.items():
+        periods[name] = 1000.0 / mhz
     for start, end, delay, first, last in paths:
-        say(f"check_timing:   {start} -> {end}: {delay:.2f} ns, {first} to {last}")
+        ends = [plain_clock_name(side) for side in (start, end)]
+        if "<async>" in ends:
+            say(f"check_timing:   {start} -> {end}: {delay:.2f} ns, {first} to {last} (pin path)")
+            continue
+        bound = min(periods.get(side, float("inf")) for side in ends)
+        verdict = "within" if delay < bound else "BEYOND"
+        say(f"check_timing:   {start} -> {end}: {delay:.2f} ns, bound {bound:.2f} ns {verdict}, {first} to {last}")
+        if delay >= bound:
+            errors.append(f"crossing {start} -> {end} has {delay:.2f} ns of routed delay, above its bound of {bound:.2f} ns")
 
     # Read hold from the log
     holds, log_errors = check_log(log_text, report["fmax"])
@@ -289,6 +303,9 @@ def main():
         expected = parse_expected(args.expect) if args.expect else {**DERIVED_CLOCKS, **DIRECT_CLOCKS}
         optional = {} if args.expect else OPTIONAL_CLOCKS
         print(f"check_timing: report {args.report}, log {args.log}")
+        if not args.expect:
+            for clock, reason in UNTIMED_CLOCKS.items():
+                print(f"check_timing: not timed: {clock} {reason}")
         with open(args.report) as handle:
             report = json.load(handle)
         with open(args.log, errors="replace") as handle:
