@@ -814,8 +814,10 @@ module set_sequencer (
     end
 
     // Drain commands
-    assign abort_load = set_state == SET_ABORT_COMMAND && (!drain_valid || dc_fire);
-    assign release_load = !abort_load && tracker_release_ready[release_epoch] && (!drain_valid || dc_fire)
+    // Load a command only while none is offered, so the drain's ready reaches no further than drain_valid;
+    // the full path through both units and the command fields missed 90 MHz in the first place and route.
+    assign abort_load = set_state == SET_ABORT_COMMAND && !drain_valid;
+    assign release_load = !abort_load && tracker_release_ready[release_epoch] && !drain_valid
                        && set_state != SET_ABORT_COMMAND;
 
     always_comb begin
