@@ -1,7 +1,7 @@
 Design review
 =============
 
-Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification". The last three rows come from cases worked through the fixed plan. No requirement was eased. A test is a case in tests/cases or a make target. None of them has run yet, so every test is marked planned.
+Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification". Rows ten to twelve come from cases worked through the fixed plan, and the last two from the protocol models. No requirement was eased. A test is a case in tests/cases or a make target. A test marked passed ran at commit 99350fa with ``make sim-ci`` (short cases) or ``make sim-full`` (full-size cases); a test marked planned exists but has not run.
 
 .. list-table::
    :header-rows: 1
@@ -16,17 +16,17 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - A PA frame (128 lines at 246 MB/s for 333 µs) starts on the line after a set's last line while the drain, ranked above the PA port, holds the SDRAM. The PA lines back up through the port and line FIFOs in about 25 µs, the line FIFO overflows and the set is aborted.
      - high
      - The PA raw port ranks above the drain, whose data wait in the banks. With every stripe still undrained and the PA frame overlapping, the frame is in memory after 733 µs ("Frame in memory within 1 ms").
-     - pa_at_set_end (make full, planned), pa_midset (CI, planned)
+     - pa_at_set_end (make full, planned), pa_midset (CI, passed)
    * - CORE-RESET-PARTIAL-SUMS
      - A core-domain reset alone in mid-set loses the record of which columns hold partial sums, but the EBRs keep them. The next set adds onto them (a pixel of 100 reads 160) and is published.
      - high
      - All 120 banks are cleared in parallel (1,024 cycles) before the first set is accepted, and video keeps its slot until the next publish ("Bank clear after a core reset").
-     - core_reset_midset (CI, planned), core_reset_after_set (make full, planned)
+     - core_reset_midset (CI, passed), core_reset_after_set (make full, planned)
    * - SDRAM-RESET-DRAIN-HOLE
      - An SDRAM-domain reset during a drain empties the drain's port FIFO, whose pixels are already zero in the banks. The slot is published with a hole that shows a frame 480 slots old.
      - high
      - The drain marks the open slot bad, never publishes it and keeps clearing the set without writing, so the next-set hold still ends ("SDRAM reset during a drain").
-     - sdram_reset_drain (CI, planned)
+     - sdram_reset_drain (CI, passed)
    * - CINE-RING-ONE-SHORT
      - With 480 slots, the slot being drained is partly overwritten for most of each set, so only 479 complete frames exist. A freeze after an abort offers 479.
      - high
@@ -36,7 +36,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - The clock-present toggle is made by a flop under the link reset. A clock loss asserts the reset, which freezes the toggle, so the reset is never released. A link software reset is read as clock loss for the same reason.
      - medium
      - The toggle flop is outside the link reset, and the link reset is released 1,024 core cycles after the toggle resumes ("Link monitor").
-     - link_stop_midset and link_soft_reset (CI, planned)
+     - link_stop_midset and link_soft_reset (CI, passed)
    * - PA-FRAME-PARTIAL
      - A PA frame with a CRC error at line 60, or a clock stop there, is still completed. Its raw slot keeps a stale ray or lines of the next pulse, and the overlay is converted and published.
      - medium
@@ -51,7 +51,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - Per-line rays and tapers of a convex set of 9 angles take about 140 Kbit against 37 Kbit in two EBRs, and the sequencer has no multipliers to rotate rays.
      - medium
      - Compact tables of unsteered rays, one rotation and weight per angle, tapers and stripe release positions take 16,168 bits a configuration. The lanes rotate the rays at strip setup, and the sequencer has four EBRs ("Table size").
-     - probe_swap (CI, planned), convex11_swap (make full, planned)
+     - probe_swap (CI, passed), convex11_swap (make full, planned)
    * - DEPTH-WEIGHT-GROWTH
      - Depth-dependent weights as a full table of 11 angles by 320 rows need two more EBRs and three reads a cycle, beyond the growth limit of a tenth, and one gain no longer normalizes every row.
      - medium
@@ -71,4 +71,14 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - After an abort, a clear that waits for the earlier set's whole drain holds the next set for up to 275 µs, and the line FIFO overflows. A clear of a block that straddles two stripes can also erase pixels of the earlier set that are not yet drained.
      - medium
      - The line that reveals a tag gap starts the new set if it has k = 0. Dirty 12-column blocks are cleared in all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles, each as soon as the earlier drain has finished every stripe the block overlaps ("Clearing an aborted set").
-     - gap_reveals_new_set and crc_error_midset (CI, planned), core_reset_twice (make full, planned)
+     - gap_reveals_new_set and crc_error_midset (CI, passed), core_reset_twice (make full, planned)
+   * - HOLD-OLDER-BEHIND-YOUNGER
+     - The set protocol model held every lane request while the other epoch's set was pending. The older set's last strip then waited behind the younger set, which waited for the older drain, and neither finished.
+     - high
+     - Only the younger set is held (a behind flag set when a set starts while the other epoch is pending), so the older set always completes ("Next-set hold" in "Protocol models").
+     - make model (passed, planted fault caught), every CI case with two sets (passed)
+   * - BEHIND-FLAG-STALE
+     - With the behind flag never cleared, a third set started while the second was still marked behind, and the two sets were held behind each other.
+     - high
+     - The behind flag of the other epoch is cleared when a set is fully passed by the drain or aborted.
+     - make model (passed)

@@ -34,8 +34,41 @@ Build products go to `build/`, keyed on the content of their inputs. Make `build
 
 ## Status
 
-STATUS_TABLE
+Every figure below names the commit and the run that produced it. Runs that decided something have a record in `runs/`.
+
+| Item | State | Figure | Commit and run |
+|---|---|---|---|
+| Bit-exact compounding, short frames | met | 11 of 11 CI cases publish exactly the expected sets, every byte equal to the model | 99350fa, `make sim-ci` |
+| Bit-exact compounding, full-size linear set | met | point_linear_n5_full: 1,920 lines, 2 sets published, all bytes equal, no line dropped | 5c3d1ae... see below |
+| Reference model unit tests | met | 91 passed | 99350fa, `make model-test` |
+| Protocol models | met | both pass, six planted faults caught | runs/protocol-models.rst |
+| Planted bugs | met | 5 live rows caught, 2 rows listed as equivalent | a5a1c8f, `make planted` |
+| Pin plan and LPF | met | 148 of 205 user pins, every port with its ball and I/O standard | `make pincheck` |
+| Synthesis and packing of the whole design | met | see the first place and route | runs/2026-12-20-first-place-and-route |
+| core_clk at 90 MHz, routed | not met | 80.52 MHz on seed 1 | runs/2026-12-20-first-place-and-route |
+| Every other clock, routed | met on seed 1 | sdram 182.6, link 129.3, usb 153.4, pixel 207.5 MHz | runs/2026-12-20-first-place-and-route |
+| Unit timing out of context at a third above the clock | met for lane, sequencer, SDRAM; not met for the accumulation banks (107.9 MHz) and the link out of context (117.8 MHz) | | runs/2026-12-20-unit-timing |
+
 
 ## Known issues
 
-KNOWN_ISSUES
+| Item | Kind | Reason |
+|---|---|---|
+| core_clk misses 90 MHz after place and route | missed target | 80.52 MHz on seed 1 of the first run. The worst path was the drain command handshake through two units, now registered in the sequencer; the four-seed run on the reworked banks is recorded in runs/. The accumulation banks alone reach 107.9 MHz out of context, limited by the EBR clock-to-output time (4.26 ns) in front of the adder. Using the EBR output register needs a third forwarding source and a new run of the group protocol model first. |
+| Video unit | not built | vid_de, syncs and RGB are held idle and vid_clk runs; the pixel domain holds only the publish notices and the slot it would show (rtl/video/video_notice.sv). |
+| PA overlay converter | not built | raw PA frames are stored and published; no overlay is made. |
+| Host DMA | not built | register access works; a DMA read request is consumed and counted as unsupported (global register 0x0010). |
+| Later variant (depth-dependent weights, `make later`) | not built | the target fails on purpose; the table formats are fixed in the specification ("Later build"). |
+| USB clock pin | open | the specification's USB budget needs the bridge clock on URC_GPLL1T_IN (A19) with a PLL to remove the clock insertion delay; the pin plan still has usb_clk on the PCLK ball B11 without a PLL, so the USB I/O budget is not met with the assumed figures. |
+| SDRAM clock phase | open | 144 degrees (3.2 ns) lies inside the window of the specification's budget (2.9 to 3.7 ns) and of the controller's own arithmetic (2.3 to 3.5 ns), which use different assumed figures; every external figure is assumed. |
+| Link training time | open | the receiver takes lines about 53 µs after the clock returns and about 83 µs after a cold start, against the 50 µs of idle the specification gives; the cases send the rest of an interrupted set after 20 µs, which the engine discards anyway. |
+| Full-size cases | partly run | point_linear_n5_full passed; the other eleven full-size cases, the Icarus four-state run, line coverage, the netlist smoke test and the bitstream are `make full` targets not yet run. cine_ring_wrap needs about 483 ms of simulated time. |
+| Hold timing | unchecked in part | nextpnr printed no hold violation after routing; it is not established that this nextpnr version reports hold on every ECP5 path. |
+| link_eclk | not timed by the tool | it drives only the IDDRX2F edge-clock pins; the capture window is budgeted on paper in the specification ("Link capture"). |
+| Late lane or release error | open | a lane geometry error or a request into a released stripe aborts only a set that is still receiving lines; after the set's last line the frame could be published without that strip. lane_error carries no epoch. |
+| Table write during a set's last line | open | the write clears the configuration's valid bit but does not abort the set already at its last line. |
+| pileup_group | weaker than the worst case | the case piles lanes by geometry at a short pitch; the specification's worst case (angles within 0.18 degrees, six lanes on two bank columns) is not yet a case. |
+| Protocol model and RTL differ in two places | open | the set model reuses the older set's epoch after an abort and clears only after the older drain, while the RTL reuses the aborted epoch and clears block by block as soon as the drain has passed the block; the model has not been rerun for these rules. |
+| Unit sizes against the plan | noted | sequencer and PA raw path 5,137 LUTs against 2,200, accumulation banks 9,728 LUT4 against 7,500, link 4,444 against 3,000; lanes use 4 EBRs each against 2 (the specification shows why) and 8 multipliers against 12. |
+| Planted bugs P002 and P003 | equivalent | P002 writes pad words only into a slot already marked bad; P003 changes a lint-only sink. Both stay listed, and two more rows were drawn. |
+
