@@ -16,6 +16,8 @@ module link_model #(
   localparam int RING = 64;
   localparam int LEAD_UNITS = 24;
   localparam int QUEUE_LIMIT = 256;
+  // A column takes ten unit intervals on the wire
+  localparam real LINE_END_LEAD_PS = 10.0 * UNIT_INTERVAL_PS;
   localparam int CODE_FAULT_COLUMN = 42;
   localparam int CODE_FAULT_LANE = 3;
 
@@ -138,6 +140,12 @@ module link_model #(
         queued_columns = columns.size();
       end else begin
         column = {8'h00, 8'hFF, {8{K28_5}}};
+      end
+      // Note when the last column of a B-mode line leaves
+      if (column[71:64] == 8'hFF && column[7:0] == K29_7 && ending_sets.size() > 0) begin
+        int ending;
+        ending = ending_sets.pop_front();
+        if (ending >= 0) set_last_line_end[ending] = next_start + LINE_END_LEAD_PS;
       end
       if (column[71:64] == 8'hFF && column[7:0] == K27_7) begin
         lines_sent++;
@@ -287,6 +295,7 @@ module link_model #(
       push_column(faults, 8'h00, samples[64 * m +: 64]);
     end
     push_column(8'h00, 8'h00, {32'd0, crc});
+    ending_sets.push_back(line_type == 8'h01 ? int'(set_number) : -1);
     push_column(8'h00, 8'hFF, {8{K29_7}});
 
     crc_fault_armed = 0;

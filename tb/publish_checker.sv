@@ -244,6 +244,14 @@ module publish_checker #(
         if (fields[13] && (words[2][3:0] != fields[3:0] || words[2][23:16] != fields[11:4] || words[2][8] != fields[12]))
           report_error($realtime, "publish", $sformatf("%s header says N %0d, U %0d, configuration %0d, expected N %0d, U %0d, configuration %0d",
                        name, words[2][3:0], words[2][23:16], words[2][8], fields[3:0], fields[11:4], fields[12]));
+        if (set_last_line_end.exists(number)) begin
+          realtime latency;
+          latency = $realtime - set_last_line_end[number];
+          report_note($realtime, "publish", $sformatf("set %0d in memory %0.1f us after its last line", number, latency / 1.0e6));
+          if (latency > FRAME_IN_MEMORY_LIMIT_PS)
+            report_error($realtime, "publish", $sformatf("set %0d reached memory %0.1f us after its last line, beyond %0.0f us",
+                         number, latency / 1.0e6, FRAME_IN_MEMORY_LIMIT_PS / 1.0e6));
+        end
         if (cine_sets[0] != number)
           report_error($realtime, "publish", $sformatf("publish of set %0d in %s, expected set %0d", number, name, cine_sets[0]));
         void'(cine_sets.pop_front());

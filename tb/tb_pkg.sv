@@ -17,6 +17,11 @@ package tb_pkg;
   localparam int unsigned LINE_SAMPLES = 640;
   localparam int unsigned LINE_COLUMNS = 85;
 
+  // End of the last line sent of every B-mode set, for the frame-in-memory limit
+  localparam real FRAME_IN_MEMORY_LIMIT_PS = 1.0e9;
+  realtime set_last_line_end [int];
+  int ending_sets [$];
+
   // Error log shared by every model
   localparam int ERROR_LIMIT = 50;
   int error_count;
