@@ -59,13 +59,14 @@ ROUTED := $(PNR_DIR)/$(TOP).config
 pnr: $(ROUTED)
 	@echo "pnr: $(PNR_DIR) (seed $(SEED))"
 	@sed -n '/Routing complete/,$$p' $(PNR_DIR)/pnr.log | grep "Max frequency for clock"
+	@test "$$(cat $(PNR_DIR)/exit_status)" = 0 || { echo "pnr: nextpnr-ecp5 failed, see $(PNR_DIR)/pnr.log"; exit 1; }
 
 $(ROUTED): | $(NETLIST)
 	@echo "pnr: running nextpnr-ecp5 with seed $(SEED) into $(PNR_DIR)"
 	rm -rf $(PNR_DIR).partial && mkdir -p $(PNR_DIR).partial
 	nextpnr-ecp5 $(PNR_OPTIONS) --json $(NETLIST) --threads $(THREADS) -q -l $(PNR_DIR).partial/pnr.log \
 		--report $(PNR_DIR).partial/report.json --textcfg $(PNR_DIR).partial/$(TOP).config \
-		--write $(PNR_DIR).partial/$(TOP)_routed.json
+		--write $(PNR_DIR).partial/$(TOP)_routed.json; echo $$? > $(PNR_DIR).partial/exit_status
 	mv $(PNR_DIR).partial $(PNR_DIR)
 
 # Timing and placement of the routed run
@@ -85,6 +86,7 @@ bit: $(BITSTREAM)
 	@echo "bit: $(BITSTREAM)"
 
 $(BITSTREAM): | $(ROUTED)
+	@test "$$(cat $(PNR_DIR)/exit_status)" = 0 || { echo "bit: the routed run failed, see $(PNR_DIR)/pnr.log"; exit 1; }
 	@echo "bit: running ecppack into $(BIT_DIR)"
 	rm -rf $(BIT_DIR).partial && mkdir -p $(BIT_DIR).partial
 	ecppack $(BIT_OPTIONS) --input $(ROUTED) --bit $(BIT_DIR).partial/$(TOP).bit
