@@ -1,7 +1,7 @@
 Full-size cases
 ===============
 
-Eight of the twelve full-size cases (U = 192) ran in Verilator through ``make sim-full`` on clean checkouts: point_linear_n5_full, speckle_convex_n9_full, speckle_linear_n11_full, pa_at_set_end and tilt_limit at commit 42d7c9a, and core_reset_twice, sdram_reset_pa and pa_at_set_end at commit 99350fa. Every one passed. Every published frame matched the reference model in all 122,880 bytes, every good raw PA slot matched in all 81,920 bytes, and no set that the case expects to lose was published.
+Seven of the twelve full-size cases (U = 192) ran in Verilator through ``make sim-full`` on clean checkouts: point_linear_n5_full, speckle_convex_n9_full, speckle_linear_n11_full, pa_at_set_end and tilt_limit at commit 42d7c9a, and core_reset_twice, sdram_reset_pa and pa_at_set_end at commit 99350fa. Every one passed. Every published frame matched the reference model in all 122,880 bytes, every good raw PA slot matched in all 81,920 bytes, and no set that the case expects to lose was published.
 
 Results
 -------
