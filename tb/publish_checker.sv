@@ -18,6 +18,9 @@ module publish_checker #(
   int cine_sets [$];
   string cine_files [$];
   bit [13:0] cine_fields [$];
+  int last_cine_slot = -1;
+  int last_cine_set;
+  string last_cine_file;
   int never_sets [$];
   int pa_frames [$];
   bit pa_good [$];
@@ -158,6 +161,19 @@ module publish_checker #(
     return word[8 * byte_address[1:0] +: 8];
   endfunction
 
+  // Check again at the end that the newest published frame, the one video holds, was never written over
+  task automatic recheck_newest_frame();
+    bit ok;
+
+    if (last_cine_slot < 0) return;
+    read_frame(last_cine_file, CINE_SLOT_BYTES, ok);
+    if (!ok) return;
+    compare_slot($sformatf("newest published set %0d, still in cine slot %0d at the end", last_cine_set, last_cine_slot),
+                 last_cine_slot * CINE_SLOT_BYTES, CINE_SLOT_BYTES, 1);
+    report_note($realtime, "publish", $sformatf("newest published set %0d checked again in cine slot %0d",
+                last_cine_set, last_cine_slot));
+  endtask
+
   // Compare a slot with the expected bytes; cine slots report pixels
   task automatic compare_slot(string what, int unsigned base, int length, bit cine);
     int mismatches;
@@ -231,6 +247,11 @@ module publish_checker #(
     report_note($realtime, "publish", $sformatf("%s header: status %s, number %0d, N %0d, configuration %0d, U %0d, sequence %0d",
                 name, status_name(status), number, words[2][3:0], words[2][8], words[2][23:16], words[3]));
 
+    // Opening the slot that holds the newest published frame would write over the frame video shows
+    if (expected_kind == 1 && status == 0 && index == last_cine_slot)
+      report_error($realtime, "publish", $sformatf("%s is opened for set %0d while it holds set %0d, the newest published frame",
+                   name, number, last_cine_set));
+
     // Cine publish
     if (expected_kind == 1 && status == 1) begin
       cine_published++;
@@ -257,6 +278,9 @@ module publish_checker #(
         void'(cine_sets.pop_front());
         read_frame(file, CINE_SLOT_BYTES, ok);
         if (ok) compare_slot($sformatf("set %0d in %s", number, name), index * CINE_SLOT_BYTES, CINE_SLOT_BYTES, 1);
+        last_cine_slot = index;
+        last_cine_set = number;
+        last_cine_file = file;
       end
     end
 

@@ -369,6 +369,7 @@ module straiten_tb;
                    sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm,
                    usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n, usb_wakeup_n, link_fc_p, vid_clk, vid_hsync, vid_vsync,
                    vid_de, vid_scl, vid_sda, led));
+    publish.recheck_newest_frame();
     report_note($realtime, "case", $sformatf("%0d cine publishes, %0d PA headers judged, %0d lines on the link (%0d while link_fc_p was low, %0d dips of link_fc_p under 1 us)",
                 publish.cine_published, publish.pa_judged, link.lines_sent, link.lines_sent_while_held, link.flow_control_dips));
     if (note.len() > 0) report_note($realtime, "case", note);

@@ -395,6 +395,12 @@ module set_sequencer (
                 default: route_discard = !k_zero;
             endcase
         end
+
+        // Abort the set on a gap that a PA line reveals, because the lost line may have been a B-mode line
+        if (intake == INTAKE_ROUTE && header_type == TYPE_PA && set_state == SET_RUN && line_gap) begin
+            route_abort = 1'b1;
+            route_reason = REASON_GAP;
+        end
     end
 
     // PA path hookup
@@ -459,11 +465,13 @@ module set_sequencer (
     logic       flush;
     logic       start_pulse;
 
-    assign lw_valid = rst ? '0 : write_valid;
-    assign sc_valid = rst ? '0 : command_valid;
+    // Drive the lane outputs straight from their flip-flops, which the synchronous reset clears, because the
+    // lanes share this reset edge and the gating put the reset net on paths across the die.
+    assign lw_valid = write_valid;
+    assign sc_valid = command_valid;
     assign dc_valid = drain_valid && !rst;
     assign rb_ready = register_ready && !rst;
-    assign lane_flush = flush && !rst;
+    assign lane_flush = flush;
     assign set_start = start_pulse && !rst;
 
     // Line FIFO handshake
