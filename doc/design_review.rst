@@ -1,7 +1,7 @@
 Design review
 =============
 
-Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification". Rows ten to twelve come from cases worked through the fixed plan, and the last two from the protocol models. No requirement was eased. A test is a case in tests/cases or a make target. A test marked passed ran at commit 99350fa with ``make sim-ci`` (short cases) or ``make sim-full`` (full-size cases); a test marked planned exists but has not run.
+Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification". Rows ten to twelve come from cases worked through the fixed plan, and the last two from the protocol models. No requirement was eased. A test is a case in tests/cases or a make target. A test marked passed ran between commits 42d7c9a and 5573f02 with ``make sim-ci`` (short cases) or ``make sim-full`` (full-size cases), as recorded in runs/. A test marked planned exists but has not run.
 
 .. list-table::
    :header-rows: 1
@@ -16,12 +16,12 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - A PA frame (128 lines at 246 MB/s for 333 µs) starts on the line after a set's last line while the drain, ranked above the PA port, holds the SDRAM. The PA lines back up through the port and line FIFOs in about 25 µs, the line FIFO overflows and the set is aborted.
      - high
      - The PA raw port ranks above the drain, whose data wait in the banks. With every stripe still undrained and the PA frame overlapping, the frame is in memory after 733 µs ("Frame in memory within 1 ms").
-     - pa_at_set_end (make full, planned), pa_midset (CI, passed)
+     - pa_at_set_end (make full, passed), pa_midset (CI, passed)
    * - CORE-RESET-PARTIAL-SUMS
      - A core-domain reset alone in mid-set loses the record of which columns hold partial sums, but the EBRs keep them. The next set adds onto them (a pixel of 100 reads 160) and is published.
      - high
      - All 120 banks are cleared in parallel (1,024 cycles) before the first set is accepted, and video keeps its slot until the next publish ("Bank clear after a core reset").
-     - core_reset_midset (CI, passed), core_reset_after_set (make full, planned)
+     - core_reset_midset (CI, passed), core_reset_after_set (make full, passed)
    * - SDRAM-RESET-DRAIN-HOLE
      - An SDRAM-domain reset during a drain empties the drain's port FIFO, whose pixels are already zero in the banks. The slot is published with a hole that shows a frame 480 slots old.
      - high
@@ -41,17 +41,17 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - A PA frame with a CRC error at line 60, or a clock stop there, is still completed. Its raw slot keeps a stale ray or lines of the next pulse, and the overlay is converted and published.
      - medium
      - A PA frame is handled as a unit. An error, tag gap or link loss inside it marks the raw slot bad and cancels conversion and publish ("PA frame errors").
-     - pa_error_line60 and pa_stop_line60 (make full, planned)
+     - pa_error_line60 (make full, passed after the fix of commit 5573f02) and pa_stop_line60 (make full, passed)
    * - TILT-HOLD-OVERFLOW
      - With a tilt of 230 of 384 columns over the depth, the first strip of a set is held behind the previous drain for about 100 µs, while lane slots and line FIFO absorb about 47 µs. Every second set is lost.
      - medium
      - The tilt is limited to 160 columns (2·\|ex'\| ≤ ez'), checked at commit and at strip setup. Under that limit the last strips of a set and the first strips of the next touch disjoint stripes, the normal hold is zero, and the largest hold (11.4 µs) fits in the six-line FIFO ("Next-set hold and line FIFO").
-     - tilt_limit (make full, planned)
+     - tilt_limit (make full, passed)
    * - CONFIG-TABLE-SIZE
      - Per-line rays and tapers of a convex set of 9 angles take about 140 Kbit against 37 Kbit in two EBRs, and the sequencer has no multipliers to rotate rays.
      - medium
      - Compact tables of unsteered rays, one rotation and weight per angle, tapers and stripe release positions take 16,168 bits a configuration. The lanes rotate the rays at strip setup, and the sequencer has four EBRs ("Table size").
-     - probe_swap (CI, passed), convex11_swap (make full, planned)
+     - probe_swap (CI, passed), convex11_swap (make full, passed)
    * - DEPTH-WEIGHT-GROWTH
      - Depth-dependent weights as a full table of 11 angles by 320 rows need two more EBRs and three reads a cycle, beyond the growth limit of a tenth, and one gain no longer normalizes every row.
      - medium
@@ -61,17 +61,17 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - A core-domain reset loses the drain's ring position. If the ring restarts at slot 0 or at the slot on screen, the drain overwrites the frame that video shows or is about to latch, and a partial frame is displayed.
      - high
      - The drain reads back the newest cine notice that video holds and starts at the next slot, and the converter chooses its overlay buffer the same way ("Cine ring after a core reset").
-     - core_reset_after_set and core_reset_twice (make full, planned)
+     - core_reset_after_set and core_reset_twice (make full, passed; with the ring restarted at slot 0, core_reset_twice fails)
    * - SDRAM-RESET-PA-WRITE
      - An SDRAM-domain reset while a PA frame is written loses lines already accepted, while the converter and the host DMA wait for reads that never return.
      - medium
      - The open raw slot is marked bad and its conversion cancelled. The converter restarts its conversion, and the host DMA sends zeros for the lost words and reports an error status ("SDRAM reset during a PA frame").
-     - sdram_reset_pa (make full, planned)
+     - sdram_reset_pa (make full, passed for the raw path; the converter and host DMA are not built)
    * - ABORT-CLEAR-HOLD
      - After an abort, a clear that waits for the earlier set's whole drain holds the next set for up to 275 µs, and the line FIFO overflows. A clear of a block that straddles two stripes can also erase pixels of the earlier set that are not yet drained.
      - medium
      - The line that reveals a tag gap starts the new set if it has k = 0. Dirty 12-column blocks are cleared in all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles, each as soon as the earlier drain has finished every stripe the block overlaps ("Clearing an aborted set").
-     - gap_reveals_new_set and crc_error_midset (CI, passed), core_reset_twice (make full, planned)
+     - gap_reveals_new_set and crc_error_midset (CI, passed), core_reset_twice (make full, passed)
    * - HOLD-OLDER-BEHIND-YOUNGER
      - The set protocol model held every lane request while the other epoch's set was pending. The older set's last strip then waited behind the younger set, which waited for the older drain, and neither finished.
      - high
