@@ -73,5 +73,9 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | pileup_group | weaker than the worst case | the case piles lanes by geometry at a short pitch; the specification's worst case (angles within 0.18 degrees, six lanes on two bank columns) is not yet a case. |
 | Protocol model and RTL differ in two places | open | the set model reuses the older set's epoch after an abort and clears only after the older drain, while the RTL reuses the aborted epoch and clears block by block as soon as the drain has passed the block; the model has not been rerun for these rules. |
 | Unit sizes against the plan | noted | sequencer and PA raw path 5,137 LUTs against 2,200, accumulation banks 9,728 LUT4 against 7,500, link 4,444 against 3,000; lanes use 4 EBRs each against 2 (the specification shows why) and 8 multipliers against 12. |
+| Link delay tracking | open | each lane's input delay is trained once and not tracked afterwards; a lane retrains only after it loses alignment. When an eye window is cut off at tap 0 or 127 the parking point is off-centre, with about 0.33 UI of margin at worst. |
+| SDRAM controller efficiency | noted | there is no bank look-ahead, so every row miss costs 7 idle cycles, and one port is granted at most once every 4 cycles, so commands of 1 to 3 words run slowly. The drain's 8-word bursts measured 85.6% alone in the controller's own bench. |
+| Raw PA publish | open | the raw path announces a good frame 64 cycles after its good header enters the port FIFO instead of waiting for port_idle, as the drain does; only the overlay converter, not built yet, would read that notice. |
+| Group conflict argument | open | the specification's "Group conflicts" assumes that consecutive requests of one lane alternate z parity, which fails where the walk skips a row with no valid pixel; this affects the rate only, not the sums. |
 | Planted bugs P002 and P003 | equivalent | P002 writes pad words only into a slot already marked bad; P003 changes a lint-only sink. Both stay listed, and two more rows were drawn. |
 
