@@ -38,7 +38,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
-| CI (`make test` on a clean clone, empty HOME) | met | 31 passed, 0 failed in 27 min 52 s | c514c1b, `.ci/run` |
+| CI (`make test` on a clean clone, empty HOME) | met | 31 passed, 0 failed in 25 min 5 s | 3af4dce, `.ci/run` |
 | Bit-exact compounding, short frames | met | 11 of 11 cases publish exactly the expected sets, every byte equal to the model | 99350fa, `make sim-ci` |
 | Bit-exact compounding, full size | met in the cases run | 11 of 12 full-size cases pass, both geometries at N = 5, 9 and 11, with a PA frame at the set boundary, at the tilt limit and with core and SDRAM resets | 42d7c9a to 5573f02, runs/2026-12-20-full-size-cases |
 | Frame in memory within 1 ms of the set's last line | met in the cases run | at most 220.4 µs | 42d7c9a, runs/2026-12-20-full-size-cases |
@@ -48,16 +48,17 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Planted bugs | met | 5 live rows caught, 2 rows listed as equivalent | c514c1b, `make planted` in CI |
 | Pin plan and LPF | met | 148 I/O of 205 user pins, every port with its ball and I/O standard | c514c1b, `make pincheck` in CI |
 | Synthesis and packing of the whole design | met | 29,601 LUT4 and 37,198 flip-flops after synthesis, 43,489 logic cells (51%), 152 EBR (73%), 53 multipliers after packing | c514c1b, `make synth pack` in CI |
-| core_clk at 90 MHz, routed | not met | 80.57, 82.08, 82.98 and 86.51 MHz on seeds 1 to 4 | 99350fa, runs/2026-12-20-four-seeds |
-| Every other clock, routed, hold | met on all four seeds | sdram_clk at least 151.2, link_clk 134.9, usb_clk 140.3, pixel_clk 197.0 MHz; no hold violation printed | 99350fa, runs/2026-12-20-four-seeds |
-| Clock crossings within one period of the faster clock, routed | met | at most 1.66 ns on every seed | 99350fa, runs/2026-12-20-four-seeds |
+| core_clk at 90 MHz, routed | met on the committed seed, not yet on a second seed | 91.54 MHz on seed 1 and 87.15 MHz on seed 2 (80.57 to 86.51 MHz on seeds 1 to 4 before the reset fix) | 5573f02, runs/2026-12-20-after-reset-fix; 99350fa, runs/2026-12-20-four-seeds |
+| Every other clock, routed, hold | met on every seed run | sdram_clk at least 151.2, link_clk 123.2, usb_clk 140.3, pixel_clk 195.8 MHz; no hold violation printed | 99350fa and 5573f02, runs/2026-12-20-four-seeds and runs/2026-12-20-after-reset-fix |
+| Bitstream packs | met | ecppack on seed 1 of 5573f02 | runs/2026-12-20-after-reset-fix |
+| Clock crossings within one period of the faster clock, routed | met | at most 2.65 ns on every seed run | 99350fa and 5573f02 |
 | Unit timing out of context at a third above the clock | met for the lane, sequencer and SDRAM controller; not met for the accumulation banks (107.9 MHz) and the link out of context (117.8 MHz) | | runs/2026-12-20-unit-timing |
 
 ## Known issues
 
 | Item | Kind | Reason |
 |---|---|---|
-| core_clk misses 90 MHz after place and route | missed target | best 86.51 MHz (seed 4 of runs/2026-12-20-four-seeds), 80.57 MHz on the committed seed 1. Three fixes were made at their causes: the arbiter rework (49.6 to 127.1 MHz out of context), the drain handshake taken from registered state, and the reset gating of the lane outputs removed. The remaining limit is the read-modify-write loop of a bank group, whose EBR clock-to-output time (4.26 ns) and the spread of a group's five EBRs leave about 86 MHz. The EBR output register needs a third forwarding source and a new run of the group protocol model, and a floorplan that keeps each group's EBRs together is not written yet. |
+| core_clk at 90 MHz on a second seed | missed target | the committed seed 1 meets it at 91.54 MHz and seed 2 reaches 87.15 MHz (runs/2026-12-20-after-reset-fix); seeds 3 and 4 of that commit have not run, so the release rule (the committed seed and one of three others) is not shown. Three fixes were made at their causes: the arbiter rework, the drain handshake taken from registered state, and the reset gating of the lane outputs removed (80.57 to 91.54 MHz on seed 1). The remaining paths are mostly routing: core reset copies that cross the die, the sequencer's header decode into the PA path, and the read-modify-write loop of a bank group, whose EBR clock-to-output time (4.26 ns) left 86.51 MHz on one seed before. |
 | Video unit | not built | vid_de, syncs and RGB are held idle and vid_clk runs; the pixel domain holds only the publish notices and the slot it would show (rtl/video/video_notice.sv). |
 | PA overlay converter | not built | raw PA frames are stored and published; no overlay is made. |
 | Host DMA | not built | register access works; a DMA read request is consumed and counted as unsupported (global register 0x0010). |
@@ -65,7 +66,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | USB clock pin | open | the specification's USB budget needs the bridge clock on URC_GPLL1T_IN (A19) with a PLL to remove the clock insertion delay; the pin plan still has usb_clk on the PCLK ball B11 without a PLL, so the USB I/O budget is not met with the assumed figures. |
 | SDRAM clock phase | open | 144 degrees (3.2 ns) lies inside the window of the specification's budget (2.9 to 3.7 ns) and of the controller's own arithmetic (2.3 to 3.5 ns), which use different assumed figures; every external figure is assumed. |
 | Link training time | open | the receiver takes lines about 53 µs after the clock returns and about 83 µs after a cold start, against the 50 µs of idle the specification gives; the cases send the rest of an interrupted set after 20 µs, which the engine discards anyway. |
-| Full-size cases and release runs | partly run | eleven of twelve full-size cases passed (pa_error_line60 after a fix); cine_ring_wrap (about 483 ms of simulated time), the Icarus four-state run, line coverage, the netlist smoke test and the bitstream are `make full` targets not yet run. |
+| Full-size cases and release runs | partly run | eleven of twelve full-size cases passed (pa_error_line60 after a fix); cine_ring_wrap (about 483 ms of simulated time), the Icarus four-state run of the top level, line coverage and the netlist smoke test are `make full` targets not yet run. |
 | Hold timing | unchecked in part | nextpnr printed no hold violation after routing; it is not established that this nextpnr version reports hold on every ECP5 path. |
 | link_eclk | not timed by the tool | it drives only the IDDRX2F edge-clock pins; the capture window is budgeted on paper in the specification ("Link capture"). |
 | Late lane or release error | open | a lane geometry error or a request into a released stripe aborts only a set that is still receiving lines; after the set's last line the frame could be published without that strip. lane_error carries no epoch. |
