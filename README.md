@@ -13,6 +13,7 @@ Spatial compounding engine for the compounding board of a hybrid ultrasound and 
 | doc/design_review.rst | review findings, their fixes and the test or run for each |
 | doc/verification.rst | case files, expected results and the fixed-point error bound |
 | runs/ | records of the runs that decided something |
+| tests/planted/table.tsv | planted-bug table, drawn by scripts/plant.py and run by `make planted` |
 
 ## Test command
 
@@ -46,7 +47,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Reference model unit tests | met | 91 passed | 99350fa, `make model-test` |
 | Protocol models | met | both pass, six planted faults caught | runs/protocol-models.rst |
 | Planted bugs | met | 5 live rows caught, 2 rows listed as equivalent | c514c1b, `make planted` in CI |
-| Pin plan and LPF | met | 148 I/O of 205 user pins, every port with its ball and I/O standard | c514c1b, `make pincheck` in CI |
+| Pin plan and LPF | met | 158 of the 205 user pins (148 ports, 10 of them differential pairs), every port with its ball and I/O standard | c514c1b, `make pincheck` in CI |
 | Synthesis and packing of the whole design | met | 29,601 LUT4 and 37,198 flip-flops after synthesis, 43,489 logic cells (51%), 152 EBR (73%), 53 multipliers after packing | c514c1b, `make synth pack` in CI |
 | core_clk at 90 MHz, routed | met on the committed seed, not yet on a second seed | 91.54 MHz on seed 1 and 87.15 MHz on seed 2 (80.57 to 86.51 MHz on seeds 1 to 4 before the reset fix) | 5573f02, runs/2026-12-20-after-reset-fix; 99350fa, runs/2026-12-20-four-seeds |
 | Every other clock, routed, hold | met on every seed run | sdram_clk at least 151.2, link_clk 123.2, usb_clk 140.3, pixel_clk 195.8 MHz; no hold violation printed | 99350fa and 5573f02, runs/2026-12-20-four-seeds and runs/2026-12-20-after-reset-fix |
