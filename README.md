@@ -49,17 +49,17 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Planted bugs | met | 5 live rows caught, 2 rows listed as equivalent | c514c1b, `make planted` in CI |
 | Pin plan and LPF | met | 158 of the 205 user pins (148 ports, 10 of them differential pairs), every port with its ball and I/O standard | c514c1b, `make pincheck` in CI |
 | Synthesis and packing of the whole design | met | 29,601 LUT4 and 37,198 flip-flops after synthesis, 43,489 logic cells (51%), 152 EBR (73%), 53 multipliers after packing | c514c1b, `make synth pack` in CI |
-| core_clk at 90 MHz, routed | met on the committed seed, not yet on a second seed | 91.54 MHz on seed 1 and 87.15 MHz on seed 2 (80.57 to 86.51 MHz on seeds 1 to 4 before the reset fix) | 5573f02, runs/2026-12-20-after-reset-fix; 99350fa, runs/2026-12-20-four-seeds |
+| core_clk at 90 MHz, routed | met on the committed seed and one other | 91.54, 87.15, 90.50 and 82.95 MHz on seeds 1 to 4; the seed verdict is committed seed met, 1 of 3 others met (80.57 to 86.51 MHz before the reset fix) | 5573f02, runs/2026-12-20-after-reset-fix; 99350fa, runs/2026-12-20-four-seeds |
 | Every other clock, routed, hold | met on every seed run | sdram_clk at least 151.2, link_clk 123.2, usb_clk 140.3, pixel_clk 195.8 MHz; no hold violation printed | 99350fa and 5573f02, runs/2026-12-20-four-seeds and runs/2026-12-20-after-reset-fix |
 | Bitstream packs | met | ecppack on seed 1 of 5573f02 | runs/2026-12-20-after-reset-fix |
-| Clock crossings within one period of the faster clock, routed | met | at most 2.65 ns on every seed run | 99350fa and 5573f02 |
+| Clock crossings within one period of the faster clock, routed | met | at most 2.82 ns on every seed run | 99350fa and 5573f02 |
 | Unit timing out of context at a third above the clock | met for the lane, sequencer and SDRAM controller; not met for the accumulation banks (107.9 MHz) and the link out of context (117.8 MHz) | | runs/2026-12-20-unit-timing |
 
 ## Known issues
 
 | Item | Kind | Reason |
 |---|---|---|
-| core_clk at 90 MHz on a second seed | missed target | the committed seed 1 meets it at 91.54 MHz and seed 2 reaches 87.15 MHz (runs/2026-12-20-after-reset-fix); seeds 3 and 4 of that commit have not run, so the release rule (the committed seed and one of three others) is not shown. Three fixes were made at their causes: the arbiter rework, the drain handshake taken from registered state, and the reset gating of the lane outputs removed (80.57 to 91.54 MHz on seed 1). The remaining paths are mostly routing: core reset copies that cross the die, the sequencer's header decode into the PA path, and the read-modify-write loop of a bank group, whose EBR clock-to-output time (4.26 ns) left 86.51 MHz on one seed before. |
+| core_clk margin | weak | core_clk is met on seeds 1 and 3 (91.54 and 90.50 MHz) and missed on seeds 2 and 4 (87.15 and 82.95 MHz) in runs/2026-12-20-after-reset-fix. Three fixes were made at their causes: the arbiter rework, the drain handshake taken from registered state, and the reset gating of the lane outputs removed. The remaining paths are mostly routing: core reset copies that cross the die, the sequencer's header decode into the PA path, and the read-modify-write loop of a bank group, whose EBR clock-to-output time is 4.26 ns. |
 | Video unit | not built | vid_de, syncs and RGB are held idle and vid_clk runs; the pixel domain holds only the publish notices and the slot it would show (rtl/video/video_notice.sv). |
 | PA overlay converter | not built | raw PA frames are stored and published; no overlay is made. |
 | Host DMA | not built | register access works; a DMA read request is consumed and counted as unsupported (global register 0x0010). |
