@@ -2,8 +2,12 @@
 
 .PHONY: test lint model-test planted
 
+# Run four cases and four planted rows at a time
+CI_SIM_JOBS ?= 4
+CI_PLANTED_JOBS ?= 4
+
 test:
-	$(PYTHON) scripts/run_checks.py
+	SIM_JOBS=$(CI_SIM_JOBS) PLANTED_JOBS=$(CI_PLANTED_JOBS) $(PYTHON) scripts/run_checks.py
 
 lint:
 	@mkdir -p $(BUILD)/lint

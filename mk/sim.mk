@@ -34,7 +34,8 @@ SIM_INPUTS := $(SIM_TB_PACKAGE) $(SIM_TB_MODULES) $(SIM_RTL_SOURCES) $(wildcard 
 SIM_RUNNER := $(PYTHON) tb/run_cases.py --seed $(SIM_SEED) --jobs $(SIM_JOBS) \
 	$(foreach arg,$(SIM_PLUSARGS),--plusarg=$(arg))
 
-SIM_VERILATOR := verilator --binary --timing --build-jobs 2 --top-module straiten_tb \
+SIM_BUILD_JOBS ?= 4
+SIM_VERILATOR := verilator --binary --timing --build-jobs $(SIM_BUILD_JOBS) --top-module straiten_tb \
 	--timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 
 .PHONY: sim-build sim-ci sim-full sim-icarus coverage

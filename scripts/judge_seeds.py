@@ -6,6 +6,7 @@ import re
 import sys
 
 VERDICT = re.compile(r"^check_timing: (\d+) passed, (\d+) failed", re.MULTILINE)
+HOLD = re.compile(r"^check_timing: hold violations in the log after routing: (\d+)$", re.MULTILINE)
 
 
 def main():
@@ -24,8 +25,15 @@ def main():
             results[seed] = False
             continue
         match = VERDICT.findall(text)
-        met = bool(match) and int(match[-1][1]) == 0
-        print(f"seeds: seed {seed}: {'met' if met else 'not met'}" + ("" if match else " (no verdict line)"))
+        holds = HOLD.findall(text)
+
+        # A seed without its hold figure is not met, whatever its verdict says
+        met = bool(match) and int(match[-1][1]) == 0 and bool(holds) and int(holds[-1]) == 0
+        notes = []
+        if not match:
+            notes.append("no verdict line")
+        notes.append(f"hold violations {holds[-1]}" if holds else "no hold figure")
+        print(f"seeds: seed {seed}: {'met' if met else 'not met'} ({', '.join(notes)})")
         results[seed] = met
 
     # Require the committed seed and at least one other
