@@ -597,11 +597,17 @@ The load hardly depends on N because the strips are dealt round robin. A linear 
 Group conflicts
 ^^^^^^^^^^^^^^^
 
-Two requests that one lane sends in consecutive cycles never fall in the same group, because the next pixel of a row lies in the next bank column and the first pixel of the next row has the other z parity. Two lanes that meet on one group are therefore one cycle apart after the arbiter has served one of them, and they stay apart while their patterns run in step. A lasting loss needs more active lanes on the same few bank columns than those columns have groups. At the full line rate a strip of 640 cycles starts every 234 cycles, so about 2.7 lanes are active at a time.
+Two consecutive requests of one lane fall in different groups when they come from one row or from neighbouring rows, because the next pixel of a row lies in the next bank column and the first pixel of the next row has the other z parity. Two lanes that meet on one group are therefore one cycle apart after the arbiter has served one of them, and they stay apart while their patterns run in step. A lasting loss needs more active lanes on the same few bank columns than those columns have groups. At the full line rate a strip of 640 cycles starts every 234 cycles, so about 2.7 lanes are active at a time.
 
 The worst case is an angle set whose angles lie so close together that the strips of one lateral position coincide over the whole depth. That needs a spread below 0.18 degrees (320·tan δ < 1 pixel) and N ≥ 6, so that six consecutive strips share one u. An example is a linear set of 11 angles spaced 0.016 degrees around zero. Every active lane then walks the same two bank columns, which gives four groups. In steady state the 2.7 active lanes fit in them without a lasting loss.
 
 After a backlog, all six lanes can be active at once. The drain is served first and takes a given group in one cycle out of six while it runs, because it reads four pixels of one row across the 12 bank columns and the parity alternates by row. The four groups then grant 4 × 5/6 = 3.33 requests a cycle to six lanes, 0.556 each, and a 640-pixel strip takes 1,152 cycles, or 1,216 with setup. That is still below 1,404, so the lanes keep pace and the backlog drains. Strips one pixel wide give two groups and 320 pixels, which is again 1,152 cycles. Wider strips spread over more groups and lose less.
+
+The full-size cases group_conflict_n9_full and group_conflict_n11_full run this worst case with 9 and 11 angles 0.016 degrees apart, two sets back to back at the full line rate with U = 192. In ``make sim-full`` (seed 1), run once on the RTL of commit 9b6eae7 and once with the faster link training of "Link training time", every set was published with every byte equal to the model, no line was sent while link_fc_p was low, link_fc_p never fell after the link came up, and the good header of each set was written 46.1 µs after its last line. The cases show that the worst case keeps pace, but not how much margin is left, because the highest line FIFO fill (register 0x012C) was not read.
+
+The alternation of z parity does not hold where the walk skips a row that has no valid pixel between two rows that have one, nor from the last request of one strip to the first of the lane's next strip. The two requests then have the same z parity, and they fall in the same group when they also share a bank column. Queued back to back, they can meet the same lane twice. The arbiter rotates within each group, starting after the lane it granted last, so the second request waits at most once for each of the other five lanes and once for the drain. Each skipped row and each change of strip therefore costs a lane at most six cycles.
+
+A row inside a strip can only be empty where the strip is narrower than one pixel, because a span of one pixel or more always holds a pixel centre, and the valid depth only ends a strip at its bottom. Such a strip has at most one member pixel a row and at most 159 skipped rows, so it takes at most 64 + 320 + 6 × 159 = 1,338 cycles, which is below 1,404 cycles but leaves no room for the losses of the worst case above. No case covers such a strip. A count with the reference model's membership rule found no empty row between two member rows, and no two consecutive requests in one group, in any strip of the linear geometry at ±12° (N = 5 and 11) and ±26.5° (N = 11), the convex geometry at ±6.5° (N = 5 and 11) and the two sets of the full-size cases above. For these the only repeat is at the change of strip, at most six cycles a strip, which gives 1,222 cycles after a backlog, still below 1,404. The residencies of "Line store residency" grow by the same six cycles, and the largest, 3,956 cycles, stays below the 4,212 cycles at which the fourth left line arrives.
 
 Line store residency
 ^^^^^^^^^^^^^^^^^^^^
@@ -800,7 +806,44 @@ If the line that reveals a tag gap has k = 0, it starts the new set at once. Its
 Link monitor
 ^^^^^^^^^^^^
 
-A toggle flop clocked by link_clk and outside the link reset is synchronized by two flops into core_clk. The link clock counts as absent when the toggle has not changed for 64 core cycles (0.71 µs). The monitor requests the link reset while the clock is absent and releases it 1,024 core cycles (11.4 µs) after the toggle resumes, after which the lanes are trained again. Because the toggle is outside the link reset, the reset that follows a clock loss never hides the clock's return, and a software reset of the link domain is never read as clock loss. link_up falls at the first sign of either, and the set in progress is aborted.
+A toggle flop clocked by link_clk and outside the link reset is synchronized by two flops into core_clk. The link clock counts as absent when the toggle has not changed for 64 core cycles (0.71 µs). The monitor requests the link reset while the clock is absent and releases it 256 core cycles (2.8 µs) after the toggle resumes, after which the lanes are trained again. A clock that stops again within that time is seen as absent again, so a stuttering restart only delays the training. Because the toggle is outside the link reset, the reset that follows a clock loss never hides the clock's return, and a software reset of the link domain is never read as clock loss. link_up falls at the first sign of either, and the set in progress is aborted.
+
+Link training time
+^^^^^^^^^^^^^^^^^^
+
+The beamformer sends idle columns for at least 50 µs after power-on, after the forwarded clock returns and after a link-domain reset ("Link input" in "Compounding engine interface"). Within that time the receiver must be trained and lane-aligned and must raise link_up and link_fc_p. The table gives the worst case after the link reset is released, in link_clk cycles of 10 ns, while the lanes carry idles.
+
+================================================================== ======== =======
+Step                                                               Cycles   µs
+================================================================== ======== =======
+return every delay to tap 0, flush, wait for pattern phase 0       17       0.17
+sweep of 128 taps, 15 measured words a tap and 10 cycles from      3,191    31.91
+each move to the next measurement, the move issued with the last
+word of the tap before
+window check and walk back, two cycles a tap, at most 127 taps     256      2.56
+comma lock of every lane (four commas), link_ready, link_fc_p      20       0.20
+total from the link reset release                                  3,484    34.84
+================================================================== ======== =======
+
+After a clock return the monitor holds the reset for 256 core cycles (2.84 µs at 90 MHz) and needs about ten more to see the toggle and register its request. The reset controller adds up to four cycles of osc25_clk (0.16 µs) and the release takes four link_clk cycles. That is at most 3.2 µs, so the receiver takes lines at most 38.1 µs after the clock returns. The margins against 50 µs are 15.1 µs after a link reset and 11.9 µs after a clock return. A frequency offset of 100 ppm changes these figures by less than 4 ns. Lines on the wire during training break these figures, because the comma lock then waits for the next idle column and the sweep measures line data instead of the idle pattern.
+
+At power-on the link reset is released when the power-on count of 1,024 osc25_clk cycles (41 µs) has run out after reset_n rises. It waits for no PLL, because link_clk comes from the forwarded clock. The core PLL lock and its filter of 256 cycles (10.2 µs) run at the same time, so the core domain is out of reset before training ends.
+
+The top-level testbench (``make sim-ci``, seed 1) measured the times below from the model's report of link_fc_p. The link reset release was taken from a print added to the receiver for one run and not kept, and the reset path did not change, so the same times apply before the change. The release came 42.1 µs after the forwarded clock started (1 µs of reset_n and 41.1 µs of the reset controller), 3.1 µs after the clock resumed and 3.0 µs after the software reset write.
+
+=================== ============== ====================== =========== ===========
+Case                Event          Counted from           Before      After
+=================== ============== ====================== =========== ===========
+link_stop_midset    power-on       link reset release     39.4 µs     33.0 µs
+link_stop_midset    clock return   clock resumes          53.6 µs     38.0 µs
+link_return_50us    power-on       link reset release     39.4 µs     33.0 µs
+link_return_50us    clock return   clock resumes          52.4 µs     36.0 µs
+link_return_50us    software reset link reset release     39.4 µs     33.0 µs
+=================== ============== ====================== =========== ===========
+
+In link_stop_midset the rest of the cut set arrives 20 µs after the clock returns, during training. Training ended 34.3 µs after the release, within the table, and the comma lock then waited 0.7 µs for the end of a line. Before the change a tap took 30 cycles, because the move came after the evaluation and the measurement then waited for pattern phase 0. The walk went back to the end of the window and then half its width further, up to 191 taps, and the monitor held the reset for 1,024 core cycles (11.4 µs). Before the change, link_return_50us failed because the first line of its third set came while link_fc_p was low, so that set was never published.
+
+The delay that each lane parks at is unchanged, because the sweep measures the same words at the same distance from each move and the parking rule is the same. A bench of the receiver alone with 40 random sets of lane skews gave the same parking tap on every lane before and after the change without jitter. With 75 ps of jitter, 26 of 320 lanes parked one tap apart, in either direction. That bench was run once and is not kept.
 
 PA frame errors
 ^^^^^^^^^^^^^^^

@@ -2,7 +2,7 @@
 
 module link_monitor #(
   parameter int ABSENT_CYCLES = 64,
-  parameter int RELEASE_CYCLES = 1024
+  parameter int RELEASE_CYCLES = 256
 ) (
   input  logic link_clk,
   input  logic core_clk,

@@ -7,7 +7,7 @@ module link_receiver
   parameter int MEASURE_PERIODS = 3,
   parameter int SKEW_LIMIT = 24,
   parameter int ABSENT_CYCLES = 64,
-  parameter int RELEASE_CYCLES = 1024
+  parameter int RELEASE_CYCLES = 256
 ) (
   // pins
   input  logic             link_clk_p,

@@ -25,17 +25,14 @@ module link_training
   localparam int WAIT_BITS = $clog2(SETTLE_CYCLES + MEASURE_CYCLES + 1);
   localparam int TIMEOUT_BITS = $clog2(ALIGN_TIMEOUT + 1);
 
-  typedef enum logic [3:0] {
+  typedef enum logic [2:0] {
     LOAD,
     SETTLE,
     MEASURE,
     EVALUATE,
-    STEP_UP,
-    STEP_RELEASE,
-    BACK,
-    BACK_RELEASE,
-    HALF,
-    HALF_RELEASE,
+    CHECK,
+    WALK,
+    WALK_RELEASE,
     DONE
   } state_t;
 
@@ -46,7 +43,6 @@ module link_training
   logic [TIMEOUT_BITS-1:0] timeout;
   logic                    measure_end;
   logic                    last_tap;
-  logic [TAP_BITS-1:0]     half_count;
   logic [LANES-1:0]        eye_too_small;
   logic [LANES-1:0]        moving;
 
@@ -58,7 +54,7 @@ module link_training
   end
 
   assign measure_end = state == MEASURE && wait_count == WAIT_BITS'(MEASURE_CYCLES - 1);
-  assign last_tap = state == STEP_UP && sweep_tap == TAP_BITS'(TAP_LAST);
+  assign last_tap = sweep_tap == TAP_BITS'(TAP_LAST);
 
   // shared sweep
   always_ff @(posedge link_clk or posedge link_rst) begin
@@ -66,7 +62,6 @@ module link_training
       state <= LOAD;
       wait_count <= '0;
       sweep_tap <= '0;
-      half_count <= '0;
       timeout <= '0;
       trained <= 1'b0;
     end else begin
@@ -100,51 +95,38 @@ module link_training
           end
         end
 
-        EVALUATE: state <= STEP_UP;
-
-        // move up one tap, or check the windows after the last tap
-        STEP_UP: begin
+        // The next tap is already moving, so a tap takes 25 cycles with the default
+        // settings, five whole pattern periods, and the phase wait never adds a cycle.
+        EVALUATE: begin
           if (!last_tap) begin
             sweep_tap <= sweep_tap + 1'b1;
-            state <= STEP_RELEASE;
-          end else if (eye_too_small != '0) begin
-            state <= LOAD;
+            state <= SETTLE;
           end else begin
-            state <= BACK;
+            state <= CHECK;
           end
         end
 
-        STEP_RELEASE: state <= SETTLE;
-
-        // Walk back to the end of each lane's widest window, then half its width further,
-        // so that every lane parks in the middle of its own window.
-        BACK: begin
-          if (moving == '0) begin
-            half_count <= '0;
-            state <= HALF;
-          end else begin
-            state <= BACK_RELEASE;
-          end
+        // retry a sweep that found no usable window
+        CHECK: begin
+          if (eye_too_small != '0) state <= LOAD;
+          else state <= WALK;
         end
 
-        BACK_RELEASE: begin
-          sweep_tap <= sweep_tap - 1'b1;
-          state <= BACK;
-        end
-
-        HALF: begin
+        // Walk back from the last tap until every lane reaches the middle of its own
+        // widest window.
+        WALK: begin
           if (moving == '0) begin
             trained <= 1'b1;
             timeout <= '0;
             state <= DONE;
           end else begin
-            state <= HALF_RELEASE;
+            state <= WALK_RELEASE;
           end
         end
 
-        HALF_RELEASE: begin
-          half_count <= half_count + 1'b1;
-          state <= HALF;
+        WALK_RELEASE: begin
+          sweep_tap <= sweep_tap - 1'b1;
+          state <= WALK;
         end
 
         // retrain when the lanes do not align in time
@@ -173,6 +155,7 @@ module link_training
     logic [TAP_BITS:0]   run_length;
     logic [TAP_BITS-1:0] best_end;
     logic [TAP_BITS:0]   best_length;
+    logic [TAP_BITS-1:0] park_tap;
     logic                stable;
     logic [TAP_BITS:0]   next_length;
     logic                parked;
@@ -187,7 +170,7 @@ module link_training
                        : (run_length != '0 && history[7:0] == run_signature) ? run_length + 1'b1
                        : (TAP_BITS + 1)'(1);
     assign eye_too_small[lane] = best_length < (TAP_BITS + 1)'(MINIMUM_EYE);
-    assign arrived = state == BACK ? sweep_tap == best_end : half_count == best_length[TAP_BITS:1];
+    assign arrived = sweep_tap == park_tap;
     assign moving[lane] = !parked && !arrived;
     assign window_end[lane] = best_end;
     assign window_width[lane] = best_length;
@@ -200,6 +183,7 @@ module link_training
         run_length <= '0;
         best_end <= '0;
         best_length <= '0;
+        park_tap <= '0;
         delay_loadn[lane] <= 1'b0;
         delay_move[lane] <= 1'b0;
         delay_direction[lane] <= 1'b0;
@@ -217,36 +201,35 @@ module link_training
 
           SETTLE: mismatch <= 1'b0;
 
-          // compare every word with the word one pattern period earlier
+          // Compare every word with the word one pattern period earlier. Step to the next
+          // tap on the last word, because the words still in flight were taken before the
+          // move, and set the direction instead after the last tap, well before the walk.
           MEASURE: begin
             if (lane_bits[lane] != history[19:16]) mismatch <= 1'b1;
             if (measure_end) begin
               run_signature <= history[7:0];
               run_length <= next_length;
+              if (!last_tap) delay_move[lane] <= 1'b1;
+              else delay_direction[lane] <= 1'b1;
             end
           end
 
           // keep the widest run, a cycle later to keep the comparison off the run update
           EVALUATE: begin
+            parked <= 1'b0;
             if (run_length > best_length) begin
               best_end <= sweep_tap;
               best_length <= run_length;
             end
           end
 
-          // Set the direction a cycle before the first move, so it is stable when the
-          // delay samples it.
-          STEP_UP: begin
-            parked <= 1'b0;
-            if (!last_tap) delay_move[lane] <= 1'b1;
-            else delay_direction[lane] <= 1'b1;
-          end
+          // park half the widest window below its end
+          CHECK: park_tap <= best_end - best_length[TAP_BITS:1];
 
           // Park for good on arrival, because the shared count runs on past this lane.
-          BACK, HALF: begin
+          WALK: begin
             if (moving[lane]) delay_move[lane] <= 1'b1;
             if (arrived) parked <= 1'b1;
-            if (state == BACK && moving == '0) parked <= 1'b0;
           end
 
           default: ;

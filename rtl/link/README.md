@@ -2,7 +2,9 @@
 
 The receiver takes the eight LVDS lanes and the forwarded 200 MHz clock of the beamformer link and hands good lines to the set sequencer through the line FIFO. The forwarded clock enters on a PCLK pin of bank 7 and drives the edge clock (link_eclk) through ECLKSYNCB. CLKDIVF divides it by two into link_clk (100 MHz). Each lane passes through a DELAYF and an IDDRX2F, which delivers four bits per link_clk cycle with Q0 the oldest.
 
-After a link reset every lane is trained on the idle K28.5 stream. The delays of all lanes sweep together from tap 0 to tap 127. At every tap each lane compares each word with the word five cycles earlier, since the idle pattern repeats every 20 bits, and keeps eight bits of the pattern as a signature. A window is a run of taps that are stable and show the same signature, so an edge is found even when the sampling point crosses it without jitter. Each lane then parks half its widest window below the end of that window. Training fails and starts again when a lane has no window of eight taps, or when the lanes do not align within 4,096 cycles of parking.
+After a link reset every lane is trained on the idle K28.5 stream. The delays of all lanes sweep together from tap 0 to tap 127. At every tap each lane compares each of 15 words with the word five cycles earlier, since the idle pattern repeats every 20 bits, and keeps eight bits of the pattern as a signature. A window is a run of taps that are stable and show the same signature, so an edge is found even when the sampling point crosses it without jitter. The move to the next tap is issued with the last measured word, and the next measurement starts 10 cycles after the move, so a tap takes 25 cycles, five whole pattern periods. After the last tap the delays walk back down together, one tap every two cycles, and each lane stops half its widest window below the end of that window. Training fails and starts again when a lane has no window of eight taps, or when the lanes do not align within 4,096 cycles of parking.
+
+The sweep takes 3,191 cycles and the walk at most 255, so link_fc_p rises at most 34.9 µs after the link reset is released. The specification's "Link training time" gives the whole budget, also after a clock return.
 
 Each lane then cuts its bit stream into 10-bit codes and aligns on the K28.5 comma. Four commas in place lock the lane. A comma out of place realigns it, and 255 codes without a comma in place unlock it. Both count as alignment losses. The link is up while all eight lanes are locked.
 
@@ -19,7 +21,7 @@ The lanes meet in 16-entry FIFOs. Between lines each FIFO discards idle codes an
 | link_rst | in | 1 | link_clk | link reset, asserted at once and released in link_clk |
 | core_clk | in | 1 | | core clock |
 | core_rst | in | 1 | core_clk | core reset, asserted at once and released in core_clk |
-| link_reset_request | out | 1 | core_clk | asserted while link_clk is absent and for 1,024 core cycles after it returns |
+| link_reset_request | out | 1 | core_clk | asserted while link_clk is absent and for 256 core cycles after it returns |
 | link_up | out | 1 | core_clk | all lanes locked, gated by the clock monitor |
 | line_valid, line_ready, line_data, line_first, line_last | | | core_clk | as in "Line FIFO read side" |
 | rb_valid, rb_write, rb_addr, rb_wdata, rb_ready, rb_rdata | | | core_clk | register bus, block 0x0100 |
@@ -34,7 +36,7 @@ Both sides are held in reset while either domain is in reset. line_valid is then
 
 ## Clock monitor
 
-A two-bit counter in link_clk runs outside every reset, and its upper bit is synchronized into core_clk. The link clock is taken as absent after 64 core cycles without a change of that bit. The counter is left out of the link reset because the reset that follows a clock loss would otherwise freeze it and hide the clock's return, and a software reset of the link would look like a loss. After the clock returns, training needs about 41 µs, so lines can be taken about 53 µs after the clock is back.
+A two-bit counter in link_clk runs outside every reset, and its upper bit is synchronized into core_clk. The link clock is taken as absent after 64 core cycles without a change of that bit. The counter is left out of the link reset because the reset that follows a clock loss would otherwise freeze it and hide the clock's return, and a software reset of the link would look like a loss. The request is held for 256 core cycles (2.8 µs) after the clock returns, so lines can be taken at most 38.1 µs after the clock is back. The top-level testbench (`make sim-ci`, seed 1) measured 36.0 and 38.0 µs in the cases link_return_50us and link_stop_midset.
 
 ## Clock crossings
 
@@ -50,7 +52,7 @@ A two-bit counter in link_clk runs outside every reset, and its upper bit is syn
 | core_clk | link_clk | counter clear | toggle, two flops and an edge detector | 1.13 ns |
 | either | both | FIFO reset | asserted at once, released by two flops in each clock | 1.85 ns |
 
-The delays come from the in-context run below, seed 1.
+The delays come from the in-context run of seed 1 before the training change and were not read again from the later run.
 
 ## Timing and resources
 
@@ -58,8 +60,10 @@ You run the checks with `make link-lint` and `make link-timing`. The receiver is
 
 | Run | link_clk | core_clk | LUT sites | Flops | EBR |
 |---|---|---|---|---|---|
-| in context, with wrapper | 140.3 MHz | 161.0 MHz | 4,547 | 2,639 | 2 |
-| out of context | 117.8 MHz, 41 hold failures | 177.1 MHz | 4,444 | | 2 |
+| in context, with wrapper | 146.4 MHz | 171.2 MHz | 4,485 | 2,683 | 2 |
+| out of context | 116.3 MHz, 50 hold failures | 177.4 MHz | 4,415 | | 2 |
+
+Both rows come from seed 1 with the 25-cycle training sweep, from `make link-timing` and `make link-timing-ooc`. Before that change the same runs gave 140.3 MHz and 161.0 MHz in context, and 117.8 MHz with 41 hold failures and 177.1 MHz out of context.
 
 link_eclk drives only the IDDRX2F and CLKDIVF cells, so nextpnr reports no fabric path for it. The capture window itself is not timed by nextpnr and rests on the training.
 
