@@ -100,8 +100,8 @@ Address  Access Content
 0x0204   R      current set number (bits 15:0), k of the last accepted line (bits 31:16)
 0x0208   R      sets started
 0x020C   R      sets whose strips all completed
-0x0210   R      sets aborted
-0x0214   R      last abort: reason (bits 7:0), set number (bits 31:16)
+0x0210   R      sets aborted, counting both sets when an error of the older set aborts the younger one
+0x0214   R      last abort: reason (bits 7:0), set number (bits 31:16). When an error of the older set aborts the younger set too, this names the older set.
 0x0218   R      B-mode lines discarded outside a set
 0x021C   R      PA lines passed to the PA raw path
 0x0220   R      core cycles in which at least one lane request was held (saturating)
@@ -251,7 +251,9 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - two SDRAM ports
      - The controller serves refresh, then ports 0 to 5 in fixed priority. The order of one port's commands is kept, and the order between ports is free.
    * - a table write and a set that uses the configuration
-     - The configuration loses its valid status at once, and the set is aborted at its next line.
+     - The configuration loses its valid status at once. The set in progress is aborted, unless its last strip has already fetched its rays. That set, and every set whose lines are complete, keeps its own R[s], G and P and is computed with the tables it started with.
+   * - a lane geometry error or a request into a released stripe and a set whose lines are complete
+     - The set is aborted if it has not released its last stripe. If it is the older of two sets, the younger set is aborted as well, because the lane flush discards both.
    * - a commit and a set start that names the configuration
      - The configuration is not valid until the commit has passed, so a set that starts earlier is discarded.
    * - a colour table write and the video read of that entry

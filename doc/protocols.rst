@@ -89,13 +89,13 @@ pending[e] is cleared when the drain passes the last stripe of that set or when 
 Abort and clear
 ^^^^^^^^^^^^^^^
 
-A tag gap, link loss or lane geometry error aborts the set in progress. The steps are ordered as follows.
+A tag gap, link loss or lane geometry error aborts the set in progress. A lane geometry error or a request into a released stripe of a set whose lines are complete aborts that set as long as it has not sent its last release, and the younger set with it if one has started. The steps are ordered as follows.
 
 1. The sequencer stops issuing strips and line writes of the aborted set and discards its further lines. A line with k = 0 stays at the head of the line FIFO until step 5.
-2. The sequencer waits until the older set, if there is one, has sent its last release. Its strips are then complete, so no lane holds work of that set.
+2. The sequencer waits until the older set, if there is one, has sent its last release. Its strips are then complete, so no lane holds work of that set. If the older set is aborted as well, the sequencer waits until its last strip is complete instead.
 3. The sequencer asserts ``lane_flush``. The lanes discard every line and strip, and the arbiter empties every lane queue and restores the credits.
-4. The sequencer sends an abort command to the drain with the mask of 12-column blocks that the aborted set touched. The arbiter sets bit x div 12 of that mask for every granted lane request of the epoch.
-5. The drain finishes the older set, including its good header. If it was draining the aborted set, it waits for its reads in flight and writes the slot header as bad, and the slot is reused. It then waits for ``bank_idle`` (no lane request in any group pipeline), clears the touched blocks (32 cycles per block, all 120 banks in parallel) and pulses ``clear_done``. The sequencer then accepts the next line with k = 0.
+4. The sequencer sends an abort command to the drain with the mask of 12-column blocks that the aborted set touched, first for the older set if both are aborted. The arbiter sets bit x div 12 of that mask for every granted lane request of the epoch.
+5. The drain marks the slot of the aborted set bad if it was draining that set, and hands the abort to the banks at once, without waiting for the older set's drain. The banks add the mask to their dirty record and clear each dirty block once the older set's drain has passed every stripe that the block overlaps and no lane request is in any group pipeline (32 cycles per block, all 120 banks in parallel). When no block is dirty they pulse ``clear_done``. The sequencer then accepts the next line with k = 0, and that set takes the aborted epoch.
 
 Publish
 ^^^^^^^
@@ -144,7 +144,8 @@ set_epoch          1     sequencer, arbiter epoch of the starting set
 strip_done         1     arbiter, sequencer pulse: last request of a strip granted
 strip_done_lane    3     arbiter, sequencer lane of the strip
 strip_done_epoch   1     arbiter, sequencer epoch of the strip
-release_error      1     arbiter, sequencer pulse: own-set request into a passed stripe
+release_error      2     arbiter, sequencer pulse per epoch: own-set request into a passed stripe
+lane_error         2     each lane, sequencer pulse per epoch: geometry error at strip setup
 touched            32    arbiter, sequencer block mask of the running epoch, read at abort
 lane_flush         1     sequencer, lanes   discard lines and strips, empty arbiter queues
 dr_epoch           1     drain, arbiter     epoch of a drain read
@@ -165,12 +166,12 @@ Model and sizes
 
 The model (``formal/murphi/set_protocol.m``) uses two lanes, one angle and three lateral positions, so a set has lines 0 to 2 and strips 1 and 2 on lanes 1 and 0. The grid has two stripes with R = (1, 2). Strip 1 covers both stripes and strip 2 only stripe 1, which gives the tilt that makes the hold necessary. The cine ring has three slots. The line FIFO holds one line, the group pipelines two operations, the drain command channel one command and the port FIFO two entries. Set numbers are kept modulo 3.
 
-The checker explores every run with at most one fault, which can be a dropped line (tag gap), link loss, a lane geometry error, a core reset or an SDRAM reset. After link loss the link may return at any line of a set.
+The checker explores every run with at most one fault, which can be a dropped line (tag gap), link loss, a lane geometry error while the set receives lines or after its last line, a core reset or an SDRAM reset. After link loss the link may return at any line of a set.
 
 ========================================== ============================================================
 Check                                      How it is expressed
 ========================================== ============================================================
-Unexpected message                         Every receiver asserts that the message fits its state: a release out of order or for another epoch, a first release while the drain is busy, an abort of a set that the drain does not hold, a clear done or bank clear done that the sequencer does not wait for, a strip completion for a strip that is not outstanding, a line out of order without a tag gap.
+Unexpected message                         Every receiver asserts that the message fits its state: a release out of order or for another epoch, a first release while the drain is busy, a bank clear done that the sequencer does not wait for, a strip completion for a strip that is not outstanding, a line out of order without a tag gap.
 No set mixes into another                  A lane update lands only on an empty stripe or one that holds partial sums of its own set.
 Published frame is one complete set        When the good header is written, every stripe of the slot was written after the open header and held every strip of that set and nothing else.
 Displayed frame                            The slot that video shows always has a good header and a complete frame.
@@ -183,7 +184,7 @@ Deadlock                                   Every state has a successor.
 What it leaves out
 ^^^^^^^^^^^^^^^^^^
 
-Time and rates are not modelled, so the line FIFO depth that the hold needs is not checked. Note that after an abort the next set also waits for the rest of the drain of the older set and for the clear (up to 11.4 µs for the whole grid), which the line FIFO must absorb. Line stores and the pixel walk are left out, and the model grants requests in any order instead of by priority. Only one fault occurs per run. A geometry error is raised only while the set is still receiving lines. Video latches the newest publish before the drain may publish again, which stands in for a ring of 481 slots that video follows at every vertical sync. The pixel domain is not reset, the host is absent, PA lines are not part of the model, and a tag gap is a flag rather than a tag value.
+Time and rates are not modelled, so the line FIFO depth that the hold needs is not checked. Note that after an abort the next set waits for the clear, which in turn waits for the older set's drain to pass the dirty stripes, and the line FIFO must absorb that wait. Line stores and the pixel walk are left out, and the model grants requests in any order instead of by priority. Only one fault occurs per run. A request into a released stripe is not raised as a fault, because the model's release positions are correct, so the late error is represented by the lane geometry error. Video latches the newest publish before the drain may publish again, which stands in for a ring of 481 slots that video follows at every vertical sync. The pixel domain is not reset, the host is absent, PA lines are not part of the model, and a tag gap is a flag rather than a tag value.
 
 Counterexamples
 ^^^^^^^^^^^^^^^

@@ -27,7 +27,9 @@ Set sequencer
 
 The sequencer reads good lines from the line FIFO and runs the set protocol. A set starts with a B-mode line with k = 0 whose configuration is valid. The sequencer then expects the lines of that set in order, each with the previous tag plus one, the same set number and configuration, and k one higher than the previous B-mode line of the set. PA lines may lie between them, because tags count lines of both types. The set is complete when its line k = N·U − 1 has been written to the lanes.
 
-The sequencer aborts the set in progress on any of these events: a tag gap, link_up falling, a lane geometry error, a B-mode line with an unexpected set number, configuration or k, a line that names a configuration that is not valid, and a lane request into a stripe that is already released for its own set. The lanes are then flushed and the sequencer waits for the next B-mode line with k = 0. The line that reveals a tag gap is itself that first line when it has k = 0.
+The sequencer aborts the set in progress on any of these events: a tag gap, link_up falling, a lane geometry error, a B-mode line with an unexpected set number, configuration or k, a line that names a configuration that is not valid, a table write to its configuration (see "Commit checks"), and a lane request into a stripe that is already released for its own set. The lanes are then flushed and the sequencer waits for the next B-mode line with k = 0. The line that reveals a tag gap is itself that first line when it has k = 0.
+
+A lane geometry error and a request into a released stripe carry the epoch of their strip, because they can arrive after the set's last line while its last strips are still walked. Such an error aborts the set it belongs to for as long as that set has not released its last stripe, which it never does before its last strip is complete. The lane flush discards the work of every set in the lanes, so an error of the older set also aborts the younger set if that one has started. The older set is then aborted first and the younger set second.
 
 For each B-mode line the sequencer performs the two lane writes of "Sequencer to lane" and issues the strip command of the right write after the last word of the line. It holds the configuration tables (see "Configuration tables") and checks a configuration when you commit it. PA lines go to the PA raw path.
 
@@ -221,7 +223,9 @@ Reason Check
 10     later build only: every weight curve stays within 0 to 256 at the start and end of each segment
 ====== ==================================================================================
 
-The lane checks the tilt limit of both rays of every strip at setup as well, so a middle ray outside the limit aborts the set without corrupting the frame. A configuration that is in use while you write any of its table words loses its valid status, and the set in progress that names it is aborted at its next line.
+The lane checks the tilt limit of both rays of every strip at setup as well, so a middle ray outside the limit aborts the set without corrupting the frame.
+
+A configuration loses its valid status as soon as you write any of its table words or its commit register. If the set in progress names it, that set is aborted at once (reason 6), unless the set's last strip has already fetched its rays. From that fetch on the set reads no more table words, because it keeps its own copy of R[s] and G from its first line and every strip takes P together with its rays. Such a set, and every set whose lines are complete, is computed and drained with the tables it started with. You can tell the two outcomes apart by the sets aborted count (0x0210). A write that you issue after the set's last line has been sent arrives after that fetch when the line FIFO holds no backlog, because the fetch starts as soon as the line has passed its CRC check. With a backlog it can arrive earlier and abort the set.
 
 Link line format
 ----------------
@@ -287,7 +291,7 @@ sc_weight           9     w
 sc_pitch            16    P
 sc_left, sc_right   81    ray (ox 20, oz 20, ex 16, ez 16, taper 9), left is u − 1
 lane_flush          1     discard every stored line and pending strip
-lane_error          1     pulse from lane: geometry error at strip setup
+lane_error          2     pulse from lane: geometry error at strip setup, on bit sc_epoch of the strip
 =================== ===== ==============================================================
 
 The sequencer starts a line only when the target lanes have space on that side. At N = 6 (and any N with N mod 6 = 0) both copies of a line go to one lane, and the sequencer then writes the right and left copies of each word in alternate cycles, so a line still takes 160 cycles. Lines are paired with strips in order: a strip command uses the oldest stored left line and the oldest stored right line, and frees both slots when its last pixel request has been sent. Words arrive at most every other cycle because each EBR write port takes four samples per cycle and a 64-bit word spans two words of each EBR.
@@ -712,11 +716,15 @@ The engine never publishes a partial or mixed set, keeps the last good frame on 
      - marked bad
      - kept
    * - lane geometry error
-     - aborted
+     - aborted, also after its last line until its last stripe is released, together with the younger set if the error belongs to the older one
      - unaffected
      - kept
    * - lane request into a released stripe
-     - aborted
+     - aborted as for a lane geometry error
+     - unaffected
+     - kept
+   * - table write to the set's configuration
+     - aborted unless its last strip has fetched its rays, otherwise computed with the tables it started with
      - unaffected
      - kept
    * - line with an unexpected set number, configuration or k, or a configuration that is not valid
@@ -802,6 +810,8 @@ The banks keep a record of the 12-column blocks (x div 12, 32 blocks) that the g
 A block can overlap two stripes (block 18, columns 216 to 227, lies in stripes 6 and 7). Its clear must not erase pixels of an earlier complete set that the drain has not yet read. A block is therefore cleared as soon as the drain of every earlier set has finished every stripe that the block overlaps. An aborted set can only have written stripes that the earlier set had already drained, so at most its last block waits, and blocks 0 to 15 (columns 0 to 191) are always cleared at once. The drain does not wait for the clear, and the clear does not wait for the whole earlier drain, so the next set is held for at most 1,024 cycles.
 
 If the line that reveals a tag gap has k = 0, it starts the new set at once. Its lane requests to a block that is still dirty are held at the arbiter until the block is cleared. Two aborts in a row add their blocks to the same record.
+
+When an error of the older set aborts both sets, the sequencer waits until the older set's last strip is complete instead of its last release, so the flush finds only requests of the younger set in the queues. It then sends the older set's abort and the younger set's abort in that order. The older set's blocks become eligible once the younger set's abort has cleared its pending flag, and the next set takes the younger set's epoch.
 
 Link monitor
 ^^^^^^^^^^^^
@@ -1041,6 +1051,27 @@ drain             1,800         about 90    5.0%
 ================= ============= =========== =======
 
 EBRs and multipliers do not change. The curves of both configurations fit in the fourth EBR of the sequencer (see "Table size").
+
+Sequencer size
+^^^^^^^^^^^^^^
+
+The release figure of 2,200 LUTs for the set sequencer is an estimate. The sequencer with the PA raw path was placed at 5,137 LUTs out of context (runs/2026-12-20-unit-timing). To find where they go, rtl/seq was synthesized alone at 9b6eae7 with its hierarchy kept (``read_slang --keep-hierarchy`` and ``synth_ecp5 -noflatten -top set_sequencer``). The table counts each carry cell (CCU2C) as two LUTs. Yosys reports 4,669 LUTs in this form. The placed figure was counted by nextpnr after packing, which this run did not repeat.
+
+=============================== ======= ====== ======= ======= =====
+Module                          LUT4    CCU2C  LUTs    FFs     EBRs
+=============================== ======= ====== ======= ======= =====
+sequencer, own logic            985     168    1,321   946     0
+configuration tables            1,140   70     1,280   933     0
+tilt check of the commit        177     123    423     180     0
+two set trackers                786     58     902     236     0
+PA raw path                     569     85     739     312     0
+table memories                  4       0      4       0       4
+total                           3,661   504    4,669   2,607   4
+=============================== ======= ====== ======= ======= =====
+
+The tables themselves are already in the four EBRs. Only the header words of both configurations (N, U, P, G, R[s] and the PA words, about 330 bits) are flops, so moving tables to EBR would save little. The excess comes from parts that the estimate does not show or undercounted. The table of the later build gives no figure for the PA raw path, which has 739 LUTs. The two trackers (902) keep a 12-bit next-strip index for each of the six lanes, a 32-bit done window and the 12-way release compare. The configuration tables (1,280) hold the register window with its read formatting, the commit sequence and the fetch formatting of the 81-bit rays. The sequencer's own logic (1,321) includes the 32-bit counters of block 0x0200, whose incrementers and the longest-hold compare take most of its 168 carry cells (336 LUTs). The tilt check builds its products from carry chains (423) instead of the multipliers.
+
+The per-set copies of R[s] and G (see "Commit checks") add 112 flops to each tracker. Synthesized the same way from the working tree on top of 9b6eae7 with them, the sequencer has 3,688 LUT4, 504 CCU2C (4,696 LUTs) and 2,886 flops.
 
 References
 ----------

@@ -51,7 +51,7 @@ tag_start           first tag (default 0)
 set_period_us       least time from one complete set's first line to the next set's first line
 =================== ===========================================================================
 
-A geometry has ``geometry`` (``linear`` or ``convex``), ``lines`` (U, default 192, a centred window of the 192-line probe), ``angles`` and ``span`` (N angles evenly spread over ±span degrees) or an explicit ``steering`` list, and optionally ``first_line``, ``pitch`` (linear, 2 px), ``radius`` (convex, 300 px), ``apex_x`` (convex, 192), ``sector`` (convex half-angle, default 26.5 degrees less the largest steering), ``weights``, ``pa_first`` (default (U − 128)/2, at least 0) and ``beyond_limit`` (load it even though it breaks the tilt limit, to test the rejection). The defaults give the reference geometries of the specification: linear rays at ox = 2u + 0.5, convex rays on an arc of radius 300 about (192, −300) with a sector half-angle of 20 degrees at ±6.5 degrees of steering. PA line l follows probe element first_line + pa_first + l, unsteered, also beyond the U rays of a short frame.
+A geometry has ``geometry`` (``linear`` or ``convex``), ``lines`` (U, default 192, a centred window of the 192-line probe), ``angles`` and ``span`` (N angles evenly spread over ±span degrees) or an explicit ``steering`` list, and optionally ``first_line``, ``pitch`` (linear, 2 px), ``radius`` (convex, 300 px), ``apex_x`` (convex, 192), ``sector`` (convex half-angle, default 26.5 degrees less the largest steering), ``weights``, ``pa_first`` (default (U − 128)/2, at least 0), ``beyond_limit`` (load it even though it breaks the tilt limit, to test the rejection) and ``release`` (stripe to R[s], written instead of the computed value, for example ``{"7": 0}``). The defaults give the reference geometries of the specification: linear rays at ox = 2u + 0.5, convex rays on an arc of radius 300 about (192, −300) with a sector half-angle of 20 degrees at ±6.5 degrees of steering. PA line l follows probe element first_line + pa_first + l, unsteered, also beyond the U rays of a short frame.
 
 ============================================== ===========================================================
 Step                                           Stimulus
@@ -70,6 +70,10 @@ Step                                           Stimulus
 Lines follow each other at 2,000 steered frames a second: 85 columns of line and then 19 or 20 idle columns, five 19s and one 20, so that six lines take exactly 625 columns. Tags count every line that is sent, including lines sent with an error. Set numbers and PA frame numbers start at 1 and increase by one for every set or frame that is started. Every configuration load is followed by a status read of its offset 0x00C, expecting 0x001 under mask 0x007 when valid and the reason code in bits 15:8 with bit 1 set under mask 0xFF07 when rejected. After a core reset, the stimulus reads the global status for bank clear done and the status of every loaded configuration, which must still be valid.
 
 The expected results follow these rules. A set is published only if all its N·U lines arrive in order with no tag gap, no link loss and no reset of the core or SDRAM domain between its first line and its publish, and its configuration is valid. A line with k = 0 always starts a new set, and aborts a set still in progress. A PA line never changes the state of the set, but a lost line of either type aborts both the set and the PA frame in progress, and a B-mode line inside a PA frame makes the frame bad. A PA frame is good if its 128 lines arrive in order with no tag gap, link loss or SDRAM reset until its last line is stored. A PA frame whose line 0 never arrives, or that a core reset cuts (its header stays open), gets no entry. The generator refuses a case in which a core or SDRAM reset falls between the earliest possible publish of a set (its last line plus 2,560 core cycles for every stripe that only the last strips release) and 1 ms after its last line, because that outcome is not fixed. It also refuses a configuration that breaks rule 2 of the full-rate rules unless its sets start at least 1 ms apart, and it raises on a configuration that breaks rule 1 or the tilt limit unless the case marks it beyond_limit.
+
+A load of a configuration aborts the set in progress that names it. A set whose last line was sent before the load keeps the tables it started with, which assumes that the line FIFO holds no backlog when the load arrives.
+
+With a ``release`` entry below the computed R[s], a strip with u > R[s] can send requests into stripe s after its release. The set is then never published if such a strip's line starts after the drain must have passed the stripe, that is, later than the stripe's release plus 110 µs for every stripe up to s (and after the previous set's publish window). The stripe's release is taken as the end of the line that completes the strips up to R[s], plus 15.3 µs, or the set's first line when R[s] is 0. The set is unaffected if the strip is complete before the drain can reach the stripe, at 2,560 core cycles per stripe after the earliest release. The generator refuses any other timing, because the request may then meet the drain's reads and the frame is not fixed. It also refuses a set that starts within 15.3 µs of the end of the line whose strip causes such an abort, because that set is aborted with the older one only if it has started before the error arrives.
 
 Fixed-point error
 -----------------

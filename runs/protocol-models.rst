@@ -65,6 +65,30 @@ model with a state that has no successor        deadlock, FAIL, exit status 1
 set_protocol with MURPHI_TIME_LIMIT=3           FAIL, time-out after 3 s
 =============================================== =============================================
 
+Set protocol on the RTL's rules
+-------------------------------
+
+The set protocol model was then changed to follow the RTL in three places and run again with ``make model`` on the working tree on top of 9b6eae7, with the same rumur, gcc and options. The next set after an abort now takes the aborted epoch. The drain hands an abort to the banks at once, and the banks clear each dirty stripe as soon as the older set's drain has passed it, with ``clear_done`` once none is left. The pending flag of the aborted epoch is cleared when the drain takes the abort, as the arbiter does. A lane geometry error may now also come after the set's last line. It aborts that set, and the younger set with it when the error belongs to the older one, and the older set's strips are awaited before the flush.
+
+=============================== ========================================== ============ ======
+Run                             Result                                     States       Time
+=============================== ========================================== ============ ======
+set_protocol                    no error                                   4,081,291    131 s
+set_protocol_early_clear        planted fault caught                       19,343       0 s
+set_protocol_no_bank_clear      planted fault caught                       13,402       0 s
+set_protocol_early_flush        planted fault caught (liveness)            3,842,571    119 s
+set_protocol_symmetric_hold     planted fault caught (liveness)            3,703,861    178 s
+=============================== ========================================== ============ ======
+
+The group RMW runs were repeated unchanged (210,114 states in 20 s, both planted faults caught). The whole target ended with ``model: all runs passed`` after about 11 minutes. Lines from the output::
+
+    set_protocol: PASS, 4081291 states, 18573824 rules fired (131 s)
+    set_protocol_early_clear: Assertion failed: ...: update of one set lands on partial sums of another
+    set_protocol_early_flush: liveness property "a publish is reachable from every state" violated:
+    set_protocol_symmetric_hold: PASS, planted fault caught after 3703861 states, 16284402 rules fired (178 s)
+
+No counterexample was found on the RTL's rules, so no case was added for them. The assertion "an abort of a set that the drain does not hold" was removed, because the drain now takes an abort while it finishes the older set. The check that the sequencer expects ``clear_done`` became a guard, because the RTL ignores a ``clear_done`` that comes before its last abort command. No planted fault covers the abort of both sets.
+
 Not checked
 -----------
 

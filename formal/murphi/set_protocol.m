@@ -95,7 +95,7 @@ type
   end;
 
   -- Drain and SDRAM port
-  drain_state_t : enum { drain_bank_clear, drain_idle, drain_run, drain_mark_bad, drain_readback, drain_clear };
+  drain_state_t : enum { drain_bank_clear, drain_idle, drain_run, drain_mark_bad, drain_readback };
 
   port_kind_t : enum { port_open, port_data, port_good, port_bad };
 
@@ -128,6 +128,7 @@ var
   running_id : set_id_t;
   running_epoch : epoch_t;
   abort_epoch : epoch_t;
+  abort_older : boolean;
   release_epoch : epoch_t;
   tracker : array [epoch_t] of tracker_t;
 
@@ -155,7 +156,11 @@ var
   drain_after_bad : drain_state_t;
   drain_slot : slot_t;
   drain_in_flight : pipeline_count_t;
-  clear_mask : array [stripe_t] of boolean;
+
+  -- Bank clear after an abort
+  dirty : array [stripe_t] of boolean;
+  clear_older : epoch_t;
+  clear_outstanding : boolean;
 
   -- SDRAM port and memory
   sdram_in_reset : boolean;
@@ -312,6 +317,7 @@ begin
   assert sequencer = seq_run "abort outside a running set";
   tracker[running_epoch].aborted := true;
   abort_epoch := running_epoch;
+  abort_older := false;
   sequencer := seq_abort_wait;
   undefine next_line;
   undefine running_id;
@@ -330,6 +336,7 @@ begin
   undefine running_id;
   running_epoch := 0;
   undefine abort_epoch;
+  abort_older := false;
   release_epoch := 0;
   for e : epoch_t do
     clear_tracker(e);
@@ -354,7 +361,9 @@ begin
   undefine drain_after_bad;
   undefine drain_slot;
   drain_in_flight := 0;
-  for s : stripe_t do clear_mask[s] := false; end;
+  for s : stripe_t do dirty[s] := false; end;
+  clear_older := 0;
+  clear_outstanding := false;
 
   empty_port();
   newest_valid := false;
@@ -543,10 +552,42 @@ begin
 end;
 end;
 
+-- Lane error of a set whose lines are complete
+-- The error stops that set. The lane flush takes the younger set as well, so an error of the older set
+-- aborts both, and the older set's own abort goes first.
+ruleset l : lane_t do
+rule "late lane error"
+  lane[l].busy & tracker[lane[l].epoch].active & !tracker[lane[l].epoch].aborted
+  & tracker[lane[l].epoch].lines_done & faults < FAULT_BUDGET
+  & (sequencer = seq_idle | sequencer = seq_run | (sequencer = seq_abort_wait & lane[l].epoch != abort_epoch))
+==>
+var
+  e : epoch_t;
+begin
+  faults := faults + 1;
+  e := lane[l].epoch;
+  tracker[e].aborted := true;
+  if sequencer = seq_abort_wait then
+    abort_older := true;
+  elsif e = running_epoch then
+    abort_epoch := e;
+    abort_older := false;
+    sequencer := seq_abort_wait;
+  else
+    tracker[running_epoch].aborted := true;
+    abort_epoch := running_epoch;
+    abort_older := true;
+    sequencer := seq_abort_wait;
+    undefine next_line;
+    undefine running_id;
+  end;
+end;
+end;
+
 -- Arbiter grants a lane request
 ruleset l : lane_t do
 rule "grant lane"
-  queue[l].valid & pipeline_count < PIPELINE_DEPTH
+  queue[l].valid & pipeline_count < PIPELINE_DEPTH & !dirty[queue[l].stripe]
   & !((hold_behind[queue[l].epoch] | !HOLD_YOUNGER_SET_ONLY) & hold_pending[1 - queue[l].epoch]
        & hold_passed[1 - queue[l].epoch] <= queue[l].stripe)
 ==>
@@ -654,34 +695,43 @@ begin
 end;
 
 -- Sequencer flushes the aborted set
+-- An aborted older set sends no last release, so its strips are awaited instead. Its abort is sent
+-- first, and the rule then fires again for the younger set.
 rule "abort flush"
   sequencer = seq_abort_wait & channel_count < CHANNEL_DEPTH
-  & !tracker[1 - abort_epoch].active
+  & (!tracker[1 - abort_epoch].active
+     | (abort_older & forall u : strip_t do tracker[1 - abort_epoch].complete[u] end))
 ==>
+var
+  e : epoch_t;
 begin
   for l : lane_t do clear_lane(l); end;
+  if abort_older then e := 1 - abort_epoch; else e := abort_epoch; end;
 
   undefine channel[channel_count];
   channel[channel_count].kind := ch_abort;
-  channel[channel_count].epoch := abort_epoch;
+  channel[channel_count].epoch := e;
   for s : stripe_t do
-    channel[channel_count].touched[s] := touched[abort_epoch][s];
+    channel[channel_count].touched[s] := touched[e][s];
   end;
   channel_count := channel_count + 1;
 
-  clear_tracker(abort_epoch);
-  hold_pending[abort_epoch] := false;
-  hold_behind[1 - abort_epoch] := false;
-  if release_epoch = abort_epoch then
-    release_epoch := 1 - abort_epoch;
+  clear_tracker(e);
+  if release_epoch = e then
+    release_epoch := 1 - e;
   end;
-  sequencer := seq_abort_clear;
+  if abort_older then
+    abort_older := false;
+  else
+    sequencer := seq_abort_clear;
+  end;
 end;
 
 -- Drain takes a channel message
 rule "drain message"
   channel_count > 0
-  & (drain = drain_idle | (drain = drain_run & drain_released < STRIPES))
+  & (drain = drain_idle | (drain = drain_run & drain_released < STRIPES)
+     | (channel[0].kind = ch_abort & (drain = drain_run | drain = drain_readback)))
   & !(channel[0].kind = ch_release & channel[0].stripe = 0 & !sdram_in_reset & port_count = PORT_DEPTH)
 ==>
 var
@@ -711,17 +761,19 @@ begin
       drain_released := drain_released + 1;
     end;
 
+  -- Cut the aborted set if the drain holds it, and hand its stripes to the bank clear
   case ch_abort:
-    assert drain = drain_idle | message.epoch = drain_epoch "abort of a set that the drain does not hold";
     pop_channel();
     for s : stripe_t do
-      clear_mask[s] := message.touched[s];
+      dirty[s] := dirty[s] | message.touched[s];
     end;
-    if drain = drain_run then
-      drain_after_bad := drain_clear;
+    clear_older := 1 - message.epoch;
+    clear_outstanding := true;
+    hold_pending[message.epoch] := false;
+    hold_behind[1 - message.epoch] := false;
+    if drain = drain_run & drain_epoch = message.epoch then
+      drain_after_bad := drain_idle;
       drain := drain_mark_bad;
-    else
-      drain := drain_clear;
     end;
 
   end;
@@ -781,25 +833,26 @@ begin
   drain_next := 0;
 end;
 
--- Drain clears the columns of an aborted set
-rule "drain clear"
-  drain = drain_clear
-  & (!CLEAR_WAITS_FOR_RETIRE | forall i : 0..PIPELINE_DEPTH-1 do i >= pipeline_count | pipeline[i].drain end)
+-- Banks clear a stripe of an aborted set once the older set's drain has passed it
+ruleset s : stripe_t do
+rule "bank clear stripe"
+  dirty[s] & (!hold_pending[clear_older] | hold_passed[clear_older] > s)
+  & (!CLEAR_WAITS_FOR_RETIRE | pipeline_count = 0)
 ==>
 begin
-  for s : stripe_t do
-    if clear_mask[s] then make_empty(grid[s]); end;
-    clear_mask[s] := false;
-  end;
-  drain := drain_idle;
-  undefine drain_epoch;
-  undefine drain_id;
-  drain_released := 0;
-  drain_next := 0;
+  make_empty(grid[s]);
+  dirty[s] := false;
+end;
+end;
 
-  -- Signal clear done
-  assert sequencer = seq_abort_clear "clear done that the sequencer does not expect";
+-- Banks report the clear done, and the next set takes the aborted epoch
+rule "clear done"
+  clear_outstanding & sequencer = seq_abort_clear & forall s : stripe_t do !dirty[s] end
+==>
+begin
+  clear_outstanding := false;
   sequencer := seq_idle;
+  running_epoch := 1 - abort_epoch;
 end;
 
 -- Drain clears every bank after a core reset

@@ -4,7 +4,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from .fixed import HEIGHT, PA_LINES, STRIPE_WIDTH
+from .fixed import HEIGHT, PA_LINES, SAMPLES, STRIPES, STRIPE_WIDTH, WIDTH, angle_detail, release_positions
 from .geometry import (COMMIT_OFFSET, CONFIGURATION_BASE, FULL_LINES, STATUS_BUSY, STATUS_REJECTED, STATUS_VALID,
                        build_geometry, commit_reason, full_rate_rules, make_tables, register_writes)
 from .scene import synthesize_pa, synthesize_set
@@ -25,6 +25,11 @@ PA_PUBLISH_LIMIT_NS = 100_000
 HOST_MARGIN_NS = 10_000
 SHORT_SET_PERIOD_US = 1000
 DRAINED_PERIOD_US = 1000
+# bounds for a request into a stripe released too early: the last strip completes within 15.3 us of its line,
+# and the drain takes at least 2,560 cycles and at most 110 us (107.2 us during a PA frame) per stripe
+STRIP_LIMIT_NS = 15_300
+DRAIN_STRIPE_MIN_NS = int(HEIGHT * STRIPE_WIDTH / 4 / 90e6 * 1e9)
+DRAIN_STRIPE_MAX_NS = 110_000
 
 IDENTITY_ADDRESS = 0x0000
 IDENTITY = 0x53545231
@@ -73,6 +78,7 @@ class Record:
     outcome: str = None
     file: str = None
     header: bool = True
+    line_ns: list = None
 
 
 class CaseBuilder:
@@ -85,8 +91,11 @@ class CaseBuilder:
 
         # configurations by name
         self.geometries = {}
+        self.releases = {}
         for name, spec in case["configurations"].items():
             self.geometries[name] = (build_geometry(name, spec), bool(spec.get("beyond_limit", False)))
+            if "release" in spec:
+                self.releases[name] = {int(stripe): int(value) for stripe, value in spec["release"].items()}
 
         # stimulus state
         self.commands = []
@@ -107,6 +116,8 @@ class CaseBuilder:
         self.current_set = None
         self.current_pa = None
         self.resets = []
+        self.drain_free_ns = 0
+        self.late_abort_ns = None
 
     # stimulus primitives
 
@@ -200,7 +211,13 @@ class CaseBuilder:
 
     def accept(self, record, start_ns, end_ns):
         if record.received == 0:
+            # a set that starts before a late abort has arrived is aborted with it or not, depending on timing
+            if record.kind == "set" and self.late_abort_ns is not None and start_ns < self.late_abort_ns:
+                raise CaseError(f"set {record.number:04x} starts at {start_ns / 1000:.1f} us, before the abort of the "
+                                f"previous set that may come until {self.late_abort_ns / 1000:.1f} us")
             record.first_ns = start_ns
+            record.line_ns = []
+        record.line_ns.append((start_ns, end_ns))
         record.received += 1
         if record.received == record.total:
             record.state = "complete"
@@ -212,10 +229,55 @@ class CaseBuilder:
                 record.earliest_ns = end_ns + int(drain_ns)
                 record.latest_ns = end_ns + PUBLISH_LIMIT_NS
                 self.open_set = None
+                self.check_release(record)
+                if record.state == "complete":
+                    self.drain_free_ns = record.latest_ns
             else:
                 record.earliest_ns = end_ns
                 record.latest_ns = end_ns + PA_PUBLISH_LIMIT_NS
                 self.open_pa = None
+
+    def check_release(self, record):
+        """Abort a set whose strip sends a request into a stripe that the drain has already passed."""
+        tables = record.tables
+        true_release = release_positions(tables)
+        early = [stripe for stripe in range(STRIPES) if tables.release[stripe] < true_release[stripe]]
+        if not early:
+            return
+        angles = tables.angles
+        start_ns = record.line_ns[0][0]
+
+        # release time of every stripe, from the line that completes the strips up to R[s]
+        def released(stripe):
+            position = int(tables.release[stripe])
+            if position == 0:
+                return start_ns, start_ns
+            end = record.line_ns[position * angles + angles - 1][1]
+            return end, end + STRIP_LIMIT_NS
+
+        earliest = [released(stripe)[0] for stripe in range(STRIPES)]
+        latest = [released(stripe)[1] for stripe in range(STRIPES)]
+        silent = None
+        zero = np.zeros((angles, tables.lines, SAMPLES), dtype=np.uint8)
+        for angle in range(angles):
+            detail = angle_detail(tables, angle, zero)
+            stripe_of = (detail["pixel"] % WIDTH) // STRIPE_WIDTH
+            for stripe in early:
+                strips = np.unique(detail["strip"][(stripe_of == stripe) & (detail["strip"] > tables.release[stripe])])
+                for position in strips.tolist():
+                    line_start, line_end = record.line_ns[position * angles + angle]
+                    drain_start = max(earliest[s] + (stripe - s) * DRAIN_STRIPE_MIN_NS for s in range(stripe + 1))
+                    passed = max([self.drain_free_ns] + latest[:stripe + 1]) + (stripe + 1) * DRAIN_STRIPE_MAX_NS
+                    if line_start > passed:
+                        self.late_abort_ns = line_end + STRIP_LIMIT_NS
+                        record.state = "aborted"
+                        record.reason = (f"strip u={position} of angle {angle} requests stripe {stripe} after its "
+                                         f"release at R={tables.release[stripe]}")
+                        return
+                    if line_end + STRIP_LIMIT_NS >= drain_start:
+                        silent = f"strip u={position} of angle {angle} may meet the drain of stripe {stripe}"
+        if silent:
+            raise CaseError(f"set {record.number:04x}: {silent}, so the outcome is not determined")
 
     def link_down(self, reason):
         self.abort_both(f"{reason} at {self.time_ns / 1000:.1f} us")
@@ -227,6 +289,8 @@ class CaseBuilder:
             raise CaseError(f"unknown configuration {name!r}")
         geometry, beyond = self.geometries[name]
         tables = make_tables(geometry, allow_beyond_limit=beyond)
+        for stripe, value in self.releases.get(name, {}).items():
+            tables.release[stripe] = value
         reason = commit_reason(tables)
         if beyond and not reason:
             raise CaseError(f"{name} breaks the tilt limit only on inner rays, which the commit check does not see")

@@ -43,7 +43,7 @@ module accum_arbiter #(
     output logic                              strip_done,
     output logic [2:0]                        strip_done_lane,
     output logic                              strip_done_epoch,
-    output logic                              release_error,
+    output logic [1:0]                        release_error,
     output logic [31:0]                       touched,
     output logic                              lane_held
 );
@@ -341,12 +341,12 @@ module accum_arbiter #(
     always_ff @(posedge clk) begin
         if (rst) begin
             strip_done    <= 1'b0;
-            release_error <= 1'b0;
+            release_error <= '0;
         end else begin
             strip_done    <= |(pop & token);
-            release_error <= 1'b0;
+            release_error <= '0;
             for (int l = 0; l < LANES; l++)
-                if (granted[l] && passed[head[l].epoch] > head[l].stripe) release_error <= 1'b1;
+                if (granted[l] && passed[head[l].epoch] > head[l].stripe) release_error[head[l].epoch] <= 1'b1;
         end
         for (int l = 0; l < LANES; l++) begin
             if (pop[l] && token[l]) begin

@@ -22,7 +22,7 @@ module accumulation_banks #(
     output logic                   strip_done,
     output logic [2:0]             strip_done_lane,
     output logic                   strip_done_epoch,
-    output logic                   release_error,
+    output logic [1:0]             release_error,
     output logic [31:0]            touched,
     output logic                   lane_held,
     output logic [1:0]             epoch_pending,

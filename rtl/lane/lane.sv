@@ -27,7 +27,7 @@ module lane
     input  logic [80:0] sc_left,
     input  logic [80:0] sc_right,
     input  logic        lane_flush,
-    output logic        lane_error,
+    output logic [1:0]  lane_error,
 
     // Pixel requests
     output logic        rq_valid,
@@ -70,6 +70,7 @@ module lane
   logic        setup_idle;
   logic        setup_start;
   logic        geometry_error;
+  logic        strip_epoch;
 
   // Gate the handshakes while in reset
   assign lw_space_left  = space_left && !rst;
@@ -126,21 +127,22 @@ module lane
       space_left       <= 1'b0;
       space_right      <= 1'b0;
       ready            <= 1'b0;
-      lane_error       <= 1'b0;
+      lane_error       <= '0;
     end else if (lane_flush) begin
       slots_used_left  <= '0;
       slots_used_right <= '0;
       space_left       <= 1'b1;
       space_right      <= 1'b1;
       ready            <= 1'b1;
-      lane_error       <= 1'b0;
+      lane_error       <= '0;
     end else begin
       slots_used_left  <= next_used_left;
       slots_used_right <= next_used_right;
       space_left       <= (next_used_left != 2'd3);
       space_right      <= (next_used_right != 2'd3);
       ready            <= !accept && !(command_full && !setup_start);
-      lane_error       <= geometry_error;
+      // Report the error on the bit of the strip's epoch, since it can arrive after the set's last line
+      lane_error       <= geometry_error ? 2'b01 << strip_epoch : 2'b00;
     end
   end
 
@@ -167,7 +169,6 @@ module lane
   logic                  result_valid;
   logic                  result_take;
   logic                  strip_error;
-  logic                  strip_epoch;
   logic [1:0]            strip_slot_left;
   logic [1:0]            strip_slot_right;
   logic [8:0]            strip_taper_left;

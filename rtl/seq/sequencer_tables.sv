@@ -16,6 +16,7 @@ module sequencer_tables (
 
     // Committed header words
     output logic [1:0]           config_valid,
+    output logic [1:0]           config_written,
     output logic [1:0][3:0]      config_angles,
     output logic [1:0][7:0]      config_lines,
     output logic [1:0][15:0]     config_pitch,
@@ -761,6 +762,12 @@ module sequencer_tables (
     end
 
     assign config_valid = status_valid;
+
+    always_comb begin
+        config_written = '0;
+        if (table_word_written || commit_written)
+            config_written[decode_config] = 1'b1;
+    end
 
     logic unused_bits;
     assign unused_bits = ^{offset[1:0], commit_data[17:16]};

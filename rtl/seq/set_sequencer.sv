@@ -34,7 +34,7 @@ module set_sequencer (
     output logic [80:0]       sc_left,
     output logic [80:0]       sc_right,
     output logic              lane_flush,
-    input  logic [5:0]        lane_error,
+    input  logic [5:0][1:0]   lane_error,
 
     // Arbiter
     output logic              set_start,
@@ -42,7 +42,7 @@ module set_sequencer (
     input  logic              strip_done,
     input  logic [2:0]        strip_done_lane,
     input  logic              strip_done_epoch,
-    input  logic              release_error,
+    input  logic [1:0]        release_error,
     input  logic [31:0]       touched,
     input  logic [1:0]        epoch_pending,
     input  logic              request_held,
@@ -112,6 +112,7 @@ module set_sequencer (
     logic                  table_done;
     logic [31:0]           table_rdata;
     logic [1:0]            config_valid;
+    logic [1:0]            config_written;
     logic [1:0][3:0]       config_angles;
     logic [1:0][7:0]       config_lines;
     logic [1:0][15:0]      config_pitch;
@@ -124,6 +125,7 @@ module set_sequencer (
     logic [15:0]           fetch_cos;
     logic [15:0]           fetch_sin;
     logic [8:0]            fetch_weight;
+    logic [15:0]           fetch_pitch;
 
     logic        run_config;
     logic [7:0]  line_position;
@@ -141,6 +143,7 @@ module set_sequencer (
         .access_done(table_done),
         .access_rdata(table_rdata),
         .config_valid(config_valid),
+        .config_written(config_written),
         .config_angles(config_angles),
         .config_lines(config_lines),
         .config_pitch(config_pitch),
@@ -198,6 +201,7 @@ module set_sequencer (
     logic [2:0]  lane_right;
     logic [2:0]  lane_left;
     logic        aborted_epoch;
+    logic        abort_older;
     logic [1:0]  settle_count;
     logic        clear_seen;
 
@@ -229,33 +233,52 @@ module set_sequencer (
     logic link_up_before;
     logic link_down;
     logic gap_now;
-    logic lane_error_seen;
-    logic release_error_seen;
     logic line_cut_seen;
     logic [1:0] pending_seen;
+    logic [1:0] lane_error_seen;
+    logic [1:0] release_error_seen;
+    logic [1:0] error_seen;
+    logic [1:0] config_written_seen;
+    logic [1:0] lane_error_by_epoch;
+    logic [1:0] live;
+    logic [1:0] tracker_active;
+    logic [1:0] tracker_stopped;
 
     assign gap_now = (tag_known && header_tag != last_tag + 16'd1) || dropped != 8'd0;
+
+    // Sort lane errors by the epoch of their strip
+    always_comb begin
+        lane_error_by_epoch = '0;
+        for (int l = 0; l < 6; l++)
+            lane_error_by_epoch = lane_error_by_epoch | lane_error[l];
+    end
+
+    // Keep only errors of a set that can still publish, so an error after the set's last line is not lost
+    assign live = tracker_active & ~tracker_stopped;
 
     // Register the abort sources, so the abort decision starts from flops
     always_ff @(posedge clk) begin
         if (rst) begin
             link_up_now <= 1'b0;
             link_up_before <= 1'b0;
-            lane_error_seen <= 1'b0;
-            release_error_seen <= 1'b0;
+            lane_error_seen <= '0;
+            release_error_seen <= '0;
+            config_written_seen <= '0;
             line_cut_seen <= 1'b0;
             pending_seen <= '1;
         end else begin
             link_up_now <= link_up;
             link_up_before <= link_up_now;
-            lane_error_seen <= lane_error != 6'd0;
-            release_error_seen <= release_error;
+            lane_error_seen <= lane_error_by_epoch & live;
+            release_error_seen <= release_error & live;
+            config_written_seen <= config_written;
             line_cut_seen <= line_cut;
             pending_seen <= epoch_pending;
         end
     end
 
     assign link_down = link_up_before && !link_up_now;
+    assign error_seen = lane_error_seen | release_error_seen;
 
     // Targets of the line in hand
     logic need_right;
@@ -276,15 +299,15 @@ module set_sequencer (
     logic [1:0]        tracker_clear;
     logic [1:0]        tracker_strip_done;
     logic [1:0]        tracker_release_taken;
-    logic [1:0]        tracker_active;
-    logic [1:0]        tracker_stopped;
     logic [1:0]        tracker_release_ready;
+    logic [1:0]        tracker_finished;
     logic [1:0][3:0]   tracker_stripe;
     logic [1:0]        tracker_completed;
     logic [1:0][15:0]  tracker_set;
     logic [1:0]        tracker_config;
     logic [1:0][3:0]   tracker_angles;
     logic [1:0][7:0]   tracker_lines;
+    logic [1:0][15:0]  tracker_gain;
     logic              release_epoch;
 
     for (genvar e = 0; e < 2; e++) begin : trackers
@@ -296,21 +319,24 @@ module set_sequencer (
             .start_config(header_config[0]),
             .start_angles(config_angles[header_config[0]]),
             .start_lines(config_lines[header_config[0]]),
+            .start_release(config_release[header_config[0]]),
+            .start_gain(config_gain[header_config[0]]),
             .stop(tracker_stop[e]),
             .clear(tracker_clear[e]),
             .strip_done(tracker_strip_done[e]),
             .strip_lane(strip_done_lane),
-            .release_position(config_release[tracker_config[e]]),
             .release_taken(tracker_release_taken[e]),
             .active(tracker_active[e]),
             .stopped(tracker_stopped[e]),
             .release_ready(tracker_release_ready[e]),
             .release_stripe(tracker_stripe[e]),
             .completed(tracker_completed[e]),
+            .finished(tracker_finished[e]),
             .set_number(tracker_set[e]),
             .set_config(tracker_config[e]),
             .set_angles(tracker_angles[e]),
-            .set_lines(tracker_lines[e])
+            .set_lines(tracker_lines[e]),
+            .set_gain(tracker_gain[e])
         );
 
         assign tracker_strip_done[e] = strip_done && strip_done_epoch == 1'(e);
@@ -319,15 +345,27 @@ module set_sequencer (
     // Abort sources, lowest reason first
     logic       route_abort;
     logic [7:0] route_reason;
+    logic       config_abort;
     logic       external_abort;
     logic       abort_now;
     logic [7:0] abort_reason;
+    logic       tables_final;
+    logic       older_error;
+    logic       error_reason_only;
+    logic [7:0] error_reason;
+    logic [15:0] abort_set;
 
-    assign external_abort = line_cut_seen || link_down || lane_error_seen || release_error_seen;
+    // A table write aborts the set in progress only until its last strip has fetched its tables.
+    // After that the set runs on its own copy of the release positions and the gain.
+    assign config_abort = config_written_seen[run_config] && !tables_final;
+    assign external_abort = line_cut_seen || link_down || error_seen != 2'd0 || config_abort;
+    assign older_error = error_seen[!run_epoch];
+    assign error_reason = lane_error_seen != 2'd0 ? REASON_GEOMETRY : REASON_RELEASE;
 
     always_comb begin
         abort_now = 1'b0;
         abort_reason = REASON_GAP;
+        error_reason_only = 1'b0;
         if (set_state == SET_RUN) begin
             if (route_abort) begin
                 abort_now = 1'b1;
@@ -338,14 +376,28 @@ module set_sequencer (
             end else if (link_down) begin
                 abort_now = 1'b1;
                 abort_reason = REASON_LINK;
-            end else if (lane_error_seen) begin
+            end else if (error_seen != 2'd0) begin
                 abort_now = 1'b1;
-                abort_reason = REASON_GEOMETRY;
-            end else if (release_error_seen) begin
+                abort_reason = error_reason;
+                error_reason_only = 1'b1;
+            end else if (config_abort) begin
                 abort_now = 1'b1;
-                abort_reason = REASON_RELEASE;
+                abort_reason = REASON_CONFIG;
             end
+        end else if (set_state == SET_IDLE && error_seen != 2'd0) begin
+            abort_now = 1'b1;
+            abort_reason = error_reason;
+            error_reason_only = 1'b1;
         end
+    end
+
+    // Name the set that the error belongs to
+    always_comb begin
+        abort_set = run_set;
+        if (error_reason_only && older_error)
+            abort_set = tracker_set[!run_epoch];
+        else if (error_reason_only)
+            abort_set = tracker_set[run_epoch];
     end
 
     // Route the held line
@@ -360,7 +412,7 @@ module set_sequencer (
     logic k_zero;
 
     assign new_epoch = !run_epoch;
-    assign can_start = !tracker_active[new_epoch] && !pending_seen[new_epoch];
+    assign can_start = !tracker_active[new_epoch] && !pending_seen[new_epoch] && error_seen == 2'd0;
 
     // Compare the held header a cycle ahead of its use
     always_ff @(posedge clk) begin
@@ -416,15 +468,29 @@ module set_sequencer (
     assign pa_cut = intake == INTAKE_PA_WORDS && (link_down || (line_valid && line_first));
     assign pa_break = (intake == INTAKE_CLASSIFY && (gap_now || header_type == TYPE_BMODE)) || link_down;
 
+    // Copy the header fields for the PA path
+    // The PA path decodes them into its line-ready answer, so the decode starts from flops that can sit
+    // beside it. The copy lags the header by a cycle, which the PA path never sees, because a PA line
+    // is offered no earlier than two cycles after its header was loaded.
+    logic [15:0] pa_header_k;
+    logic [15:0] pa_header_set;
+    logic        pa_header_config;
+
+    always_ff @(posedge clk) begin
+        pa_header_k <= header_k;
+        pa_header_set <= header_set;
+        pa_header_config <= header_config[0];
+    end
+
     pa_raw_path pa (
         .clk(clk),
         .rst(rst),
         .board_rst(board_rst),
         .line_valid(pa_line_valid),
         .line_ready(pa_line_ready),
-        .line_k(header_k),
-        .line_frame(header_set),
-        .line_config(header_config[0]),
+        .line_k(pa_header_k),
+        .line_frame(pa_header_set),
+        .line_config(pa_header_config),
         .word_valid(pa_word_valid),
         .word_ready(pa_word_ready),
         .word_data(line_data),
@@ -529,7 +595,7 @@ module set_sequencer (
             sc_cos <= fetch_cos;
             sc_sin <= fetch_sin;
             sc_weight <= fetch_weight;
-            sc_pitch <= config_pitch[run_config];
+            sc_pitch <= fetch_pitch;
             sc_left <= fetch_left;
             sc_right <= fetch_right;
         end
@@ -545,6 +611,20 @@ module set_sequencer (
     assign lines_complete = line_end && set_state == SET_RUN && !external_abort && last_line_of_set;
     assign line_cut = (intake == INTAKE_SPACE || (intake == INTAKE_WRITE && !last_taken)) && line_valid && line_first;
     assign fetch_start = intake == INTAKE_SPACE && set_state == SET_RUN && space_ok && need_right && !line_cut;
+
+    // Take the pitch with the rays, so a strip reads the tables only during its fetch
+    always_ff @(posedge clk) begin
+        if (fetch_start)
+            fetch_pitch <= config_pitch[run_config];
+    end
+
+    // Mark the last fetch of the set
+    always_ff @(posedge clk) begin
+        if (rst || route_start)
+            tables_final <= 1'b0;
+        else if (fetch_done && set_state == SET_RUN && last_line_of_set)
+            tables_final <= 1'b1;
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -733,6 +813,11 @@ module set_sequencer (
 
     assign dc_fire = drain_valid && dc_ready;
 
+    // An error of the older set also stops the younger one, because the lane flush takes both
+    logic older_abort;
+
+    assign older_abort = set_state == SET_ABORT_WAIT && error_seen[!aborted_epoch];
+
     always_comb begin
         tracker_start = '0;
         tracker_stop = '0;
@@ -741,8 +826,15 @@ module set_sequencer (
             tracker_start[new_epoch] = 1'b1;
         if (abort_now)
             tracker_stop[run_epoch] = 1'b1;
-        if (set_state == SET_ABORT_FLUSH)
+        if (abort_now && older_error)
+            tracker_stop[!run_epoch] = 1'b1;
+        if (older_abort)
+            tracker_stop[!aborted_epoch] = 1'b1;
+        if (set_state == SET_ABORT_FLUSH) begin
             tracker_clear[aborted_epoch] = 1'b1;
+            if (abort_older)
+                tracker_clear[!aborted_epoch] = 1'b1;
+        end
     end
 
     assign start_pulse = route_start;
@@ -755,6 +847,7 @@ module set_sequencer (
             release_epoch <= 1'b0;
             flush <= 1'b0;
             clear_seen <= 1'b0;
+            abort_older <= 1'b0;
         end else begin
             flush <= 1'b0;
             if (clear_done)
@@ -771,21 +864,31 @@ module set_sequencer (
 
             unique case (set_state)
                 SET_IDLE: begin
-                    if (route_start)
+                    if (route_start) begin
                         set_state <= SET_RUN;
+                    end else if (abort_now) begin
+                        set_state <= SET_ABORT_WAIT;
+                        aborted_epoch <= run_epoch;
+                        abort_older <= older_error;
+                    end
                 end
                 SET_RUN: begin
                     if (abort_now) begin
                         set_state <= SET_ABORT_WAIT;
                         aborted_epoch <= run_epoch;
+                        abort_older <= older_error;
                     end else if (lines_complete) begin
                         set_state <= SET_IDLE;
                     end
                 end
 
-                // Let the older set send its last release, then flush the lanes
+                // Let the older set send its last release, then flush the lanes.
+                // An aborted older set sends none, so its last strip is awaited instead, which leaves
+                // only requests of the younger set in the queues that the flush empties.
                 SET_ABORT_WAIT: begin
-                    if (!tracker_active[!aborted_epoch]) begin
+                    if (older_abort)
+                        abort_older <= 1'b1;
+                    if (!tracker_active[!aborted_epoch] || (abort_older && tracker_finished[!aborted_epoch])) begin
                         set_state <= SET_ABORT_FLUSH;
                         flush <= 1'b1;
                     end
@@ -803,9 +906,12 @@ module set_sequencer (
                     if (settle_count == 2'd1)
                         set_state <= SET_ABORT_COMMAND;
                 end
+                // Abort the older set first, so the clear of its blocks waits for the younger set's abort
                 SET_ABORT_COMMAND: begin
                     clear_seen <= 1'b0;
-                    if (abort_load)
+                    if (abort_load && abort_older)
+                        abort_older <= 1'b0;
+                    else if (abort_load)
                         set_state <= SET_ABORT_CLEAR;
                 end
 
@@ -848,7 +954,7 @@ module set_sequencer (
     always_ff @(posedge clk) begin
         if (abort_load) begin
             dc_abort <= 1'b1;
-            dc_epoch <= aborted_epoch;
+            dc_epoch <= abort_older ? !aborted_epoch : aborted_epoch;
             dc_touched <= touched;
         end else if (release_load) begin
             dc_abort <= 1'b0;
@@ -858,7 +964,7 @@ module set_sequencer (
             dc_angles <= tracker_angles[release_epoch];
             dc_config <= tracker_config[release_epoch];
             dc_lines <= tracker_lines[release_epoch];
-            dc_gain <= config_gain[tracker_config[release_epoch]];
+            dc_gain <= tracker_gain[release_epoch];
             dc_touched <= '0;
         end
     end
@@ -893,8 +999,8 @@ module set_sequencer (
                 sets_started <= sets_started + 32'd1;
             if (tracker_completed != 2'd0)
                 sets_completed <= sets_completed + 32'd1;
-            if (abort_now)
-                sets_aborted <= sets_aborted + 32'd1;
+            if (abort_now || older_abort)
+                sets_aborted <= sets_aborted + 32'(abort_now) + 32'(abort_now && older_error) + 32'(older_abort);
             if (intake == INTAKE_ROUTE && header_type == TYPE_BMODE && route_discard && !link_down)
                 lines_discarded <= lines_discarded + 32'd1;
             if (pa_line_valid && pa_line_ready)
@@ -920,7 +1026,10 @@ module set_sequencer (
             last_abort_set <= '0;
         end else if (abort_now) begin
             last_abort_reason <= abort_reason;
-            last_abort_set <= run_set;
+            last_abort_set <= abort_set;
+        end else if (older_abort) begin
+            last_abort_reason <= error_reason;
+            last_abort_set <= tracker_set[!aborted_epoch];
         end
     end
 
@@ -975,5 +1084,5 @@ module set_sequencer (
     end
 
     logic unused_inputs;
-    assign unused_inputs = ^{tracker_stopped, rb_wdata[31:1]};
+    assign unused_inputs = ^{rb_wdata[31:1]};
 endmodule

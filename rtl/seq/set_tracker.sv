@@ -9,13 +9,14 @@ module set_tracker (
     input  logic            start_config,
     input  logic [3:0]      start_angles,
     input  logic [7:0]      start_lines,
+    input  logic [11:0][7:0] start_release,
+    input  logic [15:0]     start_gain,
     input  logic            stop,
     input  logic            clear,
 
     input  logic            strip_done,
     input  logic [2:0]      strip_lane,
 
-    input  logic [11:0][7:0] release_position,
     input  logic            release_taken,
 
     output logic            active,
@@ -23,10 +24,12 @@ module set_tracker (
     output logic            release_ready,
     output logic [3:0]      release_stripe,
     output logic            completed,
+    output logic            finished,
     output logic [15:0]     set_number,
     output logic            set_config,
     output logic [3:0]      set_angles,
-    output logic [7:0]      set_lines
+    output logic [7:0]      set_lines,
+    output logic [15:0]     set_gain
 );
     // First incomplete strip, as an index and as (u, a)
     logic [11:0]      frontier;
@@ -35,6 +38,7 @@ module set_tracker (
     logic [31:0]      done_window;
     logic [5:0][11:0] lane_next;
     logic             complete;
+    logic [11:0][7:0] release_position;
 
     // First strip of each lane, the smallest k >= N with k mod 6 = lane
     logic [2:0]       angles_mod_six;
@@ -107,6 +111,8 @@ module set_tracker (
             set_config <= start_config;
             set_angles <= start_angles;
             set_lines <= start_lines;
+            set_gain <= start_gain;
+            release_position <= start_release;
             frontier <= 12'(start_angles);
             frontier_position <= 8'd1;
             frontier_angle <= '0;
@@ -125,6 +131,8 @@ module set_tracker (
                 release_stripe <= release_stripe + 4'd1;
         end
     end
+
+    assign finished = complete;
 
     // Stripe 11 also waits for the last strip, so the last release means no lane holds work of the set
     // The flag is registered and cleared for a cycle after each release, so a stale flag never releases twice.

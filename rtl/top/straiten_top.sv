@@ -306,7 +306,7 @@ module straiten_top #(
     logic [80:0]             sc_left;
     logic [80:0]             sc_right;
     logic                    lane_flush;
-    logic [LANES-1:0]        lane_error;
+    logic [LANES-1:0][1:0]   lane_error;
 
     // Lanes to accumulation banks
     logic [LANES-1:0]        rq_valid;
@@ -324,7 +324,7 @@ module straiten_top #(
     logic                    strip_done;
     logic [2:0]              strip_done_lane;
     logic                    strip_done_epoch;
-    logic                    release_error;
+    logic [1:0]              release_error;
     logic [31:0]             touched;
     logic                    lane_held;
     logic [1:0]              epoch_pending;

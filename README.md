@@ -21,7 +21,7 @@ Spatial compounding engine for the compounding board of a hybrid ultrasound and 
 make test
 ```
 
-It lints the whole RTL with Verilator, runs the reference model's unit tests, checks the pin plan and the LPF, runs the eleven short-frame cases of the top-level testbench, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381, and runs the planted-bug table. It ends with a line `N passed, N failed`. CI runs it through `.ci/run` on a clean checkout.
+It lints the whole RTL with Verilator, runs the reference model's unit tests, checks the pin plan and the LPF, runs the thirteen short-frame cases of the top-level testbench, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381, and runs the planted-bug table. It ends with a line `N passed, N failed`. CI runs it through `.ci/run` on a clean checkout.
 
 Outside CI:
 
@@ -59,7 +59,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 
 | Item | Kind | Reason |
 |---|---|---|
-| core_clk margin | weak | core_clk is met on seeds 1 and 3 (91.54 and 90.50 MHz) and missed on seeds 2 and 4 (87.15 and 82.95 MHz) in runs/2026-12-20-after-reset-fix. Three fixes were made at their causes: the arbiter rework, the drain handshake taken from registered state, and the reset gating of the lane outputs removed. The remaining paths are mostly routing: core reset copies that cross the die, the sequencer's header decode into the PA path, and the read-modify-write loop of a bank group, whose EBR clock-to-output time is 4.26 ns. |
+| core_clk margin | weak | core_clk is met on seeds 1 and 3 (91.54 and 90.50 MHz) and missed on seeds 2 and 4 (87.15 and 82.95 MHz) in runs/2026-12-20-after-reset-fix. Three fixes were made at their causes: the arbiter rework, the drain handshake taken from registered state, and the reset gating of the lane outputs removed. The remaining paths are mostly routing: core reset copies that cross the die, the sequencer's header decode into the PA path, and the read-modify-write loop of a bank group, whose EBR clock-to-output time is 4.26 ns. The PA path now decodes registered copies of the header fields, which has not been placed and routed yet. |
 | Video unit | not built | vid_de, syncs and RGB are held idle and vid_clk runs; the pixel domain holds only the publish notices and the slot it would show (rtl/video/video_notice.sv). |
 | PA overlay converter | not built | raw PA frames are stored and published; no overlay is made. |
 | Host DMA | not built | register access works; a DMA read request is consumed and counted as unsupported (global register 0x0010). |
@@ -70,11 +70,11 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Full-size cases and release runs | partly run | eleven of twelve full-size cases passed (pa_error_line60 after a fix); cine_ring_wrap (about 483 ms of simulated time), the Icarus four-state run of the top level, line coverage and the netlist smoke test are `make full` targets not yet run. |
 | Hold timing | unchecked in part | nextpnr printed no hold violation after routing; it is not established that this nextpnr version reports hold on every ECP5 path. |
 | link_eclk | not timed by the tool | it drives only the IDDRX2F edge-clock pins; the capture window is budgeted on paper in the specification ("Link capture"). |
-| Late lane or release error | open | a lane geometry error or a request into a released stripe aborts only a set that is still receiving lines; after the set's last line the frame could be published without that strip. lane_error carries no epoch. |
-| Table write during a set's last line | open | the write clears the configuration's valid bit but does not abort the set already at its last line. |
+| Late error of the older set | weak | a lane geometry error or a request into a released stripe now carries its epoch and aborts its set until that set's last release. When it belongs to the older of two sets, the younger set is aborted as well, because the lane flush cannot keep one set's work. Only the late request into a released stripe with no younger set has a testbench case (release_error_last_strip). The late geometry error and the abort of both sets are checked in the set protocol model only. |
+| Request into a stripe being drained | open | the arbiter reports a request only into a stripe that the drain has passed. A request into a released stripe that the drain is still reading, which only a wrong R[s] can cause, changes the frame without an abort. |
+| Table write at a set's end | noted | a write aborts the set in progress until its last strip has fetched its rays, and later writes leave the set on its own tables. table_write_last_line relies on the write arriving after that fetch, which holds only while the line FIFO has no backlog. |
 | pileup_group | weaker than the worst case | the case piles lanes by geometry at a short pitch; the specification's worst case (angles within 0.18 degrees, six lanes on two bank columns) is not yet a case. |
-| Protocol model and RTL differ in two places | open | the set model reuses the older set's epoch after an abort and clears only after the older drain, while the RTL reuses the aborted epoch and clears block by block as soon as the drain has passed the block; the model has not been rerun for these rules. |
-| Unit sizes against the plan | noted | sequencer and PA raw path 5,137 LUTs against 2,200, accumulation banks 9,728 LUT4 against 7,500, link 4,444 against 3,000; lanes use 4 EBRs each against 2 (the specification shows why) and 8 multipliers against 12. |
+| Unit sizes against the plan | noted | sequencer and PA raw path 5,137 LUTs against 2,200 (the specification's "Sequencer size" splits them by module; the tables are already in EBR), accumulation banks 9,728 LUT4 against 7,500, link 4,444 against 3,000; lanes use 4 EBRs each against 2 (the specification shows why) and 8 multipliers against 12. |
 | Link delay tracking | open | each lane's input delay is trained once and not tracked afterwards; a lane retrains only after it loses alignment. When an eye window is cut off at tap 0 or 127 the parking point is off-centre, with about 0.33 UI of margin at worst. |
 | SDRAM controller efficiency | noted | there is no bank look-ahead, so every row miss costs 7 idle cycles, and one port is granted at most once every 4 cycles, so commands of 1 to 3 words run slowly. The drain's 8-word bursts measured 85.6% alone in the controller's own bench. |
 | Raw PA publish | open | the raw path announces a good frame 64 cycles after its good header enters the port FIFO instead of waiting for port_idle, as the drain does; only the overlay converter, not built yet, would read that notice. |
