@@ -8,7 +8,7 @@ Link input
 
 The beamformer sends lines in the format of "Link line format" on the eight lanes and the forwarded 200 MHz clock. Every line must be followed by at least one idle column of K28.5. The lanes may be skewed against one another by up to four symbol times.
 
-After power-on, after the forwarded clock returns and after a link-domain reset, the receiver trains its lanes on the idle pattern. The beamformer must send idle columns for at least 50 µs before the first line. The receiver takes lines at most 34.9 µs after the link reset is released and at most 38.1 µs after the clock returns, provided that only idles arrive meanwhile ("Link training time" in the specification). In the testbench (``make sim-ci``, seed 1) it took 33.0 µs after the link reset was released at power-on or by software, and 36.0 to 38.0 µs after the clock returned. The case link_return_50us sends a complete set 50 µs after a clock return and another about 50 µs after a software reset of the link, and both are published. After power-on, start the beamformer only once bit 0 of the SDRAM status register (0x0400, initialization done) is set, because the SDRAM needs its 200 µs power-up wait and every slot header is marked before a frame can be stored. Bit 0 of the link status register (0x0100) and bit 0 of the global status register (0x0004) show when the link is up. Lines that arrive before that are lost and are not counted.
+After power-on, after the forwarded clock returns and after a link-domain reset, the receiver trains its lanes on the idle pattern. The beamformer must send idle columns for at least 50 µs before the first line. The receiver takes lines at most 34.9 µs after the link reset is released, at most 45.2 µs after reset_n rises and at most 38.1 µs after the clock returns, provided that only idles arrive meanwhile ("Link training time" in the specification). In the testbench (``make sim-ci``, seed 1) it took 33.0 µs after the link reset was released at power-on or by software (43.4 µs after reset_n rose), and 36.0 to 38.0 µs after the clock returned. The case link_return_50us sends a complete set 50 µs after a clock return and another about 50 µs after a software reset of the link, and both are published. After power-on, start the beamformer only once bit 0 of the SDRAM status register (0x0400, initialization done) is set, because the SDRAM needs its 200 µs power-up wait and every slot header is marked before a frame can be stored. Bit 0 of the link status register (0x0100) and bit 0 of the global status register (0x0004) show when the link is up. Lines that arrive before that are lost and are not counted.
 
 The engine takes lines at the full rate of 2,000 steered frames a second, one line every 2.604 µs on average, for every N and both geometries within "Geometry limits". Short bursts of lines at the link's own rate of one line every 2.125 µs are absorbed by the line FIFO, which holds six lines.
 

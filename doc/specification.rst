@@ -837,7 +837,7 @@ total from the link reset release                                  3,484    34.8
 
 After a clock return the monitor holds the reset for 256 core cycles (2.84 µs at 90 MHz) and needs about ten more to see the toggle and register its request. The reset controller adds up to four cycles of osc25_clk (0.16 µs) and the release takes four link_clk cycles. That is at most 3.2 µs, so the receiver takes lines at most 38.1 µs after the clock returns. The margins against 50 µs are 15.1 µs after a link reset and 11.9 µs after a clock return. A frequency offset of 100 ppm changes these figures by less than 4 ns. Lines on the wire during training break these figures, because the comma lock then waits for the next idle column and the sweep measures line data instead of the idle pattern.
 
-At power-on the link reset is released when the power-on count of 1,024 osc25_clk cycles (41 µs) has run out after reset_n rises. It waits for no PLL, because link_clk comes from the forwarded clock. The core PLL lock and its filter of 256 cycles (10.2 µs) run at the same time, so the core domain is out of reset before training ends.
+At power-on the link reset is released when the power-on count of 256 osc25_clk cycles (10.2 µs) has run out after reset_n rises, so the receiver takes lines at most 10.2 + 0.2 + 34.8 = 45.2 µs after reset_n rises, a margin of 4.8 µs. It waits for no PLL, because link_clk comes from the forwarded clock. The core PLL lock and its filter of 256 cycles (10.2 µs) run at the same time, so the core domain is out of reset before training ends. With the earlier count of 1,024 cycles (41 µs), link_return_50us measured link_fc_p high 74.1 µs after reset_n rose, and with 256 cycles 43.4 µs (``make sim-ci`` of that case, seed 1). The testbench fails every case in which link_fc_p first rises more than 50 µs after reset_n rises, or more than 50 µs after the forwarded clock resumes.
 
 The top-level testbench (``make sim-ci``, seed 1) measured the times below from the model's report of link_fc_p. The link reset release was taken from a print added to the receiver for one run and not kept, and the reset path did not change, so the same times apply before the change. The release came 42.1 µs after the forwarded clock started (1 µs of reset_n and 41.1 µs of the reset controller), 3.1 µs after the clock resumed and 3.0 µs after the software reset write.
 

@@ -229,13 +229,18 @@ module link_model #(
 
   // Report how long the receiver takes to raise flow control, counting short dips only
   int flow_control_dips;
+  localparam real TRAIN_LIMIT_US = 50.0;
 
   initial begin : flow_control_watch
     realtime reference;
     int reported_stops;
     string cause;
 
+    int reset_ns;
+
     reported_stops = 0;
+    reset_ns = 1000;
+    void'($value$plusargs("reset_ns=%d", reset_ns));
     reference = 0;
     cause = "after the forwarded clock started";
     forever begin
@@ -249,6 +254,14 @@ module link_model #(
         report_note($realtime, "link", $sformatf("link_fc_p high %0.1f us %s", ($realtime - reference) / 1.0e6, cause));
       else
         flow_control_dips++;
+
+      // Check training against the idle that the beamformer sends, counted from the reset_n release at start
+      if (cause == "after the forwarded clock started" && $realtime - reset_ns * 1.0e3 > TRAIN_LIMIT_US * 1.0e6)
+        report_error($realtime, "link", $sformatf("link_fc_p high %0.1f us after reset_n rose, beyond the %0.0f us of idle",
+                     ($realtime - reset_ns * 1.0e3) / 1.0e6, TRAIN_LIMIT_US));
+      if (cause == "after the forwarded clock resumed" && $realtime - reference > TRAIN_LIMIT_US * 1.0e6)
+        report_error($realtime, "link", $sformatf("link_fc_p high %0.1f us after the clock resumed, beyond the %0.0f us of idle",
+                     ($realtime - reference) / 1.0e6, TRAIN_LIMIT_US));
       @(negedge link_fc_p);
       reference = $realtime;
       cause = "after it fell";

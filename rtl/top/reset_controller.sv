@@ -1,7 +1,7 @@
 // Reset controller
 
 module reset_controller #(
-    parameter int POWER_ON_CYCLES = 1024,
+    parameter int POWER_ON_CYCLES = 256,
     parameter int LOCK_CYCLES = 256,
     parameter int SOFTWARE_RESET_CYCLES = 64,
     parameter int CORE_COPIES = 1

@@ -2,7 +2,7 @@
 
 module straiten_top #(
     parameter int SDRAM_CLOCK_PHASE = 144,
-    parameter int POWER_ON_CYCLES = 1024
+    parameter int POWER_ON_CYCLES = 256
 ) (
     input  logic        link_clk_p,
     input  logic [7:0]  link_data_p,
