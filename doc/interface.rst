@@ -31,9 +31,13 @@ Unmapped addresses read 0xDEAD_BEEF and ignore writes. Every register is 32 bits
 DMA reads
 ^^^^^^^^^
 
-A DMA read of n words (1 to 2^24 − 1) from byte address A returns the n words from A upward, in address order, with byte 0 of each word in usb_data bits 7:0. A must be a multiple of four, and addresses wrap at 64 MiB. A request with n = 0 returns no words and is counted as refused.
+A DMA read of n words (1 to 2^24 − 1) from byte address A returns the n words from A upward, in address order, with byte 0 of each word in usb_data bits 7:0. A must be a multiple of four, and addresses wrap at 64 MiB. The bridge ignores bits 1:0 and 31:26 of A. A request with n = 0 returns no words and is counted as refused.
 
-A DMA read that meets an SDRAM-domain reset still returns n words. The words that could not be read are sent as zero, and the DMA status register records the error. You should read 0x0010 after every DMA read whose data matter. A usb-domain reset ends a DMA read without further words, and you must repeat it.
+The bridge sends at most one word every other usb_clk cycle, 200 MB/s, and it keeps up to eight reads of 64 words outstanding on its SDRAM port. You can therefore read 100 MB/s continuously while the SDRAM has the share for it (see "SDRAM budget"). Port 5 has the lowest priority, so a drain in progress can hold a DMA read back for its whole length, and the bridge then waits without losing a word. The bridge takes no other request until every word of a DMA read has been sent.
+
+A DMA read that meets an SDRAM-domain reset still returns n words. The words that could not be read are sent as zero, and the DMA status register records the error. A DMA read that you request while the SDRAM domain is in reset returns n zero words in the same way. You should read 0x0010 after every DMA read whose data matter. The register read returns the status of the DMA read before it, because the bridge starts a register access only after the core domain holds the newest status.
+
+A usb-domain reset ends a DMA read without further words, and you must repeat it. The USB PLL losing lock is the only cause of a usb-domain reset without a board reset. After the reset, the first request that the bridge takes is executed in full, even when it arrives in the first cycle in which the bridge reads again. If that request is a DMA read, it waits until port 5 has finished its own reset, a few tens of usb_clk cycles, and then returns the n words from the SDRAM. If the SDRAM domain is in reset at that time as well, the read waits until it leaves reset. Note that the bridge resets the DMA status and the refused count with the usb domain.
 
 Reading a published frame
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -46,7 +50,19 @@ The SDRAM holds the regions of "SDRAM memory map", and each slot has the header 
 
 The data are one frame if both headers have status good and equal words 0 to 3. Otherwise the slot was reused during your read, and you may have read a mix of two frames.
 
-The newest published slot of each kind is in the registers 0x0300 (cine), 0x0600 (raw) and 0x0610 (overlay). At N = 5 a cine slot is reused 1.2 s after its publish, and at N = 11 after 2.6 s. A raw slot is reused 88 PA frames later, which is at least 0.88 s.
+The newest published slot of each kind is in the registers 0x0300 (cine), 0x0600 (raw) and 0x0610 (overlay). You can read any other slot in the same way, because every slot keeps its frame until the ring reaches it again. At N = 5 a cine slot is reused 1.2 s after its publish, and at N = 11 after 2.6 s. A raw slot is reused 88 PA frames later, which is at least 0.88 s.
+
+The table gives the DMA requests for each kind of slot, with s the cine slot (0 to 480), r the raw slot (0 to 87) and b the overlay buffer (0 to 2). Read 4 words of the header for the check above, or all 8.
+
+=============== ============================ ============ ============================== ============
+Slot            Data byte address            Data words   Header byte address            Header words
+=============== ============================ ============ ============================== ============
+cine s          122,880·s                    30,720       66,682,880 + 32·s              8
+raw PA r        59,105,280 + 81,920·r        20,480       66,682,880 + 32·(481 + r)      8
+overlay b       66,314,240 + 122,880·b       30,720       66,682,880 + 32·(569 + b)      8
+=============== ============================ ============ ============================== ============
+
+For example, the header of raw slot 5 is read with the command word 0x3000_0008 and the address 0x03F9_BCC0 (66,682,880 + 32·486), and its data with 0x3000_5000 and 0x038C_2000 (59,105,280 + 409,600). The data of a cine slot are 320 rows of 384 bytes, pixel (x, z) in byte z·384 + x, and the data of a raw slot are 128 lines of 640 bytes, sample i of line l in byte 640·l + i (see "SDRAM memory map").
 
 Register map
 ------------
@@ -63,7 +79,8 @@ Address  Access Content
 ======== ====== ========================================================================
 0x0004   R      bit 5: USB PLL locked
 0x0010   R      DMA status: bits 15:0 DMA reads completed, bits 23:16 DMA reads that ended in error (saturating at 255), bit 31 the last DMA read ended in error. usb domain.
-0x0014   R      DMA requests refused (n = 0, or every request in a build without DMA). usb domain.
+0x0014   R      DMA requests refused (n = 0). usb domain.
+0x0018   R      bits 15:0 register accesses that no block answered within 1,024 core cycles (core domain), bits 31:16 command words with an unknown request code (usb domain)
 ======== ====== ========================================================================
 
 Link receiver
@@ -262,5 +279,11 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The new value takes effect at the next vertical sync.
    * - two host requests
      - They are executed one at a time in the order of their command words.
+   * - a DMA read and an SDRAM-domain reset
+     - The reads still outstanding are abandoned, every word not yet read is sent as zero, and 0x0010 records the error.
+   * - a DMA read and a usb-domain reset
+     - The read ends without further words. The next request is executed in full after the reset.
+   * - a DMA read and a register request behind it
+     - The register request waits until the last word of the read has been sent and the core domain holds the new DMA status.
    * - a register request and a core-domain reset
      - The request waits in the host bridge until the reset ends.

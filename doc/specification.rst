@@ -105,6 +105,14 @@ Host bridge
 
 The host bridge talks to the USB FIFO bridge in 32-bit synchronous FIFO mode on usb_clk, following "Host protocol". A register access crosses to the core domain through a request and acknowledge handshake and is performed on the register bus. While the core domain is in reset, the bridge waits with the access and loses or repeats no host word. A DMA read is split into read commands of at most 64 words on port 5, and the words are returned in address order. Byte addresses must be multiples of four. An address beyond 64 MiB wraps to zero.
 
+A DMA read of n words from byte address A reads the word addresses A[25:2] to A[25:2] + n − 1, modulo 2^24. Bits 1:0 and 31:26 of A are ignored. Each read command ends at the next 64-word boundary or at the last word, so every command except the first and the last of a read is 64 words long and aligned, and no command crosses an SDRAM row.
+
+The bridge holds the read data in a buffer of 512 words (one EBR). The read port delivers words without backpressure, so a command is offered only while the words already requested and not yet taken from the buffer number at most 448. Up to eight commands of 64 words can be outstanding. The words leave the buffer towards the USB FIFO bridge at up to one word every other usb_clk cycle (200 MB/s), see "Host protocol".
+
+Every DMA read ends with exactly n words sent. When port_lost rises while reads of the DMA are still outstanding, the bridge abandons them, sends the words already in its buffer, then sends zero for every remaining word and counts the read as ended in error. A DMA read that starts while the SDRAM domain is in reset is answered with n zero words the same way. port_lost is also high from a usb-domain reset until the reset handshake of port 5 ends, which takes the 32 sdram_clk cycles of the port's drain wait and its synchronizers (31 usb_clk cycles after the release in ``make host-sim``), so the bridge takes it as a loss only after it has seen the port ready once since its own reset. A DMA request taken in that window waits for the port and then returns the n words from the SDRAM.
+
+The DMA status and the refused count are kept in the usb domain and sent to the core domain as one 64-bit word through a request and acknowledge handshake after every change. A register access waits until the core domain holds the newest value, so a read of the status after a DMA read always reports that read.
+
 Ray formulation
 ---------------
 
@@ -570,6 +578,8 @@ DMA read        0x3000_0000 | words[23:0], address  the words, from SDRAM byte a
 
 The bridge reads a word when usb_rxf_n is low, by driving usb_oe_n low in one cycle and usb_rd_n low from the next. A word is taken on every rising edge at which usb_rd_n and usb_rxf_n are both low. It writes a word to the host by driving usb_data and usb_be with usb_wr_n low on a rising edge at which usb_txe_n is low.
 
+Every pin is registered in its I/O cell, so the bridge learns whether a word was taken one cycle after the edge that decided it. It therefore holds usb_wr_n low for one cycle at a time, at most every other cycle, and sends a word that met usb_txe_n high again before any later word. The host receives every word once and in order, whatever the pattern of usb_txe_n, at up to 200 MB/s. Sending in consecutive cycles would be faster, but a word that met usb_txe_n high could then be followed by a later word that was taken, and the order would be lost. Before it drives usb_data the bridge holds usb_oe_n high for a whole cycle, and it releases the bus only after the last word of a response is known to be taken.
+
 Rates and budgets
 -----------------
 
@@ -776,7 +786,7 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
      - port 5 and the register handshake reset on both sides, usb_rd_n, usb_wr_n and usb_oe_n high
      - the bridge waits for the next command word, and a DMA read in progress is lost and must be repeated by the host
 
-The configuration tables and their valid bits survive a core-domain reset. They are held in flops and EBRs that only the board reset clears, so the engine resumes after a core-domain reset without the host loading the tables again. A commit in progress when a core-domain reset asserts is abandoned, and that configuration reads not valid. usb_reset_n is asserted only by the board reset, because the USB bridge supplies usb_clk and would stop it. The SDRAM keeps its contents through an SDRAM-domain reset, since the refresh pause is far below 64 ms.
+The configuration tables and their valid bits survive a core-domain reset. They are held in flops and EBRs that only the board reset clears, so the engine resumes after a core-domain reset without the host loading the tables again. A commit in progress when a core-domain reset asserts is abandoned, and that configuration reads not valid. usb_reset_n is asserted only by the board reset, because the USB bridge supplies usb_clk and would stop it. The usb domain also stays in reset while the USB PLL is not locked, so a loss of usb_clk at the pin resets the host bridge without resetting the USB FIFO bridge. The SDRAM keeps its contents through an SDRAM-domain reset, since the refresh pause is far below 64 ms.
 
 Bank clear after a core reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -890,6 +900,8 @@ USB    usb_clk    1        1         6         600 MHz 100 MHz   usb_clk 100 MHz
 ====== ========== ======== ========= ========= ======= ========= ==================================================
 
 sdram_clk_shift is the secondary output with divider 5 and a phase of two VCO periods (3.2 ns) after sdram_clk, see "SDRAM interface". The SDRAM PLL takes osc25_clk on its dedicated input, and the core PLL takes the same oscillator from the clock network. The device has four PLLs, and the USB PLL is the fourth. Its input must be the PLL input pin of bank 1 (URC_GPLL1T_IN), and its feedback runs through the primary clock network so that the registers see usb_clk at the phase of the pin, see "USB FIFO bridge". The balls are listed in "Pin and bank plan".
+
+The Trellis I/O database for the LFE5U-85F in CABGA381 gives ball A19 the function URC_GPLL1T_IN, and the REFCLK multiplexer of the upper right PLL reaches that pad directly. The USB PLL is an EHXPLLL with FEEDBK_PATH set to CLKOP and CLKFB taken from the output of a DCCA that drives usb_clk onto the primary network. In the Trellis bit database CLKOP, CLKOS, CLKOS2, CLKOS3 and USERCLOCK set the same bits, and only INT_OP, INT_OS, INT_OS2 and INT_OS3 select the internal path without the clock tree. The DCCA must be instantiated, because nextpnr-ecp5 keeps a CLKFB load on the raw PLL output when it promotes a clock net itself, and then routes the feedback through fabric. With the DCCA, the routed feedback runs from the primary network through a G_HPBX branch wire and JCLK0 of the tile next to the PLL into its CLKFB input. In the routed design of ``make pnr SEED=1`` the PLL sits at EHXPLL_UR, REFCLK1 takes the pad of A19 (JREFCLK1_4), and CLKFB takes JCLKFB3 from JCLK0 of tile R5C125, which is driven by G_HPBX0600. The other three PLLs use the same FEEDBK_PATH with CLKFB tied to CLKOP, so their feedback runs through fabric, which only shifts their phase against their oscillator and does not matter there.
 
 Clock crossings
 ^^^^^^^^^^^^^^^
@@ -1015,7 +1027,7 @@ hold slack, 6.73 − 0.7 − 0.8                      5.2 ns
 USB FIFO bridge
 ^^^^^^^^^^^^^^^
 
-The bridge supplies usb_clk and launches its outputs on it. Without compensation, the clock reaches the FPGA registers one clock insertion delay after the pin, which breaks the interface. The USB PLL removes that delay (see "PLL settings").
+The bridge supplies usb_clk and launches its outputs on it. Without compensation, the clock reaches the FPGA registers one clock insertion delay after the pin, which breaks the interface. The USB PLL removes that delay (see "PLL settings"). Every figure below is assumed.
 
 ================================================= ================= ==========
 Figure                                            Value             Status
@@ -1026,10 +1038,22 @@ board delay, each net                             0.3 to 0.7 ns     assumed
 FPGA input register setup, hold                   0.6 ns, 0.0 ns    assumed
 FPGA output delay from the register clock         3.5 to 5.0 ns     assumed
 PLL phase error after deskew                      ±0.2 ns           assumed
+primary clock skew, feedback tap to I/O registers ±0.3 ns           assumed
 clock insertion delay without a PLL               2.5 to 3.5 ns     assumed
 ================================================= ================= ==========
 
-With the PLL, the FPGA register clock comes 0.1 to 0.9 ns after the bridge's clock edge. Data from the bridge reach the FPGA pins 1.3 to 7.7 ns after that edge, which gives a setup slack of 10 + 0.1 − 7.7 − 0.6 = 1.8 ns and a hold slack of 1.3 − 0.9 = 0.4 ns. FPGA outputs reach the bridge 3.9 to 6.6 ns after the edge, which gives a setup slack of 10 − 6.6 − 1.0 = 2.4 ns and a hold slack of 3.9 ns. Without the PLL the register clock comes 2.6 to 4.4 ns after the edge, the input hold slack becomes 1.3 − 4.4 = −3.1 ns and the output setup slack 10 − 10.1 − 1.0 = −1.1 ns.
+The PLL aligns usb_clk with its input where the feedback leaves the primary network, next to the PLL in the upper right corner. The I/O registers of banks 0 and 1 take the clock from other branches of the same network, so the skew between the two is added to the phase error. The FPGA register clock then comes −0.2 to 1.2 ns after the bridge's clock edge, because the clock pin itself sees the board delay. Data from the bridge reach the FPGA pins 1.3 to 7.7 ns after that edge, and FPGA outputs reach the bridge 3.6 to 6.9 ns after it.
+
+======================================== ======================= ======================= ========================
+Path                                     Setup slack             Hold slack              Without the PLL
+======================================== ======================= ======================= ========================
+bridge outputs into the FPGA registers   10 − 0.2 − 7.7 − 0.6    1.3 − 1.2 − 0.0         hold 1.3 − 4.2 = −2.9
+                                         = 1.5 ns                = 0.1 ns
+FPGA outputs into the bridge             10 − 6.9 − 1.0          3.6 − 0.0               setup 10 − 9.9 − 1.0
+                                         = 2.1 ns                = 3.6 ns                = −0.9
+======================================== ======================= ======================= ========================
+
+Without the PLL the register clock comes 2.8 to 4.2 ns after the bridge's clock edge, so the interface fails on input hold and output setup. The input hold slack of 0.1 ns with the PLL rests on the bridge's minimum output delay and the clock skew, so both figures must be checked against the data sheet of the bridge and the timing model of the device before the board is released. The timer checks none of these paths, because nextpnr-ecp5 does not model the compensation of the PLL. Inside the FPGA, usb_txe_n passes from its input register through the send decision straight into the output registers of usb_wr_n and usb_data within one cycle, and that path is timed like any other usb_clk path.
 
 Later build
 -----------

@@ -11,6 +11,8 @@ rtl/host/usb_input_register.sv
 rtl/host/usb_output_register.sv
 rtl/host/usb_bidir_pin.sv
 rtl/host/usb_fifo_port.sv
+rtl/host/usb_clock_pll.sv
+rtl/host/host_dma.sv
 rtl/host/host_bridge.sv
 rtl/link/link_pkg.sv
 rtl/link/link_capture.sv

@@ -29,6 +29,7 @@ DERIVED_CLOCKS = {
     "sdram_clk": 125.0,
     "pixel_clk": 74.25,
     "link_clk": 100.0,
+    "usb_clk": 100.0,
 }
 
 # Clocks that nextpnr cannot time, with the reason the report gives for each
@@ -41,11 +42,11 @@ UNTIMED_CLOCKS = {
 CLOCK_NET_ALIASES = {
     "sdram_clock": "sdram_clk",
     "sdram_clock_shift": "sdram_clk_shift",
+    "usb_clock": "usb_clk",
 }
 
 # Input clocks that also drive logic directly, so a routed run reports them
 DIRECT_CLOCKS = {
-    "usb_clk": 100.0,
     "osc25_clk": 25.0,
 }
 

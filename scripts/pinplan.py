@@ -55,7 +55,7 @@ CLOCKS = {
 }
 CLOCK_FUNCTIONS = {
     "link_clk_p": r"PCLKT7_[01]",
-    "usb_clk": r"PCLKT[01]_[01]",
+    "usb_clk": r"URC_GPLL1T_IN",
     "osc27_clk": r"LLC_GPLL0T_IN",
     "osc25_clk": r"(URC|LRC)_GPLL0T_IN",
 }
@@ -316,7 +316,9 @@ def render_pinout(pins, owner, balls, ports):
         "------------",
         "",
         "Every clock input is placed on a dedicated clock or PLL input ball. "
-        "The LPF gives each of them a frequency constraint, and the place and route tool derives the PLL outputs from those.",
+        "usb_clk takes the PLL input ball of bank 1, which reaches the upper right PLL without fabric routing, "
+        "so that PLL can remove the clock insertion delay. "
+        "The LPF gives each input a frequency constraint, and the place and route tool derives the PLL outputs from those.",
         "",
     ]
     clock_rows = []
@@ -420,9 +422,9 @@ def self_test(plan_path, spec_path, database_path):
     def complement_reused(plan):
         next(p for p in plan if p.port == "vid_sda").ball = "E2"
 
-    def clock_off_pclk(plan):
+    def clock_off_pll_input(plan):
         next(p for p in plan if p.port == "usb_clk").ball = "B9"
-        next(p for p in plan if p.port == "usb_data[3]").ball = "B11"
+        next(p for p in plan if p.port == "usb_data[3]").ball = "A19"
 
     def unknown_ball(plan):
         next(p for p in plan if p.port == "led[0]").ball = "Z99"
@@ -438,7 +440,7 @@ def self_test(plan_path, spec_path, database_path):
         ("differential port on a B pio", differential_on_b_pio, "illegal pair"),
         ("LVDS output on a C/D pair", lvds_output_on_c_pio, "true LVDS output"),
         ("complement ball reused", complement_reused, "used twice"),
-        ("clock off a PCLK ball", clock_off_pclk, "clock usb_clk"),
+        ("USB clock off the PLL input ball", clock_off_pll_input, "clock usb_clk"),
         ("ball not in the package", unknown_ball, "not a user I/O"),
         ("DRIVE on a 2.5 V pin", drive_at_2v5, "DRIVE can be set only"),
     ]

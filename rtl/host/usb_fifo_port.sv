@@ -18,9 +18,10 @@ module usb_fifo_port #(
     input  logic        receive_ready,
     output logic [31:0] receive_data,
 
+    input  logic        transmit_hold,
     input  logic        transmit_valid,
     input  logic [31:0] transmit_data,
-    output logic        transmit_done
+    output logic        transmit_ready
 );
     localparam int COUNT_BITS = $clog2(RECEIVE_DEPTH + 1);
     localparam int INDEX_BITS = $clog2(RECEIVE_DEPTH);
@@ -31,11 +32,11 @@ module usb_fifo_port #(
     // Pin state requested by the control logic
     logic        oe_n;
     logic        rd_n;
-    logic        wr_n;
     logic        drive;
-    logic [31:0] data_out;
+    logic        send;
+    logic [31:0] data_next;
 
-    // Pin state one cycle later, as held in the I/O registers
+    // Pin state as held in the I/O registers, and the flags sampled from the pins
     logic        rd_n_at_pin;
     logic        drive_at_pin;
     logic [31:0] data_at_pin;
@@ -48,17 +49,18 @@ module usb_fifo_port #(
     initial begin
         oe_n = 1'b1;
         rd_n = 1'b1;
-        wr_n = 1'b1;
         drive = 1'b0;
         rd_n_at_pin = 1'b1;
         drive_at_pin = 1'b0;
     end
 
     // Register every pin in its I/O cell
+    // WR# and the data registers load straight from the send decision, so the bridge's answer to one word is known
+    // before the next word is launched.
     for (genvar i = 0; i < 32; i++) begin : data_pin
         usb_bidir_pin pin (.pad(usb_data[i]), .out(data_at_pin[i]), .tristate(!drive_at_pin), .in(data_from_pin[i]));
         usb_input_register capture (.clock(clock), .d(data_from_pin[i]), .q(data_in[i]));
-        usb_output_register #(.INIT(1'b0)) launch (.clock(clock), .d(data_out[i]), .q(data_at_pin[i]));
+        usb_output_register #(.INIT(1'b0)) launch (.clock(clock), .d(data_next[i]), .q(data_at_pin[i]));
     end
 
     for (genvar i = 0; i < 4; i++) begin : enable_pin
@@ -70,7 +72,7 @@ module usb_fifo_port #(
     usb_input_register txe_register (.clock(clock), .d(usb_txe_n), .q(txe_n));
     usb_output_register #(.INIT(1'b1)) oe_register (.clock(clock), .d(oe_n), .q(usb_oe_n));
     usb_output_register #(.INIT(1'b1)) rd_register (.clock(clock), .d(rd_n), .q(usb_rd_n));
-    usb_output_register #(.INIT(1'b1)) wr_register (.clock(clock), .d(wr_n), .q(usb_wr_n));
+    usb_output_register #(.INIT(1'b1)) wr_register (.clock(clock), .d(!send), .q(usb_wr_n));
 
     // Mirror the I/O registers that the control logic needs to know
     always_ff @(posedge clock) begin
@@ -119,27 +121,60 @@ module usb_fifo_port #(
         end
     end
 
-    // Bus direction and strobes
-    typedef enum logic [2:0] {READ, TURN, WAIT, STROBE, SETTLE, RESULT} state_t;
-    state_t state;
-    logic   room;
+    // Transmit words
+    // A word launched in one cycle is judged at the next edge, and TXE# from that edge is seen one cycle later.
+    // WR# is therefore pulsed at most every other cycle, and a word that met TXE# high is launched again before
+    // any later word, so the bridge takes every word once and in order (200 MB/s at most).
+    typedef enum logic [1:0] {READ, TURN, WRITE} state_t;
+    state_t      state;
+    logic        next_valid;
+    logic [31:0] next_data;
+    logic        sent_now;
+    logic        sent_before;
+    logic [31:0] data_now;
+    logic        dropped;
+    logic        send_new;
+    logic        room;
 
     assign room = count <= COUNT_BITS'(RECEIVE_DEPTH - SKID_WORDS);
+    assign dropped = sent_before && txe_n;
+    assign send = state == WRITE && drive_at_pin && !sent_now && (dropped || next_valid);
+    assign send_new = send && !dropped;
+    assign data_next = send_new ? next_data : data_now;
+    assign transmit_ready = !next_valid;
 
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            next_valid <= 1'b0;
+            sent_now <= 1'b0;
+            sent_before <= 1'b0;
+        end else begin
+            if (send_new)
+                next_valid <= 1'b0;
+            else if (transmit_valid)
+                next_valid <= 1'b1;
+            sent_now <= send;
+            sent_before <= sent_now;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (transmit_valid && transmit_ready)
+            next_data <= transmit_data;
+        data_now <= data_next;
+    end
+
+    // Bus direction and read strobes
     always_ff @(posedge clock) begin
         if (reset) begin
             state <= READ;
             oe_n <= 1'b1;
             rd_n <= 1'b1;
-            wr_n <= 1'b1;
             drive <= 1'b0;
-            data_out <= '0;
-            transmit_done <= 1'b0;
         end else begin
-            transmit_done <= 1'b0;
             case (state)
                 READ: begin
-                    if (transmit_valid && !transmit_done) begin
+                    if (transmit_hold || transmit_valid) begin
                         oe_n <= 1'b1;
                         rd_n <= 1'b1;
                         state <= TURN;
@@ -155,33 +190,14 @@ module usb_fifo_port #(
                 // Drive the bus only after OE# has been high for a whole cycle
                 TURN: begin
                     drive <= 1'b1;
-                    data_out <= transmit_data;
-                    state <= WAIT;
+                    state <= WRITE;
                 end
 
-                WAIT: begin
-                    if (!txe_n) begin
-                        wr_n <= 1'b0;
-                        state <= STROBE;
-                    end
-                end
-
-                // Hold WR# low at the pin for exactly one edge, so a word is never sent twice
-                STROBE: begin
-                    wr_n <= 1'b1;
-                    state <= SETTLE;
-                end
-
-                SETTLE: state <= RESULT;
-
-                // TXE# captured at that edge tells whether the bridge took the word
-                RESULT: begin
-                    if (!txe_n) begin
+                // Release the bus once the last word is known to be taken
+                WRITE: begin
+                    if (!transmit_hold && !transmit_valid && !next_valid && !sent_now && !dropped) begin
                         drive <= 1'b0;
-                        transmit_done <= 1'b1;
                         state <= READ;
-                    end else begin
-                        state <= WAIT;
                     end
                 end
 

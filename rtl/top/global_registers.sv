@@ -19,8 +19,10 @@ module global_registers #(
     input  logic        core_pll_locked,
     input  logic        sdram_pll_locked,
     input  logic        pixel_pll_locked,
+    input  logic        usb_pll_locked,
     input  logic        bank_clear_done,
-    input  logic [15:0] dma_unsupported_count,
+    input  logic [31:0] dma_status,
+    input  logic [31:0] dma_refused_count,
     input  logic [15:0] unknown_command_count,
     input  logic [15:0] bus_timeout_count,
 
@@ -36,12 +38,13 @@ module global_registers #(
 
     // Synchronize the PLL locks and the reset acknowledge
     logic [2:0] locked;
+    logic       usb_locked;
     logic [3:0] ack;
 
-    level_synchronizer #(.WIDTH(7)) status_sync (
+    level_synchronizer #(.WIDTH(8)) status_sync (
         .clock(clock),
-        .level_in({pixel_pll_locked, sdram_pll_locked, core_pll_locked, software_reset_ack}),
-        .level_out({locked, ack})
+        .level_in({usb_pll_locked, pixel_pll_locked, sdram_pll_locked, core_pll_locked, software_reset_ack}),
+        .level_out({usb_locked, locked, ack})
     );
 
     // Send software resets once the host holds the acknowledge of the write
@@ -81,7 +84,7 @@ module global_registers #(
             if (access) begin
                 case (rb_addr[7:0])
                     8'h00: rb_rdata <= IDENTITY;
-                    8'h04: rb_rdata <= {27'b0, bank_clear_done, locked, link_up};
+                    8'h04: rb_rdata <= {26'b0, usb_locked, bank_clear_done, locked, link_up};
                     8'h08: rb_rdata <= '0;
                     8'h0C: begin
                         rb_rdata <= {23'b0, led_override_enable, 4'b0, led_override};
@@ -90,8 +93,9 @@ module global_registers #(
                             led_override_enable <= rb_wdata[8];
                         end
                     end
-                    8'h10: rb_rdata <= {unknown_command_count, dma_unsupported_count};
-                    8'h14: rb_rdata <= {16'b0, bus_timeout_count};
+                    8'h10: rb_rdata <= dma_status;
+                    8'h14: rb_rdata <= dma_refused_count;
+                    8'h18: rb_rdata <= {unknown_command_count, bus_timeout_count};
                     default: rb_rdata <= UNMAPPED;
                 endcase
             end

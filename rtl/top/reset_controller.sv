@@ -12,6 +12,7 @@ module reset_controller #(
     input  logic       core_pll_locked,
     input  logic       sdram_pll_locked,
     input  logic       pixel_pll_locked,
+    input  logic       usb_pll_locked,
     input  logic       link_reset_request,
     input  logic [3:0] software_reset_request,
     output logic [3:0] software_reset_ack,
@@ -38,13 +39,13 @@ module reset_controller #(
 
     // Synchronize the asynchronous sources
     logic       pin_n;
-    logic [2:0] locked;
+    logic [3:0] locked;
     logic       link_request;
     logic [3:0] software_request;
 
-    level_synchronizer #(.WIDTH(9)) source_sync (
+    level_synchronizer #(.WIDTH(10)) source_sync (
         .clock(oscillator_clock),
-        .level_in({reset_pin_n, pixel_pll_locked, sdram_pll_locked, core_pll_locked,
+        .level_in({reset_pin_n, usb_pll_locked, pixel_pll_locked, sdram_pll_locked, core_pll_locked,
                    link_reset_request, software_reset_request}),
         .level_out({pin_n, locked, link_request, software_request})
     );
@@ -71,9 +72,9 @@ module reset_controller #(
     end
 
     // Require each PLL to stay locked before its domain leaves reset
-    logic [2:0] pll_good;
+    logic [3:0] pll_good;
 
-    for (genvar p = 0; p < 3; p++) begin : lock_filter
+    for (genvar p = 0; p < 4; p++) begin : lock_filter
         logic [$clog2(LOCK_CYCLES+1)-1:0] count;
 
         always_ff @(posedge oscillator_clock) begin
@@ -136,7 +137,7 @@ module reset_controller #(
         core_hold <= board_reset || software_active[CORE] || !pll_good[0];
         sdram_hold <= board_reset || software_active[SDRAM] || !pll_good[1];
         pixel_hold <= board_reset || software_active[PIXEL] || !pll_good[2];
-        usb_hold <= board_reset;
+        usb_hold <= board_reset || !pll_good[3];
         board_hold <= board_reset;
         usb_device_reset_n <= !board_reset;
     end

@@ -65,6 +65,8 @@ module straiten_top #(
     logic pixel_clk;
     logic pixel_pll_locked;
     logic link_clk;
+    logic usb_clock;
+    logic usb_pll_locked;
     logic core_pll_unused;
     logic pixel_pll_unused;
 
@@ -105,6 +107,12 @@ module straiten_top #(
         .locked(pixel_pll_locked)
     );
 
+    usb_clock_pll usb_pll (
+        .clock_pin(usb_clk),
+        .clock(usb_clock),
+        .locked(usb_pll_locked)
+    );
+
     // Resets, with one core reset copy per unit
     localparam int CORE_BUS = 0;
     localparam int CORE_LINK = 1;
@@ -135,6 +143,7 @@ module straiten_top #(
         .core_pll_locked(core_pll_locked),
         .sdram_pll_locked(sdram_pll_locked),
         .pixel_pll_locked(pixel_pll_locked),
+        .usb_pll_locked(usb_pll_locked),
         .link_reset_request(link_reset_request),
         .software_reset_request(software_reset_request),
         .software_reset_ack(software_reset_ack),
@@ -142,7 +151,7 @@ module straiten_top #(
         .core_clock(core_clk),
         .sdram_clock(sdram_clock),
         .pixel_clock(pixel_clk),
-        .usb_clock(usb_clk),
+        .usb_clock(usb_clock),
         .link_reset(link_reset),
         .core_reset(core_reset),
         .core_board_reset(core_board_reset),
@@ -198,12 +207,22 @@ module straiten_top #(
     assign rb_ready[5] = 1'b0;
     assign rb_rdata[5] = '0;
 
-    // Host bridge
-    logic [15:0] dma_unsupported_count;
+    // Host bridge and its SDRAM port
+    logic [31:0] dma_status;
+    logic [31:0] dma_refused_count;
     logic [15:0] unknown_command_count;
+    logic        host_cmd_valid;
+    logic        host_cmd_ready;
+    logic        host_cmd_write;
+    logic [23:0] host_cmd_addr;
+    logic [5:0]  host_cmd_len;
+    logic        host_rd_valid;
+    logic [31:0] host_rd_data;
+    logic        host_port_lost;
+    logic        host_port_idle;
 
     host_bridge host (
-        .usb_clk(usb_clk),
+        .usb_clk(usb_clock),
         .usb_reset(usb_reset),
         .usb_data(usb_data),
         .usb_be(usb_be),
@@ -212,6 +231,14 @@ module straiten_top #(
         .usb_wr_n(usb_wr_n),
         .usb_rd_n(usb_rd_n),
         .usb_oe_n(usb_oe_n),
+        .host_cmd_valid(host_cmd_valid),
+        .host_cmd_ready(host_cmd_ready),
+        .host_cmd_write(host_cmd_write),
+        .host_cmd_addr(host_cmd_addr),
+        .host_cmd_len(host_cmd_len),
+        .host_rd_valid(host_rd_valid),
+        .host_rd_data(host_rd_data),
+        .host_port_lost(host_port_lost),
         .core_clk(core_clk),
         .core_reset(core_reset[CORE_BUS]),
         .core_in_reset(core_hold),
@@ -222,7 +249,8 @@ module straiten_top #(
         .host_ready(host_ready),
         .host_rdata(host_rdata),
         .bus_quiet(bus_quiet),
-        .dma_unsupported_count(dma_unsupported_count),
+        .dma_status(dma_status),
+        .dma_refused_count(dma_refused_count),
         .unknown_command_count(unknown_command_count)
     );
 
@@ -245,8 +273,10 @@ module straiten_top #(
         .core_pll_locked(core_pll_locked),
         .sdram_pll_locked(sdram_pll_locked),
         .pixel_pll_locked(pixel_pll_locked),
+        .usb_pll_locked(usb_pll_locked),
         .bank_clear_done(bank_clear_done),
-        .dma_unsupported_count(dma_unsupported_count),
+        .dma_status(dma_status),
+        .dma_refused_count(dma_refused_count),
         .unknown_command_count(unknown_command_count),
         .bus_timeout_count(bus_timeout_count),
         .bus_quiet(bus_quiet),
@@ -646,11 +676,6 @@ module straiten_top #(
     logic        unused_overlay_wr_ready;
     logic        unused_overlay_port_lost;
     logic        unused_overlay_port_idle;
-    logic        unused_host_cmd_ready;
-    logic        unused_host_rd_valid;
-    logic [31:0] unused_host_rd_data;
-    logic        unused_host_port_lost;
-    logic        unused_host_port_idle;
 
     sdram_controller sdram (
         .clk(sdram_clock),
@@ -660,7 +685,7 @@ module straiten_top #(
         .pixel_rst(pixel_reset),
         .core_clk(core_clk),
         .core_rst(core_reset[CORE_SDRAM]),
-        .usb_clk(usb_clk),
+        .usb_clk(usb_clock),
         .usb_rst(usb_reset),
 
         .video_cmd_valid(1'b0),
@@ -716,15 +741,15 @@ module straiten_top #(
         .overlay_port_lost(unused_overlay_port_lost),
         .overlay_port_idle(unused_overlay_port_idle),
 
-        .host_cmd_valid(1'b0),
-        .host_cmd_ready(unused_host_cmd_ready),
-        .host_cmd_write(1'b0),
-        .host_cmd_addr(24'd0),
-        .host_cmd_len(6'd0),
-        .host_rd_valid(unused_host_rd_valid),
-        .host_rd_data(unused_host_rd_data),
-        .host_port_lost(unused_host_port_lost),
-        .host_port_idle(unused_host_port_idle),
+        .host_cmd_valid(host_cmd_valid),
+        .host_cmd_ready(host_cmd_ready),
+        .host_cmd_write(host_cmd_write),
+        .host_cmd_addr(host_cmd_addr),
+        .host_cmd_len(host_cmd_len),
+        .host_rd_valid(host_rd_valid),
+        .host_rd_data(host_rd_data),
+        .host_port_lost(host_port_lost),
+        .host_port_idle(host_port_idle),
 
         .rb_valid(rb_valid[SDRAM]),
         .rb_write(rb_write),
@@ -748,7 +773,8 @@ module straiten_top #(
     logic unused_outputs;
     assign unused_outputs = ^{bank_idle, clear_running, raw_port_idle, raw_publish, raw_publish_slot,
                               raw_publish_frame, raw_publish_config, raw_publish_sequence, pa_first, pa_pitch,
-                              pa_counters_clear, drain_shown_slot, vsync_tick, pixel_shown_slot};
+                              pa_counters_clear, drain_shown_slot, vsync_tick, pixel_shown_slot,
+                              host_port_idle};
 
     // Video output held idle with its pixel clock running
     clock_forward video_clock (
