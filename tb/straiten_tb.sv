@@ -109,23 +109,42 @@ module straiten_tb;
   wire        write_toggle;
   wire [23:0] write_word;
 
+  // Delay the SDRAM clock and commands by the FPGA output delay, so that read data meet the capture edge as on
+  // the board. Write data stay undelayed, which moves them earlier against the SDRAM clock but inside its window.
+  localparam int SDRAM_OUTPUT_DELAY_PS = 3500;
+
+  wire        board_sdram_clk;
+  wire        board_sdram_cke;
+  wire        board_sdram_cs_n;
+  wire        board_sdram_ras_n;
+  wire        board_sdram_cas_n;
+  wire        board_sdram_we_n;
+  wire [1:0]  board_sdram_ba;
+  wire [12:0] board_sdram_a;
+  wire [3:0]  board_sdram_dqm;
+
+  assign #(SDRAM_OUTPUT_DELAY_PS) board_sdram_clk = sdram_clk;
+  assign #(SDRAM_OUTPUT_DELAY_PS) {board_sdram_cke, board_sdram_cs_n, board_sdram_ras_n, board_sdram_cas_n,
+                                   board_sdram_we_n, board_sdram_ba, board_sdram_a, board_sdram_dqm} =
+    {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm};
+
   sdram_model sdram (
-    .clk          (sdram_clk),
-    .cke          (sdram_cke),
-    .cs_n         (sdram_cs_n),
-    .ras_n        (sdram_ras_n),
-    .cas_n        (sdram_cas_n),
-    .we_n         (sdram_we_n),
-    .ba           (sdram_ba),
-    .a            (sdram_a),
-    .dqm          (sdram_dqm),
+    .clk          (board_sdram_clk),
+    .cke          (board_sdram_cke),
+    .cs_n         (board_sdram_cs_n),
+    .ras_n        (board_sdram_ras_n),
+    .cas_n        (board_sdram_cas_n),
+    .we_n         (board_sdram_we_n),
+    .ba           (board_sdram_ba),
+    .a            (board_sdram_a),
+    .dqm          (board_sdram_dqm),
     .dq           (sdram_dq),
     .write_toggle (write_toggle),
     .write_word   (write_word)
   );
 
   publish_checker publish (
-    .sdram_clk    (sdram_clk),
+    .sdram_clk    (board_sdram_clk),
     .write_toggle (write_toggle),
     .write_word   (write_word)
   );
@@ -370,6 +389,14 @@ module straiten_tb;
                    usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n, usb_wakeup_n, link_fc_p, vid_clk, vid_hsync, vid_vsync,
                    vid_de, vid_scl, vid_sda, led));
     publish.recheck_newest_frame();
+
+    // Read capture calibration of the SDRAM controller
+    if (dut.sdram.core.engine.calibration_error !== 1'b0)
+      report_error($realtime, "sdram", $sformatf("read capture calibration failed (calibration_error %b, read latency %0d)",
+                   dut.sdram.core.engine.calibration_error, dut.sdram.core.engine.read_latency));
+    else
+      report_note($realtime, "sdram", $sformatf("read capture calibrated, read latency %0d cycles",
+                  dut.sdram.core.engine.read_latency));
     report_note($realtime, "case", $sformatf("%0d cine publishes, %0d PA headers judged, %0d lines on the link (%0d while link_fc_p was low, %0d dips of link_fc_p under 1 us)",
                 publish.cine_published, publish.pa_judged, link.lines_sent, link.lines_sent_while_held, link.flow_control_dips));
     if (note.len() > 0) report_note($realtime, "case", note);
