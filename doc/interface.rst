@@ -185,15 +185,15 @@ The control, offset and background registers are held in the core domain and tak
 Address  Access Content
 ======== ====== ========================================================================
 0x0500   RW     control: bit 0 image enable (0 shows the background over the whole active area), bit 1 overlay enable. Reset value 0x1.
-0x0504   RW     image offset: x0 (bits 9:0), y0 (bits 22:16). Values above 512 and 80 are clamped. Reset value x0 = 256, y0 = 40.
+0x0504   RW     image offset: x0 (bits 9:0), y0 (bits 22:16). Values above 512 and 80 are clamped when written and read back clamped. Reset value x0 = 256, y0 = 40.
 0x0508   RW     background colour: R (bits 23:16), G (bits 15:8), B (bits 7:0). Reset value 0.
 0x0510   RW     colour table index (bits 7:0)
 0x0514   RW     colour table entry at the index: A (bits 31:24), R (bits 23:16), G (bits 15:8), B (bits 7:0). A write increments the index by one. A read does not.
 0x0518   R      shown cine slot (bits 8:0, 511 if none), shown overlay buffer (bits 17:16, 3 if none)
-0x051C   R      video frames sent (pixel domain)
+0x051C   R      video frames sent, counted at the first line of every vertical sync (pixel domain)
 ======== ====== ========================================================================
 
-The colour table is not initialized by a reset. You should load it before you set the overlay enable bit.
+The colour table is not initialized by a reset. You should load it before you set the overlay enable bit. The index wraps from 255 to 0, so 256 writes to 0x0514 load the whole table. 0x0518 and 0x051C return a copy that the pixel domain sends again every few pixel clocks, so a read may be up to a microsecond old.
 
 PA path
 ^^^^^^^
@@ -228,7 +228,7 @@ back porch         220            20
 total              1,650          750
 ================== ============== ===========
 
-vid_hsync and vid_vsync are high during their sync intervals, and vid_vsync changes together with the leading edge of vid_hsync. vid_de is high on active pixels only. vid_rgb changes on the falling edge of vid_clk, and the transmitter captures it on the rising edge (see "Video output" under "External timing budgets").
+This is the CEA-861 timing of 720p60. vid_hsync and vid_vsync are high during their sync intervals, and vid_vsync changes together with the leading edge of vid_hsync. Because a line here starts at its first active pixel, vid_hsync is high at pixels 1,390 to 1,429 of every line, and vid_vsync rises at pixel 1,390 of line 724 and falls at pixel 1,390 of line 729. Vertical sync therefore spans five lines, the first of which is line 725. vid_de is high on active pixels only, and vid_rgb is zero while vid_de is low. vid_rgb changes on the falling edge of vid_clk, and the transmitter captures it on the rising edge (see "Video output" under "External timing budgets").
 
 Active pixel (X, Y) shows image pixel (X − x0, Y − y0) of the 768 × 640 image when that lies inside the image, and the background colour otherwise. The image pixel values follow "Video" under "Units". Video changes its cine slot and overlay buffer only at the first line of vertical sync, which is line 725.
 

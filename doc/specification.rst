@@ -96,9 +96,26 @@ and the vertical pass gives the output rows Y = 2j and Y = 2j + 1::
     p(X, 2j)   = (h_{max(j−1, 0)}(X) + 3·h_j(X) + 8) >> 4
     p(X, 2j+1) = (3·h_j(X) + h_{min(j+1, 319)}(X) + 8) >> 4
 
-The overlay value p_o is mapped through the 256-entry colour table to (R, G, B, A). With the B-mode value p_b, every colour channel c of the output is (c·A + p_b·(256 − A) + 128) >> 8, so A = 255 leaves 1/256 of the B-mode value. With the overlay disabled, or while no overlay is held, the output is (p_b, p_b, p_b).
+The overlay value p_o is mapped through the 256-entry colour table to (R, G, B, A). With the B-mode value p_b, every colour channel c of the output is (c·A + p_b·(256 − A) + 128) >> 8, so A = 255 leaves 1/256 of the B-mode value. The unit computes it as (256·p_b + (c − p_b)·A + 128) >> 8, which is the same integer and needs one multiplier per channel. With the overlay disabled, or while no overlay buffer is shown, the output is (p_b, p_b, p_b).
 
-At the first line of vertical sync, video reads the header of the newest cine slot and overlay buffer that it has been notified of. It switches to a slot only when the header says good and carries the notified publish sequence number, and otherwise keeps what it shows. Until the first switch the image area shows zero.
+At the first line of vertical sync (line 725), video takes the newest cine and overlay notices and reads words 0 to 3 of the header of each notice whose sequence number differs from the one on screen. It switches to a slot only when word 0 says good with the type of its region and word 3 carries the notified publish sequence number. Otherwise it keeps what it shows and checks the same notice again at the next vertical sync. Until the first switch to a cine slot p_b is zero, so the image area shows zero, or the overlay laid over zero when an overlay buffer is shown.
+
+Control, offset and background cross from the core domain as one word with a request and acknowledge handshake, and the pixel domain takes the newest word at the first line of vertical sync. The same vertical sync starts the row fetch of the next frame, from the slots chosen there and with the image and overlay enables of the new word.
+
+Video keeps three source rows of each image in a line buffer of one EBR, written in whole SDRAM words and read one sample a cycle. Row r goes to row slot r mod 3. Output line 2r − 1 is the first to use row r, and output line 2r − 4 is the last to use row r − 3, so row r is fetched once the display has finished line 2r − 4, which leaves two output lines (44.4 µs). Rows 0 to 2 are fetched in the vertical blank. A row is one command pair of 64 and 32 words for each image in use, B-mode first, and video keeps one row in flight at a time. The colour table is held in two DP16KDs of 1,024 × 18 bits, one for A and R and one for G and B, because a true dual-port DP16KD is at most 18 bits wide on each side and the core side must read entries back.
+
+An output line shows the image only when both source rows of every image in use were complete when the line started. Otherwise the image area of that line shows the background colour. After port_lost rises, video fetches nothing more until the next vertical sync, so the rows that arrived before the loss are still shown, the rest of the frame shows the background, and the next frame reads its slot again.
+
+==================== ======= ==========================================================
+Resource             Count   Use
+==================== ======= ==========================================================
+LUT4                 1,198   after synthesis of the unit alone
+flip-flop            1,575   after synthesis of the unit alone
+EBR                  4       two line buffers, colour table in two halves
+multiplier           3       (c − p_b)·A for R, G and B
+==================== ======= ==========================================================
+
+The figures come from ``make video-timing THREADS=1`` (seed 1), which also places and routes the unit out of context with pixel_clk at 99 MHz and core_clk at 120 MHz, a third above their targets. It reached 131.3 MHz on pixel_clk and 140.9 MHz on core_clk after routing. The unit uses one EBR more than its plan of three, for the colour table read-back above.
 
 Host bridge
 ^^^^^^^^^^^
@@ -933,6 +950,7 @@ SDRAM status and counters              SDRAM, core         word  handshake      
 cine and overlay notices               core, pixel         word  handshake          13.5 ns
 video held and shown slots             pixel, core         word  handshake          11.1 ns
 video control, offset, background      core, pixel         word  handshake          13.5 ns
+video shown slots and frames sent      pixel, core         word  handshake          11.1 ns
 colour table                           core, pixel         EBR   dual-clock EBR     none
 register request                       usb, core           word  handshake          11.1 ns
 register response                      core, usb           word  handshake          10.0 ns
@@ -945,7 +963,7 @@ link reset request                     core, osc25         1     two-flop       
 domain resets, six                     osc25, each domain  1     reset synchronizer destination period
 ====================================== =================== ===== ================== ===========
 
-The six domain resets are link, core, core board reset (configuration store only), SDRAM, pixel and usb. The colour table is a DP16KD with its write port on core_clk and its read port on pixel_clk. A colour read in the same cycle as a write of the same entry may return either value, and every later read returns the new one.
+The six domain resets are link, core, core board reset (configuration store only), SDRAM, pixel and usb. The colour table is held in two DP16KDs, each with its write and read-back port on core_clk and its read port on pixel_clk. A colour read in the same cycle as a write of the same entry may return either value, and every later read returns the new one.
 
 Hold
 ^^^^
@@ -1012,7 +1030,7 @@ A phase of 180 degrees (4.0 ns) fails the read setup by 0.3 ns with these figure
 Video output
 ^^^^^^^^^^^^
 
-vid_clk leaves an ODDRX1F with D0 = 0 and D1 = 1, so its rising edge comes half a pixel period (6.73 ns) after the data change. The transmitter must capture on the rising edge of vid_clk.
+vid_rgb, vid_hsync, vid_vsync and vid_de leave registers in the I/O cells on the rising edge of pixel_clk. vid_clk leaves an ODDRX1F with D0 = 0 and D1 = 1, so its rising edge comes half a pixel period (6.73 ns) after the data change. The transmitter must capture on the rising edge of vid_clk.
 
 ================================================= ================= ==========
 Figure                                            Value             Status

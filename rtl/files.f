@@ -77,5 +77,12 @@ rtl/drain/word_handshake_receive.sv
 rtl/drain/drain_normalize.sv
 rtl/drain/drain_port.sv
 rtl/drain/drain_unit.sv
-rtl/video/video_notice.sv
+rtl/video/video_raster.sv
+rtl/video/video_line_buffer.sv
+rtl/video/video_colour_table.sv
+rtl/video/video_registers.sv
+rtl/video/video_fetch.sv
+rtl/video/video_scaler.sv
+rtl/video/video_output.sv
+rtl/video/video_unit.sv
 rtl/top/straiten_top.sv

@@ -52,9 +52,10 @@ module straiten_top #(
     localparam int SEQUENCER = 2;
     localparam int DRAIN = 3;
     localparam int SDRAM = 4;
+    localparam int VIDEO = 5;
     localparam int PA = 6;
     localparam int BLOCKS = 7;
-    localparam logic [BLOCKS-1:0] PRESENT = 7'b101_1111;
+    localparam logic [BLOCKS-1:0] PRESENT = 7'b111_1111;
 
     // Clocks
     logic core_clk;
@@ -121,7 +122,8 @@ module straiten_top #(
     localparam int CORE_BANKS = CORE_LANES + LANES;
     localparam int CORE_DRAIN = CORE_BANKS + 1;
     localparam int CORE_SDRAM = CORE_DRAIN + 1;
-    localparam int CORE_COPIES = CORE_SDRAM + 1;
+    localparam int CORE_VIDEO = CORE_SDRAM + 1;
+    localparam int CORE_COPIES = CORE_VIDEO + 1;
 
     logic [CORE_COPIES-1:0] core_reset;
     logic                   core_board_reset;
@@ -202,10 +204,6 @@ module straiten_top #(
         .access(bus_access),
         .timeout_count(bus_timeout_count)
     );
-
-    // Video is not built and answers through the decode
-    assign rb_ready[5] = 1'b0;
-    assign rb_rdata[5] = '0;
 
     // Host bridge and its SDRAM port
     logic [31:0] dma_status;
@@ -587,8 +585,6 @@ module straiten_top #(
     logic [31:0] video_held_sequence;
     logic [8:0]  video_shown_slot;
     logic [8:0]  drain_shown_slot;
-    logic        vsync_tick;
-    logic [8:0]  pixel_shown_slot;
 
     drain_unit drain (
         .clk(core_clk),
@@ -645,9 +641,39 @@ module straiten_top #(
         .rb_rdata(rb_rdata[DRAIN])
     );
 
-    video_notice notices (
+    // Overlay notices between the converter and the pixel domain
+    logic        overlay_notice_request;
+    logic        overlay_notice_acknowledge;
+    logic [1:0]  overlay_notice_buffer;
+    logic [31:0] overlay_notice_sequence;
+    logic        overlay_held_request;
+    logic        overlay_held_acknowledge;
+    logic [1:0]  video_held_overlay;
+    logic [31:0] video_held_overlay_sequence;
+    logic [1:0]  video_shown_overlay;
+
+    // Video port of the SDRAM controller
+    logic        video_cmd_valid;
+    logic        video_cmd_ready;
+    logic        video_cmd_write;
+    logic [23:0] video_cmd_addr;
+    logic [5:0]  video_cmd_len;
+    logic        video_rd_valid;
+    logic [31:0] video_rd_data;
+    logic        video_port_lost;
+    logic        video_port_idle;
+
+    video_unit video (
+        .core_clk(core_clk),
+        .core_rst(core_reset[CORE_VIDEO]),
         .pixel_clk(pixel_clk),
         .pixel_rst(pixel_reset),
+        .rb_valid(rb_valid[VIDEO]),
+        .rb_write(rb_write),
+        .rb_addr(rb_addr),
+        .rb_wdata(rb_wdata),
+        .rb_ready(rb_ready[VIDEO]),
+        .rb_rdata(rb_rdata[VIDEO]),
         .cine_notice_request(cine_notice_request),
         .cine_notice_acknowledge(cine_notice_acknowledge),
         .cine_notice_slot(cine_notice_slot),
@@ -657,16 +683,38 @@ module straiten_top #(
         .video_held_slot(video_held_slot),
         .video_held_sequence(video_held_sequence),
         .video_shown_slot(video_shown_slot),
-        .vsync_tick(vsync_tick),
-        .shown_slot(pixel_shown_slot)
+        .overlay_notice_request(overlay_notice_request),
+        .overlay_notice_acknowledge(overlay_notice_acknowledge),
+        .overlay_notice_buffer(overlay_notice_buffer),
+        .overlay_notice_sequence(overlay_notice_sequence),
+        .overlay_held_request(overlay_held_request),
+        .overlay_held_acknowledge(overlay_held_acknowledge),
+        .video_held_overlay(video_held_overlay),
+        .video_held_overlay_sequence(video_held_overlay_sequence),
+        .video_shown_overlay(video_shown_overlay),
+        .cmd_valid(video_cmd_valid),
+        .cmd_ready(video_cmd_ready),
+        .cmd_write(video_cmd_write),
+        .cmd_addr(video_cmd_addr),
+        .cmd_len(video_cmd_len),
+        .rd_valid(video_rd_valid),
+        .rd_data(video_rd_data),
+        .port_lost(video_port_lost),
+        .port_idle(video_port_idle),
+        .vid_clk(vid_clk),
+        .vid_rgb(vid_rgb),
+        .vid_hsync(vid_hsync),
+        .vid_vsync(vid_vsync),
+        .vid_de(vid_de)
     );
 
+    // The overlay converter is not built, so no overlay notice is sent
+    assign overlay_notice_request = 1'b0;
+    assign overlay_notice_buffer = 2'd3;
+    assign overlay_notice_sequence = '0;
+    assign overlay_held_acknowledge = 1'b0;
+
     // Ports of the units that are not built, held idle
-    logic        unused_video_cmd_ready;
-    logic        unused_video_rd_valid;
-    logic [31:0] unused_video_rd_data;
-    logic        unused_video_port_lost;
-    logic        unused_video_port_idle;
     logic        unused_convert_cmd_ready;
     logic        unused_convert_rd_valid;
     logic [31:0] unused_convert_rd_data;
@@ -688,15 +736,15 @@ module straiten_top #(
         .usb_clk(usb_clock),
         .usb_rst(usb_reset),
 
-        .video_cmd_valid(1'b0),
-        .video_cmd_ready(unused_video_cmd_ready),
-        .video_cmd_write(1'b0),
-        .video_cmd_addr(24'd0),
-        .video_cmd_len(6'd0),
-        .video_rd_valid(unused_video_rd_valid),
-        .video_rd_data(unused_video_rd_data),
-        .video_port_lost(unused_video_port_lost),
-        .video_port_idle(unused_video_port_idle),
+        .video_cmd_valid(video_cmd_valid),
+        .video_cmd_ready(video_cmd_ready),
+        .video_cmd_write(video_cmd_write),
+        .video_cmd_addr(video_cmd_addr),
+        .video_cmd_len(video_cmd_len),
+        .video_rd_valid(video_rd_valid),
+        .video_rd_data(video_rd_data),
+        .video_port_lost(video_port_lost),
+        .video_port_idle(video_port_idle),
 
         .raw_cmd_valid(raw_cmd_valid),
         .raw_cmd_ready(raw_cmd_ready),
@@ -773,19 +821,8 @@ module straiten_top #(
     logic unused_outputs;
     assign unused_outputs = ^{bank_idle, clear_running, raw_port_idle, raw_publish, raw_publish_slot,
                               raw_publish_frame, raw_publish_config, raw_publish_sequence, pa_first, pa_pitch,
-                              pa_counters_clear, drain_shown_slot, vsync_tick, pixel_shown_slot,
-                              host_port_idle};
-
-    // Video output held idle with its pixel clock running
-    clock_forward video_clock (
-        .clock(pixel_clk),
-        .pin(vid_clk)
-    );
-
-    assign vid_rgb = '0;
-    assign vid_hsync = 1'b0;
-    assign vid_vsync = 1'b0;
-    assign vid_de = 1'b0;
+                              pa_counters_clear, drain_shown_slot, overlay_notice_acknowledge, overlay_held_request,
+                              video_held_overlay, video_held_overlay_sequence, video_shown_overlay, host_port_idle};
 
     // Leave vid_scl and vid_sda undriven, so they stay inputs and the pull-ups hold the bus idle
 endmodule
