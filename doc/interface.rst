@@ -209,9 +209,11 @@ Address  Access Content
 0x060C   R      raw slots marked bad
 0x0610   R      published overlay buffer (bits 1:0), 3 if none
 0x0614   R      overlay publish count
-0x0618   R      conversions cancelled, or skipped for a newer frame
+0x0618   R      conversions cancelled, or skipped for a newer frame (see below)
 0x061C   W      bit 0: clear the counters 0x060C and 0x0618
 ======== ====== ========================================================================
+
+0x0618 counts every good raw frame that is published but never converted: a frame that a newer one replaces before its conversion starts, and a frame that the converter refuses under the rules of "PA raw path and overlay converter" (configuration not valid or written while the rays are copied, fewer than two PA rays, a PA ray beyond the tilt limit). A raw frame marked bad is counted in 0x060C only. A conversion that an SDRAM-domain reset interrupts is restarted and not counted.
 
 Video output
 ------------
@@ -263,6 +265,10 @@ The table gives the outcome wherever two requests can meet on one address or res
      - They never meet. The converter writes the buffer that video neither shows nor holds.
    * - the converter and the raw ring
      - They never meet at 100 PA frames a second, because a conversion ends long before its raw slot comes round again.
+   * - a table write and a conversion that uses the configuration
+     - A write before or while the converter copies the PA rays cancels the conversion. A later write does not change the overlay, because the converter works from its copy.
+   * - the converter and the sequencer on the table memory
+     - The converter reads only in cycles in which no strip fetch, commit check or register access reads that configuration.
    * - a host DMA read and a slot that the ring reuses
      - The read may return a mix of two frames. You detect it with the header check under "Reading a published frame".
    * - two SDRAM ports

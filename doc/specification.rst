@@ -79,7 +79,19 @@ PA raw path and overlay converter
 
 PA lines bypass the lanes. A PA frame starts at a PA line with k = 0 and is complete at k = 127 when its 128 lines arrived with consecutive tags. The raw path writes the frame into the next raw slot, line l at byte 640·l, with the open and good headers as for cine slots. A tag gap, link loss or SDRAM-domain reset inside the frame, a missing PA line, or a B-mode line between two of its lines marks the slot bad and cancels its conversion. The next PA frame starts a fresh slot. PA frames are accepted at up to 100 a second. A PA frame of 128 lines and a B-mode frame of 192 lines, interleaved and shown superimposed, match the hybrid mode described in "An open real-time photoacoustic imaging scanner", Section II.D, where the photoacoustic frame rate follows the laser at 10 Hz (Section II.C).
 
-When a raw slot is published and its configuration is valid, the converter reads it back and produces an overlay of 384 × 320 bytes. PA line l is the ray of lateral position pa_first + l of the configuration that the PA frame names, without rotation, taper or weight, with sample pitch P_pa (see "Added table words"). Each overlay pixel uses the membership and interpolation rules of the lanes with t and w replaced by 256, and its value is min(255, (v + 8) >> 4). Pixels that no PA strip covers, or where a ray is invalid, are zero. The converter walks the output in row order, keeps a window of 32 samples per ray around the depth at which the current row crosses that ray, writes each 384-byte row in one command pair (64 and 32 words) and publishes the buffer after its last row. If a newer raw frame is published while a conversion runs, the converter finishes the current one and then converts the newest.
+When a raw slot is published and its configuration is valid, the converter reads it back and produces an overlay of 384 × 320 bytes. PA line l is the ray of lateral position pa_first + l of the configuration that the PA frame names, without rotation, taper or weight, with sample pitch P_pa (see "Added table words"). The PA rays run from pa_first to U − 1, at most 128 of them, and PA lines beyond the last PA ray are not used. Each overlay pixel uses the membership and interpolation rules of the lanes with t and w replaced by 256, and its value is min(255, (v + 8) >> 4). Pixels that no PA strip covers, or where a ray is invalid, are zero, so the overlay is zero left of the first PA ray and right of the last.
+
+The converter copies the PA rays out of the configuration tables before the first row. It reads the tables only in cycles in which no strip fetch, commit check or register access uses them, and then works from its copy, so a table write after the copy does not change the overlay. The frame is not converted, and is counted in the cancelled conversions, in these cases:
+
+- the configuration is not valid when the copy starts, or loses its valid status while the copy runs,
+- fewer than two PA rays remain (U ≤ pa_first + 1),
+- a PA ray breaks the tilt limit 2·\|ex\| ≤ ez or has ez ≤ 0. The commit check covers only the first and last ray of each angle, so such a configuration can be valid.
+
+The converter walks the output in row order. For every PA ray it keeps the first column of the current row at which d ≥ 0, which moves by at most one column from row to row within the tilt limit, as in the lanes, and it walks each strip from the column of its left ray to the column of its right ray. The walk relies on rule 1 of "Rules for the full line rate", and PA rays that cross give overlay values that are not specified. Each ray has a window of 32 samples that starts at a multiple of four samples. When a pixel needs a sample pair that lies outside the window of either ray, the walk stops, reads the 8 words of that ray that start at the word holding s[i] (moved back so that the burst stays within the line), and goes on. The window thus changes only the time a frame takes, never its values. Each 384-byte row is written in one command pair (64 and 32 words).
+
+The converter writes the buffer's header as open before the first row and as good after the last, on port 4 (see "Slot headers"). It publishes the buffer once port 4 reports idle, by updating registers 0x0610 and 0x0614 and sending the overlay notice to video. It takes the buffers in turn and skips the buffer that video holds, the one it shows and the one it published last. When no buffer is left it waits for the next word from video. If a newer raw frame is published while a conversion runs, the converter finishes the current one and then converts the newest, and a frame that a newer one replaces before its conversion starts is counted in the cancelled conversions.
+
+In the unit testbench (``make unit-convert``, with reads returned 12 to 42 core cycles after they are taken) a frame takes 306,132 core cycles and 2,560 window reads in the linear reference geometry and 334,423 cycles and 3,191 reads in the convex one, that is 3.4 and 3.7 ms at 90 MHz. The drain keeps port 3 waiting while it drains, which at N = 5 is at most 534 µs of every 2.5 ms (21%), and a PA frame takes the SDRAM for 56.5% of 333 µs. A frame should therefore take at most about 5 ms, half the 10 ms between PA frames at 100 a second. That figure is derived, not measured in a top-level run.
 
 Video
 ^^^^^
@@ -513,7 +525,7 @@ Word   Content
 4–7    zero
 ====== =================================================================
 
-The drain writes its slot's header as open before the first data write of a set, and as good after the last data write, on the same port, so the SDRAM holds every byte of a frame before its header says good. A frame is published when its good header is written. The raw PA path does the same for its slots.
+The drain writes its slot's header as open before the first data write of a set, and as good after the last data write, on the same port, so the SDRAM holds every byte of a frame before its header says good. A frame is published when its good header is written. The raw PA path and the converter do the same for their slots, and all three send their publish notice only after their port reports idle. An overlay header carries the PA frame number in word 1 and the configuration in word 2, with N and U zero.
 
 Slot ownership and publish
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -691,13 +703,13 @@ refresh             one every 7.8125 µs                               12       
 video               640 rows a frame of 64 + 32 words, 60 frames/s     112 a row     3.4%
 PA raw              128 lines of 64 + 64 + 32 words, 2 headers         184 a line    1.9%
 drain               3,840 bursts of 8 words a set, 400 sets/s          16 a burst    19.7%
-converter, raw      2,560 bursts of 8 words a frame                    16 a burst    3.3%
+converter, raw      up to 3,200 bursts of 8 words a frame              16 a burst    4.1%
 converter, overlay  320 rows of 64 + 32 words a frame                  112 a row     2.9%
 host DMA            100 MB/s in bursts of 64 words                     72 a burst    22.5%
-total                                                                                 54.9%
+total                                                                                 55.7%
 =================== ================================================= ============= ===========
 
-The drain share falls with N (8.9% at N = 11). While a PA frame arrives, the PA raw port takes 184 of every 325.5 cycles (56.5%), and video takes 4.0% during the image lines.
+The drain share falls with N (8.9% at N = 11). The converter reads each line in bursts of 8 words as its windows move. That is 2,560 bursts a frame in the linear reference geometry, each sample read once, and 3,191 in the convex one (see "PA raw path and overlay converter"). While a PA frame arrives, the PA raw port takes 184 of every 325.5 cycles (56.5%), and video takes 4.0% during the image lines.
 
 The drain is served after refresh, video and PA raw, and it always has a burst ready while it drains, so its share is what these leave. Without a PA frame that is 100% − 1.2% − 4.0% = 94.7%, or 236.8 MB/s in 32-byte bursts, and a stripe of 10,240 bytes takes 43.2 µs. During a PA frame the share is 38.2% (95.5 MB/s) and a stripe takes 107.2 µs. The bank side could read 4 pixels a cycle (360 MB/s), so the SDRAM sets the pace. The converter and the host are served only when the drain has no burst ready, so a drain can delay them by up to its full length.
 
@@ -827,7 +839,7 @@ SDRAM reset during a PA frame
 
 An SDRAM-domain reset while a PA frame is written marks the open raw slot bad and cancels its conversion. The remaining lines of that frame are discarded, and the raw path writes the bad header when port_lost falls. The next PA frame starts a fresh slot.
 
-The converter abandons its outstanding reads and writes. If the raw frame it was converting is good, it restarts that conversion from row 0 into the same overlay buffer, whose header it writes as open again first. The host DMA abandons its outstanding reads, sends the rest of the requested words as zero so that the host stays in step, and sets the DMA error status (see "Global registers" in "Compounding engine interface"). Video shows the background for the rows whose data did not arrive until the next vertical sync and then reads its slot again.
+The converter abandons its outstanding reads and writes. If the raw frame it was converting is good, it restarts that conversion from row 0 into the same overlay buffer, whose header it writes as open again first. It copies the PA rays again for the restart, under the rules of "PA raw path and overlay converter". The host DMA abandons its outstanding reads, sends the rest of the requested words as zero so that the host stays in step, and sets the DMA error status (see "Global registers" in "Compounding engine interface"). Video shows the background for the rows whose data did not arrive until the next vertical sync and then reads its slot again.
 
 Clearing an aborted set
 ^^^^^^^^^^^^^^^^^^^^^^^

@@ -75,6 +75,29 @@ A load of a configuration aborts the set in progress that names it. A set whose 
 
 With a ``release`` entry below the computed R[s], a strip with u > R[s] can send requests into stripe s after its release. The set is then never published if such a strip's line starts after the drain must have passed the stripe, that is, later than the stripe's release plus 110 µs for every stripe up to s (and after the previous set's publish window). The stripe's release is taken as the end of the line that completes the strips up to R[s], plus 15.3 µs, or the set's first line when R[s] is 0. The set is unaffected if the strip is complete before the drain can reach the stripe, at 2,560 core cycles per stripe after the earliest release. The generator refuses any other timing, because the request may then meet the drain's reads and the frame is not fixed. It also refuses a set that starts within 15.3 µs of the end of the line whose strip causes such an abort, because that set is aborted with the older one only if it has started before the error arrives.
 
+Overlay converter testbench
+---------------------------
+
+The overlay converter has its own testbench in tb/unit/convert, because the top-level cases only log overlay headers. ``make unit-convert`` writes the vectors with the reference model (the table entries, one raw PA frame along the PA rays and the expected overlay from ``overlay_frame``), builds the testbench with Verilator and runs every case. It prints the verdict of each run and ends with ``N passed, N failed``. A run without a verdict line, a missing vector file, a failed build or a run that exceeds 600 s counts as failed.
+
+The testbench drives the converter alone. The table port is busy one cycle in four, port 3 takes commands at random and returns the words of each 12 to 42 core cycles later, and port 4 queues commands and words and writes a command at random once all its words are in. The pixel side is the notice holder that stands in for video. Each run checks that the three overlay headers are written bad once after the board reset, that the published buffer has the good header with frame number, configuration and sequence number, and that all 122,880 bytes equal the model.
+
+====================================== ==================================================================================
+Run                                    Shows
+====================================== ==================================================================================
+point_linear                           point targets, linear reference geometry, 128 PA rays
+speckle_convex                         speckle, convex reference geometry
+speckle_linear_short                   U = 100 and pa_first = 20 (80 PA rays), P_pa = 3.0
+point_convex_tilt                      PA ray 40 leaned beyond the tilt limit, so no overlay and one cancelled conversion
+speckle_convex_narrow                  U = 12 and pa_first = 3 (9 PA rays), so the ray pass runs a whole row ahead of the pixels
+speckle_convex +lose_row=150           both SDRAM ports lost for 200 cycles while row 150 is written, after which the conversion restarts into the same buffer and still equals the model
+point_linear +republish=1              two newer frames during a conversion, of which the first is skipped and counted and the second is converted into the next buffer with sequence number 2
+speckle_linear_short +core_reset=1     a core reset during a second conversion, which loses that frame, and the next frame in buffer 1, after the buffer 0 that video holds, with sequence number 2
+speckle_convex +drop_valid=1           the configuration loses its valid status for 20 cycles while the rays are copied, which cancels one conversion, and the next frame converts
+====================================== ==================================================================================
+
+The testbench does not cover a pixel-domain reset or the converter on the real table port and SDRAM controller. Only the top-level cases run those, and none of them lasts long enough to see a conversion end (pa_midset ends 1 ms after the overlay header is opened), while the publish checker only logs overlay headers.
+
 Fixed-point error
 -----------------
 

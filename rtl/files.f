@@ -85,4 +85,10 @@ rtl/video/video_fetch.sv
 rtl/video/video_scaler.sv
 rtl/video/video_output.sv
 rtl/video/video_unit.sv
+rtl/convert/overlay_window_ram.sv
+rtl/convert/overlay_ray_ram.sv
+rtl/convert/overlay_ray_setup.sv
+rtl/convert/overlay_pixel.sv
+rtl/convert/overlay_walk.sv
+rtl/convert/overlay_converter.sv
 rtl/top/straiten_top.sv

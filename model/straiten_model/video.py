@@ -2,7 +2,7 @@
 
 import numpy as np
 
-from .fixed import HEIGHT, PA_LINES, STRIPES, Tables, WIDTH, compound, normalize
+from .fixed import GeometryError, HEIGHT, PA_LINES, STRIPES, Tables, WIDTH, check_tilt, compound, normalize
 
 SCREEN_WIDTH = 1280
 SCREEN_HEIGHT = 720
@@ -11,11 +11,14 @@ UNIT = 256
 
 
 def pa_tables(tables):
-    """One-angle tables of the PA rays pa_first + l of a configuration, unrotated, untapered and unweighted."""
+    """One-angle tables of the PA rays pa_first + l of a configuration, unrotated, untapered and unweighted.
+
+    None when fewer than two rays remain, because the converter then makes no overlay.
+    """
     rays = slice(tables.pa_first, min(tables.lines, tables.pa_first + PA_LINES))
     count = rays.stop - rays.start
     if count < 2:
-        raise ValueError(f"configuration has {count} PA rays, at least 2 are needed")
+        return None
     return Tables(angles=1, lines=count, pitch=tables.pa_pitch, gain=32768,
                   cos=np.array([16384]), sin=np.array([0]), weight=np.array([UNIT]),
                   origin_x=tables.origin_x[rays], origin_z=tables.origin_z[rays],
@@ -24,8 +27,17 @@ def pa_tables(tables):
 
 
 def overlay_frame(raw, tables):
-    """Overlay (u8, row by row) of one raw PA frame: min(255, (v + 8) >> 4) on the PA strips, zero elsewhere."""
+    """Overlay (u8, row by row) of one raw PA frame: min(255, (v + 8) >> 4) on the PA strips, zero elsewhere.
+
+    None when the converter refuses the frame: fewer than two PA rays, or a PA ray beyond the tilt limit.
+    """
     pa = pa_tables(tables)
+    if pa is None:
+        return None
+    try:
+        check_tilt(pa)
+    except GeometryError:
+        return None
     raw = np.asarray(raw, dtype=np.uint8).reshape(PA_LINES, -1)[:pa.lines]
     return normalize(compound(pa, raw[None]), pa.gain)
 

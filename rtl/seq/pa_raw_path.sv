@@ -1,8 +1,6 @@
 // PA raw path
 
-module pa_raw_path #(
-    parameter int PUBLISH_DELAY = 64
-) (
+module pa_raw_path (
     input  logic        clk,
     input  logic        rst,
     input  logic        board_rst,
@@ -30,6 +28,7 @@ module pa_raw_path #(
     input  logic        wr_ready,
     output logic [31:0] wr_data,
     input  logic        port_lost,
+    input  logic        port_idle,
 
     // Publish notice to the overlay converter
     output logic        publish,
@@ -86,7 +85,8 @@ module pa_raw_path #(
     logic [23:0] next_slot_base;
     logic        bad_pending;
     logic        good_pending;
-    logic [$clog2(PUBLISH_DELAY+1)-1:0] publish_wait;
+    logic        announcing;
+    logic [1:0]  settle;
     logic [31:0] publish_count;
     logic [31:0] bad_count;
 
@@ -141,7 +141,7 @@ module pa_raw_path #(
         if (idle_for_line) begin
             if (port_lost || sweeping) begin
                 drop_line = 1'b1;
-            end else if (!bad_pending && !good_pending && publish_wait == 0) begin
+            end else if (!bad_pending && !good_pending && !announcing) begin
                 if (line_k == 16'd0) begin
                     if (frame_open)
                         refuse_frame = 1'b1;
@@ -230,7 +230,7 @@ module pa_raw_path #(
             words_pending <= 1'b0;
             bad_pending <= 1'b0;
             good_pending <= 1'b0;
-            publish_wait <= '0;
+            announcing <= 1'b0;
             publish_count <= '0;
             publish <= 1'b0;
             publish_slot <= 7'd127;
@@ -256,20 +256,21 @@ module pa_raw_path #(
                 bad_pending <= 1'b1;
             end
 
-            // Publish once the good header has had time to pass the port crossing
-            if (publish_wait != 0) begin
+            // Publish once the port has written the good header
+            // The port reports idle only from the cycle after a push, so the first three cycles are not trusted.
+            if (announcing) begin
                 if (port_lost) begin
-                    publish_wait <= '0;
+                    announcing <= 1'b0;
                     bad_pending <= 1'b1;
-                end else begin
-                    publish_wait <= publish_wait - 1'b1;
-                    if (publish_wait == 1) begin
-                        publish <= 1'b1;
-                        publish_slot <= frame_slot;
-                        publish_frame <= frame_number;
-                        publish_config <= frame_config;
-                        publish_count <= publish_count + 32'd1;
-                    end
+                end else if (settle != 2'd3) begin
+                    settle <= settle + 2'd1;
+                end else if (port_idle) begin
+                    announcing <= 1'b0;
+                    publish <= 1'b1;
+                    publish_slot <= frame_slot;
+                    publish_frame <= frame_number;
+                    publish_config <= frame_config;
+                    publish_count <= publish_count + 32'd1;
                 end
             end
 
@@ -362,7 +363,8 @@ module pa_raw_path #(
                                     bad_count <= bad_count + 32'd1;
                                 end else if (header_status == STATUS_GOOD) begin
                                     good_pending <= 1'b0;
-                                    publish_wait <= $bits(publish_wait)'(PUBLISH_DELAY);
+                                    announcing <= 1'b1;
+                                    settle <= '0;
                                 end
                             end
                         end

@@ -35,7 +35,18 @@ module sequencer_tables (
     output logic [80:0]          fetch_right,
     output logic [15:0]          fetch_cos,
     output logic [15:0]          fetch_sin,
-    output logic [8:0]           fetch_weight
+    output logic [8:0]           fetch_weight,
+
+    // Ray reads for the overlay converter, which yield to every other reader
+    input  logic                 ray_read,
+    input  logic                 ray_config,
+    input  logic [7:0]           ray_position,
+    input  logic [1:0]           ray_field,
+    output logic                 ray_granted,
+    output logic                 ray_returned,
+    output logic [35:0]          ray_data,
+    output logic                 ray_config_valid,
+    output logic [7:0]           ray_config_lines
 );
     // Entry map of each configuration's memory
     localparam logic [9:0] DIRECTION_BASE = 10'd384;
@@ -601,6 +612,10 @@ module sequencer_tables (
         end
     end
 
+    logic [9:0] ray_entry;
+    logic       ray_arriving;
+    logic       ray_arriving_config;
+
     // Write port and table read port selection
     always_comb begin
         write_lanes = '0;
@@ -620,8 +635,31 @@ module sequencer_tables (
                 read_address[c] = commit_entry;
             end else if (access_state == ACCESS_READ && decode_config == 1'(c)) begin
                 read_enable[c] = 1'b1;
+            end else if (ray_granted && ray_config == 1'(c)) begin
+                read_enable[c] = 1'b1;
+                read_address[c] = ray_entry;
             end
         end
+    end
+
+    // Overlay converter reads: ox, oz, then the direction word of one ray
+    assign ray_entry = ray_field == 2'd2 ? DIRECTION_BASE + 10'(ray_position) : {1'b0, ray_position, ray_field[0]};
+    assign ray_granted = ray_read && !(fetch_running && fetch_selected == ray_config)
+                      && !(commit_busy && commit_config == ray_config)
+                      && !(access_state == ACCESS_READ && decode_config == ray_config);
+    assign ray_config_valid = status_valid[ray_config];
+    assign ray_config_lines = config_lines[ray_config];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ray_arriving <= 1'b0;
+            ray_returned <= 1'b0;
+        end else begin
+            ray_arriving <= ray_granted;
+            ray_returned <= ray_arriving;
+        end
+        ray_arriving_config <= ray_config;
+        ray_data <= read_data[ray_arriving_config];
     end
 
     // Format a table word for a read

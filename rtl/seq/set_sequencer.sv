@@ -85,6 +85,18 @@ module set_sequencer (
     input  logic [31:0]       overlay_publish_count,
     input  logic [31:0]       conversions_cancelled,
     output logic              pa_counters_clear,
+    input  logic              raw_port_idle,
+
+    // Ray reads for the overlay converter
+    input  logic              ray_read,
+    input  logic              ray_config,
+    input  logic [7:0]        ray_position,
+    input  logic [1:0]        ray_field,
+    output logic              ray_granted,
+    output logic              ray_returned,
+    output logic [35:0]       ray_data,
+    output logic              ray_config_valid,
+    output logic [7:0]        ray_config_lines,
 
     // Register bus: block 0x0200 with the tables at 0x2000 and 0x4000, and block 0x0600
     input  logic              rb_valid,
@@ -160,7 +172,16 @@ module set_sequencer (
         .fetch_right(fetch_right),
         .fetch_cos(fetch_cos),
         .fetch_sin(fetch_sin),
-        .fetch_weight(fetch_weight)
+        .fetch_weight(fetch_weight),
+        .ray_read(ray_read),
+        .ray_config(ray_config),
+        .ray_position(ray_position),
+        .ray_field(ray_field),
+        .ray_granted(ray_granted),
+        .ray_returned(ray_returned),
+        .ray_data(ray_data),
+        .ray_config_valid(ray_config_valid),
+        .ray_config_lines(ray_config_lines)
     );
 
     // Held line header
@@ -506,6 +527,7 @@ module set_sequencer (
         .wr_ready(raw_wr_ready),
         .wr_data(raw_wr_data),
         .port_lost(raw_port_lost),
+        .port_idle(raw_port_idle),
         .publish(raw_publish),
         .publish_slot(raw_publish_slot),
         .publish_frame(raw_publish_frame),

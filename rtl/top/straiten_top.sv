@@ -123,7 +123,8 @@ module straiten_top #(
     localparam int CORE_DRAIN = CORE_BANKS + 1;
     localparam int CORE_SDRAM = CORE_DRAIN + 1;
     localparam int CORE_VIDEO = CORE_SDRAM + 1;
-    localparam int CORE_COPIES = CORE_VIDEO + 1;
+    localparam int CORE_CONVERT = CORE_VIDEO + 1;
+    localparam int CORE_COPIES = CORE_CONVERT + 1;
 
     logic [CORE_COPIES-1:0] core_reset;
     logic                   core_board_reset;
@@ -397,7 +398,7 @@ module straiten_top #(
     logic        raw_port_lost;
     logic        raw_port_idle;
 
-    // PA publish, read by the overlay converter once it is built
+    // PA publish to the overlay converter
     logic        raw_publish;
     logic [6:0]  raw_publish_slot;
     logic [15:0] raw_publish_frame;
@@ -406,6 +407,20 @@ module straiten_top #(
     logic [1:0][7:0]  pa_first;
     logic [1:0][15:0] pa_pitch;
     logic        pa_counters_clear;
+    logic [1:0]  overlay_buffer;
+    logic [31:0] overlay_publish_count;
+    logic [31:0] conversions_cancelled;
+
+    // Ray reads of the overlay converter
+    logic        ray_read;
+    logic        ray_config;
+    logic [7:0]  ray_position;
+    logic [1:0]  ray_field;
+    logic        ray_granted;
+    logic        ray_returned;
+    logic [35:0] ray_data;
+    logic        ray_config_valid;
+    logic [7:0]  ray_config_lines;
 
     set_sequencer sequencer (
         .clk(core_clk),
@@ -474,10 +489,20 @@ module straiten_top #(
         .raw_publish_sequence(raw_publish_sequence),
         .pa_first(pa_first),
         .pa_pitch(pa_pitch),
-        .overlay_buffer(2'd3),
-        .overlay_publish_count(32'd0),
-        .conversions_cancelled(32'd0),
+        .overlay_buffer(overlay_buffer),
+        .overlay_publish_count(overlay_publish_count),
+        .conversions_cancelled(conversions_cancelled),
         .pa_counters_clear(pa_counters_clear),
+        .raw_port_idle(raw_port_idle),
+        .ray_read(ray_read),
+        .ray_config(ray_config),
+        .ray_position(ray_position),
+        .ray_field(ray_field),
+        .ray_granted(ray_granted),
+        .ray_returned(ray_returned),
+        .ray_data(ray_data),
+        .ray_config_valid(ray_config_valid),
+        .ray_config_lines(ray_config_lines),
         .rb_valid(rb_valid[SEQUENCER]),
         .rb_pa_valid(rb_valid[PA]),
         .rb_write(rb_write),
@@ -708,22 +733,81 @@ module straiten_top #(
         .vid_de(vid_de)
     );
 
-    // The overlay converter is not built, so no overlay notice is sent
-    assign overlay_notice_request = 1'b0;
-    assign overlay_notice_buffer = 2'd3;
-    assign overlay_notice_sequence = '0;
-    assign overlay_held_acknowledge = 1'b0;
+    // Overlay converter on SDRAM ports 3 and 4
+    logic        convert_cmd_valid;
+    logic        convert_cmd_ready;
+    logic        convert_cmd_write;
+    logic [23:0] convert_cmd_addr;
+    logic [5:0]  convert_cmd_len;
+    logic        convert_rd_valid;
+    logic [31:0] convert_rd_data;
+    logic        convert_port_lost;
+    logic        convert_port_idle;
+    logic        overlay_cmd_valid;
+    logic        overlay_cmd_ready;
+    logic        overlay_cmd_write;
+    logic [23:0] overlay_cmd_addr;
+    logic [5:0]  overlay_cmd_len;
+    logic        overlay_wr_valid;
+    logic        overlay_wr_ready;
+    logic [31:0] overlay_wr_data;
+    logic        overlay_port_lost;
+    logic        overlay_port_idle;
 
-    // Ports of the units that are not built, held idle
-    logic        unused_convert_cmd_ready;
-    logic        unused_convert_rd_valid;
-    logic [31:0] unused_convert_rd_data;
-    logic        unused_convert_port_lost;
-    logic        unused_convert_port_idle;
-    logic        unused_overlay_cmd_ready;
-    logic        unused_overlay_wr_ready;
-    logic        unused_overlay_port_lost;
-    logic        unused_overlay_port_idle;
+    logic [15:0] overlay_refill_count;
+
+    overlay_converter converter (
+        .clk(core_clk),
+        .rst(core_reset[CORE_CONVERT]),
+        .board_rst(core_board_reset),
+        .raw_publish(raw_publish),
+        .raw_publish_slot(raw_publish_slot),
+        .raw_publish_frame(raw_publish_frame),
+        .raw_publish_config(raw_publish_config),
+        .pa_first(pa_first),
+        .pa_pitch(pa_pitch),
+        .table_read(ray_read),
+        .table_config(ray_config),
+        .table_position(ray_position),
+        .table_field(ray_field),
+        .table_granted(ray_granted),
+        .table_returned(ray_returned),
+        .table_data(ray_data),
+        .table_valid(ray_config_valid),
+        .table_lines(ray_config_lines),
+        .convert_cmd_valid(convert_cmd_valid),
+        .convert_cmd_ready(convert_cmd_ready),
+        .convert_cmd_write(convert_cmd_write),
+        .convert_cmd_addr(convert_cmd_addr),
+        .convert_cmd_len(convert_cmd_len),
+        .convert_rd_valid(convert_rd_valid),
+        .convert_rd_data(convert_rd_data),
+        .convert_port_lost(convert_port_lost),
+        .overlay_cmd_valid(overlay_cmd_valid),
+        .overlay_cmd_ready(overlay_cmd_ready),
+        .overlay_cmd_write(overlay_cmd_write),
+        .overlay_cmd_addr(overlay_cmd_addr),
+        .overlay_cmd_len(overlay_cmd_len),
+        .overlay_wr_valid(overlay_wr_valid),
+        .overlay_wr_ready(overlay_wr_ready),
+        .overlay_wr_data(overlay_wr_data),
+        .overlay_port_lost(overlay_port_lost),
+        .overlay_port_idle(overlay_port_idle),
+        .overlay_notice_request(overlay_notice_request),
+        .overlay_notice_acknowledge(overlay_notice_acknowledge),
+        .overlay_notice_buffer(overlay_notice_buffer),
+        .overlay_notice_sequence(overlay_notice_sequence),
+        .overlay_held_request(overlay_held_request),
+        .overlay_held_acknowledge(overlay_held_acknowledge),
+        .video_held_overlay(video_held_overlay),
+        .video_held_overlay_sequence(video_held_overlay_sequence),
+        .video_shown_overlay(video_shown_overlay),
+        .overlay_buffer(overlay_buffer),
+        .overlay_publish_count(overlay_publish_count),
+        .conversions_cancelled(conversions_cancelled),
+        .counters_clear(pa_counters_clear),
+        .refill_count(overlay_refill_count)
+    );
 
     sdram_controller sdram (
         .clk(sdram_clock),
@@ -768,26 +852,26 @@ module straiten_top #(
         .drain_port_lost(drain_port_lost),
         .drain_port_idle(drain_port_idle),
 
-        .convert_cmd_valid(1'b0),
-        .convert_cmd_ready(unused_convert_cmd_ready),
-        .convert_cmd_write(1'b0),
-        .convert_cmd_addr(24'd0),
-        .convert_cmd_len(6'd0),
-        .convert_rd_valid(unused_convert_rd_valid),
-        .convert_rd_data(unused_convert_rd_data),
-        .convert_port_lost(unused_convert_port_lost),
-        .convert_port_idle(unused_convert_port_idle),
+        .convert_cmd_valid(convert_cmd_valid),
+        .convert_cmd_ready(convert_cmd_ready),
+        .convert_cmd_write(convert_cmd_write),
+        .convert_cmd_addr(convert_cmd_addr),
+        .convert_cmd_len(convert_cmd_len),
+        .convert_rd_valid(convert_rd_valid),
+        .convert_rd_data(convert_rd_data),
+        .convert_port_lost(convert_port_lost),
+        .convert_port_idle(convert_port_idle),
 
-        .overlay_cmd_valid(1'b0),
-        .overlay_cmd_ready(unused_overlay_cmd_ready),
-        .overlay_cmd_write(1'b0),
-        .overlay_cmd_addr(24'd0),
-        .overlay_cmd_len(6'd0),
-        .overlay_wr_valid(1'b0),
-        .overlay_wr_ready(unused_overlay_wr_ready),
-        .overlay_wr_data(32'd0),
-        .overlay_port_lost(unused_overlay_port_lost),
-        .overlay_port_idle(unused_overlay_port_idle),
+        .overlay_cmd_valid(overlay_cmd_valid),
+        .overlay_cmd_ready(overlay_cmd_ready),
+        .overlay_cmd_write(overlay_cmd_write),
+        .overlay_cmd_addr(overlay_cmd_addr),
+        .overlay_cmd_len(overlay_cmd_len),
+        .overlay_wr_valid(overlay_wr_valid),
+        .overlay_wr_ready(overlay_wr_ready),
+        .overlay_wr_data(overlay_wr_data),
+        .overlay_port_lost(overlay_port_lost),
+        .overlay_port_idle(overlay_port_idle),
 
         .host_cmd_valid(host_cmd_valid),
         .host_cmd_ready(host_cmd_ready),
@@ -819,10 +903,8 @@ module straiten_top #(
 
     // Outputs for the units that are not built yet, and status that no register shows yet
     logic unused_outputs;
-    assign unused_outputs = ^{bank_idle, clear_running, raw_port_idle, raw_publish, raw_publish_slot,
-                              raw_publish_frame, raw_publish_config, raw_publish_sequence, pa_first, pa_pitch,
-                              pa_counters_clear, drain_shown_slot, overlay_notice_acknowledge, overlay_held_request,
-                              video_held_overlay, video_held_overlay_sequence, video_shown_overlay, host_port_idle};
+    assign unused_outputs = ^{bank_idle, clear_running, raw_publish_sequence, drain_shown_slot,
+                              convert_port_idle, overlay_refill_count, host_port_idle};
 
     // Leave vid_scl and vid_sda undriven, so they stay inputs and the pull-ups hold the bus idle
 endmodule
