@@ -66,7 +66,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - An SDRAM-domain reset while a PA frame is written loses lines already accepted, while the converter and the host DMA wait for reads that never return.
      - medium
      - The open raw slot is marked bad and its conversion cancelled. The converter restarts its conversion, and the host DMA sends zeros for the lost words and reports an error status ("SDRAM reset during a PA frame").
-     - sdram_reset_pa (make full, passed for the raw path before the converter was built); the converter restart in the run speckle_convex +lose_row=150 of make unit-convert (passed); the host DMA is not built
+     - sdram_reset_pa (make full, passed for the raw path before the converter was built); the converter restart in the run speckle_convex +lose_row=150 of make unit-convert (passed); pa_overlay_sdram_reset and host_dma_sdram_reset (make full, planned)
    * - ABORT-CLEAR-HOLD
      - After an abort, a clear that waits for the earlier set's whole drain holds the next set for up to 275 µs, and the line FIFO overflows. A clear of a block that straddles two stripes can also erase pixels of the earlier set that are not yet drained.
      - medium

@@ -19,6 +19,9 @@ X code                                      the next line is sent with an invali
 I columns(dec)                              idle columns of K28.5
 T ns(dec)                                   wait, sending idle columns
 S ns(dec)                                   stop the forwarded clock and data for that long, then resume with idle columns
+D addr words count(dec) file                count DMA reads of words words from byte address addr, queued at once, each word compared with the reference file
+Y                                           wait until every host request has been answered
+Q domain ns(dec)                            force the reset of the sdram or usb domain in the reset controller for that long, and go on once the domain is in reset
 =========================================== ==========================================================
 
 Expected-results file (expect.txt):
@@ -29,9 +32,15 @@ Entry                                       Meaning
 F set file N U cfg                          the next cine publish carries this set number and this frame (file of 122,880 bytes, one hexadecimal byte a line), and its header carries N, U and the configuration
 N set                                       this set number is never published
 P frame status file                         the next raw PA header write for this PA frame has this status (good or bad); a good slot holds the file's 81,920 bytes
+O frame file rule [restart]                 the overlay of this PA frame (file of 122,880 bytes) is published in order under rule ``must`` or ``may``, and ``restart`` asks for an SDRAM-domain reset inside its conversion
+C count(dec)                                at least this many raw PA frames are published while a conversion runs
+B port bytes(dec)                           SDRAM port 0 to 5 moves at least this many bytes during the case
+H rate(dec)                                 every DMA command of the case is received at no less than this many MB/s
 =========================================== ==========================================================
 
-A publish that the file does not expect, or an expected publish that does not arrive before the stimulus ends plus 2 ms, fails the case.
+A publish that the file does not expect, or an expected publish that does not arrive before the stimulus ends plus 2 ms, fails the case. A ``must`` overlay has its own limit, given under "Overlays".
+
+A DMA reference file holds one word a line as eight hexadecimal digits, optionally followed by a mask. The words are the bytes of the expected frame or raw PA frame, byte 0 in bits 7:0, or the expected header words. The reference comes from the model and not from the SDRAM model, because the publish checker already compares the SDRAM with the model, and a reference that is independent of the engine's own writes also catches a DMA that reads a stale or wrong slot whose contents happen to agree with the SDRAM at that moment.
 
 Case descriptions
 -----------------
@@ -49,6 +58,9 @@ scene               ``{"kind": "points", "targets": [[x, z], ...], "drift": [dx,
 steps               the timeline (below)
 tag_start           first tag (default 0)
 set_period_us       least time from one complete set's first line to the next set's first line
+pa_scene            ``{"noise": n, "absorbers": [{"x", "z", "radius", "level"}, ...]}`` for the PA frames (Rayleigh noise of scale n, default 6, and bright discs)
+converter           true to expect an overlay for every good PA frame (``O`` entries), whose headers are otherwise only logged
+traffic             true to add the memory traffic floors (``B`` and ``H`` entries)
 =================== ===========================================================================
 
 A geometry has ``geometry`` (``linear`` or ``convex``), ``lines`` (U, default 192, a centred window of the 192-line probe), ``angles`` and ``span`` (N angles evenly spread over ±span degrees) or an explicit ``steering`` list, and optionally ``first_line``, ``pitch`` (linear, 2 px), ``radius`` (convex, 300 px), ``apex_x`` (convex, 192), ``sector`` (convex half-angle, default 26.5 degrees less the largest steering), ``weights``, ``pa_first`` (default (U − 128)/2, at least 0), ``beyond_limit`` (load it even though it breaks the tilt limit, to test the rejection) and ``release`` (stripe to R[s], written instead of the computed value, for example ``{"7": 0}``). The defaults give the reference geometries of the specification: linear rays at ox = 2u + 0.5, convex rays on an arc of radius 300 about (192, −300) with a sector half-angle of 20 degrees at ±6.5 degrees of steering. PA line l follows probe element first_line + pa_first + l, unsteered, also beyond the U rays of a short frame.
@@ -65,6 +77,12 @@ Step                                           Stimulus
 ``{"wait_us": t}``                             idle on the link
 ``{"load": {"slot": c, "configuration": n}}``  load and commit, wait 20 µs, read the status back
 ``{"repeat": n, "steps": [...]}``              repeat the inner steps
+``{"dma": "cine" | "raw", "number": n}``       wait until set or PA frame n is surely published, read its slot's header, data and header again, wait for the answers and read the DMA status
+``{"dma_stream": {...}}``                      queue ``reads`` reads of the data of the slot of ``kind`` (cine or raw) ``number`` without waiting, with ``min_mb_s`` as the ``H`` floor
+``{"dma_wait": true}``                         wait for every queued DMA read, then read the DMA status
+``{"force_reset": d, "after_us": t}``          after t µs, force the reset of domain d (sdram or usb) for 64 cycles of the 25 MHz clock
+``{"video_overlay": true}``                    load the colour table of the model and set the image and overlay enable bits
+``{"check_drops": true}``                      read the two dropped-line counters of the link receiver, expecting zero
 ============================================== ===========================================================
 
 Lines follow each other at 2,000 steered frames a second: 85 columns of line and then 19 or 20 idle columns, five 19s and one 20, so that six lines take exactly 625 columns. Tags count every line that is sent, including lines sent with an error. Set numbers and PA frame numbers start at 1 and increase by one for every set or frame that is started. Every configuration load is followed by a status read of its offset 0x00C, expecting 0x001 under mask 0x007 when valid and the reason code in bits 15:8 with bit 1 set under mask 0xFF07 when rejected. After a core reset, the stimulus reads the global status for bank clear done and the status of every loaded configuration, which must still be valid.
@@ -75,6 +93,29 @@ A load of a configuration aborts the set in progress that names it. A set whose 
 
 With a ``release`` entry below the computed R[s], a strip with u > R[s] can send requests into stripe s after its release. The set is then never published if such a strip's line starts after the drain must have passed the stripe, that is, later than the stripe's release plus 110 µs for every stripe up to s (and after the previous set's publish window). The stripe's release is taken as the end of the line that completes the strips up to R[s], plus 15.3 µs, or the set's first line when R[s] is 0. The set is unaffected if the strip is complete before the drain can reach the stripe, at 2,560 core cycles per stripe after the earliest release. The generator refuses any other timing, because the request may then meet the drain's reads and the frame is not fixed. It also refuses a set that starts within 15.3 µs of the end of the line whose strip causes such an abort, because that set is aborted with the older one only if it has started before the error arrives.
 
+Overlays
+^^^^^^^^
+
+A case with ``converter`` expects an overlay for every PA frame that is stored good and names a valid configuration, in frame order, equal to ``overlay_frame`` of the model in every byte. The rules below settle what the specification leaves to the converter's speed.
+
+A conversion must take at most 5 ms, which is half the PA frame period at 100 frames a second. A converter that is busy when a frame is published finishes the current conversion and then converts the newest frame, so an overlay is due within 10 ms of its raw publish. The testbench adds 5 ms for each SDRAM-domain reset after the raw publish, because the conversion restarts.
+
+The model marks a frame ``must`` when it is the last good frame, when no good frame is published within 5 ms after it, or when no good frame is published within 10 ms before it, since the converter is then surely idle. Every other frame is ``may``, because a newer frame can replace it while it waits.
+
+A conversion reads and writes 51,200 words, which takes at least 409.6 µs at one word a cycle. A reset that comes more than 100 µs (the longest raw publish) and less than 409.6 µs after the frame's last line therefore falls inside the conversion, and the model marks the entry ``restart``. By the same bound, a good frame that follows the previous good frame by less than 359.6 µs (409.6 µs less 50 µs for the spread of raw publish times) is surely published while some conversion runs, since a converter that was idle starts on the earlier frame. The model counts such frames in the ``C`` entry, so a case meant to publish frames during a conversion cannot pass without doing so.
+
+DMA reads
+^^^^^^^^^
+
+A DMA step reads a slot only after the case's publish limit for its frame has passed. The model places a set in cine slot k, where k is the number of sets published before it, and a PA frame in raw slot j, where j is the number of PA frames started before it, both modulo the ring length. It refuses a DMA step after a core-domain reset, because the rings then restart at positions that depend on the video domain. The status register 0x0010 is expected to count every read since the last usb-domain reset. After a read that met an SDRAM-domain reset, bit 31 and the error count are checked but not the count of completed reads, because the specification does not say whether such a read is counted as completed. Header word 2 of a raw PA header is checked in its configuration bit only, because the specification gives no N and U for a PA frame.
+
+A read that meets an SDRAM-domain reset must return all its words. Each word must equal the reference or be zero, and once a zero word has stood in for a nonzero reference word, every later word of the read must be zero. A usb-domain reset ends the reads that the bridge has taken, and any further word before the next request fails the case.
+
+Memory traffic
+^^^^^^^^^^^^^^
+
+A case with ``traffic`` gets a floor for each SDRAM port: the good PA frames for the raw port, the published sets for the drain, the ``must`` overlays for both converter ports, the queued DMA words for the host port, and for video 80% of 60 frames a second of 640 rows of 384 bytes from one frame after the first publish to the end of the stimulus. The testbench also requires that no line is sent while link_fc_p is low. Every case prints each port's command count, bytes, worst wait from command valid to the first data word, and the controller's efficiency in data cycles over all cycles, once from the mode register load and once from the first line to the end of the stimulus.
+
 Overlay converter testbench
 ---------------------------
 
@@ -82,7 +123,7 @@ The overlay converter has its own testbench in tb/unit/convert, because the top-
 
 The testbench drives the converter alone. The table port is busy one cycle in four, port 3 takes commands at random and returns the words of each 12 to 42 core cycles later, and port 4 queues commands and words and writes a command at random once all its words are in. The pixel side is the notice holder that stands in for video. Each run checks that the three overlay headers are written bad once after the board reset, that the published buffer has the good header with frame number, configuration and sequence number, and that all 122,880 bytes equal the model.
 
-====================================== ==================================================================================
+====================================== ===========================================================================
 Run                                    Shows
 ====================================== ==================================================================================
 point_linear                           point targets, linear reference geometry, 128 PA rays
@@ -96,7 +137,7 @@ speckle_linear_short +core_reset=1     a core reset during a second conversion, 
 speckle_convex +drop_valid=1           the configuration loses its valid status for 20 cycles while the rays are copied, which cancels one conversion, and the next frame converts
 ====================================== ==================================================================================
 
-The testbench does not cover a pixel-domain reset or the converter on the real table port and SDRAM controller. Only the top-level cases run those, and none of them lasts long enough to see a conversion end (pa_midset ends 1 ms after the overlay header is opened), while the publish checker only logs overlay headers.
+The testbench does not cover a pixel-domain reset or the converter on the real table port and SDRAM controller. The top-level cases under "Overlays" run those.
 
 Fixed-point error
 -----------------

@@ -27,7 +27,7 @@ SIM_ICARUS_TIMEOUT ?= 5400
 
 SIM_TB_PACKAGE := tb/tb_pkg.sv
 SIM_TB_MODULES := tb/tb_clock.sv tb/link_model.sv tb/usb_bridge_model.sv tb/sdram_model.sv \
-	tb/publish_checker.sv tb/video_sink.sv tb/straiten_tb.sv
+	tb/publish_checker.sv tb/port_monitor.sv tb/port_monitors.sv tb/video_sink.sv tb/straiten_tb.sv
 SIM_RTL_SOURCES := $(wildcard rtl/*/*.sv rtl/*/*.svh rtl/*/*.v \
 	$(shell sed -e 's:#.*::' -e 's://.*::' $(SIM_RTL_LIST) 2>/dev/null | grep -v '^[[:space:]]*[-+]'))
 SIM_INPUTS := $(SIM_TB_PACKAGE) $(SIM_TB_MODULES) $(SIM_RTL_SOURCES) $(wildcard $(SIM_RTL_LIST)) mk/sim.mk
@@ -38,7 +38,7 @@ SIM_BUILD_JOBS ?= 4
 SIM_VERILATOR := verilator --binary --timing --build-jobs $(SIM_BUILD_JOBS) --top-module straiten_tb \
 	--timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 
-.PHONY: sim-build sim-ci sim-full sim-icarus coverage
+.PHONY: sim-build sim-ci sim-full sim-icarus coverage sim-selftest
 
 # Verilator build, removed first so a failed build leaves no stale binary
 $(SIM_DIR)/verilator/Vstraiten_tb: $(SIM_INPUTS)
@@ -99,3 +99,20 @@ coverage: $(SIM_CASE_DEPS)
 			--minimum $(SIM_COVERAGE_MIN); \
 	summary=$$?; \
 	test $$runs -eq 0 -a $$summary -eq 0
+
+# Self-test of the checkers: each one is fed a good and a bad input and must report exactly the errors expected
+SIM_SELFTEST_MODULES := tb/usb_bridge_model.sv tb/sdram_model.sv tb/publish_checker.sv tb/port_monitor.sv \
+	tb/checker_selftest.sv
+
+$(SIM_DIR)/selftest/Vchecker_selftest: $(SIM_TB_PACKAGE) $(SIM_SELFTEST_MODULES) mk/sim.mk
+	@echo "sim: building the checker self-test, log $(@D)/build.log"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@verilator --binary --timing --build-jobs 2 --top-module checker_selftest --timescale 1ns/1ps -Wno-fatal \
+		-Wno-lint -Wno-style -Wno-ZERODLY -Mdir $(@D) -o Vchecker_selftest $(SIM_TB_PACKAGE) $(SIM_SELFTEST_MODULES) \
+		> $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; rm -f $@; exit 1; }
+
+sim-selftest: $(SIM_DIR)/selftest/Vchecker_selftest
+	@rm -rf $(SIM_DIR)/selftest/run && mkdir -p $(SIM_DIR)/selftest/run
+	$< +usb_no_stall +selftest_dir=$(abspath $(SIM_DIR)/selftest/run) > $(SIM_DIR)/selftest/run.log 2>&1; \
+		status=$$?; grep "^selftest: " $(SIM_DIR)/selftest/run.log; tail -n 1 $(SIM_DIR)/selftest/run.log | grep -q "^Verilator\|finish" ; \
+		grep -q "^selftest: [0-9]* passed, 0 failed" $(SIM_DIR)/selftest/run.log && test $$status -eq 0

@@ -28,6 +28,40 @@ module publish_checker #(
   string case_dir;
   int last_expected_set;
 
+  // Expected overlays, in order; a "may" overlay can be skipped for a newer frame
+  localparam real CONVERSION_LIMIT_PS = 5.0e9;
+  localparam real NEWEST_MARGIN_PS = 50.0e6;
+  int overlay_frames [$];
+  string overlay_files [$];
+  bit overlay_must [$];
+  bit overlay_restart [$];
+  bit overlay_late_reported [$];
+  bit overlays_checked;
+  int overlay_published;
+  int overlay_sequence;
+  realtime raw_good_time [65536];
+  bit raw_good_seen [65536];
+  int newest_raw_good;
+  realtime newest_raw_time;
+  realtime sdram_reset_times [$];
+
+  // Conversion in progress, from its open header to its good header
+  int converting_buffer;
+  int converting_frame;
+  bit converting_first_write;
+  bit converting_hit_by_reset;
+  bit converting_restarted;
+  int conversions_restarted;
+  int newer_during_conversion;
+  int busy_publishes;
+  int overlay_write_reports;
+  bit overlay_word_written [CINE_SLOT_BYTES / 4];
+  int overlay_words_written;
+
+  // Memory traffic floors: bytes per port and the host's rate
+  longint port_minimum [6];
+  real host_rate_floor;
+
   // Header words written since the header was last judged
   bit [7:0] header_written [HEADER_SLOTS];
   int pending_header;
@@ -54,7 +88,60 @@ module publish_checker #(
   endfunction
 
   function automatic bit done();
+    foreach (overlay_must[i]) if (overlay_must[i]) return 0;
     return cine_sets.size() == 0 && pa_frames.size() == 0;
+  endfunction
+
+  // Latest time for a must overlay: two conversion limits after its raw publish, one more per SDRAM-domain reset since
+  function automatic realtime overlay_deadline(int frame);
+    realtime deadline;
+    if (!raw_good_seen[16'(frame)]) return -1.0;
+    deadline = raw_good_time[16'(frame)] + 2.0 * CONVERSION_LIMIT_PS;
+    foreach (sdram_reset_times[i]) if (sdram_reset_times[i] >= raw_good_time[16'(frame)]) deadline += CONVERSION_LIMIT_PS;
+    return deadline;
+  endfunction
+
+  // Whether a must overlay can still arrive in time
+  function automatic bit overlay_waiting();
+    foreach (overlay_must[i])
+      if (overlay_must[i] && !overlay_late_reported[i] && $realtime < overlay_deadline(overlay_frames[i]))
+        return 1;
+    return 0;
+  endfunction
+
+  // Report the must overlays still missing at the end, other than those already reported late
+  function automatic void report_missing_overlays();
+    if (newer_during_conversion < busy_publishes)
+      report_error($realtime, "publish", $sformatf("%0d raw publishes came during a conversion, the case needs at least %0d",
+                   newer_during_conversion, busy_publishes));
+    foreach (overlay_must[i])
+      if (overlay_must[i] && !overlay_late_reported[i])
+        report_error($realtime, "publish", $sformatf("overlay of PA frame %0d never published%s", overlay_frames[i],
+                     raw_good_seen[16'(overlay_frames[i])] ? "" : ", and its raw slot was never published good"));
+  endfunction
+
+  // Report a must overlay that has not arrived by its deadline, once
+  function automatic void check_overlay_deadlines();
+    realtime deadline;
+    foreach (overlay_must[i]) begin
+      if (!overlay_must[i] || overlay_late_reported[i]) continue;
+      deadline = overlay_deadline(overlay_frames[i]);
+      if (deadline >= 0 && $realtime > deadline) begin
+        overlay_late_reported[i] = 1;
+        report_error($realtime, "publish", $sformatf("overlay of PA frame %0d not published by %0.1f us, %0.0f us after its raw publish",
+                     overlay_frames[i], deadline / 1.0e6, (deadline - raw_good_time[16'(overlay_frames[i])]) / 1.0e6));
+      end
+    end
+  endfunction
+
+  // An SDRAM-domain reset, from the stimulus
+  function automatic void note_sdram_reset();
+    sdram_reset_times.push_back($realtime);
+    if (converting_buffer >= 0) begin
+      converting_hit_by_reset = 1;
+      report_note($realtime, "publish", $sformatf("SDRAM-domain reset during the conversion of PA frame %0d into overlay buffer %0d",
+                  converting_frame, converting_buffer));
+    end
   endfunction
 
   // Whether a never-published set comes after the last expected frame
@@ -114,13 +201,44 @@ module publish_checker #(
         pa_frames.push_back(number);
         pa_good.push_back(word == "good");
         pa_files.push_back(file);
+      end else if (kind == "O") begin
+        string rule;
+        string restart;
+        restart = "";
+        if (word_count(text) == 5) count = $sscanf(text, "O %h %s %s %s", number, file, rule, restart);
+        else count = $sscanf(text, "O %h %s %s", number, file, rule);
+        if (count < 3 || !(rule == "must" || rule == "may") || (count == 4 && restart != "restart"))
+          report_error($realtime, "publish", $sformatf("expect.txt line %0d: cannot parse '%s'", line_number, text));
+        overlay_frames.push_back(number);
+        overlay_files.push_back(file);
+        overlay_must.push_back(rule == "must");
+        overlay_restart.push_back(count == 4);
+        overlay_late_reported.push_back(0);
+        overlays_checked = 1;
+      end else if (kind == "B") begin
+        int port;
+        longint bytes;
+        count = $sscanf(text, "B %d %d", port, bytes);
+        if (count != 2 || port < 0 || port > 5)
+          report_error($realtime, "publish", $sformatf("expect.txt line %0d: cannot parse '%s'", line_number, text));
+        else
+          port_minimum[port] = bytes;
+      end else if (kind == "C") begin
+        count = $sscanf(text, "C %d", busy_publishes);
+        if (count != 1)
+          report_error($realtime, "publish", $sformatf("expect.txt line %0d: cannot parse '%s'", line_number, text));
+      end else if (kind == "H") begin
+        count = $sscanf(text, "H %f", host_rate_floor);
+        if (count != 1 || host_rate_floor <= 0)
+          report_error($realtime, "publish", $sformatf("expect.txt line %0d: cannot parse '%s'", line_number, text));
       end else begin
         report_error($realtime, "publish", $sformatf("expect.txt line %0d: unknown entry '%s'", line_number, kind));
       end
     end
     $fclose(fd);
-    report_note($realtime, "publish", $sformatf("expecting %0d cine publishes, %0d PA headers, %0d sets never published",
-                cine_sets.size(), pa_frames.size(), never_sets.size()));
+    report_note($realtime, "publish", $sformatf("expecting %0d cine publishes, %0d PA headers, %0d sets never published, %0d overlays%s",
+                cine_sets.size(), pa_frames.size(), never_sets.size(), overlay_frames.size(),
+                overlays_checked ? "" : " (overlay headers only logged)"));
   endtask
 
   // Read a frame file of one hexadecimal byte a line
@@ -199,6 +317,120 @@ module publish_checker #(
     else
       report_note($realtime, "publish", $sformatf("%s: all %0d bytes match", what, length));
   endtask
+
+  // Open and good overlay headers
+  task automatic judge_overlay(int buffer, bit [7:0] status, int number, bit [31:0] header_sequence);
+    string file;
+    bit ok;
+    bit restart_expected;
+    int found;
+
+    // Open: a conversion starts or restarts
+    if (status == 0) begin
+      if (!raw_good_seen[16'(number)])
+        report_error($realtime, "publish", $sformatf("overlay buffer %0d opened for PA frame %0d, whose raw slot was never published good",
+                     buffer, number));
+      if (converting_buffer >= 0 && converting_frame == number && converting_hit_by_reset) begin
+        if (buffer != converting_buffer)
+          report_error($realtime, "publish", $sformatf("conversion of PA frame %0d restarted in overlay buffer %0d, not in buffer %0d",
+                       number, buffer, converting_buffer));
+        converting_restarted = 1;
+        converting_hit_by_reset = 0;
+        conversions_restarted++;
+        report_note($realtime, "publish", $sformatf("conversion of PA frame %0d restarted", number));
+      end else begin
+        if (converting_buffer >= 0)
+          report_error($realtime, "publish", $sformatf("conversion of PA frame %0d in overlay buffer %0d abandoned for PA frame %0d",
+                       converting_frame, converting_buffer, number));
+        if (newest_raw_good > number && $realtime - newest_raw_time > NEWEST_MARGIN_PS)
+          report_error($realtime, "publish", $sformatf("conversion of PA frame %0d starts although PA frame %0d was published %0.1f us before",
+                       number, newest_raw_good, ($realtime - newest_raw_time) / 1.0e6));
+        converting_restarted = 0;
+        converting_hit_by_reset = 0;
+      end
+      converting_buffer = buffer;
+      converting_frame = number;
+      converting_first_write = 1;
+      foreach (overlay_word_written[i]) overlay_word_written[i] = 0;
+      overlay_words_written = 0;
+      return;
+    end
+
+    // Bad: only logged
+    if (status != 1) return;
+
+    // Good: the overlay is published
+    overlay_published++;
+    if (converting_buffer != buffer || converting_frame != number)
+      report_error($realtime, "publish", $sformatf("overlay buffer %0d published for PA frame %0d without an open header first",
+                   buffer, number));
+    if (converting_hit_by_reset)
+      report_error($realtime, "publish", $sformatf("overlay of PA frame %0d published although an SDRAM-domain reset hit its conversion and it did not restart",
+                   number));
+    if (overlay_words_written != CINE_SLOT_BYTES / 4)
+      report_error($realtime, "publish", $sformatf("overlay of PA frame %0d published after %0d of its %0d words were written",
+                   number, overlay_words_written, CINE_SLOT_BYTES / 4));
+    if (header_sequence != overlay_sequence + 1)
+      report_error($realtime, "publish", $sformatf("overlay of PA frame %0d has sequence %0d, expected %0d", number, header_sequence,
+                   overlay_sequence + 1));
+    overlay_sequence = header_sequence;
+    restart_expected = 0;
+    found = -1;
+    foreach (overlay_frames[i]) if (found < 0 && overlay_frames[i] == number) found = i;
+    if (found < 0) begin
+      report_error($realtime, "publish", $sformatf("unexpected overlay of PA frame %0d in buffer %0d", number, buffer));
+    end else begin
+      for (int i = 0; i < found; i++) begin
+        if (overlay_must[0])
+          report_error($realtime, "publish", $sformatf("overlay of PA frame %0d skipped, it must be published before PA frame %0d",
+                       overlay_frames[0], number));
+        else
+          report_note($realtime, "publish", $sformatf("overlay of PA frame %0d skipped for a newer frame", overlay_frames[0]));
+        void'(overlay_frames.pop_front());
+        void'(overlay_files.pop_front());
+        void'(overlay_must.pop_front());
+        void'(overlay_restart.pop_front());
+        void'(overlay_late_reported.pop_front());
+      end
+      file = overlay_files.pop_front();
+      restart_expected = overlay_restart.pop_front();
+      void'(overlay_frames.pop_front());
+      void'(overlay_must.pop_front());
+      void'(overlay_late_reported.pop_front());
+      if (restart_expected && !converting_restarted)
+        report_error($realtime, "publish", $sformatf("overlay of PA frame %0d was expected to restart after an SDRAM-domain reset, but no reset fell inside its conversion",
+                     number));
+      if (raw_good_seen[16'(number)])
+        report_note($realtime, "publish", $sformatf("overlay of PA frame %0d published %0.1f us after its raw publish", number,
+                    ($realtime - raw_good_time[16'(number)]) / 1.0e6));
+      read_frame(file, CINE_SLOT_BYTES, ok);
+      if (ok) compare_slot($sformatf("overlay of PA frame %0d in buffer %0d", number, buffer),
+                           OVERLAY_BASE + buffer * CINE_SLOT_BYTES, CINE_SLOT_BYTES, 1);
+    end
+    converting_buffer = -1;
+    converting_restarted = 0;
+  endtask
+
+  // A conversion writes only into its own buffer, from row 0 on
+  function automatic void check_overlay_write(int unsigned word);
+    int buffer;
+    int offset;
+    buffer = (word - OVERLAY_BASE / 4) / (CINE_SLOT_BYTES / 4);
+    offset = 4 * ((word - OVERLAY_BASE / 4) % (CINE_SLOT_BYTES / 4));
+    if (converting_buffer < 0 || buffer != converting_buffer) begin
+      if (overlay_write_reports < 8)
+        report_error($realtime, "publish", $sformatf("write into overlay buffer %0d at row %0d outside a conversion into it",
+                     buffer, offset / GRID_COLUMNS));
+      overlay_write_reports++;
+    end else begin
+      if (converting_first_write && offset >= GRID_COLUMNS)
+        report_error($realtime, "publish", $sformatf("conversion of PA frame %0d starts writing at row %0d, not row 0",
+                     converting_frame, offset / GRID_COLUMNS));
+      converting_first_write = 0;
+      if (!overlay_word_written[offset / 4]) overlay_words_written++;
+      overlay_word_written[offset / 4] = 1;
+    end
+  endfunction
 
   // Judge a header once it has been written
   task automatic judge_header(int slot);
@@ -288,6 +520,9 @@ module publish_checker #(
     if (status == 2 && number == 0 && words[3] == 0)
       return;
 
+    // Overlay header
+    if (expected_kind == 3 && overlays_checked) judge_overlay(index, status, number, words[3]);
+
     // Raw PA header with a final status
     if (expected_kind == 2 && (status == 1 || status == 2)) begin
       pa_judged++;
@@ -302,6 +537,15 @@ module publish_checker #(
           report_error($realtime, "publish", $sformatf("PA frame %0d in %s is %s, expected %s", number, name,
                        status_name(status), status_name(pa_good[0] ? 8'd1 : 8'd2)));
         void'(pa_frames.pop_front());
+        if (status == 1) begin
+          raw_good_time[16'(number)] = $realtime;
+          raw_good_seen[16'(number)] = 1;
+          if (converting_buffer >= 0 && number > converting_frame) newer_during_conversion++;
+          if (number > newest_raw_good) begin
+            newest_raw_good = number;
+            newest_raw_time = $realtime;
+          end
+        end
         if (pa_good.pop_front() && status == 1) begin
           read_frame(file, RAW_SLOT_BYTES, ok);
           if (ok) compare_slot($sformatf("PA frame %0d in %s", number, name), RAW_BASE + index * RAW_SLOT_BYTES, RAW_SLOT_BYTES, 0);
@@ -313,6 +557,8 @@ module publish_checker #(
   // Collect header writes, judge a header once all eight words are in
   always @(write_toggle) begin
     int slot;
+    if (overlays_checked && write_word >= OVERLAY_BASE / 4 && write_word < OVERLAY_BASE / 4 + OVERLAY_BUFFERS * CINE_SLOT_BYTES / 4)
+      check_overlay_write(write_word);
     if (write_word >= HEADER_FIRST_WORD && write_word < HEADER_FIRST_WORD + HEADER_BYTES / 4) begin
       slot = (write_word - HEADER_FIRST_WORD) / 8;
       if (pending_header >= 0 && pending_header != slot) judge_header(pending_header);
@@ -328,6 +574,7 @@ module publish_checker #(
 
   // Judge a partly written header once writes to it stop
   always @(posedge sdram_clk) begin
+    if (overlays_checked && overlay_frames.size() > 0) check_overlay_deadlines();
     if (pending_header >= 0) begin
       idle_edges++;
       if (idle_edges > STALE_EDGES) begin
@@ -342,6 +589,9 @@ module publish_checker #(
   initial begin
     pending_header = -1;
     last_expected_set = -1;
+    newest_raw_good = -1;
+    converting_buffer = -1;
+    foreach (port_minimum[p]) port_minimum[p] = -1;
   end
 
 endmodule

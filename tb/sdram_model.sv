@@ -75,6 +75,13 @@ module sdram_model #(
   int init_refreshes;
   int reported_refresh_debt;
 
+  // Data cycles over all cycles after the mode register is loaded
+  longint data_cycles;
+  longint counted_cycles;
+  longint window_data_cycles;
+  longint window_cycles;
+  bit wrote_at_edge;
+
   // Write burst in progress
   int write_beats_left;
   bit [1:0] write_bank;
@@ -384,6 +391,17 @@ module sdram_model #(
       if (debt <= REFRESH_DEBT_LIMIT - 1) reported_refresh_debt = 0;
     end
 
+    // Count a data cycle for a write beat or read data at this edge
+    if (mode_loaded) begin
+      counted_cycles++;
+      if (wrote_at_edge || read_due[cycle % SCHEDULE]) data_cycles++;
+      if (measure_window) begin
+        window_cycles++;
+        if (wrote_at_edge || read_due[cycle % SCHEDULE]) window_data_cycles++;
+      end
+    end
+    wrote_at_edge = 0;
+
     // Read data for the next edge, masked by DQM two cycles before it
     next_due = read_due[(cycle + 1) % SCHEDULE];
     next_address = read_address[(cycle + 1) % SCHEDULE];
@@ -427,6 +445,7 @@ module sdram_model #(
     last_write_cycle[bank] = cycle;
     last_write_edge = $realtime;
     write_edge_pending = 1;
+    wrote_at_edge = 1;
 
     write_word = word;
     write_toggle = ~write_toggle;

@@ -149,6 +149,36 @@ module straiten_tb;
     .write_word   (write_word)
   );
 
+  // SDRAM port monitors and the memory traffic summary
+  port_monitors ports ();
+
+  // Force a domain reset as the reset controller asserts it, and return once the domain is in reset
+  task automatic force_domain_reset(string domain, int ns);
+    if (domain == "usb") begin
+      force dut.resets.usb_hold = 1'b1;
+      wait (dut.usb_reset === 1'b1);
+      usb.usb_reset_seen();
+      fork
+        begin
+          #(ns * 1.0e3);
+          release dut.resets.usb_hold;
+        end
+      join_none
+    end else begin
+      force dut.resets.sdram_hold = 1'b1;
+      wait (dut.sdram_reset === 1'b1);
+      publish.note_sdram_reset();
+      usb.sdram_reset_seen();
+      fork
+        begin
+          #(ns * 1.0e3);
+          release dut.resets.sdram_hold;
+        end
+      join_none
+    end
+    report_note($realtime, "stimulus", $sformatf("%s-domain reset forced for %0d ns", domain, ns));
+  endtask
+
   video_sink video (
     .vid_clk   (vid_clk),
     .vid_rgb   (vid_rgb),
@@ -198,6 +228,8 @@ module straiten_tb;
   function automatic realtime stimulus_length(string path);
     int fd;
     int value;
+    int words;
+    int count;
     string text;
     string word;
     realtime length;
@@ -214,6 +246,7 @@ module straiten_tb;
         end
         "I": if ($sscanf(text, "I %d", value) == 1) length += value * 25.0e3;
         "T", "S": if ($sscanf(text, "%s %d", word, value) == 2) length += value * 1.0e3;
+        "D": if ($sscanf(text, "D %h %h %d", value, words, count) == 3) length += 4.0 * words * count / 100.0e6 * 1.0e12;
         "W": length += 0.2e6;
         "R": length += 0.5e6;
         default: ;
@@ -300,6 +333,10 @@ module straiten_tb;
             if (address == 32'h0008)
               report_note($realtime, "stimulus", $sformatf("software reset 0x%0h", data));
             usb.register_write(address[15:0], data);
+            if (address == 32'h0008 && data[2]) begin
+              publish.note_sdram_reset();
+              usb.sdram_reset_seen();
+            end
           end
         end
 
@@ -323,6 +360,8 @@ module straiten_tb;
             parse_error(line_number, text.substr(0, 40));
           end else begin
             if (lines_played == 0) begin
+              measure_waits = 1;
+              measure_window = 1;
               writes_before_lines = usb.register_writes;
               reads_before_lines = usb.register_reads;
               report_note($realtime, "stimulus", $sformatf("%0d register writes and %0d reads done before the first line",
@@ -360,6 +399,30 @@ module straiten_tb;
           end
         end
 
+        // DMA reads, queued at once
+        "D": begin
+          if ($sscanf(text, "D %h %h %d %s", address, value, count, word) != 4 || value < 1 || count < 1) begin
+            parse_error(line_number, text);
+          end else begin
+            link.wait_drained();
+            usb.dma_read(address, value, count, {case_dir, "/", word});
+          end
+        end
+
+        // Wait for every host request to be answered
+        "Y": begin
+          link.wait_drained();
+          usb.wait_answers();
+        end
+
+        // Forced domain reset
+        "Q": begin
+          if ($sscanf(text, "Q %s %d", word, value) != 2 || !(word == "usb" || word == "sdram") || value < 1)
+            parse_error(line_number, text);
+          else
+            force_domain_reset(word, value);
+        end
+
         // Stop the forwarded clock
         "S": begin
           if ($sscanf(text, "S %d", value) != 1 || value < 0) parse_error(line_number, text);
@@ -371,6 +434,7 @@ module straiten_tb;
     end
     $fclose(fd);
     link.wait_drained();
+    measure_window = 0;
     report_note($realtime, "stimulus", $sformatf("stimulus done: %0d commands, %0d lines, %0d register writes, %0d reads",
                 commands_played, lines_played, usb.register_writes, usb.register_reads));
   endtask
@@ -397,6 +461,8 @@ module straiten_tb;
     else
       report_note($realtime, "sdram", $sformatf("read capture calibrated, read latency %0d cycles",
                   dut.sdram.core.engine.read_latency));
+
+    ports.summary();
     report_note($realtime, "case", $sformatf("%0d cine publishes, %0d PA headers judged, %0d lines on the link (%0d while link_fc_p was low, %0d dips of link_fc_p under 1 us)",
                 publish.cine_published, publish.pa_judged, link.lines_sent, link.lines_sent_while_held, link.flow_control_dips));
     if (note.len() > 0) report_note($realtime, "case", note);
@@ -422,10 +488,12 @@ module straiten_tb;
     if (!$value$plusargs("end_wait_us=%d", value)) value = 2000;
     end_wait_ps = value * 1.0e6;
 
-    // Watchdog from the stimulus length
+    // Watchdog from the stimulus length, with room for the overlay limits
+    publish.load_expectations(case_dir);
+    usb.required_rate_mb_s = publish.host_rate_floor;
     length = stimulus_length({case_dir, "/stim.txt"});
     if ($value$plusargs("timeout_us=%d", value)) watchdog_ps = value * 1.0e6;
-    else watchdog_ps = 2.0 * length + end_wait_ps + 2.0e9;
+    else watchdog_ps = 2.0 * length + end_wait_ps + 2.0e9 + (publish.overlays_checked ? 3.0 * publish.CONVERSION_LIMIT_PS : 0.0);
     report_note(0, "case", $sformatf("%s from %s: %0d lines, about %0.1f us of stimulus, watchdog at %0.1f us",
                 case_name, case_dir, total_lines, length / 1.0e6, watchdog_ps / 1.0e6));
     fork
@@ -435,8 +503,6 @@ module straiten_tb;
         finish_case("");
       end
     join_none
-
-    publish.load_expectations(case_dir);
 
     // Board reset
     reset_n = 0;
@@ -451,7 +517,8 @@ module straiten_tb;
     // Stimulus, then the publishes still to come
     run_stimulus({case_dir, "/stim.txt"});
     length = $realtime + end_wait_ps;
-    while (!abort_requested && !publish.done() && $realtime < length) #(1.0e6);
+    while (!abort_requested && (!publish.done() || !usb.idle()) && ($realtime < length || publish.overlay_waiting()))
+      #(1.0e6);
     if (!abort_requested && publish.never_after_last()) begin
       report_note($realtime, "case", "waiting the full end time, since a never-published set may follow the last frame");
       while (!abort_requested && $realtime < length) #(1.0e6);
@@ -459,6 +526,9 @@ module straiten_tb;
     if (!abort_requested && publish.cine_sets.size() > 0)
       report_error($realtime, "case", $sformatf("set %0d not published within %0.0f us of the end of the stimulus (%0d cine publishes missing)",
                    publish.cine_sets[0], end_wait_ps / 1.0e6, publish.cine_sets.size()));
+    if (!abort_requested && !usb.idle())
+      report_error($realtime, "case", "host requests still unanswered at the end of the case");
+    if (!abort_requested) publish.report_missing_overlays();
     if (!abort_requested && publish.pa_frames.size() > 0)
       report_error($realtime, "case", $sformatf("raw header of PA frame %0d not written within %0.0f us of the end of the stimulus (%0d missing)",
                    publish.pa_frames[0], end_wait_ps / 1.0e6, publish.pa_frames.size()));

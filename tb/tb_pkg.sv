@@ -11,6 +11,8 @@ package tb_pkg;
   localparam int unsigned HEADER_BYTES = 32768;
   localparam int unsigned FIRST_RAW_HEADER = 481;
   localparam int unsigned FIRST_OVERLAY_HEADER = 569;
+  localparam int unsigned OVERLAY_BASE = 66314240;
+  localparam int unsigned OVERLAY_BUFFERS = 3;
 
   // Grid and line sizes
   localparam int unsigned GRID_COLUMNS = 384;
@@ -20,6 +22,12 @@ package tb_pkg;
   // End of the last line sent of every B-mode set, for the frame-in-memory limit
   localparam real FRAME_IN_MEMORY_LIMIT_PS = 1.0e9;
   realtime set_last_line_end [int];
+
+  // Port waits count from the first line on, after the header sweep that follows a board reset
+  bit measure_waits;
+
+  // Controller efficiency is also measured from the first line to the end of the stimulus
+  bit measure_window;
   int ending_sets [$];
 
   // Error log shared by every model
@@ -205,6 +213,23 @@ package tb_pkg;
   // Any X or Z bit; this form also works on concatenations of nets in Icarus
   function automatic bit has_unknown(logic [63:0] value);
     return (^value) === 1'bx;
+  endfunction
+
+  // Count the words of a line; $sscanf cannot tell a missing optional field in every simulator
+  function automatic int word_count(string text);
+    int count;
+    bit in_word;
+    count = 0;
+    in_word = 0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == " " || text[i] == "\t" || text[i] == "\n" || text[i] == "\r") begin
+        in_word = 0;
+      end else if (!in_word) begin
+        in_word = 1;
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   // Parse one hexadecimal digit, -1 if not one

@@ -21,10 +21,40 @@ module usb_bridge_model #(
 
   // Words in each direction
   bit [31:0] to_device [$];
-  bit [31:0] from_device [$];
   longint words_pushed;
   longint words_taken;
-  int reads_waiting;
+
+  // Answers due, one entry per request in command order
+  bit answer_is_dma [$];
+  int answer_words [$];
+  longint answer_last_word [$];
+  bit [31:0] register_answers [$];
+  int register_reads_answered;
+  longint answer_progress;
+
+  // DMA reads in progress and their reference words
+  bit [31:0] dma_address [$];
+  string dma_file [$];
+  int dma_group [$];
+  bit dma_zero_tail_allowed [$];
+  bit [31:0] dma_expected [$];
+  bit [31:0] dma_mask [$];
+  int dma_received;
+  int dma_mismatches;
+  bit dma_in_zero_tail;
+  int dma_reads_done;
+  int dma_reads_failed;
+  int dma_reads_cut;
+
+  // Received rate of each D command, from its first command word taken to its last word
+  int group_count;
+  longint group_first_word [$];
+  realtime group_start [$];
+  realtime group_end [$];
+  longint group_bytes [$];
+  int group_reads_left [$];
+  real lowest_rate_mb_s;
+  real required_rate_mb_s;
 
   // Stall spells
   bit stalls_enabled;
@@ -85,6 +115,7 @@ module usb_bridge_model #(
           report_error($realtime, "usb", "usb_rd_n low without usb_oe_n low in this and the previous cycle");
         void'(to_device.pop_front());
         words_taken++;
+        note_taken();
       end
 
       // Word from the bridge
@@ -96,12 +127,15 @@ module usb_bridge_model #(
           report_error($realtime, "usb", $sformatf("unknown bits in a word to the host: data %h be %b", usb_data, usb_be));
         else if (enables != 4'hF)
           report_error($realtime, "usb", $sformatf("word to the host with usb_be %b", enables));
-        if (reads_waiting == 0)
-          report_error($realtime, "usb", $sformatf("unexpected word 0x%08h to the host", data));
-        else
-          from_device.push_back(data);
+        take_answer(data);
       end
       previous_oe_low = oe_low;
+    end
+
+    // Give up on an answer that stops
+    if (answer_words.size() > 0 && words_taken >= answer_last_word[0]) begin
+      if (answer_progress < 0) answer_progress = cycle;
+      if (cycle - answer_progress > RESPONSE_LIMIT_CYCLES) give_up_answer();
     end
 
     // Stall spells in each direction
@@ -134,7 +168,7 @@ module usb_bridge_model #(
     waited = 0;
     while (words_taken < target && waited < RESPONSE_LIMIT_CYCLES && !abort_requested) begin
       @(posedge usb_clk);
-      waited++;
+      if (answer_words.size() == 0) waited++;
     end
     if (words_taken < target)
       report_error($realtime, "usb", $sformatf("register write 0x%04h not taken by the bridge within %0d cycles",
@@ -144,23 +178,248 @@ module usb_bridge_model #(
 
   // Send a register read and return the word that comes back
   task automatic register_read(bit [15:0] address, output bit [31:0] data, output bit valid);
-    int waited;
+    int answers_before;
 
-    reads_waiting++;
+    answers_before = register_reads_answered;
     to_device.push_back(32'h2000_0000 | address);
     words_pushed += 1;
-    waited = 0;
-    while (from_device.size() == 0 && waited < RESPONSE_LIMIT_CYCLES && !abort_requested) begin
+    push_answer(0, 1);
+    while (register_reads_answered == answers_before && !abort_requested && answer_words.size() > 0)
       @(posedge usb_clk);
-      waited++;
-    end
-    reads_waiting--;
-    valid = (from_device.size() > 0);
-    data = valid ? from_device.pop_front() : 32'd0;
+    valid = (register_answers.size() > 0);
+    data = valid ? register_answers.pop_front() : 32'd0;
     if (!valid)
-      report_error($realtime, "usb", $sformatf("no answer to the register read of 0x%04h within %0d cycles",
-                   address, RESPONSE_LIMIT_CYCLES));
+      report_error($realtime, "usb", $sformatf("no answer to the register read of 0x%04h", address));
     register_reads++;
   endtask
+
+  // Queue an answer, whose response time runs from the cycle its request is taken
+  function automatic void push_answer(bit is_dma, int words);
+    if (answer_words.size() == 0) answer_progress = -1;
+    answer_is_dma.push_back(is_dma);
+    answer_words.push_back(words);
+    answer_last_word.push_back(words_pushed);
+  endfunction
+
+  function automatic void pop_answer();
+    void'(answer_is_dma.pop_front());
+    void'(answer_words.pop_front());
+    void'(answer_last_word.pop_front());
+    answer_progress = -1;
+  endfunction
+
+  // Start the rate clock of a D command when its first command word is taken
+  function automatic void note_taken();
+    for (int i = 0; i < group_start.size(); i++)
+      if (group_start[i] < 0 && words_taken >= group_first_word[i]) group_start[i] = $realtime;
+  endfunction
+
+  // Read a file of reference words, one hexadecimal word and an optional mask a line
+  task automatic load_reference(string path, int words, output bit ok);
+    int fd;
+    int count;
+    int index;
+    string text;
+    bit [31:0] value;
+    bit [31:0] mask;
+
+    ok = 0;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      report_error($realtime, "usb", {"cannot open DMA reference ", path});
+      return;
+    end
+    index = 0;
+    while ($fgets(text, fd)) begin
+      if (word_count(text) == 0) continue;
+      mask = 32'hFFFF_FFFF;
+      if (word_count(text) == 2) count = $sscanf(text, "%h %h", value, mask);
+      else count = $sscanf(text, "%h", value);
+      if (count < 1) begin
+        report_error($realtime, "usb", $sformatf("DMA reference %s line %0d cannot be parsed", path, index + 1));
+        return;
+      end
+      if (index < words) begin
+        dma_expected.push_back(value);
+        dma_mask.push_back(mask);
+      end
+      index++;
+    end
+    $fclose(fd);
+    if (index != words) begin
+      report_error($realtime, "usb", $sformatf("DMA reference %s holds %0d words, the read asks for %0d", path, index, words));
+      return;
+    end
+    ok = 1;
+  endtask
+
+  // Queue count DMA reads of the same words; returns at once
+  task automatic dma_read(bit [31:0] address, int words, int count, string path);
+    bit ok;
+
+    group_start.push_back(-1.0);
+    group_end.push_back(0.0);
+    group_bytes.push_back(0);
+    group_reads_left.push_back(count);
+    group_first_word.push_back(words_pushed + 1);
+    for (int n = 0; n < count; n++) begin
+      load_reference(path, words, ok);
+      if (!ok) begin
+        abort_requested = 1;
+        return;
+      end
+      to_device.push_back(32'h3000_0000 | words);
+      to_device.push_back(address);
+      words_pushed += 2;
+      push_answer(1, words);
+      dma_address.push_back(address);
+      dma_file.push_back(path);
+      dma_group.push_back(group_count);
+      dma_zero_tail_allowed.push_back(0);
+    end
+    report_note($realtime, "usb", $sformatf("DMA read %0d x %0d words from 0x%08h queued, reference %s",
+                count, words, address, path));
+    group_count++;
+  endtask
+
+  // Finish the DMA read at the head, dropping the reference words it did not use
+  function automatic void end_dma(string outcome);
+    int group;
+    int left;
+
+    group = dma_group[0];
+    left = answer_words[0] - dma_received;
+    for (int i = 0; i < left; i++) begin
+      void'(dma_expected.pop_front());
+      void'(dma_mask.pop_front());
+    end
+    if (dma_mismatches > 0)
+      report_error($realtime, "usb", $sformatf("DMA read of %0d words from 0x%08h: %0d words differ from %s",
+                   answer_words[0], dma_address[0], dma_mismatches, dma_file[0]));
+    if (outcome.len() > 0)
+      report_note($realtime, "usb", $sformatf("DMA read of %0d words from 0x%08h %s after %0d words",
+                  answer_words[0], dma_address[0], outcome, dma_received));
+    if (dma_mismatches > 0 || outcome == "stopped") dma_reads_failed++;
+    else if (outcome == "") dma_reads_done++;
+    group_reads_left[group]--;
+    if (group_reads_left[group] == 0 && group_start[group] >= 0) begin
+      real rate;
+      rate = 0.0;
+      if (group_bytes[group] > 0 && group_end[group] > group_start[group])
+        rate = group_bytes[group] / ((group_end[group] - group_start[group]) / 1.0e12) / 1.0e6;
+      report_note($realtime, "usb", $sformatf("DMA command %0d: %0d bytes received at %0.1f MB/s", group,
+                  group_bytes[group], rate));
+      if (lowest_rate_mb_s < 0 || rate < lowest_rate_mb_s) lowest_rate_mb_s = rate;
+    end
+    void'(dma_address.pop_front());
+    void'(dma_file.pop_front());
+    void'(dma_group.pop_front());
+    void'(dma_zero_tail_allowed.pop_front());
+    dma_received = 0;
+    dma_mismatches = 0;
+    dma_in_zero_tail = 0;
+    pop_answer();
+  endfunction
+
+  // Route a word from the bridge to the oldest answer due
+  function automatic void take_answer(bit [31:0] data);
+    bit [31:0] expected;
+    bit [31:0] mask;
+    bit agrees;
+
+    if (answer_words.size() == 0) begin
+      report_error($realtime, "usb", $sformatf("unexpected word 0x%08h to the host", data));
+      return;
+    end
+    answer_progress = cycle;
+    if (!answer_is_dma[0]) begin
+      register_answers.push_back(data);
+      register_reads_answered++;
+      pop_answer();
+      return;
+    end
+
+    // Compare a DMA word; after an SDRAM-domain reset the rest of the read may be zero
+    expected = dma_expected.pop_front();
+    mask = dma_mask.pop_front();
+    agrees = ((data ^ expected) & mask) == 0;
+    if (dma_zero_tail_allowed[0] && data == 0 && !agrees) dma_in_zero_tail = 1;
+    if (dma_in_zero_tail ? data != 0 : !(agrees || (dma_zero_tail_allowed[0] && data == 0))) begin
+      dma_mismatches++;
+      if (dma_mismatches <= 8)
+        report_error($realtime, "usb", $sformatf("DMA read from 0x%08h word %0d (byte address 0x%08h): got 0x%08h, expected 0x%08h under mask 0x%08h%s",
+                     dma_address[0], dma_received, dma_address[0] + 4 * dma_received, data, expected, mask,
+                     dma_in_zero_tail ? ", the rest must be zero" : ""));
+    end
+    dma_received++;
+    group_bytes[dma_group[0]] += 4;
+    group_end[dma_group[0]] = $realtime;
+    if (dma_received == answer_words[0]) end_dma("");
+  endfunction
+
+  // Drop an answer whose words stopped coming
+  function automatic void give_up_answer();
+    if (answer_is_dma[0]) begin
+      report_error($realtime, "usb", $sformatf("DMA read of %0d words from 0x%08h: no word for %0d cycles after word %0d",
+                   answer_words[0], dma_address[0], RESPONSE_LIMIT_CYCLES, dma_received));
+      end_dma("stopped");
+    end else begin
+      report_error($realtime, "usb", $sformatf("no answer to a register read within %0d cycles", RESPONSE_LIMIT_CYCLES));
+      pop_answer();
+    end
+  endfunction
+
+  // An SDRAM-domain reset lets each DMA read already taken end in zeros
+  function automatic void sdram_reset_seen();
+    int k;
+    k = 0;
+    for (int i = 0; i < answer_is_dma.size(); i++) begin
+      if (answer_is_dma[i]) begin
+        if (words_taken >= answer_last_word[i]) dma_zero_tail_allowed[k] = 1;
+        k++;
+      end
+    end
+  endfunction
+
+  // A usb-domain reset ends every request already taken, without further words
+  function automatic void usb_reset_seen();
+    while (answer_words.size() > 0 && words_taken >= answer_last_word[0]) begin
+      if (answer_is_dma[0]) begin
+        dma_reads_cut++;
+        end_dma("ended by the usb-domain reset");
+      end else begin
+        report_note($realtime, "usb", "register read ended by the usb-domain reset");
+        register_answers.push_back(32'd0);
+        register_reads_answered++;
+        pop_answer();
+      end
+    end
+  endfunction
+
+  // Every request answered
+  function automatic bit idle();
+    return answer_words.size() == 0;
+  endfunction
+
+  // Wait until every request is answered or given up
+  task automatic wait_answers();
+    while (answer_words.size() > 0 && !abort_requested) @(posedge usb_clk);
+  endtask
+
+  // Judge the received rate against the case's floor
+  function automatic void judge_rate();
+    if (required_rate_mb_s <= 0) return;
+    if (lowest_rate_mb_s < 0)
+      report_error($realtime, "usb", $sformatf("no DMA command finished, so the rate floor of %0.1f MB/s cannot be judged",
+                   required_rate_mb_s));
+    else if (lowest_rate_mb_s < required_rate_mb_s)
+      report_error($realtime, "usb", $sformatf("host received %0.1f MB/s, below %0.1f MB/s", lowest_rate_mb_s,
+                   required_rate_mb_s));
+    else
+      report_note($realtime, "usb", $sformatf("host received at least %0.1f MB/s in every DMA command (floor %0.1f MB/s)",
+                  lowest_rate_mb_s, required_rate_mb_s));
+  endfunction
+
+  initial lowest_rate_mb_s = -1.0;
 
 endmodule

@@ -10,6 +10,7 @@ from pathlib import Path
 
 import numpy as np
 
+from . import host
 from .fixed import compound_frame
 from .sequence import CaseBuilder, CaseError
 
@@ -65,7 +66,7 @@ def build_case(case_path, output_folder, report=print):
 
     # clear the previous results first, so that a failed run leaves no expect.txt
     (output_folder / "expect.txt").unlink(missing_ok=True)
-    for folder in (FRAME_FOLDER, PA_FOLDER):
+    for folder in (FRAME_FOLDER, PA_FOLDER, "overlay", host.DMA_FOLDER):
         shutil.rmtree(output_folder / folder, ignore_errors=True)
     report(f"case {case['name']}: building timeline")
 
@@ -90,6 +91,12 @@ def build_case(case_path, output_folder, report=print):
         summary.append({"kind": record.kind, "number": record.number, "configuration": record.slot,
                         "outcome": verdict, "reason": record.reason, "file": record.file,
                         "first_line_ns": record.first_ns, "last_line_ns": record.last_ns})
+
+    # overlays, DMA references and memory traffic
+    try:
+        expect += host.expected_entries(builder, records, store, output_folder)
+    except host.HostError as error:
+        raise CaseError(str(error)) from error
 
     (output_folder / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
     (output_folder / "expect.txt").write_text("\n".join(expect) + "\n")

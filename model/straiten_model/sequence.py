@@ -8,6 +8,7 @@ from .fixed import HEIGHT, PA_LINES, SAMPLES, STRIPES, STRIPE_WIDTH, WIDTH, angl
 from .geometry import (COMMIT_OFFSET, CONFIGURATION_BASE, FULL_LINES, STATUS_BUSY, STATUS_REJECTED, STATUS_VALID,
                        build_geometry, commit_reason, full_rate_rules, make_tables, register_writes)
 from .scene import synthesize_pa, synthesize_set
+from . import host
 
 COLUMN_NS = 25
 LINE_COLUMNS = 85
@@ -363,7 +364,8 @@ class CaseBuilder:
         self.next_pa = (self.next_pa + 1) & 0xFFFF
         geometry = self.slots[self.last_slot].geometry
         samples = synthesize_pa(geometry, self.pa_scene, self.seed, number)
-        record = Record("pa", number, self.last_slot, PA_LINES, samples)
+        record = Record("pa", number, self.last_slot, PA_LINES, samples,
+                        tables=self.slots[self.last_slot].tables if self.slots[self.last_slot].valid else None)
         self.records.append(record)
         self.current_pa = record
         return record
@@ -438,6 +440,11 @@ class CaseBuilder:
             self.wait(step["wait_us"] * 1000)
         elif "load" in step:
             self.load(int(step["load"]["slot"]), step["load"]["configuration"])
+        elif any(key in step for key in host.HOST_STEPS):
+            try:
+                host.run_step(self, step)
+            except host.HostError as error:
+                raise CaseError(str(error)) from error
         else:
             raise CaseError(f"unknown step {step}")
 

@@ -22,11 +22,18 @@ COMMAND_PATTERNS = {
     "I": re.compile(r"^I ([0-9]+)$"),
     "T": re.compile(r"^T ([0-9]+)$"),
     "S": re.compile(r"^S ([0-9]+)$"),
+    "D": re.compile(rf"^D ({HEX}) ({HEX}) ([0-9]+) (\S+)$"),
+    "Y": re.compile(r"^Y$"),
+    "Q": re.compile(r"^Q (usb|sdram) ([0-9]+)$"),
 }
 EXPECT_PATTERNS = {
     "F": re.compile(rf"^F ({HEX}) (\S+)(?: {HEX} {HEX} {HEX})?$"),
     "N": re.compile(rf"^N ({HEX})$"),
     "P": re.compile(rf"^P ({HEX}) (good|bad) (\S+)$"),
+    "O": re.compile(rf"^O ({HEX}) (\S+) (must|may)(?: (restart))?$"),
+    "B": re.compile(r"^B ([0-5]) ([0-9]+)$"),
+    "H": re.compile(r"^H ([0-9.]+)$"),
+    "C": re.compile(r"^C ([0-9]+)$"),
 }
 
 
