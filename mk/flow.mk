@@ -1,6 +1,6 @@
 # FPGA build flow
 
-.PHONY: synth pack pnr bit pinplan pincheck timing placement clockcheck hold-probe
+.PHONY: synth pack pnr bit pinplan pincheck timing placement clockcheck hold-probe units
 
 TOP := straiten_top
 RTL_LIST ?= rtl/files.f
@@ -49,6 +49,18 @@ hold-probe:
 	nextpnr-ecp5 $(DEVICE) --json $(FLOW)/hold-probe/hold_probe.json --lpf tests/cases/flow/hold_probe.lpf \
 		--lpf-allow-unconstrained --report $(FLOW)/hold-probe/report.json -l $(FLOW)/hold-probe/nextpnr.log > /dev/null 2>&1
 	@grep -E "clk-to-clk|clk-skew|Hold/min" $(FLOW)/hold-probe/nextpnr.log || true
+
+# Resources per unit, from a synthesis that keeps the hierarchy. Units are not
+# optimized across their boundaries here, so the total is above the flat netlist's.
+UNITS_DIR := $(FLOW)/units-$(SYNTH_KEY)
+
+units: $(UNITS_DIR)/stat.txt
+	$(PYTHON) scripts/unit_resources.py $(UNITS_DIR)/stat.txt --top $(TOP)
+
+$(UNITS_DIR)/stat.txt:
+	rm -rf $(UNITS_DIR).partial && mkdir -p $(UNITS_DIR).partial
+	yosys -q -l $(UNITS_DIR).partial/yosys.log -p "$(subst read_slang,read_slang --keep-hierarchy,$(SYNTH_SCRIPT)) -noflatten; tee -q -o $(UNITS_DIR).partial/stat.txt stat"
+	mv $(UNITS_DIR).partial $(UNITS_DIR)
 
 # Packing
 NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1)
