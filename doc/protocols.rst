@@ -9,27 +9,32 @@ Group RMW pipeline
 Pipeline stages
 ^^^^^^^^^^^^^^^
 
-A group accepts one granted request per cycle and never stalls. The request travels through four registered stages. Cycle t is the cycle in which the request sits in RD.
+A group accepts one granted request per cycle and never stalls. The request travels through six registered stages. Cycle t is the cycle in which the request sits in RD. Port A of each EBR is read through its output register (DP16KD ``REGMODE_A`` = ``OUTREG``), so the data leaves the EBR 0.72 ns after the clock instead of 4.09 ns, at the cost of the RG stage.
 
 ===== ====== =========================================================================
 Stage Cycle  Action
 ===== ====== =========================================================================
-RD    t      Address on EBR port A of the target bank. The read is sampled at the edge that ends the cycle.
-DT    t + 1  Port A data is valid. The forwarding multiplexer selects the operand. The adder forms operand + q for a lane request and 0 for a drain request. A drain request returns the operand as the pixel value.
-WR    t + 2  The registered sum is on port B and is written at the edge that ends the cycle.
-RT    t + 3  The sum is held for one more cycle as a forwarding source. No bank access.
+RD    t      Address on EBR port A of the target bank. The read is sampled into the output latch at the edge that ends the cycle.
+RG    t + 1  The EBR output register takes the latch at the edge that ends the cycle. The forwarded sum, if any, is registered for DT.
+DT    t + 2  Port A data is valid. The adder forms operand + q for a lane request and 0 for a drain request. A drain request returns the operand as the pixel value.
+WR    t + 3  The registered sum is on port B and is written at the edge that ends the cycle.
+RT    t + 4  The sum is held as a forwarding source. No bank access.
+LT    t + 5  The sum is held once more as a forwarding source. No bank access.
 ===== ====== =========================================================================
 
 Forwarding rule
 ^^^^^^^^^^^^^^^
 
-In DT, the bank index and address of the request are compared with those of the valid requests in WR and RT. The operand is:
+In DT, the bank index and address of the request are compared with those of the valid requests in WR, RT and LT. The operand is:
 
 1. the sum in WR if WR matches (this write has not reached the EBR yet),
-2. otherwise the sum in RT if RT matches (this write hit the EBR at the same edge at which the read was sampled, so port A returned undefined data),
-3. otherwise port A data.
+2. otherwise the sum in RT if RT matches (this write reached the EBR one edge after the read was sampled, so port A returned the old value),
+3. otherwise the sum in LT if LT matches (this write hit the EBR at the same edge at which the read was sampled, so port A returned undefined data),
+4. otherwise port A data.
 
-WR wins over RT because it is the younger write. The comparison covers the bank index within the group ((z mod 10) div 2) and the 10-bit address, because the same address in another bank of the group is another pixel. The drain request uses the same rule, and its sum of 0 is forwarded like any other sum, so a lane update granted after a drain read starts from zero.
+The youngest write wins. The comparison covers the bank index within the group ((z mod 10) div 2) and the 10-bit address, because the same address in another bank of the group is another pixel. A clear matches the address in every bank. The drain request uses the same rule, and its sum of 0 is forwarded like any other sum, so a lane update granted after a drain read starts from zero.
+
+The RTL makes the comparison in RD against RG, DT and WR, which are the stages that will be in WR, RT and LT when the request reaches DT. It registers the outcome and builds the forwarded value in RG. The target bank is read even on a match, to keep the compares off the EBR enable, and its output is masked in DT instead. The mask is made in fabric with the read selects carried to DT rather than with the port A reset, because a bank that is not read keeps its old value in the output register. Only the mask, the OR of the five banks and the adder lie between the EBR output register and the WR register.
 
 Arbitration and flow control
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -39,7 +44,7 @@ The arbiter looks at the head of each lane queue only, so a lane's requests are 
 Model and sizes
 ^^^^^^^^^^^^^^^
 
-The model (``formal/murphi/group_rmw.m``) has one group, two lanes and the drain. The two addresses lie in the same bank, which is the case in which the port collision can happen. Each lane queue holds two entries. Every update adds 1 and sums are kept modulo 3, so any lost or repeated update changes the value.
+The model (``formal/murphi/group_rmw.m``) has one group, two lanes and the drain. The two addresses lie in the same bank, which is the case in which the port collision can happen. Each lane queue holds two entries. Every update adds 1 and sums are kept modulo 3, so any lost or repeated update changes the value. The output latch and the output register of port A are separate state, and a read that meets a write marks the latch undefined. WR, RT and LT keep only the address and the sum, which holds the search at about two million states.
 
 ========================================== ============================================================
 Check                                      How it is expressed
@@ -56,14 +61,20 @@ Deadlock                                   Every state has a successor, and an i
 What it leaves out
 ^^^^^^^^^^^^^^^^^^
 
-The transport pipeline from the arbiter to the group is not modelled, because it has the same latency for every requester and keeps order. Five banks are reduced to one, the value width to a count modulo 3, and the lane queue from 16 entries to two. Other groups, the clear engine and resets are not part of this model. The bank clear uses port B of every bank while no request is in any group pipeline, which the set protocol model guarantees.
+The transport pipeline from the arbiter to the group is not modelled, because it has the same latency for every requester and keeps order. Five banks are reduced to one, the value width to a count modulo 3, and the lane queue from 16 entries to two. Other groups, the clear engine, the masking of unread banks and resets are not part of this model. The bank clear uses port B of every bank while no request is in any group pipeline, which the set protocol model guarantees.
 
 Counterexamples
 ^^^^^^^^^^^^^^^
 
-With the forwarding from WR disabled, the model fails after four cycles. Lane 1 sends two updates to address 1 on consecutive cycles. In cycle 4 the first update is in WR with sum 1, and the second is in DT and takes port A data, which is still 0. The assertion "update lost or counted twice" fires. Depending on the search order, the run can instead report a drain read that misses an update, which is the same fault.
+Each forwarding source is turned off in turn by ``make model`` as a planted fault, and each must be caught.
 
-With the forwarding from RT disabled, a drain request to address 0 is written in the same edge at which a lane update to address 0 is read. In the next cycle the update takes the undefined port A data, and the assertion "operand taken from an EBR read that collided with the port B write" fires.
+=================== ===========================================================================================
+Source disabled     Counterexample
+=================== ===========================================================================================
+WR                  A lane update to address 0 and a drain read of address 0 are granted on consecutive cycles. The drain read takes port A data without the update ("drain read differs from the sum of the updates granted before it"). Depending on the search order, the run can instead report "update lost or counted twice", which is the same fault.
+RT                  Two lane updates to address 1 are granted two cycles apart, with a drain read of address 0 between them. The second update reads the EBR one edge before the first is written ("update lost or counted twice").
+LT                  Two drain reads of address 0 are granted three cycles apart. The second is sampled at the edge at which the zero of the first is written, so it takes undefined data ("operand taken from an EBR read that collided with the port B write").
+=================== ===========================================================================================
 
 Set protocol
 ------------

@@ -43,7 +43,7 @@ Accumulation banks
 
 The 384 × 320 grid is held in 120 EBRs of 1,024 × 18 bits. Pixel (x, z) is in bank column x mod 12 and bank row z mod 10, at address 32·(x div 12) + (z div 10). A group is one bank column and one parity of z, which gives 24 groups of five banks. A group accepts one read-modify-write per cycle.
 
-Each lane feeds a queue of 16 entries beside the central arbiter. In every cycle the arbiter grants at most one request per group, the drain first and then the lanes in rotation. Granted requests pass through registered pipelines of equal latency to their group, where the read, add, write and forward loop is closed. The pipeline stages and the forwarding rule are given in "Protocol models".
+Each lane feeds a queue of 16 entries beside the central arbiter. In every cycle the arbiter grants at most one request per group, the drain first and then the lanes in rotation. Granted requests pass through registered pipelines of equal latency to their group, where the read, add, write and forward loop is closed. Each group reads its EBRs through the port A output register and has six stages (RD, RG, DT, WR, RT, LT), with forwarding from WR, RT and LT. The stages and the forwarding rule are given in "Protocol models". A drain read accepted in cycle t (dr_valid and dr_ready high) returns its four pixels with dr_data_valid in cycle t + 10. The drain counts its reads in flight and does not depend on this latency.
 
 The arbiter holds a lane request in its queue, without granting it, in two cases. The first is a request of set k + 1 to a stripe that the drain of set k has not yet finished. The second is a request to a 12-column block that an aborted set has dirtied and that has not yet been cleared. When a set is aborted, the arbiter drops the queued requests of that set (its epoch) and returns their credits.
 
@@ -815,7 +815,14 @@ Each domain has its own reset, asserted asynchronously and released synchronousl
      - port 5 and the register handshake reset on both sides, usb_rd_n, usb_wr_n and usb_oe_n high
      - the bridge waits for the next command word, and a DMA read in progress is lost and must be repeated by the host
 
-The configuration tables and their valid bits survive a core-domain reset. They are held in flops and EBRs that only the board reset clears, so the engine resumes after a core-domain reset without the host loading the tables again. A commit in progress when a core-domain reset asserts is abandoned, and that configuration reads not valid. usb_reset_n is asserted only by the board reset, because the USB bridge supplies usb_clk and would stop it. The usb domain also stays in reset while the USB PLL is not locked, so a loss of usb_clk at the pin resets the host bridge without resetting the USB FIFO bridge. The SDRAM keeps its contents through an SDRAM-domain reset, since the refresh pause is far below 64 ms.
+Inside the core domain, every unit takes its own copy of the reset from the synchronizer, released on the same edge as the others. The lanes and the accumulation banks register their copy once more near their loads (each lane once, the bank control once and each of the 24 bank groups once), so they enter and leave reset one core cycle after the sequencer, the drain, the link, the register bus and the SDRAM ports. The handshakes stay safe in that cycle for these reasons:
+
+- The lanes gate lw_space_left, lw_space_right and sc_ready with their own registered reset, and the arbiter gates dr_ready with the banks' own, so neither accepts a transfer while it is still in reset.
+- The sequencer starts nothing before bank_clear_done, which the banks raise more than 1,024 cycles after their release, and the drain reads nothing before the sequencer's first release.
+- The lanes and the banks leave reset on the same edge, so the request and credit loop between them starts from its reset state on both sides.
+- At assertion, the lanes and the banks run one cycle longer than the other units, on inputs that the other units already hold at their reset values, and then reset as well.
+
+The configuration tables and their valid bits survive a core-domain reset. They are held in flops and EBRs that only the board reset clears, so the engine resumes after a core-domain reset without the host loading the tables again. A commit in progress when a core-domain reset asserts is abandoned, and that configuration reads not valid. usb_reset_n is asserted only by the board reset, because the USB bridge supplies usb_clk and would stop it. The SDRAM keeps its contents through an SDRAM-domain reset, since the refresh pause is far below 64 ms.
 
 Bank clear after a core reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

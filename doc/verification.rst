@@ -123,7 +123,7 @@ The overlay converter has its own testbench in tb/unit/convert, because the top-
 
 The testbench drives the converter alone. The table port is busy one cycle in four, port 3 takes commands at random and returns the words of each 12 to 42 core cycles later, and port 4 queues commands and words and writes a command at random once all its words are in. The pixel side is the notice holder that stands in for video. Each run checks that the three overlay headers are written bad once after the board reset, that the published buffer has the good header with frame number, configuration and sequence number, and that all 122,880 bytes equal the model.
 
-====================================== ===========================================================================
+====================================== ====================================================================
 Run                                    Shows
 ====================================== ==================================================================================
 point_linear                           point targets, linear reference geometry, 128 PA rays
@@ -138,6 +138,13 @@ speckle_convex +drop_valid=1           the configuration loses its valid status 
 ====================================== ==================================================================================
 
 The testbench does not cover a pixel-domain reset or the converter on the real table port and SDRAM controller. The top-level cases under "Overlays" run those.
+=======
+Bank group forwarding
+---------------------
+
+The short cases never exercise the forwarding of a bank group. Each pixel takes its contributions from strips that start at least one line apart and walk at the same speed, so two requests for one address never meet within three cycles. With the counters of ``accum_group`` (plusarg ``+forward_counts``), all eleven CI cases report zero operands from WR, RT and LT in all 24 groups.
+
+``make group-test`` covers it instead with a testbench of one group (tb/accum_group_tb.sv). It replays the counterexamples of the group model ("Protocol models") at distances of one to four cycles, an update after a clear, and 200,000 cycles of random updates and drain reads on four addresses in two banks, and checks every drained value against its own running sums. It fails unless each of WR, RT and LT supplied at least one operand, and it ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed``.
 
 Fixed-point error
 -----------------

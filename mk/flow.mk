@@ -17,7 +17,7 @@ CELL_LIBRARY := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
 DEVICE := --85k --package CABGA381 --speed 8
 
 # Synthesis
-SYNTH_SCRIPT := read_verilog -lib -specify +/ecp5/cells_sim.v; read_slang -D SYNTHESIS --empty-blackboxes -v $(CELL_LIBRARY) -f $(RTL_LIST) --top $(TOP); synth_ecp5 -top $(TOP)
+SYNTH_SCRIPT := read_verilog -lib -specify +/ecp5/cells_sim.v; read_slang -D SYNTHESIS --empty-blackboxes -v $(CELL_LIBRARY) -v $(EBR_DECLARATION) -f $(RTL_LIST) --top $(TOP); synth_ecp5 -top $(TOP)
 SYNTH_KEY := $(call flow_key,$(RTL_LIST) $(RTL_SOURCES),$(SYNTH_SCRIPT) $(shell yosys -V 2>/dev/null))
 SYNTH_DIR := $(FLOW)/synth-$(SYNTH_KEY)
 NETLIST := $(SYNTH_DIR)/$(TOP).json
@@ -26,7 +26,7 @@ synth: $(NETLIST)
 	@echo "synth: $(NETLIST)"
 	@grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL)$$" $(SYNTH_DIR)/stat.txt
 
-$(NETLIST):
+$(NETLIST): | $(EBR_DECLARATION)
 	@echo "synth: running yosys on $(RTL_LIST) into $(SYNTH_DIR)"
 	rm -rf $(SYNTH_DIR).partial && mkdir -p $(SYNTH_DIR).partial
 	yosys -q -l $(SYNTH_DIR).partial/yosys.log \

@@ -12,7 +12,9 @@ model:
 	$(MURPHI_CHECK) $(MURPHI_SOURCE)/group_rmw.m $(MURPHI_OUTPUT) group_rmw_no_write_forward \
 	  "update lost or counted twice|drain read differs" FORWARD_WRITE_STAGE=false
 	$(MURPHI_CHECK) $(MURPHI_SOURCE)/group_rmw.m $(MURPHI_OUTPUT) group_rmw_no_retire_forward \
-	  "operand taken from an EBR read that collided" FORWARD_RETIRE_STAGE=false
+	  "update lost or counted twice|drain read differs" FORWARD_RETIRE_STAGE=false
+	$(MURPHI_CHECK) $(MURPHI_SOURCE)/group_rmw.m $(MURPHI_OUTPUT) group_rmw_no_last_forward \
+	  "operand taken from an EBR read that collided" FORWARD_LAST_STAGE=false
 	@echo "model: set protocol"
 	$(MURPHI_CHECK) $(MURPHI_SOURCE)/set_protocol.m $(MURPHI_OUTPUT) set_protocol pass
 	$(MURPHI_CHECK) $(MURPHI_SOURCE)/set_protocol.m $(MURPHI_OUTPUT) set_protocol_early_clear \

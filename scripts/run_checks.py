@@ -26,6 +26,9 @@ CHAINS = [
     [
         ("planted bugs", ["make", "planted"]),
     ],
+    [
+        ("bank group forwarding", ["make", "group-test"]),
+    ],
 ]
 
 SUMMARY = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed", re.MULTILINE)

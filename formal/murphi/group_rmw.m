@@ -11,6 +11,7 @@ const
   -- Pipeline options
   FORWARD_WRITE_STAGE : true;
   FORWARD_RETIRE_STAGE : true;
+  FORWARD_LAST_STAGE : true;
 
 type
   lane_t : 0..LANES-1;
@@ -56,9 +57,15 @@ var
 
   -- Group pipeline
   stage_read : operation_t;
+  stage_register : operation_t;
   stage_data : operation_t;
   stage_write : operation_t;
   stage_retire : operation_t;
+  stage_last : operation_t;
+
+  -- Port A output latch and output register
+  latch_data : value_t;
+  latch_collision : boolean;
   read_data : value_t;
   read_collision : boolean;
 
@@ -110,9 +117,13 @@ begin
   drain_wait := 0;
 
   make_idle(stage_read);
+  make_idle(stage_register);
   make_idle(stage_data);
   make_idle(stage_write);
   make_idle(stage_retire);
+  make_idle(stage_last);
+  undefine latch_data;
+  latch_collision := false;
   undefine read_data;
   read_collision := false;
 
@@ -149,6 +160,8 @@ begin
       operand := stage_write.sum;
     elsif FORWARD_RETIRE_STAGE & stage_retire.valid & stage_retire.address = stage_data.address then
       operand := stage_retire.sum;
+    elsif FORWARD_LAST_STAGE & stage_last.valid & stage_last.address = stage_data.address then
+      operand := stage_last.sum;
     else
       assert !read_collision "operand taken from an EBR read that collided with the port B write";
       operand := read_data;
@@ -162,6 +175,11 @@ begin
       assert operand = stage_data.expected "update lost or counted twice";
       next_data.sum := (operand + stage_data.q) % MODULUS;
     end;
+
+    -- Keep only what WR, RT and LT use
+    undefine next_data.drain;
+    undefine next_data.q;
+    undefine next_data.expected;
   end;
 
   -- Sample port A at the clock edge
@@ -248,15 +266,31 @@ begin
   end;
 
   -- Advance the pipeline
+  -- The output register takes the latch of the request in RG, which was sampled one edge earlier.
+  stage_last := stage_retire;
   stage_retire := stage_write;
   stage_write := next_data;
-  stage_data := stage_read;
-  if stage_read.valid then
-    read_data := next_read_data;
-    read_collision := next_collision;
+  stage_data := stage_register;
+  if stage_register.valid & !latch_collision then
+    read_data := latch_data;
+    read_collision := false;
+  elsif stage_register.valid then
+    undefine read_data;
+    read_collision := true;
   else
     undefine read_data;
     read_collision := false;
+  end;
+  stage_register := stage_read;
+  if stage_read.valid & !next_collision then
+    latch_data := next_read_data;
+    latch_collision := false;
+  elsif stage_read.valid then
+    undefine latch_data;
+    latch_collision := true;
+  else
+    undefine latch_data;
+    latch_collision := false;
   end;
   stage_read := next_read;
 end;
@@ -270,10 +304,11 @@ invariant "credits, queue entries and returns add up to the queue depth"
 
 -- Idle group holds the reference sums
 invariant "idle group holds exactly the reference sums"
-  (stage_read.valid | stage_data.valid | stage_write.valid)
+  (stage_read.valid | stage_register.valid | stage_data.valid | stage_write.valid)
   | forall a : address_t do memory[a] = reference[a] end;
 
 -- Return to idle
 liveness "group can drain to an idle state"
-  !stage_read.valid & !stage_data.valid & !stage_write.valid & !stage_retire.valid
+  !stage_read.valid & !stage_register.valid & !stage_data.valid & !stage_write.valid
+  & !stage_retire.valid & !stage_last.valid
   & queue[0].count = 0 & queue[1].count = 0;

@@ -41,7 +41,9 @@ module accum_crossbar #(
             selected.q       = payload[12:0];
         end
 
-        always_ff @(posedge clk) begin
+        // Keep each group's register, because the drain and clear bits of groups that are
+        // always read together are equal, and merged registers would fan out across the die.
+        (* keep *) always_ff @(posedge clk) begin
             if (rst) request[g].valid <= 1'b0;
             else     request[g].valid <= selected.valid;
             {request[g].drain, request[g].clear, request[g].bank, request[g].address, request[g].q}

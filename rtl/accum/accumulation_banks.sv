@@ -48,6 +48,13 @@ module accumulation_banks #(
 
     localparam int GROUPS = 24;
 
+    // Register the core reset near its loads
+    // The groups lie with their EBRs across the die, so each group takes its own copy, released
+    // on the same edge as the copy of the arbiter, queues and clear engine.
+    logic reset;
+
+    (* keep *) always_ff @(posedge clk) reset <= rst;
+
     // Lane queues
     accum_pkg::entry_t [LANES-1:0] head;
     accum_pkg::entry_t [LANES-1:0] second;
@@ -59,7 +66,7 @@ module accumulation_banks #(
     for (genvar l = 0; l < LANES; l++) begin : queues
         accum_queue queue (
             .clk(clk),
-            .rst(rst),
+            .rst(reset),
             .flush(lane_flush),
             .flush_epoch(running_epoch),
             .rq_valid(rq_valid[l]),
@@ -92,7 +99,7 @@ module accumulation_banks #(
 
     accum_arbiter #(.LANES(LANES), .GROUPS(GROUPS)) arbiter (
         .clk(clk),
-        .rst(rst),
+        .rst(reset),
         .head(head),
         .head_valid(head_valid),
         .second(second),
@@ -134,9 +141,9 @@ module accumulation_banks #(
     logic       clear_write;
     logic [9:0] clear_address;
 
-    accum_clear #(.QUIET_CYCLES(8), .LANDING_CYCLES(TRANSPORT_STAGES + 4)) clear (
+    accum_clear #(.QUIET_CYCLES(8), .LANDING_CYCLES(TRANSPORT_STAGES + 5)) clear (
         .clk(clk),
-        .rst(rst),
+        .rst(reset),
         .abort_valid(abort_valid),
         .abort_epoch(abort_epoch),
         .abort_touched(abort_touched),
@@ -163,7 +170,7 @@ module accumulation_banks #(
 
     accum_crossbar #(.LANES(LANES), .GROUPS(GROUPS)) crossbar (
         .clk(clk),
-        .rst(rst),
+        .rst(reset),
         .lane_select(lane_select),
         .lane_payload(lane_payload),
         .drain_select(drain_select),
@@ -190,8 +197,8 @@ module accumulation_banks #(
             always_ff @(posedge clk) begin
                 chain[0] <= selected[g];
                 for (int s = 1; s < TRANSPORT_STAGES - 1; s++) chain[s] <= chain[s-1];
-                chain_valid[0] <= !rst && selected[g].valid;
-                for (int s = 1; s < TRANSPORT_STAGES - 1; s++) chain_valid[s] <= !rst && chain_valid[s-1];
+                chain_valid[0] <= !reset && selected[g].valid;
+                for (int s = 1; s < TRANSPORT_STAGES - 1; s++) chain_valid[s] <= !reset && chain_valid[s-1];
             end
 
             always_comb begin
@@ -200,9 +207,13 @@ module accumulation_banks #(
             end
         end
 
+        logic group_reset;
+
+        (* keep *) always_ff @(posedge clk) group_reset <= rst;
+
         accum_group group (
             .clk(clk),
-            .rst(rst),
+            .rst(group_reset),
             .request(arrival),
             .return_valid(return_valid[g]),
             .return_value(return_value[g])
@@ -213,7 +224,7 @@ module accumulation_banks #(
     // Group g holds column g div 2, and the drain reads from a multiple of four, so pixel
     // (g div 2) mod 4 of the read comes from group g. Groups that return nothing give zero.
     always_ff @(posedge clk) begin
-        if (rst) dr_data_valid <= 1'b0;
+        if (reset) dr_data_valid <= 1'b0;
         else     dr_data_valid <= |return_valid;
         for (int i = 0; i < 4; i++) begin
             logic [17:0] value;
@@ -226,9 +237,9 @@ module accumulation_banks #(
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-        if (!rst && |return_valid && $countones(return_valid) != 4)
+        if (!reset && |return_valid && $countones(return_valid) != 4)
             $error("%m: drain read returned %0d pixels instead of four", $countones(return_valid));
-        if (!rst && lane_flush && pause && !bank_clear_done)
+        if (!reset && lane_flush && pause && !bank_clear_done)
             $error("%m: lane_flush during the bank clear after reset");
     end
 `endif

@@ -72,10 +72,16 @@ module lane
   logic        geometry_error;
   logic        strip_epoch;
 
+  // Register the core reset near the lane
+  // The lanes and the accumulation banks leave reset one edge after the other core units.
+  logic reset;
+
+  (* keep *) always_ff @(posedge clk) reset <= rst;
+
   // Gate the handshakes while in reset
-  assign lw_space_left  = space_left && !rst;
-  assign lw_space_right = space_right && !rst;
-  assign sc_ready       = ready && !rst;
+  assign lw_space_left  = space_left && !reset;
+  assign lw_space_right = space_right && !reset;
+  assign sc_ready       = ready && !reset;
 
   assign accept      = sc_valid && sc_ready;
   assign setup_start = command_full && setup_idle;
@@ -84,7 +90,7 @@ module lane
   // Strips take lines in order, so the slots are claimed when the command
   // is accepted and freed when the strip's last request is sent.
   always_ff @(posedge clk) begin
-    if (rst || lane_flush) begin
+    if (reset || lane_flush) begin
       command_full <= 1'b0;
       claim_left   <= '0;
       claim_right  <= '0;
@@ -121,7 +127,7 @@ module lane
   assign next_used_right = slots_used_right + 2'(line_start[1]) - 2'(strip_done);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset) begin
       slots_used_left  <= '0;
       slots_used_right <= '0;
       space_left       <= 1'b0;
@@ -153,7 +159,7 @@ module lane
 
   lane_line_store u_line_store (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (reset),
     .flush        (lane_flush),
     .lw_valid     (lw_valid),
     .lw_side      (lw_side),
@@ -186,7 +192,7 @@ module lane
 
   lane_setup u_setup (
     .clk                (clk),
-    .rst                (rst),
+    .rst                (reset),
     .flush              (lane_flush),
     .start              (setup_start),
     .idle               (setup_idle),
@@ -239,7 +245,7 @@ module lane
 
   lane_walk u_walk (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (reset),
     .flush             (lane_flush),
     .start_valid       (result_valid),
     .start_take        (result_take),
@@ -287,7 +293,7 @@ module lane
 
   lane_pixel u_pixel (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (reset),
     .flush        (lane_flush),
     .issue_pixel  (issue_pixel),
     .issue_end    (issue_end),
@@ -318,7 +324,7 @@ module lane
   // Requests to the accumulation banks
   lane_output u_output (
     .clk        (clk),
-    .rst        (rst),
+    .rst        (reset),
     .flush      (lane_flush),
     .issue      (issue_pixel || issue_end),
     .full       (full),

@@ -30,6 +30,7 @@ Outside CI:
 | make model | the two Murphi models with their planted faults (needs Debian's rumur) |
 | make full | full-size cases, the Icarus four-state run, line coverage, place and route on seeds 1 to 4, bitstream |
 | make pnr SEED=n | one place-and-route run; make timing and make placement read it |
+| make accum-timing | the accumulation banks alone, out of context at 120 MHz (ACCUM_SEED=n) |
 
 Build products go to `build/`, keyed on the content of their inputs. Make `build` a link to a folder under `/var/cache` to keep results between sessions.
 
@@ -45,21 +46,22 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Frame in memory within 1 ms of the set's last line | met in the cases run | at most 220.4 µs | 42d7c9a, runs/2026-12-20-full-size-cases |
 | Full rate drops no line | met in the cases run | no line sent while link_fc_p was low, except during a core reset that the case expects | runs/2026-12-20-full-size-cases |
 | Reference model unit tests | met | 91 passed | 99350fa, `make model-test` |
-| Protocol models | met | both pass, six planted faults caught | runs/protocol-models.rst |
+| Protocol models | met | both pass, seven planted faults caught | runs/protocol-models.rst; group model with the RG and LT stages: working tree on 9b6eae7, runs/2026-12-20-bank-output-register |
 | Planted bugs | met | 5 live rows caught, 2 rows listed as equivalent | c514c1b, `make planted` in CI |
 | Pin plan and LPF | met | 158 of the 205 user pins (148 ports, 10 of them differential pairs), every port with its ball and I/O standard | c514c1b, `make pincheck` in CI |
 | Synthesis and packing of the whole design | met | 29,601 LUT4 and 37,198 flip-flops after synthesis, 43,489 logic cells (51%), 152 EBR (73%), 53 multipliers after packing | c514c1b, `make synth pack` in CI |
 | core_clk at 90 MHz, routed | met on the committed seed and one other | 91.54, 87.15, 90.50 and 82.95 MHz on seeds 1 to 4; the seed verdict is committed seed met, 1 of 3 others met (80.57 to 86.51 MHz before the reset fix) | 5573f02, runs/2026-12-20-after-reset-fix; 99350fa, runs/2026-12-20-four-seeds |
+| core_clk at 90 MHz, routed, with the EBR output register and local core resets | met on seed 1; seeds 2 to 4 not run | 93.94 MHz on seed 1 | working tree on 9b6eae7, runs/2026-12-20-bank-output-register |
 | Every other clock, routed, hold | met on every seed run | sdram_clk at least 151.2, link_clk 123.2, usb_clk 140.3, pixel_clk 195.8 MHz; no hold violation printed | 99350fa and 5573f02, runs/2026-12-20-four-seeds and runs/2026-12-20-after-reset-fix |
 | Bitstream packs | met | ecppack on seed 1 of 5573f02 | runs/2026-12-20-after-reset-fix |
 | Clock crossings within one period of the faster clock, routed | met | at most 2.82 ns on every seed run | 99350fa and 5573f02 |
-| Unit timing out of context at a third above the clock | met for the lane, sequencer and SDRAM controller; not met for the accumulation banks (107.9 MHz) and the link out of context (117.8 MHz) | | runs/2026-12-20-unit-timing |
+| Unit timing out of context at a third above the clock | met for the lane, sequencer, SDRAM controller and accumulation banks; not met for the link out of context (117.8 MHz) | accumulation banks 125.93 MHz on seed 1 with the EBR output register (102.74 before) | working tree on 9b6eae7, runs/2026-12-20-bank-output-register; runs/2026-12-20-unit-timing |
 
 ## Known issues
 
 | Item | Kind | Reason |
 |---|---|---|
-| core_clk margin | weak | core_clk is met on seeds 1 and 3 (91.54 and 90.50 MHz) and missed on seeds 2 and 4 (87.15 and 82.95 MHz) in runs/2026-12-20-after-reset-fix. Three fixes were made at their causes: the arbiter rework, the drain handshake taken from registered state, and the reset gating of the lane outputs removed. The remaining paths are mostly routing: core reset copies that cross the die, the sequencer's header decode into the PA path, and the read-modify-write loop of a bank group, whose EBR clock-to-output time is 4.26 ns. The PA path now decodes registered copies of the header fields, which has not been placed and routed yet. |
+| core_clk margin | weak | core_clk is met on seeds 1 and 3 (91.54 and 90.50 MHz) and missed on seeds 2 and 4 (87.15 and 82.95 MHz) in runs/2026-12-20-after-reset-fix. Three fixes were made at their causes: the arbiter rework, the drain handshake taken from registered state, and the reset gating of the lane outputs removed. The bank groups now read through the EBR output register, and the lanes and banks register their core reset near their loads. Seed 1 then meets core_clk at 93.94 MHz (runs/2026-12-20-bank-output-register), and the worst path is the sequencer's combinational line_ready into the line FIFO read enable (8.41 ns of its 10.65 ns are routing). Seeds 2 to 4 were not run on that tree. |
 | Video unit | not built | vid_de, syncs and RGB are held idle and vid_clk runs; the pixel domain holds only the publish notices and the slot it would show (rtl/video/video_notice.sv). |
 | PA overlay converter | not built | raw PA frames are stored and published; no overlay is made. |
 | Host DMA | not built | register access works; a DMA read request is consumed and counted as unsupported (global register 0x0010). |
@@ -74,10 +76,12 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Request into a stripe being drained | open | the arbiter reports a request only into a stripe that the drain has passed. A request into a released stripe that the drain is still reading, which only a wrong R[s] can cause, changes the frame without an abort. |
 | Table write at a set's end | noted | a write aborts the set in progress until its last strip has fetched its rays, and later writes leave the set on its own tables. table_write_last_line relies on the write arriving after that fetch, which holds only while the line FIFO has no backlog. |
 | pileup_group | weaker than the worst case | the case piles lanes by geometry at a short pitch; the specification's worst case (angles within 0.18 degrees, six lanes on two bank columns) is not yet a case. |
-| Unit sizes against the plan | noted | sequencer and PA raw path 5,137 LUTs against 2,200 (the specification's "Sequencer size" splits them by module; the tables are already in EBR), accumulation banks 9,728 LUT4 against 7,500, link 4,444 against 3,000; lanes use 4 EBRs each against 2 (the specification shows why) and 8 multipliers against 12. |
+| Unit sizes against the plan | noted | sequencer and PA raw path 5,137 LUTs against 2,200, accumulation banks 10,604 LUT4 against 7,500 (9,728 before the EBR output register, whose bank masks are made in fabric), link 4,444 against 3,000; lanes use 4 EBRs each against 2 (the specification shows why) and 8 multipliers against 12. |
 | Link delay tracking | open | each lane's input delay is trained once and not tracked afterwards; a lane retrains only after it loses alignment. When an eye window is cut off at tap 0 or 127 the parking point is off-centre, with about 0.33 UI of margin at worst. |
 | SDRAM controller efficiency | noted | there is no bank look-ahead, so every row miss costs 7 idle cycles, and one port is granted at most once every 4 cycles, so commands of 1 to 3 words run slowly. The drain's 8-word bursts measured 85.6% alone in the controller's own bench. |
 | Raw PA publish | open | the raw path announces a good frame 64 cycles after its good header enters the port FIFO instead of waiting for port_idle, as the drain does; only the overlay converter, not built yet, would read that notice. |
 | Group conflict argument | open | the specification's "Group conflicts" assumes that consecutive requests of one lane alternate z parity, which fails where the walk skips a row with no valid pixel; this affects the rate only, not the sums. |
+| Bank group forwarding in the top-level cases | unreached | no CI case sends two requests for one address within three cycles, so WR, RT and LT supply no operand there (counted with `+forward_counts`); `make group-test` covers them at the group, and the Murphi model covers the protocol. |
+| Group model run time | weak | the group model with the RG and LT stages takes 206 s of the 300 s limit of `make model`. |
 | Planted bugs P002 and P003 | equivalent | P002 writes pad words only into a slot already marked bad; P003 changes a lint-only sink. Both stay listed, and two more rows were drawn. |
 
