@@ -34,34 +34,6 @@ $(NETLIST): | $(EBR_DECLARATION)
 		|| { grep -E ": error:" $(SYNTH_DIR).partial/yosys.log; exit 1; }
 	mv $(SYNTH_DIR).partial $(SYNTH_DIR)
 
-# Clock sources: nextpnr does not report hold on a path between two clocks
-# when one is derived through logic, so no clock may come from logic
-HOLD_PROBE := tests/cases/flow/hold_probe.v
-
-clockcheck: $(NETLIST)
-	$(PYTHON) scripts/check_clocks.py --self-test $(HOLD_PROBE)
-	$(PYTHON) scripts/check_clocks.py --netlist $(NETLIST) --top $(TOP)
-
-# Place and route the hold probe, whose path fails hold by about 4 ns, to see what nextpnr reports
-hold-probe:
-	@rm -rf $(FLOW)/hold-probe && mkdir -p $(FLOW)/hold-probe
-	yosys -q -p "read_verilog $(HOLD_PROBE); synth_ecp5 -top hold_probe -json $(FLOW)/hold-probe/hold_probe.json"
-	nextpnr-ecp5 $(DEVICE) --json $(FLOW)/hold-probe/hold_probe.json --lpf tests/cases/flow/hold_probe.lpf \
-		--lpf-allow-unconstrained --report $(FLOW)/hold-probe/report.json -l $(FLOW)/hold-probe/nextpnr.log > /dev/null 2>&1
-	@grep -E "clk-to-clk|clk-skew|Hold/min" $(FLOW)/hold-probe/nextpnr.log || true
-
-# Resources per unit, from a synthesis that keeps the hierarchy. Units are not
-# optimized across their boundaries here, so the total is above the flat netlist's.
-UNITS_DIR := $(FLOW)/units-$(SYNTH_KEY)
-
-units: $(UNITS_DIR)/stat.txt
-	$(PYTHON) scripts/unit_resources.py $(UNITS_DIR)/stat.txt --top $(TOP)
-
-$(UNITS_DIR)/stat.txt:
-	rm -rf $(UNITS_DIR).partial && mkdir -p $(UNITS_DIR).partial
-	yosys -q -l $(UNITS_DIR).partial/yosys.log -p "$(subst read_slang,read_slang --keep-hierarchy,$(SYNTH_SCRIPT)) -noflatten; tee -q -o $(UNITS_DIR).partial/stat.txt stat"
-	mv $(UNITS_DIR).partial $(UNITS_DIR)
-
 # Packing
 NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1)
 PACK_OPTIONS := $(DEVICE) --lpf $(LPF) --pack-only
@@ -127,3 +99,31 @@ pinplan:
 pincheck:
 	$(PYTHON) scripts/pinplan.py --check
 	$(PYTHON) scripts/pinplan.py --self-test
+
+# Clock sources: nextpnr does not report hold on a path between two clocks
+# when one is derived through logic, so no clock may come from logic
+HOLD_PROBE := tests/cases/flow/hold_probe.v
+
+clockcheck: $(NETLIST)
+	$(PYTHON) scripts/check_clocks.py --self-test $(HOLD_PROBE)
+	$(PYTHON) scripts/check_clocks.py --netlist $(NETLIST) --top $(TOP)
+
+# Place and route the hold probe, whose path fails hold by about 4 ns, to see what nextpnr reports
+hold-probe:
+	@rm -rf $(FLOW)/hold-probe && mkdir -p $(FLOW)/hold-probe
+	yosys -q -p "read_verilog $(HOLD_PROBE); synth_ecp5 -top hold_probe -json $(FLOW)/hold-probe/hold_probe.json"
+	nextpnr-ecp5 $(DEVICE) --json $(FLOW)/hold-probe/hold_probe.json --lpf tests/cases/flow/hold_probe.lpf \
+		--lpf-allow-unconstrained --report $(FLOW)/hold-probe/report.json -l $(FLOW)/hold-probe/nextpnr.log > /dev/null 2>&1
+	@grep -E "clk-to-clk|clk-skew|Hold/min" $(FLOW)/hold-probe/nextpnr.log || true
+
+# Resources per unit, from a synthesis that keeps the hierarchy. Units are not
+# optimized across their boundaries here, so the total is above the flat netlist's.
+UNITS_DIR := $(FLOW)/units-$(SYNTH_KEY)
+
+units: $(UNITS_DIR)/stat.txt
+	$(PYTHON) scripts/unit_resources.py $(UNITS_DIR)/stat.txt --top $(TOP)
+
+$(UNITS_DIR)/stat.txt: | $(EBR_DECLARATION)
+	rm -rf $(UNITS_DIR).partial && mkdir -p $(UNITS_DIR).partial
+	yosys -q -l $(UNITS_DIR).partial/yosys.log -p "$(subst read_slang,read_slang --keep-hierarchy,$(SYNTH_SCRIPT)) -noflatten; tee -q -o $(UNITS_DIR).partial/stat.txt stat"
+	mv $(UNITS_DIR).partial $(UNITS_DIR)
