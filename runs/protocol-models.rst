@@ -68,7 +68,7 @@ set_protocol with MURPHI_TIME_LIMIT=3           FAIL, time-out after 3 s
 Set protocol on the RTL's rules
 -------------------------------
 
-The set protocol model was then changed to follow the RTL in three places and run again with ``make model`` on the working tree on top of 9b6eae7, with the same rumur, gcc and options. The next set after an abort now takes the aborted epoch. The drain hands an abort to the banks at once, and the banks clear each dirty stripe as soon as the older set's drain has passed it, with ``clear_done`` once none is left. The pending flag of the aborted epoch is cleared when the drain takes the abort, as the arbiter does. A lane geometry error may now also come after the set's last line. It aborts that set, and the younger set with it when the error belongs to the older one, and the older set's strips are awaited before the flush.
+The set protocol model was then changed to follow the RTL in three places and run again with ``make model`` on the working tree on top of 9b6eae7 (committed as a4177a2), with the same rumur, gcc and options. The next set after an abort now takes the aborted epoch. The drain hands an abort to the banks at once, and the banks clear each dirty stripe as soon as the older set's drain has passed it, with ``clear_done`` once none is left. The pending flag of the aborted epoch is cleared when the drain takes the abort, as the arbiter does. A lane geometry error may now also come after the set's last line. It aborts that set, and the younger set with it when the error belongs to the older one, and the older set's strips are awaited before the flush.
 
 =============================== ========================================== ============ ======
 Run                             Result                                     States       Time

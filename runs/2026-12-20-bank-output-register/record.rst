@@ -1,7 +1,7 @@
 Bank output register and local core resets
 ==========================================
 
-The runs below were made on the working tree on top of 9b6eae7 with nextpnr-ecp5 0.11.1 (``--placer static``) and Yosys 0.69. They cover two changes. Each bank group now reads its EBRs through the DP16KD output register, which adds the RG stage and a third forwarding source (LT) to the group pipeline. The lanes and the accumulation banks now register their copy of the core reset once more near their loads, one flop in each lane, one for the bank control and one in each of the 24 groups.
+The runs below were made on the working tree on top of 9b6eae7, whose changes were committed as 7290781, with nextpnr-ecp5 0.11.1 (``--placer static``) and Yosys 0.69. They cover two changes. Each bank group now reads its EBRs through the DP16KD output register, which adds the RG stage and a third forwarding source (LT) to the group pipeline. The lanes and the accumulation banks now register their copy of the core reset once more near their loads, one flop in each lane, one for the bank control and one in each of the 24 groups.
 
 Group protocol model
 --------------------

@@ -1,7 +1,7 @@
 Late set errors and table writes
 ================================
 
-The runs below were made on the working tree on top of 9b6eae7 and, for the figures marked before, on 9b6eae7 itself with the same two case files and the same reference model. Every case ran in the Verilator testbench with ``tb/run_cases.py --seed 1``.
+The runs below were made on the working tree on top of 9b6eae7, whose changes were committed as a4177a2, and, for the figures marked before, on 9b6eae7 itself with the same two case files and the same reference model. Every case ran in the Verilator testbench with ``tb/run_cases.py --seed 1``.
 
 Cause and fix
 -------------

@@ -1,7 +1,7 @@
 Overlay converter, unit runs
 ============================
 
-The overlay converter was checked alone on the working tree before its first commit. ``make unit-convert`` compares it with the reference model, and ``make convert-timing`` synthesizes it with Yosys (``synth_ecp5``) and places and routes it with nextpnr-ecp5 0.11.1 out of context (``--85k --package CABGA381 --speed 8 --out-of-context``, two threads) against core_clk at 120 MHz, a third above its target. The whole design was then synthesized and packed with ``make synth pack`` and run through ``make sim-ci``.
+The overlay converter was checked alone on the working tree before its first commit, bf38e56. ``make unit-convert`` compares it with the reference model, and ``make convert-timing`` synthesizes it with Yosys (``synth_ecp5``) and places and routes it with nextpnr-ecp5 0.11.1 out of context (``--85k --package CABGA381 --speed 8 --out-of-context``, two threads) against core_clk at 120 MHz, a third above its target. The whole design was then synthesized and packed with ``make synth pack`` and run through ``make sim-ci``.
 
 Timing and size
 ---------------

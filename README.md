@@ -46,16 +46,16 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Frame in memory within 1 ms of the set's last line | met in the cases run | at most 220.4 µs | 42d7c9a, runs/2026-12-20-full-size-cases |
 | Full rate drops no line | met in the cases run | no line sent while link_fc_p was low, except during a core reset that the case expects | runs/2026-12-20-full-size-cases |
 | Reference model unit tests | met | 91 passed | 99350fa, `make model-test` |
-| Protocol models | met | both pass, seven planted faults caught | runs/protocol-models.rst; group model with the RG and LT stages: working tree on 9b6eae7, runs/2026-12-20-bank-output-register |
+| Protocol models | met | both pass, seven planted faults caught | runs/protocol-models.rst; group model with the RG and LT stages: 7290781, runs/2026-12-20-bank-output-register |
 | Planted bugs | met | 5 live rows caught, 2 rows listed as equivalent | c514c1b, `make planted` in CI |
 | Pin plan and LPF | met | 158 of the 205 user pins (148 ports, 10 of them differential pairs), every port with its ball and I/O standard | c514c1b, `make pincheck` in CI |
 | Synthesis and packing of the whole design | met | 29,601 LUT4 and 37,198 flip-flops after synthesis, 43,489 logic cells (51%), 152 EBR (73%), 53 multipliers after packing | c514c1b, `make synth pack` in CI |
 | core_clk at 90 MHz, routed | met on the committed seed and one other | 91.54, 87.15, 90.50 and 82.95 MHz on seeds 1 to 4; the seed verdict is committed seed met, 1 of 3 others met (80.57 to 86.51 MHz before the reset fix) | 5573f02, runs/2026-12-20-after-reset-fix; 99350fa, runs/2026-12-20-four-seeds |
-| core_clk at 90 MHz, routed, with the EBR output register and local core resets | met on seed 1; seeds 2 to 4 not run | 93.94 MHz on seed 1 | working tree on 9b6eae7, runs/2026-12-20-bank-output-register |
+| core_clk at 90 MHz, routed, with the EBR output register and local core resets | met on seed 1; seeds 2 to 4 not run | 93.94 MHz on seed 1 | 7290781, runs/2026-12-20-bank-output-register |
 | Every other clock, routed, hold | met on every seed run | sdram_clk at least 151.2, link_clk 123.2, usb_clk 140.3, pixel_clk 195.8 MHz; no hold violation printed | 99350fa and 5573f02, runs/2026-12-20-four-seeds and runs/2026-12-20-after-reset-fix |
 | Bitstream packs | met | ecppack on seed 1 of 5573f02 | runs/2026-12-20-after-reset-fix |
 | Clock crossings within one period of the faster clock, routed | met | at most 2.82 ns on every seed run | 99350fa and 5573f02 |
-| Unit timing out of context at a third above the clock | met for the lane, sequencer, SDRAM controller and accumulation banks; not met for the link out of context (117.8 MHz) | accumulation banks 125.93 MHz on seed 1 with the EBR output register (102.74 before) | working tree on 9b6eae7, runs/2026-12-20-bank-output-register; runs/2026-12-20-unit-timing |
+| Unit timing out of context at a third above the clock | met for the lane, sequencer, SDRAM controller and accumulation banks; not met for the link out of context (117.8 MHz) | accumulation banks 125.93 MHz on seed 1 with the EBR output register (102.74 before) | 7290781, runs/2026-12-20-bank-output-register; runs/2026-12-20-unit-timing |
 
 ## Known issues
 
