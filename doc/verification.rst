@@ -22,6 +22,7 @@ S ns(dec)                                   stop the forwarded clock and data fo
 D addr words count(dec) file                count DMA reads of words words from byte address addr, queued at once, each word compared with the reference file
 Y                                           wait until every host request has been answered
 Q domain ns(dec)                            force the reset of the sdram or usb domain in the reset controller for that long, and go on once the domain is in reset
+Z domain                                    reset one domain (link, core, sdram, pixel or usb) while lines keep coming, with accesses in the first cycle after the reset (see "Resets of one domain")
 =========================================== ==========================================================
 
 Expected-results file (expect.txt):
@@ -74,6 +75,7 @@ Step                                           Stimulus
 ``{"error": "crc"}`` or ``"code"``             the next line is sent with that error
 ``{"stop_us": t}``                             stop the forwarded clock, then wait 20 µs
 ``{"reset": d}``                               software reset of domain d (link, core, sdram, pixel), then wait 20 µs
+``{"reset": d, "access": "first-cycle"}``      reset of domain d (link, core, sdram, pixel, usb) in mid-traffic, with no wait, as the command Z
 ``{"wait_us": t}``                             idle on the link
 ``{"load": {"slot": c, "configuration": n}}``  load and commit, wait 20 µs, read the status back
 ``{"repeat": n, "steps": [...]}``              repeat the inner steps
@@ -92,6 +94,8 @@ The expected results follow these rules. A set is published only if all its N·U
 A load of a configuration aborts the set in progress that names it. A set whose last line was sent before the load keeps the tables it started with, which assumes that the line FIFO holds no backlog when the load arrives.
 
 With a ``release`` entry below the computed R[s], a strip with u > R[s] can send requests into stripe s after its release. The set is then never published if such a strip's line starts after the drain must have passed the stripe, that is, later than the stripe's release plus 110 µs for every stripe up to s (and after the previous set's publish window). The stripe's release is taken as the end of the line that completes the strips up to R[s], plus 15.3 µs, or the set's first line when R[s] is 0. The set is unaffected if the strip is complete before the drain can reach the stripe, at 2,560 core cycles per stripe after the earliest release. The generator refuses any other timing, because the request may then meet the drain's reads and the frame is not fixed. It also refuses a set that starts within 15.3 µs of the end of the line whose strip causes such an abort, because that set is aborted with the older one only if it has started before the error arrives.
+
+A first-cycle reset of the link domain loses the set and PA frame in progress, as a link loss does, and one of the core or SDRAM domain counts as a software reset of that domain. The generator refuses a set that starts less than 50 µs after a first-cycle link reset or less than 20 µs after a first-cycle core reset, because training or the bank clear can still drop its first line. A reset of the pixel or usb domain changes no expected result.
 
 Overlays
 ^^^^^^^^
@@ -138,13 +142,31 @@ speckle_convex +drop_valid=1           the configuration loses its valid status 
 ====================================== ==================================================================================
 
 The testbench does not cover a pixel-domain reset or the converter on the real table port and SDRAM controller. The top-level cases under "Overlays" run those.
-=======
 Bank group forwarding
 ---------------------
 
 The short cases never exercise the forwarding of a bank group. Each pixel takes its contributions from strips that start at least one line apart and walk at the same speed, so two requests for one address never meet within three cycles. With the counters of ``accum_group`` (plusarg ``+forward_counts``), all eleven CI cases report zero operands from WR, RT and LT in all 24 groups.
 
 ``make group-test`` covers it instead with a testbench of one group (tb/accum_group_tb.sv). It replays the counterexamples of the group model ("Protocol models") at distances of one to four cycles, an update after a clear, and 200,000 cycles of random updates and drain reads on four addresses in two banks, and checks every drained value against its own running sums. It fails unless each of WR, RT and LT supplied at least one operand, and it ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed``.
+
+Resets of one domain
+--------------------
+
+Each domain has one case that resets it alone while lines arrive at the full line rate, with a PA frame inside the second set and host register reads during the reset. The step ``{"reset": d, "access": "first-cycle"}`` starts the reset, and the testbench places an access on each port behind the domain in the first cycle after it, as described in the testbench guide. The outcomes come from the table "Reset of one domain" of the specification and from "Where requests meet" in the interface document. The third set of every case must be published with no host action, and the case must end before its watchdog.
+
+================== ====== ===================================================================================================
+Case               Suite  Checked
+================== ====== ===================================================================================================
+first_cycle_link   ci     The next line starts at the pins with the first link_clk edge after the release and never reaches the sequencer. link_up and link_fc_p are low in that cycle, and link_fc_p is low through the reset. link_up rises within 50 µs, the link status reads link down during the reset, the set is never published and the PA frame is bad.
+first_cycle_core   ci     A register write that the bridge takes during the reset reaches the register bus once, after the reset, and reads back correctly after an identity read. No register access and no line_valid occur during the reset or in the first cycle after it. The line that ends with the release is taken whole or dropped, no line sent before it comes through, and every line leaves the line FIFO as 82 words. The set is never published and the PA frame header stays open.
+first_cycle_sdram  full   No port accepts a command or write word while its port_lost is high, and from the seventh client cycle of the reset every port has cmd_ready and wr_ready low and port_lost high. Every port_lost falls within 200 µs of the release, register reads during the reset are answered, and 0x0408 counts the reset once. A DMA read behind the reset returns its 16 words, zero only with the DMA error bit, or is refused in a build without DMA. The set is never published and the PA frame is bad.
+first_cycle_pixel  ci     vid_de, the syncs and vid_rgb are zero from the fifth pixel_clk edge of the reset, and port 0 is never ready while the pixel domain is in reset. Video holds the newest publish notice within 50 µs of the release and the notice of the next publish within 50 µs of it. Every set and the PA frame are published.
+first_cycle_usb    full   usb_rd_n, usb_wr_n and usb_oe_n are high from the fifth usb_clk edge of the reset, and no host word is taken during it. The first word taken after it is the queued read command, and the read is answered once. A DMA read queued during the reset returns its 16 words with ``+dma_built``, or else is refused and counted in 0x0014. The DMA read cut by the reset sends no further word, and every set and the PA frame are published.
+================== ====== ===================================================================================================
+
+Ports 0, 3, 4 and 5 of the SDRAM controller have no client in this build, so the SDRAM case checks only the port signals that the specification gives for them, and no command is placed on them. The drain and the PA raw path place their own commands on ports 1 and 2. Video and the host DMA are not built, so the pixel case sees no port 0 read and the usb case sees its DMA read refused. Run these two cases with ``+video_built`` and ``+dma_built`` once the units are present.
+
+first_cycle_sdram and first_cycle_usb fail in this build and are therefore in the full suite. The SDRAM controller has no register 0x0408, which reads zero after the reset instead of one. The global registers count refused DMA requests in bits 15:0 of 0x0010 and return the register bus time-out count at 0x0014, while the interface document gives 0x0010 as the DMA status and 0x0014 as the refused count, so 0x0014 reads zero after the refused DMA read. Every other check of the two cases passed in the same runs (``make sim-full SIM_FULL_CASES="first_cycle_sdram first_cycle_usb"``, seed 1, on 966ace2 with these cases added).
 
 Fixed-point error
 -----------------

@@ -57,6 +57,7 @@ module link_model #(
   int lines_sent;
   int lines_sent_while_held;
   bit first_line_queued;
+  realtime last_line_start;
 
   function automatic real unit_interval(realtime now);
     real ppm;
@@ -149,6 +150,7 @@ module link_model #(
       end
       if (column[71:64] == 8'hFF && column[7:0] == K27_7) begin
         lines_sent++;
+        last_line_start = next_start;
         if (link_fc_p !== 1'b1) begin
           lines_sent_while_held++;
           if (lines_sent_while_held <= 5)

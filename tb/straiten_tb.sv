@@ -1,6 +1,226 @@
 // Top-level testbench
 `timescale 1ps/1ps
 
+// Domain reset probe
+module reset_probe #(
+  parameter int SDRAM_SYNC_CYCLES = 6,
+  parameter int OUTPUT_SETTLE_CYCLES = 4
+) (
+  input wire        link_clk,
+  input wire        link_reset,
+  input wire        core_clk,
+  input wire        core_reset,
+  input wire        sdram_clk,
+  input wire        sdram_reset,
+  input wire        pixel_clk,
+  input wire        pixel_reset,
+  input wire        usb_clk,
+  input wire        usb_reset,
+
+  input wire        link_up,
+  input wire        link_fc_p,
+  input wire        line_valid,
+  input wire        line_ready,
+  input wire        line_first,
+  input wire        line_last,
+  input wire [63:0] line_data,
+
+  input wire        host_valid,
+  input wire        host_write,
+  input wire [15:0] host_addr,
+  input wire        host_ready,
+
+  input wire [5:0]  port_clk,
+  input wire [5:0]  port_reset,
+  input wire [5:0]  cmd_valid,
+  input wire [5:0]  cmd_ready,
+  input wire [5:0]  wr_valid,
+  input wire [5:0]  wr_ready,
+  input wire [5:0]  port_lost,
+
+  input wire [8:0]  cine_notice_slot,
+  input wire [31:0] cine_notice_sequence,
+  input wire [8:0]  video_held_slot,
+  input wire [31:0] video_held_sequence,
+
+  input wire        vid_de,
+  input wire        vid_hsync,
+  input wire        vid_vsync,
+  input wire [23:0] vid_rgb,
+
+  input wire        usb_rd_n,
+  input wire        usb_wr_n,
+  input wire        usb_oe_n
+);
+  import tb_pkg::*;
+
+  localparam int LINE_WORDS = 82;
+  localparam int REPORT_LIMIT = 5;
+
+  bit checking;
+  int reports;
+
+  function automatic void fault(string message);
+    if (reports < REPORT_LIMIT) report_error($realtime, "reset", message);
+    reports++;
+  endfunction
+
+  // Level of one domain's reset
+  function automatic bit in_reset(string domain);
+    if (domain == "link") return link_reset === 1'b1;
+    if (domain == "core") return core_reset === 1'b1;
+    if (domain == "sdram") return sdram_reset === 1'b1;
+    if (domain == "pixel") return pixel_reset === 1'b1;
+    return usb_reset === 1'b1;
+  endfunction
+
+  // Wait for a domain's reset to assert, at most limit_ns
+  task automatic wait_assert(string domain, int limit_ns, output bit seen);
+    realtime limit;
+    limit = $realtime + limit_ns * 1.0e3;
+    while (!in_reset(domain) && $realtime < limit) #(1.0e3);
+    seen = in_reset(domain);
+    if (!seen) fault($sformatf("%s reset did not assert within %0d ns", domain, limit_ns));
+  endtask
+
+  // Return at the first rising edge of the domain's clock at which its reset is low
+  task automatic first_edge(string domain, output realtime at);
+    do begin
+      if (domain == "link") @(posedge link_clk);
+      else if (domain == "core") @(posedge core_clk);
+      else if (domain == "sdram") @(posedge sdram_clk);
+      else if (domain == "pixel") @(posedge pixel_clk);
+      else @(posedge usb_clk);
+    end while (in_reset(domain));
+    at = $realtime;
+  endtask
+
+  // Register bus: no access while the core domain is in reset, and count the writes to one address
+  localparam bit [15:0] COUNTED_ADDRESS = 16'h000C;
+  int counted_writes;
+
+  always @(posedge core_clk) begin
+    if (checking && core_reset === 1'b1 && host_valid === 1'b1)
+      fault($sformatf("register bus access to 0x%04h while the core domain is in reset", host_addr));
+    if (core_reset !== 1'b1 && host_valid === 1'b1 && host_ready === 1'b1 && host_write === 1'b1 &&
+        host_addr === COUNTED_ADDRESS)
+      counted_writes++;
+  end
+
+  // Line FIFO read side: whole lines of 82 words, nothing while the link or core domain is in reset.
+  // Either reset clears both sides of the FIFO, so it may cut a line that the sequencer is reading.
+  int line_words;
+  bit line_open;
+  int lines_read;
+  bit [15:0] first_tag;
+  bit first_tag_seen;
+
+  always @(posedge core_clk) begin
+    if (core_reset === 1'b1 || link_reset === 1'b1) begin
+      if (checking && line_valid === 1'b1) fault("line_valid high while the link or core domain is in reset");
+      line_open = 0;
+      line_words = 0;
+      first_tag_seen = 0;
+    end else if (checking && line_valid === 1'b1 && line_ready === 1'b1) begin
+      if (line_first === 1'b1) begin
+        if (line_open) fault($sformatf("line FIFO: new line after %0d words of the previous one", line_words));
+        line_open = 1;
+        line_words = 0;
+        if (!first_tag_seen) first_tag = line_data[63:48];
+        first_tag_seen = 1;
+      end else if (!line_open) begin
+        fault("line FIFO: word without a line start");
+      end
+      line_words++;
+      if (line_last === 1'b1) begin
+        if (line_words != LINE_WORDS)
+          fault($sformatf("line FIFO: line of %0d words, expected %0d", line_words, LINE_WORDS));
+        line_open = 0;
+        lines_read++;
+      end
+    end
+  end
+
+  // Link: link_fc_p low while the link domain is in reset, timed by core_clk because link_clk may stop
+  int link_reset_edges;
+
+  always @(posedge core_clk) begin
+    if (link_reset === 1'b1) link_reset_edges++;
+    else link_reset_edges = 0;
+    if (checking && link_reset_edges > OUTPUT_SETTLE_CYCLES && link_fc_p !== 1'b0)
+      fault("link_fc_p high while the link domain is in reset");
+  end
+
+  // SDRAM ports: refused while lost, and lost while the SDRAM domain is in reset
+  for (genvar p = 0; p < 6; p++) begin : port_check
+    int sdram_reset_edges;
+
+    always @(posedge port_clk[p]) begin
+      if (sdram_reset === 1'b1) sdram_reset_edges++;
+      else sdram_reset_edges = 0;
+      if (checking) begin
+        if (port_lost[p] === 1'b1 && ((cmd_valid[p] && cmd_ready[p]) || (wr_valid[p] && wr_ready[p])))
+          fault($sformatf("port %0d accepted a transfer while port_lost is high", p));
+        if (port_reset[p] === 1'b1 && (cmd_ready[p] === 1'b1 || wr_ready[p] === 1'b1))
+          fault($sformatf("port %0d ready while its client domain is in reset", p));
+        if (sdram_reset_edges > SDRAM_SYNC_CYCLES && (cmd_ready[p] !== 1'b0 || wr_ready[p] !== 1'b0 || port_lost[p] !== 1'b1))
+          fault($sformatf("port %0d: cmd_ready %b wr_ready %b port_lost %b while the SDRAM domain is in reset",
+                p, cmd_ready[p], wr_ready[p], port_lost[p]));
+      end
+    end
+  end
+
+  // Port state at the first client edge after a release, as a table row
+  function automatic string port_states();
+    string text;
+    text = "";
+    for (int p = 0; p < 6; p++)
+      text = {text, $sformatf(" port %0d valid %b ready %b lost %b;", p, cmd_valid[p] | wr_valid[p],
+              cmd_ready[p] | wr_ready[p], port_lost[p])};
+    return text;
+  endfunction
+
+  // Video outputs idle while the pixel domain is in reset, after the output registers have settled
+  int pixel_reset_edges;
+
+  always @(posedge pixel_clk) begin
+    if (pixel_reset === 1'b1) pixel_reset_edges++;
+    else pixel_reset_edges = 0;
+    if (checking && pixel_reset_edges > OUTPUT_SETTLE_CYCLES &&
+        (vid_de !== 1'b0 || vid_hsync !== 1'b0 || vid_vsync !== 1'b0 || vid_rgb !== 24'd0))
+      fault($sformatf("video not idle in a pixel reset: vid_de %b hsync %b vsync %b rgb %h", vid_de, vid_hsync,
+            vid_vsync, vid_rgb));
+  end
+
+  // USB strobes high while the usb domain is in reset
+  int usb_reset_edges;
+  longint usb_cycle;
+
+  always @(posedge usb_clk) begin
+    usb_cycle++;
+    if (usb_reset === 1'b1) usb_reset_edges++;
+    else usb_reset_edges = 0;
+    if (checking && usb_reset_edges > OUTPUT_SETTLE_CYCLES &&
+        (usb_rd_n !== 1'b1 || usb_wr_n !== 1'b1 || usb_oe_n !== 1'b1))
+      fault($sformatf("usb strobes in a usb reset: rd_n %b wr_n %b oe_n %b", usb_rd_n, usb_wr_n, usb_oe_n));
+  end
+
+  // Wait until video holds the newest notice, at most limit_us
+  task automatic wait_notice_held(int limit_us, string when);
+    realtime limit;
+    limit = $realtime + limit_us * 1.0e6;
+    while ((video_held_slot !== cine_notice_slot || video_held_sequence !== cine_notice_sequence) && $realtime < limit)
+      #(0.1e6);
+    if (video_held_slot !== cine_notice_slot || video_held_sequence !== cine_notice_sequence)
+      fault($sformatf("%s: video holds slot %0d sequence %0d, the newest notice is slot %0d sequence %0d",
+            when, video_held_slot, video_held_sequence, cine_notice_slot, cine_notice_sequence));
+    else
+      report_note($realtime, "reset", $sformatf("%s: video holds slot %0d sequence %0d", when, video_held_slot,
+                  video_held_sequence));
+  endtask
+
+endmodule
+
 module straiten_tb;
   import tb_pkg::*;
 
@@ -187,6 +407,54 @@ module straiten_tb;
     .vid_de    (vid_de)
   );
 
+  reset_probe probe (
+    .link_clk             (dut.link_clk),
+    .link_reset           (dut.link_reset),
+    .core_clk             (dut.core_clk),
+    .core_reset           (dut.core_reset[0]),
+    .sdram_clk            (dut.sdram_clock),
+    .sdram_reset          (dut.sdram_reset),
+    .pixel_clk            (dut.pixel_clk),
+    .pixel_reset          (dut.pixel_reset),
+    .usb_clk              (usb_clk),
+    .usb_reset            (dut.usb_reset),
+    .link_up              (dut.link_up),
+    .link_fc_p            (link_fc_p),
+    .line_valid           (dut.line_valid),
+    .line_ready           (dut.line_ready),
+    .line_first           (dut.line_first),
+    .line_last            (dut.line_last),
+    .line_data            (dut.line_data),
+    .host_valid           (dut.host_valid),
+    .host_write           (dut.host_write),
+    .host_addr            (dut.host_addr),
+    .host_ready           (dut.host_ready),
+    .port_clk             (dut.sdram.core.client_clk),
+    .port_reset           (dut.sdram.core.client_rst),
+    .cmd_valid            (dut.sdram.core.cmd_valid),
+    .cmd_ready            (dut.sdram.core.cmd_ready),
+    .wr_valid             (dut.sdram.core.wr_valid),
+    .wr_ready             (dut.sdram.core.wr_ready),
+    .port_lost            (dut.sdram.core.port_lost),
+    .cine_notice_slot     (dut.cine_notice_slot),
+    .cine_notice_sequence (dut.cine_notice_sequence),
+    .video_held_slot      (dut.video_held_slot),
+    .video_held_sequence  (dut.video_held_sequence),
+    .vid_de               (vid_de),
+    .vid_hsync            (vid_hsync),
+    .vid_vsync            (vid_vsync),
+    .vid_rgb              (vid_rgb),
+    .usb_rd_n             (usb_rd_n),
+    .usb_wr_n             (usb_wr_n),
+    .usb_oe_n             (usb_oe_n)
+  );
+
+  // Mid-traffic reset state
+  bit first_cycle_busy;
+  bit line_up_pending;
+  bit [15:0] lined_up_tag;
+  bit dma_built;
+
   // Case settings
   string case_name;
   string case_dir;
@@ -248,6 +516,7 @@ module straiten_tb;
         "T", "S": if ($sscanf(text, "%s %d", word, value) == 2) length += value * 1.0e3;
         "D": if ($sscanf(text, "D %h %h %d", value, words, count) == 3) length += 4.0 * words * count / 100.0e6 * 1.0e12;
         "W": length += 0.2e6;
+        "Z": length += 10.0e6;
         "R": length += 0.5e6;
         default: ;
       endcase
@@ -330,6 +599,7 @@ module straiten_tb;
             parse_error(line_number, text);
           end else begin
             link.wait_drained();
+            wait (!first_cycle_busy);
             if (address == 32'h0008)
               report_note($realtime, "stimulus", $sformatf("software reset 0x%0h", data));
             usb.register_write(address[15:0], data);
@@ -346,6 +616,7 @@ module straiten_tb;
             parse_error(line_number, text);
           end else begin
             link.wait_drained();
+            wait (!first_cycle_busy);
             usb.register_read(address[15:0], got, got_valid);
             if (got_valid && ((got ^ data) & mask) != 0)
               report_error($realtime, "stimulus", $sformatf("register 0x%04h read 0x%08h, expected 0x%08h under mask 0x%08h (stim.txt line %0d)",
@@ -367,6 +638,8 @@ module straiten_tb;
               report_note($realtime, "stimulus", $sformatf("%0d register writes and %0d reads done before the first line",
                           writes_before_lines, reads_before_lines));
             end
+            if (line_up_pending) lined_up_tag = tag;
+            line_up_pending = 0;
             link.send_line(line_type, configuration, set_number, index, tag, samples);
             lines_played++;
             if (lines_played % progress_step == 0 || lines_played == total_lines)
@@ -423,6 +696,15 @@ module straiten_tb;
             force_domain_reset(word, value);
         end
 
+        // Reset one domain in mid-traffic
+        "Z": begin
+          if ($sscanf(text, "Z %s", word) != 1 ||
+              !(word == "link" || word == "core" || word == "sdram" || word == "pixel" || word == "usb"))
+            parse_error(line_number, text);
+          else
+            reset_in_traffic(word);
+        end
+
         // Stop the forwarded clock
         "S": begin
           if ($sscanf(text, "S %d", value) != 1 || value < 0) parse_error(line_number, text);
@@ -434,9 +716,316 @@ module straiten_tb;
     end
     $fclose(fd);
     link.wait_drained();
+    wait (!first_cycle_busy);
     measure_window = 0;
     report_note($realtime, "stimulus", $sformatf("stimulus done: %0d commands, %0d lines, %0d register writes, %0d reads",
                 commands_played, lines_played, usb.register_writes, usb.register_reads));
+  endtask
+
+  // Mid-traffic domain resets with accesses in the first cycle after them
+  localparam int SOFTWARE_RESET_CYCLES = 64;
+  localparam int ASSERT_LIMIT_NS = 10000;
+  localparam bit [31:0] IDENTITY = 32'h5354_5231;
+  localparam bit [31:0] LED_OVERRIDE = 32'h0000_0105;
+  localparam int PATTERN_WORD = 480 * CINE_SLOT_BYTES / 4;
+  localparam int PATTERN_WORDS = 256;
+  localparam int DMA_WORDS = 16;
+  localparam int PORT_RELEASE_LIMIT_US = 200;
+  localparam int TRAINING_LIMIT_US = 50;
+  localparam int NOTICE_LIMIT_US = 50;
+  localparam int NEXT_PUBLISH_LIMIT_US = 3000;
+
+
+  // Fill a slot that the ring never reaches with a pattern for the DMA reads
+  function automatic bit [31:0] pattern(int index);
+    return {8'hA5, 24'(index * 32'h010101)};
+  endfunction
+
+  initial begin
+    dma_built = $test$plusargs("dma_built");
+    for (int i = 0; i < PATTERN_WORDS; i++) sdram.memory[PATTERN_WORD + i] = pattern(i);
+  end
+
+  // Read a register and compare it under a mask
+  task automatic check_read(bit [15:0] address, bit [31:0] expected, bit [31:0] mask, string when);
+    bit [31:0] got;
+    bit valid;
+    usb.register_read(address, got, valid);
+    if (valid && ((got ^ expected) & mask) != 0)
+      report_error($realtime, "reset", $sformatf("%s: register 0x%04h read 0x%08h, expected 0x%08h under mask 0x%08h",
+                   when, address, got, expected, mask));
+  endtask
+
+  // Count DMA words that differ from the pattern, and the zero words where those are allowed
+  int dma_zeros;
+
+  function automatic int dma_mismatches(bit zero_allowed);
+    int mismatches;
+    mismatches = 0;
+    dma_zeros = 0;
+    for (int i = 0; i < usb.dma_words.size(); i++) begin
+      if (zero_allowed && usb.dma_words[i] == 32'd0) dma_zeros++;
+      else if (usb.dma_words[i] != pattern(i)) mismatches++;
+    end
+    return mismatches;
+  endfunction
+
+  // Start the reset; the usb domain has no software reset, so force its hold as the reset controller drives it
+  task automatic start_reset(string domain);
+    bit [31:0] bits;
+    if (domain == "usb") begin
+      fork
+        begin
+          @(posedge osc25_clk);
+          force dut.resets.usb_hold = 1'b1;
+          repeat (SOFTWARE_RESET_CYCLES) @(posedge osc25_clk);
+          release dut.resets.usb_hold;
+        end
+      join_none
+      report_note($realtime, "reset", "usb domain reset forced for 64 cycles of osc25_clk");
+      return;
+    end
+    bits = (domain == "link") ? 32'h1 : (domain == "core") ? 32'h2 : (domain == "sdram") ? 32'h4 : 32'h8;
+    report_note($realtime, "stimulus", $sformatf("software reset 0x%0h in mid-traffic", bits));
+    usb.register_write(16'h0008, bits);
+  endtask
+
+  task automatic reset_in_traffic(string domain);
+    bit seen;
+    bit [31:0] resets_before;
+    bit valid;
+    realtime asserted;
+
+    wait (!first_cycle_busy);
+    first_cycle_busy = 1;
+
+    // Count SDRAM resets before this one
+    resets_before = 0;
+    if (domain == "sdram") usb.register_read(16'h0408, resets_before, valid);
+
+    // The usb reset cuts a DMA read, so the whole sequence runs beside the stimulus
+    if (domain == "usb") begin
+      fork
+        after_reset(domain, 0, 0);
+      join_none
+      return;
+    end
+
+    // Issue the reset in the idle gap after a line, so the lined-up line can follow at once
+    if (domain == "link" || domain == "core") wait (link.queued_columns <= 10);
+    start_reset(domain);
+    probe.wait_assert(domain, ASSERT_LIMIT_NS, seen);
+    asserted = $realtime;
+    if (!seen) begin
+      first_cycle_busy = 0;
+      return;
+    end
+    report_note($realtime, "reset", $sformatf("%s reset asserted", domain));
+    fork
+      after_reset(domain, asserted, resets_before);
+    join_none
+
+    // Line up the next line: its start with the link release, its end with the core release.
+    // The release comes 64 osc25_clk cycles and a few domain cycles after the assertion. Queue the line two
+    // cycles early for the link, and 54 cycles early for the core, which is one line of 2.125 us plus the
+    // queue lead.
+    line_up_pending = (domain == "link" || domain == "core");
+    if (domain == "link") repeat (SOFTWARE_RESET_CYCLES - 2) @(posedge osc25_clk);
+    if (domain == "core") repeat (10) @(posedge osc25_clk);
+    if ((domain == "link" || domain == "core") && link.queued_columns != 0)
+      report_error($realtime, "reset", $sformatf("cannot line up a line with the %s release: %0d columns still queued",
+                   domain, link.queued_columns));
+  endtask
+
+  task automatic after_reset(string domain, realtime reset_time, bit [31:0] resets_before);
+    realtime first;
+    realtime limit;
+    bit [31:0] got;
+    bit valid;
+    bit taken;
+    int lines_before;
+    int writes_before;
+    int mismatches;
+    longint taken_before;
+    realtime asserted;
+
+    asserted = reset_time;
+    if (domain == "link") begin
+      check_read(16'h0100, 32'h0, 32'h1, "link status during the link reset");
+      probe.first_edge("link", first);
+      report_note(first, "reset", $sformatf("first link_clk edge with link_reset low, %0.1f ns after the reset asserted; the next line starts at the pins %0.1f ns from it",
+                  (first - asserted) / 1.0e3, (link.last_line_start - first) / 1.0e3));
+      if (dut.link_up !== 1'b0 || link_fc_p !== 1'b0)
+        report_error(first, "reset", $sformatf("first cycle after the link reset: link_up %b link_fc_p %b, expected both low",
+                     dut.link_up, link_fc_p));
+
+      // Lines before link_up are lost, so none may reach the sequencer
+      lines_before = probe.lines_read;
+      limit = first + TRAINING_LIMIT_US * 1.0e6;
+      while (dut.link_up !== 1'b1 && $realtime < limit) begin
+        @(posedge dut.core_clk);
+        if (probe.lines_read != lines_before)
+          report_error($realtime, "reset", "a line reached the sequencer before link_up rose");
+        lines_before = probe.lines_read;
+      end
+      if (dut.link_up !== 1'b1)
+        report_error($realtime, "reset", $sformatf("link_up still low %0d us after the link release", TRAINING_LIMIT_US));
+      else
+        report_note($realtime, "reset", $sformatf("link_up rose %0.2f us after the link release", ($realtime - first) / 1.0e6));
+    end else if (domain == "core") begin
+      // The bridge takes the write and holds it until the reset ends
+      writes_before = probe.counted_writes;
+      usb.register_write(16'h000C, LED_OVERRIDE);
+      if (probe.in_reset("core"))
+        report_note($realtime, "reset", "LED override write taken by the bridge during the core reset");
+      else
+        report_error($realtime, "reset", "the core reset ended before the bridge took the held write");
+      probe.first_edge("core", first);
+      report_note(first, "reset", $sformatf("first core_clk edge with core_reset low, %0.1f ns after the reset asserted; the last line ends at the pins %0.1f ns from it",
+                  (first - asserted) / 1.0e3, (link.last_line_start + LINE_COLUMNS * 25.0e3 - first) / 1.0e3));
+      if (dut.line_valid !== 1'b0)
+        report_error(first, "reset", "line_valid high in the first cycle after the core reset");
+      if (probe.counted_writes != writes_before)
+        report_error(first, "reset", "the held write reached the register bus during the core reset");
+      check_read(16'h0000, IDENTITY, 32'hFFFF_FFFF, "identity after the core reset");
+      check_read(16'h000C, LED_OVERRIDE, 32'h0000_010F, "held LED override write");
+      if (probe.counted_writes != writes_before + 1)
+        report_error($realtime, "reset", $sformatf("the held write reached the register bus %0d times",
+                     probe.counted_writes - writes_before));
+      usb.register_write(16'h000C, 32'h0);
+
+      // The lined-up line is taken whole or dropped, and no line from the reset comes through
+      limit = first + 50.0e6;
+      while (!probe.first_tag_seen && $realtime < limit) #(0.1e6);
+      if (!probe.first_tag_seen)
+        report_error($realtime, "reset", "no line read from the line FIFO within 50 us of the core release");
+      else if (16'(probe.first_tag - lined_up_tag) > 16'h8000)
+        report_error($realtime, "reset", $sformatf("line with tag 0x%04h, sent before the lined-up line 0x%04h, came through the core reset",
+                     probe.first_tag, lined_up_tag));
+      else if (probe.first_tag == lined_up_tag)
+        report_note($realtime, "reset", $sformatf("first line after the core reset is the lined-up line 0x%04h, taken whole",
+                    lined_up_tag));
+      else
+        report_note($realtime, "reset", $sformatf("first line after the core reset has tag 0x%04h, so the lined-up line 0x%04h was dropped",
+                    probe.first_tag, lined_up_tag));
+    end else if (domain == "sdram") begin
+      // A DMA read behind the reset returns every word, zero where it could not be read, or is refused
+      if (dma_built) begin
+        usb.push_words(32'h3000_0000 | DMA_WORDS, PATTERN_WORD * 4, 2);
+        usb.dma_collect(DMA_WORDS, 20000);
+        mismatches = dma_mismatches(1);
+        if (usb.dma_words.size() != DMA_WORDS || mismatches != 0)
+          report_error($realtime, "reset", $sformatf("DMA read across the SDRAM reset: %0d of %0d words, %0d wrong",
+                       usb.dma_words.size(), DMA_WORDS, mismatches));
+        if (dma_zeros > 0) check_read(16'h0010, 32'h8000_0000, 32'h8000_0000, "DMA error after zero words");
+      end else begin
+        usb.push_words(32'h3000_0000 | DMA_WORDS, PATTERN_WORD * 4, 2);
+        usb.wait_taken(taken);
+        check_read(16'h0014, 32'h0, 32'h0, "DMA refusal count");
+      end
+
+      // Register traffic while the controller is in reset
+      while (probe.in_reset("sdram")) check_read(16'h0000, IDENTITY, 32'hFFFF_FFFF, "identity during the SDRAM reset");
+      probe.first_edge("sdram", first);
+      report_note(first, "reset", $sformatf("first sdram_clk edge with sdram_reset low, %0.1f ns after the reset asserted;%s",
+                  (first - asserted) / 1.0e3, probe.port_states()));
+
+      // Every port accepts commands again
+      limit = first + PORT_RELEASE_LIMIT_US * 1.0e6;
+      while (dut.sdram.core.port_lost !== 6'd0 && $realtime < limit) #(0.1e6);
+      if (dut.sdram.core.port_lost !== 6'd0)
+        report_error($realtime, "reset", $sformatf("port_lost %b still high %0d us after the SDRAM release",
+                     dut.sdram.core.port_lost, PORT_RELEASE_LIMIT_US));
+      else
+        report_note($realtime, "reset", $sformatf("every port_lost low %0.2f us after the SDRAM release", ($realtime - first) / 1.0e6));
+      check_read(16'h0408, resets_before + 1, 32'hFFFF_FFFF, "SDRAM resets seen");
+    end else if (domain == "pixel") begin
+      video.restart_raster();
+      check_read(16'h0000, IDENTITY, 32'hFFFF_FFFF, "identity during the pixel reset");
+      probe.first_edge("pixel", first);
+      report_note(first, "reset", $sformatf("first pixel_clk edge with pixel_reset low, %0.1f ns after the reset asserted; port 0 valid %b ready %b lost %b",
+                  (first - asserted) / 1.0e3, dut.sdram.core.cmd_valid[0], dut.sdram.core.cmd_ready[0],
+                  dut.sdram.core.port_lost[0]));
+      probe.wait_notice_held(NOTICE_LIMIT_US, "notice sent again after the pixel reset");
+      fork
+        next_notice();
+      join_none
+    end else begin
+      // A DMA read in progress is cut by the reset and must not resume
+      check_read(16'h0000, IDENTITY, 32'hFFFF_FFFF, "identity before the usb reset");
+      usb.dma_cut = 0;
+      usb.push_words(32'h3000_0000 | PATTERN_WORDS, PATTERN_WORD * 4, 2);
+      if (dma_built) begin
+        fork
+          usb.dma_collect(PATTERN_WORDS, 20000);
+        join_none
+        while (usb.from_device.size() == 0 && usb.dma_words.size() == 0 && !abort_requested) @(posedge usb_clk);
+      end else begin
+        usb.wait_taken(taken);
+      end
+      start_reset("usb");
+      probe.wait_assert("usb", ASSERT_LIMIT_NS, valid);
+      asserted = $realtime;
+      usb.dma_cut = 1;
+      #(0.1e6);
+      usb.from_device.delete();
+      report_note($realtime, "reset", $sformatf("usb reset asserted, DMA read cut after %0d words", usb.dma_words.size()));
+
+      // Queue a register read and a DMA read while the bridge is in reset
+      taken_before = usb.words_taken;
+      usb.push_words(32'h2000_0000, 32'h0, 1);
+      usb.push_words(32'h3000_0000 | DMA_WORDS, PATTERN_WORD * 4, 2);
+      probe.first_edge("usb", first);
+      if (usb.words_taken != taken_before)
+        report_error(first, "reset", "the bridge took a host word during the usb reset");
+      while (usb.words_taken == taken_before && !abort_requested) @(posedge usb_clk);
+      report_note($realtime, "reset", $sformatf("first usb_clk edge with usb_reset low %0.1f ns after the reset asserted; first word 0x%08h taken %0.1f ns after it",
+                  (first - asserted) / 1.0e3, usb.last_taken_word, ($realtime - first) / 1.0e3));
+      if (usb.last_taken_word != 32'h2000_0000 && usb.words_taken == taken_before + 1)
+        report_error($realtime, "reset", $sformatf("first word after the usb reset was 0x%08h, expected the read command",
+                     usb.last_taken_word));
+
+      // Answer of the read, then the DMA words or its refusal
+      usb.reads_waiting++;
+      limit = $realtime + 200.0e6;
+      while (usb.from_device.size() == 0 && $realtime < limit && !abort_requested) @(posedge usb_clk);
+      usb.reads_waiting--;
+      if (usb.from_device.size() == 0) begin
+        report_error($realtime, "reset", "no answer to the register read queued during the usb reset");
+      end else begin
+        got = usb.from_device.pop_front();
+        if (got != IDENTITY)
+          report_error($realtime, "reset", $sformatf("read queued during the usb reset returned 0x%08h", got));
+      end
+      if (dma_built) begin
+        usb.dma_cut = 0;
+        usb.dma_collect(DMA_WORDS, 20000);
+        mismatches = dma_mismatches(0);
+        if (usb.dma_words.size() != DMA_WORDS || mismatches != 0)
+          report_error($realtime, "reset", $sformatf("DMA read queued during the usb reset: %0d of %0d words, %0d wrong",
+                       usb.dma_words.size(), DMA_WORDS, mismatches));
+        check_read(16'h0010, 32'h0000_0001, 32'h80FF_FFFF, "DMA status after the usb reset");
+      end else begin
+        usb.wait_taken(taken);
+        check_read(16'h0014, 32'h1, 32'hFFFF_FFFF, "DMA requests refused since the usb reset");
+      end
+    end
+
+    first_cycle_busy = 0;
+  endtask
+
+  // The next publish after a pixel reset reaches video
+  task automatic next_notice();
+    bit [31:0] sequence_now;
+    realtime limit;
+    sequence_now = dut.cine_notice_sequence;
+    limit = $realtime + NEXT_PUBLISH_LIMIT_US * 1.0e6;
+    while (dut.cine_notice_sequence === sequence_now && $realtime < limit && !case_finished) #(1.0e6);
+    if (case_finished) return;
+    if (dut.cine_notice_sequence === sequence_now)
+      report_error($realtime, "reset", $sformatf("no publish notice within %0d us of the pixel reset", NEXT_PUBLISH_LIMIT_US));
+    else
+      probe.wait_notice_held(NOTICE_LIMIT_US, "next publish after the pixel reset");
   endtask
 
   // Print the verdict and stop
@@ -511,6 +1100,7 @@ module straiten_tb;
     report_note($realtime, "case", "reset_n released");
     #(x_delay_ns * 1.0e3);
     x_check = 1;
+    probe.checking = 1;
     sdram.checking = 1;
     video.start_checks();
 

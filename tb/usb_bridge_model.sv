@@ -55,6 +55,9 @@ module usb_bridge_model #(
   int group_reads_left [$];
   real lowest_rate_mb_s;
   real required_rate_mb_s;
+  int reads_waiting;
+  int dma_words_waiting;
+  bit [31:0] last_taken_word;
 
   // Stall spells
   bit stalls_enabled;
@@ -113,7 +116,7 @@ module usb_bridge_model #(
       if (rd_low && !usb_rxf_n) begin
         if (!oe_low || !previous_oe_low)
           report_error($realtime, "usb", "usb_rd_n low without usb_oe_n low in this and the previous cycle");
-        void'(to_device.pop_front());
+        last_taken_word = to_device.pop_front();
         words_taken++;
         note_taken();
       end
@@ -127,7 +130,11 @@ module usb_bridge_model #(
           report_error($realtime, "usb", $sformatf("unknown bits in a word to the host: data %h be %b", usb_data, usb_be));
         else if (enables != 4'hF)
           report_error($realtime, "usb", $sformatf("word to the host with usb_be %b", enables));
-        take_answer(data);
+        // Words for a raw collection of the domain reset cases go to their own queue
+        if (reads_waiting > 0 || dma_words_waiting > 0)
+          from_device.push_back(data);
+        else
+          take_answer(data);
       end
       previous_oe_low = oe_low;
     end
@@ -421,5 +428,42 @@ module usb_bridge_model #(
   endfunction
 
   initial lowest_rate_mb_s = -1.0;
+
+  // Queue words that the bridge takes when it is ready, without waiting
+  task automatic push_words(bit [31:0] first, bit [31:0] second, int count);
+    to_device.push_back(first);
+    if (count > 1) to_device.push_back(second);
+    words_pushed += count;
+  endtask
+
+  // Wait until every pushed word is taken, at most the response limit
+  task automatic wait_taken(output bit taken);
+    int waited;
+    waited = 0;
+    while (words_taken < words_pushed && waited < RESPONSE_LIMIT_CYCLES && !abort_requested) begin
+      @(posedge usb_clk);
+      waited++;
+    end
+    taken = words_taken >= words_pushed;
+    if (!taken)
+      report_error($realtime, "usb", $sformatf("host words not taken by the bridge within %0d cycles", RESPONSE_LIMIT_CYCLES));
+  endtask
+
+  // Collect the words of a DMA read, until all have come, the limit has passed or cut is raised
+  bit dma_cut;
+  bit [31:0] dma_words [$];
+
+  task automatic dma_collect(int count, int limit_cycles);
+    int waited;
+    dma_words_waiting += count;
+    dma_words.delete();
+    waited = 0;
+    while (dma_words.size() < count && waited < limit_cycles && !dma_cut && !abort_requested) begin
+      @(posedge usb_clk);
+      waited++;
+      while (from_device.size() > 0 && dma_words.size() < count) dma_words.push_back(from_device.pop_front());
+    end
+    dma_words_waiting = 0;
+  endtask
 
 endmodule

@@ -12,7 +12,7 @@ import numpy as np
 
 from . import host
 from .fixed import compound_frame
-from .sequence import CaseBuilder, CaseError
+from .sequence import RESET_BITS, CaseBuilder, CaseError
 
 HEX_BYTES = np.array([f"{value:02x}\n".encode() for value in range(256)], dtype=object)
 FRAME_FOLDER = "frames"
@@ -38,6 +38,59 @@ class FrameStore:
             (self.output_folder / name).write_bytes(hex_lines(data))
             self.names[digest] = name
         return self.names[digest]
+
+
+# Resets that the testbench starts itself in mid-traffic, with an access on every port in the first cycle after
+# them. The usb domain has no software reset, so the testbench forces its reset as the reset controller would.
+FIRST_CYCLE_DOMAINS = tuple(RESET_BITS) + ("usb",)
+CLEAR_AFTER_CORE_RESET_NS = 20_000
+TRAINING_AFTER_LINK_RESET_NS = 50_000
+# The testbench holds the stimulus back until the line it lines up with the release can be queued.
+FIRST_CYCLE_HOLD_NS = {"link": 2_700, "core": 600}
+
+
+class FirstCycleCaseBuilder(CaseBuilder):
+    """Adds the step {"reset": d, "access": "first-cycle"} to the timeline."""
+
+    def __init__(self, case, report=print):
+        super().__init__(case, report=report)
+        self.new_set_after_ns = 0
+
+    def run_step(self, step):
+        if "reset" in step and "access" in step:
+            if step["access"] != "first-cycle":
+                raise CaseError(f"unknown reset access {step['access']!r}")
+            self.first_cycle_reset(step["reset"])
+        else:
+            super().run_step(step)
+
+    def first_cycle_reset(self, domain):
+        if domain not in FIRST_CYCLE_DOMAINS:
+            raise CaseError(f"unknown reset domain {domain!r}")
+        self.emit(f"# reset of the {domain} domain in mid-traffic, with accesses in the first cycle after it")
+        self.emit(f"Z {domain}")
+        at = self.time_ns
+        self.time_ns += FIRST_CYCLE_HOLD_NS.get(domain, 0)
+
+        # a link reset drops lines until training ends, and a core or SDRAM reset ends the set and PA frame
+        if domain == "link":
+            self.link_down("link reset in mid-traffic")
+            self.new_set_after_ns = at + TRAINING_AFTER_LINK_RESET_NS
+        elif domain in ("core", "sdram"):
+            if domain == "core" and self.open_pa is not None:
+                self.open_pa.header = False
+            self.resets.append((at, domain))
+            self.abort_both(f"{domain} reset at {at / 1000:.1f} us")
+            if domain == "core":
+                self.new_set_after_ns = at + CLEAR_AFTER_CORE_RESET_NS
+
+    def start_set(self, slot):
+        # refuse a set that would start while training or the bank clear can still drop its first line
+        record = super().start_set(slot)
+        if record.start_ns < self.new_set_after_ns:
+            raise CaseError(f"set {record.number} starts at {record.start_ns / 1000:.1f} us, before the engine takes "
+                            f"lines again at {self.new_set_after_ns / 1000:.1f} us")
+        return record
 
 
 def expected_entry(record, store):
@@ -70,7 +123,7 @@ def build_case(case_path, output_folder, report=print):
         shutil.rmtree(output_folder / folder, ignore_errors=True)
     report(f"case {case['name']}: building timeline")
 
-    builder = CaseBuilder(case, report=report)
+    builder = FirstCycleCaseBuilder(case, report=report)
     records = builder.build()
 
     # write the stimulus
