@@ -142,6 +142,7 @@ speckle_convex +drop_valid=1           the configuration loses its valid status 
 ====================================== ==================================================================================
 
 The testbench does not cover a pixel-domain reset or the converter on the real table port and SDRAM controller. The top-level cases under "Overlays" run those.
+
 Bank group forwarding
 ---------------------
 

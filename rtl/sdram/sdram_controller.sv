@@ -87,6 +87,7 @@ module sdram_controller #(
     input  logic        rb_valid,
     input  logic        rb_write,
     input  logic [15:0] rb_addr,
+    input  logic [31:0] rb_wdata,
     output logic        rb_ready,
     output logic [31:0] rb_rdata,
 
@@ -206,7 +207,7 @@ module sdram_controller #(
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_write(cmd_write), .cmd_addr(cmd_addr),
         .cmd_len(cmd_len), .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_data(wr_data),
         .rd_valid(rd_valid), .rd_data(rd_data), .port_lost(port_lost), .port_idle(port_idle),
-        .rb_valid(rb_valid), .rb_write(rb_write), .rb_addr(rb_addr), .rb_ready(rb_ready),
+        .rb_valid(rb_valid), .rb_write(rb_write), .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_ready(rb_ready),
         .rb_rdata(rb_rdata),
         .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n), .ba(ba), .a(a),
         .dqm(dqm), .dq_out(dq_out), .dq_tristate(dq_tristate), .dq_in(dq_in)

@@ -29,6 +29,7 @@ module sdram_core #(
     input  logic            rb_valid,
     input  logic            rb_write,
     input  logic [15:0]     rb_addr,
+    input  logic [31:0]     rb_wdata,
     output logic            rb_ready,
     output logic [31:0]     rb_rdata,
 
@@ -222,7 +223,8 @@ module sdram_core #(
         .read_latency(read_latency), .hold(hold), .refresh_count(refresh_count),
         .command_count(command_count),
         .core_clk(core_clk), .core_rst(core_rst), .rb_valid(rb_valid), .rb_write(rb_write),
-        .rb_addr(rb_addr), .rb_ready(rb_ready), .rb_rdata(rb_rdata)
+        .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_ready(rb_ready), .rb_rdata(rb_rdata),
+        .core_port_lost(port_lost[2])
     );
 
 endmodule

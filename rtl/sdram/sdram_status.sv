@@ -14,9 +14,11 @@ module sdram_status #(
 
     input  logic                   core_clk,
     input  logic                   core_rst,
+    input  logic                   core_port_lost,
     input  logic                   rb_valid,
     input  logic                   rb_write,
     input  logic [15:0]            rb_addr,
+    input  logic [31:0]            rb_wdata,
     output logic                   rb_ready,
     output logic [31:0]            rb_rdata
 );
@@ -36,6 +38,11 @@ module sdram_status #(
     logic [7:0]       offset;
     logic [7:0]       count_index;
     logic [31:0]      read_value;
+    logic [31:0]      refresh_base;
+    logic [PORTS-1:0][31:0] count_base;
+    logic [31:0]      resets_seen;
+    logic             lost_before;
+    logic             clear;
 
     initial begin
         request = 1'b0;
@@ -75,9 +82,41 @@ module sdram_status #(
 
     assign offset = rb_addr[7:0];
     assign count_index = (offset - 8'h10) >> 2;
+    assign clear = selected && !rb_ready && rb_write && offset == 8'h0C && rb_wdata[0];
+
+    logic unused_wdata;
+    assign unused_wdata = ^rb_wdata[31:1];
+
+    // Count SDRAM-domain resets by the rising edges of a core-side port_lost
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            lost_before <= 1'b0;
+            resets_seen <= '0;
+        end else begin
+            lost_before <= core_port_lost;
+            if (clear)
+                resets_seen <= '0;
+            else if (core_port_lost && !lost_before)
+                resets_seen <= resets_seen + 1'b1;
+        end
+    end
+
+    // Clear the SDRAM-domain counters by keeping their values at the clear as a base
+    always_ff @(posedge core_clk) begin
+        if (core_rst) begin
+            refresh_base <= '0;
+            count_base <= '0;
+        end else if (clear) begin
+            refresh_base <= refresh_copy;
+            count_base <= count_copy;
+        end
+    end
+
     assign read_value = offset == 8'h00 ? {16'h0000, status_word}
-        : offset == 8'h04 ? refresh_copy
-        : (offset >= 8'h10 && offset[1:0] == 2'b00 && count_index < 8'(PORTS)) ? count_copy[count_index[2:0]]
+        : offset == 8'h04 ? refresh_copy - refresh_base
+        : offset == 8'h08 ? resets_seen
+        : (offset >= 8'h10 && offset[1:0] == 2'b00 && count_index < 8'(PORTS))
+            ? count_copy[count_index[2:0]] - count_base[count_index[2:0]]
         : '0;
 
     always_ff @(posedge core_clk) begin

@@ -886,6 +886,7 @@ module straiten_top #(
         .rb_valid(rb_valid[SDRAM]),
         .rb_write(rb_write),
         .rb_addr(rb_addr),
+        .rb_wdata(rb_wdata),
         .rb_ready(rb_ready[SDRAM]),
         .rb_rdata(rb_rdata[SDRAM]),
 
