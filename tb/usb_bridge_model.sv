@@ -21,6 +21,7 @@ module usb_bridge_model #(
 
   // Words in each direction
   bit [31:0] to_device [$];
+  bit [31:0] from_device [$];
   longint words_pushed;
   longint words_taken;
 
