@@ -18,7 +18,15 @@ Lane queues, arbiter and crossbar       core 120        127.1, 131.5 (seeds 1, 2
 One bank group, first version           core 120        97.6                             392 LUT4, 5 EBR
 One bank group, reworked                core 120        119.3, 117.9 (seeds 2, 3)        124 LUT4, 152 FF, 5 EBR
 Accumulation banks, whole, reworked     core 120        102.7, 107.9 (seeds 1, 2)        9,728 LUT4, 6,396 FF, 120 EBR
+Accumulation banks, EBR output register core 120        125.93 (seed 1)                  10,524 LUT4, 8,480 FF, 120 EBR
+Video unit                              pixel 99        131.3 (seed 1)                   1,198 LUT4, 1,575 FF, 4 EBR, 3 MULT
+                                        core 120        140.9
+PA overlay converter                    core 120        123.29, 125.68, 122.96           4,083 LUT, 2,701 FF, 3 EBR, 7 MULT
+Host bridge with DMA                    usb 133         165.21, 161.81 (seeds 1, 2)      905 LUT, 943 FF, 1 EBR
+                                        core 120        342.00, 391.85
 ======================================= =============== ================================ ==================================
+
+The rows from the accumulation banks with the EBR output register down were added later. Each of those units was timed with its own make target (``make accum-timing``, ``make video-timing``, ``make convert-timing``, ``make host-timing``) on the working tree before its first commit (7290781, 14738bc, bf38e56 and a2cb293). The bank run is described in runs/2026-12-20-bank-output-register and the converter runs in runs/2026-12-20-overlay-converter. The host bridge's wrapper stands fabric flip-flops in for its I/O cells, so its pin paths are not timed there.
 
 The first arbiter had about 18 logic levels in one cycle (queue head, hold, eligibility, 24 rotations, pop, next head). The rework decodes each queue entry when it is written, grants with one level of logic over registered values, evaluates the hold one cycle late and builds each group's request in a registered crossbar. The group rework moves the forwarding compares one stage earlier and returns zero from unread banks through the EBR read-port reset, so only a five-input OR sits between the EBR and the adder.
 
@@ -29,4 +37,4 @@ The link receiver misses 133 MHz out of context because nextpnr routes its clock
 Unchecked
 ---------
 
-Hold is not reported by nextpnr out of context except for the link run. The drain and the video notice holder were not timed alone.
+Hold is not reported by nextpnr out of context except for the link run. The drain was not timed alone.
