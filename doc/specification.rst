@@ -129,6 +129,8 @@ multiplier           3       (c − p_b)·A for R, G and B
 
 The figures come from ``make video-timing THREADS=1`` (seed 1), which also places and routes the unit out of context with pixel_clk at 99 MHz and core_clk at 120 MHz, a third above their targets. It reached 131.3 MHz on pixel_clk and 140.9 MHz on core_clk after routing. The unit uses one EBR more than its plan of three, for the colour table read-back above.
 
+The control, offset and background registers take effect at a vertical sync. After a pixel-domain reset, video uses their reset values until the first vertical sync, where it takes the values that the core domain sends again. A core-domain reset returns them to their reset values, which take effect at the next vertical sync.
+
 Host bridge
 ^^^^^^^^^^^
 
@@ -519,7 +521,7 @@ Each slot has a 32-byte header at 66,682,880 + 32·h, where h is the cine slot i
 Word   Content
 ====== =================================================================
 0      status (bits 7:0: 0 open, 1 good, 2 bad), type (bits 15:8: 1 cine, 2 raw PA, 3 overlay)
-1      set number, or PA frame number
+1      set number, or PA frame number (for an overlay buffer, the PA frame it was converted from)
 2      N (bits 3:0), configuration (bit 8), U (bits 23:16)
 3      publish sequence number, counted per type
 4–7    zero

@@ -23,6 +23,7 @@ D addr words count(dec) file                count DMA reads of words words from 
 Y                                           wait until every host request has been answered
 Q domain ns(dec)                            force the reset of the sdram or usb domain in the reset controller for that long, and go on once the domain is in reset
 Z domain                                    reset one domain (link, core, sdram, pixel or usb) while lines keep coming, with accesses in the first cycle after the reset (see "Resets of one domain")
+V frames(dec)                               wait, sending idle columns, until that many video frames have ended (their line 719 has been sent)
 =========================================== ==========================================================
 
 Expected-results file (expect.txt):
@@ -42,6 +43,18 @@ H rate(dec)                                 every DMA command of the case is rec
 A publish that the file does not expect, or an expected publish that does not arrive before the stimulus ends plus 2 ms, fails the case. A ``must`` overlay has its own limit, given under "Overlays".
 
 A DMA reference file holds one word a line as eight hexadecimal digits, optionally followed by a mask. The words are the bytes of the expected frame or raw PA frame, byte 0 in bits 7:0, or the expected header words. The reference comes from the model and not from the SDRAM model, because the publish checker already compares the SDRAM with the model, and a reference that is independent of the engine's own writes also catches a DMA that reads a stale or wrong slot whose contents happen to agree with the SDRAM at that moment.
+
+Video file (video.txt). Images are 768 × 640 bytes, one hexadecimal byte a line, row by row, after the upscale of "Video" in the specification.
+
+=========================================== ==========================================================
+Entry                                       Meaning
+=========================================== ==========================================================
+grey set file                               upscaled B-mode image of a published set that a vertical sync may pick
+overlay frame file                          upscaled overlay of a good PA frame, in case the converter publishes it
+shown set                                   the set must be on screen, with the image enabled, in at least one whole frame
+shown_overlay frame                         the overlay of this PA frame must be on screen in at least one whole frame
+frames n(dec)                               at least n whole frames must be checked
+=========================================== ==========================================================
 
 Case descriptions
 -----------------
@@ -85,6 +98,11 @@ Step                                           Stimulus
 ``{"force_reset": d, "after_us": t}``          after t µs, force the reset of domain d (sdram or usb) for 64 cycles of the 25 MHz clock
 ``{"video_overlay": true}``                    load the colour table of the model and set the image and overlay enable bits
 ``{"check_drops": true}``                      read the two dropped-line counters of the link receiver, expecting zero
+``{"video": {...}}``                           write and read back ``control``, ``offset`` ([x0, y0]) and ``background`` (a number or a hexadecimal string)
+``{"color_table": "hot"}``                     write the 256 entries of the hot colour table from index 0, then read back the index and entry 0
+``{"video_frames": n}``                        wait until n video frames have ended (command V), with the link idle
+``{"video_frames": n, "link": "stopped"}``     idle 50 µs, stop the forwarded clock until just after the n-th frame has ended, then idle 150 µs so that the receiver trains again
+``..., "lead_us": t``                          with ``"link": "stopped"``, end t µs before the n-th frame ends instead, so that a register write that follows takes effect at the next vertical sync
 ============================================== ===========================================================
 
 Lines follow each other at 2,000 steered frames a second: 85 columns of line and then 19 or 20 idle columns, five 19s and one 20, so that six lines take exactly 625 columns. Tags count every line that is sent, including lines sent with an error. Set numbers and PA frame numbers start at 1 and increase by one for every set or frame that is started. Every configuration load is followed by a status read of its offset 0x00C, expecting 0x001 under mask 0x007 when valid and the reason code in bits 15:8 with bit 1 set under mask 0xFF07 when rejected. After a core reset, the stimulus reads the global status for bank clear done and the status of every loaded configuration, which must still be valid.
@@ -127,8 +145,7 @@ The overlay converter has its own testbench in tb/unit/convert, because the top-
 
 The testbench drives the converter alone. The table port is busy one cycle in four, port 3 takes commands at random and returns the words of each 12 to 42 core cycles later, and port 4 queues commands and words and writes a command at random once all its words are in. The pixel side is the notice holder that stands in for video. Each run checks that the three overlay headers are written bad once after the board reset, that the published buffer has the good header with frame number, configuration and sequence number, and that all 122,880 bytes equal the model.
 
-====================================== ====================================================================
-Run                                    Shows
+====================================== =============================================================Run                                    Shows
 ====================================== ==================================================================================
 point_linear                           point targets, linear reference geometry, 128 PA rays
 speckle_convex                         speckle, convex reference geometry
@@ -168,6 +185,13 @@ first_cycle_usb    full   usb_rd_n, usb_wr_n and usb_oe_n are high from the fift
 Ports 0, 3, 4 and 5 of the SDRAM controller have no client in this build, so the SDRAM case checks only the port signals that the specification gives for them, and no command is placed on them. The drain and the PA raw path place their own commands on ports 1 and 2. Video and the host DMA are not built, so the pixel case sees no port 0 read and the usb case sees its DMA read refused. Run these two cases with ``+video_built`` and ``+dma_built`` once the units are present.
 
 first_cycle_sdram and first_cycle_usb fail in this build and are therefore in the full suite. The SDRAM controller has no register 0x0408, which reads zero after the reset instead of one. The global registers count refused DMA requests in bits 15:0 of 0x0010 and return the register bus time-out count at 0x0014, while the interface document gives 0x0010 as the DMA status and 0x0014 as the refused count, so 0x0014 reads zero after the refused DMA read. Every other check of the two cases passed in the same runs (``make sim-full SIM_FULL_CASES="first_cycle_sdram first_cycle_usb"``, seed 1, on 966ace2 with these cases added).
+
+Expected video
+--------------
+
+The generator estimates the video timing from the specification's 1650 × 750 raster at 74.25 MHz, with the first active line 55 µs after the stimulus starts and again 3 µs after a software reset of the pixel domain. Every estimate carries a margin of 200 µs plus 100 ppm of the elapsed time. A set may be on screen from the first vertical sync after its earliest publish until the first vertical sync after the next set's latest publish (its last line plus 1 ms), and video.txt holds the upscaled image of every set in that window. A set must be shown when its latest publish lies before a vertical sync and the next set's earliest publish after it, both by the margin, the image is enabled and the frame that follows ends before the stimulus does. An overlay must be shown under the same rule with its publish taken as 5 ms after the PA frame's last line. That 5 ms is an assumption of the cases, since the specification gives the converter no deadline.
+
+The steps that write video registers refuse what the testbench cannot judge: a colour table load while the overlay is enabled, the overlay enabled before a table is loaded, and an offset beyond 512 or 80. The 50 µs before a stop is needed because link_up falling aborts a set whose last line the sequencer has not yet written to the lanes, while the generator counts a set complete once its last line is sent. A stopped link shortens the run. The Verilator testbench of commit 9b6eae7 simulated 30 µs a second with the link sending idle columns and 73 µs a second with the forwarded clock stopped, each over 2 ms on one core.
 
 Fixed-point error
 -----------------

@@ -7,7 +7,7 @@ SIM_SEED ?= 1
 SIM_JOBS ?= 2
 SIM_CASE_TIMEOUT ?= 1200
 SIM_FULL_TIMEOUT ?= 21600
-SIM_PLUSARGS ?= +video_built
+SIM_PLUSARGS ?=
 SIM_CASE_DEPS ?= cases-ci
 SIM_FULL_DEPS ?= cases
 SIM_COVERAGE_MIN ?= 90
@@ -27,7 +27,7 @@ SIM_ICARUS_TIMEOUT ?= 5400
 
 SIM_TB_PACKAGE := tb/tb_pkg.sv
 SIM_TB_MODULES := tb/tb_clock.sv tb/link_model.sv tb/usb_bridge_model.sv tb/sdram_model.sv \
-	tb/publish_checker.sv tb/port_monitor.sv tb/port_monitors.sv tb/video_sink.sv tb/straiten_tb.sv
+	tb/publish_checker.sv tb/port_monitor.sv tb/port_monitors.sv tb/video_standin.sv tb/video_sink.sv tb/straiten_tb.sv
 SIM_RTL_SOURCES := $(wildcard rtl/*/*.sv rtl/*/*.svh rtl/*/*.v \
 	$(shell sed -e 's:#.*::' -e 's://.*::' $(SIM_RTL_LIST) 2>/dev/null | grep -v '^[[:space:]]*[-+]'))
 SIM_INPUTS := $(SIM_TB_PACKAGE) $(SIM_TB_MODULES) $(SIM_RTL_SOURCES) $(wildcard $(SIM_RTL_LIST)) mk/sim.mk

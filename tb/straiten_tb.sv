@@ -400,11 +400,13 @@ module straiten_tb;
   endtask
 
   video_sink video (
-    .vid_clk   (vid_clk),
-    .vid_rgb   (vid_rgb),
-    .vid_hsync (vid_hsync),
-    .vid_vsync (vid_vsync),
-    .vid_de    (vid_de)
+    .vid_clk      (vid_clk),
+    .vid_rgb      (vid_rgb),
+    .vid_hsync    (vid_hsync),
+    .vid_vsync    (vid_vsync),
+    .vid_de       (vid_de),
+    .write_toggle (write_toggle),
+    .write_word   (write_word)
   );
 
   reset_probe probe (
@@ -515,6 +517,7 @@ module straiten_tb;
         "I": if ($sscanf(text, "I %d", value) == 1) length += value * 25.0e3;
         "T", "S": if ($sscanf(text, "%s %d", word, value) == 2) length += value * 1.0e3;
         "D": if ($sscanf(text, "D %h %h %d", value, words, count) == 3) length += 4.0 * words * count / 100.0e6 * 1.0e12;
+        "V": if ($sscanf(text, "V %d", value) == 1) length += value * 16.7e9;
         "W": length += 0.2e6;
         "Z": length += 10.0e6;
         "R": length += 0.5e6;
@@ -607,6 +610,7 @@ module straiten_tb;
               publish.note_sdram_reset();
               usb.sdram_reset_seen();
             end
+            video.register_written(address[15:0], data);
           end
         end
 
@@ -618,7 +622,9 @@ module straiten_tb;
             link.wait_drained();
             wait (!first_cycle_busy);
             usb.register_read(address[15:0], got, got_valid);
-            if (got_valid && ((got ^ data) & mask) != 0)
+            if (video.standin && address[15:8] == 8'h05)
+              report_note($realtime, "stimulus", $sformatf("register 0x%04h read 0x%08h, not judged with the video stand-in", address, got));
+            else if (got_valid && ((got ^ data) & mask) != 0)
               report_error($realtime, "stimulus", $sformatf("register 0x%04h read 0x%08h, expected 0x%08h under mask 0x%08h (stim.txt line %0d)",
                            address, got, data, mask, line_number));
           end
@@ -705,6 +711,16 @@ module straiten_tb;
             reset_in_traffic(word);
         end
 
+        // Wait for whole video frames
+        "V": begin
+          if ($sscanf(text, "V %d", value) != 1 || value < 1) begin
+            parse_error(line_number, text);
+          end else begin
+            link.wait_drained();
+            video.wait_frames(value);
+          end
+        end
+
         // Stop the forwarded clock
         "S": begin
           if ($sscanf(text, "S %d", value) != 1 || value < 0) parse_error(line_number, text);
@@ -742,7 +758,7 @@ module straiten_tb;
   endfunction
 
   initial begin
-    dma_built = $test$plusargs("dma_built");
+    dma_built = !$test$plusargs("dma_refused");
     for (int i = 0; i < PATTERN_WORDS; i++) sdram.memory[PATTERN_WORD + i] = pattern(i);
   end
 
@@ -1052,6 +1068,7 @@ module straiten_tb;
                   dut.sdram.core.engine.read_latency));
 
     ports.summary();
+    video.finish_checks(note.len() > 0);
     report_note($realtime, "case", $sformatf("%0d cine publishes, %0d PA headers judged, %0d lines on the link (%0d while link_fc_p was low, %0d dips of link_fc_p under 1 us)",
                 publish.cine_published, publish.pa_judged, link.lines_sent, link.lines_sent_while_held, link.flow_control_dips));
     if (note.len() > 0) report_note($realtime, "case", note);
@@ -1092,6 +1109,8 @@ module straiten_tb;
         finish_case("");
       end
     join_none
+
+    video.load_expectations(case_dir);
 
     // Board reset
     reset_n = 0;

@@ -13,10 +13,13 @@ import numpy as np
 from . import host
 from .fixed import compound_frame
 from .sequence import RESET_BITS, CaseBuilder, CaseError
+from .video import PIXEL_RESET_NS, RESET_SETTINGS, VideoCaseBuilder, overlay_frame, upscale
 
 HEX_BYTES = np.array([f"{value:02x}\n".encode() for value in range(256)], dtype=object)
 FRAME_FOLDER = "frames"
 PA_FOLDER = "pa"
+GREY_FOLDER = "grey"
+OVERLAY_FOLDER = "overlay"
 
 
 def hex_lines(data):
@@ -93,6 +96,20 @@ class FirstCycleCaseBuilder(CaseBuilder):
         return record
 
 
+class StimulusCaseBuilder(FirstCycleCaseBuilder, VideoCaseBuilder):
+    """Case timeline with the first-cycle reset steps and the video steps."""
+
+    def first_cycle_reset(self, domain):
+        # restart the video timing estimate as a plain reset step does
+        at = self.time_ns
+        super().first_cycle_reset(domain)
+        if domain == "pixel":
+            self.timing_starts.append(at + PIXEL_RESET_NS)
+        elif domain == "core":
+            self.settings = dict(RESET_SETTINGS)
+            self.settings_writes.append((at, dict(self.settings)))
+
+
 def expected_entry(record, store):
     if record.kind == "set":
         if record.outcome != "published":
@@ -123,7 +140,7 @@ def build_case(case_path, output_folder, report=print):
         shutil.rmtree(output_folder / folder, ignore_errors=True)
     report(f"case {case['name']}: building timeline")
 
-    builder = FirstCycleCaseBuilder(case, report=report)
+    builder = StimulusCaseBuilder(case, report=report)
     records = builder.build()
 
     # write the stimulus
@@ -154,7 +171,46 @@ def build_case(case_path, output_folder, report=print):
     (output_folder / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
     (output_folder / "expect.txt").write_text("\n".join(expect) + "\n")
     report(f"  expect.txt: {len(expect)} entries, {len(store.names)} distinct files, {time.time() - start:.1f} s")
+    write_video_expectations(builder, records, output_folder, report)
     return records
+
+
+def write_video_expectations(builder, records, output_folder, report=print):
+    """video.txt: upscaled images of every set and overlay that can be on screen, and what must be."""
+    (output_folder / "video.txt").unlink(missing_ok=True)
+    for folder in (GREY_FOLDER, OVERLAY_FOLDER):
+        shutil.rmtree(output_folder / folder, ignore_errors=True)
+    expected = builder.video_expectations()
+    store = FrameStore(output_folder)
+    entries = []
+
+    # upscaled grey of each set that a vertical sync can pick
+    frames_by_set = {record.number: record for record in records if record.kind == "set"}
+    for number in expected["images"]:
+        record = frames_by_set[number]
+        grey = upscale(compound_frame(record.tables, record.samples))
+        entries.append(f"grey {number:04x} {store.add(GREY_FOLDER, f'set_{number:04x}', grey)}")
+
+    # upscaled overlay of each good PA frame, in case the converter takes it
+    for record in records:
+        if record.kind != "pa" or record.number not in expected["overlay_frames"]:
+            continue
+        slot = builder.slots.get(record.slot)
+        if slot is None or not slot.valid:
+            continue
+        try:
+            overlay = upscale(overlay_frame(record.samples, slot.tables))
+        except ValueError as error:
+            report(f"  PA frame {record.number:04x}: no overlay expected ({error})")
+            continue
+        entries.append(f"overlay {record.number:04x} {store.add(OVERLAY_FOLDER, f'pa_{record.number:04x}', overlay)}")
+
+    entries += [f"shown {number:04x}" for number in expected["shown"]]
+    entries += [f"shown_overlay {number:04x}" for number in expected["overlays_shown"]]
+    entries.append(f"frames {expected['frames']}")
+    (output_folder / "video.txt").write_text("\n".join(entries) + "\n")
+    report(f"  video.txt: {len(expected['images'])} grey images, sets shown {expected['shown']}, "
+           f"overlays shown {expected['overlays_shown']}, {expected['frames']} whole frames")
 
 
 def main(argv=None):
