@@ -19,7 +19,7 @@ HEX_BYTES = np.array([f"{value:02x}\n".encode() for value in range(256)], dtype=
 FRAME_FOLDER = "frames"
 PA_FOLDER = "pa"
 GREY_FOLDER = "grey"
-OVERLAY_FOLDER = "overlay"
+OVERLAY_FOLDER = "video_overlay"
 
 
 def hex_lines(data):

@@ -5,7 +5,6 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from .fixed import compound_frame
-from .video import default_color_table, overlay_frame
 
 CINE_SLOTS = 481
 CINE_SLOT_BYTES = 122_880
@@ -189,6 +188,9 @@ def force_reset(builder, domain, after_us):
 
 
 def video_overlay(builder):
+    # Import video here, because it imports the sequence module, which imports this one
+    from .video import default_color_table
+
     host = state(builder)
     builder.emit("# colour table and overlay enable")
     builder.write(COLOR_INDEX_ADDRESS, 0)
@@ -292,6 +294,8 @@ def overlay_entries(builder, records, store, folder):
         idle = index == 0 or published_ns - good[index - 1].last_ns > 2 * CONVERSION_LIMIT_NS
         last = index == len(good) - 1 or good[index + 1].last_ns - published_ns > CONVERSION_LIMIT_NS
         rule = "must" if idle or last else "may"
+        from .video import overlay_frame  # imported here for the same reason as above
+
         overlay = overlay_frame(record.samples, record.tables)
         name = store.add(folder, f"overlay_{record.number:04x}", overlay)
         restart = any(published_ns + RAW_PUBLISH_LIMIT_NS < at < published_ns + CONVERSION_FLOOR_NS for at in resets)
