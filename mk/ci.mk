@@ -2,8 +2,8 @@
 
 .PHONY: test lint model-test planted
 
-# Run four cases and four planted rows at a time
-CI_SIM_JOBS ?= 4
+# Run six cases and four planted rows at a time
+CI_SIM_JOBS ?= 6
 CI_PLANTED_JOBS ?= 4
 
 test:

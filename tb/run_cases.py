@@ -112,6 +112,26 @@ def run_case(name, options):
     return result
 
 
+def stimulus_ns(name, options):
+    """Rough simulated length of a case's stimulus, used only to start the longest cases first."""
+    length = 0.0
+    try:
+        with open(os.path.join(options.cases_dir, name, "stim.txt")) as handle:
+            for line in handle:
+                fields = line.split()
+                if not fields:
+                    continue
+                if fields[0] == "L":
+                    length += 2604.0
+                elif fields[0] in ("T", "S") and len(fields) > 1 and fields[1].isdigit():
+                    length += float(fields[1])
+                elif fields[0] == "V" and len(fields) > 1 and fields[1].isdigit():
+                    length += 16.7e6 * int(fields[1])
+    except OSError:
+        pass
+    return length
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run testbench cases and report PASS or FAIL for each.")
     parser.add_argument("--simulator", required=True, help="simulator command, for example the Verilator binary")
@@ -137,8 +157,11 @@ def main():
         return 1
 
     say(f"running {len(options.cases)} cases, {options.jobs} at a time, seed {options.seed}")
+    # Start the longest cases first, and report in the order named
+    order = sorted(options.cases, key=lambda name: -stimulus_ns(name, options))
     with ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
-        results = list(pool.map(lambda name: run_case(name, options), options.cases))
+        finished = dict(zip(order, pool.map(lambda name: run_case(name, options), order)))
+    results = [finished[name] for name in options.cases]
 
     # Summary table
     print()
