@@ -956,7 +956,6 @@ module straiten_tb;
         report_note($realtime, "reset", $sformatf("every port_lost low %0.2f us after the SDRAM release", ($realtime - first) / 1.0e6));
       check_read(16'h0408, resets_before + 1, 32'hFFFF_FFFF, "SDRAM resets seen");
     end else if (domain == "pixel") begin
-      video.restart_raster();
       check_read(16'h0000, IDENTITY, 32'hFFFF_FFFF, "identity during the pixel reset");
       probe.first_edge("pixel", first);
       report_note(first, "reset", $sformatf("first pixel_clk edge with pixel_reset low, %0.1f ns after the reset asserted; port 0 valid %b ready %b lost %b",

@@ -847,16 +847,6 @@ module video_sink #(
     end
   end
 
-  // Start the raster count again, as after a pixel-domain reset
-  function automatic void restart_raster();
-    frames_seen = 0;
-    frame_lines = 0;
-    active_lines = 0;
-    line_cycles = 0;
-    active_cycles = 0;
-    line_had_active = 0;
-  endfunction
-
   task automatic start_checks();
     checking = 1;
     last_edge = $realtime;
