@@ -32,8 +32,9 @@ module video_sink #(
   localparam int ACTIVE_LINES = 720;
   localparam int FRAME_LINES = 750;
   localparam int HSYNC_START = 1390;
-  localparam int VSYNC_LINE = 725;
-  localparam int VSYNC_END_LINE = 730;
+  // Lines count from the first active pixel, so the vsync edges fall in the lines before 725 and 730
+  localparam int VSYNC_LINE = 724;
+  localparam int VSYNC_END_LINE = 729;
   localparam real FRAME_PS = FRAME_LINES * LINE_CLOCKS * 1.0e12 / 74.25e6;
 
   // Image of "Video"
@@ -715,7 +716,7 @@ module video_sink #(
       vsync_seen = 1;
       vsync_time = $realtime;
       if (frame_active && frame_cycle != VSYNC_LINE * LINE_CLOCKS + HSYNC_START)
-        timing_error($sformatf("vid_vsync rises %0d pixel clocks into the frame, expected %0d (line %0d at the leading edge of vid_hsync)",
+        timing_error($sformatf("vid_vsync rises %0d pixel clocks into the frame, expected %0d (the leading edge of vid_hsync in line %0d)",
                      frame_cycle, VSYNC_LINE * LINE_CLOCKS + HSYNC_START, VSYNC_LINE));
     end
     if (!vsync && previous_vsync && frame_active && frame_cycle != VSYNC_END_LINE * LINE_CLOCKS + HSYNC_START)

@@ -106,7 +106,7 @@ module video_standin (
       if (h == 0 && v == sync_line) vertical_sync();
       de = (h < 1280 && v < 720);
       hsync = (h >= 1390 && h < 1430);
-      vsync = (v == sync_line && h >= 1390) || (v > sync_line && v < sync_line + 5) || (v == sync_line + 5 && h < 1390);
+      vsync = (v == sync_line - 1 && h >= 1390) || (v >= sync_line && v < sync_line + 4) || (v == sync_line + 4 && h < 1390);
       rgb = de ? pixel(h, v) : 24'd0;
       h++;
       if (h == 1650) begin
