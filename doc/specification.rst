@@ -1094,26 +1094,38 @@ FPGA outputs into the bridge             10 − 6.9 − 1.0          3.6 − 0.0
 
 Without the PLL the register clock comes 2.8 to 4.2 ns after the bridge's clock edge, so the interface fails on input hold and output setup. The input hold slack of 0.1 ns with the PLL rests on the bridge's minimum output delay and the clock skew, so both figures must be checked against the data sheet of the bridge and the timing model of the device before the board is released. The timer checks none of these paths, because nextpnr-ecp5 does not model the compensation of the PLL. Inside the FPGA, usb_txe_n passes from its input register through the send decision straight into the output registers of usb_wr_n and usb_data within one cycle, and that path is timed like any other usb_clk path.
 
-Later build
------------
+Resources
+---------
 
-After release the lanes take depth-dependent angle weights and sets of 11 angles, on the same pins and clocks, and no unit may grow by more than a tenth. The formats already hold 11 angles, the line store already covers N = 11, and the weight already enters every pixel's product. A full weight table of 11 angles by 320 rows would need two more EBRs and three reads a cycle, so each angle's weight and the drain's gain become curves of eight segments, stepped per row with an adder, in the table format of "Added table words".
+The table compares every unit with the estimate of the plan. The figures come from ``make units`` at commit 58140d8, which synthesizes the whole design with its hierarchy kept (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``) and sums the cells under each top-level instance. LUTs count each carry cell as two. Synthesis does not optimize across unit boundaries in this form, so the total of 52,636 LUTs is above the 51,458 LUT4 and carry cells that nextpnr placed from the flat netlist (61.5% of the device, runs/2026-12-21-whole-design). Distributed RAM (DPRAM) blocks are counted apart, and each takes one slice.
 
-In the later build, the sequencer sends the curves of the configuration to every lane over a narrow write port when a set starts with a configuration that differs from the one loaded. The first strip of a set starts N lines after its first line, which leaves more than 1,100 cycles for the 88 segment writes. Each lane keeps the 88 segments in distributed RAM and steps the weight of its strip's angle per row. The drain keeps the eight gain segments and steps G per row of a stripe. No multiplier is added, because t·w and S·G are already products per pixel.
+======================= ======== ======== ====== ====== ====== ====== ====== ======
+Unit                    LUTs     Plan     EBR    Plan   MULT   Plan   FF     DPRAM
+======================= ======== ======== ====== ====== ====== ====== ====== ======
+link receiver           4,457    3,000    2      2      0      0      2,562  41
+set sequencer, PA path  4,809    2,200    4      4      0      0      2,921  0
+resampler lanes (six)   19,338   19,200   24     12     48     72     22,002 108
+accumulation banks      12,381   7,500    120    120    0      0      8,481  60
+drain                   1,217    1,800    0      2      5      4      628    38
+SDRAM controller        3,315    3,500    6      6      0      0      3,382  48
+PA overlay converter    3,774    2,800    3      3      7      10     2,842  32
+video                   1,824    3,800    4      3      3      8      1,648  0
+host bridge             827      3,500    1      4      0      0      983    8
+register decode, global 694      0        0      0      0      0      378    0
+registers, resets
+total                   52,636   47,300   164    156    63     94     45,827 335
+======================= ======== ======== ====== ====== ====== ====== ====== ======
 
-The growth per unit is estimated below against the release figures. The `make later` target builds the later variant and compares each unit's LUTs, EBRs and multipliers with 110% of the release figures. That target is not built yet, so the table holds estimates only.
+The differences of more than a fifth have these causes.
 
-The sequencer adds the decode of the curve words, commit checks 9 and 10 and the curve write port. Each lane adds a distributed RAM of 88 × 44 bits, a row adder and a segment compare. The drain adds a store of 8 × 58 bits, a row adder and a compare.
-
-================= ============= =========== =======
-Unit              Release LUTs  Added LUTs  Growth
-================= ============= =========== =======
-set sequencer     2,200         about 150   6.8%
-resampler lane    3,200 each    about 170   5.3%
-drain             1,800         about 90    5.0%
-================= ============= =========== =======
-
-EBRs and multipliers do not change. The curves of both configurations fit in the fourth EBR of the sequencer (see "Table size").
+* The link receiver trains a delay for each of its eight lanes and aligns them, which the plan did not size. Its LUTs were not broken down further.
+* The sequencer's excess is split by module under "Sequencer size" below. The PA raw path is part of it and has no estimate of its own.
+* Each lane uses four EBRs instead of two, because two cannot deliver four samples a cycle and take a line write (see "Sequencer to lane"), and eight multipliers instead of twelve.
+* The accumulation banks hold the lane queues, the arbiter and the registered crossbar, which the rework of the arbiter made larger than planned (runs/2026-12-20-unit-timing). The EBR output register adds a sixth stage to each group, and the unread banks of a group are masked in fabric, which costs about 800 LUTs (runs/2026-12-20-bank-output-register).
+* The drain buffers its 32 burst words and eight write jobs in distributed RAM instead of two EBRs. Its fifth multiplier forms the slot address (slot × 15 × 2,048 bytes).
+* The overlay converter repeats the lanes' ray setup, divider and pixel datapath for its rays and adds look-ahead flags that its timing needed (runs/2026-12-20-overlay-converter).
+* Video needs only three multipliers, one a colour channel, because the blend is computed as (256·p_b + (c − p_b)·A + 128) >> 8. Its colour table takes two EBRs so that the register bus can read entries back (see "Video"), which gives four EBRs against three.
+* The host bridge holds its DMA data in one EBR of 512 words. Port 5's clock-crossing FIFO is counted under the SDRAM controller, and the plan's four EBRs were not needed.
 
 Sequencer size
 ^^^^^^^^^^^^^^
@@ -1135,6 +1147,27 @@ total                           3,661   504    4,669   2,607   4
 The tables themselves are already in the four EBRs. Only the header words of both configurations (N, U, P, G, R[s] and the PA words, about 330 bits) are flops, so moving tables to EBR would save little. The excess comes from parts that the estimate does not show or undercounted. The table of the later build gives no figure for the PA raw path, which has 739 LUTs. The two trackers (902) keep a 12-bit next-strip index for each of the six lanes, a 32-bit done window and the 12-way release compare. The configuration tables (1,280) hold the register window with its read formatting, the commit sequence and the fetch formatting of the 81-bit rays. The sequencer's own logic (1,321) includes the 32-bit counters of block 0x0200, whose incrementers and the longest-hold compare take most of its 168 carry cells (336 LUTs). The tilt check builds its products from carry chains (423) instead of the multipliers.
 
 The per-set copies of R[s] and G (see "Commit checks") add 112 flops to each tracker. Synthesized the same way from the working tree on top of 9b6eae7 with them, the sequencer has 3,688 LUT4, 504 CCU2C (4,696 LUTs) and 2,886 flops.
+
+Later build
+-----------
+
+After release the lanes take depth-dependent angle weights and sets of 11 angles, on the same pins and clocks, and no unit may grow by more than a tenth. The formats already hold 11 angles, the line store already covers N = 11, and the weight already enters every pixel's product. A full weight table of 11 angles by 320 rows would need two more EBRs and three reads a cycle, so each angle's weight and the drain's gain become curves of eight segments, stepped per row with an adder, in the table format of "Added table words".
+
+In the later build, the sequencer sends the curves of the configuration to every lane over a narrow write port when a set starts with a configuration that differs from the one loaded. The first strip of a set starts N lines after its first line, which leaves more than 1,100 cycles for the 88 segment writes. Each lane keeps the 88 segments in distributed RAM and steps the weight of its strip's angle per row. The drain keeps the eight gain segments and steps G per row of a stripe. No multiplier is added, because t·w and S·G are already products per pixel.
+
+The growth per unit is estimated below against the release figures. The `make later` target builds the later variant and compares each unit's LUTs, EBRs and multipliers with 110% of the release figures. That target is not built yet, so the table holds estimates only.
+
+The sequencer adds the decode of the curve words, commit checks 9 and 10 and the curve write port. Each lane adds a distributed RAM of 88 × 44 bits, a row adder and a segment compare. The drain adds a store of 8 × 58 bits, a row adder and a compare.
+
+================= ============= =========== =======
+Unit              Release LUTs  Added LUTs  Growth
+================= ============= =========== =======
+set sequencer     2,200         about 150   6.8%
+resampler lane    3,200 each    about 170   5.3%
+drain             1,800         about 90    5.0%
+================= ============= =========== =======
+
+EBRs and multipliers do not change. The curves of both configurations fit in the fourth EBR of the sequencer (see "Table size").
 
 References
 ----------
