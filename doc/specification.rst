@@ -989,7 +989,7 @@ The six domain resets are link, core, core board reset (configuration store only
 Hold
 ^^^^
 
-nextpnr-ecp5 0.11.1 computes a hold slack for every register input from the shortest data arrival and the cell's hold time. It adds the routed skew of a clock that runs in general routing, and it prints a hold violation only when there is one, so a clean routed log has no hold line. It does not find every failing path. Its analysis adds the delay between two clocks that share a driver through logic with the sign that suits setup, and the hold probe (tests/cases/flow/hold_probe.v, a capture clock taken through eight LUTs) fails hold by about 3.9 ns with no violation printed (runs/2026-12-20-hold-probe).
+nextpnr-ecp5 0.11.1 computes a hold slack for every register input from the shortest data arrival and the cell's hold time. It adds the routed skew of a clock that runs in general routing, and it prints a hold violation only when there is one, so a clean routed log has no hold line. It does not find every failing path. Its analysis adds the delay between two clocks that share a driver through logic with the sign that suits setup, and the hold probe (tests/cases/flow/hold_probe.v, a capture clock taken through sixteen LUTs) fails hold by about 2.4 ns with no violation printed (runs/2026-12-20-hold-probe).
 
 Two checks therefore stand in for the tool on the paths it misses. The clock source check (make clockcheck, in CI) reads the synthesized netlist and fails if any clock pin is driven by anything other than a pin, a PLL output, a clock divider, an edge clock synchronizer or a clock buffer, so no clock runs through logic. The routed check (scripts/check_timing.py) fails when the log of a routed run lacks its timing section, and it reads the hold count from that log. Paths between unrelated clocks are synchronizers, Gray pointers and handshakes, bounded as described under "Clock crossings", and the pins have the budgets below.
 

@@ -1,6 +1,6 @@
 # FPGA build flow
 
-.PHONY: synth pack pnr bit pinplan pincheck timing placement clockcheck hold-probe units
+.PHONY: synth pack pnr bit pinplan pincheck timing placement clockcheck units
 
 TOP := straiten_top
 RTL_LIST ?= rtl/files.f
@@ -107,14 +107,6 @@ HOLD_PROBE := tests/cases/flow/hold_probe.v
 clockcheck: $(NETLIST)
 	$(PYTHON) scripts/check_clocks.py --self-test $(HOLD_PROBE)
 	$(PYTHON) scripts/check_clocks.py --netlist $(NETLIST) --top $(TOP)
-
-# Place and route the hold probe, whose path fails hold by about 4 ns, to see what nextpnr reports
-hold-probe:
-	@rm -rf $(FLOW)/hold-probe && mkdir -p $(FLOW)/hold-probe
-	yosys -q -p "read_verilog $(HOLD_PROBE); synth_ecp5 -top hold_probe -json $(FLOW)/hold-probe/hold_probe.json"
-	nextpnr-ecp5 $(DEVICE) --json $(FLOW)/hold-probe/hold_probe.json --lpf tests/cases/flow/hold_probe.lpf \
-		--lpf-allow-unconstrained --report $(FLOW)/hold-probe/report.json -l $(FLOW)/hold-probe/nextpnr.log > /dev/null 2>&1
-	@grep -E "clk-to-clk|clk-skew|Hold/min" $(FLOW)/hold-probe/nextpnr.log || true
 
 # Resources per unit, from a synthesis that keeps the hierarchy. Units are not
 # optimized across their boundaries here, so the total is above the flat netlist's.
