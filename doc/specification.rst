@@ -1097,7 +1097,7 @@ Without the PLL the register clock comes 2.8 to 4.2 ns after the bridge's clock 
 Resources
 ---------
 
-The table compares every unit with the estimate of the plan. The figures come from ``make units`` at commit 76632fa, whose RTL is unchanged since, which synthesizes the whole design with its hierarchy kept (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``) and sums the cells under each top-level instance. LUTs count each carry cell as two. Synthesis does not optimize across unit boundaries in this form, so the total of 52,636 LUTs is above the 51,458 LUT4 and carry cells that nextpnr placed from the flat netlist (61.5% of the device, runs/2026-12-21-whole-design). Distributed RAM (DPRAM) blocks are counted apart, and each takes one slice.
+The table compares every unit with the estimate of the plan. The figures come from ``make units`` at commit 76632fa, whose RTL is unchanged since, which synthesizes the whole design with its hierarchy kept (``read_slang --keep-hierarchy``, ``synth_ecp5 -noflatten``) and sums the cells under each top-level instance. LUTs count each carry cell as two. Synthesis does not optimize across unit boundaries in this form, so the total of 52,636 LUTs is above the 52,114 LUT4 and carry cells that nextpnr placed from the flat netlist (62.3% of the device, runs/2026-12-21-whole-design). Distributed RAM (DPRAM) blocks are counted apart, and each takes one slice.
 
 ======================= ======== ======== ====== ====== ====== ====== ====== ======
 Unit                    LUTs     Plan     EBR    Plan   MULT   Plan   FF     DPRAM
