@@ -31,7 +31,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - With 480 slots, the slot being drained is partly overwritten for most of each set, so only 479 complete frames exist. A freeze after an abort offers 479.
      - high
      - The ring has 481 slots (66,715,648 of 67,108,864 bytes in all), and the slot of an aborted set is reused by the next set.
-     - cine_ring_wrap (make full, planned)
+     - cine_ring_wrap (make full, passed at 9b6eae7: 483 sets published, the ring wrapped, and every slot checked at its publish matched the model)
    * - LINK-MONITOR-SELF-RESET
      - The clock-present toggle is made by a flop under the link reset. A clock loss asserts the reset, which freezes the toggle, so the reset is never released. A link software reset is read as clock loss for the same reason.
      - medium
@@ -66,7 +66,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - An SDRAM-domain reset while a PA frame is written loses lines already accepted, while the converter and the host DMA wait for reads that never return.
      - medium
      - The open raw slot is marked bad and its conversion cancelled. The converter restarts its conversion, and the host DMA sends zeros for the lost words and reports an error status ("SDRAM reset during a PA frame").
-     - sdram_reset_pa (make full, passed for the raw path before the converter was built); the converter restart in the run speckle_convex +lose_row=150 of make unit-convert (passed); pa_overlay_sdram_reset and host_dma_sdram_reset (make full, planned)
+     - sdram_reset_pa (make full, passed for the raw path before the converter was built); the converter restart in the run speckle_convex +lose_row=150 of make unit-convert (passed); pa_overlay_sdram_reset and host_dma_sdram_reset (make full, passed at 58140d8)
    * - ABORT-CLEAR-HOLD
      - After an abort, a clear that waits for the earlier set's whole drain holds the next set for up to 275 µs, and the line FIFO overflows. A clear of a block that straddles two stripes can also erase pixels of the earlier set that are not yet drained.
      - medium

@@ -726,6 +726,22 @@ PA raw      one command, one refresh and two video rows   308 cycles    the port
 drain       the ports above it                            not bounded   its data waits in the banks, and its pace is set by its share
 =========== ============================================= ============= =============================================================
 
+The full-size case full_rate_traffic runs all six ports at their peaks together: twelve sets at 2,000 steered frames a second with N = 5, three PA frames at 100 a second with their conversions, video with the overlay enabled, and the host reading one published cine slot 16 times in a single DMA request. The testbench measured the figures below in ``make sim-full`` at commit 58140d8 (seed 1). A wait runs from the cycle the port's command is valid to its first data word at the port, so it includes the clock crossings of the port and, for reads, the CAS latency and the read capture.
+
+=============== ============ ========== =========================== ===========================
+Port            Commands     Bytes      Worst wait (SDRAM cycles)   From the head of its queue
+=============== ============ ========== =========================== ===========================
+video           1,270        243,488    418                         279
+PA raw          1,246        248,768    462                         458
+drain           46,585       1,490,720  918                         420
+converter, raw  7,680        245,760    869                         869
+converter,      1,929        368,928    18,457                      15,843
+overlay
+host DMA        7,680        1,966,080  19,948                      19,948
+=============== ============ ========== =========================== ===========================
+
+The controller moved data in 29.1% of its cycles from the first line to the end of the stimulus, idle time included. No line was dropped, no port FIFO overflowed, no video row was late, and every set was in memory at most 180.2 µs after its last line. The host received 97.1 MB/s over its request, below the 100 MB/s of the requirements, so the case fails. The converter and the host are served only when the drain has no burst ready, and they waited up to 148 and 160 µs. The waits of video and the PA raw port also exceed the bounds of the table above (84 and 308 cycles) even without the crossings. Neither cause was analysed further, and the bank look-ahead that the budget leaves out was not added.
+
 Frame in memory within 1 ms
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
