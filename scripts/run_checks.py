@@ -29,6 +29,9 @@ CHAINS = [
     [
         ("bank group forwarding", ["make", "group-test"]),
     ],
+    [
+        ("testbench checker self-test", ["make", "sim-selftest"]),
+    ],
 ]
 
 SUMMARY = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed", re.MULTILINE)
