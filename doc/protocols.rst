@@ -147,30 +147,30 @@ dc_gain         16    gain G (u1.15), valid with stripe 0
 
 The other signals that the protocol needs are listed below.
 
-================== ===== ================== =====================================================
-Signal             Bits  From, to           Meaning
-================== ===== ================== =====================================================
-set_start          1     sequencer, arbiter pulse: a set of epoch set_epoch starts
-set_epoch          1     sequencer, arbiter epoch of the starting set
-strip_done         1     arbiter, sequencer pulse: last request of a strip granted
-strip_done_lane    3     arbiter, sequencer lane of the strip
-strip_done_epoch   1     arbiter, sequencer epoch of the strip
-release_error      2     arbiter, sequencer pulse per epoch: own-set request into a passed stripe
-lane_error         2     each lane, sequencer pulse per epoch: geometry error at strip setup
-touched            32    arbiter, sequencer block mask of the running epoch, read at abort
-lane_flush         1     sequencer, lanes   discard lines and strips, empty arbiter queues
-dr_epoch           1     drain, arbiter     epoch of a drain read
-dr_stripe_last     1     drain, arbiter     this read is the last of its stripe
-bank_idle          1     banks, drain       no lane request in any group pipeline
-clear_done         1     banks, sequencer   pulse: abort clear finished
-bank_clear_done    1     banks, sequencer   level: all banks cleared after a core reset
-port_lost          1     drain (internal)   synchronized SDRAM reset of the port FIFO, sticky to the end of the set
-published_slot     9     drain, video       slot of the newest publish, crossed with a handshake
-video_slot         9     video, drain       slot that video shows, crossed with a handshake
-epoch_pending      2     banks, sequencer   pending flag of each epoch; a set starts only when its epoch is not pending
-lane_held          1     banks, sequencer   a lane request is held by the next-set hold (status)
-port_idle          1     SDRAM, drain       every accepted command and word of the port has reached the SDRAM
-================== ===== ================== =====================================================
+================ ==== ==================== ===========================================================================
+Signal           Bits From, to             Meaning
+================ ==== ==================== ===========================================================================
+set_start        1    sequencer, arbiter   pulse: a set of epoch set_epoch starts
+set_epoch        1    sequencer, arbiter   epoch of the starting set
+strip_done       1    arbiter, sequencer   pulse: last request of a strip granted
+strip_done_lane  3    arbiter, sequencer   lane of the strip
+strip_done_epoch 1    arbiter, sequencer   epoch of the strip
+release_error    2    arbiter, sequencer   pulse per epoch: own-set request into a passed stripe
+lane_error       2    each lane, sequencer pulse per epoch: geometry error at strip setup
+touched          32   arbiter, sequencer   block mask of the running epoch, read at abort
+lane_flush       1    sequencer, lanes     discard lines and strips, empty arbiter queues
+dr_epoch         1    drain, arbiter       epoch of a drain read
+dr_stripe_last   1    drain, arbiter       this read is the last of its stripe
+bank_idle        1    banks, drain         no lane request in any group pipeline
+clear_done       1    banks, sequencer     pulse: abort clear finished
+bank_clear_done  1    banks, sequencer     level: all banks cleared after a core reset
+port_lost        1    drain (internal)     synchronized SDRAM reset of the port FIFO, sticky to the end of the set
+published_slot   9    drain, video         slot of the newest publish, crossed with a handshake
+video_slot       9    video, drain         slot that video shows, crossed with a handshake
+epoch_pending    2    banks, sequencer     pending flag of each epoch; a set starts only when its epoch is not pending
+lane_held        1    banks, sequencer     a lane request is held by the next-set hold (status)
+port_idle        1    SDRAM, drain         every accepted command and word of the port has reached the SDRAM
+================ ==== ==================== ===========================================================================
 
 Model and sizes
 ^^^^^^^^^^^^^^^

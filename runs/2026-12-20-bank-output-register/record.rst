@@ -8,14 +8,14 @@ Group protocol model
 
 The group model was extended by the RG and LT stages and the forwarding from LT, and ``make model`` now plants a third fault (no forwarding from LT). The first run of the extended model did not finish its liveness proof within the five-minute limit (3.5 million states). WR, RT and LT were then reduced to their address and sum, which brought it down to about two million states. The model found no error in the extended pipeline. Each planted fault was caught within seven cycles of reset, and the counterexamples are described in "Protocol models".
 
-=============================== ================================================================== ============
-Run                             Result                                                             Time
-=============================== ================================================================== ============
-group_rmw                       no error, 1,984,014 states, 14,980,410 rules fired                 206 s
-group_rmw_no_write_forward      drain read differs from the sum of the updates granted before it  0 s
-group_rmw_no_retire_forward     update lost or counted twice                                       0 s
-group_rmw_no_last_forward       operand taken from an EBR read that collided with the port B write 0 s
-=============================== ================================================================== ============
+=========================== ================================================================== =====
+Run                         Result                                                             Time
+=========================== ================================================================== =====
+group_rmw                   no error, 1,984,014 states, 14,980,410 rules fired                 206 s
+group_rmw_no_write_forward  drain read differs from the sum of the updates granted before it   0 s
+group_rmw_no_retire_forward update lost or counted twice                                       0 s
+group_rmw_no_last_forward   operand taken from an EBR read that collided with the port B write 0 s
+=========================== ================================================================== =====
 
 The whole of ``make model`` then passed, with the set protocol model unchanged::
 

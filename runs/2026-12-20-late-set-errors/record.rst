@@ -13,12 +13,12 @@ A table write cleared the valid bit, but a set at its last line was not aborted,
 Results
 -------
 
-========================== =================================================================== ===========
-Case                       Before (9b6eae7)                                                    After
-========================== =================================================================== ===========
-release_error_last_strip   FAIL, 30 errors, first: set 1 is published, but it must never be    PASS
-table_write_last_line      FAIL, 9 errors, first: set 1 pixel x 206 z 1 got 0x02, expected 0x03 PASS
-========================== =================================================================== ===========
+======================== ==================================================================== =====
+Case                     Before (9b6eae7)                                                     After
+======================== ==================================================================== =====
+release_error_last_strip FAIL, 30 errors, first: set 1 is published, but it must never be     PASS
+table_write_last_line    FAIL, 9 errors, first: set 1 pixel x 206 z 1 got 0x02, expected 0x03 PASS
+======================== ==================================================================== =====
 
 In the table write case before the fix, 226 of the 122,880 bytes of set 1 differed, in the stripes that were released after the new gain had been written. Lines from the logs after the fix::
 

@@ -24,9 +24,12 @@ Video unit                              pixel 99        131.3 (seed 1)          
 PA overlay converter                    core 120        123.29, 125.68, 122.96           4,083 LUT, 2,701 FF, 3 EBR, 7 MULT
 Host bridge with DMA                    usb 133         165.21, 161.81 (seeds 1, 2)      905 LUT, 943 FF, 1 EBR
                                         core 120        342.00, 391.85
+Link receiver, pads placed, 966ace2     link 133        146.4 (seed 1)                   4,485 LUT with its test wrapper, 2 EBR
+                                        core 120        171.2
+Link receiver, out of context, 966ace2  link 133        116.3 (seed 1), 50 hold faults   2 EBR
 ======================================= =============== ================================ ==================================
 
-The rows from the accumulation banks with the EBR output register down were added later. Each of those units was timed with its own make target (``make accum-timing``, ``make video-timing``, ``make convert-timing``, ``make host-timing``) on the working tree before its first commit (7290781, 14738bc, bf38e56 and a2cb293). The bank run is described in runs/2026-12-20-bank-output-register and the converter runs in runs/2026-12-20-overlay-converter. The host bridge's wrapper stands fabric flip-flops in for its I/O cells, so its pin paths are not timed there.
+The rows from the accumulation banks with the EBR output register down were added later. Each of those units was timed with its own make target (``make accum-timing``, ``make video-timing``, ``make convert-timing``, ``make host-timing``) on the working tree before its first commit (7290781, 14738bc, bf38e56 and a2cb293), and the link with its faster training (``make link-timing`` and ``make link-timing-ooc``) before 966ace2. The bank run is described in runs/2026-12-20-bank-output-register and the converter runs in runs/2026-12-20-overlay-converter. The host bridge's wrapper stands fabric flip-flops in for its I/O cells, so its pin paths are not timed there.
 
 The first arbiter had about 18 logic levels in one cycle (queue head, hold, eligibility, 24 rotations, pop, next head). The rework decodes each queue entry when it is written, grants with one level of logic over registered values, evaluates the hold one cycle late and builds each group's request in a registered crossbar. The group rework moves the forwarding compares one stage earlier and returns zero from unread banks through the EBR read-port reset, so only a five-input OR sits between the EBR and the adder.
 
