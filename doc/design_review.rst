@@ -45,7 +45,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
    * - TILT-HOLD-OVERFLOW
      - With a tilt of 230 of 384 columns over the depth, the first strip of a set is held behind the previous drain for about 100 µs, while lane slots and line FIFO absorb about 47 µs. Every second set is lost.
      - medium
-     - The tilt is limited to 160 columns (2·\|ex'\| ≤ ez'), checked at commit and at strip setup. Under that limit the last strips of a set and the first strips of the next touch disjoint stripes, the normal hold is zero, and the largest hold (11.4 µs) fits in the six-line FIFO ("Next-set hold and line FIFO").
+     - The tilt is limited to 160 columns (2·\|ex'\| ≤ ez'), checked at commit and at strip setup. Under that limit the last strips of a set and the first strips of the next touch disjoint stripes, the normal hold is zero, and the largest hold (11.6 µs) fits in the six-line FIFO with about 0.4 µs to spare ("Next-set hold and line FIFO").
      - tilt_limit (make full, passed)
    * - CONFIG-TABLE-SIZE
      - Per-line rays and tapers of a convex set of 9 angles take about 140 Kbit against 37 Kbit in two EBRs, and the sequencer has no multipliers to rotate rays.

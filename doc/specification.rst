@@ -676,7 +676,9 @@ The worst allowed case is the linear reference geometry with steering at the til
 
 The right-leaning angle of set k + 1 reaches 2·u + 160 columns, so it first touches stripe s at u = 16·s − 79, which is u = 17 for stripe 6. At N = 5, the fastest case, that happens 86 lines (224 µs) after the last line of set k, and stripe 6 + j is reached 208·j µs later. The drain of set k finishes stripe 6 + j at 15.3 + 43.2·(j + 1) µs (see "SDRAM budget"), that is at 58.5 µs for stripe 6 and at 274.7 µs for stripe 11. Every stripe is drained long before set k + 1 reaches it, so the normal hold is zero as long as the drain keeps this pace. The last strips of set k and the first strips of set k + 1 touch disjoint stripes (rule 2 of "Rules for the full line rate"). A PA frame between the sets stops the B-mode lines for 333 µs while the drain still advances, so it only adds margin.
 
-The largest hold comes from the clear after an abort, at most 1,024 cycles (11.4 µs), see "Clearing an aborted set". The line FIFO holds six lines, which is 15.6 µs at the full line rate, and the free lane slots add to this at small N. The FIFO therefore absorbs the worst hold without help from flow control.
+The largest hold comes from the clear after an abort (see "Clearing an aborted set"). It runs from the cycle in which the sequencer sees the line that reveals the abort to the start of the new set. The abort steps take 8 cycles, the clear waits 9 cycles for the group pipelines and then writes the dirty blocks at 32 cycles each, and the new set starts 3 cycles after the last write. With all 32 blocks dirty the hold is therefore about 1,044 cycles (11.6 µs).
+
+The line FIFO holds six lines, but a hold can use less than that. The sequencer sees the revealing line only once the whole line is in the FIFO and has passed its CRC check, about 2.2 µs after it started (85 columns of 25 ns and the crossing), and that line keeps one of the six places during the hold. A line is opened only while the FIFO has room for all 82 words, and after the hold the sequencer reads one word every other cycle. At the full line rate the sixth line after the revealing one opens 15.6 µs after it, and it finds room only if 62 words of the new set have been read by then, which takes 1.4 µs. A hold of up to about 1,080 cycles (12.0 µs) is therefore absorbed without flow control. That leaves about 40 cycles over the worst clear, so a clear must never cost more than 32 cycles a block after its first wait. Free lane slots do not add to this, because no line of the new set reaches the lanes during the hold. link_fc_p can still fall for a short time, because it falls once the FIFO has room for fewer than two lines, but no line is lost whether or not the beamformer waits. In video_probe_swap, whose cut set leaves 26 dirty blocks, it fell for 2.0 µs and one line started while it was low (``make sim-full SIM_FULL_CASES=video_probe_swap``, seed 1).
 
 SDRAM budget
 ^^^^^^^^^^^^
@@ -869,9 +871,9 @@ The converter abandons its outstanding reads and writes. If the raw frame it was
 Clearing an aborted set
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The banks keep a record of the 12-column blocks (x div 12, 32 blocks) that the granted requests of an aborted set wrote. On abort, the arbiter drops the queued requests of that set and the clear starts when its granted requests have left the group pipelines. A block is cleared by writing zero to addresses 32·b to 32·b + 31 of all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles for the whole grid.
+The banks keep a record of the 12-column blocks (x div 12, 32 blocks) that the granted requests of an aborted set wrote. On abort, the arbiter drops the queued requests of that set and the clear starts when its granted requests have left the group pipelines. A block is cleared by writing zero to addresses 32·b to 32·b + 31 of all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles for the whole grid. The pause of lane and drain traffic stays up from one eligible block to the next, so the wait for the pipelines comes only once. Lowering it between blocks costs ten cycles a block, 1,344 cycles for the whole grid, which the line FIFO does not absorb (see "Next-set hold and line FIFO").
 
-A block can overlap two stripes (block 18, columns 216 to 227, lies in stripes 6 and 7). Its clear must not erase pixels of an earlier complete set that the drain has not yet read. A block is therefore cleared as soon as the drain of every earlier set has finished every stripe that the block overlaps. An aborted set can only have written stripes that the earlier set had already drained, so at most its last block waits, and blocks 0 to 15 (columns 0 to 191) are always cleared at once. The drain does not wait for the clear, and the clear does not wait for the whole earlier drain, so the next set is held for at most 1,024 cycles.
+A block can overlap two stripes (block 18, columns 216 to 227, lies in stripes 6 and 7). Its clear must not erase pixels of an earlier complete set that the drain has not yet read. A block is therefore cleared as soon as the drain of every earlier set has finished every stripe that the block overlaps. An aborted set can only have written stripes that the earlier set had already drained, so at most its last block waits, and blocks 0 to 15 (columns 0 to 191) are always cleared at once. The drain does not wait for the clear, and the clear does not wait for the whole earlier drain, so the next set is held for at most the 1,024 cycles of the blocks and the few cycles of the abort steps (about 1,044 cycles).
 
 If the line that reveals a tag gap has k = 0, it starts the new set at once. Its lane requests to a block that is still dirty are held at the arbiter until the block is cleared. Two aborts in a row add their blocks to the same record.
 

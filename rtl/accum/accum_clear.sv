@@ -59,7 +59,7 @@ module accum_clear #(
         for (int b = 0; b < 32; b++) begin
             logic [3:0] last_stripe;
             last_stripe = 4'((12 * b + 11) / 32);
-            eligible[b] = dirty[b] && (!pending[older_epoch] || passed[older_epoch] > last_stripe);
+            eligible[b] = dirty[b] && !cleared[b] && (!pending[older_epoch] || passed[older_epoch] > last_stripe);
         end
         first_eligible = '0;
         for (int b = 31; b >= 0; b--)
@@ -141,9 +141,18 @@ module accum_clear #(
                     clear_address <= {block, counter[4:0]};
                     counter       <= counter + 10'd1;
                     if (counter == 10'd31) begin
-                        state         <= IDLE;
-                        pause         <= 1'b0;
                         block_cleared <= 1'b1;
+
+                        // Keep the pause and go straight on to the next block, so only the first block
+                        // waits for the pipelines. Dropping the pause for a cycle would let a grant through
+                        // and cost another quiet count, ten cycles a block over the 32 that a block needs.
+                        if (|eligible && !abort_valid) begin
+                            block   <= first_eligible;
+                            counter <= '0;
+                        end else begin
+                            state <= IDLE;
+                            pause <= 1'b0;
+                        end
                     end
                 end
 
