@@ -179,12 +179,12 @@ first_cycle_link   ci     The next line starts at the pins with the first link_c
 first_cycle_core   ci     A register write that the bridge takes during the reset reaches the register bus once, after the reset, and reads back correctly after an identity read. No register access and no line_valid occur during the reset or in the first cycle after it. The line that ends with the release is taken whole or dropped, no line sent before it comes through, and every line leaves the line FIFO as 82 words. The set is never published and the PA frame header stays open.
 first_cycle_sdram  full   No port accepts a command or write word while its port_lost is high, and from the seventh client cycle of the reset every port has cmd_ready and wr_ready low and port_lost high. Every port_lost falls within 200 µs of the release, register reads during the reset are answered, and 0x0408 counts the reset once. A DMA read behind the reset returns its 16 words, zero only with the DMA error bit, or is refused in a build without DMA. The set is never published and the PA frame is bad.
 first_cycle_pixel  ci     vid_de, the syncs and vid_rgb are zero from the fifth pixel_clk edge of the reset, and port 0 is never ready while the pixel domain is in reset. Video holds the newest publish notice within 50 µs of the release and the notice of the next publish within 50 µs of it. Every set and the PA frame are published.
-first_cycle_usb    full   usb_rd_n, usb_wr_n and usb_oe_n are high from the fifth usb_clk edge of the reset, and no host word is taken during it. The first word taken after it is the queued read command, and the read is answered once. A DMA read queued during the reset returns its 16 words with ``+dma_built``, or else is refused and counted in 0x0014. The DMA read cut by the reset sends no further word, and every set and the PA frame are published.
+first_cycle_usb    full   usb_rd_n, usb_wr_n and usb_oe_n are high from the fifth usb_clk edge of the reset, and no host word is taken during it. The first word taken after it is the queued read command, and the read is answered once. A DMA read queued during the reset returns its 16 words, or is refused and counted in 0x0014 with ``+dma_refused`` (a build without DMA). The DMA read cut by the reset sends no further word, and every set and the PA frame are published.
 ================== ====== ===================================================================================================
 
-Ports 0, 3, 4 and 5 of the SDRAM controller have no client in this build, so the SDRAM case checks only the port signals that the specification gives for them, and no command is placed on them. The drain and the PA raw path place their own commands on ports 1 and 2. Video and the host DMA are not built, so the pixel case sees no port 0 read and the usb case sees its DMA read refused. Run these two cases with ``+video_built`` and ``+dma_built`` once the units are present.
+The SDRAM case checks every port against the signals that the specification gives for it. The drain and the PA raw path place their own commands on ports 1 and 2, video reads on port 0 and the host DMA on port 5; the testbench places no command of its own.
 
-first_cycle_sdram and first_cycle_usb fail in this build and are therefore in the full suite. The SDRAM controller has no register 0x0408, which reads zero after the reset instead of one. The global registers count refused DMA requests in bits 15:0 of 0x0010 and return the register bus time-out count at 0x0014, while the interface document gives 0x0010 as the DMA status and 0x0014 as the refused count, so 0x0014 reads zero after the refused DMA read. Every other check of the two cases passed in the same runs (``make sim-full SIM_FULL_CASES="first_cycle_sdram first_cycle_usb"``, seed 1, on 966ace2 with these cases added).
+first_cycle_sdram and first_cycle_usb are in the full suite. When they were written, both failed on one register each: the SDRAM controller had no register 0x0408, and the global registers kept the refused DMA count in 0x0010. Commits b39786c and a2cb293 added 0x0408 and moved the counts to the addresses of the interface document, and first_cycle_sdram passed at 58140d8. first_cycle_usb still fails there: the bridge writes one word with usb_be 0000 to the host as the forced usb reset begins (runs/2026-12-21-full-size-cases).
 
 Expected video
 --------------

@@ -1,6 +1,6 @@
 # Straiten compounding engine
 
-Spatial compounding engine for the compounding board of a hybrid ultrasound and photoacoustic scanner, on the LFE5U-85F (speed grade 8, CABGA381). It receives line-interleaved steered frames over an eight-lane LVDS link, resamples every pair of neighbouring lines of one angle onto a 384 × 320 grid, sums and normalizes each set in 120 block RAMs, and writes the compounded frames to a cine loop of 481 slots in SDRAM. Photoacoustic frames bypass the sum and are stored raw.
+Spatial compounding engine for the compounding board of a hybrid ultrasound and photoacoustic scanner, on the LFE5U-85F (speed grade 8, CABGA381). It receives line-interleaved steered frames over an eight-lane LVDS link, resamples every pair of neighbouring lines of one angle onto a 384 × 320 grid, sums and normalizes each set in 120 block RAMs, and writes the compounded frames to a cine loop of 481 slots in SDRAM. Photoacoustic frames bypass the sum, are stored raw and are converted to a colour overlay. Video shows the newest good frame with the overlay at 1280 × 720 and 60 Hz, and the host reads registers and any slot in SDRAM through a USB FIFO bridge.
 
 ## Documents
 
@@ -21,16 +21,28 @@ Spatial compounding engine for the compounding board of a hybrid ultrasound and 
 make test
 ```
 
-It lints the whole RTL with Verilator, runs the reference model's unit tests, checks the pin plan and the LPF, runs the thirteen short-frame cases of the top-level testbench, synthesizes the whole design with Yosys, packs it with nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381, and runs the planted-bug table. It ends with a line `N passed, N failed`. CI runs it through `.ci/run` on a clean checkout.
+It runs five chains of checks side by side and ends with a line `N passed, N failed`. CI runs it through `.ci/run` on a clean checkout.
+
+| Chain | Checks |
+|---|---|
+| 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, and the 20 short cases of the top-level testbench (six at a time, longest first) |
+| 2 | synthesis of the whole design with Yosys, the clock source check, and packing with nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381 |
+| 3 | the self-tests of the flow and timing checks and the planted-bug table |
+| 4 | the bank group forwarding testbench |
+| 5 | the self-test of the testbench's checkers |
 
 Outside CI:
 
 | Target | Runs |
 |---|---|
 | make model | the two Murphi models with their planted faults (needs Debian's rumur) |
-| make full | full-size cases, the Icarus four-state run, line coverage, place and route on seeds 1 to 4, bitstream |
+| make full | full-size cases, the Icarus four-state run, line coverage, place and route on seeds 1 to 4 judged together, bitstream |
+| make sim-full SIM_FULL_CASES="..." | chosen full-size cases |
 | make pnr SEED=n | one place-and-route run; make timing and make placement read it |
-| make accum-timing | the accumulation banks alone, out of context at 120 MHz (ACCUM_SEED=n) |
+| make units | resources per unit from a synthesis that keeps the hierarchy |
+| make hold-probe | the design that shows which hold failures nextpnr does not report |
+| make accum-timing, video-timing, convert-timing, host-timing, link-timing | one unit out of context at a third above its clocks |
+| make video-unit, unit-convert, host-sim | the unit testbenches of video, the overlay converter and the host bridge |
 
 Build products go to `build/`, keyed on the content of their inputs. Make `build` a link to a folder under `/var/cache` to keep results between sessions.
 
@@ -40,48 +52,60 @@ Every figure below names the commit and the run that produced it. Runs that deci
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
-| CI (`make test` on a clean clone, empty HOME) | met | 31 passed, 0 failed in 25 min 5 s | 3af4dce, `.ci/run` |
-| Bit-exact compounding, short frames | met | 11 of 11 cases publish exactly the expected sets, every byte equal to the model | 99350fa, `make sim-ci` |
-| Bit-exact compounding, full size | met in the cases run | 11 of 12 full-size cases pass, both geometries at N = 5, 9 and 11, with a PA frame at the set boundary, at the tilt limit and with core and SDRAM resets | 42d7c9a to 5573f02, runs/2026-12-20-full-size-cases |
-| Frame in memory within 1 ms of the set's last line | met in the cases run | at most 220.4 µs | 42d7c9a, runs/2026-12-20-full-size-cases |
-| Full rate drops no line | met in the cases run | no line sent while link_fc_p was low, except during a core reset that the case expects | runs/2026-12-20-full-size-cases |
-| Reference model unit tests | met | 91 passed | 99350fa, `make model-test` |
-| Protocol models | met | both pass, seven planted faults caught | runs/protocol-models.rst; group model with the RG and LT stages: 7290781, runs/2026-12-20-bank-output-register |
-| Planted bugs | met | 5 live rows caught, 2 rows listed as equivalent | c514c1b, `make planted` in CI |
-| Pin plan and LPF | met | 158 of the 205 user pins (148 ports, 10 of them differential pairs), every port with its ball and I/O standard | c514c1b, `make pincheck` in CI |
-| Synthesis and packing of the whole design | met | 29,601 LUT4 and 37,198 flip-flops after synthesis, 43,489 logic cells (51%), 152 EBR (73%), 53 multipliers after packing | c514c1b, `make synth pack` in CI |
-| core_clk at 90 MHz, routed | met on the committed seed and one other | 91.54, 87.15, 90.50 and 82.95 MHz on seeds 1 to 4; the seed verdict is committed seed met, 1 of 3 others met (80.57 to 86.51 MHz before the reset fix) | 5573f02, runs/2026-12-20-after-reset-fix; 99350fa, runs/2026-12-20-four-seeds |
-| core_clk at 90 MHz, routed, with the EBR output register and local core resets | met on seed 1; seeds 2 to 4 not run | 93.94 MHz on seed 1 | 7290781, runs/2026-12-20-bank-output-register |
-| Every other clock, routed, hold | met on every seed run | sdram_clk at least 151.2, link_clk 123.2, usb_clk 140.3, pixel_clk 195.8 MHz; no hold violation printed | 99350fa and 5573f02, runs/2026-12-20-four-seeds and runs/2026-12-20-after-reset-fix |
-| Bitstream packs | met | ecppack on seed 1 of 5573f02 | runs/2026-12-20-after-reset-fix |
-| Clock crossings within one period of the faster clock, routed | met | at most 2.82 ns on every seed run | 99350fa and 5573f02 |
-| Unit timing out of context at a third above the clock | met for the lane, sequencer, SDRAM controller and accumulation banks; not met for the link out of context (117.8 MHz) | accumulation banks 125.93 MHz on seed 1 with the EBR output register (102.74 before) | 7290781, runs/2026-12-20-bank-output-register; runs/2026-12-20-unit-timing |
+| CI (`make test` on a clean clone, empty HOME) | met | 42 passed, 0 failed in 13 min 52 s, with other runs loading the machine | 4a7b86f, `.ci/run` |
+| Bit-exact compounding, short frames | met | 20 of 20 short cases pass, every published byte equal to the model | 4a7b86f, `make sim-ci` in CI |
+| Full-size cases | met in most | 24 of 28 pass at the RTL of 58140d8, and cine_ring_wrap passed at 9b6eae7; video_probe_swap passes after the clear fix of 6085bab; pa_overlay_speckle, first_cycle_usb and full_rate_traffic fail (see the known issues); pa_overlay_10hz had not finished | 58140d8, b55cae8 and 6085bab, runs/2026-12-21-full-size-cases |
+| Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.1 µs at the RTL of 58140d8, and 404.1 µs in cine_ring_wrap at 9b6eae7 | runs/2026-12-21-full-size-cases |
+| Full rate drops no line | met in the cases run | no line dropped at the full line rate; lines were sent while link_fc_p was low only in the clock stops, probe swaps and core resets that the cases make, and after the fix of 6085bab video_probe_swap sends only the one line that the flow-control rule allows | runs/2026-12-21-full-size-cases |
+| Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI), video_offset_limits, video_pixel_reset and video_overlay | 58140d8 |
+| PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI), pa_overlay_100hz, pa_overlay_speckle, pa_overlay_sdram_reset and full_rate_traffic; 9 of 9 unit cases (`make unit-convert`) | 58140d8; bf38e56, runs/2026-12-20-overlay-converter |
+| Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset and host_dma_usb_reset; 27 of 27 unit checks (`make host-sim`) | 58140d8; a2cb293 |
+| Whole memory traffic at full rate | not met | the host received 97.1 MB/s against 100; no line dropped, no FIFO overflow, no video row late, frames in memory within 180.2 µs, controller busy 29.1% | 58140d8, full_rate_traffic |
+| Reset of one domain in mid-traffic | met for link, core, SDRAM and pixel; not met for usb | first_cycle_link, first_cycle_core and first_cycle_pixel in CI, first_cycle_sdram full size; first_cycle_usb fails (see the known issues); doc/verification.rst lists domain against case | 58140d8 |
+| Link training within the 50 µs idle | met | 43.4 µs after reset_n rises, 33.0 µs after a link reset, 36.0 to 38.0 µs after the clock returns; the testbench fails a case beyond 50 µs | 4bbe13d, link_return_50us in CI |
+| Late errors and table writes at a set's end | met | release_error_last_strip and table_write_last_line fail on 9b6eae7 and pass | a4177a2, runs/2026-12-20-late-set-errors |
+| Worst group conflict at the full line rate | met | group_conflict_n9_full and group_conflict_n11_full (angles 0.016 degrees apart) match the model, drop no line and publish each set 46.1 µs after its last line | b55cae8, runs/2026-12-21-full-size-cases |
+| Reference model unit tests | met | 112 passed | 5e79ed3, `make model-test` |
+| Protocol models | met | both pass, seven planted faults caught; the set model follows the RTL's rules, the group model has the output-register stage | a4177a2 and 7290781, runs/protocol-models.rst, runs/2026-12-20-bank-output-register |
+| Planted bugs | met | 5 live rows caught, 2 rows listed as equivalent | 4a7b86f, `make planted` in CI |
+| Pin plan and LPF | met | usb_clk on the PLL input ball A19 (URC_GPLL1T_IN) with its own PLL; every port with its ball and I/O standard | a2cb293, `make pincheck` in CI |
+| Synthesis, packing and utilization | met | 52,114 LUT4 and carry cells (62.3%), 44,876 flip-flops, 164 EBR (78.8%), 63 multipliers (40.4%), 148 I/O after placement | 58140d8, runs/2026-12-21-whole-design |
+| Resources per unit against the plan | noted | in the specification, section "Resources" | 76632fa, `make units` |
+| core_clk at 90 MHz, routed, whole design | met on all four seeds | 92.45, 93.54, 92.23 and 102.33 MHz on seeds 1 to 4; judge: committed seed 1 met, 3 of 3 others met. The clear fix of 6085bab came later, and its place and route on seeds 1 and 2 had not finished when this table was written | 58140d8, runs/2026-12-21-whole-design |
+| Every other clock, routed | met on all four seeds | sdram_clk at least 137.72, link_clk 132.45, usb_clk 118.36, pixel_clk 108.25 MHz | 58140d8, runs/2026-12-21-whole-design |
+| Hold | met where the tool reports it | no hold violation printed on any seed; no clock runs through logic (`make clockcheck` in CI); the hold probe shows what the tool misses | 58140d8; runs/2026-12-20-hold-probe |
+| Clock crossings within their bounds, routed | met | at most 3.05 ns | 58140d8, runs/2026-12-21-whole-design |
+| Bitstream packs | met | ecppack on seed 1 in 6 s | 58140d8 |
+| Unit timing out of context at a third above the clock | met for every unit but the link out of context | banks 125.93, converter 122.96 to 125.68, video 131.3 (pixel) and 140.9 (core), host 161.81 and 165.21 MHz; link 116.3 MHz out of context, 146.4 MHz with its pads placed | runs/2026-12-20-unit-timing |
 
 ## Known issues
 
 | Item | Kind | Reason |
 |---|---|---|
-| core_clk margin | weak | core_clk is met on seeds 1 and 3 (91.54 and 90.50 MHz) and missed on seeds 2 and 4 (87.15 and 82.95 MHz) in runs/2026-12-20-after-reset-fix. Three fixes were made at their causes: the arbiter rework, the drain handshake taken from registered state, and the reset gating of the lane outputs removed. The bank groups now read through the EBR output register, and the lanes and banks register their core reset near their loads. Seed 1 then meets core_clk at 93.94 MHz (runs/2026-12-20-bank-output-register), and the worst path is the sequencer's combinational line_ready into the line FIFO read enable (8.41 ns of its 10.65 ns are routing). Seeds 2 to 4 were not run on that tree. |
-| Video unit | not built | vid_de, syncs and RGB are held idle and vid_clk runs; the pixel domain holds only the publish notices and the slot it would show (rtl/video/video_notice.sv). |
-| PA overlay converter | not built | raw PA frames are stored and published; no overlay is made. |
-| Host DMA | not built | register access works; a DMA read request is consumed and counted as unsupported (global register 0x0010). |
+| Host rate under the whole memory traffic | not met | full_rate_traffic gives the host 97.1 MB/s against the 100 MB/s of the requirements. The host and the converter are served only when the drain has no burst ready, and port 5 waited up to 19,948 SDRAM cycles (160 µs). The controller has no bank look-ahead, so every row miss costs 7 idle cycles. The look-ahead was not added and the case was not rerun. |
+| Port waits against the budget | open | in full_rate_traffic video waited up to 279 and the PA raw port up to 458 SDRAM cycles from the head of their queues, above the specification's bounds of 84 and 308 cycles; no video row was late and no FIFO overflowed, and the cause was not analysed. |
+| Hold after an abort | thin | the clear of an aborted set took 42 cycles a block, so video_probe_swap lost the next set through a line FIFO overflow at 58140d8. 6085bab clears the blocks back to back (852 cycles for 26 blocks), and the case passes. The worst clear of all 32 blocks, about 1,044 cycles, is derived to sit only about 40 cycles under what the FIFO absorbs; no case dirties all 32 blocks. The specification's rule that a revealing line with k = 0 starts the next set at once is not what the sequencer does, which waits for clear_done. |
+| Link model and flow control | noted | the testbench's link model never holds a line back when link_fc_p falls; it only reports the lines started while it is low, so a design that relies on the flow-control rule cannot be shown passing by it. |
+| first_cycle_usb | fails | a usb-domain reset forced during a DMA read makes the bridge write one word with usb_be 0000 to the host before the domain reset is seen asserted; the cause in the host bridge was not found. |
+| pa_overlay_speckle | fails on the video check | both overlays match the model, but the video checker allows set 2 on screen at a vertical sync for which the model's video file has no image of set 2; the disagreement between the model's timing estimate and the checker was not resolved. |
+| core_clk margin | thin | every seed meets 90 MHz, with 2.5% to 13.7% of margin. The worst paths are the sequencer's combinational set_start and flush into the arbiter at the far edge of the die (8.86 of 10.82 ns are routing); a register stage there was not made, and no floorplan was applied. |
+| Icarus four-state run, line coverage, netlist smoke test | not run | `make sim-icarus` does not build, because Icarus 13 rejects constructs in tb/tb_pkg.sv, tb/publish_checker.sv and rtl/seq/set_tracker.sv; the other two `make full` targets were not run. |
 | Later variant (depth-dependent weights, `make later`) | not built | the target fails on purpose; the table formats are fixed in the specification ("Later build"). |
-| USB clock pin | open | the specification's USB budget needs the bridge clock on URC_GPLL1T_IN (A19) with a PLL to remove the clock insertion delay; the pin plan still has usb_clk on the PCLK ball B11 without a PLL, so the USB I/O budget is not met with the assumed figures. |
-| SDRAM clock phase | open | 144 degrees (3.2 ns) lies inside the window of the specification's budget (2.9 to 3.7 ns) and of the controller's own arithmetic (2.3 to 3.5 ns), which use different assumed figures; every external figure is assumed. |
-| Link training time | open | the receiver takes lines about 53 µs after the clock returns and about 83 µs after a cold start, against the 50 µs of idle the specification gives; the cases send the rest of an interrupted set after 20 µs, which the engine discards anyway. |
-| Full-size cases and release runs | partly run | eleven of twelve full-size cases passed (pa_error_line60 after a fix); cine_ring_wrap (about 483 ms of simulated time), the Icarus four-state run of the top level, line coverage and the netlist smoke test are `make full` targets not yet run. |
-| Hold timing | unchecked in part | nextpnr printed no hold violation after routing; it is not established that this nextpnr version reports hold on every ECP5 path. |
+| Hold | tool gap | nextpnr-ecp5 0.11.1 does not report hold between two clocks derived through logic (runs/2026-12-20-hold-probe); the clock source check keeps logic out of every clock path. The skew across one global clock network is not modelled by the tool, and the pins have paper budgets. |
+| SDRAM clock phase | open | 144 degrees (3.2 ns) lies inside the window of the specification's budget (2.9 to 3.7 ns) and of the controller's own arithmetic (2.3 to 3.5 ns), which use different assumed figures; every external figure is assumed. The testbench delays the SDRAM clock and commands by 3.5 ns; before that, the read capture calibration failed unnoticed in every case, because no case read the SDRAM back. |
+| USB input hold | thin | with the USB PLL the input hold slack is 0.4 ns with the assumed figures, and 0.1 ns if the feedback tap and the I/O registers differ by the assumed 0.3 ns; every figure is assumed. |
 | link_eclk | not timed by the tool | it drives only the IDDRX2F edge-clock pins; the capture window is budgeted on paper in the specification ("Link capture"). |
-| Late error of the older set | weak | a lane geometry error or a request into a released stripe now carries its epoch and aborts its set until that set's last release. When it belongs to the older of two sets, the younger set is aborted as well, because the lane flush cannot keep one set's work. Only the late request into a released stripe with no younger set has a testbench case (release_error_last_strip). The late geometry error and the abort of both sets are checked in the set protocol model only. |
+| Lines during link training | noted | the stop cases send the rest of an interrupted set 20 µs after the clock returns, during training; the receiver then trains on line data and its comma lock waits for an idle column. |
+| Link delay tracking | open | each lane's input delay is trained once and not tracked afterwards; a lane retrains only after it loses alignment. When an eye window is cut off at tap 0 or 127 the parking point is off-centre, with about 0.33 UI of margin at worst. |
+| Late error of the older set | weak | a late lane geometry error or a request into a released stripe aborts its set; when it belongs to the older of two sets, the younger set is aborted as well, because the lane flush cannot keep one set's work. Only the late request into a released stripe with no younger set has a testbench case (release_error_last_strip); the rest is checked in the set protocol model only. |
 | Request into a stripe being drained | open | the arbiter reports a request only into a stripe that the drain has passed. A request into a released stripe that the drain is still reading, which only a wrong R[s] can cause, changes the frame without an abort. |
 | Table write at a set's end | noted | a write aborts the set in progress until its last strip has fetched its rays, and later writes leave the set on its own tables. table_write_last_line relies on the write arriving after that fetch, which holds only while the line FIFO has no backlog. |
-| pileup_group | weaker than the worst case | the case piles lanes by geometry at a short pitch; the specification's worst case (angles within 0.18 degrees, six lanes on two bank columns) is not yet a case. |
-| Unit sizes against the plan | noted | sequencer and PA raw path 5,137 LUTs against 2,200, accumulation banks 10,604 LUT4 against 7,500 (9,728 before the EBR output register, whose bank masks are made in fabric), link 4,444 against 3,000; lanes use 4 EBRs each against 2 (the specification shows why) and 8 multipliers against 12. |
-| Link delay tracking | open | each lane's input delay is trained once and not tracked afterwards; a lane retrains only after it loses alignment. When an eye window is cut off at tap 0 or 127 the parking point is off-centre, with about 0.33 UI of margin at worst. |
-| SDRAM controller efficiency | noted | there is no bank look-ahead, so every row miss costs 7 idle cycles, and one port is granted at most once every 4 cycles, so commands of 1 to 3 words run slowly. The drain's 8-word bursts measured 85.6% alone in the controller's own bench. |
-| Raw PA publish | open | the raw path announces a good frame 64 cycles after its good header enters the port FIFO instead of waiting for port_idle, as the drain does; only the overlay converter, not built yet, would read that notice. |
-| Group conflict argument | open | the specification's "Group conflicts" assumes that consecutive requests of one lane alternate z parity, which fails where the walk skips a row with no valid pixel; this affects the rate only, not the sums. |
-| Bank group forwarding in the top-level cases | unreached | no CI case sends two requests for one address within three cycles, so WR, RT and LT supply no operand there (counted with `+forward_counts`); `make group-test` covers them at the group, and the Murphi model covers the protocol. |
+| Skipped rows in a strip | noted | the specification bounds the cost of a strip narrower than one pixel on paper ("Group conflicts"); no case covers such a strip. |
+| Bank group forwarding in the top-level cases | unreached | no case sends two requests for one address within three cycles, so the WR, RT and LT forwarding paths supply no operand there; `make group-test` covers them at the group, and the Murphi model covers the protocol. |
 | Group model run time | weak | the group model with the RG and LT stages takes 206 s of the 300 s limit of `make model`. |
+| Unit sizes against the plan | noted | the specification's "Resources" lists every unit against the plan with the cause of each large difference; the sequencer (4,809 LUTs against 2,200), the banks (12,381 against 7,500), the link (4,457 against 3,000) and the converter (3,774 against 2,800) are above it. |
+| Converter timing under load | noted | a conversion took 3.4 to 3.7 ms in the unit bench; the testbench gives it 5 ms, a limit of the cases and not of the specification. A refused restart after a port loss leaves that buffer's header open, and a pixel domain held in reset can keep the converter waiting for a free buffer. |
+| Video fetch | noted | video keeps one row in flight and judges a row at the start of each line, so a row that arrives late gives a background line; registers 0x0518 and 0x051C are not checked by a case, and the background rows after an SDRAM-domain reset are not exercised. |
+| Domain reset cases | noted | in first_cycle_sdram, ports 1 and 2 presented no command at the first SDRAM edge, and for the SDRAM, pixel and usb domains the first-cycle access is what the RTL presents rather than one lined up by the testbench. The allowances of four and six cycles for output registers and synchronizers are the testbench's. |
+| DMA reference | noted | DMA words are compared with the model's expected frames and headers, not with the SDRAM model's contents. |
 | Planted bugs P002 and P003 | equivalent | P002 writes pad words only into a slot already marked bad; P003 changes a lint-only sink. Both stay listed, and two more rows were drawn. |
-
