@@ -52,8 +52,8 @@ Every figure below names the commit and the run that produced it. Runs that deci
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
-| CI (`make test` on a clean clone, empty HOME) | met | 42 passed, 0 failed in 13 min 52 s, with other runs loading the machine | 4a7b86f, `.ci/run` |
-| Bit-exact compounding, short frames | met | 20 of 20 short cases pass, every published byte equal to the model | 4a7b86f, `make sim-ci` in CI |
+| CI (`make test` on a clean clone, empty HOME) | met | 61 passed, 0 failed in 12 min 36 s, with other runs loading the machine | 6085bab, `.ci/run` |
+| Bit-exact compounding, short frames | met | 20 of 20 short cases pass, every published byte equal to the model | 6085bab, `make sim-ci` in CI |
 | Full-size cases | met in most | 24 of 28 pass at the RTL of 58140d8, and cine_ring_wrap passed at 9b6eae7; video_probe_swap passes after the clear fix of 6085bab; pa_overlay_speckle, first_cycle_usb and full_rate_traffic fail (see the known issues); pa_overlay_10hz had not finished | 58140d8, b55cae8 and 6085bab, runs/2026-12-21-full-size-cases |
 | Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.1 µs at the RTL of 58140d8, and 404.1 µs in cine_ring_wrap at 9b6eae7 | runs/2026-12-21-full-size-cases |
 | Full rate drops no line | met in the cases run | no line dropped at the full line rate; lines were sent while link_fc_p was low only in the clock stops, probe swaps and core resets that the cases make, and after the fix of 6085bab video_probe_swap sends only the one line that the flow-control rule allows | runs/2026-12-21-full-size-cases |
@@ -65,9 +65,9 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Link training within the 50 µs idle | met | 43.4 µs after reset_n rises, 33.0 µs after a link reset, 36.0 to 38.0 µs after the clock returns; the testbench fails a case beyond 50 µs | 4bbe13d, link_return_50us in CI |
 | Late errors and table writes at a set's end | met | release_error_last_strip and table_write_last_line fail on 9b6eae7 and pass | a4177a2, runs/2026-12-20-late-set-errors |
 | Worst group conflict at the full line rate | met | group_conflict_n9_full and group_conflict_n11_full (angles 0.016 degrees apart) match the model, drop no line and publish each set 46.1 µs after its last line | b55cae8, runs/2026-12-21-full-size-cases |
-| Reference model unit tests | met | 112 passed | 5e79ed3, `make model-test` |
+| Reference model unit tests | met | 112 passed | 6085bab, `make model-test` in CI |
 | Protocol models | met | both pass, seven planted faults caught; the set model follows the RTL's rules, the group model has the output-register stage | a4177a2 and 7290781, runs/protocol-models.rst, runs/2026-12-20-bank-output-register |
-| Planted bugs | met | 5 live rows caught, 2 rows listed as equivalent | 4a7b86f, `make planted` in CI |
+| Planted bugs | met | 5 live rows caught, 2 rows listed as equivalent | 6085bab, `make planted` in CI |
 | Pin plan and LPF | met | usb_clk on the PLL input ball A19 (URC_GPLL1T_IN) with its own PLL; every port with its ball and I/O standard | a2cb293, `make pincheck` in CI |
 | Synthesis, packing and utilization | met | 52,114 LUT4 and carry cells (62.3%), 44,876 flip-flops, 164 EBR (78.8%), 63 multipliers (40.4%), 148 I/O after placement | 58140d8, runs/2026-12-21-whole-design |
 | Resources per unit against the plan | noted | in the specification, section "Resources" | 76632fa, `make units` |
