@@ -31,6 +31,7 @@ video_offset_limits      pass   960    1       0       0        113.7    1,022
 video_pixel_reset        pass   960    1       0       0        113.7    1,122
 video_overlay            pass   1,088  1       1       0        166.1    627
 video_probe_swap         fail   3,288  1       0       2        113.7    1,276
+pa_overlay_10hz          pass   4,096  4       2       0        113.8    4,022
 pa_overlay_100hz         pass   640    0       5       0                 1,006
 pa_overlay_speckle       fail   3,712  2       2       0        167.5    724
 pa_overlay_sdram_reset   pass   256    0       2       0                 525
@@ -42,9 +43,9 @@ full_rate_traffic        fail   11,904 12      3       0        180.2    1,258
 cine_ring_wrap           pass   4,840  483     0       5        404.1    14,834
 ======================== ====== ====== ======= ======= ======== ======== ======
 
-With the clear fix of 6085bab, video_probe_swap passed in 1,329 s, with the convex set published and every byte equal to the model, and one line sent while link_fc_p was low, the one that the flow-control rule allows. pa_overlay_10hz (about 105 ms of simulated time) had not finished when this record was written.
+With the clear fix of 6085bab, video_probe_swap passed in 1,329 s, with the convex set published and every byte equal to the model, and one line sent while link_fc_p was low, the one that the flow-control rule allows.
 
-Every published frame matched the model in all 122,880 bytes, and no set that a case expects to lose was published. The lines sent while link_fc_p was low fall in the clock stops, core resets and probe swaps that the cases make. The group conflict cases, with 9 and 11 angles 0.016 degrees apart at the full line rate, dropped no line and published each set 46.1 µs after its last line. In the converter cases every published overlay equalled the model's in all 122,880 bytes (four in pa_overlay_100hz, two each in pa_overlay_speckle and pa_overlay_sdram_reset, three in full_rate_traffic). pa_overlay_sdram_reset restarted the conversion into the same buffer after the SDRAM-domain reset and published it correctly, which decides the review row SDRAM-RESET-PA-WRITE. In the host cases every DMA word equalled the model's frame and header words, and after the SDRAM-domain reset the rest of the read came as zeros with the error status set.
+Every published frame matched the model in all 122,880 bytes, and no set that a case expects to lose was published. The lines sent while link_fc_p was low fall in the clock stops, core resets and probe swaps that the cases make. The group conflict cases, with 9 and 11 angles 0.016 degrees apart at the full line rate, dropped no line and published each set 46.1 µs after its last line. In the converter cases every published overlay equalled the model's in all 122,880 bytes (two in pa_overlay_10hz, four in pa_overlay_100hz, two each in pa_overlay_speckle and pa_overlay_sdram_reset, three in full_rate_traffic). pa_overlay_sdram_reset restarted the conversion into the same buffer after the SDRAM-domain reset and published it correctly, which decides the review row SDRAM-RESET-PA-WRITE. In the host cases every DMA word equalled the model's frame and header words, and after the SDRAM-domain reset the rest of the read came as zeros with the error status set.
 
 cine_ring_wrap published 483 sets, so the 481-slot ring wrapped, and every slot matched the model when it was published and the newest slot again at the end. The training after its clock stop took 50.7 µs with the receiver of 9b6eae7, which the testbench of that commit did not yet judge.
 

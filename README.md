@@ -54,11 +54,11 @@ Every figure below names the commit and the run that produced it. Runs that deci
 |---|---|---|---|
 | CI (`make test` on a clean clone, empty HOME) | met | 61 passed, 0 failed in 12 min 36 s, with other runs loading the machine | 6085bab, `.ci/run` |
 | Bit-exact compounding, short frames | met | 20 of 20 short cases pass, every published byte equal to the model | 6085bab, `make sim-ci` in CI |
-| Full-size cases | met in most | 23 of the 27 cases run at the RTL of 58140d8 pass, and cine_ring_wrap passed at 9b6eae7; video_probe_swap passes after the clear fix of 6085bab; pa_overlay_speckle, first_cycle_usb and full_rate_traffic fail (see the known issues); pa_overlay_10hz had not finished | 58140d8, b55cae8 and 6085bab, runs/2026-12-21-full-size-cases |
+| Full-size cases | met in most | 24 of the 28 cases run at the RTL of 58140d8 pass, and cine_ring_wrap passed at 9b6eae7; video_probe_swap passes after the clear fix of 6085bab; pa_overlay_speckle, first_cycle_usb and full_rate_traffic fail (see the known issues) | 58140d8, b55cae8 and 6085bab, runs/2026-12-21-full-size-cases |
 | Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.1 µs at the RTL of 58140d8, and 404.1 µs in cine_ring_wrap at 9b6eae7 | runs/2026-12-21-full-size-cases |
 | Full rate drops no line | met in the cases run | no line dropped at the full line rate; lines were sent while link_fc_p was low only in the clock stops, probe swaps and core resets that the cases make, and after the fix of 6085bab video_probe_swap sends only the one line that the flow-control rule allows | runs/2026-12-21-full-size-cases |
 | Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI), video_offset_limits, video_pixel_reset and video_overlay | 58140d8 |
-| PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI), pa_overlay_100hz, pa_overlay_speckle, pa_overlay_sdram_reset and full_rate_traffic; 9 of 9 unit cases (`make unit-convert`) | 58140d8; bf38e56, runs/2026-12-20-overlay-converter |
+| PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI), pa_overlay_10hz, pa_overlay_100hz, pa_overlay_speckle, pa_overlay_sdram_reset and full_rate_traffic; 9 of 9 unit cases (`make unit-convert`) | 58140d8; bf38e56, runs/2026-12-20-overlay-converter |
 | Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset and host_dma_usb_reset; 27 of 27 unit checks (`make host-sim`) | 58140d8; a2cb293 |
 | Whole memory traffic at full rate | not met | the host received 97.1 MB/s against 100; no line dropped, no FIFO overflow, no video row late, frames in memory within 180.2 µs, controller busy 29.1% | 58140d8, full_rate_traffic |
 | Reset of one domain in mid-traffic | met for link, core, SDRAM and pixel; not met for usb | first_cycle_link, first_cycle_core and first_cycle_pixel in CI, first_cycle_sdram full size; first_cycle_usb fails (see the known issues); doc/verification.rst lists domain against case | 58140d8 |
