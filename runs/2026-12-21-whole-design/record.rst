@@ -46,6 +46,11 @@ The picture shows seed 1. The lanes (red) fill the lower half and the middle, th
 
 .. image:: placement-seed-1.png
 
+After the clear fix
+-------------------
+
+Commit 6085bab changed the bank clear (blocks of an aborted set cleared back to back under one pause). Its RTL was placed and routed on seeds 1 and 2 only, with ``make seeds FULL_SEEDS="1 2"``. Seed 1 missed core_clk at 89.47 MHz, with the worst path inside lane 0's output stage (2.23 ns of logic, 8.94 ns of routing), and seed 2 met every clock (core_clk 98.69, sdram_clk 126.94, link_clk 135.17, usb_clk 110.91, pixel_clk 108.41 MHz), both with no hold violation. The release rule is therefore not shown for 6085bab.
+
 Unchecked
 ---------
 

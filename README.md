@@ -71,7 +71,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Pin plan and LPF | met | usb_clk on the PLL input ball A19 (URC_GPLL1T_IN) with its own PLL; every port with its ball and I/O standard | a2cb293, `make pincheck` in CI |
 | Synthesis, packing and utilization | met | 52,114 LUT4 and carry cells (62.3%), 44,876 flip-flops, 164 EBR (78.8%), 63 multipliers (40.4%), 148 I/O after placement | 58140d8, runs/2026-12-21-whole-design |
 | Resources per unit against the plan | noted | in the specification, section "Resources" | 76632fa, `make units` |
-| core_clk at 90 MHz, routed, whole design | met on all four seeds | 92.45, 93.54, 92.23 and 102.33 MHz on seeds 1 to 4; judge: committed seed 1 met, 3 of 3 others met. The clear fix of 6085bab came later, and its place and route on seeds 1 and 2 had not finished when this table was written | 58140d8, runs/2026-12-21-whole-design |
+| core_clk at 90 MHz, routed, whole design | met on all four seeds at 58140d8; not met on the committed seed at 6085bab | 92.45, 93.54, 92.23 and 102.33 MHz on seeds 1 to 4 at 58140d8 (judge: committed seed 1 met, 3 of 3 others met). With the clear fix of 6085bab, seed 1 gives 89.47 MHz (missed by 0.6%) and seed 2 98.69 MHz; seeds 3 and 4 were not run | 58140d8 and 6085bab, runs/2026-12-21-whole-design |
 | Every other clock, routed | met on all four seeds | sdram_clk at least 137.72, link_clk 132.45, usb_clk 118.36, pixel_clk 108.25 MHz | 58140d8, runs/2026-12-21-whole-design |
 | Hold | met where the tool reports it | no hold violation printed on any seed; no clock runs through logic (`make clockcheck` in CI); the hold probe shows what the tool misses | 58140d8; runs/2026-12-20-hold-probe |
 | Clock crossings within their bounds, routed | met | at most 3.05 ns | 58140d8, runs/2026-12-21-whole-design |
@@ -88,7 +88,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Link model and flow control | noted | the testbench's link model never holds a line back when link_fc_p falls; it only reports the lines started while it is low, so a design that relies on the flow-control rule cannot be shown passing by it. |
 | first_cycle_usb | fails | a usb-domain reset forced during a DMA read makes the bridge write one word with usb_be 0000 to the host before the domain reset is seen asserted; the cause in the host bridge was not found. |
 | pa_overlay_speckle | fails on the video check | both overlays match the model, but the video checker allows set 2 on screen at a vertical sync for which the model's video file has no image of set 2; the disagreement between the model's timing estimate and the checker was not resolved. |
-| core_clk margin | thin | every seed meets 90 MHz, with 2.5% to 13.7% of margin. The worst paths are the sequencer's combinational set_start and flush into the arbiter at the far edge of the die (8.86 of 10.82 ns are routing); a register stage there was not made, and no floorplan was applied. |
+| core_clk margin | not met at the last commit | at 58140d8 every seed meets 90 MHz with 2.5% to 13.7% of margin. The clear fix of 6085bab changed the bank clear, and its place and route misses core_clk on the committed seed 1 (89.47 MHz, worst path inside lane 0's output stage, 8.94 of 11.18 ns routing) and meets it on seed 2 (98.69 MHz); seeds 3 and 4 were not run, so the release rule is not shown for the last commit. The worst paths at 58140d8 are the sequencer's combinational set_start and flush into the arbiter at the far edge of the die (8.86 of 10.82 ns routing); a register stage there was not made, and no floorplan was applied. |
 | Icarus four-state run, line coverage, netlist smoke test | not run | `make sim-icarus` does not build, because Icarus 13 rejects constructs in tb/tb_pkg.sv, tb/publish_checker.sv and rtl/seq/set_tracker.sv; the other two `make full` targets were not run. |
 | Later variant (depth-dependent weights, `make later`) | not built | the target fails on purpose; the table formats are fixed in the specification ("Later build"). |
 | Hold | tool gap | nextpnr-ecp5 0.11.1 does not report hold between two clocks derived through logic (runs/2026-12-20-hold-probe); the clock source check keeps logic out of every clock path. The skew across one global clock network is not modelled by the tool, and the pins have paper budgets. |
