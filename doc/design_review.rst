@@ -1,7 +1,7 @@
 Design review
 =============
 
-Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification". Rows ten to twelve come from cases worked through the fixed plan, and the last two from the protocol models. No requirement was eased. A test is a case in tests/cases or a make target. A test marked passed ran between commits 42d7c9a and 5573f02 with ``make sim-ci`` (short cases) or ``make sim-full`` (full-size cases), as recorded in runs/. A test marked planned exists but has not run.
+Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification". Rows ten to twelve come from cases worked through the fixed plan, the two after them from the protocol models, and the last two from the full-size case full_rate_traffic. No requirement was eased. A test is a case in tests/cases or a make target. A test marked passed ran between commits 42d7c9a and 5573f02 with ``make sim-ci`` (short cases) or ``make sim-full`` (full-size cases), as recorded in runs/. A test marked planned exists but has not run.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
    * - PA-AT-SET-END
      - A PA frame (128 lines at 246 MB/s for 333 µs) starts on the line after a set's last line while the drain, ranked above the PA port, holds the SDRAM. The PA lines back up through the port and line FIFOs in about 25 µs, the line FIFO overflows and the set is aborted.
      - high
-     - The PA raw port ranks above the drain, whose data wait in the banks. With every stripe still undrained and the PA frame overlapping, the frame is in memory after 733 µs ("Frame in memory within 1 ms").
+     - The PA raw port ranks above the drain, whose data wait in the banks. With every stripe still undrained, the PA frame overlapping and the host and the converter saturating their round-robin shares, the frame is in memory after 978 µs ("Frame in memory within 1 ms").
      - pa_at_set_end (make full, passed), pa_midset (CI, passed)
    * - CORE-RESET-PARTIAL-SUMS
      - A core-domain reset alone in mid-set loses the record of which columns hold partial sums, but the EBRs keep them. The next set adds onto them (a pixel of 100 reads 160) and is published.
@@ -82,3 +82,13 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - high
      - The behind flag of the other epoch is cleared when a set is fully passed by the drain or aborted.
      - make model (passed)
+   * - SHARED-PORTS-STARVED
+     - With every port at its peak (full_rate_traffic), the drain always has a burst ready while it drains, and the converter and the host, ranked below it, are served only in its gaps. Port 5 waited up to 19,948 SDRAM cycles and the host received 97.1 MB/s against 100 MB/s, although the budget needs only 55.7% of the cycles.
+     - high
+     - The drain, the converter's two ports and the host share what refresh, video and the PA raw port leave in a deficit round robin counted in SDRAM cycles, with quanta of 174, 12, 9 and 61 cycles. Outside PA frames each gets at least its budget ("SDRAM budget").
+     - full_rate_traffic and pa_host_traffic (make sim-full at (commit to be filled): every port within its share and bound; the host floor fails with the USB model's stall spells and passes without them)
+   * - PRIORITY-WAIT-QUEUE
+     - The arbiter granted a new command as soon as its offer register was free, while the engine still held up to three decided commands behind the one on the bus. Video waited 279 and the PA raw port 458 SDRAM cycles in full_rate_traffic, against bounds of 84 and 308 cycles that allowed for one command.
+     - medium
+     - The arbiter decides only when the engine holds nothing but the command on the bus. The bounds count that command, the one decided and the CAS latency, and the testbench fails a case whose port waits longer ("SDRAM budget").
+     - full_rate_traffic and pa_host_traffic (make sim-full at (commit to be filled), every wait within its bound), make sim-selftest (passed)

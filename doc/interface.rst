@@ -33,7 +33,7 @@ DMA reads
 
 A DMA read of n words (1 to 2^24 − 1) from byte address A returns the n words from A upward, in address order, with byte 0 of each word in usb_data bits 7:0. A must be a multiple of four, and addresses wrap at 64 MiB. The bridge ignores bits 1:0 and 31:26 of A. A request with n = 0 returns no words and is counted as refused.
 
-The bridge sends at most one word every other usb_clk cycle, 200 MB/s, and it keeps up to eight reads of 64 words outstanding on its SDRAM port. You can therefore read 100 MB/s continuously while the SDRAM has the share for it (see "SDRAM budget"). Port 5 has the lowest priority, so a drain in progress can hold a DMA read back for its whole length, and the bridge then waits without losing a word. The bridge takes no other request until every word of a DMA read has been sent.
+The bridge sends at most one word every other usb_clk cycle, 200 MB/s, and it keeps up to eight reads of 64 words outstanding on its SDRAM port. You can therefore read 100 MB/s continuously while the SDRAM has the share for it (see "SDRAM budget"). Port 5 shares the SDRAM with the drain and the converter in a round robin that gives it at least 100.3 MB/s outside PA frames. While a PA frame arrives its share falls to 40.5 MB/s, and the bridge then waits without losing a word. The bridge takes no other request until every word of a DMA read has been sent.
 
 A DMA read that meets an SDRAM-domain reset still returns n words. The words that could not be read are sent as zero, and the DMA status register records the error. A DMA read that you request while the SDRAM domain is in reset returns n zero words in the same way. You should read 0x0010 after every DMA read whose data matter. The register read returns the status of the DMA read before it, because the bridge starts a register access only after the core domain holds the newest status.
 
@@ -272,7 +272,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - a host DMA read and a slot that the ring reuses
      - The read may return a mix of two frames. You detect it with the header check under "Reading a published frame".
    * - two SDRAM ports
-     - The controller serves refresh, then ports 0 to 5 in fixed priority. The order of one port's commands is kept, and the order between ports is free.
+     - The controller serves refresh, then port 0, then port 1, and ports 2 to 5 in a deficit round robin. The order of one port's commands is kept, and the order between ports is free.
    * - a table write and a set that uses the configuration
      - The configuration loses its valid status at once. The set in progress is aborted, unless its last strip has already fetched its rays. That set, and every set whose lines are complete, keeps its own R[s], G and P and is computed with the tables it started with.
    * - a lane geometry error or a request into a released stripe and a set whose lines are complete

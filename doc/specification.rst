@@ -59,18 +59,18 @@ The drain writes the slot header as open before the first data write of a set an
 SDRAM controller and arbiter
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The controller drives a 32-bit SDR SDRAM of 512 Mbit (4 banks, 8,192 rows, 512 columns, CAS latency 3) at 125 MHz. Six ports, each behind its own clock-crossing FIFO of one EBR, are served in a fixed priority below refresh. A command once started completes, and commands of one port complete in their order.
+The controller drives a 32-bit SDR SDRAM of 512 Mbit (4 banks, 8,192 rows, 512 columns, CAS latency 3) at 125 MHz. Six ports, each behind its own clock-crossing FIFO of one EBR, share it below refresh. Video and the PA raw path are served in fixed priority. The drain, the converter's two ports and the host DMA share the rest in a deficit round robin counted in SDRAM cycles (see "SDRAM budget"). A command once started completes, and commands of one port complete in their order.
 
-==== ============================ =========== ========= ==========
-Port Client                       Clock       Direction Priority
-==== ============================ =========== ========= ==========
-0    video, B-mode and overlay    pixel_clk   read      1 (highest)
-1    PA raw path                  core_clk    write     2
-2    drain                        core_clk    write     3
-3    overlay converter, raw       core_clk    read      4
-4    overlay converter, overlay   core_clk    write     5
-5    host DMA                     usb_clk     read      6
-==== ============================ =========== ========= ==========
+==== ============================ =========== ========= ====================================
+Port Client                       Clock       Direction Arbitration
+==== ============================ =========== ========= ====================================
+0    video, B-mode and overlay    pixel_clk   read      priority 1 (highest)
+1    PA raw path                  core_clk    write     priority 2
+2    drain                        core_clk    write     round robin, quantum 174 cycles
+3    overlay converter, raw       core_clk    read      round robin, quantum 12 cycles
+4    overlay converter, overlay   core_clk    write     round robin, quantum 9 cycles
+5    host DMA                     usb_clk     read      round robin, quantum 61 cycles
+==== ============================ =========== ========= ====================================
 
 A write command starts only when all its words are in the port's write FIFO. A read port issues a command only when its read FIFO has room for every word. The controller splits a burst that crosses an SDRAM row.
 
@@ -674,7 +674,7 @@ Next-set hold and line FIFO
 
 The worst allowed case is the linear reference geometry with steering at the tilt limit. The left-leaning angle reaches 159.5 columns left of its origin at the bottom row (z = 319), so R[s] = 16·s + 96 for s ≤ 5. Stripe 5 is released after u = 176, 15·N lines before the set ends, which leaves about 195 µs at N = 5 to drain it. Stripes 6 to 11 have R[s] = U − 1 and are released when the set's last strip completes, at most 160 + 1,216 = 1,376 cycles (15.3 µs) after its last line.
 
-The right-leaning angle of set k + 1 reaches 2·u + 160 columns, so it first touches stripe s at u = 16·s − 79, which is u = 17 for stripe 6. At N = 5, the fastest case, that happens 86 lines (224 µs) after the last line of set k, and stripe 6 + j is reached 208·j µs later. The drain of set k finishes stripe 6 + j at 15.3 + 43.2·(j + 1) µs (see "SDRAM budget"), that is at 58.5 µs for stripe 6 and at 274.7 µs for stripe 11. Every stripe is drained long before set k + 1 reaches it, so the normal hold is zero as long as the drain keeps this pace. The last strips of set k and the first strips of set k + 1 touch disjoint stripes (rule 2 of "Rules for the full line rate"). A PA frame between the sets stops the B-mode lines for 333 µs while the drain still advances, so it only adds margin.
+The right-leaning angle of set k + 1 reaches 2·u + 160 columns, so it first touches stripe s at u = 16·s − 79, which is u = 17 for stripe 6. At N = 5, the fastest case, that happens 86 lines (224 µs) after the last line of set k, and stripe 6 + j is reached 208·j µs later. With the host and the converter saturating their shares, the drain of set k finishes stripe 6 + j at 15.3 + 63.6·(j + 1) µs (see "SDRAM budget"), that is at 78.9 µs for stripe 6 and at 397.1 µs for stripe 11, against 224 µs and 1,264 µs at which set k + 1 reaches them. Every stripe is drained long before set k + 1 reaches it, so the normal hold is zero as long as the drain keeps this pace. The last strips of set k and the first strips of set k + 1 touch disjoint stripes (rule 2 of "Rules for the full line rate"). A PA frame between the sets stops the B-mode lines for 333 µs while the drain still advances, so it only adds margin.
 
 The largest hold comes from the clear after an abort (see "Clearing an aborted set"). It runs from the cycle in which the sequencer sees the line that reveals the abort to the start of the new set. The abort steps take 8 cycles, the clear waits 9 cycles for the group pipelines and then writes the dirty blocks at 32 cycles each, and the new set starts 3 cycles after the last write. With all 32 blocks dirty the hold is therefore about 1,044 cycles (11.6 µs).
 
@@ -715,43 +715,132 @@ total                                                                           
 
 The drain share falls with N (8.9% at N = 11). The converter reads each line in bursts of 8 words as its windows move. That is 2,560 bursts a frame in the linear reference geometry, each sample read once, and 3,191 in the convex one (see "PA raw path and overlay converter"). While a PA frame arrives, the PA raw port takes 184 of every 325.5 cycles (56.5%), and video takes 4.0% during the image lines.
 
-The drain is served after refresh, video and PA raw, and it always has a burst ready while it drains, so its share is what these leave. Without a PA frame that is 100% − 1.2% − 4.0% = 94.7%, or 236.8 MB/s in 32-byte bursts, and a stripe of 10,240 bytes takes 43.2 µs. During a PA frame the share is 38.2% (95.5 MB/s) and a stripe takes 107.2 µs. The bank side could read 4 pixels a cycle (360 MB/s), so the SDRAM sets the pace. The converter and the host are served only when the drain has no burst ready, so a drain can delay them by up to its full length.
+Arbitration
+"""""""""""
 
-A command once started is never interrupted, so every port can wait for one command of a lower port. The longest command is 64 words, 72 cycles.
+Refresh comes first, then video, then the PA raw port. The drain, the converter's two ports and the host share what these leave in a deficit round robin. Each of the four has a quantum in SDRAM cycles, and a command is charged its words plus 8, as in the table above. The port on turn is granted while its credit is positive and a command is ready. When it has neither, the turn passes to the next port in the order 2, 3, 4, 5, which adds its quantum to its credit if it has a command ready. A port that leaves its turn with no command ready drops its remaining credit, and a port that overdraws keeps the debt to its next turns. A port that is the only one of the four with a command ready is granted without a charge, so the scheme never leaves the SDRAM idle.
 
-=========== ============================================= ============= =============================================================
-Port        Waits at most for                             Worst wait    Why it is enough
-=========== ============================================= ============= =============================================================
-refresh     one command in progress                       72 cycles     a refresh is due every 976 cycles
-video       one command and one refresh                   84 cycles     a source row is needed every 44.4 µs and is fetched one row ahead
-PA raw      one command, one refresh and two video rows   308 cycles    the port FIFO holds 3.2 lines, and a line needs 184 of 325.5 cycles
-drain       the ports above it                            not bounded   its data waits in the banks, and its pace is set by its share
-=========== ============================================= ============= =============================================================
+Under full contention each port gets its quantum over their sum (256 cycles) of the cycles that refresh, video and the PA raw port leave. That is 94.7% outside a PA frame and 38.2% while one arrives.
 
-The full-size case full_rate_traffic runs all six ports at their peaks together: twelve sets at 2,000 steered frames a second with N = 5, three PA frames at 100 a second with their conversions, video with the overlay enabled, and the host reading one published cine slot 16 times in a single DMA request. The testbench measured the figures below in ``make sim-full`` at commit 58140d8 (seed 1). A wait runs from the cycle the port's command is valid to its first data word at the port, so it includes the clock crossings of the port and, for reads, the CAS latency and the read capture.
+================== ======== ========= ============= ================ ========
+Port               Quantum  Share of  All cycles,   All cycles,      Budget
+                            the rest  no PA frame   during PA frame
+================== ======== ========= ============= ================ ========
+drain              174      67.97%    64.4%         26.0%            19.7%
+converter, raw     12       4.69%     4.44%         1.79%            4.1%
+converter, overlay 9        3.52%     3.33%         1.34%            2.9%
+host DMA           61       23.83%    22.57%        9.10%            22.5%
+================== ======== ========= ============= ================ ========
 
-=============== ============ ========== =========================== ===========================
-Port            Commands     Bytes      Worst wait (SDRAM cycles)   From the head of its queue
-=============== ============ ========== =========================== ===========================
-video           1,270        243,488    418                         279
-PA raw          1,246        248,768    462                         458
-drain           46,585       1,490,720  918                         420
-converter, raw  7,680        245,760    869                         869
-converter,      1,929        368,928    18,457                      15,843
-overlay
-host DMA        7,680        1,966,080  19,948                      19,948
-=============== ============ ========== =========================== ===========================
+Outside a PA frame every port gets at least its budget at every instant, and the host at least 100.3 MB/s in bursts of 64 words. During a PA frame (333 µs at most 100 times a second) the host falls to 40.5 MB/s under full contention, so its rate over a long DMA read is the average. The drain, whose data wait in the banks, takes the largest quantum so that a frame is still in memory within 1 ms with every other port saturated. Outside a PA frame it then runs at 160.9 MB/s and a stripe of 10,240 bytes takes 63.6 µs. During a PA frame it runs at 64.9 MB/s and a stripe takes 157.8 µs. Without contention the drain gets the whole 94.7% (236.8 MB/s, 43.2 µs a stripe). The bank side could read 4 pixels a cycle (360 MB/s), so the SDRAM sets the pace. The shares fit with every burst a row miss, so the controller has no bank look-ahead.
 
-The controller moved data in 29.1% of its cycles from the first line to the end of the stimulus, idle time included. No line was dropped, no port FIFO overflowed, no video row was late, and every set was in memory at most 180.2 µs after its last line. The host received 97.1 MB/s over its request, below the 100 MB/s of the requirements, so the case fails. The converter and the host are served only when the drain has no burst ready, and they waited up to 148 and 160 µs. The waits of video and the PA raw port also exceed the bounds of the table above (84 and 308 cycles) even without the crossings. Neither cause was analysed further, and the bank look-ahead that the budget leaves out was not added.
+The arbiter decides only when the engine holds no command other than the one on the bus. The decided command then waits in the engine's head stage while the current one runs, and the next decision follows when it starts. A command decided earlier would queue behind the current one, and every port above it would wait for it as well.
+
+Port waits
+""""""""""
+
+A port's wait runs from the first cycle in which its head command is ready (all its words in the write FIFO, or room for all of them in the read FIFO) to its first data word at the port. In an idle controller that is 14 cycles for a write and 25 for a read. The parts of a wait are the following:
+
+- A command of n words that misses its row takes n + 7 cycles from its start to the next command's start, and each row end it crosses adds 7.
+- A refresh takes 13 cycles, and one falls due every 960 cycles.
+- The command on the bus (A) can have just started, with up to 3 + 64 words left (65 cycles). One more command (G) can have been decided, at most 64 words that cross a row end (78 cycles).
+- The first write word is fetched 1 cycle after the write command, and the first read word reaches the port RL + 2 cycles after the read command. RL is the calibrated read latency, 10 cycles in the testbench.
+
+Video waits for A, G and one refresh, then issues its own command 7 cycles after the bus is free. The PA raw port also waits for one video job, the two rows of B-mode and overlay of one source row in four commands (220 cycles, 234 with a row end in each row). Video starts its next job only after the current one is delivered.
+
+A shared port waits for A and G, and for k turns of each other shared port, where k is the number of turns that the port itself needs to pay back its largest debt (k = floor((c − 1) / q) + 1 for a largest charge c and quantum q). Over k turns another port j is served at most k·q_j + c_j − 1 cycles. Each turn of a port that can cross a row end (raw reads, overlay writes and host reads, but not the drain, whose bursts are aligned) adds 7. The ports above it can take a fraction p of the time T plus a burst B, so T = (W + B) / (1 − p), where W is the shared work above. Outside a PA frame p = 5.6% (video 234 cycles every 5,555, refresh 13 every 960) and B = 247 cycles (one video job and one refresh). During a PA frame p = 63.3% (PA raw lines of 188 cycles every 325.5 as well) and B = 999 cycles (four PA lines as well, which fill the PA port FIFO).
+
+================== = =================== ===== ======== ==================================================================================
+Port               k Work above (W)      No PA PA frame Why it is enough
+================== = =================== ===== ======== ==================================================================================
+video              . A, G, refresh       175   175      a row job must finish within 5,555 cycles, and the read FIFO holds its 192 words
+PA raw             . as video, video job 398   398      196 words arrive meanwhile, and the 512-word FIFO also holds the line being filled
+drain              1 411                 697   3,845    its data wait in the banks, and the write FIFO stalls the drain
+converter, raw     2 842                 1,154 5,020    reads reserve their room, and the conversion time is set by the share
+converter, overlay 8 2,347               2,747 9,124    the write FIFO stalls the converter, and the conversion time is set by the share
+host DMA           2 688                 991   4,600    eight reads of 64 words cover 991 cycles at 100 MB/s (198 words)
+================== = =================== ===== ======== ==================================================================================
+
+Waits are in SDRAM cycles from ready to the first data word. The bounds assume RL = 10. The testbench fails a case with ``traffic`` whose port waits longer than the PA frame column (the ``W`` entries of "Memory traffic" in the verification document).
+
+Note that a wait counted from the head of the port's queue is longer for the PA raw port, because the PA raw path queues a line's command before its data, so that count includes the arrival of the command's own words.
+
+Measured traffic
+""""""""""""""""
+
+The full-size case full_rate_traffic runs all six ports at their peaks together: twelve sets at 2,000 steered frames a second with N = 5, three PA frames at 100 a second with their conversions, video with the overlay enabled, and the host reading one published cine slot 16 times in a single DMA request. pa_host_traffic has the host read one cine slot 12 times in one request while two PA frames arrive in the middle of sets, 10.1 ms apart, with nine sets at the full rate, the overlay on and both conversions. The testbench measured the figures below with ``make sim-full SIM_FULL_CASES="full_rate_traffic pa_host_traffic"`` (seed 1) at commit (commit to be filled). Each wait is the worst from ready to the first data word, in SDRAM cycles, beside the bound of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 14 12 8 14 12 8
+
+   * - Port
+     - Bound
+     - full_rate_traffic commands
+     - bytes
+     - wait
+     - pa_host_traffic commands
+     - bytes
+     - wait
+   * - video
+     - 175
+     - 1,270
+     - 243,488
+     - 157
+     - 566
+     - 108,320
+     - 150
+   * - PA raw
+     - 398
+     - 1,246
+     - 248,768
+     - 281
+     - 860
+     - 166,784
+     - 116
+   * - drain
+     - 3,845
+     - 46,585
+     - 1,490,720
+     - 463
+     - 35,059
+     - 1,121,888
+     - 326
+   * - converter, raw
+     - 5,020
+     - 7,680
+     - 245,760
+     - 551
+     - 5,120
+     - 163,840
+     - 517
+   * - converter, overlay
+     - 9,124
+     - 1,929
+     - 368,928
+     - 1,416
+     - 1,287
+     - 245,984
+     - 1,570
+   * - host DMA
+     - 4,600
+     - 7,680
+     - 1,966,080
+     - 1,030
+     - 5,760
+     - 1,474,560
+     - 421
+
+Every wait is within its bound. In both cases no line was dropped, no port FIFO overflowed, no video row was late, every set was in memory at most 265.0 µs (full_rate_traffic) and 121.2 µs (pa_host_traffic) after its last line, and every DMA word was correct. The controller moved data in 29.1% and 27.9% of its cycles from the first line to the end of the stimulus. The host received 98.1 and 98.4 MB/s over its request, below the 100 MB/s of the requirements, so both cases fail. The limit is the testbench's USB bridge model. Its stall spells hold usb_txe_n high in about 51% of the cycles, and the bridge sends at most one word every other cycle, so the host gets about 98 to 100 MB/s even from an idle SDRAM (98.1 and 99.6 MB/s in host_dma_slots). With the stall spells off (``--plusarg=+usb_no_stall``) the host received 195.2 and 197.1 MB/s and both cases passed, again with every wait within its bound.
 
 Frame in memory within 1 ms
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The last strip of a set completes at most 15.3 µs after the set's last line. In the worst geometry every stripe is still undrained at that point (122,880 bytes). This can happen within the tilt limit when every stripe is touched by the last strips, for example with a narrow aperture that breaks rule 2 of "Rules for the full line rate". A PA frame that starts on the next line takes the SDRAM for 333.3 µs, during which the drain runs at 95.5 MB/s instead of 236.8 MB/s. The frame is then in memory after::
+The last strip of a set completes at most 15.3 µs after the set's last line. In the worst geometry every stripe is still undrained at that point (122,880 bytes). This can happen within the tilt limit when every stripe is touched by the last strips, for example with a narrow aperture that breaks rule 2 of "Rules for the full line rate". The worst case also has the host and the converter saturating their shares, so the drain runs at 160.9 MB/s (see "SDRAM budget"). A PA frame that starts on the next line takes the SDRAM for 333.3 µs, during which the drain runs at 64.9 MB/s. The frame is then in memory after::
 
-    15.3 + 122,880 / 236.8 + 333.3 × (1 − 95.5 / 236.8) = 15.3 + 518.9 + 198.9 = 733 µs
+    15.3 + 122,880 / 160.9 + 333.3 × (1 − 64.9 / 160.9) = 15.3 + 763.7 + 198.9 = 978 µs
 
-With the six stripes that remain in the reference geometries the figure is 474 µs, and without a PA frame it is 534 µs and 275 µs. A PA frame that starts before the set's last line delays that line, and the figure is then counted from it. PA frames come at most 100 a second, so a second one cannot fall within the same millisecond. The good header is written on the same port directly after the last burst, which adds less than 1 µs.
+This leaves 22 µs, a thin margin that holds only for this combination. With the six stripes that remain in the reference geometries the figure is 596 µs, and without a PA frame it is 779 µs and 397 µs. When the host and the converter leave their shares unused, the drain takes the whole 94.7% and the worst figure is 733 µs. A PA frame that starts before the set's last line delays that line, and the figure is then counted from it. PA frames come at most 100 a second, so a second one cannot fall within the same millisecond. The good header is written on the same port directly after the last burst, which adds less than 1 µs.
 
 Errors, resets and recovery
 ---------------------------

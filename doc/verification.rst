@@ -38,6 +38,7 @@ O frame file rule [restart]                 the overlay of this PA frame (file o
 C count(dec)                                at least this many raw PA frames are published while a conversion runs
 B port bytes(dec)                           SDRAM port 0 to 5 moves at least this many bytes during the case
 H rate(dec)                                 every DMA command of the case is received at no less than this many MB/s
+W port cycles(dec)                          SDRAM port 0 to 5 waits at most this many SDRAM cycles from ready to its first data word
 =========================================== ==========================================================
 
 A publish that the file does not expect, or an expected publish that does not arrive before the stimulus ends plus 2 ms, fails the case. A ``must`` overlay has its own limit, given under "Overlays".
@@ -74,7 +75,8 @@ tag_start           first tag (default 0)
 set_period_us       least time from one complete set's first line to the next set's first line
 pa_scene            ``{"noise": n, "absorbers": [{"x", "z", "radius", "level"}, ...]}`` for the PA frames (Rayleigh noise of scale n, default 6, and bright discs)
 converter           true to expect an overlay for every good PA frame (``O`` entries), whose headers are otherwise only logged
-traffic             true to add the memory traffic floors (``B`` and ``H`` entries)
+traffic             true to add the memory traffic floors and wait bounds (``B``, ``H`` and ``W`` entries)
+wait_bounds         port (``"0"`` to ``"5"``) to wait bound in SDRAM cycles, instead of the bound of "SDRAM budget"
 =================== ===========================================================================
 
 A geometry has ``geometry`` (``linear`` or ``convex``), ``lines`` (U, default 192, a centred window of the 192-line probe), ``angles`` and ``span`` (N angles evenly spread over ±span degrees) or an explicit ``steering`` list, and optionally ``first_line``, ``pitch`` (linear, 2 px), ``radius`` (convex, 300 px), ``apex_x`` (convex, 192), ``sector`` (convex half-angle, default 26.5 degrees less the largest steering), ``weights``, ``pa_first`` (default (U − 128)/2, at least 0), ``beyond_limit`` (load it even though it breaks the tilt limit, to test the rejection) and ``release`` (stripe to R[s], written instead of the computed value, for example ``{"7": 0}``). The defaults give the reference geometries of the specification: linear rays at ox = 2u + 0.5, convex rays on an arc of radius 300 about (192, −300) with a sector half-angle of 20 degrees at ±6.5 degrees of steering. PA line l follows probe element first_line + pa_first + l, unsteered, also beyond the U rays of a short frame.
@@ -136,7 +138,7 @@ A read that meets an SDRAM-domain reset must return all its words. Each word mus
 Memory traffic
 ^^^^^^^^^^^^^^
 
-A case with ``traffic`` gets a floor for each SDRAM port: the good PA frames for the raw port, the published sets for the drain, the ``must`` overlays for both converter ports, the queued DMA words for the host port, and for video 80% of 60 frames a second of 640 rows of 384 bytes from one frame after the first publish to the end of the stimulus. The testbench also requires that no line is sent while link_fc_p is low. Every case prints each port's command count, bytes, worst wait from command valid to the first data word, and the controller's efficiency in data cycles over all cycles, once from the mode register load and once from the first line to the end of the stimulus.
+A case with ``traffic`` gets a floor for each SDRAM port: the good PA frames for the raw port, the published sets for the drain, the ``must`` overlays for both converter ports, the queued DMA words for the host port, and for video 80% of 60 frames a second of 640 rows of 384 bytes from one frame after the first publish to the end of the stimulus. The testbench also requires that no line is sent while link_fc_p is low. It fails the case when a port waits longer than its bound from the cycle its head command is ready to its first data word. The bounds are the PA frame column of the port waits in "SDRAM budget", written as ``W`` entries, and a case can give its own under ``wait_bounds``. Every case prints each port's command count, bytes, worst waits from command valid, from the head of the port's queue and from ready to the first data word, and the controller's efficiency in data cycles over all cycles, once from the mode register load and once from the first line to the end of the stimulus.
 
 Overlay converter testbench
 ---------------------------

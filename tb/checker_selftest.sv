@@ -51,6 +51,7 @@ module checker_selftest;
   bit       cmd_valid;
   bit       cmd_ready;
   bit [5:0] cmd_len;
+  bit       ready;
   bit       grant;
   bit [9:0] data_write_pointer;
   bit [9:0] data_read_pointer;
@@ -61,7 +62,7 @@ module checker_selftest;
 
   port_monitor #(.PORT(0), .WRITE(0), .NAME("self-test"), .ROW_LIMIT_PS(1.0e6)) monitor (
     .client_clk(client_clk), .clk(sdram_clk), .client_hold(1'b0), .hold(1'b0),
-    .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_len(cmd_len), .grant(grant),
+    .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_len(cmd_len), .ready(ready), .grant(grant),
     .command_write_pointer(5'd0), .command_read_pointer(5'd0), .command_push(1'b0),
     .data_write_pointer(data_write_pointer), .data_read_pointer(data_read_pointer),
     .data_push(data_push), .data_pop(data_pop), .transfer(transfer), .delivered(delivered)
@@ -307,6 +308,40 @@ module checker_selftest;
     @(negedge client_clk);
     data_pop = 0;
     expect_errors("pop from an empty data FIFO", 1);
+
+    // Hold a command ready for 20 cycles before its grant
+    @(negedge client_clk);
+    cmd_valid = 1;
+    cmd_ready = 1;
+    cmd_len = 6'd3;
+    @(negedge client_clk);
+    cmd_valid = 0;
+    repeat (4) @(negedge sdram_clk);
+    ready = 1;
+    repeat (20) @(negedge sdram_clk);
+    grant = 1;
+    @(negedge sdram_clk);
+    grant = 0;
+    ready = 0;
+    repeat (4) begin
+      transfer = 1;
+      @(negedge sdram_clk);
+    end
+    transfer = 0;
+    repeat (4) begin
+      delivered = 1;
+      @(negedge client_clk);
+    end
+    delivered = 0;
+
+    // Judge that wait against a bound above it and one below it
+    monitor.wait_bound = 30;
+    monitor.summary(-1);
+    expect_errors("port wait within its bound", 0);
+    monitor.wait_bound = 10;
+    monitor.summary(-1);
+    expect_errors("port wait beyond its bound", 1);
+    monitor.wait_bound = -1;
 
     monitor.summary(1000);
     expect_errors("port below its byte floor", 1);

@@ -18,6 +18,7 @@ module port_monitor #(
   input wire       cmd_valid,
   input wire       cmd_ready,
   input wire [5:0] cmd_len,
+  input wire       ready,
   input wire       grant,
 
   // Command FIFO pointers and push, client side
@@ -44,6 +45,9 @@ module port_monitor #(
   int queued_words [$];
   realtime granted_time [$];
   realtime granted_head [$];
+  realtime granted_ready [$];
+  realtime ready_start;
+  bit ready_pending;
   int granted_words [$];
   realtime last_grant;
   int granted_done;
@@ -56,6 +60,8 @@ module port_monitor #(
   longint bytes;
   realtime worst_wait;
   realtime worst_head_wait;
+  realtime worst_ready_wait;
+  int wait_bound = -1;
   realtime worst_row;
   int overflows;
   int underflows;
@@ -68,6 +74,8 @@ module port_monitor #(
     queued_words.delete();
     granted_time.delete();
     granted_head.delete();
+    granted_ready.delete();
+    ready_pending = 0;
     granted_words.delete();
     delivery_time.delete();
     delivery_words.delete();
@@ -135,10 +143,18 @@ module port_monitor #(
     end else begin
       if (grant && queued_time.size() > 0) begin
         granted_head.push_back(queued_time[0] > last_grant ? queued_time[0] : last_grant);
+        granted_ready.push_back(ready_pending ? ready_start : $realtime);
         granted_time.push_back(queued_time.pop_front());
         granted_words.push_back(queued_words.pop_front());
         last_grant = $realtime;
         commands++;
+      end
+
+      // Note the first cycle in which the head command is ready for the arbiter
+      if (grant) ready_pending = 0;
+      else if (ready && !ready_pending) begin
+        ready_pending = 1;
+        ready_start = $realtime;
       end
       if (transfer) begin
         bytes += 4;
@@ -146,10 +162,12 @@ module port_monitor #(
           if (granted_done == 0 && measure_waits && granted_time[0] >= wait_origin) begin
             if ($realtime - granted_time[0] > worst_wait) worst_wait = $realtime - granted_time[0];
             if ($realtime - granted_head[0] > worst_head_wait) worst_head_wait = $realtime - granted_head[0];
+            if ($realtime - granted_ready[0] > worst_ready_wait) worst_ready_wait = $realtime - granted_ready[0];
           end
           granted_done++;
           if (granted_done == granted_words[0]) begin
             void'(granted_head.pop_front());
+            void'(granted_ready.pop_front());
             void'(granted_time.pop_front());
             void'(granted_words.pop_front());
             granted_done = 0;
@@ -176,12 +194,15 @@ module port_monitor #(
     end
   end
 
-  // Summary line and the floor on the bytes this port moves
+  // Summary line, the wait bound and the floor on the bytes this port moves
   function automatic void summary(longint minimum);
-    report_note($realtime, "ports", $sformatf("port %0d (%s): %0d commands, %0d bytes, worst wait from command valid to first data word %0.3f us (%0.0f SDRAM cycles), %0.3f us (%0.0f cycles) from the head of the port's queue%s",
+    report_note($realtime, "ports", $sformatf("port %0d (%s): %0d commands, %0d bytes, worst wait from command valid to first data word %0.3f us (%0.0f SDRAM cycles), %0.3f us (%0.0f cycles) from the head of the port's queue, %0.0f cycles from ready%s",
                 PORT, NAME, commands, bytes, worst_wait / 1.0e6, worst_wait / 8000.0,
-                worst_head_wait / 1.0e6, worst_head_wait / 8000.0,
+                worst_head_wait / 1.0e6, worst_head_wait / 8000.0, worst_ready_wait / 8000.0,
                 PORT == 0 ? $sformatf(", slowest command %0.3f us", worst_row / 1.0e6) : ""));
+    if (wait_bound >= 0 && worst_ready_wait > wait_bound * 8000.0)
+      report_error($realtime, "ports", $sformatf("port %0d (%s) waited %0.0f SDRAM cycles from ready to its first data word, beyond its bound of %0d",
+                   PORT, NAME, worst_ready_wait / 8000.0, wait_bound));
     if (minimum >= 0 && bytes < minimum)
       report_error($realtime, "ports", $sformatf("port %0d (%s) moved %0d bytes, below the %0d bytes that the case needs",
                    PORT, NAME, bytes, minimum));

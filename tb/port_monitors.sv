@@ -11,7 +11,8 @@ module port_monitors;
     .client_clk(straiten_tb.dut.sdram.core.g_port[0].port.client_clk), .clk(straiten_tb.dut.sdram.core.g_port[0].port.clk),
     .client_hold(straiten_tb.dut.sdram.core.g_port[0].port.client_hold), .hold(straiten_tb.dut.sdram.core.g_port[0].port.hold),
     .cmd_valid(straiten_tb.dut.sdram.core.g_port[0].port.cmd_valid), .cmd_ready(straiten_tb.dut.sdram.core.g_port[0].port.cmd_ready),
-    .cmd_len(straiten_tb.dut.sdram.core.g_port[0].port.cmd_len), .grant(straiten_tb.dut.sdram.core.g_port[0].port.grant),
+    .cmd_len(straiten_tb.dut.sdram.core.g_port[0].port.cmd_len),
+    .ready(straiten_tb.dut.sdram.core.g_port[0].port.ready), .grant(straiten_tb.dut.sdram.core.g_port[0].port.grant),
     .command_write_pointer(straiten_tb.dut.sdram.core.g_port[0].port.commands.write_pointer),
     .command_read_pointer(straiten_tb.dut.sdram.core.g_port[0].port.commands.read_pointer),
     .command_push(straiten_tb.dut.sdram.core.g_port[0].port.commands.push),
@@ -25,7 +26,8 @@ module port_monitors;
     .client_clk(straiten_tb.dut.sdram.core.g_port[1].port.client_clk), .clk(straiten_tb.dut.sdram.core.g_port[1].port.clk),
     .client_hold(straiten_tb.dut.sdram.core.g_port[1].port.client_hold), .hold(straiten_tb.dut.sdram.core.g_port[1].port.hold),
     .cmd_valid(straiten_tb.dut.sdram.core.g_port[1].port.cmd_valid), .cmd_ready(straiten_tb.dut.sdram.core.g_port[1].port.cmd_ready),
-    .cmd_len(straiten_tb.dut.sdram.core.g_port[1].port.cmd_len), .grant(straiten_tb.dut.sdram.core.g_port[1].port.grant),
+    .cmd_len(straiten_tb.dut.sdram.core.g_port[1].port.cmd_len),
+    .ready(straiten_tb.dut.sdram.core.g_port[1].port.ready), .grant(straiten_tb.dut.sdram.core.g_port[1].port.grant),
     .command_write_pointer(straiten_tb.dut.sdram.core.g_port[1].port.commands.write_pointer),
     .command_read_pointer(straiten_tb.dut.sdram.core.g_port[1].port.commands.read_pointer),
     .command_push(straiten_tb.dut.sdram.core.g_port[1].port.commands.push),
@@ -39,7 +41,8 @@ module port_monitors;
     .client_clk(straiten_tb.dut.sdram.core.g_port[2].port.client_clk), .clk(straiten_tb.dut.sdram.core.g_port[2].port.clk),
     .client_hold(straiten_tb.dut.sdram.core.g_port[2].port.client_hold), .hold(straiten_tb.dut.sdram.core.g_port[2].port.hold),
     .cmd_valid(straiten_tb.dut.sdram.core.g_port[2].port.cmd_valid), .cmd_ready(straiten_tb.dut.sdram.core.g_port[2].port.cmd_ready),
-    .cmd_len(straiten_tb.dut.sdram.core.g_port[2].port.cmd_len), .grant(straiten_tb.dut.sdram.core.g_port[2].port.grant),
+    .cmd_len(straiten_tb.dut.sdram.core.g_port[2].port.cmd_len),
+    .ready(straiten_tb.dut.sdram.core.g_port[2].port.ready), .grant(straiten_tb.dut.sdram.core.g_port[2].port.grant),
     .command_write_pointer(straiten_tb.dut.sdram.core.g_port[2].port.commands.write_pointer),
     .command_read_pointer(straiten_tb.dut.sdram.core.g_port[2].port.commands.read_pointer),
     .command_push(straiten_tb.dut.sdram.core.g_port[2].port.commands.push),
@@ -53,7 +56,8 @@ module port_monitors;
     .client_clk(straiten_tb.dut.sdram.core.g_port[3].port.client_clk), .clk(straiten_tb.dut.sdram.core.g_port[3].port.clk),
     .client_hold(straiten_tb.dut.sdram.core.g_port[3].port.client_hold), .hold(straiten_tb.dut.sdram.core.g_port[3].port.hold),
     .cmd_valid(straiten_tb.dut.sdram.core.g_port[3].port.cmd_valid), .cmd_ready(straiten_tb.dut.sdram.core.g_port[3].port.cmd_ready),
-    .cmd_len(straiten_tb.dut.sdram.core.g_port[3].port.cmd_len), .grant(straiten_tb.dut.sdram.core.g_port[3].port.grant),
+    .cmd_len(straiten_tb.dut.sdram.core.g_port[3].port.cmd_len),
+    .ready(straiten_tb.dut.sdram.core.g_port[3].port.ready), .grant(straiten_tb.dut.sdram.core.g_port[3].port.grant),
     .command_write_pointer(straiten_tb.dut.sdram.core.g_port[3].port.commands.write_pointer),
     .command_read_pointer(straiten_tb.dut.sdram.core.g_port[3].port.commands.read_pointer),
     .command_push(straiten_tb.dut.sdram.core.g_port[3].port.commands.push),
@@ -67,7 +71,8 @@ module port_monitors;
     .client_clk(straiten_tb.dut.sdram.core.g_port[4].port.client_clk), .clk(straiten_tb.dut.sdram.core.g_port[4].port.clk),
     .client_hold(straiten_tb.dut.sdram.core.g_port[4].port.client_hold), .hold(straiten_tb.dut.sdram.core.g_port[4].port.hold),
     .cmd_valid(straiten_tb.dut.sdram.core.g_port[4].port.cmd_valid), .cmd_ready(straiten_tb.dut.sdram.core.g_port[4].port.cmd_ready),
-    .cmd_len(straiten_tb.dut.sdram.core.g_port[4].port.cmd_len), .grant(straiten_tb.dut.sdram.core.g_port[4].port.grant),
+    .cmd_len(straiten_tb.dut.sdram.core.g_port[4].port.cmd_len),
+    .ready(straiten_tb.dut.sdram.core.g_port[4].port.ready), .grant(straiten_tb.dut.sdram.core.g_port[4].port.grant),
     .command_write_pointer(straiten_tb.dut.sdram.core.g_port[4].port.commands.write_pointer),
     .command_read_pointer(straiten_tb.dut.sdram.core.g_port[4].port.commands.read_pointer),
     .command_push(straiten_tb.dut.sdram.core.g_port[4].port.commands.push),
@@ -81,7 +86,8 @@ module port_monitors;
     .client_clk(straiten_tb.dut.sdram.core.g_port[5].port.client_clk), .clk(straiten_tb.dut.sdram.core.g_port[5].port.clk),
     .client_hold(straiten_tb.dut.sdram.core.g_port[5].port.client_hold), .hold(straiten_tb.dut.sdram.core.g_port[5].port.hold),
     .cmd_valid(straiten_tb.dut.sdram.core.g_port[5].port.cmd_valid), .cmd_ready(straiten_tb.dut.sdram.core.g_port[5].port.cmd_ready),
-    .cmd_len(straiten_tb.dut.sdram.core.g_port[5].port.cmd_len), .grant(straiten_tb.dut.sdram.core.g_port[5].port.grant),
+    .cmd_len(straiten_tb.dut.sdram.core.g_port[5].port.cmd_len),
+    .ready(straiten_tb.dut.sdram.core.g_port[5].port.ready), .grant(straiten_tb.dut.sdram.core.g_port[5].port.grant),
     .command_write_pointer(straiten_tb.dut.sdram.core.g_port[5].port.commands.write_pointer),
     .command_read_pointer(straiten_tb.dut.sdram.core.g_port[5].port.commands.read_pointer),
     .command_push(straiten_tb.dut.sdram.core.g_port[5].port.commands.push),
@@ -91,11 +97,17 @@ module port_monitors;
     .transfer(straiten_tb.dut.sdram.core.g_port[5].port.push), .delivered(straiten_tb.dut.sdram.core.g_port[5].port.rd_valid)
   );
 
-  // Print the memory traffic and judge its floors
+  // Print the memory traffic and judge its floors and wait bounds
   task automatic summary();
     bit floors;
     floors = 0;
     for (int p = 0; p < 6; p++) if (straiten_tb.publish.port_minimum[p] >= 0) floors = 1;
+    port0.wait_bound = straiten_tb.publish.port_wait_bound[0];
+    port1.wait_bound = straiten_tb.publish.port_wait_bound[1];
+    port2.wait_bound = straiten_tb.publish.port_wait_bound[2];
+    port3.wait_bound = straiten_tb.publish.port_wait_bound[3];
+    port4.wait_bound = straiten_tb.publish.port_wait_bound[4];
+    port5.wait_bound = straiten_tb.publish.port_wait_bound[5];
     port0.summary(straiten_tb.publish.port_minimum[0]);
     port1.summary(straiten_tb.publish.port_minimum[1]);
     port2.summary(straiten_tb.publish.port_minimum[2]);

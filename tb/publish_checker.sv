@@ -60,6 +60,7 @@ module publish_checker #(
 
   // Memory traffic floors: bytes per port and the host's rate
   longint port_minimum [6];
+  int port_wait_bound [6];
   real host_rate_floor;
 
   // Header words written since the header was last judged
@@ -223,6 +224,14 @@ module publish_checker #(
           report_error($realtime, "publish", $sformatf("expect.txt line %0d: cannot parse '%s'", line_number, text));
         else
           port_minimum[port] = bytes;
+      end else if (kind == "W") begin
+        int port;
+        int cycles;
+        count = $sscanf(text, "W %d %d", port, cycles);
+        if (count != 2 || port < 0 || port > 5 || cycles <= 0)
+          report_error($realtime, "publish", $sformatf("expect.txt line %0d: cannot parse '%s'", line_number, text));
+        else
+          port_wait_bound[port] = cycles;
       end else if (kind == "C") begin
         count = $sscanf(text, "C %d", busy_publishes);
         if (count != 1)
@@ -592,6 +601,7 @@ module publish_checker #(
     newest_raw_good = -1;
     converting_buffer = -1;
     foreach (port_minimum[p]) port_minimum[p] = -1;
+    foreach (port_wait_bound[p]) port_wait_bound[p] = -1;
   end
 
 endmodule

@@ -44,6 +44,10 @@ VIDEO_BYTES_PER_SECOND = 60 * 640 * 384
 VIDEO_FRAME_NS = 16_666_667
 VIDEO_SHARE = 0.8
 
+# Worst wait of each port from ready to its first data word, in SDRAM cycles, from the specification's SDRAM
+# budget. A case may give its own with "wait_bounds".
+PORT_WAIT_BOUNDS = {0: 175, 1: 398, 2: 3845, 3: 5020, 4: 9124, 5: 4600}
+
 HOST_STEPS = ("dma", "dma_stream", "dma_wait", "dma_status", "force_reset", "video_overlay", "check_drops")
 
 
@@ -310,7 +314,8 @@ def overlay_entries(builder, records, store, folder):
 
 
 def traffic_entries(builder, records, entries):
-    """B entries (bytes each port must move) and the H entry (host rate) of a full-traffic case."""
+    """B entries (bytes each port must move), the H entry (host rate) and the W entries (wait bounds) of a
+    full-traffic case."""
     host = state(builder)
     sets = published(records, "set")
     frames = published(records, "pa")
@@ -328,6 +333,11 @@ def traffic_entries(builder, records, entries):
     lines = [f"B {port} {minimum[port]}" for port in sorted(minimum)]
     if host.stream_rate:
         lines.append(f"H {host.stream_rate:g}")
+
+    # Add the wait bound of every port
+    bounds = dict(PORT_WAIT_BOUNDS)
+    bounds.update({int(port): int(cycles) for port, cycles in builder.case.get("wait_bounds", {}).items()})
+    lines += [f"W {port} {bounds[port]}" for port in sorted(bounds)]
     return lines
 
 

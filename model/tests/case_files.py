@@ -33,6 +33,7 @@ EXPECT_PATTERNS = {
     "O": re.compile(rf"^O ({HEX}) (\S+) (must|may)(?: (restart))?$"),
     "B": re.compile(r"^B ([0-5]) ([0-9]+)$"),
     "H": re.compile(r"^H ([0-9.]+)$"),
+    "W": re.compile(r"^W ([0-5]) ([0-9]+)$"),
     "C": re.compile(r"^C ([0-9]+)$"),
 }
 

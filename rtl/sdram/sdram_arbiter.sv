@@ -1,14 +1,16 @@
-// Six-port fixed-priority arbiter
+// Six-port SDRAM arbiter
 
 module sdram_arbiter #(
     parameter int PORTS = 6,
-    parameter bit [PORTS-1:0] PORT_WRITE = 6'b010110
+    parameter bit [PORTS-1:0] PORT_WRITE = 6'b010110,
+    parameter logic [3:0][8:0] QUANTUM = {9'd61, 9'd9, 9'd12, 9'd174}
 ) (
     input  logic                   clk,
     input  logic                   rst,
     input  logic [PORTS-1:0]       ready,
     input  logic [PORTS-1:0][23:0] address,
     input  logic [PORTS-1:0][5:0]  length,
+    input  logic                   engine_free,
     output logic [PORTS-1:0]       grant,
     output logic                   offer_valid,
     output logic [2:0]             offer_port,
@@ -19,22 +21,85 @@ module sdram_arbiter #(
     output logic [PORTS-1:0][31:0] command_count
 );
 
-    logic [PORTS-1:0] candidates;
+    localparam int FIRST_SHARED = 2;
+
+    logic             free;
+    logic [3:0]       shared_ready;
+    logic [3:0][5:0]  shared_length;
+    logic [1:0]       turn;
+    logic [1:0]       next_turn;
+    logic [3:0][8:0]  credit;
+    logic             turn_ready;
+    logic             turn_positive;
+    logic             contended;
+    logic             turn_grant;
+    logic             pass;
+    logic [8:0]       turn_cost;
+    logic             charge;
+    logic [1:0]       charge_turn;
+    logic [8:0]       charge_cost;
     logic [PORTS-1:0] choice;
     logic             choice_valid;
     logic [2:0]       port;
     logic [23:0]      selected_address;
     logic [5:0]       selected_length;
 
-    // Grant the lowest-numbered ready port while no command is on its way
-    assign candidates = (offer_valid || choice_valid) ? '0 : ready;
+    // Decide only once the engine holds no command but the one on the bus
+    // A command decided earlier would sit in the engine's queue, and every port above it would wait for it.
+    assign free = !offer_valid && !choice_valid && engine_free;
+
+    // Shared ports in deficit round robin
+    // Credit is counted in SDRAM cycles, a command costing its words plus 8. The port on turn keeps the grant
+    // while its credit is positive, and it is charged only while another shared port is waiting.
+    assign shared_ready = ready[FIRST_SHARED +: 4];
+    assign shared_length = length[FIRST_SHARED +: 4];
+    assign next_turn = turn + 1'b1;
+    assign turn_ready = shared_ready[turn];
+    assign turn_positive = !credit[turn][8] && credit[turn] != '0;
+    assign contended = |(shared_ready & ~(4'b0001 << turn));
+    assign turn_cost = {3'd0, shared_length[turn]} + 9'd9;
 
     always_comb begin
-        for (int p = 0; p < PORTS; p++) grant[p] = candidates[p] && (candidates & ((PORTS)'(1) << p) - 1'b1) == '0;
+        grant = '0;
+        turn_grant = 1'b0;
+        pass = 1'b0;
+        if (free) begin
+            if (ready[0]) begin
+                grant[0] = 1'b1;
+            end else if (ready[1]) begin
+                grant[1] = 1'b1;
+            end else if (turn_ready && (turn_positive || !contended)) begin
+                turn_grant = 1'b1;
+            end else if (|shared_ready) begin
+                pass = 1'b1;
+            end
+        end
+        grant[FIRST_SHARED +: 4] = {3'b000, turn_grant} << turn;
+    end
+
+    // Charge the grant, or hand the turn on with the next port's quantum
+    // The charge lands one cycle after the grant to keep the port's length off the credit adder. No decision
+    // reads the credit in that cycle, because the choice register blocks it. A port that leaves its turn without
+    // a command ready gives up its remaining credit but keeps a debt.
+    always_ff @(posedge clk) begin
+        charge <= turn_grant && contended;
+        charge_turn <= turn;
+        charge_cost <= turn_cost;
+        for (int i = 0; i < 4; i++) begin
+            if (charge && charge_turn == 2'(i)) credit[i] <= credit[i] - charge_cost;
+            if (pass && turn == 2'(i) && !turn_ready && turn_positive) credit[i] <= '0;
+            if (pass && next_turn == 2'(i) && shared_ready[i]) credit[i] <= credit[i] + QUANTUM[i];
+        end
+        if (pass) turn <= next_turn;
+        if (rst) begin
+            charge <= 1'b0;
+            credit <= '0;
+            turn <= '0;
+        end
     end
 
     // Select the granted command one cycle later
-    // Registering the one-hot choice keeps the priority logic and the select in separate cycles. The port still
+    // Registering the one-hot choice keeps the decision and the select in separate cycles. The port still
     // shows the granted command then, because it pops one cycle after its grant.
     always_comb begin
         port = '0;
@@ -73,5 +138,13 @@ module sdram_arbiter #(
             else if (grant[p]) command_count[p] <= command_count[p] + 1'b1;
         end
     end
+
+`ifndef SYNTHESIS
+    // Check that no decision meets a late charge
+    always @(posedge clk) begin
+        if (!rst && charge && (turn_grant || pass))
+            $error("%m: shared-port decision in the cycle of a late charge");
+    end
+`endif
 
 endmodule

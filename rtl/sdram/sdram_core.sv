@@ -70,6 +70,7 @@ module sdram_core #(
     logic [23:0] offer_address;
     logic [5:0]  offer_length;
     logic        offer_taken;
+    logic        engine_free;
 
     logic [3:0]  issue_command;
     logic [1:0]  issue_ba;
@@ -112,7 +113,8 @@ module sdram_core #(
 
     // Arbiter and engine
     sdram_arbiter #(.PORTS(PORTS), .PORT_WRITE(PORT_WRITE)) arbiter (
-        .clk(clk), .rst(rst), .ready(ready), .address(address), .length(length), .grant(grant),
+        .clk(clk), .rst(rst), .ready(ready), .address(address), .length(length), .engine_free(engine_free),
+        .grant(grant),
         .offer_valid(offer_valid), .offer_port(offer_port), .offer_write(offer_write),
         .offer_address(offer_address), .offer_length(offer_length), .offer_taken(offer_taken),
         .command_count(command_count)
@@ -125,6 +127,7 @@ module sdram_core #(
         .clk(clk), .rst(rst), .hold(hold),
         .offer_valid(offer_valid), .offer_port(offer_port), .offer_write(offer_write),
         .offer_address(offer_address), .offer_length(offer_length), .offer_taken(offer_taken),
+        .free(engine_free),
         .cke(issue_cke), .cs_n(issue_command[3]), .ras_n(issue_command[2]), .cas_n(issue_command[1]),
         .we_n(issue_command[0]), .ba(issue_ba), .a(issue_a), .dqm_high(issue_dqm_high),
         .fetch_valid(fetch_valid), .fetch_source(fetch_source),

@@ -17,6 +17,7 @@ module sdram_engine #(
     input  logic [23:0]      offer_address,
     input  logic [5:0]       offer_length,
     output logic             offer_taken,
+    output logic             free,
 
     output logic             cke,
     output logic             cs_n,
@@ -181,6 +182,7 @@ module sdram_engine #(
 
     // Stage handshakes
     assign offer_taken = offer_valid && init_done && !split_valid;
+    assign free = !split_valid && !head_valid;
 
     assign head_load = split_valid && split_known && !split_held && !head_valid;
     assign head_drop = head_valid && head_held;

@@ -41,7 +41,7 @@ Outside CI:
 | make pnr SEED=n | one place-and-route run; make timing and make placement read it |
 | make units | resources per unit from a synthesis that keeps the hierarchy |
 | make hold-probe | the design that shows which hold failures nextpnr does not report |
-| make accum-timing, video-timing, convert-timing, host-timing, link-timing | one unit out of context at a third above its clocks |
+| make accum-timing, video-timing, convert-timing, host-timing, link-timing, sdram-timing | one unit out of context at a third above its clocks |
 | make video-unit, unit-convert, host-sim | the unit testbenches of video, the overlay converter and the host bridge |
 
 Build products go to `build/`, keyed on the content of their inputs. Make `build` a link to a folder under `/var/cache` to keep results between sessions.
@@ -54,13 +54,13 @@ Every figure below names the commit and the run that produced it. Runs that deci
 |---|---|---|---|
 | CI (`make test` on a clean clone, empty HOME) | met | 61 passed, 0 failed in 12 min 36 s, with other runs loading the machine | 6085bab, `.ci/run` |
 | Bit-exact compounding, short frames | met | 20 of 20 short cases pass, every published byte equal to the model | 6085bab, `make sim-ci` in CI |
-| Full-size cases | met in most | 24 of the 28 cases run at the RTL of 58140d8 pass, and cine_ring_wrap passed at 9b6eae7; video_probe_swap passes after the clear fix of 6085bab; pa_overlay_speckle, first_cycle_usb and full_rate_traffic fail (see the known issues) | 58140d8, b55cae8 and 6085bab, runs/2026-12-21-full-size-cases |
+| Full-size cases | met in most | 24 of the 28 cases run at the RTL of 58140d8 pass, and cine_ring_wrap passed at 9b6eae7; video_probe_swap passes after the clear fix of 6085bab; pa_overlay_speckle and first_cycle_usb fail, and full_rate_traffic and the new pa_host_traffic fail only the host rate with the round-robin arbitration, and the other full-size cases were not run with it (see the known issues) | 58140d8, b55cae8 and 6085bab, runs/2026-12-21-full-size-cases; (commit to be filled), runs/2026-12-21-sdram-arbitration |
 | Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.1 µs at the RTL of 58140d8, and 404.1 µs in cine_ring_wrap at 9b6eae7 | runs/2026-12-21-full-size-cases |
 | Full rate drops no line | met in the cases run | no line dropped at the full line rate; lines were sent while link_fc_p was low only in the clock stops, probe swaps and core resets that the cases make, and after the fix of 6085bab video_probe_swap sends only the one line that the flow-control rule allows | runs/2026-12-21-full-size-cases |
 | Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI), video_offset_limits, video_pixel_reset and video_overlay | 58140d8 |
 | PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI), pa_overlay_10hz, pa_overlay_100hz, pa_overlay_speckle, pa_overlay_sdram_reset and full_rate_traffic; 9 of 9 unit cases (`make unit-convert`) | 58140d8; bf38e56, runs/2026-12-20-overlay-converter |
 | Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset and host_dma_usb_reset; 27 of 27 unit checks (`make host-sim`) | 58140d8; a2cb293 |
-| Whole memory traffic at full rate | not met | the host received 97.1 MB/s against 100; no line dropped, no FIFO overflow, no video row late, frames in memory within 180.2 µs, controller busy 29.1% | 58140d8, full_rate_traffic |
+| Whole memory traffic at full rate | not met | full_rate_traffic and pa_host_traffic: every port within its wait bound, no line dropped, no FIFO overflow, no video row late, frames in memory within 265.0 µs, every DMA word correct; the host received 98.1 and 98.4 MB/s against 100, a limit of the testbench's USB stall spells (195.2 and 197.1 MB/s with them off, and both cases pass) | (commit to be filled), runs/2026-12-21-sdram-arbitration |
 | Reset of one domain in mid-traffic | met for link, core, SDRAM and pixel; not met for usb | first_cycle_link, first_cycle_core and first_cycle_pixel in CI, first_cycle_sdram full size; first_cycle_usb fails (see the known issues); doc/verification.rst lists domain against case | 58140d8 |
 | Link training within the 50 µs idle | met | 43.4 µs after reset_n rises, 33.0 µs after a link reset, 36.0 to 38.0 µs after the clock returns; the testbench fails a case beyond 50 µs | 4bbe13d, link_return_50us in CI |
 | Late errors and table writes at a set's end | met | release_error_last_strip and table_write_last_line fail on 9b6eae7 and pass | a4177a2, runs/2026-12-20-late-set-errors |
@@ -82,8 +82,10 @@ Every figure below names the commit and the run that produced it. Runs that deci
 
 | Item | Kind | Reason |
 |---|---|---|
-| Host rate under the whole memory traffic | not met | full_rate_traffic gives the host 97.1 MB/s against the 100 MB/s of the requirements. The host and the converter are served only when the drain has no burst ready, and port 5 waited up to 19,948 SDRAM cycles (160 µs). The controller has no bank look-ahead, so every row miss costs 7 idle cycles. The look-ahead was not added and the case was not rerun. |
-| Port waits against the budget | open | in full_rate_traffic video waited up to 279 and the PA raw port up to 458 SDRAM cycles from the head of their queues, above the specification's bounds of 84 and 308 cycles; no video row was late and no FIFO overflowed, and the cause was not analysed. |
+| Host rate under the whole memory traffic | not met | full_rate_traffic and pa_host_traffic give the host 98.1 and 98.4 MB/s against the 100 MB/s of the requirements. The SDRAM is not the limit: the drain, the converter and the host now share the SDRAM in a deficit round robin, and port 5 waited at most 1,030 SDRAM cycles. The testbench's USB bridge model holds usb_txe_n high in about 51% of the cycles with its stall spells, and the bridge sends at most every other cycle, so host_dma_slots gets only 98.1 to 99.6 MB/s from an almost idle SDRAM. Whether the stall spells or the floor should change was not decided. |
+| Port waits against the budget | thin | the old bounds of 84 and 308 cycles ignored the three commands that the engine held behind the one on the bus; the arbiter now decides only when the engine holds nothing else, and the specification derives a bound for every port from ready to the first data word. The testbench fails a case above it. Video reached 157 of its 175 cycles; the shared ports reached 11% to 22% of their bounds, so no case approaches their worst cases, such as the overlay port paying back a debt over eight turns during a PA frame. |
+| Frame in memory within 1 ms under full contention | thin | with every stripe undrained, a PA frame on the next line and the host and the converter saturating their shares, the drain's 67.97% share gives 978 µs, 22 µs under the limit; no case saturates the host and the converter together with the worst geometry. |
+| sdram_clk out of context | not met at a third above | `make sdram-timing` gives 165.37 and 163.85 MHz on seeds 1 and 2 against 166.7 MHz, the sources of 2c91079 169.46 MHz on seed 1; seed 2 has the arbiter's credit-to-grant path worst. 125 MHz is met with 31% of margin; the whole design was not placed and routed with the new arbiter. |
 | Hold after an abort | thin | the clear of an aborted set took 42 cycles a block, so video_probe_swap lost the next set through a line FIFO overflow at 58140d8. 6085bab clears the blocks back to back (852 cycles for 26 blocks), and the case passes. The worst clear of all 32 blocks, about 1,044 cycles, is derived to sit only about 40 cycles under what the FIFO absorbs; no case dirties all 32 blocks. The specification's rule that a revealing line with k = 0 starts the next set at once is not what the sequencer does, which waits for clear_done. |
 | Link model and flow control | noted | the testbench's link model never holds a line back when link_fc_p falls; it only reports the lines started while it is low, so a design that relies on the flow-control rule cannot be shown passing by it. |
 | first_cycle_usb | fails | a usb-domain reset forced during a DMA read makes the bridge write one word with usb_be 0000 to the host before the domain reset is seen asserted; the cause in the host bridge was not found. |
