@@ -191,7 +191,9 @@ first_cycle_sdram and first_cycle_usb are in the full suite. When they were writ
 Expected video
 --------------
 
-The generator estimates the video timing from the specification's 1650 × 750 raster at 74.25 MHz, with the first active line 55 µs after the stimulus starts and again 3 µs after a software reset of the pixel domain. Every estimate carries a margin of 200 µs plus 100 ppm of the elapsed time. A set may be on screen from the first vertical sync after its earliest publish until the first vertical sync after the next set's latest publish (its last line plus 1 ms), and video.txt holds the upscaled image of every set in that window. A set must be shown when its latest publish lies before a vertical sync and the next set's earliest publish after it, both by the margin, the image is enabled and the frame that follows ends before the stimulus does. An overlay must be shown under the same rule with its publish taken as 5 ms after the PA frame's last line. That 5 ms is an assumption of the cases, since the specification gives the converter no deadline.
+The generator estimates the video timing from the specification's 1650 × 750 raster at 74.25 MHz, with the first active line 55 µs after the stimulus starts and again 3 µs after a software reset of the pixel domain. Every estimate carries a margin of 200 µs plus 100 ppm of the elapsed time. A set may be on screen from the first vertical sync after its earliest publish until the first vertical sync after the next set's latest publish (its last line plus 1 ms), and video.txt holds the upscaled image of every set in that window. The window runs to the latest time at which the testbench can still be checking video, not to the end of the stimulus. That is 2 ms after the stimulus (the default ``+end_wait_us``), and in a case with the converter it is 10 ms after the latest publish of a good raw frame (its last line plus 100 µs), plus 5 ms for every SDRAM-domain reset after the frame's first line, because the testbench waits up to that long for an overlay that must come. If you run a case with a longer ``+end_wait_us``, a later vertical sync can pick a set that video.txt has no image for, and the checker then reports an error for it. A set must be shown when its latest publish lies before a vertical sync and the next set's earliest publish after it, both by the margin, the image is enabled and the frame that follows ends before the stimulus does. An overlay must be shown under the same rule with its publish taken as 5 ms after the PA frame's last line. That 5 ms is an assumption of the cases, since the specification gives the converter no deadline.
+
+The estimate counts register accesses as taking no time. In pa_overlay_speckle the testbench took 430 µs for the 804 register writes and the 250 µs wait before the first line, against the generator's 250 µs, so the lines came 176 to 180 µs later than the estimate. The first active line came 21 µs after reset_n rose rather than 55 µs, and the stimulus therefore stood about 210 µs later against the raster than estimated, which is more than the margin of about 202 µs. No check failed from it in that case, but a register write or publish placed close to a vertical sync can be judged against the wrong side of it (``make sim-full SIM_FULL_CASES=pa_overlay_speckle``, seed 1).
 
 The steps that write video registers refuse what the testbench cannot judge: a colour table load while the overlay is enabled, the overlay enabled before a table is loaded, and an offset beyond 512 or 80. The 50 µs before a stop is needed because link_up falling aborts a set whose last line the sequencer has not yet written to the lanes, while the generator counts a set complete once its last line is sent. A stopped link shortens the run. The Verilator testbench of commit 9b6eae7 simulated 30 µs a second with the link sending idle columns and 73 µs a second with the forwarded clock stopped, each over 2 ms on one core.
 

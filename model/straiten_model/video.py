@@ -123,6 +123,9 @@ PIXEL_RESET_NS = 3_000
 TIMING_MARGIN_NS = 200_000
 # Time that the cases allow the overlay converter from a PA frame's last line to its overlay publish
 OVERLAY_LIMIT_NS = 5_000_000
+# The testbench checks video after the stimulus while it waits for publishes, for up to its default +end_wait_us,
+# or in a converter case two overlay limits after a raw publish and one more per SDRAM-domain reset after it.
+END_WAIT_NS = 2_000_000
 # Idle time after a clock stop before the next line, since the receiver needs about 83 us to train
 LINK_RETRAIN_NS = 150_000
 FRAME_END_MARGIN_NS = 50_000
@@ -258,13 +261,29 @@ class VideoCaseBuilder(CaseBuilder):
             return None
         return self.settings_at(time_ns)
 
-    def frames(self):
-        """(vertical sync before the frame or None, frame start, frame end) of every frame that ends in the case."""
+    def run_end_ns(self):
+        """Latest time at which the testbench can still be checking video."""
+        end = self.time_ns + END_WAIT_NS
+        if not self.case.get("converter"):
+            return end
+        resets = [at for at, domain in self.resets if domain == "sdram"]
+        for record in self.records:
+            if record.kind == "pa" and record.outcome == "published":
+                limits = 2 + sum(1 for at in resets if at >= record.first_ns)
+                end = max(end, record.latest_ns + limits * OVERLAY_LIMIT_NS)
+        return end
+
+    def frames(self, horizon_ns=None):
+        """(vertical sync before the frame or None, frame start, frame end, end of its timing) of every frame.
+
+        The last timing ends with the stimulus, but its frames are listed up to horizon_ns when that is later."""
         result = []
         for index, start in enumerate(self.timing_starts):
-            until = self.timing_starts[index + 1] if index + 1 < len(self.timing_starts) else self.time_ns
+            last = index + 1 == len(self.timing_starts)
+            until = self.time_ns if last else self.timing_starts[index + 1]
+            limit = max(until, horizon_ns) if last and horizon_ns is not None else until
             frame = 0
-            while start + frame * FRAME_NS < until:
+            while start + frame * FRAME_NS < limit:
                 begin = start + frame * FRAME_NS
                 sync = begin - (FRAME_LINES - VSYNC_LINE) * LINE_NS if frame > 0 else None
                 result.append((sync, begin, begin + ACTIVE_LINES * LINE_NS, until))
@@ -277,7 +296,11 @@ class VideoCaseBuilder(CaseBuilder):
         frames = [record for record in self.records if record.kind == "pa" and record.outcome == "published"]
         images, shown, overlays_shown = set(), set(), set()
         complete = 0
-        for sync, begin, end, until in self.frames():
+
+        # take every sync up to the end of the run, with the margin of the estimate
+        horizon = self.run_end_ns()
+        horizon += margin(horizon) + (FRAME_LINES - VSYNC_LINE) * LINE_NS
+        for sync, begin, end, until in self.frames(horizon):
             whole = end + margin(end) < until
             complete += whole
             if sync is None:

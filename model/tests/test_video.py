@@ -118,3 +118,17 @@ def test_expectations_follow_the_frame_timeline():
     assert expected["images"] == [1]
     assert expected["shown"] == [1]
     assert expected["frames"] == 3
+
+
+def test_images_cover_the_wait_for_the_last_overlay():
+    steps = [{"set": 0}, {"pa": True}, {"wait_us": 11000}, {"set": 0}, {"pa": True}]
+    waiting = video.VideoCaseBuilder(dict(CASE, steps=steps, converter=True), report=lambda text: None)
+    waiting.build()
+    plain = build(steps)
+    first_sync = video.VIDEO_START_NS + video.FRAME_NS - (video.FRAME_LINES - video.VSYNC_LINE) * video.LINE_NS
+
+    # check that the stimulus and its end wait are over before the first sync, and the last overlay wait is not
+    assert waiting.time_ns + video.END_WAIT_NS + video.margin(first_sync) < first_sync < waiting.run_end_ns()
+    assert waiting.video_expectations()["images"] == [2]
+    assert waiting.video_expectations()["frames"] == 0
+    assert plain.video_expectations()["images"] == []

@@ -54,10 +54,10 @@ Every figure below names the commit and the run that produced it. Runs that deci
 |---|---|---|---|
 | CI (`make test` on a clean clone, empty HOME) | met | 61 passed, 0 failed in 12 min 36 s, with other runs loading the machine | 6085bab, `.ci/run` |
 | Bit-exact compounding, short frames | met | 20 of 20 short cases pass, every published byte equal to the model | 6085bab, `make sim-ci` in CI |
-| Full-size cases | met in most | 24 of the 28 cases run at the RTL of 58140d8 pass, and cine_ring_wrap passed at 9b6eae7; video_probe_swap passes after the clear fix of 6085bab; pa_overlay_speckle and first_cycle_usb fail, and full_rate_traffic and the new pa_host_traffic fail only the host rate with the round-robin arbitration, and the other full-size cases were not run with it (see the known issues) | 58140d8, b55cae8 and 6085bab, runs/2026-12-21-full-size-cases; (commit to be filled), runs/2026-12-21-sdram-arbitration |
+| Full-size cases | met in most | 24 of the 28 cases run at the RTL of 58140d8 pass, and cine_ring_wrap passed at 9b6eae7; video_probe_swap passes after the clear fix of 6085bab; pa_overlay_speckle passes at the RTL of 6085bab once the model's video file covers the whole run; first_cycle_usb fails, and full_rate_traffic and the new pa_host_traffic fail only the host rate with the round-robin arbitration; the other full-size cases were not run with it (see the known issues) | 58140d8, b55cae8 and 6085bab, runs/2026-12-21-full-size-cases; (commit to be filled), runs/2026-12-21-sdram-arbitration and runs/2026-12-21-video-horizon |
 | Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.1 µs at the RTL of 58140d8, and 404.1 µs in cine_ring_wrap at 9b6eae7 | runs/2026-12-21-full-size-cases |
 | Full rate drops no line | met in the cases run | no line dropped at the full line rate; lines were sent while link_fc_p was low only in the clock stops, probe swaps and core resets that the cases make, and after the fix of 6085bab video_probe_swap sends only the one line that the flow-control rule allows | runs/2026-12-21-full-size-cases |
-| Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI), video_offset_limits, video_pixel_reset and video_overlay | 58140d8 |
+| Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI), video_offset_limits, video_pixel_reset and video_overlay at 58140d8, and in pa_overlay_speckle, video_aborted_set, video_overlay and video_first_switch at the RTL of 6085bab | 58140d8; (commit to be filled), runs/2026-12-21-video-horizon |
 | PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI), pa_overlay_10hz, pa_overlay_100hz, pa_overlay_speckle, pa_overlay_sdram_reset and full_rate_traffic; 9 of 9 unit cases (`make unit-convert`) | 58140d8; bf38e56, runs/2026-12-20-overlay-converter |
 | Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset and host_dma_usb_reset; 27 of 27 unit checks (`make host-sim`) | 58140d8; a2cb293 |
 | Whole memory traffic at full rate | not met | full_rate_traffic and pa_host_traffic: every port within its wait bound, no line dropped, no FIFO overflow, no video row late, frames in memory within 265.0 µs, every DMA word correct; the host received 98.1 and 98.4 MB/s against 100, a limit of the testbench's USB stall spells (195.2 and 197.1 MB/s with them off, and both cases pass) | (commit to be filled), runs/2026-12-21-sdram-arbitration |
@@ -65,7 +65,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Link training within the 50 µs idle | met | 43.4 µs after reset_n rises, 33.0 µs after a link reset, 36.0 to 38.0 µs after the clock returns; the testbench fails a case beyond 50 µs | 4bbe13d, link_return_50us in CI |
 | Late errors and table writes at a set's end | met | release_error_last_strip and table_write_last_line fail on 9b6eae7 and pass | a4177a2, runs/2026-12-20-late-set-errors |
 | Worst group conflict at the full line rate | met | group_conflict_n9_full and group_conflict_n11_full (angles 0.016 degrees apart) match the model, drop no line and publish each set 46.1 µs after its last line | b55cae8, runs/2026-12-21-full-size-cases |
-| Reference model unit tests | met | 112 passed | 6085bab, `make model-test` in CI |
+| Reference model unit tests | met | 113 passed | (commit to be filled), `make model-test` |
 | Protocol models | met | both pass, seven planted faults caught; the set model follows the RTL's rules, the group model has the output-register stage | a4177a2 and 7290781, runs/protocol-models.rst, runs/2026-12-20-bank-output-register |
 | Planted bugs | met | 5 live rows caught, 2 rows listed as equivalent | 6085bab, `make planted` in CI |
 | Pin plan and LPF | met | usb_clk on the PLL input ball A19 (URC_GPLL1T_IN) with its own PLL; every port with its ball and I/O standard | a2cb293, `make pincheck` in CI |
@@ -89,7 +89,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Hold after an abort | thin | the clear of an aborted set took 42 cycles a block, so video_probe_swap lost the next set through a line FIFO overflow at 58140d8. 6085bab clears the blocks back to back (852 cycles for 26 blocks), and the case passes. The worst clear of all 32 blocks, about 1,044 cycles, is derived to sit only about 40 cycles under what the FIFO absorbs; no case dirties all 32 blocks. The specification's rule that a revealing line with k = 0 starts the next set at once is not what the sequencer does, which waits for clear_done. |
 | Link model and flow control | noted | the testbench's link model never holds a line back when link_fc_p falls; it only reports the lines started while it is low, so a design that relies on the flow-control rule cannot be shown passing by it. |
 | first_cycle_usb | fails | a usb-domain reset forced during a DMA read makes the bridge write one word with usb_be 0000 to the host before the domain reset is seen asserted; the cause in the host bridge was not found. |
-| pa_overlay_speckle | fails on the video check | both overlays match the model, but the video checker allows set 2 on screen at a vertical sync for which the model's video file has no image of set 2; the disagreement between the model's timing estimate and the checker was not resolved. |
+| Video estimate against the testbench | thin | the model counts register accesses as taking no time, so in pa_overlay_speckle the lines came 176 to 180 µs later than its timeline, and with the first active line at 21 µs instead of 55 µs the stimulus stood about 210 µs late against the raster, beyond the 200 µs margin. No check failed from it, but a write or publish near a vertical sync can be judged on the wrong side of it. The model's video file covers the run only for the default `+end_wait_us`; a longer one can end in an error for a missing image. |
 | core_clk margin | not met at the last commit | at 58140d8 every seed meets 90 MHz with 2.5% to 13.7% of margin. The clear fix of 6085bab changed the bank clear, and its place and route misses core_clk on the committed seed 1 (89.47 MHz, worst path inside lane 0's output stage, 8.94 of 11.18 ns routing) and meets it on seed 2 (98.69 MHz); seeds 3 and 4 were not run, so the release rule is not shown for the last commit. The worst paths at 58140d8 are the sequencer's combinational set_start and flush into the arbiter at the far edge of the die (8.86 of 10.82 ns routing); a register stage there was not made, and no floorplan was applied. |
 | Icarus four-state run, line coverage, netlist smoke test | not run | `make sim-icarus` does not build, because Icarus 13 rejects constructs in tb/tb_pkg.sv, tb/publish_checker.sv and rtl/seq/set_tracker.sv; the other two `make full` targets were not run. |
 | Later variant (depth-dependent weights, `make later`) | not built | the target fails on purpose; the table formats are fixed in the specification ("Later build"). |
