@@ -51,8 +51,9 @@ $(PACK_DIR)/pack.log: | $(NETLIST)
 	mv $(PACK_DIR).partial $(PACK_DIR)
 
 # Place and route
-PNR_OPTIONS := $(DEVICE) --lpf $(LPF) --placer static --seed $(SEED)
-PNR_KEY := $(call flow_key,$(LPF),$(SYNTH_KEY) $(PNR_OPTIONS) $(NEXTPNR_VERSION))
+FLOORPLAN ?=
+PNR_OPTIONS := $(DEVICE) --lpf $(LPF) --placer static --seed $(SEED) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
+PNR_KEY := $(call flow_key,$(LPF) $(FLOORPLAN),$(SYNTH_KEY) $(PNR_OPTIONS) $(NEXTPNR_VERSION))
 PNR_DIR := $(FLOW)/pnr-$(PNR_KEY)
 ROUTED := $(PNR_DIR)/$(TOP).config
 

@@ -1,7 +1,7 @@
 # Full-size runs outside CI
 
 FULL_SEEDS ?= 1 2 3 4
-FULL_DIR := $(BUILD)/full
+FULL_DIR := $(BUILD)/full$(if $(FLOORPLAN),-floorplan)
 
 .PHONY: full seeds seed-% later
 
