@@ -65,7 +65,7 @@ A case is a JSON object. You build it with ``PYTHONPATH=model python3 -m straite
 =================== ===========================================================================
 Field               Meaning
 =================== ===========================================================================
-name, suite, note   case name, ``ci`` or ``full``, and what the case shows
+name, suite, note   case name, ``ci``, ``full`` or ``icarus``, and what the case shows
 seed                seed of the speckle, the noise floor and the PA frames
 configurations      named geometries (below)
 preload             configuration slot (``"0"``, ``"1"``) to geometry name, loaded before the first line
@@ -196,6 +196,44 @@ The generator estimates the video timing from the specification's 1650 × 750 ra
 The estimate counts register accesses as taking no time. In pa_overlay_speckle the testbench took 430 µs for the 804 register writes and the 250 µs wait before the first line, against the generator's 250 µs, so the lines came 176 to 180 µs later than the estimate. The first active line came 21 µs after reset_n rose rather than 55 µs, and the stimulus therefore stood about 210 µs later against the raster than estimated, which is more than the margin of about 202 µs. No check failed from it in that case, but a register write or publish placed close to a vertical sync can be judged against the wrong side of it (``make sim-full SIM_FULL_CASES=pa_overlay_speckle``, seed 1).
 
 The steps that write video registers refuse what the testbench cannot judge: a colour table load while the overlay is enabled, the overlay enabled before a table is loaded, and an offset beyond 512 or 80. The 50 µs before a stop is needed because link_up falling aborts a set whose last line the sequencer has not yet written to the lanes, while the generator counts a set complete once its last line is sent. A stopped link shortens the run. The Verilator testbench of commit 9b6eae7 simulated 30 µs a second with the link sending idle columns and 73 µs a second with the forwarded clock stopped, each over 2 ms on one core.
+
+Four-state run
+--------------
+
+``make sim-icarus`` builds the top-level testbench with Icarus Verilog 13 in four-state logic and runs the case four_state_short to its end. The case sends one set of five angles and four lines per angle, so the run covers link training, compounding, the drain into the SDRAM, the publish, register traffic over the USB bridge and the first 30 lines of the first video frame. The case must pass every check of the testbench, as in Verilator. Before it, a run of the same case that forces ``vid_de`` unknown for 100 ns at 25 µs and stops at 30 µs must fail on the unknown level. The target fails if the build fails, if the build log holds any Icarus message other than the three known kinds listed in mk/sim.mk, if the planted run passes, or if the case fails, has no verdict or reaches its wall-clock limit of 2,700 s.
+
+Each group of control outputs is judged from the first release of its domain's reset after ``reset_n`` rises, and then on every change until the end of the case, including later resets of that domain. A group is not judged before ``reset_n`` has been high for ``+xcheck_delay_ns`` (1 µs). An unknown or floating level fails the case.
+
+=============================================================== ============================= ===================================
+Output                                                          Domain                        Judged from the release of
+=============================================================== ============================= ===================================
+``link_fc_p``                                                   link                          ``link_reset``
+``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``   SDRAM                         ``sdram_reset``
+``sdram_cas_n``, ``sdram_we_n``, ``sdram_dqm``                  SDRAM                         ``sdram_reset``
+output enables of the 32 ``sdram_dq`` pins (``tristate_bit``)   SDRAM                         ``sdram_reset``
+``sdram_ba``, ``sdram_a``, while ``sdram_cs_n`` is low          SDRAM                         ``sdram_reset``
+``vid_clk``, ``vid_hsync``, ``vid_vsync``, ``vid_de``           pixel                         ``pixel_reset``
+``usb_wr_n``, ``usb_rd_n``, ``usb_oe_n``                        usb                           ``usb_reset``
+output enable of ``usb_data`` and ``usb_be`` (``drive_at_pin``) usb                           ``usb_reset``
+``led``                                                         core                          ``core_reset``
+``usb_reset_n``, ``usb_wakeup_n``, ``vid_scl``, ``vid_sda``     oscillator and pads           ``reset_n``, after 1 µs
+=============================================================== ============================= ===================================
+
+The top level has no other control output. ``sdram_ba`` and ``sdram_a`` are free while ``sdram_cs_n`` is high, so they are judged only with a command. The data on ``sdram_dq``, ``usb_data`` and ``usb_be`` is judged by the SDRAM and USB models while the FPGA drives it, and ``vid_rgb`` is judged by the video checker against the expected screen. Internal enables and valids are not judged.
+
+Outputs are not judged while their domain is still in reset after ``reset_n`` rises. The link domain leaves reset after the 256 power-on cycles of the 25 MHz clock (10.2 µs), and the other domains after a further 256 cycles of PLL lock (20.5 µs), each plus its synchronizers. Icarus does show unknown levels in that time. A 30 µs Icarus run of point_linear_n5 (``+stop_after_us=30``) with the earlier check, which judged every output from 1 µs after ``reset_n`` rose, reported ``vid_hsync``, ``vid_vsync`` and ``vid_de`` unknown from 2.0 µs to the first ``pixel_clk`` edge at 2.43 µs, ``led`` unknown from 2.0 µs past 2.43 µs, the SDRAM command pins, ``sdram_ba`` and ``sdram_dqm`` unknown for one ``sdram_clk`` cycle from 2.609 µs, and ``sdram_a`` unknown from 2.649 µs with ``sdram_cs_n`` high. These come from registers that have no value before the first edge of their clock, while the domain is held in reset.
+
+================================================ ============ ======= ============ =========
+Run                                              Simulator    Verdict Simulated    Wall time
+================================================ ============ ======= ============ =========
+four_state_short                                 Icarus 13    PASS    711.056 µs   832 s
+four_state_short, planted unknown on ``vid_de``  Icarus 13    FAIL    30.000 µs    
+four_state_short                                 Verilator 5  PASS    711.056 µs   29 s
+================================================ ============ ======= ============ =========
+
+The figures come from the RTL of (commit to be filled), with other jobs loading the machine. The Icarus rows are one run of ``make sim-icarus``, which exited 0 after 861 s, of which 29 s went to the Icarus build and the planted run. The planted run failed with 17 errors, the first being ``pins: unknown level after reset: vid_clk 0 hsync 0 vsync 0 de x``. The Verilator row is ``python3 tb/run_cases.py --seed 1 --simulator build/sim/verilator/Vstraiten_tb --cases-dir build/cases --out-dir build/sim/vcheck four_state_short``. Both runs used the case seed 2087353471 and ended at the same simulated time.
+
+The RTL rewrites that Icarus needed are a cast on a conditional between two enum constants and a packed array read through an intermediate signal or a shift (see the testbench guide, "Simulator subset"). They change no behaviour. ``scripts/check_equivalence.sh 2c91079 set_tracker sequencer_tables set_sequencer pa_raw_path overlay_pixel overlay_walk overlay_converter host_bridge`` proved all eight modules equal to their versions at 2c91079, each flattened, with the registers matched by name and two cycles of induction, in 28 min 37 s. ``scripts/check_equivalence.sh --self-test`` shows the check failing on a probe with one changed state transition (tests/cases/flow/equivalence_probe.sv). Neither runs in CI.
 
 Fixed-point error
 -----------------

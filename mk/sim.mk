@@ -21,9 +21,10 @@ SIM_FULL_CASES ?= $(or $(filter-out $(MODEL_CI_CASES),$(MODEL_CASES)),point_line
 	core_reset_twice sdram_reset_pa pa_error_line60 pa_stop_line60 tilt_limit convex11_swap \
 	cine_ring_wrap)
 SIM_COVERAGE_CASES ?= $(SIM_CI_CASES)
-SIM_ICARUS_CASE ?= point_linear_n5
-SIM_ICARUS_STOP_US ?= 300
-SIM_ICARUS_TIMEOUT ?= 5400
+SIM_ICARUS_CASE ?= four_state_short
+SIM_ICARUS_TIMEOUT ?= 2700
+SIM_ICARUS_PLANT_US ?= 25
+SIM_ICARUS_PLANT_STOP_US ?= 30
 
 SIM_TB_PACKAGE := tb/tb_pkg.sv
 SIM_TB_MODULES := tb/tb_clock.sv tb/link_model.sv tb/usb_bridge_model.sv tb/sdram_model.sv \
@@ -62,7 +63,11 @@ sim-full: $(SIM_FULL_DEPS)
 	$(SIM_RUNNER) --simulator $(SIM_DIR)/verilator/Vstraiten_tb --cases-dir $(SIM_CASES_DIR) \
 		--out-dir $(SIM_DIR)/full --timeout $(SIM_FULL_TIMEOUT) $(SIM_FULL_CASES)
 
-# Icarus build for the four-state check after reset
+# Icarus build for the four-state check after reset.
+# Only three kinds of message are known to be harmless, so any other line in the log fails the build:
+# a wider sensitivity list, ignored unique qualifiers, and $$error inside always_ff.
+ICARUS_HARMLESS := sorry: constant selects in always_\* processes are not fully supported|vvp.tgt sorry: Case unique/unique0 qualities are ignored|warning: System task [(][$$]error[)] cannot be synthesized in an always_ff process
+
 $(SIM_DIR)/icarus/straiten_tb.vvp: $(SIM_INPUTS)
 	@echo "sim: building the testbench with Icarus, log $(@D)/build.log"
 	@rm -rf $(@D) && mkdir -p $(@D)
@@ -70,14 +75,27 @@ $(SIM_DIR)/icarus/straiten_tb.vvp: $(SIM_INPUTS)
 	@{ echo "+timescale+1ns/1ps"; echo $(SIM_TB_PACKAGE); cat $(SIM_RTL_LIST); \
 		for file in $(SIM_TB_MODULES); do echo $$file; done; } > $(@D)/sources.f
 	@iverilog -g2012 -s straiten_tb -o $@ -c $(@D)/sources.f > $(@D)/build.log 2>&1 \
-		|| { tail -n 40 $(@D)/build.log; rm -f $@; exit 1; }
+		|| { grep -Ev "$(ICARUS_HARMLESS)" $(@D)/build.log | tail -n 40; rm -f $@; exit 1; }
+	@! grep -Ev "$(ICARUS_HARMLESS)" $(@D)/build.log || { echo "sim: unexpected Icarus messages"; rm -f $@; exit 1; }
 	@echo "sim: testbench built"
 
-sim-icarus: $(SIM_CASE_DEPS)
-	-@$(MAKE) --no-print-directory $(SIM_DIR)/icarus/straiten_tb.vvp
-	$(SIM_RUNNER) --simulator "vvp -n $(SIM_DIR)/icarus/straiten_tb.vvp" --cases-dir $(SIM_CASES_DIR) \
-		--out-dir $(SIM_DIR)/icarus-runs --timeout $(SIM_ICARUS_TIMEOUT) \
-		--plusarg=+stop_after_us=$(SIM_ICARUS_STOP_US) $(SIM_ICARUS_CASE)
+# Icarus four-state run: a planted unknown must fail a short run, then the case runs to its end
+ICARUS_VVP := $(SIM_DIR)/icarus/straiten_tb.vvp
+ICARUS_PLANTED_LOG := $(SIM_DIR)/icarus-planted/sim.log
+
+sim-icarus: $(BUILD)/cases/$(SIM_ICARUS_CASE)/expect.txt
+	-@$(MAKE) --no-print-directory $(ICARUS_VVP)
+	@test -f $(ICARUS_VVP) || { echo "sim-icarus: no Icarus build"; echo "0 passed, 1 failed"; exit 1; }
+	@rm -rf $(dir $(ICARUS_PLANTED_LOG)) && mkdir -p $(dir $(ICARUS_PLANTED_LOG))
+	@echo "sim-icarus: planted unknown on vid_de at $(SIM_ICARUS_PLANT_US) us, log $(ICARUS_PLANTED_LOG)"
+	-@vvp -n $(ICARUS_VVP) +case=$(SIM_ICARUS_CASE) +case_dir=$(abspath $(SIM_CASES_DIR)/$(SIM_ICARUS_CASE)) \
+		+plant_unknown_us=$(SIM_ICARUS_PLANT_US) +stop_after_us=$(SIM_ICARUS_PLANT_STOP_US) > $(ICARUS_PLANTED_LOG) 2>&1
+	@grep -m 1 "pins: ERROR unknown level after reset: .* de x" $(ICARUS_PLANTED_LOG) \
+		&& grep -q "^CASE $(SIM_ICARUS_CASE) FAIL" $(ICARUS_PLANTED_LOG) \
+		|| { echo "sim-icarus: the planted unknown was not caught"; echo "0 passed, 1 failed"; exit 1; }
+	@echo "sim-icarus: the planted unknown failed the run as it must"
+	$(SIM_RUNNER) --simulator "vvp -n $(ICARUS_VVP)" --cases-dir $(SIM_CASES_DIR) \
+		--out-dir $(SIM_DIR)/icarus-runs --timeout $(SIM_ICARUS_TIMEOUT) $(SIM_ICARUS_CASE)
 
 # Line coverage of the RTL over the coverage cases
 $(SIM_DIR)/coverage/Vstraiten_tb: $(SIM_INPUTS)

@@ -506,7 +506,7 @@ module publish_checker #(
         if (fields[13] && (words[2][3:0] != fields[3:0] || words[2][23:16] != fields[11:4] || words[2][8] != fields[12]))
           report_error($realtime, "publish", $sformatf("%s header says N %0d, U %0d, configuration %0d, expected N %0d, U %0d, configuration %0d",
                        name, words[2][3:0], words[2][23:16], words[2][8], fields[3:0], fields[11:4], fields[12]));
-        if (set_last_line_end.exists(number)) begin
+        if (number >= 0 && number < SET_NUMBERS && set_last_line_end[number] > 0) begin
           realtime latency;
           latency = $realtime - set_last_line_end[number];
           report_note($realtime, "publish", $sformatf("set %0d in memory %0.1f us after its last line", number, latency / 1.0e6));

@@ -102,8 +102,9 @@ module sdram_model #(
     assign dq[8 * i +: 8] = drive_enable[i] ? (drive_unknown ? 8'hxx : drive_value[8 * i +: 8]) : 8'hzz;
   end
 
-  // Input timing and levels, checked once reset is released
+  // Input timing and levels, checked once reset is released, and unknown levels once the SDRAM domain has left reset
   bit checking;
+  bit unknown_checking;
   realtime last_cke_change;
   realtime last_select_change;
   realtime last_command_change;
@@ -220,7 +221,7 @@ module sdram_model #(
     command = {ras_n, cas_n, we_n};
 
     // Report unknown command pins once per spell
-    if (checking && (has_unknown({cke, cs_n, dqm}) || (cs_n === 1'b0 && has_unknown({ras_n, cas_n, we_n, ba, a})))) begin
+    if (unknown_checking && (has_unknown({cke, cs_n, dqm}) || (cs_n === 1'b0 && has_unknown({ras_n, cas_n, we_n, ba, a})))) begin
       if (!unknown_reported)
         violation($sformatf("unknown level on the command pins: cke %b cs_n %b ras_n %b cas_n %b we_n %b ba %b a %b dqm %b",
                   cke, cs_n, ras_n, cas_n, we_n, ba, a, dqm));

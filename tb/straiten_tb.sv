@@ -466,33 +466,124 @@ module straiten_tb;
   int lines_played;
   int commands_played;
 
-  // Control outputs must never be unknown once reset is released
+  // Control outputs must never be unknown once their domain has left reset
   bit x_check;
+  bit link_judged;
+  bit core_judged;
+  bit sdram_judged;
+  bit pixel_judged;
+  bit usb_judged;
   int unknown_reports;
+
+  // Output enables of the bidirectional pins
+  wire [31:0] sdram_dq_tristate;
+  wire        usb_drive;
+
+  for (genvar i = 0; i < 32; i++) begin : g_dq_tristate
+    assign sdram_dq_tristate[i] = dut.sdram.phy.g_dq[i].tristate_bit;
+  end
+  assign usb_drive = dut.host.port.drive_at_pin;
 
   function automatic void report_unknown(string levels);
     if (unknown_reports < 20) report_error($realtime, "pins", {"unknown level after reset: ", levels});
     unknown_reports++;
   endfunction
 
-  always @(x_check or link_fc_p or sdram_clk or vid_clk)
-    if (x_check && has_unknown({link_fc_p, sdram_clk, vid_clk}))
-      report_unknown($sformatf("link_fc_p %b sdram_clk %b vid_clk %b", link_fc_p, sdram_clk, vid_clk));
+  // Start judging each domain at the first release of its reset after reset_n
+  initial begin : judge_link
+    wait (x_check && dut.link_reset === 1'b0);
+    link_judged = 1;
+  end
 
-  always @(x_check or sdram_cke or sdram_cs_n or sdram_ras_n or sdram_cas_n or sdram_we_n or sdram_ba or sdram_a or sdram_dqm)
-    if (x_check && has_unknown({sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm}))
-      report_unknown($sformatf("sdram_cke %b cs_n %b ras_n %b cas_n %b we_n %b ba %b a %b dqm %b",
-                               sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm));
+  initial begin : judge_core
+    wait (x_check && dut.core_reset[0] === 1'b0);
+    core_judged = 1;
+  end
 
-  always @(x_check or usb_wr_n or usb_rd_n or usb_oe_n or usb_reset_n or usb_wakeup_n)
-    if (x_check && has_unknown({usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n, usb_wakeup_n}))
-      report_unknown($sformatf("usb_wr_n %b rd_n %b oe_n %b reset_n %b wakeup_n %b",
-                               usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n, usb_wakeup_n));
+  initial begin : judge_sdram
+    wait (x_check && dut.sdram_reset === 1'b0);
+    sdram_judged = 1;
+    sdram.unknown_checking = 1;
+  end
 
-  always @(x_check or vid_hsync or vid_vsync or vid_de or vid_scl or vid_sda or led)
-    if (x_check && has_unknown({vid_hsync, vid_vsync, vid_de, vid_scl, vid_sda, led}))
-      report_unknown($sformatf("vid_hsync %b vsync %b de %b scl %b sda %b led %b",
-                               vid_hsync, vid_vsync, vid_de, vid_scl, vid_sda, led));
+  initial begin : judge_pixel
+    wait (x_check && dut.pixel_reset === 1'b0);
+    pixel_judged = 1;
+  end
+
+  initial begin : judge_usb
+    wait (x_check && dut.usb_reset === 1'b0);
+    usb_judged = 1;
+  end
+
+  // Unknown levels of each group, empty when all are known or the group is not judged yet.
+  // The SDRAM address and bank are judged only with a command, because they are free while cs_n is high.
+  function automatic string link_unknown();
+    if (!link_judged || !has_unknown(link_fc_p)) return "";
+    return $sformatf("link_fc_p %b", link_fc_p);
+  endfunction
+
+  function automatic string sdram_unknown();
+    if (!sdram_judged || !(has_unknown({sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
+                                        sdram_dqm, sdram_dq_tristate})
+                           || (sdram_cs_n === 1'b0 && has_unknown({sdram_ba, sdram_a}))))
+      return "";
+    return $sformatf("sdram_clk %b cke %b cs_n %b ras_n %b cas_n %b we_n %b ba %b a %b dqm %b dq tristate %b",
+                     sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a,
+                     sdram_dqm, sdram_dq_tristate);
+  endfunction
+
+  function automatic string pixel_unknown();
+    if (!pixel_judged || !has_unknown({vid_clk, vid_hsync, vid_vsync, vid_de})) return "";
+    return $sformatf("vid_clk %b hsync %b vsync %b de %b", vid_clk, vid_hsync, vid_vsync, vid_de);
+  endfunction
+
+  function automatic string usb_unknown();
+    if (!usb_judged || !has_unknown({usb_wr_n, usb_rd_n, usb_oe_n, usb_drive})) return "";
+    return $sformatf("usb_wr_n %b rd_n %b oe_n %b data drive %b", usb_wr_n, usb_rd_n, usb_oe_n, usb_drive);
+  endfunction
+
+  function automatic string board_unknown();
+    if (!x_check || !has_unknown({usb_reset_n, usb_wakeup_n, vid_scl, vid_sda})) return "";
+    return $sformatf("usb_reset_n %b wakeup_n %b, vid_scl %b sda %b", usb_reset_n, usb_wakeup_n, vid_scl, vid_sda);
+  endfunction
+
+  function automatic string core_unknown();
+    if (!core_judged || !has_unknown(led)) return "";
+    return $sformatf("led %b", led);
+  endfunction
+
+  // Judge every change
+  always @(link_judged or link_fc_p)
+    if (link_unknown() != "") report_unknown(link_unknown());
+
+  always @(sdram_judged or sdram_clk or sdram_cke or sdram_cs_n or sdram_ras_n or sdram_cas_n or sdram_we_n or
+           sdram_ba or sdram_a or sdram_dqm or sdram_dq_tristate)
+    if (sdram_unknown() != "") report_unknown(sdram_unknown());
+
+  always @(pixel_judged or vid_clk or vid_hsync or vid_vsync or vid_de)
+    if (pixel_unknown() != "") report_unknown(pixel_unknown());
+
+  always @(usb_judged or usb_wr_n or usb_rd_n or usb_oe_n or usb_drive)
+    if (usb_unknown() != "") report_unknown(usb_unknown());
+
+  always @(x_check or usb_reset_n or usb_wakeup_n or vid_scl or vid_sda)
+    if (board_unknown() != "") report_unknown(board_unknown());
+
+  always @(core_judged or led)
+    if (core_unknown() != "") report_unknown(core_unknown());
+
+  // Planted unknown on vid_de, to show that the judgement fails a run
+  initial begin : plant_unknown
+    int value;
+    if ($value$plusargs("plant_unknown_us=%d", value)) begin
+      #(value * 1.0e6);
+      report_note($realtime, "pins", "planted unknown level on vid_de for 100 ns");
+      force vid_de = 1'bx;
+      #(100.0e3);
+      release vid_de;
+    end
+  end
 
   // Estimate the stimulus length from its commands
   function automatic realtime stimulus_length(string path);
@@ -1045,17 +1136,16 @@ module straiten_tb;
 
   // Print the verdict and stop
   task automatic finish_case(string note);
+    string unknown_text;
     if (case_finished) return;
     case_finished = 1;
 
     // Control outputs still unknown at the end
-    if (x_check && has_unknown({link_fc_p, sdram_clk, vid_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n,
-                                sdram_we_n, sdram_ba, sdram_a, sdram_dqm, usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n,
-                                usb_wakeup_n, vid_hsync, vid_vsync, vid_de, vid_scl, vid_sda, led}))
-      report_error($realtime, "pins", $sformatf("control outputs still unknown at the end: sdram_cke %b cs_n %b ras_n %b cas_n %b we_n %b ba %b a %b dqm %b, usb_wr_n %b rd_n %b oe_n %b reset_n %b wakeup_n %b, link_fc_p %b, vid_clk %b hsync %b vsync %b de %b scl %b sda %b, led %b",
-                   sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm,
-                   usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n, usb_wakeup_n, link_fc_p, vid_clk, vid_hsync, vid_vsync,
-                   vid_de, vid_scl, vid_sda, led));
+    unknown_text = {link_unknown(), core_unknown(), sdram_unknown(), pixel_unknown(), usb_unknown(), board_unknown()};
+    if (unknown_text != "")
+      report_error($realtime, "pins", {"control outputs still unknown at the end: ", unknown_text});
+    report_note($realtime, "pins", $sformatf("unknown levels judged from the release of each domain reset: link %0d, core %0d, sdram %0d, pixel %0d, usb %0d",
+                link_judged, core_judged, sdram_judged, pixel_judged, usb_judged));
     publish.recheck_newest_frame();
 
     // Read capture calibration of the SDRAM controller

@@ -19,9 +19,12 @@ package tb_pkg;
   localparam int unsigned LINE_SAMPLES = 640;
   localparam int unsigned LINE_COLUMNS = 85;
 
-  // End of the last line sent of every B-mode set, for the frame-in-memory limit
+  // End of the last line sent of every B-mode set, for the frame-in-memory limit.
+  // Indexed by the 16-bit set number, and zero until the set's last line is sent,
+  // because Icarus has no associative arrays.
   localparam real FRAME_IN_MEMORY_LIMIT_PS = 1.0e9;
-  realtime set_last_line_end [int];
+  localparam int SET_NUMBERS = 65536;
+  realtime set_last_line_end [SET_NUMBERS];
 
   // Port waits count from the first line on, after the header sweep that follows a board reset
   bit measure_waits;

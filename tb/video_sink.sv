@@ -431,7 +431,7 @@ module video_sink #(
   endfunction
 
   // Work out what may show at a vertical sync
-  task automatic apply_sync(realtime sync);
+  task apply_sync(realtime sync);
     int newest;
     int outcome [$];
     int candidates [$];
@@ -439,6 +439,9 @@ module video_sink #(
     bit [42:0] settings [$];
     int i;
     bit duplicate;
+
+    // Static with its queues emptied here, because Icarus crashes on a queue local to an automatic task
+    outcome.delete(); candidates.delete(); overlay_outcome.delete(); settings.delete();
 
     // Cine: the newest notice taken before the sync, and any taken close to it
     newest = -1;
@@ -603,7 +606,7 @@ module video_sink #(
   endfunction
 
   // Judge a frame, whole or cut by a reset
-  task automatic end_frame(bit whole);
+  task end_frame(bit whole);
     int passing [$];
     int sets [$];
     int overlays [$];
@@ -612,6 +615,9 @@ module video_sink #(
     int pixels;
     string extent;
     bit slot_matches;
+
+    // Static with its queues emptied here, because Icarus crashes on a queue local to an automatic task
+    passing.delete(); sets.delete(); overlays.delete(); slots.delete();
 
     if (!frame_open) return;
     frame_open = 0;
@@ -872,7 +878,7 @@ module video_sink #(
                    count - (target - frames_ended), count, (count + 1) * FRAME_PS / 1.0e6));
   endtask
 
-  function automatic bit contains(input int values [$], input int value);
+  function automatic bit contains(input int values [], input int value);
     foreach (values[i]) if (values[i] == value) return 1;
     return 0;
   endfunction

@@ -365,7 +365,7 @@ module overlay_converter (
                     // Abandon the port traffic and start the same conversion again
                     CONVERT_LOST: begin
                         if (!lost && !walk_busy)
-                            state <= sweep_needed ? CONVERT_SWEEP : ring_known ? CONVERT_SETUP : CONVERT_RING;
+                            state <= convert_state_t'(sweep_needed ? CONVERT_SWEEP : ring_known ? CONVERT_SETUP : CONVERT_RING);
                     end
 
                     default: state <= CONVERT_IDLE;

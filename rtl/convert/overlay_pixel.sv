@@ -55,18 +55,18 @@ module overlay_pixel
     end
 
     // Memory 0 holds the even rays, so it reads the left ray when that ray is even
-    logic [1:0][6:0] memory_ray;
+    logic [1:0][5:0] memory_row;
     logic [1:0][3:0] memory_entry;
 
-    assign memory_ray[0]   = left_odd ? ray[1] : ray[0];
-    assign memory_ray[1]   = left_odd ? ray[0] : ray[1];
+    assign memory_row[0]   = left_odd ? ray[1][6:1] : ray[0][6:1];
+    assign memory_row[1]   = left_odd ? ray[0][6:1] : ray[1][6:1];
     assign memory_entry[0] = left_odd ? pair_entry[1] : pair_entry[0];
     assign memory_entry[1] = left_odd ? pair_entry[0] : pair_entry[1];
 
     always_ff @(posedge clk) begin
         for (int memory = 0; memory < 2; memory++) begin
-            read_address_a[memory] <= {memory_ray[memory][6:1], memory_entry[memory]};
-            read_address_b[memory] <= {memory_ray[memory][6:1], memory_entry[memory] + 4'd1};
+            read_address_a[memory] <= {memory_row[memory], memory_entry[memory]};
+            read_address_b[memory] <= {memory_row[memory], memory_entry[memory] + 4'd1};
         end
         numerator_1   <= pixel_dl[23:8];
         denominator_1 <= pixel_dl[23:8] - pixel_dr[23:8];

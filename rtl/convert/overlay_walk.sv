@@ -215,7 +215,7 @@ module overlay_walk
                         fetch_issued   <= '0;
                         fetch_returned <= '0;
                         setup_ray      <= setup_ray + 7'd1;
-                        state          <= setup_ray == last_ray ? WALK_ROWS : WALK_FETCH;
+                        state          <= walk_state_t'(setup_ray == last_ray ? WALK_ROWS : WALK_FETCH);
                     end
                 end
 
@@ -530,7 +530,7 @@ module overlay_walk
                         previous_r       <= record_r;
                         previous_dx      <= record_dx;
                         previous_rx      <= record_rx;
-                        strip_state      <= record_ray == last_ray ? STRIP_END : STRIP_SIZE;
+                        strip_state      <= strip_state_t'(record_ray == last_ray ? STRIP_END : STRIP_SIZE);
                     end
                 end
 

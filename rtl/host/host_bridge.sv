@@ -175,7 +175,7 @@ module host_bridge (
                 // A request of zero words is refused and sends nothing
                 DMA_ADDRESS: begin
                     if (receive_valid)
-                        state <= dma_words == '0 ? COMMAND : DMA_SEND;
+                        state <= state_t'(dma_words == '0 ? COMMAND : DMA_SEND);
                 end
 
                 DMA_SEND: begin

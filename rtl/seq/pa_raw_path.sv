@@ -294,7 +294,7 @@ module pa_raw_path (
                     if (drop_line)
                         state <= WRITER_DROP;
                 end else if (state != WRITER_DROP) begin
-                    state <= words_pending ? WRITER_DROP : WRITER_IDLE;
+                    state <= writer_state_t'(words_pending ? WRITER_DROP : WRITER_IDLE);
                 end else if ((word_fire && word_last) || line_cut) begin
                     state <= WRITER_IDLE;
                 end
@@ -354,7 +354,7 @@ module pa_raw_path (
                         if (write_fire) begin
                             header_word <= header_word + 3'd1;
                             if (header_word == 3'd7) begin
-                                state <= header_opens_line && words_pending ? WRITER_LINE_COMMAND : WRITER_IDLE;
+                                state <= writer_state_t'(header_opens_line && words_pending ? WRITER_LINE_COMMAND : WRITER_IDLE);
                                 if (header_for_init) begin
                                     sweep_slot <= sweep_slot + 7'd1;
                                     sweep_finished <= sweep_slot == LAST_SLOT;
@@ -381,13 +381,13 @@ module pa_raw_path (
                     WRITER_LINE_DATA: begin
                         if (line_cut) begin
                             chunk_left <= chunk_left - 7'(write_fire);
-                            state <= chunk_left == 7'(write_fire) ? WRITER_IDLE : WRITER_LINE_PAD;
+                            state <= writer_state_t'(chunk_left == 7'(write_fire) ? WRITER_IDLE : WRITER_LINE_PAD);
                         end else if (write_fire) begin
                             chunk_left <= chunk_left - 7'd1;
                             if (chunk_left == 7'd1) begin
                                 chunk <= chunk + 2'd1;
                                 chunk_left <= chunk == 2'd1 ? 7'd32 : 7'd64;
-                                state <= chunk == 2'd2 ? WRITER_IDLE : WRITER_LINE_COMMAND;
+                                state <= writer_state_t'(chunk == 2'd2 ? WRITER_IDLE : WRITER_LINE_COMMAND);
                                 if (chunk == 2'd2) begin
                                     next_line <= next_line + 8'd1;
                                     line_base <= line_base + LINE_WORDS;

@@ -365,7 +365,7 @@ module sequencer_tables (
         pitch_bad = config_pitch[commit_config] == 16'd0;
         release_bad = 1'b0;
         for (int s = 0; s < 12; s++)
-            if (config_release[commit_config][s] > last_line)
+            if (8'(config_release[commit_config] >> (8 * s)) > last_line)
                 release_bad = 1'b1;
         curve_bad = curve_mode[commit_config];
         pa_first_bad = config_pa_first[commit_config] > 8'd64;
@@ -694,7 +694,7 @@ module sequencer_tables (
                                       status_rejected[decode_config], status_valid[decode_config]};
             KIND_PA_FIRST: flop_word = {24'd0, config_pa_first[decode_config]};
             KIND_PA_PITCH: flop_word = {16'd0, config_pa_pitch[decode_config]};
-            KIND_RELEASE: flop_word = {24'd0, config_release[decode_config][stripe]};
+            KIND_RELEASE: flop_word = {24'd0, 8'(config_release[decode_config] >> {stripe, 3'd0})};
             default: flop_word = 32'hDEAD_BEEF;
         endcase
     end
@@ -779,7 +779,7 @@ module sequencer_tables (
                     KIND_GAIN: config_gain[decode_config] <= value[15:0];
                     KIND_PA_FIRST: config_pa_first[decode_config] <= value[7:0];
                     KIND_PA_PITCH: config_pa_pitch[decode_config] <= value[15:0];
-                    KIND_RELEASE: config_release[decode_config][stripe] <= value[7:0];
+                    KIND_RELEASE: if (decode_config) config_release[1][stripe] <= value[7:0]; else config_release[0][stripe] <= value[7:0];
                     default: ;
                 endcase
             end

@@ -698,7 +698,7 @@ module set_sequencer (
                         last_tag <= header_tag;
                         tag_known <= 1'b1;
                     end
-                    intake <= link_down ? INTAKE_HEADER : INTAKE_ROUTE;
+                    intake <= intake_t'(link_down ? INTAKE_HEADER : INTAKE_ROUTE);
                 end
 
                 INTAKE_ROUTE: begin
@@ -734,7 +734,7 @@ module set_sequencer (
                     if (link_down || line_cut) begin
                         intake <= INTAKE_HEADER;
                     end else if (set_state != SET_RUN || external_abort) begin
-                        intake <= last_taken ? INTAKE_HEADER : INTAKE_DISCARD;
+                        intake <= intake_t'(last_taken ? INTAKE_HEADER : INTAKE_DISCARD);
                     end else begin
                         unique case (write_phase)
                             2'd0: begin

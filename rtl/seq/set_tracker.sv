@@ -61,9 +61,11 @@ module set_tracker (
     logic        advance;
     logic [3:0]  angle_next;
     logic [7:0]  position_next;
+    logic [11:0] strip_next;
     logic [4:0]  done_slot;
 
-    assign done_slot = lane_next[strip_lane][4:0];
+    assign strip_next = lane_next[strip_lane];
+    assign done_slot = strip_next[4:0];
     assign marked = done_window | (strip_done && active ? 32'd1 << done_slot : 32'd0);
     assign advance = done_window[frontier[4:0]] && !complete;
 
@@ -147,7 +149,7 @@ module set_tracker (
 
 `ifndef SYNTHESIS
     logic [11:0] lane_offset;
-    assign lane_offset = lane_next[strip_lane] - frontier;
+    assign lane_offset = strip_next - frontier;
 
     always_ff @(posedge clk) begin
         if (!rst && strip_done && active)

@@ -62,6 +62,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset and host_dma_usb_reset; 27 of 27 unit checks (`make host-sim`) | 58140d8; a2cb293 |
 | Whole memory traffic at full rate | not met | full_rate_traffic and pa_host_traffic: every port within its wait bound, no line dropped, no FIFO overflow, no video row late, frames in memory within 265.0 µs, every DMA word correct; the host received 98.1 and 98.4 MB/s against 100, a limit of the testbench's USB stall spells (195.2 and 197.1 MB/s with them off, and both cases pass) | (commit to be filled), runs/2026-12-21-sdram-arbitration |
 | Reset of one domain in mid-traffic | met for link, core, SDRAM and pixel; not met for usb | first_cycle_link, first_cycle_core and first_cycle_pixel in CI, first_cycle_sdram full size; first_cycle_usb fails (see the known issues); doc/verification.rst lists domain against case | 58140d8 |
+| No unknown control output after reset (Icarus) | met in one short case | four_state_short passes in Icarus 13 at 711.1 µs with every control output known from the release of its domain's reset; a planted unknown on vid_de fails the run; `make sim-icarus` took 861 s | (commit to be filled), `make sim-icarus` |
 | Link training within the 50 µs idle | met | 43.4 µs after reset_n rises, 33.0 µs after a link reset, 36.0 to 38.0 µs after the clock returns; the testbench fails a case beyond 50 µs | 4bbe13d, link_return_50us in CI |
 | Late errors and table writes at a set's end | met | release_error_last_strip and table_write_last_line fail on 9b6eae7 and pass | a4177a2, runs/2026-12-20-late-set-errors |
 | Worst group conflict at the full line rate | met | group_conflict_n9_full and group_conflict_n11_full (angles 0.016 degrees apart) match the model, drop no line and publish each set 46.1 µs after its last line | b55cae8, runs/2026-12-21-full-size-cases |
@@ -91,7 +92,8 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | first_cycle_usb | fails | a usb-domain reset forced during a DMA read makes the bridge write one word with usb_be 0000 to the host before the domain reset is seen asserted; the cause in the host bridge was not found. |
 | Video estimate against the testbench | thin | the model counts register accesses as taking no time, so in pa_overlay_speckle the lines came 176 to 180 µs later than its timeline, and with the first active line at 21 µs instead of 55 µs the stimulus stood about 210 µs late against the raster, beyond the 200 µs margin. No check failed from it, but a write or publish near a vertical sync can be judged on the wrong side of it. The model's video file covers the run only for the default `+end_wait_us`; a longer one can end in an error for a missing image. |
 | core_clk margin | not met at the last commit | at 58140d8 every seed meets 90 MHz with 2.5% to 13.7% of margin. The clear fix of 6085bab changed the bank clear, and its place and route misses core_clk on the committed seed 1 (89.47 MHz, worst path inside lane 0's output stage, 8.94 of 11.18 ns routing) and meets it on seed 2 (98.69 MHz); seeds 3 and 4 were not run, so the release rule is not shown for the last commit. The worst paths at 58140d8 are the sequencer's combinational set_start and flush into the arbiter at the far edge of the die (8.86 of 10.82 ns routing); a register stage there was not made, and no floorplan was applied. |
-| Icarus four-state run, line coverage, netlist smoke test | not run | `make sim-icarus` does not build, because Icarus 13 rejects constructs in tb/tb_pkg.sv, tb/publish_checker.sv and rtl/seq/set_tracker.sv; the other two `make full` targets were not run. |
+| Four-state run | thin | `make sim-icarus` runs only four_state_short, one set of 20 lines. It has no DMA read, no PA frame or overlay, no video fetch from the SDRAM and no reset of one domain, so those paths never run in four-state logic. Internal enables and valids are not judged, and unknown levels while a domain is still in reset are not judged (Icarus shows them on the video, SDRAM and LED pins for the first clock edges, see the verification document). Icarus took 832 s for the 711 µs of the case. |
+| Line coverage, netlist smoke test | not run | the two `make full` targets were not run. |
 | Later variant (depth-dependent weights, `make later`) | not built | the target fails on purpose; the table formats are fixed in the specification ("Later build"). |
 | Hold | tool gap | nextpnr-ecp5 0.11.1 does not report hold between two clocks derived through logic (runs/2026-12-20-hold-probe); the clock source check keeps logic out of every clock path. The skew across one global clock network is not modelled by the tool, and the pins have paper budgets. |
 | SDRAM clock phase | open | 144 degrees (3.2 ns) lies inside the window of the specification's budget (2.9 to 3.7 ns) and of the controller's own arithmetic (2.3 to 3.5 ns), which use different assumed figures; every external figure is assumed. The testbench delays the SDRAM clock and commands by 3.5 ns; before that, the read capture calibration failed unnoticed in every case, because no case read the SDRAM back. |
