@@ -534,7 +534,7 @@ Slot ownership and publish
 
 Each header is written by one unit only, on its own port: cine headers by the drain, raw headers by the PA raw path and overlay headers by the converter. Because the order on a port is kept, a good header never reaches the SDRAM before the data it covers. After a board reset each of these units writes every header it owns with status 2 (bad) before its first frame, so stale or random headers are never read as good.
 
-Publish sequence numbers start at 1 after a board reset and count each type on its own. Video latches only a slot whose good header it has read back, as described under "Video", which also covers a notice that runs ahead of its header write through the port FIFOs. The rules for a reset of one domain are in "Errors, resets and recovery".
+Publish sequence numbers start at 1 after a board reset and count each type on its own. Video latches only a slot whose good header it has read back, as described under "Video", which also covers a notice that runs ahead of its header write through the port FIFOs. The rules for a reset of one domain are in "Clock and reset plan" and "Errors, resets and recovery".
 
 Top-level ports
 ---------------
@@ -893,45 +893,7 @@ An aborted set is counted in the drain's abort count, and its slot is reused by 
 Reset of one domain
 ^^^^^^^^^^^^^^^^^^^
 
-Each domain has its own reset, asserted asynchronously and released synchronously to its clock. The sources are the board reset (power-on counter and reset_n), loss of lock of the PLL that feeds the domain, the link monitor (link domain only) and the software reset register. The reset controller runs on osc25_clk and only the board reset resets it. No port accepts a transfer while the logic behind it is in reset, and a FIFO or handshake between two domains is held in reset on both sides while either side is.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 24 34 34
-
-   * - Domain
-     - Logic reset
-     - Ports while in reset
-     - After release
-   * - link
-     - receiver, training, framing
-     - line FIFO reset on both sides, line_valid and link_up low, link_fc_p low
-     - the lanes are trained and aligned again, and the next set starts at a line with k = 0
-   * - core
-     - sequencer, lanes, bank control, drain, PA raw path, converter, register bus
-     - line FIFO and SDRAM ports 1 to 4 reset on both sides, register accesses wait in the host bridge
-     - all 120 banks are cleared (1,024 cycles), the cine slot and overlay buffer follow what video holds, the raw ring restarts at slot 0 with sequence 1, and the first set starts at a line with k = 0
-   * - SDRAM
-     - controller and arbiter
-     - cmd_ready and wr_ready low on every port, port_lost high, port FIFOs reset on both sides
-     - initialization without the 200 µs power-up wait (precharge all, 8 refreshes, mode register), then every open slot is marked bad
-   * - pixel
-     - video timing, line buffers, held slots
-     - port 0 reset on both sides, vid_de low, syncs inactive, vid_rgb zero, vid_clk running
-     - timing restarts at the first line, and video takes the newest notices, which the core domain sends again
-   * - usb
-     - host bridge
-     - port 5 and the register handshake reset on both sides, usb_rd_n, usb_wr_n and usb_oe_n high
-     - the bridge waits for the next command word, and a DMA read in progress is lost and must be repeated by the host
-
-Inside the core domain, every unit takes its own copy of the reset from the synchronizer, released on the same edge as the others. The lanes and the accumulation banks register their copy once more near their loads (each lane once, the bank control once and each of the 24 bank groups once), so they enter and leave reset one core cycle after the sequencer, the drain, the link, the register bus and the SDRAM ports. The handshakes stay safe in that cycle for these reasons:
-
-- The lanes gate lw_space_left, lw_space_right and sc_ready with their own registered reset, and the arbiter gates dr_ready with the banks' own, so neither accepts a transfer while it is still in reset.
-- The sequencer starts nothing before bank_clear_done, which the banks raise more than 1,024 cycles after their release, and the drain reads nothing before the sequencer's first release.
-- The lanes and the banks leave reset on the same edge, so the request and credit loop between them starts from its reset state on both sides.
-- At assertion, the lanes and the banks run one cycle longer than the other units, on inputs that the other units already hold at their reset values, and then reset as well.
-
-The configuration tables and their valid bits survive a core-domain reset. They are held in flops and EBRs that only the board reset clears, so the engine resumes after a core-domain reset without the host loading the tables again. A commit in progress when a core-domain reset asserts is abandoned, and that configuration reads not valid. usb_reset_n is asserted only by the board reset, because the USB bridge supplies usb_clk and would stop it. The SDRAM keeps its contents through an SDRAM-domain reset, since the refresh pause is far below 64 ms.
+Each domain can be reset on its own. The sources, the release order, the cycles each reset takes and what each domain's reset clears and keeps are given in "Clock and reset plan". The sections below describe how the units recover from a reset of their own domain or of a domain they share a port with.
 
 Bank clear after a core reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -971,7 +933,7 @@ When an error of the older set aborts both sets, the sequencer waits until the o
 Link monitor
 ^^^^^^^^^^^^
 
-A toggle flop clocked by link_clk and outside the link reset is synchronized by two flops into core_clk. The link clock counts as absent when the toggle has not changed for 64 core cycles (0.71 µs). The monitor requests the link reset while the clock is absent and releases it 256 core cycles (2.8 µs) after the toggle resumes, after which the lanes are trained again. A clock that stops again within that time is seen as absent again, so a stuttering restart only delays the training. Because the toggle is outside the link reset, the reset that follows a clock loss never hides the clock's return, and a software reset of the link domain is never read as clock loss. link_up falls at the first sign of either, and the set in progress is aborted.
+The upper bit of a two-bit counter clocked by link_clk and outside the link reset (a quarter of the link_clk rate) is synchronized by two flops into core_clk. The link clock counts as absent when that bit has not changed for 64 core cycles (0.71 µs). The monitor requests the link reset while the clock is absent and releases it 256 core cycles (2.8 µs) after the toggle resumes, after which the lanes are trained again. A clock that stops again within that time is seen as absent again, so a stuttering restart only delays the training. Because the toggle is outside the link reset, the reset that follows a clock loss never hides the clock's return, and a software reset of the link domain is never read as clock loss. link_up falls at the first sign of either, and the set in progress is aborted.
 
 Link training time
 ^^^^^^^^^^^^^^^^^^
@@ -1018,87 +980,23 @@ A PA frame is handled as a unit. An error, tag gap or link loss inside it marks 
 Clocks and clock crossings
 --------------------------
 
-============ ======= ======= ================================================ ===============================================
-Clock        MHz     Period  Source                                           Contents
-============ ======= ======= ================================================ ===============================================
-link_eclk    200     5.00 ns forwarded LVDS clock on a PCLK pin, ECLKSYNCB    IDDRX2F input cells
-link_clk     100     10.0 ns CLKDIVF divide by 2 of link_eclk                 gearbox, 8b/10b, framing, CRC, line FIFO write
-core_clk     90      11.1 ns PLL from osc25_clk                               sequencer, lanes, banks, drain, PA path, converter, register bus
-sdram_clk    125     8.00 ns PLL from osc25_clk                               SDRAM controller and arbiter
-pixel_clk    74.25   13.5 ns PLL from osc27_clk                               video
-usb_clk      100     10.0 ns USB FIFO bridge, deskewed by a PLL               host bridge
-osc25_clk    25      40.0 ns oscillator                                       reset controller
-============ ======= ======= ================================================ ===============================================
+The clocks, their PLL settings, the clock domains and every clock crossing with its synchronizer and bound are listed in "Clock and reset plan". The sections below keep the derivation of the PLL settings and the hold analysis.
 
 PLL settings
 ^^^^^^^^^^^^
 
 With feedback from CLKOP, an ECP5 PLL gives f_out = f_in × CLKFB_DIV / CLKI_DIV, and its VCO runs at f_out × CLKOP_DIV, which must lie between 400 and 800 MHz. One VCO can only serve outputs that divide it by an integer. Between 400 and 800 MHz the multiples of 90 MHz are 450, 540, 630 and 720 MHz and those of 125 MHz are 500, 625 and 750 MHz, with no value in common, so core_clk and sdram_clk need two PLLs.
 
-====== ========== ======== ========= ========= ======= ========= ==================================================
-PLL    Input      CLKI_DIV CLKFB_DIV CLKOP_DIV VCO     PFD       Outputs
-====== ========== ======== ========= ========= ======= ========= ==================================================
-core   osc25_clk  5        18        7         630 MHz 5 MHz     core_clk 90 MHz
-SDRAM  osc25_clk  1        5         5         625 MHz 25 MHz    sdram_clk 125 MHz, sdram_clk_shift 125 MHz at 144°
-pixel  osc27_clk  4        11        8         594 MHz 6.75 MHz  pixel_clk 74.25 MHz
-USB    usb_clk    1        1         6         600 MHz 100 MHz   usb_clk 100 MHz, aligned with the pin
-====== ========== ======== ========= ========= ======= ========= ==================================================
-
-sdram_clk_shift is the secondary output with divider 5 and a phase of two VCO periods (3.2 ns) after sdram_clk, see "SDRAM interface". The SDRAM PLL takes osc25_clk on its dedicated input, and the core PLL takes the same oscillator from the clock network. The device has four PLLs, and the USB PLL is the fourth. Its input must be the PLL input pin of bank 1 (URC_GPLL1T_IN), and its feedback runs through the primary clock network so that the registers see usb_clk at the phase of the pin, see "USB FIFO bridge". The balls are listed in "Pin and bank plan".
+The SDRAM PLL takes osc25_clk on its dedicated input, and the core PLL takes the same oscillator from the clock network. The device has four PLLs, and the USB PLL is the fourth. Its input must be the PLL input pin of bank 1 (URC_GPLL1T_IN), and its feedback runs through the primary clock network so that the registers see usb_clk at the phase of the pin, see "USB FIFO bridge". The balls are listed in "Pin and bank plan".
 
 The Trellis I/O database for the LFE5U-85F in CABGA381 gives ball A19 the function URC_GPLL1T_IN, and the REFCLK multiplexer of the upper right PLL reaches that pad directly. The USB PLL is an EHXPLLL with FEEDBK_PATH set to CLKOP and CLKFB taken from the output of a DCCA that drives usb_clk onto the primary network. In the Trellis bit database CLKOP, CLKOS, CLKOS2, CLKOS3 and USERCLOCK set the same bits, and only INT_OP, INT_OS, INT_OS2 and INT_OS3 select the internal path without the clock tree. The DCCA must be instantiated, because nextpnr-ecp5 keeps a CLKFB load on the raw PLL output when it promotes a clock net itself, and then routes the feedback through fabric. With the DCCA, the routed feedback runs from the primary network through a G_HPBX branch wire and JCLK0 of the tile next to the PLL into its CLKFB input. In the routed design of ``make pnr SEED=1`` the PLL sits at EHXPLL_UR, REFCLK1 takes the pad of A19 (JREFCLK1_4), and CLKFB takes JCLKFB3 from JCLK0 of tile R5C125, which is driven by G_HPBX0600. The other three PLLs use the same FEEDBK_PATH with CLKFB tied to CLKOP, so their feedback runs through fabric, which only shifts their phase against their oscillator and does not matter there.
-
-Clock crossings
-^^^^^^^^^^^^^^^
-
-Every crossing is one of three kinds, and each kind has a bound that the routed design must meet.
-
-* A Gray-coded FIFO pointer. The routed delays of the pointer bits, from the launching flop to the first synchronizer flop, must differ by less than one period of the destination clock, so a reader never sees two bits of one change in different cycles.
-* A two-flop synchronizer for a single bit. The value on the path into the first flop is not constrained, but its routed delay is checked against one destination period, and the route between the two flops must be below 2.0 ns to leave the first flop its settling time.
-* A request and acknowledge handshake for a quasi-static word. The data bits must arrive within one destination period, because the request passes two flops before the word is sampled.
-
-Resets are asserted asynchronously and released through a two-flop synchronizer in each domain, which is checked like any two-flop synchronizer.
-
-====================================== =================== ===== ================== ===========
-Crossing                               From, to            Bits  Kind               Bound
-====================================== =================== ===== ================== ===========
-line FIFO write pointer                link, core          10    Gray pointer       11.1 ns
-line FIFO read pointer                 core, link          10    Gray pointer       10.0 ns
-link clock toggle                      link, core          1     two-flop           11.1 ns
-link_up                                link, core          1     two-flop           11.1 ns
-link status and counters               link, core          word  handshake          11.1 ns
-link counter clear                     core, link          1     toggle, two-flop   10.0 ns
-port 0 command and read data pointers  pixel, SDRAM, both  ptr   Gray pointer       8.0 ns, 13.5 ns
-ports 1 to 4 command and data pointers core, SDRAM, both   ptr   Gray pointer       8.0 ns, 11.1 ns
-port 5 command and read data pointers  usb, SDRAM, both    ptr   Gray pointer       8.0 ns, 10.0 ns
-port_lost                              SDRAM, pixel        1     two-flop           13.5 ns
-port_lost                              SDRAM, core         1     two-flop           11.1 ns
-port_lost                              SDRAM, usb          1     two-flop           10.0 ns
-SDRAM status and counters              SDRAM, core         word  handshake          11.1 ns
-cine and overlay notices               core, pixel         word  handshake          13.5 ns
-video held and shown slots             pixel, core         word  handshake          11.1 ns
-video control, offset, background      core, pixel         word  handshake          13.5 ns
-video shown slots and frames sent      pixel, core         word  handshake          11.1 ns
-colour table                           core, pixel         EBR   dual-clock EBR     none
-register request                       usb, core           word  handshake          11.1 ns
-register response                      core, usb           word  handshake          10.0 ns
-DMA status                             usb, core           word  handshake          11.1 ns
-PLL lock, four signals                 PLL, osc25          1     two-flop           40.0 ns
-PLL lock, status register              PLL, core           1     two-flop           11.1 ns
-reset_n pin                            pin, osc25          1     two-flop           40.0 ns
-software reset request                 core, osc25         1     toggle, two-flop   40.0 ns
-link reset request                     core, osc25         1     two-flop           40.0 ns
-domain resets, six                     osc25, each domain  1     reset synchronizer destination period
-====================================== =================== ===== ================== ===========
-
-The six domain resets are link, core, core board reset (configuration store only), SDRAM, pixel and usb. The colour table is held in two DP16KDs, each with its write and read-back port on core_clk and its read port on pixel_clk. A colour read in the same cycle as a write of the same entry may return either value, and every later read returns the new one.
 
 Hold
 ^^^^
 
 nextpnr-ecp5 0.11.1 computes a hold slack for every register input from the shortest data arrival and the cell's hold time. It adds the routed skew of a clock that runs in general routing, and it prints a hold violation only when there is one, so a clean routed log has no hold line. It does not find every failing path. Its analysis adds the delay between two clocks that share a driver through logic with the sign that suits setup, and the hold probe (tests/cases/flow/hold_probe.v, a capture clock taken through sixteen LUTs) fails hold by about 2.4 ns with no violation printed (runs/2026-12-20-hold-probe).
 
-Two checks therefore stand in for the tool on the paths it misses. The clock source check (make clockcheck, in CI) reads the synthesized netlist and fails if any clock pin is driven by anything other than a pin, a PLL output, a clock divider, an edge clock synchronizer or a clock buffer, so no clock runs through logic. The routed check (scripts/check_timing.py) fails when the log of a routed run lacks its timing section, and it reads the hold count from that log. Paths between unrelated clocks are synchronizers, Gray pointers and handshakes, bounded as described under "Clock crossings", and the pins have the budgets below.
+Two checks therefore stand in for the tool on the paths it misses. The clock source check (make clockcheck, in CI) reads the synthesized netlist and fails if any clock pin is driven by anything other than a pin, a PLL output, a clock divider, an edge clock synchronizer or a clock buffer, so no clock runs through logic. The routed check (scripts/check_timing.py) fails when the log of a routed run lacks its timing section, and it reads the hold count from that log. Paths between unrelated clocks are synchronizers, Gray pointers, handshakes and dual-clock RAMs, bounded as described under "Clock crossings" in "Clock and reset plan", and the pins have the budgets below.
 
 External timing budgets
 -----------------------

@@ -172,7 +172,7 @@ The short cases never exercise the forwarding of a bank group. Each pixel takes 
 Resets of one domain
 --------------------
 
-Each domain has one case that resets it alone while lines arrive at the full line rate, with a PA frame inside the second set and host register reads during the reset. The step ``{"reset": d, "access": "first-cycle"}`` starts the reset, and the testbench places an access on each port behind the domain in the first cycle after it, as described in the testbench guide. The outcomes come from the table "Reset of one domain" of the specification and from "Where requests meet" in the interface document. The third set of every case must be published with no host action, and the case must end before its watchdog.
+Each domain has one case that resets it alone while lines arrive at the full line rate, with a PA frame inside the second set and host register reads during the reset. The step ``{"reset": d, "access": "first-cycle"}`` starts the reset, and the testbench places an access on each port behind the domain in the first cycle after it, as described in the testbench guide. The outcomes come from the table "What a domain reset clears" of "Clock and reset plan" and from "Where requests meet" in the interface document. The third set of every case must be published with no host action, and the case must end before its watchdog.
 
 ================== ====== ===================================================================================================
 Case               Suite  Checked
