@@ -45,7 +45,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
    * - TILT-HOLD-OVERFLOW
      - With a tilt of 230 of 384 columns over the depth, the first strip of a set is held behind the previous drain for about 100 µs, while lane slots and line FIFO absorb about 47 µs. Every second set is lost.
      - medium
-     - The tilt is limited to 160 columns (2·\|ex'\| ≤ ez'), checked at commit and at strip setup. Under that limit the last strips of a set and the first strips of the next touch disjoint stripes, the normal hold is zero, and the largest hold (11.6 µs) fits in the six-line FIFO with about 0.4 µs to spare ("Next-set hold and line FIFO").
+     - The tilt is limited to 160 columns (2·\|ex'\| ≤ ez'), checked at commit and at strip setup. Under that limit the last strips of a set and the first strips of the next touch disjoint stripes, the normal hold is zero, and the largest hold (11.6 µs) is 41% of the 28.1 µs that the twelve-line FIFO absorbs ("Next-set hold and line FIFO").
      - tilt_limit (make full, passed)
    * - CONFIG-TABLE-SIZE
      - Per-line rays and tapers of a convex set of 9 angles take about 140 Kbit against 37 Kbit in two EBRs, and the sequencer has no multipliers to rotate rays.
@@ -71,7 +71,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - After an abort, a clear that waits for the earlier set's whole drain holds the next set for up to 275 µs, and the line FIFO overflows. A clear of a block that straddles two stripes can also erase pixels of the earlier set that are not yet drained.
      - medium
      - The line that reveals a tag gap starts the new set if it has k = 0. Dirty 12-column blocks are cleared in all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles, each as soon as the earlier drain has finished every stripe the block overlaps ("Clearing an aborted set").
-     - gap_reveals_new_set and crc_error_midset (CI, passed), core_reset_twice (make full, passed)
+     - gap_reveals_new_set and crc_error_midset (CI, passed), core_reset_twice (make full, passed), abort_all_blocks with all 32 blocks dirty (make full, passed with the twelve-line FIFO at (commit to be filled))
    * - HOLD-OLDER-BEHIND-YOUNGER
      - The set protocol model held every lane request while the other epoch's set was pending. The older set's last strip then waited behind the younger set, which waited for the older drain, and neither finished.
      - high

@@ -10,12 +10,12 @@ The beamformer sends lines in the format of "Link line format" on the eight lane
 
 After power-on, after the forwarded clock returns and after a link-domain reset, the receiver trains its lanes on the idle pattern. The beamformer must send idle columns for at least 50 µs before the first line. The receiver takes lines at most 34.9 µs after the link reset is released, at most 45.2 µs after reset_n rises and at most 38.1 µs after the clock returns, provided that only idles arrive meanwhile ("Link training time" in the specification). In the testbench (``make sim-ci``, seed 1) it took 33.0 µs after the link reset was released at power-on or by software (43.4 µs after reset_n rose), and 36.0 to 38.0 µs after the clock returned. The case link_return_50us sends a complete set 50 µs after a clock return and another about 50 µs after a software reset of the link, and both are published. After power-on, start the beamformer only once bit 0 of the SDRAM status register (0x0400, initialization done) is set, because the SDRAM needs its 200 µs power-up wait and every slot header is marked before a frame can be stored. Bit 0 of the link status register (0x0100) and bit 0 of the global status register (0x0004) show when the link is up. Lines that arrive before that are lost and are not counted.
 
-The engine takes lines at the full rate of 2,000 steered frames a second, one line every 2.604 µs on average, for every N and both geometries within "Geometry limits". Short bursts of lines at the link's own rate of one line every 2.125 µs are absorbed by the line FIFO, which holds six lines.
+The engine takes lines at the full rate of 2,000 steered frames a second, one line every 2.604 µs on average, for every N and both geometries within "Geometry limits". Short bursts of lines at the link's own rate of one line every 2.125 µs are absorbed by the line FIFO, which holds twelve lines.
 
 Flow-control return pair
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-link_fc_p is an LVDS output. It is high while the link is up and the line FIFO has room for at least two lines, that is, while it holds at most 348 words. It is low while the link is down or in reset.
+link_fc_p is an LVDS output. It is high while the link is up and the line FIFO has room for at least two lines, that is, while it holds at most 860 words. It is low while the link is down or in reset.
 
 When link_fc_p goes low, the beamformer may finish the line it is sending and start at most one more. It resumes when link_fc_p is high again. A line that arrives while the FIFO is full is dropped, counted, and shows as a tag gap, which aborts the set in progress. At the rates of "Rates and budgets" link_fc_p stays high, so flow control is a safety net and not part of the normal rate.
 
@@ -102,7 +102,7 @@ Address  Access Content
 0x0120   R      lines dropped for any cause
 0x0124   R      lines dropped because the line FIFO was full
 0x0128   R      link clock losses seen by the link monitor
-0x012C   R      highest line FIFO fill in words since the last clear
+0x012C   R      highest line FIFO fill in words since the last clear, bits 10:0 (0 to 1,024)
 ======== ====== ========================================================================
 
 Set sequencer

@@ -20,7 +20,7 @@ Link receiver
 
 The receiver captures the eight lanes in IDDRX2F cells behind one DELAYF per lane. It trains each delay on the idle pattern, aligns every lane on commas, decodes 8b/10b and aligns the lanes to one another on a comma column. Up to four symbol times of skew between lanes are tolerated. It frames each line as in "Link line format", checks the CRC and writes the line into the line FIFO, where the line becomes visible to the sequencer only after the CRC has checked. A line that fails, or that does not fit in the FIFO, is dropped and counted in the dropped-line count of the next committed line. The receiver does not check tags.
 
-The line FIFO has two EBRs as 512 words of 64 bits (72 stored), so it holds six lines of 82 words. It also crosses from link_clk to core_clk with Gray-coded pointers. link_fc_p is high while link_up is high and the FIFO has room for at least two lines.
+The line FIFO has four EBRs as 1,024 words of 64 bits (72 stored), so it holds twelve lines of 82 words. It also crosses from link_clk to core_clk with Gray-coded pointers. link_fc_p is high while link_up is high and the FIFO has room for at least two lines.
 
 Set sequencer
 ^^^^^^^^^^^^^
@@ -678,7 +678,35 @@ The right-leaning angle of set k + 1 reaches 2·u + 160 columns, so it first tou
 
 The largest hold comes from the clear after an abort (see "Clearing an aborted set"). It runs from the cycle in which the sequencer sees the line that reveals the abort to the start of the new set. The abort steps take 8 cycles, the clear waits 9 cycles for the group pipelines and then writes the dirty blocks at 32 cycles each, and the new set starts 3 cycles after the last write. With all 32 blocks dirty the hold is therefore about 1,044 cycles (11.6 µs).
 
-The line FIFO holds six lines, but a hold can use less than that. The sequencer sees the revealing line only once the whole line is in the FIFO and has passed its CRC check, about 2.2 µs after it started (85 columns of 25 ns and the crossing), and that line keeps one of the six places during the hold. A line is opened only while the FIFO has room for all 82 words, and after the hold the sequencer reads one word every other cycle. At the full line rate the sixth line after the revealing one opens 15.6 µs after it, and it finds room only if 62 words of the new set have been read by then, which takes 1.4 µs. A hold of up to about 1,080 cycles (12.0 µs) is therefore absorbed without flow control. That leaves about 40 cycles over the worst clear, so a clear must never cost more than 32 cycles a block after its first wait. Free lane slots do not add to this, because no line of the new set reaches the lanes during the hold. link_fc_p can still fall for a short time, because it falls once the FIFO has room for fewer than two lines, but no line is lost whether or not the beamformer waits. In video_probe_swap, whose cut set leaves 26 dirty blocks, it fell for 2.0 µs and one line started while it was low (``make sim-full SIM_FULL_CASES=video_probe_swap``, seed 1).
+The line FIFO holds twelve lines, but a hold can use less than that. The sequencer sees the revealing line only once the whole line is in the FIFO and has passed its CRC check, about 2.2 µs after it started (85 columns of 25 ns and the crossing), and that line keeps one of the twelve places during the hold. A line is opened only while the FIFO holds at most 942 words, so that all 82 words fit, and after the hold the sequencer reads one word every other cycle. At the full line rate of one line every 2.604 µs, the eleventh line after the revealing one opens 28.6 µs after it and finds 902 words. The twelfth opens 31.25 µs after it and finds 984 words, so it fits only if 42 words of the new set have been read by then, which takes 84 cycles (0.93 µs). A hold of up to about 28.1 µs (2,530 cycles) is therefore absorbed without flow control. Free lane slots do not add to this, because no line of the new set reaches the lanes during the hold.
+
+A hold must stay under 80% of what the FIFO absorbs, so that a quarter of the hold is left as margin.
+
+========================================= ======== =======
+Hold                                      Cycles   µs
+========================================= ======== =======
+worst clear, all 32 blocks dirty          1,044    11.6
+absorbed by the earlier FIFO (six lines)  1,080    12.0
+absorbed by the FIFO (twelve lines)       2,530    28.1
+========================================= ======== =======
+
+The worst hold uses 41% of what the FIFO absorbs, so the absorbed hold is 2.4 times the worst hold. A clear of up to 62 cycles a block would still keep the margin.
+
+link_fc_p falls once the FIFO holds more than 860 words, that is, once it has room for fewer than two lines. During the worst hold the FIFO holds the revealing line and at most the five lines that open within 13.8 µs of its start (492 words), so link_fc_p stays high. It falls only during a hold of more than about 24.9 µs, in the tenth line after the revealing one. The rule stays consistent at any depth. A line that starts while link_fc_p is high finds at most 860 words, so the one more line that the rule allows after a fall finds at most 942 and fits. A beamformer that obeys the rule therefore loses no line however long the hold is.
+
+The case abort_all_blocks cuts a set at the full line rate after 940 of its 960 lines, when it has written all 32 blocks. The testbench counts the dirty blocks of every abort clear and fails the case unless one clear finds all 32. video_probe_swap cuts a set after 600 lines, which leaves 26 dirty blocks. The figures below come from ``make sim-full SIM_FULL_CASES=abort_all_blocks`` and ``make sim-full SIM_FULL_CASES=video_probe_swap`` (seed 1) with the twelve-line FIFO and the RTL of (commit to be filled). With the six-line FIFO, link_fc_p fell for 2.0 µs in video_probe_swap (6085bab) and for 5.9 µs in abort_all_blocks (2c91079), and one line started while it was low in each.
+
+====================================== ================= =======================
+Measured                               abort_all_blocks  video_probe_swap
+====================================== ================= =======================
+dirty blocks in the abort clear        32                26
+abort to clear_done                    1,037 cycles      845 cycles
+highest line FIFO fill                 439 words         376 words
+link_fc_p low after the link came up   never             only in the clock stops
+lines started while link_fc_p was low  0                 0
+next sets                              published, equal  published, equal
+                                       to the model      to the model
+====================================== ================= =======================
 
 SDRAM budget
 ^^^^^^^^^^^^
@@ -898,7 +926,7 @@ Each domain can be reset on its own. The sources, the release order, the cycles 
 Bank clear after a core reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A core-domain reset alone loses the record of which columns hold partial sums, but not the EBR contents. After its release the banks write zero to all 1,024 addresses of all 120 banks in parallel, which takes 1,024 cycles, and bit 4 of the global status goes high. The sequencer discards every line until the clear is done and then waits for a line with k = 0. Lines that arrive during the clear wait in the line FIFO, which holds 15.6 µs of lines against the 11.4 µs of the clear.
+A core-domain reset alone loses the record of which columns hold partial sums, but not the EBR contents. After its release the banks write zero to all 1,024 addresses of all 120 banks in parallel, which takes 1,024 cycles, and bit 4 of the global status goes high. The sequencer discards every line until the clear is done and then waits for a line with k = 0. Lines that arrive during the clear wait in the line FIFO, which holds 31.2 µs of lines against the 11.4 µs of the clear.
 
 Cine ring after a core reset
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -922,7 +950,7 @@ The converter abandons its outstanding reads and writes. If the raw frame it was
 Clearing an aborted set
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The banks keep a record of the 12-column blocks (x div 12, 32 blocks) that the granted requests of an aborted set wrote. On abort, the arbiter drops the queued requests of that set and the clear starts when its granted requests have left the group pipelines. A block is cleared by writing zero to addresses 32·b to 32·b + 31 of all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles for the whole grid. The pause of lane and drain traffic stays up from one eligible block to the next, so the wait for the pipelines comes only once. Lowering it between blocks costs ten cycles a block, 1,344 cycles for the whole grid, which the line FIFO does not absorb (see "Next-set hold and line FIFO").
+The banks keep a record of the 12-column blocks (x div 12, 32 blocks) that the granted requests of an aborted set wrote. On abort, the arbiter drops the queued requests of that set and the clear starts when its granted requests have left the group pipelines. A block is cleared by writing zero to addresses 32·b to 32·b + 31 of all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles for the whole grid. The pause of lane and drain traffic stays up from one eligible block to the next, so the wait for the pipelines comes only once. Lowering it between blocks costs ten cycles a block, 1,344 cycles for the whole grid, which the earlier line FIFO of six lines did not absorb (see "Next-set hold and line FIFO").
 
 A block can overlap two stripes (block 18, columns 216 to 227, lies in stripes 6 and 7). Its clear must not erase pixels of an earlier complete set that the drain has not yet read. A block is therefore cleared as soon as the drain of every earlier set has finished every stripe that the block overlaps. An aborted set can only have written stripes that the earlier set had already drained, so at most its last block waits, and blocks 0 to 15 (columns 0 to 191) are always cleared at once. The drain does not wait for the clear, and the clear does not wait for the whole earlier drain, so the next set is held for at most the 1,024 cycles of the blocks and the few cycles of the abort steps (about 1,044 cycles).
 
@@ -1120,6 +1148,8 @@ register decode, global 694      0        0      0      0      0      378    0
 registers, resets
 total                   52,636   47,300   164    156    63     94     45,827 335
 ======================= ======== ======== ====== ====== ====== ====== ====== ======
+
+The line FIFO of the link receiver has since grown to twelve lines, which takes two more EBRs than the table shows. A flat synthesis with ``make synth`` gives 166 DP16KD, 34,665 LUT4 and 45,107 flip-flops for the RTL of (commit to be filled), against 164, 34,707 and 45,092 at 6085bab. ``make units`` was not run again.
 
 The differences of more than a fifth have these causes.
 

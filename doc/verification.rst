@@ -24,6 +24,7 @@ Y                                           wait until every host request has be
 Q domain ns(dec)                            force the reset of the sdram or usb domain in the reset controller for that long, and go on once the domain is in reset
 Z domain                                    reset one domain (link, core, sdram, pixel or usb) while lines keep coming, with accesses in the first cycle after the reset (see "Resets of one domain")
 V frames(dec)                               wait, sending idle columns, until that many video frames have ended (their line 719 has been sent)
+B blocks(dec)                               the case fails unless one abort clear finds at least this many of the 32 blocks dirty
 =========================================== ==========================================================
 
 Expected-results file (expect.txt):
@@ -77,6 +78,7 @@ pa_scene            ``{"noise": n, "absorbers": [{"x", "z", "radius", "level"}, 
 converter           true to expect an overlay for every good PA frame (``O`` entries), whose headers are otherwise only logged
 traffic             true to add the memory traffic floors and wait bounds (``B``, ``H`` and ``W`` entries)
 wait_bounds         port (``"0"`` to ``"5"``) to wait bound in SDRAM cycles, instead of the bound of "SDRAM budget"
+dirty_blocks        least number of dirty blocks that one abort must leave (command ``B``)
 =================== ===========================================================================
 
 A geometry has ``geometry`` (``linear`` or ``convex``), ``lines`` (U, default 192, a centred window of the 192-line probe), ``angles`` and ``span`` (N angles evenly spread over ±span degrees) or an explicit ``steering`` list, and optionally ``first_line``, ``pitch`` (linear, 2 px), ``radius`` (convex, 300 px), ``apex_x`` (convex, 192), ``sector`` (convex half-angle, default 26.5 degrees less the largest steering), ``weights``, ``pa_first`` (default (U − 128)/2, at least 0), ``beyond_limit`` (load it even though it breaks the tilt limit, to test the rejection) and ``release`` (stripe to R[s], written instead of the computed value, for example ``{"7": 0}``). The defaults give the reference geometries of the specification: linear rays at ox = 2u + 0.5, convex rays on an arc of radius 300 about (192, −300) with a sector half-angle of 20 degrees at ±6.5 degrees of steering. PA line l follows probe element first_line + pa_first + l, unsteered, also beyond the U rays of a short frame.
@@ -115,6 +117,8 @@ A load of a configuration aborts the set in progress that names it. A set whose 
 
 With a ``release`` entry below the computed R[s], a strip with u > R[s] can send requests into stripe s after its release. The set is then never published if such a strip's line starts after the drain must have passed the stripe, that is, later than the stripe's release plus 110 µs for every stripe up to s (and after the previous set's publish window). The stripe's release is taken as the end of the line that completes the strips up to R[s], plus 15.3 µs, or the set's first line when R[s] is 0. The set is unaffected if the strip is complete before the drain can reach the stripe, at 2,560 core cycles per stripe after the earliest release. The generator refuses any other timing, because the request may then meet the drain's reads and the frame is not fixed. It also refuses a set that starts within 15.3 µs of the end of the line whose strip causes such an abort, because that set is aborted with the older one only if it has started before the error arrives.
 
+With ``dirty_blocks``, the generator counts for every cut set the blocks written by its strips that were complete 15.3 µs before its last line ended, and it refuses the case if no cut set reaches the number. This count is a lower bound taken from the model. The testbench's count of the banks' own record decides the case.
+
 A first-cycle reset of the link domain loses the set and PA frame in progress, as a link loss does, and one of the core or SDRAM domain counts as a software reset of that domain. The generator refuses a set that starts less than 50 µs after a first-cycle link reset or less than 20 µs after a first-cycle core reset, because training or the bank clear can still drop its first line. A reset of the pixel or usb domain changes no expected result.
 
 Overlays
@@ -139,6 +143,30 @@ Memory traffic
 ^^^^^^^^^^^^^^
 
 A case with ``traffic`` gets a floor for each SDRAM port: the good PA frames for the raw port, the published sets for the drain, the ``must`` overlays for both converter ports, the queued DMA words for the host port, and for video 80% of 60 frames a second of 640 rows of 384 bytes from one frame after the first publish to the end of the stimulus. The testbench also requires that no line is sent while link_fc_p is low. It fails the case when a port waits longer than its bound from the cycle its head command is ready to its first data word. The bounds are the PA frame column of the port waits in "SDRAM budget", written as ``W`` entries, and a case can give its own under ``wait_bounds``. Every case prints each port's command count, bytes, worst waits from command valid, from the head of the port's queue and from ready to the first data word, and the controller's efficiency in data cycles over all cycles, once from the mode register load and once from the first line to the end of the stimulus.
+
+Flow control and aborts
+-----------------------
+
+The link model holds a line back when link_fc_p falls, at the latest point that the rule of the interface document allows, and counts every line that starts while link_fc_p is low (see the testbench guide). A held line moves the rest of the stimulus later by the length of the hold, and the generator does not model that delay. At the end of every case the testbench prints the lines started while link_fc_p was low, the holds of the link and the longest one, the most dirty blocks of one abort clear, the longest clear from the first abort to clear_done and the highest line FIFO fill.
+
+abort_all_blocks is the full-size case of the worst clear. It cuts its first set after 940 of 960 lines with line 0 of the next set, at the full line rate, and requires all 32 blocks dirty (``"dirty_blocks": 32``). Its next two sets must be published equal to the model.
+
+The cases below held the link at least once with the twelve-line FIFO (``make sim-ci`` and ``make sim-full``, seed 1). Every hold came after a clock stop or a software reset of the link, while the receiver trained, and the one line that the rule allows after the fall started during the training. Each case was run again with ``+link_ignore_fc``, which never holds a line back, to find whether its pass depends on the beamformer waiting.
+
+======================= ====== ====== ========== ============= ==========================
+Case                    Suite  Holds  Longest    Lines started Pass without waiting
+                                      hold (µs)  while low     (``+link_ignore_fc``)
+======================= ====== ====== ========== ============= ==========================
+link_soft_reset         ci     1      14.52      1             passed, 7 lines while low
+link_stop_midset        ci     1      14.68      1             passed, 7 lines while low
+core_reset_twice        full   1      14.65      1             passed, 7 lines while low
+pa_stop_line60          full   2      13.12      2             passed, 14 lines while low
+video_link_stop         full   1      14.65      1             passed, 7 lines while low
+======================= ====== ====== ========== ============= ==========================
+
+All five also passed with ``+link_ignore_fc``, so none of their passes depends on the beamformer waiting. Without the hold, 7 lines (14 in pa_stop_line60) started while link_fc_p was low, during the training, as in the runs before the link model obeyed the rule.
+
+first_cycle_link and first_cycle_core each start the one line that they line up with the reset release while link_fc_p is low, as the rule allows, and hold nothing. No other case run with the twelve-line FIFO held the link or started a line while link_fc_p was low, so no other of their passes depends on the beamformer waiting. The full-size cases that were not run with it are listed in runs/2026-12-21-abort-hold. That includes abort_all_blocks and video_probe_swap, where link_fc_p stayed high through the abort clear.
 
 Overlay converter testbench
 ---------------------------

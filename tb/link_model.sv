@@ -20,6 +20,8 @@ module link_model #(
   localparam real LINE_END_LEAD_PS = 10.0 * UNIT_INTERVAL_PS;
   localparam int CODE_FAULT_COLUMN = 42;
   localparam int CODE_FAULT_LANE = 3;
+  // Lane skew and jitter move a bit at most 0.13 unit intervals ahead of its start
+  localparam real START_DECISION_LEAD_PS = 10.0 * UNIT_INTERVAL_PS;
 
   // Run settings
   int unsigned run_seed;
@@ -59,6 +61,12 @@ module link_model #(
   bit first_line_queued;
   realtime last_line_start;
 
+  // Flow control: lines still allowed since link_fc_p last fell, and lines held back
+  bit ignore_flow_control;
+  int lines_allowed;
+  int lines_held_back;
+  realtime longest_hold_ps;
+
   function automatic real unit_interval(realtime now);
     real ppm;
     ppm = offset_ppm + wander_ppm * triangle(now, wander_period_ps, wander_phase);
@@ -88,6 +96,7 @@ module link_model #(
     state = random_next(state);
     wander_phase = random_unit(state);
     wander_ppm = WANDER_PPM;
+    ignore_flow_control = $test$plusargs("link_ignore_fc");
     if ($test$plusargs("no_drift")) begin
       offset_ppm = 0.0;
       wander_ppm = 0.0;
@@ -103,6 +112,7 @@ module link_model #(
 
     report_note(0, "link", $sformatf("forwarded clock 200 MHz, offset %0.1f ppm, wander +-%0.1f ppm over %0.0f us",
                 offset_ppm, wander_ppm, wander_period_ps / 1.0e6));
+    if (ignore_flow_control) report_note(0, "link", "lines are never held back for link_fc_p");
     report_note(0, "link", $sformatf("lane skew ps: %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f %0.0f, jitter +-%0.0f ps, training idles %0d us",
                 lane_skew_ps[0], lane_skew_ps[1], lane_skew_ps[2], lane_skew_ps[3],
                 lane_skew_ps[4], lane_skew_ps[5], lane_skew_ps[6], lane_skew_ps[7], jitter_ps, training_us));
@@ -117,10 +127,13 @@ module link_model #(
     realtime next_start;
     realtime length;
     longint written;
+    bit holding;
+    realtime hold_start;
 
     for (int lane = 0; lane < 8; lane++) disparity[lane] = 0;
     next_start = 1000.0;
     written = 0;
+    holding = 0;
 
     // Start 1 ps late, so the run settings are drawn before they are used
     #1;
@@ -142,6 +155,31 @@ module link_model #(
       end else begin
         column = {8'h00, 8'hFF, {8{K28_5}}};
       end
+
+      // Decide on a line start as late as the lanes allow, one column before it goes on the wire
+      if (column[71:64] == 8'hFF && column[7:0] == K27_7) begin
+        if ($realtime < next_start - START_DECISION_LEAD_PS) #(next_start - START_DECISION_LEAD_PS - $realtime);
+        if (link_fc_p !== 1'b1 && lines_allowed == 0 && !ignore_flow_control) begin
+          columns.push_front(column);
+          queued_columns = columns.size();
+          column = {8'h00, 8'hFF, {8{K28_5}}};
+          if (!holding) begin
+            holding = 1;
+            hold_start = next_start;
+            lines_held_back++;
+            report_note($realtime, "link", $sformatf("line %0d held back while link_fc_p is %b", lines_sent + 1, link_fc_p));
+          end
+        end else begin
+          if (link_fc_p !== 1'b1 && lines_allowed > 0) lines_allowed--;
+          if (holding) begin
+            holding = 0;
+            if (next_start - hold_start > longest_hold_ps) longest_hold_ps = next_start - hold_start;
+            report_note($realtime, "link", $sformatf("line %0d resumes after %0.2f us held back",
+                        lines_sent + 1, (next_start - hold_start) / 1.0e6));
+          end
+        end
+      end
+
       // Note when the last column of a B-mode line leaves
       if (column[71:64] == 8'hFF && column[7:0] == K29_7 && ending_sets.size() > 0) begin
         int ending;
@@ -226,6 +264,29 @@ module link_model #(
         end
         unit++;
       end
+    end
+  end
+
+  // Allow one more line start after each fall of link_fc_p from high
+  initial begin : flow_control_rule
+    logic previous;
+
+    lines_allowed = 0;
+    previous = 1'b0;
+    forever begin
+      @(link_fc_p);
+      // A line decided before the fall but not yet on the wire starts after it, so it takes the allowance
+      if (previous === 1'b1 && link_fc_p !== 1'b1) begin
+        lines_allowed = 1;
+        if (last_line_start > $realtime) begin
+          lines_allowed = 0;
+          lines_sent_while_held++;
+          if (lines_sent_while_held <= 5)
+            report_note(last_line_start, "link", $sformatf("line %0d starts %0.1f ns after link_fc_p fell",
+                        lines_sent, (last_line_start - $realtime) / 1.0e3));
+        end
+      end
+      previous = link_fc_p;
     end
   end
 

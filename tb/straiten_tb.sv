@@ -313,6 +313,48 @@ module straiten_tb;
     .link_fc_p   (link_fc_p)
   );
 
+  // Abort clears and line FIFO fill
+  int required_dirty_blocks;
+  int most_dirty_blocks;
+  int longest_clear_cycles;
+  int highest_fifo_fill;
+
+  initial begin : clear_watch
+    bit clearing;
+    int cycles;
+    int blocks;
+
+    clearing = 0;
+    forever begin
+      @(posedge dut.banks.clear.clk);
+      if (dut.banks.clear.rst === 1'b1) begin
+        clearing = 0;
+        continue;
+      end
+
+      // Count from the first abort to clear_done, with the most blocks dirty at once
+      if (dut.banks.clear.abort_valid === 1'b1 && !clearing) begin
+        clearing = 1;
+        cycles = 0;
+        blocks = 0;
+      end
+      if (!clearing) continue;
+      cycles++;
+      if ($countones(dut.banks.clear.dirty) > blocks) blocks = $countones(dut.banks.clear.dirty);
+      if (dut.banks.clear.clear_done === 1'b1) begin
+        clearing = 0;
+        if (blocks > most_dirty_blocks) most_dirty_blocks = blocks;
+        if (cycles > longest_clear_cycles) longest_clear_cycles = cycles;
+        report_note($realtime, "clear", $sformatf("abort clear of %0d dirty blocks done %0d cycles after the abort",
+                    blocks, cycles));
+      end
+    end
+  end
+
+  always @(posedge dut.link.line_fifo.link_clk)
+    if (dut.link.line_fifo.write_reset === 1'b0 && int'(dut.link.line_fifo.used) > highest_fifo_fill)
+      highest_fifo_fill = int'(dut.link.line_fifo.used);
+
   usb_bridge_model usb (
     .usb_clk      (usb_clk),
     .usb_data     (usb_data),
@@ -812,6 +854,12 @@ module straiten_tb;
           end
         end
 
+        // Least number of blocks that one abort must leave dirty
+        "B": begin
+          if ($sscanf(text, "B %d", value) != 1 || value < 1 || value > 32) parse_error(line_number, text);
+          else required_dirty_blocks = value;
+        end
+
         // Stop the forwarded clock
         "S": begin
           if ($sscanf(text, "S %d", value) != 1 || value < 0) parse_error(line_number, text);
@@ -1158,8 +1206,14 @@ module straiten_tb;
 
     ports.summary();
     video.finish_checks(note.len() > 0);
-    report_note($realtime, "case", $sformatf("%0d cine publishes, %0d PA headers judged, %0d lines on the link (%0d while link_fc_p was low, %0d dips of link_fc_p under 1 us)",
-                publish.cine_published, publish.pa_judged, link.lines_sent, link.lines_sent_while_held, link.flow_control_dips));
+    report_note($realtime, "clear", $sformatf("most dirty blocks in one abort clear %0d, longest clear %0d cycles, highest line FIFO fill %0d words",
+                most_dirty_blocks, longest_clear_cycles, highest_fifo_fill));
+    if (most_dirty_blocks < required_dirty_blocks)
+      report_error($realtime, "clear", $sformatf("no abort left %0d dirty blocks, at most %0d",
+                   required_dirty_blocks, most_dirty_blocks));
+    report_note($realtime, "case", $sformatf("%0d cine publishes, %0d PA headers judged, %0d lines on the link (%0d while link_fc_p was low, %0d holds of the link, longest %0.2f us, %0d dips of link_fc_p under 1 us)",
+                publish.cine_published, publish.pa_judged, link.lines_sent, link.lines_sent_while_held,
+                link.lines_held_back, link.longest_hold_ps / 1.0e6, link.flow_control_dips));
     if (note.len() > 0) report_note($realtime, "case", note);
     if (error_count == 0)
       $display("CASE %s PASS at %0.3f us", case_name, $realtime / 1.0e6);

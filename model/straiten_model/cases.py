@@ -11,8 +11,8 @@ from pathlib import Path
 import numpy as np
 
 from . import host
-from .fixed import compound_frame
-from .sequence import RESET_BITS, CaseBuilder, CaseError
+from .fixed import SAMPLES, WIDTH, angle_detail, compound_frame
+from .sequence import RESET_BITS, STRIP_LIMIT_NS, CaseBuilder, CaseError
 from .video import PIXEL_RESET_NS, RESET_SETTINGS, VideoCaseBuilder, overlay_frame, upscale
 
 HEX_BYTES = np.array([f"{value:02x}\n".encode() for value in range(256)], dtype=object)
@@ -50,6 +50,8 @@ CLEAR_AFTER_CORE_RESET_NS = 20_000
 TRAINING_AFTER_LINK_RESET_NS = 50_000
 # The testbench holds the stimulus back until the line it lines up with the release can be queued.
 FIRST_CYCLE_HOLD_NS = {"link": 2_700, "core": 600}
+BLOCK_WIDTH = 12
+BLOCKS = WIDTH // BLOCK_WIDTH
 
 
 class FirstCycleCaseBuilder(CaseBuilder):
@@ -110,6 +112,43 @@ class StimulusCaseBuilder(FirstCycleCaseBuilder, VideoCaseBuilder):
             self.settings_writes.append((at, dict(self.settings)))
 
 
+def written_blocks(record):
+    """Blocks written by the strips of a cut set that completed before its last line had ended."""
+    tables = record.tables
+    angles = tables.angles
+    cut_ns = record.line_ns[-1][1]
+    zero = np.zeros((angles, tables.lines, SAMPLES), dtype=np.uint8)
+    blocks = set()
+    for angle in range(angles):
+        detail = angle_detail(tables, angle, zero)
+        done = [position for position in range(tables.lines)
+                if position * angles + angle < record.received
+                and record.line_ns[position * angles + angle][1] + STRIP_LIMIT_NS <= cut_ns]
+        mask = np.isin(detail["strip"], done)
+        blocks.update(np.unique((detail["pixel"][mask] % WIDTH) // BLOCK_WIDTH).tolist())
+    return blocks
+
+
+def check_dirty_blocks(builder, records, report=print):
+    """Ask the testbench for the dirty blocks of an abort, after checking that a cut set writes them."""
+    required = builder.case.get("dirty_blocks")
+    if required is None:
+        return
+    required = int(required)
+    if not 1 <= required <= BLOCKS:
+        raise CaseError(f"dirty_blocks must lie between 1 and {BLOCKS}")
+    most = 0
+    for record in records:
+        if record.kind != "set" or record.state != "aborted" or not record.received:
+            continue
+        count = len(written_blocks(record))
+        report(f"  set {record.number:04x}: cut after {record.received} lines, its complete strips write {count} blocks")
+        most = max(most, count)
+    if most < required:
+        raise CaseError(f"no cut set writes {required} blocks before its abort, at most {most}")
+    builder.commands.insert(1, f"B {required}")
+
+
 def expected_entry(record, store):
     if record.kind == "set":
         if record.outcome != "published":
@@ -142,6 +181,7 @@ def build_case(case_path, output_folder, report=print):
 
     builder = StimulusCaseBuilder(case, report=report)
     records = builder.build()
+    check_dirty_blocks(builder, records, report)
 
     # write the stimulus
     (output_folder / "stim.txt").write_text("\n".join(builder.commands) + "\n")

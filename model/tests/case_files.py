@@ -25,6 +25,7 @@ COMMAND_PATTERNS = {
     "D": re.compile(rf"^D ({HEX}) ({HEX}) ([0-9]+) (\S+)$"),
     "Y": re.compile(r"^Y$"),
     "Q": re.compile(r"^Q (usb|sdram) ([0-9]+)$"),
+    "B": re.compile(r"^B ([0-9]+)$"),
 }
 EXPECT_PATTERNS = {
     "F": re.compile(rf"^F ({HEX}) (\S+)(?: {HEX} {HEX} {HEX})?$"),

@@ -15,7 +15,7 @@ module link_line_fifo
   output logic        room_for_two_lines,
   output logic        open,
   input  logic        clear_peak,
-  output logic [9:0]  peak_fill,
+  output logic [10:0] peak_fill,
 
   // read side
   input  logic        core_clk,
@@ -27,7 +27,7 @@ module link_line_fifo
   output logic        line_last
 );
 
-  localparam int DEPTH = 512;
+  localparam int DEPTH = 1024;
 
   // Hold both sides in reset while either domain is in reset.
   logic [1:0] write_reset_sync;
@@ -53,9 +53,9 @@ module link_line_fifo
 
   // storage
   logic        ram_write;
-  logic [8:0]  ram_write_address;
+  logic [9:0]  ram_write_address;
   logic        ram_read;
-  logic [8:0]  ram_read_address;
+  logic [9:0]  ram_read_address;
   logic [65:0] ram_read_data;
 
   link_line_ram ram (
@@ -70,24 +70,24 @@ module link_line_fifo
   );
 
   // write pointers
-  logic [9:0] read_gray;
-  logic [9:0] write_pointer;
-  logic [9:0] commit_pointer;
-  logic [9:0] publish_pointer;
-  logic [9:0] publish_gray;
-  logic [9:0] read_gray_meta;
-  logic [9:0] read_gray_sync;
-  logic [9:0] read_pointer_seen;
-  logic [9:0] used;
-  logic [9:0] publish_next;
+  logic [10:0] read_gray;
+  logic [10:0] write_pointer;
+  logic [10:0] commit_pointer;
+  logic [10:0] publish_pointer;
+  logic [10:0] publish_gray;
+  logic [10:0] read_gray_meta;
+  logic [10:0] read_gray_sync;
+  logic [10:0] read_pointer_seen;
+  logic [10:0] used;
+  logic [10:0] publish_next;
 
   assign ram_write = word_write && open;
-  assign ram_write_address = write_pointer[8:0];
+  assign ram_write_address = write_pointer[9:0];
   assign used = write_pointer - read_pointer_seen;
 
   // The committed pointer jumps by a whole line, so the published copy steps by one word a
   // cycle to keep its Gray code changing one bit at a time.
-  assign publish_next = publish_pointer + 10'(publish_pointer != commit_pointer);
+  assign publish_next = publish_pointer + 11'(publish_pointer != commit_pointer);
 
   always_ff @(posedge link_clk or posedge write_reset) begin
     if (write_reset) begin
@@ -126,8 +126,8 @@ module link_line_fifo
       // publish and measure the fill
       publish_pointer <= publish_next;
       publish_gray <= gray_encode(publish_next);
-      room_for_line <= used <= 10'(DEPTH - LINE_WORDS);
-      room_for_two_lines <= used <= 10'(DEPTH - 2 * LINE_WORDS);
+      room_for_line <= used <= 11'(DEPTH - LINE_WORDS);
+      room_for_two_lines <= used <= 11'(DEPTH - 2 * LINE_WORDS);
 
       if (clear_peak) peak_fill <= '0;
       else if (used > peak_fill) peak_fill <= used;
@@ -135,10 +135,10 @@ module link_line_fifo
   end
 
   // read pointers
-  logic [9:0]  read_pointer;
-  logic [9:0]  write_gray_meta;
-  logic [9:0]  write_gray_sync;
-  logic [9:0]  write_pointer_seen;
+  logic [10:0] read_pointer;
+  logic [10:0] write_gray_meta;
+  logic [10:0] write_gray_sync;
+  logic [10:0] write_pointer_seen;
   logic        available;
   logic        pending;
   logic [1:0]  held;
@@ -155,7 +155,7 @@ module link_line_fifo
   // Fetch only while the word can still land in the two-entry queue. line_ready reaches the
   // RAM enable through this term.
   assign ram_read = available && held_next <= 2'd1;
-  assign ram_read_address = read_pointer[8:0];
+  assign ram_read_address = read_pointer[9:0];
 
   always_ff @(posedge core_clk or posedge read_reset) begin
     if (read_reset) begin

@@ -38,14 +38,14 @@ package link_pkg;
     return next;
   endfunction
 
-  function automatic logic [9:0] gray_encode(logic [9:0] binary);
+  function automatic logic [10:0] gray_encode(logic [10:0] binary);
     return binary ^ (binary >> 1);
   endfunction
 
-  function automatic logic [9:0] gray_decode(logic [9:0] gray);
-    logic [9:0] binary;
-    binary[9] = gray[9];
-    for (int i = 8; i >= 0; i--) begin
+  function automatic logic [10:0] gray_decode(logic [10:0] gray);
+    logic [10:0] binary;
+    binary[10] = gray[10];
+    for (int i = 9; i >= 0; i--) begin
       binary[i] = binary[i + 1] ^ gray[i];
     end
     return binary;

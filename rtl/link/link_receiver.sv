@@ -162,7 +162,7 @@ module link_receiver
   logic        code_failed;
   logic        overflowed;
   logic        clear_peak;
-  logic [9:0]  peak_fill;
+  logic [10:0] peak_fill;
 
   link_framer framer (
     .link_clk    (link_clk),

@@ -17,7 +17,7 @@ module link_status
   input  logic [LANES-1:0]               aligned,
   input  logic [LANES-1:0][TAP_BITS-1:0] window_end,
   input  logic [LANES-1:0][TAP_BITS:0]   window_width,
-  input  logic [9:0]                     peak_fill,
+  input  logic [10:0]                    peak_fill,
   output logic                           clear_peak,
 
   // core domain
@@ -41,7 +41,7 @@ module link_status
     logic [31:0]                    alignment_losses;
     logic [31:0]                    dropped_lines;
     logic [31:0]                    overflow_drops;
-    logic [9:0]                     peak_fill;
+    logic [10:0]                    peak_fill;
     logic                           trained;
     logic [LANES-1:0]               aligned;
     logic [LANES-1:0][TAP_BITS-1:0] taps;
@@ -180,7 +180,7 @@ module link_status
       8'h20: value = copy.dropped_lines;
       8'h24: value = copy.overflow_drops;
       8'h28: value = clock_losses;
-      8'h2C: value = {22'd0, copy.peak_fill};
+      8'h2C: value = {21'd0, copy.peak_fill};
       default: value = 32'hDEAD_BEEF;
     endcase
   end

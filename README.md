@@ -57,8 +57,8 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | CI (`make test` on a clean clone, empty HOME) | met | 61 passed, 0 failed in 12 min 36 s, with other runs loading the machine | 6085bab, `.ci/run` |
 | Bit-exact compounding, short frames | met | 20 of 20 short cases pass, every published byte equal to the model | 6085bab, `make sim-ci` in CI |
 | Full-size cases | met in most | 24 of the 28 cases run at the RTL of 58140d8 pass, and cine_ring_wrap passed at 9b6eae7; video_probe_swap passes after the clear fix of 6085bab; pa_overlay_speckle passes at the RTL of 6085bab once the model's video file covers the whole run; first_cycle_usb fails, and full_rate_traffic and the new pa_host_traffic fail only the host rate with the round-robin arbitration; the other full-size cases were not run with it (see the known issues) | 58140d8, b55cae8 and 6085bab, runs/2026-12-21-full-size-cases; (commit to be filled), runs/2026-12-21-sdram-arbitration and runs/2026-12-21-video-horizon |
-| Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.1 µs at the RTL of 58140d8, and 404.1 µs in cine_ring_wrap at 9b6eae7 | runs/2026-12-21-full-size-cases |
-| Full rate drops no line | met in the cases run | no line dropped at the full line rate; lines were sent while link_fc_p was low only in the clock stops, probe swaps and core resets that the cases make, and after the fix of 6085bab video_probe_swap sends only the one line that the flow-control rule allows | runs/2026-12-21-full-size-cases |
+| Full rate drops no line | met in the cases run | no line dropped at the full line rate. The link model holds lines back as the flow-control rule allows; with the twelve-line line FIFO it held the link only after clock stops and link resets, and link_fc_p stayed high through every abort clear, also in video_probe_swap | runs/2026-12-21-full-size-cases; (commit to be filled), runs/2026-12-21-abort-hold |
+| Hold after an abort | met | the twelve-line FIFO absorbs about 2,530 cycles at the full line rate, 2.4 times the worst clear of 1,044 cycles (all 32 blocks); abort_all_blocks cuts a set with all 32 blocks dirty, clears them in 1,037 cycles from the abort with at most 439 words in the FIFO, and publishes the next two sets equal to the model | (commit to be filled), `make sim-full SIM_FULL_CASES=abort_all_blocks`, runs/2026-12-21-abort-hold |
 | Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI), video_offset_limits, video_pixel_reset and video_overlay at 58140d8, and in pa_overlay_speckle, video_aborted_set, video_overlay and video_first_switch at the RTL of 6085bab | 58140d8; (commit to be filled), runs/2026-12-21-video-horizon |
 | PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI), pa_overlay_10hz, pa_overlay_100hz, pa_overlay_speckle, pa_overlay_sdram_reset and full_rate_traffic; 9 of 9 unit cases (`make unit-convert`) | 58140d8; bf38e56, runs/2026-12-20-overlay-converter |
 | Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset and host_dma_usb_reset; 27 of 27 unit checks (`make host-sim`) | 58140d8; a2cb293 |
@@ -72,7 +72,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Protocol models | met | both pass, seven planted faults caught; the set model follows the RTL's rules, the group model has the output-register stage | a4177a2 and 7290781, runs/protocol-models.rst, runs/2026-12-20-bank-output-register |
 | Planted bugs | met | 5 live rows caught, 2 rows listed as equivalent | 6085bab, `make planted` in CI |
 | Pin plan and LPF | met | usb_clk on the PLL input ball A19 (URC_GPLL1T_IN) with its own PLL; every port with its ball and I/O standard | a2cb293, `make pincheck` in CI |
-| Synthesis, packing and utilization | met | 52,114 LUT4 and carry cells (62.3%), 44,876 flip-flops, 164 EBR (78.8%), 63 multipliers (40.4%), 148 I/O after placement | 58140d8, runs/2026-12-21-whole-design |
+| Synthesis, packing and utilization | met | 52,114 LUT4 and carry cells (62.3%), 44,876 flip-flops, 164 EBR (78.8%), 63 multipliers (40.4%), 148 I/O after placement. With the twelve-line FIFO, synthesis gives 166 DP16KD (79.8%); it was not placed | 58140d8, runs/2026-12-21-whole-design; (commit to be filled), `make synth` |
 | Resources per unit against the plan | noted | in the specification, section "Resources" | 76632fa, `make units` |
 | core_clk at 90 MHz, routed, whole design | met on all four seeds at 58140d8; not met on the committed seed at 6085bab | 92.45, 93.54, 92.23 and 102.33 MHz on seeds 1 to 4 at 58140d8 (judge: committed seed 1 met, 3 of 3 others met). With the clear fix of 6085bab, seed 1 gives 89.47 MHz (missed by 0.6%) and seed 2 98.69 MHz; seeds 3 and 4 were not run | 58140d8 and 6085bab, runs/2026-12-21-whole-design |
 | Every other clock, routed | met on all four seeds | sdram_clk at least 137.72, link_clk 132.45, usb_clk 118.36, pixel_clk 108.25 MHz | 58140d8, runs/2026-12-21-whole-design |
@@ -89,8 +89,8 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Port waits against the budget | thin | the old bounds of 84 and 308 cycles ignored the three commands that the engine held behind the one on the bus; the arbiter now decides only when the engine holds nothing else, and the specification derives a bound for every port from ready to the first data word. The testbench fails a case above it. Video reached 157 of its 175 cycles; the shared ports reached 11% to 22% of their bounds, so no case approaches their worst cases, such as the overlay port paying back a debt over eight turns during a PA frame. |
 | Frame in memory within 1 ms under full contention | thin | with every stripe undrained, a PA frame on the next line and the host and the converter saturating their shares, the drain's 67.97% share gives 978 µs, 22 µs under the limit; no case saturates the host and the converter together with the worst geometry. |
 | sdram_clk out of context | not met at a third above | `make sdram-timing` gives 165.37 and 163.85 MHz on seeds 1 and 2 against 166.7 MHz, the sources of 2c91079 169.46 MHz on seed 1; seed 2 has the arbiter's credit-to-grant path worst. 125 MHz is met with 31% of margin; the whole design was not placed and routed with the new arbiter. |
-| Hold after an abort | thin | the clear of an aborted set took 42 cycles a block, so video_probe_swap lost the next set through a line FIFO overflow at 58140d8. 6085bab clears the blocks back to back (852 cycles for 26 blocks), and the case passes. The worst clear of all 32 blocks, about 1,044 cycles, is derived to sit only about 40 cycles under what the FIFO absorbs; no case dirties all 32 blocks. The specification's rule that a revealing line with k = 0 starts the next set at once is not what the sequencer does, which waits for clear_done. |
-| Link model and flow control | noted | the testbench's link model never holds a line back when link_fc_p falls; it only reports the lines started while it is low, so a design that relies on the flow-control rule cannot be shown passing by it. |
+| Hold after an abort | noted | the line FIFO holds twelve lines in four EBRs, so it absorbs 2.4 times the worst clear; the clear itself still takes 32 cycles a block. abort_all_blocks passes at the full line rate with all 32 blocks dirty. Place and route, `make units` and `make link-timing` were not run with the two added EBRs. The specification's rule that a revealing line with k = 0 starts the next set at once is not what the sequencer does, which waits for clear_done. |
+| Link model and flow control | noted | the link model holds a line back after link_fc_p falls, at the latest point the rule allows, and decides each line start one column (25 ns) before the wire. A hold moves the rest of the stimulus later, which the reference model's timing does not include. The cases that held the link, and their runs with `+link_ignore_fc`, are listed in the verification document ("Flow control and aborts"). |
 | first_cycle_usb | fails | a usb-domain reset forced during a DMA read makes the bridge write one word with usb_be 0000 to the host before the domain reset is seen asserted; the cause in the host bridge was not found. |
 | Video estimate against the testbench | thin | the model counts register accesses as taking no time, so in pa_overlay_speckle the lines came 176 to 180 µs later than its timeline, and with the first active line at 21 µs instead of 55 µs the stimulus stood about 210 µs late against the raster, beyond the 200 µs margin. No check failed from it, but a write or publish near a vertical sync can be judged on the wrong side of it. The model's video file covers the run only for the default `+end_wait_us`; a longer one can end in an error for a missing image. |
 | core_clk margin | not met at the last commit | at 58140d8 every seed meets 90 MHz with 2.5% to 13.7% of margin. The clear fix of 6085bab changed the bank clear, and its place and route misses core_clk on the committed seed 1 (89.47 MHz, worst path inside lane 0's output stage, 8.94 of 11.18 ns routing) and meets it on seed 2 (98.69 MHz); seeds 3 and 4 were not run, so the release rule is not shown for the last commit. The worst paths at 58140d8 are the sequencer's combinational set_start and flush into the arbiter at the far edge of the die (8.86 of 10.82 ns routing); a register stage there was not made, and no floorplan was applied. |
@@ -101,7 +101,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | SDRAM clock phase | open | 144 degrees (3.2 ns) lies inside the window of the specification's budget (2.9 to 3.7 ns) and of the controller's own arithmetic (2.3 to 3.5 ns), which use different assumed figures; every external figure is assumed. The testbench delays the SDRAM clock and commands by 3.5 ns; before that, the read capture calibration failed unnoticed in every case, because no case read the SDRAM back. |
 | USB input hold | thin | with the USB PLL the input hold slack is 0.4 ns with the assumed figures, and 0.1 ns if the feedback tap and the I/O registers differ by the assumed 0.3 ns; every figure is assumed. |
 | link_eclk | not timed by the tool | it drives only the IDDRX2F edge-clock pins; the capture window is budgeted on paper in the specification ("Link capture"). |
-| Lines during link training | noted | the stop cases send the rest of an interrupted set 20 µs after the clock returns, during training; the receiver then trains on line data and its comma lock waits for an idle column. |
+| Lines during link training | noted | the stop cases send the rest of an interrupted set 20 µs after the clock returns, during training. The link model now sends only the one line that the flow-control rule allows and holds the rest until link_fc_p rises, but the receiver still trains on that line's data. |
 | Link delay tracking | open | each lane's input delay is trained once and not tracked afterwards; a lane retrains only after it loses alignment. When an eye window is cut off at tap 0 or 127 the parking point is off-centre, with about 0.33 UI of margin at worst. |
 | Late error of the older set | weak | a late lane geometry error or a request into a released stripe aborts its set; when it belongs to the older of two sets, the younger set is aborted as well, because the lane flush cannot keep one set's work. Only the late request into a released stripe with no younger set has a testbench case (release_error_last_strip); the rest is checked in the set protocol model only. |
 | Request into a stripe being drained | open | the arbiter reports a request only into a stripe that the drain has passed. A request into a released stripe that the drain is still reading, which only a wrong R[s] can cause, changes the frame without an abort. |

@@ -16,7 +16,7 @@ The lanes meet in 16-entry FIFOs. Between lines each FIFO discards idle codes an
 |---|---|---|---|---|
 | link_clk_p | in | 1 | pin | forwarded clock, to a PCLK pin |
 | link_data_p | in | 8 | pin | lanes, each used by its DELAYF alone |
-| link_fc_p | out | 1 | link_clk | flow control, high while the link is up and the FIFO holds at most 348 words |
+| link_fc_p | out | 1 | link_clk | flow control, high while the link is up and the FIFO holds at most 860 words |
 | link_clk | out | 1 | | 100 MHz, runs through every reset |
 | link_rst | in | 1 | link_clk | link reset, asserted at once and released in link_clk |
 | core_clk | in | 1 | | core clock |
@@ -30,7 +30,7 @@ The receiver answers an access one cycle after rb_valid when rb_addr[15:8] is 0x
 
 ## Line FIFO
 
-The FIFO holds 512 words of 66 bits (data, first, last) in two DP16KD in 512 x 36 pseudo dual-port mode, which Yosys infers from link_line_ram. A line opens only when the FIFO has room for all 82 words, and a line that does not fit is dropped and counted. The committed write pointer jumps by a whole line, so the pointer published to the core domain follows it one word per cycle. Its Gray code therefore changes one bit at a time. The read side fetches into a two-entry queue and delivers a word every cycle. Note that line_ready reaches the RAM read enable through a few LUT levels, so you should drive it from a flop.
+The FIFO holds 1,024 words of 66 bits (data, first, last), twelve lines, in four DP16KD of 1,024 x 18, which Yosys infers from link_line_ram. A line opens only when the FIFO has room for all 82 words, and a line that does not fit is dropped and counted. The committed write pointer jumps by a whole line, so the pointer published to the core domain follows it one word per cycle. Its Gray code therefore changes one bit at a time. The read side fetches into a two-entry queue and delivers a word every cycle. Note that line_ready reaches the RAM read enable through a few LUT levels, so you should drive it from a flop.
 
 Both sides are held in reset while either domain is in reset. line_valid is then low until a new line is committed. A line that is open when a core reset starts is refused at its commit and counted as dropped. Header word 1 byte 1 carries the number of lines dropped since the last committed line, saturating at 255. The count restarts at a link reset.
 
@@ -48,7 +48,7 @@ A two-bit counter in link_clk runs outside every reset, and its upper bit is syn
 | link_clk | core_clk | heartbeat | two flops and an edge detector | 0.91 ns |
 | core_clk | link_clk | snapshot request | toggle, two flops | 1.12 ns |
 | link_clk | core_clk | snapshot acknowledge | toggle, two flops | 1.32 ns |
-| link_clk | core_clk | counter snapshot, 261 bits | held stable for at least two core cycles before it is copied | 1.65 ns |
+| link_clk | core_clk | counter snapshot, 262 bits | held stable for at least two core cycles before it is copied | 1.65 ns |
 | core_clk | link_clk | counter clear | toggle, two flops and an edge detector | 1.13 ns |
 | either | both | FIFO reset | asserted at once, released by two flops in each clock | 1.85 ns |
 
@@ -61,9 +61,10 @@ You run the checks with `make link-lint` and `make link-timing`. The receiver is
 | Run | link_clk | core_clk | LUT sites | Flops | EBR |
 |---|---|---|---|---|---|
 | in context, with wrapper | 146.4 MHz | 171.2 MHz | 4,485 | 2,683 | 2 |
+| in context, twelve-line FIFO | 144.8 MHz | 150.0 MHz | 4,520 | 2,698 | 4 |
 | out of context | 116.3 MHz, 50 hold failures | 177.4 MHz | 4,415 | | 2 |
 
-Both rows come from seed 1 with the 25-cycle training sweep, from `make link-timing` and `make link-timing-ooc`. Before that change the same runs gave 140.3 MHz and 161.0 MHz in context, and 117.8 MHz with 41 hold failures and 177.1 MHz out of context.
+Both rows come from seed 1 with the 25-cycle training sweep, from `make link-timing` and `make link-timing-ooc`, with the earlier line FIFO of two EBRs. Before the training change the same runs gave 140.3 MHz and 161.0 MHz in context, and 117.8 MHz with 41 hold failures and 177.1 MHz out of context. With the FIFO of four EBRs, `make link-timing` (seed 1) gave the third row on the RTL of (commit to be filled), with no hold failure printed. The out-of-context run was not repeated.
 
 link_eclk drives only the IDDRX2F and CLKDIVF cells, so nextpnr reports no fabric path for it. The capture window itself is not timed by nextpnr and rests on the training.
 
