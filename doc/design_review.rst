@@ -70,7 +70,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
    * - ABORT-CLEAR-HOLD
      - After an abort, a clear that waits for the earlier set's whole drain holds the next set for up to 275 µs, and the line FIFO overflows. A clear of a block that straddles two stripes can also erase pixels of the earlier set that are not yet drained.
      - medium
-     - The line that reveals a tag gap starts the new set if it has k = 0. Dirty 12-column blocks are cleared in all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles, each as soon as the earlier drain has finished every stripe the block overlaps ("Clearing an aborted set").
+     - The line that reveals a tag gap is the first line of the new set if it has k = 0, and that set starts when the clear is done. Dirty 12-column blocks are cleared in all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles, each as soon as the earlier drain has finished every stripe the block overlaps ("Clearing an aborted set").
      - gap_reveals_new_set and crc_error_midset (CI, passed), core_reset_twice (make full, passed), abort_all_blocks with all 32 blocks dirty (make full, passed with the twelve-line FIFO at (commit to be filled))
    * - HOLD-OLDER-BEHIND-YOUNGER
      - The set protocol model held every lane request while the other epoch's set was pending. The older set's last strip then waited behind the younger set, which waited for the older drain, and neither finished.

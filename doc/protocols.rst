@@ -91,7 +91,7 @@ The sequencer sends the releases of a set strictly in stripe order, 0 to 11, and
 Next-set hold
 ^^^^^^^^^^^^^
 
-The arbiter keeps, for each epoch e, a pending flag (the set has stripes that the drain has not passed), a count of passed stripes, and a behind flag. When a set of epoch e starts, pending[e] is set, the count is cleared, and behind[e] is set if pending[1 − e] is set. A lane request of epoch e into stripe s (x div 32) is held while
+The arbiter keeps, for each epoch e, a pending flag (the set has stripes that the drain has not passed), a count of passed stripes, and a behind flag. When a set of epoch e starts, pending[e] is set, the count is cleared, and behind[e] is set if pending[1 − e] is set. The sequencer drives ``set_start`` and ``set_epoch`` from flops, so the arbiter takes a start one cycle after the sequencer has taken the line with k = 0. No request of the new set can reach the arbiter in that cycle, because its first strip needs the set's second line, and the testbench fails a case in which a lane request is granted for an epoch whose pending flag is clear. A lane request of epoch e into stripe s (x div 32) is held while
 
     behind[e] and pending[1 − e] and passed[1 − e] ≤ s.
 
@@ -104,7 +104,7 @@ A tag gap, link loss or lane geometry error aborts the set in progress. A lane g
 
 1. The sequencer stops issuing strips and line writes of the aborted set and discards its further lines. A line with k = 0 stays at the head of the line FIFO until step 5.
 2. The sequencer waits until the older set, if there is one, has sent its last release. Its strips are then complete, so no lane holds work of that set. If the older set is aborted as well, the sequencer waits until its last strip is complete instead.
-3. The sequencer asserts ``lane_flush``. The lanes discard every line and strip, and the arbiter empties every lane queue and restores the credits.
+3. The sequencer asserts ``lane_flush``. The lanes discard every line and strip, and the arbiter empties every lane queue and restores the credits. Every lane and the banks have their own copy of the flush flop, and all copies change on the same edge, because a request that a lane sends in the flush cycle is dropped by the queue and its credit returned.
 4. The sequencer sends an abort command to the drain with the mask of 12-column blocks that the aborted set touched, first for the older set if both are aborted. The arbiter sets bit x div 12 of that mask for every granted lane request of the epoch.
 5. The drain marks the slot of the aborted set bad if it was draining that set, and hands the abort to the banks at once, without waiting for the older set's drain. The banks add the mask to their dirty record and clear each dirty block once the older set's drain has passed every stripe that the block overlaps and no lane request is in any group pipeline (32 cycles per block, all 120 banks in parallel). When no block is dirty they pulse ``clear_done``. The sequencer then accepts the next line with k = 0, and that set takes the aborted epoch.
 
@@ -150,15 +150,15 @@ The other signals that the protocol needs are listed below.
 ================ ==== ==================== ===========================================================================
 Signal           Bits From, to             Meaning
 ================ ==== ==================== ===========================================================================
-set_start        1    sequencer, arbiter   pulse: a set of epoch set_epoch starts
-set_epoch        1    sequencer, arbiter   epoch of the starting set
+set_start        1    sequencer, arbiter   pulse from a flop: a set of epoch set_epoch started in the cycle before
+set_epoch        1    sequencer, arbiter   epoch of the starting set, from a flop
 strip_done       1    arbiter, sequencer   pulse: last request of a strip granted
 strip_done_lane  3    arbiter, sequencer   lane of the strip
 strip_done_epoch 1    arbiter, sequencer   epoch of the strip
 release_error    2    arbiter, sequencer   pulse per epoch: own-set request into a passed stripe
 lane_error       2    each lane, sequencer pulse per epoch: geometry error at strip setup
 touched          32   arbiter, sequencer   block mask of the running epoch, read at abort
-lane_flush       1    sequencer, lanes     discard lines and strips, empty arbiter queues
+lane_flush       1    sequencer, lanes     discard lines, strips and queues (one flop per lane, one for banks)
 dr_epoch         1    drain, arbiter       epoch of a drain read
 dr_stripe_last   1    drain, arbiter       this read is the last of its stripe
 bank_idle        1    banks, drain         no lane request in any group pipeline
@@ -179,6 +179,8 @@ The model (``formal/murphi/set_protocol.m``) uses two lanes, one angle and three
 
 The checker explores every run with at most one fault, which can be a dropped line (tag gap), link loss, a lane geometry error while the set receives lines or after its last line, a core reset or an SDRAM reset. After link loss the link may return at any line of a set.
 
+The arbiter takes a set start as a step of its own after the sequencer's start, and any other step can come between the two. The running set takes no further line and makes no flush until the arbiter has taken the start. These two guards stand for the RTL's timing, in which the next line of a set reaches the lanes a line time later and the flush comes two cycles after the start at the earliest. With this step the model has 4,751,537 states and passes in 123 s with two verifier threads (``make model`` on the working tree on top of 2c91079, commit to be filled), against 4,081,291 states without it.
+
 ========================================== ============================================================
 Check                                      How it is expressed
 ========================================== ============================================================
@@ -188,6 +190,7 @@ Published frame is one complete set        When the good header is written, ever
 Displayed frame                            The slot that video shows always has a good header and a complete frame.
 Slot ownership                             The drain never opens or marks bad the slot that video shows, and frame data goes only to an open slot.
 Release                                    No request enters a stripe already passed for its own set.
+Set start before requests                  A lane request is granted only for an epoch whose pending flag is set.
 Resumption without host action             From every state, a publish is reachable. The model has no host actions.
 Deadlock                                   Every state has a successor.
 ========================================== ============================================================
@@ -213,4 +216,5 @@ Clear before in-flight requests    After a link loss, a granted update of the ab
 No bank clear after a core reset   The next set's update lands on partial sums of the set cut by the reset (same assertion).
 Lane flush at once on abort        The older set loses its last strip and is never published (liveness).
 Hold on both sets                  The older set is held behind the younger one (liveness).
+Lines before the arbiter's start   The set's second line reaches a lane and its request is granted before the arbiter has taken the start ("request granted for an epoch that has not started or has ended").
 ================================== =====================================================================

@@ -27,7 +27,7 @@ Set sequencer
 
 The sequencer reads good lines from the line FIFO and runs the set protocol. A set starts with a B-mode line with k = 0 whose configuration is valid. The sequencer then expects the lines of that set in order, each with the previous tag plus one, the same set number and configuration, and k one higher than the previous B-mode line of the set. PA lines may lie between them, because tags count lines of both types. The set is complete when its line k = N·U − 1 has been written to the lanes.
 
-The sequencer aborts the set in progress on any of these events: a tag gap, link_up falling, a lane geometry error, a B-mode line with an unexpected set number, configuration or k, a line that names a configuration that is not valid, a table write to its configuration (see "Commit checks"), and a lane request into a stripe that is already released for its own set. The lanes are then flushed and the sequencer waits for the next B-mode line with k = 0. The line that reveals a tag gap is itself that first line when it has k = 0.
+The sequencer aborts the set in progress on any of these events: a tag gap, link_up falling, a lane geometry error, a B-mode line with an unexpected set number, configuration or k, a line that names a configuration that is not valid, a table write to its configuration (see "Commit checks"), and a lane request into a stripe that is already released for its own set. The lanes are then flushed and the sequencer waits for the next B-mode line with k = 0. The line that reveals a tag gap is itself that first line when it has k = 0, and it waits until the banks have cleared the aborted set (see "Clearing an aborted set").
 
 A lane geometry error and a request into a released stripe carry the epoch of their strip, because they can arrive after the set's last line while its last strips are still walked. Such an error aborts the set it belongs to for as long as that set has not released its last stripe, which it never does before its last strip is complete. The lane flush discards the work of every set in the lanes, so an error of the older set also aborts the younger set if that one has started. The older set is then aborted first and the younger set second.
 
@@ -884,7 +884,7 @@ The engine never publishes a partial or mixed set, keeps the last good frame on 
      - PA frame in progress
      - Published frames
    * - tag gap (CRC or code error, dropped line, line FIFO overflow)
-     - aborted, and the revealing line starts a new set if k = 0
+     - aborted, and the revealing line starts a new set after the clear if k = 0
      - marked bad
      - kept
    * - link_up falling or clock loss
@@ -954,7 +954,7 @@ The banks keep a record of the 12-column blocks (x div 12, 32 blocks) that the g
 
 A block can overlap two stripes (block 18, columns 216 to 227, lies in stripes 6 and 7). Its clear must not erase pixels of an earlier complete set that the drain has not yet read. A block is therefore cleared as soon as the drain of every earlier set has finished every stripe that the block overlaps. An aborted set can only have written stripes that the earlier set had already drained, so at most its last block waits, and blocks 0 to 15 (columns 0 to 191) are always cleared at once. The drain does not wait for the clear, and the clear does not wait for the whole earlier drain, so the next set is held for at most the 1,024 cycles of the blocks and the few cycles of the abort steps (about 1,044 cycles).
 
-If the line that reveals a tag gap has k = 0, it starts the new set at once. Its lane requests to a block that is still dirty are held at the arbiter until the block is cleared. Two aborts in a row add their blocks to the same record.
+If the line that reveals a tag gap has k = 0, it is kept at the head of the line FIFO and becomes the first line of the new set. That set starts when the banks report the clear done (clear_done), so no line of it reaches the lanes while a block is still dirty. The hold in "Next-set hold and line FIFO" is counted to this start, and the set protocol model checks the same order. Because the older set has sent its last release before the flush, no lane request is made during a clear, and the arbiter's hold on a dirty block is a guard only. Two aborts in a row add their blocks to the same record.
 
 When an error of the older set aborts both sets, the sequencer waits until the older set's last strip is complete instead of its last release, so the flush finds only requests of the younger set in the queues. It then sends the older set's abort and the younger set's abort in that order. The older set's blocks become eligible once the younger set's abort has cleared its pending flag, and the next set takes the younger set's epoch.
 

@@ -25,4 +25,6 @@ model:
 	  "a publish is reachable from every state" FLUSH_WAITS_FOR_PREVIOUS_SET=false
 	$(MURPHI_CHECK) $(MURPHI_SOURCE)/set_protocol.m $(MURPHI_OUTPUT) set_protocol_symmetric_hold \
 	  "a publish is reachable from every state" HOLD_YOUNGER_SET_ONLY=false
+	$(MURPHI_CHECK) $(MURPHI_SOURCE)/set_protocol.m $(MURPHI_OUTPUT) set_protocol_lines_before_start \
+	  "request granted for an epoch that has not started" LINES_WAIT_FOR_START=false
 	@echo "model: all runs passed"

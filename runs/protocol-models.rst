@@ -89,6 +89,32 @@ The group RMW runs were repeated unchanged (210,114 states in 20 s, both planted
 
 No counterexample was found on the RTL's rules, so no case was added for them. The assertion "an abort of a set that the drain does not hold" was removed, because the drain now takes an abort while it finishes the older set. The check that the sequencer expects ``clear_done`` became a guard, because the RTL ignores a ``clear_done`` that comes before its last abort command. No planted fault covers the abort of both sets.
 
+Set start one cycle late
+------------------------
+
+The sequencer now drives ``set_start`` from a flop, so the set protocol model takes the arbiter's part of a start (pending, passed count, behind flag and touched mask of the new epoch) as a step of its own after the sequencer's start. Any other step can come between the two, except that the running set takes no further line and makes no flush until the arbiter has taken the start, which stands for the RTL's timing. The grant of a lane request now asserts that its epoch is pending, and a new planted fault drops the guard on the lines. ``make model`` was run on the working tree on top of 2c91079 (commit to be filled) with the same rumur, gcc and options, on a machine with a load average of about 20.
+
+=================================== ========================================== ============ ======
+Run                                 Result                                     States       Time
+=================================== ========================================== ============ ======
+group_rmw                           no error                                   1,984,014    180 s
+set_protocol                        no error                                   4,751,537    123 s
+set_protocol_early_clear            planted fault caught                       26,149       0 s
+set_protocol_no_bank_clear          planted fault caught                       13,876       0 s
+set_protocol_early_flush            planted fault caught (liveness)            4,473,625    113 s
+set_protocol_symmetric_hold         planted fault caught (liveness)            4,564,485    183 s
+set_protocol_lines_before_start     planted fault caught                       115          0 s
+=================================== ========================================== ============ ======
+
+The three group planted faults were caught as before. The whole target ended with ``model: all runs passed`` after 686 s. Lines from the output::
+
+    set_protocol: PASS, 4751537 states, 21805234 rules fired (123 s)
+    set_protocol_symmetric_hold: PASS, planted fault caught after 4564485 states, 20296005 rules fired (183 s)
+    set_protocol_lines_before_start: Assertion failed: ...: request granted for an epoch that has not started or has ended
+    model: all runs passed
+
+An earlier run of the same target, made while a place and route and a synthesis shared the machine, stopped at group_rmw with ``FAIL, time-out after 300 s``. The group model was not changed, so its margin to the limit depends on the load.
+
 Not checked
 -----------
 

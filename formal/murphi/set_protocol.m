@@ -17,6 +17,7 @@ const
   FLUSH_WAITS_FOR_PREVIOUS_SET : true;
   CLEAR_BANKS_AFTER_CORE_RESET : true;
   HOLD_YOUNGER_SET_ONLY : true;
+  LINES_WAIT_FOR_START : true;
 
 type
   set_id_t : 0..SET_IDS-1;
@@ -131,6 +132,10 @@ var
   abort_older : boolean;
   release_epoch : epoch_t;
   tracker : array [epoch_t] of tracker_t;
+
+  -- Set start on its way to the arbiter
+  start_sent : boolean;
+  start_epoch : epoch_t;
 
   -- Lanes and arbiter
   lane : array [lane_t] of lane_state_t;
@@ -338,6 +343,8 @@ begin
   undefine abort_epoch;
   abort_older := false;
   release_epoch := 0;
+  start_sent := false;
+  undefine start_epoch;
   for e : epoch_t do
     clear_tracker(e);
     hold_pending[e] := false;
@@ -446,8 +453,11 @@ end;
 end;
 
 -- Sequencer takes a line
+-- The next line of a set reaches the lanes at least one line time after the start, by which the
+-- arbiter has long taken the start, so a running set takes no line while its start is on the way.
 rule "sequencer line"
   line_count > 0 & sequencer != seq_bank_clear
+  & !(LINES_WAIT_FOR_START & sequencer = seq_run & start_sent)
 ==>
 var
   message : line_message_t;
@@ -476,10 +486,8 @@ begin
           tracker[new_epoch].issued[v] := false;
           tracker[new_epoch].complete[v] := false;
         end;
-        hold_pending[new_epoch] := true;
-        hold_passed[new_epoch] := 0;
-        hold_behind[new_epoch] := hold_pending[1 - new_epoch];
-        for s : stripe_t do touched[new_epoch][s] := false; end;
+        start_sent := true;
+        start_epoch := new_epoch;
         if !tracker[release_epoch].active then
           release_epoch := new_epoch;
         end;
@@ -518,6 +526,22 @@ begin
     if message.k != 0 then pop_line(); end;
 
   end;
+end;
+
+-- Arbiter takes the set start one step after the sequencer
+rule "arbiter set start"
+  start_sent
+==>
+var
+  e : epoch_t;
+begin
+  e := start_epoch;
+  hold_pending[e] := true;
+  hold_passed[e] := 0;
+  hold_behind[e] := hold_pending[1 - e];
+  for s : stripe_t do touched[e][s] := false; end;
+  start_sent := false;
+  undefine start_epoch;
 end;
 
 -- Lane sends a request
@@ -596,6 +620,7 @@ var
 begin
   request := queue[l];
   assert !(hold_passed[request.epoch] > request.stripe) "request into a stripe already released for its own set";
+  assert hold_pending[request.epoch] "request granted for an epoch that has not started or has ended";
 
   undefine pipeline[pipeline_count];
   pipeline[pipeline_count].drain := false;
@@ -696,9 +721,10 @@ end;
 
 -- Sequencer flushes the aborted set
 -- An aborted older set sends no last release, so its strips are awaited instead. Its abort is sent
--- first, and the rule then fires again for the younger set.
+-- first, and the rule then fires again for the younger set. The flush comes two cycles after a set
+-- start at the earliest, one after the arbiter has taken the start, so it waits for start_sent to fall.
 rule "abort flush"
-  sequencer = seq_abort_wait & channel_count < CHANNEL_DEPTH
+  sequencer = seq_abort_wait & channel_count < CHANNEL_DEPTH & !start_sent
   & (!tracker[1 - abort_epoch].active
      | (abort_older & forall u : strip_t do tracker[1 - abort_epoch].complete[u] end))
 ==>

@@ -390,6 +390,8 @@ module accum_arbiter #(
             for (int l = 0; l < LANES; l++) begin
                 if (granted[l] && exact_hold[l])
                     $error("%m: lane %0d granted while its request is held", l);
+                if (granted[l] && !pending[head[l].epoch])
+                    $error("%m: lane %0d granted for epoch %0d, which has not started or has ended", l, head[l].epoch);
                 if (request[l] && (!head_valid[l] || head[l].null_request || (head[l].last && !token[l])))
                     $error("%m: lane %0d request flag does not match its head", l);
                 if (head_valid[l] && pointer[l] != last_granted[head_group[l]])

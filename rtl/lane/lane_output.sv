@@ -42,6 +42,7 @@ module lane_output (
   logic        push;
   logic        merge;
   logic        send;
+  logic        send_ready;
   entry_t      head;
 
   entry_t      queue [DEPTH];
@@ -75,9 +76,11 @@ module lane_output (
   end
 
   // Queue the requests
-  assign empty = (write_pointer == read_pointer);
-  assign head  = queue[read_pointer[4:0]];
-  assign send  = !empty && (credits != 5'd0) && !flush;
+  // The count below takes send_ready without the flush, because the flush clears it anyway.
+  assign empty      = (write_pointer == read_pointer);
+  assign head       = queue[read_pointer[4:0]];
+  assign send_ready = !empty && (credits != 5'd0);
+  assign send       = send_ready && !flush;
 
   always_ff @(posedge clk) begin
     if (push) queue[write_pointer[4:0]] <= push_entry;
@@ -100,11 +103,37 @@ module lane_output (
     if (rst || flush) begin
       occupancy <= '0;
     end else begin
-      occupancy <= occupancy + 6'(issue) - 6'(exit_drop) - 6'(merge) - 6'(send);
+      occupancy <= occupancy + 6'(issue) - 6'(exit_drop) - 6'(merge) - 6'(send_ready);
     end
   end
 
-  assign full = (occupancy == 6'(DEPTH));
+  // Register full from the next count
+  // full gates every step of the walker, so it leaves a flop. The next count differs from this one
+  // by at most +1 or -3, so only the compares with 31 and 32 and the step of this cycle are needed,
+  // and the wide compare stays off the issue path.
+  logic at_depth;
+  logic below_depth;
+  logic step_zero;
+  logic step_up;
+  logic [2:0] taken;
+
+  assign at_depth    = occupancy == 6'(DEPTH);
+  assign below_depth = occupancy == 6'(DEPTH - 1);
+  assign taken       = 3'(exit_drop) + 3'(merge) + 3'(send_ready);
+  assign step_zero   = taken == 3'(issue);
+  assign step_up     = issue && taken == 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) full <= 1'b0;
+    else              full <= (at_depth && step_zero) || (below_depth && step_up);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && full != (occupancy == 6'(DEPTH)))
+      $error("%m: registered full differs from the count");
+  end
+`endif
 
   // Track credits
   // Credits survive lane_flush, because requests already sent still hold

@@ -33,12 +33,13 @@ module set_sequencer (
     output logic [15:0]       sc_pitch,
     output logic [80:0]       sc_left,
     output logic [80:0]       sc_right,
-    output logic              lane_flush,
+    output logic [5:0]        lane_flush,
     input  logic [5:0][1:0]   lane_error,
 
     // Arbiter
     output logic              set_start,
     output logic              set_epoch,
+    output logic              bank_flush,
     input  logic              strip_done,
     input  logic [2:0]        strip_done_lane,
     input  logic              strip_done_epoch,
@@ -550,7 +551,7 @@ module set_sequencer (
     logic [5:0] command_valid;
     logic       drain_valid;
     logic       register_ready;
-    logic       flush;
+    logic [6:0] flush;
     logic       start_pulse;
 
     // Drive the lane outputs straight from their flip-flops, which the synchronous reset clears, because the
@@ -559,8 +560,9 @@ module set_sequencer (
     assign sc_valid = command_valid;
     assign dc_valid = drain_valid && !rst;
     assign rb_ready = register_ready && !rst;
-    assign lane_flush = flush;
-    assign set_start = start_pulse && !rst;
+    assign lane_flush = flush[5:0];
+    assign bank_flush = flush[6];
+    assign set_start = start_pulse;
 
     // Line FIFO handshake
     logic take_word;
@@ -591,20 +593,19 @@ module set_sequencer (
     assign strip_load = intake == INTAKE_END && set_state == SET_RUN && !external_abort && need_right
                      && fetch_ready && (!strip_pending || strip_accepted);
 
-    always_comb begin
-        command_valid = '0;
-        if (strip_pending)
-            command_valid[strip_lane] = 1'b1;
-    end
-
+    // Keep the lane's valid in its own flop next to strip_pending
     always_ff @(posedge clk) begin
         if (rst) begin
             strip_pending <= 1'b0;
+            command_valid <= '0;
         end else begin
-            if (strip_load)
+            if (strip_load) begin
                 strip_pending <= 1'b1;
-            else if (strip_accepted || (abort_now && sc_epoch == run_epoch))
+                command_valid <= 6'd1 << lane_right;
+            end else if (strip_accepted || (abort_now && sc_epoch == run_epoch)) begin
                 strip_pending <= 1'b0;
+                command_valid <= '0;
+            end
         end
     end
 
@@ -837,8 +838,23 @@ module set_sequencer (
 
     // An error of the older set also stops the younger one, because the lane flush takes both
     logic older_abort;
+    logic flush_now;
 
     assign older_abort = set_state == SET_ABORT_WAIT && error_seen[!aborted_epoch];
+    assign flush_now = set_state == SET_ABORT_WAIT
+                    && (!tracker_active[!aborted_epoch] || (abort_older && tracker_finished[!aborted_epoch]));
+
+    // Give every lane and the banks their own flush flop
+    // The copies are kept apart, so each sits near its own loads instead of one net spanning the die.
+    // All seven change on the same edge, which the lanes and the bank queues rely on for the credits.
+    for (genvar n = 0; n <= 6; n++) begin : flush_copies
+        (* keep *) always_ff @(posedge clk) begin
+            if (rst)
+                flush[n] <= 1'b0;
+            else
+                flush[n] <= flush_now;
+        end
+    end
 
     always_comb begin
         tracker_start = '0;
@@ -859,19 +875,28 @@ module set_sequencer (
         end
     end
 
-    assign start_pulse = route_start;
-    assign set_epoch = new_epoch;
+    // Register the set start on its way to the arbiter
+    // The arbiter takes the start one cycle after the route decision. Nothing of the new set reaches it
+    // that early, because its first strip needs the second line, and the arbiter checks this. A start
+    // taken just before a core reset still shows in the first reset cycle, which is harmless, because
+    // the banks see the reset through their own flop one edge later and clear it.
+    always_ff @(posedge clk) begin
+        if (rst)
+            start_pulse <= 1'b0;
+        else
+            start_pulse <= route_start;
+        if (route_start)
+            set_epoch <= new_epoch;
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             set_state <= SET_IDLE;
             run_epoch <= 1'b1;
             release_epoch <= 1'b0;
-            flush <= 1'b0;
             clear_seen <= 1'b0;
             abort_older <= 1'b0;
         end else begin
-            flush <= 1'b0;
             if (clear_done)
                 clear_seen <= 1'b1;
 
@@ -910,10 +935,8 @@ module set_sequencer (
                 SET_ABORT_WAIT: begin
                     if (older_abort)
                         abort_older <= 1'b1;
-                    if (!tracker_active[!aborted_epoch] || (abort_older && tracker_finished[!aborted_epoch])) begin
+                    if (flush_now)
                         set_state <= SET_ABORT_FLUSH;
-                        flush <= 1'b1;
-                    end
                 end
                 SET_ABORT_FLUSH: begin
                     if (release_epoch == aborted_epoch)

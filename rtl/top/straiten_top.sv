@@ -334,7 +334,8 @@ module straiten_top #(
     logic [15:0]             sc_pitch;
     logic [80:0]             sc_left;
     logic [80:0]             sc_right;
-    logic                    lane_flush;
+    logic [LANES-1:0]        lane_flush;
+    logic                    bank_flush;
     logic [LANES-1:0][1:0]   lane_error;
 
     // Lanes to accumulation banks
@@ -453,6 +454,7 @@ module straiten_top #(
         .lane_error(lane_error),
         .set_start(set_start),
         .set_epoch(set_epoch),
+        .bank_flush(bank_flush),
         .strip_done(strip_done),
         .strip_done_lane(strip_done_lane),
         .strip_done_epoch(strip_done_epoch),
@@ -535,7 +537,7 @@ module straiten_top #(
             .sc_pitch(sc_pitch),
             .sc_left(sc_left),
             .sc_right(sc_right),
-            .lane_flush(lane_flush),
+            .lane_flush(lane_flush[n]),
             .lane_error(lane_error[n]),
             .rq_valid(rq_valid[n]),
             .rq_credit(rq_credit[n]),
@@ -561,7 +563,7 @@ module straiten_top #(
         .rq_q(rq_q),
         .set_start(set_start),
         .set_epoch(set_epoch),
-        .lane_flush(lane_flush),
+        .lane_flush(bank_flush),
         .strip_done(strip_done),
         .strip_done_lane(strip_done_lane),
         .strip_done_epoch(strip_done_epoch),

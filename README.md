@@ -69,12 +69,12 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Late errors and table writes at a set's end | met | release_error_last_strip and table_write_last_line fail on 9b6eae7 and pass | a4177a2, runs/2026-12-20-late-set-errors |
 | Worst group conflict at the full line rate | met | group_conflict_n9_full and group_conflict_n11_full (angles 0.016 degrees apart) match the model, drop no line and publish each set 46.1 µs after its last line | b55cae8, runs/2026-12-21-full-size-cases |
 | Reference model unit tests | met | 113 passed | (commit to be filled), `make model-test` |
-| Protocol models | met | both pass, seven planted faults caught; the set model follows the RTL's rules, the group model has the output-register stage | a4177a2 and 7290781, runs/protocol-models.rst, runs/2026-12-20-bank-output-register |
+| Protocol models | met | both pass, eight planted faults caught; the set model follows the RTL's rules with the set start registered, the group model has the output-register stage | (commit to be filled), `make model` in 686 s, runs/protocol-models.rst; 7290781, runs/2026-12-20-bank-output-register |
 | Planted bugs | met | 5 live rows caught, 2 rows listed as equivalent | 6085bab, `make planted` in CI |
 | Pin plan and LPF | met | usb_clk on the PLL input ball A19 (URC_GPLL1T_IN) with its own PLL; every port with its ball and I/O standard | a2cb293, `make pincheck` in CI |
 | Synthesis, packing and utilization | met | 52,114 LUT4 and carry cells (62.3%), 44,876 flip-flops, 164 EBR (78.8%), 63 multipliers (40.4%), 148 I/O after placement. With the twelve-line FIFO, synthesis gives 166 DP16KD (79.8%); it was not placed | 58140d8, runs/2026-12-21-whole-design; (commit to be filled), `make synth` |
 | Resources per unit against the plan | noted | in the specification, section "Resources" | 76632fa, `make units` |
-| core_clk at 90 MHz, routed, whole design | met on all four seeds at 58140d8; not met on the committed seed at 6085bab | 92.45, 93.54, 92.23 and 102.33 MHz on seeds 1 to 4 at 58140d8 (judge: committed seed 1 met, 3 of 3 others met). With the clear fix of 6085bab, seed 1 gives 89.47 MHz (missed by 0.6%) and seed 2 98.69 MHz; seeds 3 and 4 were not run | 58140d8 and 6085bab, runs/2026-12-21-whole-design |
+| core_clk at 90 MHz, routed, whole design | met on all four seeds at 58140d8; not met at 6085bab or with the registered set start | 92.45, 93.54, 92.23 and 102.33 MHz on seeds 1 to 4 at 58140d8 (judge: committed seed 1 met, 3 of 3 others met). With the clear fix of 6085bab, seed 1 gives 89.47 MHz (missed by 0.6%) and seed 2 98.69 MHz. With the registered set start and lane full flag, seed 1 gives 61.88 MHz (worst path in the bank clear's next-block choice) and seed 2 88.76 MHz (worst path in the table handshake between the sequencer and the converter); seeds 3 and 4 were not run | 58140d8 and 6085bab, runs/2026-12-21-whole-design; (commit to be filled), runs/2026-12-21-set-start-register |
 | Every other clock, routed | met on all four seeds | sdram_clk at least 137.72, link_clk 132.45, usb_clk 118.36, pixel_clk 108.25 MHz | 58140d8, runs/2026-12-21-whole-design |
 | Hold | met where the tool reports it | no hold violation printed on any seed; no clock runs through logic (`make clockcheck` in CI); the hold probe shows what the tool misses | 58140d8; runs/2026-12-20-hold-probe |
 | Clock crossings within their bounds, routed | met | at most 3.05 ns | 58140d8, runs/2026-12-21-whole-design |
@@ -93,7 +93,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Link model and flow control | noted | the link model holds a line back after link_fc_p falls, at the latest point the rule allows, and decides each line start one column (25 ns) before the wire. A hold moves the rest of the stimulus later, which the reference model's timing does not include. The cases that held the link, and their runs with `+link_ignore_fc`, are listed in the verification document ("Flow control and aborts"). |
 | first_cycle_usb | fails | a usb-domain reset forced during a DMA read makes the bridge write one word with usb_be 0000 to the host before the domain reset is seen asserted; the cause in the host bridge was not found. |
 | Video estimate against the testbench | thin | the model counts register accesses as taking no time, so in pa_overlay_speckle the lines came 176 to 180 µs later than its timeline, and with the first active line at 21 µs instead of 55 µs the stimulus stood about 210 µs late against the raster, beyond the 200 µs margin. No check failed from it, but a write or publish near a vertical sync can be judged on the wrong side of it. The model's video file covers the run only for the default `+end_wait_us`; a longer one can end in an error for a missing image. |
-| core_clk margin | not met at the last commit | at 58140d8 every seed meets 90 MHz with 2.5% to 13.7% of margin. The clear fix of 6085bab changed the bank clear, and its place and route misses core_clk on the committed seed 1 (89.47 MHz, worst path inside lane 0's output stage, 8.94 of 11.18 ns routing) and meets it on seed 2 (98.69 MHz); seeds 3 and 4 were not run, so the release rule is not shown for the last commit. The worst paths at 58140d8 are the sequencer's combinational set_start and flush into the arbiter at the far edge of the die (8.86 of 10.82 ns routing); a register stage there was not made, and no floorplan was applied. |
+| core_clk margin | not met | at 58140d8 every seed meets 90 MHz with 2.5% to 13.7% of margin. 6085bab misses it on seed 1 (89.47 MHz, worst path inside lane 0's output stage). The sequencer now drives set_start and set_epoch from flops, every lane and the banks have their own flush flop, and the lane output stage registers full from the next count. That design reaches only 61.88 MHz on seed 1, because the bank clear's choice of the next block (counter, cleared mask, 32 eligible blocks and a priority encoder in one cycle, added by 6085bab) was spread over half the die (2.40 ns logic, 13.76 ns routing), and 88.76 MHz on seed 2, where the ray fetch handshake between the sequencer's tables and the converter is worst (2.38 ns logic, 8.88 ns routing). These paths hide the sequencer and lane paths, so their new margin is not known, and seeds 3 and 4 were not run. No floorplan was applied. |
 | Four-state run | thin | `make sim-icarus` runs only four_state_short, one set of 20 lines. It has no DMA read, no PA frame or overlay, no video fetch from the SDRAM and no reset of one domain, so those paths never run in four-state logic. Internal enables and valids are not judged, and unknown levels while a domain is still in reset are not judged (Icarus shows them on the video, SDRAM and LED pins for the first clock edges, see the verification document). Icarus took 832 s for the 711 µs of the case. |
 | Line coverage, netlist smoke test | not run | the two `make full` targets were not run. |
 | Later variant (depth-dependent weights, `make later`) | not built | the target fails on purpose; the table formats are fixed in the specification ("Later build"). |
@@ -108,7 +108,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Table write at a set's end | noted | a write aborts the set in progress until its last strip has fetched its rays, and later writes leave the set on its own tables. table_write_last_line relies on the write arriving after that fetch, which holds only while the line FIFO has no backlog. |
 | Skipped rows in a strip | noted | the specification bounds the cost of a strip narrower than one pixel on paper ("Group conflicts"); no case covers such a strip. |
 | Bank group forwarding in the top-level cases | unreached | no case sends two requests for one address within three cycles, so the WR, RT and LT forwarding paths supply no operand there; `make group-test` covers them at the group, and the Murphi model covers the protocol. |
-| Group model run time | weak | the group model with the RG and LT stages takes 206 s of the 300 s limit of `make model`. |
+| Group model run time | weak | the group model with the RG and LT stages takes 180 s to 206 s of the 300 s limit of `make model`, and it timed out once at 300 s while a place and route and a synthesis shared the machine. |
 | Unit sizes against the plan | noted | the specification's "Resources" lists every unit against the plan with the cause of each large difference; the sequencer (4,809 LUTs against 2,200), the banks (12,381 against 7,500), the link (4,457 against 3,000) and the converter (3,774 against 2,800) are above it. |
 | Converter timing under load | noted | a conversion took 3.4 to 3.7 ms in the unit bench; the testbench gives it 5 ms, a limit of the cases and not of the specification. A refused restart after a port loss leaves that buffer's header open, and a pixel domain held in reset can keep the converter waiting for a free buffer. |
 | Video fetch | noted | video keeps one row in flight and judges a row at the start of each line, so a row that arrives late gives a background line; registers 0x0518 and 0x051C are not checked by a case, and the background rows after an SDRAM-domain reset are not exercised. |
