@@ -51,20 +51,45 @@ module accum_clear #(
         if (state == BLOCK && counter == 10'd31) cleared[block] = 1'b1;
     end
 
-    // Clear a block only where the older set's drain has passed every stripe it overlaps
-    logic [31:0] eligible;
-    logic [4:0]  first_eligible;
+    // Blocks whose stripes the older set's drain has passed, one cycle late
+    logic [31:0] drained;
 
-    always_comb begin
+    always_ff @(posedge clk) begin
         for (int b = 0; b < 32; b++) begin
             logic [3:0] last_stripe;
             last_stripe = 4'((12 * b + 11) / 32);
-            eligible[b] = dirty[b] && !cleared[b] && (!pending[older_epoch] || passed[older_epoch] > last_stripe);
+            drained[b] <= !pending[older_epoch] || passed[older_epoch] > last_stripe;
         end
-        first_eligible = '0;
-        for (int b = 31; b >= 0; b--)
-            if (eligible[b]) first_eligible = 5'(b);
     end
+
+    // Pick the next block a cycle ahead
+    // The choice lags the dirty mask by one cycle and the drain by two. Decisions are at least 32 cycles apart,
+    // the block in progress is masked out, and no decision is taken within two cycles of an abort, so a stale
+    // choice never names a block that is clean, in progress or not yet drained. The drain only moves forward
+    // while a clear is owed, because the next set starts after clear_done.
+    logic [31:0] candidates;
+    logic        choice_valid;
+    logic [4:0]  choice;
+    logic [1:0]  abort_history;
+    logic        abort_recent;
+
+    always_comb begin
+        candidates = dirty & drained;
+        if (state == BLOCK) candidates[block] = 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        choice_valid <= |candidates;
+        for (int b = 31; b >= 0; b--)
+            if (candidates[b]) choice <= 5'(b);
+        abort_history <= {abort_history[0], abort_valid};
+        if (rst) begin
+            choice_valid  <= 1'b0;
+            abort_history <= '0;
+        end
+    end
+
+    assign abort_recent = abort_valid || |abort_history;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -113,9 +138,9 @@ module accum_clear #(
                 end
 
                 IDLE: begin
-                    if (|eligible && !abort_valid) begin
+                    if (choice_valid && !abort_recent) begin
                         state   <= QUIET;
-                        block   <= first_eligible;
+                        block   <= choice;
                         pause   <= 1'b1;
                         counter <= '0;
                     end else if (outstanding && dirty == '0 && !abort_valid) begin
@@ -146,8 +171,8 @@ module accum_clear #(
                         // Keep the pause and go straight on to the next block, so only the first block
                         // waits for the pipelines. Dropping the pause for a cycle would let a grant through
                         // and cost another quiet count, ten cycles a block over the 32 that a block needs.
-                        if (|eligible && !abort_valid) begin
-                            block   <= first_eligible;
+                        if (choice_valid && !abort_recent) begin
+                            block   <= choice;
                             counter <= '0;
                         end else begin
                             state <= IDLE;
