@@ -184,7 +184,8 @@ module overlay_walk
                 WALK_FETCH: begin
                     if (table_read && table_granted)
                         fetch_issued <= fetch_issued + 2'd1;
-                    if (table_returned) begin
+                    // Take only the words of this fetch, because a read granted as a stop arrived can still return
+                    if (table_returned && fetch_returned != fetch_issued) begin
                         fetch_returned <= fetch_returned + 2'd1;
                         unique case (fetch_returned)
                             2'd0:    ray_ox <= table_data[19:0];

@@ -615,6 +615,11 @@ module sequencer_tables (
     logic [9:0] ray_entry;
     logic       ray_arriving;
     logic       ray_arriving_config;
+    logic       ray_request;
+    logic       ray_request_config;
+    logic [7:0] ray_request_position;
+    logic [1:0] ray_request_field;
+    logic       ray_granted_last;
 
     // Write port and table read port selection
     always_comb begin
@@ -635,7 +640,7 @@ module sequencer_tables (
                 read_address[c] = commit_entry;
             end else if (access_state == ACCESS_READ && decode_config == 1'(c)) begin
                 read_enable[c] = 1'b1;
-            end else if (ray_granted && ray_config == 1'(c)) begin
+            end else if (ray_granted && ray_request_config == 1'(c)) begin
                 read_enable[c] = 1'b1;
                 read_address[c] = ray_entry;
             end
@@ -643,10 +648,23 @@ module sequencer_tables (
     end
 
     // Overlay converter reads: ox, oz, then the direction word of one ray
-    assign ray_entry = ray_field == 2'd2 ? DIRECTION_BASE + 10'(ray_position) : {1'b0, ray_position, ray_field[0]};
-    assign ray_granted = ray_read && !(fetch_running && fetch_selected == ray_config)
-                      && !(commit_busy && commit_config == ray_config)
-                      && !(access_state == ACCESS_READ && decode_config == ray_config);
+    // The request is registered here and granted at most every other cycle, so the converter's request and the
+    // grant never share a cycle across the die. The converter holds a request until its grant, so a registered
+    // request that follows no grant is still the converter's current one.
+    always_ff @(posedge clk) begin
+        ray_request          <= ray_read && !rst;
+        ray_request_config   <= ray_config;
+        ray_request_position <= ray_position;
+        ray_request_field    <= ray_field;
+        ray_granted_last     <= ray_granted && !rst;
+    end
+
+    assign ray_entry = ray_request_field == 2'd2 ? DIRECTION_BASE + 10'(ray_request_position)
+                                                 : {1'b0, ray_request_position, ray_request_field[0]};
+    assign ray_granted = ray_request && !ray_granted_last
+                      && !(fetch_running && fetch_selected == ray_request_config)
+                      && !(commit_busy && commit_config == ray_request_config)
+                      && !(access_state == ACCESS_READ && decode_config == ray_request_config);
     assign ray_config_valid = status_valid[ray_config];
     assign ray_config_lines = config_lines[ray_config];
 
@@ -658,7 +676,7 @@ module sequencer_tables (
             ray_arriving <= ray_granted;
             ray_returned <= ray_arriving;
         end
-        ray_arriving_config <= ray_config;
+        ray_arriving_config <= ray_request_config;
         ray_data <= read_data[ray_arriving_config];
     end
 
