@@ -188,7 +188,7 @@ No port accepts a transfer while the logic behind it is in reset, and a FIFO or 
    * - usb
      - host bridge, DMA, DMA status and refused count
      - nothing in the domain
-     - port 5 and the register handshake reset on both sides, usb_rd_n, usb_wr_n and usb_oe_n high
+     - port 5 and the register handshake reset on both sides, usb_rd_n, usb_wr_n and usb_oe_n high from the first usb_clk edge of the reset, usb_data and usb_be released one cycle later
      - the bridge waits for the next command word, and a DMA read in progress is lost and must be repeated by the host
 
 The core board reset (resets.core_board_sync) is a seventh synchronized reset in core_clk that only power-on and reset_n assert. It clears the configuration tables and their valid bits (sequencer), the header marking of the drain and the PA raw path, and the converter's first sweep of the overlay buffers. The engine therefore resumes after a core-domain reset without the host loading the tables again. A commit in progress when a core-domain reset asserts is abandoned, and that configuration reads not valid. usb_reset_n is asserted only by the board reset, because the USB bridge supplies usb_clk and would stop it. The recovery of each unit after its reset is described under "Errors, resets and recovery" in the specification.

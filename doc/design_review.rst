@@ -1,7 +1,7 @@
 Design review
 =============
 
-Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification". Rows ten to twelve come from cases worked through the fixed plan, the two after them from the protocol models, and the last two from the full-size case full_rate_traffic. No requirement was eased. A test is a case in tests/cases or a make target. A test marked passed ran between commits 42d7c9a and 5573f02 with ``make sim-ci`` (short cases) or ``make sim-full`` (full-size cases), as recorded in runs/. A test marked planned exists but has not run.
+Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification". Rows ten to twelve come from cases worked through the fixed plan, rows thirteen and fourteen from the protocol models, and the rows after them from full-size cases and runs on the RTL. No requirement was eased. A test is a case in tests/cases or a make target. A test marked passed ran between commits 42d7c9a and 5573f02 with ``make sim-ci`` (short cases) or ``make sim-full`` (full-size cases), as recorded in runs/. A test marked planned exists but has not run.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +92,8 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - medium
      - The arbiter decides only when the engine holds nothing but the command on the bus. The bounds count that command, the one decided and the CAS latency, and the testbench fails a case whose port waits longer ("SDRAM budget").
      - full_rate_traffic and pa_host_traffic (make sim-full at (commit to be filled), every wait within its bound), make sim-selftest (passed)
+   * - USB-RESET-STROBES
+     - A usb-domain reset during a DMA read makes the bridge write one word with usb_be 0000 and data zero to the host. The strobe registers of the USB pins have no reset and load the send decision made before the reset, while the bus enable is reset at the same edge.
+     - medium
+     - The reset gates the inputs of the usb_wr_n, usb_rd_n and usb_oe_n registers to their idle level, and the bus enable follows its control bit one cycle later with no reset of its own ("Host protocol").
+     - first_cycle_usb (make full, failed at 58140d8, passed at (commit to be filled)); the checks of a usb reset before a launch and before a read strobe in make host-sim (passed, and failed on the port of 2c91079)

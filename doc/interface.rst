@@ -39,6 +39,8 @@ A DMA read that meets an SDRAM-domain reset still returns n words. The words tha
 
 A usb-domain reset ends a DMA read without further words, and you must repeat it. The USB PLL losing lock is the only cause of a usb-domain reset without a board reset. After the reset, the first request that the bridge takes is executed in full, even when it arrives in the first cycle in which the bridge reads again. If that request is a DMA read, it waits until port 5 has finished its own reset, a few tens of usb_clk cycles, and then returns the n words from the SDRAM. If the SDRAM domain is in reset at that time as well, the read waits until it leaves reset. Note that the bridge resets the DMA status and the refused count with the usb domain.
 
+At the first usb_clk edge at which the usb domain is in reset, the bridge raises usb_wr_n, usb_rd_n and usb_oe_n, and it releases usb_data and usb_be one cycle later. A word whose usb_wr_n was already low when the reset asserted can still be taken at that edge, with its data and all four byte enables, and it is the last word of the read. The bridge writes no word after that edge until it answers the next request, and it never writes a word with a byte enable low. Request words that the bridge has taken but not executed are discarded, including a word that the USB FIFO bridge hands over at that edge. A request that the reset cuts between its words leaves the rest of its words in the USB FIFO bridge, and the bridge reads the first of them as a command word after the reset, so you should clear that FIFO before you send the request again.
+
 Reading a published frame
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 

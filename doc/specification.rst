@@ -611,6 +611,8 @@ The bridge reads a word when usb_rxf_n is low, by driving usb_oe_n low in one cy
 
 Every pin is registered in its I/O cell, so the bridge learns whether a word was taken one cycle after the edge that decided it. It therefore holds usb_wr_n low for one cycle at a time, at most every other cycle, and sends a word that met usb_txe_n high again before any later word. The host receives every word once and in order, whatever the pattern of usb_txe_n, at up to 200 MB/s. Sending in consecutive cycles would be faster, but a word that met usb_txe_n high could then be followed by a later word that was taken, and the order would be lost. Before it drives usb_data the bridge holds usb_oe_n high for a whole cycle, and it releases the bus only after the last word of a response is known to be taken.
 
+The registers of usb_wr_n, usb_rd_n and usb_oe_n have no reset, so the usb-domain reset gates their inputs to the idle level, and the strobes are high from the first usb_clk edge of the reset. The enable of usb_data and usb_be is not reset and falls one cycle after its control bit, as it does when a response ends. The reset asserts asynchronously, so one register can see it an edge later than another. A word launched at the edge where the reset arrives therefore still carries its data and all four byte enables, and the bus is released only with usb_wr_n high.
+
 Rates and budgets
 -----------------
 

@@ -137,7 +137,7 @@ DMA reads
 
 A DMA step reads a slot only after the case's publish limit for its frame has passed. The model places a set in cine slot k, where k is the number of sets published before it, and a PA frame in raw slot j, where j is the number of PA frames started before it, both modulo the ring length. It refuses a DMA step after a core-domain reset, because the rings then restart at positions that depend on the video domain. The status register 0x0010 is expected to count every read since the last usb-domain reset. After a read that met an SDRAM-domain reset, bit 31 and the error count are checked but not the count of completed reads, because the specification does not say whether such a read is counted as completed. Header word 2 of a raw PA header is checked in its configuration bit only, because the specification gives no N and U for a PA frame.
 
-A read that meets an SDRAM-domain reset must return all its words. Each word must equal the reference or be zero, and once a zero word has stood in for a nonzero reference word, every later word of the read must be zero. A usb-domain reset ends the reads that the bridge has taken, and any further word before the next request fails the case.
+A read that meets an SDRAM-domain reset must return all its words. Each word must equal the reference or be zero, and once a zero word has stood in for a nonzero reference word, every later word of the read must be zero. A usb-domain reset ends the reads that the bridge has taken. A word taken at the first usb_clk edge after the reset asserts was launched before it and is dropped with a note, and any later word before the next request fails the case, as does a word with a byte enable low.
 
 Memory traffic
 ^^^^^^^^^^^^^^
@@ -209,12 +209,12 @@ first_cycle_link   ci     The next line starts at the pins with the first link_c
 first_cycle_core   ci     A register write that the bridge takes during the reset reaches the register bus once, after the reset, and reads back correctly after an identity read. No register access and no line_valid occur during the reset or in the first cycle after it. The line that ends with the release is taken whole or dropped, no line sent before it comes through, and every line leaves the line FIFO as 82 words. The set is never published and the PA frame header stays open.
 first_cycle_sdram  full   No port accepts a command or write word while its port_lost is high, and from the seventh client cycle of the reset every port has cmd_ready and wr_ready low and port_lost high. Every port_lost falls within 200 µs of the release, register reads during the reset are answered, and 0x0408 counts the reset once. A DMA read behind the reset returns its 16 words, zero only with the DMA error bit, or is refused in a build without DMA. The set is never published and the PA frame is bad.
 first_cycle_pixel  ci     vid_de, the syncs and vid_rgb are zero from the fifth pixel_clk edge of the reset, and port 0 is never ready while the pixel domain is in reset. Video holds the newest publish notice within 50 µs of the release and the notice of the next publish within 50 µs of it. Every set and the PA frame are published.
-first_cycle_usb    full   usb_rd_n, usb_wr_n and usb_oe_n are high from the fifth usb_clk edge of the reset, and no host word is taken during it. The first word taken after it is the queued read command, and the read is answered once. A DMA read queued during the reset returns its 16 words, or is refused and counted in 0x0014 with ``+dma_refused`` (a build without DMA). The DMA read cut by the reset sends no further word, and every set and the PA frame are published.
+first_cycle_usb    full   usb_rd_n, usb_wr_n and usb_oe_n are high from the second usb_clk edge of the reset, and no host word is taken during it. The first word taken after it is the queued read command, and the read is answered once. A DMA read queued during the reset returns its 16 words, or is refused and counted in 0x0014 with ``+dma_refused`` (a build without DMA). The DMA read cut by the reset sends no further word, and every set and the PA frame are published.
 ================== ====== ===================================================================================================
 
 The SDRAM case checks every port against the signals that the specification gives for it. The drain and the PA raw path place their own commands on ports 1 and 2, video reads on port 0 and the host DMA on port 5; the testbench places no command of its own.
 
-first_cycle_sdram and first_cycle_usb are in the full suite. When they were written, both failed on one register each: the SDRAM controller had no register 0x0408, and the global registers kept the refused DMA count in 0x0010. Commits b39786c and a2cb293 added 0x0408 and moved the counts to the addresses of the interface document, and first_cycle_sdram passed at 58140d8. first_cycle_usb still fails there: the bridge writes one word with usb_be 0000 to the host as the forced usb reset begins (runs/2026-12-21-full-size-cases).
+first_cycle_sdram and first_cycle_usb are in the full suite. When they were written, both failed on one register each: the SDRAM controller had no register 0x0408, and the global registers kept the refused DMA count in 0x0010. Commits b39786c and a2cb293 added 0x0408 and moved the counts to the addresses of the interface document, and first_cycle_sdram passed at 58140d8. first_cycle_usb still failed there, because the bridge wrote one word with usb_be 0000 to the host as the forced usb reset began (runs/2026-12-21-full-size-cases). The strobe registers of the USB pins loaded the send decision made before the reset while the bus enable was reset, so usb_wr_n fell with the bus released. With the strobes gated by the reset and the bus enable left to follow its control bit, first_cycle_usb passed at (commit to be filled) with ``make sim-full SIM_FULL_CASES=first_cycle_usb`` (runs/2026-12-21-usb-reset-strobes).
 
 Expected video
 --------------

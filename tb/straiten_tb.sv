@@ -4,7 +4,8 @@
 // Domain reset probe
 module reset_probe #(
   parameter int SDRAM_SYNC_CYCLES = 6,
-  parameter int OUTPUT_SETTLE_CYCLES = 4
+  parameter int OUTPUT_SETTLE_CYCLES = 4,
+  parameter int USB_SETTLE_CYCLES = 1
 ) (
   input wire        link_clk,
   input wire        link_reset,
@@ -195,12 +196,15 @@ module reset_probe #(
   // USB strobes high while the usb domain is in reset
   int usb_reset_edges;
   longint usb_cycle;
+  realtime usb_reset_rise;
+
+  always @(posedge usb_reset) usb_reset_rise = $realtime;
 
   always @(posedge usb_clk) begin
     usb_cycle++;
     if (usb_reset === 1'b1) usb_reset_edges++;
     else usb_reset_edges = 0;
-    if (checking && usb_reset_edges > OUTPUT_SETTLE_CYCLES &&
+    if (checking && usb_reset_edges > USB_SETTLE_CYCLES &&
         (usb_rd_n !== 1'b1 || usb_wr_n !== 1'b1 || usb_oe_n !== 1'b1))
       fault($sformatf("usb strobes in a usb reset: rd_n %b wr_n %b oe_n %b", usb_rd_n, usb_wr_n, usb_oe_n));
   end
@@ -1120,6 +1124,7 @@ module straiten_tb;
       start_reset("usb");
       probe.wait_assert("usb", ASSERT_LIMIT_NS, valid);
       asserted = $realtime;
+      usb.mark_usb_reset(probe.usb_reset_rise);
       usb.dma_cut = 1;
       #(0.1e6);
       usb.from_device.delete();

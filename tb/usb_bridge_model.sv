@@ -72,6 +72,8 @@ module usb_bridge_model #(
   assign usb_be = (usb_oe_n == 1'b0) ? 4'hF : 4'bz;
 
   longint cycle;
+  realtime previous_edge;
+  realtime usb_reset_time = -1.0;
   bit previous_oe_low;
   int register_writes;
   int register_reads;
@@ -98,8 +100,12 @@ module usb_bridge_model #(
     bit wr_low;
     bit [31:0] data;
     bit [3:0] enables;
+    bit launched_before_reset;
 
+    // A word taken at the first edge after a usb-domain reset asserted was launched before it
     cycle++;
+    launched_before_reset = usb_reset_time >= 0.0 && previous_edge <= usb_reset_time && $realtime > usb_reset_time;
+    previous_edge = $realtime;
     oe_low = (usb_oe_n === 1'b0);
     rd_low = (usb_rd_n === 1'b0);
     wr_low = (usb_wr_n === 1'b0);
@@ -134,6 +140,9 @@ module usb_bridge_model #(
         // Words for a raw collection of the domain reset cases go to their own queue
         if (reads_waiting > 0 || dma_words_waiting > 0)
           from_device.push_back(data);
+        else if (launched_before_reset)
+          report_note($realtime, "usb", $sformatf("word 0x%08h taken at the first usb_clk edge of the usb-domain reset, launched before it",
+                      data));
         else
           take_answer(data);
       end
@@ -389,8 +398,14 @@ module usb_bridge_model #(
     end
   endfunction
 
+  // Note when a usb-domain reset asserted
+  function automatic void mark_usb_reset(realtime at);
+    usb_reset_time = at;
+  endfunction
+
   // A usb-domain reset ends every request already taken, without further words
   function automatic void usb_reset_seen();
+    mark_usb_reset($realtime);
     while (answer_words.size() > 0 && words_taken >= answer_last_word[0]) begin
       if (answer_is_dma[0]) begin
         dma_reads_cut++;

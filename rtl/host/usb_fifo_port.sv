@@ -70,19 +70,21 @@ module usb_fifo_port #(
 
     usb_input_register rxf_register (.clock(clock), .d(usb_rxf_n), .q(rxf_n));
     usb_input_register txe_register (.clock(clock), .d(usb_txe_n), .q(txe_n));
-    usb_output_register #(.INIT(1'b1)) oe_register (.clock(clock), .d(oe_n), .q(usb_oe_n));
-    usb_output_register #(.INIT(1'b1)) rd_register (.clock(clock), .d(rd_n), .q(usb_rd_n));
-    usb_output_register #(.INIT(1'b1)) wr_register (.clock(clock), .d(!send), .q(usb_wr_n));
+
+    // Raise the strobes at the first edge of a reset
+    // The strobe registers have no reset and load the decision made in the cycle before, so without the gate a
+    // word or a read decided before the reset would reach the pins in its first cycle.
+    usb_output_register #(.INIT(1'b1)) oe_register (.clock(clock), .d(oe_n || reset), .q(usb_oe_n));
+    usb_output_register #(.INIT(1'b1)) rd_register (.clock(clock), .d(rd_n || reset), .q(usb_rd_n));
+    usb_output_register #(.INIT(1'b1)) wr_register (.clock(clock), .d(!send || reset), .q(usb_wr_n));
 
     // Mirror the I/O registers that the control logic needs to know
+    // The bus enable is not reset, so it falls one edge after drive, as in normal operation. The reset asserts
+    // asynchronously and one register can see it an edge later than another, so a usb_wr_n launched at the edge
+    // where it arrives still finds the bus driven, and no word goes out without its data and byte enables.
     always_ff @(posedge clock) begin
-        if (reset) begin
-            rd_n_at_pin <= 1'b1;
-            drive_at_pin <= 1'b0;
-        end else begin
-            rd_n_at_pin <= rd_n;
-            drive_at_pin <= drive;
-        end
+        rd_n_at_pin <= rd_n || reset;
+        drive_at_pin <= drive;
     end
 
     // Receive buffer
@@ -205,4 +207,12 @@ module usb_fifo_port #(
             endcase
         end
     end
+
+`ifndef SYNTHESIS
+    // Check that the bus is driven in every cycle with usb_wr_n low
+    always @(posedge clock) begin
+        if (usb_wr_n === 1'b0 && !drive_at_pin)
+            $error("%m: usb_wr_n low with usb_data and usb_be released");
+    end
+`endif
 endmodule

@@ -347,6 +347,8 @@ module host_bridge_tb;
     int first;
     int bad;
     bit [31:0] address;
+    longint words_before;
+    int errors_before;
 
     $display("host_bridge_tb: filling the SDRAM model");
     for (int i = 0; i < 16777216; i++) memory.memory[i] = pattern(24'(i));
@@ -438,6 +440,53 @@ module host_bridge_tb;
             $sformatf("%0d words, %0d nonzero", host.from_device.size(), bad));
     sdram_reset_request = 0;
     status_check("status after the read during reset", 14, 2, 1);
+    #30us;
+
+    // usb-domain reset in the cycle before a word is launched
+    // The reset is raised 4 ns after an edge at which the port has decided to send, so the next edge is the first
+    // of the reset and must not launch the word.
+    host.stall_mode = 0;
+    dma_request(32'h0070_0000, 4000);
+    wait (host.from_device.size() >= 100);
+    do begin
+      @(posedge usb_clk);
+      #1ps;
+    end while (dut.port.send !== 1'b1);
+    #4ns;
+    usb_reset_request = 1;
+    @(posedge usb_clk);
+    #1ps;
+    words_before = host.words_received;
+    errors_before = error_count;
+    wait_usb(10);
+    verdict(host.words_received == words_before && error_count == errors_before, "no word after a usb reset met a launch",
+            $sformatf("%0d words and %0d model errors after the first edge of the reset",
+                      host.words_received - words_before, error_count - errors_before));
+    usb_reset_request = 0;
+    host.expecting = 0;
+    host.from_device.delete();
+    #30us;
+
+    // usb-domain reset in the cycle before a read strobe
+    for (int i = 0; i < 8; i++) begin
+      host.send(32'h1000_0C10 + 32'(4 * i));
+      host.send(32'(i));
+    end
+    do begin
+      @(posedge usb_clk);
+      #1ps;
+    end while (dut.port.rd_n !== 1'b0 || usb_rxf_n !== 1'b0);
+    #4ns;
+    usb_reset_request = 1;
+    @(posedge usb_clk);
+    #1ps;
+    words_before = host.words_taken;
+    wait_usb(10);
+    verdict(host.words_taken == words_before, "no host word taken after a usb reset met a read",
+            $sformatf("%0d host words taken after the first edge of the reset, %0d left queued",
+                      host.words_taken - words_before, host.to_device.size()));
+    host.to_device.delete();
+    usb_reset_request = 0;
     #30us;
 
     // usb-domain reset in mid-read, with the next request waiting in the bridge

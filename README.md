@@ -61,9 +61,9 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Hold after an abort | met | the twelve-line FIFO absorbs about 2,530 cycles at the full line rate, 2.4 times the worst clear of 1,044 cycles (all 32 blocks); abort_all_blocks cuts a set with all 32 blocks dirty, clears them in 1,037 cycles from the abort with at most 439 words in the FIFO, and publishes the next two sets equal to the model | (commit to be filled), `make sim-full SIM_FULL_CASES=abort_all_blocks`, runs/2026-12-21-abort-hold |
 | Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI), video_offset_limits, video_pixel_reset and video_overlay at 58140d8, and in pa_overlay_speckle, video_aborted_set, video_overlay and video_first_switch at the RTL of 6085bab | 58140d8; (commit to be filled), runs/2026-12-21-video-horizon |
 | PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI), pa_overlay_10hz, pa_overlay_100hz, pa_overlay_speckle, pa_overlay_sdram_reset and full_rate_traffic; 9 of 9 unit cases (`make unit-convert`) | 58140d8; bf38e56, runs/2026-12-20-overlay-converter |
-| Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset and host_dma_usb_reset; 27 of 27 unit checks (`make host-sim`) | 58140d8; a2cb293 |
+| Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset and host_dma_usb_reset; 29 of 29 unit checks (`make host-sim`), two of them on a usb-domain reset raised just before a launch or a read strobe | 58140d8; (commit to be filled), runs/2026-12-21-usb-reset-strobes |
 | Whole memory traffic at full rate | not met | full_rate_traffic and pa_host_traffic: every port within its wait bound, no line dropped, no FIFO overflow, no video row late, frames in memory within 265.0 µs, every DMA word correct; the host received 98.1 and 98.4 MB/s against 100, a limit of the testbench's USB stall spells (195.2 and 197.1 MB/s with them off, and both cases pass) | (commit to be filled), runs/2026-12-21-sdram-arbitration |
-| Reset of one domain in mid-traffic | met for link, core, SDRAM and pixel; not met for usb | first_cycle_link, first_cycle_core and first_cycle_pixel in CI, first_cycle_sdram full size; first_cycle_usb fails (see the known issues); doc/verification.rst lists domain against case | 58140d8 |
+| Reset of one domain in mid-traffic | met | first_cycle_link, first_cycle_core and first_cycle_pixel in CI, first_cycle_sdram full size at 58140d8; first_cycle_usb full size after the fix of the USB strobes, which failed before it; doc/verification.rst lists domain against case | 58140d8; (commit to be filled), runs/2026-12-21-usb-reset-strobes |
 | No unknown control output after reset (Icarus) | met in one short case | four_state_short passes in Icarus 13 at 711.1 µs with every control output known from the release of its domain's reset; a planted unknown on vid_de fails the run; `make sim-icarus` took 861 s | (commit to be filled), `make sim-icarus` |
 | Link training within the 50 µs idle | met | 43.4 µs after reset_n rises, 33.0 µs after a link reset, 36.0 to 38.0 µs after the clock returns; the testbench fails a case beyond 50 µs | 4bbe13d, link_return_50us in CI |
 | Late errors and table writes at a set's end | met | release_error_last_strip and table_write_last_line fail on 9b6eae7 and pass | a4177a2, runs/2026-12-20-late-set-errors |
@@ -79,7 +79,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Hold | met where the tool reports it | no hold violation printed on any seed; no clock runs through logic (`make clockcheck` in CI); the hold probe shows what the tool misses | 58140d8; runs/2026-12-20-hold-probe |
 | Clock crossings within their bounds, routed | met | at most 3.05 ns | 58140d8, runs/2026-12-21-whole-design |
 | Bitstream packs | met | ecppack on seed 1 in 6 s | 58140d8 |
-| Unit timing out of context at a third above the clock | met for every unit but the link out of context | banks 125.93, converter 122.96 to 125.68, video 131.3 (pixel) and 140.9 (core), host 161.81 and 165.21 MHz; link 116.3 MHz out of context, 146.4 MHz with its pads placed | runs/2026-12-20-unit-timing |
+| Unit timing out of context at a third above the clock | met for every unit but the link out of context | banks 125.93, converter 122.96 to 125.68, video 131.3 (pixel) and 140.9 (core), host 162.23 and 158.63 MHz (usb_clk, seeds 1 and 2, with the fix of the USB strobes; 165.21 and 161.81 before it); link 116.3 MHz out of context, 146.4 MHz with its pads placed | runs/2026-12-20-unit-timing; (commit to be filled), runs/2026-12-21-usb-reset-strobes |
 
 ## Known issues
 
@@ -91,7 +91,9 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | sdram_clk out of context | not met at a third above | `make sdram-timing` gives 165.37 and 163.85 MHz on seeds 1 and 2 against 166.7 MHz, the sources of 2c91079 169.46 MHz on seed 1; seed 2 has the arbiter's credit-to-grant path worst. 125 MHz is met with 31% of margin; the whole design was not placed and routed with the new arbiter. |
 | Hold after an abort | noted | the line FIFO holds twelve lines in four EBRs, so it absorbs 2.4 times the worst clear; the clear itself still takes 32 cycles a block. abort_all_blocks passes at the full line rate with all 32 blocks dirty. Place and route, `make units` and `make link-timing` were not run with the two added EBRs. The specification's rule that a revealing line with k = 0 starts the next set at once is not what the sequencer does, which waits for clear_done. |
 | Link model and flow control | noted | the link model holds a line back after link_fc_p falls, at the latest point the rule allows, and decides each line start one column (25 ns) before the wire. A hold moves the rest of the stimulus later, which the reference model's timing does not include. The cases that held the link, and their runs with `+link_ignore_fc`, are listed in the verification document ("Flow control and aborts"). |
-| first_cycle_usb | fails | a usb-domain reset forced during a DMA read makes the bridge write one word with usb_be 0000 to the host before the domain reset is seen asserted; the cause in the host bridge was not found. |
+| Request cut by a usb-domain reset | open | the bridge discards the request words it has taken, including one that the USB FIFO bridge hands over at the first edge of the reset. A request cut between its words leaves the rest of them in the USB FIFO bridge, and the bridge reads the first of them as a command word after the reset. The interface document tells you to clear that FIFO first, and the bridge has no way to find the next command word by itself. |
+| USB strobes at a usb-domain reset | thin | the strobes are gated by the reset and the bus is released a cycle later (runs/2026-12-21-usb-reset-strobes). The whole design with the fix was placed and routed on seed 1 only (usb_clock 113.84 MHz, core_clk 91.45 MHz, every clock met), and the case of two registers seeing the reset one edge apart is argued and not simulated. The bridge model now drops a word taken at the first usb_clk edge after the reset asserts, because it was launched before the reset; the old testbench failed first_cycle_usb at seed 3 on such a word (the correct third word of the read, with all byte enables), and host_dma_usb_reset would have failed on one as well. |
+| Reset assertion | noted | every domain reset asserts asynchronously and the units use it as a synchronous reset, so two registers of one domain can enter reset one edge apart when the reset arrives close to an edge. Only the USB port was examined for this. |
 | Video estimate against the testbench | thin | the model counts register accesses as taking no time, so in pa_overlay_speckle the lines came 176 to 180 µs later than its timeline, and with the first active line at 21 µs instead of 55 µs the stimulus stood about 210 µs late against the raster, beyond the 200 µs margin. No check failed from it, but a write or publish near a vertical sync can be judged on the wrong side of it. The model's video file covers the run only for the default `+end_wait_us`; a longer one can end in an error for a missing image. |
 | core_clk margin | not met | at 58140d8 every seed meets 90 MHz with 2.5% to 13.7% of margin. 6085bab misses it on seed 1 (89.47 MHz, worst path inside lane 0's output stage). The sequencer now drives set_start and set_epoch from flops, every lane and the banks have their own flush flop, and the lane output stage registers full from the next count. That design reaches only 61.88 MHz on seed 1, because the bank clear's choice of the next block (counter, cleared mask, 32 eligible blocks and a priority encoder in one cycle, added by 6085bab) was spread over half the die (2.40 ns logic, 13.76 ns routing), and 88.76 MHz on seed 2, where the ray fetch handshake between the sequencer's tables and the converter is worst (2.38 ns logic, 8.88 ns routing). These paths hide the sequencer and lane paths, so their new margin is not known, and seeds 3 and 4 were not run. No floorplan was applied. |
 | Four-state run | thin | `make sim-icarus` runs only four_state_short, one set of 20 lines. It has no DMA read, no PA frame or overlay, no video fetch from the SDRAM and no reset of one domain, so those paths never run in four-state logic. Internal enables and valids are not judged, and unknown levels while a domain is still in reset are not judged (Icarus shows them on the video, SDRAM and LED pins for the first clock edges, see the verification document). Icarus took 832 s for the 711 µs of the case. |
@@ -112,6 +114,6 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Unit sizes against the plan | noted | the specification's "Resources" lists every unit against the plan with the cause of each large difference; the sequencer (4,809 LUTs against 2,200), the banks (12,381 against 7,500), the link (4,457 against 3,000) and the converter (3,774 against 2,800) are above it. |
 | Converter timing under load | noted | a conversion took 3.4 to 3.7 ms in the unit bench; the testbench gives it 5 ms, a limit of the cases and not of the specification. A refused restart after a port loss leaves that buffer's header open, and a pixel domain held in reset can keep the converter waiting for a free buffer. |
 | Video fetch | noted | video keeps one row in flight and judges a row at the start of each line, so a row that arrives late gives a background line; registers 0x0518 and 0x051C are not checked by a case, and the background rows after an SDRAM-domain reset are not exercised. |
-| Domain reset cases | noted | in first_cycle_sdram, ports 1 and 2 presented no command at the first SDRAM edge, and for the SDRAM, pixel and usb domains the first-cycle access is what the RTL presents rather than one lined up by the testbench. The allowances of four and six cycles for output registers and synchronizers are the testbench's. |
+| Domain reset cases | noted | in first_cycle_sdram, ports 1 and 2 presented no command at the first SDRAM edge, and for the SDRAM, pixel and usb domains the first-cycle access is what the RTL presents rather than one lined up by the testbench. The allowances of four and six cycles for output registers and synchronizers are the testbench's, and the USB strobes must be high from the second usb_clk edge of a usb reset. |
 | DMA reference | noted | DMA words are compared with the model's expected frames and headers, not with the SDRAM model's contents. |
 | Planted bugs P002 and P003 | equivalent | P002 writes pad words only into a slot already marked bad; P003 changes a lint-only sink. Both stay listed, and two more rows were drawn. |
