@@ -135,7 +135,7 @@ Reason Abort cause
 1      tag gap
 2      link_up fell or the link clock was lost
 3      lane geometry error at strip setup
-4      lane request into a stripe already released for its own set
+4      lane request into a stripe whose release the drain has taken for the same set
 5      B-mode line with an unexpected set number, configuration or k
 6      line naming a configuration that is not valid, or written during the set
 ====== ===============================================================================
@@ -255,6 +255,8 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The request is held until the drain finishes the stripe. Requests of the same lane behind it wait too.
    * - a lane request and a 12-column block dirtied by an aborted set
      - The request is held until the block is cleared.
+   * - a lane request and a stripe of its own set that the drain has taken
+     - The set is aborted with reason 4, also while the drain is still reading the stripe. A request that the arbiter grants before it has counted the take reaches its group ahead of the stripe's first drain read and is drained with it. Only an R[s] below the geometry's value causes either, and the commit check does not reject such an R[s].
    * - a block clear and any lane or drain request
      - The clear takes all 120 banks for 32 cycles, and the requests wait.
    * - a block clear and undrained pixels of an earlier complete set

@@ -95,7 +95,9 @@ The arbiter keeps, for each epoch e, a pending flag (the set has stripes that th
 
     behind[e] and pending[1 − e] and passed[1 − e] ≤ s.
 
-pending[e] is cleared when the drain passes the last stripe of that set or when the set is aborted, and behind[1 − e] is cleared at the same time. A request of epoch e into a stripe with passed[e] > s enters a stripe that is already released for its own set. The arbiter reports it with ``release_error`` and the set is aborted. With correct release positions R[s] this never happens, and the model asserts that.
+pending[e] is cleared when the drain passes the last stripe of that set or when the set is aborted, and behind[1 − e] is cleared at the same time.
+
+The arbiter also counts, for each epoch, the releases that the drain has taken (released[e], stripe + 1 of the last release taken, cleared at the set's start). A granted request of epoch e into a stripe with released[e] > s enters a stripe that is already released for its own set. The arbiter reports it with ``release_error`` and the set is aborted. The count is never below passed[e], and the testbench asserts that. With correct release positions R[s] this never happens, and the model asserts that with the same count.
 
 Abort and clear
 ^^^^^^^^^^^^^^^
@@ -155,7 +157,8 @@ set_epoch        1    sequencer, arbiter   epoch of the starting set, from a flo
 strip_done       1    arbiter, sequencer   pulse: last request of a strip granted
 strip_done_lane  3    arbiter, sequencer   lane of the strip
 strip_done_epoch 1    arbiter, sequencer   epoch of the strip
-release_error    2    arbiter, sequencer   pulse per epoch: own-set request into a passed stripe
+release_error    2    arbiter, sequencer   pulse per epoch: own-set request into a stripe the drain has taken
+drain_release    1    drain, arbiter       pulse: the drain takes a release, with dc_epoch and dc_stripe
 lane_error       2    each lane, sequencer pulse per epoch: geometry error at strip setup
 touched          32   arbiter, sequencer   block mask of the running epoch, read at abort
 lane_flush       1    sequencer, lanes     discard lines, strips and queues (one flop per lane, one for banks)
@@ -189,7 +192,7 @@ No set mixes into another                  A lane update lands only on an empty 
 Published frame is one complete set        When the good header is written, every stripe of the slot was written after the open header and held every strip of that set and nothing else.
 Displayed frame                            The slot that video shows always has a good header and a complete frame.
 Slot ownership                             The drain never opens or marks bad the slot that video shows, and frame data goes only to an open slot.
-Release                                    No request enters a stripe already passed for its own set.
+Release                                    No request enters a stripe whose release the drain has taken for its own set.
 Set start before requests                  A lane request is granted only for an epoch whose pending flag is set.
 Resumption without host action             From every state, a publish is reachable. The model has no host actions.
 Deadlock                                   Every state has a successor.
@@ -198,7 +201,7 @@ Deadlock                                   Every state has a successor.
 What it leaves out
 ^^^^^^^^^^^^^^^^^^
 
-Time and rates are not modelled, so the line FIFO depth that the hold needs is not checked. Note that after an abort the next set waits for the clear, which in turn waits for the older set's drain to pass the dirty stripes, and the line FIFO must absorb that wait. Line stores and the pixel walk are left out, and the model grants requests in any order instead of by priority. Only one fault occurs per run. A request into a released stripe is not raised as a fault, because the model's release positions are correct, so the late error is represented by the lane geometry error. Video latches the newest publish before the drain may publish again, which stands in for a ring of 481 slots that video follows at every vertical sync. The pixel domain is not reset, the host is absent, PA lines are not part of the model, and a tag gap is a flag rather than a tag value.
+Time and rates are not modelled, so the line FIFO depth that the hold needs is not checked. Note that after an abort the next set waits for the clear, which in turn waits for the older set's drain to pass the dirty stripes, and the line FIFO must absorb that wait. Line stores and the pixel walk are left out, and the model grants requests in any order instead of by priority. Only one fault occurs per run. A request into a released stripe is not raised as a fault, because the model's release positions are correct, so the late error is represented by the lane geometry error. A wrong release position is only a planted fault. Video latches the newest publish before the drain may publish again, which stands in for a ring of 481 slots that video follows at every vertical sync. The pixel domain is not reset, the host is absent, PA lines are not part of the model, and a tag gap is a flag rather than a tag value.
 
 Counterexamples
 ^^^^^^^^^^^^^^^
@@ -217,4 +220,5 @@ No bank clear after a core reset   The next set's update lands on partial sums o
 Lane flush at once on abort        The older set loses its last strip and is never published (liveness).
 Hold on both sets                  The older set is held behind the younger one (liveness).
 Lines before the arbiter's start   The set's second line reaches a lane and its request is granted before the arbiter has taken the start ("request granted for an epoch that has not started or has ended").
+Stripe 0 released at the set start A request of strip 1 into stripe 0 is granted after the drain has taken that stripe ("request into a stripe already released for its own set").
 ================================== =====================================================================

@@ -47,6 +47,10 @@ Each lane feeds a queue of 16 entries beside the central arbiter. In every cycle
 
 The arbiter holds a lane request in its queue, without granting it, in two cases. The first is a request of set k + 1 to a stripe that the drain of set k has not yet finished. The second is a request to a 12-column block that an aborted set has dirtied and that has not yet been cleared. When a set is aborted, the arbiter drops the queued requests of that set (its epoch) and returns their credits.
 
+The arbiter counts, for each epoch, the stripe releases that the drain has taken. The take is registered once on its way to the arbiter, so a stripe counts as released from the second cycle after the take. A lane request that is granted into a released stripe of its own set is reported with its epoch, and the sequencer aborts that set (reason 4 of the last abort register). Only a table whose R[s] is below the last u whose strips have a member pixel in stripe s can cause this.
+
+No request that the arbiter lets pass can change a published frame. The drain reads a stripe only after it has taken the release, and its first read of the stripe is accepted at least three cycles after the take, when the count already includes the stripe. The testbench asserts this for every drain read. A lane request granted before the count rises therefore enters its group ahead of every drain read of that stripe, and the group applies both in grant order, so the drain reads the new sum. A request granted later is reported. Its strip is not complete at that point, so the set has not released stripe 11, and the report always aborts the set. A request into a stripe whose release the sequencer has decided but the drain has not yet taken is not reported, and it is harmless for the same reason. Whether a set with a wrong R[s] is aborted or published therefore depends on how far the drain has got, but a frame is never published with a request missing.
+
 The banks are cleared in two ways. After a core-domain reset all 120 banks are written with zero in parallel, which takes 1,024 cycles, before the first set is accepted. After an abort, only the dirty 12-column blocks are cleared, again in all 120 banks at once, at 32 cycles a block (addresses 32·b to 32·b + 31 for block b). Lane and drain traffic waits while a block is written.
 
 Drain and normalization
@@ -453,6 +457,8 @@ Offset                    Content
 ========================= =====================================================
 
 Stripe s covers columns 32·s to 32·s + 31. R[s] is the lateral position beyond which no strip of any angle has a member pixel in stripe s: the stripe can be drained once every strip with u ≤ R[s] is complete. The tables generator computes R[s] from the geometry.
+
+The commit check compares R[s] only with U − 1 (reason 5) and not with the geometry. A smaller R[s] than the geometry needs is accepted, and each set that then sends a request into the stripe after the drain has taken it is aborted, as described under "Accumulation banks".
 
 Added table words
 ^^^^^^^^^^^^^^^^^
@@ -897,7 +903,7 @@ The engine never publishes a partial or mixed set, keeps the last good frame on 
      - aborted, also after its last line until its last stripe is released, together with the younger set if the error belongs to the older one
      - unaffected
      - kept
-   * - lane request into a released stripe
+   * - lane request into a stripe whose release the drain has taken
      - aborted as for a lane geometry error
      - unaffected
      - kept

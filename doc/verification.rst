@@ -95,6 +95,7 @@ Step                                           Stimulus
 ``{"reset": d, "access": "first-cycle"}``      reset of domain d (link, core, sdram, pixel, usb) in mid-traffic, with no wait, as the command Z
 ``{"wait_us": t}``                             idle on the link
 ``{"load": {"slot": c, "configuration": n}}``  load and commit, wait 20 µs, read the status back
+``{"check_abort": "release"}``                 wait until the model's last aborted set, which a request into a released stripe must have aborted, is surely aborted, then read 0x0214 for its number and reason 4
 ``{"repeat": n, "steps": [...]}``              repeat the inner steps
 ``{"dma": "cine" | "raw", "number": n}``       wait until set or PA frame n is surely published, read its slot's header, data and header again, wait for the answers and read the DMA status
 ``{"dma_stream": {...}}``                      queue ``reads`` reads of the data of the slot of ``kind`` (cine or raw) ``number`` without waiting, with ``min_mb_s`` as the ``H`` floor
@@ -115,7 +116,7 @@ The expected results follow these rules. A set is published only if all its N·U
 
 A load of a configuration aborts the set in progress that names it. A set whose last line was sent before the load keeps the tables it started with, which assumes that the line FIFO holds no backlog when the load arrives.
 
-With a ``release`` entry below the computed R[s], a strip with u > R[s] can send requests into stripe s after its release. The set is then never published if such a strip's line starts after the drain must have passed the stripe, that is, later than the stripe's release plus 110 µs for every stripe up to s (and after the previous set's publish window). The stripe's release is taken as the end of the line that completes the strips up to R[s], plus 15.3 µs, or the set's first line when R[s] is 0. The set is unaffected if the strip is complete before the drain can reach the stripe, at 2,560 core cycles per stripe after the earliest release. The generator refuses any other timing, because the request may then meet the drain's reads and the frame is not fixed. It also refuses a set that starts within 15.3 µs of the end of the line whose strip causes such an abort, because that set is aborted with the older one only if it has started before the error arrives.
+With a ``release`` entry below the computed R[s], a strip with u > R[s] can send requests into stripe s after its release. The set is then never published if such a strip's line starts after the drain must have taken the stripe's release, that is, later than the stripe's release plus 110 µs for every stripe before s (and after the previous set's publish window). The stripe's release is taken as the end of the line that completes the strips up to R[s], plus 15.3 µs, or the end of the set's first line plus 15.3 µs when R[s] is 0. The set is unaffected if the strip is complete before the drain can take the stripe, at 2,560 core cycles per stripe after the earliest release, which is the set's first line when R[s] is 0. The generator refuses any other timing, because the outcome then depends on how far the drain has got. It also refuses a set that starts within 15.3 µs of the end of the line whose strip causes such an abort, because that set is aborted with the older one only if it has started before the error arrives. release_error_last_strip and release_error_stripe_draining use this rule, the first with requests after the drain has passed the stripe and the second with requests while the drain still reads it.
 
 With ``dirty_blocks``, the generator counts for every cut set the blocks written by its strips that were complete 15.3 µs before its last line ended, and it refuses the case if no cut set reaches the number. This count is a lower bound taken from the model. The testbench's count of the banks' own record decides the case.
 

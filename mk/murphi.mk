@@ -27,4 +27,6 @@ model:
 	  "a publish is reachable from every state" HOLD_YOUNGER_SET_ONLY=false
 	$(MURPHI_CHECK) $(MURPHI_SOURCE)/set_protocol.m $(MURPHI_OUTPUT) set_protocol_lines_before_start \
 	  "request granted for an epoch that has not started" LINES_WAIT_FOR_START=false
+	$(MURPHI_CHECK) $(MURPHI_SOURCE)/set_protocol.m $(MURPHI_OUTPUT) set_protocol_early_release \
+	  "request into a stripe already released for its own set" EXACT_RELEASE_POSITIONS=false
 	@echo "model: all runs passed"

@@ -18,6 +18,7 @@ const
   CLEAR_BANKS_AFTER_CORE_RESET : true;
   HOLD_YOUNGER_SET_ONLY : true;
   LINES_WAIT_FOR_START : true;
+  EXACT_RELEASE_POSITIONS : true;
 
 type
   set_id_t : 0..SET_IDS-1;
@@ -142,6 +143,7 @@ var
   queue : array [lane_t] of request_t;
   hold_pending : array [epoch_t] of boolean;
   hold_passed : array [epoch_t] of stripe_count_t;
+  hold_taken : array [epoch_t] of stripe_count_t;
   hold_behind : array [epoch_t] of boolean;
   touched : array [epoch_t] of array [stripe_t] of boolean;
   pipeline_count : pipeline_count_t;
@@ -199,8 +201,11 @@ begin
 end;
 
 -- Release position R[s]
-function release_position(s : stripe_t) : strip_t;
+function release_position(s : stripe_t) : line_t;
 begin
+  if !EXACT_RELEASE_POSITIONS & s = 0 then
+    return 0;
+  end;
   return s + 1;
 end;
 
@@ -349,6 +354,7 @@ begin
     clear_tracker(e);
     hold_pending[e] := false;
     hold_passed[e] := 0;
+    hold_taken[e] := 0;
     hold_behind[e] := false;
     for s : stripe_t do touched[e][s] := false; end;
   end;
@@ -538,6 +544,7 @@ begin
   e := start_epoch;
   hold_pending[e] := true;
   hold_passed[e] := 0;
+  hold_taken[e] := 0;
   hold_behind[e] := hold_pending[1 - e];
   for s : stripe_t do touched[e][s] := false; end;
   start_sent := false;
@@ -619,7 +626,7 @@ var
   request : request_t;
 begin
   request := queue[l];
-  assert !(hold_passed[request.epoch] > request.stripe) "request into a stripe already released for its own set";
+  assert !(hold_taken[request.epoch] > request.stripe) "request into a stripe already released for its own set";
   assert hold_pending[request.epoch] "request granted for an epoch that has not started or has ended";
 
   undefine pipeline[pipeline_count];
@@ -767,6 +774,7 @@ begin
   switch message.kind
 
   case ch_release:
+    hold_taken[message.epoch] := message.stripe + 1;
     if message.stripe = 0 then
       assert drain = drain_idle "first stripe of a set while the drain is busy";
       pop_channel();

@@ -37,6 +37,8 @@ IDENTITY = 0x53545231
 STATUS_ADDRESS = 0x0004
 BANK_CLEAR_DONE = 0x10
 SOFTWARE_RESET_ADDRESS = 0x0008
+LAST_ABORT_ADDRESS = 0x0214
+REASON_RELEASE = 4
 RESET_BITS = {"link": 0x1, "core": 0x2, "sdram": 0x4, "pixel": 0x8}
 
 TYPE_BMODE = 0x01
@@ -80,6 +82,7 @@ class Record:
     file: str = None
     header: bool = True
     line_ns: list = None
+    release_abort: bool = False
 
 
 class CaseBuilder:
@@ -239,7 +242,7 @@ class CaseBuilder:
                 self.open_pa = None
 
     def check_release(self, record):
-        """Abort a set whose strip sends a request into a stripe that the drain has already passed."""
+        """Abort a set whose strip sends a request into a stripe that the drain has already taken."""
         tables = record.tables
         true_release = release_positions(tables)
         early = [stripe for stripe in range(STRIPES) if tables.release[stripe] < true_release[stripe]]
@@ -247,12 +250,13 @@ class CaseBuilder:
             return
         angles = tables.angles
         start_ns = record.line_ns[0][0]
+        first_end_ns = record.line_ns[0][1]
 
         # release time of every stripe, from the line that completes the strips up to R[s]
         def released(stripe):
             position = int(tables.release[stripe])
             if position == 0:
-                return start_ns, start_ns
+                return start_ns, first_end_ns + STRIP_LIMIT_NS
             end = record.line_ns[position * angles + angles - 1][1]
             return end, end + STRIP_LIMIT_NS
 
@@ -267,18 +271,30 @@ class CaseBuilder:
                 strips = np.unique(detail["strip"][(stripe_of == stripe) & (detail["strip"] > tables.release[stripe])])
                 for position in strips.tolist():
                     line_start, line_end = record.line_ns[position * angles + angle]
-                    drain_start = max(earliest[s] + (stripe - s) * DRAIN_STRIPE_MIN_NS for s in range(stripe + 1))
-                    passed = max([self.drain_free_ns] + latest[:stripe + 1]) + (stripe + 1) * DRAIN_STRIPE_MAX_NS
-                    if line_start > passed:
+
+                    # bound the time at which the drain takes stripe s
+                    taken_earliest = max(earliest[s] + (stripe - s) * DRAIN_STRIPE_MIN_NS for s in range(stripe + 1))
+                    taken_latest = max([self.drain_free_ns] + latest[:stripe + 1]) + stripe * DRAIN_STRIPE_MAX_NS
+                    if line_start > taken_latest:
                         self.late_abort_ns = line_end + STRIP_LIMIT_NS
                         record.state = "aborted"
+                        record.release_abort = True
                         record.reason = (f"strip u={position} of angle {angle} requests stripe {stripe} after its "
                                          f"release at R={tables.release[stripe]}")
                         return
-                    if line_end + STRIP_LIMIT_NS >= drain_start:
-                        silent = f"strip u={position} of angle {angle} may meet the drain of stripe {stripe}"
+                    if line_end + STRIP_LIMIT_NS >= taken_earliest:
+                        silent = f"strip u={position} of angle {angle} may meet the release of stripe {stripe}"
         if silent:
             raise CaseError(f"set {record.number:04x}: {silent}, so the outcome is not determined")
+
+    def check_release_abort(self):
+        aborted = [record for record in self.records if record.kind == "set" and record.state == "aborted"]
+        if not aborted or not aborted[-1].release_abort:
+            raise CaseError("the last aborted set was not aborted by a request into a released stripe")
+        record = aborted[-1]
+        self.wait(self.late_abort_ns - self.time_ns)
+        self.emit(f"# last abort: set {record.number:04x}, request into a released stripe")
+        self.read(LAST_ABORT_ADDRESS, (record.number << 16) | REASON_RELEASE, 0xFFFF00FF)
 
     def link_down(self, reason):
         self.abort_both(f"{reason} at {self.time_ns / 1000:.1f} us")
@@ -440,6 +456,8 @@ class CaseBuilder:
             self.wait(step["wait_us"] * 1000)
         elif "load" in step:
             self.load(int(step["load"]["slot"]), step["load"]["configuration"])
+        elif step.get("check_abort") == "release":
+            self.check_release_abort()
         elif any(key in step for key in host.HOST_STEPS):
             try:
                 host.run_step(self, step)

@@ -27,6 +27,10 @@ module accum_arbiter #(
     input  logic                              lane_flush,
     output logic                              running_epoch,
 
+    input  logic                              drain_release,
+    input  logic                              drain_release_epoch,
+    input  logic [3:0]                        drain_release_stripe,
+
     input  logic                              pause,
     input  logic [31:0]                       dirty,
 
@@ -318,6 +322,32 @@ module accum_arbiter #(
         end
     end
 
+    // Count the stripes that the drain has taken per epoch
+    // The take is registered once, because the drain lies far from the arbiter. The drain's first
+    // read of a stripe is accepted at least three cycles after the take, so the count is still ahead of it.
+    logic            taken;
+    logic            taken_epoch;
+    logic [3:0]      taken_stripe;
+    logic [1:0][3:0] released;
+
+    always_ff @(posedge clk) begin
+        if (rst) taken <= 1'b0;
+        else     taken <= drain_release;
+        taken_epoch  <= drain_release_epoch;
+        taken_stripe <= drain_release_stripe;
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            released <= '0;
+        end else begin
+            if (taken)
+                released[taken_epoch] <= taken_stripe + 4'd1;
+            if (set_start)
+                released[set_epoch] <= '0;
+        end
+    end
+
     // Record the blocks that every epoch wrote
     logic [31:0] granted_blocks [2];
 
@@ -337,7 +367,8 @@ module accum_arbiter #(
 
     assign touched = touched_by_epoch[running_epoch];
 
-    // Report strip ends and requests into passed stripes
+    // Report strip ends and requests into released stripes
+    // A request granted before the count rises still reaches its group ahead of the stripe's first drain read.
     always_ff @(posedge clk) begin
         if (rst) begin
             strip_done    <= 1'b0;
@@ -346,7 +377,7 @@ module accum_arbiter #(
             strip_done    <= |(pop & token);
             release_error <= '0;
             for (int l = 0; l < LANES; l++)
-                if (granted[l] && passed[head[l].epoch] > head[l].stripe) release_error[head[l].epoch] <= 1'b1;
+                if (granted[l] && released[head[l].epoch] > head[l].stripe) release_error[head[l].epoch] <= 1'b1;
         end
         for (int l = 0; l < LANES; l++) begin
             if (pop[l] && token[l]) begin
@@ -400,6 +431,12 @@ module accum_arbiter #(
                     if (head_valid[l] && head_valid[m] && same[m * LANES + l] != (head_group[m] == head_group[l]))
                         $error("%m: lanes %0d and %0d group equality is stale", m, l);
             end
+            for (int e = 0; e < 2; e++)
+                if (passed[e] > released[e])
+                    $error("%m: epoch %0d drained %0d stripes but took only %0d releases", e, passed[e], released[e]);
+            if (accepted_valid && released[accepted_epoch] <= 4'(accepted_x[8:5]))
+                $error("%m: drain read in stripe %0d of epoch %0d before its release is counted",
+                       accepted_x[8:5], accepted_epoch);
             if ($countones(strip_end) > 1) $error("%m: two strip ends in one cycle");
             if (strip_end != (pop & token)) $error("%m: strip end without the token");
             if (dr_valid && (dr_x[1:0] != 2'd0 || dr_x > 9'd380 || dr_z > 9'd319))

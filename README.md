@@ -26,7 +26,7 @@ It runs five chains of checks side by side and ends with a line `N passed, N fai
 
 | Chain | Checks |
 |---|---|
-| 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, and the 20 short cases of the top-level testbench (six at a time, longest first) |
+| 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, and the 21 short cases of the top-level testbench (six at a time, longest first) |
 | 2 | synthesis of the whole design with Yosys, the clock source check, and packing with nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381 |
 | 3 | the self-tests of the flow and timing checks and the planted-bug table |
 | 4 | the bank group forwarding testbench |
@@ -105,8 +105,8 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | link_eclk | not timed by the tool | it drives only the IDDRX2F edge-clock pins; the capture window is budgeted on paper in the specification ("Link capture"). |
 | Lines during link training | noted | the stop cases send the rest of an interrupted set 20 µs after the clock returns, during training. The link model now sends only the one line that the flow-control rule allows and holds the rest until link_fc_p rises, but the receiver still trains on that line's data. |
 | Link delay tracking | open | each lane's input delay is trained once and not tracked afterwards; a lane retrains only after it loses alignment. When an eye window is cut off at tap 0 or 127 the parking point is off-centre, with about 0.33 UI of margin at worst. |
-| Late error of the older set | weak | a late lane geometry error or a request into a released stripe aborts its set; when it belongs to the older of two sets, the younger set is aborted as well, because the lane flush cannot keep one set's work. Only the late request into a released stripe with no younger set has a testbench case (release_error_last_strip); the rest is checked in the set protocol model only. |
-| Request into a stripe being drained | open | the arbiter reports a request only into a stripe that the drain has passed. A request into a released stripe that the drain is still reading, which only a wrong R[s] can cause, changes the frame without an abort. |
+| Late error of the older set | weak | a late lane geometry error or a request into a released stripe aborts its set; when it belongs to the older of two sets, the younger set is aborted as well, because the lane flush cannot keep one set's work. Only the late request into a released stripe with no younger set has testbench cases (release_error_last_strip and release_error_stripe_draining); the rest is checked in the set protocol model only. |
+| Request into a stripe being drained | guarded at run time | the commit check compares R[s] only with U − 1, so an R[s] below the geometry's value is accepted. The arbiter reports a request into every stripe whose release the drain has taken, also while the drain still reads it, and the set is aborted with reason 4 instead of being published with a request missing. Whether such a set is aborted or published intact depends on how far the drain has got. release_error_stripe_draining (CI) shows the abort while the drain reads the stripe. A commit check of R[s] against the column spans of the strips was not built. |
 | Table write at a set's end | noted | a write aborts the set in progress until its last strip has fetched its rays, and later writes leave the set on its own tables. table_write_last_line relies on the write arriving after that fetch, which holds only while the line FIFO has no backlog. |
 | Skipped rows in a strip | noted | the specification bounds the cost of a strip narrower than one pixel on paper ("Group conflicts"); no case covers such a strip. |
 | Bank group forwarding in the top-level cases | unreached | no case sends two requests for one address within three cycles, so the WR, RT and LT forwarding paths supply no operand there; `make group-test` covers them at the group, and the Murphi model covers the protocol. |
