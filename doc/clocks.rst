@@ -63,7 +63,7 @@ Clocks
    * - usb_clk
      - 100
      - 10.0 ns
-     - USB PLL, CLKOP through the DCCA usb_pll.tree, from ball A19, bank 1 (URC_GPLL1T_IN)
+     - USB PLL, CLKOS through the DCCA usb_pll.tree, 0.625 ns ahead of ball A19, bank 1 (URC_GPLL1T_IN)
      - FREQUENCY PORT "usb_clk" 100 MHz
      - primary, through the explicit DCCA
 
@@ -74,7 +74,7 @@ Two pins carry a clock out. sdram_clk follows sdram_clk_shift through an ODDRX1F
 PLL settings
 ^^^^^^^^^^^^
 
-Every PLL is an EHXPLLL with FEEDBK_PATH set to CLKOP. The three PLLs of clock_pll take CLKFB from CLKOP directly. The USB PLL takes it from the output of the DCCA that drives usb_clk onto the primary network, so the loop aligns the clock at the registers with the pin.
+Every PLL is an EHXPLLL with FEEDBK_PATH set to CLKOP. The three PLLs of clock_pll take CLKFB from CLKOP directly. The USB PLL takes it from a DCCA of its own that drives CLKOP onto a primary network with no other load, so the loop aligns that network with the pin. usb_clk is the secondary output CLKOS with CLKOS_CPHASE 10 and CLKOS_FPHASE 5, which is 45 eighths of a VCO period after CLKOP and so three eighths (0.625 ns) ahead of it, and a second DCCA drives it onto its own primary network. A phase set on CLKOP itself would have no effect, because the loop aligns its own feedback with the input. The lead centres the input setup and hold of the USB pins ("USB FIFO bridge" in the specification).
 
 ====== =============== ========== ======== ========= ========= ======= ========= ============================================
 PLL    Instance        Input      CLKI_DIV CLKFB_DIV CLKOP_DIV VCO     PFD       Outputs
@@ -82,7 +82,7 @@ PLL    Instance        Input      CLKI_DIV CLKFB_DIV CLKOP_DIV VCO     PFD      
 core   core_pll.pll    osc25_clk  5        18        7         630 MHz 5 MHz     core_clk 90 MHz
 SDRAM  sdram_pll.pll   osc25_clk  1        5         5         625 MHz 25 MHz    sdram_clk 125 MHz, sdram_clk_shift 125 MHz
 pixel  pixel_pll.pll   osc27_clk  4        11        8         594 MHz 6.75 MHz  pixel_clk 74.25 MHz
-USB    usb_pll.pll     usb_clk    1        1         6         600 MHz 100 MHz   usb_clk 100 MHz, aligned with the pin
+USB    usb_pll.pll     usb_clk    1        1         6         600 MHz 100 MHz   usb_clk 100 MHz on CLKOS, 0.625 ns ahead of the pin
 ====== =============== ========== ======== ========= ========= ======= ========= ============================================
 
 CLKOP_CPHASE is CLKOP_DIV − 1 on every PLL. The SDRAM PLL sets CLKOS_DIV to 5, CLKOS_CPHASE to 6 and CLKOS_FPHASE to 0, which puts CLKOS two VCO periods (3.2 ns, 144°) after CLKOP. clock_pll turns the top-level parameter SDRAM_CLOCK_PHASE (144) into these values and stops elaboration if a VCO leaves 400 to 800 MHz or a phase detector leaves 3.125 to 400 MHz.

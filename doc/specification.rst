@@ -1023,9 +1023,9 @@ PLL settings
 
 With feedback from CLKOP, an ECP5 PLL gives f_out = f_in × CLKFB_DIV / CLKI_DIV, and its VCO runs at f_out × CLKOP_DIV, which must lie between 400 and 800 MHz. One VCO can only serve outputs that divide it by an integer. Between 400 and 800 MHz the multiples of 90 MHz are 450, 540, 630 and 720 MHz and those of 125 MHz are 500, 625 and 750 MHz, with no value in common, so core_clk and sdram_clk need two PLLs.
 
-The SDRAM PLL takes osc25_clk on its dedicated input, and the core PLL takes the same oscillator from the clock network. The device has four PLLs, and the USB PLL is the fourth. Its input must be the PLL input pin of bank 1 (URC_GPLL1T_IN), and its feedback runs through the primary clock network so that the registers see usb_clk at the phase of the pin, see "USB FIFO bridge". The balls are listed in "Pin and bank plan".
+The SDRAM PLL takes osc25_clk on its dedicated input, and the core PLL takes the same oscillator from the clock network. The device has four PLLs, and the USB PLL is the fourth. Its input must be the PLL input pin of bank 1 (URC_GPLL1T_IN), and its feedback runs through a primary clock network of its own, so that usb_clk on CLKOS keeps a fixed lead over the pin, see "USB FIFO bridge" and "Clock and reset plan". The balls are listed in "Pin and bank plan".
 
-The Trellis I/O database for the LFE5U-85F in CABGA381 gives ball A19 the function URC_GPLL1T_IN, and the REFCLK multiplexer of the upper right PLL reaches that pad directly. The USB PLL is an EHXPLLL with FEEDBK_PATH set to CLKOP and CLKFB taken from the output of a DCCA that drives usb_clk onto the primary network. In the Trellis bit database CLKOP, CLKOS, CLKOS2, CLKOS3 and USERCLOCK set the same bits, and only INT_OP, INT_OS, INT_OS2 and INT_OS3 select the internal path without the clock tree. The DCCA must be instantiated, because nextpnr-ecp5 keeps a CLKFB load on the raw PLL output when it promotes a clock net itself, and then routes the feedback through fabric. With the DCCA, the routed feedback runs from the primary network through a G_HPBX branch wire and JCLK0 of the tile next to the PLL into its CLKFB input. In the routed design of ``make pnr SEED=1`` the PLL sits at EHXPLL_UR, REFCLK1 takes the pad of A19 (JREFCLK1_4), and CLKFB takes JCLKFB3 from JCLK0 of tile R5C125, which is driven by G_HPBX0600. The other three PLLs use the same FEEDBK_PATH with CLKFB tied to CLKOP, so their feedback runs through fabric, which only shifts their phase against their oscillator and does not matter there.
+The Trellis I/O database for the LFE5U-85F in CABGA381 gives ball A19 the function URC_GPLL1T_IN, and the REFCLK multiplexer of the upper right PLL reaches that pad directly. The USB PLL is an EHXPLLL with FEEDBK_PATH set to CLKOP and CLKFB taken from the output of a DCCA that drives CLKOP onto a primary network with no other load. A second DCCA drives CLKOS onto the primary network of usb_clk, so both outputs see the same kind of insertion delay. In the Trellis bit database CLKOP, CLKOS, CLKOS2, CLKOS3 and USERCLOCK set the same bits, and only INT_OP, INT_OS, INT_OS2 and INT_OS3 select the internal path without the clock tree. The DCCA must be instantiated, because nextpnr-ecp5 keeps a CLKFB load on the raw PLL output when it promotes a clock net itself, and then routes the feedback through fabric. With the DCCA, the routed feedback runs from the primary network through a G_HPBX branch wire and JCLK0 of the tile next to the PLL into its CLKFB input. In the routed design of ``make pnr SEED=1`` with the earlier structure, in which usb_clk itself was the feedback, the PLL sits at EHXPLL_UR, REFCLK1 takes the pad of A19 (JREFCLK1_4), and CLKFB takes JCLKFB3 from JCLK0 of tile R5C125, which is driven by G_HPBX0600. The other three PLLs use the same FEEDBK_PATH with CLKFB tied to CLKOP, so their feedback runs through fabric, which only shifts their phase against their oscillator and does not matter there. The structure with the second DCCA was synthesized and packed (``make synth pack`` at (commit to be filled)) but not placed and routed, so its feedback route and the skew between the two networks have not been read from a routed design.
 
 Hold
 ^^^^
@@ -1037,12 +1037,12 @@ Two checks therefore stand in for the tool on the paths it misses. The clock sou
 External timing budgets
 -----------------------
 
-The timer does not see the four external interfaces, so their budgets are kept here on paper. Every figure that does not come from this design is marked assumed and must be checked against the data sheets of the parts fitted and the board.
+The timer does not see the four external interfaces, so their budgets are kept here on paper, and constraints/straiten.lpf carries only their clock frequencies, because nextpnr-ecp5 does not read the I/O timing preferences of the LPF. Every figure that does not come from this design is marked assumed and must be checked against the data sheets of the parts fitted and the board. Every other figure is derived in the text from the assumed ones.
 
 Link capture
 ^^^^^^^^^^^^
 
-Each lane runs at 400 Mb/s (unit interval 2,500 ps) into an IDDRX2F cell clocked by link_eclk, behind a DELAYF that is trained on the idle pattern. Training removes the static skew of transmitter and board between each lane and the forwarded clock, as long as it lies within the DELAYF range of 128 taps (about 3.2 ns, more than one unit interval), and parks the delay in the middle of the stable window. Skew between lanes beyond one unit interval is removed by the comma alignment, up to four symbol times. What remains must fit in one unit interval.
+Each lane runs at 400 Mb/s (unit interval 2,500 ps) into an IDDRX2F cell clocked by link_eclk, behind a DELAYF of 128 taps that is trained on the idle pattern. Training removes the static skew of transmitter and board between each lane and the forwarded clock. The delays sweep from tap 0 to tap 127, and each lane is parked in the middle of its widest stable window. Skew between lanes beyond one unit interval is removed by the comma alignment, up to four symbol times.
 
 =============================================================== ========= ==========
 Item                                                            ps        Status
@@ -1051,17 +1051,30 @@ unit interval                                                   2,500
 transmitter data jitter, peak to peak                           250       assumed
 forwarded clock jitter against the data                         100       assumed
 edge clock duty-cycle distortion and skew across bank 7         100       assumed
-drift of board and delay after training (temperature, supply)   150       assumed
-DELAYF step of 25 ps, half a step either side                   25        assumed
 IDDRX2F setup and hold window, 330 ps each                      660       assumed
-sum of losses                                                   1,285
-margin                                                          1,215     about 600 ps either side
+DELAYF step                                                     25        assumed
+drift of board and delay after training (temperature, supply)   150       assumed
 =============================================================== ========= ==========
+
+The data eye at the IDDRX2F is 2,500 − 250 − 100 − 100 = 2,050 ps, and the window in which setup and hold are both met is 2,050 − 660 = 1,390 ps, or 55.6 taps. The window recurs every unit interval (100 taps), so the sweep of 127 taps (3,175 ps) always meets at least one window, but not always a whole one.
+
+When a whole window lies inside the sweep, the lane is parked at its middle, and the trained point is 695 ps from either edge. One tap of error in the middle (25 ps) leaves 670 ps. The worst case comes when the windows are cut at both ends of the sweep with equal widths, so that the widest window that the sweep sees is 1,032 ps of a true 1,390 ps. The lane is then parked 516 ps from the true edge on the side away from the cut, and 491 ps remain after the tap error.
+
+==================================== ============================ ============================
+Trained point                        Drift it tolerates           After the assumed 150 ps
+==================================== ============================ ============================
+whole window                         670 ps either side           520 ps
+window cut at both ends of the sweep 491 ps toward one side       341 ps
+==================================== ============================ ============================
+
+The once-trained point therefore stays in the eye under the assumed drift of 150 ps, with at least 341 ps left. It leaves the eye when the delay of board and DELAYF moves by more than 491 ps after training, in the worst placement. Note that the DELAYF delay is not compensated for temperature and supply in the USER_DEFINED mode used here, so its drift at a high tap must be checked against the device's timing model before the 150 ps is relied on. A lane retrains only after it loses alignment, which loses lines.
+
+If the drift can exceed 491 ps, the point must be tracked. Two ways fit the receiver. The first retrains a lane in the idle columns between lines, which last about 0.48 µs (19 symbol times) at the full line rate. A tap move with its settling and one measurement of 15 words takes 25 link_clk cycles (0.25 µs), so each gap can test one tap next to each edge of the window and move the parking point by one tap. The second follows the edges: in each gap the delay is stepped a fixed distance to either side of the parking point, and the point moves one tap toward the side that stayed stable longer. Both move the sampling point only while idle codes are on the lane, so a line is never sampled at a tap under test. Neither is implemented, and the link model of the testbench has no drift, so no case exercises it.
 
 SDRAM interface
 ^^^^^^^^^^^^^^^
 
-Command, address, DQM and write data leave I/O registers on sdram_clk. The SDRAM clock leaves an ODDRX1F on sdram_clk_shift, which runs td after sdram_clk. Read data are captured in I/O registers on sdram_clk.
+Command, address, DQM and write data leave I/O registers on sdram_clk. The SDRAM clock leaves an ODDRX1F on sdram_clk_shift, which the SDRAM PLL sets td after sdram_clk. Read data are captured in I/O registers on sdram_clk. The read capture calibration after power-up finds the cycle in which the read data arrive, so only the position of td within one period matters for reads. The RTL uses no figure of its own besides td (SDRAM_CLOCK_PHASE in straiten_top).
 
 =================================================== ================= ==========
 Figure                                              Value             Status
@@ -1072,13 +1085,14 @@ SDRAM output hold tOH                               2.5 ns            assumed
 FPGA output delay, I/O register or ODDRX1F          3.5 to 4.5 ns     assumed
 FPGA input register setup, hold                     1.0 ns, 0.5 ns    assumed
 board delay, each net                               0.3 to 0.7 ns     assumed
+PLL phase step, 1/8 of the 1.6 ns VCO period        0.2 ns            EHXPLLL setting
 =================================================== ================= ==========
 
-Outputs reach the SDRAM 3.8 to 5.2 ns after their launching edge, and the SDRAM clock edge arrives td + 3.8 to td + 5.2 ns after the same edge. Setup at the SDRAM needs td + 3.8 − 5.2 ≥ 1.5, so td ≥ 2.9 ns. Hold needs the next launch, at 8 + 3.8 ns, to come at least tIH after the latest clock edge at td + 5.2 ns, so td ≤ 5.8 ns.
+Outputs reach the SDRAM 3.8 to 5.2 ns after their launching edge, and the SDRAM clock edge arrives td + 3.8 to td + 5.2 ns after the same edge. Setup at the SDRAM needs td + 3.8 − 5.2 ≥ 1.5, so td ≥ 2.9 ns. Hold needs the next launch, at 8 + 3.8 ns, to come at least tIH after the latest clock edge at td + 5.2 ns, so td ≤ 5.8 ns. Write data leave the same kind of register as the commands and have the same bounds.
 
 For a READ taken at SDRAM clock edge 0, the data are driven tAC after edge 2 and held until tOH after edge 3. At the FPGA pins they are valid from 16 + td + 5.2 + 5.4 + 0.7 = td + 27.3 ns until 24 + td + 3.8 + 2.5 + 0.3 = td + 30.6 ns. The input register captures them at the sdram_clk edge at 32 ns, four cycles after the READ. Setup needs td + 27.3 ≤ 32 − 1.0, so td ≤ 3.7 ns, and hold needs td + 30.6 ≥ 32 + 0.5, so td ≥ 1.9 ns.
 
-The phase must therefore lie between 2.9 and 3.7 ns (131 to 167 degrees). It is set to 3.2 ns (144 degrees), which is exactly two VCO periods at 625 MHz.
+The phase must therefore lie between 2.9 and 3.7 ns (131 to 167 degrees), whose centre is 3.3 ns. The PLL places td in steps of 0.2 ns, and 3.2 and 3.4 ns are equally close to the centre. td is set to 3.2 ns (144 degrees, CLKOS_CPHASE 6 and CLKOS_FPHASE 0 with CLKOS_DIV 5).
 
 ===================== ============ ==========
 Path at td = 3.2 ns   Setup slack  Hold slack
@@ -1087,12 +1101,27 @@ outputs at the SDRAM  0.3 ns       2.6 ns
 read data at the FPGA 0.5 ns       1.3 ns
 ===================== ============ ==========
 
-A phase of 180 degrees (4.0 ns) fails the read setup by 0.3 ns with these figures. The slacks are small, so the board delays and the part's figures must be checked before the phase is frozen. If they do not fit, read data can be captured on a second shifted clock.
+The slacks are small, so the board delays and the part's figures must be checked before the phase is frozen. If they do not fit, read data can be captured on a second shifted clock.
+
+The top-level testbench applies this budget. The simulated FPGA registers have no setup or hold time, so the budget's spreads are moved into the SDRAM model instead. The testbench delays the SDRAM clock, commands, DQM and the write data seen by the model by 5.0 ns, which is the nominal output delay of 4.5 ns plus the nominal return flight of 0.5 ns. The model checks its inputs against tIS + 1.4 = 2.9 ns and tIH + 1.4 = 2.2 ns, where 1.4 ns is the spread between an early clock and late data. It drives read data valid from 5.4 + 0.7 + 0.2 + 1.0 = 7.3 ns after its clock edge until 2.5 − 0.7 − 0.2 − 0.5 = 1.1 ns after the next edge, which takes in the late clock, the spread of the return flight and the FPGA input register. A case therefore fails at the window's edges. The plusarg ``+sdram_skew_ps=n`` moves the SDRAM clock alone by n ps, and ``make sdram-window`` runs point_linear_n5 with td 10 ps inside each edge, where it must pass, and 10 ps outside each edge, where it must fail on an SDRAM check. The runs stand 10 ps inside the edges because at zero slack the read data and the capture edge fall in the same simulation time step, and their order is not defined.
+
+=========== ==================== ============ ======================================================================
+td          Skew                 Expected     Result
+=========== ==================== ============ ======================================================================
+2.89 ns     −310 ps              fail         failed, sdram_cke changed 2,890 ps before the clock edge
+2.91 ns     −290 ps              pass         passed
+3.69 ns     +490 ps              pass         passed
+3.71 ns     +510 ps              fail         failed, read capture calibration failed
+=========== ==================== ============ ======================================================================
+
+The results come from ``make sdram-window`` at (commit to be filled), which took 161 s with two runs at a time. Only point_linear_n5 was swept. It reads the SDRAM back only through the calibration, and its frames are compared with the model as the drain writes them.
 
 Video output
 ^^^^^^^^^^^^
 
 vid_rgb, vid_hsync, vid_vsync and vid_de leave registers in the I/O cells on the rising edge of pixel_clk. vid_clk leaves an ODDRX1F with D0 = 0 and D1 = 1, so its rising edge comes half a pixel period (6.73 ns) after the data change. The transmitter must capture on the rising edge of vid_clk.
+
+The output registers (rgb_q, hsync_q, vsync_q and de_q in video_output) are TRELLIS_FF cells marked syn_useioff, and nextpnr-ecp5 moves them into the I/O logic when it packs. The pack log of ``make pack`` at (commit to be filled) lists 28 IOLOGIC components under video.output_stage, one for each of the 24 bits of vid_rgb, one each for vid_hsync, vid_vsync and vid_de, and the ODDRX1F of vid_clk at X0/Y77/PIOA. A flop that is not moved into the I/O logic stays in the fabric without a message, so ``make ioregcheck`` (in CI) reads the pack log and fails when any of the 28 pins has no IOLOGIC of video.output_stage at its site. Its self-test removes the IOLOGIC of vid_rgb[5] from the log and must see the log rejected.
 
 ================================================= ================= ==========
 Figure                                            Value             Status
@@ -1100,14 +1129,23 @@ Figure                                            Value             Status
 output delay mismatch, vid_clk against data       ±0.5 ns           assumed
 board skew, vid_clk against data                  ±0.2 ns           assumed
 transmitter setup, hold                           1.0 ns, 0.8 ns    assumed
-setup slack, 6.73 − 0.7 − 1.0                     5.0 ns
-hold slack, 6.73 − 0.7 − 0.8                      5.2 ns
 ================================================= ================= ==========
+
+The rising edge of vid_clk reaches the transmitter 6.73 ± 0.7 ns after the data change and 6.73 ± 0.7 ns before the next one.
+
+=============================== ============================== ==========
+Path at the transmitter         Slack                          Result
+=============================== ============================== ==========
+setup                           6.73 − 0.7 − 1.0               5.0 ns
+hold                            6.73 − 0.7 − 0.8               5.2 ns
+=============================== ============================== ==========
+
+The margins hold only while the data leave I/O registers. A data register placed in the fabric adds its routing to the output delay, which can differ by several nanoseconds between bits, so the output delay mismatch above would not hold.
 
 USB FIFO bridge
 ^^^^^^^^^^^^^^^
 
-The bridge supplies usb_clk and launches its outputs on it. Without compensation, the clock reaches the FPGA registers one clock insertion delay after the pin, which breaks the interface. The USB PLL removes that delay (see "PLL settings"). Every figure below is assumed.
+The bridge supplies usb_clk and launches its outputs on it. Without compensation, the clock reaches the FPGA registers one clock insertion delay after the pin, which breaks the interface. The USB PLL removes that delay and sets the register clock a lead L ahead of the pin (see "PLL settings"). Every figure below is assumed.
 
 ================================================= ================= ==========
 Figure                                            Value             Status
@@ -1122,18 +1160,20 @@ primary clock skew, feedback tap to I/O registers ±0.3 ns           assumed
 clock insertion delay without a PLL               2.5 to 3.5 ns     assumed
 ================================================= ================= ==========
 
-The PLL aligns usb_clk with its input where the feedback leaves the primary network, next to the PLL in the upper right corner. The I/O registers of banks 0 and 1 take the clock from other branches of the same network, so the skew between the two is added to the phase error. The FPGA register clock then comes −0.2 to 1.2 ns after the bridge's clock edge, because the clock pin itself sees the board delay. Data from the bridge reach the FPGA pins 1.3 to 7.7 ns after that edge, and FPGA outputs reach the bridge 3.6 to 6.9 ns after it.
+The PLL aligns its feedback network with its input where the feedback leaves the primary network, next to the PLL in the upper right corner. The I/O registers of banks 0 and 1 take usb_clk from another primary network, so the skew between the two is added to the phase error. With no lead, the FPGA register clock comes −0.2 to 1.2 ns after the bridge's clock edge, because the clock pin itself sees the board delay. Data from the bridge reach the FPGA pins 1.3 to 7.7 ns after that edge, so the input setup slack is 10 − 0.2 − 7.7 − 0.6 = 1.5 ns and the input hold slack only 1.3 − 1.2 − 0.0 = 0.1 ns.
+
+A lead L moves the register clock earlier, which gives input hold L and takes L from input setup, so L = 0.7 ns would make both 0.8 ns. The lead is set in eighths of the 600 MHz VCO period (0.208 ns), and three eighths (L = 0.625 ns, CLKOS 337.5 degrees after CLKOP) is the closest. The register clock then comes −0.825 to 0.575 ns after the bridge's clock edge, and FPGA outputs reach the bridge 2.975 to 6.275 ns after it.
 
 ======================================== ======================= ======================= ========================
 Path                                     Setup slack             Hold slack              Without the PLL
 ======================================== ======================= ======================= ========================
-bridge outputs into the FPGA registers   10 − 0.2 − 7.7 − 0.6    1.3 − 1.2 − 0.0         hold 1.3 − 4.2 = −2.9
-                                         = 1.5 ns                = 0.1 ns
-FPGA outputs into the bridge             10 − 6.9 − 1.0          3.6 − 0.0               setup 10 − 9.9 − 1.0
-                                         = 2.1 ns                = 3.6 ns                = −0.9
+bridge outputs into the FPGA registers   10 − 0.825 − 7.7 − 0.6  1.3 − 0.575 − 0.0       hold 1.3 − 4.2 = −2.9
+                                         = 0.875 ns              = 0.725 ns
+FPGA outputs into the bridge             10 − 6.275 − 1.0        2.975 − 0.0             setup 10 − 9.9 − 1.0
+                                         = 2.725 ns              = 2.975 ns              = −0.9
 ======================================== ======================= ======================= ========================
 
-Without the PLL the register clock comes 2.8 to 4.2 ns after the bridge's clock edge, so the interface fails on input hold and output setup. The input hold slack of 0.1 ns with the PLL rests on the bridge's minimum output delay and the clock skew, so both figures must be checked against the data sheet of the bridge and the timing model of the device before the board is released. The timer checks none of these paths, because nextpnr-ecp5 does not model the compensation of the PLL. Inside the FPGA, usb_txe_n passes from its input register through the send decision straight into the output registers of usb_wr_n and usb_data within one cycle, and that path is timed like any other usb_clk path.
+Without the PLL the register clock comes 2.8 to 4.2 ns after the bridge's clock edge, so the interface fails on input hold and output setup. The lead does not change which clock edge launches or captures each word, so the host bridge behaves as with an aligned clock, and the simulation model of the PLL passes the pin clock through without the lead. The timer checks none of these paths, because nextpnr-ecp5 does not model the compensation of the PLL. Inside the FPGA, usb_txe_n passes from its input register through the send decision straight into the output registers of usb_wr_n and usb_data within one cycle, and that path is timed like any other usb_clk path.
 
 Resources
 ---------

@@ -145,6 +145,10 @@ Memory traffic
 
 A case with ``traffic`` gets a floor for each SDRAM port: the good PA frames for the raw port, the published sets for the drain, the ``must`` overlays for both converter ports, the queued DMA words for the host port, and for video 80% of 60 frames a second of 640 rows of 384 bytes from one frame after the first publish to the end of the stimulus. The testbench also requires that no line is sent while link_fc_p is low. It fails the case when a port waits longer than its bound from the cycle its head command is ready to its first data word. The bounds are the PA frame column of the port waits in "SDRAM budget", written as ``W`` entries, and a case can give its own under ``wait_bounds``. Every case prints each port's command count, bytes, worst waits from command valid, from the head of the port's queue and from ready to the first data word, and the controller's efficiency in data cycles over all cycles, once from the mode register load and once from the first line to the end of the stimulus.
 
+SDRAM pin timing
+^^^^^^^^^^^^^^^^
+
+Every case runs the SDRAM model with the figures of the budget in "SDRAM interface" of the specification, widened by its spreads, so a command, write or read outside the budget's window for the clock phase fails the case. ``make sdram-window`` (in CI) runs point_linear_n5 with ``+sdram_skew_ps`` set 10 ps inside and 10 ps outside both edges of the window. It passes only when the two runs inside pass and the two outside fail on an SDRAM check, not on a time-out or a crash.
 Flow control and aborts
 -----------------------
 

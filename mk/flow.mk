@@ -1,6 +1,6 @@
 # FPGA build flow
 
-.PHONY: synth pack pnr bit pinplan pincheck timing placement clockcheck units
+.PHONY: synth pack pnr bit pinplan pincheck timing placement clockcheck ioregcheck units
 
 TOP := straiten_top
 RTL_LIST ?= rtl/files.f
@@ -108,6 +108,11 @@ HOLD_PROBE := tests/cases/flow/hold_probe.v
 clockcheck: $(NETLIST)
 	$(PYTHON) scripts/check_clocks.py --self-test $(HOLD_PROBE)
 	$(PYTHON) scripts/check_clocks.py --netlist $(NETLIST) --top $(TOP)
+
+# Video output registers: a flop marked syn_useioff that nextpnr does not pack into
+# the I/O logic stays in the fabric without a warning
+ioregcheck: $(PACK_DIR)/pack.log
+	$(PYTHON) scripts/check_ioregs.py --self-test --pack-log $(PACK_DIR)/pack.log
 
 # Resources per unit, from a synthesis that keeps the hierarchy. Units are not
 # optimized across their boundaries here, so the total is above the flat netlist's.

@@ -134,3 +134,13 @@ sim-selftest: $(SIM_DIR)/selftest/Vchecker_selftest
 	$< +usb_no_stall +selftest_dir=$(abspath $(SIM_DIR)/selftest/run) > $(SIM_DIR)/selftest/run.log 2>&1; \
 		status=$$?; grep "^selftest: " $(SIM_DIR)/selftest/run.log; tail -n 1 $(SIM_DIR)/selftest/run.log | grep -q "^Verilator\|finish" ; \
 		grep -q "^selftest: [0-9]* passed, 0 failed" $(SIM_DIR)/selftest/run.log && test $$status -eq 0
+
+# One short case at both edges of the SDRAM clock window, where it must pass, and just outside, where it must fail
+.PHONY: sdram-window
+
+SDRAM_WINDOW_CASE ?= point_linear_n5
+
+sdram-window: $(SIM_CASE_DEPS)
+	-@$(MAKE) --no-print-directory $(SIM_DIR)/verilator/Vstraiten_tb
+	$(PYTHON) scripts/sdram_window.py --simulator $(SIM_DIR)/verilator/Vstraiten_tb --cases-dir $(SIM_CASES_DIR) \
+		--out-dir $(SIM_DIR)/sdram-window --case $(SDRAM_WINDOW_CASE) --jobs $(SIM_JOBS) --timeout $(SIM_CASE_TIMEOUT)

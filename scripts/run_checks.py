@@ -17,11 +17,13 @@ CHAINS = [
         ("model unit tests", ["make", "model-test"]),
         ("pin plan and LPF", ["make", "pincheck"]),
         ("testbench, short cases", ["make", "sim-ci"]),
+        ("SDRAM clock window", ["make", "sdram-window"]),
     ],
     [
         ("synthesis", ["make", "synth"]),
         ("clock sources", ["make", "clockcheck"]),
         ("packing", ["make", "pack"]),
+        ("video output registers", ["make", "ioregcheck"]),
     ],
     [
         ("planted bugs", ["make", "planted"]),

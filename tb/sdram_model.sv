@@ -16,7 +16,8 @@ module sdram_model #(
   parameter real ACCESS_PS = 5400.0,
   parameter real OUTPUT_HOLD_PS = 2700.0,
   parameter real INPUT_SETUP_PS = 1500.0,
-  parameter real INPUT_HOLD_PS = 800.0
+  parameter real INPUT_HOLD_PS = 800.0,
+  parameter real WRITE_DATA_DELAY_PS = 0.0
 ) (
   input  wire        clk,
   input  wire        cke,
@@ -102,6 +103,10 @@ module sdram_model #(
     assign dq[8 * i +: 8] = drive_enable[i] ? (drive_unknown ? 8'hxx : drive_value[8 * i +: 8]) : 8'hzz;
   end
 
+  // Write data as they arrive at the device, when the bench delays the other pins but not the shared bus
+  wire [31:0] dq_arriving;
+  assign #(WRITE_DATA_DELAY_PS) dq_arriving = dq;
+
   // Input timing and levels, checked once reset is released, and unknown levels once the SDRAM domain has left reset
   bit checking;
   bit unknown_checking;
@@ -156,7 +161,7 @@ module sdram_model #(
     if (last_rise_selected) check_hold("command or address");
   end
 
-  always @(dq) begin
+  always @(dq_arriving) begin
     last_dq_change = $realtime;
     if (checking && write_edge_pending && $realtime - last_write_edge < INPUT_HOLD_PS)
       report_error($realtime, "sdram", $sformatf("write data changed %0.0f ps after the clock edge, hold is %0.0f ps",
@@ -431,12 +436,12 @@ module sdram_model #(
     bit [31:0] merged;
 
     word = word_address(bank, bank_row[bank], column);
-    data = dq;
+    data = dq_arriving;
     if (checking && $realtime - last_dq_change < INPUT_SETUP_PS)
       violation($sformatf("write data changed %0.0f ps before the clock edge, setup is %0.0f ps",
                 $realtime - last_dq_change, INPUT_SETUP_PS));
     for (int i = 0; i < 4; i++) begin
-      if (!mask[i] && has_unknown(dq[8 * i +: 8]))
+      if (!mask[i] && has_unknown(dq_arriving[8 * i +: 8]))
         violation($sformatf("unknown bits on sdram_dq byte %0d during a write", i));
     end
     merged = memory[word];

@@ -375,11 +375,27 @@ module straiten_tb;
   wire        write_toggle;
   wire [23:0] write_word;
 
-  // Delay the SDRAM clock and commands by the FPGA output delay, so that read data meet the capture edge as on
-  // the board. Write data stay undelayed, which moves them earlier against the SDRAM clock but inside its window.
-  localparam int SDRAM_OUTPUT_DELAY_PS = 3500;
+  // SDRAM board timing
+  // Delay the clock, commands and write data by the nominal output delay of 4.5 ns plus the nominal return flight
+  // of 0.5 ns, which is folded in here because read data come back undelayed. The model's figures are widened by
+  // the spread of each path and by the FPGA input register, so a case fails where the window of the budget ends.
+  localparam int SDRAM_BOARD_DELAY_PS = 5000;
+  localparam real SDRAM_OUTPUT_SPREAD_PS = 700.0;
+  localparam real SDRAM_RETURN_SPREAD_PS = 200.0;
+  localparam real FPGA_INPUT_SETUP_PS = 1000.0;
+  localparam real FPGA_INPUT_HOLD_PS = 500.0;
 
-  wire        board_sdram_clk;
+  int sdram_skew_ps;
+  initial begin
+    if (!$value$plusargs("sdram_skew_ps=%d", sdram_skew_ps)) sdram_skew_ps = 0;
+    if (sdram_skew_ps < -SDRAM_BOARD_DELAY_PS)
+      report_error(0, "sdram", $sformatf("+sdram_skew_ps=%0d is below -%0d", sdram_skew_ps,
+                   SDRAM_BOARD_DELAY_PS));
+    if (sdram_skew_ps != 0)
+      report_note(0, "sdram", $sformatf("SDRAM clock moved by %0d ps against commands and data", sdram_skew_ps));
+  end
+
+  bit         board_sdram_clk;
   wire        board_sdram_cke;
   wire        board_sdram_cs_n;
   wire        board_sdram_ras_n;
@@ -389,12 +405,38 @@ module straiten_tb;
   wire [12:0] board_sdram_a;
   wire [3:0]  board_sdram_dqm;
 
-  assign #(SDRAM_OUTPUT_DELAY_PS) board_sdram_clk = sdram_clk;
-  assign #(SDRAM_OUTPUT_DELAY_PS) {board_sdram_cke, board_sdram_cs_n, board_sdram_ras_n, board_sdram_cas_n,
-                                   board_sdram_we_n, board_sdram_ba, board_sdram_a, board_sdram_dqm} =
+  // Delay each clock edge in its own thread, because an inertial delay longer than half a period swallows it
+  // verilator lint_off BLKSEQ
+  always @(posedge sdram_clk) begin
+    fork
+      begin
+        #(SDRAM_BOARD_DELAY_PS + sdram_skew_ps);
+        board_sdram_clk = 1'b1;
+      end
+    join_none
+  end
+
+  always @(negedge sdram_clk) begin
+    fork
+      begin
+        #(SDRAM_BOARD_DELAY_PS + sdram_skew_ps);
+        board_sdram_clk = 1'b0;
+      end
+    join_none
+  end
+  // verilator lint_on BLKSEQ
+
+  assign #(SDRAM_BOARD_DELAY_PS) {board_sdram_cke, board_sdram_cs_n, board_sdram_ras_n, board_sdram_cas_n,
+                                  board_sdram_we_n, board_sdram_ba, board_sdram_a, board_sdram_dqm} =
     {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm};
 
-  sdram_model sdram (
+  sdram_model #(
+    .ACCESS_PS          (5400.0 + SDRAM_OUTPUT_SPREAD_PS + SDRAM_RETURN_SPREAD_PS + FPGA_INPUT_SETUP_PS),
+    .OUTPUT_HOLD_PS     (2500.0 - SDRAM_OUTPUT_SPREAD_PS - SDRAM_RETURN_SPREAD_PS - FPGA_INPUT_HOLD_PS),
+    .INPUT_SETUP_PS     (1500.0 + 2.0 * SDRAM_OUTPUT_SPREAD_PS),
+    .INPUT_HOLD_PS      (800.0 + 2.0 * SDRAM_OUTPUT_SPREAD_PS),
+    .WRITE_DATA_DELAY_PS(SDRAM_BOARD_DELAY_PS)
+  ) sdram (
     .clk          (board_sdram_clk),
     .cke          (board_sdram_cke),
     .cs_n         (board_sdram_cs_n),

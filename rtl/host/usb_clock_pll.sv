@@ -1,6 +1,8 @@
 // USB clock deskew PLL
 
-module usb_clock_pll (
+module usb_clock_pll #(
+    parameter int LEAD_EIGHTHS = 3
+) (
     input  logic clock_pin,
     output logic clock,
     output logic locked
@@ -8,10 +10,20 @@ module usb_clock_pll (
     timeunit 1ns;
     timeprecision 1ps;
 
+    if (LEAD_EIGHTHS < 0 || LEAD_EIGHTHS > 7) begin : lead_range
+        $error("usb_clock_pll: lead outside 0 to 7 eighths");
+    end
+
 `ifdef SYNTHESIS
+    // Lead of the register clock on the pin, in eighths of the 600 MHz VCO period (0.208 ns)
+    localparam int LAG_EIGHTHS = 6 * 8 - LEAD_EIGHTHS;
+
+    logic feedback_output;
+    logic feedback;
     logic pll_output;
 
-    // Feed back from the buffered clock, so the loop aligns the clock at the registers with the pin
+    // Feed back from CLKOP on a primary clock network of its own, so the loop aligns that network with the pin
+    // The loop cancels any phase of its own feedback output, so the register clock is CLKOS, set a lead ahead.
     // nextpnr keeps a CLKFB load on the raw PLL output when it promotes a net itself, which routes the feedback
     // through fabric. The explicit DCCA puts CLKFB on the primary clock network instead.
     (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
@@ -30,10 +42,14 @@ module usb_clock_pll (
         .CLKOP_ENABLE("ENABLED"),
         .CLKOP_DIV(6),
         .CLKOP_CPHASE(5),
-        .CLKOP_FPHASE(0)
+        .CLKOP_FPHASE(0),
+        .CLKOS_ENABLE("ENABLED"),
+        .CLKOS_DIV(6),
+        .CLKOS_CPHASE(5 + LAG_EIGHTHS / 8),
+        .CLKOS_FPHASE(LAG_EIGHTHS % 8)
     ) pll (
         .CLKI(clock_pin),
-        .CLKFB(clock),
+        .CLKFB(feedback),
         .PHASESEL1(1'b0),
         .PHASESEL0(1'b0),
         .PHASEDIR(1'b0),
@@ -46,14 +62,20 @@ module usb_clock_pll (
         .ENCLKOS(1'b0),
         .ENCLKOS2(1'b0),
         .ENCLKOS3(1'b0),
-        .CLKOP(pll_output),
-        .CLKOS(),
+        .CLKOP(feedback_output),
+        .CLKOS(pll_output),
         .CLKOS2(),
         .CLKOS3(),
         .LOCK(locked),
         .INTLOCK(),
         .REFCLK(),
         .CLKINTFB()
+    );
+
+    DCCA feedback_tree (
+        .CLKI(feedback_output),
+        .CE(1'b1),
+        .CLKO(feedback)
     );
 
     DCCA tree (
@@ -63,6 +85,7 @@ module usb_clock_pll (
     );
 `else
     // Pass the pin clock through once it has run steadily, which is what a deskewed loop delivers
+    // The lead is left out here, because every pin path keeps positive slack with it and the cycles stay the same.
     // The watchdog delay comes from the measured period, so the zero-delay lint is turned off here.
     // verilator lint_off ZERODLY
     realtime last_edge;

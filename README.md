@@ -26,8 +26,8 @@ It runs five chains of checks side by side and ends with a line `N passed, N fai
 
 | Chain | Checks |
 |---|---|
-| 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, and the 21 short cases of the top-level testbench (six at a time, longest first) |
-| 2 | synthesis of the whole design with Yosys, the clock source check, and packing with nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381 |
+| 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, the 21 short cases of the top-level testbench (six at a time, longest first), and point_linear_n5 at both edges of the SDRAM clock window and just outside them (`make sdram-window`) |
+| 2 | synthesis of the whole design with Yosys, the clock source check, packing with nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381, and the check that every video output register is packed into the I/O logic of its pin |
 | 3 | the self-tests of the flow and timing checks and the planted-bug table |
 | 4 | the bank group forwarding testbench |
 | 5 | the self-test of the testbench's checkers |
@@ -100,11 +100,11 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Line coverage, netlist smoke test | not run | the two `make full` targets were not run. |
 | Later variant (depth-dependent weights, `make later`) | not built | the target fails on purpose; the table formats are fixed in the specification ("Later build"). |
 | Hold | tool gap | nextpnr-ecp5 0.11.1 does not report hold between two clocks derived through logic (runs/2026-12-20-hold-probe); the clock source check keeps logic out of every clock path. The skew across one global clock network is not modelled by the tool, and the pins have paper budgets. |
-| SDRAM clock phase | open | 144 degrees (3.2 ns) lies inside the window of the specification's budget (2.9 to 3.7 ns) and of the controller's own arithmetic (2.3 to 3.5 ns), which use different assumed figures; every external figure is assumed. The testbench delays the SDRAM clock and commands by 3.5 ns; before that, the read capture calibration failed unnoticed in every case, because no case read the SDRAM back. |
-| USB input hold | thin | with the USB PLL the input hold slack is 0.4 ns with the assumed figures, and 0.1 ns if the feedback tap and the I/O registers differ by the assumed 0.3 ns; every figure is assumed. |
+| SDRAM clock phase | thin | the specification ("SDRAM interface") now holds the only budget, with every external figure assumed. It gives a window of 2.9 to 3.7 ns for the clock phase, and 144 degrees (3.2 ns) lies half a PLL step (0.1 ns) below its centre, with 0.3 ns of setup at the SDRAM and 0.5 ns at the FPGA. The testbench delays the SDRAM pins by the nominal figures of the budget and widens the model's figures by its spreads. `make sdram-window` passes point_linear_n5 10 ps inside both edges and fails it 10 ps outside, but only that case is swept, and it reads the SDRAM back only through the calibration. The host unit testbench keeps its own delay of 3.5 ns. |
+| USB input hold | thin | the USB PLL sets the register clock three eighths of a VCO period (0.625 ns) ahead of the pin on CLKOS, with CLKOP fed back through a DCCA of its own, which gives 0.875 ns of input setup and 0.725 ns of input hold with the assumed figures (specification, "USB FIFO bridge"). Every figure is assumed, and the new clock structure was synthesized and packed but not placed and routed, so its feedback route and the skew between the two primary networks have not been read. |
 | link_eclk | not timed by the tool | it drives only the IDDRX2F edge-clock pins; the capture window is budgeted on paper in the specification ("Link capture"). |
 | Lines during link training | noted | the stop cases send the rest of an interrupted set 20 µs after the clock returns, during training. The link model now sends only the one line that the flow-control rule allows and holds the rest until link_fc_p rises, but the receiver still trains on that line's data. |
-| Link delay tracking | open | each lane's input delay is trained once and not tracked afterwards; a lane retrains only after it loses alignment. When an eye window is cut off at tap 0 or 127 the parking point is off-centre, with about 0.33 UI of margin at worst. |
+| Link delay tracking | open | each lane's input delay is trained once and not tracked, and a lane retrains only after it loses alignment. The specification ("Link capture") derives that the trained point tolerates 670 ps of drift when its window is whole and 491 ps when the window is cut at both ends of the sweep, against the 150 ps assumed, and describes tracking in the idle columns. Tracking is not built, and the testbench's link model has no drift. |
 | Late error of the older set | weak | a late lane geometry error or a request into a released stripe aborts its set; when it belongs to the older of two sets, the younger set is aborted as well, because the lane flush cannot keep one set's work. Only the late request into a released stripe with no younger set has testbench cases (release_error_last_strip and release_error_stripe_draining); the rest is checked in the set protocol model only. |
 | Request into a stripe being drained | guarded at run time | the commit check compares R[s] only with U − 1, so an R[s] below the geometry's value is accepted. The arbiter reports a request into every stripe whose release the drain has taken, also while the drain still reads it, and the set is aborted with reason 4 instead of being published with a request missing. Whether such a set is aborted or published intact depends on how far the drain has got. release_error_stripe_draining (CI) shows the abort while the drain reads the stripe. A commit check of R[s] against the column spans of the strips was not built. |
 | Table write at a set's end | noted | a write aborts the set in progress until its last strip has fetched its rays, and later writes leave the set on its own tables. table_write_last_line relies on the write arriving after that fetch, which holds only while the line FIFO has no backlog. |
