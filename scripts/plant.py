@@ -18,7 +18,7 @@ sys.path.insert(0, os.path.join(REPOSITORY, "scripts"))
 TABLE = "tests/planted/table.tsv"
 COLUMNS = ["id", "kind", "file", "line", "operator", "original", "mutated", "check", "note"]
 KINDS = ["rtl", "constraints", "flow"]
-RTL_FOLDERS = ["rtl/lane", "rtl/accum", "rtl/drain", "rtl/seq", "rtl/link"]
+RTL_FOLDERS = ["rtl/lane", "rtl/accum", "rtl/drain", "rtl/seq", "rtl/link", "rtl/sdram", "rtl/video", "rtl/convert", "rtl/host", "rtl/top"]
 RTL_SUFFIXES = (".sv", ".svh", ".v")
 LPF = "constraints/straiten.lpf"
 FLOW_MAKEFILE = "mk/flow.mk"
@@ -473,11 +473,16 @@ def draw(args):
     rows = read_table(table)
     kinds = [args.kind] if args.kind else KINDS
     print(f"draw: seed {args.seed}, {args.count} rows from {', '.join(kinds)}"
-          + (f" under {', '.join(args.under)}" if args.under else ""))
+          + (f" under {', '.join(args.under)}" if args.under else "")
+          + (f" in {', '.join(args.file)}" if args.file else ""))
 
     # Build the candidate population, leaving out lines already in the table
     taken = {(row["file"], row["original"]) for row in rows}
     candidates = [c for c in population(REPOSITORY, kinds, args.under) if (c[1], c[3]) not in taken]
+    if args.file:
+        candidates = [c for c in candidates if c[1] in args.file]
+        if not candidates:
+            raise TableError(f"no candidate lines in {', '.join(args.file)}")
     print(f"draw: {len(candidates)} candidate lines, {len(rows)} rows already in {os.path.relpath(table)}")
     if len(candidates) < args.count:
         raise TableError(f"only {len(candidates)} candidate lines for {args.count} rows")
@@ -749,6 +754,8 @@ def main():
     draw_parser.add_argument("--kind", choices=KINDS, help="draw from one population only")
     draw_parser.add_argument("--under", action="append", default=[],
                              help="restrict RTL rows to these folders, for example rtl/lane")
+    draw_parser.add_argument("--file", action="append", default=[],
+                             help="restrict RTL rows to these files, for example rtl/accum/accum_clear.sv")
 
     run_parser = commands.add_parser("run", parents=[common], help="plant every row in a copy and run its check")
     run_parser.add_argument("--ids", nargs="*", default=[])
