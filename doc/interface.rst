@@ -1,41 +1,203 @@
 Compounding engine interface
 ============================
 
-This document describes what you see at the board's ports and in the register map, at the level a testbench checks. The formats and the arithmetic are defined in "Compounding engine specification", which this document cites by section instead of repeating its numbers. The pin of every port is listed in "Pin and bank plan".
+This document describes what you see at the board's ports and in the register map, at the level a testbench checks. The formats and the arithmetic are defined in "Compounding engine specification", which this document cites by section instead of repeating its numbers. The pin of every port is listed in "Pin and bank plan", and the clocks, reset sources and synchronizers are described in "Clock and reset plan".
+
+The beamformer sends sets of N steered frames (N is 5 to 11), each frame of U lines, interleaved line by line. Line k of a set, with k = u·N + a, is the line of lateral position u and angle a. The engine resamples the lines of a set into an accumulator of 384 × 320 pixels, drains the sum to a cine slot in the SDRAM and publishes the slot, which video then shows. Photoacoustic (PA) lines arrive between them in PA frames of 128 lines, which are stored raw and converted to an overlay. The terms below are used throughout.
+
+============== ==========================================================================================
+Term           Meaning
+============== ==========================================================================================
+configuration  one of the two sets of tables at 0x2000 and 0x4000, named by every line in its header
+commit         the check that makes a configuration valid, started by a write of 1 to its offset 0x00C
+tag            a line number that counts lines of both types modulo 2^16, so a missing line shows as a tag gap
+stripe         32 columns of the grid (stripe s holds x = 32·s to 32·s + 31), drained as a unit
+R[s]           the configuration's release position of stripe s
+block          12 columns of the grid (block b holds x = 12·b to 12·b + 11), cleared as a unit after an abort
+slot           the SDRAM area of one frame with its 32-byte header, in the cine ring, the raw ring or the overlay buffers
+publish        the write of a slot's good header, after which the registers and video may name the slot
+lane           one of the six resamplers that walk strips of the set into the accumulator
+============== ==========================================================================================
+
+Clock domains and resets
+------------------------
+
+The engine has six clock domains. A register's domain decides which resets clear it and how old a read of it can be.
+
+====== =========== ======= ===========================================================================
+Domain Clock       MHz     Contents that you can observe
+====== =========== ======= ===========================================================================
+link   link_clk    100     link capture, training, framing, link counters, link_fc_p
+core   core_clk    90      register bus, set sequencer, configuration tables, drain, PA path, video registers
+sdram  sdram_clk   125     SDRAM controller and its counters
+pixel  pixel_clk   74.25   video timing and output, frames sent
+usb    usb_clk     100     USB FIFO pins, host bridge, DMA status and refused count
+osc25  osc25_clk   25      reset controller
+====== =========== ======= ===========================================================================
+
+link_clk is the forwarded 200 MHz clock divided by two. core_clk and sdram_clk come from osc25_clk through PLLs, pixel_clk from osc27_clk, and usb_clk from the USB FIFO bridge through the USB PLL.
+
+Every domain has its own reset. The board reset (reset_n low, or power-on) resets every domain. The link domain leaves reset 10.4 µs after reset_n rises, and the core, SDRAM and pixel domains 20.7 µs after it, each once its PLL is locked. The usb domain leaves reset once the USB FIFO bridge runs usb_clk after usb_reset_n rises and the USB PLL has been locked for 256 osc25_clk cycles. A PLL that loses lock resets its own domain until 258 osc25_clk cycles (10.3 µs) after the lock returns. The link domain is also reset while the forwarded clock is absent (see "Link monitor" in the specification). A pulse on reset_n shorter than one osc25_clk cycle (40 ns) can be missed.
+
+You reset the link, core, SDRAM and pixel domains yourself through register 0x0008. Each set bit asserts that domain's reset for 64 osc25_clk cycles (2.56 µs), and the domain leaves reset four cycles of its own clock later. The usb domain has no bit. Bits written together are asserted and released together. A write while an earlier software reset is still asserted gives a second pulse after the first has ended. The write of a core-domain reset is acknowledged to the host before the reset is asserted, and the register bus takes no other access until the reset has arrived.
+
+The table gives what you see during and after a reset of each domain. "What a domain reset clears" in "Clock and reset plan" lists the logic that each reset clears and keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Domain
+     - During the reset
+     - After the release
+   * - link
+     - link_fc_p low, link up (bit 0 of 0x0100 and 0x0004) low, lines lost and not counted. The set and the PA frame in progress are aborted (reason 2) and the PA slot is marked bad.
+     - The lanes are trained again (see "Link input"). The link counters read zero.
+   * - core
+     - Register requests wait in the host bridge. The line FIFO is held in reset, so link_fc_p is low and lines are lost. The set in progress is lost without a publish, and the header of the PA frame in progress stays open.
+     - All banks are cleared (1,024 core cycles, while lines wait in the line FIFO) and bit 4 of 0x0004 rises. The configuration tables and their valid bits are kept. The cine ring and the overlay buffers continue after what video holds, and the raw ring restarts at slot 0 with sequence number 1. The next set starts at a line with k = 0.
+   * - sdram
+     - sdram_cke low, deselect on the command pins, sdram_dqm high. DMA reads return zero words (see "DMA reads"). Video shows the background for the rows that do not arrive.
+     - The SDRAM is initialized again without the 200 µs power-up wait and its contents are kept. The open cine slot and the open raw slot are marked bad, and a conversion in progress restarts.
+   * - pixel
+     - vid_de, vid_hsync, vid_vsync and vid_rgb low, vid_clk running.
+     - The raster restarts at its first line. Video takes the newest notices and the video registers again at the first vertical sync.
+   * - usb
+     - usb_rd_n, usb_wr_n and usb_oe_n high, usb_data and usb_be released (see "Host access").
+     - The bridge waits for a command word. The DMA status and the refused count read zero.
+
+Ports
+-----
+
+The table gives the direction, the domain and the state during the reset of that domain for every port. The I/O standards and balls are in "Pin and bank plan".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 9 32 34
+
+   * - Port
+     - Dir
+     - Domain
+     - In reset
+     - Described in
+   * - reset_n
+     - in
+     - osc25
+     - active low board reset, pulled up
+     - "Clock domains and resets"
+   * - osc25_clk, osc27_clk
+     - in
+     - 
+     - 25 MHz and 27 MHz oscillators
+     - "Clock domains and resets"
+   * - link_clk_p, link_data_p[7:0]
+     - in
+     - link
+     - forwarded 200 MHz clock and eight lanes at 400 Mb/s, LVDS
+     - "Link input"
+   * - link_fc_p
+     - out
+     - link
+     - low
+     - "Flow-control return pair"
+   * - sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba[1:0], sdram_a[12:0], sdram_dqm[3:0], sdram_dq[31:0]
+     - out, dq inout
+     - sdram
+     - sdram_clk running at 125 MHz, sdram_cke low, deselect, sdram_dqm high, sdram_dq released
+     - "SDRAM controller and arbiter" and "SDRAM interface" in the specification
+   * - usb_clk
+     - in
+     - usb
+     - 100 MHz from the USB FIFO bridge
+     - "Host access"
+   * - usb_data[31:0], usb_be[3:0]
+     - inout
+     - usb
+     - released one cycle after the reset asserts
+     - "Host access"
+   * - usb_rxf_n, usb_txe_n
+     - in
+     - usb
+     - pulled up
+     - "Host access"
+   * - usb_rd_n, usb_wr_n, usb_oe_n
+     - out
+     - usb
+     - high from the first usb_clk edge of the reset
+     - "Host access"
+   * - usb_reset_n
+     - out
+     - osc25
+     - low during the board reset, high 260 osc25_clk cycles (10.4 µs) after reset_n rises, and never low after a software reset
+     - "Clock domains and resets"
+   * - usb_wakeup_n
+     - out
+     - 
+     - always high
+     - 
+   * - vid_clk, vid_rgb[23:0], vid_hsync, vid_vsync, vid_de
+     - out
+     - pixel
+     - vid_clk running, the others low
+     - "Video output"
+   * - vid_scl, vid_sda
+     - inout
+     - 
+     - never driven, held high by their pull-ups
+     - 
+   * - led[3:0]
+     - out
+     - core
+     - low
+     - "Global registers"
+
+The transmitter's I2C pins are not driven in this build, so the transmitter must be set up for 720p60 with 24-bit RGB by other means.
 
 Link input
 ----------
 
-The beamformer sends lines in the format of "Link line format" on the eight lanes and the forwarded 200 MHz clock. Every line must be followed by at least one idle column of K28.5. The lanes may be skewed against one another by up to four symbol times.
+The beamformer sends lines in the format of "Link line format" on the eight lanes and the forwarded 200 MHz clock. A line is 85 columns long, and it is stored in the line FIFO as 82 words. Every line must be followed by at least one idle column of K28.5. The lanes may be skewed against one another by up to four symbol times.
 
-After power-on, after the forwarded clock returns and after a link-domain reset, the receiver trains its lanes on the idle pattern. The beamformer must send idle columns for at least 50 µs before the first line. The receiver takes lines at most 34.9 µs after the link reset is released, at most 45.2 µs after reset_n rises and at most 38.1 µs after the clock returns, provided that only idles arrive meanwhile ("Link training time" in the specification). In the testbench (``make sim-ci``, seed 1) it took 33.0 µs after the link reset was released at power-on or by software (43.4 µs after reset_n rose), and 36.0 to 38.0 µs after the clock returned. The case link_return_50us sends a complete set 50 µs after a clock return and another about 50 µs after a software reset of the link, and both are published. After power-on, start the beamformer only once bit 0 of the SDRAM status register (0x0400, initialization done) is set, because the SDRAM needs its 200 µs power-up wait and every slot header is marked before a frame can be stored. Bit 0 of the link status register (0x0100) and bit 0 of the global status register (0x0004) show when the link is up. Lines that arrive before that are lost and are not counted.
+After power-on, after the forwarded clock returns and after a link-domain reset, the receiver trains its lanes on the idle pattern. The beamformer must send idle columns for at least 50 µs before the first line. The receiver takes lines at most 34.9 µs after the link reset is released, at most 45.2 µs after reset_n rises and at most 38.1 µs after the clock returns, provided that only idles arrive meanwhile ("Link training time" in the specification). In the testbench (``make sim-ci``, seed 1) it took 33.0 µs after the link reset was released at power-on or by software (43.4 µs after reset_n rose), and 36.0 to 38.0 µs after the clock returned. The case link_return_50us sends a complete set 50 µs after a clock return and another about 50 µs after a software reset of the link, and both are published. After power-on, start the beamformer only once bit 0 of the SDRAM status register (0x0400, initialization done) is set, because the SDRAM needs its 200 µs power-up wait and every slot header is marked before a frame can be stored.
 
-The engine takes lines at the full rate of 2,000 steered frames a second, one line every 2.604 µs on average, for every N and both geometries within "Geometry limits". Short bursts of lines at the link's own rate of one line every 2.125 µs are absorbed by the line FIFO, which holds twelve lines.
+The link is up when every lane is word-aligned and the core domain sees the link clock, and bit 0 of the link status register (0x0100) and of the global status register (0x0004) then read 1. The link goes down when a lane loses its alignment, when the link clock has not toggled for 64 core cycles (0.71 µs) or when the link domain is reset. Lines that arrive while the link is down are lost and are not counted.
+
+The engine takes lines at the full rate of 2,000 steered frames a second, one line every 2.604 µs on average, for every N and both geometries within "Geometry limits". Short bursts of lines at the link's own rate of one line every 2.125 µs are absorbed by the line FIFO, which holds 1,024 words, that is twelve lines.
 
 Flow-control return pair
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-link_fc_p is an LVDS output. It is high while the link is up and the line FIFO has room for at least two lines, that is, while it holds at most 860 words. It is low while the link is down or in reset.
+link_fc_p is an LVDS output. It is high while the link is up and the line FIFO has room for at least two lines, that is, while it holds at most 860 words. The fill counts the words of a line that is still being received. link_fc_p follows the fill two link_clk cycles (20 ns) after the write that takes it above 860 words, and a few cycles of each clock (well below 0.1 µs) after the read that brings it back. It is low while the link is down or in reset.
 
-When link_fc_p goes low, the beamformer may finish the line it is sending and start at most one more. It resumes when link_fc_p is high again. A line that arrives while the FIFO is full is dropped, counted, and shows as a tag gap, which aborts the set in progress. At the rates of "Rates and budgets" link_fc_p stays high, so flow control is a safety net and not part of the normal rate.
+When link_fc_p goes low, the beamformer may finish the line it is sending and start at most one more. It resumes when link_fc_p is high again. The receiver decides at the start column of each line whether it has room for the whole line (at most 942 words held). A line that starts without that room is dropped, counted in 0x0120 and 0x0124, and shows as a tag gap, which aborts the set in progress. At the rates of "Rates and budgets" link_fc_p stays high, so flow control is a safety net and not part of the normal rate.
 
 Host access
 -----------
 
-The host reaches the engine through the USB FIFO bridge with the requests of "Host protocol". The bridge executes requests one at a time, in the order of their command words. A register read returns its word before the next request is taken. A register write is complete on the register bus before the next request is taken, except a software reset of the core domain, whose write is acknowledged first.
+The host reaches the engine through the USB FIFO bridge in 32-bit synchronous FIFO mode, with the handshake and the pin timing of "Host protocol" and "USB FIFO bridge" in the specification. Every request starts with a command word, whose bits 31:28 give the request.
+
+============== ==================================== ==========================================
+Request        Words from the host                  Words to the host
+============== ==================================== ==========================================
+register write 0x1000_0000 | addr[15:0], then data  none
+register read  0x2000_0000 | addr[15:0]             data
+DMA read       0x3000_0000 | n[23:0], then A        n words from SDRAM byte address A
+============== ==================================== ==========================================
+
+Bits 27:16 of a register command and bits 27:24 of a DMA command are ignored. A command word with any other code in bits 31:28 is discarded and counted in bits 31:16 of 0x0018, and the bridge takes the next word as a command word. The bridge sends at most one word every other usb_clk cycle.
+
+The bridge executes requests one at a time, in the order of their command words. A register read returns its word before the next request is taken. A register write is complete on the register bus before the next request is taken, except a software reset of the core domain, whose write is acknowledged first.
 
 While the core domain is in reset, a register request waits in the bridge and is executed after the reset ends. No host word is lost or repeated.
-
-Unmapped addresses read 0xDEAD_BEEF and ignore writes. Every register is 32 bits, and bits not listed read zero.
 
 DMA reads
 ^^^^^^^^^
 
-A DMA read of n words (1 to 2^24 − 1) from byte address A returns the n words from A upward, in address order, with byte 0 of each word in usb_data bits 7:0. A must be a multiple of four, and addresses wrap at 64 MiB. The bridge ignores bits 1:0 and 31:26 of A. A request with n = 0 returns no words and is counted as refused.
+A DMA read of n words (1 to 2^24 − 1) from byte address A returns the n words from A upward, in address order, with byte 0 of each word in usb_data bits 7:0 and all four byte enables high. A must be a multiple of four, and addresses wrap at 64 MiB. The bridge ignores bits 1:0 and 31:26 of A. A request with n = 0 returns no words and is counted as refused.
 
 The bridge sends at most one word every other usb_clk cycle, 200 MB/s, and it keeps up to eight reads of 64 words outstanding on its SDRAM port. You can therefore read 100 MB/s continuously while the SDRAM has the share for it (see "SDRAM budget"). Port 5 shares the SDRAM with the drain and the converter in a round robin that gives it at least 100.3 MB/s outside PA frames. While a PA frame arrives its share falls to 40.5 MB/s, and the bridge then waits without losing a word. The bridge takes no other request until every word of a DMA read has been sent.
 
-A DMA read that meets an SDRAM-domain reset still returns n words. The words that could not be read are sent as zero, and the DMA status register records the error. A DMA read that you request while the SDRAM domain is in reset returns n zero words in the same way. You should read 0x0010 after every DMA read whose data matter. The register read returns the status of the DMA read before it, because the bridge starts a register access only after the core domain holds the newest status.
+A DMA read that meets an SDRAM-domain reset still returns n words. The words that could not be read are sent as zero, and once a zero word has been sent in place of data, every later word of that read is zero. The DMA status register records the error. A DMA read that you request while the SDRAM domain is in reset returns n zero words in the same way. You should read 0x0010 after every DMA read whose data matter. The register read returns the status of the DMA read before it, because the bridge starts a register access only after the core domain holds the newest status.
 
 A usb-domain reset ends a DMA read without further words, and you must repeat it. The USB PLL losing lock is the only cause of a usb-domain reset without a board reset. After the reset, the first request that the bridge takes is executed in full, even when it arrives in the first cycle in which the bridge reads again. If that request is a DMA read, it waits until port 5 has finished its own reset, a few tens of usb_clk cycles, and then returns the n words from the SDRAM. If the SDRAM domain is in reset at that time as well, the read waits until it leaves reset. Note that the bridge resets the DMA status and the refused count with the usb domain.
 
@@ -69,48 +231,71 @@ For example, the header of raw slot 5 is read with the command word 0x3000_0008 
 Register map
 ------------
 
-The blocks are those of "Register map". The configuration tables at 0x2000 and 0x4000 are defined in "Configuration tables", "Added table words" and "Commit checks". Counters are 32 bits and wrap, unless marked saturating. A counter is cleared by the board reset, by a write to its block's clear register and by a reset of the domain that holds it. The table of each block gives that domain.
+The blocks are those of "Register map". Register addresses are byte addresses and must be multiples of four. Every register is 32 bits, and bits not listed read zero. The access types are used as follows.
+
+====== ==================================================================================
+Access Meaning
+====== ==================================================================================
+R      A write is ignored.
+W      A read returns zero. Write 1 to a clear register. Other values are not specified.
+RW     A read returns the value written, after the changes given for the register.
+====== ==================================================================================
+
+Unmapped addresses read 0xDEAD_BEEF and ignore writes. This includes 0x0700 to 0x1FFF, 0x6000 to 0xFFFF, the unlisted offsets of each block and the unlisted offsets of the configuration tables, with one exception: the unlisted offsets of the SDRAM block (0x0428 to 0x04FC) read zero. A block that does not answer within 1,024 core cycles (11.4 µs) is answered with 0xDEAD_BEEF, and the access is counted in 0x0018.
+
+Counters are 32 bits and wrap, unless marked otherwise. A counter is cleared by the board reset, by a write to its block's clear register where the table says so, and by a reset of the domain that holds it. The table of each block gives that domain. A register of the link, SDRAM or pixel domain is read from a copy in the core domain that is renewed continuously. A read of it can therefore be a little old, as given for each block.
 
 Global registers
 ^^^^^^^^^^^^^^^^
 
-The registers 0x0000 to 0x000C are defined in "Global registers". The table lists the additions.
+All registers are in the core domain except where the table says otherwise.
 
 ======== ====== ========================================================================
 Address  Access Content
 ======== ====== ========================================================================
-0x0004   R      bit 5: USB PLL locked
-0x0010   R      DMA status: bits 15:0 DMA reads completed, bits 23:16 DMA reads that ended in error (saturating at 255), bit 31 the last DMA read ended in error. usb domain.
+0x0000   R      identity 0x5354_5231
+0x0004   R      status: bit 0 link up, bit 1 core PLL locked, bit 2 SDRAM PLL locked, bit 3 pixel PLL locked, bit 4 bank clear done, bit 5 USB PLL locked
+0x0008   W      software reset: bit 0 link, bit 1 core, bit 2 SDRAM, bit 3 pixel (see "Clock domains and resets")
+0x000C   RW     LED override value (bits 3:0), override enable (bit 8). Reset value 0.
+0x0010   R      DMA status: bits 15:0 DMA reads ended, bits 23:16 DMA reads that ended in error (saturating at 255), bit 31 the last DMA read ended in error. usb domain.
 0x0014   R      DMA requests refused (n = 0). usb domain.
-0x0018   R      bits 15:0 register accesses that no block answered within 1,024 core cycles (core domain), bits 31:16 command words with an unknown request code (usb domain)
+0x0018   R      bits 15:0 register accesses that no block answered within 1,024 core cycles (core domain), bits 31:16 command words with an unknown request code (usb domain). Both fields wrap at 65,536.
 ======== ====== ========================================================================
+
+Bit 4 of 0x0004 is low from a core-domain reset until the banks have been cleared after it.
+
+Bits 15:0 of 0x0010 count every DMA read that has sent its last word, also one that ended in error, and wrap at 65,536. A refused request is counted in 0x0014 only. Bit 31 is updated when each DMA read ends, so a read without error clears it. 0x0010 and 0x0014 are cleared only by a usb-domain reset and keep their values through a core-domain reset.
+
+Without the override, led[0] toggles every 2^25 core cycles (0.37 s), led[1] shows link up, led[2] shows that the core, SDRAM and pixel PLLs are all locked, and led[3] is high for 4,500,000 core cycles (50 ms) after each register access. With bit 8 of 0x000C set, the LEDs show bits 3:0 of 0x000C.
 
 Link receiver
 ^^^^^^^^^^^^^
 
-The counters are in the link domain except 0x0128, which is in the core domain and survives a link-domain reset. A read returns a snapshot taken when the read began.
+The counters are in the link domain except 0x0128, which is in the core domain and survives a link-domain reset. The registers of the link domain, including 0x0100 to 0x0108, are read from one copy that is renewed every few cycles, so a read is well below 0.1 µs old. A write to 0x010C clears 0x0128 at once and the link-domain counters and 0x012C a few cycles later.
 
 ======== ====== ========================================================================
 Address  Access Content
 ======== ====== ========================================================================
-0x0100   R      status: bit 0 link up, bit 1 link clock present, bits 15:8 lanes trained (bit 8 + j for lane j), bits 23:16 lanes word-aligned
+0x0100   R      status: bit 0 link up, bit 1 link clock present, bits 15:8 lanes trained, bits 23:16 lanes word-aligned (bit 16 + j for lane j)
 0x0104   R      DELAYF tap of lanes 0 to 3, seven bits each at bits 6:0, 14:8, 22:16 and 30:24
 0x0108   R      DELAYF tap of lanes 4 to 7, same layout
 0x010C   W      bit 0: clear the counters of this block
 0x0110   R      lines committed to the line FIFO
 0x0114   R      lines with a CRC error
 0x0118   R      lines with a code or disparity error
-0x011C   R      lane alignment losses
+0x011C   R      lane alignment losses, one for each lane that loses alignment and one for each lane skew error
 0x0120   R      lines dropped for any cause
 0x0124   R      lines dropped because the line FIFO was full
 0x0128   R      link clock losses seen by the link monitor
 0x012C   R      highest line FIFO fill in words since the last clear, bits 10:0 (0 to 1,024)
 ======== ====== ========================================================================
 
+The lanes are trained together, so bits 15:8 of 0x0100 all read the same value. The taps in 0x0104 and 0x0108 move during training and hold still once it has ended. A line that is dropped is counted in 0x0120 and also in 0x0114, 0x0118 or 0x0124 when one of those is its cause. The other causes are a line cut by a start column or by idles, an end column out of place and a loss of lane alignment.
+
 Set sequencer
 ^^^^^^^^^^^^^
 
-All registers are in the core domain.
+All registers are in the core domain. A write to 0x022C clears 0x0208 to 0x0210 and 0x0218 to 0x0228, but not 0x0214.
 
 ======== ====== ========================================================================
 Address  Access Content
@@ -120,14 +305,16 @@ Address  Access Content
 0x0208   R      sets started
 0x020C   R      sets whose strips all completed
 0x0210   R      sets aborted, counting both sets when an error of the older set aborts the younger one
-0x0214   R      last abort: reason (bits 7:0), set number (bits 31:16). When an error of the older set aborts the younger set too, this names the older set.
+0x0214   R      last abort: reason (bits 7:0), set number (bits 31:16). When an error of the older set aborts the younger set too, this names the older set. Reason 0 means no abort since the core-domain reset.
 0x0218   R      B-mode lines discarded outside a set
 0x021C   R      PA lines passed to the PA raw path
 0x0220   R      core cycles in which at least one lane request was held (saturating)
-0x0224   R      longest hold in core cycles since the last clear
+0x0224   R      longest hold in core cycles since the last clear (saturating)
 0x0228   R      tag gaps
 0x022C   W      bit 0: clear the counters of this block
 ======== ====== ========================================================================
+
+Bits 0 and 1 of 0x0200 are complements. Bit 1 is also set while the sequencer waits for the bank clear, and bits 4 and 11:8 keep the values of the last set between sets.
 
 ====== ===============================================================================
 Reason Abort cause
@@ -140,33 +327,44 @@ Reason Abort cause
 6      line naming a configuration that is not valid, or written during the set
 ====== ===============================================================================
 
+Configuration tables
+^^^^^^^^^^^^^^^^^^^^
+
+The tables of configuration 0 are at 0x2000 and those of configuration 1 at 0x4000. Their words are defined in "Configuration tables", "Added table words" and "Commit checks", and they are in the core domain. The tables and their status survive a core-domain reset and are cleared only by the board reset.
+
+Offset 0x00C is the commit register of the configuration. A write with bit 0 set starts the commit check, and a write with bit 0 clear has no effect. A read returns bit 0 valid, bit 1 rejected, bit 2 check running and the reason code in bits 15:8. A write to any table word, or a commit, clears bits 0, 1 and 15:8 at once. The check ends within 1,024 core cycles and then sets either bit 0 or bit 1 with the reason. A commit in progress when the core domain is reset is abandoned, and the configuration then reads not valid.
+
+While the check runs, every access to the same configuration waits until it ends, except a read of offset 0x00C. You should poll 0x00C until bit 2 reads 0 before you access other words of that configuration, so that no access waits long enough to meet the bus time-out of 1,024 cycles. Accesses to the other configuration are not delayed.
+
 Drain and publish
 ^^^^^^^^^^^^^^^^^
 
-All registers are in the core domain. A core-domain reset clears them, and 0x0300 then reads 511 until the next publish.
+All registers are in the core domain. A core-domain reset clears them, and 0x0300 then reads 511 until the next publish. A write to 0x031C clears 0x030C, 0x0310 and 0x0318.
 
 ======== ====== ========================================================================
 Address  Access Content
 ======== ====== ========================================================================
 0x0300   R      published cine slot (bits 8:0), 511 if none
 0x0304   R      set number of that slot (bits 15:0)
-0x0308   R      publish count, equal to the publish sequence number of that slot
+0x0308   R      publish sequence number of that slot, header word 3
 0x030C   R      abort count: sets that were not published, because they were aborted or their slot was marked bad
 0x0310   R      cine slots marked bad after an SDRAM-domain reset
 0x0314   R      open slot (bits 8:0), bit 15 draining, stripes finished in the open set (bits 27:16, bit 16 + s for stripe s)
 0x0318   R      12-column blocks cleared after aborts
-0x031C   W      bit 0: clear the counters 0x030C to 0x0318
+0x031C   W      bit 0: clear the counters 0x030C, 0x0310 and 0x0318
 ======== ====== ========================================================================
+
+Publish sequence numbers count from 1 after the board reset. After a core-domain reset the drain continues with the number after the one that video holds, so 0x0308 reads 0 until the next publish and then continues from there.
 
 SDRAM controller
 ^^^^^^^^^^^^^^^^
 
-The counters are in the SDRAM domain except 0x0408, which is in the core domain.
+The counters are in the SDRAM domain except 0x0408, which is in the core domain. The registers of the SDRAM domain are read from one copy that is renewed every few cycles, so a read is well below 0.1 µs old. A write to 0x040C clears every counter of the block.
 
 ======== ====== ========================================================================
 Address  Access Content
 ======== ====== ========================================================================
-0x0400   R      status: bit 0 initialization done
+0x0400   R      status: bit 0 initialization done, bit 1 read capture calibration failed, bits 7:4 calibrated read latency in sdram_clk cycles, bits 13:8 port held in reset (bit 8 + p for port p)
 0x0404   R      auto refreshes issued
 0x0408   R      SDRAM-domain resets seen
 0x040C   W      bit 0: clear the counters of this block
@@ -178,29 +376,31 @@ Address  Access Content
 0x0424   R      commands executed on port 5 (host DMA)
 ======== ====== ========================================================================
 
+An SDRAM-domain reset clears bits 0 and 1 of 0x0400, and bit 0 rises again when initialization has ended. A command is one read or write burst of up to 64 words as the port sends it, counted once even when the controller splits it at a row. The clear of 0x0404 and 0x0410 to 0x0424 takes effect on the copy, so an event in the last fraction of a microsecond before the clear can be counted or lost. The values of these counters after an SDRAM-domain reset that follows a clear are not specified, so write 0x040C after such a reset before you use them.
+
 Video
 ^^^^^
 
-The control, offset and background registers are held in the core domain and take effect at the next vertical sync, so a frame never changes halfway. A colour table write takes effect at once.
+The control, offset and background registers are held in the core domain and take effect at the next vertical sync, so a frame never changes halfway. A read returns the value written, also before it has taken effect. A core-domain reset returns them to their reset values, which take effect at the next vertical sync. After a pixel-domain reset, video uses the reset values until the first vertical sync and the written values from then on. A colour table write takes effect at once.
 
 ======== ====== ========================================================================
 Address  Access Content
 ======== ====== ========================================================================
 0x0500   RW     control: bit 0 image enable (0 shows the background over the whole active area), bit 1 overlay enable. Reset value 0x1.
-0x0504   RW     image offset: x0 (bits 9:0), y0 (bits 22:16). Values above 512 and 80 are clamped when written and read back clamped. Reset value x0 = 256, y0 = 40.
+0x0504   RW     image offset: x0 (bits 9:0), y0 (bits 22:16). An x0 above 512 is stored as 512 and a y0 above 80 as 80. Reset value x0 = 256, y0 = 40.
 0x0508   RW     background colour: R (bits 23:16), G (bits 15:8), B (bits 7:0). Reset value 0.
-0x0510   RW     colour table index (bits 7:0)
+0x0510   RW     colour table index (bits 7:0). Reset value 0.
 0x0514   RW     colour table entry at the index: A (bits 31:24), R (bits 23:16), G (bits 15:8), B (bits 7:0). A write increments the index by one. A read does not.
 0x0518   R      shown cine slot (bits 8:0, 511 if none), shown overlay buffer (bits 17:16, 3 if none)
 0x051C   R      video frames sent, counted at the first line of every vertical sync (pixel domain)
 ======== ====== ========================================================================
 
-The colour table is not initialized by a reset. You should load it before you set the overlay enable bit. The index wraps from 255 to 0, so 256 writes to 0x0514 load the whole table. 0x0518 and 0x051C return a copy that the pixel domain sends again every few pixel clocks, so a read may be up to a microsecond old.
+The colour table is in the pixel domain and is not initialized by any reset. You should load it before you set the overlay enable bit. The index wraps from 255 to 0, so 256 writes to 0x0514 load the whole table. 0x0518 and 0x051C return a copy that the pixel domain sends again every few pixel clocks, so a read may be up to a microsecond old. After a core-domain reset they read 511, 3 and 0 until the first copy arrives.
 
 PA path
 ^^^^^^^
 
-All registers are in the core domain. A core-domain reset clears them, and the raw ring then restarts at slot 0.
+All registers are in the core domain. A core-domain reset clears them, and the raw ring then restarts at slot 0. A write to 0x061C clears 0x060C and 0x0618.
 
 ======== ====== ========================================================================
 Address  Access Content
@@ -210,12 +410,12 @@ Address  Access Content
 0x0608   R      raw publish count, equal to the publish sequence number of that slot
 0x060C   R      raw slots marked bad
 0x0610   R      published overlay buffer (bits 1:0), 3 if none
-0x0614   R      overlay publish count
+0x0614   R      publish sequence number of that overlay buffer
 0x0618   R      conversions cancelled, or skipped for a newer frame (see below)
 0x061C   W      bit 0: clear the counters 0x060C and 0x0618
 ======== ====== ========================================================================
 
-0x0618 counts every good raw frame that is published but never converted: a frame that a newer one replaces before its conversion starts, and a frame that the converter refuses under the rules of "PA raw path and overlay converter" (configuration not valid or written while the rays are copied, fewer than two PA rays, a PA ray beyond the tilt limit). A raw frame marked bad is counted in 0x060C only. A conversion that an SDRAM-domain reset interrupts is restarted and not counted.
+0x0618 counts every good raw frame that is published but never converted: a frame that a newer one replaces before its conversion starts, and a frame that the converter refuses under the rules of "PA raw path and overlay converter" (configuration not valid or written while the rays are copied, fewer than two PA rays, a PA ray beyond the tilt limit). A raw frame marked bad is counted in 0x060C only. A conversion that an SDRAM-domain reset interrupts is restarted and not counted. After a core-domain reset the overlay sequence continues after the one that video holds, so 0x0614 reads 0 until the next overlay publish.
 
 Video output
 ------------
@@ -232,9 +432,9 @@ back porch         220            20
 total              1,650          750
 ================== ============== ===========
 
-This is the CEA-861 timing of 720p60. vid_hsync and vid_vsync are high during their sync intervals, and vid_vsync changes together with the leading edge of vid_hsync. Because a line here starts at its first active pixel, vid_hsync is high at pixels 1,390 to 1,429 of every line, and vid_vsync rises at pixel 1,390 of line 724 and falls at pixel 1,390 of line 729. Vertical sync therefore spans five lines, the first of which is line 725. vid_de is high on active pixels only, and vid_rgb is zero while vid_de is low. vid_rgb changes on the falling edge of vid_clk, and the transmitter captures it on the rising edge (see "Video output" under "External timing budgets").
+This is the CEA-861 timing of 720p60. vid_hsync and vid_vsync are high during their sync intervals, and vid_vsync changes together with the leading edge of vid_hsync. Because a line here starts at its first active pixel, vid_hsync is high at pixels 1,390 to 1,429 of every line, and vid_vsync rises at pixel 1,390 of line 724 and falls at pixel 1,390 of line 729. Vertical sync therefore spans five lines, the first of which is line 725. vid_de is high on active pixels only, and vid_rgb is zero while vid_de is low. vid_rgb carries red in bits 23:16, green in bits 15:8 and blue in bits 7:0. vid_rgb changes on the falling edge of vid_clk, and the transmitter captures it on the rising edge (see "Video output" under "External timing budgets").
 
-Active pixel (X, Y) shows image pixel (X − x0, Y − y0) of the 768 × 640 image when that lies inside the image, and the background colour otherwise. The image pixel values follow "Video" under "Units". Video changes its cine slot and overlay buffer only at the first line of vertical sync, which is line 725.
+Active pixel (X, Y) shows image pixel (X − x0, Y − y0) of the 768 × 640 image when that lies inside the image, and the background colour otherwise. The image pixel values follow "Video" under "Units". Video changes its cine slot and overlay buffer only at the first line of vertical sync, which is line 725. Until video has switched to a cine slot for the first time, the image area shows zero, or the overlay laid over zero. A line whose source rows did not arrive in time shows the background colour over its image area.
 
 Where requests meet
 -------------------
@@ -273,8 +473,14 @@ The table gives the outcome wherever two requests can meet on one address or res
      - A write before or while the converter copies the PA rays cancels the conversion. A later write does not change the overlay, because the converter works from its copy.
    * - the converter and the sequencer on the table memory
      - The converter reads only in cycles in which no strip fetch, commit check or register access reads that configuration.
+   * - a host table read and a strip fetch of the same configuration
+     - The read waits until the fetch has ended. A write does not wait and acts as in the row for a table write and a set.
+   * - a host table access and a commit check of the same configuration
+     - The access waits until the check has ended, except a read of offset 0x00C. A write then clears the valid status that the check has just set.
    * - a host DMA read and a slot that the ring reuses
      - The read may return a mix of two frames. You detect it with the header check under "Reading a published frame".
+   * - host reads of 0x0300 to 0x0308, or of 0x0600 to 0x0608, and a publish
+     - Each read returns one value, but two reads can straddle a publish. Match the slot's header words 1 and 3 against them to be sure that they belong together.
    * - two SDRAM ports
      - The controller serves refresh, then port 0, then port 1, and ports 2 to 5 in a deficit round robin. The order of one port's commands is kept, and the order between ports is free.
    * - a table write and a set that uses the configuration
@@ -283,17 +489,45 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The set is aborted if it has not released its last stripe. If it is the older of two sets, the younger set is aborted as well, because the lane flush discards both.
    * - a commit and a set start that names the configuration
      - The configuration is not valid until the commit has passed, so a set that starts earlier is discarded.
+   * - link_fc_p falling and a line start
+     - The line is received when the line FIFO holds at most 942 words at its start column, and is otherwise dropped and counted in 0x0120 and 0x0124. Because link_fc_p falls at 861 words, the line in progress and one more always fit.
    * - a colour table write and the video read of that entry
      - A read in the same cycle returns either value. Every later read returns the new value.
    * - a write of the video control, offset or background and the frame being sent
-     - The new value takes effect at the next vertical sync.
+     - The new value takes effect at the next vertical sync. Of several writes before one vertical sync, the last is used. A write that reaches the core domain within a few pixel clocks of that vertical sync can take effect one frame later.
+   * - a video row fetch and an SDRAM-domain reset
+     - Video fetches nothing more in that frame. The rows that arrived are shown, the rest of the frame shows the background, and the next frame reads its slot again.
+   * - a counter clear and an event that the counter counts, in the same cycle
+     - The result is not specified. Read the counter back after the clear if you rely on zero.
    * - two host requests
      - They are executed one at a time in the order of their command words.
    * - a DMA read and an SDRAM-domain reset
      - The reads still outstanding are abandoned, every word not yet read is sent as zero, and 0x0010 records the error.
    * - a DMA read and a usb-domain reset
      - The read ends without further words. The next request is executed in full after the reset.
+   * - a DMA read and a core-domain reset
+     - The read is executed in full. A register request behind it waits until the reset has ended.
    * - a DMA read and a register request behind it
      - The register request waits until the last word of the read has been sent and the core domain holds the new DMA status.
    * - a register request and a core-domain reset
      - The request waits in the host bridge until the reset ends.
+   * - a software reset write and a software reset still asserted
+     - The second write gives a second pulse once the first has ended. Bits written together are asserted and released together.
+   * - a core-domain or SDRAM-domain reset and the publish of a set whose lines are complete
+     - From the set's last line until its publish, which can take up to about 1 ms, the set is either published or lost. Which one is not specified.
+   * - resets of two domains at once
+     - Each domain behaves as in the table of "Clock domains and resets", and the order in which the domains leave reset is free. The combined outcome for the set, the PA frame and the slots in progress is not specified beyond that.
+
+Behaviour that is not specified
+-------------------------------
+
+A testbench must not check the points below, because the engine gives them no fixed outcome.
+
+- The value of a register read at an address that is not a multiple of four, and the effect of a write of a value other than 1 to a clear register.
+- The answer to the next access to a block after an access to that block has timed out (counted in 0x0018), because the block can still answer the earlier access.
+- The link-domain counters after a core-domain reset, which can clear them.
+- The SDRAM-domain counters after an SDRAM-domain reset that follows a clear of 0x040C.
+- The result of a counter clear in the cycle of a counted event.
+- Whether a set, or a PA frame, whose lines are complete is published when a core-domain or SDRAM-domain reset falls before its publish.
+- The combined outcome of resets of two domains at once.
+- The overlay values where PA rays cross (see "PA raw path and overlay converter").
