@@ -1,6 +1,6 @@
 # FPGA build flow
 
-.PHONY: synth pack pnr bit pinplan pincheck timing placement clockcheck ioregcheck units
+.PHONY: synth pack pnr bit pinplan pincheck timing placement spread clockcheck ioregcheck units
 
 TOP := straiten_top
 RTL_LIST ?= rtl/files.f
@@ -76,6 +76,9 @@ timing: $(ROUTED)
 
 placement: $(ROUTED)
 	$(PYTHON) scripts/placement_png.py --out $(PNR_DIR)/placement.png $(PNR_DIR)/$(TOP)_routed.json
+
+spread: $(ROUTED)
+	$(PYTHON) scripts/placement_spread.py $(PNR_DIR)/$(TOP)_routed.json
 
 # Bitstream
 BIT_OPTIONS := --compress
