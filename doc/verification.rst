@@ -221,6 +221,50 @@ The SDRAM case checks every port against the signals that the specification give
 
 first_cycle_sdram and first_cycle_usb are in the full suite. When they were written, both failed on one register each: the SDRAM controller had no register 0x0408, and the global registers kept the refused DMA count in 0x0010. Commits b39786c and a2cb293 added 0x0408 and moved the counts to the addresses of the interface document, and first_cycle_sdram passed at 58140d8. first_cycle_usb still failed there, because the bridge wrote one word with usb_be 0000 to the host as the forced usb reset began (runs/2026-12-21-full-size-cases). The strobe registers of the USB pins loaded the send decision made before the reset while the bus enable was reset, so usb_wr_n fell with the bus released. With the strobes gated by the reset and the bus enable left to follow its control bit, first_cycle_usb passed at (commit to be filled) with ``make sim-full SIM_FULL_CASES=first_cycle_usb`` (runs/2026-12-21-usb-reset-strobes).
 
+Netlist run
+-----------
+
+``make sim-netlist`` runs one case, point_linear_n5 unless you set ``NETLIST_SIM_CASE``, on the netlist that ``make synth`` writes. The flow's JSON netlist is written out as Verilog with every ECP5 cell instance kept (``read_json``, ``write_verilog -noattr``), so the run uses exactly the netlist that place and route reads. The cells are simulated with the Yosys models in ``ecp5/cells_sim.v`` under ``yosys-config --datdir``, read where they are installed, except for the primitives that have no usable model there. tb/netlist_cells.sv stands in for those:
+
+=============================================== ==========================================================================
+Primitive                                       Stand-in
+=============================================== ==========================================================================
+DP16KD                                          Yosys declares it without a body. The stand-in models the three forms in the netlist: 18 bits on both ports with the output register on port A, 18 bits with read before write, and a 36-bit write port with a 36- or 9-bit read port, each with a synchronous or asynchronous output reset. Any other form stops the run. A read that meets a write to the same address in the same cycle returns the old or the new word, as the simulator happens to order the two ports.
+TRELLIS_IO                                      the Yosys model compares T with z, which Verilator cannot build, so a plain tristate buffer is used
+MULT18X18D                                      the combinational product that synth_ecp5 maps, signed as SIGNEDA and SIGNEDB say; a pipeline register stops the run
+EHXPLLL, DCCA                                   the behavioural PLL of clock_pll and usb_clock_pll
+IDDRX2F, DELAYF, CLKDIVF, ECLKSYNCB, ODDRX1F     the simulation branches of link_iddrx2f, link_delayf, link_clkdivf, link_eclksyncb, clock_forward and sdram_clock_output
+=============================================== ==========================================================================
+
+The run therefore checks the synthesized logic and the mapping of memories and multipliers as Yosys reads the primitives. It checks neither the primitives themselves nor any timing. The stand-ins of the clocking and I/O primitives behave as the RTL's own simulation branches, so a difference between those branches and the silicon is not found here.
+
+The testbench reads 129 signals inside the design by their hierarchical names, among them the reset controller's outputs and the SDRAM port FIFOs. tb/netlist_shell.py writes a ``straiten_top`` shell that holds the netlist and takes each of these signals from the netlist wire of the same name. A signal with no driven wire left after synthesis is tied low and listed in ``build/sim/netlist/probes.txt``. In the netlist of (commit to be filled), 24 are tied low: ``line_valid``, ``line_ready`` and ``line_first``, and most of the command and write handshakes and ``port_lost`` of the SDRAM ports. The port monitors and the reset probe therefore judge nothing in this run. Note that forcing the shell's copy of ``dut.resets.usb_hold`` or ``dut.resets.sdram_hold`` does not reach the netlist, so a case with ``Q`` or with ``Z usb`` cannot run on it. tb/netlist_verdict.py therefore judges the run from its log. It passes when the case reaches its verdict line, every expected publish equals the model in every byte, no error comes from any checker other than the reset probe and the port monitors, and the error count of the verdict line equals the errors in the log. The errors of the reset probe and the port monitors are printed as not judged. The register reads, the SDRAM model's checks, the video checks and the control-output checks are judged.
+
+=========================== ================================================================================
+Figure                      Value, at (commit to be filled)
+=========================== ================================================================================
+published sets              2 of 2 equal to the model in all 122,880 bytes, and the newest again at the end
+testbench verdict           FAIL, 5 errors, all from the reset probe: port 5 reported with port_lost 0 during the SDRAM reset at start-up, because the shell ties the whole of ``sdram.core.port_lost`` low when 4 of its 6 bits have no wire
+SDRAM read calibration      calibrated, read latency 10 cycles
+wall time                   1,172 s and 1,181 s in two runs for 1,793.8 µs of simulated time, against 86 s for the RTL build
+build time                  synthesis 417 s, Verilog netlist 15 s, Verilator build 580 to 695 s (``-O0``, three jobs)
+=========================== ================================================================================
+
+The figures come from ``make sim-netlist`` and ``make sim-netlist-bad`` run side by side on a loaded machine. The verdict row is the testbench's own; tb/netlist_verdict.py passed the same log. The RTL wall time is that of ``tb/run_cases.py --jobs 1`` with ``build/sim/verilator/Vstraiten_tb``.
+
+``make sim-netlist-bad`` runs the same case against a copy whose first expected frame has one byte changed (tb/corrupt_frame.py). It passes only if the case reaches a failing verdict that reports exactly one differing byte and tb/netlist_verdict.py fails the log, which shows both that the comparison catches a wrong frame and that every other byte of the netlist's frame was equal to the model. In the run above it reported pixel x 184, z 40 at 0x79 against the changed 0x78, and 1 of 122,880 bytes differing, and tb/netlist_verdict.py failed that log.
+
+Line coverage
+-------------
+
+``make coverage`` builds the testbench with ``--coverage-line``, runs the cases of ``SIM_COVERAGE_CASES`` (the CI cases unless you set it) on that build, and merges their coverage files with ``verilator_coverage``. tb/coverage_summary.py counts the line points of every file under rtl/, prints the figures per file and per unit (the folders of rtl/), and fails when the total is below ``SIM_COVERAGE_MIN``, 90%. It also writes ``build/sim/coverage-units.tsv`` and the list of uncovered blocks, one line per run of consecutive uncovered points with the first source line, to ``build/sim/coverage-uncovered.txt``. The check fails on a missing or unreadable coverage file, on a record that it cannot parse and on a failing case.
+
+A line point is a line that Verilator's line coverage instruments, which is a statement inside a procedural block or a branch of one. Continuous assignments, instances and declarations have none, so a file made only of them (straiten_top.sv, sdram_phy.sv and the packages among others) has no line point and is named as such in the output. The simulation branches of the primitive wrappers, such as the behavioural PLL of clock_pll, and the checks under ``ifndef SYNTHESIS`` count as RTL lines.
+
+``make full`` sets ``SIM_FULL_COVERAGE=1``. ``sim-full`` then runs the full-size cases on the coverage build, and ``coverage`` merges their coverage files with those of its own cases. A full-size coverage file that is missing or older than the coverage build fails the check, so a case that reached its wall-clock limit or a run of an earlier build is never counted. Because make stops at the first failing target and some full-size cases fail, run ``make -k full`` to reach the coverage step.
+
+The coverage build is slower than the plain one. At (commit to be filled), point_linear_n5 took 105.5 s against 86.3 s and pa_midset 100.6 s against 84.0 s, one case at a time on a loaded machine (``tb/run_cases.py --jobs 1`` with ``build/sim/coverage/Vstraiten_tb`` and ``build/sim/verilator/Vstraiten_tb``). At that 20 to 22%, the 39,001 s of case time of the full-size cases in runs/2026-12-21-full-size-cases grow by about 8,200 s, or about 70 minutes of ``make full`` at two cases at a time. The full-size cases are not run a second time.
+
 Expected video
 --------------
 

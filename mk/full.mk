@@ -5,7 +5,9 @@ FULL_DIR := $(BUILD)/full$(if $(FLOORPLAN),-floorplan)
 
 .PHONY: full seeds seed-% later
 
-full: sim-full sim-icarus coverage seeds bit
+# The full-size cases run on the coverage build, so that coverage merges them with its own cases
+full: SIM_FULL_COVERAGE = 1
+full: sim-full sim-icarus sim-netlist coverage seeds bit
 
 # Place and route every seed side by side, then judge them together
 seeds: $(NETLIST)

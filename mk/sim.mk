@@ -21,6 +21,8 @@ SIM_FULL_CASES ?= $(or $(filter-out $(MODEL_CI_CASES),$(MODEL_CASES)),point_line
 	core_reset_twice sdram_reset_pa pa_error_line60 pa_stop_line60 tilt_limit convex11_swap \
 	cine_ring_wrap)
 SIM_COVERAGE_CASES ?= $(SIM_CI_CASES)
+SIM_FULL_COVERAGE ?= 0
+SIM_FULL_BINARY = $(SIM_DIR)/$(if $(filter 1,$(SIM_FULL_COVERAGE)),coverage,verilator)/Vstraiten_tb
 SIM_ICARUS_CASE ?= four_state_short
 SIM_ICARUS_TIMEOUT ?= 2700
 SIM_ICARUS_PLANT_US ?= 25
@@ -58,10 +60,12 @@ sim-ci: $(SIM_CASE_DEPS)
 	$(SIM_RUNNER) --simulator $(SIM_DIR)/verilator/Vstraiten_tb --cases-dir $(SIM_CASES_DIR) \
 		--out-dir $(SIM_DIR)/ci --timeout $(SIM_CASE_TIMEOUT) $(SIM_CI_CASES)
 
+# With SIM_FULL_COVERAGE=1 the full-size cases run on the coverage build, so that coverage can merge them
 sim-full: $(SIM_FULL_DEPS)
-	-@$(MAKE) --no-print-directory $(SIM_DIR)/verilator/Vstraiten_tb
-	$(SIM_RUNNER) --simulator $(SIM_DIR)/verilator/Vstraiten_tb --cases-dir $(SIM_CASES_DIR) \
-		--out-dir $(SIM_DIR)/full --timeout $(SIM_FULL_TIMEOUT) $(SIM_FULL_CASES)
+	-@$(MAKE) --no-print-directory $(SIM_FULL_BINARY)
+	@rm -f $(SIM_FULL_CASES:%=$(SIM_DIR)/full/%/coverage.dat)
+	$(SIM_RUNNER) $(if $(filter 1,$(SIM_FULL_COVERAGE)),--coverage) --simulator $(SIM_FULL_BINARY) \
+		--cases-dir $(SIM_CASES_DIR) --out-dir $(SIM_DIR)/full --timeout $(SIM_FULL_TIMEOUT) $(SIM_FULL_CASES)
 
 # Icarus build for the four-state check after reset.
 # Only three kinds of message are known to be harmless, so any other line in the log fails the build:
@@ -106,17 +110,29 @@ $(SIM_DIR)/coverage/Vstraiten_tb: $(SIM_INPUTS)
 		> $(@D)/build.log 2>&1 || { tail -n 40 $(@D)/build.log; rm -f $@; exit 1; }
 	@echo "sim: coverage testbench built"
 
+# Merge the full-size runs as well when they were made on the coverage build. Every expected coverage file
+# must exist and be newer than that build, so a case that timed out or an older run fails the check.
+SIM_COVERAGE_FILES = $(SIM_COVERAGE_CASES:%=$(SIM_DIR)/coverage-runs/%/coverage.dat) \
+	$(if $(filter 1,$(SIM_FULL_COVERAGE)),$(SIM_FULL_CASES:%=$(SIM_DIR)/full/%/coverage.dat))
+
 coverage: $(SIM_CASE_DEPS)
 	-@$(MAKE) --no-print-directory $(SIM_DIR)/coverage/Vstraiten_tb
-	@rm -rf $(SIM_DIR)/coverage-runs
+	@rm -rf $(SIM_DIR)/coverage-runs $(SIM_DIR)/coverage.info $(SIM_DIR)/coverage-uncovered.txt
 	$(SIM_RUNNER) --coverage --simulator $(SIM_DIR)/coverage/Vstraiten_tb --cases-dir $(SIM_CASES_DIR) \
 		--out-dir $(SIM_DIR)/coverage-runs --timeout $(SIM_CASE_TIMEOUT) $(SIM_COVERAGE_CASES); \
 	runs=$$?; \
-	verilator_coverage --write-info $(SIM_DIR)/coverage.info $(SIM_DIR)/coverage-runs/*/coverage.dat \
-		&& $(PYTHON) tb/coverage_summary.py --info $(SIM_DIR)/coverage.info --under rtl \
-			--minimum $(SIM_COVERAGE_MIN); \
+	found=""; missing=0; \
+	for file in $(SIM_COVERAGE_FILES); do \
+		if test -s $$file -a $$file -nt $(SIM_DIR)/coverage/Vstraiten_tb; then found="$$found $$file"; \
+		else echo "coverage: $$file is missing or older than the coverage build"; missing=1; fi; \
+	done; \
+	echo "coverage: merging $$(echo $$found | wc -w) coverage files"; \
+	test -n "$$found" && verilator_coverage --write-info $(SIM_DIR)/coverage.info $$found \
+		&& $(PYTHON) tb/coverage_summary.py --info $(SIM_DIR)/coverage.info --under rtl --list $(SIM_RTL_LIST) \
+			--minimum $(SIM_COVERAGE_MIN) --uncovered $(SIM_DIR)/coverage-uncovered.txt \
+			--units $(SIM_DIR)/coverage-units.tsv; \
 	summary=$$?; \
-	test $$runs -eq 0 -a $$summary -eq 0
+	test $$runs -eq 0 -a $$missing -eq 0 -a $$summary -eq 0
 
 # Self-test of the checkers: each one is fed a good and a bad input and must report exactly the errors expected
 SIM_SELFTEST_MODULES := tb/usb_bridge_model.sv tb/sdram_model.sv tb/publish_checker.sv tb/port_monitor.sv \

@@ -37,7 +37,9 @@ Outside CI:
 | Target | Runs |
 |---|---|
 | make model | the two Murphi models with their planted faults (needs Debian's rumur) |
-| make full | full-size cases, the Icarus four-state run, line coverage, place and route on seeds 1 to 4 judged together, bitstream |
+| make full | full-size cases on the coverage build, the Icarus four-state run, the netlist smoke test, line coverage over the CI and full-size cases, place and route on seeds 1 to 4 judged together, bitstream; use `make -k full` while some full-size cases fail |
+| make coverage | line coverage of the RTL over the CI cases, judged against 90% |
+| make sim-netlist, sim-netlist-bad | point_linear_n5 on the synthesized netlist, and the same case against a wrong expected frame |
 | make sim-full SIM_FULL_CASES="..." | chosen full-size cases |
 | make pnr SEED=n | one place-and-route run; make timing and make placement read it |
 | make units | resources per unit from a synthesis that keeps the hierarchy |
@@ -78,6 +80,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Every other clock, routed | met on all four seeds | sdram_clk at least 137.72, link_clk 132.45, usb_clk 118.36, pixel_clk 108.25 MHz | 58140d8, runs/2026-12-21-whole-design |
 | Hold | met where the tool reports it | no hold violation printed on any seed; no clock runs through logic (`make clockcheck` in CI); the hold probe shows what the tool misses | 58140d8; runs/2026-12-20-hold-probe |
 | Clock crossings within their bounds, routed | met | at most 3.05 ns | 58140d8, runs/2026-12-21-whole-design |
+| Smoke test on the synthesized netlist | met, with the reset probe and port monitors unjudged | point_linear_n5 published 2 of 2 sets equal to the model in all 122,880 bytes; the testbench's own verdict is FAIL on 5 reset-probe errors from a port_lost that has no wire in the netlist (see the known issues) | (commit to be filled), `make sim-netlist` |
 | Bitstream packs | met | ecppack on seed 1 in 6 s | 58140d8 |
 | Unit timing out of context at a third above the clock | met for every unit but the link out of context | banks 125.93, converter 122.96 to 125.68, video 131.3 (pixel) and 140.9 (core), host 162.23 and 158.63 MHz (usb_clk, seeds 1 and 2, with the fix of the USB strobes; 165.21 and 161.81 before it); link 116.3 MHz out of context, 146.4 MHz with its pads placed | runs/2026-12-20-unit-timing; (commit to be filled), runs/2026-12-21-usb-reset-strobes |
 
@@ -97,7 +100,8 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Video estimate against the testbench | thin | the model counts register accesses as taking no time, so in pa_overlay_speckle the lines came 176 to 180 µs later than its timeline, and with the first active line at 21 µs instead of 55 µs the stimulus stood about 210 µs late against the raster, beyond the 200 µs margin. No check failed from it, but a write or publish near a vertical sync can be judged on the wrong side of it. The model's video file covers the run only for the default `+end_wait_us`; a longer one can end in an error for a missing image. |
 | core_clk margin | not met | at 58140d8 every seed meets 90 MHz with 2.5% to 13.7% of margin. 6085bab misses it on seed 1 (89.47 MHz, worst path inside lane 0's output stage). The sequencer now drives set_start and set_epoch from flops, every lane and the banks have their own flush flop, and the lane output stage registers full from the next count. That design reaches only 61.88 MHz on seed 1, because the bank clear's choice of the next block (counter, cleared mask, 32 eligible blocks and a priority encoder in one cycle, added by 6085bab) was spread over half the die (2.40 ns logic, 13.76 ns routing), and 88.76 MHz on seed 2, where the ray fetch handshake between the sequencer's tables and the converter is worst (2.38 ns logic, 8.88 ns routing). These paths hide the sequencer and lane paths, so their new margin is not known, and seeds 3 and 4 were not run. No floorplan was applied. |
 | Four-state run | thin | `make sim-icarus` runs only four_state_short, one set of 20 lines. It has no DMA read, no PA frame or overlay, no video fetch from the SDRAM and no reset of one domain, so those paths never run in four-state logic. Internal enables and valids are not judged, and unknown levels while a domain is still in reset are not judged (Icarus shows them on the video, SDRAM and LED pins for the first clock edges, see the verification document). Icarus took 832 s for the 711 µs of the case. |
-| Line coverage, netlist smoke test | not run | the two `make full` targets were not run. |
+| Line coverage | thin | `make coverage` over the 20 CI cases meets the 90% rule (commit to be filled). Verilator's line points leave out continuous assignments, so only procedural statements are counted, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. The full-size cases have not been run on the coverage build, so the merged figure of `make full` is not known. |
+| Netlist smoke test | thin | point_linear_n5 on the synthesized netlist published both sets equal to the model in all 122,880 bytes, but the testbench's verdict was FAIL on 5 errors of the reset probe, which reads a port_lost that the shell ties low; tb/netlist_verdict.py leaves the reset probe and port monitors unjudged, and with it `make sim-netlist` passes and `make sim-netlist-bad` catches the changed byte (commit to be filled). One case only. DP16KD, TRELLIS_IO, MULT18X18D and the clocking and DDR primitives run on stand-ins in tb/netlist_cells.sv, which follow Yosys's reading of the block RAM and the RTL's own simulation branches, so neither the primitives nor any timing are checked. 24 of the 129 internal signals that the testbench reads have no wire left in the netlist and are tied low, so the port monitors and the reset probe judge nothing in this run, and the cases that force a domain reset cannot run on it. |
 | Later variant (depth-dependent weights, `make later`) | not built | the target fails on purpose; the table formats are fixed in the specification ("Later build"). |
 | Hold | tool gap | nextpnr-ecp5 0.11.1 does not report hold between two clocks derived through logic (runs/2026-12-20-hold-probe); the clock source check keeps logic out of every clock path. The skew across one global clock network is not modelled by the tool, and the pins have paper budgets. |
 | SDRAM clock phase | thin | the specification ("SDRAM interface") now holds the only budget, with every external figure assumed. It gives a window of 2.9 to 3.7 ns for the clock phase, and 144 degrees (3.2 ns) lies half a PLL step (0.1 ns) below its centre, with 0.3 ns of setup at the SDRAM and 0.5 ns at the FPGA. The testbench delays the SDRAM pins by the nominal figures of the budget and widens the model's figures by its spreads. `make sdram-window` passes point_linear_n5 10 ps inside both edges and fails it 10 ps outside, but only that case is swept, and it reads the SDRAM back only through the calibration. The host unit testbench keeps its own delay of 3.5 ns. |
