@@ -1,7 +1,7 @@
 # Planted bugs
 
 PLANTED_TABLE ?= tests/planted/table.tsv
-PLANTED_JOBS ?= 1
+PLANTED_JOBS ?= 3
 
 .PHONY: planted
 

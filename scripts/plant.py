@@ -27,6 +27,7 @@ DEFAULT_CASE = "point_linear_n5"
 CASE_BY_FILE = {
     "rtl/link/link_monitor.sv": "link_stop_midset",
     "rtl/accum/accum_clear.sv": "core_reset_midset",
+    "rtl/sdram/sdram_arbiter.sv": "host_dma_slots",
 }
 CHECK_BY_KIND = {"constraints": "pincheck+check_flow", "flow": "check_flow"}
 TIMEOUTS = {"testbench": 3600, "pincheck": 300, "check_flow": 300}

@@ -22,6 +22,7 @@ CHAINS = [
     [
         ("synthesis", ["make", "synth"]),
         ("clock sources", ["make", "clockcheck"]),
+        ("clock crossings", ["make", "crosscheck"]),
         ("packing", ["make", "pack"]),
         ("video output registers", ["make", "ioregcheck"]),
     ],
