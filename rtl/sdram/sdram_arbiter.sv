@@ -3,7 +3,7 @@
 module sdram_arbiter #(
     parameter int PORTS = 6,
     parameter bit [PORTS-1:0] PORT_WRITE = 6'b010110,
-    parameter logic [3:0][8:0] QUANTUM = {9'd61, 9'd9, 9'd12, 9'd174}
+    parameter logic [35:0] QUANTUM = {9'd61, 9'd9, 9'd12, 9'd174}
 ) (
     input  logic                   clk,
     input  logic                   rst,
@@ -29,6 +29,7 @@ module sdram_arbiter #(
     logic [1:0]       turn;
     logic [1:0]       next_turn;
     logic [3:0][8:0]  credit;
+    logic [8:0]       turn_credit;
     logic             turn_ready;
     logic             turn_positive;
     logic             contended;
@@ -55,7 +56,8 @@ module sdram_arbiter #(
     assign shared_length = length[FIRST_SHARED +: 4];
     assign next_turn = turn + 1'b1;
     assign turn_ready = shared_ready[turn];
-    assign turn_positive = !credit[turn][8] && credit[turn] != '0;
+    assign turn_credit = credit[turn];
+    assign turn_positive = !turn_credit[8] && turn_credit != '0;
     assign contended = |(shared_ready & ~(4'b0001 << turn));
     assign turn_cost = {3'd0, shared_length[turn]} + 9'd9;
 
@@ -88,7 +90,7 @@ module sdram_arbiter #(
         for (int i = 0; i < 4; i++) begin
             if (charge && charge_turn == 2'(i)) credit[i] <= credit[i] - charge_cost;
             if (pass && turn == 2'(i) && !turn_ready && turn_positive) credit[i] <= '0;
-            if (pass && next_turn == 2'(i) && shared_ready[i]) credit[i] <= credit[i] + QUANTUM[i];
+            if (pass && next_turn == 2'(i) && shared_ready[i]) credit[i] <= credit[i] + QUANTUM[9 * i +: 9];
         end
         if (pass) turn <= next_turn;
         if (rst) begin
