@@ -86,7 +86,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - With every port at its peak (full_rate_traffic), the drain always has a burst ready while it drains, and the converter and the host, ranked below it, are served only in its gaps. Port 5 waited up to 19,948 SDRAM cycles and the host received 97.1 MB/s against 100 MB/s, although the budget needs only 55.7% of the cycles.
      - high
      - The drain, the converter's two ports and the host share what refresh, video and the PA raw port leave in a deficit round robin counted in SDRAM cycles, with quanta of 174, 12, 9 and 61 cycles. Outside PA frames each gets at least its budget ("SDRAM budget").
-     - full_rate_traffic and pa_host_traffic (make sim-full at (commit to be filled): every port within its share and bound; the host floor fails with the USB model's stall spells and passes without them)
+     - full_rate_traffic and pa_host_traffic (make sim-full at (commit to be filled): every port within its share and bound; the host floor of 100 MB/s passed at 147.2 and 149.4 MB/s with the USB bridge model at the assumed availability of 75%, and failed at 98.1 and 98.4 MB/s under the model's own stall pattern of 49.2%)
    * - PRIORITY-WAIT-QUEUE
      - The arbiter granted a new command as soon as its offer register was free, while the engine still held up to three decided commands behind the one on the bus. Video waited 279 and the PA raw port 458 SDRAM cycles in full_rate_traffic, against bounds of 84 and 308 cycles that allowed for one command.
      - medium

@@ -195,7 +195,7 @@ DMA reads
 
 A DMA read of n words (1 to 2^24 − 1) from byte address A returns the n words from A upward, in address order, with byte 0 of each word in usb_data bits 7:0 and all four byte enables high. A must be a multiple of four, and addresses wrap at 64 MiB. The bridge ignores bits 1:0 and 31:26 of A. A request with n = 0 returns no words and is counted as refused.
 
-The bridge sends at most one word every other usb_clk cycle, 200 MB/s, and it keeps up to eight reads of 64 words outstanding on its SDRAM port. You can therefore read 100 MB/s continuously while the SDRAM has the share for it (see "SDRAM budget"). Port 5 shares the SDRAM with the drain and the converter in a round robin that gives it at least 100.3 MB/s outside PA frames. While a PA frame arrives its share falls to 40.5 MB/s, and the bridge then waits without losing a word. The bridge takes no other request until every word of a DMA read has been sent.
+The bridge sends at most one word every other usb_clk cycle, 200 MB/s, and it keeps up to eight reads of 64 words outstanding on its SDRAM port. You can therefore read 100 MB/s continuously while the SDRAM has the share for it (see "SDRAM budget") and while the USB FIFO bridge holds usb_txe_n low in at least half of the write slots. Your host must keep reads queued for that, because the USB FIFO bridge holds usb_txe_n high while its buffer is full (specification, "Host rate" under "USB FIFO bridge"). Port 5 shares the SDRAM with the drain and the converter in a round robin that gives it at least 100.3 MB/s outside PA frames. While a PA frame arrives its share falls to 40.5 MB/s, and the bridge then waits without losing a word. The bridge takes no other request until every word of a DMA read has been sent.
 
 A DMA read that meets an SDRAM-domain reset still returns n words. The words that could not be read are sent as zero, and once a zero word has been sent in place of data, every later word of that read is zero. The DMA status register records the error. A DMA read that you request while the SDRAM domain is in reset returns n zero words in the same way. You should read 0x0010 after every DMA read whose data matter. The register read returns the status of the DMA read before it, because the bridge starts a register access only after the core domain holds the newest status.
 

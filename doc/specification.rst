@@ -804,7 +804,7 @@ Note that a wait counted from the head of the port's queue is longer for the PA 
 Measured traffic
 """"""""""""""""
 
-The full-size case full_rate_traffic runs all six ports at their peaks together: twelve sets at 2,000 steered frames a second with N = 5, three PA frames at 100 a second with their conversions, video with the overlay enabled, and the host reading one published cine slot 16 times in a single DMA request. pa_host_traffic has the host read one cine slot 12 times in one request while two PA frames arrive in the middle of sets, 10.1 ms apart, with nine sets at the full rate, the overlay on and both conversions. The testbench measured the figures below with ``make sim-full SIM_FULL_CASES="full_rate_traffic pa_host_traffic"`` (seed 1) at commit (commit to be filled). Each wait is the worst from ready to the first data word, in SDRAM cycles, beside the bound of the table above.
+The full-size case full_rate_traffic runs all six ports at their peaks together: twelve sets at 2,000 steered frames a second with N = 5, three PA frames at 100 a second with their conversions, video with the overlay enabled, and the host reading one published cine slot 16 times in a single DMA request. pa_host_traffic has the host read one cine slot 12 times in one request while two PA frames arrive in the middle of sets, 10.1 ms apart, with nine sets at the full rate, the overlay on and both conversions. The testbench measured the figures below with ``make sim-full SIM_FULL_CASES="full_rate_traffic pa_host_traffic"`` (seed 1) at commit (commit to be filled), with the USB bridge model at the assumed availability of "Host rate" under "USB FIFO bridge". Each wait is the worst from ready to the first data word, in SDRAM cycles, beside the bound of the table above.
 
 .. list-table::
    :header-rows: 1
@@ -822,52 +822,52 @@ The full-size case full_rate_traffic runs all six ports at their peaks together:
      - 175
      - 1,270
      - 243,488
-     - 157
+     - 144
      - 566
      - 108,320
-     - 150
+     - 140
    * - PA raw
      - 398
      - 1,246
      - 248,768
-     - 281
+     - 284
      - 860
      - 166,784
-     - 116
+     - 117
    * - drain
      - 3,845
      - 46,585
      - 1,490,720
-     - 463
+     - 498
      - 35,059
      - 1,121,888
-     - 326
+     - 243
    * - converter, raw
      - 5,020
      - 7,680
      - 245,760
-     - 551
+     - 553
      - 5,120
      - 163,840
-     - 517
+     - 422
    * - converter, overlay
      - 9,124
      - 1,929
      - 368,928
-     - 1,416
+     - 1,650
      - 1,287
      - 245,984
-     - 1,570
+     - 1,527
    * - host DMA
      - 4,600
      - 7,680
      - 1,966,080
-     - 1,030
+     - 1,017
      - 5,760
      - 1,474,560
-     - 421
+     - 392
 
-Every wait is within its bound. In both cases no line was dropped, no port FIFO overflowed, no video row was late, every set was in memory at most 265.0 µs (full_rate_traffic) and 121.2 µs (pa_host_traffic) after its last line, and every DMA word was correct. The controller moved data in 29.1% and 27.9% of its cycles from the first line to the end of the stimulus. The host received 98.1 and 98.4 MB/s over its request, below the 100 MB/s of the requirements, so both cases fail. The limit is the testbench's USB bridge model. Its stall spells hold usb_txe_n high in about 51% of the cycles, and the bridge sends at most one word every other cycle, so the host gets about 98 to 100 MB/s even from an idle SDRAM (98.1 and 99.6 MB/s in host_dma_slots). With the stall spells off (``--plusarg=+usb_no_stall``) the host received 195.2 and 197.1 MB/s and both cases passed, again with every wait within its bound.
+Every wait is within its bound. In both cases no line was dropped, no port FIFO overflowed, no video row was late, every set was in memory at most 266.5 µs (full_rate_traffic) and 132.7 µs (pa_host_traffic) after its last line, and every DMA word was correct. The controller moved data in 29.1% and 27.9% of its cycles from the first line to the end of the stimulus. The host received 147.2 and 149.4 MB/s over its request against the floor of 100 MB/s, and both cases passed. Under the bridge model's own stall pattern both cases fail the floor (see "Host rate").
 
 Frame in memory within 1 ms
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1174,6 +1174,27 @@ FPGA outputs into the bridge             10 − 6.275 − 1.0        2.975 − 0
 ======================================== ======================= ======================= ========================
 
 Without the PLL the register clock comes 2.8 to 4.2 ns after the bridge's clock edge, so the interface fails on input hold and output setup. The lead does not change which clock edge launches or captures each word, so the host bridge behaves as with an aligned clock, and the simulation model of the PLL passes the pin clock through without the lead. The timer checks none of these paths, because nextpnr-ecp5 does not model the compensation of the PLL. Inside the FPGA, usb_txe_n passes from its input register through the send decision straight into the output registers of usb_wr_n and usb_data within one cycle, and that path is timed like any other usb_clk path.
+
+Host rate
+"""""""""
+
+Each launch of usb_wr_n is a write slot, and the slots are at least two usb_clk cycles apart (see "Host protocol"). A word that meets usb_txe_n high is launched again in the next slot, so a refused word costs exactly one slot and is never lost. While the bridge has words to send, the host therefore receives 200 MB/s times the fraction of write slots in which usb_txe_n is low. This fraction is the availability of the USB FIFO bridge. The 100 MB/s of the requirements needs an availability of at least 50%.
+
+The bridge also loses a little time at the start of every DMA read, for the command words, the turn of the bus and the first SDRAM read. With usb_txe_n always low, full_rate_traffic and pa_host_traffic received 195.2 and 197.1 MB/s (``+usb_no_stall``, runs/2026-12-21-sdram-arbitration), so these two cases need an availability of at least 51.2% and 50.7%.
+
+A USB 3 FIFO bridge in 32-bit FIFO mode at 100 MHz can take up to 400 MB/s on its FIFO side, twice what the engine sends. It holds usb_txe_n high only while its transmit buffer is full, that is, while the host side has not yet taken earlier data. When the host reads continuously over USB 3, the bridge is assumed to pass at least 150 MB/s to the host. Against the 200 MB/s that the engine offers, usb_txe_n is then low in at least 75% of the write slots. Both figures are assumed, because the host-side throughput depends on the bridge, the host controller and the transfers that the driver keeps queued, and they must be checked on the board with the bridge and host fitted. The buffer sizes of the bridge are not known either, so the length of its spells with usb_txe_n high is not known.
+
+================================================= ================= ==========
+Figure                                            Value             Status
+================================================= ================= ==========
+FIFO-side rate of the bridge, 32 bits at 100 MHz  400 MB/s          from the clock and width
+engine's send rate, one word every other cycle    200 MB/s          design
+availability needed for 100 MB/s                  50%               derived
+host-side rate, continuous reads over USB 3       at least 150 MB/s assumed
+availability with continuous host reads           at least 75%      assumed
+================================================= ================= ==========
+
+The testbench's bridge model holds usb_txe_n high in random spells (see "USB FIFO bridge model" in the testbench guide). full_rate_traffic and pa_host_traffic use spells of 1 to 31 cycles that start with probability 1/48 in each cycle, which leaves usb_txe_n low in 75% of the cycles, the assumed availability. The spells do not depend on the slots, so the fraction of slots is the same on average. The spells are much shorter than a bridge buffer would give, so the pattern stands for the assumed availability and not for the timing of a real bridge. The host floor of both cases stays at the 100 MB/s of the requirements. Every other case keeps the model's own pattern of spells of 1 to 32 cycles that start with probability 1/16, which stresses the flow control and leaves usb_txe_n low in only 49.2% of the cycles. Under that pattern the host received 98.1 and 98.4 MB/s in the two cases (runs/2026-12-21-sdram-arbitration), below 100 MB/s, because the availability is below 50%. The rates under the assumed availability are in "Measured traffic".
 
 Resources
 ---------

@@ -25,6 +25,7 @@ Q domain ns(dec)                            force the reset of the sdram or usb 
 Z domain                                    reset one domain (link, core, sdram, pixel or usb) while lines keep coming, with accesses in the first cycle after the reset (see "Resets of one domain")
 V frames(dec)                               wait, sending idle columns, until that many video frames have ended (their line 719 has been sent)
 B blocks(dec)                               the case fails unless one abort clear finds at least this many of the 32 blocks dirty
+U one_in(dec) longest(dec)                  from here on, each stall spell of the USB bridge model starts with a chance of 1 in one_in per cycle and lasts 1 to longest cycles
 =========================================== ==========================================================
 
 Expected-results file (expect.txt):
@@ -79,6 +80,7 @@ converter           true to expect an overlay for every good PA frame (``O`` ent
 traffic             true to add the memory traffic floors and wait bounds (``B``, ``H`` and ``W`` entries)
 wait_bounds         port (``"0"`` to ``"5"``) to wait bound in SDRAM cycles, instead of the bound of "SDRAM budget"
 dirty_blocks        least number of dirty blocks that one abort must leave (command ``B``)
+usb_stalls          ``{"start_one_in": n, "longest": L}``, the stall spells of the USB bridge model (command ``U``, n from 1 to 65,536, L from 1 to 4,096), instead of its own n = 16 and L = 32
 =================== ===========================================================================
 
 A geometry has ``geometry`` (``linear`` or ``convex``), ``lines`` (U, default 192, a centred window of the 192-line probe), ``angles`` and ``span`` (N angles evenly spread over ±span degrees) or an explicit ``steering`` list, and optionally ``first_line``, ``pitch`` (linear, 2 px), ``radius`` (convex, 300 px), ``apex_x`` (convex, 192), ``sector`` (convex half-angle, default 26.5 degrees less the largest steering), ``weights``, ``pa_first`` (default (U − 128)/2, at least 0), ``beyond_limit`` (load it even though it breaks the tilt limit, to test the rejection) and ``release`` (stripe to R[s], written instead of the computed value, for example ``{"7": 0}``). The defaults give the reference geometries of the specification: linear rays at ox = 2u + 0.5, convex rays on an arc of radius 300 about (192, −300) with a sector half-angle of 20 degrees at ±6.5 degrees of steering. PA line l follows probe element first_line + pa_first + l, unsteered, also beyond the U rays of a short frame.
@@ -143,7 +145,7 @@ A read that meets an SDRAM-domain reset must return all its words. Each word mus
 Memory traffic
 ^^^^^^^^^^^^^^
 
-A case with ``traffic`` gets a floor for each SDRAM port: the good PA frames for the raw port, the published sets for the drain, the ``must`` overlays for both converter ports, the queued DMA words for the host port, and for video 80% of 60 frames a second of 640 rows of 384 bytes from one frame after the first publish to the end of the stimulus. The testbench also requires that no line is sent while link_fc_p is low. It fails the case when a port waits longer than its bound from the cycle its head command is ready to its first data word. The bounds are the PA frame column of the port waits in "SDRAM budget", written as ``W`` entries, and a case can give its own under ``wait_bounds``. Every case prints each port's command count, bytes, worst waits from command valid, from the head of the port's queue and from ready to the first data word, and the controller's efficiency in data cycles over all cycles, once from the mode register load and once from the first line to the end of the stimulus.
+A case with ``traffic`` gets a floor for each SDRAM port: the good PA frames for the raw port, the published sets for the drain, the ``must`` overlays for both converter ports, the queued DMA words for the host port, and for video 80% of 60 frames a second of 640 rows of 384 bytes from one frame after the first publish to the end of the stimulus. The testbench also requires that no line is sent while link_fc_p is low. It fails the case when a port waits longer than its bound from the cycle its head command is ready to its first data word. The bounds are the PA frame column of the port waits in "SDRAM budget", written as ``W`` entries, and a case can give its own under ``wait_bounds``. full_rate_traffic and pa_host_traffic set ``usb_stalls`` to 48 and 31, the assumed availability of the USB FIFO bridge (specification, "Host rate" under "USB FIFO bridge"), so their ``H`` floor of 100 MB/s is judged under it. Every case prints each port's command count, bytes, worst waits from command valid, from the head of the port's queue and from ready to the first data word, and the controller's efficiency in data cycles over all cycles, once from the mode register load and once from the first line to the end of the stimulus.
 
 SDRAM pin timing
 ^^^^^^^^^^^^^^^^

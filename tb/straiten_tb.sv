@@ -752,6 +752,7 @@ module straiten_tb;
     bit [15:0] index;
     bit [15:0] tag;
     int value;
+    int longest;
 
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -904,6 +905,14 @@ module straiten_tb;
         "B": begin
           if ($sscanf(text, "B %d", value) != 1 || value < 1 || value > 32) parse_error(line_number, text);
           else required_dirty_blocks = value;
+        end
+
+        // Stall pattern of the USB FIFO bridge
+        "U": begin
+          if ($sscanf(text, "U %d %d", value, longest) != 2 || value < 1 || value > 65536 || longest < 1 || longest > 4096)
+            parse_error(line_number, text);
+          else
+            usb.set_stalls(value, longest);
         end
 
         // Stop the forwarded clock

@@ -63,6 +63,8 @@ module usb_bridge_model #(
   // Stall spells
   bit stalls_enabled;
   int unsigned stall_state;
+  int unsigned stall_one_in = 16;
+  int unsigned stall_longest = 32;
   int receive_stall;
   int transmit_stall;
 
@@ -87,11 +89,19 @@ module usb_bridge_model #(
     usb_txe_n = 1;
   end
 
-  // Draw a stall spell of 1 to 32 cycles that starts with probability 1/16
+  // Draw a stall spell of 1 to stall_longest cycles that starts with probability 1/stall_one_in
   function automatic int next_spell();
     stall_state = random_next(stall_state);
-    if (!stalls_enabled || stall_state[3:0] != 0) return 0;
-    return 1 + stall_state[8:4];
+    if (!stalls_enabled || stall_state % stall_one_in != 0) return 0;
+    return 1 + (stall_state / stall_one_in) % stall_longest;
+  endfunction
+
+  // Change the stall pattern of both directions
+  function automatic void set_stalls(int unsigned one_in, int unsigned longest);
+    stall_one_in = one_in;
+    stall_longest = longest;
+    report_note($realtime, "usb", $sformatf("stall spells of 1 to %0d cycles, starting with probability 1/%0d%s",
+                longest, one_in, stalls_enabled ? "" : ", off by +usb_no_stall"));
   endfunction
 
   always @(posedge usb_clk) begin

@@ -149,6 +149,30 @@ def check_dirty_blocks(builder, records, report=print):
     builder.commands.insert(1, f"B {required}")
 
 
+USB_STALL_ONE_IN = (1, 65536)
+USB_STALL_LONGEST = (1, 4096)
+
+
+def usb_stall_command(case):
+    """Stall pattern of the testbench's USB FIFO bridge, or None to keep its own of 1 in 16 and 1 to 32 cycles."""
+    stalls = case.get("usb_stalls")
+    if stalls is None:
+        return None
+    if not isinstance(stalls, dict) or set(stalls) != {"start_one_in", "longest"}:
+        raise CaseError("usb_stalls must give exactly start_one_in and longest")
+    one_in, longest = stalls["start_one_in"], stalls["longest"]
+    for name, value, (low, high) in (("start_one_in", one_in, USB_STALL_ONE_IN),
+                                     ("longest", longest, USB_STALL_LONGEST)):
+        if not isinstance(value, int) or isinstance(value, bool) or not low <= value <= high:
+            raise CaseError(f"usb_stalls {name} must be a whole number from {low} to {high}")
+    return f"U {one_in} {longest}"
+
+
+def usb_availability(one_in, longest):
+    """Fraction of usb_clk cycles with usb_txe_n low under a stall pattern."""
+    return one_in / (one_in + (longest + 1) / 2)
+
+
 def expected_entry(record, store):
     if record.kind == "set":
         if record.outcome != "published":
@@ -182,6 +206,12 @@ def build_case(case_path, output_folder, report=print):
     builder = StimulusCaseBuilder(case, report=report)
     records = builder.build()
     check_dirty_blocks(builder, records, report)
+    stall_command = usb_stall_command(case)
+    if stall_command:
+        builder.commands.insert(1, stall_command)
+        one_in, longest = case["usb_stalls"]["start_one_in"], case["usb_stalls"]["longest"]
+        report(f"  USB stalls: 1 to {longest} cycles, starting with probability 1/{one_in}, "
+               f"usb_txe_n low {100 * usb_availability(one_in, longest):.1f}% of the time")
 
     # write the stimulus
     (output_folder / "stim.txt").write_text("\n".join(builder.commands) + "\n")
