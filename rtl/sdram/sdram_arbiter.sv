@@ -133,11 +133,16 @@ module sdram_arbiter #(
         end
     end
 
-    // Count commands per port
+    // Count commands per port, one cycle after the grant
+    // The counters sit with the status registers across the controller, so the grant is registered before it
+    // reaches their enables and stays off the decision path.
+    logic [PORTS-1:0] counted;
+
     always_ff @(posedge clk) begin
+        counted <= rst ? '0 : grant;
         for (int p = 0; p < PORTS; p++) begin
             if (rst) command_count[p] <= '0;
-            else if (grant[p]) command_count[p] <= command_count[p] + 1'b1;
+            else if (counted[p]) command_count[p] <= command_count[p] + 1'b1;
         end
     end
 
