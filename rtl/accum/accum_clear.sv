@@ -62,16 +62,18 @@ module accum_clear #(
         end
     end
 
-    // Pick the next block a cycle ahead
-    // The choice lags the dirty mask by one cycle and the drain by two. Decisions are at least 32 cycles apart,
-    // the block in progress is masked out, and no decision is taken within two cycles of an abort, so a stale
-    // choice never names a block that is clean, in progress or not yet drained. The drain only moves forward
-    // while a clear is owed, because the next set starts after clear_done.
-    logic [31:0] candidates;
-    logic        choice_valid;
-    logic [4:0]  choice;
-    logic [1:0]  abort_history;
-    logic        abort_recent;
+    // Pick the next block two cycles ahead, first within groups of eight and then among the groups
+    // The choice lags the dirty mask by two cycles and the drain by three. Decisions are at least 32 cycles
+    // apart, the block in progress is masked out, and no decision is taken within three cycles of an abort, so a
+    // stale choice never names a block that is clean, in progress or not yet drained. The drain only moves
+    // forward while a clear is owed, because the next set starts after clear_done.
+    logic [31:0]      candidates;
+    logic [3:0]       group_any;
+    logic [3:0][2:0]  group_first;
+    logic             choice_valid;
+    logic [4:0]       choice;
+    logic [2:0]       abort_history;
+    logic             abort_recent;
 
     always_comb begin
         candidates = dirty & drained;
@@ -79,11 +81,19 @@ module accum_clear #(
     end
 
     always_ff @(posedge clk) begin
-        choice_valid <= |candidates;
-        for (int b = 31; b >= 0; b--)
-            if (candidates[b]) choice <= 5'(b);
-        abort_history <= {abort_history[0], abort_valid};
+        for (int g = 0; g < 4; g++) begin
+            group_any[g] <= |candidates[8 * g +: 8];
+            for (int b = 7; b >= 0; b--)
+                if (candidates[8 * g + b]) group_first[g] <= 3'(b);
+        end
+
+        choice_valid <= |group_any;
+        for (int g = 3; g >= 0; g--)
+            if (group_any[g]) choice <= {2'(g), group_first[g]};
+
+        abort_history <= {abort_history[1:0], abort_valid};
         if (rst) begin
+            group_any     <= '0;
             choice_valid  <= 1'b0;
             abort_history <= '0;
         end
