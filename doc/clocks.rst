@@ -3,7 +3,7 @@ Clock and reset plan
 
 The engine runs in six clock domains, fed from four clock inputs. Three PLLs make core_clk, sdram_clk and pixel_clk from the two oscillators, and a fourth PLL removes the insertion delay of usb_clk. The link clock is forwarded by the beamformer and drives an edge clock and a divide-by-two. A reset controller on osc25_clk combines the reset pin, the PLL locks, the link monitor and the software reset register, and it releases each domain through a synchronizer clocked by that domain. Every signal that passes between two domains goes through one of the synchronizers in "Clock crossings".
 
-Every setting, cycle count and instance name below was read from the RTL (rtl/top, rtl/host/usb_clock_pll.sv, rtl/link, rtl/sdram, rtl/video, rtl/drain, rtl/convert) and from constraints/straiten.lpf at the commit that lands this plan (commit to be filled). The balls and banks come from "Pin and bank plan". The derivations of the PLL settings and the hold analysis are in "Compounding engine specification".
+Every setting, cycle count and instance name below was read from the RTL (rtl/top, rtl/host/usb_clock_pll.sv, rtl/link, rtl/sdram, rtl/video, rtl/drain, rtl/convert) and from constraints/straiten.lpf at commit 2b6a149, and the USB PLL at commit df25ba8. The balls and banks come from "Pin and bank plan". The derivations of the PLL settings and the hold analysis are in "Compounding engine specification".
 
 Clocks
 ------
@@ -67,7 +67,7 @@ Clocks
      - FREQUENCY PORT "usb_clk" 100 MHz
      - primary, through the explicit DCCA
 
-The LPF constrains only the four input ports. nextpnr-ecp5 derives the PLL and CLKDIVF outputs from them, and the flow check (scripts/check_flow.py, run by ``make planted`` in CI) fails if an input lacks its FREQUENCY or if the LPF names a derived clock at a frequency other than the one in this table. The Network column comes from the packing log of ``make pack`` at the commit that lands this plan (commit to be filled), in which nextpnr-ecp5 promoted the seven fabric clocks to global networks and link_eclk to ECLK0 of bank 7. In the top level the SDRAM clock net is called sdram_clock and the deskewed USB clock usb_clock, so that they differ from the pins sdram_clk and usb_clk.
+The LPF constrains only the four input ports. nextpnr-ecp5 derives the PLL and CLKDIVF outputs from them, and the flow check (scripts/check_flow.py, run by ``make planted`` in CI) fails if an input lacks its FREQUENCY or if the LPF names a derived clock at a frequency other than the one in this table. The Network column comes from the packing log of ``make pack`` at commit 2b6a149, in which nextpnr-ecp5 promoted the seven fabric clocks to global networks and link_eclk to ECLK0 of bank 7. In the top level the SDRAM clock net is called sdram_clock and the deskewed USB clock usb_clock, so that they differ from the pins sdram_clk and usb_clk.
 
 Two pins carry a clock out. sdram_clk follows sdram_clk_shift through an ODDRX1F with D0 high and D1 low (sdram.phy.clock_pin). vid_clk is pixel_clk forwarded through an ODDRX1F with D0 low and D1 high (video.output_stage.forward), so it rises on the falling edge of pixel_clk. Their budgets are in "SDRAM interface" and "Video output" of the specification.
 
@@ -545,7 +545,7 @@ The table lists each crossing by the instance path of its receiving flops in str
 
 host.crossing.to_usb carries the register acknowledge and core_in_reset, which is the reset controller's core_hold and lets the host bridge wait while the core domain is in reset. The PLL LOCK outputs and the reset pin have no clock, so the tool lists no path into their first flops.
 
-The crossing check (scripts/check_crossings.py, ``make crosscheck``) reads the synthesized netlist and follows every input of every flop, EBR, distributed RAM and I/O register back through the LUTs, carry chains and multiplexers to the clocked cells that drive it. It fails when an input takes a signal from another clock and no row of this table names the receiving cell (or the row of kind "word source" names the sending cell), and when a row matches no crossing. Its self-test drops a row, adds a row that names nothing, and moves one drain flop into pixel_clk, and it must reject all three. On the netlist of the commit that lands this table (commit to be filled), 1,355 cell inputs take a signal from another clock, and all 52 rows are matched. Paths from the pins and from the PLL LOCK outputs are not followed.
+The crossing check (scripts/check_crossings.py, ``make crosscheck``) reads the synthesized netlist and follows every input of every flop, EBR, distributed RAM and I/O register back through the LUTs, carry chains and multiplexers to the clocked cells that drive it. It fails when an input takes a signal from another clock and no row of this table names the receiving cell (or the row of kind "word source" names the sending cell), and when a row matches no crossing. Its self-test drops a row, adds a row that names nothing, and moves one drain flop into pixel_clk, and it must reject all three. On the netlist of commit 2b6a149, 1,355 cell inputs take a signal from another clock, and all 52 rows are matched. Paths from the pins and from the PLL LOCK outputs are not followed.
 
 The dual-clock EBRs need no synchronizer, because each port of an EBR is clocked on its own:
 

@@ -71,7 +71,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - After an abort, a clear that waits for the earlier set's whole drain holds the next set for up to 275 µs, and the line FIFO overflows. A clear of a block that straddles two stripes can also erase pixels of the earlier set that are not yet drained.
      - medium
      - The line that reveals a tag gap is the first line of the new set if it has k = 0, and that set starts when the clear is done. Dirty 12-column blocks are cleared in all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles, each as soon as the earlier drain has finished every stripe the block overlaps ("Clearing an aborted set").
-     - gap_reveals_new_set and crc_error_midset (CI, passed), core_reset_twice (make full, passed), abort_all_blocks with all 32 blocks dirty (make full, passed with the twelve-line FIFO at (commit to be filled))
+     - gap_reveals_new_set and crc_error_midset (CI, passed), core_reset_twice (make full, passed), abort_all_blocks with all 32 blocks dirty (make full, passed with the twelve-line FIFO at 5187901)
    * - HOLD-OLDER-BEHIND-YOUNGER
      - The set protocol model held every lane request while the other epoch's set was pending. The older set's last strip then waited behind the younger set, which waited for the older drain, and neither finished.
      - high
@@ -86,14 +86,59 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - With every port at its peak (full_rate_traffic), the drain always has a burst ready while it drains, and the converter and the host, ranked below it, are served only in its gaps. Port 5 waited up to 19,948 SDRAM cycles and the host received 97.1 MB/s against 100 MB/s, although the budget needs only 55.7% of the cycles.
      - high
      - The drain, the converter's two ports and the host share what refresh, video and the PA raw port leave in a deficit round robin counted in SDRAM cycles, with quanta of 174, 12, 9 and 61 cycles. Outside PA frames each gets at least its budget ("SDRAM budget").
-     - full_rate_traffic and pa_host_traffic (make sim-full at (commit to be filled): every port within its share and bound; the host floor of 100 MB/s passed at 147.2 and 149.4 MB/s with the USB bridge model at the assumed availability of 75%, and failed at 98.1 and 98.4 MB/s under the model's own stall pattern of 49.2%)
+     - full_rate_traffic and pa_host_traffic (make sim-full at 714227f: every port within its share and bound; the host floor of 100 MB/s passed at 147.2 and 149.4 MB/s with the USB bridge model at the assumed availability of 75%, and failed at 98.1 and 98.4 MB/s under the model's own stall pattern of 49.2%)
    * - PRIORITY-WAIT-QUEUE
      - The arbiter granted a new command as soon as its offer register was free, while the engine still held up to three decided commands behind the one on the bus. Video waited 279 and the PA raw port 458 SDRAM cycles in full_rate_traffic, against bounds of 84 and 308 cycles that allowed for one command.
      - medium
      - The arbiter decides only when the engine holds nothing but the command on the bus. The bounds count that command, the one decided and the CAS latency, and the testbench fails a case whose port waits longer ("SDRAM budget").
-     - full_rate_traffic and pa_host_traffic (make sim-full at (commit to be filled), every wait within its bound), make sim-selftest (passed)
+     - full_rate_traffic and pa_host_traffic (make sim-full at e5ccdbf, every wait within its bound), make sim-selftest (passed)
    * - USB-RESET-STROBES
      - A usb-domain reset during a DMA read makes the bridge write one word with usb_be 0000 and data zero to the host. The strobe registers of the USB pins have no reset and load the send decision made before the reset, while the bus enable is reset at the same edge.
      - medium
      - The reset gates the inputs of the usb_wr_n, usb_rd_n and usb_oe_n registers to their idle level, and the bus enable follows its control bit one cycle later with no reset of its own ("Host protocol").
-     - first_cycle_usb (make full, failed at 58140d8, passed at (commit to be filled)); the checks of a usb reset before a launch and before a read strobe in make host-sim (passed, and failed on the port of 2c91079)
+     - first_cycle_usb (make full, failed at 58140d8, passed at 0b9a9f2); the checks of a usb reset before a launch and before a read strobe in make host-sim (passed, and failed on the port of 2c91079)
+   * - VIDEO-IMAGE-HORIZON
+     - In pa_overlay_speckle set 2 was published 15.93 ms into the run, shortly before the stimulus ended, and shown from the next vertical sync, while the model wrote video images only for the syncs before the end of the stimulus. The checker then compared the screen with no image and failed, although the RTL showed set 2 as the rule requires.
+     - low
+     - The model lists the video images up to the last time the testbench can still check video, the end of the stimulus plus the end wait and, in a converter case, the wait for the last overlay ("Expected video" in the verification document).
+     - pa_overlay_speckle (make sim-full, failed at 6085bab, passed at 54f35e0), make model-test
+   * - SET-START-ROUTE
+     - set_start and set_epoch left the sequencer through logic from its held line header and crossed the die to the arbiter's record of touched blocks in the same cycle, 8.86 of 10.82 ns routing on seed 1 at 58140d8.
+     - medium
+     - The sequencer drives set_start, set_epoch and the strip command valid from flops, each lane and the banks take their own flush copy, and the arbiter reacts one cycle later. The set protocol model takes the start as its own step and checks that grants go only to a pending epoch.
+     - make model (passed, planted fault set_protocol_lines_before_start caught), CI cases (passed at 3ba647b), place and route in runs/2026-12-21-final-seeds
+   * - CLEAR-NEXT-BLOCK-PATH
+     - The clear fix of 6085bab chose the next dirty block in the cycle of the clear counter, through 32 drain compares and a priority encoder. It became the worst core_clk path, 61.88 and 63.49 MHz on seed 1 with the registered set start and the release count, and 110.19 MHz for the banks out of context against 120. Registered once (846b86f), its 32-deep priority chain was still the worst path on seeds 3 and 4 at df25ba8 (74.23 and 58.19 MHz).
+     - high
+     - The next block is picked ahead of time in two registered stages, first within groups of eight blocks and then among the groups. The choice lags the dirty mask by two cycles and the drain position by three, the block in progress is masked out, and no block is chosen within three cycles of an abort ("Clearing an aborted set").
+     - make accum-timing, abort_all_blocks, video_probe_swap and gap_reveals_new_set at fb47f9d, place and route in runs/2026-12-21-final-seeds
+   * - RAY-HANDSHAKE-PATH
+     - The overlay converter's ray request went to the sequencer tables and their grant came back to the converter in the same cycle, 2.38 ns of logic and 8.88 ns of routing on seed 2 with the registered set start.
+     - medium
+     - The tables register the request and grant it at most every other cycle, and the converter takes a returned word only while a fetch of its own is outstanding.
+     - make unit-convert (9 passed at 8553969), pa_overlay_points (CI) and the converter cases of make sim-full (passed), place and route in runs/2026-12-21-final-seeds
+   * - REVEAL-K0-START
+     - The specification said a revealing line with k = 0 starts the next set at once, while the sequencer waits for clear_done, and the hold argument of the line FIFO relies on the wait.
+     - low
+     - The specification now says what the RTL does: that line is the first line of the next set, which starts when the clear is done ("Clearing an aborted set").
+     - gap_reveals_new_set (CI, passed), make model (passed)
+   * - ABORT-HOLD-MARGIN
+     - The worst clear after an abort, all 32 blocks dirty, held the next set for about 1,044 cycles against about 1,080 that a six-line FIFO absorbs, and no case dirtied all 32 blocks.
+     - high
+     - The line FIFO holds twelve lines in four EBRs and absorbs about 2,530 cycles at the full line rate, 2.4 times the worst hold ("Next-set hold and line FIFO").
+     - abort_all_blocks (make sim-full: 32 blocks, 1,037 cycles, at most 439 words, link_fc_p high)
+   * - LINK-MODEL-FLOW-CONTROL
+     - The testbench's link model never held a line back when link_fc_p fell, so a case could not show a design that relies on the flow-control rule passing, and video_probe_swap lost a set that a beamformer obeying the rule would have kept.
+     - medium
+     - The link model lets the current line finish and one more start after a fall, and still counts every line started while link_fc_p is low. Each case that held the link also runs with +link_ignore_fc ("Flow control and aborts" in the verification document).
+     - link_soft_reset and link_stop_midset (CI), core_reset_twice, pa_stop_line60, video_link_stop and video_probe_swap (make sim-full, passed with and without the hold)
+   * - RELEASE-WHILE-DRAINING
+     - A request into a released stripe that the drain was still reading, which only an R[s] below the geometry's value can cause, changed the published frame without an abort: the RTL of 2c91079 published set 1 of release_error_stripe_draining with 2,647 bytes wrong.
+     - high
+     - The arbiter counts the drain's stripe takes per epoch and reports a request into any stripe whose release the drain has taken, so the set is aborted with reason 4. Two testbench assertions show that a request granted before the count rises cannot reach a stripe already read.
+     - release_error_stripe_draining (CI, failed at 2c91079, passed at 8584613), make model (planted fault set_protocol_early_release caught)
+   * - LANE-SPREAD-FLOORPLAN
+     - The static placer spread every lane across the die (lane 0 from x = 12 to 124 at 6085bab), and the worst core_clk path of seed 1 ran from lane 0's output stage to a LUT 74 tiles away and back.
+     - medium
+     - The lane output stage's full flag is registered. A region per lane stopped nextpnr's legaliser, and anchoring each lane's multipliers and EBRs side by side cost core_clk, so no floorplan is applied ("Floorplan").
+     - runs/2026-12-21-floorplan, place and route in runs/2026-12-21-final-seeds

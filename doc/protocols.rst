@@ -182,7 +182,7 @@ The model (``formal/murphi/set_protocol.m``) uses two lanes, one angle and three
 
 The checker explores every run with at most one fault, which can be a dropped line (tag gap), link loss, a lane geometry error while the set receives lines or after its last line, a core reset or an SDRAM reset. After link loss the link may return at any line of a set.
 
-The arbiter takes a set start as a step of its own after the sequencer's start, and any other step can come between the two. The running set takes no further line and makes no flush until the arbiter has taken the start. These two guards stand for the RTL's timing, in which the next line of a set reaches the lanes a line time later and the flush comes two cycles after the start at the earliest. With this step the model has 4,751,537 states and passes in 123 s with two verifier threads (``make model`` on the working tree on top of 2c91079, commit to be filled), against 4,081,291 states without it.
+The arbiter takes a set start as a step of its own after the sequencer's start, and any other step can come between the two. The running set takes no further line and makes no flush until the arbiter has taken the start. These two guards stand for the RTL's timing, in which the next line of a set reaches the lanes a line time later and the flush comes two cycles after the start at the earliest. With this step the model has 4,751,537 states and passes in 123 s with two verifier threads (``make model`` on the working tree on top of 2c91079, committed as 3ba647b), against 4,081,291 states without it.
 
 ========================================== ============================================================
 Check                                      How it is expressed

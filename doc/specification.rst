@@ -702,7 +702,7 @@ The worst hold uses 41% of what the FIFO absorbs, so the absorbed hold is 2.4 ti
 
 link_fc_p falls once the FIFO holds more than 860 words, that is, once it has room for fewer than two lines. During the worst hold the FIFO holds the revealing line and at most the five lines that open within 13.8 µs of its start (492 words), so link_fc_p stays high. It falls only during a hold of more than about 24.9 µs, in the tenth line after the revealing one. The rule stays consistent at any depth. A line that starts while link_fc_p is high finds at most 860 words, so the one more line that the rule allows after a fall finds at most 942 and fits. A beamformer that obeys the rule therefore loses no line however long the hold is.
 
-The case abort_all_blocks cuts a set at the full line rate after 940 of its 960 lines, when it has written all 32 blocks. The testbench counts the dirty blocks of every abort clear and fails the case unless one clear finds all 32. video_probe_swap cuts a set after 600 lines, which leaves 26 dirty blocks. The figures below come from ``make sim-full SIM_FULL_CASES=abort_all_blocks`` and ``make sim-full SIM_FULL_CASES=video_probe_swap`` (seed 1) with the twelve-line FIFO and the RTL of (commit to be filled). With the six-line FIFO, link_fc_p fell for 2.0 µs in video_probe_swap (6085bab) and for 5.9 µs in abort_all_blocks (2c91079), and one line started while it was low in each.
+The case abort_all_blocks cuts a set at the full line rate after 940 of its 960 lines, when it has written all 32 blocks. The testbench counts the dirty blocks of every abort clear and fails the case unless one clear finds all 32. video_probe_swap cuts a set after 600 lines, which leaves 26 dirty blocks. The figures below come from ``make sim-full SIM_FULL_CASES=abort_all_blocks`` and ``make sim-full SIM_FULL_CASES=video_probe_swap`` (seed 1) with the twelve-line FIFO and the RTL of 5187901. With the six-line FIFO, link_fc_p fell for 2.0 µs in video_probe_swap (6085bab) and for 5.9 µs in abort_all_blocks (2c91079), and one line started while it was low in each.
 
 ====================================== ================= =======================
 Measured                               abort_all_blocks  video_probe_swap
@@ -804,7 +804,7 @@ Note that a wait counted from the head of the port's queue is longer for the PA 
 Measured traffic
 """"""""""""""""
 
-The full-size case full_rate_traffic runs all six ports at their peaks together: twelve sets at 2,000 steered frames a second with N = 5, three PA frames at 100 a second with their conversions, video with the overlay enabled, and the host reading one published cine slot 16 times in a single DMA request. pa_host_traffic has the host read one cine slot 12 times in one request while two PA frames arrive in the middle of sets, 10.1 ms apart, with nine sets at the full rate, the overlay on and both conversions. The testbench measured the figures below with ``make sim-full SIM_FULL_CASES="full_rate_traffic pa_host_traffic"`` (seed 1) at commit (commit to be filled), with the USB bridge model at the assumed availability of "Host rate" under "USB FIFO bridge". Each wait is the worst from ready to the first data word, in SDRAM cycles, beside the bound of the table above.
+The full-size case full_rate_traffic runs all six ports at their peaks together: twelve sets at 2,000 steered frames a second with N = 5, three PA frames at 100 a second with their conversions, video with the overlay enabled, and the host reading one published cine slot 16 times in a single DMA request. pa_host_traffic has the host read one cine slot 12 times in one request while two PA frames arrive in the middle of sets, 10.1 ms apart, with nine sets at the full rate, the overlay on and both conversions. The testbench measured the figures below with ``make sim-full SIM_FULL_CASES="full_rate_traffic pa_host_traffic"`` (seed 1) at commit 714227f, with the USB bridge model at the assumed availability of "Host rate" under "USB FIFO bridge". Each wait is the worst from ready to the first data word, in SDRAM cycles, beside the bound of the table above.
 
 .. list-table::
    :header-rows: 1
@@ -958,7 +958,7 @@ The converter abandons its outstanding reads and writes. If the raw frame it was
 Clearing an aborted set
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The banks keep a record of the 12-column blocks (x div 12, 32 blocks) that the granted requests of an aborted set wrote. On abort, the arbiter drops the queued requests of that set and the clear starts when its granted requests have left the group pipelines. A block is cleared by writing zero to addresses 32·b to 32·b + 31 of all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles for the whole grid. The pause of lane and drain traffic stays up from one eligible block to the next, so the wait for the pipelines comes only once. Lowering it between blocks costs ten cycles a block, 1,344 cycles for the whole grid, which the earlier line FIFO of six lines did not absorb (see "Next-set hold and line FIFO").
+The banks keep a record of the 12-column blocks (x div 12, 32 blocks) that the granted requests of an aborted set wrote. On abort, the arbiter drops the queued requests of that set and the clear starts when its granted requests have left the group pipelines. A block is cleared by writing zero to addresses 32·b to 32·b + 31 of all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles for the whole grid. The pause of lane and drain traffic stays up from one eligible block to the next, so the wait for the pipelines comes only once. The next eligible block is chosen ahead of time in two registered stages, first within groups of eight blocks and then among the groups, so the choice is two cycles behind the record of dirty blocks and three behind the drain's position. That is safe because the choices are at least 32 cycles apart, the block being written is left out of the choice, no block is chosen within three cycles of an abort, and the drain of the earlier set only moves forward while a clear is owed. Lowering it between blocks costs ten cycles a block, 1,344 cycles for the whole grid, which the earlier line FIFO of six lines did not absorb (see "Next-set hold and line FIFO").
 
 A block can overlap two stripes (block 18, columns 216 to 227, lies in stripes 6 and 7). Its clear must not erase pixels of an earlier complete set that the drain has not yet read. A block is therefore cleared as soon as the drain of every earlier set has finished every stripe that the block overlaps. An aborted set can only have written stripes that the earlier set had already drained, so at most its last block waits, and blocks 0 to 15 (columns 0 to 191) are always cleared at once. The drain does not wait for the clear, and the clear does not wait for the whole earlier drain, so the next set is held for at most the 1,024 cycles of the blocks and the few cycles of the abort steps (about 1,044 cycles).
 
@@ -1025,7 +1025,7 @@ With feedback from CLKOP, an ECP5 PLL gives f_out = f_in × CLKFB_DIV / CLKI_DIV
 
 The SDRAM PLL takes osc25_clk on its dedicated input, and the core PLL takes the same oscillator from the clock network. The device has four PLLs, and the USB PLL is the fourth. Its input must be the PLL input pin of bank 1 (URC_GPLL1T_IN), and its feedback runs through a primary clock network of its own, so that usb_clk on CLKOS keeps a fixed lead over the pin, see "USB FIFO bridge" and "Clock and reset plan". The balls are listed in "Pin and bank plan".
 
-The Trellis I/O database for the LFE5U-85F in CABGA381 gives ball A19 the function URC_GPLL1T_IN, and the REFCLK multiplexer of the upper right PLL reaches that pad directly. The USB PLL is an EHXPLLL with FEEDBK_PATH set to CLKOP and CLKFB taken from the output of a DCCA that drives CLKOP onto a primary network with no other load. A second DCCA drives CLKOS onto the primary network of usb_clk, so both outputs see the same kind of insertion delay. In the Trellis bit database CLKOP, CLKOS, CLKOS2, CLKOS3 and USERCLOCK set the same bits, and only INT_OP, INT_OS, INT_OS2 and INT_OS3 select the internal path without the clock tree. The DCCA must be instantiated, because nextpnr-ecp5 keeps a CLKFB load on the raw PLL output when it promotes a clock net itself, and then routes the feedback through fabric. With the DCCA, the routed feedback runs from the primary network through a G_HPBX branch wire and JCLK0 of the tile next to the PLL into its CLKFB input. In the routed design of ``make pnr SEED=1`` with the earlier structure, in which usb_clk itself was the feedback, the PLL sits at EHXPLL_UR, REFCLK1 takes the pad of A19 (JREFCLK1_4), and CLKFB takes JCLKFB3 from JCLK0 of tile R5C125, which is driven by G_HPBX0600. The other three PLLs use the same FEEDBK_PATH with CLKFB tied to CLKOP, so their feedback runs through fabric, which only shifts their phase against their oscillator and does not matter there. The structure with the second DCCA was synthesized and packed (``make synth pack`` at (commit to be filled)) but not placed and routed, so its feedback route and the skew between the two networks have not been read from a routed design.
+The Trellis I/O database for the LFE5U-85F in CABGA381 gives ball A19 the function URC_GPLL1T_IN, and the REFCLK multiplexer of the upper right PLL reaches that pad directly. The USB PLL is an EHXPLLL with FEEDBK_PATH set to CLKOP and CLKFB taken from the output of a DCCA that drives CLKOP onto a primary network with no other load. A second DCCA drives CLKOS onto the primary network of usb_clk, so both outputs see the same kind of insertion delay. In the Trellis bit database CLKOP, CLKOS, CLKOS2, CLKOS3 and USERCLOCK set the same bits, and only INT_OP, INT_OS, INT_OS2 and INT_OS3 select the internal path without the clock tree. The DCCA must be instantiated, because nextpnr-ecp5 keeps a CLKFB load on the raw PLL output when it promotes a clock net itself, and then routes the feedback through fabric. With the DCCA, the routed feedback runs from the primary network through a G_HPBX branch wire and JCLK0 of the tile next to the PLL into its CLKFB input. In the routed design of ``make pnr SEED=1`` with the earlier structure, in which usb_clk itself was the feedback, the PLL sits at EHXPLL_UR, REFCLK1 takes the pad of A19 (JREFCLK1_4), and CLKFB takes JCLKFB3 from JCLK0 of tile R5C125, which is driven by G_HPBX0600. The other three PLLs use the same FEEDBK_PATH with CLKFB tied to CLKOP, so their feedback runs through fabric, which only shifts their phase against their oscillator and does not matter there. The structure with the second DCCA was synthesized and packed (``make synth pack`` at df25ba8) but not placed and routed, so its feedback route and the skew between the two networks have not been read from a routed design.
 
 Hold
 ^^^^
@@ -1114,14 +1114,14 @@ td          Skew                 Expected     Result
 3.71 ns     +510 ps              fail         failed, read capture calibration failed
 =========== ==================== ============ ======================================================================
 
-The results come from ``make sdram-window`` at (commit to be filled), which took 161 s with two runs at a time. Only point_linear_n5 was swept. It reads the SDRAM back only through the calibration, and its frames are compared with the model as the drain writes them.
+The results come from ``make sdram-window`` at df25ba8, which took 161 s with two runs at a time. Only point_linear_n5 was swept. It reads the SDRAM back only through the calibration, and its frames are compared with the model as the drain writes them.
 
 Video output
 ^^^^^^^^^^^^
 
 vid_rgb, vid_hsync, vid_vsync and vid_de leave registers in the I/O cells on the rising edge of pixel_clk. vid_clk leaves an ODDRX1F with D0 = 0 and D1 = 1, so its rising edge comes half a pixel period (6.73 ns) after the data change. The transmitter must capture on the rising edge of vid_clk.
 
-The output registers (rgb_q, hsync_q, vsync_q and de_q in video_output) are TRELLIS_FF cells marked syn_useioff, and nextpnr-ecp5 moves them into the I/O logic when it packs. The pack log of ``make pack`` at (commit to be filled) lists 28 IOLOGIC components under video.output_stage, one for each of the 24 bits of vid_rgb, one each for vid_hsync, vid_vsync and vid_de, and the ODDRX1F of vid_clk at X0/Y77/PIOA. A flop that is not moved into the I/O logic stays in the fabric without a message, so ``make ioregcheck`` (in CI) reads the pack log and fails when any of the 28 pins has no IOLOGIC of video.output_stage at its site. Its self-test removes the IOLOGIC of vid_rgb[5] from the log and must see the log rejected.
+The output registers (rgb_q, hsync_q, vsync_q and de_q in video_output) are TRELLIS_FF cells marked syn_useioff, and nextpnr-ecp5 moves them into the I/O logic when it packs. The pack log of ``make pack`` at df25ba8 lists 28 IOLOGIC components under video.output_stage, one for each of the 24 bits of vid_rgb, one each for vid_hsync, vid_vsync and vid_de, and the ODDRX1F of vid_clk at X0/Y77/PIOA. A flop that is not moved into the I/O logic stays in the fabric without a message, so ``make ioregcheck`` (in CI) reads the pack log and fails when any of the 28 pins has no IOLOGIC of video.output_stage at its site. Its self-test removes the IOLOGIC of vid_rgb[5] from the log and must see the log rejected.
 
 ================================================= ================= ==========
 Figure                                            Value             Status
@@ -1218,7 +1218,7 @@ registers, resets
 total                   52,636   47,300   164    156    63     94     45,827 335
 ======================= ======== ======== ====== ====== ====== ====== ====== ======
 
-The line FIFO of the link receiver has since grown to twelve lines, which takes two more EBRs than the table shows. A flat synthesis with ``make synth`` gives 166 DP16KD, 34,665 LUT4 and 45,107 flip-flops for the RTL of (commit to be filled), against 164, 34,707 and 45,092 at 6085bab. ``make units`` was not run again.
+The line FIFO of the link receiver has since grown to twelve lines, which takes two more EBRs than the table shows. A flat synthesis with ``make synth`` gives 166 DP16KD, 34,665 LUT4 and 45,107 flip-flops for the RTL of 5187901, against 164, 34,707 and 45,092 at 6085bab. ``make units`` was not run again.
 
 The differences of more than a fifth have these causes.
 
@@ -1251,6 +1251,17 @@ total                           3,661   504    4,669   2,607   4
 The tables themselves are already in the four EBRs. Only the header words of both configurations (N, U, P, G, R[s] and the PA words, about 330 bits) are flops, so moving tables to EBR would save little. The excess comes from parts that the estimate does not show or undercounted. The table of the later build gives no figure for the PA raw path, which has 739 LUTs. The two trackers (902) keep a 12-bit next-strip index for each of the six lanes, a 32-bit done window and the 12-way release compare. The configuration tables (1,280) hold the register window with its read formatting, the commit sequence and the fetch formatting of the 81-bit rays. The sequencer's own logic (1,321) includes the 32-bit counters of block 0x0200, whose incrementers and the longest-hold compare take most of its 168 carry cells (336 LUTs). The tilt check builds its products from carry chains (423) instead of the multipliers.
 
 The per-set copies of R[s] and G (see "Commit checks") add 112 flops to each tracker. Synthesized the same way from the working tree on top of 9b6eae7 with them, the sequencer has 3,688 LUT4, 504 CCU2C (4,696 LUTs) and 2,886 flops.
+
+Floorplan
+---------
+
+No floorplan is applied. nextpnr-ecp5 places the whole design with its static placer and only the pins fixed by the LPF, and the seed is the only setting that changes the placement. The placement that results is shown below for the committed seed, and ``make placement`` and ``make spread`` draw and measure it for any routed run.
+
+.. image:: floorplan-seed-1.png
+
+The link takes the top left, next to its pins in banks 6 and 7, and the SDRAM controller and the host bridge the top right, next to banks 0, 1 and 2. The sequencer sits in the middle below them, the lanes fill the middle and lower half, and the banks with their arbiter and crossbar the left and bottom edges, where three of the four EBR rows lie. Video and the overlay converter fill the rest of the upper half. The picture shows the instances in the colours of ``make placement`` (lanes red, banks blue, drain green, link purple, SDRAM orange, sequencer yellow, host brown, video pink, converter teal).
+
+Two floorplans were tried with nextpnr's pre-place hook on the RTL of commit 6085bab, whose worst core_clk path ran through a lane spread over the whole die (runs/2026-12-21-floorplan). One region per lane (constraints/floorplan_regions.py) could not be placed, because nextpnr's final strict legalisation stopped making progress. Anchoring each lane's eight multipliers and four line-store EBRs side by side (constraints/floorplan_lanes.py, ``make pnr FLOORPLAN=constraints/floorplan_lanes.py``) made the lanes compact but moved the banks' arbiter and crossbar away from the bank groups, and core_clk fell from 89.47 to 88.55 MHz on seed 1 and from 98.69 to 69.01 MHz on seed 2. The long paths were removed in the RTL instead, by registers at the sequencer's outputs, in the lane output stage, in the bank clear's choice of the next block, in the overlay converter's ray requests and before the SDRAM command counters. The anchored floorplan was not placed again on the final RTL.
 
 Later build
 -----------

@@ -221,7 +221,7 @@ first_cycle_usb    full   usb_rd_n, usb_wr_n and usb_oe_n are high from the seco
 
 The SDRAM case checks every port against the signals that the specification gives for it. The drain and the PA raw path place their own commands on ports 1 and 2, video reads on port 0 and the host DMA on port 5; the testbench places no command of its own.
 
-first_cycle_sdram and first_cycle_usb are in the full suite. When they were written, both failed on one register each: the SDRAM controller had no register 0x0408, and the global registers kept the refused DMA count in 0x0010. Commits b39786c and a2cb293 added 0x0408 and moved the counts to the addresses of the interface document, and first_cycle_sdram passed at 58140d8. first_cycle_usb still failed there, because the bridge wrote one word with usb_be 0000 to the host as the forced usb reset began (runs/2026-12-21-full-size-cases). The strobe registers of the USB pins loaded the send decision made before the reset while the bus enable was reset, so usb_wr_n fell with the bus released. With the strobes gated by the reset and the bus enable left to follow its control bit, first_cycle_usb passed at (commit to be filled) with ``make sim-full SIM_FULL_CASES=first_cycle_usb`` (runs/2026-12-21-usb-reset-strobes).
+first_cycle_sdram and first_cycle_usb are in the full suite. When they were written, both failed on one register each: the SDRAM controller had no register 0x0408, and the global registers kept the refused DMA count in 0x0010. Commits b39786c and a2cb293 added 0x0408 and moved the counts to the addresses of the interface document, and first_cycle_sdram passed at 58140d8. first_cycle_usb still failed there, because the bridge wrote one word with usb_be 0000 to the host as the forced usb reset began (runs/2026-12-21-full-size-cases). The strobe registers of the USB pins loaded the send decision made before the reset while the bus enable was reset, so usb_wr_n fell with the bus released. With the strobes gated by the reset and the bus enable left to follow its control bit, first_cycle_usb passed at 0b9a9f2 with ``make sim-full SIM_FULL_CASES=first_cycle_usb`` (runs/2026-12-21-usb-reset-strobes).
 
 Netlist run
 -----------
@@ -240,10 +240,10 @@ IDDRX2F, DELAYF, CLKDIVF, ECLKSYNCB, ODDRX1F     the simulation branches of link
 
 The run therefore checks the synthesized logic and the mapping of memories and multipliers as Yosys reads the primitives. It checks neither the primitives themselves nor any timing. The stand-ins of the clocking and I/O primitives behave as the RTL's own simulation branches, so a difference between those branches and the silicon is not found here.
 
-The testbench reads 129 signals inside the design by their hierarchical names, among them the reset controller's outputs and the SDRAM port FIFOs. tb/netlist_shell.py writes a ``straiten_top`` shell that holds the netlist and takes each of these signals from the netlist wire of the same name. A signal with no driven wire left after synthesis is tied low and listed in ``build/sim/netlist/probes.txt``. In the netlist of (commit to be filled), 24 are tied low: ``line_valid``, ``line_ready`` and ``line_first``, and most of the command and write handshakes and ``port_lost`` of the SDRAM ports. The port monitors and the reset probe therefore judge nothing in this run. Note that forcing the shell's copy of ``dut.resets.usb_hold`` or ``dut.resets.sdram_hold`` does not reach the netlist, so a case with ``Q`` or with ``Z usb`` cannot run on it. tb/netlist_verdict.py therefore judges the run from its log. It passes when the case reaches its verdict line, every expected publish equals the model in every byte, no error comes from any checker other than the reset probe and the port monitors, and the error count of the verdict line equals the errors in the log. The errors of the reset probe and the port monitors are printed as not judged. The register reads, the SDRAM model's checks, the video checks and the control-output checks are judged.
+The testbench reads 129 signals inside the design by their hierarchical names, among them the reset controller's outputs and the SDRAM port FIFOs. tb/netlist_shell.py writes a ``straiten_top`` shell that holds the netlist and takes each of these signals from the netlist wire of the same name. A signal with no driven wire left after synthesis is tied low and listed in ``build/sim/netlist/probes.txt``. In the netlist of 47a5ede, 24 are tied low: ``line_valid``, ``line_ready`` and ``line_first``, and most of the command and write handshakes and ``port_lost`` of the SDRAM ports. The port monitors and the reset probe therefore judge nothing in this run. Note that forcing the shell's copy of ``dut.resets.usb_hold`` or ``dut.resets.sdram_hold`` does not reach the netlist, so a case with ``Q`` or with ``Z usb`` cannot run on it. tb/netlist_verdict.py therefore judges the run from its log. It passes when the case reaches its verdict line, every expected publish equals the model in every byte, no error comes from any checker other than the reset probe and the port monitors, and the error count of the verdict line equals the errors in the log. The errors of the reset probe and the port monitors are printed as not judged. The register reads, the SDRAM model's checks, the video checks and the control-output checks are judged.
 
 =========================== ================================================================================
-Figure                      Value, at (commit to be filled)
+Figure                      Value, at 47a5ede
 =========================== ================================================================================
 published sets              2 of 2 equal to the model in all 122,880 bytes, and the newest again at the end
 testbench verdict           FAIL, 5 errors, all from the reset probe: port 5 reported with port_lost 0 during the SDRAM reset at start-up, because the shell ties the whole of ``sdram.core.port_lost`` low when 4 of its 6 bits have no wire
@@ -265,7 +265,7 @@ A line point is a line that Verilator's line coverage instruments, which is a st
 
 ``make full`` sets ``SIM_FULL_COVERAGE=1``. ``sim-full`` then runs the full-size cases on the coverage build, and ``coverage`` merges their coverage files with those of its own cases. A full-size coverage file that is missing or older than the coverage build fails the check, so a case that reached its wall-clock limit or a run of an earlier build is never counted. Because make stops at the first failing target and some full-size cases fail, run ``make -k full`` to reach the coverage step.
 
-The coverage build is slower than the plain one. At (commit to be filled), point_linear_n5 took 105.5 s against 86.3 s and pa_midset 100.6 s against 84.0 s, one case at a time on a loaded machine (``tb/run_cases.py --jobs 1`` with ``build/sim/coverage/Vstraiten_tb`` and ``build/sim/verilator/Vstraiten_tb``). At that 20 to 22%, the 39,001 s of case time of the full-size cases in runs/2026-12-21-full-size-cases grow by about 8,200 s, or about 70 minutes of ``make full`` at two cases at a time. The full-size cases are not run a second time.
+The coverage build is slower than the plain one. At 47a5ede, point_linear_n5 took 105.5 s against 86.3 s and pa_midset 100.6 s against 84.0 s, one case at a time on a loaded machine (``tb/run_cases.py --jobs 1`` with ``build/sim/coverage/Vstraiten_tb`` and ``build/sim/verilator/Vstraiten_tb``). At that 20 to 22%, the 39,001 s of case time of the full-size cases in runs/2026-12-21-full-size-cases grow by about 8,200 s, or about 70 minutes of ``make full`` at two cases at a time. The full-size cases are not run a second time.
 
 Expected video
 --------------
@@ -310,7 +310,7 @@ four_state_short, planted unknown on ``vid_de``  Icarus 13    FAIL    30.000 µs
 four_state_short                                 Verilator 5  PASS    711.056 µs   29 s
 ================================================ ============ ======= ============ =========
 
-The figures come from the RTL of (commit to be filled), with other jobs loading the machine. The Icarus rows are one run of ``make sim-icarus``, which exited 0 after 861 s, of which 29 s went to the Icarus build and the planted run. The planted run failed with 17 errors, the first being ``pins: unknown level after reset: vid_clk 0 hsync 0 vsync 0 de x``. The Verilator row is ``python3 tb/run_cases.py --seed 1 --simulator build/sim/verilator/Vstraiten_tb --cases-dir build/cases --out-dir build/sim/vcheck four_state_short``. Both runs used the case seed 2087353471 and ended at the same simulated time.
+The figures come from the RTL of e60f425, with other jobs loading the machine. The Icarus rows are one run of ``make sim-icarus``, which exited 0 after 861 s, of which 29 s went to the Icarus build and the planted run. The planted run failed with 17 errors, the first being ``pins: unknown level after reset: vid_clk 0 hsync 0 vsync 0 de x``. The Verilator row is ``python3 tb/run_cases.py --seed 1 --simulator build/sim/verilator/Vstraiten_tb --cases-dir build/cases --out-dir build/sim/vcheck four_state_short``. Both runs used the case seed 2087353471 and ended at the same simulated time.
 
 The RTL rewrites that Icarus needed are a cast on a conditional between two enum constants and a packed array read through an intermediate signal or a shift (see the testbench guide, "Simulator subset"). They change no behaviour. ``scripts/check_equivalence.sh 2c91079 set_tracker sequencer_tables set_sequencer pa_raw_path overlay_pixel overlay_walk overlay_converter host_bridge`` proved all eight modules equal to their versions at 2c91079, each flattened, with the registers matched by name and two cycles of induction, in 28 min 37 s. ``scripts/check_equivalence.sh --self-test`` shows the check failing on a probe with one changed state transition (tests/cases/flow/equivalence_probe.sv). Neither runs in CI.
 

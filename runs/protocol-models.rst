@@ -92,7 +92,7 @@ No counterexample was found on the RTL's rules, so no case was added for them. T
 Set start one cycle late
 ------------------------
 
-The sequencer now drives ``set_start`` from a flop, so the set protocol model takes the arbiter's part of a start (pending, passed count, behind flag and touched mask of the new epoch) as a step of its own after the sequencer's start. Any other step can come between the two, except that the running set takes no further line and makes no flush until the arbiter has taken the start, which stands for the RTL's timing. The grant of a lane request now asserts that its epoch is pending, and a new planted fault drops the guard on the lines. ``make model`` was run on the working tree on top of 2c91079 (commit to be filled) with the same rumur, gcc and options, on a machine with a load average of about 20.
+The sequencer now drives ``set_start`` from a flop, so the set protocol model takes the arbiter's part of a start (pending, passed count, behind flag and touched mask of the new epoch) as a step of its own after the sequencer's start. Any other step can come between the two, except that the running set takes no further line and makes no flush until the arbiter has taken the start, which stands for the RTL's timing. The grant of a lane request now asserts that its epoch is pending, and a new planted fault drops the guard on the lines. ``make model`` was run on the working tree on top of 2c91079, committed as 3ba647b, with the same rumur, gcc and options, on a machine with a load average of about 20.
 
 =================================== ========================================== ============ ======
 Run                                 Result                                     States       Time

@@ -1,7 +1,7 @@
 Hold after an abort with a twelve-line FIFO
 ===========================================
 
-The runs below were made on the working tree on top of 2c91079, to be committed as (commit to be filled). Every case ran in the Verilator testbench at seed 1, with ``make sim-ci`` and ``make sim-full`` one case at a time, three cases side by side. The figures marked before come from runs/2026-12-21-full-size-cases (6085bab), from the CI run of 6085bab and, for abort_all_blocks, from a run on the RTL of 2c91079.
+The runs below were made on the working tree on top of 2c91079, committed as 5187901. Every case ran in the Verilator testbench at seed 1, with ``make sim-ci`` and ``make sim-full`` one case at a time, three cases side by side. The figures marked before come from runs/2026-12-21-full-size-cases (6085bab), from the CI run of 6085bab and, for abort_all_blocks, from a run on the RTL of 2c91079.
 
 Cause and fix
 -------------

@@ -1,7 +1,7 @@
 Host rate under an assumed USB availability
 ===========================================
 
-full_rate_traffic and pa_host_traffic failed only the host floor of 100 MB/s, at 98.1 and 98.4 MB/s, while port 5 stayed within its wait bound (runs/2026-12-21-sdram-arbitration). The runs below were made on the working tree on top of commit 0b9a9f2, which lands as (commit to be filled), with Verilator and seed 1. The RTL is that of 0b9a9f2.
+full_rate_traffic and pa_host_traffic failed only the host floor of 100 MB/s, at 98.1 and 98.4 MB/s, while port 5 stayed within its wait bound (runs/2026-12-21-sdram-arbitration). The runs below were made on the working tree on top of commit 0b9a9f2, committed as 714227f, with Verilator and seed 1. The RTL is that of 0b9a9f2.
 
 Cause
 -----

@@ -1,7 +1,7 @@
 Requests into a stripe the drain has taken
 ==========================================
 
-The runs below were made on the working tree on top of 2c91079 (commit to be filled) and, for the figures marked before, on the RTL of 2c91079 itself with the same case files and the same reference model. Every case ran in the Verilator testbench with ``tb/run_cases.py --seed 1``.
+The runs below were made on the working tree on top of 2c91079, committed as 8584613, and, for the figures marked before, on the RTL of 2c91079 itself with the same case files and the same reference model. Every case ran in the Verilator testbench with ``tb/run_cases.py --seed 1``.
 
 Cause and fix
 -------------

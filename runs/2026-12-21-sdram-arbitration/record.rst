@@ -1,7 +1,7 @@
 SDRAM arbitration under the whole memory traffic
 ================================================
 
-The strict priority below the PA raw port was replaced by a deficit round robin of the drain, the converter's two ports and the host, and the arbiter now decides only when the engine holds nothing but the command on the bus. The runs below were made on the working tree on top of commit 2c91079, which lands as (commit to be filled). The full-size cases ran in Verilator with seed 1, two at a time, while other runs loaded the machine.
+The strict priority below the PA raw port was replaced by a deficit round robin of the drain, the converter's two ports and the host, and the arbiter now decides only when the engine holds nothing but the command on the bus. The runs below were made on the working tree on top of commit 2c91079, committed as e5ccdbf. The full-size cases ran in Verilator with seed 1, two at a time, while other runs loaded the machine.
 
 Cause
 -----

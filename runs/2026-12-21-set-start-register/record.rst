@@ -7,7 +7,7 @@ At 58140d8 the worst core_clk paths ran from the sequencer's held header through
 - The lane output stage registers ``full`` from the next count instead of comparing the 6-bit count after the edge. Only the compares with 31 and 32 and the step of this cycle feed the flop, and the count itself takes the send without the flush, which clears it anyway. A testbench check fails a case when the flop differs from the count.
 - The arbiter fails a case when a lane request is granted for an epoch whose pending flag is clear, which would be a request that reached it before its set start.
 
-The RTL of the working tree on top of 2c91079 (commit to be filled) was synthesized and placed and routed on seed 1 with ``make pnr SEED=1`` (nextpnr-ecp5 0.11.1, ``--placer static``, two threads) and read with ``make timing SEED=1``. The machine ran other jobs at a load average of about 20 throughout. The static placer's refinement took 724 s and the router 962 s. Seed 2 was then placed and routed from the same netlist with the nextpnr-ecp5 command of ``make pnr`` run by hand (``--seed 2``, two threads), because a comment added to the sequencer afterwards changed the synthesis key, and it was read with ``scripts/check_timing.py``.
+The RTL of the working tree on top of 2c91079, committed as 3ba647b, was synthesized and placed and routed on seed 1 with ``make pnr SEED=1`` (nextpnr-ecp5 0.11.1, ``--placer static``, two threads) and read with ``make timing SEED=1``. The machine ran other jobs at a load average of about 20 throughout. The static placer's refinement took 724 s and the router 962 s. Seed 2 was then placed and routed from the same netlist with the nextpnr-ecp5 command of ``make pnr`` run by hand (``--seed 2``, two threads), because a comment added to the sequencer afterwards changed the synthesis key, and it was read with ``scripts/check_timing.py``.
 
 Result
 ------

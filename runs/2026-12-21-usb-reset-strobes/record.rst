@@ -27,7 +27,7 @@ The testbench now treats a word taken at the first usb_clk edge after the assert
 Results
 -------
 
-The runs with the fix were made on the working tree of commit (commit to be filled). The column 2c91079 used rtl/host/usb_fifo_port.sv of that commit with the rest of the working tree, through a copy of rtl/files.f given as ``SIM_RTL_LIST``, and the unit bench was built with the same Verilator command as ``make host-sim``. The row of the old testbench used tb/straiten_tb.sv and tb/usb_bridge_model.sv of 2c91079 through ``SIM_TB_MODULES``.
+The runs with the fix were made on the working tree of commit 0b9a9f2. The column 2c91079 used rtl/host/usb_fifo_port.sv of that commit with the rest of the working tree, through a copy of rtl/files.f given as ``SIM_RTL_LIST``, and the unit bench was built with the same Verilator command as ``make host-sim``. The row of the old testbench used tb/straiten_tb.sv and tb/usb_bridge_model.sv of 2c91079 through ``SIM_TB_MODULES``.
 
 =================================== ============================ ===================================
 Run                                 2c91079 port                 With the fix

@@ -64,7 +64,7 @@ You run the checks with `make link-lint` and `make link-timing`. The receiver is
 | in context, twelve-line FIFO | 144.8 MHz | 150.0 MHz | 4,520 | 2,698 | 4 |
 | out of context | 116.3 MHz, 50 hold failures | 177.4 MHz | 4,415 | | 2 |
 
-Both rows come from seed 1 with the 25-cycle training sweep, from `make link-timing` and `make link-timing-ooc`, with the earlier line FIFO of two EBRs. Before the training change the same runs gave 140.3 MHz and 161.0 MHz in context, and 117.8 MHz with 41 hold failures and 177.1 MHz out of context. With the FIFO of four EBRs, `make link-timing` (seed 1) gave the third row on the RTL of (commit to be filled), with no hold failure printed. The out-of-context run was not repeated.
+Both rows come from seed 1 with the 25-cycle training sweep, from `make link-timing` and `make link-timing-ooc`, with the earlier line FIFO of two EBRs. Before the training change the same runs gave 140.3 MHz and 161.0 MHz in context, and 117.8 MHz with 41 hold failures and 177.1 MHz out of context. With the FIFO of four EBRs, `make link-timing` (seed 1) gave the third row on the RTL of 5187901, with no hold failure printed. The out-of-context run was not repeated.
 
 link_eclk drives only the IDDRX2F and CLKDIVF cells, so nextpnr reports no fabric path for it. The capture window itself is not timed by nextpnr and rests on the training.
 
