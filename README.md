@@ -41,7 +41,7 @@ Outside CI:
 | make coverage | line coverage of the RTL over the CI cases, judged against 90% |
 | make sim-netlist, sim-netlist-bad | point_linear_n5 on the synthesized netlist, and the same case against a wrong expected frame |
 | make sim-full SIM_FULL_CASES="..." | chosen full-size cases |
-| make pnr SEED=n | one place-and-route run; make timing and make placement read it |
+| make pnr SEED=n | one place-and-route run; make timing, make placement and make spread read it; FLOORPLAN=constraints/floorplan_lanes.py adds the anchored lane floorplan |
 | make units | resources per unit from a synthesis that keeps the hierarchy |
 | make hold-probe | the design that shows which hold failures nextpnr does not report |
 | make crosscheck | every clock crossing in the synthesized netlist against the table of doc/clocks.rst, with the check's self-test |
@@ -52,60 +52,61 @@ Build products go to `build/`, keyed on the content of their inputs. Make `build
 
 ## Status
 
-Every figure below names the commit and the run that produced it. Runs that decided something have a record in `runs/`.
+Every figure below names the commit and the run that produced it. Runs that decided something have a record in `runs/`. The RTL was last changed at fb47f9d; the place and route of the final RTL and the full-size cases are recorded in runs/2026-12-21-final-seeds and runs/2026-12-21-final-cases.
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
-| CI (`make test` on a clean clone, empty HOME) | met | 61 passed, 0 failed in 12 min 36 s, with other runs loading the machine | 6085bab, `.ci/run` |
-| Bit-exact compounding, short frames | met | 20 of 20 short cases pass, every published byte equal to the model | 6085bab, `make sim-ci` in CI |
-| Full-size cases | met in most | 24 of the 28 cases run at the RTL of 58140d8 pass, and cine_ring_wrap passed at 9b6eae7; video_probe_swap passes after the clear fix of 6085bab; pa_overlay_speckle passes at the RTL of 6085bab once the model's video file covers the whole run; first_cycle_usb fails; full_rate_traffic and pa_host_traffic pass with the USB bridge model at the assumed availability of the USB FIFO bridge and fail only the host rate under the model's own stall pattern; the other full-size cases were not run with it (see the known issues) | 58140d8, b55cae8 and 6085bab, runs/2026-12-21-full-size-cases; (commit to be filled), runs/2026-12-21-sdram-arbitration, runs/2026-12-21-video-horizon and runs/2026-12-21-host-rate |
-| Full rate drops no line | met in the cases run | no line dropped at the full line rate. The link model holds lines back as the flow-control rule allows; with the twelve-line line FIFO it held the link only after clock stops and link resets, and link_fc_p stayed high through every abort clear, also in video_probe_swap | runs/2026-12-21-full-size-cases; (commit to be filled), runs/2026-12-21-abort-hold |
-| Hold after an abort | met | the twelve-line FIFO absorbs about 2,530 cycles at the full line rate, 2.4 times the worst clear of 1,044 cycles (all 32 blocks); abort_all_blocks cuts a set with all 32 blocks dirty, clears them in 1,037 cycles from the abort with at most 439 words in the FIFO, and publishes the next two sets equal to the model | (commit to be filled), `make sim-full SIM_FULL_CASES=abort_all_blocks`, runs/2026-12-21-abort-hold |
-| Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI), video_offset_limits, video_pixel_reset and video_overlay at 58140d8, and in pa_overlay_speckle, video_aborted_set, video_overlay and video_first_switch at the RTL of 6085bab | 58140d8; (commit to be filled), runs/2026-12-21-video-horizon |
-| PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI), pa_overlay_10hz, pa_overlay_100hz, pa_overlay_speckle, pa_overlay_sdram_reset and full_rate_traffic; 9 of 9 unit cases (`make unit-convert`) | 58140d8; bf38e56, runs/2026-12-20-overlay-converter |
-| Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset and host_dma_usb_reset; 29 of 29 unit checks (`make host-sim`), two of them on a usb-domain reset raised just before a launch or a read strobe | 58140d8; (commit to be filled), runs/2026-12-21-usb-reset-strobes |
-| Whole memory traffic at full rate | met under the assumed USB availability | full_rate_traffic and pa_host_traffic with the USB bridge model holding usb_txe_n low 75% of the time, the assumed availability of the specification ("Host rate"): every port within its wait bound, no line dropped, no FIFO overflow, no video row late, frames in memory within 266.5 µs, every DMA word correct, and the host received 147.2 and 149.4 MB/s against 100 MB/s. Under the model's own stall pattern (49.2% availability) the host received 98.1 and 98.4 MB/s and both cases fail | (commit to be filled), `make sim-full SIM_FULL_CASES="full_rate_traffic pa_host_traffic"`, runs/2026-12-21-host-rate; runs/2026-12-21-sdram-arbitration |
-| Reset of one domain in mid-traffic | met | first_cycle_link, first_cycle_core and first_cycle_pixel in CI, first_cycle_sdram full size at 58140d8; first_cycle_usb full size after the fix of the USB strobes, which failed before it; doc/verification.rst lists domain against case | 58140d8; (commit to be filled), runs/2026-12-21-usb-reset-strobes |
-| No unknown control output after reset (Icarus) | met in one short case | four_state_short passes in Icarus 13 at 711.1 µs with every control output known from the release of its domain's reset; a planted unknown on vid_de fails the run; `make sim-icarus` took 861 s | (commit to be filled), `make sim-icarus` |
+| CI (`make test` on a clean clone, empty HOME) | met | 61 passed, 0 failed in 12 min 36 s at 6085bab; the run on the final commit is recorded below the table | 6085bab, `.ci/run` |
+| Bit-exact compounding, short frames | met | 21 of 21 short cases pass, every published byte equal to the model | fb47f9d, `make sim-ci` |
+| Full-size cases | met in every case run | 29 of 29 full-size cases pass at df25ba8, full_rate_traffic and pa_host_traffic pass at 714227f, and the six cases that abort, swap or reset a set mid-way pass again at fb47f9d; cine_ring_wrap was not run in this round (it passed at 9b6eae7) | runs/2026-12-21-final-cases |
+| Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.3 µs after the set's last line in the full-size cases, 266.5 µs under the whole memory traffic, and 378.0 µs for the 20-line set of four_state_short | runs/2026-12-21-final-cases |
+| Full rate drops no line | met in the cases run | no line dropped at the full line rate. The link model holds lines back as the flow-control rule allows; with the twelve-line FIFO it held the link only after clock stops and link resets, and every case that held it also passes with `+link_ignore_fc` | 5187901, runs/2026-12-21-abort-hold |
+| Hold after an abort | met | the twelve-line FIFO absorbs about 2,530 cycles at the full line rate, 2.4 times the worst clear of 1,044 cycles (all 32 blocks); abort_all_blocks cuts a set with all 32 blocks dirty and publishes the next two sets equal to the model | 5187901, runs/2026-12-21-abort-hold; fb47f9d, runs/2026-12-21-final-cases |
+| Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI) and in every full-size video case | runs/2026-12-21-final-cases |
+| PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI) and in every full-size converter case; 9 of 9 unit cases (`make unit-convert`) | runs/2026-12-21-final-cases; 8553969, `make unit-convert` |
+| Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset, host_dma_usb_reset, full_rate_traffic and pa_host_traffic; 29 of 29 unit checks (`make host-sim`) | runs/2026-12-21-final-cases; 0b9a9f2, runs/2026-12-21-usb-reset-strobes |
+| Host rate of 100 MB/s under the whole memory traffic | met under the assumed USB availability | 147.2 MB/s in full_rate_traffic and 149.4 MB/s in pa_host_traffic, with usb_txe_n low 75% of the time (the assumed availability of the specification, "Host rate"); every port within its derived wait bound; 98.1 and 98.4 MB/s under the testbench's default stall pattern, 49.2% available (see the known issues) | 714227f, runs/2026-12-21-host-rate |
+| Reset of one domain in mid-traffic | met | first_cycle_link, first_cycle_core and first_cycle_pixel in CI; first_cycle_sdram and first_cycle_usb full size | runs/2026-12-21-final-cases |
+| No unknown control output after reset (Icarus) | met in one short case | four_state_short passes in Icarus 13 with every control output known from the release of its domain's reset, and a planted unknown on vid_de fails the run; `make sim-icarus` passed in 802 s of case time | 714227f, `make sim-icarus` |
+| Line coverage | met over the CI cases | 92.4% of 5,134 RTL lines over the 21 CI cases, with the 112 uncovered blocks listed; as units the link (86.3%), the sequencer (88.6%) and the lanes (89.0%) are below 90%; the figure merged with the full-size cases was not run | f309b9c (RTL of fb47f9d), `make coverage` |
+| Smoke test on the synthesized netlist | met, with the reset probe and port monitors unjudged | point_linear_n5 published 2 of 2 sets equal to the model in all 122,880 bytes; a frame with one changed bit fails (`make sim-netlist-bad`) | 47a5ede, `make sim-netlist` (RTL of 2c91079) |
 | Link training within the 50 µs idle | met | 43.4 µs after reset_n rises, 33.0 µs after a link reset, 36.0 to 38.0 µs after the clock returns; the testbench fails a case beyond 50 µs | 4bbe13d, link_return_50us in CI |
-| Late errors and table writes at a set's end | met | release_error_last_strip and table_write_last_line fail on 9b6eae7 and pass | a4177a2, runs/2026-12-20-late-set-errors |
-| Worst group conflict at the full line rate | met | group_conflict_n9_full and group_conflict_n11_full (angles 0.016 degrees apart) match the model, drop no line and publish each set 46.1 µs after its last line | b55cae8, runs/2026-12-21-full-size-cases |
-| Reference model unit tests | met | 113 passed | (commit to be filled), `make model-test` |
-| Protocol models | met | both pass, eight planted faults caught; the set model follows the RTL's rules with the set start registered, the group model has the output-register stage | (commit to be filled), `make model` in 686 s, runs/protocol-models.rst; 7290781, runs/2026-12-20-bank-output-register |
-| Planted bugs | met | 5 live rows caught, 2 rows listed as equivalent | 6085bab, `make planted` in CI |
+| Late errors, table writes and requests into a released stripe | met | release_error_last_strip and table_write_last_line fail on 9b6eae7 and pass; release_error_stripe_draining fails on 2c91079 (set 1 published with 2,647 bytes wrong) and passes with the abort | a4177a2, runs/2026-12-20-late-set-errors; 8584613, runs/2026-12-21-release-taken |
+| Worst group conflict at the full line rate | met | group_conflict_n9_full and group_conflict_n11_full (angles 0.016 degrees apart) match the model and drop no line | runs/2026-12-21-final-cases |
+| Reference model unit tests | met | 130 passed | fb47f9d, `make model-test` |
+| Protocol models | met | both pass, nine planted faults caught; the set model has the registered set start and the release count of the drain's takes | 3ba647b and 8584613, `make model`, runs/protocol-models.rst |
+| Planted bugs | met | 7 live rows caught and 4 rows listed as equivalent, among them P010 in the SDRAM arbiter (caught by host_dma_slots) and P011 in the bank clear (caught by gap_reveals_new_set) | fb47f9d, `plant.py run` for P010 and P011; 6085bab, `make planted` in CI for the rest |
 | Pin plan and LPF | met | usb_clk on the PLL input ball A19 (URC_GPLL1T_IN) with its own PLL; every port with its ball and I/O standard | a2cb293, `make pincheck` in CI |
-| Synthesis, packing and utilization | met | 52,114 LUT4 and carry cells (62.3%), 44,876 flip-flops, 164 EBR (78.8%), 63 multipliers (40.4%), 148 I/O after placement. With the twelve-line FIFO, synthesis gives 166 DP16KD (79.8%); it was not placed | 58140d8, runs/2026-12-21-whole-design; (commit to be filled), `make synth` |
+| Clock crossings against the clock plan | met | 1,358 cell inputs take a signal from another clock, and all 52 rows of the clock plan's table match (`make crosscheck`, in CI) | df25ba8 |
+| Synthesis, packing and utilization | met | 52,658 LUT and carry cells (63.0%), 45,047 flip-flops (53.9%), 166 EBR (79.8%), 63 multipliers (40.4%), 4 PLLs and 148 I/O on seed 1 of fb47f9d | runs/2026-12-21-final-seeds |
+| core_clk at 90 MHz and every other clock, routed, whole design | met on all four seeds | core_clk 102.43, 101.58, 105.72 and 102.99 MHz on seeds 1 to 4 (12.9% to 17.5% above 90 MHz); sdram_clk 148.04 to 158.63, link_clk 131.13 to 147.32, usb_clk 126.09 to 130.53 and pixel_clk 109.47 to 114.73 MHz; judge: committed seed 1 met, 3 of 3 other seeds met. df25ba8 missed core_clk on seeds 3 and 4 and sdram_clk on seeds 1 and 2, which 75687b8 and fb47f9d fixed | runs/2026-12-21-final-seeds |
+| Hold | met where the tool reports it | no hold violation printed on any seed of fb47f9d; no clock runs through logic (`make clockcheck` in CI); the hold probe shows what the tool misses | runs/2026-12-21-final-seeds; runs/2026-12-20-hold-probe |
+| Clock crossings within their bounds, routed | met | at most 3.41 ns (seed 3, link reset into the line FIFO's core-side reset synchronizer), every listed crossing within its bound | runs/2026-12-21-final-seeds |
+| Floorplan | none applied | two lane floorplans were tried at 6085bab: regions per lane stopped nextpnr's legaliser, and anchored lanes gave core_clk 88.55 and 69.01 MHz on seeds 1 and 2 against 89.47 and 98.69 MHz without (specification, "Floorplan") | runs/2026-12-21-floorplan |
+| Bitstream packs | met | ecppack packed seed 1 of fb47f9d in 4.4 s | runs/2026-12-21-final-seeds |
+| Unit timing out of context at a third above the clock | met for the banks, converter, video and host; not met for the link out of context and the SDRAM controller | banks 130.16 MHz at fb47f9d; converter 122.96 to 125.68, video 131.3 (pixel) and 140.9 (core), host 162.23 and 158.63 MHz (usb_clk); SDRAM controller 165.37 and 163.85 MHz against 166.7; link 116.3 MHz out of context, 144.8 MHz with its pads placed | `make accum-timing`; runs/2026-12-20-unit-timing; runs/2026-12-21-usb-reset-strobes; runs/2026-12-21-sdram-arbitration; runs/2026-12-21-abort-hold |
 | Resources per unit against the plan | noted | in the specification, section "Resources" | 76632fa, `make units` |
-| core_clk at 90 MHz, routed, whole design | met on all four seeds at 58140d8; not met at 6085bab or with the registered set start | 92.45, 93.54, 92.23 and 102.33 MHz on seeds 1 to 4 at 58140d8 (judge: committed seed 1 met, 3 of 3 others met). With the clear fix of 6085bab, seed 1 gives 89.47 MHz (missed by 0.6%) and seed 2 98.69 MHz. With the registered set start and lane full flag, seed 1 gives 61.88 MHz (worst path in the bank clear's next-block choice) and seed 2 88.76 MHz (worst path in the table handshake between the sequencer and the converter); seeds 3 and 4 were not run | 58140d8 and 6085bab, runs/2026-12-21-whole-design; (commit to be filled), runs/2026-12-21-set-start-register |
-| Every other clock, routed | met on all four seeds | sdram_clk at least 137.72, link_clk 132.45, usb_clk 118.36, pixel_clk 108.25 MHz | 58140d8, runs/2026-12-21-whole-design |
-| Hold | met where the tool reports it | no hold violation printed on any seed; no clock runs through logic (`make clockcheck` in CI); the hold probe shows what the tool misses | 58140d8; runs/2026-12-20-hold-probe |
-| Clock crossings within their bounds, routed | met | at most 3.05 ns | 58140d8, runs/2026-12-21-whole-design |
-| Smoke test on the synthesized netlist | met, with the reset probe and port monitors unjudged | point_linear_n5 published 2 of 2 sets equal to the model in all 122,880 bytes; the testbench's own verdict is FAIL on 5 reset-probe errors from a port_lost that has no wire in the netlist (see the known issues) | (commit to be filled), `make sim-netlist` |
-| Bitstream packs | met | ecppack on seed 1 in 6 s | 58140d8 |
-| Unit timing out of context at a third above the clock | met for every unit but the link out of context | banks 125.93, converter 122.96 to 125.68, video 131.3 (pixel) and 140.9 (core), host 162.23 and 158.63 MHz (usb_clk, seeds 1 and 2, with the fix of the USB strobes; 165.21 and 161.81 before it); link 116.3 MHz out of context, 146.4 MHz with its pads placed | runs/2026-12-20-unit-timing; (commit to be filled), runs/2026-12-21-usb-reset-strobes |
 
 ## Known issues
 
 | Item | Kind | Reason |
 |---|---|---|
 | Host rate under the whole memory traffic | assumed | the 100 MB/s rests on an assumed availability of the USB FIFO bridge. The bridge sends at most one word every other usb_clk cycle, so 100 MB/s needs usb_txe_n low in at least half of the write slots. With continuous host reads over USB 3 the bridge is assumed to pass at least 150 MB/s to the host, which gives 75%. Neither figure comes from a data sheet or a board. Under the testbench's own stall pattern (spells of 1 to 32 cycles starting with probability 1/16, usb_txe_n low 49.2% of the time) full_rate_traffic gives the host 98.1 MB/s (runs/2026-12-21-sdram-arbitration) and pa_host_traffic 98.4 MB/s (the same figure again on the RTL of 0b9a9f2, runs/2026-12-21-host-rate), below the floor, because that pattern is below the 50% needed. The two cases now use a pattern of 75% and pass at 147.2 and 149.4 MB/s. The pattern's spells are 1 to 31 cycles long, far shorter than a bridge buffer would give, and no case runs long spells at the same availability. |
-| Port waits against the budget | thin | the old bounds of 84 and 308 cycles ignored the three commands that the engine held behind the one on the bus; the arbiter now decides only when the engine holds nothing else, and the specification derives a bound for every port from ready to the first data word. The testbench fails a case above it. Video reached 157 of its 175 cycles; the shared ports reached 11% to 22% of their bounds, so no case approaches their worst cases, such as the overlay port paying back a debt over eight turns during a PA frame. |
+| Port waits against the budget | thin | the specification derives a bound for every port from ready to the first data word, and the testbench fails a case above it. In full_rate_traffic under the assumed USB availability video reached 144 of its 175 cycles, and the shared ports 11% to 18% of their bounds, so no case approaches their worst cases, such as the overlay port paying back a debt over eight turns during a PA frame (runs/2026-12-21-host-rate). |
 | Frame in memory within 1 ms under full contention | thin | with every stripe undrained, a PA frame on the next line and the host and the converter saturating their shares, the drain's 67.97% share gives 978 µs, 22 µs under the limit; no case saturates the host and the converter together with the worst geometry. |
-| sdram_clk out of context | not met at a third above | `make sdram-timing` gives 165.37 and 163.85 MHz on seeds 1 and 2 against 166.7 MHz, the sources of 2c91079 169.46 MHz on seed 1; seed 2 has the arbiter's credit-to-grant path worst. 125 MHz is met with 31% of margin; the whole design was not placed and routed with the new arbiter. |
-| Hold after an abort | noted | the line FIFO holds twelve lines in four EBRs, so it absorbs 2.4 times the worst clear; the clear itself still takes 32 cycles a block. abort_all_blocks passes at the full line rate with all 32 blocks dirty. Place and route, `make units` and `make link-timing` were not run with the two added EBRs. The specification's rule that a revealing line with k = 0 starts the next set at once is not what the sequencer does, which waits for clear_done. |
+| Hold after an abort | noted | the line FIFO holds twelve lines in four EBRs, so it absorbs 2.4 times the worst clear; the clear itself still takes 32 cycles a block. `make units` and `make link-timing` were not run again with the two added EBRs, and the link unit's core-side figure out of context fell from 171.2 to 150.0 MHz with them for a cause that was not analysed. |
 | Link model and flow control | noted | the link model holds a line back after link_fc_p falls, at the latest point the rule allows, and decides each line start one column (25 ns) before the wire. A hold moves the rest of the stimulus later, which the reference model's timing does not include. The cases that held the link, and their runs with `+link_ignore_fc`, are listed in the verification document ("Flow control and aborts"). |
 | Request cut by a usb-domain reset | open | the bridge discards the request words it has taken, including one that the USB FIFO bridge hands over at the first edge of the reset. A request cut between its words leaves the rest of them in the USB FIFO bridge, and the bridge reads the first of them as a command word after the reset. The interface document tells you to clear that FIFO first, and the bridge has no way to find the next command word by itself. |
-| USB strobes at a usb-domain reset | thin | the strobes are gated by the reset and the bus is released a cycle later (runs/2026-12-21-usb-reset-strobes). The whole design with the fix was placed and routed on seed 1 only (usb_clock 113.84 MHz, core_clk 91.45 MHz, every clock met), and the case of two registers seeing the reset one edge apart is argued and not simulated. The bridge model now drops a word taken at the first usb_clk edge after the reset asserts, because it was launched before the reset; the old testbench failed first_cycle_usb at seed 3 on such a word (the correct third word of the read, with all byte enables), and host_dma_usb_reset would have failed on one as well. |
+| USB strobes at a usb-domain reset | thin | the strobes are gated by the reset and the bus is released a cycle later (runs/2026-12-21-usb-reset-strobes). The case of two registers seeing the reset one edge apart is argued and not simulated. The bridge model drops a word taken at the first usb_clk edge after the reset asserts, because it was launched before the reset; the old testbench failed first_cycle_usb at seed 3 on such a word (the correct third word of the read, with all byte enables). |
 | Reset assertion | noted | every domain reset asserts asynchronously and the units use it as a synchronous reset, so two registers of one domain can enter reset one edge apart when the reset arrives close to an edge. Only the USB port was examined for this. |
 | Video estimate against the testbench | thin | the model counts register accesses as taking no time, so in pa_overlay_speckle the lines came 176 to 180 µs later than its timeline, and with the first active line at 21 µs instead of 55 µs the stimulus stood about 210 µs late against the raster, beyond the 200 µs margin. No check failed from it, but a write or publish near a vertical sync can be judged on the wrong side of it. The model's video file covers the run only for the default `+end_wait_us`; a longer one can end in an error for a missing image. |
-| core_clk margin | not met | at 58140d8 every seed meets 90 MHz with 2.5% to 13.7% of margin. 6085bab misses it on seed 1 (89.47 MHz, worst path inside lane 0's output stage). The sequencer now drives set_start and set_epoch from flops, every lane and the banks have their own flush flop, and the lane output stage registers full from the next count. That design reaches only 61.88 MHz on seed 1, because the bank clear's choice of the next block (counter, cleared mask, 32 eligible blocks and a priority encoder in one cycle, added by 6085bab) was spread over half the die (2.40 ns logic, 13.76 ns routing), and 88.76 MHz on seed 2, where the ray fetch handshake between the sequencer's tables and the converter is worst (2.38 ns logic, 8.88 ns routing). These paths hide the sequencer and lane paths, so their new margin is not known, and seeds 3 and 4 were not run. No floorplan was applied. |
-| Four-state run | thin | `make sim-icarus` runs only four_state_short, one set of 20 lines. It has no DMA read, no PA frame or overlay, no video fetch from the SDRAM and no reset of one domain, so those paths never run in four-state logic. Internal enables and valids are not judged, and unknown levels while a domain is still in reset are not judged (Icarus shows them on the video, SDRAM and LED pins for the first clock edges, see the verification document). Icarus took 832 s for the 711 µs of the case. |
-| Line coverage | thin | `make coverage` over the 20 CI cases meets the 90% rule (commit to be filled). Verilator's line points leave out continuous assignments, so only procedural statements are counted, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. The full-size cases have not been run on the coverage build, so the merged figure of `make full` is not known. |
-| Netlist smoke test | thin | point_linear_n5 on the synthesized netlist published both sets equal to the model in all 122,880 bytes, but the testbench's verdict was FAIL on 5 errors of the reset probe, which reads a port_lost that the shell ties low; tb/netlist_verdict.py leaves the reset probe and port monitors unjudged, and with it `make sim-netlist` passes and `make sim-netlist-bad` catches the changed byte (commit to be filled). One case only. DP16KD, TRELLIS_IO, MULT18X18D and the clocking and DDR primitives run on stand-ins in tb/netlist_cells.sv, which follow Yosys's reading of the block RAM and the RTL's own simulation branches, so neither the primitives nor any timing are checked. 24 of the 129 internal signals that the testbench reads have no wire left in the netlist and are tied low, so the port monitors and the reset probe judge nothing in this run, and the cases that force a domain reset cannot run on it. |
+| Four-state run | thin | `make sim-icarus` runs only four_state_short, one set of 20 lines. It has no DMA read, no PA frame or overlay, no video fetch from the SDRAM and no reset of one domain, so those paths never run in four-state logic. Internal enables and valids are not judged, and unknown levels while a domain is still in reset are not judged (Icarus shows them on the video, SDRAM and LED pins for the first clock edges, see the verification document). The arbiter of e5ccdbf broke the Icarus build with a packed array parameter, which 4e948c2 rewrote with an equivalence proof against df25ba8. |
+| Line coverage | thin | `make coverage` over the 21 CI cases meets the 90% rule on the final RTL (92.4%, f309b9c). Verilator's line points leave out continuous assignments, so only procedural statements are counted, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. The full-size cases have not been run on the coverage build, so the merged figure of `make full` is not known. |
+| Netlist smoke test | thin | point_linear_n5 on the synthesized netlist published both sets equal to the model in all 122,880 bytes, but the testbench's verdict was FAIL on 5 errors of the reset probe, which reads a port_lost that the shell ties low; tb/netlist_verdict.py leaves the reset probe and port monitors unjudged, and with it `make sim-netlist` passes and `make sim-netlist-bad` catches the changed byte (47a5ede). One case only. DP16KD, TRELLIS_IO, MULT18X18D and the clocking and DDR primitives run on stand-ins in tb/netlist_cells.sv, which follow Yosys's reading of the block RAM and the RTL's own simulation branches, so neither the primitives nor any timing are checked. 24 of the 129 internal signals that the testbench reads have no wire left in the netlist and are tied low, so the port monitors and the reset probe judge nothing in this run, and the cases that force a domain reset cannot run on it. |
 | Later variant (depth-dependent weights, `make later`) | not built | the target fails on purpose; the table formats are fixed in the specification ("Later build"). |
 | Hold | tool gap | nextpnr-ecp5 0.11.1 does not report hold between two clocks derived through logic (runs/2026-12-20-hold-probe); the clock source check keeps logic out of every clock path. The skew across one global clock network is not modelled by the tool, and the pins have paper budgets. |
 | SDRAM clock phase | thin | the specification ("SDRAM interface") now holds the only budget, with every external figure assumed. It gives a window of 2.9 to 3.7 ns for the clock phase, and 144 degrees (3.2 ns) lies half a PLL step (0.1 ns) below its centre, with 0.3 ns of setup at the SDRAM and 0.5 ns at the FPGA. The testbench delays the SDRAM pins by the nominal figures of the budget and widens the model's figures by its spreads. `make sdram-window` passes point_linear_n5 10 ps inside both edges and fails it 10 ps outside, but only that case is swept, and it reads the SDRAM back only through the calibration. The host unit testbench keeps its own delay of 3.5 ns. |
-| USB input hold | thin | the USB PLL sets the register clock three eighths of a VCO period (0.625 ns) ahead of the pin on CLKOS, with CLKOP fed back through a DCCA of its own, which gives 0.875 ns of input setup and 0.725 ns of input hold with the assumed figures (specification, "USB FIFO bridge"). Every figure is assumed, and the new clock structure was synthesized and packed but not placed and routed, so its feedback route and the skew between the two primary networks have not been read. |
+| USB input hold | thin | the USB PLL sets the register clock three eighths of a VCO period (0.625 ns) ahead of the pin on CLKOS, with CLKOP fed back through a DCCA of its own, which gives 0.875 ns of input setup and 0.725 ns of input hold with the assumed figures (specification, "USB FIFO bridge"). Every figure is assumed, and the skew between the two primary networks of the USB PLL is not reported by the tool. |
 | link_eclk | not timed by the tool | it drives only the IDDRX2F edge-clock pins; the capture window is budgeted on paper in the specification ("Link capture"). |
 | Lines during link training | noted | the stop cases send the rest of an interrupted set 20 µs after the clock returns, during training. The link model now sends only the one line that the flow-control rule allows and holds the rest until link_fc_p rises, but the receiver still trains on that line's data. |
 | Link delay tracking | open | each lane's input delay is trained once and not tracked, and a lane retrains only after it loses alignment. The specification ("Link capture") derives that the trained point tolerates 670 ps of drift when its window is whole and 491 ps when the window is cut at both ends of the sweep, against the 150 ps assumed, and describes tracking in the idle columns. Tracking is not built, and the testbench's link model has no drift. |
@@ -120,4 +121,10 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Video fetch | noted | video keeps one row in flight and judges a row at the start of each line, so a row that arrives late gives a background line; registers 0x0518 and 0x051C are not checked by a case, and the background rows after an SDRAM-domain reset are not exercised. |
 | Domain reset cases | noted | in first_cycle_sdram, ports 1 and 2 presented no command at the first SDRAM edge, and for the SDRAM, pixel and usb domains the first-cycle access is what the RTL presents rather than one lined up by the testbench. The allowances of four and six cycles for output registers and synchronizers are the testbench's, and the USB strobes must be high from the second usb_clk edge of a usb reset. |
 | DMA reference | noted | DMA words are compared with the model's expected frames and headers, not with the SDRAM model's contents. |
-| Planted bugs P002 and P003 | equivalent | P002 writes pad words only into a slot already marked bad; P003 changes a lint-only sink. Both stay listed, and two more rows were drawn. |
+| Planted bugs P002, P003, P008 and P009 | equivalent | P002 writes pad words only into a slot already marked bad; P003 changes a lint-only sink; P008 selects five port lengths into a field of four, which keeps the same four; P009 drops the pause during the clear after reset, when no lane or drain request exists. All four stay listed, and P010 and P011 were drawn from the same two files as P008 and P009 and are caught. |
+| Interface findings | noted | a reading of the interface document as a new user found these points where the RTL does something the specification does not say, now written in the interface document: a write of a commit register with bit 0 clear does nothing (the specification says it clears the valid status); 0x061C clears on any non-zero write; a clear and an increment in the same cycle lose the clear for 0x060C but win for the other counters; an SDRAM-domain reset after a counter clear makes 0x0404 and 0x0410 to 0x0424 read wrapped values; a core-domain reset can clear the link counters when an odd number of clears was written; 0x0204 has no defined value before the first set; the fields of 0x0400 beyond bit 0 are not in the specification; vid_scl and vid_sda are never driven, so the video transmitter is not set up by the FPGA. |
+| Register bus time-out | weak | if the register decode times out (1,024 core cycles) while a table access still waits behind a commit check, the sequencer's late answer can be taken for the next access to that block, which then returns stale data or loses a write. This was found by reading the RTL and was not reproduced; the interface document tells you to poll bit 2 of 0x00C first. |
+| Full-size cases and the last RTL changes | noted | the 29 full-size cases ran on df25ba8 and the two memory traffic cases on 714227f. The final RTL of fb47f9d changed the SDRAM command counters and the clear's choice of the next block, and on it only the 21 CI cases and the six full-size cases that abort, swap or reset a set mid-way were run again (runs/2026-12-21-final-cases). |
+| cine_ring_wrap | not run on the final RTL | the case takes about four hours; it passed at 9b6eae7 (483 sets, every slot equal to the model) and was not run again after the arbiter, FIFO, clear and set-start changes. |
+| Floorplan comparison | thin | the anchored floorplan was placed and routed on seeds 1 and 2 of 6085bab only, and not on the final RTL, so the decision rests on two seeds of an earlier RTL. |
+| Coverage and netlist runs | noted | line coverage ran over the 21 CI cases of the final RTL only, so the merged figure of `make full` is not known, and the netlist smoke test ran on the RTL of 2c91079 and was not run again on the final RTL. `make full` as one run from a clean checkout was not made. |
