@@ -37,7 +37,7 @@ Outside CI:
 | Target | Runs |
 |---|---|
 | make model | the two Murphi models with their planted faults (needs Debian's rumur) |
-| make full | full-size cases on the coverage build, the Icarus four-state run, the netlist smoke test, line coverage over the CI and full-size cases, place and route on seeds 1 to 4 judged together, bitstream; use `make -k full` while some full-size cases fail |
+| make full | full-size cases on the coverage build, the Icarus four-state run, the netlist smoke test, line coverage over the CI and full-size cases, place and route on seeds 1 to 4 judged together, bitstream. It stops at the first target that fails; `make -k full` runs the rest |
 | make coverage | line coverage of the RTL over the CI cases, judged against 90% |
 | make sim-netlist, sim-netlist-bad | point_linear_n5 on the synthesized netlist, and the same case against a wrong expected frame |
 | make sim-full SIM_FULL_CASES="..." | chosen full-size cases |
