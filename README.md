@@ -56,7 +56,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
-| CI (`make test` on a clean clone, empty HOME) | met | 61 passed, 0 failed in 12 min 36 s at 6085bab; the run on the final commit is recorded below the table | 6085bab, `.ci/run` |
+| CI (`make test` on a clean clone, empty HOME) | met | 73 passed, 0 failed in 23 min 3 s; the planted-bug chain, with its two new testbench rows, is the longest at 1,381 s. The clean-clone run of 70c5d06 failed 2 rows because P010 and P011 named lines that the last RTL changes had moved | b8b9f02, `.ci/run` |
 | Bit-exact compounding, short frames | met | 21 of 21 short cases pass, every published byte equal to the model | fb47f9d, `make sim-ci` |
 | Full-size cases | met in every case run | 29 of 29 full-size cases pass at df25ba8, full_rate_traffic and pa_host_traffic pass at 714227f, and the six cases that abort, swap or reset a set mid-way pass again at fb47f9d; cine_ring_wrap was not run in this round (it passed at 9b6eae7) | runs/2026-12-21-final-cases |
 | Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.3 µs after the set's last line in the full-size cases, 266.5 µs under the whole memory traffic, and 378.0 µs for the 20-line set of four_state_short | runs/2026-12-21-final-cases |
@@ -75,7 +75,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Worst group conflict at the full line rate | met | group_conflict_n9_full and group_conflict_n11_full (angles 0.016 degrees apart) match the model and drop no line | runs/2026-12-21-final-cases |
 | Reference model unit tests | met | 130 passed | fb47f9d, `make model-test` |
 | Protocol models | met | both pass, nine planted faults caught; the set model has the registered set start and the release count of the drain's takes | 3ba647b and 8584613, `make model`, runs/protocol-models.rst |
-| Planted bugs | met | 7 live rows caught and 4 rows listed as equivalent, among them P010 in the SDRAM arbiter (caught by host_dma_slots) and P011 in the bank clear (caught by gap_reveals_new_set) | fb47f9d, `plant.py run` for P010 and P011; 6085bab, `make planted` in CI for the rest |
+| Planted bugs | met | 7 live rows caught and 4 rows listed as equivalent, among them P010 in the SDRAM arbiter (caught by host_dma_slots) and P011 in the bank clear (caught by gap_reveals_new_set) | b8b9f02, `make planted` in CI |
 | Pin plan and LPF | met | usb_clk on the PLL input ball A19 (URC_GPLL1T_IN) with its own PLL; every port with its ball and I/O standard | a2cb293, `make pincheck` in CI |
 | Clock crossings against the clock plan | met | 1,358 cell inputs take a signal from another clock, and all 52 rows of the clock plan's table match (`make crosscheck`, in CI) | df25ba8 |
 | Synthesis, packing and utilization | met | 52,658 LUT and carry cells (63.0%), 45,047 flip-flops (53.9%), 166 EBR (79.8%), 63 multipliers (40.4%), 4 PLLs and 148 I/O on seed 1 of fb47f9d | runs/2026-12-21-final-seeds |
