@@ -5,9 +5,16 @@ FULL_DIR := $(BUILD)/full$(if $(FLOORPLAN),-floorplan)
 
 .PHONY: full seeds seed-% later
 
-# The full-size cases run on the coverage build, so that coverage merges them with its own cases
-full: SIM_FULL_COVERAGE = 1
-full: sim-full sim-icarus sim-netlist coverage seeds bit
+FULL_JOBS ?= 6
+FULL_RING_CASES ?= cine_ring_wrap
+
+# The release set: every full-size case, the four-state run, coverage merged over the CI and full-size cases,
+# the netlist smoke test, place and route on every seed judged together, the placement picture and the
+# bitstream, side by side as scripts/run_checks.py orders them. It does not stop at a failure, ends with one
+# line of passed and failed counts, and fails if any check failed or did not run. The whole output of every
+# check is kept in $(BUILD)/full-logs.
+full:
+	$(PYTHON) scripts/run_checks.py --set full --jobs $(FULL_JOBS) --ring "$(FULL_RING_CASES)" --log-dir $(BUILD)/full-logs
 
 # Place and route every seed side by side, then judge them together
 seeds: $(NETLIST)

@@ -41,7 +41,7 @@ SIM_BUILD_JOBS ?= 4
 SIM_VERILATOR := verilator --binary --timing --build-jobs $(SIM_BUILD_JOBS) --top-module straiten_tb \
 	--timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 
-.PHONY: sim-build sim-ci sim-full sim-icarus coverage sim-selftest
+.PHONY: sim-build sim-ci sim-full sim-icarus coverage coverage-cases coverage-cases-any sim-selftest
 
 # Verilator build, removed first so a failed build leaves no stale binary
 $(SIM_DIR)/verilator/Vstraiten_tb: $(SIM_INPUTS)
@@ -115,12 +115,21 @@ $(SIM_DIR)/coverage/Vstraiten_tb: $(SIM_INPUTS)
 SIM_COVERAGE_FILES = $(SIM_COVERAGE_CASES:%=$(SIM_DIR)/coverage-runs/%/coverage.dat) \
 	$(if $(filter 1,$(SIM_FULL_COVERAGE)),$(SIM_FULL_CASES:%=$(SIM_DIR)/full/%/coverage.dat))
 
-coverage: $(SIM_CASE_DEPS)
+# The cases run first, unless SIM_COVERAGE_RUN=0 says that coverage-cases has run them already; their
+# status file then carries the runner's verdict into the merge.
+SIM_COVERAGE_RUN ?= 1
+
+coverage-cases: $(SIM_CASE_DEPS)
 	-@$(MAKE) --no-print-directory $(SIM_DIR)/coverage/Vstraiten_tb
-	@rm -rf $(SIM_DIR)/coverage-runs $(SIM_DIR)/coverage.info $(SIM_DIR)/coverage-uncovered.txt
+	@rm -rf $(SIM_DIR)/coverage-runs && mkdir -p $(SIM_DIR)/coverage-runs
 	$(SIM_RUNNER) --coverage --simulator $(SIM_DIR)/coverage/Vstraiten_tb --cases-dir $(SIM_CASES_DIR) \
 		--out-dir $(SIM_DIR)/coverage-runs --timeout $(SIM_CASE_TIMEOUT) $(SIM_COVERAGE_CASES); \
-	runs=$$?; \
+	status=$$?; echo $$status > $(SIM_DIR)/coverage-runs/status; exit $$status
+
+coverage: $(if $(filter 0,$(SIM_COVERAGE_RUN)),,coverage-cases-any)
+	@rm -f $(SIM_DIR)/coverage.info $(SIM_DIR)/coverage-uncovered.txt
+	@runs=$$(cat $(SIM_DIR)/coverage-runs/status 2>/dev/null || echo missing); \
+	test "$$runs" = 0 || echo "coverage: the coverage cases did not all pass (runner status $$runs)"; \
 	found=""; missing=0; \
 	for file in $(SIM_COVERAGE_FILES); do \
 		if test -s $$file -a $$file -nt $(SIM_DIR)/coverage/Vstraiten_tb; then found="$$found $$file"; \
@@ -132,7 +141,11 @@ coverage: $(SIM_CASE_DEPS)
 			--minimum $(SIM_COVERAGE_MIN) --uncovered $(SIM_DIR)/coverage-uncovered.txt \
 			--units $(SIM_DIR)/coverage-units.tsv; \
 	summary=$$?; \
-	test $$runs -eq 0 -a $$missing -eq 0 -a $$summary -eq 0
+	test "$$runs" = 0 -a $$missing -eq 0 -a $$summary -eq 0
+
+# Run the cases and go on to the merge even when one of them fails, so the figure is still printed
+coverage-cases-any:
+	-@$(MAKE) --no-print-directory coverage-cases
 
 # Self-test of the checkers: each one is fed a good and a bad input and must report exactly the errors expected
 SIM_SELFTEST_MODULES := tb/usb_bridge_model.sv tb/sdram_model.sv tb/publish_checker.sv tb/port_monitor.sv \

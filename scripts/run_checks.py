@@ -1,6 +1,14 @@
 #!/usr/bin/env python3
-# CI check runner
+# Check runner for `make test` (the CI set) and `make full` (the release set)
+#
+# Every check is a command with the checks it waits for. Checks run side by side as soon as the
+# checks they wait for have passed; a check whose prerequisite failed does not run and counts as
+# failed. A check that runs a list of cases must report that many results, so a case that never
+# ran is a failure, not a smaller count. The run ends with one line of passed and failed counts.
 
+import argparse
+import glob
+import json
 import os
 import re
 import subprocess
@@ -8,48 +16,136 @@ import sys
 import threading
 import time
 
-# Chains run side by side, and the checks of one chain run in order.
-# Synthesis and the planted-bug table share no build products with the
-# testbench chain, so neither waits for it.
-CHAINS = [
-    [
-        ("lint", ["make", "lint"]),
-        ("model unit tests", ["make", "model-test"]),
-        ("pin plan and LPF", ["make", "pincheck"]),
-        ("testbench, short cases", ["make", "sim-ci"]),
-        ("SDRAM clock window", ["make", "sdram-window"]),
-    ],
-    [
-        ("synthesis", ["make", "synth"]),
-        ("clock sources", ["make", "clockcheck"]),
-        ("clock crossings", ["make", "crosscheck"]),
-        ("packing", ["make", "pack"]),
-        ("video output registers", ["make", "ioregcheck"]),
-    ],
-    [
-        ("planted bugs", ["make", "planted"]),
-    ],
-    [
-        ("bank group forwarding", ["make", "group-test"]),
-    ],
-    [
-        ("testbench checker self-test", ["make", "sim-selftest"]),
-    ],
-]
+SUMMARY = re.compile(r"^(?:[\w-]+:\s*)?(\d+) passed, (\d+) failed", re.MULTILINE)
 
-SUMMARY = re.compile(r"^(?:\w+:\s*)?(\d+) passed, (\d+) failed", re.MULTILINE)
+
+class Check:
+    def __init__(self, key, name, command, after=(), wait=(), expect=None, counts=True, keep=20000):
+        self.key = key
+        self.wait = list(wait)
+        self.use_counts = counts
+        self.name = name
+        self.command = command
+        self.after = list(after)
+        self.expect = expect
+        self.keep = keep
+        self.done = threading.Event()
+        self.passed = False
+
+
+def ci_checks():
+    # Five chains as before: each chain runs in order, and the chains run side by side.
+    # Synthesis and the planted-bug table share no build products with the testbench chain.
+    chains = [
+        [
+            ("lint", "lint", ["make", "lint"]),
+            ("model-test", "model unit tests", ["make", "model-test"]),
+            ("pincheck", "pin plan and LPF", ["make", "pincheck"]),
+            ("sim-ci", "testbench, short cases", ["make", "sim-ci"]),
+            ("sdram-window", "SDRAM clock window", ["make", "sdram-window"]),
+        ],
+        [
+            ("synth", "synthesis", ["make", "synth"]),
+            ("clockcheck", "clock sources", ["make", "clockcheck"]),
+            ("crosscheck", "clock crossings", ["make", "crosscheck"]),
+            ("pack", "packing", ["make", "pack"]),
+            ("ioregcheck", "video output registers", ["make", "ioregcheck"]),
+        ],
+        [("planted", "planted bugs", ["make", "planted"])],
+        [("group-test", "bank group forwarding", ["make", "group-test"])],
+        [("sim-selftest", "testbench checker self-test", ["make", "sim-selftest"])],
+    ]
+    checks = []
+    for chain in chains:
+        before = []
+        for key, name, command in chain:
+            checks.append(Check(key, name, command, after=before))
+            before = [key]
+    return checks
+
+
+def case_suite(suite):
+    names = []
+    for path in sorted(glob.glob("tests/cases/*.json")):
+        with open(path) as handle:
+            if json.load(handle).get("suite") == suite:
+                names.append(os.path.splitext(os.path.basename(path))[0])
+    return names
+
+
+def full_checks(jobs, ring_cases, ring_timeout):
+    # The release set. Every full-size case runs on the coverage build, so that the coverage check
+    # merges them with the CI cases. The ring case takes about four hours alone, so it starts at
+    # once on its own, with a time-out that keeps the whole run within five hours.
+    full = case_suite("full")
+    missing = [name for name in ring_cases if name not in full]
+    if missing:
+        raise SystemExit(f"run_checks: {' '.join(missing)} is not a full-size case")
+    covered = [name for name in full if name not in ring_cases]
+    coverage_list = " ".join(covered)
+    checks = [
+        Check("cases", "expected results of every case", ["make", f"-j{jobs}", "cases"]),
+        Check("coverage-build", "coverage testbench build", ["make", "build/sim/coverage/Vstraiten_tb"]),
+        Check("ring", "full-size cases of four hours",
+              ["make", "sim-full", "SIM_FULL_COVERAGE=1", "SIM_FULL_DEPS=", f"SIM_FULL_CASES={' '.join(ring_cases)}",
+               f"SIM_JOBS={len(ring_cases)}", f"SIM_FULL_TIMEOUT={ring_timeout}"],
+              after=["cases", "coverage-build"], expect=len(ring_cases)),
+        Check("sim-full", "full-size cases on the coverage build",
+              ["make", "sim-full", "SIM_FULL_COVERAGE=1", "SIM_FULL_DEPS=", f"SIM_FULL_CASES={coverage_list}",
+               f"SIM_JOBS={jobs}"],
+              after=["cases", "coverage-build"], expect=len(covered)),
+        Check("coverage-cases", "CI cases on the coverage build",
+              ["make", "coverage-cases", "SIM_CASE_DEPS=", f"SIM_JOBS={jobs // 2}"],
+              after=["cases", "coverage-build"], expect=len(case_suite("ci"))),
+        Check("coverage", "line coverage merged over the CI and full-size cases",
+              ["make", "coverage", "SIM_COVERAGE_RUN=0", "SIM_FULL_COVERAGE=1", f"SIM_FULL_CASES={' '.join(full)}"],
+              after=["coverage-build"], wait=["coverage-cases", "sim-full", "ring"], counts=False),
+        Check("sim-icarus", "four-state run in Icarus", ["make", "sim-icarus"], after=["cases"], expect=1),
+        Check("synth", "synthesis", ["make", "synth"]),
+        Check("sim-netlist", "smoke test on the synthesized netlist", ["make", "sim-netlist"],
+              after=["cases", "synth"], counts=False),
+        Check("sim-netlist-bad", "netlist smoke test against a wrong frame", ["make", "sim-netlist-bad"],
+              after=["sim-netlist"], counts=False),
+        Check("seeds", "place and route on seeds 1 to 4, judged together", ["make", "seeds"], after=["synth"],
+              expect=1),
+        Check("placement", "placement picture of seed 1", ["make", "placement", "SEED=1"], after=["seeds"]),
+        Check("bit", "bitstream of seed 1", ["make", "bit", "SEED=1"], after=["seeds"]),
+    ]
+
+    # Lower the priority of everything but the ring case, which sets the length of the run
+    for check in checks:
+        if check.key != "ring":
+            check.command = ["nice", "-n", "10"] + check.command
+    return checks
+
 
 lock = threading.Lock()
-results = []
 
 
-def run_check(name, command):
+def run_check(check, checks, log_dir):
+    # Wait for the checks that must pass and for those that must only have ended
+    for key in check.after + check.wait:
+        checks[key].done.wait()
+    failed_before = [key for key in check.after if not checks[key].passed]
+    if failed_before:
+        with lock:
+            print(f"=== {check.name}: FAIL (not run, {', '.join(checks[key].name for key in failed_before)} failed)",
+                  flush=True)
+        check.counts = (0, check.expect or 1)
+        check.done.set()
+        return
+
     start = time.time()
     with lock:
-        print(f"=== {name}: started, {' '.join(command)}", flush=True)
-    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        print(f"=== {check.name}: started, {' '.join(check.command)}", flush=True)
+    result = subprocess.run(check.command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     elapsed = time.time() - start
-    counts = SUMMARY.findall(result.stdout)
+    if log_dir:
+        with open(os.path.join(log_dir, f"{check.key}.log"), "w") as handle:
+            handle.write(result.stdout)
+    # A check that runs a case which must fail, or judges a run from its log, counts as one result
+    counts = SUMMARY.findall(result.stdout) if check.use_counts else []
+    notes = []
 
     # Count the inner results of a runner that reports them
     if counts:
@@ -60,45 +156,61 @@ def run_check(name, command):
         passed, failed = 1, 0
     else:
         passed, failed = 0, 1
+    if check.expect is not None and passed + failed != check.expect:
+        notes.append(f"{passed + failed} results where {check.expect} were expected")
+        failed = max(failed, check.expect - passed, 1)
+    if result.returncode != 0:
+        notes.append(f"exit status {result.returncode}")
     verdict = "PASS" if result.returncode == 0 and failed == 0 else "FAIL"
 
     with lock:
-        print(f"=== {name}: output", flush=True)
-        sys.stdout.write(result.stdout[-20000:])
-        print(f"=== {name}: {verdict} ({elapsed:.0f} s)", flush=True)
-        results.append((name, passed, failed, verdict))
-    return verdict == "PASS"
-
-
-def run_chain(chain):
-    for index, (name, command) in enumerate(chain):
-        if not run_check(name, command):
-            # Later checks of a chain depend on the earlier ones, so they count as failed
-            for skipped, _ in chain[index + 1:]:
-                with lock:
-                    print(f"=== {skipped}: FAIL (not run, {name} failed)", flush=True)
-                    results.append((skipped, 0, 1, "FAIL"))
-            return
+        print(f"=== {check.name}: output", flush=True)
+        sys.stdout.write(result.stdout[-check.keep:])
+        print(f"=== {check.name}: {verdict}, {passed} passed, {failed} failed ({elapsed:.0f} s)"
+              + (f"; {'; '.join(notes)}" if notes else ""), flush=True)
+    check.counts = (passed, failed)
+    check.passed = verdict == "PASS"
+    check.done.set()
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--set", choices=["ci", "full"], default="ci")
+    parser.add_argument("--jobs", type=int, default=8, help="cases at a time in the release set")
+    parser.add_argument("--ring", default="cine_ring_wrap", help="full-size cases that start at once on their own")
+    parser.add_argument("--ring-timeout", type=int, default=17400, help="their time-out in seconds")
+    parser.add_argument("--log-dir", default="", help="folder for the whole output of every check")
+    options = parser.parse_args()
+
     start = time.time()
     os.makedirs(os.environ.get("BUILD", "build"), exist_ok=True)
-    threads = [threading.Thread(target=run_chain, args=(chain,)) for chain in CHAINS]
+    if options.log_dir:
+        os.makedirs(options.log_dir, exist_ok=True)
+    order = ci_checks() if options.set == "ci" else full_checks(options.jobs, options.ring.split(), options.ring_timeout)
+    checks = {check.key: check for check in order}
+    unknown = [key for check in order for key in check.after + check.wait if key not in checks]
+    if unknown:
+        print(f"run_checks: unknown prerequisites {' '.join(unknown)}")
+        return 1
+
+    threads = [threading.Thread(target=run_check, args=(check, checks, options.log_dir)) for check in order]
     for thread in threads:
         thread.start()
     for thread in threads:
         thread.join()
 
-    expected = sum(len(chain) for chain in CHAINS)
-    if len(results) != expected:
-        print(f"run_checks: {len(results)} of {expected} checks reported")
-        return 1
-    passed = sum(row[1] for row in results)
-    failed = sum(row[2] for row in results)
+    print(f"=== summary of {len(order)} checks")
+    for check in order:
+        if not hasattr(check, "counts"):
+            check.counts = (0, check.expect or 1)
+            print(f"{check.name}: did not report")
+        print(f"  {'PASS' if check.passed else 'FAIL'}  {check.counts[0]:4d} passed {check.counts[1]:3d} failed  "
+              f"{check.name}")
+    passed = sum(check.counts[0] for check in order)
+    failed = sum(check.counts[1] for check in order)
     print(f"checks finished in {time.time() - start:.0f} s")
     print(f"{passed} passed, {failed} failed")
-    return 0 if failed == 0 and passed > 0 else 1
+    return 0 if failed == 0 and passed > 0 and all(check.passed for check in order) else 1
 
 
 if __name__ == "__main__":

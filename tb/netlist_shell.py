@@ -7,7 +7,7 @@ import re
 import sys
 
 # A hierarchical name that the testbench reads inside the design, with an optional bit select at the end
-PROBE = re.compile(r"\b(?:straiten_tb\.)?dut\.([A-Za-z_]\w*(?:\[\d+\])?(?:\.[A-Za-z_]\w*(?:\[\d+\])?)*)")
+PROBE = re.compile(r"\b(?:straiten_tb\.)?dut\.([A-Za-z_]\w*(?:\[\w+\])?(?:\.[A-Za-z_]\w*(?:\[\w+\])?)*)")
 ARRAY = re.compile(r"^(\w+)\[(\d+)\]$")
 
 
@@ -31,6 +31,32 @@ def find_probes(paths):
                 width, ranged = probes.get(key, (1, False))
                 probes[key] = (max(width, int(select.group(1)) + 1 if select else 1), ranged or bool(select))
     return probes
+
+
+# Replace an index that the testbench takes from a genvar by every index of that scope in the netlist
+def expand_generate_loops(probes, netnames):
+    expanded = {}
+    for parts, value in probes.items():
+        loops = [position for position, part in enumerate(parts[:-1]) if re.search(r"\[[A-Za-z_]\w*\]$", part)]
+        if not loops:
+            expanded[parts] = value
+            continue
+        if len(loops) > 1:
+            print(f"netlist shell: {'.'.join(parts)} has two generate indices, which the shell does not build")
+            return None
+        position = loops[0]
+        prefix = ".".join(list(parts[:position]) + [re.sub(r"\[\w+\]$", "", parts[position])])
+        suffix = ".".join(parts[position + 1:])
+        pattern = re.compile(re.escape(prefix) + r"\[(\d+)\]\." + re.escape(suffix) + "$")
+        indices = sorted({int(match.group(1)) for match in map(pattern.match, netnames) if match})
+        if not indices:
+            print(f"netlist shell: no netlist wire for any index of {'.'.join(parts)}")
+            return None
+        for index in indices:
+            concrete = list(parts)
+            concrete[position] = re.sub(r"\[\w+\]$", f"[{index}]", parts[position])
+            expanded[tuple(concrete)] = value
+    return expanded
 
 
 def driven_bits(module):
@@ -96,6 +122,9 @@ def main():
     probes = find_probes(options.sources)
     if not probes:
         print("netlist shell: no internal name found in the testbench sources")
+        return 1
+    probes = expand_generate_loops(probes, netnames)
+    if probes is None:
         return 1
     root = Scope()
     report = []
@@ -164,12 +193,18 @@ def main():
         for base, array in sorted(scope.arrays.items()):
             indices = sorted(array["indices"])
             lines.append(f"    for (genvar index = 0; index <= {indices[-1]}; index++) begin : {base}")
+            for signal, entry in sorted(array["scope"].signals.items()):
+                width = entry["width"]
+                ranged = width > 1 or entry["ranged"]
+                lines.append(f"        wire [{width - 1}:0] {signal};" if ranged else f"        wire {signal};")
+                for index, source in sorted(entry["sources"].items()):
+                    value = f"{options.scope}.netlist.{escaped(source)}" if source else "'0"
+                    lines.append(f"        if (index == {index}) begin : {signal}_{index}")
+                    lines.append(f"            assign {signal} = {value};")
+                    lines.append("        end")
             for child, child_scope in sorted(array["scope"].children.items()):
                 child_module = emit(child_scope, path + [base, child], True)
                 lines.append(f"        {child_module} #(.INDEX(index)) {child} ();")
-            if array["scope"].signals:
-                print(f"netlist shell: signals directly under {base}[] are not supported")
-                sys.exit(1)
             lines.append("    end")
         if path:
             lines.append("endmodule")
