@@ -53,7 +53,10 @@ def ci_checks():
         ],
         [("planted", "planted bugs", ["make", "planted"])],
         [("group-test", "bank group forwarding", ["make", "group-test"])],
-        [("sim-selftest", "testbench checker self-test", ["make", "sim-selftest"])],
+        [
+            ("sim-selftest", "testbench checker self-test", ["make", "sim-selftest"]),
+            ("runner-selftest", "check runner self-test", [sys.executable, "scripts/run_checks.py", "--self-test"]),
+        ],
     ]
     checks = []
     for chain in chains:
@@ -122,6 +125,32 @@ def full_checks(jobs, ring_cases, ring_timeout):
 lock = threading.Lock()
 
 
+# Feed the runner checks that pass, fail, report too few results and follow a failure
+def self_test():
+    checks = [
+        Check("pass", "passing check", ["true"]),
+        Check("fail", "failing runner", ["sh", "-c", "echo '3 passed, 1 failed'; exit 1"], expect=4),
+        Check("after", "check after a failure", ["true"], after=["fail"]),
+        Check("short", "runner with a result missing", ["sh", "-c", "echo '2 passed, 0 failed'"], expect=3),
+        Check("wait", "check that only waits for a failure", ["true"], wait=["fail"]),
+        Check("crash", "crashing check", ["sh", "-c", "exit 3"]),
+    ]
+    expected = {"pass": (True, (1, 0)), "fail": (False, (3, 1)), "after": (False, (0, 1)),
+                "short": (False, (2, 1)), "wait": (True, (1, 0)), "crash": (False, (0, 1))}
+    table = {check.key: check for check in checks}
+    threads = [threading.Thread(target=run_check, args=(check, table, "")) for check in checks]
+    for thread in threads:
+        thread.start()
+    for thread in threads:
+        thread.join()
+    wrong = [key for key, outcome in expected.items() if (table[key].passed, table[key].counts) != outcome]
+    for key in wrong:
+        print(f"run_checks self-test: {table[key].name} gave {table[key].passed} {table[key].counts}, "
+              f"expected {expected[key]}")
+    print(f"{len(expected) - len(wrong)} passed, {len(wrong)} failed")
+    return 1 if wrong else 0
+
+
 def run_check(check, checks, log_dir):
     # Wait for the checks that must pass and for those that must only have ended
     for key in check.after + check.wait:
@@ -180,7 +209,10 @@ def main():
     parser.add_argument("--ring", default="cine_ring_wrap", help="full-size cases that start at once on their own")
     parser.add_argument("--ring-timeout", type=int, default=17400, help="their time-out in seconds")
     parser.add_argument("--log-dir", default="", help="folder for the whole output of every check")
+    parser.add_argument("--self-test", action="store_true", help="check the runner itself")
     options = parser.parse_args()
+    if options.self_test:
+        return self_test()
 
     start = time.time()
     os.makedirs(os.environ.get("BUILD", "build"), exist_ok=True)

@@ -30,7 +30,7 @@ It runs five chains of checks side by side and ends with a line `N passed, N fai
 | 2 | synthesis of the whole design with Yosys, the clock source check, the check of every clock crossing against the clock plan, packing with nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381, and the check that every video output register is packed into the I/O logic of its pin |
 | 3 | the self-tests of the flow and timing checks and the planted-bug table |
 | 4 | the bank group forwarding testbench |
-| 5 | the self-test of the testbench's checkers |
+| 5 | the self-tests of the testbench's checkers and of the check runner (scripts/run_checks.py against checks that pass, fail, crash, report too few results or follow a failure) |
 
 Outside CI:
 
