@@ -4,6 +4,7 @@
 module usb_bridge_model #(
   parameter int unsigned STREAM = 30,
   parameter real OUTPUT_DELAY_PS = 3000.0,
+  parameter real FPGA_OUTPUT_DELAY_PS = 4750.0,
   parameter int RESPONSE_LIMIT_CYCLES = 20000
 ) (
   input  wire        usb_clk,
@@ -68,10 +69,24 @@ module usb_bridge_model #(
   int receive_stall;
   int transmit_stall;
 
-  // Host drives the bus while the bridge holds usb_oe_n low
+  // See the FPGA's outputs after its nominal output and board delay
+  // The netlist run clocks the USB registers 0.625 ns ahead of the pin, as the USB PLL does, so without
+  // this delay the bridge would take a strobe or word in the cycle before the one it was launched for.
+  wire        wr_n_seen;
+  wire        rd_n_seen;
+  wire        oe_n_seen;
+  wire [31:0] data_seen;
+  wire [3:0]  be_seen;
+  assign #(FPGA_OUTPUT_DELAY_PS) wr_n_seen = usb_wr_n;
+  assign #(FPGA_OUTPUT_DELAY_PS) rd_n_seen = usb_rd_n;
+  assign #(FPGA_OUTPUT_DELAY_PS) oe_n_seen = usb_oe_n;
+  assign #(FPGA_OUTPUT_DELAY_PS) data_seen = usb_data;
+  assign #(FPGA_OUTPUT_DELAY_PS) be_seen = usb_be;
+
+  // Host drives the bus while the bridge sees usb_oe_n low
   bit [31:0] host_word;
-  assign usb_data = (usb_oe_n == 1'b0) ? host_word : 32'bz;
-  assign usb_be = (usb_oe_n == 1'b0) ? 4'hF : 4'bz;
+  assign usb_data = (oe_n_seen == 1'b0) ? host_word : 32'bz;
+  assign usb_be = (oe_n_seen == 1'b0) ? 4'hF : 4'bz;
 
   longint cycle;
   realtime previous_edge;
@@ -116,14 +131,14 @@ module usb_bridge_model #(
     cycle++;
     launched_before_reset = usb_reset_time >= 0.0 && previous_edge <= usb_reset_time && $realtime > usb_reset_time;
     previous_edge = $realtime;
-    oe_low = (usb_oe_n === 1'b0);
-    rd_low = (usb_rd_n === 1'b0);
-    wr_low = (usb_wr_n === 1'b0);
+    oe_low = (oe_n_seen === 1'b0);
+    rd_low = (rd_n_seen === 1'b0);
+    wr_low = (wr_n_seen === 1'b0);
 
     // Check the bridge's control levels
-    if (usb_reset_n === 1'b1 && has_unknown({usb_oe_n, usb_rd_n, usb_wr_n, usb_wakeup_n}))
+    if (usb_reset_n === 1'b1 && has_unknown({oe_n_seen, rd_n_seen, wr_n_seen, usb_wakeup_n}))
       report_error($realtime, "usb", $sformatf("unknown level: oe_n %b rd_n %b wr_n %b wakeup_n %b",
-                   usb_oe_n, usb_rd_n, usb_wr_n, usb_wakeup_n));
+                   oe_n_seen, rd_n_seen, wr_n_seen, usb_wakeup_n));
 
     if (usb_reset_n !== 1'b1) begin
       previous_oe_low = 0;
@@ -140,11 +155,11 @@ module usb_bridge_model #(
 
       // Word from the bridge
       if (wr_low && !usb_txe_n) begin
-        data = usb_data;
-        enables = usb_be;
+        data = data_seen;
+        enables = be_seen;
         if (oe_low) report_error($realtime, "usb", "usb_wr_n and usb_oe_n low together");
-        if (has_unknown(data) || has_unknown(enables))
-          report_error($realtime, "usb", $sformatf("unknown bits in a word to the host: data %h be %b", usb_data, usb_be));
+        if (has_unknown(data_seen) || has_unknown(be_seen))
+          report_error($realtime, "usb", $sformatf("unknown bits in a word to the host: data %h be %b", data_seen, be_seen));
         else if (enables != 4'hF)
           report_error($realtime, "usb", $sformatf("word to the host with usb_be %b", enables));
         // Words for a raw collection of the domain reset cases go to their own queue
