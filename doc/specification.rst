@@ -662,6 +662,31 @@ The alternation of z parity does not hold where the walk skips a row that has no
 
 A row inside a strip can only be empty where the strip is narrower than one pixel, because a span of one pixel or more always holds a pixel centre, and the valid depth only ends a strip at its bottom. Such a strip has at most one member pixel a row and at most 159 skipped rows, so it takes at most 64 + 320 + 6 × 159 = 1,338 cycles, which is below 1,404 cycles but leaves no room for the losses of the worst case above. No case covers such a strip. A count with the reference model's membership rule found no empty row between two member rows, and no two consecutive requests in one group, in any strip of the linear geometry at ±12° (N = 5 and 11) and ±26.5° (N = 11), the convex geometry at ±6.5° (N = 5 and 11) and the two sets of the full-size cases above. For these the only repeat is at the change of strip, at most six cycles a strip, which gives 1,222 cycles after a backlog, still below 1,404. The residencies of "Line store residency" grow by the same six cycles, and the largest, 3,956 cycles, stays below the 4,212 cycles at which the fourth left line arrives.
 
+Requests for one pixel in a group
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A group takes an operand from WR, RT or LT when a request granted to it one, two or three cycles earlier has the same bank and address, or is a clear of that address (see "Forwarding rule" in "Protocol models"). Requests reach a group in grant order and one a cycle, and bank and address together name one pixel, so this happens exactly when two requests for one pixel are granted to its group within three cycles of each other. The table lists the requesters that can do so, with the older request first.
+
+================================ ========================================================================================
+Pair                             When it happens
+================================ ========================================================================================
+two lanes of one set             after a next-set hold, or when an earlier lane has lost the time between two strip starts
+drain read, then next-set lane   the released lane's first request is among the last eight pixels of the stripe
+lane, then drain of one set      only for a request that the arbiter reports as made into a released stripe
+lanes of two sets                never, because the drain of the older set reads the pixel between them
+clear, then any request          never
+================================ ========================================================================================
+
+A lane starts a strip once its command has arrived and its previous strip is complete. The commands come at least one line write (160 cycles) apart, so lanes that have no strip waiting start their strips at least that far apart, and each lane walks its strip at one cycle per member pixel. The strips of one lateral position u start from the same two origins for every angle, so they share their first pixels where the origins lie on the top row, as in the linear geometry, and strips of other positions overlap them where the angles cross. A later lane therefore reaches a shared pixel within three cycles of an earlier one only if the earlier lane has lost about 160 cycles more than the later one on the way, through waits for its groups or through a strip with that many more member pixels above the pixel. In the linear geometry the two rays of a strip are parallel for every angle, so the strips of one position have the same width on every row. Lanes with strips waiting can start them closer together, and the next-set hold below is the case in which they do.
+
+A strip's last request can lose that much. The arbiter lets one strip end through a cycle and passes a token among the lanes whose queue head is a last request, leaving out the lane that held it in the cycle before, so such a request is presented to its group only every other cycle. The rotation then no longer bounds its wait. In pileup_group, lanes 0, 1 and 5 took group 9 in a fixed rhythm of four cycles whose one free cycle never fell on a cycle in which lane 4 presented its last request, so that request waited 207 cycles. Lane 5, one line behind on a coincident strip, reached the same pixel three cycles before it, which gave that case its one LT operand. The bound of six cycles for a change of strip under "Group conflicts" assumes a request that is presented in every cycle, and it does not hold for a last request.
+
+The next-set hold brings the lanes together. A lane request of set k + 1 for stripe s waits at the head of its queue until the drain of set k has passed stripe s, so each held lane stops at its strip's first request into that stripe. The count of passed stripes rises with the grant of the drain's last read of the stripe (row 319, columns 32·s + 28 to 32·s + 31), and every held lane sees it in the same cycle. The earliest lane grant comes two cycles after that read. In the linear geometry, when the strips of one position start inside the stripe, their held requests are all for one pixel of row 0. The arbiter grants them to that pixel's group one after another in its rotation, so each takes its operand from WR of the one before. The lanes then walk coincident strips a few cycles apart. Whenever two of them want one group in the same cycle, the one that waits falls one more cycle behind, and the next requests for a shared pixel come two or three cycles apart and take RT and LT.
+
+A held request meets the drain's last read at a distance of two cycles and the read before it at three, but only if its pixel is among the eight that those reads cover. The request held on stripe s is the strip's first request into any stripe from s on. The walk goes in row order and a strip moves at most half a column a row, so any valid member pixel in the 48 rows above those eight pixels lies in stripe s or s + 1 and would have been held first. The held request is therefore one of the eight only for a strip without a valid member pixel in those 48 rows, that is, a strip narrower than one pixel or with rays that are not valid there. Within a set, a lane request that the arbiter does not report is granted at least four cycles before the drain's first read of its stripe reaches the group. After an abort, the clear writes only blocks that the drain of the older set has passed, the lanes are flushed, and the next set starts after clear_done, so no request follows a clear write of its address within three cycles.
+
+Holds, and with them forwarding, come from sets that arrive faster than the drain empties the previous set. The drain needs at least 2,560 cycles a stripe, 30,720 cycles (341 µs) a set. A full-size set within the rules is not held while the drain keeps the pace derived in "Next-set hold and line FIFO", but short sets sent back to back are, and so can be a set that follows one whose table breaks rule 2. Forwarding keeps every update in these cases. Without it, a request granted one, two or three cycles after another for its pixel would read the bank before that write lands and lose it. The case forward_next_set_hold sends short sets back to back with angles within 0.1 degrees and requires operands from all three stages (Verification document, "Bank group forwarding"). No case reaches the drain read or the clear as an older request.
+
 Line store residency
 ^^^^^^^^^^^^^^^^^^^^
 

@@ -26,6 +26,7 @@ Z domain                                    reset one domain (link, core, sdram,
 V frames(dec)                               wait, sending idle columns, until that many video frames have ended (their line 719 has been sent)
 B blocks(dec)                               the case fails unless one abort clear finds at least this many of the 32 blocks dirty
 U one_in(dec) longest(dec)                  from here on, each stall spell of the USB bridge model starts with a chance of 1 in one_in per cycle and lasts 1 to longest cycles
+G write(dec) retire(dec) last(dec)          the case fails unless the bank groups together take at least these many operands from WR, RT and LT
 =========================================== ==========================================================
 
 Expected-results file (expect.txt):
@@ -81,6 +82,7 @@ traffic             true to add the memory traffic floors and wait bounds (``B``
 wait_bounds         port (``"0"`` to ``"5"``) to wait bound in SDRAM cycles, instead of the bound of "SDRAM budget"
 dirty_blocks        least number of dirty blocks that one abort must leave (command ``B``)
 usb_stalls          ``{"start_one_in": n, "longest": L}``, the stall spells of the USB bridge model (command ``U``, n from 1 to 65,536, L from 1 to 4,096), instead of its own n = 16 and L = 32
+forwarding          ``{"WR": n, "RT": n, "LT": n}``, the least operands that the bank groups must take from each stage (command ``G``, see "Bank group forwarding")
 =================== ===========================================================================
 
 A geometry has ``geometry`` (``linear`` or ``convex``), ``lines`` (U, default 192, a centred window of the 192-line probe), ``angles`` and ``span`` (N angles evenly spread over ±span degrees) or an explicit ``steering`` list, and optionally ``first_line``, ``pitch`` (linear, 2 px), ``radius`` (convex, 300 px), ``apex_x`` (convex, 192), ``sector`` (convex half-angle, default 26.5 degrees less the largest steering), ``weights``, ``pa_first`` (default (U − 128)/2, at least 0), ``beyond_limit`` (load it even though it breaks the tilt limit, to test the rejection) and ``release`` (stripe to R[s], written instead of the computed value, for example ``{"7": 0}``). The defaults give the reference geometries of the specification: linear rays at ox = 2u + 0.5, convex rays on an arc of radius 300 about (192, −300) with a sector half-angle of 20 degrees at ±6.5 degrees of steering. PA line l follows probe element first_line + pa_first + l, unsteered, also beyond the U rays of a short frame.
@@ -158,7 +160,7 @@ The link model holds a line back when link_fc_p falls, at the latest point that 
 
 abort_all_blocks is the full-size case of the worst clear. It cuts its first set after 940 of 960 lines with line 0 of the next set, at the full line rate, and requires all 32 blocks dirty (``"dirty_blocks": 32``). Its next two sets must be published equal to the model.
 
-The cases below held the link at least once with the twelve-line FIFO (``make sim-ci`` and ``make sim-full``, seed 1). Every hold came after a clock stop or a software reset of the link, while the receiver trained, and the one line that the rule allows after the fall started during the training. Each case was run again with ``+link_ignore_fc``, which never holds a line back, to find whether its pass depends on the beamformer waiting.
+The cases below held the link at least once with the twelve-line FIFO (``make sim-ci`` and ``make sim-full``, seed 1). Every hold came after a clock stop or a software reset of the link, while the receiver trained, and the one line that the rule allows after the fall started during the training, except in forward_next_set_hold, whose holds come from the next-set hold (see "Bank group forwarding"). Each case was run again with ``+link_ignore_fc``, which never holds a line back, to find whether its pass depends on the beamformer waiting.
 
 ======================= ====== ====== ========== ============= ==========================
 Case                    Suite  Holds  Longest    Lines started Pass without waiting
@@ -169,9 +171,10 @@ link_stop_midset        ci     1      14.68      1             passed, 7 lines w
 core_reset_twice        full   1      14.65      1             passed, 7 lines while low
 pa_stop_line60          full   2      13.12      2             passed, 14 lines while low
 video_link_stop         full   1      14.65      1             passed, 7 lines while low
+forward_next_set_hold   ci     3      180.04     3             failed, 49 lines while low
 ======================= ====== ====== ========== ============= ==========================
 
-All five also passed with ``+link_ignore_fc``, so none of their passes depends on the beamformer waiting. Without the hold, 7 lines (14 in pa_stop_line60) started while link_fc_p was low, during the training, as in the runs before the link model obeyed the rule.
+The first five also passed with ``+link_ignore_fc``, so none of their passes depends on the beamformer waiting. Without the hold, 7 lines (14 in pa_stop_line60) started while link_fc_p was low, during the training, as in the runs before the link model obeyed the rule. forward_next_set_hold does depend on it. With ``+link_ignore_fc`` (``tb/run_cases.py --plusarg=+link_ignore_fc``, seed 1, at (commit to be filled)) 49 lines started while link_fc_p was low, the line FIFO reached 980 words, sets 2 and 3 were not published, and the case failed, as it must for a beamformer that ignores link_fc_p. Its row comes from that run and from ``make sim-ci`` at the same commit.
 
 first_cycle_link and first_cycle_core each start the one line that they line up with the reset release while link_fc_p is low, as the rule allows, and hold nothing. No other case run with the twelve-line FIFO held the link or started a line while link_fc_p was low, so no other of their passes depends on the beamformer waiting. The full-size cases that were not run with it are listed in runs/2026-12-21-abort-hold. That includes abort_all_blocks and video_probe_swap, where link_fc_p stayed high through the abort clear.
 
@@ -200,9 +203,47 @@ The testbench does not cover a pixel-domain reset or the converter on the real t
 Bank group forwarding
 ---------------------
 
-The short cases never exercise the forwarding of a bank group. Each pixel takes its contributions from strips that start at least one line apart and walk at the same speed, so two requests for one address never meet within three cycles. With the counters of ``accum_group`` (plusarg ``+forward_counts``), all eleven CI cases report zero operands from WR, RT and LT in all 24 groups.
+Every bank group counts, in simulation only, the operands that its adder takes from WR, RT and LT. At the end of every case the testbench adds up the 72 counters of the 24 groups and prints one line, for example::
 
-``make group-test`` covers it instead with a testbench of one group (tb/accum_group_tb.sv). It replays the counterexamples of the group model ("Protocol models") at distances of one to four cycles, an update after a clear, and 200,000 cycles of random updates and drain reads on four addresses in two banks, and checks every drained value against its own running sums. It fails unless each of WR, RT and LT supplied at least one operand, and it ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed``.
+       1568.481 us  forwarding: WR 11656 RT 10188 LT 5644 groups 24 required WR 1000 RT 1000 LT 1000
+
+``groups`` is the number of groups that took at least one forwarded operand. To make a case require forwarding, you set its field ``forwarding`` to the least total for each stage. The generator writes it as the command ``G``, and the testbench fails the case when any total stays below its floor. The counters do not exist in the synthesized netlist. tb/netlist_shell.py writes a wire tied low for each of them (seen in a shell written for an empty netlist), so in the netlist run the line would read zero. That run was not made with the counters.
+
+forward_next_set_hold (CI) is the case that reaches all three stages. It sends three sets back to back (``"set_period_us": 0``), each of six angles within ±0.05 degrees and eight lines, so the six strips of one lateral position coincide over the whole depth and each lies in its own lane. A set of 48 lines arrives in 125 µs, while its drain needs at least 341 µs, so every set after the first is held behind the drain of the one before, and the link is held through flow control. The held lanes are released in one cycle by the drain's last read of a stripe and walk their strips a few cycles apart, as the specification describes under "Requests for one pixel in a group". The case requires 1,000 operands from each stage and every set published equal to the model. Any other short case keeps the generator's default of 1 ms from one set's first line to the next, after which the drain has finished, so nothing is held.
+
+The table gives the totals of ``make sim-ci`` (seed 1) at (commit to be filled), recorded in runs/2026-12-21-bank-forwarding. forward_next_set_hold gave the same totals at seeds 2 and 3 (``tb/run_cases.py --seed 2`` and ``--seed 3``).
+
+=============================== ========= ========= ========= ======
+Case                            WR        RT        LT        Groups
+=============================== ========= ========= ========= ======
+forward_next_set_hold           11,656    10,188    5,644     24
+pileup_group                    0         0         1         1
+the other 20 CI cases           0         0         0         0
+=============================== ========= ========= ========= ======
+
+The one operand of pileup_group comes without a hold, from a strip's last request that waited 207 cycles for its group (specification, "Requests for one pixel in a group"). The full-size cases were not run with the counters.
+
+``make forward-bad`` shows that the floor fails a case that does not reach forwarding. It builds forward_next_set_hold again without its ``set_period_us``, so its sets come 1 ms apart and nothing is held, and runs it as forward_spaced. The target passes only when that case fails with exactly one error, the floor of the forwarding line (WR 0, RT 0, LT 0).
+
+At (commit to be filled), ``make forward-bad`` passed: forward_spaced published its three sets equal to the model and failed at 2,715.2 µs with the one error ``forwarding: operands from WR 0, RT 0, LT 0, below the required 1000, 1000, 1000``, in 104.4 s of wall time.
+
+``make forward-pairs`` checks the counters from outside the groups. It builds the testbench with tb/grant_log.sv bound into the banks, which writes every lane, drain and clear grant of forward_next_set_hold to a log (plusarg ``+grant_log=PATH``). tb/forward_pairs.py applies the group's forwarding rule to the log, prints the pairs by stage and requesters, and fails unless its totals equal the testbench's line.
+
+At (commit to be filled), ``make forward-pairs`` passed for forward_next_set_hold and, with ``FORWARD_PAIRS_CASE=pileup_group``, for pileup_group. In forward_next_set_hold every forwarded operand came from two lanes of one set. They came in two bursts of 8,260 cycles, one for each held set, and each burst began three cycles after the grant of the drain's last read of a stripe, when the second released lane took its operand from WR of the first. Each burst involved all six lanes and gave WR 5,828, RT 5,094 and LT 2,822. No drain read and no clear was the older request of a pair. In pileup_group the one LT operand came from lanes 4 and 5 of one set, 376 cycles after the last stripe end of the drain, with no hold. Given the grant log of forward_next_set_hold with the sim.log of pileup_group, tb/forward_pairs.py failed on the differing totals, and it failed on a log with a truncated line, a missing log and a sim.log without the forwarding line.
+
+The case was also run against three broken groups, to see that it depends on each stage. Each was a copy of rtl/accum/accum_group.sv in the build folder with the compare of one stage tied low (``write_hit``, ``retire_hit`` or ``last_hit`` ANDed with 0), built with the testbench and run on forward_next_set_hold at seed 1. The copies are not part of the repository. In every run set 1, which no hold touches, was published equal to the model, sets 2 and 3 were published with wrong pixels, and the floor of the tied stage failed as well.
+
+============= ========================= ========================= ===========================
+Stage tied    Bytes wrong in set 2      Bytes wrong in set 3      Operands WR, RT, LT
+============= ========================= ========================= ===========================
+WR            3,187                     3,205                     0, 14,426, 9,094
+RT            3,590                     3,596                     11,656, 0, 7,236
+LT            2,716                     2,716                     11,656, 10,188, 0
+============= ========================= ========================= ===========================
+
+A request whose stage is tied off falls through to an older stage or to the bank, which is why the other counts grow.
+
+``make group-test`` tests the group alone with its own testbench (tb/accum_group_tb.sv). It replays the counterexamples of the group model ("Protocol models") at distances of one to four cycles, an update after a clear, and 200,000 cycles of random updates and drain reads on four addresses in two banks, and checks every drained value against its own running sums. It fails unless each of WR, RT and LT supplied at least one operand, and it ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed``. It is the only test in which a drain read or a clear is the older request of a forwarded pair.
 
 Resets of one domain
 --------------------

@@ -359,6 +359,176 @@ module straiten_tb;
     if (dut.link.line_fifo.write_reset === 1'b0 && int'(dut.link.line_fifo.used) > highest_fifo_fill)
       highest_fifo_fill = int'(dut.link.line_fifo.used);
 
+  // Bank group forwarding
+  // Every group counts in simulation the operands that its adder takes from WR, RT and LT, so the
+  // testbench only reads the 72 counters at the end. The group indices are written out because
+  // tb/netlist_shell.py resolves only literal indices; in the netlist run it ties the counters low.
+  localparam int BANK_GROUPS = 24;
+
+  int required_write_forwards;
+  int required_retire_forwards;
+  int required_last_forwards;
+
+  task automatic group_forwards(input int group, output longint write, output longint retire, output longint last);
+    write = 0;
+    retire = 0;
+    last = 0;
+    case (group)
+      0: begin
+        write = dut.banks.groups[0].group.write_forwards;
+        retire = dut.banks.groups[0].group.retire_forwards;
+        last = dut.banks.groups[0].group.last_forwards;
+      end
+      1: begin
+        write = dut.banks.groups[1].group.write_forwards;
+        retire = dut.banks.groups[1].group.retire_forwards;
+        last = dut.banks.groups[1].group.last_forwards;
+      end
+      2: begin
+        write = dut.banks.groups[2].group.write_forwards;
+        retire = dut.banks.groups[2].group.retire_forwards;
+        last = dut.banks.groups[2].group.last_forwards;
+      end
+      3: begin
+        write = dut.banks.groups[3].group.write_forwards;
+        retire = dut.banks.groups[3].group.retire_forwards;
+        last = dut.banks.groups[3].group.last_forwards;
+      end
+      4: begin
+        write = dut.banks.groups[4].group.write_forwards;
+        retire = dut.banks.groups[4].group.retire_forwards;
+        last = dut.banks.groups[4].group.last_forwards;
+      end
+      5: begin
+        write = dut.banks.groups[5].group.write_forwards;
+        retire = dut.banks.groups[5].group.retire_forwards;
+        last = dut.banks.groups[5].group.last_forwards;
+      end
+      6: begin
+        write = dut.banks.groups[6].group.write_forwards;
+        retire = dut.banks.groups[6].group.retire_forwards;
+        last = dut.banks.groups[6].group.last_forwards;
+      end
+      7: begin
+        write = dut.banks.groups[7].group.write_forwards;
+        retire = dut.banks.groups[7].group.retire_forwards;
+        last = dut.banks.groups[7].group.last_forwards;
+      end
+      8: begin
+        write = dut.banks.groups[8].group.write_forwards;
+        retire = dut.banks.groups[8].group.retire_forwards;
+        last = dut.banks.groups[8].group.last_forwards;
+      end
+      9: begin
+        write = dut.banks.groups[9].group.write_forwards;
+        retire = dut.banks.groups[9].group.retire_forwards;
+        last = dut.banks.groups[9].group.last_forwards;
+      end
+      10: begin
+        write = dut.banks.groups[10].group.write_forwards;
+        retire = dut.banks.groups[10].group.retire_forwards;
+        last = dut.banks.groups[10].group.last_forwards;
+      end
+      11: begin
+        write = dut.banks.groups[11].group.write_forwards;
+        retire = dut.banks.groups[11].group.retire_forwards;
+        last = dut.banks.groups[11].group.last_forwards;
+      end
+      12: begin
+        write = dut.banks.groups[12].group.write_forwards;
+        retire = dut.banks.groups[12].group.retire_forwards;
+        last = dut.banks.groups[12].group.last_forwards;
+      end
+      13: begin
+        write = dut.banks.groups[13].group.write_forwards;
+        retire = dut.banks.groups[13].group.retire_forwards;
+        last = dut.banks.groups[13].group.last_forwards;
+      end
+      14: begin
+        write = dut.banks.groups[14].group.write_forwards;
+        retire = dut.banks.groups[14].group.retire_forwards;
+        last = dut.banks.groups[14].group.last_forwards;
+      end
+      15: begin
+        write = dut.banks.groups[15].group.write_forwards;
+        retire = dut.banks.groups[15].group.retire_forwards;
+        last = dut.banks.groups[15].group.last_forwards;
+      end
+      16: begin
+        write = dut.banks.groups[16].group.write_forwards;
+        retire = dut.banks.groups[16].group.retire_forwards;
+        last = dut.banks.groups[16].group.last_forwards;
+      end
+      17: begin
+        write = dut.banks.groups[17].group.write_forwards;
+        retire = dut.banks.groups[17].group.retire_forwards;
+        last = dut.banks.groups[17].group.last_forwards;
+      end
+      18: begin
+        write = dut.banks.groups[18].group.write_forwards;
+        retire = dut.banks.groups[18].group.retire_forwards;
+        last = dut.banks.groups[18].group.last_forwards;
+      end
+      19: begin
+        write = dut.banks.groups[19].group.write_forwards;
+        retire = dut.banks.groups[19].group.retire_forwards;
+        last = dut.banks.groups[19].group.last_forwards;
+      end
+      20: begin
+        write = dut.banks.groups[20].group.write_forwards;
+        retire = dut.banks.groups[20].group.retire_forwards;
+        last = dut.banks.groups[20].group.last_forwards;
+      end
+      21: begin
+        write = dut.banks.groups[21].group.write_forwards;
+        retire = dut.banks.groups[21].group.retire_forwards;
+        last = dut.banks.groups[21].group.last_forwards;
+      end
+      22: begin
+        write = dut.banks.groups[22].group.write_forwards;
+        retire = dut.banks.groups[22].group.retire_forwards;
+        last = dut.banks.groups[22].group.last_forwards;
+      end
+      23: begin
+        write = dut.banks.groups[23].group.write_forwards;
+        retire = dut.banks.groups[23].group.retire_forwards;
+        last = dut.banks.groups[23].group.last_forwards;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Print the totals on one line and fail a path below its required count
+  task automatic judge_forwarding();
+    longint write;
+    longint retire;
+    longint last;
+    longint write_total;
+    longint retire_total;
+    longint last_total;
+    int groups_used;
+
+    write_total = 0;
+    retire_total = 0;
+    last_total = 0;
+    groups_used = 0;
+    for (int g = 0; g < BANK_GROUPS; g++) begin
+      group_forwards(g, write, retire, last);
+      if (write + retire + last > 0) groups_used++;
+      write_total += write;
+      retire_total += retire;
+      last_total += last;
+    end
+    report_note($realtime, "forwarding", $sformatf("WR %0d RT %0d LT %0d groups %0d required WR %0d RT %0d LT %0d",
+                write_total, retire_total, last_total, groups_used, required_write_forwards, required_retire_forwards,
+                required_last_forwards));
+    if (write_total < required_write_forwards || retire_total < required_retire_forwards ||
+        last_total < required_last_forwards)
+      report_error($realtime, "forwarding", $sformatf("operands from WR %0d, RT %0d, LT %0d, below the required %0d, %0d, %0d",
+                   write_total, retire_total, last_total, required_write_forwards, required_retire_forwards,
+                   required_last_forwards));
+  endtask
+
   usb_bridge_model usb (
     .usb_clk      (usb_clk),
     .usb_data     (usb_data),
@@ -907,6 +1077,13 @@ module straiten_tb;
           else required_dirty_blocks = value;
         end
 
+        // Least number of operands from WR, RT and LT over all bank groups
+        "G": begin
+          if ($sscanf(text, "G %d %d %d", required_write_forwards, required_retire_forwards, required_last_forwards) != 3
+              || required_write_forwards < 0 || required_retire_forwards < 0 || required_last_forwards < 0)
+            parse_error(line_number, text);
+        end
+
         // Stall pattern of the USB FIFO bridge
         "U": begin
           if ($sscanf(text, "U %d %d", value, longest) != 2 || value < 1 || value > 65536 || longest < 1 || longest > 4096)
@@ -1267,6 +1444,7 @@ module straiten_tb;
     if (most_dirty_blocks < required_dirty_blocks)
       report_error($realtime, "clear", $sformatf("no abort left %0d dirty blocks, at most %0d",
                    required_dirty_blocks, most_dirty_blocks));
+    judge_forwarding();
     report_note($realtime, "case", $sformatf("%0d cine publishes, %0d PA headers judged, %0d lines on the link (%0d while link_fc_p was low, %0d holds of the link, longest %0.2f us, %0d dips of link_fc_p under 1 us)",
                 publish.cine_published, publish.pa_judged, link.lines_sent, link.lines_sent_while_held,
                 link.lines_held_back, link.longest_hold_ps / 1.0e6, link.flow_control_dips));

@@ -168,6 +168,23 @@ def usb_stall_command(case):
     return f"U {one_in} {longest}"
 
 
+FORWARD_PATHS = ("WR", "RT", "LT")
+
+
+def forwarding_command(case):
+    """Least operands that the bank groups must take from their WR, RT and LT stages, or None for no floor."""
+    forwarding = case.get("forwarding")
+    if forwarding is None:
+        return None
+    if not isinstance(forwarding, dict) or set(forwarding) != set(FORWARD_PATHS):
+        raise CaseError("forwarding must give exactly WR, RT and LT")
+    for path in FORWARD_PATHS:
+        value = forwarding[path]
+        if not isinstance(value, int) or isinstance(value, bool) or value < 0:
+            raise CaseError(f"forwarding {path} must be a whole number of at least 0")
+    return "G " + " ".join(str(forwarding[path]) for path in FORWARD_PATHS)
+
+
 def usb_availability(one_in, longest):
     """Fraction of usb_clk cycles with usb_txe_n low under a stall pattern."""
     return one_in / (one_in + (longest + 1) / 2)
@@ -206,6 +223,10 @@ def build_case(case_path, output_folder, report=print):
     builder = StimulusCaseBuilder(case, report=report)
     records = builder.build()
     check_dirty_blocks(builder, records, report)
+    forward_command = forwarding_command(case)
+    if forward_command:
+        builder.commands.insert(1, forward_command)
+        report(f"  forwarding floor: {forward_command[2:]} operands from WR, RT and LT")
     stall_command = usb_stall_command(case)
     if stall_command:
         builder.commands.insert(1, stall_command)

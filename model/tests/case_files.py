@@ -27,6 +27,7 @@ COMMAND_PATTERNS = {
     "Q": re.compile(r"^Q (usb|sdram) ([0-9]+)$"),
     "B": re.compile(r"^B ([0-9]+)$"),
     "U": re.compile(r"^U ([0-9]+) ([0-9]+)$"),
+    "G": re.compile(r"^G ([0-9]+) ([0-9]+) ([0-9]+)$"),
 }
 EXPECT_PATTERNS = {
     "F": re.compile(rf"^F ({HEX}) (\S+)(?: {HEX} {HEX} {HEX})?$"),

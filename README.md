@@ -47,6 +47,8 @@ Outside CI:
 | make crosscheck | every clock crossing in the synthesized netlist against the table of doc/clocks.rst, with the check's self-test |
 | make accum-timing, video-timing, convert-timing, host-timing, link-timing, sdram-timing | one unit out of context at a third above its clocks |
 | make video-unit, unit-convert, host-sim | the unit testbenches of video, the overlay converter and the host bridge |
+| make forward-bad | forward_next_set_hold with its sets 1 ms apart, which must fail on its forwarding floor alone |
+| make forward-pairs | the forwarding pairs of forward_next_set_hold (or `FORWARD_PAIRS_CASE`) from a log of every bank grant, checked against the testbench's counters |
 
 Build products go to `build/`, keyed on the content of their inputs. Make `build` a link to a folder under `/var/cache` to keep results between sessions.
 
@@ -114,7 +116,8 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Request into a stripe being drained | guarded at run time | the commit check compares R[s] only with U − 1, so an R[s] below the geometry's value is accepted. The arbiter reports a request into every stripe whose release the drain has taken, also while the drain still reads it, and the set is aborted with reason 4 instead of being published with a request missing. Whether such a set is aborted or published intact depends on how far the drain has got. release_error_stripe_draining (CI) shows the abort while the drain reads the stripe. A commit check of R[s] against the column spans of the strips was not built. |
 | Table write at a set's end | noted | a write aborts the set in progress until its last strip has fetched its rays, and later writes leave the set on its own tables. table_write_last_line relies on the write arriving after that fetch, which holds only while the line FIFO has no backlog. |
 | Skipped rows in a strip | noted | the specification bounds the cost of a strip narrower than one pixel on paper ("Group conflicts"); no case covers such a strip. |
-| Bank group forwarding in the top-level cases | unreached | no case sends two requests for one address within three cycles, so the WR, RT and LT forwarding paths supply no operand there; `make group-test` covers them at the group, and the Murphi model covers the protocol. |
+| Bank group forwarding in the top-level cases | thin | forward_next_set_hold (CI) reaches WR, RT and LT with 11,656, 10,188 and 5,644 operands in all 24 groups and every set equal to the model, but only as pairs of lanes of one set that a next-set hold of short sets sent back to back releases together. pileup_group adds one LT operand from a strip end that waited 207 cycles. No top-level case has a drain read or a clear as the older request of a pair. The specification ("Requests for one pixel in a group") argues that a drain read can be one only for a strip without a valid pixel in the 48 rows above row 319 of a stripe, and a clear never, and only `make group-test` and the Murphi model cover those pairs. The full-size cases were not run with the counters. |
+| Wait of a strip's last request | weak | the arbiter passes the strip-end token among the lanes whose queue head is a last request and leaves out the lane that held it the cycle before, so a last request is presented to its group only every other cycle and the rotation does not bound its wait. In pileup_group lane 4's last request waited 207 cycles while three other lanes took its group in a four-cycle rhythm (specification, "Requests for one pixel in a group"). The next longest gap before a last request in that case was 14 cycles. "Group conflicts" counts at most six cycles for a change of strip, and no case measures a long wait at the full line rate. |
 | Group model run time | weak | the group model with the RG and LT stages takes 180 s to 206 s of the 300 s limit of `make model`, and it timed out once at 300 s while a place and route and a synthesis shared the machine. |
 | Unit sizes against the plan | noted | the specification's "Resources" lists every unit against the plan with the cause of each large difference; the sequencer (4,809 LUTs against 2,200), the banks (12,381 against 7,500), the link (4,457 against 3,000) and the converter (3,774 against 2,800) are above it. |
 | Converter timing under load | noted | a conversion took 3.4 to 3.7 ms in the unit bench; the testbench gives it 5 ms, a limit of the cases and not of the specification. A refused restart after a port loss leaves that buffer's header open, and a pixel domain held in reset can keep the converter waiting for a free buffer. |
