@@ -174,7 +174,7 @@ video_link_stop         full   1      14.65      1             passed, 7 lines w
 forward_next_set_hold   ci     3      180.04     3             failed, 49 lines while low
 ======================= ====== ====== ========== ============= ==========================
 
-The first five also passed with ``+link_ignore_fc``, so none of their passes depends on the beamformer waiting. Without the hold, 7 lines (14 in pa_stop_line60) started while link_fc_p was low, during the training, as in the runs before the link model obeyed the rule. forward_next_set_hold does depend on it. With ``+link_ignore_fc`` (``tb/run_cases.py --plusarg=+link_ignore_fc``, seed 1, at (commit to be filled)) 49 lines started while link_fc_p was low, the line FIFO reached 980 words, sets 2 and 3 were not published, and the case failed, as it must for a beamformer that ignores link_fc_p. Its row comes from that run and from ``make sim-ci`` at the same commit.
+The first five also passed with ``+link_ignore_fc``, so none of their passes depends on the beamformer waiting. Without the hold, 7 lines (14 in pa_stop_line60) started while link_fc_p was low, during the training, as in the runs before the link model obeyed the rule. forward_next_set_hold does depend on it. With ``+link_ignore_fc`` (``tb/run_cases.py --plusarg=+link_ignore_fc``, seed 1, at db6a7dc) 49 lines started while link_fc_p was low, the line FIFO reached 980 words, sets 2 and 3 were not published, and the case failed, as it must for a beamformer that ignores link_fc_p. Its row comes from that run and from ``make sim-ci`` at the same commit.
 
 first_cycle_link and first_cycle_core each start the one line that they line up with the reset release while link_fc_p is low, as the rule allows, and hold nothing. No other case run with the twelve-line FIFO held the link or started a line while link_fc_p was low, so no other of their passes depends on the beamformer waiting. The full-size cases that were not run with it are listed in runs/2026-12-21-abort-hold. That includes abort_all_blocks and video_probe_swap, where link_fc_p stayed high through the abort clear.
 
@@ -211,7 +211,7 @@ Every bank group counts, in simulation only, the operands that its adder takes f
 
 forward_next_set_hold (CI) is the case that reaches all three stages. It sends three sets back to back (``"set_period_us": 0``), each of six angles within ±0.05 degrees and eight lines, so the six strips of one lateral position coincide over the whole depth and each lies in its own lane. A set of 48 lines arrives in 125 µs, while its drain needs at least 341 µs, so every set after the first is held behind the drain of the one before, and the link is held through flow control. The held lanes are released in one cycle by the drain's last read of a stripe and walk their strips a few cycles apart, as the specification describes under "Requests for one pixel in a group". The case requires 1,000 operands from each stage and every set published equal to the model. Any other short case keeps the generator's default of 1 ms from one set's first line to the next, after which the drain has finished, so nothing is held.
 
-The table gives the totals of ``make sim-ci`` (seed 1) at (commit to be filled), recorded in runs/2026-12-21-bank-forwarding. forward_next_set_hold gave the same totals at seeds 2 and 3 (``tb/run_cases.py --seed 2`` and ``--seed 3``).
+The table gives the totals of ``make sim-ci`` (seed 1) at db6a7dc, recorded in runs/2026-12-21-bank-forwarding. forward_next_set_hold gave the same totals at seeds 2 and 3 (``tb/run_cases.py --seed 2`` and ``--seed 3``).
 
 =============================== ========= ========= ========= ======
 Case                            WR        RT        LT        Groups
@@ -225,11 +225,11 @@ The one operand of pileup_group comes without a hold, from a strip's last reques
 
 ``make forward-bad`` shows that the floor fails a case that does not reach forwarding. It builds forward_next_set_hold again without its ``set_period_us``, so its sets come 1 ms apart and nothing is held, and runs it as forward_spaced. The target passes only when that case fails with exactly one error, the floor of the forwarding line (WR 0, RT 0, LT 0).
 
-At (commit to be filled), ``make forward-bad`` passed: forward_spaced published its three sets equal to the model and failed at 2,715.2 µs with the one error ``forwarding: operands from WR 0, RT 0, LT 0, below the required 1000, 1000, 1000``, in 104.4 s of wall time.
+At db6a7dc, ``make forward-bad`` passed: forward_spaced published its three sets equal to the model and failed at 2,715.2 µs with the one error ``forwarding: operands from WR 0, RT 0, LT 0, below the required 1000, 1000, 1000``, in 104.4 s of wall time.
 
 ``make forward-pairs`` checks the counters from outside the groups. It builds the testbench with tb/grant_log.sv bound into the banks, which writes every lane, drain and clear grant of forward_next_set_hold to a log (plusarg ``+grant_log=PATH``). tb/forward_pairs.py applies the group's forwarding rule to the log, prints the pairs by stage and requesters, and fails unless its totals equal the testbench's line.
 
-At (commit to be filled), ``make forward-pairs`` passed for forward_next_set_hold and, with ``FORWARD_PAIRS_CASE=pileup_group``, for pileup_group. In forward_next_set_hold every forwarded operand came from two lanes of one set. They came in two bursts of 8,260 cycles, one for each held set, and each burst began three cycles after the grant of the drain's last read of a stripe, when the second released lane took its operand from WR of the first. Each burst involved all six lanes and gave WR 5,828, RT 5,094 and LT 2,822. No drain read and no clear was the older request of a pair. In pileup_group the one LT operand came from lanes 4 and 5 of one set, 376 cycles after the last stripe end of the drain, with no hold. Given the grant log of forward_next_set_hold with the sim.log of pileup_group, tb/forward_pairs.py failed on the differing totals, and it failed on a log with a truncated line, a missing log and a sim.log without the forwarding line.
+At db6a7dc, ``make forward-pairs`` passed for forward_next_set_hold and, with ``FORWARD_PAIRS_CASE=pileup_group``, for pileup_group. In forward_next_set_hold every forwarded operand came from two lanes of one set. They came in two bursts of 8,260 cycles, one for each held set, and each burst began three cycles after the grant of the drain's last read of a stripe, when the second released lane took its operand from WR of the first. Each burst involved all six lanes and gave WR 5,828, RT 5,094 and LT 2,822. No drain read and no clear was the older request of a pair. In pileup_group the one LT operand came from lanes 4 and 5 of one set, 376 cycles after the last stripe end of the drain, with no hold. Given the grant log of forward_next_set_hold with the sim.log of pileup_group, tb/forward_pairs.py failed on the differing totals, and it failed on a log with a truncated line, a missing log and a sim.log without the forwarding line.
 
 The case was also run against three broken groups, to see that it depends on each stage. Each was a copy of rtl/accum/accum_group.sv in the build folder with the compare of one stage tied low (``write_hit``, ``retire_hit`` or ``last_hit`` ANDed with 0), built with the testbench and run on forward_next_set_hold at seed 1. The copies are not part of the repository. In every run set 1, which no hold touches, was published equal to the model, sets 2 and 3 were published with wrong pixels, and the floor of the tied stage failed as well.
 

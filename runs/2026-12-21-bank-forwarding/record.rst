@@ -1,7 +1,7 @@
 Bank group forwarding in the top-level cases
 ============================================
 
-The runs below were made on the working tree on top of 7ae9f62, committed as (commit to be filled). The RTL is that of fb47f9d. Every case ran with ``tb/run_cases.py`` in the Verilator testbench, except the one Icarus run named below, at seed 1 unless a seed is given.
+The runs below were made on the working tree on top of 7ae9f62, committed as db6a7dc. The RTL is that of fb47f9d. Every case ran with ``tb/run_cases.py`` in the Verilator testbench, except the one Icarus run named below, at seed 1 unless a seed is given.
 
 Cause and fix
 -------------
