@@ -304,9 +304,9 @@ Line coverage
 
 A line point is a line that Verilator's line coverage instruments, which is a statement inside a procedural block or a branch of one. Continuous assignments, instances and declarations have none, so a file made only of them (straiten_top.sv, sdram_phy.sv and the packages among others) has no line point and is named as such in the output. The simulation branches of the primitive wrappers, such as the behavioural PLL of clock_pll, and the checks under ``ifndef SYNTHESIS`` count as RTL lines.
 
-``make full`` sets ``SIM_FULL_COVERAGE=1``. ``sim-full`` then runs the full-size cases on the coverage build, and ``coverage`` merges their coverage files with those of its own cases. A full-size coverage file that is missing or older than the coverage build fails the check, so a case that reached its wall-clock limit or a run of an earlier build is never counted. Because make stops at the first failing target and some full-size cases fail, run ``make -k full`` to reach the coverage step.
+In ``make full`` every full-size case runs on the coverage build, the CI cases run there as well (``make coverage-cases``), and ``make coverage SIM_COVERAGE_RUN=0 SIM_FULL_COVERAGE=1`` then merges all of their coverage files without running the cases again. A coverage file that is missing or older than the coverage build fails the check, so a case that reached its wall-clock limit or a run of an earlier build is never counted, and a failed case fails the check through the status file that ``coverage-cases`` leaves.
 
-The coverage build is slower than the plain one. At 47a5ede, point_linear_n5 took 105.5 s against 86.3 s and pa_midset 100.6 s against 84.0 s, one case at a time on a loaded machine (``tb/run_cases.py --jobs 1`` with ``build/sim/coverage/Vstraiten_tb`` and ``build/sim/verilator/Vstraiten_tb``). At that 20 to 22%, the 39,001 s of case time of the full-size cases in runs/2026-12-21-full-size-cases grow by about 8,200 s, or about 70 minutes of ``make full`` at two cases at a time. The full-size cases are not run a second time.
+The coverage build costs less than it seemed. At 47a5ede, point_linear_n5 took 105.5 s against 86.3 s, but that was one run of each on a loaded machine. On the RTL of fb47f9d, the first 8 ms of cine_ring_wrap took 264.8 s on the coverage build and 268.1 s on the plain one, side by side (the binaries of ``make coverage`` and ``make sim-build``, ``+stop_after_us=8000``), and 272.7 s on a coverage build compiled with ``-O2`` instead of Verilator's ``-Os``.
 
 Expected video
 --------------
