@@ -27,6 +27,7 @@ V frames(dec)                               wait, sending idle columns, until th
 B blocks(dec)                               the case fails unless one abort clear finds at least this many of the 32 blocks dirty
 U one_in(dec) longest(dec)                  from here on, each stall spell of the USB bridge model starts with a chance of 1 in one_in per cycle and lasts 1 to longest cycles
 G write(dec) retire(dec) last(dec)          the case fails unless the bank groups together take at least these many operands from WR, RT and LT
+H word [word ...]                           send one to four raw words to the USB bridge with no answer expected, such as a command word with an unknown code
 =========================================== ==========================================================
 
 Expected-results file (expect.txt):
@@ -85,7 +86,7 @@ usb_stalls          ``{"start_one_in": n, "longest": L}``, the stall spells of t
 forwarding          ``{"WR": n, "RT": n, "LT": n}``, the least operands that the bank groups must take from each stage (command ``G``, see "Bank group forwarding")
 =================== ===========================================================================
 
-A geometry has ``geometry`` (``linear`` or ``convex``), ``lines`` (U, default 192, a centred window of the 192-line probe), ``angles`` and ``span`` (N angles evenly spread over ±span degrees) or an explicit ``steering`` list, and optionally ``first_line``, ``pitch`` (linear, 2 px), ``radius`` (convex, 300 px), ``apex_x`` (convex, 192), ``sector`` (convex half-angle, default 26.5 degrees less the largest steering), ``weights``, ``pa_first`` (default (U − 128)/2, at least 0), ``beyond_limit`` (load it even though it breaks the tilt limit, to test the rejection) and ``release`` (stripe to R[s], written instead of the computed value, for example ``{"7": 0}``). The defaults give the reference geometries of the specification: linear rays at ox = 2u + 0.5, convex rays on an arc of radius 300 about (192, −300) with a sector half-angle of 20 degrees at ±6.5 degrees of steering. PA line l follows probe element first_line + pa_first + l, unsteered, also beyond the U rays of a short frame.
+A geometry has ``geometry`` (``linear`` or ``convex``), ``lines`` (U, default 192, a centred window of the 192-line probe), ``angles`` and ``span`` (N angles evenly spread over ±span degrees) or an explicit ``steering`` list, and optionally ``first_line``, ``pitch`` (linear, 2 px), ``radius`` (convex, 300 px), ``apex_x`` (convex, 192), ``sector`` (convex half-angle, default 26.5 degrees less the largest steering), ``weights``, ``pa_first`` (default (U − 128)/2, at least 0), ``beyond_limit`` (load it even though it breaks the tilt limit, to test the rejection), ``release`` (stripe to R[s], written instead of the computed value, for example ``{"7": 0}``) and ``table_override`` (``angles``, ``lines`` or ``pitch`` written in place of the computed word, and ``weight`` or ``taper`` as index to value, for example ``{"taper": {"15": 257}}``). The generator refuses a ``table_override`` that leaves the configuration valid, because it exists for the commit check's rejections. The defaults give the reference geometries of the specification: linear rays at ox = 2u + 0.5, convex rays on an arc of radius 300 about (192, −300) with a sector half-angle of 20 degrees at ±6.5 degrees of steering. PA line l follows probe element first_line + pa_first + l, unsteered, also beyond the U rays of a short frame.
 
 ============================================== ===========================================================
 Step                                           Stimulus
@@ -107,6 +108,10 @@ Step                                           Stimulus
 ``{"force_reset": d, "after_us": t}``          after t µs, force the reset of domain d (sdram or usb) for 64 cycles of the 25 MHz clock
 ``{"video_overlay": true}``                    load the colour table of the model and set the image and overlay enable bits
 ``{"check_drops": true}``                      read the two dropped-line counters of the link receiver, expecting zero
+``{"write": a, "data": d}``                    register write, with numbers or hexadecimal strings such as ``"0x061c"``
+``{"read": a, "expect": v, "mask": m}``        register read checked under the mask (default 0xFFFF_FFFF)
+``{"read_table": {"slot": c, ...}}``           read the table words at ``offsets`` of a loaded configuration, each expected as the load wrote it
+``{"host_words": [w, ...]}``                   send one to four raw words to the USB bridge (command H)
 ``{"video": {...}}``                           write and read back ``control``, ``offset`` ([x0, y0]) and ``background`` (a number or a hexadecimal string)
 ``{"color_table": "hot"}``                     write the 256 entries of the hot colour table from index 0, then read back the index and entry 0
 ``{"video_frames": n}``                        wait until n video frames have ended (command V), with the link idle
@@ -307,6 +312,189 @@ A line point is a line that Verilator's line coverage instruments, which is a st
 In ``make full`` every full-size case runs on the coverage build, the CI cases run there as well (``make coverage-cases``), and ``make coverage SIM_COVERAGE_RUN=0 SIM_FULL_COVERAGE=1`` then merges all of their coverage files without running the cases again. A coverage file that is missing or older than the coverage build fails the check, so a case that reached its wall-clock limit or a run of an earlier build is never counted, and a failed case fails the check through the status file that ``coverage-cases`` leaves.
 
 The coverage build costs less than it seemed. At 47a5ede, point_linear_n5 took 105.5 s against 86.3 s, but that was one run of each on a loaded machine. On the RTL of fb47f9d, the first 8 ms of cine_ring_wrap took 264.8 s on the coverage build and 268.1 s on the plain one, side by side (the binaries of ``make coverage`` and ``make sim-build``, ``+stop_after_us=8000``), and 272.7 s on a coverage build compiled with ``-O2`` instead of Verilator's ``-Os``.
+
+Uncovered blocks
+^^^^^^^^^^^^^^^^
+
+Every block in ``build/sim/coverage-uncovered.txt`` must have a row in the table at the end of this section, keyed on its file and first line. The table has a row for each of the 112 blocks that ``make coverage`` left over the 21 CI cases on the RTL of fb47f9d (run at f309b9c), and one for the block that the new cases below split off. The rows were written by reading the RTL at each block and the steps of the cases. A full-size case named in a row was chosen by reading its steps and the RTL. No full-size case was run on the coverage build for this table, so those rows are expectations and not results. The kind of each block is one of the following.
+
+==== ============================================================================================
+Kind Meaning
+==== ============================================================================================
+a    simulation only, such as the behavioural branch of a primitive wrapper or a report under ``ifndef SYNTHESIS``
+b    a default arm or a guard that the rest of the design never lets run, for the reason given
+c    reachable and specified, with the case that reaches it or what a new case would need
+d    reachable, but the interface document leaves the outcome open, so no case may judge it
+e    run in every case but not counted by Verilator, because the arm is a ``return``
+==== ============================================================================================
+
+``make coverage-reasons`` runs tb/coverage_reasons.py on ``build/sim/coverage-uncovered.txt``, or on the list that ``COVERAGE_UNCOVERED`` names. It fails when a block has no row, when a line of the list or a row of the table cannot be parsed, or when the list is missing. It names every row that matches no block and does not fail on it, because such a row belongs to a block that a case now covers or that an RTL change has moved. Move or remove such a row when you next change the table. ``make coverage-reasons-selftest`` runs the check on a list made from the table's own rows, where it must pass, and then with one unknown block added, with one line that names no block and with a missing list, where it must fail. It ends with ``4 passed, 0 failed``.
+
+Kind e comes from Verilator 5.046, which never counts a case arm whose statement is ``return``, although it counts the first line of the function at every call. tests/cases/flow/coverage_return_probe.sv shows this. Built with ``verilator --binary --timing --coverage-line`` and run, its arm that assigns the function's name counted 6 and its two ``return`` arms 0, although the probe printed the values of both. The code tables of link_decoder, the setup schedules of lane_setup and overlay_ray_setup and modulo_three of video_scaler are made of such arms, and every idle column of the link passes lines 84 and 85 of link_decoder.
+
+New CI cases
+^^^^^^^^^^^^
+
+Three CI cases reach blocks of kind c with a legal stimulus of the specification. They use the steps ``write``, ``read``, ``read_table`` and ``host_words``, the configuration field ``table_override`` and the stimulus command H.
+
+======================= ==================================================================================================
+Case                    Shows
+======================= ==================================================================================================
+register_sweep          every register block read after a published set, with the counters that the set fixes, 0xDEAD_BEEF at an unlisted offset of every block, each clear register written and its counters read as zero, a command word with an unknown code and a DMA request of zero words counted in 0x0018 and 0x0014, the video registers written with their reset values, a colour table entry read back, table words of configuration 0 and curve words of configuration 1 read back as written
+commit_rejections       a reject for each of the reasons 1 to 6, with reason 4 both for a weight during the scan and for the last taper after it, and reason 6 both at the first and at the last ray of an angle, then a set aborted by a load of its own configuration and a set published after it
+pa_conversion_refused   a PA frame cut by line 0 of the next PA frame and stored bad, the next frame stored good and its conversion refused because U ≤ pa_first + 1, 0x060C and 0x0618 counting both and 0x061C clearing them
+======================= ==================================================================================================
+
+``make coverage SIM_JOBS=1 SIM_COVERAGE_CASES="..."`` over the 21 CI cases and the three new ones (commit to be filled, RTL of fb47f9d) passed all 24 cases and gave the figures below, against the run over the 21 CI cases at f309b9c. It took 58 min 46 s. An earlier run with ``SIM_JOBS=2``, on the testbench before the words of command H were passed to the bridge model as one vector for Icarus, gave the same list of blocks and the same figures in 53 min 14 s, with a load average of 25 to 41 on the machine.
+
+============== ============== ================
+Unit           21 CI cases    24 CI cases
+============== ============== ================
+rtl/accum      99.0%          99.0%
+rtl/convert    92.5%          93.5%
+rtl/drain      97.5%          98.2%
+rtl/host       95.7%          96.8%
+rtl/lane       89.0%          89.0%
+rtl/link       86.3%          87.3%
+rtl/sdram      97.9%          98.6%
+rtl/seq        88.6%          95.6%
+rtl/top        97.5%          98.5%
+rtl/video      91.6%          94.1%
+total          92.4% of 5,134 94.6% of 5,134
+blocks         112            81
+============== ============== ================
+
+The three cases covered the 32 blocks whose rows name them, and no other. They left one new block, the default arm at line 763 of sequencer_tables, which had been the end of the block from line 750 and now has its own row. ``make coverage-reasons`` on the list of the 24 cases found that block without a row before it was added and named the 32 covered rows as matching no block.
+
+Release positions in Verilator
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Verilator 5.046 evaluates ``8'(config_release[c] >> (8 * s))`` in sequencer_tables (lines 368 and 715) as zero for every stripe s above 0, because it cuts the selected element of the packed array to eight bits before the shift. Icarus 13 and Yosys 0.69 give the byte. tests/cases/flow/cast_select_probe.sv shows it. Run in Verilator (``verilator --binary --timing``) it prints 0 for stripe 11 written as 16, run in Icarus (``iverilog -g2012``) it prints 16, and ``yosys -p 'read_verilog -sv -DSYNTHESIS ...; prep; sat -set configuration 1 -set positions ... -show stripe_11'`` gives 16. In the Verilator build the commit check therefore compares only R[0] with U − 1, and a read of offset 0x100 + 4·s returns 0 for every s above 0. Synthesis reads the form as Yosys does in the probe, so the netlist should compare every R[s], but no netlist run has checked it.
+
+The first run of commit_rejections, with R[11] = 16 at U = 16, failed on it (0x400C read 0x0000_0001 where reason 5 was expected). That case now writes R[0] = 16. The check of the other stripes is kept in release_position_readback (suite full), which reads back R[3] and R[4] of configuration 0, loads R[11] = 16 into configuration 1 and reads it back. It fails on the Verilator build with 4 errors, the two read-backs as 0, the commit as valid and R[11] as 0 (``python3 tb/run_cases.py --seed 1 --jobs 1 --simulator build/sim/verilator/Vstraiten_tb --cases-dir build/cases --out-dir build/sim/full release_position_readback``, commit to be filled). The same case passes in Icarus 13 with every check, including the rejection with reason 5 and R[11] read as 16 (``make build/sim/icarus/straiten_tb.vvp``, then ``python3 tb/run_cases.py --seed 1 --jobs 1 --simulator "vvp -n build/sim/icarus/straiten_tb.vvp" --cases-dir build/cases --out-dir build/sim/icarus-runs release_position_readback``, 833.2 µs of simulated time in 1,154 s, commit to be filled).
+
+Table of uncovered blocks
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The unit is the folder under rtl/. Lines of a block beyond its first are given in the reason where they differ from it.
+
+==================================== ======= ==== ============================================================
+Block                                Unit    Kind Reason or case
+==================================== ======= ==== ============================================================
+rtl/accum/accum_clear.sv:194         accum   b    Default arm of a state register that holds only 5 of its 8 encodings.
+rtl/accum/accum_group.sv:148         accum   c    Needs two requests for one address within three cycles, which no case is known to make, while ``make group-test`` drives it in one group.
+rtl/accum/accum_group.sv:150         accum   c    As for line 148, for the RT copy.
+rtl/accum/accum_group.sv:222         accum   a    Report of ``+forward_counts`` under ``ifndef SYNTHESIS``, printed only with that plusarg.
+rtl/convert/overlay_converter.sv:261 convert c    register_sweep and pa_conversion_refused (new, CI) write 0x061C.
+rtl/convert/overlay_converter.sv:264 convert c    pa_conversion_refused (new, CI) has a refused conversion, and pa_overlay_100hz skips a frame.
+rtl/convert/overlay_converter.sv:279 convert b    Only the board reset sets sweep_needed, and a core-domain reset holds port_lost past its release, so the sweep is left through CONVERT_LOST.
+rtl/convert/overlay_converter.sv:318 convert c    pa_conversion_refused (new, CI), a frame with fewer than two PA rays.
+rtl/convert/overlay_converter.sv:371 convert b    Default arm of a state register that holds only 11 of its 16 encodings.
+rtl/convert/overlay_converter.sv:493 convert b    Default arm of a state register that holds only 6 of its 8 encodings.
+rtl/convert/overlay_ray_setup.sv:36  convert e    Return arms of ``schedule()``, which every conversion runs (pa_overlay_points).
+rtl/convert/overlay_walk.sv:175      convert c    pa_conversion_refused (new, CI), U ≤ pa_first + 1.
+rtl/convert/overlay_walk.sv:212      convert c    Needs a new case with an inner PA ray beyond the tilt limit, which the case generator cannot describe (the unit run point_convex_tilt has one).
+rtl/convert/overlay_walk.sv:228      convert b    Default arm of a state register that holds only 7 of its 8 encodings.
+rtl/convert/overlay_walk.sv:233      convert c    Needs a new case with a table write while the rays are copied, which the stimulus cannot time (the unit run speckle_convex +drop_valid=1 has one).
+rtl/convert/overlay_walk.sv:550      convert b    Default arm of a state register whose 4 encodings are all named states.
+rtl/convert/overlay_walk.sv:736      convert b    Default arm of a state register that holds only 5 of its 8 encodings.
+rtl/drain/drain_port.sv:152          drain   b    Default arm of a state register that holds only 3 of its 4 encodings.
+rtl/drain/drain_unit.sv:275          drain   c    Needs an SDRAM-domain reset while the last headers of the marking after a reset are written, which the stimulus cannot time.
+rtl/drain/drain_unit.sv:334          drain   d    An SDRAM-domain reset between the good header and the publish, whose outcome the interface leaves open.
+rtl/drain/drain_unit.sv:360          drain   b    Default arm of a state register that holds only 9 of its 16 encodings.
+rtl/drain/drain_unit.sv:364          drain   c    register_sweep (new, CI) writes 0x031C.
+rtl/host/count_crossing.sv:23        host    c    register_sweep (new, CI) sends a command word with an unknown code.
+rtl/host/host_bridge.sv:149          host    c    register_sweep (new, CI) sends a command word with an unknown code.
+rtl/host/host_bridge.sv:186          host    b    Default arm of a state register that holds only 6 of its 8 encodings.
+rtl/host/host_bridge.sv:210          host    c    register_sweep (new, CI) sends a DMA request of zero words.
+rtl/host/host_bridge.sv:215          host    c    host_dma_sdram_reset, a DMA read that ends in error.
+rtl/host/host_dma.sv:120             host    c    host_dma_sdram_reset, an SDRAM-domain reset during a DMA read.
+rtl/host/host_dma.sv:205             host    c    host_dma_sdram_reset, the zero words after the reset.
+rtl/host/register_crossing.sv:90     host    c    Needs a new case with a register request raised before a core-domain reset arrives, which the stimulus cannot time (line 95 is a default arm).
+rtl/host/register_crossing.sv:143    host    b    Default arm of a state register that holds only 3 of its 4 encodings.
+rtl/host/usb_clock_pll.sv:126        host    a    Behavioural PLL dropping lock when usb_clk stops, which the testbench never does.
+rtl/host/usb_fifo_port.sv:206        host    b    Default arm of a state register that holds only 3 of its 4 encodings.
+rtl/lane/lane_ray_setup.sv:74        lane    b    Default arm of an operand select whose 8 codes are all named.
+rtl/lane/lane_setup.sv:64            lane    e    Return arms of ``schedule()``, which every strip runs.
+rtl/lane/lane_setup.sv:158           lane    b    Default arm of a state register that holds only 3 of its 4 encodings.
+rtl/lane/lane_walk.sv:117            lane    c    Needs a new case with an inner ray beyond the tilt limit in a valid configuration, which the case generator refuses.
+rtl/lane/lane_walk.sv:124            lane    b    Default arm of a state register that holds only 5 of its 8 encodings.
+rtl/link/link_decoder.sv:38          link    e    Return arms of ``decode_six()``, which decodes every symbol, including the K28.5 of lines 84 and 85.
+rtl/link/link_decoder.sv:93          link    e    Return arms of ``value_four()``, which decodes every symbol.
+rtl/link/link_decoder.sv:106         link    e    Return arms of ``class_four()``, which decodes every symbol.
+rtl/link/link_delayf.sv:58           link    a    Simulation branch of the DELAYF wrapper.
+rtl/link/link_deskew.sv:134          link    c    Needs lanes skewed beyond the four symbol times that the interface allows, which no case sends.
+rtl/link/link_deskew.sv:145          link    d    A lane that slips against the others inside a line, which the specification does not name and the link model cannot make.
+rtl/link/link_framer.sv:191          link    c    Needs a line cut short by idle columns, which the link model cannot send.
+rtl/link/link_lane.sv:134            link    c    Needs a comma out of place while a lane confirms, a bit slip that the link model cannot make.
+rtl/link/link_lane.sv:143            link    c    Needs a line within four idle columns of the end of training, which the stimulus cannot time.
+rtl/link/link_lane.sv:152            link    c    Needs a comma out of place on a locked lane, a bit slip that the link model cannot make.
+rtl/link/link_lane.sv:162            link    c    Needs 255 symbols without a comma on one lane, which the link model cannot send (line 169 is a default arm).
+rtl/link/link_line_fifo.sv:132       link    c    register_sweep (new, CI) writes 0x010C.
+rtl/link/link_status.sv:86           link    c    register_sweep (new, CI) writes 0x010C.
+rtl/link/link_training.sv:139        link    c    Needs a lane that does not align after training, which the link model cannot make (line 145 is a default arm).
+rtl/sdram/sdram_engine.sv:345        sdram   c    Needs a read capture that never sees the calibration pattern, which no case sets up.
+rtl/sdram/sdram_engine.sv:370        sdram   c    Needs a port hold while that port's command waits for a precharge, which the stimulus cannot time.
+rtl/sdram/sdram_engine.sv:383        sdram   c    Needs a port hold while that port's command waits for an activate, which the stimulus cannot time.
+rtl/sdram/sdram_engine.sv:460        sdram   c    Needs a port hold while that port's command is split at a row end, which the stimulus cannot time.
+rtl/sdram/sdram_status.sv:97         sdram   c    register_sweep (new, CI) writes 0x040C.
+rtl/sdram/sdram_status.sv:110        sdram   c    register_sweep (new, CI) writes 0x040C.
+rtl/seq/pa_raw_path.sv:142           seq     c    first_cycle_sdram, PA lines at the full rate through an SDRAM-domain reset.
+rtl/seq/pa_raw_path.sv:147           seq     c    pa_conversion_refused (new, CI), a PA frame cut by line 0 of the next.
+rtl/seq/pa_raw_path.sv:251           seq     c    register_sweep and pa_conversion_refused (new, CI) write 0x061C.
+rtl/seq/pa_raw_path.sv:262           seq     d    An SDRAM-domain reset between the good header and the raw publish, whose outcome the interface leaves open.
+rtl/seq/pa_raw_path.sv:278           seq     d    An SDRAM-domain reset between the last PA line and its good header, whose outcome the interface leaves open.
+rtl/seq/pa_raw_path.sv:295           seq     c    first_cycle_sdram, a PA line while port 1 is lost.
+rtl/seq/pa_raw_path.sv:374           seq     c    Needs link_up to fall while a PA line waits for its command on port 1, which the stimulus cannot time.
+rtl/seq/pa_raw_path.sv:417           seq     b    Default arm of a state register that holds only 7 of its 8 encodings.
+rtl/seq/pa_raw_path.sv:453           seq     c    register_sweep (new, CI) reads the PA registers.
+rtl/seq/sequencer_tables.sv:146      seq     c    register_sweep (new, CI) reads an unlisted table offset and the curve words.
+rtl/seq/sequencer_tables.sv:181      seq     c    register_sweep (new, CI) reads an unlisted header offset.
+rtl/seq/sequencer_tables.sv:452      seq     c    commit_rejections (new, CI), reasons 1 to 3.
+rtl/seq/sequencer_tables.sv:478      seq     c    commit_rejections (new, CI), a weight of 257.
+rtl/seq/sequencer_tables.sv:483      seq     c    commit_rejections (new, CI), a taper of 257 on the last ray.
+rtl/seq/sequencer_tables.sv:486      seq     c    commit_rejections (new, CI), reasons 4 and 5.
+rtl/seq/sequencer_tables.sv:527      seq     c    commit_rejections (new, CI) and tilt_limit, the first ray beyond the tilt limit.
+rtl/seq/sequencer_tables.sv:540      seq     c    commit_rejections (new, CI), the last ray beyond the tilt limit.
+rtl/seq/sequencer_tables.sv:561      seq     b    Default arm of a state register that holds only 9 of its 16 encodings.
+rtl/seq/sequencer_tables.sv:641      seq     c    register_sweep (new, CI) reads table words.
+rtl/seq/sequencer_tables.sv:684      seq     c    register_sweep (new, CI) reads table words.
+rtl/seq/sequencer_tables.sv:742      seq     c    register_sweep (new, CI) reads table words.
+rtl/seq/sequencer_tables.sv:750      seq     c    register_sweep (new, CI) reads table words.
+rtl/seq/sequencer_tables.sv:763      seq     b    Default arm of a state register that holds only 6 of its 8 encodings.
+rtl/seq/set_sequencer.sv:395         seq     b    The line FIFO hands over only whole lines of 82 words, so no first word arrives inside a line.
+rtl/seq/set_sequencer.sv:406         seq     c    commit_rejections (new, CI), a load of the running set's configuration.
+rtl/seq/set_sequencer.sv:419         seq     c    Needs an error of the older set after the younger one has started, whose timing the case generator refuses, and only the set protocol model checks it.
+rtl/seq/set_sequencer.sv:475         seq     c    pa_error_line60, a PA line that reveals a gap inside a set.
+rtl/seq/set_sequencer.sv:683         seq     c    Needs link_up to fall between the two header words of a line, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:687         seq     b    A first word as the second header word needs a line of one word, and the line FIFO hands over whole lines.
+rtl/seq/set_sequencer.sv:706         seq     c    Needs link_up to fall in the cycle a line is routed, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:721         seq     c    Needs link_up to fall or a set to end while a line waits for lane space, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:768         seq     b    Default arm of write_phase, which is only ever set to 0 or 1.
+rtl/seq/set_sequencer.sv:780         seq     c    Needs link_up to fall while a PA line waits for the raw path, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:796         seq     b    Default arm of a state register that holds only 11 of its 16 encodings.
+rtl/seq/set_sequencer.sv:868         seq     c    As for line 419.
+rtl/seq/set_sequencer.sv:870         seq     c    As for line 419.
+rtl/seq/set_sequencer.sv:874         seq     c    As for line 419.
+rtl/seq/set_sequencer.sv:937         seq     c    As for line 419.
+rtl/seq/set_sequencer.sv:957         seq     c    As for line 419.
+rtl/seq/set_sequencer.sv:970         seq     b    Default arm of a state register that holds only 7 of its 8 encodings.
+rtl/seq/set_sequencer.sv:1056        seq     c    Needs a held lane request, which the rates rule out unless a table breaks rule 2 with sets less than 1 ms apart, and the case generator refuses that.
+rtl/seq/set_sequencer.sv:1076        seq     c    As for line 419.
+rtl/seq/set_sequencer.sv:1113        seq     c    register_sweep (new, CI) reads the sequencer registers.
+rtl/seq/set_sequencer.sv:1119        seq     c    register_sweep (new, CI) reads the sequencer registers.
+rtl/top/clock_pll.sv:125             top     a    Behavioural PLL dropping lock when osc25_clk stops, which the testbench never does.
+rtl/top/global_registers.sv:98       top     c    register_sweep (new, CI) reads 0x0018 and an unlisted offset.
+rtl/top/register_decode.sv:100       top     c    Needs a block that does not answer within 1,024 cycles, possibly a table access behind a long commit check, which no case makes.
+rtl/video/video_fetch.sv:244         video   c    Needs an SDRAM-domain reset after the first vertical sync, about 16.2 ms into a case, which no case has.
+rtl/video/video_fetch.sv:282         video   c    Needs a vertical sync while port 0 is lost after an SDRAM-domain reset, which no case has.
+rtl/video/video_fetch.sv:312         video   c    video_overlay, an overlay switched in at a vertical sync.
+rtl/video/video_fetch.sv:327         video   c    Needs an SDRAM-domain reset during a row fetch after the first vertical sync, which no case has.
+rtl/video/video_fetch.sv:340         video   b    Default arm of a state register that holds only 6 of its 8 encodings.
+rtl/video/video_fetch.sv:364         video   c    video_overlay, overlay rows fetched.
+rtl/video/video_registers.sv:53      video   c    register_sweep (new, CI) and video_offset_limits write the video registers.
+rtl/video/video_scaler.sv:50         video   e    Return arms of ``modulo_three()``, which every image line runs (video_first_switch).
+==================================== ======= ==== ============================================================
 
 Expected video
 --------------

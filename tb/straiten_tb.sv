@@ -870,6 +870,7 @@ module straiten_tb;
         "W": length += 0.2e6;
         "Z": length += 10.0e6;
         "R": length += 0.5e6;
+        "H": length += 0.2e6;
         default: ;
       endcase
     end
@@ -900,6 +901,23 @@ module straiten_tb;
     abort_requested = 1;
   endfunction
 
+  // Count the fields of a stimulus line that are separated by blanks
+  function automatic int count_fields(string text);
+    int fields;
+    bit blank;
+    fields = 0;
+    blank = 1;
+    for (int n = 0; n < text.len(); n++) begin
+      if (text[n] == " " || text[n] == "\t" || text[n] == "\n" || text[n] == "\r") begin
+        blank = 1;
+      end else begin
+        if (blank) fields++;
+        blank = 0;
+      end
+    end
+    return fields;
+  endfunction
+
   // Play stim.txt
   task automatic run_stimulus(string path);
     int fd;
@@ -923,6 +941,10 @@ module straiten_tb;
     bit [15:0] tag;
     int value;
     int longest;
+    bit [31:0] host_word_0;
+    bit [31:0] host_word_1;
+    bit [31:0] host_word_2;
+    bit [31:0] host_word_3;
 
     fd = $fopen(path, "r");
     if (fd == 0) begin
@@ -977,6 +999,25 @@ module straiten_tb;
             else if (got_valid && ((got ^ data) & mask) != 0)
               report_error($realtime, "stimulus", $sformatf("register 0x%04h read 0x%08h, expected 0x%08h under mask 0x%08h (stim.txt line %0d)",
                            address, got, data, mask, line_number));
+          end
+        end
+
+        // Raw words to the bridge that ask for no answer
+        "H": begin
+          value = count_fields(text) - 1;
+          case (value)
+            1: count = $sscanf(text, "H %h", host_word_0);
+            2: count = $sscanf(text, "H %h %h", host_word_0, host_word_1);
+            3: count = $sscanf(text, "H %h %h %h", host_word_0, host_word_1, host_word_2);
+            4: count = $sscanf(text, "H %h %h %h %h", host_word_0, host_word_1, host_word_2, host_word_3);
+            default: count = 0;
+          endcase
+          if (count != value || value < 1) begin
+            parse_error(line_number, text);
+          end else begin
+            link.wait_drained();
+            wait (!first_cycle_busy);
+            usb.send_words({host_word_3, host_word_2, host_word_1, host_word_0}, count);
           end
         end
 

@@ -218,6 +218,27 @@ module usb_bridge_model #(
     register_writes++;
   endtask
 
+  // Send words that ask for no answer, such as an unknown command, and wait until the bridge has taken them
+  task automatic send_words(bit [127:0] words, int count);
+    longint target;
+    int waited;
+
+    for (int n = 0; n < count; n++) begin
+      to_device.push_back(words[32 * n +: 32]);
+      report_note($realtime, "usb", $sformatf("raw word 0x%08h sent with no answer expected", words[32 * n +: 32]));
+    end
+    words_pushed += count;
+    target = words_pushed;
+    waited = 0;
+    while (words_taken < target && waited < RESPONSE_LIMIT_CYCLES && !abort_requested) begin
+      @(posedge usb_clk);
+      if (answer_words.size() == 0) waited++;
+    end
+    if (words_taken < target)
+      report_error($realtime, "usb", $sformatf("%0d raw words not taken by the bridge within %0d cycles",
+                   count, RESPONSE_LIMIT_CYCLES));
+  endtask
+
   // Send a register read and return the word that comes back
   task automatic register_read(bit [15:0] address, output bit [31:0] data, output bit valid);
     int answers_before;

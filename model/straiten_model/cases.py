@@ -290,10 +290,14 @@ def write_video_expectations(builder, records, output_folder, report=print):
         if slot is None or not slot.valid:
             continue
         try:
-            overlay = upscale(overlay_frame(record.samples, slot.tables))
+            overlay = overlay_frame(record.samples, slot.tables)
         except ValueError as error:
             report(f"  PA frame {record.number:04x}: no overlay expected ({error})")
             continue
+        if overlay is None:
+            report(f"  PA frame {record.number:04x}: no overlay expected, the converter refuses it")
+            continue
+        overlay = upscale(overlay)
         entries.append(f"overlay {record.number:04x} {store.add(OVERLAY_FOLDER, f'pa_{record.number:04x}', overlay)}")
 
     entries += [f"shown {number:04x}" for number in expected["shown"]]

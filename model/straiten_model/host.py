@@ -290,7 +290,12 @@ def write_references(builder, records, output_folder, frames):
 
 def overlay_entries(builder, records, store, folder):
     """O entries: every good raw frame whose overlay must or may be published, in order."""
-    good = [record for record in published(records, "pa") if record.tables is not None]
+    from .video import overlay_frame  # imported here for the same reason as above
+
+    # leave out the frames that the converter refuses, which get no overlay and keep it busy for a few cycles only
+    overlays = {record.number: overlay_frame(record.samples, record.tables)
+                for record in published(records, "pa") if record.tables is not None}
+    good = [record for record in published(records, "pa") if overlays.get(record.number) is not None]
     resets = [at for at, domain in builder.resets if domain == "sdram"]
     entries = []
     for index, record in enumerate(good):
@@ -298,10 +303,7 @@ def overlay_entries(builder, records, store, folder):
         idle = index == 0 or published_ns - good[index - 1].last_ns > 2 * CONVERSION_LIMIT_NS
         last = index == len(good) - 1 or good[index + 1].last_ns - published_ns > CONVERSION_LIMIT_NS
         rule = "must" if idle or last else "may"
-        from .video import overlay_frame  # imported here for the same reason as above
-
-        overlay = overlay_frame(record.samples, record.tables)
-        name = store.add(folder, f"overlay_{record.number:04x}", overlay)
+        name = store.add(folder, f"overlay_{record.number:04x}", overlays[record.number])
         restart = any(published_ns + RAW_PUBLISH_LIMIT_NS < at < published_ns + CONVERSION_FLOOR_NS for at in resets)
         entries.append(f"O {record.number:04x} {name} {rule}" + (" restart" if restart else ""))
 

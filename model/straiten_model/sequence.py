@@ -45,8 +45,20 @@ TYPE_BMODE = 0x01
 TYPE_PA = 0x02
 
 
+HOST_WORDS_MAX = 4
+
+
 class CaseError(ValueError):
     pass
+
+
+def number(value):
+    """Whole number from JSON, given as a number or as a hexadecimal string such as "0x061c"."""
+    if isinstance(value, str):
+        return int(value, 16) if value.lower().startswith("0x") else int(value)
+    if isinstance(value, bool) or not isinstance(value, int):
+        raise CaseError(f"{value!r} is not a whole number")
+    return value
 
 
 @dataclass
@@ -100,6 +112,8 @@ class CaseBuilder:
             self.geometries[name] = (build_geometry(name, spec), bool(spec.get("beyond_limit", False)))
             if "release" in spec:
                 self.releases[name] = {int(stripe): int(value) for stripe, value in spec["release"].items()}
+        self.overrides = {name: spec["table_override"] for name, spec in case["configurations"].items()
+                          if "table_override" in spec}
 
         # stimulus state
         self.commands = []
@@ -308,13 +322,14 @@ class CaseBuilder:
         tables = make_tables(geometry, allow_beyond_limit=beyond)
         for stripe, value in self.releases.get(name, {}).items():
             tables.release[stripe] = value
+        self.override_tables(name, tables)
         reason = commit_reason(tables)
         if beyond and not reason:
             raise CaseError(f"{name} breaks the tilt limit only on inner rays, which the commit check does not see")
 
         # a set must not follow this configuration until the previous set has drained
-        holds = [message for rule, message in full_rate_rules(tables) if rule == 2]
-        if holds and not reason and self.set_period_us(tables) < DRAINED_PERIOD_US:
+        holds = [message for rule, message in full_rate_rules(tables) if rule == 2] if not reason else []
+        if holds and self.set_period_us(tables) < DRAINED_PERIOD_US:
             raise CaseError(f"{name}: {holds[0]}, so its sets need set_period_us of at least {DRAINED_PERIOD_US}")
 
         # rewriting the tables of a slot in use aborts the set that names it
@@ -332,6 +347,26 @@ class CaseBuilder:
         if not preload:
             self.wait(LOAD_WAIT_NS)
             self.check_configuration(slot)
+
+    def override_tables(self, name, tables):
+        """Apply the table_override of a configuration, which writes words that the commit check must reject."""
+        override = self.overrides.get(name)
+        if not override:
+            return
+        unknown = set(override) - {"angles", "lines", "pitch", "weight", "taper"}
+        if unknown:
+            raise CaseError(f"{name}: unknown table_override fields {sorted(unknown)}")
+        for field in ("angles", "lines", "pitch"):
+            if field in override:
+                setattr(tables, field, int(override[field]))
+        for field in ("weight", "taper"):
+            if field in override:
+                values = getattr(tables, field).copy()
+                for index, value in override[field].items():
+                    values[int(index)] = int(value)
+                setattr(tables, field, values)
+        if not commit_reason(tables):
+            raise CaseError(f"{name}: the table_override leaves the configuration valid")
 
     def check_configuration(self, slot):
         reason = self.slots[slot].reason
@@ -422,6 +457,17 @@ class CaseBuilder:
             for slot in sorted(self.slots):
                 self.check_configuration(slot)
 
+    def read_table(self, slot, offsets):
+        """Read table words of a committed configuration back, each expected as it was written."""
+        if slot not in self.slots:
+            raise CaseError(f"read_table names configuration {slot}, which was never loaded")
+        written = dict(register_writes(self.slots[slot].tables, slot))
+        for offset in offsets:
+            address = CONFIGURATION_BASE[slot] + number(offset)
+            if address not in written or address == CONFIGURATION_BASE[slot] + COMMIT_OFFSET:
+                raise CaseError(f"read_table: offset {number(offset):#05x} is not a table word that the load writes")
+            self.read(address, written[address], 0xFFFFFFFF)
+
     def stop(self, us):
         self.emit(f"# stop the forwarded clock for {us} us")
         self.link_down("link clock stop")
@@ -458,6 +504,17 @@ class CaseBuilder:
             self.load(int(step["load"]["slot"]), step["load"]["configuration"])
         elif step.get("check_abort") == "release":
             self.check_release_abort()
+        elif "write" in step:
+            self.write(number(step["write"]), number(step["data"]))
+        elif "read" in step:
+            self.read(number(step["read"]), number(step.get("expect", 0)), number(step.get("mask", 0xFFFFFFFF)))
+        elif "read_table" in step:
+            self.read_table(int(step["read_table"]["slot"]), step["read_table"]["offsets"])
+        elif "host_words" in step:
+            words = [number(word) for word in step["host_words"]]
+            if not 1 <= len(words) <= HOST_WORDS_MAX or any(not 0 <= word <= 0xFFFFFFFF for word in words):
+                raise CaseError(f"host_words takes 1 to {HOST_WORDS_MAX} words of 32 bits")
+            self.emit("H " + " ".join(f"{word:08x}" for word in words))
         elif any(key in step for key in host.HOST_STEPS):
             try:
                 host.run_step(self, step)

@@ -28,6 +28,7 @@ COMMAND_PATTERNS = {
     "B": re.compile(r"^B ([0-9]+)$"),
     "U": re.compile(r"^U ([0-9]+) ([0-9]+)$"),
     "G": re.compile(r"^G ([0-9]+) ([0-9]+) ([0-9]+)$"),
+    "H": re.compile(rf"^H ({HEX}(?: {HEX}){{0,3}})$"),
 }
 EXPECT_PATTERNS = {
     "F": re.compile(rf"^F ({HEX}) (\S+)(?: {HEX} {HEX} {HEX})?$"),
