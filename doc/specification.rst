@@ -1094,7 +1094,24 @@ window cut at both ends of the sweep 491 ps toward one side       341 ps
 
 The once-trained point therefore stays in the eye under the assumed drift of 150 ps, with at least 341 ps left. It leaves the eye when the delay of board and DELAYF moves by more than 491 ps after training, in the worst placement. Note that the DELAYF delay is not compensated for temperature and supply in the USER_DEFINED mode used here, so its drift at a high tap must be checked against the device's timing model before the 150 ps is relied on. A lane retrains only after it loses alignment, which loses lines.
 
-If the drift can exceed 491 ps, the point must be tracked. Two ways fit the receiver. The first retrains a lane in the idle columns between lines, which last about 0.48 µs (19 symbol times) at the full line rate. A tap move with its settling and one measurement of 15 words takes 25 link_clk cycles (0.25 µs), so each gap can test one tap next to each edge of the window and move the parking point by one tap. The second follows the edges: in each gap the delay is stepped a fixed distance to either side of the parking point, and the point moves one tap toward the side that stayed stable longer. Both move the sampling point only while idle codes are on the lane, so a line is never sampled at a tap under test. Neither is implemented, and the link model of the testbench has no drift, so no case exercises it.
+If the drift can exceed 491 ps, the point must be tracked. Two ways fit the receiver. The first retrains a lane in the idle columns between lines, which last about 0.48 µs (19 symbol times) at the full line rate. A tap move with its settling and one measurement of 15 words takes 25 link_clk cycles (0.25 µs), so each gap can test one tap next to each edge of the window and move the parking point by one tap. The second follows the edges: in each gap the delay is stepped a fixed distance to either side of the parking point, and the point moves one tap toward the side that stayed stable longer. Both move the sampling point only while idle codes are on the lane, so a line is never sampled at a tap under test. Neither is implemented.
+
+The top-level testbench applies this budget in the link model, because the IDDRX2F model samples at the clock edge without a setup or hold window. In the drift cases every data edge lands 380 ps early or late at random, which stands for the 660 ps of setup and hold and the 100 ps of duty-cycle distortion and bank skew, and the data jitter is ±125 ps (250 ps peak to peak). The forwarded clock jitters by half of that, 125 ps peak to peak against the budget's 100 ps, so the simulated eye is 2,500 − 760 − 250 − 125 = 1,365 ps, 25 ps narrower than the budget's. After training, the model moves the data edges of chosen lanes against the forwarded clock in a ramp of 400 µs that ends during the first set (testbench guide, "Link model"). A lane has kept its trained point when the case publishes every set equal to the model, 0x011C reads no alignment loss and 0x0120 no dropped line.
+
+With this eye the arithmetic above gives 682 ps either side for a whole window. The windows are cut at both ends of the sweep with nearly equal widths when a lane's skew lies 328 ps before the eye centre. With the jitter at its extremes the sweep sees taps 0 to 40 and 86 to 127 as stable, so the training can take either window, and it parks the lane 485 ps (tap 21) or 504 ps (tap 106) from the edge away from the cut, against the 491 ps above.
+
+The table gives the drift that the trained point tolerated in the simulation. It was bisected to within 25 ps on link_drift_400 with ``make link-drift-bisect SIM_SEED=305``, adding ``+link_skew_fraction=0.14`` so that lane 4 lies 328 ps before the eye centre and lanes 0 to 3 and 7 have whole windows, with only the named lanes drifting (commit to be filled). The Verification document ("Link drift") gives the commands in full.
+
+================ =================== ============ ========================= ========= =========
+Placement        Lanes               Drift        Arithmetic, trained tap   Passed at Failed at
+================ =================== ============ ========================= ========= =========
+whole window     0 to 3 and 7        later        657 ps (lane 0, tap 90)   652 ps    668 ps
+whole window     0 to 3 and 7        earlier      681 ps (lane 3, tap 93)   668 ps    684 ps
+cut at both ends 4                   later        485 ps (tap 21)           481 ps    500 ps
+cut at both ends 4                   earlier      879 ps (tap 21)           650 ps    not run
+================ =================== ============ ========================= ========= =========
+
+The arithmetic column takes the jitter at its extremes and the tap at which the training parked each lane. Lane 0 was parked one tap above the middle of its window, which is the tap error of the budget. Lane 4 took the lower of its two windows, which the sweep cuts at tap 0, so a later drift meets its near edge. Every pair of passing and failing drifts brackets the arithmetic. The simulated receiver therefore holds its trained point for at least 652 ps with a whole window and 481 ps in the worst placement, close to the 670 and 491 ps derived above and more than three times the 150 ps assumed, so tracking is not needed under this budget. The earlier drift of lane 4 was run only to 650 ps, where it passed, because that range did not bracket its tolerance. ``make link-drift`` runs link_drift_400 with 900 ps on every lane, later and then earlier, and both runs must fail. Note that the runs check the training and this arithmetic against the budget's own assumptions, because the eye and the drift are put into the link model. They say nothing about the device, and the DELAYF drift at high taps still needs the check named above.
 
 SDRAM interface
 ^^^^^^^^^^^^^^^

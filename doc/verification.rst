@@ -28,6 +28,8 @@ B blocks(dec)                               the case fails unless one abort clea
 U one_in(dec) longest(dec)                  from here on, each stall spell of the USB bridge model starts with a chance of 1 in one_in per cycle and lasts 1 to longest cycles
 G write(dec) retire(dec) last(dec)          the case fails unless the bank groups together take at least these many operands from WR, RT and LT
 H word [word ...]                           send one to four raw words to the USB bridge with no answer expected, such as a command word with an unknown code
+C window(dec) jitter(dec)                    before the link is up: each data edge of the link model lands window/2 ps before or after its place at random, and its uniform jitter is ±jitter ps
+E ps(dec) ramp(dec) signs                   from the first rise of link_fc_p, the data edges of the lanes move by ps (may be negative) against the forwarded clock in a ramp of ramp µs, and signs gives ``+``, ``-`` or ``0`` for each of lanes 0 to 7
 =========================================== ==========================================================
 
 Expected-results file (expect.txt):
@@ -84,6 +86,8 @@ wait_bounds         port (``"0"`` to ``"5"``) to wait bound in SDRAM cycles, ins
 dirty_blocks        least number of dirty blocks that one abort must leave (command ``B``)
 usb_stalls          ``{"start_one_in": n, "longest": L}``, the stall spells of the USB bridge model (command ``U``, n from 1 to 65,536, L from 1 to 4,096), instead of its own n = 16 and L = 32
 forwarding          ``{"WR": n, "RT": n, "LT": n}``, the least operands that the bank groups must take from each stage (command ``G``, see "Bank group forwarding")
+link_eye            ``{"capture_window_ps": w, "data_jitter_ps": j}``, a capture window of w ps (0 to 1,500) and data jitter of ±j ps (0 to 500) in the link model (command ``C``), instead of no window and ±75 ps
+link_drift          ``{"ps": d, "ramp_us": r, "lanes": "+-+-+-+-"}``, edge drift of d ps (−5,000 to 5,000) after training, ramped over r µs, with a sign for each lane from lane 0 (command ``E``)
 =================== ===========================================================================
 
 A geometry has ``geometry`` (``linear`` or ``convex``), ``lines`` (U, default 192, a centred window of the 192-line probe), ``angles`` and ``span`` (N angles evenly spread over ±span degrees) or an explicit ``steering`` list, and optionally ``first_line``, ``pitch`` (linear, 2 px), ``radius`` (convex, 300 px), ``apex_x`` (convex, 192), ``sector`` (convex half-angle, default 26.5 degrees less the largest steering), ``weights``, ``pa_first`` (default (U − 128)/2, at least 0), ``beyond_limit`` (load it even though it breaks the tilt limit, to test the rejection), ``release`` (stripe to R[s], written instead of the computed value, for example ``{"7": 0}``) and ``table_override`` (``angles``, ``lines`` or ``pitch`` written in place of the computed word, and ``weight`` or ``taper`` as index to value, for example ``{"taper": {"15": 257}}``). The generator refuses a ``table_override`` that leaves the configuration valid, because it exists for the commit check's rejections. The defaults give the reference geometries of the specification: linear rays at ox = 2u + 0.5, convex rays on an arc of radius 300 about (192, −300) with a sector half-angle of 20 degrees at ±6.5 degrees of steering. PA line l follows probe element first_line + pa_first + l, unsteered, also beyond the U rays of a short frame.
@@ -158,6 +162,36 @@ SDRAM pin timing
 ^^^^^^^^^^^^^^^^
 
 Every case runs the SDRAM model with the figures of the budget in "SDRAM interface" of the specification, widened by its spreads, so a command, write or read outside the budget's window for the clock phase fails the case. ``make sdram-window`` (in CI) runs point_linear_n5 with ``+sdram_skew_ps`` set 10 ps inside and 10 ps outside both edges of the window. It passes only when the two runs inside pass and the two outside fail on an SDRAM check, not on a time-out or a crash.
+
+Link drift
+^^^^^^^^^^
+
+The cases with ``link_eye`` and ``link_drift`` test the trained delay points of the link receiver against the capture budget of the specification ("Link capture"). The link model narrows the eye to 1,365 ps and, after training, moves the data edges of the lanes against the forwarded clock. At the end of such a case the testbench reads 0x011C and 0x0120 and fails the case unless both are zero and 0x0100 shows the link up with every lane trained and aligned. This check is needed because a lane that loses alignment in the idle before a set retrains while the link model holds the lines back, and the sets can then still be published equal to the model.
+
+================ ====== ========================================================================================================
+Case             Suite  Checked
+================ ====== ========================================================================================================
+link_drift_150   ci     lanes 0, 2, 4 and 6 drift 150 ps later and lanes 1, 3, 5 and 7 drift 150 ps earlier, the drift that the budget assumes
+link_drift_400   ci     the same with 400 ps, below the 491 ps that the budget derives for the worst placement
+================ ====== ========================================================================================================
+
+In ``make sim-ci`` at seed 1 (commit to be filled) both cases passed with their three sets equal to the model, no alignment loss, no dropped line and no fall of link_fc_p after training. The drift ramp ran from 44.4 to 444.4 µs and the first line started at 290 µs. With the taps at the end of the runs and the jitter at its extremes, the least margin left under the drift was 462 ps in link_drift_150 and 140 ps in link_drift_400, both on lane 5.
+
+``make link-drift`` runs link_drift_400 with ``+link_drift_ps=900`` and ``+link_drift_ps=-900`` on every lane and passes only when both runs fail on a testbench check, not on a time-out or a crash. At seed 1 (commit to be filled) both runs failed as required. link_fc_p first fell when the drift reached 689 ps later and 553 ps earlier, within one tap of the least margins that the arithmetic gives for the trained lanes (678 ps later on lane 6, 540 ps earlier on lane 5). The lost lines of set 1 gave 31 errors, the first of them "publish of set 2 in cine slot 0, expected set 1", and the read at the end found 396 and 384 alignment losses and 15 dropped lines. The target was also seen to fail on bad inputs. With ``LINK_DRIFT_POINTS=150`` the run passed, so the target reported "0 passed, 1 failed". With ``--timeout 10`` given to ``scripts/link_drift.py``, both runs stopped at the runner's wall-clock limit, and the script counted both as failed, because a time-out is not a testbench check. A run of link_drift_400 through ``tb/run_cases.py`` with only ``+link_drift_ps=900``, which leaves the ramp at its default of 100 µs so that the drift is complete before the first line, published all three sets equal to the model. The lanes lost alignment in the idle and trained again at the moved point while the link model held the first line back, and only the read at the end failed the case, with 491 alignment losses and no dropped line.
+
+``make link-drift-bisect`` bisects the drift that a case tolerates, with the lanes, directions and range given in ``LINK_DRIFT_BISECT``, and the results are in the specification ("Link capture"). A run counts as failed only on a testbench check, and a bisection fails when its range does not bracket the tolerance or a run ends in a time-out or a crash. The bisection of the earlier drift of lane 4 at seed 305 ended that way, because 650 ps still passed. The rows of the specification's table came from these runs (commit to be filled), each with ``SIM_SEED=305 SIM_JOBS=1`` and ``--eyes budget --plusarg=+link_skew_fraction=0.14`` in ``LINK_DRIFT_BISECT``:
+
+====================== ==============================================================
+Row                    Rest of ``LINK_DRIFT_BISECT``
+====================== ==============================================================
+whole window, later    ``--lanes ++++000+ --directions later --low 450 --high 950``
+whole window, earlier  ``--lanes ++++000+ --directions earlier --low 450 --high 950``
+cut, later             ``--lanes 0000+000 --directions later --low 350 --high 650``
+cut, earlier           ``--lanes 0000+000 --directions earlier --low 350 --high 650``
+====================== ==============================================================
+
+With the model's own eye (no capture window, data jitter ±75 ps), which the other cases use, link_drift_400 at seed 1 with every lane drifting passed at 1,243 ps later and failed at 1,262 ps, and passed at 787 ps earlier and failed at 802 ps. The same arithmetic gives 1,258 ps (lane 6, tap 86) and 795 ps (lane 5, tap 95). These two runs used ``SIM_JOBS=1`` with ``LINK_DRIFT_BISECT="--eyes model --directions later --low 1000 --high 1600"`` and ``"--eyes model --directions earlier --low 600 --high 1100"`` (commit to be filled).
+
 Flow control and aborts
 -----------------------
 

@@ -20,8 +20,10 @@ module link_model #(
   localparam real LINE_END_LEAD_PS = 10.0 * UNIT_INTERVAL_PS;
   localparam int CODE_FAULT_COLUMN = 42;
   localparam int CODE_FAULT_LANE = 3;
-  // Lane skew and jitter move a bit at most 0.13 unit intervals ahead of its start
+  // Lane skew, jitter, capture window and edge drift move a bit at most 2.6 unit intervals ahead of its start
   localparam real START_DECISION_LEAD_PS = 10.0 * UNIT_INTERVAL_PS;
+  localparam real DRIFT_LIMIT_PS = 5000.0;
+  localparam real CAPTURE_WINDOW_LIMIT_PS = 1500.0;
 
   // Run settings
   int unsigned run_seed;
@@ -61,11 +63,40 @@ module link_model #(
   bit first_line_queued;
   realtime last_line_start;
 
+  // Edge drift of every lane against the forwarded clock, ramped in once the link is first up
+  real drift_ps;
+  real drift_ramp_ps;
+  string drift_signs;
+  real drift_sign [8];
+  bit drift_from_plusargs;
+  bit drift_running;
+  realtime drift_start;
+  int drift_downs;
+
+  // Capture window, made by landing each data edge on either side of it
+  real capture_window_ps;
+  bit eye_from_plusargs;
+
   // Flow control: lines still allowed since link_fc_p last fell, and lines held back
   bit ignore_flow_control;
   int lines_allowed;
   int lines_held_back;
   realtime longest_hold_ps;
+
+  function automatic real lane_drift(int lane, realtime at);
+    real fraction;
+    if (!drift_running || at <= drift_start) return 0.0;
+    fraction = (drift_ramp_ps > 0.0) ? (at - drift_start) / drift_ramp_ps : 1.0;
+    if (fraction > 1.0) fraction = 1.0;
+    return drift_sign[lane] * drift_ps * fraction;
+  endfunction
+
+  function automatic bit drift_signs_valid(string signs);
+    if (signs.len() != 8) return 0;
+    for (int lane = 0; lane < 8; lane++)
+      if (signs[lane] != "+" && signs[lane] != "-" && signs[lane] != "0") return 0;
+    return 1;
+  endfunction
 
   function automatic real unit_interval(realtime now);
     real ppm;
@@ -80,6 +111,7 @@ module link_model #(
     real skew_fraction;
     real jitter_ui;
     int training_us;
+    int drift_ramp_us;
 
     if (!$value$plusargs("seed=%d", run_seed)) run_seed = 1;
     if (!$value$plusargs("link_skew_ui=%d", skew_limit_ui)) skew_limit_ui = 3;
@@ -88,6 +120,16 @@ module link_model #(
     if (!$value$plusargs("link_train_us=%d", training_us)) training_us = 100;
     training_ps = training_us * 1.0e6;
     jitter_ps = jitter_ui * UNIT_INTERVAL_PS;
+    eye_from_plusargs = $test$plusargs("link_jitter_ui=") || $test$plusargs("link_capture_window_ps=");
+    if (!$value$plusargs("link_capture_window_ps=%f", capture_window_ps)) capture_window_ps = 0.0;
+
+    // Edge drift, zero unless asked for
+    drift_from_plusargs = $test$plusargs("link_drift_");
+    if (!$value$plusargs("link_drift_ps=%f", drift_ps)) drift_ps = 0.0;
+    if (!$value$plusargs("link_drift_ramp_us=%d", drift_ramp_us)) drift_ramp_us = 100;
+    if (!$value$plusargs("link_drift_lanes=%s", drift_signs)) drift_signs = "++++++++";
+    set_drift(drift_ps, drift_ramp_us, drift_signs);
+    set_capture_window(capture_window_ps);
 
     state = random_seed(run_seed, STREAM);
     offset_ppm = (2.0 * random_unit(state) - 1.0) * OFFSET_PPM_LIMIT;
@@ -257,14 +299,44 @@ module link_model #(
         value = unit_bits[unit % RING][lane];
         if (value != link_data_p[lane]) begin
           state = random_next(state);
-          change_time = unit_start[unit % RING] + lane_skew_ps[lane]
+          change_time = unit_start[unit % RING] + lane_skew_ps[lane] + lane_drift(lane, unit_start[unit % RING])
                       + (2.0 * random_unit(state) - 1.0) * jitter_ps;
+
+          // Move the edge to one side of the capture window at random, so a clock edge inside it takes either bit
+          if (capture_window_ps > 0.0) begin
+            state = random_next(state);
+            change_time += (random_unit(state) < 0.5 ? -0.5 : 0.5) * capture_window_ps;
+          end
           if (change_time > $realtime) #(change_time - $realtime);
           link_data_p[lane] = value;
         end
         unit++;
       end
     end
+  end
+
+  // Start the edge drift when link_fc_p first rises, and count every fall after that
+  initial begin : drift_ramp
+    #1;
+    wait (link_fc_p === 1'b1);
+    drift_start = $realtime;
+    drift_running = 1;
+    if (drift_ps != 0.0)
+      report_note($realtime, "link", $sformatf("edge drift starts, %0.0f ps on lanes %s over %0.0f us",
+                  drift_ps, drift_signs, drift_ramp_ps / 1.0e6));
+    fork
+      begin
+        #(drift_ramp_ps);
+        if (drift_ps != 0.0) report_note($realtime, "link", $sformatf("edge drift at its full %0.0f ps", drift_ps));
+      end
+      forever begin
+        @(negedge link_fc_p);
+        drift_downs++;
+        if (drift_ps != 0.0)
+          report_note($realtime, "link", $sformatf("link_fc_p fell under edge drift of %0.0f ps on lane 0",
+                      lane_drift(0, $realtime)));
+      end
+    join_none
   end
 
   // Allow one more line start after each fall of link_fc_p from high
@@ -330,6 +402,61 @@ module link_model #(
       cause = "after it fell";
     end
   end
+
+  // Check and set the edge drift
+  function automatic void set_drift(real final_ps, int ramp_us, string signs);
+    if (drift_running) begin
+      report_error($realtime, "link", "edge drift set after the link came up");
+      return;
+    end
+    if (final_ps > DRIFT_LIMIT_PS || final_ps < -DRIFT_LIMIT_PS || ramp_us < 0 || !drift_signs_valid(signs)) begin
+      report_error($realtime, "link", $sformatf("edge drift of %0.0f ps over %0d us on lanes %s is not allowed",
+                   final_ps, ramp_us, signs));
+      return;
+    end
+    drift_ps = final_ps;
+    drift_ramp_ps = ramp_us * 1.0e6;
+    drift_signs = signs;
+    for (int lane = 0; lane < 8; lane++)
+      drift_sign[lane] = (signs[lane] == "+") ? 1.0 : (signs[lane] == "-") ? -1.0 : 0.0;
+    if (drift_ps != 0.0)
+      report_note($realtime, "link", $sformatf("edge drift of %0.0f ps on lanes %s (lane 0 first), ramped over %0d us after training",
+                  drift_ps, signs, ramp_us));
+  endfunction
+
+  // Take the case's edge drift unless a plusarg has set it
+  function automatic void case_drift(real final_ps, int ramp_us, string signs);
+    if (drift_from_plusargs)
+      report_note($realtime, "link", $sformatf("case edge drift of %0.0f ps on lanes %s ignored, the plusargs set it",
+                  final_ps, signs));
+    else
+      set_drift(final_ps, ramp_us, signs);
+  endfunction
+
+  function automatic void set_capture_window(real window_ps);
+    if (window_ps < 0.0 || window_ps > CAPTURE_WINDOW_LIMIT_PS) begin
+      report_error($realtime, "link", $sformatf("capture window of %0.0f ps is not allowed", window_ps));
+      return;
+    end
+    capture_window_ps = window_ps;
+    if (capture_window_ps > 0.0)
+      report_note($realtime, "link", $sformatf("capture window %0.0f ps, data jitter +-%0.0f ps, clock jitter +-%0.0f ps",
+                  capture_window_ps, jitter_ps, 0.5 * jitter_ps));
+  endfunction
+
+  // Take the case's capture window and jitter unless a plusarg has set them
+  function automatic void case_eye(real window_ps, real data_jitter_ps);
+    if (eye_from_plusargs) begin
+      report_note($realtime, "link", "case capture window and jitter ignored, the plusargs set them");
+    end else if (drift_running) begin
+      report_error($realtime, "link", "capture window set after the link came up");
+    end else if (data_jitter_ps < 0.0 || data_jitter_ps > 0.2 * UNIT_INTERVAL_PS) begin
+      report_error($realtime, "link", $sformatf("data jitter of %0.0f ps is not allowed", data_jitter_ps));
+    end else begin
+      jitter_ps = data_jitter_ps;
+      set_capture_window(window_ps);
+    end
+  endfunction
 
   // Queue columns without letting the queue grow without bound
   task automatic push_column(bit [7:0] faults, bit [7:0] control, bit [63:0] data);

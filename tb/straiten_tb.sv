@@ -1133,6 +1133,18 @@ module straiten_tb;
             usb.set_stalls(value, longest);
         end
 
+        // Edge drift of the link lanes after training
+        "E": begin
+          if ($sscanf(text, "E %d %d %s", value, longest, word) != 3) parse_error(line_number, text);
+          else link.case_drift(value, longest, word);
+        end
+
+        // Capture window and data jitter of the link lanes
+        "C": begin
+          if ($sscanf(text, "C %d %d", value, longest) != 2) parse_error(line_number, text);
+          else link.case_eye(value, longest);
+        end
+
         // Stop the forwarded clock
         "S": begin
           if ($sscanf(text, "S %d", value) != 1 || value < 0) parse_error(line_number, text);
@@ -1497,6 +1509,33 @@ module straiten_tb;
     $finish;
   endtask
 
+  // Check that no lane lost alignment and no line dropped after training, so every lane kept its trained tap
+  task automatic check_link_after_training();
+    bit [31:0] low_taps;
+    bit [31:0] high_taps;
+    bit [31:0] losses;
+    bit [31:0] dropped;
+    bit [31:0] status;
+    bit valid [5];
+
+    usb.register_read(16'h0104, low_taps, valid[0]);
+    usb.register_read(16'h0108, high_taps, valid[1]);
+    usb.register_read(16'h011C, losses, valid[2]);
+    usb.register_read(16'h0120, dropped, valid[3]);
+    usb.register_read(16'h0100, status, valid[4]);
+    report_note($realtime, "link", $sformatf("taps at the end, lanes 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d; link_fc_p fell %0d times after training",
+                low_taps[6:0], low_taps[14:8], low_taps[22:16], low_taps[30:24],
+                high_taps[6:0], high_taps[14:8], high_taps[22:16], high_taps[30:24], link.drift_downs));
+
+    if (!(valid[0] && valid[1] && valid[2] && valid[3] && valid[4]))
+      report_error($realtime, "link", "a link register read after training had no answer");
+    else if (losses != 0 || dropped != 0 || (status & 32'h00FF_FF03) != 32'h00FF_FF03)
+      report_error($realtime, "link", $sformatf("link after training: %0d lane alignment losses (0x011C), %0d lines dropped (0x0120), status 0x%08h (0x0100)",
+                   losses, dropped, status));
+    else
+      report_note($realtime, "link", "no lane alignment loss and no line dropped after training");
+  endtask
+
   // Case sequence
   initial begin : case_sequence
     realtime length;
@@ -1556,6 +1595,7 @@ module straiten_tb;
     if (!abort_requested && !usb.idle())
       report_error($realtime, "case", "host requests still unanswered at the end of the case");
     if (!abort_requested) publish.report_missing_overlays();
+    if (!abort_requested && (link.drift_ps != 0.0 || link.capture_window_ps > 0.0)) check_link_after_training();
     if (!abort_requested && publish.pa_frames.size() > 0)
       report_error($realtime, "case", $sformatf("raw header of PA frame %0d not written within %0.0f us of the end of the stimulus (%0d missing)",
                    publish.pa_frames[0], end_wait_ps / 1.0e6, publish.pa_frames.size()));

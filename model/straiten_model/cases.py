@@ -185,6 +185,41 @@ def forwarding_command(case):
     return "G " + " ".join(str(forwarding[path]) for path in FORWARD_PATHS)
 
 
+LINK_DRIFT_PS = (-5000, 5000)
+LINK_DRIFT_RAMP_US = (0, 100000)
+LINK_CAPTURE_WINDOW_PS = (0, 1500)
+LINK_DATA_JITTER_PS = (0, 500)
+
+
+def whole_number(value, name, low, high):
+    if not isinstance(value, int) or isinstance(value, bool) or not low <= value <= high:
+        raise CaseError(f"{name} must be a whole number from {low} to {high}")
+    return value
+
+
+def link_commands(case):
+    """Edge drift and capture window of the testbench's link model; neither changes the expected results."""
+    commands = []
+    eye = case.get("link_eye")
+    if eye is not None:
+        if not isinstance(eye, dict) or set(eye) != {"capture_window_ps", "data_jitter_ps"}:
+            raise CaseError("link_eye must give exactly capture_window_ps and data_jitter_ps")
+        window = whole_number(eye["capture_window_ps"], "link_eye capture_window_ps", *LINK_CAPTURE_WINDOW_PS)
+        jitter = whole_number(eye["data_jitter_ps"], "link_eye data_jitter_ps", *LINK_DATA_JITTER_PS)
+        commands.append(f"C {window} {jitter}")
+    drift = case.get("link_drift")
+    if drift is not None:
+        if not isinstance(drift, dict) or set(drift) != {"ps", "ramp_us", "lanes"}:
+            raise CaseError("link_drift must give exactly ps, ramp_us and lanes")
+        final = whole_number(drift["ps"], "link_drift ps", *LINK_DRIFT_PS)
+        ramp = whole_number(drift["ramp_us"], "link_drift ramp_us", *LINK_DRIFT_RAMP_US)
+        lanes = drift["lanes"]
+        if not isinstance(lanes, str) or len(lanes) != 8 or set(lanes) - set("+-0"):
+            raise CaseError("link_drift lanes must be eight signs from +, - and 0, lane 0 first")
+        commands.append(f"E {final} {ramp} {lanes}")
+    return commands
+
+
 def usb_availability(one_in, longest):
     """Fraction of usb_clk cycles with usb_txe_n low under a stall pattern."""
     return one_in / (one_in + (longest + 1) / 2)
@@ -233,6 +268,10 @@ def build_case(case_path, output_folder, report=print):
         one_in, longest = case["usb_stalls"]["start_one_in"], case["usb_stalls"]["longest"]
         report(f"  USB stalls: 1 to {longest} cycles, starting with probability 1/{one_in}, "
                f"usb_txe_n low {100 * usb_availability(one_in, longest):.1f}% of the time")
+
+    for position, command in enumerate(link_commands(case), 1):
+        builder.commands.insert(position, command)
+        report(f"  link model: {command}")
 
     # write the stimulus
     (output_folder / "stim.txt").write_text("\n".join(builder.commands) + "\n")

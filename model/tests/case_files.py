@@ -29,6 +29,8 @@ COMMAND_PATTERNS = {
     "U": re.compile(r"^U ([0-9]+) ([0-9]+)$"),
     "G": re.compile(r"^G ([0-9]+) ([0-9]+) ([0-9]+)$"),
     "H": re.compile(rf"^H ({HEX}(?: {HEX}){{0,3}})$"),
+    "E": re.compile(r"^E (-?[0-9]+) ([0-9]+) ([-+0]{8})$"),
+    "C": re.compile(r"^C ([0-9]+) ([0-9]+)$"),
 }
 EXPECT_PATTERNS = {
     "F": re.compile(rf"^F ({HEX}) (\S+)(?: {HEX} {HEX} {HEX})?$"),

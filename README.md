@@ -26,7 +26,7 @@ It runs five chains of checks side by side and ends with a line `N passed, N fai
 
 | Chain | Checks |
 |---|---|
-| 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, the 21 short cases of the top-level testbench (six at a time, longest first), and point_linear_n5 at both edges of the SDRAM clock window and just outside them (`make sdram-window`) |
+| 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, the 23 short cases of the top-level testbench (six at a time, longest first), and point_linear_n5 at both edges of the SDRAM clock window and just outside them (`make sdram-window`) |
 | 2 | synthesis of the whole design with Yosys, the clock source check, the check of every clock crossing against the clock plan, packing with nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381, and the check that every video output register is packed into the I/O logic of its pin |
 | 3 | the self-tests of the flow and timing checks and the planted-bug table |
 | 4 | the bank group forwarding testbench |
@@ -44,6 +44,7 @@ Outside CI:
 | make pnr SEED=n | one place-and-route run; make timing, make placement and make spread read it; FLOORPLAN=constraints/floorplan_lanes.py adds the anchored lane floorplan |
 | make units | resources per unit from a synthesis that keeps the hierarchy |
 | make hold-probe | the design that shows which hold failures nextpnr does not report |
+| make link-drift, link-drift-bisect | link_drift_400 with 900 ps of edge drift on every lane, later and earlier, where it must fail, and the bisection of the drift that the trained link delays tolerate (`LINK_DRIFT_BISECT` picks the lanes, directions and range) |
 | make crosscheck | every clock crossing in the synthesized netlist against the table of doc/clocks.rst, with the check's self-test |
 | make accum-timing, video-timing, convert-timing, host-timing, link-timing, sdram-timing | one unit out of context at a third above its clocks |
 | make video-unit, unit-convert, host-sim | the unit testbenches of video, the overlay converter and the host bridge |
@@ -112,7 +113,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | USB input hold | thin | the USB PLL sets the register clock three eighths of a VCO period (0.625 ns) ahead of the pin on CLKOS, with CLKOP fed back through a DCCA of its own, which gives 0.875 ns of input setup and 0.725 ns of input hold with the assumed figures (specification, "USB FIFO bridge"). Every figure is assumed, and the skew between the two primary networks of the USB PLL is not reported by the tool. |
 | link_eclk | not timed by the tool | it drives only the IDDRX2F edge-clock pins; the capture window is budgeted on paper in the specification ("Link capture"). |
 | Lines during link training | noted | the stop cases send the rest of an interrupted set 20 µs after the clock returns, during training. The link model now sends only the one line that the flow-control rule allows and holds the rest until link_fc_p rises, but the receiver still trains on that line's data. |
-| Link delay tracking | open | each lane's input delay is trained once and not tracked, and a lane retrains only after it loses alignment. The specification ("Link capture") derives that the trained point tolerates 670 ps of drift when its window is whole and 491 ps when the window is cut at both ends of the sweep, against the 150 ps assumed, and describes tracking in the idle columns. Tracking is not built, and the testbench's link model has no drift. |
+| Link delay tracking | assumed | each lane's input delay is trained once and not tracked, and a lane retrains only after it loses alignment. The specification ("Link capture") derives that the trained point tolerates 670 ps of drift when its window is whole and 491 ps when the window is cut at both ends of the sweep, against the 150 ps assumed, so tracking is not built. The link model now narrows the eye to the budget's (1,365 ps, because the IDDRX2F model has no setup or hold window of its own) and drifts the lanes after training. link_drift_150 and link_drift_400 (CI) pass with no alignment loss, the bisection at seed 305 held 652 ps with whole windows and 481 ps in the worst placement (`make link-drift-bisect`), and 900 ps on every lane fails (`make link-drift`). The eye and the 150 ps are the budget's assumptions and not device figures, the drift of the DELAYF itself at high taps is not checked against the device's timing model, and only one placement of each kind was bisected. |
 | Late error of the older set | weak | a late lane geometry error or a request into a released stripe aborts its set; when it belongs to the older of two sets, the younger set is aborted as well, because the lane flush cannot keep one set's work. Only the late request into a released stripe with no younger set has testbench cases (release_error_last_strip and release_error_stripe_draining); the rest is checked in the set protocol model only. |
 | Request into a stripe being drained | guarded at run time | the commit check compares R[s] only with U − 1, so an R[s] below the geometry's value is accepted. The arbiter reports a request into every stripe whose release the drain has taken, also while the drain still reads it, and the set is aborted with reason 4 instead of being published with a request missing. Whether such a set is aborted or published intact depends on how far the drain has got. release_error_stripe_draining (CI) shows the abort while the drain reads the stripe. A commit check of R[s] against the column spans of the strips was not built. |
 | Table write at a set's end | noted | a write aborts the set in progress until its last strip has fetched its rays, and later writes leave the set on its own tables. table_write_last_line relies on the write arriving after that fetch, which holds only while the line FIFO has no backlog. |
