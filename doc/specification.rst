@@ -1100,7 +1100,7 @@ The top-level testbench applies this budget in the link model, because the IDDRX
 
 With this eye the arithmetic above gives 682 ps either side for a whole window. The windows are cut at both ends of the sweep with nearly equal widths when a lane's skew lies 328 ps before the eye centre. With the jitter at its extremes the sweep sees taps 0 to 40 and 86 to 127 as stable, so the training can take either window, and it parks the lane 485 ps (tap 21) or 504 ps (tap 106) from the edge away from the cut, against the 491 ps above.
 
-The table gives the drift that the trained point tolerated in the simulation. It was bisected to within 25 ps on link_drift_400 with ``make link-drift-bisect SIM_SEED=305``, adding ``+link_skew_fraction=0.14`` so that lane 4 lies 328 ps before the eye centre and lanes 0 to 3 and 7 have whole windows, with only the named lanes drifting (commit to be filled). The Verification document ("Link drift") gives the commands in full.
+The table gives the drift that the trained point tolerated in the simulation. It was bisected to within 25 ps on link_drift_400 with ``make link-drift-bisect SIM_SEED=305``, adding ``+link_skew_fraction=0.14`` so that lane 4 lies 328 ps before the eye centre and lanes 0 to 3 and 7 have whole windows, with only the named lanes drifting bab937b. The Verification document ("Link drift") gives the commands in full.
 
 ================ =================== ============ ========================= ========= =========
 Placement        Lanes               Drift        Arithmetic, trained tap   Passed at Failed at

@@ -175,11 +175,11 @@ link_drift_150   ci     lanes 0, 2, 4 and 6 drift 150 ps later and lanes 1, 3, 5
 link_drift_400   ci     the same with 400 ps, below the 491 ps that the budget derives for the worst placement
 ================ ====== ========================================================================================================
 
-In ``make sim-ci`` at seed 1 (commit to be filled) both cases passed with their three sets equal to the model, no alignment loss, no dropped line and no fall of link_fc_p after training. The drift ramp ran from 44.4 to 444.4 µs and the first line started at 290 µs. With the taps at the end of the runs and the jitter at its extremes, the least margin left under the drift was 462 ps in link_drift_150 and 140 ps in link_drift_400, both on lane 5.
+In ``make sim-ci`` at seed 1 bab937b both cases passed with their three sets equal to the model, no alignment loss, no dropped line and no fall of link_fc_p after training. The drift ramp ran from 44.4 to 444.4 µs and the first line started at 290 µs. With the taps at the end of the runs and the jitter at its extremes, the least margin left under the drift was 462 ps in link_drift_150 and 140 ps in link_drift_400, both on lane 5.
 
-``make link-drift`` runs link_drift_400 with ``+link_drift_ps=900`` and ``+link_drift_ps=-900`` on every lane and passes only when both runs fail on a testbench check, not on a time-out or a crash. At seed 1 (commit to be filled) both runs failed as required. link_fc_p first fell when the drift reached 689 ps later and 553 ps earlier, within one tap of the least margins that the arithmetic gives for the trained lanes (678 ps later on lane 6, 540 ps earlier on lane 5). The lost lines of set 1 gave 31 errors, the first of them "publish of set 2 in cine slot 0, expected set 1", and the read at the end found 396 and 384 alignment losses and 15 dropped lines. The target was also seen to fail on bad inputs. With ``LINK_DRIFT_POINTS=150`` the run passed, so the target reported "0 passed, 1 failed". With ``--timeout 10`` given to ``scripts/link_drift.py``, both runs stopped at the runner's wall-clock limit, and the script counted both as failed, because a time-out is not a testbench check. A run of link_drift_400 through ``tb/run_cases.py`` with only ``+link_drift_ps=900``, which leaves the ramp at its default of 100 µs so that the drift is complete before the first line, published all three sets equal to the model. The lanes lost alignment in the idle and trained again at the moved point while the link model held the first line back, and only the read at the end failed the case, with 491 alignment losses and no dropped line.
+``make link-drift`` runs link_drift_400 with ``+link_drift_ps=900`` and ``+link_drift_ps=-900`` on every lane and passes only when both runs fail on a testbench check, not on a time-out or a crash. At seed 1 bab937b both runs failed as required. link_fc_p first fell when the drift reached 689 ps later and 553 ps earlier, within one tap of the least margins that the arithmetic gives for the trained lanes (678 ps later on lane 6, 540 ps earlier on lane 5). The lost lines of set 1 gave 31 errors, the first of them "publish of set 2 in cine slot 0, expected set 1", and the read at the end found 396 and 384 alignment losses and 15 dropped lines. The target was also seen to fail on bad inputs. With ``LINK_DRIFT_POINTS=150`` the run passed, so the target reported "0 passed, 1 failed". With ``--timeout 10`` given to ``scripts/link_drift.py``, both runs stopped at the runner's wall-clock limit, and the script counted both as failed, because a time-out is not a testbench check. A run of link_drift_400 through ``tb/run_cases.py`` with only ``+link_drift_ps=900``, which leaves the ramp at its default of 100 µs so that the drift is complete before the first line, published all three sets equal to the model. The lanes lost alignment in the idle and trained again at the moved point while the link model held the first line back, and only the read at the end failed the case, with 491 alignment losses and no dropped line.
 
-``make link-drift-bisect`` bisects the drift that a case tolerates, with the lanes, directions and range given in ``LINK_DRIFT_BISECT``, and the results are in the specification ("Link capture"). A run counts as failed only on a testbench check, and a bisection fails when its range does not bracket the tolerance or a run ends in a time-out or a crash. The bisection of the earlier drift of lane 4 at seed 305 ended that way, because 650 ps still passed. The rows of the specification's table came from these runs (commit to be filled), each with ``SIM_SEED=305 SIM_JOBS=1`` and ``--eyes budget --plusarg=+link_skew_fraction=0.14`` in ``LINK_DRIFT_BISECT``:
+``make link-drift-bisect`` bisects the drift that a case tolerates, with the lanes, directions and range given in ``LINK_DRIFT_BISECT``, and the results are in the specification ("Link capture"). A run counts as failed only on a testbench check, and a bisection fails when its range does not bracket the tolerance or a run ends in a time-out or a crash. The bisection of the earlier drift of lane 4 at seed 305 ended that way, because 650 ps still passed. The rows of the specification's table came from these runs bab937b, each with ``SIM_SEED=305 SIM_JOBS=1`` and ``--eyes budget --plusarg=+link_skew_fraction=0.14`` in ``LINK_DRIFT_BISECT``:
 
 ====================== ==============================================================
 Row                    Rest of ``LINK_DRIFT_BISECT``
@@ -190,7 +190,7 @@ cut, later             ``--lanes 0000+000 --directions later --low 350 --high 65
 cut, earlier           ``--lanes 0000+000 --directions earlier --low 350 --high 650``
 ====================== ==============================================================
 
-With the model's own eye (no capture window, data jitter ±75 ps), which the other cases use, link_drift_400 at seed 1 with every lane drifting passed at 1,243 ps later and failed at 1,262 ps, and passed at 787 ps earlier and failed at 802 ps. The same arithmetic gives 1,258 ps (lane 6, tap 86) and 795 ps (lane 5, tap 95). These two runs used ``SIM_JOBS=1`` with ``LINK_DRIFT_BISECT="--eyes model --directions later --low 1000 --high 1600"`` and ``"--eyes model --directions earlier --low 600 --high 1100"`` (commit to be filled).
+With the model's own eye (no capture window, data jitter ±75 ps), which the other cases use, link_drift_400 at seed 1 with every lane drifting passed at 1,243 ps later and failed at 1,262 ps, and passed at 787 ps earlier and failed at 802 ps. The same arithmetic gives 1,258 ps (lane 6, tap 86) and 795 ps (lane 5, tap 95). These two runs used ``SIM_JOBS=1`` with ``LINK_DRIFT_BISECT="--eyes model --directions later --low 1000 --high 1600"`` and ``"--eyes model --directions earlier --low 600 --high 1100"`` bab937b.
 
 Flow control and aborts
 -----------------------
@@ -379,7 +379,7 @@ commit_rejections       a reject for each of the reasons 1 to 6, with reason 4 b
 pa_conversion_refused   a PA frame cut by line 0 of the next PA frame and stored bad, the next frame stored good and its conversion refused because U ≤ pa_first + 1, 0x060C and 0x0618 counting both and 0x061C clearing them
 ======================= ==================================================================================================
 
-``make coverage SIM_JOBS=1 SIM_COVERAGE_CASES="..."`` over the 21 CI cases and the three new ones (commit to be filled, RTL of fb47f9d) passed all 24 cases and gave the figures below, against the run over the 21 CI cases at f309b9c. It took 58 min 46 s. An earlier run with ``SIM_JOBS=2``, on the testbench before the words of command H were passed to the bridge model as one vector for Icarus, gave the same list of blocks and the same figures in 53 min 14 s, with a load average of 25 to 41 on the machine.
+``make coverage SIM_JOBS=1 SIM_COVERAGE_CASES="..."`` over the 21 CI cases and the three new ones (31ac2e3, RTL of fb47f9d) passed all 24 cases and gave the figures below, against the run over the 21 CI cases at f309b9c. It took 58 min 46 s. An earlier run with ``SIM_JOBS=2``, on the testbench before the words of command H were passed to the bridge model as one vector for Icarus, gave the same list of blocks and the same figures in 53 min 14 s, with a load average of 25 to 41 on the machine.
 
 ============== ============== ================
 Unit           21 CI cases    24 CI cases
@@ -405,7 +405,7 @@ Release positions in Verilator
 
 Verilator 5.046 evaluates ``8'(config_release[c] >> (8 * s))`` in sequencer_tables (lines 368 and 715) as zero for every stripe s above 0, because it cuts the selected element of the packed array to eight bits before the shift. Icarus 13 and Yosys 0.69 give the byte. tests/cases/flow/cast_select_probe.sv shows it. Run in Verilator (``verilator --binary --timing``) it prints 0 for stripe 11 written as 16, run in Icarus (``iverilog -g2012``) it prints 16, and ``yosys -p 'read_verilog -sv -DSYNTHESIS ...; prep; sat -set configuration 1 -set positions ... -show stripe_11'`` gives 16. In the Verilator build the commit check therefore compares only R[0] with U − 1, and a read of offset 0x100 + 4·s returns 0 for every s above 0. Synthesis reads the form as Yosys does in the probe, so the netlist should compare every R[s], but no netlist run has checked it.
 
-The first run of commit_rejections, with R[11] = 16 at U = 16, failed on it (0x400C read 0x0000_0001 where reason 5 was expected). That case now writes R[0] = 16. The check of the other stripes is kept in release_position_readback (suite full), which reads back R[3] and R[4] of configuration 0, loads R[11] = 16 into configuration 1 and reads it back. It fails on the Verilator build with 4 errors, the two read-backs as 0, the commit as valid and R[11] as 0 (``python3 tb/run_cases.py --seed 1 --jobs 1 --simulator build/sim/verilator/Vstraiten_tb --cases-dir build/cases --out-dir build/sim/full release_position_readback``, commit to be filled). The same case passes in Icarus 13 with every check, including the rejection with reason 5 and R[11] read as 16 (``make build/sim/icarus/straiten_tb.vvp``, then ``python3 tb/run_cases.py --seed 1 --jobs 1 --simulator "vvp -n build/sim/icarus/straiten_tb.vvp" --cases-dir build/cases --out-dir build/sim/icarus-runs release_position_readback``, 833.2 µs of simulated time in 1,154 s, commit to be filled).
+The first run of commit_rejections, with R[11] = 16 at U = 16, failed on it (0x400C read 0x0000_0001 where reason 5 was expected). That case now writes R[0] = 16. The check of the other stripes is kept in release_position_readback (suite full), which reads back R[3] and R[4] of configuration 0, loads R[11] = 16 into configuration 1 and reads it back. It fails on the Verilator build with 4 errors, the two read-backs as 0, the commit as valid and R[11] as 0 (``python3 tb/run_cases.py --seed 1 --jobs 1 --simulator build/sim/verilator/Vstraiten_tb --cases-dir build/cases --out-dir build/sim/full release_position_readback``, 31ac2e3). The same case passes in Icarus 13 with every check, including the rejection with reason 5 and R[11] read as 16 (``make build/sim/icarus/straiten_tb.vvp``, then ``python3 tb/run_cases.py --seed 1 --jobs 1 --simulator "vvp -n build/sim/icarus/straiten_tb.vvp" --cases-dir build/cases --out-dir build/sim/icarus-runs release_position_readback``, 833.2 µs of simulated time in 1,154 s, 31ac2e3).
 
 Table of uncovered blocks
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -104,7 +104,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Reset assertion | noted | every domain reset asserts asynchronously and the units use it as a synchronous reset, so two registers of one domain can enter reset one edge apart when the reset arrives close to an edge. Only the USB port was examined for this. |
 | Video estimate against the testbench | thin | the model counts register accesses as taking no time, so in pa_overlay_speckle the lines came 176 to 180 µs later than its timeline, and with the first active line at 21 µs instead of 55 µs the stimulus stood about 210 µs late against the raster, beyond the 200 µs margin. No check failed from it, but a write or publish near a vertical sync can be judged on the wrong side of it. The model's video file covers the run only for the default `+end_wait_us`; a longer one can end in an error for a missing image. |
 | Four-state run | thin | `make sim-icarus` runs only four_state_short, one set of 20 lines. It has no DMA read, no PA frame or overlay, no video fetch from the SDRAM and no reset of one domain, so those paths never run in four-state logic. Internal enables and valids are not judged, and unknown levels while a domain is still in reset are not judged (Icarus shows them on the video, SDRAM and LED pins for the first clock edges, see the verification document). The arbiter of e5ccdbf broke the Icarus build with a packed array parameter, which 4e948c2 rewrote with an equivalence proof against df25ba8. |
-| Line coverage | thin | `make coverage` over the 21 CI cases meets the 90% rule on the final RTL (92.4%, f309b9c), and over those and the three CI cases added for uncovered blocks it gives 94.6% (commit to be filled). Each of the 81 blocks left then has a row with its kind and reason in the verification document ("Table of uncovered blocks"), and `make coverage-reasons` fails on a block without one. Of those blocks, 4 are simulation code, 24 cannot be reached, 4 have an outcome that the interface leaves open and 6 run in every case but are not counted, because Verilator counts no `return` arm of a case. Of the 43 reachable and specified blocks, 8 name a full-size case that was chosen by reading it and not run on the coverage build, and 35 need a case that does not exist, mostly a link fault that the link model cannot make or a timing that the stimulus cannot place. Verilator's line points leave out continuous assignments, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. The full-size cases have not been run on the coverage build, so the merged figure of `make full` is not known. |
+| Line coverage | thin | `make coverage` over the 21 CI cases meets the 90% rule on the final RTL (92.4%, f309b9c), and over those and the three CI cases added for uncovered blocks it gives 94.6% (31ac2e3). Each of the 81 blocks left then has a row with its kind and reason in the verification document ("Table of uncovered blocks"), and `make coverage-reasons` fails on a block without one. Of those blocks, 4 are simulation code, 24 cannot be reached, 4 have an outcome that the interface leaves open and 6 run in every case but are not counted, because Verilator counts no `return` arm of a case. Of the 43 reachable and specified blocks, 8 name a full-size case that was chosen by reading it and not run on the coverage build, and 35 need a case that does not exist, mostly a link fault that the link model cannot make or a timing that the stimulus cannot place. Verilator's line points leave out continuous assignments, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. The full-size cases have not been run on the coverage build, so the merged figure of `make full` is not known. |
 | Release positions in Verilator | open | Verilator 5.046 reads `8'(config_release[c] >> (8 * s))` in sequencer_tables as zero for every stripe above 0, while Icarus 13 and Yosys 0.69 give the byte (tests/cases/flow/cast_select_probe.sv). In every Verilator run the commit check therefore compares only R[0] with U − 1, and a read of a release position above stripe 0 returns 0. release_position_readback (full) fails on it with 4 errors in Verilator and passes in Icarus. Selecting the byte as `config_release[c][s]` gives the right value in Verilator, but the RTL is frozen. No netlist run has checked the synthesized check. |
 | Netlist smoke test | thin | point_linear_n5 on the synthesized netlist published both sets equal to the model in all 122,880 bytes, but the testbench's verdict was FAIL on 5 errors of the reset probe, which reads a port_lost that the shell ties low; tb/netlist_verdict.py leaves the reset probe and port monitors unjudged, and with it `make sim-netlist` passes and `make sim-netlist-bad` catches the changed byte (47a5ede). One case only. DP16KD, TRELLIS_IO, MULT18X18D and the clocking and DDR primitives run on stand-ins in tb/netlist_cells.sv, which follow Yosys's reading of the block RAM and the RTL's own simulation branches, so neither the primitives nor any timing are checked. 24 of the 129 internal signals that the testbench reads have no wire left in the netlist and are tied low, so the port monitors and the reset probe judge nothing in this run, and the cases that force a domain reset cannot run on it. |
 | Later variant (depth-dependent weights, `make later`) | not built | the target fails on purpose; the table formats are fixed in the specification ("Later build"). |
