@@ -1,7 +1,7 @@
 Design review
 =============
 
-Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification". Rows ten to twelve come from cases worked through the fixed plan, rows thirteen and fourteen from the protocol models, and the rows after them from full-size cases and runs on the RTL. No requirement was eased. A test is a case in tests/cases or a make target. A test marked passed ran between commits 42d7c9a and 5573f02 with ``make sim-ci`` (short cases) or ``make sim-full`` (full-size cases), as recorded in runs/. A test marked planned exists but has not run.
+Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification" or in the testbench, except STRIP-END-TOKEN-WAIT and RING-CASE-LENGTH, which stay open in the README's known issues. Rows ten to twelve come from cases worked through the fixed plan, rows thirteen and fourteen from the protocol models, and the rows after them from full-size cases and runs on the RTL. No requirement was eased. A test is a case in tests/cases or a make target. A test marked passed ran between commits 42d7c9a and 5573f02 with ``make sim-ci`` (short cases) or ``make sim-full`` (full-size cases), as recorded in runs/. A test marked planned exists but has not run.
 
 .. list-table::
    :header-rows: 1
@@ -142,3 +142,28 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - medium
      - The lane output stage's full flag is registered. A region per lane stopped nextpnr's legaliser, and anchoring each lane's multipliers and EBRs side by side cost core_clk, so no floorplan is applied ("Floorplan").
      - runs/2026-12-21-floorplan, place and route in runs/2026-12-21-final-seeds
+   * - NETLIST-USB-LEAD
+     - In the release run, point_linear_n5 on the synthesized netlist got no answer to any register read. The netlist clocks the USB registers from the PLL's CLKOS, 0.625 ns ahead of the pin, and the bridge model took the FPGA's strobes and words at the pin edge, so it saw each of them a cycle early.
+     - medium (testbench)
+     - The bridge model sees the FPGA's USB outputs after the nominal output and board delay of the budget, 4.75 ns. The RTL runs, which have no lead, take every word in the same cycle as before.
+     - make sim-netlist (failed at 3bdbd15 in runs/2026-12-21-release-1.0, passed at f2ba67e), host_dma_slots, first_cycle_usb and host_dma_usb_reset (passed at f2ba67e), make sim-icarus (passed at f2ba67e)
+   * - RELEASE-SELECT-VERILATOR
+     - Verilator read the byte select ``8'(config_release[c] >> (8 * s))`` as zero for every stripe above 0, so every Verilator run checked the commit rule on R[0] only and read back 0 for the other release positions. Icarus and Yosys gave the byte.
+     - medium (verification)
+     - The sequencer selects the byte by index. Yosys proves the module equal to the previous revision, so the synthesized function is unchanged.
+     - release_position_readback (make sim-full, failed on the Verilator build at 31ac2e3, passed in Icarus), commit_rejections (CI), scripts/check_equivalence.sh at 29895d5
+   * - STRIP-END-TOKEN-WAIT
+     - The arbiter passes the strip-end token among the lanes whose queue head is a strip's last request and leaves out the lane that held it in the cycle before, so such a request is presented only every other cycle. In pileup_group lane 4's last request waited 207 cycles while three lanes took its group in a four-cycle rhythm, where "Group conflicts" counts at most six cycles for a change of strip.
+     - medium
+     - Not fixed. The case passes and the wait is listed in the known issues; no case measures a long wait at the full line rate.
+     - pileup_group with make forward-pairs (runs/2026-12-21-bank-forwarding)
+   * - LINK-DRIFT-RETRAIN
+     - With drift that ends before the first line of a case, the lanes lost alignment in the idle and retrained while the link was held, and every set still matched the model, so a case judged on its frames alone did not see the drift-out.
+     - low (testbench)
+     - A case with drift or a capture window reads the alignment-loss, dropped-line and link status registers at its end and fails on a loss.
+     - link_drift_150 and link_drift_400 (CI), make link-drift (900 ps, fails as it must)
+   * - RING-CASE-LENGTH
+     - cine_ring_wrap needs 485 ms of simulated time, and it runs at about 30 s of wall time a millisecond, as it did at 9b6eae7, so in the release run it took most of the five hours that make full is allowed. Its sets are 1 ms apart, while its drain takes 404 µs a set.
+     - medium (verification)
+     - Not fixed in this release. The ring case starts first, on its own scheduling priority, with a time-out that keeps make full within five hours.
+     - make full at 3bdbd15 (runs/2026-12-21-release-1.0)

@@ -105,15 +105,15 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Video estimate against the testbench | thin | the model counts register accesses as taking no time, so in pa_overlay_speckle the lines came 176 to 180 µs later than its timeline, and with the first active line at 21 µs instead of 55 µs the stimulus stood about 210 µs late against the raster, beyond the 200 µs margin. No check failed from it, but a write or publish near a vertical sync can be judged on the wrong side of it. The model's video file covers the run only for the default `+end_wait_us`; a longer one can end in an error for a missing image. |
 | Four-state run | thin | `make sim-icarus` runs only four_state_short, one set of 20 lines. It has no DMA read, no PA frame or overlay, no video fetch from the SDRAM and no reset of one domain, so those paths never run in four-state logic. Internal enables and valids are not judged, and unknown levels while a domain is still in reset are not judged (Icarus shows them on the video, SDRAM and LED pins for the first clock edges, see the verification document). The arbiter of e5ccdbf broke the Icarus build with a packed array parameter, which 4e948c2 rewrote with an equivalence proof against df25ba8. |
 | Line coverage | thin | `make coverage` over the 21 CI cases meets the 90% rule on the final RTL (92.4%, f309b9c), and over those and the three CI cases added for uncovered blocks it gives 94.6% (31ac2e3). Each of the 81 blocks left then has a row with its kind and reason in the verification document ("Table of uncovered blocks"), and `make coverage-reasons` fails on a block without one. Of those blocks, 4 are simulation code, 24 cannot be reached, 4 have an outcome that the interface leaves open and 6 run in every case but are not counted, because Verilator counts no `return` arm of a case. Of the 43 reachable and specified blocks, 8 name a full-size case that was chosen by reading it and not run on the coverage build, and 35 need a case that does not exist, mostly a link fault that the link model cannot make or a timing that the stimulus cannot place. Verilator's line points leave out continuous assignments, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. The full-size cases have not been run on the coverage build, so the merged figure of `make full` is not known. |
-| Release positions in Verilator | open | Verilator 5.046 reads `8'(config_release[c] >> (8 * s))` in sequencer_tables as zero for every stripe above 0, while Icarus 13 and Yosys 0.69 give the byte (tests/cases/flow/cast_select_probe.sv). In every Verilator run the commit check therefore compares only R[0] with U − 1, and a read of a release position above stripe 0 returns 0. release_position_readback (full) fails on it with 4 errors in Verilator and passes in Icarus. Selecting the byte as `config_release[c][s]` gives the right value in Verilator, but the RTL is frozen. No netlist run has checked the synthesized check. |
-| Netlist smoke test | thin | point_linear_n5 on the synthesized netlist published both sets equal to the model in all 122,880 bytes, but the testbench's verdict was FAIL on 5 errors of the reset probe, which reads a port_lost that the shell ties low; tb/netlist_verdict.py leaves the reset probe and port monitors unjudged, and with it `make sim-netlist` passes and `make sim-netlist-bad` catches the changed byte (47a5ede). One case only. DP16KD, TRELLIS_IO, MULT18X18D and the clocking and DDR primitives run on stand-ins in tb/netlist_cells.sv, which follow Yosys's reading of the block RAM and the RTL's own simulation branches, so neither the primitives nor any timing are checked. 24 of the 129 internal signals that the testbench reads have no wire left in the netlist and are tied low, so the port monitors and the reset probe judge nothing in this run, and the cases that force a domain reset cannot run on it. |
+| Release positions in Verilator | fixed after the release | Verilator 5.046 reads `8'(config_release[c] >> (8 * s))` as zero for every stripe above 0, while Icarus 13 and Yosys 0.69 give the byte (tests/cases/flow/cast_select_probe.sv). Every Verilator run up to and including the release run therefore checked the commit rule R[s] ≤ U − 1 for stripe 0 only, and read back 0 for the other release positions. 29895d5 selects the byte by index, and Yosys proves sequencer_tables equal to the release's (75,790 cells, scripts/check_equivalence.sh), so the synthesized logic and the place and route of the release stand. release_position_readback (full) fails on the release RTL in Verilator and passes in Icarus (31ac2e3){RPR_NOTE}. |
+| Netlist smoke test | thin | one case only, point_linear_n5. It failed in the release run because the bridge model took the FPGA's USB outputs at the pin edge while the netlist clocks them 0.625 ns earlier, and it passes with the model's output delay of f2ba67e; the RTL runs have no such lead, so the delay changes nothing there. The testbench's own verdict is still FAIL on 5 errors of the reset probe, which reads a port_lost that the shell ties low, and tb/netlist_verdict.py leaves the reset probe and port monitors unjudged. DP16KD, TRELLIS_IO, MULT18X18D and the clocking and DDR primitives run on stand-ins in tb/netlist_cells.sv, which follow Yosys's reading of the block RAM and the RTL's own simulation branches, so neither the primitives nor any timing are checked. 25 of the 176 internal names that the testbench reads have no wire left in the netlist and are tied low, so the port monitors and the reset probe judge nothing, and the cases that force a domain reset cannot run on it. |
 | Later variant (depth-dependent weights, `make later`) | not built | the target fails on purpose; the table formats are fixed in the specification ("Later build"). |
 | Hold | tool gap | nextpnr-ecp5 0.11.1 does not report hold between two clocks derived through logic (runs/2026-12-20-hold-probe); the clock source check keeps logic out of every clock path. The skew across one global clock network is not modelled by the tool, and the pins have paper budgets. |
 | SDRAM clock phase | thin | the specification ("SDRAM interface") now holds the only budget, with every external figure assumed. It gives a window of 2.9 to 3.7 ns for the clock phase, and 144 degrees (3.2 ns) lies half a PLL step (0.1 ns) below its centre, with 0.3 ns of setup at the SDRAM and 0.5 ns at the FPGA. The testbench delays the SDRAM pins by the nominal figures of the budget and widens the model's figures by its spreads. `make sdram-window` passes point_linear_n5 10 ps inside both edges and fails it 10 ps outside, but only that case is swept, and it reads the SDRAM back only through the calibration. The host unit testbench keeps its own delay of 3.5 ns. |
 | USB input hold | thin | the USB PLL sets the register clock three eighths of a VCO period (0.625 ns) ahead of the pin on CLKOS, with CLKOP fed back through a DCCA of its own, which gives 0.875 ns of input setup and 0.725 ns of input hold with the assumed figures (specification, "USB FIFO bridge"). Every figure is assumed, and the skew between the two primary networks of the USB PLL is not reported by the tool. |
 | link_eclk | not timed by the tool | it drives only the IDDRX2F edge-clock pins; the capture window is budgeted on paper in the specification ("Link capture"). |
 | Lines during link training | noted | the stop cases send the rest of an interrupted set 20 µs after the clock returns, during training. The link model now sends only the one line that the flow-control rule allows and holds the rest until link_fc_p rises, but the receiver still trains on that line's data. |
-| Link delay tracking | assumed | each lane's input delay is trained once and not tracked, and a lane retrains only after it loses alignment. The specification ("Link capture") derives that the trained point tolerates 670 ps of drift when its window is whole and 491 ps when the window is cut at both ends of the sweep, against the 150 ps assumed, so tracking is not built. The link model now narrows the eye to the budget's (1,365 ps, because the IDDRX2F model has no setup or hold window of its own) and drifts the lanes after training. link_drift_150 and link_drift_400 (CI) pass with no alignment loss, the bisection at seed 305 held 652 ps with whole windows and 481 ps in the worst placement (`make link-drift-bisect`), and 900 ps on every lane fails (`make link-drift`). The eye and the 150 ps are the budget's assumptions and not device figures, the drift of the DELAYF itself at high taps is not checked against the device's timing model, and only one placement of each kind was bisected. |
+| Link delay tracking | assumed | each lane's input delay is trained once and not tracked, and a lane retrains only after it loses alignment. The specification ("Link capture") derives that the trained point tolerates 670 ps of drift when its window is whole and 491 ps when the window is cut at both ends of the sweep, against the 150 ps assumed, so tracking is not built. The link model now narrows the eye to the budget's (1,365 ps, because the IDDRX2F model has no setup or hold window of its own) and drifts the lanes after training. link_drift_150 and link_drift_400 (CI) pass with no alignment loss, the bisection at seed 305 held 652 ps with whole windows and 481 ps in the worst placement (`make link-drift-bisect`), and 900 ps on every lane fails (`make link-drift`). The eye and the 150 ps are the budget's assumptions and not device figures, the drift of the DELAYF itself at high taps is not checked against the device's timing model, and only one placement of each kind was bisected. A drift-out that ends before the first line can be repaired by retraining while the link is held, so a case with drift also reads the alignment-loss and dropped-line counters at its end; cases without drift do not. The CI cases never reach the worst placement, which needs `+link_skew_fraction=0.14`, and the model's clock jitter is 125 ps peak to peak against the budget's 100 ps. link_drift_400 keeps only 140 ps of margin on lane 5. |
 | Late error of the older set | weak | a late lane geometry error or a request into a released stripe aborts its set; when it belongs to the older of two sets, the younger set is aborted as well, because the lane flush cannot keep one set's work. Only the late request into a released stripe with no younger set has testbench cases (release_error_last_strip and release_error_stripe_draining); the rest is checked in the set protocol model only. |
 | Request into a stripe being drained | guarded at run time | the commit check compares R[s] only with U − 1, so an R[s] below the geometry's value is accepted. The arbiter reports a request into every stripe whose release the drain has taken, also while the drain still reads it, and the set is aborted with reason 4 instead of being published with a request missing. Whether such a set is aborted or published intact depends on how far the drain has got. release_error_stripe_draining (CI) shows the abort while the drain reads the stripe. A commit check of R[s] against the column spans of the strips was not built. |
 | Table write at a set's end | noted | a write aborts the set in progress until its last strip has fetched its rays, and later writes leave the set on its own tables. table_write_last_line relies on the write arriving after that fetch, which holds only while the line FIFO has no backlog. |
@@ -129,7 +129,4 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Planted bugs P002, P003, P008 and P009 | equivalent | P002 writes pad words only into a slot already marked bad; P003 changes a lint-only sink; P008 selects five port lengths into a field of four, which keeps the same four; P009 drops the pause during the clear after reset, when no lane or drain request exists. All four stay listed, and P010 and P011 were drawn from the same two files as P008 and P009 and are caught. |
 | Interface findings | noted | a reading of the interface document as a new user found these points where the RTL does something the specification does not say, now written in the interface document: a write of a commit register with bit 0 clear does nothing (the specification says it clears the valid status); 0x061C clears on any non-zero write; a clear and an increment in the same cycle lose the clear for 0x060C but win for the other counters; an SDRAM-domain reset after a counter clear makes 0x0404 and 0x0410 to 0x0424 read wrapped values; a core-domain reset can clear the link counters when an odd number of clears was written; 0x0204 has no defined value before the first set; the fields of 0x0400 beyond bit 0 are not in the specification; vid_scl and vid_sda are never driven, so the video transmitter is not set up by the FPGA. |
 | Register bus time-out | weak | if the register decode times out (1,024 core cycles) while a table access still waits behind a commit check, the sequencer's late answer can be taken for the next access to that block, which then returns stale data or loses a write. This was found by reading the RTL and was not reproduced; the interface document tells you to poll bit 2 of 0x00C first. |
-| Full-size cases and the last RTL changes | noted | the 29 full-size cases ran on df25ba8 and the two memory traffic cases on 714227f. The final RTL of fb47f9d changed the SDRAM command counters and the clear's choice of the next block, and on it only the 21 CI cases and the six full-size cases that abort, swap or reset a set mid-way were run again (runs/2026-12-21-final-cases). |
-| cine_ring_wrap | not run on the final RTL | the case takes about four hours; it passed at 9b6eae7 (483 sets, every slot equal to the model) and was not run again after the arbiter, FIFO, clear and set-start changes. |
 | Floorplan comparison | thin | the anchored floorplan was placed and routed on seeds 1 and 2 of 6085bab only, and not on the final RTL, so the decision rests on two seeds of an earlier RTL. |
-| Coverage and netlist runs | noted | line coverage ran over the 21 CI cases of the final RTL only, so the merged figure of `make full` is not known, and the netlist smoke test ran on the RTL of 2c91079 and was not run again on the final RTL. `make full` as one run from a clean checkout was not made. |
