@@ -105,7 +105,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Video estimate against the testbench | thin | the model counts register accesses as taking no time, so in pa_overlay_speckle the lines came 176 to 180 µs later than its timeline, and with the first active line at 21 µs instead of 55 µs the stimulus stood about 210 µs late against the raster, beyond the 200 µs margin. No check failed from it, but a write or publish near a vertical sync can be judged on the wrong side of it. The model's video file covers the run only for the default `+end_wait_us`; a longer one can end in an error for a missing image. |
 | Four-state run | thin | `make sim-icarus` runs only four_state_short, one set of 20 lines. It has no DMA read, no PA frame or overlay, no video fetch from the SDRAM and no reset of one domain, so those paths never run in four-state logic. Internal enables and valids are not judged, and unknown levels while a domain is still in reset are not judged (Icarus shows them on the video, SDRAM and LED pins for the first clock edges, see the verification document). The arbiter of e5ccdbf broke the Icarus build with a packed array parameter, which 4e948c2 rewrote with an equivalence proof against df25ba8. |
 | Line coverage | thin | `make coverage` over the 21 CI cases meets the 90% rule on the final RTL (92.4%, f309b9c), and over those and the three CI cases added for uncovered blocks it gives 94.6% (31ac2e3). Each of the 81 blocks left then has a row with its kind and reason in the verification document ("Table of uncovered blocks"), and `make coverage-reasons` fails on a block without one. Of those blocks, 4 are simulation code, 24 cannot be reached, 4 have an outcome that the interface leaves open and 6 run in every case but are not counted, because Verilator counts no `return` arm of a case. Of the 43 reachable and specified blocks, 8 name a full-size case that was chosen by reading it and not run on the coverage build, and 35 need a case that does not exist, mostly a link fault that the link model cannot make or a timing that the stimulus cannot place. Verilator's line points leave out continuous assignments, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. The full-size cases have not been run on the coverage build, so the merged figure of `make full` is not known. |
-| Release positions in Verilator | fixed after the release | Verilator 5.046 reads `8'(config_release[c] >> (8 * s))` as zero for every stripe above 0, while Icarus 13 and Yosys 0.69 give the byte (tests/cases/flow/cast_select_probe.sv). Every Verilator run up to and including the release run therefore checked the commit rule R[s] ≤ U − 1 for stripe 0 only, and read back 0 for the other release positions. 29895d5 selects the byte by index, and Yosys proves sequencer_tables equal to the release's (75,790 cells, scripts/check_equivalence.sh), so the synthesized logic and the place and route of the release stand. release_position_readback (full) fails on the release RTL in Verilator and passes in Icarus (31ac2e3){RPR_NOTE}. |
+| Release positions in Verilator | fixed after the release | Verilator 5.046 reads `8'(config_release[c] >> (8 * s))` as zero for every stripe above 0, while Icarus 13 and Yosys 0.69 give the byte (tests/cases/flow/cast_select_probe.sv). Every Verilator run up to and including the release run therefore checked the commit rule R[s] ≤ U − 1 for stripe 0 only, and read back 0 for the other release positions. 29895d5 selects the byte by index, and Yosys proves sequencer_tables equal to the release's (75,790 cells, scripts/check_equivalence.sh), so the synthesized logic and the place and route of the release stand. release_position_readback (full) fails on the release RTL in Verilator and passes in Icarus (31ac2e3), and passes in Verilator at 29895d5 (`make sim-full SIM_FULL_CASES=release_position_readback`, 32.7 s of wall time). |
 | Netlist smoke test | thin | one case only, point_linear_n5. It failed in the release run because the bridge model took the FPGA's USB outputs at the pin edge while the netlist clocks them 0.625 ns earlier, and it passes with the model's output delay of f2ba67e; the RTL runs have no such lead, so the delay changes nothing there. The testbench's own verdict is still FAIL on 5 errors of the reset probe, which reads a port_lost that the shell ties low, and tb/netlist_verdict.py leaves the reset probe and port monitors unjudged. DP16KD, TRELLIS_IO, MULT18X18D and the clocking and DDR primitives run on stand-ins in tb/netlist_cells.sv, which follow Yosys's reading of the block RAM and the RTL's own simulation branches, so neither the primitives nor any timing are checked. 25 of the 176 internal names that the testbench reads have no wire left in the netlist and are tied low, so the port monitors and the reset probe judge nothing, and the cases that force a domain reset cannot run on it. |
 | Later variant (depth-dependent weights, `make later`) | not built | the target fails on purpose; the table formats are fixed in the specification ("Later build"). |
 | Hold | tool gap | nextpnr-ecp5 0.11.1 does not report hold between two clocks derived through logic (runs/2026-12-20-hold-probe); the clock source check keeps logic out of every clock path. The skew across one global clock network is not modelled by the tool, and the pins have paper budgets. |
