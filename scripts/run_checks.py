@@ -103,6 +103,8 @@ def full_checks(jobs, ring_cases, ring_timeout):
         Check("coverage", "line coverage merged over the CI and full-size cases",
               ["make", "coverage", "SIM_COVERAGE_RUN=0", "SIM_FULL_COVERAGE=1", f"SIM_FULL_CASES={' '.join(full)}"],
               after=["coverage-build"], wait=["coverage-cases", "sim-full", "ring"], counts=False),
+        Check("coverage-reasons", "a reason for every uncovered block", ["make", "coverage-reasons"],
+              after=["coverage"], counts=False),
         Check("sim-icarus", "four-state run in Icarus", ["make", "sim-icarus"], after=["cases"], expect=1),
         Check("synth", "synthesis", ["make", "synth"]),
         Check("sim-netlist", "smoke test on the synthesized netlist", ["make", "sim-netlist"],
