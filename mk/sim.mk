@@ -41,7 +41,7 @@ SIM_BUILD_JOBS ?= 4
 SIM_VERILATOR := verilator --binary --timing --build-jobs $(SIM_BUILD_JOBS) --top-module straiten_tb \
 	--timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY
 
-.PHONY: sim-build sim-ci sim-full sim-icarus coverage coverage-cases coverage-cases-any sim-selftest
+.PHONY: sim-build sim-ci sim-full sim-icarus sim-icarus-build coverage coverage-cases coverage-cases-any sim-selftest
 
 # Verilator build, removed first so a failed build leaves no stale binary
 $(SIM_DIR)/verilator/Vstraiten_tb: $(SIM_INPUTS)
@@ -86,6 +86,9 @@ $(SIM_DIR)/icarus/straiten_tb.vvp: $(SIM_INPUTS)
 # Icarus four-state run: a planted unknown must fail a short run, then the case runs to its end
 ICARUS_VVP := $(SIM_DIR)/icarus/straiten_tb.vvp
 ICARUS_PLANTED_LOG := $(SIM_DIR)/icarus-planted/sim.log
+
+# The build alone, which CI runs so that a construct Icarus rejects is found before the release run
+sim-icarus-build: $(ICARUS_VVP)
 
 sim-icarus: $(BUILD)/cases/$(SIM_ICARUS_CASE)/expect.txt
 	-@$(MAKE) --no-print-directory $(ICARUS_VVP)

@@ -55,6 +55,7 @@ def ci_checks():
         [("group-test", "bank group forwarding", ["make", "group-test"])],
         [
             ("sim-selftest", "testbench checker self-test", ["make", "sim-selftest"]),
+            ("icarus-build", "testbench build in Icarus", ["make", "sim-icarus-build"]),
             ("runner-selftest", "check runner self-test", [sys.executable, "scripts/run_checks.py", "--self-test"]),
         ],
     ]
