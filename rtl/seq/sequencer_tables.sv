@@ -365,7 +365,7 @@ module sequencer_tables (
         pitch_bad = config_pitch[commit_config] == 16'd0;
         release_bad = 1'b0;
         for (int s = 0; s < 12; s++)
-            if ((commit_config ? config_release[1][s] : config_release[0][s]) > last_line)
+            if (8'({config_release[commit_config]} >> (8 * s)) > last_line)
                 release_bad = 1'b1;
         curve_bad = curve_mode[commit_config];
         pa_first_bad = config_pa_first[commit_config] > 8'd64;
@@ -712,7 +712,7 @@ module sequencer_tables (
                                       status_rejected[decode_config], status_valid[decode_config]};
             KIND_PA_FIRST: flop_word = {24'd0, config_pa_first[decode_config]};
             KIND_PA_PITCH: flop_word = {16'd0, config_pa_pitch[decode_config]};
-            KIND_RELEASE: flop_word = {24'd0, stripe > 4'd11 ? 8'd0 : decode_config ? config_release[1][stripe] : config_release[0][stripe]};
+            KIND_RELEASE: flop_word = {24'd0, 8'({config_release[decode_config]} >> {stripe, 3'd0})};
             default: flop_word = 32'hDEAD_BEEF;
         endcase
     end
