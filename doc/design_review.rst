@@ -146,12 +146,22 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - In the release run, point_linear_n5 on the synthesized netlist got no answer to any register read. The netlist clocks the USB registers from the PLL's CLKOS, 0.625 ns ahead of the pin, and the bridge model took the FPGA's strobes and words at the pin edge, so it saw each of them a cycle early.
      - medium (testbench)
      - The bridge model sees the FPGA's USB outputs after the nominal output and board delay of the budget, 4.75 ns. The RTL runs, which have no lead, take every word in the same cycle as before.
-     - make sim-netlist (failed at 3bdbd15 in runs/2026-12-21-release-1.0, passed at f2ba67e), host_dma_slots, first_cycle_usb and host_dma_usb_reset (passed at f2ba67e), make sim-icarus (passed at f2ba67e)
+     - make sim-netlist (failed at 3bdbd15 in runs/2026-12-21-release-trial, passed at f2ba67e), host_dma_slots, first_cycle_usb and host_dma_usb_reset (passed at f2ba67e), make sim-icarus (passed at f2ba67e)
    * - RELEASE-SELECT-VERILATOR
      - Verilator read the byte select ``8'(config_release[c] >> (8 * s))`` as zero for every stripe above 0, so every Verilator run checked the commit rule on R[0] only and read back 0 for the other release positions. Icarus and Yosys gave the byte.
      - medium (verification)
      - The sequencer selects the byte by index. Yosys proves the module equal to the previous revision, so the synthesized function is unchanged.
-     - release_position_readback (make sim-full, failed on the Verilator build at 31ac2e3, passed in Icarus), commit_rejections (CI), scripts/check_equivalence.sh at 29895d5
+     - release_position_readback (make sim-full, failed on the Verilator build at 31ac2e3, passed in Icarus), commit_rejections (CI), scripts/check_equivalence.sh at 29895d5, 4bc1a67 and db9ab2c
+   * - RELEASE-SELECT-ICARUS
+     - The index select of the release byte, ``config_release[c][s]`` with both indices variable, was rejected by Icarus 13 ("Array index expressions must be constant here"), so the four-state run of the first start of the release run did not build. CI built the testbench only in Verilator.
+     - medium (verification)
+     - 4bc1a67 made the configuration index a constant in each arm of a select, and CI builds the testbench in Icarus (``make sim-icarus-build``). db9ab2c replaced that form again (RELEASE-SELECT-TIMING).
+     - make sim-icarus (failed on the RTL of 29895d5, passed at 4bc1a67 and db9ab2c), make sim-icarus-build (CI)
+   * - RELEASE-SELECT-TIMING
+     - The select of 4bc1a67, equal in function, was mapped by Yosys into a different netlist (35,706 LUT4 and 295 L6MUX against 35,394 and 201), and in the release run core_clk reached only 86.69, 93.82, 81.61 and 91.88 MHz on seeds 1 to 4, against 101.58 to 105.72 MHz before. The worst paths were long in routing, between the arbiter, the set trackers and the drain.
+     - high (timing)
+     - The sequencer keeps the shift of the synthesized release and wraps the selected word in a concatenation, which Verilator sizes as the whole word. The netlist is that of 31ac2e3 apart from the source columns of two attributes. The margin of core_clk against such changes stays listed in the README's known issues.
+     - make seeds (failed at 4bc1a67 in runs/2026-12-21-release-1.0, see the record for db9ab2c), scripts/check_equivalence.sh and release_position_readback at db9ab2c
    * - STRIP-END-TOKEN-WAIT
      - The arbiter passes the strip-end token among the lanes whose queue head is a strip's last request and leaves out the lane that held it in the cycle before, so such a request is presented only every other cycle. In pileup_group lane 4's last request waited 207 cycles while three lanes took its group in a four-cycle rhythm, where "Group conflicts" counts at most six cycles for a change of strip.
      - medium
@@ -166,4 +176,4 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - cine_ring_wrap needs 485 ms of simulated time, and it runs at about 30 s of wall time a millisecond, as it did at 9b6eae7, so in the release run it took most of the five hours that make full is allowed. Its sets are 1 ms apart, while its drain takes 404 µs a set.
      - medium (verification)
      - Not fixed in this release. The ring case starts first, on its own scheduling priority, with a time-out that keeps make full within five hours.
-     - make full at 3bdbd15 (runs/2026-12-21-release-1.0)
+     - make full at 3bdbd15 (runs/2026-12-21-release-trial) and at 4bc1a67 (runs/2026-12-21-release-1.0)

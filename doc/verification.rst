@@ -407,6 +407,8 @@ Verilator 5.046 evaluates ``8'(config_release[c] >> (8 * s))`` in sequencer_tabl
 
 The first run of commit_rejections, with R[11] = 16 at U = 16, failed on it (0x400C read 0x0000_0001 where reason 5 was expected). That case now writes R[0] = 16. The check of the other stripes is kept in release_position_readback (suite full), which reads back R[3] and R[4] of configuration 0, loads R[11] = 16 into configuration 1 and reads it back. It fails on the Verilator build with 4 errors, the two read-backs as 0, the commit as valid and R[11] as 0 (``python3 tb/run_cases.py --seed 1 --jobs 1 --simulator build/sim/verilator/Vstraiten_tb --cases-dir build/cases --out-dir build/sim/full release_position_readback``, 31ac2e3). The same case passes in Icarus 13 with every check, including the rejection with reason 5 and R[11] read as 16 (``make build/sim/icarus/straiten_tb.vvp``, then ``python3 tb/run_cases.py --seed 1 --jobs 1 --simulator "vvp -n build/sim/icarus/straiten_tb.vvp" --cases-dir build/cases --out-dir build/sim/icarus-runs release_position_readback``, 833.2 µs of simulated time in 1,154 s, 31ac2e3).
 
+29895d5 selected the byte by both indices, ``config_release[c][s]``, which Verilator reads correctly, but Icarus 13 rejects a variable index into the first dimension there ("Array index expressions must be constant here"). 4bc1a67 selected between ``config_release[1][s]`` and ``config_release[0][s]`` on the configuration bit, which all three tools read, but Yosys mapped it into a different netlist (35,706 LUT4 and 295 L6MUX against 35,394 and 201), and in the release run core_clk fell to 86.69, 93.82, 81.61 and 91.88 MHz on seeds 1 to 4. db9ab2c keeps the form of the synthesized release and wraps the selected word in a concatenation, ``8'({config_release[c]} >> (8 * s))``, which Verilator sizes as the whole 96-bit word. Its synthesized netlist is that of 31ac2e3 with only the source columns of two attributes changed, scripts/check_equivalence.sh proves sequencer_tables equal to that of 31ac2e3, and on its Verilator build release_position_readback, commit_rejections and register_sweep pass. A probe of both forms gives 0 for the bare form and 16 for the wrapped one in Verilator 5.046, and 16 for both in Icarus 13. ``make sim-icarus-build`` builds the testbench in Icarus in CI.
+
 Table of uncovered blocks
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 

@@ -5,7 +5,7 @@ module cast_select_probe (
     input  logic                  configuration,
     output logic [7:0]            stripe_11
 );
-    // Same form as the release byte select of sequencer_tables
+    // Form of the release byte select before db9ab2c
     assign stripe_11 = 8'(positions[configuration] >> (8 * 11));
 
 `ifndef SYNTHESIS
@@ -18,6 +18,8 @@ module cast_select_probe (
         select = 1'b1;
         #1 $display("cast_select_probe: stripe 11 reads %0d, written 16",
                     8'(stimulus[select] >> (8 * 11)));
+        $display("cast_select_probe: stripe 11 of the concatenated word reads %0d, written 16",
+                 8'({stimulus[select]} >> (8 * 11)));
         $finish;
     end
 `endif

@@ -26,18 +26,18 @@ It runs five chains of checks side by side and ends with a line `N passed, N fai
 
 | Chain | Checks |
 |---|---|
-| 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, the 23 short cases of the top-level testbench (six at a time, longest first), and point_linear_n5 at both edges of the SDRAM clock window and just outside them (`make sdram-window`) |
+| 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, the 27 short cases of the top-level testbench (six at a time, longest first), and point_linear_n5 at both edges of the SDRAM clock window and just outside them (`make sdram-window`) |
 | 2 | synthesis of the whole design with Yosys, the clock source check, the check of every clock crossing against the clock plan, packing with nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381, and the check that every video output register is packed into the I/O logic of its pin |
 | 3 | the self-tests of the flow and timing checks and the planted-bug table |
 | 4 | the bank group forwarding testbench |
-| 5 | the self-tests of the testbench's checkers and of the check runner (scripts/run_checks.py against checks that pass, fail, crash, report too few results or follow a failure) |
+| 5 | the self-tests of the testbench's checkers and of the check runner (scripts/run_checks.py against checks that pass, fail, crash, report too few results or follow a failure), and the testbench build in Icarus |
 
 Outside CI:
 
 | Target | Runs |
 |---|---|
 | make model | the two Murphi models with their planted faults (needs Debian's rumur) |
-| make full | the release set, side by side: every full-size case on the coverage build (cine_ring_wrap, about four hours, starts at once with a time-out of 4 h 50 min), the CI cases on the coverage build and line coverage merged over all of them, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, the placement picture and the bitstream. It does not stop at a failure, ends with one line `N passed, N failed`, fails if any check failed or did not run, and keeps every check's output in `build/full-logs` |
+| make full | the release set, side by side: every full-size case on the coverage build (cine_ring_wrap, about four hours, starts at once with a time-out of 4 h 50 min), the CI cases on the coverage build and line coverage merged over all of them, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, the placement picture and the bitstream, and a check that every uncovered line block has a row with its reason. It does not stop at a failure, ends with one line `N passed, N failed`, fails if any check failed or did not run, and keeps every check's output in `build/full-logs` |
 | make coverage | line coverage of the RTL over the CI cases, judged against 90%; `make coverage-cases` runs the cases only, and `SIM_COVERAGE_RUN=0` merges without running them |
 | make sim-netlist, sim-netlist-bad | point_linear_n5 on the synthesized netlist, and the same case against a wrong expected frame |
 | make sim-full SIM_FULL_CASES="..." | chosen full-size cases |
