@@ -173,7 +173,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - A case with drift or a capture window reads the alignment-loss, dropped-line and link status registers at its end and fails on a loss.
      - link_drift_150 and link_drift_400 (CI), make link-drift (900 ps, fails as it must)
    * - RING-CASE-LENGTH
-     - cine_ring_wrap needs 485 ms of simulated time, and it runs at about 30 s of wall time a millisecond, as it did at 9b6eae7, so in the release run it took most of the five hours that make full is allowed. Its sets are 1 ms apart, while its drain takes 404 µs a set.
+     - cine_ring_wrap needs 485 ms of simulated time. It ran at about 30 s of wall time a millisecond in the first release run, as it did at 9b6eae7, which took most of the five hours that make full is allowed, and at 48 s a millisecond in the second, so it could not end within its time-out. Its sets are 1 ms apart, because every set of two lines breaks rule 2 of "Rules for the full line rate", while its drain takes 404 µs a set.
      - medium (verification)
-     - Not fixed in this release. The ring case starts first, on its own scheduling priority, with a time-out that keeps make full within five hours.
+     - Not fixed in this release. The ring case starts first, on its own scheduling priority, with a time-out that keeps make full within five hours, and it fails when it reaches the time-out. A ring case that fits needs sets that keep rule 2 or a faster testbench build.
      - make full at 3bdbd15 (runs/2026-12-21-release-trial) and at 4bc1a67 (runs/2026-12-21-release-1.0)

@@ -400,6 +400,8 @@ blocks         112            81
 
 The three cases covered the 32 blocks whose rows name them, and no other. They left one new block, the default arm at line 763 of sequencer_tables, which had been the end of the block from line 750 and now has its own row. ``make coverage-reasons`` on the list of the 24 cases found that block without a row before it was added and named the 32 covered rows as matching no block.
 
+The release run at 4bc1a67 (runs/2026-12-21-release-1.0) ran the 27 CI cases and 31 full-size cases on the coverage build, and cine_ring_wrap did not end. Merged without the ring case they give 95.1% of 5,134 lines, with the link at 87.3% and the lanes at 89.0% as units. ``make coverage-reasons`` passed on the 70 blocks left, every one with its row, and named 43 rows as matching no block: the 32 that the three cases above cover, the 8 whose rows name a full-size case, and 3 that forward_next_set_hold covers (lines 148 and 150 of accum_group and line 1056 of set_sequencer).
+
 Release positions in Verilator
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -418,7 +420,7 @@ The unit is the folder under rtl/. Lines of a block beyond its first are given i
 Block                                Unit    Kind Reason or case
 ==================================== ======= ==== ============================================================
 rtl/accum/accum_clear.sv:194         accum   b    Default arm of a state register that holds only 5 of its 8 encodings.
-rtl/accum/accum_group.sv:148         accum   c    Needs two requests for one address within three cycles, which no case is known to make, while ``make group-test`` drives it in one group.
+rtl/accum/accum_group.sv:148         accum   c    forward_next_set_hold (CI), two requests for one address within three cycles, which ``make group-test`` also drives in one group.
 rtl/accum/accum_group.sv:150         accum   c    As for line 148, for the RT copy.
 rtl/accum/accum_group.sv:222         accum   a    Report of ``+forward_counts`` under ``ifndef SYNTHESIS``, printed only with that plusarg.
 rtl/convert/overlay_converter.sv:261 convert c    register_sweep and pa_conversion_refused (new, CI) write 0x061C.
@@ -515,7 +517,7 @@ rtl/seq/set_sequencer.sv:874         seq     c    As for line 419.
 rtl/seq/set_sequencer.sv:937         seq     c    As for line 419.
 rtl/seq/set_sequencer.sv:957         seq     c    As for line 419.
 rtl/seq/set_sequencer.sv:970         seq     b    Default arm of a state register that holds only 7 of its 8 encodings.
-rtl/seq/set_sequencer.sv:1056        seq     c    Needs a held lane request, which the rates rule out unless a table breaks rule 2 with sets less than 1 ms apart, and the case generator refuses that.
+rtl/seq/set_sequencer.sv:1056        seq     c    forward_next_set_hold (CI), a lane request held by the next-set hold of short sets sent back to back.
 rtl/seq/set_sequencer.sv:1076        seq     c    As for line 419.
 rtl/seq/set_sequencer.sv:1113        seq     c    register_sweep (new, CI) reads the sequencer registers.
 rtl/seq/set_sequencer.sv:1119        seq     c    register_sweep (new, CI) reads the sequencer registers.

@@ -6,23 +6,23 @@ First run of the release set
 Results
 -------
 
-=================================================== ======== ============ =====================================================
-Check                                               Verdict  Wall (s)     Result
-=================================================== ======== ============ =====================================================
-Expected results of every case                      pass     33
-Coverage testbench build                            pass     175
-Synthesis                                           pass     601
-Four-state run in Icarus (four_state_short)         pass     1,394        planted unknown on vid_de caught, case passed
-CI cases on the coverage build                      pass     2,022        21 of 21
-Full-size cases on the coverage build               pass     5,908        30 of 30, no line dropped
-Netlist smoke test (point_linear_n5)                fail     6,490        no answer to any register read over USB
-Netlist smoke test against a wrong frame            not run               follows the smoke test
-Place and route on seeds 1 to 4, judged together    pass     6,722        every clock met on every seed
+=================================================== ========== ============ =====================================================
+Check                                               Verdict    Wall (s)     Result
+=================================================== ========== ============ =====================================================
+Expected results of every case                      pass       33
+Coverage testbench build                            pass       175
+Synthesis                                           pass       601
+Four-state run in Icarus (four_state_short)         pass       1,394        planted unknown on vid_de caught, case passed
+CI cases on the coverage build                      pass       2,022        21 of 21
+Full-size cases on the coverage build               pass       5,908        30 of 30, no line dropped
+Netlist smoke test (point_linear_n5)                fail       6,490        no answer to any register read over USB
+Netlist smoke test against a wrong frame            not run                 follows the smoke test
+Place and route on seeds 1 to 4, judged together    pass       6,722        every clock met on every seed
 Placement picture of seed 1                         pass
-Bitstream of seed 1                                 pass     5
-cine_ring_wrap on the coverage build                no result             at 219.7 of 485.45 ms after 2 h 35 min
-Line coverage merged                                no result             waits for the ring case
-=================================================== ======== ============ =====================================================
+Bitstream of seed 1                                 pass       5
+cine_ring_wrap on the coverage build                no result               at 219.7 of 485.45 ms after 2 h 35 min
+Line coverage merged                                no result               waits for the ring case
+=================================================== ========== ============ =====================================================
 
 In the full-size cases the frame was in memory at most 295.3 µs after its set's last line (first_cycle_usb), 266.5 µs under the whole memory traffic (full_rate_traffic), and the host got 147.2 and 149.4 MB/s in full_rate_traffic and pa_host_traffic. The link was held once in core_reset_twice and in video_link_stop (14.65 µs each) and twice in pa_stop_line60 (13.12 µs), after a clock stop or a reset as the flow-control rule allows.
 

@@ -37,7 +37,7 @@ Outside CI:
 | Target | Runs |
 |---|---|
 | make model | the two Murphi models with their planted faults (needs Debian's rumur) |
-| make full | the release set, side by side: every full-size case on the coverage build (cine_ring_wrap, about four hours, starts at once with a time-out of 4 h 50 min), the CI cases on the coverage build and line coverage merged over all of them, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, the placement picture and the bitstream, and a check that every uncovered line block has a row with its reason. It does not stop at a failure, ends with one line `N passed, N failed`, fails if any check failed or did not run, and keeps every check's output in `build/full-logs` |
+| make full | the release set, side by side: every full-size case on the coverage build (cine_ring_wrap starts at once with a time-out of 4 h 50 min, and needs 4 to 6.5 hours, see the known issues), the CI cases on the coverage build and line coverage merged over all of them, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, the placement picture and the bitstream, and a check that every uncovered line block has a row with its reason. It does not stop at a failure, ends with one line `N passed, N failed`, fails if any check failed or did not run, and keeps every check's output in `build/full-logs` |
 | make coverage | line coverage of the RTL over the CI cases, judged against 90%; `make coverage-cases` runs the cases only, and `SIM_COVERAGE_RUN=0` merges without running them |
 | make sim-netlist, sim-netlist-bad | point_linear_n5 on the synthesized netlist, and the same case against a wrong expected frame |
 | make sim-full SIM_FULL_CASES="..." | chosen full-size cases |
@@ -55,38 +55,39 @@ Build products go to `build/`, keyed on the content of their inputs. Make `build
 
 ## Status
 
-Every figure below names the commit and the run that produced it. Runs that decided something have a record in `runs/`. The RTL was last changed at fb47f9d; the place and route of the final RTL and the full-size cases are recorded in runs/2026-12-21-final-seeds and runs/2026-12-21-final-cases.
+Release 1.0 is the RTL of commit db9ab2c, recorded in runs/2026-12-21-release-1.0. Its release set did not pass as one run of `make full`. The run at 4bc1a67, from a clean clone with an empty build folder, ended with 64 passed and 6 failed: place and route missed core_clk on two seeds, and cine_ring_wrap was stopped at 127.7 of its 485.45 ms, because at 48 s of wall time per simulated millisecond on this machine it could not end within its time-out. db9ab2c restores the netlist of the earlier RTL, and its place and route, netlist smoke test, four-state run and bitstream were run again from a clean clone. Every figure below names the commit and the run that produced it.
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
-| CI (`make test` on a clean clone, empty HOME) | met | 73 passed, 0 failed in 23 min 3 s; the planted-bug chain, with its two new testbench rows, is the longest at 1,381 s. The clean-clone run of 70c5d06 failed 2 rows because P010 and P011 named lines that the last RTL changes had moved | b8b9f02, `.ci/run` |
-| Bit-exact compounding, short frames | met | 21 of 21 short cases pass, every published byte equal to the model | fb47f9d, `make sim-ci` |
-| Full-size cases | met in every case run | 29 of 29 full-size cases pass at df25ba8, full_rate_traffic and pa_host_traffic pass at 714227f, and the six cases that abort, swap or reset a set mid-way pass again at fb47f9d; cine_ring_wrap was not run in this round (it passed at 9b6eae7) | runs/2026-12-21-final-cases |
-| Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.3 µs after the set's last line in the full-size cases, 266.5 µs under the whole memory traffic, and 378.0 µs for the 20-line set of four_state_short | runs/2026-12-21-final-cases |
-| Full rate drops no line | met in the cases run | no line dropped at the full line rate. The link model holds lines back as the flow-control rule allows; with the twelve-line FIFO it held the link only after clock stops and link resets, and every case that held it also passes with `+link_ignore_fc` | 5187901, runs/2026-12-21-abort-hold |
-| Hold after an abort | met | the twelve-line FIFO absorbs about 2,530 cycles at the full line rate, 2.4 times the worst clear of 1,044 cycles (all 32 blocks); abort_all_blocks cuts a set with all 32 blocks dirty and publishes the next two sets equal to the model | 5187901, runs/2026-12-21-abort-hold; fb47f9d, runs/2026-12-21-final-cases |
-| Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI) and in every full-size video case | runs/2026-12-21-final-cases |
-| PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI) and in every full-size converter case; 9 of 9 unit cases (`make unit-convert`) | runs/2026-12-21-final-cases; 8553969, `make unit-convert` |
-| Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset, host_dma_usb_reset, full_rate_traffic and pa_host_traffic; 29 of 29 unit checks (`make host-sim`) | runs/2026-12-21-final-cases; 0b9a9f2, runs/2026-12-21-usb-reset-strobes |
-| Host rate of 100 MB/s under the whole memory traffic | met under the assumed USB availability | 147.2 MB/s in full_rate_traffic and 149.4 MB/s in pa_host_traffic, with usb_txe_n low 75% of the time (the assumed availability of the specification, "Host rate"); every port within its derived wait bound; 98.1 and 98.4 MB/s under the testbench's default stall pattern, 49.2% available (see the known issues) | 714227f, runs/2026-12-21-host-rate |
-| Reset of one domain in mid-traffic | met | first_cycle_link, first_cycle_core and first_cycle_pixel in CI; first_cycle_sdram and first_cycle_usb full size | runs/2026-12-21-final-cases |
-| No unknown control output after reset (Icarus) | met in one short case | four_state_short passes in Icarus 13 with every control output known from the release of its domain's reset, and a planted unknown on vid_de fails the run; `make sim-icarus` passed in 802 s of case time | 714227f, `make sim-icarus` |
-| Line coverage | met over the CI cases | 92.4% of 5,134 RTL lines over the 21 CI cases, with the 112 uncovered blocks listed; as units the link (86.3%), the sequencer (88.6%) and the lanes (89.0%) are below 90%; the figure merged with the full-size cases was not run | f309b9c (RTL of fb47f9d), `make coverage` |
-| Smoke test on the synthesized netlist | met, with the reset probe and port monitors unjudged | point_linear_n5 published 2 of 2 sets equal to the model in all 122,880 bytes; a frame with one changed bit fails (`make sim-netlist-bad`) | 47a5ede, `make sim-netlist` (RTL of 2c91079) |
+| CI (`make test` on a clean clone, empty HOME) | met | 86 passed, 0 failed in 29 min 53 s, with the release runs loading the machine; the planted-bug chain is the longest at 1,791 s | 2ae8402 (RTL of db9ab2c), `.ci/run` |
+| Release set in one run (`make full`) | not met | 64 passed, 6 failed in 6,258 s: place and route on seeds 1 to 4 (core_clk 86.69, 93.82, 81.61 and 91.88 MHz), with the placement picture and the bitstream after it; cine_ring_wrap, stopped by hand at 127.7 ms with all 128 frames matching; the coverage merge, for want of the ring's coverage file, and the reasons check after it | 4bc1a67, runs/2026-12-21-release-1.0 |
+| Bit-exact compounding, short frames | met | 27 of 27 CI cases pass, every published byte equal to the model, on the coverage build and in CI | 4bc1a67, runs/2026-12-21-release-1.0; 2ae8402, `.ci/run` |
+| Full-size cases | met in every case that ended | 31 of 31 pass on the coverage build. cine_ring_wrap has not reached the wrap of the ring since 9b6eae7 | 4bc1a67, runs/2026-12-21-release-1.0 |
+| Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.3 µs after the set's last line in the full-size cases (first_cycle_usb), and 266.5 µs under the whole memory traffic (full_rate_traffic) | 4bc1a67, runs/2026-12-21-release-1.0 |
+| Full rate drops no line | met in the cases run | no line dropped at the full line rate. The link model held the link only after a clock stop or a reset, once in core_reset_twice and video_link_stop (14.65 µs) and twice in pa_stop_line60 (13.12 µs); every case that held it also passes with `+link_ignore_fc` | 4bc1a67, runs/2026-12-21-release-1.0; 5187901, runs/2026-12-21-abort-hold |
+| Hold after an abort | met | the twelve-line FIFO absorbs about 2,530 cycles at the full line rate, 2.4 times the worst clear of 1,044 cycles (all 32 blocks); abort_all_blocks cuts a set with all 32 blocks dirty and publishes the next two sets equal to the model | 5187901, runs/2026-12-21-abort-hold; 4bc1a67, runs/2026-12-21-release-1.0 |
+| Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI) and in every full-size video case | 4bc1a67, runs/2026-12-21-release-1.0 |
+| PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI) and in every full-size converter case; 9 of 9 unit cases (`make unit-convert`) | 4bc1a67, runs/2026-12-21-release-1.0; 8553969, `make unit-convert` |
+| Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset, host_dma_usb_reset, full_rate_traffic and pa_host_traffic; 29 of 29 unit checks (`make host-sim`) | 4bc1a67, runs/2026-12-21-release-1.0; 0b9a9f2, runs/2026-12-21-usb-reset-strobes |
+| Host rate of 100 MB/s under the whole memory traffic | met under the assumed USB availability | 147.2 MB/s in full_rate_traffic and 149.4 MB/s in pa_host_traffic, with usb_txe_n low 75% of the time (the assumed availability of the specification, "Host rate"); 98.1 and 98.4 MB/s under the testbench's default stall pattern, 49.2% available (see the known issues) | 4bc1a67, runs/2026-12-21-release-1.0; 714227f, runs/2026-12-21-host-rate |
+| Reset of one domain in mid-traffic | met | first_cycle_link, first_cycle_core and first_cycle_pixel in CI; first_cycle_sdram and first_cycle_usb full size | 4bc1a67, runs/2026-12-21-release-1.0 |
+| No unknown control output after reset (Icarus) | met in one short case | four_state_short passes in Icarus 13 with every control output known from the release of its domain's reset, and a planted unknown on vid_de fails the run; 866.5 s of case time | 4bc1a67, runs/2026-12-21-release-1.0; db9ab2c, `make sim-icarus` in runs/2026-12-21-release-1.0 |
+| Line coverage | met without the ring case | 95.1% of 5,134 RTL lines merged over the 27 CI cases and 31 full-size cases; as units the link (87.3%) and the lanes (89.0%) are below 90%. All 70 uncovered blocks have a row with their reason (`make coverage-reasons`) | 4bc1a67, runs/2026-12-21-release-1.0 |
+| Smoke test on the synthesized netlist | met, with the reset probe and port monitors unjudged | point_linear_n5 published 2 of 2 sets equal to the model in all 122,880 bytes; a frame with one changed bit fails (`make sim-netlist-bad`) | 4bc1a67, runs/2026-12-21-release-1.0; db9ab2c, `make sim-netlist` and `make sim-netlist-bad` in runs/2026-12-21-release-1.0 |
 | Link training within the 50 µs idle | met | 43.4 µs after reset_n rises, 33.0 µs after a link reset, 36.0 to 38.0 µs after the clock returns; the testbench fails a case beyond 50 µs | 4bbe13d, link_return_50us in CI |
 | Late errors, table writes and requests into a released stripe | met | release_error_last_strip and table_write_last_line fail on 9b6eae7 and pass; release_error_stripe_draining fails on 2c91079 (set 1 published with 2,647 bytes wrong) and passes with the abort | a4177a2, runs/2026-12-20-late-set-errors; 8584613, runs/2026-12-21-release-taken |
-| Worst group conflict at the full line rate | met | group_conflict_n9_full and group_conflict_n11_full (angles 0.016 degrees apart) match the model and drop no line | runs/2026-12-21-final-cases |
-| Reference model unit tests | met | 130 passed | fb47f9d, `make model-test` |
+| Worst group conflict at the full line rate | met | group_conflict_n9_full and group_conflict_n11_full (angles 0.016 degrees apart) match the model and drop no line | 4bc1a67, runs/2026-12-21-release-1.0 |
+| Reference model unit tests | met | 155 passed | 2ae8402, `make model-test` in CI |
 | Protocol models | met | both pass, nine planted faults caught; the set model has the registered set start and the release count of the drain's takes | 3ba647b and 8584613, `make model`, runs/protocol-models.rst |
-| Planted bugs | met | 7 live rows caught and 4 rows listed as equivalent, among them P010 in the SDRAM arbiter (caught by host_dma_slots) and P011 in the bank clear (caught by gap_reveals_new_set) | b8b9f02, `make planted` in CI |
-| Pin plan and LPF | met | usb_clk on the PLL input ball A19 (URC_GPLL1T_IN) with its own PLL; every port with its ball and I/O standard | a2cb293, `make pincheck` in CI |
-| Clock crossings against the clock plan | met | 1,358 cell inputs take a signal from another clock, and all 52 rows of the clock plan's table match (`make crosscheck`, in CI) | df25ba8 |
-| Synthesis, packing and utilization | met | 52,658 LUT and carry cells (63.0%), 45,047 flip-flops (53.9%), 166 EBR (79.8%), 63 multipliers (40.4%), 4 PLLs and 148 I/O on seed 1 of fb47f9d | runs/2026-12-21-final-seeds |
-| core_clk at 90 MHz and every other clock, routed, whole design | met on all four seeds | core_clk 102.43, 101.58, 105.72 and 102.99 MHz on seeds 1 to 4 (12.9% to 17.5% above 90 MHz); sdram_clk 148.04 to 158.63, link_clk 131.13 to 147.32, usb_clk 126.09 to 130.53 and pixel_clk 109.47 to 114.73 MHz; judge: committed seed 1 met, 3 of 3 other seeds met. df25ba8 missed core_clk on seeds 3 and 4 and sdram_clk on seeds 1 and 2, which 75687b8 and fb47f9d fixed | runs/2026-12-21-final-seeds |
-| Hold | met where the tool reports it | no hold violation printed on any seed of fb47f9d; no clock runs through logic (`make clockcheck` in CI); the hold probe shows what the tool misses | runs/2026-12-21-final-seeds; runs/2026-12-20-hold-probe |
-| Clock crossings within their bounds, routed | met | at most 3.41 ns (seed 3, link reset into the line FIFO's core-side reset synchronizer), every listed crossing within its bound | runs/2026-12-21-final-seeds |
+| Planted bugs | met | 7 live rows caught and 4 rows listed as equivalent, among them P010 in the SDRAM arbiter (caught by host_dma_slots) and P011 in the bank clear (caught by gap_reveals_new_set) | 2ae8402, `make planted` in CI |
+| Pin plan and LPF | met | usb_clk on the PLL input ball A19 (URC_GPLL1T_IN) with its own PLL; every port with its ball and I/O standard; 11 of 11 checks of the pin plan's self-test | 2ae8402, `make pincheck` in CI |
+| Clock crossings against the clock plan | met | 1,358 cell inputs take a signal from another clock, and all 52 rows of the clock plan's table match | 2ae8402, `make crosscheck` in CI |
+| Synthesis, packing and utilization | met | 52,658 LUT and carry cells (63.0%), 45,047 flip-flops (53.9%), 166 EBR (79.8%), 63 multipliers (40.4%), 4 PLLs and 148 I/O on seed 1 | db9ab2c, runs/2026-12-21-release-1.0 |
+| core_clk at 90 MHz and every other clock, routed, whole design | met on all four seeds | core_clk 102.43, 101.58, 105.72 and 102.99 MHz on seeds 1 to 4 (12.9% to 17.5% above 90 MHz); sdram_clk 148.04 to 158.63, link_clk 131.13 to 147.32, usb_clk 126.09 to 130.53 and pixel_clk 109.47 to 114.73 MHz; judge: committed seed 1 met, 3 of 3 other seeds met. The equal RTL of 4bc1a67 missed core_clk on seeds 1 and 3 (see the known issues) | db9ab2c, runs/2026-12-21-release-1.0 |
+| Hold | met where the tool reports it | no hold violation printed on any seed; no clock runs through logic (`make clockcheck` in CI); the hold probe shows what the tool misses | db9ab2c, runs/2026-12-21-release-1.0; runs/2026-12-20-hold-probe |
+| Clock crossings within their bounds, routed | met | at most 3.41 ns (seed 3, link reset into the line FIFO's core-side reset synchronizer), every listed crossing within its bound | db9ab2c, runs/2026-12-21-release-1.0 |
 | Floorplan | none applied | two lane floorplans were tried at 6085bab: regions per lane stopped nextpnr's legaliser, and anchored lanes gave core_clk 88.55 and 69.01 MHz on seeds 1 and 2 against 89.47 and 98.69 MHz without (specification, "Floorplan") | runs/2026-12-21-floorplan |
-| Bitstream packs | met | ecppack packed seed 1 of fb47f9d in 4.4 s | runs/2026-12-21-final-seeds |
+| Bitstream packs | met | ecppack packed seed 1 | db9ab2c, runs/2026-12-21-release-1.0 |
 | Unit timing out of context at a third above the clock | met for the banks, converter, video and host; not met for the link out of context and the SDRAM controller | banks 130.16 MHz at fb47f9d; converter 122.96 to 125.68, video 131.3 (pixel) and 140.9 (core), host 162.23 and 158.63 MHz (usb_clk); SDRAM controller 165.37 and 163.85 MHz against 166.7; link 116.3 MHz out of context, 144.8 MHz with its pads placed | `make accum-timing`; runs/2026-12-20-unit-timing; runs/2026-12-21-usb-reset-strobes; runs/2026-12-21-sdram-arbitration; runs/2026-12-21-abort-hold |
 | Resources per unit against the plan | noted | in the specification, section "Resources" | 76632fa, `make units` |
 
@@ -94,6 +95,8 @@ Every figure below names the commit and the run that produced it. Runs that deci
 
 | Item | Kind | Reason |
 |---|---|---|
+| Release set in one run | open | `make full` has not passed as one run at the release commit. cine_ring_wrap needs 485.45 ms of simulated time for its 483 sets, which lie 1 ms apart, because every set of two lines breaks rule 2 of "Rules for the full line rate" in the specification, so the next set must wait for the drain. It ran at about 30 s a millisecond on the machine of the first release run and at 48 s on this one, so it needs 4 to 6.5 hours and does not fit the five hours of the release set. Its 128 frames up to 127.7 ms matched in the release run, and it last reached the wrap of the ring at 9b6eae7. A ring case that fits needs sets that satisfy that rule, or a faster testbench build, and neither was made. |
+| core_clk margin | weak | the routed core_clk on the four seeds of the release netlist is 12.9% to 17.5% above 90 MHz, against the third that the unit targets allow for. A change of two expressions in sequencer_tables that Yosys proves equal, but maps into a different netlist (4bc1a67), lost 10 to 24 MHz on every seed, and seeds 1 and 3 missed 90 MHz (86.69 and 81.61 MHz). The worst paths are long in routing between units placed apart, the arbiter, the set trackers and the drain, so any RTL change must be placed and routed on all four seeds again. |
 | Host rate under the whole memory traffic | assumed | the 100 MB/s rests on an assumed availability of the USB FIFO bridge. The bridge sends at most one word every other usb_clk cycle, so 100 MB/s needs usb_txe_n low in at least half of the write slots. With continuous host reads over USB 3 the bridge is assumed to pass at least 150 MB/s to the host, which gives 75%. Neither figure comes from a data sheet or a board. Under the testbench's own stall pattern (spells of 1 to 32 cycles starting with probability 1/16, usb_txe_n low 49.2% of the time) full_rate_traffic gives the host 98.1 MB/s (runs/2026-12-21-sdram-arbitration) and pa_host_traffic 98.4 MB/s (the same figure again on the RTL of 0b9a9f2, runs/2026-12-21-host-rate), below the floor, because that pattern is below the 50% needed. The two cases now use a pattern of 75% and pass at 147.2 and 149.4 MB/s. The pattern's spells are 1 to 31 cycles long, far shorter than a bridge buffer would give, and no case runs long spells at the same availability. |
 | Port waits against the budget | thin | the specification derives a bound for every port from ready to the first data word, and the testbench fails a case above it. In full_rate_traffic under the assumed USB availability video reached 144 of its 175 cycles, and the shared ports 11% to 18% of their bounds, so no case approaches their worst cases, such as the overlay port paying back a debt over eight turns during a PA frame (runs/2026-12-21-host-rate). |
 | Frame in memory within 1 ms under full contention | thin | with every stripe undrained, a PA frame on the next line and the host and the converter saturating their shares, the drain's 67.97% share gives 978 µs, 22 µs under the limit; no case saturates the host and the converter together with the worst geometry. |
@@ -103,10 +106,10 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | USB strobes at a usb-domain reset | thin | the strobes are gated by the reset and the bus is released a cycle later (runs/2026-12-21-usb-reset-strobes). The case of two registers seeing the reset one edge apart is argued and not simulated. The bridge model drops a word taken at the first usb_clk edge after the reset asserts, because it was launched before the reset; the old testbench failed first_cycle_usb at seed 3 on such a word (the correct third word of the read, with all byte enables). |
 | Reset assertion | noted | every domain reset asserts asynchronously and the units use it as a synchronous reset, so two registers of one domain can enter reset one edge apart when the reset arrives close to an edge. Only the USB port was examined for this. |
 | Video estimate against the testbench | thin | the model counts register accesses as taking no time, so in pa_overlay_speckle the lines came 176 to 180 µs later than its timeline, and with the first active line at 21 µs instead of 55 µs the stimulus stood about 210 µs late against the raster, beyond the 200 µs margin. No check failed from it, but a write or publish near a vertical sync can be judged on the wrong side of it. The model's video file covers the run only for the default `+end_wait_us`; a longer one can end in an error for a missing image. |
-| Four-state run | thin | `make sim-icarus` runs only four_state_short, one set of 20 lines. It has no DMA read, no PA frame or overlay, no video fetch from the SDRAM and no reset of one domain, so those paths never run in four-state logic. Internal enables and valids are not judged, and unknown levels while a domain is still in reset are not judged (Icarus shows them on the video, SDRAM and LED pins for the first clock edges, see the verification document). The arbiter of e5ccdbf broke the Icarus build with a packed array parameter, which 4e948c2 rewrote with an equivalence proof against df25ba8. |
-| Line coverage | thin | `make coverage` over the 21 CI cases meets the 90% rule on the final RTL (92.4%, f309b9c), and over those and the three CI cases added for uncovered blocks it gives 94.6% (31ac2e3). Each of the 81 blocks left then has a row with its kind and reason in the verification document ("Table of uncovered blocks"), and `make coverage-reasons` fails on a block without one. Of those blocks, 4 are simulation code, 24 cannot be reached, 4 have an outcome that the interface leaves open and 6 run in every case but are not counted, because Verilator counts no `return` arm of a case. Of the 43 reachable and specified blocks, 8 name a full-size case that was chosen by reading it and not run on the coverage build, and 35 need a case that does not exist, mostly a link fault that the link model cannot make or a timing that the stimulus cannot place. Verilator's line points leave out continuous assignments, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. The full-size cases have not been run on the coverage build, so the merged figure of `make full` is not known. |
-| Release positions in Verilator | fixed after the release | Verilator 5.046 reads `8'(config_release[c] >> (8 * s))` as zero for every stripe above 0, while Icarus 13 and Yosys 0.69 give the byte (tests/cases/flow/cast_select_probe.sv). Every Verilator run up to and including the release run therefore checked the commit rule R[s] ≤ U − 1 for stripe 0 only, and read back 0 for the other release positions. 29895d5 selects the byte by index, and Yosys proves sequencer_tables equal to the release's (75,790 cells, scripts/check_equivalence.sh), so the synthesized logic and the place and route of the release stand. release_position_readback (full) fails on the release RTL in Verilator and passes in Icarus (31ac2e3), and passes in Verilator at 29895d5 (`make sim-full SIM_FULL_CASES=release_position_readback`, 32.7 s of wall time). |
-| Netlist smoke test | thin | one case only, point_linear_n5. It failed in the release run because the bridge model took the FPGA's USB outputs at the pin edge while the netlist clocks them 0.625 ns earlier, and it passes with the model's output delay of f2ba67e; the RTL runs have no such lead, so the delay changes nothing there. The testbench's own verdict is still FAIL on 5 errors of the reset probe, which reads a port_lost that the shell ties low, and tb/netlist_verdict.py leaves the reset probe and port monitors unjudged. DP16KD, TRELLIS_IO, MULT18X18D and the clocking and DDR primitives run on stand-ins in tb/netlist_cells.sv, which follow Yosys's reading of the block RAM and the RTL's own simulation branches, so neither the primitives nor any timing are checked. 25 of the 176 internal names that the testbench reads have no wire left in the netlist and are tied low, so the port monitors and the reset probe judge nothing, and the cases that force a domain reset cannot run on it. |
+| Four-state run | thin | `make sim-icarus` runs only four_state_short, one set of 20 lines. It has no DMA read, no PA frame or overlay, no video fetch from the SDRAM and no reset of one domain, so those paths never run in four-state logic. Internal enables and valids are not judged, and unknown levels while a domain is still in reset are not judged (Icarus shows them on the video, SDRAM and LED pins for the first clock edges, see the verification document). The arbiter of e5ccdbf broke the Icarus build with a packed array parameter, which 4e948c2 rewrote with an equivalence proof against df25ba8, and the release select of 29895d5 broke it again, so CI now builds the testbench in Icarus (`make sim-icarus-build`) but runs no case there. |
+| Line coverage | thin | the release run merged 27 CI cases and 31 full-size cases into 95.1% of the RTL's lines (4bc1a67, runs/2026-12-21-release-1.0), without cine_ring_wrap, which did not end. Each of the 70 blocks left has a row with its kind and reason in the verification document ("Table of uncovered blocks"), and `make coverage-reasons` passed on them: 4 are simulation code, 24 cannot be reached, 4 have an outcome that the interface leaves open, 6 run in every case but are not counted, because Verilator counts no `return` arm of a case, and 32 are reachable and specified but need a case that does not exist, mostly a link fault that the link model cannot make or a timing that the stimulus cannot place. 43 rows match no block, because the cases now cover them. The link (87.3%) and the lanes (89.0%) are below 90% as units. Verilator's line points leave out continuous assignments, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. |
+| Release positions in Verilator | fixed in the release | Verilator 5.046 reads `8'(config_release[c] >> (8 * s))` as zero for every stripe above 0, while Icarus 13 and Yosys 0.69 give the byte (tests/cases/flow/cast_select_probe.sv). Every Verilator run up to 31ac2e3, the first release run among them, therefore checked the commit rule R[s] ≤ U − 1 for stripe 0 only and read back 0 for the other release positions. db9ab2c wraps the selected word in a concatenation, which Verilator sizes as the whole word, and keeps the netlist of the synthesized RTL. The two forms tried before it were rejected by Icarus (29895d5) and lost core_clk in place and route (4bc1a67). release_position_readback, commit_rejections and register_sweep pass in Verilator at db9ab2c, and the full-size and coverage runs of the release ran at 4bc1a67, whose select Verilator also reads correctly. |
+| Netlist smoke test | thin | one case only, point_linear_n5. It failed in the first release run because the bridge model took the FPGA's USB outputs at the pin edge while the netlist clocks them 0.625 ns earlier, and it passes with the model's output delay of f2ba67e; the RTL runs have no such lead, so the delay changes nothing there. The testbench's own verdict is still FAIL on 5 errors of the reset probe, which reads a port_lost that the shell ties low, and tb/netlist_verdict.py leaves the reset probe and port monitors unjudged. DP16KD, TRELLIS_IO, MULT18X18D and the clocking and DDR primitives run on stand-ins in tb/netlist_cells.sv, which follow Yosys's reading of the block RAM and the RTL's own simulation branches, so neither the primitives nor any timing are checked. 97 of the 248 internal names that the testbench reads have no wire left in the netlist and are tied low (72 of them the forwarding counters), so the port monitors, the forwarding counters and the reset probe judge nothing, and the cases that force a domain reset cannot run on it. |
 | Later variant (depth-dependent weights, `make later`) | not built | the target fails on purpose; the table formats are fixed in the specification ("Later build"). |
 | Hold | tool gap | nextpnr-ecp5 0.11.1 does not report hold between two clocks derived through logic (runs/2026-12-20-hold-probe); the clock source check keeps logic out of every clock path. The skew across one global clock network is not modelled by the tool, and the pins have paper budgets. |
 | SDRAM clock phase | thin | the specification ("SDRAM interface") now holds the only budget, with every external figure assumed. It gives a window of 2.9 to 3.7 ns for the clock phase, and 144 degrees (3.2 ns) lies half a PLL step (0.1 ns) below its centre, with 0.3 ns of setup at the SDRAM and 0.5 ns at the FPGA. The testbench delays the SDRAM pins by the nominal figures of the budget and widens the model's figures by its spreads. `make sdram-window` passes point_linear_n5 10 ps inside both edges and fails it 10 ps outside, but only that case is swept, and it reads the SDRAM back only through the calibration. The host unit testbench keeps its own delay of 3.5 ns. |
@@ -118,7 +121,7 @@ Every figure below names the commit and the run that produced it. Runs that deci
 | Request into a stripe being drained | guarded at run time | the commit check compares R[s] only with U − 1, so an R[s] below the geometry's value is accepted. The arbiter reports a request into every stripe whose release the drain has taken, also while the drain still reads it, and the set is aborted with reason 4 instead of being published with a request missing. Whether such a set is aborted or published intact depends on how far the drain has got. release_error_stripe_draining (CI) shows the abort while the drain reads the stripe. A commit check of R[s] against the column spans of the strips was not built. |
 | Table write at a set's end | noted | a write aborts the set in progress until its last strip has fetched its rays, and later writes leave the set on its own tables. table_write_last_line relies on the write arriving after that fetch, which holds only while the line FIFO has no backlog. |
 | Skipped rows in a strip | noted | the specification bounds the cost of a strip narrower than one pixel on paper ("Group conflicts"); no case covers such a strip. |
-| Bank group forwarding in the top-level cases | thin | forward_next_set_hold (CI) reaches WR, RT and LT with 11,656, 10,188 and 5,644 operands in all 24 groups and every set equal to the model, but only as pairs of lanes of one set that a next-set hold of short sets sent back to back releases together. pileup_group adds one LT operand from a strip end that waited 207 cycles. No top-level case has a drain read or a clear as the older request of a pair. The specification ("Requests for one pixel in a group") argues that a drain read can be one only for a strip without a valid pixel in the 48 rows above row 319 of a stripe, and a clear never, and only `make group-test` and the Murphi model cover those pairs. The full-size cases were not run with the counters. |
+| Bank group forwarding in the top-level cases | thin | forward_next_set_hold (CI) reaches WR, RT and LT with 11,656, 10,188 and 5,644 operands in all 24 groups and every set equal to the model, but only as pairs of lanes of one set that a next-set hold of short sets sent back to back releases together. pileup_group adds one LT operand from a strip end that waited 207 cycles. No top-level case has a drain read or a clear as the older request of a pair. The specification ("Requests for one pixel in a group") argues that a drain read can be one only for a strip without a valid pixel in the 48 rows above row 319 of a stripe, and a clear never, and only `make group-test` and the Murphi model cover those pairs. The 31 full-size cases of the release run read zero on all three counters, so no full-rate case forwards an operand. |
 | Wait of a strip's last request | weak | the arbiter passes the strip-end token among the lanes whose queue head is a last request and leaves out the lane that held it the cycle before, so a last request is presented to its group only every other cycle and the rotation does not bound its wait. In pileup_group lane 4's last request waited 207 cycles while three other lanes took its group in a four-cycle rhythm (specification, "Requests for one pixel in a group"). The next longest gap before a last request in that case was 14 cycles. "Group conflicts" counts at most six cycles for a change of strip, and no case measures a long wait at the full line rate. |
 | Group model run time | weak | the group model with the RG and LT stages takes 180 s to 206 s of the 300 s limit of `make model`, and it timed out once at 300 s while a place and route and a synthesis shared the machine. |
 | Unit sizes against the plan | noted | the specification's "Resources" lists every unit against the plan with the cause of each large difference; the sequencer (4,809 LUTs against 2,200), the banks (12,381 against 7,500), the link (4,457 against 3,000) and the converter (3,774 against 2,800) are above it. |
