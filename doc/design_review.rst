@@ -1,7 +1,7 @@
 Design review
 =============
 
-Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification" or in the testbench, except STRIP-END-TOKEN-WAIT and RING-CASE-LENGTH, which stay open in the README's known issues. Rows ten to twelve come from cases worked through the fixed plan, rows thirteen and fourteen from the protocol models, and the rows after them from full-size cases and runs on the RTL. No requirement was eased. A test is a case in tests/cases or a make target. A test marked passed ran between commits 42d7c9a and 5573f02 with ``make sim-ci`` (short cases) or ``make sim-full`` (full-size cases), as recorded in runs/. A test marked planned exists but has not run.
+Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification" or in the testbench, except STRIP-END-TOKEN-WAIT and RING-CASE-LENGTH, which stay open in the README's known issues. Rows ten to twelve come from cases worked through the fixed plan, rows thirteen and fourteen from the protocol models, and the rows after them from full-size cases and runs on the RTL. No requirement was eased. A test is a case in tests/cases or a make target. A test marked passed in the rows before NETLIST-USB-LEAD ran between commits 42d7c9a and 5573f02 with ``make sim-ci`` (short cases) or ``make sim-full`` (full-size cases), as recorded in runs/. The rows from NETLIST-USB-LEAD on name the commit and the run of each test. A test marked planned exists but has not run.
 
 .. list-table::
    :header-rows: 1
@@ -143,17 +143,17 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - The lane output stage's full flag is registered. A region per lane stopped nextpnr's legaliser, and anchoring each lane's multipliers and EBRs side by side cost core_clk, so no floorplan is applied ("Floorplan").
      - runs/2026-12-21-floorplan, place and route in runs/2026-12-21-final-seeds
    * - NETLIST-USB-LEAD
-     - In the release run, point_linear_n5 on the synthesized netlist got no answer to any register read. The netlist clocks the USB registers from the PLL's CLKOS, 0.625 ns ahead of the pin, and the bridge model took the FPGA's strobes and words at the pin edge, so it saw each of them a cycle early.
+     - In the first release run (3bdbd15), point_linear_n5 on the synthesized netlist got no answer to any register read. The netlist clocks the USB registers from the PLL's CLKOS, 0.625 ns ahead of the pin, and the bridge model took the FPGA's strobes and words at the pin edge, so it saw each of them a cycle early.
      - medium (testbench)
      - The bridge model sees the FPGA's USB outputs after the nominal output and board delay of the budget, 4.75 ns. The RTL runs, which have no lead, take every word in the same cycle as before.
      - make sim-netlist (failed at 3bdbd15 in runs/2026-12-21-release-trial, passed at f2ba67e), host_dma_slots, first_cycle_usb and host_dma_usb_reset (passed at f2ba67e), make sim-icarus (passed at f2ba67e)
    * - RELEASE-SELECT-VERILATOR
-     - Verilator read the byte select ``8'(config_release[c] >> (8 * s))`` as zero for every stripe above 0, so every Verilator run checked the commit rule on R[0] only and read back 0 for the other release positions. Icarus and Yosys gave the byte.
+     - Verilator read the byte select ``8'(config_release[c] >> (8 * s))`` as zero for every stripe above 0, so every Verilator run up to 31ac2e3 checked the commit rule on R[0] only and read back 0 for the other release positions. Icarus and Yosys gave the byte.
      - medium (verification)
-     - The sequencer selects the byte by index. Yosys proves the module equal to the previous revision, so the synthesized function is unchanged.
+     - db9ab2c wraps the selected word in a concatenation, which Verilator sizes as the whole word, after the index selects of 29895d5 and 4bc1a67 failed in Icarus and in place and route (the next two rows). Yosys proves the module equal to that of 31ac2e3.
      - release_position_readback (make sim-full, failed on the Verilator build at 31ac2e3, passed in Icarus), commit_rejections (CI), scripts/check_equivalence.sh at 29895d5, 4bc1a67 and db9ab2c
    * - RELEASE-SELECT-ICARUS
-     - The index select of the release byte, ``config_release[c][s]`` with both indices variable, was rejected by Icarus 13 ("Array index expressions must be constant here"), so the four-state run of the first start of the release run did not build. CI built the testbench only in Verilator.
+     - The index select of the release byte, ``config_release[c][s]`` with both indices variable, was rejected by Icarus 13 ("Array index expressions must be constant here"), so the four-state run of the first start of the second release run, at e7406b1, did not build. CI built the testbench only in Verilator.
      - medium (verification)
      - 4bc1a67 made the configuration index a constant in each arm of a select, and CI builds the testbench in Icarus (``make sim-icarus-build``). db9ab2c replaced that form again (RELEASE-SELECT-TIMING).
      - make sim-icarus (failed on the RTL of 29895d5, passed at 4bc1a67 and db9ab2c), make sim-icarus-build (CI)

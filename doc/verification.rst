@@ -246,7 +246,7 @@ Every bank group counts, in simulation only, the operands that its adder takes f
 
        1568.481 us  forwarding: WR 11656 RT 10188 LT 5644 groups 24 required WR 1000 RT 1000 LT 1000
 
-``groups`` is the number of groups that took at least one forwarded operand. To make a case require forwarding, you set its field ``forwarding`` to the least total for each stage. The generator writes it as the command ``G``, and the testbench fails the case when any total stays below its floor. The counters do not exist in the synthesized netlist. tb/netlist_shell.py writes a wire tied low for each of them (seen in a shell written for an empty netlist), so in the netlist run the line would read zero. That run was not made with the counters.
+``groups`` is the number of groups that took at least one forwarded operand. To make a case require forwarding, you set its field ``forwarding`` to the least total for each stage. The generator writes it as the command ``G``, and the testbench fails the case when any total stays below its floor. The counters do not exist in the synthesized netlist. tb/netlist_shell.py writes a wire tied low for each of them (seen in a shell written for an empty netlist), so in the netlist run the line reads zero, as it did in the netlist runs of 4bc1a67 and db9ab2c.
 
 forward_next_set_hold (CI) is the case that reaches all three stages. It sends three sets back to back (``"set_period_us": 0``), each of six angles within ±0.05 degrees and eight lines, so the six strips of one lateral position coincide over the whole depth and each lies in its own lane. A set of 48 lines arrives in 125 µs, while its drain needs at least 341 µs, so every set after the first is held behind the drain of the one before, and the link is held through flow control. The held lanes are released in one cycle by the drain's last read of a stripe and walk their strips a few cycles apart, as the specification describes under "Requests for one pixel in a group". The case requires 1,000 operands from each stage and every set published equal to the model. Any other short case keeps the generator's default of 1 ms from one set's first line to the next, after which the drain has finished, so nothing is held.
 
@@ -320,7 +320,7 @@ IDDRX2F, DELAYF, CLKDIVF, ECLKSYNCB, ODDRX1F     the simulation branches of link
 
 The run therefore checks the synthesized logic and the mapping of memories and multipliers as Yosys reads the primitives. It checks neither the primitives themselves nor any timing. The stand-ins of the clocking and I/O primitives behave as the RTL's own simulation branches, so a difference between those branches and the silicon is not found here.
 
-The testbench reads 129 signals inside the design by their hierarchical names, among them the reset controller's outputs and the SDRAM port FIFOs. tb/netlist_shell.py writes a ``straiten_top`` shell that holds the netlist and takes each of these signals from the netlist wire of the same name. A signal with no driven wire left after synthesis is tied low and listed in ``build/sim/netlist/probes.txt``. In the netlist of 47a5ede, 24 are tied low: ``line_valid``, ``line_ready`` and ``line_first``, and most of the command and write handshakes and ``port_lost`` of the SDRAM ports. The port monitors and the reset probe therefore judge nothing in this run. Note that forcing the shell's copy of ``dut.resets.usb_hold`` or ``dut.resets.sdram_hold`` does not reach the netlist, so a case with ``Q`` or with ``Z usb`` cannot run on it. tb/netlist_verdict.py therefore judges the run from its log. It passes when the case reaches its verdict line, every expected publish equals the model in every byte, no error comes from any checker other than the reset probe and the port monitors, and the error count of the verdict line equals the errors in the log. The errors of the reset probe and the port monitors are printed as not judged. The register reads, the SDRAM model's checks, the video checks and the control-output checks are judged.
+The testbench reads 248 signals inside the design by their hierarchical names (at 4bc1a67), among them the reset controller's outputs, the SDRAM port FIFOs and the forwarding counters. tb/netlist_shell.py writes a ``straiten_top`` shell that holds the netlist and takes each of these signals from the netlist wire of the same name. A signal with no driven wire left after synthesis is tied low and listed in ``build/sim/netlist/probes.txt``. In the netlist of 47a5ede, 24 of the 129 signals read then were tied low: ``line_valid``, ``line_ready`` and ``line_first``, and most of the command and write handshakes and ``port_lost`` of the SDRAM ports. In the netlists of 4bc1a67 and db9ab2c, 97 of 248 are tied low, 72 of them the forwarding counters. The port monitors and the reset probe therefore judge nothing in this run. Note that forcing the shell's copy of ``dut.resets.usb_hold`` or ``dut.resets.sdram_hold`` does not reach the netlist, so a case with ``Q`` or with ``Z usb`` cannot run on it. tb/netlist_verdict.py therefore judges the run from its log. It passes when the case reaches its verdict line, every expected publish equals the model in every byte, no error comes from any checker other than the reset probe and the port monitors, and the error count of the verdict line equals the errors in the log. The errors of the reset probe and the port monitors are printed as not judged. The register reads, the SDRAM model's checks, the video checks and the control-output checks are judged.
 
 =========================== ================================================================================
 Figure                      Value, at 47a5ede
@@ -350,7 +350,7 @@ The coverage build costs less than it seemed. At 47a5ede, point_linear_n5 took 1
 Uncovered blocks
 ^^^^^^^^^^^^^^^^
 
-Every block in ``build/sim/coverage-uncovered.txt`` must have a row in the table at the end of this section, keyed on its file and first line. The table has a row for each of the 112 blocks that ``make coverage`` left over the 21 CI cases on the RTL of fb47f9d (run at f309b9c), and one for the block that the new cases below split off. The rows were written by reading the RTL at each block and the steps of the cases. A full-size case named in a row was chosen by reading its steps and the RTL. No full-size case was run on the coverage build for this table, so those rows are expectations and not results. The kind of each block is one of the following.
+Every block in ``build/sim/coverage-uncovered.txt`` must have a row in the table at the end of this section, keyed on its file and first line. The table has a row for each of the 112 blocks that ``make coverage`` left over the 21 CI cases on the RTL of fb47f9d (run at f309b9c), and one for the block that the new cases below split off. The rows were written by reading the RTL at each block and the steps of the cases. A full-size case named in a row was chosen by reading its steps and the RTL. No full-size case was run on the coverage build for this table, so those rows were expectations. The release run at 4bc1a67 then ran every full-size case but the ring case on the coverage build, and the 8 rows that name a full-size case match no block in its list (see the end of "New CI cases"). The kind of each block is one of the following.
 
 ==== ============================================================================================
 Kind Meaning
@@ -405,9 +405,9 @@ The release run at 4bc1a67 (runs/2026-12-21-release-1.0) ran the 27 CI cases and
 Release positions in Verilator
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Verilator 5.046 evaluates ``8'(config_release[c] >> (8 * s))`` in sequencer_tables (lines 368 and 715) as zero for every stripe s above 0, because it cuts the selected element of the packed array to eight bits before the shift. Icarus 13 and Yosys 0.69 give the byte. tests/cases/flow/cast_select_probe.sv shows it. Run in Verilator (``verilator --binary --timing``) it prints 0 for stripe 11 written as 16, run in Icarus (``iverilog -g2012``) it prints 16, and ``yosys -p 'read_verilog -sv -DSYNTHESIS ...; prep; sat -set configuration 1 -set positions ... -show stripe_11'`` gives 16. In the Verilator build the commit check therefore compares only R[0] with U − 1, and a read of offset 0x100 + 4·s returns 0 for every s above 0. Synthesis reads the form as Yosys does in the probe, so the netlist should compare every R[s], but no netlist run has checked it.
+Verilator 5.046 evaluates ``8'(config_release[c] >> (8 * s))``, the form of lines 368 and 715 of sequencer_tables up to 31ac2e3, as zero for every stripe s above 0, because it cuts the selected element of the packed array to eight bits before the shift. Icarus 13 and Yosys 0.69 give the byte. tests/cases/flow/cast_select_probe.sv shows it. Run in Verilator (``verilator --binary --timing``) it prints 0 for stripe 11 written as 16, run in Icarus (``iverilog -g2012``) it prints 16, and ``yosys -p 'read_verilog -sv -DSYNTHESIS ...; prep; sat -set configuration 1 -set positions ... -show stripe_11'`` gives 16. In the Verilator build of that form the commit check compared only R[0] with U − 1, and a read of offset 0x100 + 4·s returned 0 for every s above 0. Synthesis reads the form as Yosys does in the probe, so the netlist compares every R[s], but no netlist run has checked it.
 
-The first run of commit_rejections, with R[11] = 16 at U = 16, failed on it (0x400C read 0x0000_0001 where reason 5 was expected). That case now writes R[0] = 16. The check of the other stripes is kept in release_position_readback (suite full), which reads back R[3] and R[4] of configuration 0, loads R[11] = 16 into configuration 1 and reads it back. It fails on the Verilator build with 4 errors, the two read-backs as 0, the commit as valid and R[11] as 0 (``python3 tb/run_cases.py --seed 1 --jobs 1 --simulator build/sim/verilator/Vstraiten_tb --cases-dir build/cases --out-dir build/sim/full release_position_readback``, 31ac2e3). The same case passes in Icarus 13 with every check, including the rejection with reason 5 and R[11] read as 16 (``make build/sim/icarus/straiten_tb.vvp``, then ``python3 tb/run_cases.py --seed 1 --jobs 1 --simulator "vvp -n build/sim/icarus/straiten_tb.vvp" --cases-dir build/cases --out-dir build/sim/icarus-runs release_position_readback``, 833.2 µs of simulated time in 1,154 s, 31ac2e3).
+The first run of commit_rejections, with R[11] = 16 at U = 16, failed on it (0x400C read 0x0000_0001 where reason 5 was expected). That case now writes R[0] = 16. The check of the other stripes is kept in release_position_readback (suite full), which reads back R[3] and R[4] of configuration 0, loads R[11] = 16 into configuration 1 and reads it back. It failed on the Verilator build of 31ac2e3 with 4 errors, the two read-backs as 0, the commit as valid and R[11] as 0 (``python3 tb/run_cases.py --seed 1 --jobs 1 --simulator build/sim/verilator/Vstraiten_tb --cases-dir build/cases --out-dir build/sim/full release_position_readback``, 31ac2e3). The same case passes in Icarus 13 with every check, including the rejection with reason 5 and R[11] read as 16 (``make build/sim/icarus/straiten_tb.vvp``, then ``python3 tb/run_cases.py --seed 1 --jobs 1 --simulator "vvp -n build/sim/icarus/straiten_tb.vvp" --cases-dir build/cases --out-dir build/sim/icarus-runs release_position_readback``, 833.2 µs of simulated time in 1,154 s, 31ac2e3).
 
 29895d5 selected the byte by both indices, ``config_release[c][s]``, which Verilator reads correctly, but Icarus 13 rejects a variable index into the first dimension there ("Array index expressions must be constant here"). 4bc1a67 selected between ``config_release[1][s]`` and ``config_release[0][s]`` on the configuration bit, which all three tools read, but Yosys mapped it into a different netlist (35,706 LUT4 and 295 L6MUX against 35,394 and 201), and in the release run core_clk fell to 86.69, 93.82, 81.61 and 91.88 MHz on seeds 1 to 4. db9ab2c keeps the form of the synthesized release and wraps the selected word in a concatenation, ``8'({config_release[c]} >> (8 * s))``, which Verilator sizes as the whole 96-bit word. Its synthesized netlist is that of 31ac2e3 with only the source columns of two attributes changed, scripts/check_equivalence.sh proves sequencer_tables equal to that of 31ac2e3, and on its Verilator build release_position_readback, commit_rejections and register_sweep pass. A probe of both forms gives 0 for the bare form and 16 for the wrapped one in Verilator 5.046, and 16 for both in Icarus 13. ``make sim-icarus-build`` builds the testbench in Icarus in CI.
 

@@ -6,7 +6,7 @@ Release 1.0 is the RTL of commit db9ab2c. Its release set did not pass as one ru
 Release set at 4bc1a67
 ----------------------
 
-``make full`` ran from a clean clone with an empty build folder, from 12:10 to 13:55 UTC, with its checks side by side. It ended with ``64 passed, 6 failed`` after 6,258 s.
+``make full`` ran from a clean clone with an empty build folder, from 12:10 to 13:55 UTC, with its checks side by side. It ended with ``64 passed, 6 failed`` after 6,258 s. A first start of the run at e7406b1, on the RTL of 29895d5, was stopped after its four-state run failed to build, because Icarus 13 rejects the select ``config_release[c][s]`` ("Array index expressions must be constant here"). 4bc1a67 rewrote the select, and the run was started again.
 
 =================================================== ======== ========= ==========================================================
 Check                                               Verdict  Wall (s)  Result
@@ -14,7 +14,7 @@ Check                                               Verdict  Wall (s)  Result
 Expected results of every case                      pass     17        60 cases
 Coverage testbench build                            pass     117
 Synthesis                                           pass     306
-Four-state run in Icarus (four_state_short)         pass     883       planted unknown on vid_de caught, case passed
+Four-state run in Icarus (four_state_short)         pass     883       planted unknown on vid_de caught, case passed in 866.5 s
 CI cases on the coverage build                      pass     1,442     27 of 27
 Full-size cases on the coverage build               pass     5,416     31 of 31
 cine_ring_wrap on the coverage build                fail     6,140     stopped by hand at 127.7 of 485.45 ms, every frame matched
@@ -34,7 +34,7 @@ Place and route. Seeds 1 to 4 gave core_clk 86.69, 93.82, 81.61 and 91.88 MHz, e
 
 db9ab2c keeps the shift of the earlier select and wraps the selected word in a concatenation, ``8'({config_release[c]} >> (8 * s))``, which Verilator sizes as the whole word. Its netlist is byte for byte that of 31ac2e3 apart from the source columns of two attributes.
 
-Ring case. cine_ring_wrap ran at 48 s of wall time per simulated millisecond on this machine, against about 30 s on the machine of the first run (runs/2026-12-21-release-trial), with the other checks loading it. At 13:53 it had reached 114.7 ms after 1 h 41 min, so it would have reached about 375 ms at its time-out of 4 h 50 min, short of the 481 publishes that wrap the ring. It was stopped then, and its 128 frames up to that point had matched the model in all their bytes. The coverage check failed because the ring's coverage file was missing, as it must.
+Ring case. cine_ring_wrap was stopped at 13:54, after 1 h 42 min, at 127.7 ms, which is 48 s of wall time per simulated millisecond with the other checks loading the machine. The first run gave about 30 s in its last hour and 42 s on average (runs/2026-12-21-release-trial). At 48 s it would have reached about 362 ms at its time-out of 4 h 50 min, short of the 481 publishes that wrap the ring. Its 128 frames up to that point had matched the model in all their bytes. The coverage check failed because the ring's coverage file was missing, as it must.
 
 Line coverage without the ring case. ``make coverage`` then merged the 27 CI cases and the 31 other full-size cases of this run. ``make coverage-reasons`` on that list passed, with every one of the 70 blocks in its row (4 of kind a, 24 of kind b, 32 of kind c, 4 of kind d, 6 of kind e) and 43 rows matching no block, because the cases now cover them.
 
@@ -128,7 +128,12 @@ Seed   core_clk   sdram_clk  link_clk   usb_clk    pixel_clk  Hold   Widest
 Target 90         125        100        100        74.25
 ====== ========== ========== ========== ========== ========== ====== ============
 
-Frequencies are in MHz, from ``make timing`` on each seed. Every figure equals that of fb47f9d (runs/2026-12-21-final-seeds), whose netlist this is apart from two source attributes, so core_clk keeps 12.9% to 17.5% over its 90 MHz. Utilization on seed 1 is 52,658 LUT and carry cells (63.0%), 45,047 flip-flops (53.9%), 166 DP16KD (79.8%), 63 MULT18X18D (40.4%) and 148 I/O.
+Frequencies are in MHz, from ``make timing`` on each seed. Every figure equals that of fb47f9d (runs/2026-12-21-final-seeds), whose netlist this is apart from two source attributes, so core_clk keeps 12.9% to 17.5% over its 90 MHz. Utilization on seed 1 is 52,658 LUT and carry cells (63.0%), 45,047 flip-flops (53.9%), 166 DP16KD (79.8%), 63 MULT18X18D (40.4%), 4 EHXPLLL and 148 I/O.
+
+CI
+--
+
+``.ci/run`` on a clean clone of 2ae8402, whose RTL is that of db9ab2c, with an empty HOME, ended with ``86 passed, 0 failed`` in 1,793 s while the release runs loaded the machine. The chains gave 155 model unit tests, 11 of 11 pin plan checks, 27 of 27 short cases, 4 of 4 SDRAM window runs, 7 of 7 live planted rows, 22 of 22 checker self-tests and 6 of 6 runner self-tests, and the crossing check matched all 52 rows of the clock plan with 1,358 cell inputs taking a signal from another clock. The planted-bug chain was the longest at 1,791 s.
 
 .. image:: placement-seed-1.png
 

@@ -1,7 +1,7 @@
 First run of the release set
 ============================
 
-``make full`` was run once on commit 3bdbd15, from a clean clone with an empty build folder, starting at 09:15 UTC. It did not make the release. The netlist smoke test failed, and the machine was replaced while cine_ring_wrap was still running, so the ring case, the coverage merge and the wrong-frame check have no result. The logs went with the machine. The figures below were read from them during the run.
+``make full`` was run once on commit 3bdbd15, from a clean clone with an empty build folder, starting at 09:15 UTC. It did not make the release. The netlist smoke test failed, so its wrong-frame check did not run, and the machine was replaced while cine_ring_wrap was still running, so the ring case and the coverage merge have no result. The logs went with the machine. The figures below were read from them during the run.
 
 Results
 -------
@@ -39,11 +39,11 @@ Causes and fixes
 
 Netlist smoke test. In the netlist the USB registers are clocked by the USB PLL's CLKOS, 0.625 ns ahead of the pin, while the bridge model took the FPGA's strobes and words at the pin edge. It therefore saw each of them a cycle early and never answered a read. f2ba67e delays the FPGA's USB outputs in the bridge model by their nominal output and board delay of 4.75 ns. On f2ba67e ``make sim-netlist`` published 2 of 2 sets equal to the model, and host_dma_slots, first_cycle_usb, host_dma_usb_reset and ``make sim-icarus`` passed again.
 
-Ring case. The ring case ran at about 30 s of wall time per simulated millisecond. For its first 17 minutes another session's jobs held it to half a core, until its scheduling group was raised by hand. 5b81f71 raises the group and the ring's priority in ``make full`` itself.
+Ring case. The ring case ran at about 30 s of wall time per simulated millisecond in its last hour and at 42 s on average. For its first 17 minutes another session's jobs held it to half a core, until its scheduling group was raised by hand. 5b81f71 raises the group and the ring's priority in ``make full`` itself.
 
-Release positions. The Verilator build of this commit read every release position above stripe 0 as zero (see the verification document, "Release positions in Verilator"), so the Verilator cases of this run checked the commit rule on R[0] only. 29895d5 selects the byte by index.
+Release positions. The Verilator build of this commit read every release position above stripe 0 as zero (see the verification document, "Release positions in Verilator"), so the Verilator cases of this run checked the commit rule on R[0] only. 29895d5 selects the byte by index, a form that db9ab2c replaced (runs/2026-12-21-release-1.0).
 
 Unchecked
 ---------
 
-The ring case, the coverage merge with it, and the wrong-frame check of the netlist did not run to an end. The release was made by a second run of the release set (runs/2026-12-21-release-1.0).
+The ring case, the coverage merge with it, and the wrong-frame check of the netlist did not run to an end. The second run of the release set is recorded in runs/2026-12-21-release-1.0.

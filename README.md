@@ -59,44 +59,44 @@ Release 1.0 is the RTL of commit db9ab2c, recorded in runs/2026-12-21-release-1.
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
-| CI (`make test` on a clean clone, empty HOME) | met | 86 passed, 0 failed in 29 min 53 s, with the release runs loading the machine; the planted-bug chain is the longest at 1,791 s | 2ae8402 (RTL of db9ab2c), `.ci/run` |
+| CI (`make test` on a clean clone, empty HOME) | met | 86 passed, 0 failed in 29 min 53 s, with the release runs loading the machine. The planted-bug chain is the longest at 1,791 s | 2ae8402 (RTL of db9ab2c), `.ci/run`, runs/2026-12-21-release-1.0 |
 | Release set in one run (`make full`) | not met | 64 passed, 6 failed in 6,258 s: place and route on seeds 1 to 4 (core_clk 86.69, 93.82, 81.61 and 91.88 MHz), with the placement picture and the bitstream after it; cine_ring_wrap, stopped by hand at 127.7 ms with all 128 frames matching; the coverage merge, for want of the ring's coverage file, and the reasons check after it | 4bc1a67, runs/2026-12-21-release-1.0 |
 | Bit-exact compounding, short frames | met | 27 of 27 CI cases pass, every published byte equal to the model, on the coverage build and in CI | 4bc1a67, runs/2026-12-21-release-1.0; 2ae8402, `.ci/run` |
 | Full-size cases | met in every case that ended | 31 of 31 pass on the coverage build. cine_ring_wrap has not reached the wrap of the ring since 9b6eae7 | 4bc1a67, runs/2026-12-21-release-1.0 |
 | Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.3 µs after the set's last line in the full-size cases (first_cycle_usb), and 266.5 µs under the whole memory traffic (full_rate_traffic) | 4bc1a67, runs/2026-12-21-release-1.0 |
-| Full rate drops no line | met in the cases run | no line dropped at the full line rate. The link model held the link only after a clock stop or a reset, once in core_reset_twice and video_link_stop (14.65 µs) and twice in pa_stop_line60 (13.12 µs); every case that held it also passes with `+link_ignore_fc` | 4bc1a67, runs/2026-12-21-release-1.0; 5187901, runs/2026-12-21-abort-hold |
+| Full rate drops no line | met in the cases run | no line dropped at the full line rate. In the full-size cases the link model held the link only after a clock stop or a reset, once in core_reset_twice and video_link_stop (14.65 µs) and twice in pa_stop_line60 (13.12 µs); every case that held it also passes with `+link_ignore_fc` | 4bc1a67, runs/2026-12-21-release-1.0; 5187901, runs/2026-12-21-abort-hold |
 | Hold after an abort | met | the twelve-line FIFO absorbs about 2,530 cycles at the full line rate, 2.4 times the worst clear of 1,044 cycles (all 32 blocks); abort_all_blocks cuts a set with all 32 blocks dirty and publishes the next two sets equal to the model | 5187901, runs/2026-12-21-abort-hold; 4bc1a67, runs/2026-12-21-release-1.0 |
 | Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI) and in every full-size video case | 4bc1a67, runs/2026-12-21-release-1.0 |
 | PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI) and in every full-size converter case; 9 of 9 unit cases (`make unit-convert`) | 4bc1a67, runs/2026-12-21-release-1.0; 8553969, `make unit-convert` |
 | Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset, host_dma_usb_reset, full_rate_traffic and pa_host_traffic; 29 of 29 unit checks (`make host-sim`) | 4bc1a67, runs/2026-12-21-release-1.0; 0b9a9f2, runs/2026-12-21-usb-reset-strobes |
-| Host rate of 100 MB/s under the whole memory traffic | met under the assumed USB availability | 147.2 MB/s in full_rate_traffic and 149.4 MB/s in pa_host_traffic, with usb_txe_n low 75% of the time (the assumed availability of the specification, "Host rate"); 98.1 and 98.4 MB/s under the testbench's default stall pattern, 49.2% available (see the known issues) | 4bc1a67, runs/2026-12-21-release-1.0; 714227f, runs/2026-12-21-host-rate |
+| Host rate of 100 MB/s under the whole memory traffic | met under the assumed USB availability | 147.2 MB/s in full_rate_traffic and 149.4 MB/s in pa_host_traffic, with usb_txe_n low 75% of the time (the assumed availability of the specification, "Host rate"); 98.1 and 98.4 MB/s under the testbench's default stall pattern, 49.2% available (see the known issues) | 4bc1a67, runs/2026-12-21-release-1.0; runs/2026-12-21-sdram-arbitration and 714227f, runs/2026-12-21-host-rate |
 | Reset of one domain in mid-traffic | met | first_cycle_link, first_cycle_core and first_cycle_pixel in CI; first_cycle_sdram and first_cycle_usb full size | 4bc1a67, runs/2026-12-21-release-1.0 |
-| No unknown control output after reset (Icarus) | met in one short case | four_state_short passes in Icarus 13 with every control output known from the release of its domain's reset, and a planted unknown on vid_de fails the run; 866.5 s of case time | 4bc1a67, runs/2026-12-21-release-1.0; db9ab2c, `make sim-icarus` in runs/2026-12-21-release-1.0 |
-| Line coverage | met without the ring case | 95.1% of 5,134 RTL lines merged over the 27 CI cases and 31 full-size cases; as units the link (87.3%) and the lanes (89.0%) are below 90%. All 70 uncovered blocks have a row with their reason (`make coverage-reasons`) | 4bc1a67, runs/2026-12-21-release-1.0 |
+| No unknown control output after reset (Icarus) | met in one short case | four_state_short passes in Icarus 13 with every control output known from the release of its domain's reset, and a planted unknown on vid_de fails the run. The case took 866.5 s at 4bc1a67 and 876.9 s at db9ab2c | 4bc1a67, runs/2026-12-21-release-1.0; db9ab2c, `make sim-icarus` in runs/2026-12-21-release-1.0 |
+| Line coverage | met without the ring case | 95.1% of 5,134 RTL lines merged over the 27 CI cases and 31 full-size cases; as units the link (87.3%) and the lanes (89.0%) are below 90%. All 70 uncovered blocks have a row with their reason (`make coverage-reasons`, run by hand on the merged list after the release set, since the release set's own check did not run) | 4bc1a67, runs/2026-12-21-release-1.0 |
 | Smoke test on the synthesized netlist | met, with the reset probe and port monitors unjudged | point_linear_n5 published 2 of 2 sets equal to the model in all 122,880 bytes; a frame with one changed bit fails (`make sim-netlist-bad`) | 4bc1a67, runs/2026-12-21-release-1.0; db9ab2c, `make sim-netlist` and `make sim-netlist-bad` in runs/2026-12-21-release-1.0 |
 | Link training within the 50 µs idle | met | 43.4 µs after reset_n rises, 33.0 µs after a link reset, 36.0 to 38.0 µs after the clock returns; the testbench fails a case beyond 50 µs | 4bbe13d, link_return_50us in CI |
 | Late errors, table writes and requests into a released stripe | met | release_error_last_strip and table_write_last_line fail on 9b6eae7 and pass; release_error_stripe_draining fails on 2c91079 (set 1 published with 2,647 bytes wrong) and passes with the abort | a4177a2, runs/2026-12-20-late-set-errors; 8584613, runs/2026-12-21-release-taken |
 | Worst group conflict at the full line rate | met | group_conflict_n9_full and group_conflict_n11_full (angles 0.016 degrees apart) match the model and drop no line | 4bc1a67, runs/2026-12-21-release-1.0 |
-| Reference model unit tests | met | 155 passed | 2ae8402, `make model-test` in CI |
+| Reference model unit tests | met | 155 passed | 2ae8402, `make model-test` in CI, runs/2026-12-21-release-1.0 |
 | Protocol models | met | both pass, nine planted faults caught; the set model has the registered set start and the release count of the drain's takes | 3ba647b and 8584613, `make model`, runs/protocol-models.rst |
-| Planted bugs | met | 7 live rows caught and 4 rows listed as equivalent, among them P010 in the SDRAM arbiter (caught by host_dma_slots) and P011 in the bank clear (caught by gap_reveals_new_set) | 2ae8402, `make planted` in CI |
-| Pin plan and LPF | met | usb_clk on the PLL input ball A19 (URC_GPLL1T_IN) with its own PLL; every port with its ball and I/O standard; 11 of 11 checks of the pin plan's self-test | 2ae8402, `make pincheck` in CI |
-| Clock crossings against the clock plan | met | 1,358 cell inputs take a signal from another clock, and all 52 rows of the clock plan's table match | 2ae8402, `make crosscheck` in CI |
+| Planted bugs | met | 7 live rows caught and 4 rows listed as equivalent, among them P010 in the SDRAM arbiter (caught by host_dma_slots) and P011 in the bank clear (caught by gap_reveals_new_set) | 2ae8402, `make planted` in CI, runs/2026-12-21-release-1.0 |
+| Pin plan and LPF | met | usb_clk on the PLL input ball A19 (URC_GPLL1T_IN) with its own PLL; every port with its ball and I/O standard; 11 of 11 checks of the pin plan's self-test | 2ae8402, `make pincheck` in CI, runs/2026-12-21-release-1.0 |
+| Clock crossings against the clock plan | met | 1,358 cell inputs take a signal from another clock, and all 52 rows of the clock plan's table match | 2ae8402, `make crosscheck` in CI, runs/2026-12-21-release-1.0 |
 | Synthesis, packing and utilization | met | 52,658 LUT and carry cells (63.0%), 45,047 flip-flops (53.9%), 166 EBR (79.8%), 63 multipliers (40.4%), 4 PLLs and 148 I/O on seed 1 | db9ab2c, runs/2026-12-21-release-1.0 |
 | core_clk at 90 MHz and every other clock, routed, whole design | met on all four seeds | core_clk 102.43, 101.58, 105.72 and 102.99 MHz on seeds 1 to 4 (12.9% to 17.5% above 90 MHz); sdram_clk 148.04 to 158.63, link_clk 131.13 to 147.32, usb_clk 126.09 to 130.53 and pixel_clk 109.47 to 114.73 MHz; judge: committed seed 1 met, 3 of 3 other seeds met. The equal RTL of 4bc1a67 missed core_clk on seeds 1 and 3 (see the known issues) | db9ab2c, runs/2026-12-21-release-1.0 |
-| Hold | met where the tool reports it | no hold violation printed on any seed; no clock runs through logic (`make clockcheck` in CI); the hold probe shows what the tool misses | db9ab2c, runs/2026-12-21-release-1.0; runs/2026-12-20-hold-probe |
+| Hold | met where the tool reports it | no hold violation printed on any seed. No clock runs through logic (`make clockcheck` in CI), and the hold probe shows what the tool misses | db9ab2c, runs/2026-12-21-release-1.0; runs/2026-12-20-hold-probe |
 | Clock crossings within their bounds, routed | met | at most 3.41 ns (seed 3, link reset into the line FIFO's core-side reset synchronizer), every listed crossing within its bound | db9ab2c, runs/2026-12-21-release-1.0 |
 | Floorplan | none applied | two lane floorplans were tried at 6085bab: regions per lane stopped nextpnr's legaliser, and anchored lanes gave core_clk 88.55 and 69.01 MHz on seeds 1 and 2 against 89.47 and 98.69 MHz without (specification, "Floorplan") | runs/2026-12-21-floorplan |
 | Bitstream packs | met | ecppack packed seed 1 | db9ab2c, runs/2026-12-21-release-1.0 |
-| Unit timing out of context at a third above the clock | met for the banks, converter, video and host; not met for the link out of context and the SDRAM controller | banks 130.16 MHz at fb47f9d; converter 122.96 to 125.68, video 131.3 (pixel) and 140.9 (core), host 162.23 and 158.63 MHz (usb_clk); SDRAM controller 165.37 and 163.85 MHz against 166.7; link 116.3 MHz out of context, 144.8 MHz with its pads placed | `make accum-timing`; runs/2026-12-20-unit-timing; runs/2026-12-21-usb-reset-strobes; runs/2026-12-21-sdram-arbitration; runs/2026-12-21-abort-hold |
+| Unit timing out of context at a third above the clock | met for the banks, converter, video and host; not met for the link out of context and the SDRAM controller | banks 130.16 MHz at fb47f9d (runs/2026-12-21-final-seeds); converter 122.96 to 125.68, video 131.3 (pixel) and 140.9 (core), host 162.23 and 158.63 MHz (usb_clk); SDRAM controller 165.37 and 163.85 MHz against 166.7; link 116.3 MHz out of context, 144.8 MHz with its pads placed | `make accum-timing`; runs/2026-12-20-unit-timing; runs/2026-12-21-usb-reset-strobes; runs/2026-12-21-sdram-arbitration; runs/2026-12-21-abort-hold |
 | Resources per unit against the plan | noted | in the specification, section "Resources" | 76632fa, `make units` |
 
 ## Known issues
 
 | Item | Kind | Reason |
 |---|---|---|
-| Release set in one run | open | `make full` has not passed as one run at the release commit. cine_ring_wrap needs 485.45 ms of simulated time for its 483 sets, which lie 1 ms apart, because every set of two lines breaks rule 2 of "Rules for the full line rate" in the specification, so the next set must wait for the drain. It ran at about 30 s a millisecond on the machine of the first release run and at 48 s on this one, so it needs 4 to 6.5 hours and does not fit the five hours of the release set. Its 128 frames up to 127.7 ms matched in the release run, and it last reached the wrap of the ring at 9b6eae7. A ring case that fits needs sets that satisfy that rule, or a faster testbench build, and neither was made. |
-| core_clk margin | weak | the routed core_clk on the four seeds of the release netlist is 12.9% to 17.5% above 90 MHz, against the third that the unit targets allow for. A change of two expressions in sequencer_tables that Yosys proves equal, but maps into a different netlist (4bc1a67), lost 10 to 24 MHz on every seed, and seeds 1 and 3 missed 90 MHz (86.69 and 81.61 MHz). The worst paths are long in routing between units placed apart, the arbiter, the set trackers and the drain, so any RTL change must be placed and routed on all four seeds again. |
+| Release set in one run | open | `make full` has not passed as one run at the release commit. cine_ring_wrap needs 485.45 ms of simulated time for its 483 sets, which lie 1 ms apart, because every set of two lines breaks rule 2 of "Rules for the full line rate" in the specification, so the next set must wait for the drain. It ran at about 30 s a millisecond in the last hour of the first release run (42 s on average) and at 48 s in the second, so it needs 4 to 6.5 hours and does not fit the five hours of the release set. Its 128 frames up to 127.7 ms matched in the release run, and it last reached the wrap of the ring at 9b6eae7. A ring case that fits needs sets that satisfy that rule, or a faster testbench build, and neither was made. |
+| core_clk margin | weak | the routed core_clk on the four seeds of the release netlist is 12.9% to 17.5% above 90 MHz, against the third that the unit targets allow for. A change of two expressions in sequencer_tables that Yosys proves equal, but maps into a different netlist (4bc1a67), lost 8 to 24 MHz on every seed, and seeds 1 and 3 missed 90 MHz (86.69 and 81.61 MHz). The worst paths are long in routing between units placed apart, the arbiter, the set trackers and the drain, so any RTL change must be placed and routed on all four seeds again. |
 | Host rate under the whole memory traffic | assumed | the 100 MB/s rests on an assumed availability of the USB FIFO bridge. The bridge sends at most one word every other usb_clk cycle, so 100 MB/s needs usb_txe_n low in at least half of the write slots. With continuous host reads over USB 3 the bridge is assumed to pass at least 150 MB/s to the host, which gives 75%. Neither figure comes from a data sheet or a board. Under the testbench's own stall pattern (spells of 1 to 32 cycles starting with probability 1/16, usb_txe_n low 49.2% of the time) full_rate_traffic gives the host 98.1 MB/s (runs/2026-12-21-sdram-arbitration) and pa_host_traffic 98.4 MB/s (the same figure again on the RTL of 0b9a9f2, runs/2026-12-21-host-rate), below the floor, because that pattern is below the 50% needed. The two cases now use a pattern of 75% and pass at 147.2 and 149.4 MB/s. The pattern's spells are 1 to 31 cycles long, far shorter than a bridge buffer would give, and no case runs long spells at the same availability. |
 | Port waits against the budget | thin | the specification derives a bound for every port from ready to the first data word, and the testbench fails a case above it. In full_rate_traffic under the assumed USB availability video reached 144 of its 175 cycles, and the shared ports 11% to 18% of their bounds, so no case approaches their worst cases, such as the overlay port paying back a debt over eight turns during a PA frame (runs/2026-12-21-host-rate). |
 | Frame in memory within 1 ms under full contention | thin | with every stripe undrained, a PA frame on the next line and the host and the converter saturating their shares, the drain's 67.97% share gives 978 µs, 22 µs under the limit; no case saturates the host and the converter together with the worst geometry. |
