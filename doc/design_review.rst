@@ -1,7 +1,7 @@
 Design review
 =============
 
-Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification" or in the testbench, except STRIP-END-TOKEN-WAIT and RING-CASE-LENGTH, which stay open in the README's known issues. Rows ten to twelve come from cases worked through the fixed plan, rows thirteen and fourteen from the protocol models, and the rows after them from full-size cases and runs on the RTL. No requirement was eased. A test is a case in tests/cases or a make target. A test marked passed in the rows before NETLIST-USB-LEAD ran between commits 42d7c9a and 5573f02 with ``make sim-ci`` (short cases) or ``make sim-full`` (full-size cases), as recorded in runs/. The rows from NETLIST-USB-LEAD on name the commit and the run of each test. A test marked planned exists but has not run.
+Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification" or in the testbench, except STRIP-END-TOKEN-WAIT, which stays open in the README's known issues. Rows ten to twelve come from cases worked through the fixed plan, rows thirteen and fourteen from the protocol models, and the rows after them from full-size cases and runs on the RTL. No requirement was eased. A test is a case in tests/cases or a make target. A test marked passed in the rows before NETLIST-USB-LEAD ran between commits 42d7c9a and 5573f02 with ``make sim-ci`` (short cases) or ``make sim-full`` (full-size cases), as recorded in runs/. The rows from NETLIST-USB-LEAD on name the commit and the run of each test. A test marked planned exists but has not run.
 
 .. list-table::
    :header-rows: 1
@@ -175,5 +175,5 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
    * - RING-CASE-LENGTH
      - cine_ring_wrap needs 485 ms of simulated time. It ran at about 30 s of wall time a millisecond in the first release run, as it did at 9b6eae7, which took most of the five hours that make full is allowed, and at 48 s a millisecond in the second, so it could not end within its time-out. Its sets are 1 ms apart, because every set of two lines breaks rule 2 of "Rules for the full line rate", while its drain takes 404 µs a set.
      - medium (verification)
-     - Not fixed in this release. The ring case starts first, on its own scheduling priority, with a time-out that keeps make full within five hours, and it fails when it reaches the time-out. A ring case that fits needs sets that keep rule 2 or a faster testbench build.
-     - make full at 3bdbd15 (runs/2026-12-21-release-trial) and at 4bc1a67 (runs/2026-12-21-release-1.0)
+     - The case uses sets of twelve lines with a steering span of 1 degree, which keep rule 2, so its sets lie 450 µs apart and it needs 217.9 ms. It still starts first in make full, on its own scheduling priority, with a time-out that keeps make full within five hours.
+     - make full at 3bdbd15 (runs/2026-12-21-release-trial) and at 4bc1a67, cine_ring_wrap at 39184d7 (make sim-full, passed in 10,293 s, runs/2026-12-21-release-1.0)

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the RTL of commit db9ab2c. Its release set did not pass as one run of ``make full``. The run at 4bc1a67 passed every simulation that ended, but place and route missed core_clk, and cine_ring_wrap could not reach its end within the time-out at the speed of this machine. db9ab2c restores the synthesized netlist of the earlier release RTL, and its place and route, netlist smoke test, four-state run and bitstream were run again on it from a clean clone. The full-size and coverage results below come from the Verilator build of 4bc1a67, whose RTL differs from db9ab2c only in the form of the two release byte selects.
+Release 1.0 is the RTL of commit db9ab2c. Its release set did not pass as one run of ``make full``. The run at 4bc1a67 passed every simulation that ended, but place and route missed core_clk, and cine_ring_wrap could not reach its end within the time-out at the speed of this machine. db9ab2c restores the synthesized netlist of the earlier release RTL, and its place and route, netlist smoke test, four-state run and bitstream were run again on it from a clean clone. The full-size and coverage results below come from the Verilator build of 4bc1a67, whose RTL differs from db9ab2c only in the form of the two release byte selects, and were repeated at 39184d7, which has the RTL of db9ab2c. 39184d7 also shortens the ring case to 217.9 ms, and it passed there, with the ring wrapped.
 
 Release set at 4bc1a67
 ----------------------
@@ -130,10 +130,23 @@ Target 90         125        100        100        74.25
 
 Frequencies are in MHz, from ``make timing`` on each seed. Every figure equals that of fb47f9d (runs/2026-12-21-final-seeds), whose netlist this is apart from two source attributes, so core_clk keeps 12.9% to 17.5% over its 90 MHz. Utilization on seed 1 is 52,658 LUT and carry cells (63.0%), 45,047 flip-flops (53.9%), 166 DP16KD (79.8%), 63 MULT18X18D (40.4%), 4 EHXPLLL and 148 I/O.
 
+Cases at 39184d7
+----------------
+
+39184d7 has the RTL of db9ab2c and the shortened ring case. On a clean clone of it, the 27 CI cases (two at a time) and the 31 other full-size cases (five at a time) ran on the coverage build, and ``make coverage`` merged them, in 6,253 s. Every case passed with the same simulated times as at 4bc1a67, the frame was in memory at most 295.3 µs after its set's last line, the host got 147.2 and 149.4 MB/s, the link was held in the same three cases for the same times, and the forwarding counters read zero in all 31 full-size cases. Coverage gave 95.1% of 5,134 lines with the same 70 uncovered blocks, and ``make coverage-reasons`` passed on them with 43 rows matching no block.
+
+The shortened ring case ran on the plain Verilator build in the working copy that became 39184d7 (``make sim-full SIM_FULL_CASES=cine_ring_wrap``), with the runs above and CI on the machine for most of it. It passed in 10,292.8 s, 46.8 s a simulated millisecond, for 219.9 ms::
+
+    publish: newest published set 483, still in cine slot 1 at the end: all 122880 bytes match
+    case: 483 cine publishes, 0 PA headers judged, 29040 lines on the link (1 while link_fc_p was low, 1 holds of the link, longest 14.60 us, 0 dips of link_fc_p under 1 us)
+    CASE cine_ring_wrap PASS at 219918.544 us
+
+Each of the 483 sets was checked in its slot when it was published, and sets 482 and 483 went to slots 0 and 1, so the ring wrapped. The frame was in memory at most 274.6 µs after its set's last line, and the set cut by the 100 µs clock stop was never published. The case was not run on the coverage build, so its lines are not in the coverage figure.
+
 CI
 --
 
-``.ci/run`` on a clean clone of 2ae8402, whose RTL is that of db9ab2c, with an empty HOME, ended with ``86 passed, 0 failed`` in 1,793 s while the release runs loaded the machine. The chains gave 155 model unit tests, 11 of 11 pin plan checks, 27 of 27 short cases, 4 of 4 SDRAM window runs, 7 of 7 live planted rows, 22 of 22 checker self-tests and 6 of 6 runner self-tests, and the crossing check matched all 52 rows of the clock plan with 1,358 cell inputs taking a signal from another clock. The planted-bug chain was the longest at 1,791 s.
+``.ci/run`` on a clean clone of 2ae8402, whose RTL is that of db9ab2c, with an empty HOME, ended with ``86 passed, 0 failed`` in 1,793 s while the release runs loaded the machine. On a clean clone of 39184d7 it gave the same counts in 1,663 s. The chains gave 155 model unit tests, 11 of 11 pin plan checks, 27 of 27 short cases, 4 of 4 SDRAM window runs, 7 of 7 live planted rows, 22 of 22 checker self-tests and 6 of 6 runner self-tests, and the crossing check matched all 52 rows of the clock plan with 1,358 cell inputs taking a signal from another clock. The planted-bug chain was the longest at 1,791 s.
 
 .. image:: placement-seed-1.png
 
@@ -142,4 +155,4 @@ The picture shows seed 1 of db9ab2c, coloured by instance as listed in placement
 Unchecked
 ---------
 
-No run of ``make full`` passed at the release commit. cine_ring_wrap has not run to its end on any RTL since 9b6eae7, so the wrap of the 481-slot ring is not checked on the release RTL, and the coverage figure leaves that case out. The full-size cases, the CI cases on the coverage build and the coverage merge ran on the Verilator build of 4bc1a67, and the three cases that read release positions were run again on db9ab2c. The seeds of db9ab2c were judged on their own, not within one release run.
+No run of ``make full`` passed at the release commit, and none has been run with the shortened ring case. The ring case ran on the plain build and outside a release set, so the coverage figure leaves it out. The seeds of db9ab2c were judged on their own, not within one release run.
