@@ -79,8 +79,8 @@ def case_suite(suite):
 
 def full_checks(jobs, ring_cases, ring_timeout):
     # The release set. Every full-size case runs on the coverage build, so that the coverage check
-    # merges them with the CI cases. The ring case takes about four hours alone, so it starts at
-    # once on its own, with a time-out that keeps the whole run within five hours.
+    # merges them with the CI cases. The ring case is the longest (2.8 hours on the coverage build
+    # here), so it starts at once on its own, with a time-out that keeps the whole run within five hours.
     full = case_suite("full")
     missing = [name for name in ring_cases if name not in full]
     if missing:
@@ -90,7 +90,7 @@ def full_checks(jobs, ring_cases, ring_timeout):
     checks = [
         Check("cases", "expected results of every case", ["make", f"-j{jobs}", "cases"]),
         Check("coverage-build", "coverage testbench build", ["make", "build/sim/coverage/Vstraiten_tb"]),
-        Check("ring", "full-size cases of four hours",
+        Check("ring", "full-size cases started on their own",
               ["make", "sim-full", "SIM_FULL_COVERAGE=1", "SIM_FULL_DEPS=", f"SIM_FULL_CASES={' '.join(ring_cases)}",
                f"SIM_JOBS={len(ring_cases)}", f"SIM_FULL_TIMEOUT={ring_timeout}"],
               after=["cases", "coverage-build"], expect=len(ring_cases)),
