@@ -176,4 +176,4 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - cine_ring_wrap needs 485 ms of simulated time. It ran at about 30 s of wall time a millisecond in the first release run, as it did at 9b6eae7, which took most of the five hours that make full is allowed, and at 48 s a millisecond in the second, so it could not end within its time-out. Its sets are 1 ms apart, because every set of two lines breaks rule 2 of "Rules for the full line rate", while its drain takes 404 µs a set.
      - medium (verification)
      - The case uses sets of twelve lines with a steering span of 1 degree, which keep rule 2, so its sets lie 450 µs apart and it needs 217.9 ms. It still starts first in make full, on its own scheduling priority, with a time-out that keeps make full within five hours.
-     - make full at 3bdbd15 (runs/2026-12-21-release-trial) and at 4bc1a67, cine_ring_wrap at 39184d7 (make sim-full, passed in 10,293 s, runs/2026-12-21-release-1.0)
+     - make full at 3bdbd15 (runs/2026-12-21-release-trial) and at 4bc1a67, cine_ring_wrap at 39184d7 (make sim-full, passed in 10,293 s, runs/2026-12-21-release-1.0), make full at 4ba625f (70 passed, 0 failed in 10,195 s, the ring case on the coverage build in 10,025 s, runs/2026-12-21-release-set)

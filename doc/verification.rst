@@ -211,9 +211,10 @@ core_reset_twice        full   1      14.65      1             passed, 7 lines w
 pa_stop_line60          full   2      13.12      2             passed, 14 lines while low
 video_link_stop         full   1      14.65      1             passed, 7 lines while low
 forward_next_set_hold   ci     3      180.04     3             failed, 49 lines while low
+cine_ring_wrap          full   1      14.60      1             not run
 ======================= ====== ====== ========== ============= ==========================
 
-The first five also passed with ``+link_ignore_fc``, so none of their passes depends on the beamformer waiting. Without the hold, 7 lines (14 in pa_stop_line60) started while link_fc_p was low, during the training, as in the runs before the link model obeyed the rule. forward_next_set_hold does depend on it. With ``+link_ignore_fc`` (``tb/run_cases.py --plusarg=+link_ignore_fc``, seed 1, at db6a7dc) 49 lines started while link_fc_p was low, the line FIFO reached 980 words, sets 2 and 3 were not published, and the case failed, as it must for a beamformer that ignores link_fc_p. Its row comes from that run and from ``make sim-ci`` at the same commit.
+The first five also passed with ``+link_ignore_fc``, so none of their passes depends on the beamformer waiting. cine_ring_wrap, shortened to twelve-line sets, held the link once after its clock stop (39184d7, and in the release set at 4ba625f); it was not run with ``+link_ignore_fc``, because one run takes 2.8 hours here, so whether its pass depends on the beamformer waiting is not known. Without the hold, 7 lines (14 in pa_stop_line60) started while link_fc_p was low, during the training, as in the runs before the link model obeyed the rule. forward_next_set_hold does depend on it. With ``+link_ignore_fc`` (``tb/run_cases.py --plusarg=+link_ignore_fc``, seed 1, at db6a7dc) 49 lines started while link_fc_p was low, the line FIFO reached 980 words, sets 2 and 3 were not published, and the case failed, as it must for a beamformer that ignores link_fc_p. Its row comes from that run and from ``make sim-ci`` at the same commit.
 
 first_cycle_link and first_cycle_core each start the one line that they line up with the reset release while link_fc_p is low, as the rule allows, and hold nothing. No other case run with the twelve-line FIFO held the link or started a line while link_fc_p was low, so no other of their passes depends on the beamformer waiting. The full-size cases that were not run with it are listed in runs/2026-12-21-abort-hold. That includes abort_all_blocks and video_probe_swap, where link_fc_p stayed high through the abort clear.
 
@@ -401,6 +402,8 @@ blocks         112            81
 The three cases covered the 32 blocks whose rows name them, and no other. They left one new block, the default arm at line 763 of sequencer_tables, which had been the end of the block from line 750 and now has its own row. ``make coverage-reasons`` on the list of the 24 cases found that block without a row before it was added and named the 32 covered rows as matching no block.
 
 The release run at 4bc1a67 (runs/2026-12-21-release-1.0) ran the 27 CI cases and 31 full-size cases on the coverage build, and cine_ring_wrap did not end. Merged without the ring case they give 95.1% of 5,134 lines, with the link at 87.3% and the lanes at 89.0% as units. ``make coverage-reasons`` passed on the 70 blocks left, every one with its row, and named 43 rows as matching no block: the 32 that the three cases above cover, the 8 whose rows name a full-size case, and 3 that forward_next_set_hold covers (lines 148 and 150 of accum_group and line 1056 of set_sequencer).
+
+The release set at 4ba625f (runs/2026-12-21-release-set) ran the same cases and cine_ring_wrap to its end on the coverage build and merged all 59 coverage files. It gave the same 95.1% of 5,134 lines, the same unit figures and the same 70 blocks, so the ring case reaches no line that the other cases leave, and ``make coverage-reasons`` passed with the same 43 rows matching no block.
 
 Release positions in Verilator
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

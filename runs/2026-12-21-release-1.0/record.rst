@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the RTL of commit db9ab2c. Its release set did not pass as one run of ``make full``. The run at 4bc1a67 passed every simulation that ended, but place and route missed core_clk, and cine_ring_wrap could not reach its end within the time-out at the speed of this machine. db9ab2c restores the synthesized netlist of the earlier release RTL, and its place and route, netlist smoke test, four-state run and bitstream were run again on it from a clean clone. The full-size and coverage results below come from the Verilator build of 4bc1a67, whose RTL differs from db9ab2c only in the form of the two release byte selects, and were repeated at 39184d7, which has the RTL of db9ab2c. 39184d7 also shortens the ring case to 217.9 ms, and it passed there, with the ring wrapped.
+This record holds the release runs up to 39184d7. The release set later passed as one run of ``make full`` at 4ba625f, whose RTL is that of db9ab2c (runs/2026-12-21-release-set), and release 1.0 is that commit. Up to 39184d7 the release set did not pass as one run of ``make full``. The run at 4bc1a67 passed every simulation that ended, but place and route missed core_clk, and cine_ring_wrap could not reach its end within the time-out at the speed of this machine. db9ab2c restores the synthesized netlist of the earlier release RTL, and its place and route, netlist smoke test, four-state run and bitstream were run again on it from a clean clone. The full-size and coverage results below come from the Verilator build of 4bc1a67, whose RTL differs from db9ab2c only in the form of the two release byte selects, and were repeated at 39184d7, which has the RTL of db9ab2c. 39184d7 also shortens the ring case to 217.9 ms, and it passed there, with the ring wrapped.
 
 Release set at 4bc1a67
 ----------------------
@@ -155,4 +155,4 @@ The picture shows seed 1 of db9ab2c, coloured by instance as listed in placement
 Unchecked
 ---------
 
-No run of ``make full`` passed at the release commit, and none has been run with the shortened ring case. The ring case ran on the plain build and outside a release set, so the coverage figure leaves it out. The seeds of db9ab2c were judged on their own, not within one release run.
+Up to 39184d7 no run of ``make full`` passed at the release commit, and none had been run with the shortened ring case; the run at 4ba625f is in runs/2026-12-21-release-set. The ring case ran on the plain build and outside a release set, so the coverage figure leaves it out. The seeds of db9ab2c were judged on their own, not within one release run.

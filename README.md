@@ -37,7 +37,7 @@ Outside CI:
 | Target | Runs |
 |---|---|
 | make model | the two Murphi models with their planted faults (needs Debian's rumur) |
-| make full | the release set, side by side: every full-size case on the coverage build (cine_ring_wrap starts at once with a time-out of 4 h 50 min and took 2.9 h on the plain build at 39184d7), the CI cases on the coverage build and line coverage merged over all of them, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, the placement picture and the bitstream, and a check that every uncovered line block has a row with its reason. It does not stop at a failure, ends with one line `N passed, N failed`, fails if any check failed or did not run, and keeps every check's output in `build/full-logs` |
+| make full | the release set, side by side: every full-size case on the coverage build (cine_ring_wrap starts at once with a time-out of 4 h 50 min and took 10,025 s in the release set at 4ba625f), the CI cases on the coverage build and line coverage merged over all of them, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, the placement picture and the bitstream, and a check that every uncovered line block has a row with its reason. It does not stop at a failure, ends with one line `N passed, N failed`, fails if any check failed or did not run, and keeps every check's output in `build/full-logs` |
 | make coverage | line coverage of the RTL over the CI cases, judged against 90%; `make coverage-cases` runs the cases only, and `SIM_COVERAGE_RUN=0` merges without running them |
 | make sim-netlist, sim-netlist-bad | point_linear_n5 on the synthesized netlist, and the same case against a wrong expected frame |
 | make sim-full SIM_FULL_CASES="..." | chosen full-size cases |
@@ -55,39 +55,39 @@ Build products go to `build/`, keyed on the content of their inputs. Make `build
 
 ## Status
 
-Release 1.0 is the RTL of commit db9ab2c, recorded in runs/2026-12-21-release-1.0. Its release set did not pass as one run of `make full`. The run at 4bc1a67, from a clean clone with an empty build folder, ended with 64 passed and 6 failed: place and route missed core_clk on two seeds, and cine_ring_wrap was stopped at 127.7 of its 485.45 ms, because at 48 s of wall time per simulated millisecond on this machine it could not end within its time-out. db9ab2c restores the netlist of the earlier RTL, and its place and route, netlist smoke test, four-state run and bitstream were run again from a clean clone. 39184d7 shortens the ring case to 217.9 ms, and on it the ring case and every other case passed. Every figure below names the commit and the run that produced it.
+Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set passed as one run of `make full` from a clean clone with an empty build folder: 70 passed, 0 failed in 10,195 s (runs/2026-12-21-release-set). Later commits change documents and the label of one check in the check runner. Two earlier release runs did not pass: at 3bdbd15 (runs/2026-12-21-release-trial) and at 4bc1a67, where place and route missed core_clk on two seeds and the ring case, then 485.45 ms long, could not end within its time-out (runs/2026-12-21-release-1.0). Every figure below names the commit and the run that produced it.
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
 | CI (`make test` on a clean clone, empty HOME) | met | 86 passed, 0 failed in 27 min 43 s, with other runs on the machine (29 min 53 s at 2ae8402). The planted-bug chain is the longest at 1,662 s | 39184d7 (RTL of db9ab2c), `.ci/run`, runs/2026-12-21-release-1.0 |
-| Release set in one run (`make full`) | not met | 64 passed, 6 failed in 6,258 s: place and route on seeds 1 to 4 (core_clk 86.69, 93.82, 81.61 and 91.88 MHz), with the placement picture and the bitstream after it; cine_ring_wrap, stopped by hand at 127.7 ms with all 128 frames matching; the coverage merge, for want of the ring's coverage file, and the reasons check after it. The ring case of 39184d7 needs 217.9 ms and passed on the plain build in 2.9 h, which should bring `make full` within about three hours here, but `make full` has not been run at 39184d7 | 4bc1a67, runs/2026-12-21-release-1.0 |
-| Bit-exact compounding, short frames | met | 27 of 27 CI cases pass, every published byte equal to the model, on the coverage build and in CI | 4bc1a67, runs/2026-12-21-release-1.0; 2ae8402, `.ci/run` |
-| Full-size cases | met | 31 of 31 pass on the coverage build. cine_ring_wrap, shortened to 217.9 ms, passes on the plain build in 10,293 s: 483 sets published equal to the model, the 481-slot ring wrapped, and the set cut by the clock stop never published | 4bc1a67 and 39184d7 (RTL of db9ab2c), runs/2026-12-21-release-1.0 |
-| Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.3 µs after the set's last line in the full-size cases (first_cycle_usb), and 266.5 µs under the whole memory traffic (full_rate_traffic) | 4bc1a67, runs/2026-12-21-release-1.0 |
-| Full rate drops no line | met in the cases run | no line dropped at the full line rate. In the full-size cases the link model held the link only after a clock stop or a reset, once in core_reset_twice and video_link_stop (14.65 µs) and twice in pa_stop_line60 (13.12 µs); every case that held it also passes with `+link_ignore_fc` | 4bc1a67, runs/2026-12-21-release-1.0; 5187901, runs/2026-12-21-abort-hold |
-| Hold after an abort | met | the twelve-line FIFO absorbs about 2,530 cycles at the full line rate, 2.4 times the worst clear of 1,044 cycles (all 32 blocks); abort_all_blocks cuts a set with all 32 blocks dirty and publishes the next two sets equal to the model | 5187901, runs/2026-12-21-abort-hold; 4bc1a67, runs/2026-12-21-release-1.0 |
-| Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI) and in every full-size video case | 4bc1a67, runs/2026-12-21-release-1.0 |
-| PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI) and in every full-size converter case; 9 of 9 unit cases (`make unit-convert`) | 4bc1a67, runs/2026-12-21-release-1.0; 8553969, `make unit-convert` |
-| Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset, host_dma_usb_reset, full_rate_traffic and pa_host_traffic; 29 of 29 unit checks (`make host-sim`) | 4bc1a67, runs/2026-12-21-release-1.0; 0b9a9f2, runs/2026-12-21-usb-reset-strobes |
-| Host rate of 100 MB/s under the whole memory traffic | met under the assumed USB availability | 147.2 MB/s in full_rate_traffic and 149.4 MB/s in pa_host_traffic, with usb_txe_n low 75% of the time (the assumed availability of the specification, "Host rate"); 98.1 and 98.4 MB/s under the testbench's default stall pattern, 49.2% available (see the known issues) | 4bc1a67, runs/2026-12-21-release-1.0; runs/2026-12-21-sdram-arbitration and 714227f, runs/2026-12-21-host-rate |
-| Reset of one domain in mid-traffic | met | first_cycle_link, first_cycle_core and first_cycle_pixel in CI; first_cycle_sdram and first_cycle_usb full size | 4bc1a67, runs/2026-12-21-release-1.0 |
-| No unknown control output after reset (Icarus) | met in one short case | four_state_short passes in Icarus 13 with every control output known from the release of its domain's reset, and a planted unknown on vid_de fails the run. The case took 866.5 s at 4bc1a67 and 876.9 s at db9ab2c | 4bc1a67, runs/2026-12-21-release-1.0; db9ab2c, `make sim-icarus` in runs/2026-12-21-release-1.0 |
-| Line coverage | met without the ring case | 95.1% of 5,134 RTL lines merged over the 27 CI cases and 31 full-size cases; as units the link (87.3%) and the lanes (89.0%) are below 90%. All 70 uncovered blocks have a row with their reason (`make coverage-reasons`, run by hand on the merged list after the release set, since the release set's own check did not run). The same cases at 39184d7 gave the same figure and list | 4bc1a67 and 39184d7, runs/2026-12-21-release-1.0 |
-| Smoke test on the synthesized netlist | met, with the reset probe and port monitors unjudged | point_linear_n5 published 2 of 2 sets equal to the model in all 122,880 bytes; a frame with one changed bit fails (`make sim-netlist-bad`) | 4bc1a67, runs/2026-12-21-release-1.0; db9ab2c, `make sim-netlist` and `make sim-netlist-bad` in runs/2026-12-21-release-1.0 |
+| Release set in one run (`make full`) | met | 70 passed, 0 failed in 10,195 s: 32 full-size cases and 27 CI cases on the coverage build, line coverage and a reason for every uncovered block, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, the placement picture and the bitstream. At 4bc1a67 the set ended 64 passed, 6 failed (runs/2026-12-21-release-1.0) | 4ba625f, runs/2026-12-21-release-set |
+| Bit-exact compounding, short frames | met | 27 of 27 CI cases pass, every published byte equal to the model, on the coverage build and in CI | 4ba625f, runs/2026-12-21-release-set; 39184d7, `.ci/run` |
+| Full-size cases | met | 32 of 32 pass on the coverage build. cine_ring_wrap publishes 483 sets equal to the model, wraps the 481-slot ring (sets 482 and 483 in slots 0 and 1) and never publishes the set cut by the clock stop | 4ba625f, runs/2026-12-21-release-set |
+| Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.3 µs after the set's last line in the full-size cases (first_cycle_usb), 274.6 µs in cine_ring_wrap and 266.5 µs under the whole memory traffic (full_rate_traffic) | 4ba625f, runs/2026-12-21-release-set |
+| Full rate drops no line | met in the cases run | no line dropped at the full line rate. In the full-size cases the link model held the link only after a clock stop or a reset, once in core_reset_twice and video_link_stop (14.65 µs), once in cine_ring_wrap (14.60 µs) and twice in pa_stop_line60 (13.12 µs); every case that held it, the ring case apart, also passes with `+link_ignore_fc` | 4ba625f, runs/2026-12-21-release-set; 5187901, runs/2026-12-21-abort-hold |
+| Hold after an abort | met | the twelve-line FIFO absorbs about 2,530 cycles at the full line rate, 2.4 times the worst clear of 1,044 cycles (all 32 blocks); abort_all_blocks cuts a set with all 32 blocks dirty and publishes the next two sets equal to the model | 5187901, runs/2026-12-21-abort-hold; 4ba625f, runs/2026-12-21-release-set |
+| Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI) and in every full-size video case | 4ba625f, runs/2026-12-21-release-set |
+| PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI) and in every full-size converter case; 9 of 9 unit cases (`make unit-convert`) | 4ba625f, runs/2026-12-21-release-set; 8553969, `make unit-convert` |
+| Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset, host_dma_usb_reset, full_rate_traffic and pa_host_traffic; 29 of 29 unit checks (`make host-sim`) | 4ba625f, runs/2026-12-21-release-set; 0b9a9f2, runs/2026-12-21-usb-reset-strobes |
+| Host rate of 100 MB/s under the whole memory traffic | met under the assumed USB availability | 147.2 MB/s in full_rate_traffic and 149.4 MB/s in pa_host_traffic, with usb_txe_n low 75% of the time (the assumed availability of the specification, "Host rate"); 98.1 and 98.4 MB/s under the testbench's default stall pattern, 49.2% available (see the known issues) | 4ba625f, runs/2026-12-21-release-set; runs/2026-12-21-sdram-arbitration and 714227f, runs/2026-12-21-host-rate |
+| Reset of one domain in mid-traffic | met | first_cycle_link, first_cycle_core and first_cycle_pixel in CI; first_cycle_sdram and first_cycle_usb full size | 4ba625f, runs/2026-12-21-release-set |
+| No unknown control output after reset (Icarus) | met in one short case | four_state_short passes in Icarus 13 with every control output known from the release of its domain's reset, and a planted unknown on vid_de fails the run. The case took 978.1 s in the release set | 4ba625f, runs/2026-12-21-release-set |
+| Line coverage | met | 95.1% of 5,134 RTL lines merged over the 27 CI cases and the 32 full-size cases, cine_ring_wrap among them; as units the link (87.3%) and the lanes (89.0%) are below 90%. All 70 uncovered blocks have a row with their reason (`make coverage-reasons` in the release set) | 4ba625f, runs/2026-12-21-release-set |
+| Smoke test on the synthesized netlist | met, with the reset probe and port monitors unjudged | point_linear_n5 published 2 of 2 sets equal to the model in all 122,880 bytes; a frame with one changed bit fails (`make sim-netlist-bad`) | 4ba625f, runs/2026-12-21-release-set |
 | Link training within the 50 µs idle | met | 43.4 µs after reset_n rises, 33.0 µs after a link reset, 36.0 to 38.0 µs after the clock returns; the testbench fails a case beyond 50 µs | 4bbe13d, link_return_50us in CI |
 | Late errors, table writes and requests into a released stripe | met | release_error_last_strip and table_write_last_line fail on 9b6eae7 and pass; release_error_stripe_draining fails on 2c91079 (set 1 published with 2,647 bytes wrong) and passes with the abort | a4177a2, runs/2026-12-20-late-set-errors; 8584613, runs/2026-12-21-release-taken |
-| Worst group conflict at the full line rate | met | group_conflict_n9_full and group_conflict_n11_full (angles 0.016 degrees apart) match the model and drop no line | 4bc1a67, runs/2026-12-21-release-1.0 |
+| Worst group conflict at the full line rate | met | group_conflict_n9_full and group_conflict_n11_full (angles 0.016 degrees apart) match the model and drop no line | 4ba625f, runs/2026-12-21-release-set |
 | Reference model unit tests | met | 155 passed | 2ae8402, `make model-test` in CI, runs/2026-12-21-release-1.0 |
 | Protocol models | met | both pass, nine planted faults caught; the set model has the registered set start and the release count of the drain's takes | 3ba647b and 8584613, `make model`, runs/protocol-models.rst |
 | Planted bugs | met | 7 live rows caught and 4 rows listed as equivalent, among them P010 in the SDRAM arbiter (caught by host_dma_slots) and P011 in the bank clear (caught by gap_reveals_new_set) | 2ae8402, `make planted` in CI, runs/2026-12-21-release-1.0 |
 | Pin plan and LPF | met | usb_clk on the PLL input ball A19 (URC_GPLL1T_IN) with its own PLL; every port with its ball and I/O standard; 11 of 11 checks of the pin plan's self-test | 2ae8402, `make pincheck` in CI, runs/2026-12-21-release-1.0 |
 | Clock crossings against the clock plan | met | 1,358 cell inputs take a signal from another clock, and all 52 rows of the clock plan's table match | 2ae8402, `make crosscheck` in CI, runs/2026-12-21-release-1.0 |
-| Synthesis, packing and utilization | met | 52,658 LUT and carry cells (63.0%), 45,047 flip-flops (53.9%), 166 EBR (79.8%), 63 multipliers (40.4%), 4 PLLs and 148 I/O on seed 1 | db9ab2c, runs/2026-12-21-release-1.0 |
-| core_clk at 90 MHz and every other clock, routed, whole design | met on all four seeds | core_clk 102.43, 101.58, 105.72 and 102.99 MHz on seeds 1 to 4 (12.9% to 17.5% above 90 MHz); sdram_clk 148.04 to 158.63, link_clk 131.13 to 147.32, usb_clk 126.09 to 130.53 and pixel_clk 109.47 to 114.73 MHz; judge: committed seed 1 met, 3 of 3 other seeds met. The equal RTL of 4bc1a67 missed core_clk on seeds 1 and 3 (see the known issues) | db9ab2c, runs/2026-12-21-release-1.0 |
-| Hold | met where the tool reports it | no hold violation printed on any seed. No clock runs through logic (`make clockcheck` in CI), and the hold probe shows what the tool misses | db9ab2c, runs/2026-12-21-release-1.0; runs/2026-12-20-hold-probe |
-| Clock crossings within their bounds, routed | met | at most 3.41 ns (seed 3, link reset into the line FIFO's core-side reset synchronizer), every listed crossing within its bound | db9ab2c, runs/2026-12-21-release-1.0 |
+| Synthesis, packing and utilization | met | 52,658 LUT and carry cells (63.0%), 45,047 flip-flops (53.9%), 166 EBR (79.8%), 63 multipliers (40.4%), 4 PLLs and 148 I/O on seed 1 | 4ba625f, runs/2026-12-21-release-set |
+| core_clk at 90 MHz and every other clock, routed, whole design | met on all four seeds | core_clk 102.43, 101.58, 105.72 and 102.99 MHz on seeds 1 to 4 (12.9% to 17.5% above 90 MHz); sdram_clk 148.04 to 158.63, link_clk 131.13 to 147.32, usb_clk 126.09 to 130.53 and pixel_clk 109.47 to 114.73 MHz; judge: committed seed 1 met, 3 of 3 other seeds met. The same figures came from db9ab2c; the equal RTL of 4bc1a67 missed core_clk on seeds 1 and 3 (see the known issues) | 4ba625f, runs/2026-12-21-release-set |
+| Hold | met where the tool reports it | no hold violation printed on any seed. No clock runs through logic (`make clockcheck` in CI), and the hold probe shows what the tool misses | 4ba625f, runs/2026-12-21-release-set; runs/2026-12-20-hold-probe |
+| Clock crossings within their bounds, routed | met | at most 3.41 ns (seed 3, link reset into the line FIFO's core-side reset synchronizer), every listed crossing within its bound | 4ba625f, runs/2026-12-21-release-set |
 | Floorplan | none applied | two lane floorplans were tried at 6085bab: regions per lane stopped nextpnr's legaliser, and anchored lanes gave core_clk 88.55 and 69.01 MHz on seeds 1 and 2 against 89.47 and 98.69 MHz without (specification, "Floorplan") | runs/2026-12-21-floorplan |
-| Bitstream packs | met | ecppack packed seed 1 | db9ab2c, runs/2026-12-21-release-1.0 |
+| Bitstream packs | met | ecppack packed seed 1 | 4ba625f, runs/2026-12-21-release-set |
 | Unit timing out of context at a third above the clock | met for the banks, converter, video and host; not met for the link out of context and the SDRAM controller | banks 130.16 MHz at fb47f9d (runs/2026-12-21-final-seeds); converter 122.96 to 125.68, video 131.3 (pixel) and 140.9 (core), host 162.23 and 158.63 MHz (usb_clk); SDRAM controller 165.37 and 163.85 MHz against 166.7; link 116.3 MHz out of context, 144.8 MHz with its pads placed | `make accum-timing`; runs/2026-12-20-unit-timing; runs/2026-12-21-usb-reset-strobes; runs/2026-12-21-sdram-arbitration; runs/2026-12-21-abort-hold |
 | Resources per unit against the plan | noted | in the specification, section "Resources" | 76632fa, `make units` |
 
@@ -95,7 +95,6 @@ Release 1.0 is the RTL of commit db9ab2c, recorded in runs/2026-12-21-release-1.
 
 | Item | Kind | Reason |
 |---|---|---|
-| Release set in one run | open | `make full` has not passed as one run at the release commit. At 4bc1a67 the ring case needed 485.45 ms of simulated time, because its sets of two lines broke rule 2 of "Rules for the full line rate" in the specification and had to lie 1 ms apart, and at 48 s a millisecond it could not end within its time-out. 39184d7 gives the case twelve-line sets with a steering span of 1 degree, which keep rule 2, so its sets lie 450 µs apart and it needs 217.9 ms. It passed on the plain build in 10,293 s (47 s a millisecond, with other runs on the machine for part of it). On the coverage build inside `make full` it should take a little longer, but no release set has been run with it. |
 | core_clk margin | weak | the routed core_clk on the four seeds of the release netlist is 12.9% to 17.5% above 90 MHz, against the third that the unit targets allow for. A change of two expressions in sequencer_tables that Yosys proves equal, but maps into a different netlist (4bc1a67), lost 8 to 24 MHz on every seed, and seeds 1 and 3 missed 90 MHz (86.69 and 81.61 MHz). The worst paths are long in routing between units placed apart, the arbiter, the set trackers and the drain, so any RTL change must be placed and routed on all four seeds again. |
 | Host rate under the whole memory traffic | assumed | the 100 MB/s rests on an assumed availability of the USB FIFO bridge. The bridge sends at most one word every other usb_clk cycle, so 100 MB/s needs usb_txe_n low in at least half of the write slots. With continuous host reads over USB 3 the bridge is assumed to pass at least 150 MB/s to the host, which gives 75%. Neither figure comes from a data sheet or a board. Under the testbench's own stall pattern (spells of 1 to 32 cycles starting with probability 1/16, usb_txe_n low 49.2% of the time) full_rate_traffic gives the host 98.1 MB/s (runs/2026-12-21-sdram-arbitration) and pa_host_traffic 98.4 MB/s (the same figure again on the RTL of 0b9a9f2, runs/2026-12-21-host-rate), below the floor, because that pattern is below the 50% needed. The two cases now use a pattern of 75% and pass at 147.2 and 149.4 MB/s. The pattern's spells are 1 to 31 cycles long, far shorter than a bridge buffer would give, and no case runs long spells at the same availability. |
 | Port waits against the budget | thin | the specification derives a bound for every port from ready to the first data word, and the testbench fails a case above it. In full_rate_traffic under the assumed USB availability video reached 144 of its 175 cycles, and the shared ports 11% to 18% of their bounds, so no case approaches their worst cases, such as the overlay port paying back a debt over eight turns during a PA frame (runs/2026-12-21-host-rate). |
@@ -107,8 +106,8 @@ Release 1.0 is the RTL of commit db9ab2c, recorded in runs/2026-12-21-release-1.
 | Reset assertion | noted | every domain reset asserts asynchronously and the units use it as a synchronous reset, so two registers of one domain can enter reset one edge apart when the reset arrives close to an edge. Only the USB port was examined for this. |
 | Video estimate against the testbench | thin | the model counts register accesses as taking no time, so in pa_overlay_speckle the lines came 176 to 180 µs later than its timeline, and with the first active line at 21 µs instead of 55 µs the stimulus stood about 210 µs late against the raster, beyond the 200 µs margin. No check failed from it, but a write or publish near a vertical sync can be judged on the wrong side of it. The model's video file covers the run only for the default `+end_wait_us`; a longer one can end in an error for a missing image. |
 | Four-state run | thin | `make sim-icarus` runs only four_state_short, one set of 20 lines. It has no DMA read, no PA frame or overlay, no video fetch from the SDRAM and no reset of one domain, so those paths never run in four-state logic. Internal enables and valids are not judged, and unknown levels while a domain is still in reset are not judged (Icarus shows them on the video, SDRAM and LED pins for the first clock edges, see the verification document). The arbiter of e5ccdbf broke the Icarus build with a packed array parameter, which 4e948c2 rewrote with an equivalence proof against df25ba8, and the release select of 29895d5 broke it again, so CI now builds the testbench in Icarus (`make sim-icarus-build`) but runs no case there. |
-| Line coverage | thin | the release run merged 27 CI cases and 31 full-size cases into 95.1% of the RTL's lines (4bc1a67, runs/2026-12-21-release-1.0), and 39184d7 gave the same, without cine_ring_wrap, which passed only on the plain build. Each of the 70 blocks left has a row with its kind and reason in the verification document ("Table of uncovered blocks"), and `make coverage-reasons` passed on them: 4 are simulation code, 24 cannot be reached, 4 have an outcome that the interface leaves open, 6 run in every case but are not counted, because Verilator counts no `return` arm of a case, and 32 are reachable and specified but need a case that does not exist, mostly a link fault that the link model cannot make or a timing that the stimulus cannot place. 43 rows match no block, because the cases now cover them. The link (87.3%) and the lanes (89.0%) are below 90% as units. Verilator's line points leave out continuous assignments, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. |
-| Release positions in Verilator | fixed in the release | Verilator 5.046 reads `8'(config_release[c] >> (8 * s))` as zero for every stripe above 0, while Icarus 13 and Yosys 0.69 give the byte (tests/cases/flow/cast_select_probe.sv). Every Verilator run up to 31ac2e3, the first release run among them, therefore checked the commit rule R[s] ≤ U − 1 for stripe 0 only and read back 0 for the other release positions. db9ab2c wraps the selected word in a concatenation, which Verilator sizes as the whole word, and keeps the netlist of the synthesized RTL. The two forms tried before it were rejected by Icarus (29895d5) and lost core_clk in place and route (4bc1a67). release_position_readback, commit_rejections and register_sweep pass in Verilator at db9ab2c, and the full-size and coverage runs of the release ran at 4bc1a67, whose select Verilator also reads correctly. |
+| Line coverage | thin | the release set merged 27 CI cases and 32 full-size cases, cine_ring_wrap among them, into 95.1% of the RTL's lines (4ba625f, runs/2026-12-21-release-set); the ring case reaches no line that the other cases leave. Each of the 70 blocks left has a row with its kind and reason in the verification document ("Table of uncovered blocks"), and `make coverage-reasons` passed on them: 4 are simulation code, 24 cannot be reached, 4 have an outcome that the interface leaves open, 6 run in every case but are not counted, because Verilator counts no `return` arm of a case, and 32 are reachable and specified but need a case that does not exist, mostly a link fault that the link model cannot make or a timing that the stimulus cannot place. 43 rows match no block, because the cases now cover them. The link (87.3%) and the lanes (89.0%) are below 90% as units. Verilator's line points leave out continuous assignments, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. |
+| Release positions in Verilator | fixed in the release | Verilator 5.046 reads `8'(config_release[c] >> (8 * s))` as zero for every stripe above 0, while Icarus 13 and Yosys 0.69 give the byte (tests/cases/flow/cast_select_probe.sv). Every Verilator run up to 31ac2e3, the first release run among them, therefore checked the commit rule R[s] ≤ U − 1 for stripe 0 only and read back 0 for the other release positions. db9ab2c wraps the selected word in a concatenation, which Verilator sizes as the whole word, and keeps the netlist of the synthesized RTL. The two forms tried before it were rejected by Icarus (29895d5) and lost core_clk in place and route (4bc1a67). release_position_readback, commit_rejections and register_sweep pass in Verilator at db9ab2c, and the release set ran every case on this select at 4ba625f. |
 | Netlist smoke test | thin | one case only, point_linear_n5. It failed in the first release run because the bridge model took the FPGA's USB outputs at the pin edge while the netlist clocks them 0.625 ns earlier, and it passes with the model's output delay of f2ba67e; the RTL runs have no such lead, so the delay changes nothing there. The testbench's own verdict is still FAIL on 5 errors of the reset probe, which reads a port_lost that the shell ties low, and tb/netlist_verdict.py leaves the reset probe and port monitors unjudged. DP16KD, TRELLIS_IO, MULT18X18D and the clocking and DDR primitives run on stand-ins in tb/netlist_cells.sv, which follow Yosys's reading of the block RAM and the RTL's own simulation branches, so neither the primitives nor any timing are checked. 97 of the 248 internal names that the testbench reads have no wire left in the netlist and are tied low (72 of them the forwarding counters), so the port monitors, the forwarding counters and the reset probe judge nothing, and the cases that force a domain reset cannot run on it. |
 | Later variant (depth-dependent weights, `make later`) | not built | the target fails on purpose; the table formats are fixed in the specification ("Later build"). |
 | Hold | tool gap | nextpnr-ecp5 0.11.1 does not report hold between two clocks derived through logic (runs/2026-12-20-hold-probe); the clock source check keeps logic out of every clock path. The skew across one global clock network is not modelled by the tool, and the pins have paper budgets. |
