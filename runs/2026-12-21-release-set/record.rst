@@ -1,7 +1,7 @@
 Release set of release 1.0
 ==========================
 
-``make full`` ran once from a clean clone of commit 4ba625f with an empty build folder, from 17:47 to 20:34 UTC on 2026-12-21, with its checks side by side and nothing else on the machine. It ended with ``70 passed, 0 failed`` after 10,195 s. 4ba625f has the RTL of db9ab2c and the ring case of 39184d7 (217.9 ms of stimulus), so this is the release set of release 1.0 at its release commit.
+``make full`` ran once from a clean clone of commit 4ba625f with an empty build folder, from 17:45 to 20:35 UTC on 2026-12-21, with its checks side by side and nothing else on the machine. It ended with ``70 passed, 0 failed`` after 10,195 s. 4ba625f has the RTL of db9ab2c and the ring case of 39184d7 (217.9 ms of stimulus), so this is the release set of release 1.0 at its release commit.
 
 =================================================== ======== ========= ==========================================================
 Check                                               Verdict  Wall (s)  Result
@@ -22,7 +22,7 @@ Placement picture of seed 1                         pass     6         picture b
 Bitstream of seed 1                                 pass     5         ecppack packed it
 =================================================== ======== ========= ==========================================================
 
-The run printed the ring check as "full-size cases of four hours", the label the check runner had at 4ba625f; fcae21d renamed it "full-size cases started on their own" and changed nothing else.
+The run printed the ring check as "full-size cases of four hours", the label the check runner had at 4ba625f; fcae21d renamed it "full-size cases started on their own" and changed only that label and the comment above it.
 
 Place and route
 ---------------
@@ -38,7 +38,7 @@ Seed   core_clk   sdram_clk  link_clk   usb_clk    pixel_clk  Hold   Widest
 Target 90         125        100        100        74.25
 ====== ========== ========== ========== ========== ========== ====== ============
 
-Frequencies are in MHz, from ``make timing`` on each seed; "Hold lines" counts the hold violations that nextpnr printed after routing. Every figure equals that of db9ab2c (runs/2026-12-21-release-1.0), as it must for the same netlist, placer and seeds, so core_clk keeps 12.9% to 17.5% over its 90 MHz. Utilization on seed 1 is 52,658 LUT and carry cells (63.0%), 45,047 flip-flops (53.9%), 166 DP16KD (79.8%), 63 MULT18X18D (40.4%), 4 EHXPLLL and 148 I/O (40.5%). The worst core_clk path of each seed, from its log::
+Frequencies are in MHz, from ``make timing`` on each seed. "Hold lines" counts the hold violations that nextpnr printed after routing. Every figure equals that of db9ab2c (runs/2026-12-21-release-1.0), as it must for the same netlist, placer and seeds, so core_clk keeps 12.9% to 17.5% over its 90 MHz. Utilization on seed 1 is 52,658 LUT and carry cells (63.0%), 45,047 flip-flops (53.9%), 166 DP16KD (79.8%), 63 MULT18X18D (40.4%), 4 EHXPLLL and 148 I/O (40.5%). The worst core_clk path of each seed, from its log::
 
     seed 1  sequencer.drain_valid        -> drain.abort_count               1.48 ns logic, 8.29 ns routing
     seed 2  sequencer.link_up_before     -> sequencer.accepted_k (CE)       1.78 ns logic, 8.06 ns routing
@@ -48,7 +48,7 @@ Frequencies are in MHz, from ``make timing`` on each seed; "Hold lines" counts t
 Line coverage
 -------------
 
-``make coverage`` merged the 27 CI cases and all 32 full-size cases, cine_ring_wrap among them. The figures are those of the merge without the ring case at 4bc1a67 and 39184d7: the ring case reaches no line that the other cases leave.
+``make coverage`` merged the 27 CI cases and all 32 full-size cases, cine_ring_wrap among them. The figures are those of the merge without the ring case at 4bc1a67 and 39184d7, so the ring case reaches no line that the other cases leave.
 
 ======== ===== ==== ======
 Unit     Lines Hit  Share
@@ -112,7 +112,7 @@ video_pixel_reset         74,104.8   1,636    113.7    0
 video_probe_swap          66,655.1   1,685    114.9    0
 ========================= ========== ======== ======== ===== ==============
 
-The simulated times and every figure but the wall times equal those of 4bc1a67 and 39184d7. The host got at least 147.2 MB/s in every DMA command of full_rate_traffic and 149.4 MB/s in pa_host_traffic. A hold is a line that the link model held back after link_fc_p fell, after a clock stop or a reset. The ring case ran at 45.6 s of wall time per simulated millisecond with the other checks on the machine for its first 90 minutes, at a niceness of -5 against their 10. Its end, from its log::
+The simulated times and every figure but the wall times equal those of 4bc1a67 and 39184d7, and for the ring case those of 39184d7 alone. The host got at least 147.2 MB/s in every DMA command of full_rate_traffic and 149.4 MB/s in pa_host_traffic. A hold is a line that the link model held back after link_fc_p fell, after a clock stop or a reset. The ring case ran at 45.6 s of wall time per simulated millisecond with the other checks on the machine for its first 85 minutes, at a niceness of -5 against their 10. Its end, from its log::
 
      217157.304 us  publish: set 482 in cine slot 0: all 122880 bytes match
      217607.288 us  publish: set 483 in cine slot 1: all 122880 bytes match
@@ -125,11 +125,11 @@ Netlist and four-state runs
 ::
 
     netlist verdict: PASS, 2 of 2 publishes matched the model, 5 errors of the reset probe and port monitors not judged
-    netlist verdict: FAIL, 1 of 2 publishes matched the model; 2 judged errors        (wrong frame, as it must)
+    netlist verdict: FAIL, 1 of 2 publishes matched the model; 2 judged errors
     sim-icarus: the planted unknown failed the run as it must
     four_state_short             PASS        711.1    978.1
 
-The netlist smoke test leaves the reset probe and port monitors unjudged, as the known issues of the README say.
+The second verdict is that of the wrong-frame check, which must fail. The netlist smoke test leaves the reset probe and port monitors unjudged, as the known issues of the README say.
 
 .. image:: placement-seed-1.png
 
@@ -138,4 +138,4 @@ The picture shows seed 1 of this run, coloured by instance as listed in placemen
 Unchecked
 ---------
 
-The release set covers what ``make full`` runs. ``make model``, ``make planted`` and the other CI checks are not part of it; they ran in CI (runs/2026-12-21-release-1.0). The unit timing out of context, the link drift runs and the floorplan trials were not repeated at 4ba625f.
+The release set covers what ``make full`` runs. ``make model``, ``make planted`` and the other CI checks are not part of it. They ran in CI (runs/2026-12-21-release-1.0). The unit timing out of context, the link drift runs and the floorplan trials were not repeated at 4ba625f.
