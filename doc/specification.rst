@@ -1303,7 +1303,7 @@ No floorplan is applied. nextpnr-ecp5 places the whole design with its static pl
 
 On seed 1 at fb47f9d the link takes the top left, next to its pins, and the SDRAM controller, the host bridge and the overlay converter the top right and the right edge, next to the SDRAM and USB pins. The sequencer sits in the middle below them, and the six lanes fill the lower half. The banks with their arbiter and crossbar take the left third from top to bottom, using the left ends of all four EBR rows, so the crossbar from the six lanes to the 24 bank groups faces the lanes across the middle of the die. Video and the drain fill the gaps of the upper half. The picture shows the instances in the colours of ``make placement`` (lanes red, banks blue, drain green, link purple, SDRAM orange, sequencer yellow, host brown, video pink, converter teal), and ``make spread SEED=1`` gives the centre and spread of each instance.
 
-Two floorplans were tried with nextpnr's pre-place hook on the RTL of commit 6085bab, whose worst core_clk path ran through a lane spread over the whole die (runs/2026-12-21-floorplan). One region per lane (constraints/floorplan_regions.py) could not be placed, because nextpnr's final strict legalisation stopped making progress. Anchoring each lane's eight multipliers and four line-store EBRs side by side (constraints/floorplan_lanes.py, ``make pnr FLOORPLAN=constraints/floorplan_lanes.py``) made the lanes compact but moved the banks' arbiter and crossbar away from the bank groups, and core_clk fell from 89.47 to 88.55 MHz on seed 1 and from 98.69 to 69.01 MHz on seed 2. The long paths were removed in the RTL instead, by registers at the sequencer's outputs, in the lane output stage, in the bank clear's choice of the next block, in the overlay converter's ray requests and before the SDRAM command counters. The anchored floorplan was not placed again on the final RTL.
+Two floorplans were tried with nextpnr's pre-place hook on the RTL of commit 6085bab, whose worst core_clk path ran through a lane spread over the whole die (runs/2026-12-21-floorplan). One region per lane (constraints/floorplan_regions.py) could not be placed, because nextpnr's final strict legalisation stopped making progress. Anchoring each lane's eight multipliers and four line-store EBRs side by side (constraints/floorplan_lanes.py, ``make pnr FLOORPLAN=constraints/floorplan_lanes.py``) made the lanes compact but moved the banks' arbiter and crossbar away from the bank groups, and core_clk fell from 89.47 to 88.55 MHz on seed 1 and from 98.69 to 69.01 MHz on seed 2. The long paths were removed in the RTL instead, by registers at the sequencer's outputs, in the lane output stage, in the bank clear's choice of the next block, in the overlay converter's ray requests and before the SDRAM command counters. On the release RTL (commit 4ba625f) the anchors gave core_clk 101.14, 96.64, 85.37 and 97.81 MHz on seeds 1 to 4, against 102.43, 101.58, 105.72 and 102.99 MHz free, and seed 1 also missed sdram_clk (123.05 MHz), so the free placement is kept.
 
 With this placement every clock is met on seeds 1 to 4 of fb47f9d (runs/2026-12-21-final-seeds). core_clk reaches 101.58 to 105.72 MHz, 12.9% to 17.5% above its 90 MHz, and sdram_clk 148.04 to 158.63 MHz, 18.4% to 26.9% above its 125 MHz. link_clk keeps at least 31.1%, usb_clk 26.1% and pixel_clk 47.4%. The later build adds up to a tenth to each unit on the same clocks and pins (see "Later build"). A tenth more logic would take about 69.3% of the LUT and carry cells against 63.0% now (52,658 of 83,640), and the EBRs and multipliers do not change. Whether its longer paths keep these margins can only be shown by placing it.
 

@@ -29,4 +29,31 @@ The picture shows the anchored placement of seed 1, coloured as in ``make placem
 Outcome
 -------
 
-Neither floorplan was kept for these runs. The regions cannot be placed by the tool, and the anchors cost 1% and 30% of core_clk on the two seeds. The fix that followed went into the RTL instead: the clear's next block is chosen a cycle ahead from registered masks (commit 846b86f), and the lane output stage's full flag is registered. The anchored floorplan is compared again with the free placement at the final RTL below.
+Neither floorplan was kept for these runs. The regions cannot be placed by the tool, and the anchors cost 1% and 30% of core_clk on the two seeds. The fix that followed went into the RTL instead: the clear's next block is chosen a cycle ahead from registered masks (commit 846b86f), and the lane output stage's full flag is registered. The anchored floorplan is compared again with the free placement at the release RTL below.
+
+Anchors at the release RTL
+--------------------------
+
+``make seeds FLOORPLAN=constraints/floorplan_lanes.py`` placed and routed the synthesized netlist of release 1.0 (commit 4ba625f, in the clone of the release set) with the anchors on seeds 1 to 4, side by side, in 3,189 s. The judge failed it, because seeds 1 and 3 missed a clock.
+
+====== ========== ========== ========== ========== ========== ==========================
+Seed   core_clk   core_clk   sdram_clk  sdram_clk  Anchored   Worst path, anchored
+       free       anchored   free       anchored   verdict
+====== ========== ========== ========== ========== ========== ==========================
+1      102.43     101.14     148.30     123.05     not met    sdram_clk, read data return
+2      101.58     96.64      153.89     147.93     met        core_clk, SDRAM core reset
+3      105.72     85.37      158.63     140.86     not met    core_clk, set tracker
+4      102.99     97.81      148.04     162.60     met        core_clk, SDRAM core reset
+====== ========== ========== ========== ========== ========== ==========================
+
+Frequencies are in MHz. The free figures are those of the release set (runs/2026-12-21-release-set). The other clocks were met on every anchored seed (link_clk 139.30 to 145.18, usb_clk 121.76 to 129.43 and pixel_clk 99.71 to 115.07 MHz), and no hold violation was printed. The worst paths, from the logs::
+
+    seed 1  sdram.core.returning       -> g_port[0] read FIFO write_gray     1.57 ns logic, 6.56 ns routing  (sdram_clk)
+    seed 3  trackers[1].set_angles     -> trackers[1].completed (LSR)       2.69 ns logic, 9.02 ns routing  (core_clk)
+    seed 2  sdram.core.core_rst        -> g_port[4] write FIFO write_gray    2.11 ns logic, 8.24 ns routing  (core_clk)
+
+The anchors lower core_clk on every seed, by 1.3 to 20.4 MHz, and on seed 1 they push the SDRAM controller's read return apart far enough to miss 125 MHz. The free placement stays, and the anchored floorplan is not kept.
+
+.. image:: anchored-4ba625f-seed-3.png
+
+The picture shows the anchored placement of seed 3, the worst, coloured as in ``make placement``.

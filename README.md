@@ -86,7 +86,7 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | core_clk at 90 MHz and every other clock, routed, whole design | met on all four seeds | core_clk 102.43, 101.58, 105.72 and 102.99 MHz on seeds 1 to 4 (12.9% to 17.5% above 90 MHz); sdram_clk 148.04 to 158.63, link_clk 131.13 to 147.32, usb_clk 126.09 to 130.53 and pixel_clk 109.47 to 114.73 MHz; judge: committed seed 1 met, 3 of 3 other seeds met. The same figures came from db9ab2c; the equal RTL of 4bc1a67 missed core_clk on seeds 1 and 3 (see the known issues) | 4ba625f, runs/2026-12-21-release-set |
 | Hold | met where the tool reports it | no hold violation printed on any seed. No clock runs through logic (`make clockcheck` in CI), and the hold probe shows what the tool misses | 4ba625f, runs/2026-12-21-release-set; runs/2026-12-20-hold-probe |
 | Clock crossings within their bounds, routed | met | at most 3.41 ns (seed 3, link reset into the line FIFO's core-side reset synchronizer), every listed crossing within its bound | 4ba625f, runs/2026-12-21-release-set |
-| Floorplan | none applied | two lane floorplans were tried at 6085bab: regions per lane stopped nextpnr's legaliser, and anchored lanes gave core_clk 88.55 and 69.01 MHz on seeds 1 and 2 against 89.47 and 98.69 MHz without (specification, "Floorplan") | runs/2026-12-21-floorplan |
+| Floorplan | none applied | two lane floorplans were tried at 6085bab, where regions per lane stopped nextpnr's legaliser and anchored lanes lost core_clk. On the release RTL the anchored lanes gave core_clk 101.14, 96.64, 85.37 and 97.81 MHz on seeds 1 to 4 against 102.43 to 105.72 MHz free, and seed 1 missed sdram_clk at 123.05 MHz (specification, "Floorplan") | 4ba625f, `make seeds FLOORPLAN=constraints/floorplan_lanes.py`, runs/2026-12-21-floorplan |
 | Bitstream packs | met | ecppack packed seed 1 | 4ba625f, runs/2026-12-21-release-set |
 | Unit timing out of context at a third above the clock | met for the banks, converter, video and host; not met for the link out of context and the SDRAM controller | banks 130.16 MHz at fb47f9d (runs/2026-12-21-final-seeds); converter 122.96 to 125.68, video 131.3 (pixel) and 140.9 (core), host 162.23 and 158.63 MHz (usb_clk); SDRAM controller 165.37 and 163.85 MHz against 166.7; link 116.3 MHz out of context, 144.8 MHz with its pads placed | `make accum-timing`; runs/2026-12-20-unit-timing; runs/2026-12-21-usb-reset-strobes; runs/2026-12-21-sdram-arbitration; runs/2026-12-21-abort-hold |
 | Resources per unit against the plan | noted | in the specification, section "Resources" | 76632fa, `make units` |
@@ -131,4 +131,4 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | Planted bugs P002, P003, P008 and P009 | equivalent | P002 writes pad words only into a slot already marked bad; P003 changes a lint-only sink; P008 selects five port lengths into a field of four, which keeps the same four; P009 drops the pause during the clear after reset, when no lane or drain request exists. All four stay listed, and P010 and P011 were drawn from the same two files as P008 and P009 and are caught. |
 | Interface findings | noted | a reading of the interface document as a new user found these points where the RTL does something the specification does not say, now written in the interface document: a write of a commit register with bit 0 clear does nothing (the specification says it clears the valid status); 0x061C clears on any non-zero write; a clear and an increment in the same cycle lose the clear for 0x060C but win for the other counters; an SDRAM-domain reset after a counter clear makes 0x0404 and 0x0410 to 0x0424 read wrapped values; a core-domain reset can clear the link counters when an odd number of clears was written; 0x0204 has no defined value before the first set; the fields of 0x0400 beyond bit 0 are not in the specification; vid_scl and vid_sda are never driven, so the video transmitter is not set up by the FPGA. |
 | Register bus time-out | weak | if the register decode times out (1,024 core cycles) while a table access still waits behind a commit check, the sequencer's late answer can be taken for the next access to that block, which then returns stale data or loses a write. This was found by reading the RTL and was not reproduced; the interface document tells you to poll bit 2 of 0x00C first. |
-| Floorplan comparison | thin | the anchored floorplan was placed and routed on seeds 1 and 2 of 6085bab only, and not on the final RTL, so the decision rests on two seeds of an earlier RTL. |
+| Floorplan comparison | noted | only one floorplan, the anchored lanes, was placed and routed on the release RTL, and the region floorplan was tried at 6085bab only, where the legaliser stopped. |
