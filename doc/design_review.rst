@@ -141,7 +141,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - The static placer spread every lane across the die (lane 0 from x = 12 to 124 at 6085bab), and the worst core_clk path of seed 1 ran from lane 0's output stage to a LUT 74 tiles away and back.
      - medium
      - The lane output stage's full flag is registered. A region per lane stopped nextpnr's legaliser, and anchoring each lane's multipliers and EBRs side by side cost core_clk, so no floorplan is applied ("Floorplan").
-     - runs/2026-12-21-floorplan, place and route in runs/2026-12-21-final-seeds
+     - runs/2026-12-21-floorplan (with the anchors on seeds 1 to 4 of the release RTL, 4ba625f), place and route in runs/2026-12-21-final-seeds and runs/2026-12-21-release-set
    * - NETLIST-USB-LEAD
      - In the first release run (3bdbd15), point_linear_n5 on the synthesized netlist got no answer to any register read. The netlist clocks the USB registers from the PLL's CLKOS, 0.625 ns ahead of the pin, and the bridge model took the FPGA's strobes and words at the pin edge, so it saw each of them a cycle early.
      - medium (testbench)
