@@ -134,7 +134,7 @@ The second verdict is that of the wrong-frame check, which must fail. The netlis
 CI
 --
 
-``.ci/run`` on a clean clone of eeb2faa, which adds this record to 4ba625f and renames the ring check's label, ran with an empty HOME and ended with ``86 passed, 0 failed`` in 1,538 s, with one simulation beside it on the machine. It gave 155 model unit tests, 11 of 11 pin plan checks, 27 of 27 short cases, 4 of 4 SDRAM window runs, 7 of 7 live planted rows, 22 of 22 checker self-tests and 6 of 6 runner self-tests, the Icarus testbench build and 1,358 cell inputs taking a signal from another clock. The planted-bug chain was the longest at 1,536 s.
+``.ci/run`` on a clean clone of eeb2faa, which adds this record to 4ba625f and renames the ring check's label, ran with an empty HOME and ended with ``86 passed, 0 failed`` in 1,538 s, with one simulation beside it on the machine. It gave 155 model unit tests, 11 of 11 pin plan checks, 27 of 27 short cases, 4 of 4 SDRAM window runs, 7 of 7 live planted rows, 22 of 22 checker self-tests and 6 of 6 runner self-tests, the Icarus testbench build and 1,358 cell inputs taking a signal from another clock. The planted-bug chain was the longest at 1,536 s. On a clean clone of b24fc12, which changes documents only, CI gave the same counts in 1,254 s.
 
 .. image:: placement-seed-1.png
 

@@ -59,7 +59,7 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
-| CI (`make test` on a clean clone, empty HOME) | met | 86 passed, 0 failed in 25 min 38 s, with one simulation beside it on the machine. The planted-bug chain is the longest at 1,536 s | eeb2faa (RTL of db9ab2c), `.ci/run`, runs/2026-12-21-release-set |
+| CI (`make test` on a clean clone, empty HOME) | met | 86 passed, 0 failed in 20 min 54 s at b24fc12 and in 25 min 38 s at eeb2faa, each with one simulation beside it on the machine. The planted-bug chain is the longest at 1,252 s | b24fc12 and eeb2faa (RTL of db9ab2c), `.ci/run`, runs/2026-12-21-release-set |
 | Release set in one run (`make full`) | met | 70 passed, 0 failed in 10,195 s: the expected results, the coverage build and synthesis, 32 full-size cases and 27 CI cases on the coverage build, line coverage and a reason for every uncovered block, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, the placement picture and the bitstream. At 4bc1a67 the set ended 64 passed, 6 failed (runs/2026-12-21-release-1.0) | 4ba625f, runs/2026-12-21-release-set |
 | Bit-exact compounding, short frames | met | 27 of 27 CI cases pass, every published byte equal to the model, on the coverage build and in CI | 4ba625f, runs/2026-12-21-release-set; eeb2faa, `.ci/run` |
 | Full-size cases | met | 32 of 32 pass on the coverage build. cine_ring_wrap publishes 483 sets equal to the model, wraps the 481-slot ring (sets 482 and 483 in slots 0 and 1) and never publishes the set cut by the clock stop | 4ba625f, runs/2026-12-21-release-set |
