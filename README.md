@@ -64,7 +64,7 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | Bit-exact compounding, short frames | met | 27 of 27 CI cases pass, every published byte equal to the model, on the coverage build and in CI | 4ba625f, runs/2026-12-21-release-set; eeb2faa, `.ci/run` |
 | Full-size cases | met | 32 of 32 pass on the coverage build. cine_ring_wrap publishes 483 sets equal to the model, wraps the 481-slot ring (sets 482 and 483 in slots 0 and 1) and never publishes the set cut by the clock stop | 4ba625f, runs/2026-12-21-release-set |
 | Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.3 µs after the set's last line in the full-size cases (first_cycle_usb), 274.6 µs in cine_ring_wrap and 266.5 µs under the whole memory traffic (full_rate_traffic) | 4ba625f, runs/2026-12-21-release-set |
-| Full rate drops no line | met in the cases run | no line dropped at the full line rate. In the full-size cases the link model held the link only after a clock stop or a reset, once in core_reset_twice and video_link_stop (14.65 µs), once in cine_ring_wrap (14.60 µs) and twice in pa_stop_line60 (13.12 µs); every case that held it, the ring case apart, also passes with `+link_ignore_fc` | 4ba625f, runs/2026-12-21-release-set; 5187901, runs/2026-12-21-abort-hold |
+| Full rate drops no line | met in the cases run | no line dropped at the full line rate. In the full-size cases the link model held the link only after a clock stop or a reset, once in core_reset_twice and video_link_stop (14.65 µs), once in cine_ring_wrap (14.60 µs) and twice in pa_stop_line60 (13.12 µs); every case that held it also passes with `+link_ignore_fc` (cine_ring_wrap at eeb2faa, the others at 5187901) | 4ba625f, runs/2026-12-21-release-set; 5187901, runs/2026-12-21-abort-hold |
 | Hold after an abort | met | the twelve-line FIFO absorbs about 2,530 cycles at the full line rate, 2.4 times the worst clear of 1,044 cycles (all 32 blocks); abort_all_blocks cuts a set with all 32 blocks dirty and publishes the next two sets equal to the model | 5187901, runs/2026-12-21-abort-hold; 4ba625f, runs/2026-12-21-release-set |
 | Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI) and in every full-size video case | 4ba625f, runs/2026-12-21-release-set |
 | PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI) and in every full-size converter case; 9 of 9 unit cases (`make unit-convert`) | 4ba625f, runs/2026-12-21-release-set; 8553969, `make unit-convert` |
