@@ -56,7 +56,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - Depth-dependent weights as a full table of 11 angles by 320 rows need two more EBRs and three reads a cycle, beyond the growth limit of a tenth, and one gain no longer normalizes every row.
      - medium
      - Each angle's weight and the drain's gain are curves of eight segments stepped per row, in a table format fixed now. The estimated growth is at most 6.8% per unit ("Later build").
-     - make later (not built yet, planned)
+     - make growth judges every unit against 110% of the release 1.0 figures of make units at 4ba625f; the curves are not built yet
    * - CORE-RESET-RING-POSITION
      - A core-domain reset loses the drain's ring position. If the ring restarts at slot 0 or at the slot on screen, the drain overwrites the frame that video shows or is about to latch, and a partial frame is displayed.
      - high

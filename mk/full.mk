@@ -3,7 +3,7 @@
 FULL_SEEDS ?= 1 2 3 4
 FULL_DIR := $(BUILD)/full$(if $(FLOORPLAN),-floorplan)
 
-.PHONY: full seeds seed-% later
+.PHONY: full seeds seed-% growth
 
 FULL_JOBS ?= 6
 FULL_RING_CASES ?= cine_ring_wrap
@@ -26,6 +26,9 @@ seed-%: $(NETLIST)
 	-$(MAKE) --no-print-directory pnr SEED=$* > $(FULL_DIR)/seed-$*.log 2>&1
 	-$(MAKE) --no-print-directory timing SEED=$* > $(FULL_DIR)/seed-$*.txt 2>&1
 
-later:
-	@echo "later: the depth-dependent weight variant is not built yet"
-	@exit 1
+# Every unit within 110% of its release 1.0 LUTs, EBRs and multipliers. The self-test first shows the
+# check failing on a baseline cut to 80% and on a unit missing from it.
+GROWTH_BASELINE := tests/cases/flow/unit_baseline.tsv
+
+growth: $(UNITS_DIR)/stat.txt
+	$(PYTHON) scripts/check_growth.py $(UNITS_DIR)/stat.txt --baseline $(GROWTH_BASELINE) --self-test

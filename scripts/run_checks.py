@@ -112,6 +112,7 @@ def full_checks(jobs, ring_cases, ring_timeout):
               after=["cases", "synth"], counts=False),
         Check("sim-netlist-bad", "netlist smoke test against a wrong frame", ["make", "sim-netlist-bad"],
               after=["sim-netlist"], counts=False),
+        Check("growth", "unit growth against release 1.0", ["make", "growth"], counts=False),
         Check("seeds", "place and route on seeds 1 to 4, judged together", ["make", "seeds"], after=["synth"],
               expect=1),
         Check("placement", "placement picture of seed 1", ["make", "placement", "SEED=1"], after=["seeds"]),
