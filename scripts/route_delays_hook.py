@@ -14,8 +14,17 @@ with open(path, "w") as out:
         driver = net.driver
         if driver.cell is None:
             continue
-        sinks = [[user.cell.name, user.port, ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))]
-                 for user in net.users]
+        # Step the users' iterator by hand, because in nextpnr 0.11.1 a for loop
+        # over net.users fails ("PortRefVectorIterator object is not iterable")
+        # and indexing hits the empty slots of the store
+        sinks = []
+        users = net.users.__iter__()
+        while True:
+            try:
+                user = users.__next__()
+            except StopIteration:
+                break
+            sinks.append([user.cell.name, user.port, ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))])
         out.write(json.dumps([name, driver.cell.name, driver.port, sinks]) + "\n")
         count += 1
 print(f"route_delays_hook: {count} nets written to {path}")
