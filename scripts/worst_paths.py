@@ -270,7 +270,7 @@ def ram_timing(cell):
     return f"DP16KD:REGMODE_A={params.get('REGMODE_A', 'NOREG')},REGMODE_B={params.get('REGMODE_B', 'NOREG')}"
 
 
-def comb_delay(table, netlist, name, source, sink):
+def comb_delay(table, netlist, name, source, sink, carry_lower=False):
     # Combinational arc of a cell, or None where nextpnr has none
     cell = netlist.cells[name]
     kind = cell["type"]
@@ -279,7 +279,8 @@ def comb_delay(table, netlist, name, source, sink):
             return None
         timing = "TRELLIS_COMB"
         if cell["params"].get("MODE") == "CCU2":
-            timing = "TRELLIS_COMB_CARRY1" if comb_index(cell, name) % 2 else "TRELLIS_COMB_CARRY0"
+            upper = not carry_lower and comb_index(cell, name) % 2
+            timing = "TRELLIS_COMB_CARRY1" if upper else "TRELLIS_COMB_CARRY0"
         return table["delays"].get((timing, source, sink))
     if kind == "TRELLIS_RAMW":
         return (0, 0) if (source, sink) in RAMW_ARCS else None
@@ -346,9 +347,10 @@ def clocking(table, netlist, name, port):
 
 
 class Timing:
-    def __init__(self, netlist, table):
+    def __init__(self, netlist, table, carry_lower=False):
         self.netlist = netlist
         self.table = table
+        self.carry_lower = carry_lower
         self.domains = [("", False)]
         self.domain_ids = {("", False): 0}
         self.arcs = defaultdict(list)
@@ -385,7 +387,7 @@ class Timing:
                 for other, other_net in cell["nets"].items():
                     if other_net is None or cell["dirs"].get(other) != "output":
                         continue
-                    value = comb_delay(self.table, netlist, name, port, other)
+                    value = comb_delay(self.table, netlist, name, port, other, self.carry_lower)
                     if value is not None:
                         self.arcs[(name, port)].append(((name, other), value))
 
@@ -550,7 +552,6 @@ def unit_of(cell):
 def worst_paths(timing, clock_nets, period, count):
     # Worst slack of every endpoint of the clock, over the launches from that clock
     rows = []
-    needed = 0
     for port, captures in timing.ends.items():
         launches = timing.arrival.get(port, {})
         best = None
@@ -560,16 +561,14 @@ def worst_paths(timing, clock_nets, period, count):
             for launch, (_, late, _) in launches.items():
                 if timing.domains[launch][0] not in clock_nets:
                     continue
-                same_edge = timing.domains[launch][1] == timing.domains[capture][1]
-                budget = period if same_edge else period // 2
+                budget = period if timing.domains[launch][1] == timing.domains[capture][1] else period // 2
                 slack = budget - late - setup
-                needed = max(needed, (late + setup) * (1 if same_edge else 2))
                 if best is None or slack < best[0]:
                     best = (slack, late, setup, launch, capture)
         if best is not None:
             rows.append((best, port))
     rows.sort(key=lambda row: (row[0][0], row[1]))
-    return [trace(timing, port, *best) for best, port in rows[:count]], rows, needed
+    return [trace(timing, port, *best) for best, port in rows[:count]], rows
 
 
 def trace(timing, port, slack, late, setup, launch, capture):
@@ -616,8 +615,59 @@ def ns(value):
     return f"{value / 1000:.3f}"
 
 
+def check_fmax(timing, report, tolerance):
+    # Longest path per clock, counting a half-cycle path at twice its delay as nextpnr's fmax does
+    needed = defaultdict(int)
+    for port, captures in timing.ends.items():
+        launches = timing.arrival.get(port, {})
+        for capture, (_, setup) in captures:
+            net, falling = timing.domains[capture]
+            for launch, (_, late, _) in launches.items():
+                if net and timing.domains[launch][0] == net:
+                    factor = 1 if timing.domains[launch][1] == falling else 2
+                    needed[net] = max(needed[net], (late + setup) * factor)
+    mismatches = []
+    fmax = report.get("fmax", {})
+    for net in sorted(set(fmax) | set(needed)):
+        achieved = fmax.get(net, {}).get("achieved")
+        if not achieved or net not in needed:
+            mismatches.append(f"{net}: {'no fmax in the report' if not achieved else 'no path here'}")
+        elif abs(1e6 / achieved - needed[net]) > tolerance + 1:
+            mismatches.append(f"{net}: longest path here {needed[net]} ps, report {achieved:.2f} MHz "
+                              f"({1e6 / achieved:.0f} ps)")
+    return len(set(fmax) | set(needed)), mismatches
+
+
+def verify(timing, report, tolerance, label, say):
+    # Prove the table and the delays against one nextpnr report
+    failures = []
+    if "detailed_net_timings" in report:
+        compared, mismatches = check_report(timing, report, tolerance)
+        for event, (agree, differ) in sorted(compared.items()):
+            say(f"worst_paths: {label}: {event}: {agree} endpoints agree, {differ} differ")
+        if not compared:
+            failures.append(f"{label}: no endpoint compared")
+        if mismatches:
+            failures.append(f"{label}: {len(mismatches)} endpoint arrivals differ by more than {tolerance} ps, "
+                            f"for example: " + "; ".join(mismatches[:5]))
+    else:
+        say(f"worst_paths: {label}: no detailed net timing, endpoints not compared")
+    checked, mismatches = check_segments(timing, report, tolerance)
+    say(f"worst_paths: {label}: critical path segments: {checked - len(mismatches)} of {checked} agree")
+    if not checked:
+        failures.append(f"{label}: no critical path segment compared")
+    if mismatches:
+        failures.append(f"{label}: {len(mismatches)} critical path segments differ, for example: "
+                        + "; ".join(mismatches[:5]))
+    clocks, mismatches = check_fmax(timing, report, tolerance)
+    say(f"worst_paths: {label}: fmax: {clocks - len(mismatches)} of {clocks} clocks agree")
+    if mismatches:
+        failures.append(f"{label}: fmax differs for " + "; ".join(mismatches[:5]))
+    return failures
+
+
 def analyse(netlist_path, delays_path, report_path, clock, count, tolerance, table_path=None, plants=(),
-            say=print):
+            reload_path=None, say=print):
     table = load_table(find_timing_db(table_path))
     for spec in plants:
         plant(table, spec)
@@ -626,51 +676,45 @@ def analyse(netlist_path, delays_path, report_path, clock, count, tolerance, tab
     netlist = Netlist(netlist_path, delays_path)
     with open(report_path) as handle:
         report = json.load(handle)
+    failures = []
+
+    # A netlist reloaded with --no-pack --no-place loses the carry chain offsets, so nextpnr
+    # then times every carry cell as the lower half of its slice; check that report the same way
+    if reload_path:
+        with open(reload_path) as handle:
+            reloaded = json.load(handle)
+        timing = Timing(netlist, table, carry_lower=True)
+        timing.propagate()
+        failures += verify(timing, reloaded, tolerance, "reload", say)
+        del timing, reloaded
+    elif "detailed_net_timings" not in report:
+        failures.append("report has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
+
     timing = Timing(netlist, table)
     say(f"worst_paths: {len(netlist.cells)} cells, {len(timing.order)} timing ports, "
         f"{len(timing.domains)} clock domains")
-    failures = [f"arc without a delay: {line}" for line in timing.missing]
+    failures = [f"arc without a delay: {line}" for line in timing.missing] + failures
     timing.propagate()
+    failures += verify(timing, report, tolerance, "run", say)
 
-    # Prove the table against nextpnr's own figures
-    compared, mismatches = check_report(timing, report, tolerance)
-    checked, segment_mismatches = check_segments(timing, report, tolerance)
+    # Rank the endpoints of the clock
+    result = {"clock": clock, "failures": failures, "paths": []}
     clock_nets = {net for net, _ in timing.domains if net and clock_name(net) == clock_name(clock)}
     if not clock_nets:
         failures.append(f"clock {clock} drives no register of the run")
-    for event, (agree, differ) in sorted(compared.items()):
-        say(f"worst_paths: check {event}: {agree} endpoints agree, {differ} differ")
-    say(f"worst_paths: check critical path segments: {checked - len(segment_mismatches)} of {checked} agree")
-    if not compared:
-        failures.append("no endpoint compared")
-    if mismatches:
-        failures.append(f"{len(mismatches)} endpoint arrivals differ from the report by more than {tolerance} ps, "
-                        f"for example: " + "; ".join(mismatches[:5]))
-    if segment_mismatches:
-        failures.append(f"{len(segment_mismatches)} critical path segments differ from the report, for example: "
-                        + "; ".join(segment_mismatches[:5]))
-
-    # Rank the endpoints of the clock
-    result = {"clock": clock, "failures": failures, "paths": [], "mismatches": len(mismatches),
-              "segment_mismatches": len(segment_mismatches), "compared": dict(compared)}
-    if clock_nets:
-        net = sorted(clock_nets)[0]
-        constraint = report.get("fmax", {}).get(net, {}).get("constraint")
-        if not constraint:
-            failures.append(f"report gives no constraint for {net}")
-            return result
-        period = round(1e6 / constraint)
-        paths, rows, needed = worst_paths(timing, clock_nets, period, count)
-        result.update(net=net, period=period, paths=paths, endpoints=len(rows),
-                      failing=sum(1 for row in rows if row[0][0] < 0),
-                      all_groups=[[list(key), value[0], value[1]] for key, value in group(
-                          [{"start_unit": unit_of(timing_start(timing, row)), "end_unit": unit_of(row[1][0]),
-                            "slack": row[0][0]} for row in rows])])
-        # Compare with nextpnr's fmax, which counts a half-cycle path at twice its delay
-        achieved = report["fmax"][net].get("achieved")
-        if needed and achieved and abs(1e6 / achieved - needed) > tolerance + 1:
-            failures.append(f"worst path here needs {needed} ps per cycle, nextpnr's fmax of {achieved:.2f} MHz "
-                            f"gives {1e6 / achieved:.0f} ps")
+        return result
+    net = sorted(clock_nets)[0]
+    constraint = report.get("fmax", {}).get(net, {}).get("constraint")
+    if not constraint:
+        failures.append(f"report gives no constraint for {net}")
+        return result
+    period = round(1e6 / constraint)
+    paths, rows = worst_paths(timing, clock_nets, period, count)
+    result.update(net=net, period=period, paths=paths, endpoints=len(rows),
+                  failing=sum(1 for row in rows if row[0][0] < 0),
+                  all_groups=[[list(key), value[0], value[1]] for key, value in group(
+                      [{"start_unit": unit_of(timing_start(timing, row)), "end_unit": unit_of(row[1][0]),
+                        "slack": row[0][0]} for row in rows])])
     return result
 
 
@@ -794,8 +838,7 @@ def self_test(work):
         print(f"worst_paths self-test: FAIL clean run rejected: {clean['failures'] or 'no paths'}")
         failed += 1
     else:
-        print(f"worst_paths self-test: PASS clean run accepted ({sum(clean['compared'].get(event, [0])[0] for event in clean['compared'])}"
-              f" endpoints agree, worst slack {ns(clean['paths'][0]['slack'])} ns)")
+        print(f"worst_paths self-test: PASS clean run accepted (worst slack {ns(clean['paths'][0]['slack'])} ns)")
         passed += 1
 
     # Reject a wrong arc delay, and a table without the flip-flop clock-to-q
@@ -823,6 +866,8 @@ def main():
     parser.add_argument("--netlist", help="routed netlist written by nextpnr --write")
     parser.add_argument("--delays", help="route delays written by scripts/route_delays_hook.py")
     parser.add_argument("--report", help="nextpnr --report file, with --detailed-timing-report")
+    parser.add_argument("--reload-report", help="report of the same routed netlist reloaded with --no-pack --no-place "
+                        "--detailed-timing-report, for a run made without the detailed report")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--tolerance", type=int, default=TOLERANCE, help="allowed difference in ps")
@@ -859,7 +904,7 @@ def main():
             return 1
     try:
         result = analyse(args.netlist, args.delays, args.report, args.clock, args.count, args.tolerance,
-                         args.timing_db, args.plant)
+                         args.timing_db, args.plant, args.reload_report)
     except (TableError, KeyError, ValueError) as error:
         print(f"worst_paths: FAIL {error}")
         print("worst_paths: 0 passed, 1 failed")
