@@ -1,6 +1,6 @@
 # FPGA build flow
 
-.PHONY: synth pack pnr bit pinplan pincheck timing placement spread clockcheck ioregcheck units
+.PHONY: synth pack pnr bit pinplan pincheck timing placement spread clockcheck ioregcheck units paths paths-selftest
 
 TOP := straiten_top
 RTL_LIST ?= rtl/files.f
@@ -65,8 +65,10 @@ pnr: $(ROUTED)
 $(ROUTED): | $(NETLIST)
 	@echo "pnr: running nextpnr-ecp5 with seed $(SEED) into $(PNR_DIR)"
 	rm -rf $(PNR_DIR).partial && mkdir -p $(PNR_DIR).partial
+	ROUTE_DELAYS_OUT=$(PNR_DIR).partial/route_delays.jsonl \
 	nextpnr-ecp5 $(PNR_OPTIONS) --json $(NETLIST) --threads $(THREADS) -q -l $(PNR_DIR).partial/pnr.log \
-		--report $(PNR_DIR).partial/report.json --textcfg $(PNR_DIR).partial/$(TOP).config \
+		--report $(PNR_DIR).partial/report.json --detailed-timing-report --post-route scripts/route_delays_hook.py \
+		--textcfg $(PNR_DIR).partial/$(TOP).config \
 		--write $(PNR_DIR).partial/$(TOP)_routed.json; echo $$? > $(PNR_DIR).partial/exit_status
 	mv $(PNR_DIR).partial $(PNR_DIR)
 
@@ -79,6 +81,19 @@ placement: $(ROUTED)
 
 spread: $(ROUTED)
 	$(PYTHON) scripts/placement_spread.py $(PNR_DIR)/$(TOP)_routed.json
+
+# Worst paths of one clock, rebuilt from the routed delays and checked against nextpnr's report.
+# A run routed before the hook was added has no route_delays.jsonl, so the check fails on it.
+PATHS_CLOCK ?= core_clk
+PATHS_COUNT ?= 20
+
+paths: $(ROUTED)
+	$(PYTHON) scripts/worst_paths.py --netlist $(PNR_DIR)/$(TOP)_routed.json --delays $(PNR_DIR)/route_delays.jsonl \
+		--report $(PNR_DIR)/report.json --clock $(PATHS_CLOCK) --count $(PATHS_COUNT) \
+		--out $(PNR_DIR)/worst_paths.txt --json $(PNR_DIR)/worst_paths.json
+
+paths-selftest:
+	$(PYTHON) scripts/worst_paths.py --self-test $(FLOW)/paths-selftest
 
 # Bitstream
 BIT_OPTIONS := --compress

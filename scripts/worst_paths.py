@@ -265,6 +265,14 @@ def mult_timing(cell):
     return f"MULT18X18D:REGS={regs}", regs != "NONE"
 
 
+def number(text):
+    # Parameters come as decimal text or as a bit string
+    text = text.strip()
+    if len(text) > 1 and set(text) <= {"0", "1"}:
+        return int(text, 2)
+    return int(text) if text.lstrip("-").isdigit() else 0
+
+
 def ram_timing(cell):
     params = cell["params"]
     return f"DP16KD:REGMODE_A={params.get('REGMODE_A', 'NOREG')},REGMODE_B={params.get('REGMODE_B', 'NOREG')}"
@@ -327,7 +335,7 @@ def clocking(table, netlist, name, port):
         letter = port.rstrip("0123456789")[-1]
         half = "CLK" + letter
         clock = half
-        if params.get("DATA_WIDTH_A", "") in ("36", "00000000000000000000000000100100"):
+        if number(params.get("DATA_WIDTH_A", "0")) == 36:
             reads = ("OCEB", "CEB") + tuple(f"ADB{bit}" for bit in range(5, 14))
             clock = "CLKB" if output or port in reads else "CLKA"
         falling = params.get(clock + "MUX", "CLK") == "INV"
@@ -841,6 +849,33 @@ def self_test(work):
         print(f"worst_paths self-test: PASS clean run accepted (worst slack {ns(clean['paths'][0]['slack'])} ns)")
         passed += 1
 
+    # Reload the routed probe without placing or routing, and check its report both ways
+    reloaded = os.path.join(work, "reload.json")
+    reload_delays = os.path.join(work, "reload_delays.jsonl")
+    command = ["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--lpf", PROBE_LPF,
+               "--lpf-allow-unconstrained", "--timing-allow-fail", "--json", routed, "--no-pack", "--no-place",
+               "--threads", "1", "-q", "-l", os.path.join(work, "reload.log"), "--report", reloaded,
+               "--detailed-timing-report", "--post-route", HOOK]
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                            env=dict(os.environ, ROUTE_DELAYS_OUT=reload_delays))
+    if result.returncode != 0:
+        print(f"worst_paths self-test: FAIL reload exited with {result.returncode}: {result.stdout[-600:]}")
+        return passed, failed + 2
+    both = analyse(routed, reload_delays, report, "clk", 5, TOLERANCE, reload_path=reloaded, say=lambda text: None)
+    if both["failures"] or [path["slack"] for path in both["paths"]] != [path["slack"] for path in clean["paths"]]:
+        print(f"worst_paths self-test: FAIL reload not accepted or paths differ: {both['failures']}")
+        failed += 1
+    else:
+        print("worst_paths self-test: PASS reload accepted with its carry timing, same worst paths")
+        passed += 1
+    plain = analyse(routed, reload_delays, reloaded, "clk", 5, TOLERANCE, say=lambda text: None)
+    if any("differ" in failure for failure in plain["failures"]):
+        print(f"worst_paths self-test: PASS reload report rejected as a run report ({plain['failures'][0][:160]})")
+        passed += 1
+    else:
+        print("worst_paths self-test: FAIL reload report accepted as a run report")
+        failed += 1
+
     # Reject a wrong arc delay, and a table without the flip-flop clock-to-q
     for spec, expected in (("TRELLIS_COMB:A:F:+40", "endpoint arrivals differ"),
                            ("TRELLIS_COMB:B:F:+40", "endpoint arrivals differ"),
@@ -883,7 +918,7 @@ def main():
         work = args.self_test or tempfile.mkdtemp(prefix="worst_paths_")
         passed, failed = self_test(work)
         print(f"worst_paths self-test: {passed} passed, {failed} failed")
-        return 0 if failed == 0 and passed == 4 else 1
+        return 0 if failed == 0 and passed == 6 else 1
     if args.summary:
         results = []
         for item in args.summary:
