@@ -5,6 +5,7 @@ import argparse
 import glob
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -786,28 +787,39 @@ def columns(rows):
                              for index, (cell, width) in enumerate(zip(row, widths))).rstrip() for row in rows]
 
 
+def register(cell):
+    # Drop the suffix that synthesis adds to a flip-flop named after its output
+    return re.sub(r"_TRELLIS_FF_Q(_\d+)?$", "", cell)
+
+
 def summary(results):
     # Unit pairs over several runs, with the registers of each pair
-    pairs = defaultdict(lambda: {"runs": defaultdict(int), "worst": None, "registers": set()})
+    pairs = defaultdict(lambda: {"runs": defaultdict(int), "worst": None, "registers": defaultdict(list)})
     for label, result in results:
         for path in result["paths"]:
             entry = pairs[(path["start_unit"], path["end_unit"])]
             entry["runs"][label] += 1
             entry["worst"] = path["slack"] if entry["worst"] is None else min(entry["worst"], path["slack"])
-            entry["registers"].add((path["start"], f"{path['end']}.{path['end_port']}"))
+            names = (register(path["start"]), f"{register(path['end'])}.{path['end_port']}")
+            entry["registers"][names].append((label, path["slack"]))
     labels = [label for label, _ in results]
+    order = sorted(pairs.items(), key=lambda item: (item[1]["worst"], item[0]))
     lines = []
     table = [["start unit", "end unit"] + labels + ["worst slack"]]
-    for key, entry in sorted(pairs.items(), key=lambda item: (item[1]["worst"], item[0])):
+    for key, entry in order:
         table.append(list(key) + [str(entry["runs"].get(label, 0)) for label in labels] + [ns(entry["worst"])])
     lines.extend(columns(table))
     lines.append("")
-    for key, entry in sorted(pairs.items(), key=lambda item: (item[1]["worst"], item[0])):
-        lines.append(f"{key[0]} to {key[1]}")
-        for start, end in sorted(entry["registers"]):
-            lines.append(f"  {start}  ->  {end}")
+    lines.append("Registers of each pair (flip-flop suffixes dropped), with the runs and the worst slack")
+    for key, entry in order:
         lines.append("")
-    return "\n".join(lines)
+        lines.append(f"{key[0]} to {key[1]}")
+        rows = [["start register", "end register", "paths", "runs", "worst slack"]]
+        for (start, end), hits in sorted(entry["registers"].items(), key=lambda item: min(s for _, s in item[1])):
+            runs = ",".join(sorted({label for label, _ in hits}, key=labels.index))
+            rows.append([start, end, str(len(hits)), runs, ns(min(slack for _, slack in hits))])
+        lines.extend(columns(rows))
+    return "\n".join(lines) + "\n"
 
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -944,7 +956,8 @@ def main():
         print(f"worst_paths: FAIL {error}")
         print("worst_paths: 0 passed, 1 failed")
         return 1
-    text = render(result, args.count, [args.netlist, args.delays, args.report])
+    sources = [args.netlist, args.delays, args.report] + ([args.reload_report] if args.reload_report else [])
+    text = render(result, args.count, sources)
     print(text)
     if args.out:
         with open(args.out, "w") as handle:

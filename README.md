@@ -41,7 +41,8 @@ Outside CI:
 | make coverage | line coverage of the RTL over the CI cases, judged against 90%; `make coverage-cases` runs the cases only, and `SIM_COVERAGE_RUN=0` merges without running them |
 | make sim-netlist, sim-netlist-bad | point_linear_n5 on the synthesized netlist, and the same case against a wrong expected frame |
 | make sim-full SIM_FULL_CASES="..." | chosen full-size cases |
-| make pnr SEED=n | one place-and-route run; make timing, make placement and make spread read it; FLOORPLAN=constraints/floorplan_lanes.py adds the anchored lane floorplan |
+| make pnr SEED=n | one place-and-route run, with nextpnr's detailed timing report and the routed delay of every net; make timing, make placement, make spread and make paths read it; FLOORPLAN=constraints/floorplan_lanes.py adds the anchored lane floorplan |
+| make paths SEED=n | the 20 worst core_clk paths of that run, one per endpoint, with their start and end units, rebuilt by scripts/worst_paths.py and checked against every endpoint arrival in nextpnr's report (`PATHS_CLOCK` and `PATHS_COUNT` change the clock and the count); `make paths-selftest` builds a probe and shows the check rejecting planted wrong arcs |
 | make units | resources per unit from a synthesis that keeps the hierarchy |
 | make hold-probe | the design that shows which hold failures nextpnr does not report |
 | make link-drift, link-drift-bisect | link_drift_400 with 900 ps of edge drift on every lane, later and earlier, where it must fail, and the bisection of the drift that the trained link delays tolerate (`LINK_DRIFT_BISECT` picks the lanes, directions and range) |
