@@ -2,7 +2,6 @@
 # Worst paths of one clock in a routed nextpnr-ecp5 run
 
 import argparse
-import glob
 import json
 import os
 import re
@@ -12,12 +11,13 @@ import sys
 import tempfile
 from collections import defaultdict
 
-# The cell arc table is rebuilt from the Trellis timing database of speed grade 8
-# (cells.json), rearranged into nextpnr's split slice cells the same way as
-# nextpnr's ECP5 chip database importer does it. The fixed figures are the ones
-# that nextpnr's ECP5 architecture code uses without the database. The table is
-# only trusted for a run once every endpoint arrival and every segment of the
-# critical paths in that run's report agree with it.
+# Cell arc delays. nextpnr's Python API gives route delays but no cell delays, so the
+# table is rebuilt from the Trellis timing database of speed grade 8 (cells.json), from
+# which nextpnr's chip database is built, and rearranged into the split slice cells the
+# way nextpnr's importer does it, down to its use of the smaller of the rising and
+# falling maxima. The fixed figures are those that nextpnr's ECP5 code uses without the
+# database. A run's figures are only trusted once every endpoint arrival, every critical
+# path segment and the fmax of every clock in its report agree with the table.
 TRELLIS_ROOTS = ["/usr/local/share/trellis", "/usr/share/trellis"]
 SPEED_GRADE = "speed_8"
 TOLERANCE = 2
@@ -25,8 +25,6 @@ TOLERANCE = 2
 FIXED = {
     ("IOLOGIC", "clock-to-q"): (500, 500),
     ("IOLOGIC", "setup"): (100, 100),
-    ("DCUA", "clock-to-q"): (700, 700),
-    ("DCUA", "setup"): (1000, 1000),
     ("DQSBUFM", "clock-to-q"): (200, 200),
     ("DQSBUFM", "setup"): (500, 500),
 }
@@ -34,7 +32,7 @@ FIXED = {
 RAMW_ARCS = {("A0", "WADO3"), ("A1", "WDO1"), ("B0", "WADO1"), ("B1", "WDO3"),
              ("C0", "WADO2"), ("C1", "WDO0"), ("D0", "WADO0"), ("D1", "WDO2")}
 
-# Ports of the port classes that carry no timing
+# Timing classes of cell ports
 CLOCK, GEN_CLOCK, IGNORE, COMB_IN, COMB_OUT, REG_IN, REG_OUT, START, END = range(9)
 
 
@@ -105,7 +103,7 @@ def load_table(path):
     for cell, arcs in split.items():
         for (source, sink), value in arcs.items():
             delays[(cell, source, sink)] = value
-    return {"delays": delays, "setups": setups, "cells": set(cells) | set(split), "source": path}
+    return {"delays": delays, "setups": setups, "source": path}
 
 
 def plant(table, spec):
@@ -237,6 +235,18 @@ def port_class(netlist, name, port):
         if port == "CLKI":
             return CLOCK
         return END if port in ("RST", "ALIGNWD") else GEN_CLOCK
+    if kind == "DQSBUFM":
+        if port in ("READ0", "READ1"):
+            return REG_IN
+        if port == "DATAVALID":
+            return REG_OUT
+        if port in ("SCLK", "ECLK", "DQSI"):
+            return CLOCK
+        if port in ("DQSR90", "DQSW", "DQSW270"):
+            return GEN_CLOCK
+        return START if output else END
+    if kind == "DDRDLL":
+        return CLOCK if port == "CLK" else START if output else END
     if kind == "TRELLIS_ECLKBUF":
         return COMB_OUT if output else COMB_IN
     if kind == "ECLKSYNCB":
@@ -737,7 +747,7 @@ def timing_start(timing, row):
         node = before
 
 
-def render(result, count, sources):
+def render(result, sources):
     lines = []
     status = "PASS" if not result["failures"] else "FAIL"
     lines.append(f"Worst {result['clock']} paths, one per endpoint ({status} against nextpnr's report)")
@@ -957,7 +967,7 @@ def main():
         print("worst_paths: 0 passed, 1 failed")
         return 1
     sources = [args.netlist, args.delays, args.report] + ([args.reload_report] if args.reload_report else [])
-    text = render(result, args.count, sources)
+    text = render(result, sources)
     print(text)
     if args.out:
         with open(args.out, "w") as handle:
