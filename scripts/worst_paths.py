@@ -618,7 +618,8 @@ def trace(timing, port, slack, late, setup, launch, capture):
         raise TableError(f"path to {port[0]}.{port[1]} sums to {logic + routing} ps, arrival gives {late + setup} ps")
     return {"slack": slack, "arrival": late, "setup": setup, "logic": logic, "routing": routing, "levels": levels,
             "start": start[0], "start_unit": unit_of(start[0]), "end": port[0], "end_port": port[1],
-            "end_unit": unit_of(port[0]), "launch": timing.event(launch), "capture": timing.event(capture)}
+            "end_unit": unit_of(port[0]), "launch": timing.event(launch), "capture": timing.event(capture),
+            "ports": [f"{cell}.{pin} ({timing.netlist.cells[cell]['type']})" for cell, pin in nodes]}
 
 
 def group(paths):
