@@ -103,7 +103,8 @@ def load_table(path):
     for cell, arcs in split.items():
         for (source, sink), value in arcs.items():
             delays[(cell, source, sink)] = value
-    return {"delays": delays, "setups": setups, "source": path}
+    expected = {cell: set(arcs) for cell, arcs in split.items()}
+    return {"delays": delays, "setups": setups, "expected": expected, "source": path}
 
 
 def plant(table, spec):
@@ -300,7 +301,10 @@ def comb_delay(table, netlist, name, source, sink, carry_lower=False):
         if cell["params"].get("MODE") == "CCU2":
             upper = not carry_lower and comb_index(cell, name) % 2
             timing = "TRELLIS_COMB_CARRY1" if upper else "TRELLIS_COMB_CARRY0"
-        return table["delays"].get((timing, source, sink))
+        value = table["delays"].get((timing, source, sink))
+        if value is None and (source, sink) in table["expected"][timing]:
+            raise TableError(f"arc without a delay: {timing} {source} to {sink} ({name})")
+        return value
     if kind == "TRELLIS_RAMW":
         return (0, 0) if (source, sink) in RAMW_ARCS else None
     if kind == "DCCA":
@@ -902,7 +906,8 @@ def self_test(work):
     # Reject a wrong arc delay, and a table without the flip-flop clock-to-q
     for spec, expected in (("TRELLIS_COMB:A:F:+40", "endpoint arrivals differ"),
                            ("TRELLIS_COMB:B:F:+40", "endpoint arrivals differ"),
-                           ("SLOGICB:CLK:Q0:drop", "arc without a delay")):
+                           ("SLOGICB:CLK:Q0:drop", "arc without a delay"),
+                           ("TRELLIS_COMB_CARRY1:FCI:F:drop", "arc without a delay")):
         try:
             planted = analyse(routed, delays, report, "clk", 5, TOLERANCE, plants=[spec], say=lambda text: None)
             errors = planted["failures"]
@@ -941,7 +946,7 @@ def main():
         work = args.self_test or tempfile.mkdtemp(prefix="worst_paths_")
         passed, failed = self_test(work)
         print(f"worst_paths self-test: {passed} passed, {failed} failed")
-        return 0 if failed == 0 and passed == 6 else 1
+        return 0 if failed == 0 and passed == 7 else 1
     if args.summary:
         results = []
         for item in args.summary:
