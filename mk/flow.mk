@@ -62,10 +62,11 @@ pnr: $(ROUTED)
 	@sed -n '/Routing complete/,$$p' $(PNR_DIR)/pnr.log | grep "Max frequency for clock"
 	@test "$$(cat $(PNR_DIR)/exit_status)" = 0 || { echo "pnr: nextpnr-ecp5 failed, see $(PNR_DIR)/pnr.log"; exit 1; }
 
+# The route delay hook writes to the file named by ROUTE_DELAYS_OUT
+$(ROUTED): export ROUTE_DELAYS_OUT = $(PNR_DIR).partial/route_delays.jsonl
 $(ROUTED): | $(NETLIST)
 	@echo "pnr: running nextpnr-ecp5 with seed $(SEED) into $(PNR_DIR)"
 	rm -rf $(PNR_DIR).partial && mkdir -p $(PNR_DIR).partial
-	ROUTE_DELAYS_OUT=$(PNR_DIR).partial/route_delays.jsonl \
 	nextpnr-ecp5 $(PNR_OPTIONS) --json $(NETLIST) --threads $(THREADS) -q -l $(PNR_DIR).partial/pnr.log \
 		--report $(PNR_DIR).partial/report.json --detailed-timing-report --post-route scripts/route_delays_hook.py \
 		--textcfg $(PNR_DIR).partial/$(TOP).config \
