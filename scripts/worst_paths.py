@@ -703,7 +703,7 @@ def analyse(netlist_path, delays_path, report_path, clock, count, tolerance, tab
     failures = []
 
     # A netlist reloaded with --no-pack --no-place loses the carry chain offsets, so nextpnr
-    # then times every carry cell as the lower half of its slice; check that report the same way
+    # then times every carry cell as the lower half of its slice. Check that report the same way.
     if reload_path:
         with open(reload_path) as handle:
             reloaded = json.load(handle)
@@ -867,7 +867,7 @@ def self_test(work):
             print(f"worst_paths self-test: FAIL {command[0]} exited with {result.returncode}: {result.stdout[-600:]}")
             return 0, 1
 
-    # Accept the clean table, and find an arc on the worst path to plant on
+    # Accept the clean run
     clean = analyse(routed, delays, report, "clk", 5, TOLERANCE, say=lambda text: None)
     if clean["failures"] or not clean["paths"]:
         print(f"worst_paths self-test: FAIL clean run rejected: {clean['failures'] or 'no paths'}")
@@ -903,7 +903,7 @@ def self_test(work):
         print("worst_paths self-test: FAIL reload report accepted as a run report")
         failed += 1
 
-    # Reject a wrong arc delay, and a table without the flip-flop clock-to-q
+    # Reject wrong arc delays and missing ones
     for spec, expected in (("TRELLIS_COMB:A:F:+40", "endpoint arrivals differ"),
                            ("TRELLIS_COMB:B:F:+40", "endpoint arrivals differ"),
                            ("SLOGICB:CLK:Q0:drop", "arc without a delay"),
