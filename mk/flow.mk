@@ -53,7 +53,7 @@ $(PACK_DIR)/pack.log: | $(NETLIST)
 # Place and route
 FLOORPLAN ?=
 PNR_OPTIONS := $(DEVICE) --lpf $(LPF) --placer static --seed $(SEED) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
-PNR_KEY := $(call flow_key,$(LPF) $(FLOORPLAN),$(SYNTH_KEY) $(PNR_OPTIONS) $(NEXTPNR_VERSION))
+PNR_KEY := $(call flow_key,$(LPF) $(FLOORPLAN) scripts/route_delays_hook.py,$(SYNTH_KEY) $(PNR_OPTIONS) --detailed-timing-report $(NEXTPNR_VERSION))
 PNR_DIR := $(FLOW)/pnr-$(PNR_KEY)
 ROUTED := $(PNR_DIR)/$(TOP).config
 

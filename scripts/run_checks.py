@@ -115,6 +115,9 @@ def full_checks(jobs, ring_cases, ring_timeout):
         Check("growth", "unit growth against release 1.0", ["make", "growth"], counts=False),
         Check("seeds", "place and route on seeds 1 to 4, judged together", ["make", "seeds"], after=["synth"],
               expect=1),
+        Check("paths", "worst core_clk paths of every seed, checked against nextpnr",
+              ["sh", "-c", "for seed in 1 2 3 4; do make paths SEED=$seed || exit 1; done"], after=["seeds"],
+              counts=False),
         Check("placement", "placement picture of seed 1", ["make", "placement", "SEED=1"], after=["seeds"]),
         Check("bit", "bitstream of seed 1", ["make", "bit", "SEED=1"], after=["seeds"]),
     ]
