@@ -55,7 +55,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
    * - DEPTH-WEIGHT-GROWTH
      - Depth-dependent weights as a full table of 11 angles by 320 rows need two more EBRs and three reads a cycle, beyond the growth limit of a tenth, and one gain no longer normalizes every row.
      - medium
-     - Each angle's weight and the drain's gain are curves of eight segments stepped per row, in a table format fixed now. The estimated growth is at most 6.8% per unit ("Later build").
+     - Each angle's weight and the drain's gain are curves of eight segments stepped per row, in a table format fixed now. The room for growth of each unit is derived from its release 1.0 size ("Depth-dependent weights (release 2.0)").
      - make later (not built yet, planned)
    * - CORE-RESET-RING-POSITION
      - A core-domain reset loses the drain's ring position. If the ring restarts at slot 0 or at the slot on screen, the drain overwrites the frame that video shows or is about to latch, and a partial frame is displayed.

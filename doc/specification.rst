@@ -56,7 +56,7 @@ The banks are cleared in two ways. After a core-domain reset all 120 banks are w
 Drain and normalization
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The drain releases the grid in 12 stripes of 32 columns, using R[s] from the configuration. It drains the released stripes in increasing s and finishes every stripe of a set before it starts on the next set. For each row z of a stripe it reads four pixels a cycle through the same read-modify-write path, writes zero back, computes out = min(255, (S·G + 2^19) >> 20) with its four multipliers and sends the 32 bytes as one 8-word write to byte z·384 + 32·s of the set's cine slot. The usual gain under "Interpolation and weighting" is G = 2^23 / Σw, rounded, with w in raw u1.8 units.
+The drain releases the grid in 12 stripes of 32 columns, using R[s] from the configuration. It drains the released stripes in increasing s and finishes every stripe of a set before it starts on the next set. For each row z of a stripe it reads four pixels a cycle through the same read-modify-write path, writes zero back, computes out = min(255, (S·G + 2^19) >> 20) with its four multipliers (with G(z) of row z in curve mode, see "Gain per row") and sends the 32 bytes as one 8-word write to byte z·384 + 32·s of the set's cine slot. The usual gain under "Interpolation and weighting" is G = 2^23 / Σw, rounded, with w in raw u1.8 units.
 
 The drain writes the slot header as open before the first data write of a set and as good after the last, on its own port (see "Slot headers"), and then sends the publish notice to video. Slots are used in ring order. The slot of an aborted set and a slot marked bad are reused by the next set.
 
@@ -198,10 +198,10 @@ nL, nR      s.8        dL >>> 8, dR >>> 8 (nL ≥ 0, nR ≤ −1)
 f           u0.8       floor(256·nL / (nL − nR)), 0 to 255
 v           u8.4       (vL·256 + (vR − vL)·f + 128) >> 8
 t           u1.8       (tL·256 + (tR − tL)·f + 128) >> 8, with tL = taper(u−1), tR = taper(u)
-tw          u1.8       (t·w + 128) >> 8, with w the weight of angle a
+tw          u1.8       (t·w + 128) >> 8, with w the weight of angle a, or w_a(z) of the pixel's row in curve mode
 q           u8.5       (v·tw + 64) >> 7, 0 to 8,160
 S           u13.5      sum of q over the set, 18 bits
-out         u8         min(255, (S·G + 2^19) >> 20), G the gain in u1.15
+out         u8         min(255, (S·G + 2^19) >> 20), G the gain in u1.15, or G(z) of the pixel's row in curve mode
 =========== ========== =====================================================
 
 Taper and weight are u1.8 values from 0 to 256 (1.0). S holds up to 32 contributions of 8,160 without overflow (261,120 < 2^18). Every pixel is updated at most N ≤ 11 times per set. The gain G is normally 32,768 / Σw·256, rounded, so that equal weights give the mean.
@@ -249,7 +249,7 @@ Both reference geometries meet both rules. In the linear geometry at the tilt li
 Commit checks
 ^^^^^^^^^^^^^
 
-When you write 1 to offset 0x00C of a configuration, the sequencer checks the tables in the order below and stops at the first failure. The check finishes within 1,024 core cycles, and bit 2 of offset 0x00C reads 1 while it runs. A passed check sets bit 0 (valid). A failed check sets bit 1 (rejected) and writes the reason code into bits 15:8.
+When you write 1 to offset 0x00C of a configuration, the sequencer checks the tables in the order below and reports the first check that fails. The check finishes within 1,024 core cycles, and bit 2 of offset 0x00C reads 1 while it runs. A passed check sets bit 0 (valid). A failed check sets bit 1 (rejected) and writes the reason code into bits 15:8.
 
 ====== ==================================================================================
 Reason Check
@@ -260,15 +260,17 @@ Reason Check
 4      every weight and every taper of rays 0 to U − 1 is at most 256
 5      every R[s] is at most U − 1
 6      the first and the last ray (u = 0 and u = U − 1) of every angle, rotated as in "Strip setup", meet 2·\|ex'\| ≤ ez'
-7      curve mode (bit 16 of offset 0x000) is set in a build without depth-dependent weights
+7      release 1.0 only: curve mode (bit 16 of offset 0x000) is not set
 8      pa_first is at most 64
-9      later build only: segment 0 of every curve starts at row 0 and the start rows of a curve increase
-10     later build only: every weight curve stays within 0 to 256 at the start and end of each segment
+9      curve mode only: segment 0 of the weight curve of every angle 0 to N − 1 and of the gain curve starts at row 0
+10     curve mode only: the start rows of each of these curves increase from segment to segment
 ====== ==================================================================================
+
+The check reads one table word a cycle through port B of the configuration's memory (see "Table size"). Reasons 1 to 3 are decided in its first cycles from the header flops. A scan then reads the N weights, the U tapers and, in curve mode, the 8·(N + 1) start rows, which decides reasons 4, 5, 9 and 10. The tilt check of the first and last ray takes 43 cycles an angle, including the read of the rotation. Counted from this sequence in the RTL, the status is written 11 + 44·N + U cycles after the commit write without curve mode, which is 687 cycles at N = 11 and U = 192, and 8·(N + 1) cycles later in curve mode, which is 783 cycles. Strip fetches never delay it, because the commit write aborts any set that still fetches from the configuration, and no set can start on it before the check has passed. Reasons 9 and 10 are reported after reason 8 even though the scan finds them earlier, so that the reported reason always follows the order of the table. The values of a curve are not checked, because the clamps of "Curve stepping" bound w(z) and G(z) for any curve and the accumulators hold every value that the table words can express.
 
 The lane checks the tilt limit of both rays of every strip at setup as well, so a middle ray outside the limit aborts the set without corrupting the frame.
 
-A configuration loses its valid status as soon as you write any of its table words or its commit register. If the set in progress names it, that set is aborted at once (reason 6), unless the set's last strip has already fetched its rays. From that fetch on the set reads no more table words, because it keeps its own copy of R[s] and G from its first line and every strip takes P together with its rays. Such a set, and every set whose lines are complete, is computed and drained with the tables it started with. You can tell the two outcomes apart by the sets aborted count (0x0210). A write that you issue after the set's last line has been sent arrives after that fetch when the line FIFO holds no backlog, because the fetch starts as soon as the line has passed its CRC check. With a backlog it can arrive earlier and abort the set.
+A configuration loses its valid status as soon as you write any of its table words or its commit register. If the set in progress names it, that set is aborted at once (reason 6), unless the set's last strip has already fetched its rays. From that fetch on the set reads no more table words, because it keeps its own copy of R[s] and G from its first line and every strip takes P together with its rays. In curve mode the set also copies the gain curve at its first line, and every strip takes its weight curve together with its rays (see "Table writes in curve mode"). Such a set, and every set whose lines are complete, is computed and drained with the tables it started with. You can tell the two outcomes apart by the sets aborted count (0x0210). A write that you issue after the set's last line has been sent arrives after that fetch when the line FIFO holds no backlog, because the fetch starts as soon as the line has passed its CRC check. With a backlog it can arrive earlier and abort the set.
 
 Link line format
 ----------------
@@ -463,7 +465,7 @@ The commit check compares R[s] only with U − 1 (reason 5) and not with the geo
 Added table words
 ^^^^^^^^^^^^^^^^^
 
-The words below complete the configuration tables for the PA conversion and fix the format of the depth-dependent weights now, so that no format changes when that build comes. The release build stores the curve words and returns them on a read, but uses them only in curve mode, which it rejects at commit (reason 7).
+The words below complete the configuration tables for the PA conversion and hold the curves of the depth-dependent weights of release 2.0 (see "Depth-dependent weights (release 2.0)"). Release 1.0 stores the curve words and returns them on a read, but rejects curve mode at commit (reason 7). A configuration without curve mode never reads its curve words.
 
 =========================== =====================================================================
 Offset                      Content
@@ -479,7 +481,7 @@ Offset                      Content
 0x788 + 16·j                slope per row, s1.23 (bits 24:0, sign-extended)
 =========================== =====================================================================
 
-A curve is evaluated row by row with one adder. At row 0, and at every row that equals the start row of a later segment, the accumulator is loaded with that segment's start value. At every other row the slope of the current segment is added. A segment whose start row is above 319 is never entered. The lane uses w(z) = min(256, max(0, (acc + 2^7) >> 8)) in place of w, and the drain uses G(z) = min(65,535, max(0, (acc + 2^7) >> 8)) in place of G. Eight segments of three words are enough for the weight profiles in use, and the extra eight fraction bits keep the stepping error below one unit of w or G over 320 rows for any slope a segment can hold.
+Each start value and slope has eight more fraction bits than the weight or gain that the curve gives. How a curve is stepped, rounded and clamped is defined under "Curve stepping".
 
 Table size
 ^^^^^^^^^^
@@ -500,7 +502,21 @@ gain curve segments                  8       58        464
 total with curves                                      20,504
 ==================================== ======= ========= =========
 
-Two configurations take 32,336 bits without curves and 41,008 bits with them. Stored as 18-bit words, a ray takes five words, so the rays of one configuration fill 960 words of one EBR. The header, angle and release words of both configurations share a third EBR, and the curves of both (296 words each) fit in the fourth.
+Two configurations take 32,336 bits without curves and 41,008 bits with them. Each configuration has two EBRs of its own, used side by side as 1,024 entries of 36 bits that are written in four lanes of 9 bits. The header words (N, U, P, G, curve mode, R[s], pa_first and P_pa) are held in flops. Every other table word takes one entry, which wastes some bits but lets a register write fill one entry.
+
+================ ==============================================================================
+Entry            Content
+================ ==============================================================================
+2·u              ray u: ox in bits 19:0, taper in bits 35:27
+2·u + 1          ray u: oz in bits 19:0
+384 + u          ray u: ex in bits 15:0, ez in bits 33:18
+576 + 2·a        angle a: cos in bits 15:0, sin in bits 33:18
+577 + 2·a        angle a: weight in bits 8:0
+640 + 32·a + 4·j angle a, weight curve segment j: start row, start value and slope at + 0, + 1 and + 2
+992 + 4·j        gain curve segment j: start row, start value and slope at + 0, + 1 and + 2
+================ ==============================================================================
+
+The two EBRs of a configuration run in true dual-port mode, 1,024 × 18 bits on each port. Port B is the read port of release 1.0. It serves the strip fetch of the rays first, then the commit check, register reads and the overlay converter. Port A takes register writes and, in curve mode, the curve reads of the sequencer (see "Curves in the tables"). A curve read goes ahead of a write, which waits for it.
 
 SDRAM memory map
 ----------------
@@ -1290,7 +1306,7 @@ table memories                  4       0      4       0       4
 total                           3,661   504    4,669   2,607   4
 =============================== ======= ====== ======= ======= =====
 
-The tables themselves are already in the four EBRs. Only the header words of both configurations (N, U, P, G, R[s] and the PA words, about 330 bits) are flops, so moving tables to EBR would save little. The excess comes from parts that the estimate does not show or undercounted. The table of the later build gives no figure for the PA raw path, which has 739 LUTs. The two trackers (902) keep a 12-bit next-strip index for each of the six lanes, a 32-bit done window and the 12-way release compare. The configuration tables (1,280) hold the register window with its read formatting, the commit sequence and the fetch formatting of the 81-bit rays. The sequencer's own logic (1,321) includes the 32-bit counters of block 0x0200, whose incrementers and the longest-hold compare take most of its 168 carry cells (336 LUTs). The tilt check builds its products from carry chains (423) instead of the multipliers.
+The tables themselves are already in the four EBRs. Only the header words of both configurations (N, U, P, G, R[s] and the PA words, about 330 bits) are flops, so moving tables to EBR would save little. The excess comes from parts that the estimate does not show or undercounted. The plan gives no figure for the PA raw path, which has 739 LUTs. The two trackers (902) keep a 12-bit next-strip index for each of the six lanes, a 32-bit done window and the 12-way release compare. The configuration tables (1,280) hold the register window with its read formatting, the commit sequence and the fetch formatting of the 81-bit rays. The sequencer's own logic (1,321) includes the 32-bit counters of block 0x0200, whose incrementers and the longest-hold compare take most of its 168 carry cells (336 LUTs). The tilt check builds its products from carry chains (423) instead of the multipliers.
 
 The per-set copies of R[s] and G (see "Commit checks") add 112 flops to each tracker. Synthesized the same way from the working tree on top of 9b6eae7 with them, the sequencer has 3,688 LUT4, 504 CCU2C (4,696 LUTs) and 2,886 flops.
 
@@ -1305,28 +1321,98 @@ On seed 1 at fb47f9d the link takes the top left, next to its pins, and the SDRA
 
 Two floorplans were tried with nextpnr's pre-place hook on the RTL of commit 6085bab, whose worst core_clk path ran through a lane spread over the whole die (runs/2026-12-21-floorplan). One region per lane (constraints/floorplan_regions.py) could not be placed, because nextpnr's final strict legalisation stopped making progress. Anchoring each lane's eight multipliers and four line-store EBRs side by side (constraints/floorplan_lanes.py, ``make pnr FLOORPLAN=constraints/floorplan_lanes.py``) made the lanes compact but moved the banks' arbiter and crossbar away from the bank groups, and core_clk fell from 89.47 to 88.55 MHz on seed 1 and from 98.69 to 69.01 MHz on seed 2. The long paths were removed in the RTL instead, by registers at the sequencer's outputs, in the lane output stage, in the bank clear's choice of the next block, in the overlay converter's ray requests and before the SDRAM command counters. On the release RTL (commit 4ba625f) the anchors gave core_clk 101.14, 96.64, 85.37 and 97.81 MHz on seeds 1 to 4, against 102.43, 101.58, 105.72 and 102.99 MHz free, and seed 1 also missed sdram_clk (123.05 MHz), so the free placement is kept.
 
-With this placement every clock is met on seeds 1 to 4 of fb47f9d (runs/2026-12-21-final-seeds). core_clk reaches 101.58 to 105.72 MHz, 12.9% to 17.5% above its 90 MHz, and sdram_clk 148.04 to 158.63 MHz, 18.4% to 26.9% above its 125 MHz. link_clk keeps at least 31.1%, usb_clk 26.1% and pixel_clk 47.4%. The later build adds up to a tenth to each unit on the same clocks and pins (see "Later build"). A tenth more logic would take about 69.3% of the LUT and carry cells against 63.0% now (52,658 of 83,640), and the EBRs and multipliers do not change. Whether its longer paths keep these margins can only be shown by placing it.
+With this placement every clock is met on seeds 1 to 4 of fb47f9d (runs/2026-12-21-final-seeds). core_clk reaches 101.58 to 105.72 MHz, 12.9% to 17.5% above its 90 MHz, and sdram_clk 148.04 to 158.63 MHz, 18.4% to 26.9% above its 125 MHz. link_clk keeps at least 31.1%, usb_clk 26.1% and pixel_clk 47.4%. Release 2.0 may add up to a tenth to each unit on the same clocks and pins (see "Depth-dependent weights (release 2.0)"). A tenth more logic would take about 69.3% of the LUT and carry cells against 63.0% now (52,658 of 83,640), and the EBRs and multipliers do not change. Whether its longer paths keep these margins can only be shown by placing it.
 
-Later build
------------
+Depth-dependent weights (release 2.0)
+-------------------------------------
 
-After release the lanes take depth-dependent angle weights and sets of 11 angles, on the same pins and clocks, and no unit may grow by more than a tenth. The formats already hold 11 angles, the line store already covers N = 11, and the weight already enters every pixel's product. A full weight table of 11 angles by 320 rows would need two more EBRs and three reads a cycle, so each angle's weight and the drain's gain become curves of eight segments, stepped per row with an adder, in the table format of "Added table words".
+Release 2.0 lets the weight of each angle and the normalization gain change with depth. It is one image on the same pins, banks, clocks and constraints as release 1.0, which stays available as its commit. Curve mode is bit 16 of word 0x000 of a configuration. In curve mode the lanes use the weight curve w_a(z) of angle a in place of w, and the drain uses the gain curve G(z) in place of G. A configuration without curve mode reads no curve word and computes exactly as in release 1.0, so every release 1.0 case passes unchanged.
 
-In the later build, the sequencer sends the curves of the configuration to every lane over a narrow write port when a set starts with a configuration that differs from the one loaded. The first strip of a set starts N lines after its first line, which leaves more than 1,100 cycles for the 88 segment writes. Each lane keeps the 88 segments in distributed RAM and steps the weight of its strip's angle per row. The drain keeps the eight gain segments and steps G per row of a stripe. No multiplier is added, because t·w and S·G are already products per pixel.
+A full weight table of 11 angles by 320 rows would need more EBRs and read ports than the growth limit allows, so every curve has eight segments and is stepped once a row with one adder. No multiplier is added, because t·w and S·G are already products per pixel. The weight enters only the contribution of a pixel, so the lane load, the bank conflicts and the next-set hold do not change.
 
-The growth per unit is estimated below against the release figures. The `make later` target builds the later variant and compares each unit's LUTs, EBRs and multipliers with 110% of the release figures. That target is not built yet, so the table holds estimates only.
+Curve stepping
+^^^^^^^^^^^^^^
 
-The sequencer adds the decode of the curve words, commit checks 9 and 10 and the curve write port. Each lane adds a distributed RAM of 88 × 44 bits, a row adder and a segment compare. The drain adds a store of 8 × 58 bits, a row adder and a compare.
+Segment j of a curve (j = 0 to 7) has a start row z_j, a start value v_j and a slope s_j per row, in the words of "Added table words". The accumulator of a curve visits the rows 0 to 319 in order and holds one segment j at a time:
 
-================= ============= =========== =======
-Unit              Release LUTs  Added LUTs  Growth
-================= ============= =========== =======
-set sequencer     2,200         about 150   6.8%
-resampler lane    3,200 each    about 170   5.3%
-drain             1,800         about 90    5.0%
-================= ============= =========== =======
+1. At row 0 it is loaded with v_0, and j is 0.
+2. At a later row z, if j < 7 and z = z_{j+1}, j is increased by one and the accumulator is loaded with the new v_j.
+3. At every other row, s_j is added.
 
-EBRs and multipliers do not change. The curves of both configurations fit in the fourth EBR of the sequencer (see "Table size").
+The value of row z is formed from the accumulator after that row's load or addition, so acc(z) = v_j + (z − z_j)·s_j for z_j ≤ z < z_{j+1}. A segment that starts beyond row 319 is never entered, and because the start rows increase (reason 10 of "Commit checks"), neither is any segment after it.
+
+========== =============== =============== =========== ===============================================
+Curve      Start value     Slope           Accumulator Result
+========== =============== =============== =========== ===============================================
+w_a(z)     u1.16 (17 bits) s1.16 (18 bits) 27 bits     min(256, max(0, (acc + 2^7) >>> 8)), u1.8
+G(z)       u1.23 (24 bits) s1.23 (25 bits) 34 bits     min(65,535, max(0, (acc + 2^7) >>> 8)), u1.15
+========== =============== =============== =========== ===============================================
+
+The accumulators are two's complement. At most 319 slopes are added after a load, so a weight accumulator stays between −319·2^17 = −41,811,968 and 320·(2^17 − 1) = 41,942,720, inside ±2^26, and a gain accumulator stays between −319·2^24 = −5,351,931,904 and 320·(2^24 − 1) = 5,368,708,800, inside ±2^33. Adding the rounding constant does not take either past its width. No curve that the table words can hold therefore leaves its accumulator within 320 rows, and the commit needs no check of width or range, because the clamps bound w(z) and G(z) for any curve. A narrower accumulator would need such a check. At 26 bits, a gain curve that starts at 1.0 (2^23) with a slope of 2^18 a row wraps negative at row 96 and leaves rows 96 to 223 black, whereas at 34 bits its G(z) reaches the clamp at row 32 and stays at 65,535. The bit-exact model steps every curve in the same widths.
+
+A slope rounded to its nearest code is off by at most 2^−9 of a unit of the result a row, so the stepping error of a segment stays below 319 × 2^−9 = 0.62 of a unit of w or G.
+
+Curves in the tables
+^^^^^^^^^^^^^^^^^^^^
+
+The curve words keep the format of "Added table words". Their start values and slopes already have eight more fraction bits than their results, and the widths above hold every value that they can express, so no format change is needed. They are stored one word an entry in the configuration's own memory, 24 entries for each curve (see "Table size").
+
+The sequencer reads curves only through port A of that memory, which no commit check, register read or converter read uses. It reads the weight curve of a strip's angle together with the strip's rays, when it fetches them at the start of the line, and it reads the gain curve during the first line of a set, which has no strip. Each read takes the 24 entries at one a cycle, and the last word returns 26 cycles after the read starts. A register write to the same configuration waits until the read has ended. A curve read therefore never waits behind a commit check or a register access, and port B serves the ray fetch, the commit check, register reads and the converter as in release 1.0.
+
+Reasons 9 and 10 of "Commit checks" apply only in curve mode. A curve that needs fewer than eight segments gives the others start rows above 319 that still increase, such as 505 to 511. The scan of the 8·(N + 1) start rows lengthens the check, which still ends within the 1,024 cycles on which the time-out of the register decode relies (counted under "Commit checks").
+
+Curves in the lanes
+^^^^^^^^^^^^^^^^^^^
+
+In curve mode the sequencer sends each strip's weight curve to the lane that takes the strip's right line, as eight segment words, segment 0 first. It sends segment j as soon as its three words have returned from port A, after the first word of the right line and before its last word, which comes at least 160 cycles after the first. The strip command follows the line's last word as in release 1.0 and carries one more bit. The signals below are added to those of "Sequencer to lane".
+
+=================== ===== ==============================================================
+Signal              Bits  Meaning
+=================== ===== ==============================================================
+sc_curve            1     the strip uses its weight curve in place of sc_weight
+cw_valid            1     curve segment word, with no ready, because the lane always takes it
+cw_data             44    start row (bits 8:0), start value (bits 25:9) and slope (bits 43:26) of one segment
+=================== ===== ==============================================================
+
+The lane keeps the segments in the curve slot of the right line that they arrived with, one slot for each of its three right-line slots (24 × 44 bits of distributed RAM), and frees the slot with the line. A strip that waits in a busy lane therefore holds its own curve. A lane keeps no copy of a configuration's curves, which would be wrong whenever strips of two sets with different configurations are in the lanes at once. During the strip's setup the lane reads segment 0 and the start row of segment 1 from its slot. The walk visits every row from row 0, so the lane steps w_a(z) once a row and uses it for every member pixel of that row.
+
+Strip setup still takes at most 64 cycles, and the segment words have arrived before the strip command, so the figures of "Group conflicts" and "Line store residency" stand. The narrowest strip takes at most 64 + 320 + 6 × 159 = 1,338 cycles, below the 1,404 cycles between two strips of a lane. If each lane read its curve at its own setup instead, six lanes released together by a next-set hold would queue 144 words on one read port and stretch the narrowest strip to about 1,482 cycles. A strip waiting in a busy lane would also read a curve that a table write had changed after its set's last fetch.
+
+Gain per row
+^^^^^^^^^^^^
+
+Each set tracker of the sequencer keeps its set's gain curve beside its copy of R[s] and G. In curve mode the sequencer reads the eight gain segments on port A during the set's first line and writes them into the tracker's copy, which is distributed RAM. When the drain takes the release of a stripe, the sequencer steps the gain curve of that stripe's set from row 0 and sends G(z) for rows 0 to 319 in order on the gain channel below. Without curve mode it sends the set's G for every row. The drain works on one stripe at a time, so one accumulator steps the curve of either tracker.
+
+=================== ===== ==============================================================
+Signal              Bits  Meaning
+=================== ===== ==============================================================
+dg_valid, dg_ready  1, 1  gain word
+dg_gain             16    G(z) in u1.15, for rows 0 to 319 of the stripe in order
+=================== ===== ==============================================================
+
+The drain takes exactly 320 words for each stripe that it drains and uses word z for every byte of row z. It takes the word of a row before the row's first read and keeps it until the row's data have returned. The gain of the drain command (dc_gain) is no longer used. An abort of the drain (dc_abort) and a core-domain reset empty the channel at both ends. dg_valid and dg_gain are registered at the drain, and dg_ready returns through a skid buffer, so that both sides see the same ready in the same cycle. The accumulator can give one word a cycle and the drain takes at most one every eight cycles, so the channel never slows the drain.
+
+Table writes in curve mode
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A table write acts on a set in curve mode by the rule of release 1.0 under "Commit checks". The set copies its gain curve at its first line and each strip reads its weight curve together with its rays, so the set's last table read is still the fetch of its last strip. A write that comes before that fetch aborts the set with reason 6. A write that comes during the fetch waits on port A until the curve read has ended and then changes nothing of the set, and neither does any later write, even while the set's strips wait in the lanes, because each waiting strip holds its own curve and the tracker holds the gain curve.
+
+Growth
+^^^^^^
+
+Growth is judged against ``make units`` of release 1.0 at commit 4ba625f, recorded in tests/cases/flow/unit_baseline.tsv, at 110% of each unit's LUTs, EBRs and multipliers (``make growth``). LUTs count each carry cell as two, as in "Resources", whose figures come from an earlier commit (76632fa) and give the sequencer 4,809 LUTs against 4,719 here. Release 2.0 changes the three units below, and the check judges every other unit as well.
+
+================= ============= ============ ===================== ========= =====================================================
+Unit              Release 1.0   Limit        Room                  EBR, MULT Added in release 2.0 (estimate)
+================= ============= ============ ===================== ========= =====================================================
+set sequencer     4,719 LUTs    5,190 LUTs   471 LUTs              4, 0      about 300 LUTs: curve reads on port A, segment words, start-row check, gain copies, gain accumulator and channel
+resampler lanes   19,308 LUTs   21,238 LUTs  1,930 LUTs (321 each) 24, 48    about 180 LUTs a lane: curve slots, weight accumulator, rounding and clamp
+drain             1,217 LUTs    1,338 LUTs   121 LUTs              0, 5      about 40 LUTs: gain word of the row in flight and the channel handshake
+================= ============= ============ ===================== ========= =====================================================
+
+The estimates count one LUT a bit for a multiplexer and one LUT a bit for an adder, whose carry cells take two bits each. In a lane, the 27-bit weight accumulator with its load, the rounding and clamp to 0..256, the segment pointer with the start-row compare and the read of a slot from the two halves of its distributed RAM come to about 180 LUTs. In the sequencer, the 34-bit gain accumulator with its load, rounding and clamp takes about 170 LUTs, the port A reads with the segment words and the gain copies about 60, the start-row check about 40 and the skid buffer of the gain channel about 20. They are estimates only, until ``make growth`` runs on the RTL.
+
+No EBR or multiplier is added in any of the three units. The check judges the six lanes as one unit, so it would let two EBRs and four multipliers through there, but one more EBR in a lane would be a quarter above that lane's four.
 
 References
 ----------
