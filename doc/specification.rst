@@ -1348,7 +1348,7 @@ w_a(z)     u1.16 (17 bits) s1.16 (18 bits) 27 bits     min(256, max(0, (acc + 2^
 G(z)       u1.23 (24 bits) s1.23 (25 bits) 34 bits     min(65,535, max(0, (acc + 2^7) >>> 8)), u1.15
 ========== =============== =============== =========== ===============================================
 
-The accumulators are two's complement. At most 319 slopes are added after a load, so a weight accumulator stays between −319·2^17 = −41,811,968 and 320·(2^17 − 1) = 41,942,720, inside ±2^26, and a gain accumulator stays between −319·2^24 = −5,351,931,904 and 320·(2^24 − 1) = 5,368,708,800, inside ±2^33. Adding the rounding constant does not take either past its width. No curve that the table words can hold therefore leaves its accumulator within 320 rows, and the commit needs no check of width or range, because the clamps bound w(z) and G(z) for any curve. A narrower accumulator would need such a check. At 26 bits, a gain curve that starts at 1.0 (2^23) with a slope of 2^18 a row wraps negative at row 96 and leaves rows 96 to 223 black, whereas at 34 bits its G(z) reaches the clamp at row 32 and stays at 65,535. The bit-exact model steps every curve in the same widths.
+The accumulators are two's complement. At most 319 slopes are added after a load, so a weight accumulator stays between −319·2^17 = −41,811,968 and 320·(2^17 − 1) = 41,942,720, inside ±2^26, and a gain accumulator stays between −319·2^24 = −5,351,931,904 and 320·(2^24 − 1) = 5,368,708,800, inside ±2^33. Adding the rounding constant does not take either past its width. No curve that the table words can hold therefore leaves its accumulator within 320 rows, and the commit needs no check of width or range, because the clamps bound w(z) and G(z) for any curve. A narrower accumulator would need such a check. At 26 bits, a gain curve that starts at 1.0 (2^23) with a slope of 2^18 a row wraps negative at row 96 and gives G(z) = 0 on rows 96 to 224, whereas at 34 bits its G(z) reaches the clamp at row 32 and stays at 65,535. The bit-exact model steps every curve in the same widths.
 
 A slope rounded to its nearest code is off by at most 2^−9 of a unit of the result a row, so the stepping error of a segment stays below 319 × 2^−9 = 0.62 of a unit of w or G.
 

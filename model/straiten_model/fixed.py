@@ -12,6 +12,13 @@ STRIPE_WIDTH = 32
 STRIPES = WIDTH // STRIPE_WIDTH
 ACCUMULATOR_LIMIT = 1 << 18
 
+# Depth-dependent weights: eight segments of (start row, start value, slope) a curve
+CURVE_SEGMENTS = 8
+WEIGHT_ACCUMULATOR_BITS = 27
+GAIN_ACCUMULATOR_BITS = 34
+WEIGHT_LIMIT = 256
+GAIN_LIMIT = 65535
+
 
 class GeometryError(ValueError):
     pass
@@ -34,6 +41,9 @@ class Tables:
     release: np.ndarray
     pa_first: int = 0
     pa_pitch: int = 0
+    curve_mode: bool = False
+    weight_curves: np.ndarray = None
+    gain_curve: np.ndarray = None
 
 
 @dataclass
@@ -135,6 +145,41 @@ def release_positions(tables):
     return release
 
 
+def wrap(value, bits):
+    """Two's complement value of the low bits of an integer."""
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def step_curve(curve, bits, limit):
+    """Rounded and clamped value of a curve on every row, stepped in an accumulator of the given width."""
+    start_row, start_value, slope = (np.asarray(curve, dtype=np.int64)[:, field].tolist() for field in range(3))
+    values = np.empty(HEIGHT, dtype=np.int64)
+    segment = 0
+    accumulator = wrap(start_value[0], bits)
+    for row in range(HEIGHT):
+        # load at row 0 and at the next segment's start row, add the slope otherwise
+        if row == 0:
+            pass
+        elif segment + 1 < CURVE_SEGMENTS and row == start_row[segment + 1]:
+            segment += 1
+            accumulator = wrap(start_value[segment], bits)
+        else:
+            accumulator = wrap(accumulator + slope[segment], bits)
+        values[row] = min(limit, max(0, wrap(accumulator + (1 << 7), bits) >> 8))
+    return values
+
+
+def weight_rows(tables, angle):
+    """w(z) of one angle on every row."""
+    return step_curve(tables.weight_curves[angle], WEIGHT_ACCUMULATOR_BITS, WEIGHT_LIMIT)
+
+
+def gain_rows(tables):
+    """G(z) on every row."""
+    return step_curve(tables.gain_curve, GAIN_ACCUMULATOR_BITS, GAIN_LIMIT)
+
+
 def angle_detail(tables, angle, lines):
     """Every intermediate value of one angle's valid member pixels, keyed by the names of the arithmetic."""
     setup = setup_rays(tables, angle)
@@ -175,7 +220,10 @@ def angle_detail(tables, angle, lines):
     v = (v_left * 256 + (v_right - v_left) * f + 128) >> 8
     taper = tables.taper.astype(np.int64)
     t = (taper[left] * 256 + (taper[right] - taper[left]) * f + 128) >> 8
-    tw = (t * int(tables.weight[angle]) + 128) >> 8
+    if tables.curve_mode:
+        tw = (t * weight_rows(tables, angle)[z] + 128) >> 8
+    else:
+        tw = (t * int(tables.weight[angle]) + 128) >> 8
     q = (v * tw + 64) >> 7
     return {"pixel": z * WIDTH + x, "strip": right, "r_left": r_left, "r_right": r_right,
             "v_left": v_left, "v_right": v_right, "n_left": n_left, "n_right": n_right,
@@ -203,12 +251,21 @@ def compound(tables, lines):
 
 
 def normalize(accumulator, gain):
-    out = (accumulator.astype(np.int64) * int(gain) + (1 << 19)) >> 20
+    """Output bytes from S with one gain, or with one gain a row when gain holds a value for every row."""
+    if np.ndim(gain):
+        gain = np.asarray(gain, dtype=np.int64).reshape(HEIGHT, 1)
+    else:
+        gain = int(gain)
+    out = (accumulator.astype(np.int64) * gain + (1 << 19)) >> 20
     return np.minimum(out, 255).astype(np.uint8)
 
 
+def frame_gain(tables):
+    return gain_rows(tables) if tables.curve_mode else tables.gain
+
+
 def compound_frame(tables, lines):
-    return normalize(compound(tables, lines), tables.gain)
+    return normalize(compound(tables, lines), frame_gain(tables))
 
 
 def strip_loads(tables):

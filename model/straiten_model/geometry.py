@@ -17,6 +17,9 @@ STATUS_VALID = 0x1
 STATUS_REJECTED = 0x2
 STATUS_BUSY = 0x4
 REASON_TILT = 6
+REASON_CURVE_START = 9
+REASON_CURVE_ORDER = 10
+CURVE_MODE_BIT = 1 << 16
 
 
 @dataclass
@@ -182,8 +185,28 @@ def tilt_violations(tables):
     return failures
 
 
+def curve_start_rows(tables):
+    """Start rows of the curves that a commit in curve mode checks: the weight curves of angles 0 to N - 1 and the
+    gain curve."""
+    curves = [tables.weight_curves[angle] for angle in range(tables.angles)] + [tables.gain_curve]
+    return [[int(row) for row in np.asarray(curve)[:, 0]] for curve in curves]
+
+
+def curve_reason(tables):
+    """Reason 9 or 10 for the curves of a configuration in curve mode, 0 otherwise."""
+    if not tables.curve_mode:
+        return 0
+    rows = curve_start_rows(tables)
+    if any(curve[0] != 0 for curve in rows):
+        return REASON_CURVE_START
+    if any(later <= earlier for curve in rows for earlier, later in zip(curve, curve[1:])):
+        return REASON_CURVE_ORDER
+    return 0
+
+
 def commit_reason(tables):
     """Reason code of the first commit check that fails, or 0 when the configuration is valid."""
+    curves = curve_reason(tables)
     checks = [
         (1, 5 <= tables.angles <= 11),
         (2, 2 <= tables.lines <= FULL_LINES),
@@ -192,6 +215,8 @@ def commit_reason(tables):
         (5, tables.release.max() <= tables.lines - 1),
         (REASON_TILT, not tilt_violations(tables)),
         (8, tables.pa_first <= PA_FIRST_LIMIT),
+        (REASON_CURVE_START, curves != REASON_CURVE_START),
+        (REASON_CURVE_ORDER, curves != REASON_CURVE_ORDER),
     ]
     return next((reason for reason, passed in checks if not passed), 0)
 
@@ -226,8 +251,9 @@ def full_rate_rules(tables):
 def register_writes(tables, slot):
     """(address, data) pairs that load a configuration into a slot and commit it."""
     base = CONFIGURATION_BASE[slot]
+    shape = (tables.angles & 0xF) | ((tables.lines & 0xFF) << 8) | (CURVE_MODE_BIT if tables.curve_mode else 0)
     writes = [
-        (base + 0x000, (tables.angles & 0xF) | ((tables.lines & 0xFF) << 8)),
+        (base + 0x000, shape),
         (base + 0x004, tables.pitch & 0xFFFF),
         (base + 0x008, tables.gain & 0xFFFF),
         (base + 0x010, tables.pa_first & 0xFF),
@@ -240,6 +266,12 @@ def register_writes(tables, slot):
         sin = int(tables.sin[angle]) & 0xFFFF
         writes.append((base + 0x040 + 8 * angle, cos | (sin << 16)))
         writes.append((base + 0x044 + 8 * angle, int(tables.weight[angle]) & 0x1FF))
+
+    # curves, written only in curve mode
+    if tables.curve_mode:
+        for angle in range(tables.angles):
+            writes += curve_writes(base + 0x200 + 128 * angle, tables.weight_curves[angle], 17, 18)
+        writes += curve_writes(base + 0x780, tables.gain_curve, 24, 25)
 
     # stripe release positions
     for stripe in range(STRIPES):
@@ -256,4 +288,18 @@ def register_writes(tables, slot):
         writes.append((row + 0xC, int(tables.taper[ray]) & 0x1FF))
 
     writes.append((base + COMMIT_OFFSET, 1))
+    return writes
+
+
+def curve_writes(address, curve, value_bits, slope_bits):
+    """(address, data) pairs of one curve, with the slope sign-extended as a read returns it."""
+    writes = []
+    for segment, (start_row, start_value, slope) in enumerate(np.asarray(curve).tolist()):
+        row = address + 16 * segment
+        slope &= (1 << slope_bits) - 1
+        if slope >> (slope_bits - 1):
+            slope -= 1 << slope_bits
+        writes.append((row + 0x0, start_row & 0x1FF))
+        writes.append((row + 0x4, start_value & ((1 << value_bits) - 1)))
+        writes.append((row + 0x8, slope & 0xFFFFFFFF))
     return writes

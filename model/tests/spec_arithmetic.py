@@ -14,6 +14,9 @@ STRIPES = 12
 FULL_LINES = 192
 ACCUMULATOR_LIMIT = (1 << 18) - 1
 UNIT = 256
+SEGMENTS = 8
+WEIGHT_CURVE = {"accumulator_bits": 27, "limit": 256}
+GAIN_CURVE = {"accumulator_bits": 34, "limit": 65535}
 
 
 class LaneGeometryError(ValueError):
@@ -90,6 +93,9 @@ class Configuration:
     release: list = field(default_factory=lambda: [0] * STRIPES)
     pa_first: int = 0
     pa_pitch: int = 0
+    curve_mode: bool = False
+    weight_curves: list = None
+    gain_curve: list = None
 
     def ray(self, angle, u):
         return setup_ray(self.origin_x[u], self.origin_z[u], self.direction_x[u], self.direction_z[u],
@@ -160,18 +166,50 @@ def evaluate_pixel(left, right, strip, left_samples, right_samples, left_taper, 
     return values
 
 
+def curve_values(curve, accumulator_bits, limit):
+    """Result of every row of a curve of (start row, start value, slope) segments, as "Curve stepping" states it.
+    The accumulator is an unbounded integer here, and its range is asserted against the width instead."""
+    values = []
+    segment = 0
+    accumulator = 0
+    for z in range(HEIGHT):
+        if z == 0:
+            accumulator = curve[0][1]
+        elif segment < SEGMENTS - 1 and z == curve[segment + 1][0]:
+            segment += 1
+            accumulator = curve[segment][1]
+        else:
+            accumulator += curve[segment][2]
+        rounded = accumulator + (1 << 7)
+        assert -(1 << (accumulator_bits - 1)) <= rounded < 1 << (accumulator_bits - 1), f"row {z} leaves the width"
+        values.append(min(limit, max(0, rounded >> 8)))
+    return values
+
+
+def row_weights(configuration, angle):
+    if configuration.curve_mode:
+        return curve_values(configuration.weight_curves[angle], **WEIGHT_CURVE)
+    return [configuration.weight[angle]] * HEIGHT
+
+
+def row_gains(configuration):
+    if configuration.curve_mode:
+        return curve_values(configuration.gain_curve, **GAIN_CURVE)
+    return [configuration.gain] * HEIGHT
+
+
 def strip_pixels(configuration, angle, rays, strip, lines):
     """Values of every member pixel of strip (angle, strip), row by row and in increasing x."""
     left, right = rays[strip - 1], rays[strip]
     left_samples, right_samples = lines[angle][strip - 1], lines[angle][strip]
     left_taper, right_taper = configuration.taper[strip - 1], configuration.taper[strip]
-    weight = configuration.weight[angle]
+    weights = row_weights(configuration, angle)
     for z in range(HEIGHT):
         low = max(0, first_column(left, z))
         high = min(WIDTH, first_column(right, z))
         for x in range(low, high):
             yield evaluate_pixel(left, right, strip, left_samples, right_samples, left_taper, right_taper,
-                                 weight, x, z)
+                                 weights[z], x, z)
 
 
 def angle_rays(configuration, angle):
@@ -196,6 +234,12 @@ def compound(configuration, lines):
 
 def normalize(total, gain):
     return min(255, (total * gain + (1 << 19)) >> 20)
+
+
+def frame(configuration, lines):
+    """Output bytes of one set as a flat row-major list, with the gain of each row."""
+    gains = row_gains(configuration)
+    return [normalize(total, gains[index // WIDTH]) for index, total in enumerate(compound(configuration, lines))]
 
 
 def usual_gain(weights):
@@ -250,6 +294,9 @@ def release_positions(configuration):
 
 def commit_reason(configuration):
     """Reason code of the first commit check that fails, 0 when every check passes."""
+    def checked_curves():
+        return configuration.weight_curves[:configuration.angles] + [configuration.gain_curve]
+
     def outer_rays_within_tilt():
         for angle in range(configuration.angles):
             for u in (0, configuration.lines - 1):
@@ -266,6 +313,9 @@ def commit_reason(configuration):
         (5, lambda: max(configuration.release) <= configuration.lines - 1),
         (6, outer_rays_within_tilt),
         (8, lambda: configuration.pa_first <= 64),
+        (9, lambda: not configuration.curve_mode or all(curve[0][0] == 0 for curve in checked_curves())),
+        (10, lambda: not configuration.curve_mode
+         or all(curve[j][0] > curve[j - 1][0] for curve in checked_curves() for j in range(1, SEGMENTS))),
     ]
     for reason, check in checks:
         if not check():
@@ -305,7 +355,9 @@ def from_model_tables(tables):
         origin_x=values(tables.origin_x), origin_z=values(tables.origin_z),
         direction_x=values(tables.direction_x), direction_z=values(tables.direction_z),
         taper=values(tables.taper), release=values(tables.release),
-        pa_first=int(tables.pa_first), pa_pitch=int(tables.pa_pitch))
+        pa_first=int(tables.pa_first), pa_pitch=int(tables.pa_pitch), curve_mode=bool(tables.curve_mode),
+        weight_curves=None if tables.weight_curves is None else np.asarray(tables.weight_curves).tolist(),
+        gain_curve=None if tables.gain_curve is None else np.asarray(tables.gain_curve).tolist())
 
 
 def to_model_tables(tables_class, configuration):
@@ -319,4 +371,6 @@ def to_model_tables(tables_class, configuration):
         origin_z=array(configuration.origin_z), direction_x=array(configuration.direction_x),
         direction_z=array(configuration.direction_z), taper=array(configuration.taper),
         release=array(configuration.release), pa_first=configuration.pa_first,
-        pa_pitch=configuration.pa_pitch)
+        pa_pitch=configuration.pa_pitch, curve_mode=configuration.curve_mode,
+        weight_curves=None if configuration.weight_curves is None else array(configuration.weight_curves),
+        gain_curve=None if configuration.gain_curve is None else array(configuration.gain_curve))
