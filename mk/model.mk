@@ -5,7 +5,7 @@ MODEL_CASE_FILES := $(sort $(wildcard tests/cases/*.json))
 MODEL_CASES := $(basename $(notdir $(MODEL_CASE_FILES)))
 MODEL_CI_CASES := $(basename $(notdir $(if $(MODEL_CASE_FILES),$(shell grep -l '"suite": "ci"' $(MODEL_CASE_FILES)))))
 
-.PHONY: cases cases-ci model-bound
+.PHONY: cases cases-ci model-bound model-curves
 
 cases: $(MODEL_CASES:%=$(BUILD)/cases/%/expect.txt)
 	@test -n "$(MODEL_CASES)" || { echo "no case files in tests/cases"; exit 1; }
@@ -23,3 +23,7 @@ $(BUILD)/cases/%/expect.txt: tests/cases/%.json $(MODEL_SOURCES)
 model-bound:
 	@test -n "$(MODEL_CASES)" || { echo "no case files in tests/cases"; exit 1; }
 	OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 PYTHONPATH=model $(PYTHON) -m straiten_model.bound --case $(MODEL_CASE_FILES)
+
+# Error of the stepped weight and gain curves against exact depth-dependent weights
+model-curves:
+	OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 PYTHONPATH=model $(PYTHON) -m straiten_model.curves

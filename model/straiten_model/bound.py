@@ -155,6 +155,11 @@ def worst_case(geometry, tables, limits):
 def check_configuration(name, spec, scene, seed, set_index, report):
     geometry = build_geometry(name, spec)
     tables = make_tables(geometry)
+
+    # The bound propagates one weight and one gain per angle, so it does not cover curve mode
+    if tables.curve_mode:
+        report(f"  {name}: curve mode, which this bound does not cover; FAIL")
+        return False
     lines = synthesize_set(geometry, scene, seed, set_index)
     limits = geometry_bound(geometry, tables)
 

@@ -2,7 +2,7 @@
 
 import numpy as np
 
-from .fixed import HEIGHT, SAMPLES, WIDTH, member_pixels
+from .fixed import HEIGHT, SAMPLES, WIDTH, gain_rows, member_pixels, weight_rows
 
 
 def float_spans(origin_x, origin_z, direction_x, direction_z):
@@ -16,8 +16,9 @@ def float_spans(origin_x, origin_z, direction_x, direction_z):
     return low, np.maximum(high, low)
 
 
-def float_angle(geometry, angle, lines):
-    """Real-valued counterpart of the fixed-point angle detail."""
+def float_angle(geometry, angle, lines, weights=None):
+    """Real-valued counterpart of the fixed-point angle detail, with the exact weight of every row unless weights
+    gives one for each angle and row (u1.8)."""
     origin_x, origin_z, direction_x, direction_z = geometry.rotated(angle)
     strip, z, x = member_pixels(*float_spans(origin_x, origin_z, direction_x, direction_z))
     left = strip
@@ -57,17 +58,49 @@ def float_angle(geometry, angle, lines):
     taper_left = geometry.taper[left]
     taper_right = geometry.taper[right]
     t = taper_left + (taper_right - taper_left) * f
-    weight = geometry.weight[angle] / 256.0
+    weight = (geometry.depth_weight(angle, z) if weights is None else np.asarray(weights[angle], float)[z]) / 256.0
     return {"pixel": z * WIDTH + x, "strip": right, "r_left": r_left, "r_right": r_right,
             "d_left": d_left, "d_right": d_right, "v_left": v_left, "v_right": v_right,
             "width": width, "f": f, "v": v, "t": t,
             "taper_step": np.abs(taper_right - taper_left), "c": v * t * weight}
 
 
-def float_frame(geometry, lines):
-    """Real-valued output frame: sum of contributions over the sum of weights, unrounded."""
+def float_frame(geometry, lines, weights=None, gains=None):
+    """Real-valued output frame, unrounded: the sum of contributions over the sum of the exact weights of each row,
+    or, with weights [angle, row] (u1.8) and gains [row] (u1.15), the sum weighted and scaled by those."""
     total = np.zeros(WIDTH * HEIGHT)
     for angle in range(geometry.angles):
-        detail = float_angle(geometry, angle, lines)
+        detail = float_angle(geometry, angle, lines, weights)
         total += np.bincount(detail["pixel"], weights=detail["c"], minlength=WIDTH * HEIGHT)
-    return (total / (geometry.weight.sum() / 256.0)).reshape(HEIGHT, WIDTH)
+    total = total.reshape(HEIGHT, WIDTH)
+    if gains is not None:
+        return total * (np.asarray(gains, float) / 32768.0)[:, None]
+    rows = np.arange(HEIGHT)
+    weight_sum = sum(geometry.depth_weight(angle, rows) for angle in range(geometry.angles)) / 256.0
+    return total / weight_sum[:, None]
+
+
+def curve_error(geometry, tables, lines):
+    """Error of the stepped curves of a configuration in curve mode against its exact depth-dependent weights.
+
+    Weights are in units of w, gains in units of G and frames in output LSB. The frame error compares two
+    real-valued frames, one with the stepped weights and gains and one with the exact weights and their exact
+    normalization, so it leaves out every other rounding of the fixed-point arithmetic."""
+    rows = np.arange(HEIGHT)
+    stepped = np.array([weight_rows(tables, angle) for angle in range(geometry.angles)], dtype=float)
+    exact = np.array([geometry.depth_weight(angle, rows) for angle in range(geometry.angles)])
+    gains = gain_rows(tables).astype(float)
+    exact_gains = geometry.depth_gain(rows)
+    normalization = gains * stepped.sum(axis=0) / (1 << 23) - 1.0
+
+    reference = float_frame(geometry, lines)
+    curves = float_frame(geometry, lines, stepped, gains)
+    return {
+        "weight": float(np.abs(stepped - exact).max()),
+        "gain": float(np.abs(gains - exact_gains).max()),
+        "gain_relative": float(np.abs(gains / exact_gains - 1.0).max()),
+        "normalization": float(np.abs(normalization).max()),
+        "curves_max": float(np.abs(curves - reference).max()),
+        "curves_mean": float(np.abs(curves - reference).mean()),
+        "steepest_bottom": float(stepped[:, -1].min()),
+    }

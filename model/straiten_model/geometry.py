@@ -4,8 +4,8 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from .fixed import (GeometryError, HEIGHT, PA_LINES, STRIPES, Tables, WIDTH, check_tilt, release_positions, rotate,
-                    setup_rays, strip_spans, within_tilt)
+from .fixed import (CURVE_SEGMENTS, GeometryError, HEIGHT, PA_LINES, STRIPES, Tables, WIDTH, check_tilt,
+                    release_positions, rotate, setup_rays, strip_spans, within_tilt)
 
 FULL_LINES = 192
 CONVEX_TILT_DEGREES = 26.5
@@ -20,6 +20,9 @@ REASON_TILT = 6
 REASON_CURVE_START = 9
 REASON_CURVE_ORDER = 10
 CURVE_MODE_BIT = 1 << 16
+# Start rows of the generated curves, one segment every 40 rows
+CURVE_START_ROWS = tuple(range(0, HEIGHT, HEIGHT // CURVE_SEGMENTS))
+CURVE_FRACTION_BITS = 8
 
 
 @dataclass
@@ -39,6 +42,7 @@ class Geometry:
     pa_origin_x: np.ndarray
     pa_origin_z: np.ndarray
     pa_ray_angle: np.ndarray
+    depth_falloff: float = None
 
     @property
     def angles(self):
@@ -56,6 +60,24 @@ class Geometry:
     def pa_rays(self):
         """Origins and unit directions of the 128 PA lines, which are never steered."""
         return self.pa_origin_x, self.pa_origin_z, np.sin(self.pa_ray_angle), np.cos(self.pa_ray_angle)
+
+    def depth_weight(self, angle, rows):
+        """Exact weight of one angle at the given rows, in u1.8 units.
+
+        The steepest angle falls to depth_falloff of its row-0 weight at row 319, and an angle of steering theta
+        falls by the same law with the exponent scaled by (theta / steepest)^2, so an unsteered angle keeps its
+        weight."""
+        rows = np.asarray(rows, dtype=float)
+        steepest = float(np.abs(self.steering).max())
+        if self.depth_falloff is None or steepest == 0.0:
+            return np.full(rows.shape, float(self.weight[angle]))
+        share = (self.steering[angle] / steepest) ** 2
+        return float(self.weight[angle]) * self.depth_falloff ** (share * rows / (HEIGHT - 1))
+
+    def depth_gain(self, rows):
+        """Exact gain 2^23 / sum of the exact weights, in u1.15 units."""
+        total = sum(self.depth_weight(angle, rows) for angle in range(self.angles))
+        return (1 << 23) / total
 
 
 def raised_cosine_taper(lines, ramp=8):
@@ -122,11 +144,21 @@ def build_geometry(name, spec):
     if weight.shape != (count,) or weight.min() < 0 or weight.max() > 256:
         raise ValueError(f"{name}: weights must be {count} values from 0 to 256")
 
+    # depth-dependent weights, which put the configuration in curve mode
+    falloff = None
+    if "depth_weights" in spec:
+        depth = spec["depth_weights"]
+        if not isinstance(depth, dict) or set(depth) != {"falloff"}:
+            raise ValueError(f"{name}: depth_weights must give exactly falloff")
+        falloff = float(depth["falloff"])
+        if not 0.0 < falloff <= 1.0:
+            raise ValueError(f"{name}: depth_weights falloff must lie above 0 and at most 1")
+
     pitch = float(spec.get("samples_per_pixel", 2.0))
     return Geometry(name=name, kind=kind, origin_x=rays[0], origin_z=rays[1], ray_angle=rays[2],
                     steering=steering, pitch=pitch, taper=raised_cosine_taper(lines, spec.get("taper_ramp", 8)),
                     weight=weight, pa_first=pa_first, pa_pitch=float(spec.get("pa_samples_per_pixel", pitch)),
-                    pa_origin_x=pa_rays[0], pa_origin_z=pa_rays[1], pa_ray_angle=pa_rays[2])
+                    pa_origin_x=pa_rays[0], pa_origin_z=pa_rays[1], pa_ray_angle=pa_rays[2], depth_falloff=falloff)
 
 
 def quantize(value, fraction_bits, bits, signed=True):
@@ -135,6 +167,29 @@ def quantize(value, fraction_bits, bits, signed=True):
     if scaled.min() < low or scaled.max() > high:
         raise ValueError(f"value out of range for {bits}-bit field with {fraction_bits} fraction bits")
     return scaled
+
+
+def fit_curve(function, value_bits):
+    """Eight segments through a real function of the row: each starts on the function and runs as the chord to the
+    next start row (row 320 for the last), with eight more fraction bits than the result."""
+    scale = 1 << CURVE_FRACTION_BITS
+    knots = np.array(list(CURVE_START_ROWS) + [HEIGHT])
+    values = np.asarray(function(knots), dtype=float)
+    curve = np.zeros((CURVE_SEGMENTS, 3), dtype=np.int64)
+    for segment in range(CURVE_SEGMENTS):
+        start, end = int(knots[segment]), int(knots[segment + 1])
+        low, high = values[segment], values[segment + 1]
+        curve[segment] = (start, round(low * scale), round((high - low) * scale / (end - start)))
+    if curve[:, 1].min() < 0 or curve[:, 1].max() >= 1 << value_bits:
+        raise ValueError(f"a curve start value does not fit {value_bits} bits")
+    return curve
+
+
+def make_curves(geometry):
+    """Weight curve of every angle and the gain curve that approximates 2^23 / sum of the exact weights."""
+    weights = np.stack([fit_curve(lambda rows, angle=angle: geometry.depth_weight(angle, rows), 17)
+                        for angle in range(geometry.angles)])
+    return weights, fit_curve(geometry.depth_gain, 24)
 
 
 def make_tables(geometry, allow_beyond_limit=False):
@@ -170,6 +225,9 @@ def make_tables(geometry, allow_beyond_limit=False):
         if crossing:
             raise GeometryError(f"{geometry.name}: {crossing[0]}")
     tables.release = release_positions(tables)
+    if geometry.depth_falloff is not None:
+        tables.curve_mode = True
+        tables.weight_curves, tables.gain_curve = make_curves(geometry)
     return tables
 
 

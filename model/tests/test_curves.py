@@ -316,3 +316,76 @@ def test_register_writes_without_curve_mode_have_no_curve_words():
 def test_curves_survive_the_conversion_to_spec_form():
     tables = to_model_tables(fixed.Tables, curve_configuration())
     assert from_model_tables(tables) == curve_configuration()
+
+
+# tables generator and floating-point model
+
+GENERATED = {
+    "linear": {"geometry": "linear", "angles": 5, "span": 12.0, "depth_weights": {"falloff": 0.5}},
+    "convex": {"geometry": "convex", "angles": 9, "span": 6.5, "depth_weights": {"falloff": 0.5}},
+    "linear-11-at-the-tilt-limit": {"geometry": "linear", "angles": 11, "span": 26.5,
+                                    "weights": [128, 192, 256, 256, 256, 256, 256, 256, 256, 192, 128],
+                                    "depth_weights": {"falloff": 0.25}},
+}
+
+
+@pytest.mark.parametrize("name", GENERATED)
+def test_generated_curves(name):
+    shape = geometry.build_geometry(name, GENERATED[name])
+    tables = geometry.make_tables(shape)
+    assert tables.curve_mode and geometry.commit_reason(tables) == 0
+    rows = np.arange(HEIGHT)
+    weights = np.array([fixed.weight_rows(tables, angle) for angle in range(tables.angles)])
+    configuration = from_model_tables(tables)
+    assert weights.tolist() == [curve_values(curve, **WEIGHT_CURVE) for curve in configuration.weight_curves]
+
+    # the unsteered angle keeps its weight, and the steepest fall to the falloff at row 319
+    falloff = GENERATED[name]["depth_weights"]["falloff"]
+    middle = tables.angles // 2
+    assert set(weights[middle]) == {int(tables.weight[middle])}
+    for angle in (0, tables.angles - 1):
+        assert weights[angle][0] == tables.weight[angle]
+        assert abs(weights[angle][-1] - falloff * tables.weight[angle]) <= 1
+        assert (np.diff(weights[angle]) <= 0).all()
+
+    # every weight within one unit of its exact value, and the gain within 0.5% of normalizing the stepped weights
+    exact = np.array([shape.depth_weight(angle, rows) for angle in range(tables.angles)])
+    assert np.abs(weights - exact).max() < 1.0
+    gains = fixed.gain_rows(tables)
+    assert np.abs(gains * weights.sum(axis=0) / (1 << 23) - 1.0).max() < 0.005
+
+
+def test_constant_depth_weights_give_the_release_1_0_frame():
+    spec = {"geometry": "linear", "lines": 16, "angles": 5, "span": 12.0}
+    curved = geometry.make_tables(geometry.build_geometry("curved", dict(spec, depth_weights={"falloff": 1.0})))
+    plain = geometry.make_tables(geometry.build_geometry("plain", spec))
+    assert curved.curve_mode and not plain.curve_mode
+    lines = np.random.default_rng(5).integers(0, 256, size=(5, 16, 640), dtype=np.uint8)
+    assert (fixed.compound_frame(curved, lines) == fixed.compound_frame(plain, lines)).all()
+
+
+def test_curve_error_of_a_short_set():
+    from straiten_model.floating import curve_error
+    from straiten_model.scene import synthesize_set
+
+    shape = geometry.build_geometry("short", {"geometry": "convex", "lines": 24, "angles": 7, "span": 6.5,
+                                              "depth_weights": {"falloff": 0.5}})
+    tables = geometry.make_tables(shape)
+    error = curve_error(shape, tables, synthesize_set(shape, {"kind": "speckle"}, 1, 1))
+    assert error["weight"] < 1.0 and error["normalization"] < 0.005
+    assert 0.0 < error["curves_max"] < 1.0
+
+
+def test_fixed_point_bound_refuses_curve_mode():
+    from straiten_model.bound import check_configuration
+
+    said = []
+    spec = {"geometry": "linear", "lines": 16, "angles": 5, "span": 12.0, "depth_weights": {"falloff": 0.5}}
+    assert not check_configuration("curved", spec, {"kind": "speckle"}, 1, 1, said.append)
+    assert "FAIL" in said[-1]
+
+
+@pytest.mark.parametrize("depth", [{"falloff": 0.0}, {"falloff": 1.5}, {"fall": 0.5}, 0.5])
+def test_depth_weights_are_checked(depth):
+    with pytest.raises(ValueError):
+        geometry.build_geometry("bad", {"geometry": "linear", "angles": 5, "depth_weights": depth})
