@@ -1397,6 +1397,25 @@ Table writes in curve mode
 
 A table write acts on a set in curve mode by the rule of release 1.0 under "Commit checks". The set copies its gain curve at its first line and each strip reads its weight curve together with its rays, so the set's last table read is still the fetch of its last strip. A write that comes before that fetch aborts the set with reason 6. A write that comes during the fetch waits on port A until the curve read has ended and then changes nothing of the set, and neither does any later write, even while the set's strips wait in the lanes, because each waiting strip holds its own curve and the tracker holds the gain curve.
 
+Curve accuracy
+^^^^^^^^^^^^^^
+
+The tables generator puts a configuration in curve mode when its description has ``depth_weights``. Angle a of steering θa then gets the weight w_a(z) = w_a·f^((θa/θmax)²·z/319), where w_a is its weight at row 0, θmax the steepest steering of the set and f the falloff, the share of its weight that the steepest angle keeps at row 319. An unsteered angle keeps its weight. Every curve has its segments start every 40 rows, and each segment runs as the chord from its start row to the next (row 320 for the last). The gain curve is made the same way from 2^23/Σ_a w_a(z) of the exact weights.
+
+The floating-point model compares the stepped curves with the exact weights in the table below, at f = 0.5 on the speckle scene with seed 1 (``make model-curves`` at 927db1d). The weight and gain errors are the largest over all rows and angles. The normalization error is that of G(z)·Σ_a w_a(z)/2^23 with the weights that the lanes use. The frame error counts the curves alone, as the difference of two real-valued frames, one with the stepped weights and gains and one with the exact weights and their exact normalization.
+
+================ ===== ============ ============ ============== ================ =================
+Geometry         N     w error      G error      Normalization  Frame error, max Frame error, mean
+================ ===== ============ ============ ============== ================ =================
+linear ±12°      5     0.75 of w    0.013%       0.23%          0.24 LSB         0.030 LSB
+linear ±12°      11    0.75 of w    0.019%       0.17%          0.16 LSB         0.021 LSB
+linear ±26.5°    11    0.75 of w    0.019%       0.17%          0.16 LSB         0.019 LSB
+convex ±6.5°     5     0.75 of w    0.013%       0.23%          0.23 LSB         0.026 LSB
+convex ±6.5°     11    0.75 of w    0.019%       0.17%          0.15 LSB         0.018 LSB
+================ ===== ============ ============ ============== ================ =================
+
+Most of the weight error is the rounding of w(z) to a whole unit. The gain stays within 0.02% of 2^23/Σw of the exact weights, but it normalizes the rounded weights only to within 0.23%, which at full scale is 0.6 LSB in the worst row. Every other rounding of the fixed-point arithmetic adds to the frame error. The fixed-point error bound of the verification document ("Fixed-point error") covers configurations without curve mode only and fails on a configuration in curve mode.
+
 Growth
 ^^^^^^
 

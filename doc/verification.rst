@@ -612,3 +612,5 @@ where c_a are the real contributions. Pixels where only one of the two models ta
 For any data (Λ = Δ = 255 and v = 255 everywhere) the bound is at most 59 LSB for the steered-linear probes and 65 LSB for the convex probes, because a full-scale step between neighbouring samples turns the 1/16-sample truncation of fr into 16 LSB. On the speckle and point scenes of the cases the largest error is 3.0 LSB, the mean error is at most 0.31 LSB, and no pixel exceeds its own bound (largest ratio 0.94).
 
 Check it with ``PYTHONPATH=model python3 -m straiten_model.bound --case tests/cases/<name>.json``. It ends with ``N passed, N failed`` and exits nonzero when any pixel exceeds its bound.
+
+The bound takes one weight and one gain for each angle, so it does not cover curve mode, and the check counts a configuration in curve mode as failed. The error of the weight and gain curves against exact depth-dependent weights is stated in the specification ("Curve accuracy").
