@@ -336,6 +336,34 @@ Offset 0x00C is the commit register of the configuration. A write with bit 0 set
 
 While the check runs, every access to the same configuration waits until it ends, except a read of offset 0x00C. You should poll 0x00C until bit 2 reads 0 before you access other words of that configuration, so that no access waits long enough to meet the bus time-out of 1,024 cycles. Accesses to the other configuration are not delayed.
 
+The reason code in bits 15:8 of 0x00C names the first check that failed, in the order of the table. Each check is defined under "Commit checks" in the specification.
+
+====== ==============================================================================
+Reason Rejected because
+====== ==============================================================================
+1      N is not 5 to 11
+2      U is not 2 to 192
+3      P is zero
+4      a weight of angles 0 to N − 1 or a taper of rays 0 to U − 1 is above 256
+5      an R[s] is above U − 1
+6      the first or last ray of an angle, rotated, breaks the tilt limit
+7      curve mode is set, in release 1.0 only
+8      pa_first is above 64
+9      curve mode only: segment 0 of a weight curve of angles 0 to N − 1 or of the gain curve does not start at row 0
+10     curve mode only: the start rows of one of those curves do not increase from segment to segment
+====== ==============================================================================
+
+In curve mode the check also reads the start rows of every curve, and it still ends within the 1,024 core cycles given above.
+
+Curve mode
+""""""""""
+
+Bit 16 of offset 0x000 puts the configuration in curve mode, in which the weight of each angle and the gain follow curves over the grid rows instead of the words at 0x044 + 8·a and 0x008. A curve has eight segments, each with a start row, a start value and a slope per row. The weight curve of angle a is at 0x200 + 128·a and the gain curve at 0x780, with segment j at + 16·j and its start row, start value and slope at + 0, + 4 and + 8. Their formats are in "Added table words" and the way they are stepped, rounded and clamped in "Curve stepping", both in the specification. A read returns the field of each word, with the slope sign-extended from its top bit. A configuration without curve mode never uses its curve words, which you can still write and read back, and it computes every set exactly as release 1.0 does.
+
+You should give a curve that needs fewer than eight segments start rows above 319 for the rest, in increasing order, because segment 0 must start at row 0 and every start row must be above the one before (reasons 9 and 10). A segment that starts beyond row 319 is never used. The commit does not check the values of a curve, because w(z) is clamped to 0 to 256 and G(z) to 0 to 65,535 on every row, and no curve that the words can hold overflows its accumulator.
+
+A table write acts on a set in curve mode as on any other set. It aborts the set in progress that names the configuration (reason 6 of 0x0214), unless the set's last strip has already fetched its rays and its weight curve. From then on the set reads no more table words, because it took its gain curve at its first line, and a later write changes nothing of it, even while its strips still wait in the lanes. While the sequencer reads a curve of a configuration, which takes 26 core cycles for each strip of a set in curve mode and once more at the set's first line, a write to that configuration waits until the read has ended.
+
 Drain and publish
 ^^^^^^^^^^^^^^^^^
 
@@ -474,7 +502,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - the converter and the sequencer on the table memory
      - The converter reads only in cycles in which no strip fetch, commit check or register access reads that configuration.
    * - a host table read and a strip fetch of the same configuration
-     - The read waits until the fetch has ended. A write does not wait and acts as in the row for a table write and a set.
+     - The read waits until the fetch has ended. A write does not wait for the rays, but in curve mode it waits until the curve has been read (26 core cycles at most), and it then acts as in the row for a table write and a set.
    * - a host table access and a commit check of the same configuration
      - The access waits until the check has ended, except a read of offset 0x00C. A write then clears the valid status that the check has just set.
    * - a host DMA read and a slot that the ring reuses
@@ -484,7 +512,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - two SDRAM ports
      - The controller serves refresh, then port 0, then port 1, and ports 2 to 5 in a deficit round robin. The order of one port's commands is kept, and the order between ports is free.
    * - a table write and a set that uses the configuration
-     - The configuration loses its valid status at once. The set in progress is aborted, unless its last strip has already fetched its rays. That set, and every set whose lines are complete, keeps its own R[s], G and P and is computed with the tables it started with.
+     - The configuration loses its valid status at once. The set in progress is aborted, unless its last strip has already fetched its rays, and in curve mode its weight curve. That set, and every set whose lines are complete, keeps its own R[s], G and P, and in curve mode its gain curve and the weight curve of every strip, and is computed with the tables it started with.
    * - a lane geometry error or a request into a released stripe and a set whose lines are complete
      - The set is aborted if it has not released its last stripe. If it is the older of two sets, the younger set is aborted as well, because the lane flush discards both.
    * - a commit and a set start that names the configuration
