@@ -21,11 +21,13 @@ def flat_curve(value, slope=0):
     return [[0, value, slope]] + [[row, 0, 0] for row in UNUSED_ROWS]
 
 
-def model_weights(curve, bits=WEIGHT_BITS):
+def model_weights(curve, bits=None):
+    bits = fixed.WEIGHT_ACCUMULATOR_BITS if bits is None else bits
     return fixed.step_curve(np.array(curve), bits, fixed.WEIGHT_LIMIT).tolist()
 
 
-def model_gains(curve, bits=GAIN_BITS):
+def model_gains(curve, bits=None):
+    bits = fixed.GAIN_ACCUMULATOR_BITS if bits is None else bits
     return fixed.step_curve(np.array(curve), bits, fixed.GAIN_LIMIT).tolist()
 
 
