@@ -43,6 +43,7 @@ Outside CI:
 | make sim-full SIM_FULL_CASES="..." | chosen full-size cases |
 | make pnr SEED=n | one place-and-route run; make timing, make placement and make spread read it; FLOORPLAN=constraints/floorplan_lanes.py adds the anchored lane floorplan |
 | make units | resources per unit from a synthesis that keeps the hierarchy |
+| make model-curves | the error of the weight and gain curves of curve mode against exact depth-dependent weights, in the reference geometries |
 | make hold-probe | the design that shows which hold failures nextpnr does not report |
 | make link-drift, link-drift-bisect | link_drift_400 with 900 ps of edge drift on every lane, later and earlier, where it must fail, and the bisection of the drift that the trained link delays tolerate (`LINK_DRIFT_BISECT` picks the lanes, directions and range) |
 | make crosscheck | every clock crossing in the synthesized netlist against the table of doc/clocks.rst, with the check's self-test |
@@ -109,7 +110,7 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | Line coverage | thin | the release set merged 27 CI cases and 32 full-size cases, cine_ring_wrap among them, into 95.1% of the RTL's lines (4ba625f, runs/2026-12-21-release-set). The ring case reaches no line that the other cases leave. Each of the 70 blocks left has a row with its kind and reason in the verification document ("Table of uncovered blocks"), and `make coverage-reasons` passed on them: 4 are simulation code, 24 cannot be reached, 4 have an outcome that the interface leaves open, 6 run in every case but are not counted, because Verilator counts no `return` arm of a case, and 32 are reachable and specified but need a case that does not exist, mostly a link fault that the link model cannot make or a timing that the stimulus cannot place. 43 rows match no block, because the cases now cover them. The link (87.3%) and the lanes (89.0%) are below 90% as units. Verilator's line points leave out continuous assignments, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. |
 | Release positions in Verilator | fixed in the release | Verilator 5.046 reads `8'(config_release[c] >> (8 * s))` as zero for every stripe above 0, while Icarus 13 and Yosys 0.69 give the byte (tests/cases/flow/cast_select_probe.sv). Every Verilator run up to 31ac2e3, the first release run among them, therefore checked the commit rule R[s] ≤ U − 1 for stripe 0 only and read back 0 for the other release positions. db9ab2c wraps the selected word in a concatenation, which Verilator sizes as the whole word, and keeps the netlist of the synthesized RTL. The two forms tried before it were rejected by Icarus (29895d5) and lost core_clk in place and route (4bc1a67). release_position_readback, commit_rejections and register_sweep pass in Verilator at db9ab2c, and the release set ran every case on this select at 4ba625f. |
 | Netlist smoke test | thin | one case only, point_linear_n5. It failed in the first release run because the bridge model took the FPGA's USB outputs at the pin edge while the netlist clocks them 0.625 ns earlier, and it passes with the model's output delay of f2ba67e; the RTL runs have no such lead, so the delay changes nothing there. The testbench's own verdict is still FAIL on 5 errors of the reset probe, which reads a port_lost that the shell ties low, and tb/netlist_verdict.py leaves the reset probe and port monitors unjudged. DP16KD, TRELLIS_IO, MULT18X18D and the clocking and DDR primitives run on stand-ins in tb/netlist_cells.sv, which follow Yosys's reading of the block RAM and the RTL's own simulation branches, so neither the primitives nor any timing are checked. 97 of the 248 internal names that the testbench reads have no wire left in the netlist and are tied low (72 of them the forwarding counters), so the port monitors, the forwarding counters and the reset probe judge nothing, and the cases that force a domain reset cannot run on it. |
-| Release 2.0 (depth-dependent weights, `make later`) | not built | the target fails on purpose; the specification fixes the table words, accumulator widths, commit checks and interfaces ("Depth-dependent weights (release 2.0)"). |
+| Release 2.0 (depth-dependent weights, `make later`) | not built | the target fails on purpose. The specification fixes the table words, accumulator widths, commit checks and interfaces ("Depth-dependent weights (release 2.0)"), and the reference model, its tables generator and `make model-curves` cover curve mode, but no RTL and no top-level case does. |
 | Hold | tool gap | nextpnr-ecp5 0.11.1 does not report hold between two clocks derived through logic (runs/2026-12-20-hold-probe); the clock source check keeps logic out of every clock path. The skew across one global clock network is not modelled by the tool, and the pins have paper budgets. |
 | SDRAM clock phase | thin | the specification ("SDRAM interface") now holds the only budget, with every external figure assumed. It gives a window of 2.9 to 3.7 ns for the clock phase, and 144 degrees (3.2 ns) lies half a PLL step (0.1 ns) below its centre, with 0.3 ns of setup at the SDRAM and 0.5 ns at the FPGA. The testbench delays the SDRAM pins by the nominal figures of the budget and widens the model's figures by its spreads. `make sdram-window` passes point_linear_n5 10 ps inside both edges and fails it 10 ps outside, but only that case is swept, and it reads the SDRAM back only through the calibration. The host unit testbench keeps its own delay of 3.5 ns. |
 | USB input hold | thin | the USB PLL sets the register clock three eighths of a VCO period (0.625 ns) ahead of the pin on CLKOS, with CLKOP fed back through a DCCA of its own, which gives 0.875 ns of input setup and 0.725 ns of input hold with the assumed figures (specification, "USB FIFO bridge"). Every figure is assumed, and the skew between the two primary networks of the USB PLL is not reported by the tool. |
