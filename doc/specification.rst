@@ -1357,14 +1357,14 @@ Curves in the tables
 
 The curve words keep the format of "Added table words". Their start values and slopes already have eight more fraction bits than their results, and the widths above hold every value that they can express, so no format change is needed. They are stored one word an entry in the configuration's own memory, 24 entries for each curve (see "Table size").
 
-The sequencer reads curves only through port A of that memory, which no commit check, register read or converter read uses. It reads the weight curve of a strip's angle together with the strip's rays, when it fetches them at the start of the line, and it reads the gain curve during the first line of a set, which has no strip. Each read takes the 24 entries at one a cycle, and the last word returns 26 cycles after the read starts. A register write to the same configuration waits until the read has ended. A curve read therefore never waits behind a commit check or a register access, and port B serves the ray fetch, the commit check, register reads and the converter as in release 1.0.
+The sequencer reads curves only through port A of that memory, which no commit check, register read or converter read uses. It reads the weight curve of a strip's angle together with the strip's rays, when it fetches them at the start of the line, and it reads the gain curve during the first line of a set, which has no strip. Each read takes the 24 entries at one a cycle, and its last word has returned within 26 cycles of its start. A register write to the same configuration waits until the read has ended. A curve read therefore never waits behind a commit check or a register access, and port B serves the ray fetch, the commit check, register reads and the converter as in release 1.0.
 
 Reasons 9 and 10 of "Commit checks" apply only in curve mode. A curve that needs fewer than eight segments gives the others start rows above 319 that still increase, such as 505 to 511. The scan of the 8·(N + 1) start rows lengthens the check, which still ends within the 1,024 cycles on which the time-out of the register decode relies (counted under "Commit checks").
 
 Curves in the lanes
 ^^^^^^^^^^^^^^^^^^^
 
-In curve mode the sequencer sends each strip's weight curve to the lane that takes the strip's right line, as eight segment words, segment 0 first. It sends segment j as soon as its three words have returned from port A, after the first word of the right line and before its last word, which comes at least 160 cycles after the first. The strip command follows the line's last word as in release 1.0 and carries one more bit. The signals below are added to those of "Sequencer to lane".
+In curve mode the sequencer sends each strip's weight curve to the lane that takes the strip's right line, as eight segment words, segment 0 first. It sends segment j as soon as its three words have returned from port A, after the first word of the right line and before its last word, which comes at least 160 cycles after the first. The strip command follows the line's last word as in release 1.0 and carries one more bit. The signals below are added to those of "Sequencer to lane", and the lane registers cw_valid and cw_data as they arrive.
 
 =================== ===== ==============================================================
 Signal              Bits  Meaning
