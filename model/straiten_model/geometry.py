@@ -4,8 +4,8 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from .fixed import (GeometryError, HEIGHT, PA_LINES, STRIPES, Tables, WIDTH, check_tilt, release_positions, rotate,
-                    setup_rays, strip_spans, within_tilt)
+from .fixed import (CURVE_SEGMENTS, GeometryError, HEIGHT, PA_LINES, STRIPES, Tables, WIDTH, check_tilt,
+                    release_positions, rotate, setup_rays, strip_spans, within_tilt)
 
 FULL_LINES = 192
 CONVEX_TILT_DEGREES = 26.5
@@ -17,6 +17,12 @@ STATUS_VALID = 0x1
 STATUS_REJECTED = 0x2
 STATUS_BUSY = 0x4
 REASON_TILT = 6
+REASON_CURVE_START = 9
+REASON_CURVE_ORDER = 10
+CURVE_MODE_BIT = 1 << 16
+# Start rows of the generated curves, one segment every 40 rows
+CURVE_START_ROWS = tuple(range(0, HEIGHT, HEIGHT // CURVE_SEGMENTS))
+CURVE_FRACTION_BITS = 8
 
 
 @dataclass
@@ -36,6 +42,7 @@ class Geometry:
     pa_origin_x: np.ndarray
     pa_origin_z: np.ndarray
     pa_ray_angle: np.ndarray
+    depth_falloff: float = None
 
     @property
     def angles(self):
@@ -53,6 +60,24 @@ class Geometry:
     def pa_rays(self):
         """Origins and unit directions of the 128 PA lines, which are never steered."""
         return self.pa_origin_x, self.pa_origin_z, np.sin(self.pa_ray_angle), np.cos(self.pa_ray_angle)
+
+    def depth_weight(self, angle, rows):
+        """Exact weight of one angle at the given rows, in u1.8 units.
+
+        The steepest angle falls to depth_falloff of its row-0 weight at row 319, and an angle of steering theta
+        falls by the same law with the exponent scaled by (theta / steepest)^2, so an unsteered angle keeps its
+        weight."""
+        rows = np.asarray(rows, dtype=float)
+        steepest = float(np.abs(self.steering).max())
+        if self.depth_falloff is None or steepest == 0.0:
+            return np.full(rows.shape, float(self.weight[angle]))
+        share = (self.steering[angle] / steepest) ** 2
+        return float(self.weight[angle]) * self.depth_falloff ** (share * rows / (HEIGHT - 1))
+
+    def depth_gain(self, rows):
+        """Exact gain 2^23 / sum of the exact weights, in u1.15 units."""
+        total = sum(self.depth_weight(angle, rows) for angle in range(self.angles))
+        return (1 << 23) / total
 
 
 def raised_cosine_taper(lines, ramp=8):
@@ -119,11 +144,21 @@ def build_geometry(name, spec):
     if weight.shape != (count,) or weight.min() < 0 or weight.max() > 256:
         raise ValueError(f"{name}: weights must be {count} values from 0 to 256")
 
+    # depth-dependent weights, which put the configuration in curve mode
+    falloff = None
+    if "depth_weights" in spec:
+        depth = spec["depth_weights"]
+        if not isinstance(depth, dict) or set(depth) != {"falloff"}:
+            raise ValueError(f"{name}: depth_weights must give exactly falloff")
+        falloff = float(depth["falloff"])
+        if not 0.0 < falloff <= 1.0:
+            raise ValueError(f"{name}: depth_weights falloff must lie above 0 and at most 1")
+
     pitch = float(spec.get("samples_per_pixel", 2.0))
     return Geometry(name=name, kind=kind, origin_x=rays[0], origin_z=rays[1], ray_angle=rays[2],
                     steering=steering, pitch=pitch, taper=raised_cosine_taper(lines, spec.get("taper_ramp", 8)),
                     weight=weight, pa_first=pa_first, pa_pitch=float(spec.get("pa_samples_per_pixel", pitch)),
-                    pa_origin_x=pa_rays[0], pa_origin_z=pa_rays[1], pa_ray_angle=pa_rays[2])
+                    pa_origin_x=pa_rays[0], pa_origin_z=pa_rays[1], pa_ray_angle=pa_rays[2], depth_falloff=falloff)
 
 
 def quantize(value, fraction_bits, bits, signed=True):
@@ -132,6 +167,29 @@ def quantize(value, fraction_bits, bits, signed=True):
     if scaled.min() < low or scaled.max() > high:
         raise ValueError(f"value out of range for {bits}-bit field with {fraction_bits} fraction bits")
     return scaled
+
+
+def fit_curve(function, value_bits):
+    """Eight segments through a real function of the row: each starts on the function and runs as the chord to the
+    next start row (row 320 for the last), with eight more fraction bits than the result."""
+    scale = 1 << CURVE_FRACTION_BITS
+    knots = np.array(list(CURVE_START_ROWS) + [HEIGHT])
+    values = np.asarray(function(knots), dtype=float)
+    curve = np.zeros((CURVE_SEGMENTS, 3), dtype=np.int64)
+    for segment in range(CURVE_SEGMENTS):
+        start, end = int(knots[segment]), int(knots[segment + 1])
+        low, high = values[segment], values[segment + 1]
+        curve[segment] = (start, round(low * scale), round((high - low) * scale / (end - start)))
+    if curve[:, 1].min() < 0 or curve[:, 1].max() >= 1 << value_bits:
+        raise ValueError(f"a curve start value does not fit {value_bits} bits")
+    return curve
+
+
+def make_curves(geometry):
+    """Weight curve of every angle and the gain curve that approximates 2^23 / sum of the exact weights."""
+    weights = np.stack([fit_curve(lambda rows, angle=angle: geometry.depth_weight(angle, rows), 17)
+                        for angle in range(geometry.angles)])
+    return weights, fit_curve(geometry.depth_gain, 24)
 
 
 def make_tables(geometry, allow_beyond_limit=False):
@@ -167,6 +225,9 @@ def make_tables(geometry, allow_beyond_limit=False):
         if crossing:
             raise GeometryError(f"{geometry.name}: {crossing[0]}")
     tables.release = release_positions(tables)
+    if geometry.depth_falloff is not None:
+        tables.curve_mode = True
+        tables.weight_curves, tables.gain_curve = make_curves(geometry)
     return tables
 
 
@@ -182,8 +243,28 @@ def tilt_violations(tables):
     return failures
 
 
+def curve_start_rows(tables):
+    """Start rows of the curves that a commit in curve mode checks: the weight curves of angles 0 to N - 1 and the
+    gain curve."""
+    curves = [tables.weight_curves[angle] for angle in range(tables.angles)] + [tables.gain_curve]
+    return [[int(row) for row in np.asarray(curve)[:, 0]] for curve in curves]
+
+
+def curve_reason(tables):
+    """Reason 9 or 10 for the curves of a configuration in curve mode, 0 otherwise."""
+    if not tables.curve_mode:
+        return 0
+    rows = curve_start_rows(tables)
+    if any(curve[0] != 0 for curve in rows):
+        return REASON_CURVE_START
+    if any(later <= earlier for curve in rows for earlier, later in zip(curve, curve[1:])):
+        return REASON_CURVE_ORDER
+    return 0
+
+
 def commit_reason(tables):
     """Reason code of the first commit check that fails, or 0 when the configuration is valid."""
+    curves = curve_reason(tables)
     checks = [
         (1, 5 <= tables.angles <= 11),
         (2, 2 <= tables.lines <= FULL_LINES),
@@ -192,6 +273,8 @@ def commit_reason(tables):
         (5, tables.release.max() <= tables.lines - 1),
         (REASON_TILT, not tilt_violations(tables)),
         (8, tables.pa_first <= PA_FIRST_LIMIT),
+        (REASON_CURVE_START, curves != REASON_CURVE_START),
+        (REASON_CURVE_ORDER, curves != REASON_CURVE_ORDER),
     ]
     return next((reason for reason, passed in checks if not passed), 0)
 
@@ -226,8 +309,9 @@ def full_rate_rules(tables):
 def register_writes(tables, slot):
     """(address, data) pairs that load a configuration into a slot and commit it."""
     base = CONFIGURATION_BASE[slot]
+    shape = (tables.angles & 0xF) | ((tables.lines & 0xFF) << 8) | (CURVE_MODE_BIT if tables.curve_mode else 0)
     writes = [
-        (base + 0x000, (tables.angles & 0xF) | ((tables.lines & 0xFF) << 8)),
+        (base + 0x000, shape),
         (base + 0x004, tables.pitch & 0xFFFF),
         (base + 0x008, tables.gain & 0xFFFF),
         (base + 0x010, tables.pa_first & 0xFF),
@@ -240,6 +324,12 @@ def register_writes(tables, slot):
         sin = int(tables.sin[angle]) & 0xFFFF
         writes.append((base + 0x040 + 8 * angle, cos | (sin << 16)))
         writes.append((base + 0x044 + 8 * angle, int(tables.weight[angle]) & 0x1FF))
+
+    # curves, written only in curve mode
+    if tables.curve_mode:
+        for angle in range(tables.angles):
+            writes += curve_writes(base + 0x200 + 128 * angle, tables.weight_curves[angle], 17, 18)
+        writes += curve_writes(base + 0x780, tables.gain_curve, 24, 25)
 
     # stripe release positions
     for stripe in range(STRIPES):
@@ -256,4 +346,18 @@ def register_writes(tables, slot):
         writes.append((row + 0xC, int(tables.taper[ray]) & 0x1FF))
 
     writes.append((base + COMMIT_OFFSET, 1))
+    return writes
+
+
+def curve_writes(address, curve, value_bits, slope_bits):
+    """(address, data) pairs of one curve, with the slope sign-extended as a read returns it."""
+    writes = []
+    for segment, (start_row, start_value, slope) in enumerate(np.asarray(curve).tolist()):
+        row = address + 16 * segment
+        slope &= (1 << slope_bits) - 1
+        if slope >> (slope_bits - 1):
+            slope -= 1 << slope_bits
+        writes.append((row + 0x0, start_row & 0x1FF))
+        writes.append((row + 0x4, start_value & ((1 << value_bits) - 1)))
+        writes.append((row + 0x8, slope & 0xFFFFFFFF))
     return writes
