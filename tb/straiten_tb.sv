@@ -529,6 +529,105 @@ module straiten_tb;
                    required_last_forwards));
   endtask
 
+  // Wait of a strip's last request
+  // Count from the first cycle in which a last request heads its lane queue and is neither held (next-set
+  // hold or dirty block) nor blocked by a drain read in its group, to its pop. Cycles in which a clear
+  // pauses the banks are left out, because the clear has its own budget.
+  localparam int STRIP_END_LANES = 6;
+
+  // Longest wait allowed in core cycles, unless +strip_end_wait_limit gives another
+  localparam int STRIP_END_WAIT_LIMIT = 32;
+
+  int strip_end_wait_limit;
+  int longest_strip_end_wait;
+  int longest_strip_end_lane;
+  realtime longest_strip_end_time;
+  longint strip_ends_seen;
+
+  accum_pkg::entry_t [STRIP_END_LANES-1:0] strip_end_heads;
+  logic [STRIP_END_LANES-1:0]              strip_end_valid;
+  logic [STRIP_END_LANES-1:0]              strip_end_pop;
+  logic [1:0]                              strip_end_behind;
+  logic [1:0]                              strip_end_pending;
+  logic [1:0][3:0]                         strip_end_passed;
+  logic [31:0]                             strip_end_dirty;
+  logic [1:0]                              strip_end_drain_quad;
+
+  assign strip_end_heads = dut.banks.arbiter.head;
+  assign strip_end_valid = dut.banks.arbiter.head_valid;
+  assign strip_end_pop = dut.banks.arbiter.pop;
+  assign strip_end_behind = dut.banks.arbiter.behind;
+  assign strip_end_pending = dut.banks.arbiter.pending;
+  assign strip_end_passed = dut.banks.arbiter.passed;
+  assign strip_end_dirty = dut.banks.arbiter.dirty;
+  assign strip_end_drain_quad = dut.banks.arbiter.accepted_quad;
+
+  initial begin
+    if (!$value$plusargs("strip_end_wait_limit=%d", strip_end_wait_limit)) strip_end_wait_limit = STRIP_END_WAIT_LIMIT;
+    longest_strip_end_wait = -1;
+  end
+
+  initial begin : strip_end_watch
+    bit waiting [STRIP_END_LANES];
+    int cycles [STRIP_END_LANES];
+    accum_pkg::entry_t entry;
+    bit held;
+    bit drain_hit;
+
+    for (int l = 0; l < STRIP_END_LANES; l++) waiting[l] = 0;
+    forever begin
+      @(posedge dut.banks.arbiter.clk);
+      for (int l = 0; l < STRIP_END_LANES; l++) begin
+        entry = strip_end_heads[l];
+
+        // Drop the wait on a reset, a lane flush or a head that is no last request
+        if (dut.banks.arbiter.rst !== 1'b0 || dut.banks.arbiter.lane_flush === 1'b1 || strip_end_valid[l] !== 1'b1
+            || entry.last !== 1'b1) begin
+          waiting[l] = 0;
+          continue;
+        end
+
+        // Start at the first cycle in which the arbiter can grant it
+        held = (strip_end_behind[entry.epoch] && strip_end_pending[!entry.epoch]
+                && strip_end_passed[!entry.epoch] <= entry.stripe) || strip_end_dirty[entry.address[9:5]];
+        drain_hit = dut.banks.arbiter.accepted_valid === 1'b1 && dut.banks.arbiter.accepted_parity === entry.parity
+                    && strip_end_drain_quad == entry.column[3:2];
+        if (!waiting[l] && (entry.null_request || (!held && !drain_hit))) begin
+          waiting[l] = 1;
+          cycles[l] = 0;
+        end else if (waiting[l] && dut.banks.arbiter.pause !== 1'b1) begin
+          cycles[l]++;
+        end
+
+        // Record the wait at the pop
+        if (waiting[l] && strip_end_pop[l] === 1'b1) begin
+          waiting[l] = 0;
+          strip_ends_seen++;
+          if (cycles[l] > longest_strip_end_wait) begin
+            longest_strip_end_wait = cycles[l];
+            longest_strip_end_lane = l;
+            longest_strip_end_time = $realtime;
+          end
+        end
+      end
+    end
+  end
+
+  // Print the longest wait and fail a wait beyond the limit
+  task automatic judge_strip_end_wait();
+    if (strip_ends_seen == 0) begin
+      report_note($realtime, "strip end", $sformatf("no last request granted, limit %0d cycles", strip_end_wait_limit));
+      return;
+    end
+    report_note($realtime, "strip end", $sformatf("longest wait of a last request %0d cycles, lane %0d, granted at %0.3f us, over %0d last requests, limit %0d cycles",
+                longest_strip_end_wait, longest_strip_end_lane, longest_strip_end_time / 1.0e6, strip_ends_seen,
+                strip_end_wait_limit));
+    if (longest_strip_end_wait > strip_end_wait_limit)
+      report_error($realtime, "strip end", $sformatf("last request of lane %0d waited %0d cycles until %0.3f us, beyond the limit of %0d",
+                   longest_strip_end_lane, longest_strip_end_wait, longest_strip_end_time / 1.0e6,
+                   strip_end_wait_limit));
+  endtask
+
   usb_bridge_model usb (
     .usb_clk      (usb_clk),
     .usb_data     (usb_data),
@@ -1498,6 +1597,7 @@ module straiten_tb;
       report_error($realtime, "clear", $sformatf("no abort left %0d dirty blocks, at most %0d",
                    required_dirty_blocks, most_dirty_blocks));
     judge_forwarding();
+    judge_strip_end_wait();
     report_note($realtime, "case", $sformatf("%0d cine publishes, %0d PA headers judged, %0d lines on the link (%0d while link_fc_p was low, %0d holds of the link, longest %0.2f us, %0d dips of link_fc_p under 1 us)",
                 publish.cine_published, publish.pa_judged, link.lines_sent, link.lines_sent_while_held,
                 link.lines_held_back, link.longest_hold_ps / 1.0e6, link.flow_control_dips));
