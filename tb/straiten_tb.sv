@@ -355,6 +355,47 @@ module straiten_tb;
     end
   end
 
+  // Commit check stretched by the testbench
+  // Hold the tables' commit_active high for a given number of core cycles from each commit start, so that a
+  // table access waiting behind the check meets the register bus time-out of 1,024 cycles. The engine's own
+  // check of the largest configuration ends well before that. Status reads still go ahead with bit 2 set.
+  int commit_hold_cycles;
+  bit commit_hold_from_plusarg;
+
+  initial commit_hold_from_plusarg = $value$plusargs("commit_hold_cycles=%d", commit_hold_cycles);
+
+  initial begin : commit_hold
+    forever begin
+      @(posedge dut.core_clk);
+      if (commit_hold_cycles > 0 && dut.core_reset[0] === 1'b0 && dut.sequencer.tables.commit_start === 1'b1) begin
+        force dut.sequencer.tables.commit_active = 1'b1;
+        report_note($realtime, "commit", $sformatf("commit check held for %0d core cycles", commit_hold_cycles));
+        repeat (commit_hold_cycles) @(posedge dut.core_clk);
+        release dut.sequencer.tables.commit_active;
+      end
+    end
+  end
+
+  // Measure the engine's own check while the hold is in use
+  initial begin : commit_length
+    int cycles;
+    cycles = -1;
+    forever begin
+      @(posedge dut.core_clk);
+      if (commit_hold_cycles == 0 || dut.core_reset[0] !== 1'b0) begin
+        cycles = -1;
+        continue;
+      end
+      if (dut.sequencer.tables.commit_start === 1'b1) cycles = 0;
+      else if (cycles >= 0 && dut.sequencer.tables.commit_busy === 1'b1) cycles++;
+      else if (cycles >= 0) begin
+        report_note($realtime, "commit", $sformatf("commit check of configuration %0d ran %0d core cycles",
+                    dut.sequencer.tables.commit_config, cycles));
+        cycles = -1;
+      end
+    end
+  end
+
   always @(posedge dut.link.line_fifo.link_clk)
     if (dut.link.line_fifo.write_reset === 1'b0 && int'(dut.link.line_fifo.used) > highest_fifo_fill)
       highest_fifo_fill = int'(dut.link.line_fifo.used);
@@ -1215,6 +1256,12 @@ module straiten_tb;
         "B": begin
           if ($sscanf(text, "B %d", value) != 1 || value < 1 || value > 32) parse_error(line_number, text);
           else required_dirty_blocks = value;
+        end
+
+        // Hold every commit check for this many core cycles
+        "A": begin
+          if ($sscanf(text, "A %d", value) != 1 || value < 0 || value > 100000) parse_error(line_number, text);
+          else if (!commit_hold_from_plusarg) commit_hold_cycles = value;
         end
 
         // Least number of operands from WR, RT and LT over all bank groups

@@ -25,6 +25,7 @@ PUBLISH_LIMIT_NS = 1_000_000
 PA_PUBLISH_LIMIT_NS = 100_000
 HOST_MARGIN_NS = 10_000
 SHORT_SET_PERIOD_US = 1000
+COMMIT_HOLD_LIMIT = 100000
 DRAINED_PERIOD_US = 1000
 # bounds for a request into a stripe released too early: the last strip completes within 15.3 us of its line,
 # and the drain takes at least 2,560 cycles and at most 110 us (107.2 us during a PA frame) per stripe
@@ -510,6 +511,12 @@ class CaseBuilder:
             self.read(number(step["read"]), number(step.get("expect", 0)), number(step.get("mask", 0xFFFFFFFF)))
         elif "read_table" in step:
             self.read_table(int(step["read_table"]["slot"]), step["read_table"]["offsets"])
+        elif "commit_hold_cycles" in step:
+            cycles = step["commit_hold_cycles"]
+            if not isinstance(cycles, int) or isinstance(cycles, bool) or not 0 <= cycles <= COMMIT_HOLD_LIMIT:
+                raise CaseError(f"commit_hold_cycles must be a whole number from 0 to {COMMIT_HOLD_LIMIT}")
+            self.emit(f"# the testbench holds every later commit check for {cycles} core cycles")
+            self.emit(f"A {cycles}")
         elif "host_words" in step:
             words = [number(word) for word in step["host_words"]]
             if not 1 <= len(words) <= HOST_WORDS_MAX or any(not 0 <= word <= 0xFFFFFFFF for word in words):
