@@ -355,6 +355,82 @@ module straiten_tb;
     end
   end
 
+  // Abort clear beside the drain of an earlier set
+  // A clear overlaps the drain when the earlier set still has stripes to drain at the clear's first block
+  // write and the drain has read the banks between the abort and that write.
+  bit required_clear_overlap;
+  int overlapped_clears;
+
+  initial begin : clear_overlap_watch
+    bit clearing;
+    bit writing;
+    bit earlier_epoch;
+    bit earlier_pending;
+    bit overlapped;
+    string state;
+    int passed_stripes;
+    int reads_before;
+    int reads_during;
+    int blocks_written;
+    logic [1:0]      pending_now;
+    logic [1:0][3:0] passed_now;
+
+    clearing = 0;
+    forever begin
+      @(posedge dut.banks.clear.clk);
+      if (dut.banks.clear.rst === 1'b1) begin
+        clearing = 0;
+        continue;
+      end
+
+      // Open the record at the first abort
+      if (dut.banks.clear.abort_valid === 1'b1 && !clearing) begin
+        clearing = 1;
+        writing = 0;
+        earlier_epoch = !dut.banks.clear.abort_epoch;
+        reads_before = 0;
+        reads_during = 0;
+        blocks_written = 0;
+      end
+      if (!clearing) continue;
+
+      // Count drain reads and note the drain's state at the first block write
+      if (dut.banks.arbiter.dr_valid === 1'b1 && dut.banks.arbiter.dr_ready === 1'b1) begin
+        if (writing) reads_during++;
+        else reads_before++;
+      end
+      if (dut.banks.clear.clear_write === 1'b1 && !writing) begin
+        writing = 1;
+        pending_now = dut.banks.clear.pending;
+        passed_now = dut.banks.clear.passed;
+        earlier_pending = pending_now[earlier_epoch];
+        passed_stripes = int'(passed_now[earlier_epoch]);
+        state = earlier_pending ? "still owed" : "finished";
+        report_note($realtime, "clear", $sformatf("first block write of the abort clear, drain of the earlier set %s (%0d of 12 stripes passed), %0d drain reads since the abort",
+                    state, passed_stripes, reads_before));
+      end
+      if (dut.banks.clear.block_cleared === 1'b1) blocks_written++;
+
+      // Judge the overlap at clear_done
+      if (dut.banks.clear.clear_done === 1'b1) begin
+        clearing = 0;
+        overlapped = writing && earlier_pending && reads_before > 0;
+        if (overlapped) overlapped_clears++;
+        state = overlapped ? "overlapping the drain of the earlier set" : "no overlap with a drain";
+        report_note($realtime, "clear", $sformatf("abort clear ended: %0d blocks written, %0d drain reads before the first block write and %0d after it, %s",
+                    blocks_written, reads_before, reads_during, state));
+      end
+    end
+  end
+
+  // Fail a case that asks for an overlap and saw none
+  task automatic judge_clear_overlap();
+    report_note($realtime, "clear", $sformatf("%0d abort clears overlapped the drain of an earlier set%s", overlapped_clears,
+                required_clear_overlap ? ", at least one required" : ""));
+    if (required_clear_overlap && overlapped_clears == 0)
+      report_error($realtime, "clear", "no abort clear wrote a block while the drain of an earlier set was still reading the banks");
+  endtask
+
   // Commit check stretched by the testbench
   // Hold the tables' commit_active high for a given number of core cycles from each commit start, so that a
   // table access waiting behind the check meets the register bus time-out of 1,024 cycles. The engine's own
@@ -1264,6 +1340,12 @@ module straiten_tb;
           else if (!commit_hold_from_plusarg) commit_hold_cycles = value;
         end
 
+        // An abort clear must overlap the drain of an earlier set
+        "K": begin
+          if ($sscanf(text, "K %s", word) == 1) parse_error(line_number, text);
+          else required_clear_overlap = 1;
+        end
+
         // Least number of operands from WR, RT and LT over all bank groups
         "G": begin
           if ($sscanf(text, "G %d %d %d", required_write_forwards, required_retire_forwards, required_last_forwards) != 3
@@ -1645,6 +1727,7 @@ module straiten_tb;
                    required_dirty_blocks, most_dirty_blocks));
     judge_forwarding();
     judge_strip_end_wait();
+    judge_clear_overlap();
     report_note($realtime, "case", $sformatf("%0d cine publishes, %0d PA headers judged, %0d lines on the link (%0d while link_fc_p was low, %0d holds of the link, longest %0.2f us, %0d dips of link_fc_p under 1 us)",
                 publish.cine_published, publish.pa_judged, link.lines_sent, link.lines_sent_while_held,
                 link.lines_held_back, link.longest_hold_ps / 1.0e6, link.flow_control_dips));

@@ -149,6 +149,18 @@ def check_dirty_blocks(builder, records, report=print):
     builder.commands.insert(1, f"B {required}")
 
 
+def clear_overlap_command(case):
+    """Ask the testbench for an abort clear that overlaps the drain of an earlier set, or None."""
+    overlap = case.get("clear_during_drain")
+    if overlap is None or overlap is False:
+        return None
+    if overlap is not True:
+        raise CaseError("clear_during_drain must be true or false")
+    if not case.get("steps") or not any("error" in step or "until" in step for step in case["steps"]):
+        raise CaseError("clear_during_drain needs a set that is cut or hit by a line error")
+    return "K"
+
+
 USB_STALL_ONE_IN = (1, 65536)
 USB_STALL_LONGEST = (1, 4096)
 
@@ -258,6 +270,10 @@ def build_case(case_path, output_folder, report=print):
     builder = StimulusCaseBuilder(case, report=report)
     records = builder.build()
     check_dirty_blocks(builder, records, report)
+    overlap_command = clear_overlap_command(case)
+    if overlap_command:
+        builder.commands.insert(1, overlap_command)
+        report("  an abort clear must overlap the drain of an earlier set")
     forward_command = forwarding_command(case)
     if forward_command:
         builder.commands.insert(1, forward_command)

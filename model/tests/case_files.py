@@ -28,6 +28,7 @@ COMMAND_PATTERNS = {
     "B": re.compile(r"^B ([0-9]+)$"),
     "U": re.compile(r"^U ([0-9]+) ([0-9]+)$"),
     "G": re.compile(r"^G ([0-9]+) ([0-9]+) ([0-9]+)$"),
+    "K": re.compile(r"^K$"),
     "A": re.compile(r"^A ([0-9]+)$"),
     "H": re.compile(rf"^H ({HEX}(?: {HEX}){{0,3}})$"),
     "E": re.compile(r"^E (-?[0-9]+) ([0-9]+) ([-+0]{8})$"),
