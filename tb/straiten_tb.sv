@@ -441,6 +441,7 @@ module straiten_tb;
   initial commit_hold_from_plusarg = $value$plusargs("commit_hold_cycles=%d", commit_hold_cycles);
 
   initial begin : commit_hold
+    string waiting;
     forever begin
       @(posedge dut.core_clk);
       if (commit_hold_cycles > 0 && dut.core_reset[0] === 1'b0 && dut.sequencer.tables.commit_start === 1'b1) begin
@@ -448,6 +449,10 @@ module straiten_tb;
         report_note($realtime, "commit", $sformatf("commit check held for %0d core cycles", commit_hold_cycles));
         repeat (commit_hold_cycles) @(posedge dut.core_clk);
         release dut.sequencer.tables.commit_active;
+
+        // Show whether an access of the sequencer block was still waiting when the hold ended
+        waiting = dut.sequencer.rb_valid === 1'b1 ? "waiting" : "idle";
+        report_note($realtime, "commit", {"commit hold released, register access to the sequencer block ", waiting});
       end
     end
   end
