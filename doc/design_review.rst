@@ -165,8 +165,8 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
    * - STRIP-END-TOKEN-WAIT
      - The arbiter passes the strip-end token among the lanes whose queue head is a strip's last request and leaves out the lane that held it in the cycle before, so such a request is presented only every other cycle. In pileup_group lane 4's last request waited 207 cycles while three lanes took its group in a four-cycle rhythm, where "Group conflicts" counts at most six cycles for a change of strip.
      - medium
-     - Not fixed. The case passes and the wait is listed in the known issues; no case measures a long wait at the full line rate.
-     - pileup_group with make forward-pairs (runs/2026-12-21-bank-forwarding)
+     - Not fixed. The testbench measures the longest wait of a last request in every case and fails it beyond 32 cycles, so pileup_group fails (206 cycles); the full-size group conflict cases wait at most 12 cycles at the full line rate. The wait is listed in the known issues.
+     - pileup_group with make forward-pairs (runs/2026-12-21-bank-forwarding); the wait check in make sim-ci at eb8cde9 and make sim-full of group_conflict_n9_full and group_conflict_n11_full at bf6a125
    * - LINK-DRIFT-RETRAIN
      - With drift that ends before the first line of a case, the lanes lost alignment in the idle and retrained while the link was held, and every set still matched the model, so a case judged on its frames alone did not see the drift-out.
      - low (testbench)

@@ -27,6 +27,8 @@ V frames(dec)                               wait, sending idle columns, until th
 B blocks(dec)                               the case fails unless one abort clear finds at least this many of the 32 blocks dirty
 U one_in(dec) longest(dec)                  from here on, each stall spell of the USB bridge model starts with a chance of 1 in one_in per cycle and lasts 1 to longest cycles
 G write(dec) retire(dec) last(dec)          the case fails unless the bank groups together take at least these many operands from WR, RT and LT
+K                                           the case fails unless one abort clear writes a block while the drain of an earlier set is still owed and has read the banks since the abort
+A cycles(dec)                               from here on, the testbench holds every commit check for that many core cycles (see "Register bus time-out")
 H word [word ...]                           send one to four raw words to the USB bridge with no answer expected, such as a command word with an unknown code
 C window(dec) jitter(dec)                    before the link is up: each data edge of the link model lands window/2 ps before or after its place at random, and its uniform jitter is ±jitter ps
 E ps(dec) ramp(dec) signs                   from the first rise of link_fc_p, the data edges of the lanes move by ps (may be negative) against the forwarded clock in a ramp of ramp µs, and signs gives ``+``, ``-`` or ``0`` for each of lanes 0 to 7
@@ -86,6 +88,7 @@ wait_bounds         port (``"0"`` to ``"5"``) to wait bound in SDRAM cycles, ins
 dirty_blocks        least number of dirty blocks that one abort must leave (command ``B``)
 usb_stalls          ``{"start_one_in": n, "longest": L}``, the stall spells of the USB bridge model (command ``U``, n from 1 to 65,536, L from 1 to 4,096), instead of its own n = 16 and L = 32
 forwarding          ``{"WR": n, "RT": n, "LT": n}``, the least operands that the bank groups must take from each stage (command ``G``, see "Bank group forwarding")
+clear_during_drain  true to require an abort clear beside the drain of an earlier set (command ``K``, see "Flow control and aborts"), in a case that cuts a set or sends a line error
 link_eye            ``{"capture_window_ps": w, "data_jitter_ps": j}``, a capture window of w ps (0 to 1,500) and data jitter of ±j ps (0 to 500) in the link model (command ``C``), instead of no window and ±75 ps
 link_drift          ``{"ps": d, "ramp_us": r, "lanes": "+-+-+-+-"}``, edge drift of d ps (−5,000 to 5,000) after training, ramped over r µs, with a sign for each lane from lane 0 (command ``E``)
 =================== ===========================================================================
@@ -116,6 +119,7 @@ Step                                           Stimulus
 ``{"read": a, "expect": v, "mask": m}``        register read checked under the mask (default 0xFFFF_FFFF)
 ``{"read_table": {"slot": c, ...}}``           read the table words at ``offsets`` of a loaded configuration, each expected as the load wrote it
 ``{"host_words": [w, ...]}``                   send one to four raw words to the USB bridge (command H)
+``{"commit_hold_cycles": n}``                  from here on, the testbench holds every commit check for n core cycles (command A, see "Register bus time-out")
 ``{"video": {...}}``                           write and read back ``control``, ``offset`` ([x0, y0]) and ``background`` (a number or a hexadecimal string)
 ``{"color_table": "hot"}``                     write the 256 entries of the hot colour table from index 0, then read back the index and entry 0
 ``{"video_frames": n}``                        wait until n video frames have ended (command V), with the link idle
@@ -199,24 +203,31 @@ The link model holds a line back when link_fc_p falls, at the latest point that 
 
 abort_all_blocks is the full-size case of the worst clear. It cuts its first set after 940 of 960 lines with line 0 of the next set, at the full line rate, and requires all 32 blocks dirty (``"dirty_blocks": 32``). Its next two sets must be published equal to the model.
 
-The cases below held the link at least once with the twelve-line FIFO (``make sim-ci`` and ``make sim-full``, seed 1). Every hold came after a clock stop or a software reset of the link, while the receiver trained, and the one line that the rule allows after the fall started during the training, except in forward_next_set_hold, whose holds come from the next-set hold (see "Bank group forwarding"). Each case was run again with ``+link_ignore_fc``, which never holds a line back, to find whether its pass depends on the beamformer waiting.
+The cases below held the link at least once with the twelve-line FIFO (``make sim-ci`` and ``make sim-full``, seed 1). Every hold came after a clock stop or a software reset of the link, while the receiver trained, and the one line that the rule allows after the fall started during the training, except in forward_next_set_hold and abort_clear_during_drain, whose holds come from the next-set hold (see "Bank group forwarding"). Each case but abort_clear_during_drain was run again with ``+link_ignore_fc``, which never holds a line back, to find whether its pass depends on the beamformer waiting.
 
-======================= ====== ====== ========== ============= ==========================
-Case                    Suite  Holds  Longest    Lines started Pass without waiting
-                                      hold (µs)  while low     (``+link_ignore_fc``)
-======================= ====== ====== ========== ============= ==========================
-link_soft_reset         ci     1      14.52      1             passed, 7 lines while low
-link_stop_midset        ci     1      14.68      1             passed, 7 lines while low
-core_reset_twice        full   1      14.65      1             passed, 7 lines while low
-pa_stop_line60          full   2      13.12      2             passed, 14 lines while low
-video_link_stop         full   1      14.65      1             passed, 7 lines while low
-forward_next_set_hold   ci     3      180.04     3             failed, 49 lines while low
-cine_ring_wrap          full   1      14.60      1             passed, 7 lines while low
-======================= ====== ====== ========== ============= ==========================
+======================== ====== ====== ========== ============= ==========================
+Case                     Suite  Holds  Longest    Lines started Pass without waiting
+                                       hold (µs)  while low     (``+link_ignore_fc``)
+======================== ====== ====== ========== ============= ==========================
+link_soft_reset          ci     1      14.52      1             passed, 7 lines while low
+link_stop_midset         ci     1      14.68      1             passed, 7 lines while low
+core_reset_twice         full   1      14.65      1             passed, 7 lines while low
+pa_stop_line60           full   2      13.12      2             passed, 14 lines while low
+video_link_stop          full   1      14.65      1             passed, 7 lines while low
+forward_next_set_hold    ci     3      180.04     3             failed, 49 lines while low
+cine_ring_wrap           full   1      14.60      1             passed, 7 lines while low
+abort_clear_during_drain ci     3      90.28      3             not run
+======================== ====== ====== ========== ============= ==========================
 
 The first five also passed with ``+link_ignore_fc``, so none of their passes depends on the beamformer waiting. cine_ring_wrap, shortened to twelve-line sets, held the link once after its clock stop (39184d7, and in the release set at 4ba625f). With ``+link_ignore_fc`` (``make sim-full SIM_FULL_CASES=cine_ring_wrap SIM_PLUSARGS=+link_ignore_fc`` on a clean clone of eeb2faa, plain build, 9,460 s) it passed with 483 sets published equal to the model and 7 lines started while link_fc_p was low, so its pass does not depend on the beamformer waiting either. Without the hold, 7 lines (14 in pa_stop_line60) started while link_fc_p was low, during the training, as in the runs before the link model obeyed the rule. forward_next_set_hold does depend on it. With ``+link_ignore_fc`` (``tb/run_cases.py --plusarg=+link_ignore_fc``, seed 1, at db6a7dc) 49 lines started while link_fc_p was low, the line FIFO reached 980 words, sets 2 and 3 were not published, and the case failed, as it must for a beamformer that ignores link_fc_p. Its row comes from that run and from ``make sim-ci`` at the same commit.
 
 first_cycle_link and first_cycle_core each start the one line that they line up with the reset release while link_fc_p is low, as the rule allows, and hold nothing. No other case run with the twelve-line FIFO held the link or started a line while link_fc_p was low, so no other of their passes depends on the beamformer waiting. The full-size cases that were not run with it are listed in runs/2026-12-21-abort-hold. That includes abort_all_blocks and video_probe_swap, where link_fc_p stayed high through the abort clear.
+
+abort_clear_during_drain (CI) cuts a set while the drain of the set before it still reads the banks, so that the abort clear and that drain overlap. Its sets are those of forward_next_set_hold, six angles within ±0.05 degrees and eight lines, sent back to back, so the second set is held behind the drain of the first at stripes 5 and 6. Line 40 of the second set has a CRC error, and line 41 reveals the gap once the hold has let that set write its first blocks. The case sets ``clear_during_drain``, and the testbench fails it unless one abort clear wrote a block while the earlier set's drain was still owed (``pending`` of the clear) and had read the banks since the abort. The second set must never be published, and the first, third and fourth sets must be published equal to the model.
+
+In ``make sim-ci`` (seed 1) at eb8cde9 the case passed. The clear's first block write came at 678.5 µs with 11 of the 12 stripes of the first set passed and 5 drain reads since the abort. The clear wrote 2 blocks in 80 cycles from the abort, and the drain read twice more before clear_done. As in forward_next_set_hold, the link was held three times, at most for 90.28 µs, with one line started after each fall of link_fc_p as the rule allows, and the line FIFO reached 980 words. The case was not run with ``+link_ignore_fc``. The overlap is thin. Variants cut at lines 24, 32 and 36 (``tb/run_cases.py`` on copies in the build folder, not committed) gave the same picture, with the abort always in the first set's last stripe, because the second set's lines reach the sequencer only as the held lanes move. No case overlaps a clear with an earlier stripe of a drain.
+
+The check was seen to fail on a bad input. crc_error_midset with ``clear_during_drain`` added (a copy in the build folder) has its sets 1 ms apart, so both of its aborts came after the earlier drain had finished. It failed with the one error "no abort clear wrote a block while the drain of an earlier set was still reading the banks".
 
 Overlay converter testbench
 ---------------------------
@@ -284,6 +295,52 @@ LT            2,716                     2,716                     11,656, 10,188
 A request whose stage is tied off falls through to an older stage or to the bank, which is why the other counts grow.
 
 ``make group-test`` tests the group alone with its own testbench (tb/accum_group_tb.sv). It replays the counterexamples of the group model ("Protocol models") at distances of one to four cycles, an update after a clear, and 200,000 cycles of random updates and drain reads on four addresses in two banks, and checks every drained value against its own running sums. It fails unless each of WR, RT and LT supplied at least one operand, and it ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed``. It is the only test in which a drain read or a clear is the older request of a forwarded pair.
+
+Wait of a strip's last request
+------------------------------
+
+Every case measures the wait of each strip's last request in the bank arbiter, as the testbench guide describes under "Strip-end wait". The wait runs from the first cycle in which the request heads its lane queue and can be granted, that is, it is neither held by the next-set hold or a dirty block nor blocked by a drain read in its group, to its pop. At the end of the case the testbench prints the longest wait, for example::
+
+       2789.408 us  strip end: longest wait of a last request 206 cycles, lane 4, granted at 1618.399 us, over 420 last requests, limit 32 cycles
+
+and fails the case when the longest wait exceeds the limit. The limit is 32 cycles, the localparam ``STRIP_END_WAIT_LIMIT`` of the testbench, and ``+strip_end_wait_limit=N`` overrides it. The specification gives no bound yet for the wait of a last request, whose presentation every other cycle the rotation does not cover ("Requests for one pixel in a group").
+
+The table gives the longest waits on the RTL of release 1.0. pileup_group shows the 207-cycle wait of "Requests for one pixel in a group" as 206 cycles, since the count starts at the first cycle in which the request can be granted, and it fails the limit. That is the check failing on a bad input, and the case stays in CI as a listed miss.
+
+=============================== ======== ===== ============ ============= =======
+Case                            Longest  Lane  Granted at   Last requests Check
+                                (cycles)       (µs)
+=============================== ======== ===== ============ ============= =======
+pileup_group                    206      4     1,618.399    420           fails
+group_conflict_n9_full          12       1     855.191      3,438         passes
+group_conflict_n11_full         12       4     1,394.172    4,202         passes
+abort_clear_during_drain        12       1     704.801      160           passes
+forward_next_set_hold           10       2     412.392      126           passes
+probe_swap                      4        3     1,466.284    376           passes
+24 other CI cases               1 to 3                                    passes
+pa_overlay_points               none                                      passes
+=============================== ======== ===== ============ ============= =======
+
+The CI rows come from ``make sim-ci SIM_JOBS=3`` (seed 1) at eb8cde9, which ended 27 passed, 2 failed, the failures being pileup_group on this check and table_access_timeout (see "Register bus time-out"). pa_overlay_points sends only PA lines, so it has no last request to judge. pileup_group gave the same figures from ``tb/run_cases.py --seed 1 --jobs 1`` at bf6a125, and at 9d2f54f it passed with ``--plusarg=+strip_end_wait_limit=206``. The two full-size cases come from ``make sim-full SIM_FULL_CASES="group_conflict_n9_full group_conflict_n11_full"`` (seed 1) at bf6a125, which passed both in 418 s and 506 s of wall time. The other full-size cases were not run with the check.
+
+Register bus time-out
+---------------------
+
+The register decode answers an access that no block has answered within 1,024 core cycles with 0xDEAD_BEEF and counts it in 0x0018. A table access waits while its configuration's commit check runs, so an access issued without polling bit 2 of 0x00C meets the time-out only behind a check that runs longer than that. The engine's own check is shorter. For the largest tables, eleven convex angles with U = 192, it ran 685 core cycles, so no stimulus of the host protocol reaches the time-out this way. The step ``commit_hold_cycles`` (command ``A``, or ``+commit_hold_cycles``) therefore makes the testbench hold every later commit check for the given number of core cycles, by forcing ``commit_active`` of the sequencer's tables high from the commit's start. This is a stretch of the testbench, not a mode of the engine.
+
+table_access_timeout (CI) holds the checks for 1,600 cycles and commits configuration 1, which holds the largest tables, twice. After each commit a read of the shape word (0x4000) is issued at once, waits behind the hold and meets the time-out. Its answer is not judged. The next access to the sequencer block must then be answered as if the time-out had not happened. After the first commit it is a read of the direction word of ray 100 (0x5648), which must return that word, and after the second it is a write of 0xAB to the taper of ray 100 (0x564C), which must land, as a read-back shows. 0x0018 must count two time-outs, so the case fails if the hold no longer reaches one. A set in configuration 0 is published before and after. The interface document of release 1.0 leaves the answer to the next access unspecified, so on that release the case judges a behaviour that is not promised.
+
+On release 1.0 the case fails with two errors, because the sequencer answers the timed-out read late and the decode takes that answer for the next access (``make sim-ci`` at eb8cde9, and ``tb/run_cases.py --seed 1 --jobs 1`` at 9d2f54f with the same result):
+
+=============================== ============== ==================================================
+Access                          Expected       Release 1.0
+=============================== ============== ==================================================
+read of 0x5648                  0x3FFE_010D    0x0000_C00B, the shape word of the timed-out read
+read-back of 0x564C, bits 8:0   0x0AB          0x100, the taper before the write, which was lost
+0x0018, bits 15:0               2              2
+=============================== ============== ==================================================
+
+The verdict line was ``CASE table_access_timeout FAIL at 2201.176 us: 2 errors, first: stimulus: register 0x5648 read 0x0000c00b, expected 0x3ffe010d under mask 0xffffffff (stim.txt line 1076)``. The next access reaches the sequencer about 1,090 cycles after the commit, and the hold must end after that but less than 1,024 cycles later. In a trial with a hold of 3,000 cycles the next read met the time-out as well and read 0xDEAD_BEEF. The log notes at the end of each hold whether an access of the sequencer block was waiting, which it must be for the case to test anything, and at 9d2f54f both holds ended with one waiting. This margin was seen at seed 1 only.
 
 Resets of one domain
 --------------------

@@ -26,7 +26,7 @@ It runs five chains of checks side by side and ends with a line `N passed, N fai
 
 | Chain | Checks |
 |---|---|
-| 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, the 27 short cases of the top-level testbench (six at a time, longest first), and point_linear_n5 at both edges of the SDRAM clock window and just outside them (`make sdram-window`) |
+| 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, the 29 short cases of the top-level testbench (six at a time, longest first), and point_linear_n5 at both edges of the SDRAM clock window and just outside them (`make sdram-window`) |
 | 2 | synthesis of the whole design with Yosys, the clock source check, the check of every clock crossing against the clock plan, packing with nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381, and the check that every video output register is packed into the I/O logic of its pin |
 | 3 | the self-tests of the flow and timing checks and the planted-bug table |
 | 4 | the bank group forwarding testbench |
@@ -121,7 +121,7 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | Table write at a set's end | noted | a write aborts the set in progress until its last strip has fetched its rays, and later writes leave the set on its own tables. table_write_last_line relies on the write arriving after that fetch, which holds only while the line FIFO has no backlog. |
 | Skipped rows in a strip | noted | the specification bounds the cost of a strip narrower than one pixel on paper ("Group conflicts"); no case covers such a strip. |
 | Bank group forwarding in the top-level cases | thin | forward_next_set_hold (CI) reaches WR, RT and LT with 11,656, 10,188 and 5,644 operands in all 24 groups and every set equal to the model, but only as pairs of lanes of one set that a next-set hold of short sets sent back to back releases together. pileup_group adds one LT operand from a strip end that waited 207 cycles. No top-level case has a drain read or a clear as the older request of a pair. The specification ("Requests for one pixel in a group") argues that a drain read can be one only for a strip without a valid pixel in the 48 rows above row 319 of a stripe, and a clear never, and only `make group-test` and the Murphi model cover those pairs. The 31 full-size cases of the release run read zero on all three counters, so no full-rate case forwards an operand. |
-| Wait of a strip's last request | weak | the arbiter passes the strip-end token among the lanes whose queue head is a last request and leaves out the lane that held it the cycle before, so a last request is presented to its group only every other cycle and the rotation does not bound its wait. In pileup_group lane 4's last request waited 207 cycles while three other lanes took its group in a four-cycle rhythm (specification, "Requests for one pixel in a group"). The next longest gap before a last request in that case was 14 cycles. "Group conflicts" counts at most six cycles for a change of strip, and no case measures a long wait at the full line rate. |
+| Wait of a strip's last request | weak | the arbiter passes the strip-end token among the lanes whose queue head is a last request and leaves out the lane that held it the cycle before, so a last request is presented to its group only every other cycle and the rotation does not bound its wait. In pileup_group lane 4's last request waited 207 cycles while three other lanes took its group in a four-cycle rhythm (specification, "Requests for one pixel in a group"). The next longest gap before a last request in that case was 14 cycles. "Group conflicts" counts at most six cycles for a change of strip. The testbench now measures the wait in every case and fails it beyond 32 cycles, a limit of the testbench until the specification bounds it, so pileup_group fails in CI (206 cycles at eb8cde9); group_conflict_n9_full and group_conflict_n11_full waited at most 12 cycles at the full line rate (bf6a125, Verification document, "Wait of a strip's last request"). |
 | Group model run time | weak | the group model with the RG and LT stages takes 180 s to 206 s of the 300 s limit of `make model`, and it timed out once at 300 s while a place and route and a synthesis shared the machine. |
 | Unit sizes against the plan | noted | the specification's "Resources" lists every unit against the plan with the cause of each large difference; the sequencer (4,809 LUTs against 2,200), the banks (12,381 against 7,500), the link (4,457 against 3,000) and the converter (3,774 against 2,800) are above it. |
 | Converter timing under load | noted | a conversion took 3.4 to 3.7 ms in the unit bench; the testbench gives it 5 ms, a limit of the cases and not of the specification. A refused restart after a port loss leaves that buffer's header open, and a pixel domain held in reset can keep the converter waiting for a free buffer. |
@@ -130,5 +130,5 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | DMA reference | noted | DMA words are compared with the model's expected frames and headers, not with the SDRAM model's contents. |
 | Planted bugs P002, P003, P008 and P009 | equivalent | P002 writes pad words only into a slot already marked bad; P003 changes a lint-only sink; P008 selects five port lengths into a field of four, which keeps the same four; P009 drops the pause during the clear after reset, when no lane or drain request exists. All four stay listed, and P010 and P011 were drawn from the same two files as P008 and P009 and are caught. |
 | Interface findings | noted | a reading of the interface document as a new user found these points where the RTL does something the specification does not say, now written in the interface document: a write of a commit register with bit 0 clear does nothing (the specification says it clears the valid status); 0x061C clears on any non-zero write; a clear and an increment in the same cycle lose the clear for 0x060C but win for the other counters; an SDRAM-domain reset after a counter clear makes 0x0404 and 0x0410 to 0x0424 read wrapped values; a core-domain reset can clear the link counters when an odd number of clears was written; 0x0204 has no defined value before the first set; the fields of 0x0400 beyond bit 0 are not in the specification; vid_scl and vid_sda are never driven, so the video transmitter is not set up by the FPGA. |
-| Register bus time-out | weak | if the register decode times out (1,024 core cycles) while a table access still waits behind a commit check, the sequencer's late answer can be taken for the next access to that block, which then returns stale data or loses a write. This was found by reading the RTL and was not reproduced; the interface document tells you to poll bit 2 of 0x00C first. |
+| Register bus time-out | weak | if the register decode times out (1,024 core cycles) while a table access still waits behind a commit check, the sequencer's late answer can be taken for the next access to that block, which then returns stale data or loses a write. The engine's own check of the largest tables ends after 685 cycles, so table_access_timeout (CI) holds the check in the testbench to reach the time-out, and on release 1.0 it fails with the stale word and the lost write (eb8cde9 and 9d2f54f, Verification document, "Register bus time-out"). The interface document tells you to poll bit 2 of 0x00C first. |
 | Floorplan comparison | noted | only one floorplan, the anchored lanes, was placed and routed on the release RTL, and the region floorplan was tried at 6085bab only, where the legaliser stopped. |
