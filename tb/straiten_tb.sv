@@ -355,6 +355,128 @@ module straiten_tb;
     end
   end
 
+  // Abort clear beside the drain of an earlier set
+  // A clear overlaps the drain when the earlier set still has stripes to drain at the clear's first block
+  // write and the drain has read the banks between the abort and that write.
+  bit required_clear_overlap;
+  int overlapped_clears;
+
+  initial begin : clear_overlap_watch
+    bit clearing;
+    bit writing;
+    bit earlier_epoch;
+    bit earlier_pending;
+    bit overlapped;
+    string state;
+    int passed_stripes;
+    int reads_before;
+    int reads_during;
+    int blocks_written;
+    logic [1:0]      pending_now;
+    logic [1:0][3:0] passed_now;
+
+    clearing = 0;
+    forever begin
+      @(posedge dut.banks.clear.clk);
+      if (dut.banks.clear.rst === 1'b1) begin
+        clearing = 0;
+        continue;
+      end
+
+      // Open the record at the first abort
+      if (dut.banks.clear.abort_valid === 1'b1 && !clearing) begin
+        clearing = 1;
+        writing = 0;
+        earlier_epoch = !dut.banks.clear.abort_epoch;
+        reads_before = 0;
+        reads_during = 0;
+        blocks_written = 0;
+      end
+      if (!clearing) continue;
+
+      // Count drain reads and note the drain's state at the first block write
+      if (dut.banks.arbiter.dr_valid === 1'b1 && dut.banks.arbiter.dr_ready === 1'b1) begin
+        if (writing) reads_during++;
+        else reads_before++;
+      end
+      if (dut.banks.clear.clear_write === 1'b1 && !writing) begin
+        writing = 1;
+        pending_now = dut.banks.clear.pending;
+        passed_now = dut.banks.clear.passed;
+        earlier_pending = pending_now[earlier_epoch];
+        passed_stripes = int'(passed_now[earlier_epoch]);
+        state = earlier_pending ? "still owed" : "finished";
+        report_note($realtime, "clear", $sformatf("first block write of the abort clear, drain of the earlier set %s (%0d of 12 stripes passed), %0d drain reads since the abort",
+                    state, passed_stripes, reads_before));
+      end
+      if (dut.banks.clear.block_cleared === 1'b1) blocks_written++;
+
+      // Judge the overlap at clear_done
+      if (dut.banks.clear.clear_done === 1'b1) begin
+        clearing = 0;
+        overlapped = writing && earlier_pending && reads_before > 0;
+        if (overlapped) overlapped_clears++;
+        state = overlapped ? "overlapping the drain of the earlier set" : "no overlap with a drain";
+        report_note($realtime, "clear", $sformatf("abort clear ended: %0d blocks written, %0d drain reads before the first block write and %0d after it, %s",
+                    blocks_written, reads_before, reads_during, state));
+      end
+    end
+  end
+
+  // Fail a case that asks for an overlap and saw none
+  task automatic judge_clear_overlap();
+    report_note($realtime, "clear", $sformatf("%0d abort clears overlapped the drain of an earlier set%s", overlapped_clears,
+                required_clear_overlap ? ", at least one required" : ""));
+    if (required_clear_overlap && overlapped_clears == 0)
+      report_error($realtime, "clear", "no abort clear wrote a block while the drain of an earlier set was still reading the banks");
+  endtask
+
+  // Commit check stretched by the testbench
+  // Hold the tables' commit_active high for a given number of core cycles from each commit start, so that a
+  // table access waiting behind the check meets the register bus time-out of 1,024 cycles. The engine's own
+  // check of the largest configuration ends well before that. Status reads still go ahead with bit 2 set.
+  int commit_hold_cycles;
+  bit commit_hold_from_plusarg;
+
+  initial commit_hold_from_plusarg = $value$plusargs("commit_hold_cycles=%d", commit_hold_cycles);
+
+  initial begin : commit_hold
+    string waiting;
+    forever begin
+      @(posedge dut.core_clk);
+      if (commit_hold_cycles > 0 && dut.core_reset[0] === 1'b0 && dut.sequencer.tables.commit_start === 1'b1) begin
+        force dut.sequencer.tables.commit_active = 1'b1;
+        report_note($realtime, "commit", $sformatf("commit check held for %0d core cycles", commit_hold_cycles));
+        repeat (commit_hold_cycles) @(posedge dut.core_clk);
+        release dut.sequencer.tables.commit_active;
+
+        // Show whether an access of the sequencer block was still waiting when the hold ended
+        waiting = dut.sequencer.rb_valid === 1'b1 ? "waiting" : "idle";
+        report_note($realtime, "commit", {"commit hold released, register access to the sequencer block ", waiting});
+      end
+    end
+  end
+
+  // Measure the engine's own check while the hold is in use
+  initial begin : commit_length
+    int cycles;
+    cycles = -1;
+    forever begin
+      @(posedge dut.core_clk);
+      if (commit_hold_cycles == 0 || dut.core_reset[0] !== 1'b0) begin
+        cycles = -1;
+        continue;
+      end
+      if (dut.sequencer.tables.commit_start === 1'b1) cycles = 0;
+      else if (cycles >= 0 && dut.sequencer.tables.commit_busy === 1'b1) cycles++;
+      else if (cycles >= 0) begin
+        report_note($realtime, "commit", $sformatf("commit check of configuration %0d ran %0d core cycles",
+                    dut.sequencer.tables.commit_config, cycles));
+        cycles = -1;
+      end
+    end
+  end
+
   always @(posedge dut.link.line_fifo.link_clk)
     if (dut.link.line_fifo.write_reset === 1'b0 && int'(dut.link.line_fifo.used) > highest_fifo_fill)
       highest_fifo_fill = int'(dut.link.line_fifo.used);
@@ -527,6 +649,105 @@ module straiten_tb;
       report_error($realtime, "forwarding", $sformatf("operands from WR %0d, RT %0d, LT %0d, below the required %0d, %0d, %0d",
                    write_total, retire_total, last_total, required_write_forwards, required_retire_forwards,
                    required_last_forwards));
+  endtask
+
+  // Wait of a strip's last request
+  // Count from the first cycle in which a last request heads its lane queue and is neither held (next-set
+  // hold or dirty block) nor blocked by a drain read in its group, to its pop. Cycles in which a clear
+  // pauses the banks are left out, because the clear has its own budget.
+  localparam int STRIP_END_LANES = 6;
+
+  // Longest wait allowed in core cycles, unless +strip_end_wait_limit gives another
+  localparam int STRIP_END_WAIT_LIMIT = 32;
+
+  int strip_end_wait_limit;
+  int longest_strip_end_wait;
+  int longest_strip_end_lane;
+  realtime longest_strip_end_time;
+  longint strip_ends_seen;
+
+  accum_pkg::entry_t [STRIP_END_LANES-1:0] strip_end_heads;
+  logic [STRIP_END_LANES-1:0]              strip_end_valid;
+  logic [STRIP_END_LANES-1:0]              strip_end_pop;
+  logic [1:0]                              strip_end_behind;
+  logic [1:0]                              strip_end_pending;
+  logic [1:0][3:0]                         strip_end_passed;
+  logic [31:0]                             strip_end_dirty;
+  logic [1:0]                              strip_end_drain_quad;
+
+  assign strip_end_heads = dut.banks.arbiter.head;
+  assign strip_end_valid = dut.banks.arbiter.head_valid;
+  assign strip_end_pop = dut.banks.arbiter.pop;
+  assign strip_end_behind = dut.banks.arbiter.behind;
+  assign strip_end_pending = dut.banks.arbiter.pending;
+  assign strip_end_passed = dut.banks.arbiter.passed;
+  assign strip_end_dirty = dut.banks.arbiter.dirty;
+  assign strip_end_drain_quad = dut.banks.arbiter.accepted_quad;
+
+  initial begin
+    if (!$value$plusargs("strip_end_wait_limit=%d", strip_end_wait_limit)) strip_end_wait_limit = STRIP_END_WAIT_LIMIT;
+    longest_strip_end_wait = -1;
+  end
+
+  initial begin : strip_end_watch
+    bit waiting [STRIP_END_LANES];
+    int cycles [STRIP_END_LANES];
+    accum_pkg::entry_t entry;
+    bit held;
+    bit drain_hit;
+
+    for (int l = 0; l < STRIP_END_LANES; l++) waiting[l] = 0;
+    forever begin
+      @(posedge dut.banks.arbiter.clk);
+      for (int l = 0; l < STRIP_END_LANES; l++) begin
+        entry = strip_end_heads[l];
+
+        // Drop the wait on a reset, a lane flush or a head that is no last request
+        if (dut.banks.arbiter.rst !== 1'b0 || dut.banks.arbiter.lane_flush === 1'b1 || strip_end_valid[l] !== 1'b1
+            || entry.last !== 1'b1) begin
+          waiting[l] = 0;
+          continue;
+        end
+
+        // Start at the first cycle in which the arbiter can grant it
+        held = (strip_end_behind[entry.epoch] && strip_end_pending[!entry.epoch]
+                && strip_end_passed[!entry.epoch] <= entry.stripe) || strip_end_dirty[entry.address[9:5]];
+        drain_hit = dut.banks.arbiter.accepted_valid === 1'b1 && dut.banks.arbiter.accepted_parity === entry.parity
+                    && strip_end_drain_quad == entry.column[3:2];
+        if (!waiting[l] && (entry.null_request || (!held && !drain_hit))) begin
+          waiting[l] = 1;
+          cycles[l] = 0;
+        end else if (waiting[l] && dut.banks.arbiter.pause !== 1'b1) begin
+          cycles[l]++;
+        end
+
+        // Record the wait at the pop
+        if (waiting[l] && strip_end_pop[l] === 1'b1) begin
+          waiting[l] = 0;
+          strip_ends_seen++;
+          if (cycles[l] > longest_strip_end_wait) begin
+            longest_strip_end_wait = cycles[l];
+            longest_strip_end_lane = l;
+            longest_strip_end_time = $realtime;
+          end
+        end
+      end
+    end
+  end
+
+  // Print the longest wait and fail a wait beyond the limit
+  task automatic judge_strip_end_wait();
+    if (strip_ends_seen == 0) begin
+      report_note($realtime, "strip end", $sformatf("no last request granted, limit %0d cycles", strip_end_wait_limit));
+      return;
+    end
+    report_note($realtime, "strip end", $sformatf("longest wait of a last request %0d cycles, lane %0d, granted at %0.3f us, over %0d last requests, limit %0d cycles",
+                longest_strip_end_wait, longest_strip_end_lane, longest_strip_end_time / 1.0e6, strip_ends_seen,
+                strip_end_wait_limit));
+    if (longest_strip_end_wait > strip_end_wait_limit)
+      report_error($realtime, "strip end", $sformatf("last request of lane %0d waited %0d cycles until %0.3f us, beyond the limit of %0d",
+                   longest_strip_end_lane, longest_strip_end_wait, longest_strip_end_time / 1.0e6,
+                   strip_end_wait_limit));
   endtask
 
   usb_bridge_model usb (
@@ -1118,6 +1339,18 @@ module straiten_tb;
           else required_dirty_blocks = value;
         end
 
+        // Hold every commit check for this many core cycles
+        "A": begin
+          if ($sscanf(text, "A %d", value) != 1 || value < 0 || value > 100000) parse_error(line_number, text);
+          else if (!commit_hold_from_plusarg) commit_hold_cycles = value;
+        end
+
+        // An abort clear must overlap the drain of an earlier set
+        "K": begin
+          if ($sscanf(text, "K %s", word) == 1) parse_error(line_number, text);
+          else required_clear_overlap = 1;
+        end
+
         // Least number of operands from WR, RT and LT over all bank groups
         "G": begin
           if ($sscanf(text, "G %d %d %d", required_write_forwards, required_retire_forwards, required_last_forwards) != 3
@@ -1498,6 +1731,8 @@ module straiten_tb;
       report_error($realtime, "clear", $sformatf("no abort left %0d dirty blocks, at most %0d",
                    required_dirty_blocks, most_dirty_blocks));
     judge_forwarding();
+    judge_strip_end_wait();
+    judge_clear_overlap();
     report_note($realtime, "case", $sformatf("%0d cine publishes, %0d PA headers judged, %0d lines on the link (%0d while link_fc_p was low, %0d holds of the link, longest %0.2f us, %0d dips of link_fc_p under 1 us)",
                 publish.cine_published, publish.pa_judged, link.lines_sent, link.lines_sent_while_held,
                 link.lines_held_back, link.longest_hold_ps / 1.0e6, link.flow_control_dips));
