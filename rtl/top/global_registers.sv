@@ -25,6 +25,7 @@ module global_registers #(
     input  logic [31:0] dma_refused_count,
     input  logic [15:0] unknown_command_count,
     input  logic [15:0] bus_timeout_count,
+    input  logic        bus_answer_owed,
 
     input  logic        bus_quiet,
     input  logic        bus_access,
@@ -84,7 +85,7 @@ module global_registers #(
             if (access) begin
                 case (rb_addr[7:0])
                     8'h00: rb_rdata <= IDENTITY;
-                    8'h04: rb_rdata <= {26'b0, usb_locked, bank_clear_done, locked, link_up};
+                    8'h04: rb_rdata <= {25'b0, bus_answer_owed, usb_locked, bank_clear_done, locked, link_up};
                     8'h08: rb_rdata <= '0;
                     8'h0C: begin
                         rb_rdata <= {23'b0, led_override_enable, 4'b0, led_override};

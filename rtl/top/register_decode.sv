@@ -25,12 +25,15 @@ module register_decode #(
     input  logic [BLOCKS-1:0][31:0] rb_rdata,
 
     output logic                    access,
-    output logic [15:0]             timeout_count
+    output logic [15:0]             timeout_count,
+    output logic                    answer_owed
 );
     localparam logic [31:0] UNMAPPED = 32'hDEAD_BEEF;
 
     // Decode the address page to a one-hot block select
     logic [BLOCKS-1:0]                   hit;
+    logic [BLOCKS-1:0]                   target;
+    logic [BLOCKS-1:0]                   owed;
     logic                                busy;
     logic [$clog2(TIMEOUT_CYCLES+1)-1:0] timer;
     logic                                block_ready;
@@ -62,10 +65,14 @@ module register_decode #(
     logic timed_out;
     logic answer_block;
     logic answer_unmapped;
+    logic hand_over;
 
     assign timed_out = timer == $bits(timer)'(TIMEOUT_CYCLES);
     assign answer_block = busy && block_ready;
     assign answer_unmapped = (access && hit == 0) || (busy && !block_ready && timed_out);
+
+    // Hand a waiting access to its block once the block owes no earlier answer
+    assign hand_over = busy && rb_valid == 0 && (target & owed) == 0;
 
     always_ff @(posedge clock) begin
         if (answer_block || answer_unmapped)
@@ -74,6 +81,7 @@ module register_decode #(
             rb_write <= host_write;
             rb_addr <= host_addr;
             rb_wdata <= host_wdata;
+            target <= hit;
         end
     end
 
@@ -89,15 +97,60 @@ module register_decode #(
             if (access && hit != 0) begin
                 busy <= 1'b1;
                 timer <= '0;
-                rb_valid <= hit;
+                rb_valid <= hit & ~owed;
             end else if (answer_block || answer_unmapped) begin
                 busy <= 1'b0;
                 rb_valid <= '0;
             end else if (busy) begin
                 timer <= timer + 1'b1;
+                if (hand_over)
+                    rb_valid <= target;
             end
             if (busy && timed_out && !block_ready)
                 timeout_count <= timeout_count + 1'b1;
         end
     end
+
+    // Keep a block that timed out owing its answer, and discard that answer when it comes.
+    // A block that owes an answer is handed no access, so every answer taken belongs to the access in progress.
+    always_ff @(posedge clock) begin
+        if (reset)
+            owed <= '0;
+        else
+            owed <= (owed & ~rb_ready) | (busy && timed_out && !block_ready ? rb_valid : '0);
+    end
+
+    assign answer_owed = owed != 0;
+
+`ifndef SYNTHESIS
+    // Check that each answer taken is the block's answer to the access it was handed
+    logic [BLOCKS-1:0] valid_last;
+    logic [BLOCKS-1:0] handed_now;
+    int unsigned       handed [BLOCKS];
+    int unsigned       answered [BLOCKS];
+
+    assign handed_now = rb_valid & ~valid_last;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            valid_last <= '0;
+            for (int i = 0; i < BLOCKS; i++) begin
+                handed[i] <= 0;
+                answered[i] <= 0;
+            end
+        end else begin
+            valid_last <= rb_valid;
+            for (int i = 0; i < BLOCKS; i++) begin
+                if (rb_ready[i] && answered[i] == handed[i] + 32'(handed_now[i]))
+                    $error("%m: block %0d answered with no access outstanding", i);
+                if (rb_ready[i] && rb_valid[i] && answered[i] + 1 != handed[i] + 32'(handed_now[i]))
+                    $error("%m: answer %0d of block %0d taken for its access %0d",
+                           answered[i] + 1, i, handed[i] + 32'(handed_now[i]));
+                handed[i] <= handed[i] + 32'(handed_now[i]);
+                if (rb_ready[i])
+                    answered[i] <= answered[i] + 1;
+            end
+        end
+    end
+`endif
 endmodule

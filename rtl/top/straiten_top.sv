@@ -176,6 +176,7 @@ module straiten_top #(
     logic                          bus_hold;
     logic                          bus_access;
     logic [15:0]                   bus_timeout_count;
+    logic                          bus_answer_owed;
     logic [BLOCKS-1:0]             rb_valid;
     logic                          rb_write;
     logic [15:0]                   rb_addr;
@@ -203,7 +204,8 @@ module straiten_top #(
         .rb_ready(rb_ready),
         .rb_rdata(rb_rdata),
         .access(bus_access),
-        .timeout_count(bus_timeout_count)
+        .timeout_count(bus_timeout_count),
+        .answer_owed(bus_answer_owed)
     );
 
     // Host bridge and its SDRAM port
@@ -278,6 +280,7 @@ module straiten_top #(
         .dma_refused_count(dma_refused_count),
         .unknown_command_count(unknown_command_count),
         .bus_timeout_count(bus_timeout_count),
+        .bus_answer_owed(bus_answer_owed),
         .bus_quiet(bus_quiet),
         .bus_access(bus_access),
         .bus_hold(bus_hold),
