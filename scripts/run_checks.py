@@ -34,7 +34,7 @@ class Check:
 
 
 def ci_checks():
-    # Five chains as before: each chain runs in order, and the chains run side by side.
+    # Six chains: each chain runs in order, and the chains run side by side.
     # Synthesis and the planted-bug table share no build products with the testbench chain.
     chains = [
         [
@@ -57,6 +57,10 @@ def ci_checks():
             ("sim-selftest", "testbench checker self-test", ["make", "sim-selftest"]),
             ("icarus-build", "testbench build in Icarus", ["make", "sim-icarus-build"]),
             ("runner-selftest", "check runner self-test", [sys.executable, "scripts/run_checks.py", "--self-test"]),
+        ],
+        [
+            ("decode-sim", "register decode unit testbench", ["make", "decode-sim"]),
+            ("decode-sim-bad", "register decode without owed answers", ["make", "decode-sim-bad"]),
         ],
     ]
     checks = []
