@@ -241,9 +241,27 @@ W      A read returns zero. Write 1 to a clear register. Other values are not sp
 RW     A read returns the value written, after the changes given for the register.
 ====== ==================================================================================
 
-Unmapped addresses read 0xDEAD_BEEF and ignore writes. This includes 0x0700 to 0x1FFF, 0x6000 to 0xFFFF, the unlisted offsets of each block and the unlisted offsets of the configuration tables, with one exception: the unlisted offsets of the SDRAM block (0x0428 to 0x04FC) read zero. A block that does not answer within 1,024 core cycles (11.4 µs) is answered with 0xDEAD_BEEF, and the access is counted in 0x0018.
+Unmapped addresses read 0xDEAD_BEEF and ignore writes. This includes 0x0700 to 0x1FFF, 0x6000 to 0xFFFF, the unlisted offsets of each block and the unlisted offsets of the configuration tables, with one exception: the unlisted offsets of the SDRAM block (0x0428 to 0x04FC) read zero. A block that does not answer in time is answered with 0xDEAD_BEEF (see "Register time-out").
 
 Counters are 32 bits and wrap, unless marked otherwise. A counter is cleared by the board reset, by a write to its block's clear register where the table says so, and by a reset of the domain that holds it. The table of each block gives that domain. A register of the link, SDRAM or pixel domain is read from a copy in the core domain that is renewed continuously. A read of it can therefore be a little old, as given for each block.
+
+Register time-out
+^^^^^^^^^^^^^^^^^
+
+A register block answers an access within a few core cycles. The one exception is a table access, which waits while a commit check or a strip fetch of the same configuration reads the tables. The longest such wait is given in "Commit checks" in the specification, and it is shorter than the time-out, so the time-out is not reached in normal operation. It guards the bus against a block that answers too late.
+
+The register decode gives each access 1,024 core cycles (11.4 µs), counted from the cycle in which it takes the access. When they run out, you get 0xDEAD_BEEF and bits 15:0 of 0x0018 count the access. A block that was given the access still carries it out, and it owes its answer until it has done so. The decode discards that late answer and gives the block no new access until it has come, so an answer that you read always belongs to your own access. Accesses to the other blocks are not delayed. The outcome for each case is given below.
+
+=============================================================== ============== ========== =================================================================
+Access                                                          Answer         0x0018     Effect
+=============================================================== ============== ========== =================================================================
+answered within 1,024 cycles                                    the block's    unchanged  none beyond the access itself
+given to its block and not answered within 1,024 cycles         0xDEAD_BEEF    counted    the block carries it out later, so a write lands and a read is discarded
+to a block that owes an answer, which comes within the 1,024    the block's    unchanged  the access waits for the late answer and is then given to the block, so it acts after the access that timed out
+to a block that owes an answer, which does not come in time     0xDEAD_BEEF    counted    the access is never given to the block, so a write is lost
+=============================================================== ============== ========== =================================================================
+
+Bit 6 of 0x0004 is high while any block owes an answer. To find out whether a write that timed out has landed, poll 0x0004 until bit 6 reads 0 and then read the word back. A write that timed out while its block owed no earlier answer has always landed by then. A core-domain reset clears bit 6 and 0x0018 with the decode, and the blocks abandon the access they were given. Note that a table word can hold 0xDEAD_BEEF, so only 0x0018 tells a time-out apart from that value.
 
 Global registers
 ^^^^^^^^^^^^^^^^
@@ -254,12 +272,12 @@ All registers are in the core domain except where the table says otherwise.
 Address  Access Content
 ======== ====== ========================================================================
 0x0000   R      identity 0x5354_5231
-0x0004   R      status: bit 0 link up, bit 1 core PLL locked, bit 2 SDRAM PLL locked, bit 3 pixel PLL locked, bit 4 bank clear done, bit 5 USB PLL locked
+0x0004   R      status: bit 0 link up, bit 1 core PLL locked, bit 2 SDRAM PLL locked, bit 3 pixel PLL locked, bit 4 bank clear done, bit 5 USB PLL locked, bit 6 a block owes the answer to an access that timed out (see "Register time-out")
 0x0008   W      software reset: bit 0 link, bit 1 core, bit 2 SDRAM, bit 3 pixel (see "Clock domains and resets")
 0x000C   RW     LED override value (bits 3:0), override enable (bit 8). Reset value 0.
 0x0010   R      DMA status: bits 15:0 DMA reads ended, bits 23:16 DMA reads that ended in error (saturating at 255), bit 31 the last DMA read ended in error. usb domain.
 0x0014   R      DMA requests refused (n = 0). usb domain.
-0x0018   R      bits 15:0 register accesses that no block answered within 1,024 core cycles (core domain), bits 31:16 command words with an unknown request code (usb domain). Both fields wrap at 65,536.
+0x0018   R      bits 15:0 register accesses that timed out (see "Register time-out", core domain), bits 31:16 command words with an unknown request code (usb domain). Both fields wrap at 65,536.
 ======== ====== ========================================================================
 
 Bit 4 of 0x0004 is low from a core-domain reset until the banks have been cleared after it.
@@ -332,9 +350,9 @@ Configuration tables
 
 The tables of configuration 0 are at 0x2000 and those of configuration 1 at 0x4000. Their words are defined in "Configuration tables", "Added table words" and "Commit checks", and they are in the core domain. The tables and their status survive a core-domain reset and are cleared only by the board reset.
 
-Offset 0x00C is the commit register of the configuration. A write with bit 0 set starts the commit check, and a write with bit 0 clear has no effect. A read returns bit 0 valid, bit 1 rejected, bit 2 check running and the reason code in bits 15:8. A write to any table word, or a commit, clears bits 0, 1 and 15:8 at once. The check ends within 1,024 core cycles and then sets either bit 0 or bit 1 with the reason. A commit in progress when the core domain is reset is abandoned, and the configuration then reads not valid.
+Offset 0x00C is the commit register of the configuration. A write with bit 0 set starts the commit check, and a write with bit 0 clear has no effect. A read returns bit 0 valid, bit 1 rejected, bit 2 check running and the reason code in bits 15:8. A write to any table word, or a commit, clears bits 0, 1 and 15:8 at once. The check ends within the time given in "Commit checks" in the specification and then sets either bit 0 or bit 1 with the reason. A commit in progress when the core domain is reset is abandoned, and the configuration then reads not valid.
 
-While the check runs, every access to the same configuration waits until it ends, except a read of offset 0x00C. You should poll 0x00C until bit 2 reads 0 before you access other words of that configuration, so that no access waits long enough to meet the bus time-out of 1,024 cycles. Accesses to the other configuration are not delayed.
+While the check runs, every access to the same configuration waits until it ends, except a read of offset 0x00C. Even the longest check ends before such an access meets the time-out, so you need not poll bit 2 before you access other words of that configuration. If an access should time out all the same, the next access to the sequencer waits for it as described in "Register time-out". Accesses to the other configuration are not delayed.
 
 Drain and publish
 ^^^^^^^^^^^^^^^^^
@@ -524,7 +542,6 @@ Behaviour that is not specified
 A testbench must not check the points below, because the engine gives them no fixed outcome.
 
 - The value of a register read at an address that is not a multiple of four, and the effect of a write of a value other than 1 to a clear register.
-- The answer to the next access to a block after an access to that block has timed out (counted in 0x0018), because the block can still answer the earlier access.
 - The link-domain counters after a core-domain reset, which can clear them.
 - The SDRAM-domain counters after an SDRAM-domain reset that follows a clear of 0x040C.
 - The result of a counter clear in the cycle of a counted event.

@@ -249,7 +249,7 @@ Both reference geometries meet both rules. In the linear geometry at the tilt li
 Commit checks
 ^^^^^^^^^^^^^
 
-When you write 1 to offset 0x00C of a configuration, the sequencer checks the tables in the order below and stops at the first failure. The check finishes within 1,024 core cycles, and bit 2 of offset 0x00C reads 1 while it runs. A passed check sets bit 0 (valid). A failed check sets bit 1 (rejected) and writes the reason code into bits 15:8.
+When you write 1 to offset 0x00C of a configuration, the sequencer checks the tables in the order below and stops at the first failure. Bit 2 of offset 0x00C reads 1 while the check runs. A passed check sets bit 0 (valid). A failed check sets bit 1 (rejected) and writes the reason code into bits 15:8.
 
 ====== ==================================================================================
 Reason Check
@@ -267,6 +267,10 @@ Reason Check
 ====== ==================================================================================
 
 The lane checks the tilt limit of both rays of every strip at setup as well, so a middle ray outside the limit aborts the set without corrupting the frame.
+
+A check that passes takes 10 + 44·N + U core cycles from the cycle of the commit write. Two cycles start it, the N weights and the U tapers are read at one a cycle, and 7 cycles wait for the last of them and read the first and last ray directions. Each angle then takes 43 cycles, 3 for its rotation read and 20 for each of the two tilt checks, which form one multiplier bit a cycle. A failing check stops earlier. The largest configuration (N = 11, U = 192) therefore takes 10 + 484 + 192 = 686 cycles (7.6 µs at 90 MHz).
+
+Every access to the same configuration waits for the check, except a read of offset 0x00C. A table read of the check also yields to a strip fetch of that configuration, which takes 8 cycles. The commit write makes the configuration not valid, so it aborts a set that uses it (unless that set has fetched its last strip) and a set can no longer start on it two cycles later. A fetch can therefore meet the check only if it started in the cycle of the write or the next, and it delays the first reads by at most 8 cycles. A table access is thus held for at most 686 + 8 = 694 core cycles (7.7 µs), which leaves 330 cycles of the register time-out of 1,024 cycles for the bus and the access itself (see "Register bus").
 
 A configuration loses its valid status as soon as you write any of its table words or its commit register. If the set in progress names it, that set is aborted at once (reason 6), unless the set's last strip has already fetched its rays. From that fetch on the set reads no more table words, because it keeps its own copy of R[s] and G from its first line and every strip takes P together with its rays. Such a set, and every set whose lines are complete, is computed and drained with the tables it started with. You can tell the two outcomes apart by the sets aborted count (0x0210). A write that you issue after the set's last line has been sent arrives after that fetch when the line FIFO holds no backlog, because the fetch starts as soon as the line has passed its CRC check. With a backlog it can arrive earlier and abort the set.
 
@@ -371,6 +375,8 @@ rb_wdata      32    write data
 rb_ready      1     one-cycle acknowledge
 rb_rdata      32    read data, valid with rb_ready
 ============= ===== =======================================
+
+rb_valid has one bit for each block, and the decode raises one of them at a time and holds it until that block raises rb_ready. Every block answers in the cycle after rb_valid rises, except the sequencer for a table access, which waits as given in "Commit checks". The decode gives up on an access 1,024 core cycles after it takes it, answers the host with 0xDEAD_BEEF and counts the access in global register 0x0018. The block still completes the access, so the decode marks the block as owing an answer until its rb_ready comes, discards that answer and raises no rb_valid bit of that block meanwhile. An access to such a block waits in the decode, within its own 1,024 cycles, and is answered with 0xDEAD_BEEF and never reaches the block if the owed answer does not come in time. An answer is therefore always taken for the access it belongs to. A simulation check in the decode counts the accesses that each block is given and the answers of each block, and reports an error when the number of an answer taken differs from that of the access in progress. Bit 6 of global register 0x0004 is high while a block owes an answer.
 
 SDRAM port
 ^^^^^^^^^^
@@ -593,7 +599,7 @@ Global registers
 Address  Access Content
 ======== ====== ===================================================================
 0x0000   R      identity 0x53545231
-0x0004   R      status: bit 0 link up, bit 1 core PLL locked, bit 2 SDRAM PLL locked, bit 3 pixel PLL locked, bit 4 bank clear done
+0x0004   R      status: bit 0 link up, bit 1 core PLL locked, bit 2 SDRAM PLL locked, bit 3 pixel PLL locked, bit 4 bank clear done, bit 6 a block owes a register answer
 0x0008   W      software reset: bit 0 link, bit 1 core, bit 2 SDRAM, bit 3 pixel. Each set bit asserts that domain's reset for 64 cycles of the 25 MHz oscillator clock.
 0x000C   RW     LED override (bits 3:0), enable (bit 8)
 ======== ====== ===================================================================

@@ -240,6 +240,13 @@ speckle_convex +drop_valid=1           the configuration loses its valid status 
 
 The testbench does not cover a pixel-domain reset or the converter on the real table port and SDRAM controller. The top-level cases under "Overlays" run those.
 
+Register decode testbench
+-------------------------
+
+No top-level case makes a register access time out, because the longest wait of a table access (specification, "Commit checks") is shorter than the time-out. The register decode therefore has its own testbench in tb/unit/decode, with seven stand-in blocks whose answer latency the test sequence sets. ``make decode-sim`` runs it in CI, and each of its checks is listed in the testbench's own README. ``make decode-sim-bad`` runs it on a copy of the decode that gives a block its next access while the block still owes an answer, and it passes only when that run fails on the decode's own check.
+
+At 876d702 ``make decode-sim`` passed 21 of 21 checks, and ``make decode-sim-bad`` stopped at the first late answer with "answer 3 of block 2 taken for its access 4". The decode of dd9ab09, which has no owed answers, was run once on the same testbench with the status output tied low. It passed 16 checks and failed 5. The read that followed a timed-out write returned the write's late answer (zero) instead of the word, and a write that followed a timed-out read was lost.
+
 Bank group forwarding
 ---------------------
 
@@ -525,8 +532,9 @@ rtl/seq/set_sequencer.sv:1076        seq     c    As for line 419.
 rtl/seq/set_sequencer.sv:1113        seq     c    register_sweep (new, CI) reads the sequencer registers.
 rtl/seq/set_sequencer.sv:1119        seq     c    register_sweep (new, CI) reads the sequencer registers.
 rtl/top/clock_pll.sv:125             top     a    Behavioural PLL dropping lock when osc25_clk stops, which the testbench never does.
-rtl/top/global_registers.sv:98       top     c    register_sweep (new, CI) reads 0x0018 and an unlisted offset.
-rtl/top/register_decode.sv:100       top     c    Needs a block that does not answer within 1,024 cycles, possibly a table access behind a long commit check, which no case makes.
+rtl/top/global_registers.sv:99       top     c    register_sweep (new, CI) reads 0x0018 and an unlisted offset.
+rtl/top/register_decode.sv:107       top     c    Needs an access to a block that still owes the answer to an access that timed out, which no case makes.
+rtl/top/register_decode.sv:110       top     c    Needs a block that does not answer within 1,024 cycles, which only a commit check held beyond the time-out gives, and no case makes.
 rtl/video/video_fetch.sv:244         video   c    Needs an SDRAM-domain reset after the first vertical sync, about 16.2 ms into a case, which no case has.
 rtl/video/video_fetch.sv:282         video   c    Needs a vertical sync while port 0 is lost after an SDRAM-domain reset, which no case has.
 rtl/video/video_fetch.sv:312         video   c    video_overlay, an overlay switched in at a vertical sync.
