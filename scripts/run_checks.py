@@ -61,6 +61,8 @@ def ci_checks():
         [
             ("decode-sim", "register decode unit testbench", ["make", "decode-sim"]),
             ("decode-sim-bad", "register decode without owed answers", ["make", "decode-sim-bad"]),
+            ("decode-proof", "register decode proof", ["make", "decode-proof"]),
+            ("decode-proof-bad", "register decode proof without owed answers", ["make", "decode-proof-bad"]),
         ],
     ]
     checks = []

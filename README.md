@@ -31,7 +31,7 @@ It runs six chains of checks side by side and ends with a line `N passed, N fail
 | 3 | the self-tests of the flow and timing checks and the planted-bug table |
 | 4 | the bank group forwarding testbench |
 | 5 | the self-tests of the testbench's checkers and of the check runner (scripts/run_checks.py against checks that pass, fail, crash, report too few results or follow a failure), and the testbench build in Icarus |
-| 6 | the register decode testbench (`make decode-sim`) and its run on a decode that hands a block an access while the block still owes an answer, which must fail (`make decode-sim-bad`) |
+| 6 | the register decode testbench (`make decode-sim`) and its proof (`make decode-proof`), each also run on a decode that hands a block an access while the block still owes an answer, where they must fail (`make decode-sim-bad`, `make decode-proof-bad`) |
 
 Outside CI:
 
@@ -131,5 +131,5 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | DMA reference | noted | DMA words are compared with the model's expected frames and headers, not with the SDRAM model's contents. |
 | Planted bugs P002, P003, P008 and P009 | equivalent | P002 writes pad words only into a slot already marked bad; P003 changes a lint-only sink; P008 selects five port lengths into a field of four, which keeps the same four; P009 drops the pause during the clear after reset, when no lane or drain request exists. All four stay listed, and P010 and P011 were drawn from the same two files as P008 and P009 and are caught. |
 | Interface findings | noted | a reading of the interface document as a new user found these points where the RTL does something the specification does not say, now written in the interface document: a write of a commit register with bit 0 clear does nothing (the specification says it clears the valid status); 0x061C clears on any non-zero write; a clear and an increment in the same cycle lose the clear for 0x060C but win for the other counters; an SDRAM-domain reset after a counter clear makes 0x0404 and 0x0410 to 0x0424 read wrapped values; a core-domain reset can clear the link counters when an odd number of clears was written; 0x0204 has no defined value before the first set; the fields of 0x0400 beyond bit 0 are not in the specification; vid_scl and vid_sda are never driven, so the video transmitter is not set up by the FPGA. |
-| Register bus time-out | fixed, not reached in a top-level case | a block that times out now owes its answer: the register decode discards the late answer and gives the block no access until it has come, and bit 6 of 0x0004 shows it (interface document, "Register time-out"). The longest wait of a table access behind a commit check is derived as 694 core cycles against the time-out of 1,024 (specification, "Commit checks"), so no top-level case reaches the time-out. `make decode-sim` checks the outcomes with stand-in blocks (21 of 21 at 876d702), the decode of dd9ab09 failed 5 of them, and a check in the decode reports any answer taken for another access. |
+| Register bus time-out | fixed, not reached in a top-level case | a block that times out now owes its answer: the register decode discards the late answer and gives the block no access until it has come, and bit 6 of 0x0004 shows it (interface document, "Register time-out"). The longest wait of a table access behind a commit check is derived as 694 core cycles against the time-out of 1,024 (specification, "Commit checks"), so no top-level case reaches the time-out. `make decode-sim` checks the outcomes with stand-in blocks (21 of 21 at 876d702), the decode of dd9ab09 failed 5 of them, a check in the decode reports any answer taken for another access in simulation, and `make decode-proof` proves with SymbiYosys that the host only reads the answer to its own access. |
 | Floorplan comparison | noted | only one floorplan, the anchored lanes, was placed and routed on the release RTL, and the region floorplan was tried at 6085bab only, where the legaliser stopped. |
