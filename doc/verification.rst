@@ -247,7 +247,7 @@ No top-level case makes a register access time out, because the longest wait of 
 
 At 876d702 ``make decode-sim`` passed 21 of 21 checks, and ``make decode-sim-bad`` stopped at the first late answer with "answer 3 of block 2 taken for its access 4". The decode of dd9ab09, which has no owed answers, was run once on the same testbench with the status output tied low. It passed 16 checks and failed 5. The read that followed a timed-out write returned the write's late answer (zero) instead of the word, and a write that followed a timed-out read was lost.
 
-``make decode-proof`` proves the same rule with SymbiYosys (abc pdr) for every sequence of accesses, resets and answer times. The harness in formal/decode numbers every access that the decode takes, and each stand-in block takes an access only while it is idle, as the sequencer does, and answers it once at any later cycle with the number of that access. The proof asserts that an answer taken by the decode carries the number of the access in progress, that the host reads either that number or 0xDEAD_BEEF, and that at most one rb_valid bit is high. It runs with three blocks and a time-out of 3 cycles and with the top level's seven blocks and 1,024 cycles. ``make decode-proof-bad`` runs it on the planted decode of ``make decode-sim-bad`` and passes only when an assertion fails. At 876d702 with the harness added, both proofs passed in a few seconds, and the planted decode failed the first assertion at step 8.
+``make decode-proof`` proves the same rule with SymbiYosys (abc pdr) for every sequence of accesses, resets and answer times. The harness in formal/decode numbers every access that the decode takes, and each stand-in block takes an access only while it is idle, as the sequencer does, and answers it once at any later cycle with the number of that access. The proof asserts that an answer taken by the decode carries the number of the access in progress, that the host reads either that number or 0xDEAD_BEEF, and that at most one rb_valid bit is high. It runs with three blocks and a time-out of 3 cycles and with the top level's seven blocks and 1,024 cycles. ``make decode-proof-bad`` runs it on the planted decode of ``make decode-sim-bad`` and passes only when an assertion fails. At 672703b (RTL of 26851d6) both proofs passed in a few seconds, and the planted decode failed the first assertion at step 8.
 
 Bank group forwarding
 ---------------------
