@@ -250,14 +250,14 @@ Register time-out
 
 A register block answers an access within a few core cycles. The one exception is a table access, which waits while a commit check or a strip fetch of the same configuration reads the tables. The longest such wait is given in "Commit checks" in the specification, and it is shorter than the time-out, so the time-out is not reached in normal operation. It guards the bus against a block that answers too late.
 
-The register decode gives each access 1,024 core cycles (11.4 µs), counted from the cycle in which it takes the access. When they run out, you get 0xDEAD_BEEF and bits 15:0 of 0x0018 count the access. A block that was given the access still carries it out, and it owes its answer until it has done so. The decode discards that late answer and gives the block no new access until it has come, so an answer that you read always belongs to your own access. Accesses to the other blocks are not delayed. The outcome for each case is given below.
+The register decode gives each access 1,024 core cycles (11.4 µs), counted from the cycle in which it takes the access. When they run out, you get 0xDEAD_BEEF and bits 15:0 of 0x0018 count the access. A block that was given the access still carries it out, and it owes its answer until it has done so. The decode discards that late answer and gives the block no new access until it has come, so an answer that you read always belongs to your own access. An access to a block that owes an answer waits for that answer, and the wait counts against its own 1,024 cycles. Accesses to the other blocks are not delayed. The outcome for each case is given below.
 
 =============================================================== ============== ========== =================================================================
 Access                                                          Answer         0x0018     Effect
 =============================================================== ============== ========== =================================================================
 answered within 1,024 cycles                                    the block's    unchanged  none beyond the access itself
 given to its block and not answered within 1,024 cycles         0xDEAD_BEEF    counted    the block carries it out later, so a write lands and a read is discarded
-to a block that owes an answer, which comes within the 1,024    the block's    unchanged  the access waits for the late answer and is then given to the block, so it acts after the access that timed out
+to a block that owes an answer, which comes in time             the block's    unchanged  the access waits for the late answer and is then given to the block, so it acts after the access that timed out
 to a block that owes an answer, which does not come in time     0xDEAD_BEEF    counted    the access is never given to the block, so a write is lost
 =============================================================== ============== ========== =================================================================
 
