@@ -177,3 +177,8 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - medium (verification)
      - The case uses sets of twelve lines with a steering span of 1 degree, which keep rule 2, so its sets lie 450 µs apart and it needs 217.9 ms. It still starts first in make full, on its own scheduling priority, with a time-out that keeps make full within five hours.
      - make full at 3bdbd15 (runs/2026-12-21-release-trial) and at 4bc1a67, cine_ring_wrap at 39184d7 (make sim-full, passed in 10,293 s, runs/2026-12-21-release-1.0), make full at 4ba625f (70 passed, 0 failed in 10,195 s, the ring case on the coverage build in 10,025 s, runs/2026-12-21-release-set)
+   * - REGISTER-TIMEOUT-LATE-ANSWER
+     - A table access that waits behind a commit check for longer than the register time-out is answered with 0xDEAD_BEEF, but the sequencer still answers it later, and the decode took that late answer as the answer to the next access to the sequencer. With stand-in blocks, the decode of dd9ab09 returned a timed-out write's late answer (zero) to the read that followed it and lost a write that followed a timed-out read. The check holds an access for at most 694 core cycles ("Commit checks"), so no top-level case reaches the time-out.
+     - medium (latent)
+     - The decode keeps a block whose access timed out owing its answer, discards that answer when it comes and gives the block no access meanwhile. An access to such a block waits within its own 1,024 cycles. Bit 6 of 0x0004 shows an owed answer ("Register bus").
+     - make decode-sim (21 passed at 876d702; 16 passed and 5 failed on the decode of dd9ab09), make decode-proof (passed at 672703b), make decode-sim-bad and make decode-proof-bad (the planted decode fails both), register_sweep and commit_rejections (make sim-ci at 26851d6, 27 passed)
