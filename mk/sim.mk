@@ -30,7 +30,7 @@ SIM_ICARUS_PLANT_STOP_US ?= 30
 
 SIM_TB_PACKAGE := tb/tb_pkg.sv
 SIM_TB_MODULES := tb/tb_clock.sv tb/link_model.sv tb/usb_bridge_model.sv tb/sdram_model.sv \
-	tb/publish_checker.sv tb/port_monitor.sv tb/port_monitors.sv tb/video_standin.sv tb/video_sink.sv tb/straiten_tb.sv
+	tb/publish_checker.sv tb/port_monitor.sv tb/contention_meter.sv tb/port_monitors.sv tb/video_standin.sv tb/video_sink.sv tb/straiten_tb.sv
 SIM_RTL_SOURCES := $(wildcard rtl/*/*.sv rtl/*/*.svh rtl/*/*.v \
 	$(shell sed -e 's:#.*::' -e 's://.*::' $(SIM_RTL_LIST) 2>/dev/null | grep -v '^[[:space:]]*[-+]'))
 SIM_INPUTS := $(SIM_TB_PACKAGE) $(SIM_TB_MODULES) $(SIM_RTL_SOURCES) $(wildcard $(SIM_RTL_LIST)) mk/sim.mk

@@ -196,9 +196,10 @@ module port_monitor #(
 
   // Summary line, the wait bound and the floor on the bytes this port moves
   function automatic void summary(longint minimum);
-    report_note($realtime, "ports", $sformatf("port %0d (%s): %0d commands, %0d bytes, worst wait from command valid to first data word %0.3f us (%0.0f SDRAM cycles), %0.3f us (%0.0f cycles) from the head of the port's queue, %0.0f cycles from ready%s",
+    report_note($realtime, "ports", $sformatf("port %0d (%s): %0d commands, %0d bytes, worst wait from command valid to first data word %0.3f us (%0.0f SDRAM cycles), %0.3f us (%0.0f cycles) from the head of the port's queue, %0.0f cycles from ready%s%s",
                 PORT, NAME, commands, bytes, worst_wait / 1.0e6, worst_wait / 8000.0,
                 worst_head_wait / 1.0e6, worst_head_wait / 8000.0, worst_ready_wait / 8000.0,
+                wait_bound >= 0 ? $sformatf(" (bound %0d)", wait_bound) : "",
                 PORT == 0 ? $sformatf(", slowest command %0.3f us", worst_row / 1.0e6) : ""));
     if (wait_bound >= 0 && worst_ready_wait > wait_bound * 8000.0)
       report_error($realtime, "ports", $sformatf("port %0d (%s) waited %0.0f SDRAM cycles from ready to its first data word, beyond its bound of %0d",

@@ -97,6 +97,8 @@ module port_monitors;
     .transfer(straiten_tb.dut.sdram.core.g_port[5].port.push), .delivered(straiten_tb.dut.sdram.core.g_port[5].port.rd_valid)
   );
 
+  contention_meter contention ();
+
   // Print the memory traffic and judge its floors and wait bounds
   task automatic summary();
     bit floors;
