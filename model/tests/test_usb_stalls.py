@@ -107,7 +107,7 @@ def test_default_draw_is_unchanged():
 def test_host_cases_use_the_assumed_pattern():
     from straiten_model.cases import usb_availability
 
-    for name in ("full_rate_traffic", "pa_host_traffic"):
+    for name in ("full_rate_traffic", "pa_host_traffic", "worst_memory_contention"):
         case = json.loads((REPOSITORY / "tests" / "cases" / f"{name}.json").read_text())
         stalls = case["usb_stalls"]
         assert usb_availability(stalls["start_one_in"], stalls["longest"]) == pytest.approx(0.75)
