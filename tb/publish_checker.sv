@@ -70,6 +70,7 @@ module publish_checker #(
 
   // Results
   int cine_published;
+  realtime frame_limit = FRAME_IN_MEMORY_LIMIT_PS;
   int pa_judged;
   int headers_seen;
   bit [7:0] frame_bytes [0:CINE_SLOT_BYTES - 1];
@@ -510,9 +511,9 @@ module publish_checker #(
           realtime latency;
           latency = $realtime - set_last_line_end[number];
           report_note($realtime, "publish", $sformatf("set %0d in memory %0.1f us after its last line", number, latency / 1.0e6));
-          if (latency > FRAME_IN_MEMORY_LIMIT_PS)
+          if (latency > frame_limit)
             report_error($realtime, "publish", $sformatf("set %0d reached memory %0.1f us after its last line, beyond %0.0f us",
-                         number, latency / 1.0e6, FRAME_IN_MEMORY_LIMIT_PS / 1.0e6));
+                         number, latency / 1.0e6, frame_limit / 1.0e6));
         end
         if (cine_sets[0] != number)
           report_error($realtime, "publish", $sformatf("publish of set %0d in %s, expected set %0d", number, name, cine_sets[0]));
@@ -593,6 +594,12 @@ module publish_checker #(
         pending_header = -1;
       end
     end
+  end
+
+  // Take a lower frame-in-memory limit only to see the check fail
+  initial begin
+    int limit_us;
+    if ($value$plusargs("frame_limit_us=%d", limit_us)) frame_limit = limit_us * 1.0e6;
   end
 
   initial begin
