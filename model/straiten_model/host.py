@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-from .fixed import compound_frame
+from .fixed import SAMPLES, angle_detail, compound_frame
 
 CINE_SLOTS = 481
 CINE_SLOT_BYTES = 122_880
@@ -315,6 +315,22 @@ def overlay_entries(builder, records, store, folder):
     return entries
 
 
+def converter_read_bytes(tables):
+    """Bytes of one raw frame that the converter must read: every sample that a valid overlay pixel interpolates.
+
+    This is less than the raw slot when fewer than 128 PA rays reach the grid, as in a short aperture.
+    """
+    from .video import pa_tables  # imported here for the same reason as above
+
+    pa = pa_tables(tables)
+    detail = angle_detail(pa, 0, np.zeros((1, pa.lines, SAMPLES), dtype=np.uint8))
+    right = detail["strip"]
+    left = right - 1
+    samples = [ray * SAMPLES + (depth >> 16) + step for ray, depth in ((left, detail["r_left"]), (right, detail["r_right"]))
+               for step in (0, 1)]
+    return int(np.unique(np.concatenate(samples)).size)
+
+
 def traffic_entries(builder, records, entries):
     """B entries (bytes each port must move), the H entry (host rate) and the W entries (wait bounds) of a
     full-traffic case."""
@@ -322,10 +338,11 @@ def traffic_entries(builder, records, entries):
     sets = published(records, "set")
     frames = published(records, "pa")
     overlays = [entry for entry in entries if entry.endswith("must") or " must " in entry]
+    must = [int(entry.split()[1], 16) for entry in overlays]
     minimum = {
         1: len(frames) * RAW_SLOT_BYTES,
         2: len(sets) * CINE_SLOT_BYTES,
-        3: len(overlays) * RAW_SLOT_BYTES,
+        3: sum(converter_read_bytes(record.tables) for record in frames if record.number in must),
         4: len(overlays) * CINE_SLOT_BYTES,
         5: host.stream_words * 4,
     }
