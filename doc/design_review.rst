@@ -16,7 +16,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - A PA frame (128 lines at 246 MB/s for 333 µs) starts on the line after a set's last line while the drain, ranked above the PA port, holds the SDRAM. The PA lines back up through the port and line FIFOs in about 25 µs, the line FIFO overflows and the set is aborted.
      - high
      - The PA raw port ranks above the drain, whose data wait in the banks. With every stripe still undrained, the PA frame overlapping and the host and the converter saturating their round-robin shares, the frame is in memory after 978 µs ("Frame in memory within 1 ms").
-     - pa_at_set_end (make full, passed), pa_midset (CI, passed)
+     - pa_at_set_end (make full, passed), pa_midset (CI, passed), worst_memory_contention (make sim-full at 3a25148, passed, worst set in memory after 700.2 µs)
    * - CORE-RESET-PARTIAL-SUMS
      - A core-domain reset alone in mid-set loses the record of which columns hold partial sums, but the EBRs keep them. The next set adds onto them (a pixel of 100 reads 160) and is published.
      - high

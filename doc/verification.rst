@@ -158,6 +158,36 @@ Memory traffic
 
 A case with ``traffic`` gets a floor for each SDRAM port: the good PA frames for the raw port, the published sets for the drain, the ``must`` overlays for both converter ports, the queued DMA words for the host port, and for video 80% of 60 frames a second of 640 rows of 384 bytes from one frame after the first publish to the end of the stimulus. The testbench also requires that no line is sent while link_fc_p is low. It fails the case when a port waits longer than its bound from the cycle its head command is ready to its first data word. The bounds are the PA frame column of the port waits in "SDRAM budget", written as ``W`` entries, and a case can give its own under ``wait_bounds``. full_rate_traffic and pa_host_traffic set ``usb_stalls`` to 48 and 31, the assumed availability of the USB FIFO bridge (specification, "Host rate" under "USB FIFO bridge"), so their ``H`` floor of 100 MB/s is judged under it. Every case prints each port's command count, bytes, worst waits from command valid, from the head of the port's queue and from ready to the first data word, and the controller's efficiency in data cycles over all cycles, once from the mode register load and once from the first line to the end of the stimulus.
 
+The cases with ``traffic`` are all in the full suite, and each must pass every check: every publish equal to the model, every set in memory within 1 ms of its last line, every port within its wait bound and above its floor, no line dropped or sent while link_fc_p is low, and the host at 100 MB/s or more.
+
+======================= ====== ==========================================================================================
+Case                    Suite  Checked
+======================= ====== ==========================================================================================
+full_rate_traffic       full   twelve sets at the full line rate with N = 5, three PA frames at 100 a second with their conversions, video with the overlay, and one host DMA request of 16 slot lengths, all at their peaks together
+pa_host_traffic         full   nine sets at the full line rate with two PA frames inside sets 10.1 ms apart, both conversions, video with the overlay, and one host DMA request of 12 slot lengths
+worst_memory_contention full   the worst drain of "Frame in memory within 1 ms" in the specification: all 122,880 bytes of a set still undrained at its last strip, a PA frame on the next line and its conversion, video with the overlay, and one host DMA request of 23 slot lengths running from before the first contended drain to after the last
+======================= ====== ==========================================================================================
+
+worst_memory_contention loads the left half of the linear probe, U = 97 rays from element 0 at a pitch of 2.25 pixels (ox = 2.25·u − 23.375), with its five angles spread to the tilt limit. The last strip lies between the rays at x = 190.375 and 192.625. On the angle steered to −26.565 degrees it comes down to column 31 at row 319, and on the angle steered to +26.565 degrees it reaches column 352, so every stripe from 0 to 11 has a member pixel in a strip with u = 96. The model computes R[s] = 96 for all 12 stripes, and the drain can take no stripe before the set's last strip is complete. The configuration breaks rule 2 of "Rules for the full line rate", so a set that followed at once would be held until the drain had passed its stripes. Each set therefore starts at least 0.7 ms after the PA frame before it, and with no PA frame at least 1 ms after the set before it.
+
+=== ======================================================================== ================================
+Set Traffic beside its drain                                                 Derivation in the specification
+=== ======================================================================== ================================
+1   none, because the host request starts later and video reads nothing      none (drain uncontended)
+2   a PA frame from the next line, then its conversion, and the host         978 µs
+3   the conversion of the PA frame before it, and the host                   779 µs
+4   as set 2, with video reading the set and the overlay                     978 µs
+5   as set 3, with video reading the set and the overlay                     779 µs
+=== ======================================================================== ================================
+
+The PA frames start 13.9 ms apart, within the highest PA rate of the specification. The host request reads set 1, starts 1 ms after its last line, before set 2 begins, and lasts until after set 5 is in memory. Video reads no image row before the first vertical sync after a publish and the 40 lines of the image offset, at 17.6 ms in this case, which is why sets 4 and 5 come later than the PA rate needs.
+
+The converter reads only the samples that its overlay pixels interpolate, so with U = 97 it reads 87 of the 128 PA lines. Lines 97 to 127 have no PA ray, and rays 0 to 9 lie left of the grid together with every strip between them. The floor of port 3 is therefore the number of distinct samples that the model's overlay interpolates, summed over the ``must`` overlays, and not a whole raw slot for each. For the reference geometries that is 81,920 bytes a frame, the same as before. The first run of the case (``make sim-full SIM_FULL_CASES=worst_memory_contention`` at ffd070e, with an earlier timeline), with the floor of whole raw slots, failed on that floor alone (111,360 bytes read against 163,840) and passed every other check.
+
+At the publish of every set of a ``traffic`` case the testbench reports the drain's contention (testbench guide, "SDRAM port monitors"). The figures of the case are in the specification, "Frame in memory within 1 ms". In short, ``make sim-full SIM_FULL_CASES=worst_memory_contention SIM_FULL_DEPS=`` (seed 1) at 3a25148 passed in 884 s of wall time for 21,844 µs, with the worst set in memory 700.2 µs after its last line against the derived 978 µs. A run at 525e895 also passed, with set 4 in memory after 676.2 µs, but there video read during only the end of set 4's drain (0.5% of its cycles), so set 4 was moved 0.8 ms later.
+
+``+frame_limit_us=N`` lowers the frame-in-memory limit of the publish checker from 1,000 µs to N µs, which exists only to see that check fail. With ``+frame_limit_us=400 +stop_after_us=2200`` on the build of 82ee0f4, worst_memory_contention failed with "set 1 reached memory 439.0 us after its last line, beyond 400 us".
+
 SDRAM pin timing
 ^^^^^^^^^^^^^^^^
 

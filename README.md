@@ -63,7 +63,7 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | Release set in one run (`make full`) | met | 70 passed, 0 failed in 10,195 s: the expected results, the coverage build and synthesis, 32 full-size cases and 27 CI cases on the coverage build, line coverage and a reason for every uncovered block, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, the placement picture and the bitstream. At 4bc1a67 the set ended 64 passed, 6 failed (runs/2026-12-21-release-1.0) | 4ba625f, runs/2026-12-21-release-set |
 | Bit-exact compounding, short frames | met | 27 of 27 CI cases pass, every published byte equal to the model, on the coverage build and in CI | 4ba625f, runs/2026-12-21-release-set; eeb2faa, `.ci/run` |
 | Full-size cases | met | 32 of 32 pass on the coverage build. cine_ring_wrap publishes 483 sets equal to the model, wraps the 481-slot ring (sets 482 and 483 in slots 0 and 1) and never publishes the set cut by the clock stop | 4ba625f, runs/2026-12-21-release-set |
-| Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.3 µs after the set's last line in the full-size cases (first_cycle_usb), 274.6 µs in cine_ring_wrap and 266.5 µs under the whole memory traffic (full_rate_traffic) | 4ba625f, runs/2026-12-21-release-set |
+| Frame in memory within 1 ms of the set's last line | met in the cases run | at most 295.3 µs after the set's last line in the full-size cases (first_cycle_usb), 274.6 µs in cine_ring_wrap and 266.5 µs under the whole memory traffic (full_rate_traffic). worst_memory_contention, added after the release, builds the worst contention that the specification derives at 978 µs and reached 700.2 µs | 4ba625f, runs/2026-12-21-release-set; 3a25148, `make sim-full SIM_FULL_CASES=worst_memory_contention` |
 | Full rate drops no line | met in the cases run | no line dropped at the full line rate. In the full-size cases the link model held the link only after a clock stop or a reset, once in core_reset_twice and video_link_stop (14.65 µs), once in cine_ring_wrap (14.60 µs) and twice in pa_stop_line60 (13.12 µs); every case that held it also passes with `+link_ignore_fc` (cine_ring_wrap at eeb2faa, the others at 5187901) | 4ba625f, runs/2026-12-21-release-set; 5187901, runs/2026-12-21-abort-hold |
 | Hold after an abort | met | the twelve-line FIFO absorbs about 2,530 cycles at the full line rate, 2.4 times the worst clear of 1,044 cycles (all 32 blocks); abort_all_blocks cuts a set with all 32 blocks dirty and publishes the next two sets equal to the model | 5187901, runs/2026-12-21-abort-hold; 4ba625f, runs/2026-12-21-release-set |
 | Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI) and in every full-size video case | 4ba625f, runs/2026-12-21-release-set |
