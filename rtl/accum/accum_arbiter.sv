@@ -72,12 +72,14 @@ module accum_arbiter #(
     logic [LANES-1:0][4:0] head_group;
     logic [LANES-1:0][4:0] second_group;
     logic [LANES-1:0]      head_null;
+    logic [LANES-1:0]      head_last;
 
     always_comb begin
         for (int l = 0; l < LANES; l++) begin
             head_group[l]   = {head[l].column, head[l].parity};
             second_group[l] = {second[l].column, second[l].parity};
             head_null[l]    = head[l].null_request;
+            head_last[l]    = head[l].last;
         end
     end
 
@@ -171,23 +173,30 @@ module accum_arbiter #(
         return accepted_valid && accepted_parity == parity && accepted_quad == quad;
     endfunction
 
-    // Pass the strip-end token to one waiting last head
-    // The holder is left out whether or not it was granted, so the token never depends on
-    // this cycle's grant. A head that has just become last waits one cycle.
+    // Keep the strip-end token with its lane until that lane's last request is granted
+    // The token moves on only in the cycle after the strip end, which strip_done marks, so the
+    // token never depends on this cycle's grant. The holder's next head cannot present a last
+    // request in that cycle, because a head that has just become last waits one cycle.
+    logic [LANES-1:0] last_ready;
     logic [LANES-1:0] token_candidates;
     logic [LANES-1:0] token_next;
     logic [2:0]       token_pick;
+    logic             token_free;
+    logic             token_take;
 
     assign token_pick = accum_pkg::rotate_pick(token_candidates, token_pointer);
+    assign token_free = !(|token) || strip_done;
+    assign token_take = token_free && |token_candidates && !lane_flush;
 
     always_comb begin
         for (int l = 0; l < LANES; l++)
-            token_candidates[l] = head_valid[l] && head[l].last && (head_null[l] || !held[l]) && !token[l];
+            last_ready[l] = head_valid[l] && head[l].last && (head_null[l] || !held[l]);
+        token_candidates = last_ready & ~token;
     end
 
     always_comb begin
-        token_next = '0;
-        if (|token_candidates && !lane_flush) token_next[token_pick] = 1'b1;
+        token_next = (token_free || lane_flush) ? '0 : token;
+        if (token_take) token_next[token_pick] = 1'b1;
     end
 
     logic [LANES-1:0] request_next;
@@ -284,7 +293,7 @@ module accum_arbiter #(
             same          <= same_next;
             pointer       <= pointer_next;
             token         <= token_next;
-            if (|token_next) token_pointer <= token_pick;
+            if (token_take) token_pointer <= token_pick;
             last_granted  <= last_granted_next;
             lane_select   <= select_next;
         end
@@ -374,13 +383,13 @@ module accum_arbiter #(
             strip_done    <= 1'b0;
             release_error <= '0;
         end else begin
-            strip_done    <= |(pop & token);
+            strip_done    <= |(pop & token & head_last);
             release_error <= '0;
             for (int l = 0; l < LANES; l++)
                 if (granted[l] && released[head[l].epoch] > head[l].stripe) release_error[head[l].epoch] <= 1'b1;
         end
         for (int l = 0; l < LANES; l++) begin
-            if (pop[l] && token[l]) begin
+            if (pop[l] && token[l] && head[l].last) begin
                 strip_done_lane  <= 3'(l);
                 strip_done_epoch <= head[l].epoch;
             end
@@ -438,7 +447,14 @@ module accum_arbiter #(
                 $error("%m: drain read in stripe %0d of epoch %0d before its release is counted",
                        accepted_x[8:5], accepted_epoch);
             if ($countones(strip_end) > 1) $error("%m: two strip ends in one cycle");
-            if (strip_end != (pop & token)) $error("%m: strip end without the token");
+            if (|(strip_end & ~token)) $error("%m: strip end without the token");
+            if ($countones(token) > 1) $error("%m: two lanes hold the strip-end token");
+            for (int l = 0; l < LANES; l++) begin
+                if (token[l] && !strip_done && !(head_valid[l] && head[l].last))
+                    $error("%m: lane %0d holds the token without a last request at its head", l);
+                if (token[l] && !strip_done && !head_null[l] && exact_hold[l])
+                    $error("%m: lane %0d holds the token while its last request is held", l);
+            end
             if (dr_valid && (dr_x[1:0] != 2'd0 || dr_x > 9'd380 || dr_z > 9'd319))
                 $error("%m: drain read outside the grid");
         end
