@@ -658,9 +658,29 @@ After a backlog, all six lanes can be active at once. The drain is served first 
 
 The full-size cases group_conflict_n9_full and group_conflict_n11_full run this worst case with 9 and 11 angles 0.016 degrees apart, two sets back to back at the full line rate with U = 192. In ``make sim-full`` (seed 1), run once on the RTL of commit 9b6eae7 and once with the faster link training of "Link training time", every set was published with every byte equal to the model, no line was sent while link_fc_p was low, link_fc_p never fell after the link came up, and the good header of each set was written 46.1 µs after its last line. The cases show that the worst case keeps pace, but not how much margin is left, because the highest line FIFO fill (register 0x012C) was not read.
 
-The alternation of z parity does not hold where the walk skips a row that has no valid pixel between two rows that have one, nor from the last request of one strip to the first of the lane's next strip. The two requests then have the same z parity, and they fall in the same group when they also share a bank column. Queued back to back, they can meet the same lane twice. The arbiter rotates within each group, starting after the lane it granted last, so the second request waits at most once for each of the other five lanes and once for the drain. Each skipped row and each change of strip therefore costs a lane at most six cycles.
+The alternation of z parity does not hold where the walk skips a row that has no valid pixel between two rows that have one, nor from the last request of one strip to the first of the lane's next strip. The two requests then have the same z parity, and they fall in the same group when they also share a bank column. Queued back to back, they can meet the same lane twice. The arbiter rotates within each group, starting after the lane it granted last, so the second request waits at most once for each of the other five lanes and once for the drain. Each skipped row therefore costs a lane at most six cycles, and so does the first request of a strip that follows the last request of the lane's previous strip. The last request itself can wait longer, as derived below.
 
-A row inside a strip can only be empty where the strip is narrower than one pixel, because a span of one pixel or more always holds a pixel centre, and the valid depth only ends a strip at its bottom. Such a strip has at most one member pixel a row and at most 159 skipped rows, so it takes at most 64 + 320 + 6 × 159 = 1,338 cycles, which is below 1,404 cycles but leaves no room for the losses of the worst case above. No case covers such a strip. A count with the reference model's membership rule found no empty row between two member rows, and no two consecutive requests in one group, in any strip of the linear geometry at ±12° (N = 5 and 11) and ±26.5° (N = 11), the convex geometry at ±6.5° (N = 5 and 11) and the two sets of the full-size cases above. For these the only repeat is at the change of strip, at most six cycles a strip, which gives 1,222 cycles after a backlog, still below 1,404. The residencies of "Line store residency" grow by the same six cycles, and the largest, 3,956 cycles, stays below the 4,212 cycles at which the fourth left line arrives.
+The sequencer takes one strip end a cycle, so a strip's last request is granted only while its lane holds the strip-end token. A lane whose queue head is a last request that is not held (last_ready in the arbiter) waits for the token. The token goes to one waiting lane in rotation, starting after the lane that held it last, and it stays with that lane until the last request is granted or the lanes are flushed. It is passed on in the cycle after the grant, in which the registered strip_done is high, so no token decision depends on the grant of its own cycle, at the cost of one cycle per hand-over. A null last request, which a strip without a member pixel sends, leaves in its first cycle with the token.
+
+The wait of a last request is counted from the first cycle in which last_ready of its lane is high to the cycle in which pop and head_last of that lane are high together, which strip_done and strip_done_lane report one cycle later. Cycles in which the banks are paused for a clear (pause) are not counted, and a lane flush ends the wait without a grant. Every other cycle counts, including those in which the drain takes the request's group. A hold never returns to a request at a queue head, because a hold is raised only when its set starts, before any request of that set is queued, and by an abort, which comes after the lane flush. The wait is at most 55 cycles.
+
+The lane that holds the token presents its last request in every cycle except those in which the drain takes its group and the cycle after a set start. The rotation lets every other lane that requests the group pass it at most once. A lane that waits for the token requests nothing, so a lane ahead of the waiting one meets at most four other lanes in its group, and the waiting lane at most five. The drain reads the eight column quads of a stripe row in consecutive cycles, so it takes a group at most three times in a row of the group's z parity, three cycles apart, and the next row of that parity starts at least 16 cycles later. No holding time below reaches 16 cycles, so each meets at most three drain reads. Each of the other five lanes can hold the token once before the waiting lane gets it.
+
+=============================================================================================== ======
+Part of the wait                                                                                Cycles
+=============================================================================================== ======
+token passed to the first lane ahead, which holds it from the next cycle                        1
+five lanes ahead (5 × 9), each with four losses, its grant, three drain reads and the hand-over 45
+own holding time up to the grant, with five losses and three drain reads                        8
+cycle after a set start, at most one because sets start at least a line apart                   1
+total                                                                                           55
+=============================================================================================== ======
+
+A start in the middle of another lane's holding time gives at most 54 cycles, because that holding time replaces the first row and one of the five.
+
+The cases stay far below the bound. ``make sim-full`` at seed 1 on the RTL of commit e03a96f, with a measuring module bound into the arbiter that counts every wait by the rule above and is not part of the repository, gave a longest wait of 6 cycles over the 420 strip ends of pileup_group, 2 cycles over the 3,438 of group_conflict_n9_full and 2 cycles over the 4,202 of group_conflict_n11_full. A testbench check of the bound must fail a case in which any wait exceeds 55 cycles.
+
+A row inside a strip can only be empty where the strip is narrower than one pixel, because a span of one pixel or more always holds a pixel centre, and the valid depth only ends a strip at its bottom. Such a strip has at most one member pixel a row and at most 159 skipped rows. With the change of strip and the wait of its last request it takes at most 64 + 320 + 6 × 160 + 55 = 1,399 cycles, which is below 1,404 cycles but leaves no room for the losses of the worst case above. No case covers such a strip. A count with the reference model's membership rule found no empty row between two member rows, and no two consecutive requests in one group, in any strip of the linear geometry at ±12° (N = 5 and 11) and ±26.5° (N = 11), the convex geometry at ±6.5° (N = 5 and 11) and the two sets of the full-size cases above. For these the only repeat is at the change of strip. Counting six cycles for it and the whole 55 cycles of the last request's wait, a strip takes at most 1,216 + 6 + 55 = 1,277 cycles after a backlog, 127 cycles below 1,404. The residencies of "Line store residency" use this figure.
 
 Requests for one pixel in a group
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -679,7 +699,7 @@ clear, then any request          never
 
 A lane starts a strip once its command has arrived and its previous strip is complete. The commands come at least one line write (160 cycles) apart, so lanes that have no strip waiting start their strips at least that far apart, and each lane walks its strip at one cycle per member pixel. The strips of one lateral position u start from the same two origins for every angle, so they share their first pixels where the origins lie on the top row, as in the linear geometry, and strips of other positions overlap them where the angles cross. A later lane therefore reaches a shared pixel within three cycles of an earlier one only if the earlier lane has lost about 160 cycles more than the later one on the way, through waits for its groups or through a strip with that many more member pixels above the pixel. In the linear geometry the two rays of a strip are parallel for every angle, so the strips of one position have the same width on every row. Lanes with strips waiting can start them closer together, and the next-set hold below is the case in which they do.
 
-A strip's last request can lose that much. The arbiter lets one strip end through a cycle and passes a token among the lanes whose queue head is a last request, leaving out the lane that held it in the cycle before, so such a request is presented to its group only every other cycle. The rotation then no longer bounds its wait. In pileup_group, lanes 0, 1 and 5 took group 9 in a fixed rhythm of four cycles whose one free cycle never fell on a cycle in which lane 4 presented its last request, so that request waited 207 cycles. Lane 5, one line behind on a coincident strip, reached the same pixel three cycles before it, which gave that case its one LT operand. The bound of six cycles for a change of strip under "Group conflicts" assumes a request that is presented in every cycle, and it does not hold for a last request.
+A strip's last request cannot lose that much, because it waits at most 55 cycles once it is at the head of its queue (see "Group conflicts"). An earlier rule passed the strip-end token on in every cycle and left out the lane that had just held it, so a last request was presented to its group only every other cycle and its wait had no bound. In pileup_group under that rule, lanes 0, 1 and 5 took group 9 in a fixed rhythm of four cycles whose one free cycle never fell on a cycle in which lane 4 presented its last request. That request waited 207 cycles, and lane 5, one line behind on a coincident strip, reached the same pixel three cycles before it, which gave that case its one LT operand.
 
 The next-set hold brings the lanes together. A lane request of set k + 1 for stripe s waits at the head of its queue until the drain of set k has passed stripe s, so each held lane stops at its strip's first request into that stripe. The count of passed stripes rises with the grant of the drain's last read of the stripe (row 319, columns 32·s + 28 to 32·s + 31), and every held lane sees it in the same cycle. The earliest lane grant comes two cycles after that read. In the linear geometry, when the strips of one position start inside the stripe, their held requests are all for one pixel of row 0. The arbiter grants them to that pixel's group one after another in its rotation, so each takes its operand from WR of the one before. The lanes then walk coincident strips a few cycles apart. Whenever two of them want one group in the same cycle, the one that waits falls one more cycle behind, and the next requests for a shared pixel come two or three cycles apart and take RT and LT.
 
@@ -690,24 +710,24 @@ Holds, and with them forwarding, come from sets that arrive faster than the drai
 Line store residency
 ^^^^^^^^^^^^^^^^^^^^
 
-A line is written into a lane in 160 cycles (80 words, one every other cycle). The table uses a strip time of 704 cycles with setup for the nominal case and 1,216 cycles for the worst group conflict.
+A line is written into a lane in 160 cycles (80 words, one every other cycle). The table uses a strip time of 704 cycles with setup for the nominal case and 1,277 cycles for the worst group conflict, which includes the wait of the strip's last request (see "Group conflicts").
 
 ===================== =================================== ================= ============== =====
 Line in lane          Resident until                      N                 Cycles         Slots
 ===================== =================================== ================= ============== =====
-right line, strip k   strip k complete                    any               864 / 1,376    1
-left line, strip k+N  strip k + N complete                5                 2,034 / 2,546  2
-left line, strip k+N  strip k + N complete                11                3,438 / 3,950  3
+right line, strip k   strip k complete                    any               864 / 1,437    1 / 2
+left line, strip k+N  strip k + N complete                5                 2,034 / 2,607  2
+left line, strip k+N  strip k + N complete                11                3,438 / 4,011  3
 ===================== =================================== ================= ============== =====
 
-A left line stays N·234 + 160 + strip cycles, and a lane receives a new left line every 1,404 cycles. At N = 11 the worst residency of 3,950 cycles is 2.8 line intervals, so three left slots are enough, and the fourth left line arrives at 4,212 cycles, 262 cycles after the first is freed. A right line is freed before the next one for the same lane arrives, which leaves two right slots for holds.
+A left line stays N·234 + 160 + strip cycles, and a lane receives a new left line every 1,404 cycles. At N = 11 the worst residency of 4,011 cycles is 2.9 line intervals, so three left slots are enough, and the fourth left line arrives at 4,212 cycles, 201 cycles after the first is freed. In the nominal case a right line is freed before the next one for the same lane arrives, which leaves two right slots for holds. In the worst group conflict a right line can stay 33 cycles beyond the 1,404 cycles after which the next one arrives, so two right slots are then in use and one is left for holds.
 
 Next-set hold and line FIFO
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The worst allowed case is the linear reference geometry with steering at the tilt limit. The left-leaning angle reaches 159.5 columns left of its origin at the bottom row (z = 319), so R[s] = 16·s + 96 for s ≤ 5. Stripe 5 is released after u = 176, 15·N lines before the set ends, which leaves about 195 µs at N = 5 to drain it. Stripes 6 to 11 have R[s] = U − 1 and are released when the set's last strip completes, at most 160 + 1,216 = 1,376 cycles (15.3 µs) after its last line.
+The worst allowed case is the linear reference geometry with steering at the tilt limit. The left-leaning angle reaches 159.5 columns left of its origin at the bottom row (z = 319), so R[s] = 16·s + 96 for s ≤ 5. Stripe 5 is released after u = 176, 15·N lines before the set ends, which leaves about 195 µs at N = 5 to drain it. Stripes 6 to 11 have R[s] = U − 1 and are released when the set's last strip completes, at most 160 + 1,277 = 1,437 cycles (16.0 µs) after its last line.
 
-The right-leaning angle of set k + 1 reaches 2·u + 160 columns, so it first touches stripe s at u = 16·s − 79, which is u = 17 for stripe 6. At N = 5, the fastest case, that happens 86 lines (224 µs) after the last line of set k, and stripe 6 + j is reached 208·j µs later. With the host and the converter saturating their shares, the drain of set k finishes stripe 6 + j at 15.3 + 63.6·(j + 1) µs (see "SDRAM budget"), that is at 78.9 µs for stripe 6 and at 397.1 µs for stripe 11, against 224 µs and 1,264 µs at which set k + 1 reaches them. Every stripe is drained long before set k + 1 reaches it, so the normal hold is zero as long as the drain keeps this pace. The last strips of set k and the first strips of set k + 1 touch disjoint stripes (rule 2 of "Rules for the full line rate"). A PA frame between the sets stops the B-mode lines for 333 µs while the drain still advances, so it only adds margin.
+The right-leaning angle of set k + 1 reaches 2·u + 160 columns, so it first touches stripe s at u = 16·s − 79, which is u = 17 for stripe 6. At N = 5, the fastest case, that happens 86 lines (224 µs) after the last line of set k, and stripe 6 + j is reached 208·j µs later. With the host and the converter saturating their shares, the drain of set k finishes stripe 6 + j at 16.0 + 63.6·(j + 1) µs (see "SDRAM budget"), that is at 79.6 µs for stripe 6 and at 397.8 µs for stripe 11, against 224 µs and 1,264 µs at which set k + 1 reaches them. Every stripe is drained long before set k + 1 reaches it, so the normal hold is zero as long as the drain keeps this pace. The last strips of set k and the first strips of set k + 1 touch disjoint stripes (rule 2 of "Rules for the full line rate"). A PA frame between the sets stops the B-mode lines for 333 µs while the drain still advances, so it only adds margin.
 
 The largest hold comes from the clear after an abort (see "Clearing an aborted set"). It runs from the cycle in which the sequencer sees the line that reveals the abort to the start of the new set. The abort steps take 8 cycles, the clear waits 9 cycles for the group pipelines and then writes the dirty blocks at 32 cycles each, and the new set starts 3 cycles after the last write. With all 32 blocks dirty the hold is therefore about 1,044 cycles (11.6 µs).
 
@@ -897,11 +917,11 @@ Every wait is within its bound. In both cases no line was dropped, no port FIFO 
 Frame in memory within 1 ms
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The last strip of a set completes at most 15.3 µs after the set's last line. In the worst geometry every stripe is still undrained at that point (122,880 bytes). This can happen within the tilt limit when every stripe is touched by the last strips, for example with a narrow aperture that breaks rule 2 of "Rules for the full line rate". The worst case also has the host and the converter saturating their shares, so the drain runs at 160.9 MB/s (see "SDRAM budget"). A PA frame that starts on the next line takes the SDRAM for 333.3 µs, during which the drain runs at 64.9 MB/s. The frame is then in memory after::
+The last strip of a set completes at most 16.0 µs after the set's last line. In the worst geometry every stripe is still undrained at that point (122,880 bytes). This can happen within the tilt limit when every stripe is touched by the last strips, for example with a narrow aperture that breaks rule 2 of "Rules for the full line rate". The worst case also has the host and the converter saturating their shares, so the drain runs at 160.9 MB/s (see "SDRAM budget"). A PA frame that starts on the next line takes the SDRAM for 333.3 µs, during which the drain runs at 64.9 MB/s. The frame is then in memory after::
 
-    15.3 + 122,880 / 160.9 + 333.3 × (1 − 64.9 / 160.9) = 15.3 + 763.7 + 198.9 = 978 µs
+    16.0 + 122,880 / 160.9 + 333.3 × (1 − 64.9 / 160.9) = 16.0 + 763.7 + 198.9 = 979 µs
 
-This leaves 22 µs, a thin margin that holds only for this combination. With the six stripes that remain in the reference geometries the figure is 596 µs, and without a PA frame it is 779 µs and 397 µs. When the host and the converter leave their shares unused, the drain takes the whole 94.7% and the worst figure is 733 µs. A PA frame that starts before the set's last line delays that line, and the figure is then counted from it. PA frames come at most 100 a second, so a second one cannot fall within the same millisecond. The good header is written on the same port directly after the last burst, which adds less than 1 µs.
+This leaves 21 µs, a thin margin that holds only for this combination. With the six stripes that remain in the reference geometries the figure is 597 µs, and without a PA frame it is 780 µs and 398 µs. When the host and the converter leave their shares unused, the drain takes the whole 94.7% and the worst figure is about 734 µs. A PA frame that starts before the set's last line delays that line, and the figure is then counted from it. PA frames come at most 100 a second, so a second one cannot fall within the same millisecond. The good header is written on the same port directly after the last burst, which adds less than 1 µs.
 
 Errors, resets and recovery
 ---------------------------
