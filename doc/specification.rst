@@ -678,7 +678,7 @@ total                                                                           
 
 A start in the middle of another lane's holding time gives at most 54 cycles, because that holding time replaces the first row and one of the five.
 
-The cases stay far below the bound. ``make sim-full`` at seed 1 on the RTL of commit e03a96f, with a measuring module bound into the arbiter that counts every wait by the rule above and is not part of the repository, gave a longest wait of 6 cycles over the 420 strip ends of pileup_group, 2 cycles over the 3,438 of group_conflict_n9_full and 2 cycles over the 4,202 of group_conflict_n11_full. A testbench check of the bound must fail a case in which any wait exceeds 55 cycles.
+The cases stay far below the bound. ``make sim-full`` at seed 1 on the RTL of commit e03a96f, with a measuring module bound into the arbiter that counts every wait by the rule above and is not part of the repository, gave a longest wait of 6 cycles over the 420 strip ends of pileup_group, 2 cycles over the 3,438 of group_conflict_n9_full and 2 cycles over the 4,202 of group_conflict_n11_full. In forward_next_set_hold (``tb/run_cases.py`` on the same build) it gave 5 cycles. With the arbiter of commit dd9ab09, which passed the token on in every cycle, the same module gave 206 cycles in pileup_group and 11 cycles in forward_next_set_hold, so it does report a wait above the bound. A testbench check of the bound must fail a case in which any wait exceeds 55 cycles.
 
 A row inside a strip can only be empty where the strip is narrower than one pixel, because a span of one pixel or more always holds a pixel centre, and the valid depth only ends a strip at its bottom. Such a strip has at most one member pixel a row and at most 159 skipped rows. With the change of strip and the wait of its last request it takes at most 64 + 320 + 6 × 160 + 55 = 1,399 cycles, which is below 1,404 cycles but leaves no room for the losses of the worst case above. No case covers such a strip. A count with the reference model's membership rule found no empty row between two member rows, and no two consecutive requests in one group, in any strip of the linear geometry at ±12° (N = 5 and 11) and ±26.5° (N = 11), the convex geometry at ±6.5° (N = 5 and 11) and the two sets of the full-size cases above. For these the only repeat is at the change of strip. Counting six cycles for it and the whole 55 cycles of the last request's wait, a strip takes at most 1,216 + 6 + 55 = 1,277 cycles after a backlog, 127 cycles below 1,404. The residencies of "Line store residency" use this figure.
 
@@ -705,7 +705,7 @@ The next-set hold brings the lanes together. A lane request of set k + 1 for str
 
 A held request meets the drain's last read at a distance of two cycles and the read before it at three, but only if its pixel is among the eight that those reads cover. The request held on stripe s is the strip's first request into any stripe from s on. The walk goes in row order and a strip moves at most half a column a row, so any valid member pixel in the 48 rows above those eight pixels lies in stripe s or s + 1 and would have been held first. The held request is therefore one of the eight only for a strip without a valid member pixel in those 48 rows, that is, a strip narrower than one pixel or with rays that are not valid there. Within a set, a lane request that the arbiter does not report is granted at least four cycles before the drain's first read of its stripe reaches the group. After an abort, the clear writes only blocks that the drain of the older set has passed, the lanes are flushed, and the next set starts after clear_done, so no request follows a clear write of its address within three cycles.
 
-Holds, and with them forwarding, come from sets that arrive faster than the drain empties the previous set. The drain needs at least 2,560 cycles a stripe, 30,720 cycles (341 µs) a set. A full-size set within the rules is not held while the drain keeps the pace derived in "Next-set hold and line FIFO", but short sets sent back to back are, and so can be a set that follows one whose table breaks rule 2. Forwarding keeps every update in these cases. Without it, a request granted one, two or three cycles after another for its pixel would read the bank before that write lands and lose it. The case forward_next_set_hold sends short sets back to back with angles within 0.1 degrees and requires operands from all three stages (Verification document, "Bank group forwarding"). No case reaches the drain read or the clear as an older request.
+Holds, and with them forwarding, come from sets that arrive faster than the drain empties the previous set. The drain needs at least 2,560 cycles a stripe, 30,720 cycles (341 µs) a set. A full-size set within the rules is not held while the drain keeps the pace derived in "Next-set hold and line FIFO", but short sets sent back to back are, and so can be a set that follows one whose table breaks rule 2. Forwarding keeps every update in these cases. Without it, a request granted one, two or three cycles after another for its pixel would read the bank before that write lands and lose it. The case forward_next_set_hold sends short sets back to back with angles within 0.1 degrees and requires operands from all three stages (Verification document, "Bank group forwarding"). It now misses its floor of 1,000 LT operands. At commit e03a96f (``make sim-ci``, seed 1) it took 16,556 operands from WR, 5,076 from RT and 86 from LT and published every set equal to the model, while the arbiter of dd9ab09 gave 11,656, 10,188 and 5,644 on the same case. tb/forward_pairs.py finds the same totals in the grant log of the case, all from two lanes of one set, and why the pairs now come closer together was not analysed. No case reaches the drain read or the clear as an older request.
 
 Line store residency
 ^^^^^^^^^^^^^^^^^^^^
