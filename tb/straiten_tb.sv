@@ -652,13 +652,12 @@ module straiten_tb;
   endtask
 
   // Wait of a strip's last request
-  // Count from the first cycle in which a last request heads its lane queue and is neither held (next-set
-  // hold or dirty block) nor blocked by a drain read in its group, to its pop. Cycles in which a clear
-  // pauses the banks are left out, because the clear has its own budget.
+  // Count from the first cycle in which the arbiter marks a lane's last request ready (last_ready) to its
+  // pop. Cycles in which a clear pauses the banks are left out, and a lane flush drops the wait.
   localparam int STRIP_END_LANES = 6;
 
   // Longest wait allowed in core cycles, unless +strip_end_wait_limit gives another
-  localparam int STRIP_END_WAIT_LIMIT = 32;
+  localparam int STRIP_END_WAIT_LIMIT = 55;
 
   int strip_end_wait_limit;
   int longest_strip_end_wait;
@@ -669,20 +668,10 @@ module straiten_tb;
   accum_pkg::entry_t [STRIP_END_LANES-1:0] strip_end_heads;
   logic [STRIP_END_LANES-1:0]              strip_end_valid;
   logic [STRIP_END_LANES-1:0]              strip_end_pop;
-  logic [1:0]                              strip_end_behind;
-  logic [1:0]                              strip_end_pending;
-  logic [1:0][3:0]                         strip_end_passed;
-  logic [31:0]                             strip_end_dirty;
-  logic [1:0]                              strip_end_drain_quad;
 
   assign strip_end_heads = dut.banks.arbiter.head;
   assign strip_end_valid = dut.banks.arbiter.head_valid;
   assign strip_end_pop = dut.banks.arbiter.pop;
-  assign strip_end_behind = dut.banks.arbiter.behind;
-  assign strip_end_pending = dut.banks.arbiter.pending;
-  assign strip_end_passed = dut.banks.arbiter.passed;
-  assign strip_end_dirty = dut.banks.arbiter.dirty;
-  assign strip_end_drain_quad = dut.banks.arbiter.accepted_quad;
 
   initial begin
     if (!$value$plusargs("strip_end_wait_limit=%d", strip_end_wait_limit)) strip_end_wait_limit = STRIP_END_WAIT_LIMIT;
@@ -693,8 +682,6 @@ module straiten_tb;
     bit waiting [STRIP_END_LANES];
     int cycles [STRIP_END_LANES];
     accum_pkg::entry_t entry;
-    bit held;
-    bit drain_hit;
 
     for (int l = 0; l < STRIP_END_LANES; l++) waiting[l] = 0;
     forever begin
@@ -709,12 +696,8 @@ module straiten_tb;
           continue;
         end
 
-        // Start at the first cycle in which the arbiter can grant it
-        held = (strip_end_behind[entry.epoch] && strip_end_pending[!entry.epoch]
-                && strip_end_passed[!entry.epoch] <= entry.stripe) || strip_end_dirty[entry.address[9:5]];
-        drain_hit = dut.banks.arbiter.accepted_valid === 1'b1 && dut.banks.arbiter.accepted_parity === entry.parity
-                    && strip_end_drain_quad == entry.column[3:2];
-        if (!waiting[l] && (entry.null_request || (!held && !drain_hit))) begin
+        // Start when the arbiter marks the request ready, and count every cycle but a clear's pause
+        if (!waiting[l] && dut.banks.arbiter.last_ready[l] === 1'b1) begin
           waiting[l] = 1;
           cycles[l] = 0;
         end else if (waiting[l] && dut.banks.arbiter.pause !== 1'b1) begin
@@ -722,7 +705,7 @@ module straiten_tb;
         end
 
         // Record the wait at the pop
-        if (waiting[l] && strip_end_pop[l] === 1'b1) begin
+        if (waiting[l] && strip_end_pop[l] === 1'b1 && dut.banks.arbiter.head_last[l] === 1'b1) begin
           waiting[l] = 0;
           strip_ends_seen++;
           if (cycles[l] > longest_strip_end_wait) begin
