@@ -20,6 +20,14 @@ module link_model #(
   localparam real LINE_END_LEAD_PS = 10.0 * UNIT_INTERVAL_PS;
   localparam int CODE_FAULT_COLUMN = 42;
   localparam int CODE_FAULT_LANE = 3;
+  // Beyond the deskew limit of 24 link_clk cycles, which is 9.6 symbol times
+  localparam int SKEW_FAULT_SYMBOLS = 16;
+  localparam int LANE_RING = 1024;
+  // Fault fields of a queued column, one bit a lane
+  localparam int INVALID_FIELD = 0;
+  localparam int DISPARITY_FIELD = 8;
+  localparam int SLIP_FIELD = 16;
+  localparam int LATE_FIELD = 24;
   // Lane skew, jitter, capture window and edge drift move a bit at most 2.6 unit intervals ahead of its start
   localparam real START_DECISION_LEAD_PS = 10.0 * UNIT_INTERVAL_PS;
   localparam real DRIFT_LIMIT_PS = 5000.0;
@@ -35,8 +43,8 @@ module link_model #(
   real jitter_ps;
   realtime training_ps;
 
-  // Columns waiting for the wire: fault lanes, control lanes, bytes
-  bit [79:0] columns [$];
+  // Columns waiting for the wire: late, slip, disparity and invalid lanes, control lanes, bytes
+  bit [103:0] columns [$];
   int queued_columns;
 
   // Bit timeline shared by the clock and lane drivers
@@ -52,9 +60,17 @@ module link_model #(
   realtime resume_time;
   int stops_done;
 
-  // Faults armed for the next line
-  bit crc_fault_armed;
-  bit code_fault_armed;
+  // Bits of every lane waiting for the bit timeline, so that one lane can run behind the others
+  bit lane_ring [8][LANE_RING];
+  int lane_head [8];
+  int lane_tail [8];
+  int lane_lag [8];
+  bit lane_last_bit [8];
+
+  // Fault armed for the next line
+  string line_fault;
+  int line_fault_columns;
+  bit skip_next_idle;
 
   // Counters
   int lines_queued;
@@ -162,8 +178,7 @@ module link_model #(
 
   // Serialize columns onto the bit timeline
   initial begin : serializer
-    bit [79:0] column;
-    bit [9:0] symbols [8];
+    bit [103:0] column;
     bit [10:0] coded;
     bit disparity [8];
     realtime next_start;
@@ -195,7 +210,7 @@ module link_model #(
         column = columns.pop_front();
         queued_columns = columns.size();
       end else begin
-        column = {8'h00, 8'hFF, {8{K28_5}}};
+        column = {32'h0, 8'hFF, {8{K28_5}}};
       end
 
       // Decide on a line start as late as the lanes allow, one column before it goes on the wire
@@ -204,7 +219,7 @@ module link_model #(
         if (link_fc_p !== 1'b1 && lines_allowed == 0 && !ignore_flow_control) begin
           columns.push_front(column);
           queued_columns = columns.size();
-          column = {8'h00, 8'hFF, {8{K28_5}}};
+          column = {32'h0, 8'hFF, {8{K28_5}}};
           if (!holding) begin
             holding = 1;
             hold_start = next_start;
@@ -238,29 +253,65 @@ module link_model #(
         end
       end
 
-      // Encode every lane
+      // Encode every lane into its own bit queue
       for (int lane = 0; lane < 8; lane++) begin
-        if (column[72 + lane]) begin
-          symbols[lane] = invalid_symbol(disparity[lane]);
+        // Send a late lane's commas ahead of the column, and take them back from the next idles
+        if (column[72 + LATE_FIELD + lane]) begin
+          for (int extra = 0; extra < SKEW_FAULT_SYMBOLS; extra++) begin
+            coded = encode_8b10b(K28_5, 1'b1, disparity[lane]);
+            push_symbol(lane, coded[9:0]);
+            disparity[lane] = coded[10];
+          end
+          lane_lag[lane] += SKEW_FAULT_SYMBOLS;
+        end
+        if (lane_lag[lane] > 0 && column[64 + lane] && column[8 * lane +: 8] == K28_5 && column[72 + lane] == 1'b0) begin
+          lane_lag[lane]--;
+          continue;
+        end
+
+        // Repeat one bit on a slipping lane, which moves its symbol boundary by one unit interval
+        if (column[72 + SLIP_FIELD + lane]) push_bit(lane, lane_last_bit[lane]);
+
+        if (column[72 + INVALID_FIELD + lane]) begin
+          push_symbol(lane, invalid_symbol(disparity[lane]));
+        end else if (column[72 + DISPARITY_FIELD + lane]) begin
+          // D.0.0 at the wrong running disparity is a valid code group in the wrong place
+          coded = encode_8b10b(8'h00, 1'b0, !disparity[lane]);
+          push_symbol(lane, coded[9:0]);
+          disparity[lane] = coded[10];
         end else begin
           coded = encode_8b10b(column[8 * lane +: 8], column[64 + lane], disparity[lane]);
-          symbols[lane] = coded[9:0];
+          push_symbol(lane, coded[9:0]);
           disparity[lane] = coded[10];
         end
       end
 
       // Publish ten unit intervals, bit a first
-      for (int b = 9; b >= 0; b--) begin
+      for (int b = 0; b < 10; b++) begin
         length = unit_interval(next_start);
         unit_start[written % RING] = next_start;
         unit_length[written % RING] = length;
-        for (int lane = 0; lane < 8; lane++) unit_bits[written % RING][lane] = symbols[lane][b];
+        for (int lane = 0; lane < 8; lane++) begin
+          if (lane_head[lane] == lane_tail[lane]) $fatal(1, "link: lane %0d bit queue ran dry", lane);
+          unit_bits[written % RING][lane] = lane_ring[lane][lane_head[lane]];
+          lane_head[lane] = (lane_head[lane] + 1) % LANE_RING;
+        end
         next_start += length;
         written++;
       end
       units_written = written;
     end
   end
+
+  function automatic void push_bit(int lane, bit value);
+    lane_ring[lane][lane_tail[lane]] = value;
+    lane_tail[lane] = (lane_tail[lane] + 1) % LANE_RING;
+    lane_last_bit[lane] = value;
+  endfunction
+
+  function automatic void push_symbol(int lane, bit [9:0] symbol);
+    for (int b = 9; b >= 0; b--) push_bit(lane, symbol[b]);
+  endfunction
 
   // Forwarded clock, one edge in the middle of every unit interval
   initial begin : forwarded_clock
@@ -459,7 +510,7 @@ module link_model #(
   endfunction
 
   // Queue columns without letting the queue grow without bound
-  task automatic push_column(bit [7:0] faults, bit [7:0] control, bit [63:0] data);
+  task automatic push_column(bit [31:0] faults, bit [7:0] control, bit [63:0] data);
     while (columns.size() >= QUEUE_LIMIT) #(100 * UNIT_INTERVAL_PS);
     columns.push_back({faults, control, data});
     queued_columns = columns.size();
@@ -471,13 +522,19 @@ module link_model #(
     bit [63:0] header0;
     bit [63:0] header1;
     bit [31:0] crc;
-    bit [7:0] faults;
+    bit [31:0] faults;
+    bit [7:0] control;
+    bit [63:0] data;
+    bit [7:0] fault_lane;
+    string fault;
 
     // Give the receiver its training time before the first line
     if (!first_line_queued) begin
       if ($realtime < training_ps) #(training_ps - $realtime);
       first_line_queued = 1;
     end
+    fault = line_fault;
+    fault_lane = 8'd1 << CODE_FAULT_LANE;
 
     // Header and CRC
     header0 = {tag, index, set_number, configuration, line_type};
@@ -487,36 +544,81 @@ module link_model #(
     for (int i = 0; i < 8; i++) crc = crc32_byte(crc, header1[8 * i +: 8]);
     for (int i = 0; i < LINE_SAMPLES; i++) crc = crc32_byte(crc, samples[8 * i +: 8]);
     crc = ~crc;
-    if (crc_fault_armed) crc[0] = ~crc[0];
+    if (fault == "crc") crc[0] = ~crc[0];
 
-    // Columns
-    push_column(8'h00, 8'hFF, {8{K27_7}});
-    push_column(8'h00, 8'h00, header0);
-    push_column(8'h00, 8'h00, header1);
-    for (int m = 0; m < 80; m++) begin
-      faults = (code_fault_armed && m + 3 == CODE_FAULT_COLUMN) ? (8'd1 << CODE_FAULT_LANE) : 8'h00;
-      push_column(faults, 8'h00, samples[64 * m +: 64]);
+    // Slip one lane twice in the idles just ahead of the start column
+    if (fault == "slip_idle") begin
+      push_column(32'(fault_lane) << SLIP_FIELD, 8'hFF, {8{K28_5}});
+      push_column(32'(fault_lane) << SLIP_FIELD, 8'hFF, {8{K28_5}});
+      push_column(32'h0, 8'hFF, {8{K28_5}});
     end
-    push_column(8'h00, 8'h00, {32'd0, crc});
-    ending_sets.push_back(line_type == 8'h01 ? int'(set_number) : -1);
-    push_column(8'h00, 8'hFF, {8{K29_7}});
 
-    crc_fault_armed = 0;
-    code_fault_armed = 0;
+    // Start and header
+    push_column(fault == "skew" ? 32'(fault_lane) << LATE_FIELD : 32'h0, 8'hFF, {8{K27_7}});
+    push_column(32'h0, 8'h00, header0);
+    push_column(32'h0, 8'h00, header1);
+
+    // Samples, with a fault in the middle column
+    for (int m = 0; m < 80; m++) begin
+      faults = 32'h0;
+      control = 8'h00;
+      data = samples[64 * m +: 64];
+      if (m + 3 == CODE_FAULT_COLUMN) begin
+        if (fault == "code") faults = 32'(fault_lane) << INVALID_FIELD;
+        if (fault == "disparity") faults = 32'(fault_lane) << DISPARITY_FIELD;
+        if (fault == "slip") faults = 32'(fault_lane) << SLIP_FIELD;
+        if (fault == "control") begin
+          control = fault_lane;
+          data[8 * CODE_FAULT_LANE +: 8] = K28_0;
+        end
+        if (fault == "cut" || fault == "restart" || fault == "short") break;
+      end
+      push_column(faults, control, data);
+    end
+
+    // CRC, late end and end
+    if (!(fault == "cut" || fault == "restart" || fault == "short")) begin
+      push_column(32'h0, 8'h00, {32'd0, crc});
+      if (fault == "long")
+        for (int extra = 0; extra < line_fault_columns; extra++) push_column(32'h0, 8'h00, 64'd0);
+      if (fault == "no_end") begin
+        push_column(32'h0, 8'hFF, {8{K28_5}});
+      end else begin
+        ending_sets.push_back(line_type == 8'h01 && fault == "" ? int'(set_number) : -1);
+        push_column(32'h0, 8'hFF, {8{K29_7}});
+      end
+    end else if (fault == "short") begin
+      ending_sets.push_back(-1);
+      push_column(32'h0, 8'hFF, {8{K29_7}});
+    end
+    if (fault == "restart") skip_next_idle = 1;
+    if (fault != "") report_note($realtime, "link", $sformatf("line with tag %0d queued with fault %s", tag, fault));
+
+    line_fault = "";
+    line_fault_columns = 0;
     lines_queued++;
   endtask
 
   task automatic send_idle(int count);
-    for (int i = 0; i < count; i++) push_column(8'h00, 8'hFF, {8{K28_5}});
+    // A line cut by the next start column runs straight into it
+    if (skip_next_idle) begin
+      skip_next_idle = 0;
+      return;
+    end
+    for (int i = 0; i < count; i++) push_column(32'h0, 8'hFF, {8{K28_5}});
   endtask
 
-  task automatic arm_crc_fault();
-    crc_fault_armed = 1;
-  endtask
-
-  task automatic arm_code_fault();
-    code_fault_armed = 1;
-  endtask
+  // Arm a fault for the next line, and refuse a name that the model does not know
+  function automatic bit arm_fault(string kind, int extra_columns);
+    if (!(kind == "crc" || kind == "code" || kind == "disparity" || kind == "slip" || kind == "slip_idle"
+          || kind == "skew" || kind == "control" || kind == "short" || kind == "cut" || kind == "restart"
+          || kind == "long" || kind == "no_end"))
+      return 0;
+    if ((kind == "long") != (extra_columns > 0)) return 0;
+    line_fault = kind;
+    line_fault_columns = extra_columns;
+    return 1;
+  endfunction
 
   // Wait until every queued column has gone to the bit timeline
   task automatic wait_drained();

@@ -1047,10 +1047,13 @@ module straiten_tb;
 
         // Fault on the next line
         "X": begin
-          if ($sscanf(text, "X %s", word) != 1) parse_error(line_number, text);
-          else if (word == "crc") link.arm_crc_fault();
-          else if (word == "code") link.arm_code_fault();
-          else parse_error(line_number, text);
+          value = 0;
+          case (count_fields(text))
+            2: count = $sscanf(text, "X %s", word) + 1;
+            3: count = $sscanf(text, "X %s %d", word, value);
+            default: count = 0;
+          endcase
+          if (count != 2 || !link.arm_fault(word, value)) parse_error(line_number, text);
         end
 
         // Idle columns

@@ -63,6 +63,7 @@ package tb_pkg;
   endfunction
 
   // Link control symbols
+  localparam bit [7:0] K28_0 = 8'h1C;
   localparam bit [7:0] K28_5 = 8'hBC;
   localparam bit [7:0] K27_7 = 8'hFB;
   localparam bit [7:0] K29_7 = 8'hFD;

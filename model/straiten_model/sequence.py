@@ -43,6 +43,35 @@ RESET_BITS = {"link": 0x1, "core": 0x2, "sdram": 0x4, "pixel": 0x8}
 
 TYPE_BMODE = 0x01
 TYPE_PA = 0x02
+TYPE_UNKNOWN = 0x03
+
+# Link faults of the link model: the link counters that a line with the fault moves, and whether the link goes down.
+# A line longer than the lane watchdog of 255 symbols without a comma takes every lane out of alignment.
+LINK_FAULTS = {
+    "crc": ({"crc": 1, "dropped": 1}, False),
+    "code": ({"code": 1, "dropped": 1}, False),
+    "disparity": ({"code": 1, "dropped": 1}, False),
+    "slip": ({"code": 1, "dropped": 1, "alignment": 1}, True),
+    "slip_idle": ({"alignment": 1}, True),
+    "skew": ({"alignment": 1, "dropped": 1}, False),
+    "control": ({"dropped": 1}, False),
+    "short": ({"dropped": 1}, False),
+    "cut": ({"dropped": 1}, False),
+    "restart": ({"dropped": 1}, False),
+    "no_end": ({"dropped": 1}, False),
+    "long": ({"dropped": 1}, False),
+}
+LINE_FAULTS = set(LINK_FAULTS) | {"missing", "type"}
+WATCHDOG_SYMBOLS = 255
+LANES = 8
+LONG_COLUMNS_MAX = 400
+LINK_COUNTERS = (("committed", 0x0110), ("crc", 0x0114), ("code", 0x0118), ("alignment", 0x011C),
+                 ("dropped", 0x0120), ("overflow", 0x0124))
+LINK_SETTLE_NS = 5_000
+REASON_GAP = 1
+REASON_LINK = 2
+REASON_UNEXPECTED = 5
+REASON_CONFIG = 6
 
 
 HOST_WORDS_MAX = 4
@@ -95,6 +124,7 @@ class Record:
     header: bool = True
     line_ns: list = None
     release_abort: bool = False
+    code: int = None
 
 
 class CaseBuilder:
@@ -123,6 +153,7 @@ class CaseBuilder:
         self.next_set = int(case.get("first_set", 1))
         self.next_pa = int(case.get("first_pa_frame", 1))
         self.pending_error = None
+        self.link_counts = {name: 0 for name, _ in LINK_COUNTERS}
         self.last_slot = 0
         self.period_anchor = None
 
@@ -161,37 +192,60 @@ class CaseBuilder:
     def send_line(self, line_type, slot, number, k, samples):
         error = self.pending_error
         self.pending_error = None
-        if error:
-            self.emit(f"X {error}")
+        kind = error[0] if error else None
+        if kind == "type":
+            line_type = TYPE_UNKNOWN
+        elif kind == "long":
+            self.emit(f"X long {error[1]}")
+        elif kind and kind != "missing":
+            self.emit(f"X {kind}")
         header = f"{line_type:02x} {slot:02x} {number & 0xFFFF:04x} {k:04x} {self.tag:04x}"
-        self.emit(f"L {header} {samples.tobytes().hex()}")
         idle = self.idle_columns()
-        self.emit(f"I {idle}")
+        if kind == "missing":
+            self.emit(f"# line {k} left out, tag {self.tag:04x}")
+            self.emit(f"I {LINE_COLUMNS + idle}")
+        else:
+            self.emit(f"L {header} {samples.tobytes().hex()}")
+            self.emit(f"I {idle}")
         start = self.time_ns
         self.time_ns += (LINE_COLUMNS + idle) * COLUMN_NS
         self.slot_index += 1
         self.tag = (self.tag + 1) & 0xFFFF
         end = start + LINE_COLUMNS * COLUMN_NS
-        if error:
-            self.line_lost(end, f"{error} error")
+        if kind == "missing":
+            self.line_lost(end, "line left out")
+        elif kind == "type":
+            # the receiver commits it, and the sequencer takes it for neither a B-mode nor a PA line
+            self.link_counts["committed"] += 1
+        elif kind:
+            counts, down = LINK_FAULTS[kind]
+            if kind == "long" and LINE_COLUMNS + error[1] >= WATCHDOG_SYMBOLS:
+                counts, down = dict(counts, alignment=LANES), True
+            for name, value in counts.items():
+                self.link_counts[name] += value
+            if down:
+                self.link_down(f"{kind} fault")
+            self.line_lost(end, f"{kind} fault")
         else:
+            self.link_counts["committed"] += 1
             self.line_received(line_type, slot, number, k, start, end)
 
     # engine behaviour
 
-    def abort(self, record, reason):
+    def abort(self, record, reason, code=None):
         if record is not None and record.state == "open":
             record.state = "aborted"
             record.reason = reason
+            record.code = code
 
-    def abort_both(self, reason):
-        self.abort(self.open_set, reason)
-        self.abort(self.open_pa, reason)
+    def abort_both(self, reason, code=None):
+        self.abort(self.open_set, reason, code)
+        self.abort(self.open_pa, reason, code)
         self.open_set = None
         self.open_pa = None
 
     def line_lost(self, time_ns, reason):
-        self.abort_both(f"{reason} at {time_ns / 1000:.1f} us")
+        self.abort_both(f"{reason} at {time_ns / 1000:.1f} us", REASON_GAP)
 
     def line_received(self, line_type, slot, number, k, start_ns, end_ns):
         kind = "set" if line_type == TYPE_BMODE else "pa"
@@ -207,7 +261,7 @@ class CaseBuilder:
             return
 
         if record is not None:
-            self.abort(record, f"cut off by line {k} of {kind} {number:04x}")
+            self.abort(record, f"cut off by line {k} of {kind} {number:04x}", REASON_UNEXPECTED)
         if kind == "set":
             self.open_set = None
         else:
@@ -219,6 +273,7 @@ class CaseBuilder:
         if kind == "set" and not (slot in self.slots and self.slots[slot].valid):
             candidate.state = "aborted"
             candidate.reason = f"configuration {slot} is not valid"
+            candidate.code = REASON_CONFIG
             return
         candidate.received = 0
         if kind == "set":
@@ -311,7 +366,23 @@ class CaseBuilder:
         self.read(LAST_ABORT_ADDRESS, (record.number << 16) | REASON_RELEASE, 0xFFFF00FF)
 
     def link_down(self, reason):
-        self.abort_both(f"{reason} at {self.time_ns / 1000:.1f} us")
+        self.abort_both(f"{reason} at {self.time_ns / 1000:.1f} us", REASON_LINK)
+
+    def check_link(self):
+        """Read the link counters, which the link-domain reset clears, after the last line has passed the receiver."""
+        self.wait(LINK_SETTLE_NS)
+        counts = ", ".join(f"{name} {self.link_counts[name]}" for name, _ in LINK_COUNTERS)
+        self.emit(f"# link counters: {counts}")
+        for name, address in LINK_COUNTERS:
+            self.read(address, self.link_counts[name], 0xFFFFFFFF)
+
+    def check_last_abort(self):
+        aborted = [record for record in self.records if record.kind == "set" and record.state == "aborted"]
+        if not aborted or aborted[-1].code is None:
+            raise CaseError("check_abort: no aborted set with a known reason")
+        record = aborted[-1]
+        self.emit(f"# last abort: set {record.number:04x}, reason {record.code}, {record.reason}")
+        self.read(LAST_ABORT_ADDRESS, (record.number << 16) | record.code, 0xFFFF00FF)
 
     # steps
 
@@ -446,6 +517,7 @@ class CaseBuilder:
         at = self.time_ns
         if domain == "link":
             self.link_down("link software reset")
+            self.link_counts = {name: 0 for name, _ in LINK_COUNTERS}
         elif domain in ("core", "sdram"):
             if domain == "core" and self.open_pa is not None:
                 self.open_pa.header = False
@@ -471,6 +543,7 @@ class CaseBuilder:
     def stop(self, us):
         self.emit(f"# stop the forwarded clock for {us} us")
         self.link_down("link clock stop")
+        self.link_counts = {name: 0 for name, _ in LINK_COUNTERS}
         ns = int(round(us * 1000))
         self.emit(f"S {ns}")
         self.time_ns += ns
@@ -490,9 +563,19 @@ class CaseBuilder:
         elif step.get("resume") == "pa":
             self.send_pa_lines(self.current_pa, step.get("until"))
         elif "error" in step:
-            if step["error"] not in ("crc", "code"):
-                raise CaseError(f"unknown line error {step['error']!r}")
-            self.pending_error = step["error"]
+            kind = step["error"]
+            if kind not in LINE_FAULTS:
+                raise CaseError(f"unknown line error {kind!r}")
+            columns = int(step.get("columns", 0))
+            if (kind == "long") != (columns > 0) or columns > LONG_COLUMNS_MAX:
+                raise CaseError(f"columns from 1 to {LONG_COLUMNS_MAX} goes with the error long alone")
+            if self.pending_error:
+                raise CaseError("two line errors for one line")
+            self.pending_error = (kind, columns)
+        elif step.get("check_link"):
+            self.check_link()
+        elif step.get("check_abort") == "last":
+            self.check_last_abort()
         elif "stop_us" in step:
             self.stop(step["stop_us"])
         elif "reset" in step:

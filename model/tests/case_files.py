@@ -18,7 +18,7 @@ COMMAND_PATTERNS = {
     "W": re.compile(rf"^W ({HEX}) ({HEX})$"),
     "R": re.compile(rf"^R ({HEX}) ({HEX}) ({HEX})$"),
     "L": re.compile(rf"^L ({HEX}) ({HEX}) ({HEX}) ({HEX}) ({HEX}) ([0-9a-fA-F]*)$"),
-    "X": re.compile(r"^X (crc|code)$"),
+    "X": re.compile(r"^X (crc|code|disparity|slip|slip_idle|skew|control|short|cut|restart|no_end|long [0-9]+)$"),
     "I": re.compile(r"^I ([0-9]+)$"),
     "T": re.compile(r"^T ([0-9]+)$"),
     "S": re.compile(r"^S ([0-9]+)$"),
