@@ -5,8 +5,9 @@ from dataclasses import dataclass
 import numpy as np
 
 from .fixed import HEIGHT, PA_LINES, SAMPLES, STRIPES, STRIPE_WIDTH, WIDTH, angle_detail, release_positions
+from .fixed import rotate, within_tilt
 from .geometry import (COMMIT_OFFSET, CONFIGURATION_BASE, FULL_LINES, STATUS_BUSY, STATUS_REJECTED, STATUS_VALID,
-                       build_geometry, commit_reason, full_rate_rules, make_tables, register_writes)
+                       build_geometry, commit_reason, full_rate_rules, make_tables, quantize, register_writes)
 from .scene import synthesize_pa, synthesize_set
 from . import host
 
@@ -64,12 +65,17 @@ LINK_FAULTS = {
 LINE_FAULTS = set(LINK_FAULTS) | {"missing", "type"}
 WATCHDOG_SYMBOLS = 255
 LANES = 8
-LONG_COLUMNS_MAX = 400
+LONG_COLUMNS_MAX = 2100
+# A link that stays out of alignment for 4,096 link_clk cycles after training is trained again, and the one line
+# that the beamformer may still start after link_fc_p falls then arrives during the training and is lost.
+RETRAIN_NS = 40_960
+RETRAIN_MARGIN_NS = 1_000
 LINK_COUNTERS = (("committed", 0x0110), ("crc", 0x0114), ("code", 0x0118), ("alignment", 0x011C),
                  ("dropped", 0x0120), ("overflow", 0x0124))
 LINK_SETTLE_NS = 5_000
 REASON_GAP = 1
 REASON_LINK = 2
+REASON_GEOMETRY = 3
 REASON_UNEXPECTED = 5
 REASON_CONFIG = 6
 
@@ -96,6 +102,7 @@ class Slot:
     geometry: object
     tables: object
     reason: int
+    error_line: int = None
 
     @property
     def valid(self):
@@ -144,6 +151,8 @@ class CaseBuilder:
                 self.releases[name] = {int(stripe): int(value) for stripe, value in spec["release"].items()}
         self.overrides = {name: spec["table_override"] for name, spec in case["configurations"].items()
                           if "table_override" in spec}
+        self.leans = {name: {int(ray): float(degrees) for ray, degrees in spec["ray_lean"].items()}
+                      for name, spec in case["configurations"].items() if "ray_lean" in spec}
 
         # stimulus state
         self.commands = []
@@ -154,6 +163,7 @@ class CaseBuilder:
         self.next_pa = int(case.get("first_pa_frame", 1))
         self.pending_error = None
         self.link_counts = {name: 0 for name, _ in LINK_COUNTERS}
+        self.lose_next_line = False
         self.last_slot = 0
         self.period_anchor = None
 
@@ -212,7 +222,12 @@ class CaseBuilder:
         self.slot_index += 1
         self.tag = (self.tag + 1) & 0xFFFF
         end = start + LINE_COLUMNS * COLUMN_NS
-        if kind == "missing":
+        if self.lose_next_line:
+            self.lose_next_line = False
+            if kind:
+                raise CaseError(f"a {kind} fault on the line that arrives while the link trains again")
+            self.line_lost(end, "line sent while the link trains again")
+        elif kind == "missing":
             self.line_lost(end, "line left out")
         elif kind == "type":
             # the receiver commits it, and the sequencer takes it for neither a B-mode nor a PA line
@@ -221,6 +236,11 @@ class CaseBuilder:
             counts, down = LINK_FAULTS[kind]
             if kind == "long" and LINE_COLUMNS + error[1] >= WATCHDOG_SYMBOLS:
                 counts, down = dict(counts, alignment=LANES), True
+                unaligned_ns = (LINE_COLUMNS + error[1] - WATCHDOG_SYMBOLS) * COLUMN_NS
+                if abs(unaligned_ns - RETRAIN_NS) < RETRAIN_MARGIN_NS:
+                    raise CaseError(f"long {error[1]}: the lanes stay out of alignment for {unaligned_ns} ns, too close "
+                                    f"to the {RETRAIN_NS} ns after which the link trains again")
+                self.lose_next_line = unaligned_ns > RETRAIN_NS
             for name, value in counts.items():
                 self.link_counts[name] += value
             if down:
@@ -258,6 +278,7 @@ class CaseBuilder:
         if record is not None and record is candidate and record.number == number and record.slot == slot \
                 and k == record.received:
             self.accept(record, start_ns, end_ns)
+            self.check_geometry(record, k)
             return
 
         if record is not None:
@@ -281,6 +302,16 @@ class CaseBuilder:
         else:
             self.open_pa = candidate
         self.accept(candidate, start_ns, end_ns)
+        self.check_geometry(candidate, k)
+
+    def check_geometry(self, record, k):
+        """Abort a set at the line whose strip has a ray beyond the tilt limit, which the lane reports."""
+        if record.kind != "set" or self.slots[record.slot].error_line != k:
+            return
+        if record.state == "complete":
+            raise CaseError(f"set {record.number:04x}: the geometry error comes with the set's last line")
+        self.abort(record, f"lane geometry error at the strip that line {k} closes", REASON_GEOMETRY)
+        self.open_set = None
 
     def accept(self, record, start_ns, end_ns):
         if record.received == 0:
@@ -394,7 +425,10 @@ class CaseBuilder:
         for stripe, value in self.releases.get(name, {}).items():
             tables.release[stripe] = value
         self.override_tables(name, tables)
+        error_line = self.lean_rays(name, tables)
         reason = commit_reason(tables)
+        if error_line is not None and reason:
+            raise CaseError(f"{name}: ray_lean makes the commit check fail with reason {reason}")
         if beyond and not reason:
             raise CaseError(f"{name} breaks the tilt limit only on inner rays, which the commit check does not see")
 
@@ -411,13 +445,37 @@ class CaseBuilder:
         self.emit(f"# load {name} into configuration {slot}")
         for address, data in register_writes(tables, slot):
             self.write(address, data)
-        self.slots[slot] = Slot(name, geometry, tables, reason)
+        self.slots[slot] = Slot(name, geometry, tables, reason, error_line)
         verdict = f"rejected, reason {reason}" if reason else "valid"
         self.report(f"  load {name} into configuration {slot}: N={tables.angles} U={tables.lines} "
                     f"R={tables.release.tolist()} {verdict}")
         if not preload:
             self.wait(LOAD_WAIT_NS)
             self.check_configuration(slot)
+
+    def lean_rays(self, name, tables):
+        """Write the unsteered direction of inner rays from ray_lean, and return the line whose strip setup
+        first finds a rotated ray beyond the tilt limit, which the commit check does not see on inner rays."""
+        leans = self.leans.get(name)
+        if not leans:
+            return None
+        for ray, degrees in leans.items():
+            if not 0 < ray < tables.lines - 1:
+                raise CaseError(f"{name}: ray_lean names ray {ray}, which is not an inner ray")
+            tables.direction_x[ray] = quantize(np.sin(np.radians(degrees)), 14, 16)
+            tables.direction_z[ray] = quantize(np.cos(np.radians(degrees)), 14, 16)
+
+        # strip u of angle a takes rays u and u + 1 and is closed by line (u + 1) N + a
+        lines = []
+        for angle in range(tables.angles):
+            for ray in range(tables.lines):
+                exr, ezr = rotate(int(tables.direction_x[ray]), int(tables.direction_z[ray]),
+                                  int(tables.cos[angle]), int(tables.sin[angle]))
+                if not within_tilt(np.int64(exr), np.int64(ezr)):
+                    lines.append(max(ray, 1) * tables.angles + angle)
+        if not lines:
+            raise CaseError(f"{name}: ray_lean leaves every ray within the tilt limit")
+        return min(lines)
 
     def override_tables(self, name, tables):
         """Apply the table_override of a configuration, which writes words that the commit check must reject."""

@@ -53,7 +53,8 @@ def test_fault_commands_and_counters(build_folder):
     {"error": "bit_flip"},
     {"error": "long"},
     {"error": "crc", "columns": 3},
-    {"error": "long", "columns": 401},
+    {"error": "long", "columns": 2101},
+    {"error": "long", "columns": 1806},
 ])
 def test_bad_faults_are_refused(build_folder, step):
     from straiten_model.sequence import CaseError
@@ -61,5 +62,40 @@ def test_bad_faults_are_refused(build_folder, step):
     case = copy.deepcopy(FAULT_CASE)
     case["name"] = "bad_fault"
     case["steps"] = [{"set": 0, "until": 3}, step, {"resume": "set"}]
+    with pytest.raises(CaseError):
+        build(build_folder, case)
+
+
+LEAN_CASE = {
+    "name": "ray_lean",
+    "suite": "ci",
+    "note": "A set in a configuration whose inner ray leans beyond the tilt limit, between two good sets.",
+    "seed": 72,
+    "configurations": {
+        "linear_short": {"geometry": "linear", "lines": 8, "angles": 5, "span": 12.0},
+        "linear_lean": {"geometry": "linear", "lines": 8, "angles": 5, "span": 12.0, "ray_lean": {"4": 30.0}},
+    },
+    "preload": {"0": "linear_short", "1": "linear_lean"},
+    "scene": {"kind": "points", "targets": [[190, 100]]},
+    "steps": [{"set": 0}, {"set": 1}, {"check_abort": "last"}, {"set": 0}],
+}
+
+
+def test_inner_ray_beyond_the_limit(build_folder):
+    commands = build(build_folder, LEAN_CASE)
+    reads = [command.values for command in commands if command.name == "R"]
+    assert (0x0214, (2 << 16) | 3, 0xFFFF00FF) in reads
+    assert (0x400C, 0x1, 0x7) in reads
+    expect = (build_folder / LEAN_CASE["name"] / "out" / "expect.txt").read_text().split("\n")
+    assert "N 0002" in expect
+
+
+@pytest.mark.parametrize("lean", [{"0": 30.0}, {"4": 5.0}])
+def test_bad_leans_are_refused(build_folder, lean):
+    from straiten_model.sequence import CaseError
+
+    case = copy.deepcopy(LEAN_CASE)
+    case["name"] = "bad_lean"
+    case["configurations"]["linear_lean"]["ray_lean"] = lean
     with pytest.raises(CaseError):
         build(build_folder, case)
