@@ -16,6 +16,16 @@ R addr data mask                            register read, checked under mask
 L type cfg set k tag samples                one line: the link model adds start, CRC and end; samples is 1,280 hex digits, sample 0 first
 X crc                                       the next line is sent with one CRC bit inverted
 X code                                      the next line is sent with an invalid 10-bit symbol on lane 3 in its middle column
+X disparity                                 the next line has D.0.0 at the wrong running disparity on lane 3 in column 42
+X control                                   the next line has the control character K28.0 on lane 3 in column 42
+X slip                                      lane 3 repeats one bit ahead of column 42 of the next line and stays one unit interval late
+X slip_idle                                 three idle columns go ahead of the next line, and lane 3 repeats one bit ahead of each of the first two
+X skew                                      lane 3 sends 16 extra commas ahead of the next line's start column and leaves out 16 idle symbols after the line
+X short                                     the next line has its end column in place of column 42 and ends there
+X cut                                       the next line stops after column 41, so the idles that follow cut it
+X restart                                   the next line stops after column 41, and the line after it follows with no idle column
+X no_end                                    the next line has an idle column in place of its end column
+X long n(dec)                               the next line has n zero columns between its CRC column and its end column
 I columns(dec)                              idle columns of K28.5
 T ns(dec)                                   wait, sending idle columns
 S ns(dec)                                   stop the forwarded clock and data for that long, then resume with idle columns
@@ -90,7 +100,7 @@ link_eye            ``{"capture_window_ps": w, "data_jitter_ps": j}``, a capture
 link_drift          ``{"ps": d, "ramp_us": r, "lanes": "+-+-+-+-"}``, edge drift of d ps (−5,000 to 5,000) after training, ramped over r µs, with a sign for each lane from lane 0 (command ``E``)
 =================== ===========================================================================
 
-A geometry has ``geometry`` (``linear`` or ``convex``), ``lines`` (U, default 192, a centred window of the 192-line probe), ``angles`` and ``span`` (N angles evenly spread over ±span degrees) or an explicit ``steering`` list, and optionally ``first_line``, ``pitch`` (linear, 2 px), ``radius`` (convex, 300 px), ``apex_x`` (convex, 192), ``sector`` (convex half-angle, default 26.5 degrees less the largest steering), ``weights``, ``pa_first`` (default (U − 128)/2, at least 0), ``beyond_limit`` (load it even though it breaks the tilt limit, to test the rejection), ``release`` (stripe to R[s], written instead of the computed value, for example ``{"7": 0}``) and ``table_override`` (``angles``, ``lines`` or ``pitch`` written in place of the computed word, and ``weight`` or ``taper`` as index to value, for example ``{"taper": {"15": 257}}``). The generator refuses a ``table_override`` that leaves the configuration valid, because it exists for the commit check's rejections. The defaults give the reference geometries of the specification: linear rays at ox = 2u + 0.5, convex rays on an arc of radius 300 about (192, −300) with a sector half-angle of 20 degrees at ±6.5 degrees of steering. PA line l follows probe element first_line + pa_first + l, unsteered, also beyond the U rays of a short frame.
+A geometry has ``geometry`` (``linear`` or ``convex``), ``lines`` (U, default 192, a centred window of the 192-line probe), ``angles`` and ``span`` (N angles evenly spread over ±span degrees) or an explicit ``steering`` list, and optionally ``first_line``, ``pitch`` (linear, 2 px), ``radius`` (convex, 300 px), ``apex_x`` (convex, 192), ``sector`` (convex half-angle, default 26.5 degrees less the largest steering), ``weights``, ``pa_first`` (default (U − 128)/2, at least 0), ``beyond_limit`` (load it even though it breaks the tilt limit, to test the rejection), ``release`` (stripe to R[s], written instead of the computed value, for example ``{"7": 0}``) ``table_override`` (``angles``, ``lines`` or ``pitch`` written in place of the computed word, and ``weight`` or ``taper`` as index to value, for example ``{"taper": {"15": 257}}``). and ``ray_lean`` (inner ray to its lean in degrees before steering, written in place of the computed direction, for example ``{"8": 30.0}``). The generator refuses a ``table_override`` that leaves the configuration valid, because it exists for the commit check's rejections. A ``ray_lean`` must put a rotated inner ray beyond the tilt limit and leave the first and last rays within it, so the configuration is valid and the first strip that takes the ray fails its setup. The generator then expects every set in that configuration to be aborted with reason 3 at the line that closes that strip. The defaults give the reference geometries of the specification: linear rays at ox = 2u + 0.5, convex rays on an arc of radius 300 about (192, −300) with a sector half-angle of 20 degrees at ±6.5 degrees of steering. PA line l follows probe element first_line + pa_first + l, unsteered, also beyond the U rays of a short frame.
 
 ============================================== ===========================================================
 Step                                           Stimulus
@@ -98,7 +108,10 @@ Step                                           Stimulus
 ``{"set": c}``, ``{"set": c, "until": k}``     a new set in slot c, lines 0 to k − 1 (negative k counts from the end)
 ``{"resume": "set"}`` or ``"pa"``              the rest of the last set or PA frame, or up to ``until``
 ``{"pa": true}``                               a new PA frame of 128 lines
-``{"error": "crc"}`` or ``"code"``             the next line is sent with that error
+``{"error": kind}``                            the next line is sent with a link fault (kind ``crc``, ``code``, ``disparity``, ``control``, ``slip``, ``slip_idle``, ``skew``, ``short``, ``cut``, ``restart`` or ``no_end``, command X), is left out with its tag counted (``missing``), or has type byte 0x03 (``type``)
+``{"error": "long", "columns": n}``            the next line has n (1 to 400) sample columns too many (command X long)
+``{"check_link": true}``                       idle 5 µs, then read the link counters 0x0110 to 0x0124, each expected exactly as the model counts them
+``{"check_abort": "last"}``                    read 0x0214 for the number and reason of the model's last aborted set
 ``{"stop_us": t}``                             stop the forwarded clock, then wait 20 µs
 ``{"reset": d}``                               software reset of domain d (link, core, sdram, pixel), then wait 20 µs
 ``{"reset": d, "access": "first-cycle"}``      reset of domain d (link, core, sdram, pixel, usb) in mid-traffic, with no wait, as the command Z
@@ -191,6 +204,63 @@ cut, earlier           ``--lanes 0000+000 --directions earlier --low 350 --high 
 ====================== ==============================================================
 
 With the model's own eye (no capture window, data jitter ±75 ps), which the other cases use, link_drift_400 at seed 1 with every lane drifting passed at 1,243 ps later and failed at 1,262 ps, and passed at 787 ps earlier and failed at 802 ps. The same arithmetic gives 1,258 ps (lane 6, tap 86) and 795 ps (lane 5, tap 95). These two runs used ``SIM_JOBS=1`` with ``LINK_DRIFT_BISECT="--eyes model --directions later --low 1000 --high 1600"`` and ``"--eyes model --directions earlier --low 600 --high 1100"`` bab937b.
+
+Link faults
+^^^^^^^^^^^
+
+The link model can put each receiver fault of the specification on one line (commands X, see the testbench guide), and the generator adds a line left out with its tag counted and a line with type byte 0x03. Every fault sits on lane 3, in column 42 where it is a single symbol. For each fault the generator counts what the link counters of the interface document (0x0110 to 0x0124) must show and which reason 0x0214 must give for the set that the fault cuts. The step ``check_link`` reads all six counters exactly at the end of the case, and ``check_abort`` with ``last`` reads 0x0214 after each cut set. Which sets are published and which never are is judged by the expected-results file as in every case.
+
+================== ============================================================ ============================= ======
+Fault              At the receiver                                              Counters                      Reason
+================== ============================================================ ============================= ======
+crc                dropped at the end column                                    0x0114, 0x0120                1
+code, disparity    dropped, the symbol is an error of the decoder               0x0118, 0x0120                1
+control            dropped, a control character in a sample column              0x0120                        1
+short, cut         dropped at the early end column or at the first idle         0x0120                        1
+restart            dropped at the next line's start column, which is kept       0x0120                        1
+no_end, long 1     dropped, no end column at column 84                          0x0120                        1
+slip               dropped with code errors, lane 3 realigns on the next comma  0x0118, 0x0120, 0x011C        2
+slip_idle          lost, lane 3 is confirming its commas when the line starts   0x011C                        2
+long 200           dropped, and every lane loses alignment at its 255th symbol  0x0120, 0x011C (8)            2
+                   without a comma
+long 2000          as long 200, and the lanes stay out of alignment for 4,096   0x0120, 0x011C (8)            2
+                   link_clk cycles, so the link is trained again and the next
+                   line, which the beamformer may still start, is lost
+skew               dropped, lane 3 starts beyond the deskew limit               0x0120, 0x011C                1
+missing            never sent                                                   none                          1
+type               committed, then skipped by the sequencer, so the next line   0x0110                        5
+                   has an unexpected k
+================== ============================================================ ============================= ======
+
+Every line without a fault counts in 0x0110. Reason 2 comes from link_up, which falls while the lane is out of alignment and rises again within the idles after the line, so link_fc_p dips for less than 1 µs after a slip and for 2.3 µs after long 200 (link_alignment_faults). After long 2000 it stays low for 74.0 µs, the training included (link_retrain). In a PA frame a lost line or an unexpected k marks the frame bad (specification, "PA frame errors"), and the PA frame that follows with k = 0 is stored good.
+
+The specification gives no rule for a type byte other than 0x01 and 0x02. The sequencer checks the tag of such a line and then skips it, so the line fills its tag, and the set is aborted by the next line's k and not by a tag gap. type in link_frame_faults and pa_link_faults expects this.
+
+====================== ====== =================================================================== ========= =======
+Case                   Suite  Faults                                                              Sim (µs)  Wall (s)
+====================== ====== =================================================================== ========= =======
+link_symbol_faults     ci     code, disparity and control at line 20 of sets 2 to 4                1,997.3   69.4
+link_frame_faults      ci     short, cut, restart, no_end, long 1, missing and type at line 20     2,297.0   75.3
+                              of sets 2 to 8
+link_alignment_faults  ci     slip, slip_idle and long 200 at line 20 of sets 2 to 4               2,002.9   71.0
+pa_link_faults         ci     code, slip and type at line 6 of PA frames 1 to 3, then a whole      725.3     26.6
+                              PA frame
+link_retrain           ci     long 2000 at line 20 of set 2                                       1,937.5   78.3
+lane_geometry_error    ci     a set in a configuration with ray 8 leaning 30 degrees               2,812.9   99.5
+link_skew_fault        full   skew at line 20 of set 2                                            1,862.3   62.4
+link_early_abort       full   slip at line 6 of set 2                                             1,328.1   45.7
+====================== ====== =================================================================== ========= =======
+
+The first four rows come from ``make sim-ci SIM_JOBS=4`` at c0d0b24, which passed all 31 CI cases in 17 min 2 s, and the others from ``tb/run_cases.py --seed 1`` with the testbench of that commit, two to four cases at a time on a loaded machine (link_retrain and lane_geometry_error with the cases of 4080773). link_early_abort stops at the time given, on the assertion described below.
+
+Each case with sets sends a whole set first and a whole set last, which must be published, and between them one set per fault that is cut off six lines after the fault. The cut sets follow each other without the 1 ms gap, because the gap is counted from the start of the last whole set. lane_geometry_error is the lane fault of the table in "Errors, resets and recovery" of the specification. Its configuration 1 passes the commit check, because only inner ray 8 leans beyond the tilt limit (``ray_lean``), and the lane's strip setup reports the geometry error at the strip that line 42 of set 2 closes. The set is aborted with reason 3, and the sets before and after it in configuration 0 are published.
+
+Two cases fail, and they stay in the full-size suite as known misses until the RTL is changed:
+
+- link_skew_fault. One line whose lane 3 starts 16 symbol times late gives two skew errors in the deskew, because it gives up once on the seven early start columns and again on the late one, and the framer counts a dropped line for each skew error whether or not a line is open. 0x011C and 0x0120 then read 2 where the interface document ("Link receiver" registers) asks for one dropped line, and the dropped-line count of the next committed line is 2. Every set is published or lost as the model expects.
+- link_early_abort. Set 2 starts on epoch 1, and the drain takes the releases of its stripes 0 and 1 at once, because the configuration has R[0] = R[1] = 0. Lane 3 slips in line 6, and link_up falls. The drain takes the abort of set 2 right after the release of stripe 1, while it reads the first row of that stripe (at 1,328.0 µs), and cuts the set. No strip of set 2 has written the banks yet, so the abort clear finds no dirty block and reports clear_done three cycles after the abort. Line 0 of set 3 is waiting and starts set 3 on epoch 1 at once, which sets the arbiter's count of taken releases of epoch 1 to zero. The drain's next read in the cut row comes 11 ns later and fails the arbiter's assertion "drain read in stripe 1 of epoch 1 before its release is counted", which stops the simulation. The sequence was read from a run with a monitor of these signals that is not kept. The faults at line 20 of the other cases leave dirty blocks, and their clear outlasts the cut row.
+
+The new reads were seen to fail on bad inputs. A copy of link_symbol_faults whose stim.txt expects reason 2 for set 3 and four dropped lines instead of three failed with exactly those two errors ("register 0x0214 read 0x00030001, expected 0x00030002" and "register 0x0120 read 0x00000003, expected 0x00000004"), and a copy with ``X parity`` in place of ``X disparity`` failed on that line, which cannot be parsed (``tb/run_cases.py --seed 1`` on the two changed case folders, testbench of c0d0b24). link_skew_fault itself fails on two counters. The generator refuses an unknown fault, ``long`` without columns, columns with any other fault, a ``long`` whose time out of alignment lies within 1 µs of the retraining time, and a ``ray_lean`` on the first or last ray or within the tilt limit (model/tests/test_link_faults.py).
 
 Flow control and aborts
 -----------------------
@@ -405,6 +475,23 @@ The release run at 4bc1a67 (runs/2026-12-21-release-1.0) ran the 27 CI cases and
 
 The release set at 4ba625f (runs/2026-12-21-release-set) ran the same cases and cine_ring_wrap to its end on the coverage build and merged all 59 coverage files. It gave the same 95.1% of 5,134 lines, the same unit figures and the same 70 blocks, so the ring case reaches no line that the other cases leave, and ``make coverage-reasons`` passed with the same 43 rows matching no block.
 
+The link fault cases (see "Link faults") were then run on the coverage build. ``make coverage SIM_JOBS=4`` over the 31 CI cases at c0d0b24 and ``make coverage SIM_JOBS=3`` over the 33 CI cases at 4080773 passed every case and gave the figures below, in about 18 min and 24 min 50 s. The third column adds the coverage file of link_skew_fault, which fails on its counters but runs to its end, merged by hand with ``verilator_coverage --write-info`` and tb/coverage_summary.py. link_early_abort stops on an assertion and writes no coverage file, so a run of ``make full`` with it in the full-size suite fails the merge as well as the case.
+
+============== ============== ============== ======================
+Unit           31 CI cases    33 CI cases    and link_skew_fault
+============== ============== ============== ======================
+rtl/lane       89.0% (382)    89.3% (383)    89.3% (383)
+rtl/link       89.0% (577)    89.4% (579)    89.7% (581)
+total          95.0% of 5,134 95.1% of 5,134 95.1% of 5,134
+blocks         74             73             72
+============== ============== ============== ======================
+
+The release set gave the link 87.3% (566 points) and the lanes 89.0% (382).
+
+The cases covered every link block that the table named as needing a link fault (lines 134, 143, 152 and 162 of link_lane and 191 of link_framer), the retraining at line 139 of link_training and the geometry error at line 117 of lane_walk, and split off two default arms (line 169 of link_lane and line 145 of link_training), which now have rows of their own. ``make coverage-reasons`` on the list of the 33 cases passed with no row matching no block, after the 40 rows whose blocks the CI cases already covered were removed.
+
+Neither unit can reach 90% as Verilator counts lines. 62 of the link's 648 line points are the return arms of link_decoder and 43 of the lanes' 429 are the return arms of lane_setup (kind e), which are never counted. With the simulation-only block and the default arms left out as well, the most the link can reach is 581 points (89.7%), which the merge with link_skew_fault reaches, and the most the lanes can reach is 383 (89.3%), which the 33 cases reach. In the release set the full-size cases reached no link or lane line that the CI cases left, so a merge with them is not expected to change these two figures.
+
 Release positions in Verilator
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -423,17 +510,11 @@ The unit is the folder under rtl/. Lines of a block beyond its first are given i
 Block                                Unit    Kind Reason or case
 ==================================== ======= ==== ============================================================
 rtl/accum/accum_clear.sv:194         accum   b    Default arm of a state register that holds only 5 of its 8 encodings.
-rtl/accum/accum_group.sv:148         accum   c    forward_next_set_hold (CI), two requests for one address within three cycles, which ``make group-test`` also drives in one group.
-rtl/accum/accum_group.sv:150         accum   c    As for line 148, for the RT copy.
 rtl/accum/accum_group.sv:222         accum   a    Report of ``+forward_counts`` under ``ifndef SYNTHESIS``, printed only with that plusarg.
-rtl/convert/overlay_converter.sv:261 convert c    register_sweep and pa_conversion_refused (new, CI) write 0x061C.
-rtl/convert/overlay_converter.sv:264 convert c    pa_conversion_refused (new, CI) has a refused conversion, and pa_overlay_100hz skips a frame.
 rtl/convert/overlay_converter.sv:279 convert b    Only the board reset sets sweep_needed, and a core-domain reset holds port_lost past its release, so the sweep is left through CONVERT_LOST.
-rtl/convert/overlay_converter.sv:318 convert c    pa_conversion_refused (new, CI), a frame with fewer than two PA rays.
 rtl/convert/overlay_converter.sv:371 convert b    Default arm of a state register that holds only 11 of its 16 encodings.
 rtl/convert/overlay_converter.sv:493 convert b    Default arm of a state register that holds only 6 of its 8 encodings.
 rtl/convert/overlay_ray_setup.sv:36  convert e    Return arms of ``schedule()``, which every conversion runs (pa_overlay_points).
-rtl/convert/overlay_walk.sv:175      convert c    pa_conversion_refused (new, CI), U ≤ pa_first + 1.
 rtl/convert/overlay_walk.sv:212      convert c    Needs a new case with an inner PA ray beyond the tilt limit, which the case generator cannot describe (the unit run point_convex_tilt has one).
 rtl/convert/overlay_walk.sv:228      convert b    Default arm of a state register that holds only 7 of its 8 encodings.
 rtl/convert/overlay_walk.sv:233      convert c    Needs a new case with a table write while the rays are copied, which the stimulus cannot time (the unit run speckle_convex +drop_valid=1 has one).
@@ -443,11 +524,7 @@ rtl/drain/drain_port.sv:152          drain   b    Default arm of a state registe
 rtl/drain/drain_unit.sv:275          drain   c    Needs an SDRAM-domain reset while the last headers of the marking after a reset are written, which the stimulus cannot time.
 rtl/drain/drain_unit.sv:334          drain   d    An SDRAM-domain reset between the good header and the publish, whose outcome the interface leaves open.
 rtl/drain/drain_unit.sv:360          drain   b    Default arm of a state register that holds only 9 of its 16 encodings.
-rtl/drain/drain_unit.sv:364          drain   c    register_sweep (new, CI) writes 0x031C.
-rtl/host/count_crossing.sv:23        host    c    register_sweep (new, CI) sends a command word with an unknown code.
-rtl/host/host_bridge.sv:149          host    c    register_sweep (new, CI) sends a command word with an unknown code.
 rtl/host/host_bridge.sv:186          host    b    Default arm of a state register that holds only 6 of its 8 encodings.
-rtl/host/host_bridge.sv:210          host    c    register_sweep (new, CI) sends a DMA request of zero words.
 rtl/host/host_bridge.sv:215          host    c    host_dma_sdram_reset, a DMA read that ends in error.
 rtl/host/host_dma.sv:120             host    c    host_dma_sdram_reset, an SDRAM-domain reset during a DMA read.
 rtl/host/host_dma.sv:205             host    c    host_dma_sdram_reset, the zero words after the reset.
@@ -458,53 +535,28 @@ rtl/host/usb_fifo_port.sv:206        host    b    Default arm of a state registe
 rtl/lane/lane_ray_setup.sv:74        lane    b    Default arm of an operand select whose 8 codes are all named.
 rtl/lane/lane_setup.sv:64            lane    e    Return arms of ``schedule()``, which every strip runs.
 rtl/lane/lane_setup.sv:158           lane    b    Default arm of a state register that holds only 3 of its 4 encodings.
-rtl/lane/lane_walk.sv:117            lane    c    Needs a new case with an inner ray beyond the tilt limit in a valid configuration, which the case generator refuses.
 rtl/lane/lane_walk.sv:124            lane    b    Default arm of a state register that holds only 5 of its 8 encodings.
 rtl/link/link_decoder.sv:38          link    e    Return arms of ``decode_six()``, which decodes every symbol, including the K28.5 of lines 84 and 85.
 rtl/link/link_decoder.sv:93          link    e    Return arms of ``value_four()``, which decodes every symbol.
 rtl/link/link_decoder.sv:106         link    e    Return arms of ``class_four()``, which decodes every symbol.
 rtl/link/link_delayf.sv:58           link    a    Simulation branch of the DELAYF wrapper.
-rtl/link/link_deskew.sv:134          link    c    Needs lanes skewed beyond the four symbol times that the interface allows, which no case sends.
-rtl/link/link_deskew.sv:145          link    d    A lane that slips against the others inside a line, which the specification does not name and the link model cannot make.
-rtl/link/link_framer.sv:191          link    c    Needs a line cut short by idle columns, which the link model cannot send.
-rtl/link/link_lane.sv:134            link    c    Needs a comma out of place while a lane confirms, a bit slip that the link model cannot make.
-rtl/link/link_lane.sv:143            link    c    Needs a line within four idle columns of the end of training, which the stimulus cannot time.
-rtl/link/link_lane.sv:152            link    c    Needs a comma out of place on a locked lane, a bit slip that the link model cannot make.
-rtl/link/link_lane.sv:162            link    c    Needs 255 symbols without a comma on one lane, which the link model cannot send (line 169 is a default arm).
-rtl/link/link_line_fifo.sv:132       link    c    register_sweep (new, CI) writes 0x010C.
-rtl/link/link_status.sv:86           link    c    register_sweep (new, CI) writes 0x010C.
-rtl/link/link_training.sv:139        link    c    Needs a lane that does not align after training, which the link model cannot make (line 145 is a default arm).
+rtl/link/link_deskew.sv:134          link    c    link_skew_fault (full, a known miss), whose lane 3 starts 16 symbol times late.
+rtl/link/link_deskew.sv:145          link    b    Needs one lane 14 codes ahead of another inside a line. Every lane delivers one code each symbol time, and the start hunt gives up on a skew beyond 24 cycles (9.6 symbols), so the lanes never drift that far apart.
+rtl/link/link_lane.sv:169            link    b    Default arm of a state register that holds only 3 of its 4 encodings.
+rtl/link/link_training.sv:145        link    b    Default arm of a state register whose 8 encodings are all named states.
 rtl/sdram/sdram_engine.sv:345        sdram   c    Needs a read capture that never sees the calibration pattern, which no case sets up.
 rtl/sdram/sdram_engine.sv:370        sdram   c    Needs a port hold while that port's command waits for a precharge, which the stimulus cannot time.
 rtl/sdram/sdram_engine.sv:383        sdram   c    Needs a port hold while that port's command waits for an activate, which the stimulus cannot time.
 rtl/sdram/sdram_engine.sv:460        sdram   c    Needs a port hold while that port's command is split at a row end, which the stimulus cannot time.
-rtl/sdram/sdram_status.sv:97         sdram   c    register_sweep (new, CI) writes 0x040C.
-rtl/sdram/sdram_status.sv:110        sdram   c    register_sweep (new, CI) writes 0x040C.
 rtl/seq/pa_raw_path.sv:142           seq     c    first_cycle_sdram, PA lines at the full rate through an SDRAM-domain reset.
-rtl/seq/pa_raw_path.sv:147           seq     c    pa_conversion_refused (new, CI), a PA frame cut by line 0 of the next.
-rtl/seq/pa_raw_path.sv:251           seq     c    register_sweep and pa_conversion_refused (new, CI) write 0x061C.
 rtl/seq/pa_raw_path.sv:262           seq     d    An SDRAM-domain reset between the good header and the raw publish, whose outcome the interface leaves open.
 rtl/seq/pa_raw_path.sv:278           seq     d    An SDRAM-domain reset between the last PA line and its good header, whose outcome the interface leaves open.
 rtl/seq/pa_raw_path.sv:295           seq     c    first_cycle_sdram, a PA line while port 1 is lost.
 rtl/seq/pa_raw_path.sv:374           seq     c    Needs link_up to fall while a PA line waits for its command on port 1, which the stimulus cannot time.
 rtl/seq/pa_raw_path.sv:417           seq     b    Default arm of a state register that holds only 7 of its 8 encodings.
-rtl/seq/pa_raw_path.sv:453           seq     c    register_sweep (new, CI) reads the PA registers.
-rtl/seq/sequencer_tables.sv:146      seq     c    register_sweep (new, CI) reads an unlisted table offset and the curve words.
-rtl/seq/sequencer_tables.sv:181      seq     c    register_sweep (new, CI) reads an unlisted header offset.
-rtl/seq/sequencer_tables.sv:452      seq     c    commit_rejections (new, CI), reasons 1 to 3.
-rtl/seq/sequencer_tables.sv:478      seq     c    commit_rejections (new, CI), a weight of 257.
-rtl/seq/sequencer_tables.sv:483      seq     c    commit_rejections (new, CI), a taper of 257 on the last ray.
-rtl/seq/sequencer_tables.sv:486      seq     c    commit_rejections (new, CI), reasons 4 and 5.
-rtl/seq/sequencer_tables.sv:527      seq     c    commit_rejections (new, CI) and tilt_limit, the first ray beyond the tilt limit.
-rtl/seq/sequencer_tables.sv:540      seq     c    commit_rejections (new, CI), the last ray beyond the tilt limit.
 rtl/seq/sequencer_tables.sv:561      seq     b    Default arm of a state register that holds only 9 of its 16 encodings.
-rtl/seq/sequencer_tables.sv:641      seq     c    register_sweep (new, CI) reads table words.
-rtl/seq/sequencer_tables.sv:684      seq     c    register_sweep (new, CI) reads table words.
-rtl/seq/sequencer_tables.sv:742      seq     c    register_sweep (new, CI) reads table words.
-rtl/seq/sequencer_tables.sv:750      seq     c    register_sweep (new, CI) reads table words.
 rtl/seq/sequencer_tables.sv:763      seq     b    Default arm of a state register that holds only 6 of its 8 encodings.
 rtl/seq/set_sequencer.sv:395         seq     b    The line FIFO hands over only whole lines of 82 words, so no first word arrives inside a line.
-rtl/seq/set_sequencer.sv:406         seq     c    commit_rejections (new, CI), a load of the running set's configuration.
 rtl/seq/set_sequencer.sv:419         seq     c    Needs an error of the older set after the younger one has started, whose timing the case generator refuses, and only the set protocol model checks it.
 rtl/seq/set_sequencer.sv:475         seq     c    pa_error_line60, a PA line that reveals a gap inside a set.
 rtl/seq/set_sequencer.sv:683         seq     c    Needs link_up to fall between the two header words of a line, which the stimulus cannot time.
@@ -520,12 +572,8 @@ rtl/seq/set_sequencer.sv:874         seq     c    As for line 419.
 rtl/seq/set_sequencer.sv:937         seq     c    As for line 419.
 rtl/seq/set_sequencer.sv:957         seq     c    As for line 419.
 rtl/seq/set_sequencer.sv:970         seq     b    Default arm of a state register that holds only 7 of its 8 encodings.
-rtl/seq/set_sequencer.sv:1056        seq     c    forward_next_set_hold (CI), a lane request held by the next-set hold of short sets sent back to back.
 rtl/seq/set_sequencer.sv:1076        seq     c    As for line 419.
-rtl/seq/set_sequencer.sv:1113        seq     c    register_sweep (new, CI) reads the sequencer registers.
-rtl/seq/set_sequencer.sv:1119        seq     c    register_sweep (new, CI) reads the sequencer registers.
 rtl/top/clock_pll.sv:125             top     a    Behavioural PLL dropping lock when osc25_clk stops, which the testbench never does.
-rtl/top/global_registers.sv:98       top     c    register_sweep (new, CI) reads 0x0018 and an unlisted offset.
 rtl/top/register_decode.sv:100       top     c    Needs a block that does not answer within 1,024 cycles, possibly a table access behind a long commit check, which no case makes.
 rtl/video/video_fetch.sv:244         video   c    Needs an SDRAM-domain reset after the first vertical sync, about 16.2 ms into a case, which no case has.
 rtl/video/video_fetch.sv:282         video   c    Needs a vertical sync while port 0 is lost after an SDRAM-domain reset, which no case has.
@@ -533,7 +581,6 @@ rtl/video/video_fetch.sv:312         video   c    video_overlay, an overlay swit
 rtl/video/video_fetch.sv:327         video   c    Needs an SDRAM-domain reset during a row fetch after the first vertical sync, which no case has.
 rtl/video/video_fetch.sv:340         video   b    Default arm of a state register that holds only 6 of its 8 encodings.
 rtl/video/video_fetch.sv:364         video   c    video_overlay, overlay rows fetched.
-rtl/video/video_registers.sv:53      video   c    register_sweep (new, CI) and video_offset_limits write the video registers.
 rtl/video/video_scaler.sv:50         video   e    Return arms of ``modulo_three()``, which every image line runs (video_first_switch).
 ==================================== ======= ==== ============================================================
 

@@ -26,7 +26,7 @@ It runs five chains of checks side by side and ends with a line `N passed, N fai
 
 | Chain | Checks |
 |---|---|
-| 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, the 27 short cases of the top-level testbench (six at a time, longest first), and point_linear_n5 at both edges of the SDRAM clock window and just outside them (`make sdram-window`) |
+| 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, the 33 short cases of the top-level testbench (six at a time, longest first), and point_linear_n5 at both edges of the SDRAM clock window and just outside them (`make sdram-window`) |
 | 2 | synthesis of the whole design with Yosys, the clock source check, the check of every clock crossing against the clock plan, packing with nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381, and the check that every video output register is packed into the I/O logic of its pin |
 | 3 | the self-tests of the flow and timing checks and the planted-bug table |
 | 4 | the bank group forwarding testbench |
@@ -106,7 +106,10 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | Reset assertion | noted | every domain reset asserts asynchronously and the units use it as a synchronous reset, so two registers of one domain can enter reset one edge apart when the reset arrives close to an edge. Only the USB port was examined for this. |
 | Video estimate against the testbench | thin | the model counts register accesses as taking no time, so in pa_overlay_speckle the lines came 176 to 180 µs later than its timeline, and with the first active line at 21 µs instead of 55 µs the stimulus stood about 210 µs late against the raster, beyond the 200 µs margin. No check failed from it, but a write or publish near a vertical sync can be judged on the wrong side of it. The model's video file covers the run only for the default `+end_wait_us`; a longer one can end in an error for a missing image. |
 | Four-state run | thin | `make sim-icarus` runs only four_state_short, one set of 20 lines. It has no DMA read, no PA frame or overlay, no video fetch from the SDRAM and no reset of one domain, so those paths never run in four-state logic. Internal enables and valids are not judged, and unknown levels while a domain is still in reset are not judged (Icarus shows them on the video, SDRAM and LED pins for the first clock edges, see the verification document). The arbiter of e5ccdbf broke the Icarus build with a packed array parameter, which 4e948c2 rewrote with an equivalence proof against df25ba8, and the release select of 29895d5 broke it again, so CI now builds the testbench in Icarus (`make sim-icarus-build`) but runs no case there. |
-| Line coverage | thin | the release set merged 27 CI cases and 32 full-size cases, cine_ring_wrap among them, into 95.1% of the RTL's lines (4ba625f, runs/2026-12-21-release-set). The ring case reaches no line that the other cases leave. Each of the 70 blocks left has a row with its kind and reason in the verification document ("Table of uncovered blocks"), and `make coverage-reasons` passed on them: 4 are simulation code, 24 cannot be reached, 4 have an outcome that the interface leaves open, 6 run in every case but are not counted, because Verilator counts no `return` arm of a case, and 32 are reachable and specified but need a case that does not exist, mostly a link fault that the link model cannot make or a timing that the stimulus cannot place. 43 rows match no block, because the cases now cover them. The link (87.3%) and the lanes (89.0%) are below 90% as units. Verilator's line points leave out continuous assignments, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. |
+| Line coverage | thin | the release set merged 27 CI cases and 32 full-size cases, cine_ring_wrap among them, into 95.1% of the RTL's lines (4ba625f, runs/2026-12-21-release-set). The ring case reaches no line that the other cases leave. Each of the 70 blocks left has a row with its kind and reason in the verification document ("Table of uncovered blocks"), and `make coverage-reasons` passed on them: 4 are simulation code, 24 cannot be reached, 4 have an outcome that the interface leaves open, 6 run in every case but are not counted, because Verilator counts no `return` arm of a case, and 32 are reachable and specified but need a case that does not exist, mostly a link fault that the link model cannot make or a timing that the stimulus cannot place. 43 rows match no block, because the cases now cover them. The link (87.3%) and the lanes (89.0%) are below 90% as units. The link fault cases and lane_geometry_error added since (verification document, "Link faults") raise them to 89.4% and 89.3% over the 33 CI cases, and the link to 89.7% with link_skew_fault (4080773, `make coverage`). Neither unit can reach 90%, because 62 of the link's points and 43 of the lanes' are `return` arms that Verilator never counts; 89.7% and 89.3% are the most with every reachable point covered. Verilator's line points leave out continuous assignments, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. |
+| Lane skew beyond the deskew limit | open | link_skew_fault (full) fails on two link counters. A line whose lane 3 starts 16 symbol times late makes the deskew give up twice, once on the seven early start columns and once on the late one, and the framer counts a dropped line for each skew error although no line is open. 0x011C and 0x0120 read 2 for one lost line, and the next committed line carries a dropped-line count of 2. The sets are published or lost as the model expects (verification document, "Link faults"). |
+| Abort with no dirty block | open | link_early_abort (full) stops on the arbiter's assertion that the drain read a stripe before its release was counted. A set whose early-released stripe the drain is reading is aborted before any strip has written the banks, so the clear reports clear_done three cycles after the abort, the next set starts on the same epoch and clears the count of taken releases, and the drain's next read in the cut row fails the assertion (verification document, "Link faults"). The cases with faults later in a set leave dirty blocks and pass. |
+| Type byte other than 0x01 and 0x02 | not specified | the specification gives no rule for it. The sequencer checks the line's tag and skips the line, so the next line's k aborts the set with reason 5. link_frame_faults and pa_link_faults expect that. |
 | Release positions in Verilator | fixed in the release | Verilator 5.046 reads `8'(config_release[c] >> (8 * s))` as zero for every stripe above 0, while Icarus 13 and Yosys 0.69 give the byte (tests/cases/flow/cast_select_probe.sv). Every Verilator run up to 31ac2e3, the first release run among them, therefore checked the commit rule R[s] ≤ U − 1 for stripe 0 only and read back 0 for the other release positions. db9ab2c wraps the selected word in a concatenation, which Verilator sizes as the whole word, and keeps the netlist of the synthesized RTL. The two forms tried before it were rejected by Icarus (29895d5) and lost core_clk in place and route (4bc1a67). release_position_readback, commit_rejections and register_sweep pass in Verilator at db9ab2c, and the release set ran every case on this select at 4ba625f. |
 | Netlist smoke test | thin | one case only, point_linear_n5. It failed in the first release run because the bridge model took the FPGA's USB outputs at the pin edge while the netlist clocks them 0.625 ns earlier, and it passes with the model's output delay of f2ba67e; the RTL runs have no such lead, so the delay changes nothing there. The testbench's own verdict is still FAIL on 5 errors of the reset probe, which reads a port_lost that the shell ties low, and tb/netlist_verdict.py leaves the reset probe and port monitors unjudged. DP16KD, TRELLIS_IO, MULT18X18D and the clocking and DDR primitives run on stand-ins in tb/netlist_cells.sv, which follow Yosys's reading of the block RAM and the RTL's own simulation branches, so neither the primitives nor any timing are checked. 97 of the 248 internal names that the testbench reads have no wire left in the netlist and are tied low (72 of them the forwarding counters), so the port monitors, the forwarding counters and the reset probe judge nothing, and the cases that force a domain reset cannot run on it. |
 | Later variant (depth-dependent weights, `make later`) | not built | the target fails on purpose; the table formats are fixed in the specification ("Later build"). |
