@@ -251,7 +251,7 @@ link_skew_fault        full   skew at line 20 of set 2                          
 link_early_abort       full   slip at line 6 of set 2                                             1,328.1   45.7
 ====================== ====== =================================================================== ========= =======
 
-The first four rows come from ``make sim-ci SIM_JOBS=4`` at c0d0b24, which passed all 31 CI cases in 17 min 2 s, and the others from ``tb/run_cases.py --seed 1`` with the testbench of that commit, two to four cases at a time on a loaded machine (link_retrain and lane_geometry_error with the cases of 4080773). link_early_abort stops at the time given, on the assertion described below.
+The first four rows come from ``make sim-ci SIM_JOBS=4`` at c0d0b24, which passed all 31 CI cases in 17 min 2 s, and the others from ``tb/run_cases.py --seed 1`` with the testbench of that commit, two to four cases at a time on a loaded machine (link_retrain and lane_geometry_error with the cases of 4080773). link_early_abort stops at the time given, on the assertion described below. ``make sim-ci SIM_JOBS=3`` at 6601ac6 then passed all 33 CI cases, link_retrain and lane_geometry_error among them, in 22 min 7 s.
 
 Each case with sets sends a whole set first and a whole set last, which must be published, and between them one set per fault that is cut off six lines after the fault. The cut sets follow each other without the 1 ms gap, because the gap is counted from the start of the last whole set. lane_geometry_error is the lane fault of the table in "Errors, resets and recovery" of the specification. Its configuration 1 passes the commit check, because only inner ray 8 leans beyond the tilt limit (``ray_lean``), and the lane's strip setup reports the geometry error at the strip that line 42 of set 2 closes. The set is aborted with reason 3, and the sets before and after it in configuration 0 are published.
 
