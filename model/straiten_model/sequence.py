@@ -5,8 +5,9 @@ from dataclasses import dataclass
 import numpy as np
 
 from .fixed import HEIGHT, PA_LINES, SAMPLES, STRIPES, STRIPE_WIDTH, WIDTH, angle_detail, release_positions
+from .fixed import rotate, within_tilt
 from .geometry import (COMMIT_OFFSET, CONFIGURATION_BASE, FULL_LINES, STATUS_BUSY, STATUS_REJECTED, STATUS_VALID,
-                       build_geometry, commit_reason, full_rate_rules, make_tables, register_writes)
+                       build_geometry, commit_reason, full_rate_rules, make_tables, quantize, register_writes)
 from .scene import synthesize_pa, synthesize_set
 from . import host
 
@@ -44,6 +45,40 @@ RESET_BITS = {"link": 0x1, "core": 0x2, "sdram": 0x4, "pixel": 0x8}
 
 TYPE_BMODE = 0x01
 TYPE_PA = 0x02
+TYPE_UNKNOWN = 0x03
+
+# Link faults of the link model: the link counters that a line with the fault moves, and whether the link goes down.
+# A line longer than the lane watchdog of 255 symbols without a comma takes every lane out of alignment.
+LINK_FAULTS = {
+    "crc": ({"crc": 1, "dropped": 1}, False),
+    "code": ({"code": 1, "dropped": 1}, False),
+    "disparity": ({"code": 1, "dropped": 1}, False),
+    "slip": ({"code": 1, "dropped": 1, "alignment": 1}, True),
+    "slip_idle": ({"alignment": 1}, True),
+    "skew": ({"alignment": 1, "dropped": 1}, False),
+    "control": ({"dropped": 1}, False),
+    "short": ({"dropped": 1}, False),
+    "cut": ({"dropped": 1}, False),
+    "restart": ({"dropped": 1}, False),
+    "no_end": ({"dropped": 1}, False),
+    "long": ({"dropped": 1}, False),
+}
+LINE_FAULTS = set(LINK_FAULTS) | {"missing", "type"}
+WATCHDOG_SYMBOLS = 255
+LANES = 8
+LONG_COLUMNS_MAX = 2100
+# A link that stays out of alignment for 4,096 link_clk cycles after training is trained again, and the one line
+# that the beamformer may still start after link_fc_p falls then arrives during the training and is lost.
+RETRAIN_NS = 40_960
+RETRAIN_MARGIN_NS = 1_000
+LINK_COUNTERS = (("committed", 0x0110), ("crc", 0x0114), ("code", 0x0118), ("alignment", 0x011C),
+                 ("dropped", 0x0120), ("overflow", 0x0124))
+LINK_SETTLE_NS = 5_000
+REASON_GAP = 1
+REASON_LINK = 2
+REASON_GEOMETRY = 3
+REASON_UNEXPECTED = 5
+REASON_CONFIG = 6
 
 
 HOST_WORDS_MAX = 4
@@ -68,6 +103,7 @@ class Slot:
     geometry: object
     tables: object
     reason: int
+    error_line: int = None
 
     @property
     def valid(self):
@@ -96,6 +132,7 @@ class Record:
     header: bool = True
     line_ns: list = None
     release_abort: bool = False
+    code: int = None
 
 
 class CaseBuilder:
@@ -115,6 +152,8 @@ class CaseBuilder:
                 self.releases[name] = {int(stripe): int(value) for stripe, value in spec["release"].items()}
         self.overrides = {name: spec["table_override"] for name, spec in case["configurations"].items()
                           if "table_override" in spec}
+        self.leans = {name: {int(ray): float(degrees) for ray, degrees in spec["ray_lean"].items()}
+                      for name, spec in case["configurations"].items() if "ray_lean" in spec}
 
         # stimulus state
         self.commands = []
@@ -124,6 +163,8 @@ class CaseBuilder:
         self.next_set = int(case.get("first_set", 1))
         self.next_pa = int(case.get("first_pa_frame", 1))
         self.pending_error = None
+        self.link_counts = {name: 0 for name, _ in LINK_COUNTERS}
+        self.lose_next_line = False
         self.last_slot = 0
         self.period_anchor = None
 
@@ -162,37 +203,70 @@ class CaseBuilder:
     def send_line(self, line_type, slot, number, k, samples):
         error = self.pending_error
         self.pending_error = None
-        if error:
-            self.emit(f"X {error}")
+        kind = error[0] if error else None
+        if kind == "type":
+            line_type = TYPE_UNKNOWN
+        elif kind == "long":
+            self.emit(f"X long {error[1]}")
+        elif kind and kind != "missing":
+            self.emit(f"X {kind}")
         header = f"{line_type:02x} {slot:02x} {number & 0xFFFF:04x} {k:04x} {self.tag:04x}"
-        self.emit(f"L {header} {samples.tobytes().hex()}")
         idle = self.idle_columns()
-        self.emit(f"I {idle}")
+        if kind == "missing":
+            self.emit(f"# line {k} left out, tag {self.tag:04x}")
+            self.emit(f"I {LINE_COLUMNS + idle}")
+        else:
+            self.emit(f"L {header} {samples.tobytes().hex()}")
+            self.emit(f"I {idle}")
         start = self.time_ns
         self.time_ns += (LINE_COLUMNS + idle) * COLUMN_NS
         self.slot_index += 1
         self.tag = (self.tag + 1) & 0xFFFF
         end = start + LINE_COLUMNS * COLUMN_NS
-        if error:
-            self.line_lost(end, f"{error} error")
+        if self.lose_next_line:
+            self.lose_next_line = False
+            if kind:
+                raise CaseError(f"a {kind} fault on the line that arrives while the link trains again")
+            self.line_lost(end, "line sent while the link trains again")
+        elif kind == "missing":
+            self.line_lost(end, "line left out")
+        elif kind == "type":
+            # the receiver commits it, and the sequencer takes it for neither a B-mode nor a PA line
+            self.link_counts["committed"] += 1
+        elif kind:
+            counts, down = LINK_FAULTS[kind]
+            if kind == "long" and LINE_COLUMNS + error[1] >= WATCHDOG_SYMBOLS:
+                counts, down = dict(counts, alignment=LANES), True
+                unaligned_ns = (LINE_COLUMNS + error[1] - WATCHDOG_SYMBOLS) * COLUMN_NS
+                if abs(unaligned_ns - RETRAIN_NS) < RETRAIN_MARGIN_NS:
+                    raise CaseError(f"long {error[1]}: the lanes stay out of alignment for {unaligned_ns} ns, too close "
+                                    f"to the {RETRAIN_NS} ns after which the link trains again")
+                self.lose_next_line = unaligned_ns > RETRAIN_NS
+            for name, value in counts.items():
+                self.link_counts[name] += value
+            if down:
+                self.link_down(f"{kind} fault")
+            self.line_lost(end, f"{kind} fault")
         else:
+            self.link_counts["committed"] += 1
             self.line_received(line_type, slot, number, k, start, end)
 
     # engine behaviour
 
-    def abort(self, record, reason):
+    def abort(self, record, reason, code=None):
         if record is not None and record.state == "open":
             record.state = "aborted"
             record.reason = reason
+            record.code = code
 
-    def abort_both(self, reason):
-        self.abort(self.open_set, reason)
-        self.abort(self.open_pa, reason)
+    def abort_both(self, reason, code=None):
+        self.abort(self.open_set, reason, code)
+        self.abort(self.open_pa, reason, code)
         self.open_set = None
         self.open_pa = None
 
     def line_lost(self, time_ns, reason):
-        self.abort_both(f"{reason} at {time_ns / 1000:.1f} us")
+        self.abort_both(f"{reason} at {time_ns / 1000:.1f} us", REASON_GAP)
 
     def line_received(self, line_type, slot, number, k, start_ns, end_ns):
         kind = "set" if line_type == TYPE_BMODE else "pa"
@@ -205,10 +279,11 @@ class CaseBuilder:
         if record is not None and record is candidate and record.number == number and record.slot == slot \
                 and k == record.received:
             self.accept(record, start_ns, end_ns)
+            self.check_geometry(record, k)
             return
 
         if record is not None:
-            self.abort(record, f"cut off by line {k} of {kind} {number:04x}")
+            self.abort(record, f"cut off by line {k} of {kind} {number:04x}", REASON_UNEXPECTED)
         if kind == "set":
             self.open_set = None
         else:
@@ -220,6 +295,7 @@ class CaseBuilder:
         if kind == "set" and not (slot in self.slots and self.slots[slot].valid):
             candidate.state = "aborted"
             candidate.reason = f"configuration {slot} is not valid"
+            candidate.code = REASON_CONFIG
             return
         candidate.received = 0
         if kind == "set":
@@ -227,6 +303,16 @@ class CaseBuilder:
         else:
             self.open_pa = candidate
         self.accept(candidate, start_ns, end_ns)
+        self.check_geometry(candidate, k)
+
+    def check_geometry(self, record, k):
+        """Abort a set at the line whose strip has a ray beyond the tilt limit, which the lane reports."""
+        if record.kind != "set" or self.slots[record.slot].error_line != k:
+            return
+        if record.state == "complete":
+            raise CaseError(f"set {record.number:04x}: the geometry error comes with the set's last line")
+        self.abort(record, f"lane geometry error at the strip that line {k} closes", REASON_GEOMETRY)
+        self.open_set = None
 
     def accept(self, record, start_ns, end_ns):
         if record.received == 0:
@@ -312,7 +398,23 @@ class CaseBuilder:
         self.read(LAST_ABORT_ADDRESS, (record.number << 16) | REASON_RELEASE, 0xFFFF00FF)
 
     def link_down(self, reason):
-        self.abort_both(f"{reason} at {self.time_ns / 1000:.1f} us")
+        self.abort_both(f"{reason} at {self.time_ns / 1000:.1f} us", REASON_LINK)
+
+    def check_link(self):
+        """Read the link counters, which the link-domain reset clears, after the last line has passed the receiver."""
+        self.wait(LINK_SETTLE_NS)
+        counts = ", ".join(f"{name} {self.link_counts[name]}" for name, _ in LINK_COUNTERS)
+        self.emit(f"# link counters: {counts}")
+        for name, address in LINK_COUNTERS:
+            self.read(address, self.link_counts[name], 0xFFFFFFFF)
+
+    def check_last_abort(self):
+        aborted = [record for record in self.records if record.kind == "set" and record.state == "aborted"]
+        if not aborted or aborted[-1].code is None:
+            raise CaseError("check_abort: no aborted set with a known reason")
+        record = aborted[-1]
+        self.emit(f"# last abort: set {record.number:04x}, reason {record.code}, {record.reason}")
+        self.read(LAST_ABORT_ADDRESS, (record.number << 16) | record.code, 0xFFFF00FF)
 
     # steps
 
@@ -324,7 +426,10 @@ class CaseBuilder:
         for stripe, value in self.releases.get(name, {}).items():
             tables.release[stripe] = value
         self.override_tables(name, tables)
+        error_line = self.lean_rays(name, tables)
         reason = commit_reason(tables)
+        if error_line is not None and reason:
+            raise CaseError(f"{name}: ray_lean makes the commit check fail with reason {reason}")
         if beyond and not reason:
             raise CaseError(f"{name} breaks the tilt limit only on inner rays, which the commit check does not see")
 
@@ -341,13 +446,37 @@ class CaseBuilder:
         self.emit(f"# load {name} into configuration {slot}")
         for address, data in register_writes(tables, slot):
             self.write(address, data)
-        self.slots[slot] = Slot(name, geometry, tables, reason)
+        self.slots[slot] = Slot(name, geometry, tables, reason, error_line)
         verdict = f"rejected, reason {reason}" if reason else "valid"
         self.report(f"  load {name} into configuration {slot}: N={tables.angles} U={tables.lines} "
                     f"R={tables.release.tolist()} {verdict}")
         if not preload:
             self.wait(LOAD_WAIT_NS)
             self.check_configuration(slot)
+
+    def lean_rays(self, name, tables):
+        """Write the unsteered direction of inner rays from ray_lean, and return the line whose strip setup
+        first finds a rotated ray beyond the tilt limit, which the commit check does not see on inner rays."""
+        leans = self.leans.get(name)
+        if not leans:
+            return None
+        for ray, degrees in leans.items():
+            if not 0 < ray < tables.lines - 1:
+                raise CaseError(f"{name}: ray_lean names ray {ray}, which is not an inner ray")
+            tables.direction_x[ray] = quantize(np.sin(np.radians(degrees)), 14, 16)
+            tables.direction_z[ray] = quantize(np.cos(np.radians(degrees)), 14, 16)
+
+        # strip u of angle a takes rays u and u + 1 and is closed by line (u + 1) N + a
+        lines = []
+        for angle in range(tables.angles):
+            for ray in range(tables.lines):
+                exr, ezr = rotate(int(tables.direction_x[ray]), int(tables.direction_z[ray]),
+                                  int(tables.cos[angle]), int(tables.sin[angle]))
+                if not within_tilt(np.int64(exr), np.int64(ezr)):
+                    lines.append(max(ray, 1) * tables.angles + angle)
+        if not lines:
+            raise CaseError(f"{name}: ray_lean leaves every ray within the tilt limit")
+        return min(lines)
 
     def override_tables(self, name, tables):
         """Apply the table_override of a configuration, which writes words that the commit check must reject."""
@@ -447,6 +576,7 @@ class CaseBuilder:
         at = self.time_ns
         if domain == "link":
             self.link_down("link software reset")
+            self.link_counts = {name: 0 for name, _ in LINK_COUNTERS}
         elif domain in ("core", "sdram"):
             if domain == "core" and self.open_pa is not None:
                 self.open_pa.header = False
@@ -472,6 +602,7 @@ class CaseBuilder:
     def stop(self, us):
         self.emit(f"# stop the forwarded clock for {us} us")
         self.link_down("link clock stop")
+        self.link_counts = {name: 0 for name, _ in LINK_COUNTERS}
         ns = int(round(us * 1000))
         self.emit(f"S {ns}")
         self.time_ns += ns
@@ -491,9 +622,19 @@ class CaseBuilder:
         elif step.get("resume") == "pa":
             self.send_pa_lines(self.current_pa, step.get("until"))
         elif "error" in step:
-            if step["error"] not in ("crc", "code"):
-                raise CaseError(f"unknown line error {step['error']!r}")
-            self.pending_error = step["error"]
+            kind = step["error"]
+            if kind not in LINE_FAULTS:
+                raise CaseError(f"unknown line error {kind!r}")
+            columns = int(step.get("columns", 0))
+            if (kind == "long") != (columns > 0) or columns > LONG_COLUMNS_MAX:
+                raise CaseError(f"columns from 1 to {LONG_COLUMNS_MAX} goes with the error long alone")
+            if self.pending_error:
+                raise CaseError("two line errors for one line")
+            self.pending_error = (kind, columns)
+        elif step.get("check_link"):
+            self.check_link()
+        elif step.get("check_abort") == "last":
+            self.check_last_abort()
         elif "stop_us" in step:
             self.stop(step["stop_us"])
         elif "reset" in step:
