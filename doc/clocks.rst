@@ -196,12 +196,13 @@ The core board reset (resets.core_board_sync) is a seventh synchronized reset in
 Copies of the core reset
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-resets.core_sync drives fourteen copies of the core reset, one for each unit, all released on the same edge: the register bus, the link, the sequencer, each of the six lanes, the banks, the drain, the SDRAM ports, video and the converter. The lanes and the accumulation banks register their copy once more near their loads (each lane once, the bank control once and each of the 24 bank groups once), so they enter and leave reset one core cycle after the other units. The handshakes stay safe in that cycle for these reasons:
+resets.core_sync drives fourteen copies of the core reset, one for each unit, all released on the same edge: the register bus, the link, the sequencer, each of the six lanes, the banks, the drain, the SDRAM ports, video and the converter. The lanes and the accumulation banks register their copy once more near their loads (each lane once, the bank control once and each of the 24 bank groups once), so they enter and leave reset one core cycle after the other units. The SDRAM controller does the same for the client side of each of ports 1 to 4 (sdram.core.g_core_reset[p]), because those ports sit beside their clients in different parts of the die. The handshakes stay safe in that cycle for these reasons:
 
 - The lanes gate lw_space_left, lw_space_right and sc_ready with their own registered reset, and the arbiter gates dr_ready with the banks' own, so neither accepts a transfer while it is still in reset.
 - The sequencer starts nothing before bank_clear_done, which the banks raise more than 1,024 cycles after their release, and the drain reads nothing before the sequencer's first release.
 - The lanes and the banks leave reset on the same edge, so the request and credit loop between them starts from its reset state on both sides.
 - At assertion, the lanes and the banks run one cycle longer than the other units, on inputs that the other units already hold at their reset values, and then reset as well.
+- The clients of SDRAM ports 1 to 4 drive cmd_valid and wr_valid low from the first cycle of their reset, so a port takes nothing in the cycle before its own copy asserts. After the release the port reports port_lost until its reset handshake has run, which takes far longer than the one cycle.
 
 Reset bridges between domains
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -94,7 +94,17 @@ module sdram_core #(
 
     // Clock of each port
     assign client_clk = {usb_clk, core_clk, core_clk, core_clk, core_clk, pixel_clk};
-    assign client_rst = {usb_rst, core_rst, core_rst, core_rst, core_rst, pixel_rst};
+    assign client_rst = {usb_rst, core_port_reset, pixel_rst};
+
+    // Give each core-side port its own reset flop
+    // The four ports sit next to their clients across the die, so one reset net would cross it. Each port
+    // therefore enters and leaves reset one core cycle after its client, which is safe because the client
+    // offers nothing in its first reset cycle and the port's hold outlasts the release by the handshake.
+    logic [4:1] core_port_reset;
+
+    for (genvar p = 1; p <= 4; p++) begin : g_core_reset
+        (* keep *) always_ff @(posedge core_clk) core_port_reset[p] <= core_rst;
+    end
 
     // Ports
     for (genvar p = 0; p < PORTS; p++) begin : g_port
