@@ -129,13 +129,13 @@ Link         The link monitor aborts the set in progress, and the line FIFO is e
 Signals
 ^^^^^^^
 
-The drain command channel runs from the sequencer to the drain, in the core clock domain, with the usual valid and ready rule.
+The drain command channel runs from the sequencer to the drain, in the core clock domain, with one credit instead of a ready. The sequencer sends a command as a one-cycle pulse of dc_valid and holds the fields until the drain returns the credit. The drain registers the command at its input and pulses dc_taken in the cycle after it takes it, so exactly one command can be owed, as in the model.
 
 =============== ===== ====================================================================
 Signal          Bits  Meaning
 =============== ===== ====================================================================
 dc_valid        1     command
-dc_ready        1     from the drain
+dc_taken        1     credit from the drain, a pulse from a flop
 dc_abort        1     0 release, 1 abort
 dc_epoch        1     epoch of the set
 dc_stripe       4     stripe released, 0 to 11, in order
@@ -158,7 +158,7 @@ strip_done       1    arbiter, sequencer   pulse: last request of a strip grante
 strip_done_lane  3    arbiter, sequencer   lane of the strip
 strip_done_epoch 1    arbiter, sequencer   epoch of the strip
 release_error    2    arbiter, sequencer   pulse per epoch: own-set request into a stripe the drain has taken
-drain_release    1    drain, arbiter       pulse: the drain takes a release, with dc_epoch and dc_stripe
+drain_release    1    drain, arbiter       pulse: the drain takes a release, with its epoch and stripe
 lane_error       2    each lane, sequencer pulse per epoch: geometry error at strip setup
 touched          32   arbiter, sequencer   block mask of the running epoch, read at abort
 lane_flush       1    sequencer, lanes     discard lines, strips and queues (one flop per lane, one for banks)

@@ -6,7 +6,7 @@ module drain_unit (
     input  logic             board_rst,
 
     input  logic             dc_valid,
-    output logic             dc_ready,
+    output logic             dc_taken,
     input  logic             dc_abort,
     input  logic             dc_epoch,
     input  logic [3:0]       dc_stripe,
@@ -16,6 +16,10 @@ module drain_unit (
     input  logic [7:0]       dc_lines,
     input  logic [31:0]      dc_touched,
     input  logic [15:0]      dc_gain,
+
+    output logic             release_valid,
+    output logic             release_epoch,
+    output logic [3:0]       release_stripe,
 
     output logic             dr_valid,
     input  logic             dr_ready,
@@ -127,12 +131,56 @@ module drain_unit (
     logic       release_take;
     logic       abort_take;
 
+    // Command register at the input
+    // The sequencer sends a one-cycle valid and holds the fields until the credit returns, so the fields
+    // are copied in every cycle without an enable, to keep the valid off a wide fan-out across the die.
+    logic        command_valid;
+    logic        command_abort;
+    logic        command_epoch;
+    logic [3:0]  command_stripe;
+    logic [15:0] command_set;
+    logic [3:0]  command_angles;
+    logic        command_config;
+    logic [7:0]  command_lines;
+    logic [31:0] command_touched;
+    logic [15:0] command_gain;
+
+    always_ff @(posedge clk) begin
+        command_abort   <= dc_abort;
+        command_epoch   <= dc_epoch;
+        command_stripe  <= dc_stripe;
+        command_set     <= dc_set;
+        command_angles  <= dc_angles;
+        command_config  <= dc_config;
+        command_lines   <= dc_lines;
+        command_touched <= dc_touched;
+        command_gain    <= dc_gain;
+    end
+
+    // Return the credit one cycle after the take
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            command_valid <= 1'b0;
+            dc_taken      <= 1'b0;
+        end else begin
+            if (dc_valid)
+                command_valid <= 1'b1;
+            else if (release_take || abort_take)
+                command_valid <= 1'b0;
+            dc_taken <= release_take || abort_take;
+        end
+    end
+
     assign release_ok   = state == IDLE && !cut && ring_known && header_init_done;
     assign abort_ok     = (state == IDLE || state == READ || state == FINISH || state == PUBLISH)
                           && !cut && ring_known && header_init_done;
-    assign dc_ready     = dc_abort ? abort_ok : release_ok;
-    assign release_take = dc_valid && dc_ready && !dc_abort;
-    assign abort_take   = dc_valid && dc_ready && dc_abort;
+    assign release_take = command_valid && !command_abort && release_ok;
+    assign abort_take   = command_valid && command_abort && abort_ok;
+
+    // Pass each take of a release to the arbiter's count
+    assign release_valid  = release_take;
+    assign release_epoch  = command_epoch;
+    assign release_stripe = command_stripe;
 
     // Reads, and the row jobs that carry them to the port
     logic [3:0]  stripe;
@@ -243,10 +291,10 @@ module drain_unit (
             // Hand an abort to the banks and cut the set if it is the one being drained
             if (abort_take) begin
                 abort_valid   <= 1'b1;
-                abort_epoch   <= dc_epoch;
-                abort_touched <= dc_touched;
+                abort_epoch   <= command_epoch;
+                abort_touched <= command_touched;
                 abort_count   <= abort_count + 32'd1;
-                if (slot_open && open_epoch == dc_epoch) cut <= 1'b1;
+                if (slot_open && open_epoch == command_epoch) cut <= 1'b1;
             end
 
             if (slot_open && port_lost) lost_in_set <= 1'b1;
@@ -280,21 +328,21 @@ module drain_unit (
                     if (cut) begin
                         state <= BAD;
                     end else if (release_take) begin
-                        stripe      <= dc_stripe;
+                        stripe      <= command_stripe;
                         row         <= '0;
                         column      <= '0;
                         row_started <= 1'b0;
-                        if (dc_stripe == 4'd0) begin
+                        if (command_stripe == 4'd0) begin
                             state        <= OPEN;
                             slot_open    <= 1'b1;
-                            open_epoch   <= dc_epoch;
+                            open_epoch   <= command_epoch;
                             lost_in_set  <= port_lost;
                             stripes_done <= '0;
-                            set_number   <= dc_set;
-                            set_angles   <= dc_angles;
-                            set_config   <= dc_config;
-                            set_lines    <= dc_lines;
-                            gain         <= dc_gain;
+                            set_number   <= command_set;
+                            set_angles   <= command_angles;
+                            set_config   <= command_config;
+                            set_lines    <= command_lines;
+                            gain         <= command_gain;
                             slot_base    <= 24'({ring_slot, 11'd0}) * 24'd15;
                         end else begin
                             state <= READ;
@@ -493,15 +541,16 @@ module drain_unit (
         if (rst) begin
             expected_stripe <= '0;
         end else if (release_take) begin
-            if (dc_stripe != expected_stripe && !(dc_stripe == 4'd0 && !slot_open))
-                $error("%m: release of stripe %0d, expected %0d", dc_stripe, expected_stripe);
-            if (dc_stripe != 4'd0 && dc_epoch != open_epoch)
-                $error("%m: release for epoch %0d while epoch %0d is open", dc_epoch, open_epoch);
-            expected_stripe <= (dc_stripe == 4'd11) ? 4'd0 : dc_stripe + 4'd1;
+            if (command_stripe != expected_stripe && !(command_stripe == 4'd0 && !slot_open))
+                $error("%m: release of stripe %0d, expected %0d", command_stripe, expected_stripe);
+            if (command_stripe != 4'd0 && command_epoch != open_epoch)
+                $error("%m: release for epoch %0d while epoch %0d is open", command_epoch, open_epoch);
+            expected_stripe <= (command_stripe == 4'd11) ? 4'd0 : command_stripe + 4'd1;
         end else if (state == BAD && job_push) begin
             expected_stripe <= '0;
         end
         if (!rst && dr_data_valid && in_flight == 5'd0) $error("%m: drain data without a read");
+        if (!rst && dc_valid && command_valid) $error("%m: drain command sent while one is owed");
     end
 `endif
 

@@ -50,7 +50,7 @@ module set_sequencer (
 
     // Drain command channel
     output logic              dc_valid,
-    input  logic              dc_ready,
+    input  logic              dc_taken,
     output logic              dc_abort,
     output logic              dc_epoch,
     output logic [3:0]        dc_stripe,
@@ -832,9 +832,6 @@ module set_sequencer (
     // Set control and the abort steps
     logic release_load;
     logic abort_load;
-    logic dc_fire;
-
-    assign dc_fire = drain_valid && dc_ready;
 
     // An error of the older set also stops the younger one, because the lane flush takes both
     logic older_abort;
@@ -973,10 +970,12 @@ module set_sequencer (
     end
 
     // Drain commands
-    // Load a command only while none is offered, so the drain's ready reaches no further than drain_valid;
-    // the full path through both units and the command fields missed 90 MHz in the first place and route.
-    assign abort_load = set_state == SET_ABORT_COMMAND && !drain_valid;
-    assign release_load = !abort_load && tracker_release_ready[release_epoch] && !drain_valid
+    // The drain registers each command at its input and returns one credit (dc_taken) when it takes it, so
+    // no ready crosses the die. One command is owed at most, and drain_valid is a one-cycle pulse.
+    logic drain_owed;
+
+    assign abort_load = set_state == SET_ABORT_COMMAND && !drain_owed;
+    assign release_load = !abort_load && tracker_release_ready[release_epoch] && !drain_owed
                        && set_state != SET_ABORT_COMMAND;
 
     always_comb begin
@@ -988,11 +987,13 @@ module set_sequencer (
     always_ff @(posedge clk) begin
         if (rst) begin
             drain_valid <= 1'b0;
+            drain_owed <= 1'b0;
         end else begin
+            drain_valid <= abort_load || release_load;
             if (abort_load || release_load)
-                drain_valid <= 1'b1;
-            else if (dc_fire)
-                drain_valid <= 1'b0;
+                drain_owed <= 1'b1;
+            else if (dc_taken)
+                drain_owed <= 1'b0;
         end
     end
 

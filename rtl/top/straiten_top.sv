@@ -360,7 +360,7 @@ module straiten_top #(
     logic [1:0]              epoch_pending;
     logic                    clear_done;
     logic                    dc_valid;
-    logic                    dc_ready;
+    logic                    dc_taken;
     logic                    dc_abort;
     logic                    dc_epoch;
     logic [3:0]              dc_stripe;
@@ -370,6 +370,9 @@ module straiten_top #(
     logic [7:0]              dc_lines;
     logic [15:0]             dc_gain;
     logic [31:0]             dc_touched;
+    logic                    drain_release;
+    logic                    drain_release_epoch;
+    logic [3:0]              drain_release_stripe;
 
     // Drain to accumulation banks
     logic                    dr_valid;
@@ -463,7 +466,7 @@ module straiten_top #(
         .epoch_pending(epoch_pending),
         .request_held(lane_held),
         .dc_valid(dc_valid),
-        .dc_ready(dc_ready),
+        .dc_taken(dc_taken),
         .dc_abort(dc_abort),
         .dc_epoch(dc_epoch),
         .dc_stripe(dc_stripe),
@@ -564,9 +567,9 @@ module straiten_top #(
         .set_start(set_start),
         .set_epoch(set_epoch),
         .lane_flush(bank_flush),
-        .drain_release(dc_valid && dc_ready && !dc_abort),
-        .drain_release_epoch(dc_epoch),
-        .drain_release_stripe(dc_stripe),
+        .drain_release(drain_release),
+        .drain_release_epoch(drain_release_epoch),
+        .drain_release_stripe(drain_release_stripe),
         .strip_done(strip_done),
         .strip_done_lane(strip_done_lane),
         .strip_done_epoch(strip_done_epoch),
@@ -621,7 +624,7 @@ module straiten_top #(
         .rst(core_reset[CORE_DRAIN]),
         .board_rst(core_board_reset),
         .dc_valid(dc_valid),
-        .dc_ready(dc_ready),
+        .dc_taken(dc_taken),
         .dc_abort(dc_abort),
         .dc_epoch(dc_epoch),
         .dc_stripe(dc_stripe),
@@ -631,6 +634,9 @@ module straiten_top #(
         .dc_lines(dc_lines),
         .dc_touched(dc_touched),
         .dc_gain(dc_gain),
+        .release_valid(drain_release),
+        .release_epoch(drain_release_epoch),
+        .release_stripe(drain_release_stripe),
         .dr_valid(dr_valid),
         .dr_ready(dr_ready),
         .dr_x(dr_x),
