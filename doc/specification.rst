@@ -339,7 +339,7 @@ lane_flush          1     discard every stored line and pending strip
 lane_error          2     pulse from lane: geometry error at strip setup, on bit sc_epoch of the strip
 =================== ===== ==============================================================
 
-The sequencer starts a line only when the target lanes have space on that side. At N = 6 (and any N with N mod 6 = 0) both copies of a line go to one lane, and the sequencer then writes the right and left copies of each word in alternate cycles, so a line still takes 160 cycles. Lines are paired with strips in order: a strip command uses the oldest stored left line and the oldest stored right line, and frees both slots when its last pixel request has been sent. Words arrive at most every other cycle because each EBR write port takes four samples per cycle and a 64-bit word spans two words of each EBR.
+The sequencer starts a line only when the target lanes have space on that side. It loads a strip command only while no other is pending, so the command after one that a lane accepts is offered one cycle later at the earliest. At N = 6 (and any N with N mod 6 = 0) both copies of a line go to one lane, and the sequencer then writes the right and left copies of each word in alternate cycles, so a line still takes 160 cycles. Lines are paired with strips in order: a strip command uses the oldest stored left line and the oldest stored right line, and frees both slots when its last pixel request has been sent. Words arrive at most every other cycle because each EBR write port takes four samples per cycle and a 64-bit word spans two words of each EBR.
 
 Two EBRs per lane cannot deliver the four samples per pixel (s[i] and s[i+1] of two rays) and accept a line write in the same cycle, so the line store uses four. Each ray side has one EBR of four-sample words starting at sample 4·m and one starting at 4·m + 2, so any pair s[i], s[i+1] lies within one word of one of them, and the write port is never shared with a read.
 

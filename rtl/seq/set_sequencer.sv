@@ -302,6 +302,18 @@ module set_sequencer (
     assign link_down = link_up_before && !link_up_now;
     assign error_seen = lane_error_seen | release_error_seen;
 
+    // Combine the same sources in one flop, equal to line_cut_seen, link_down and error_seen together
+    // The intake's clock enables hang on this term, so it must come from a flop and not from four of them.
+    logic external_seen;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            external_seen <= 1'b0;
+        else
+            external_seen <= line_cut || (link_up_now && !link_up)
+                          || ((lane_error_by_epoch | release_error) & live) != 2'd0;
+    end
+
     // Targets of the line in hand
     logic need_right;
     logic need_left;
@@ -380,7 +392,7 @@ module set_sequencer (
     // A table write aborts the set in progress only until its last strip has fetched its tables.
     // After that the set runs on its own copy of the release positions and the gain.
     assign config_abort = config_written_seen[run_config] && !tables_final;
-    assign external_abort = line_cut_seen || link_down || error_seen != 2'd0 || config_abort;
+    assign external_abort = external_seen || config_abort;
     assign older_error = error_seen[!run_epoch];
     assign error_reason = lane_error_seen != 2'd0 ? REASON_GEOMETRY : REASON_RELEASE;
 
@@ -589,9 +601,11 @@ module set_sequencer (
     logic       strip_load;
 
     assign strip_accepted = strip_pending && sc_ready[strip_lane];
-    // Outside the route state only the registered sources can abort, so they are used directly
+    // Outside the route state only the registered sources can abort, so they are used directly.
+    // A new strip waits for the cycle after the previous one was accepted, which keeps the lanes' ready off the
+    // intake's clock enables.
     assign strip_load = intake == INTAKE_END && set_state == SET_RUN && !external_abort && need_right
-                     && fetch_ready && (!strip_pending || strip_accepted);
+                     && fetch_ready && !strip_pending;
 
     // Keep the lane's valid in its own flop next to strip_pending
     always_ff @(posedge clk) begin
