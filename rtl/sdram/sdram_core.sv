@@ -94,7 +94,6 @@ module sdram_core #(
 
     // Clock of each port
     assign client_clk = {usb_clk, core_clk, core_clk, core_clk, core_clk, pixel_clk};
-    assign client_rst = {usb_rst, core_port_reset, pixel_rst};
 
     // Give each core-side port its own reset flop
     // The four ports sit next to their clients across the die, so one reset net would cross it. Each port
@@ -105,6 +104,8 @@ module sdram_core #(
     for (genvar p = 1; p <= 4; p++) begin : g_core_reset
         (* keep *) always_ff @(posedge core_clk) core_port_reset[p] <= core_rst;
     end
+
+    assign client_rst = {usb_rst, core_port_reset, pixel_rst};
 
     // Ports
     for (genvar p = 0; p < PORTS; p++) begin : g_port
