@@ -154,7 +154,7 @@ Signal           Bits From, to             Meaning
 ================ ==== ==================== ===========================================================================
 set_start        1    sequencer, arbiter   pulse from a flop: a set of epoch set_epoch started in the cycle before
 set_epoch        1    sequencer, arbiter   epoch of the starting set, from a flop
-strip_done       1    arbiter, sequencer   pulse: last request of a strip granted
+strip_done       1    arbiter, sequencer   pulse: last request of a strip granted, registered again at the sequencer's input
 strip_done_lane  3    arbiter, sequencer   lane of the strip
 strip_done_epoch 1    arbiter, sequencer   epoch of the strip
 release_error    2    arbiter, sequencer   pulse per epoch: own-set request into a stripe the drain has taken

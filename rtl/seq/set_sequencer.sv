@@ -344,6 +344,21 @@ module set_sequencer (
     logic [1:0][15:0]  tracker_gain;
     logic              release_epoch;
 
+    // Register the strip completions at the input, because the arbiter lies across the die
+    // A completion that arrives after its tracker was cleared finds it inactive and is ignored.
+    logic       strip_done_seen;
+    logic [2:0] strip_done_lane_seen;
+    logic       strip_done_epoch_seen;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            strip_done_seen <= 1'b0;
+        else
+            strip_done_seen <= strip_done;
+        strip_done_lane_seen <= strip_done_lane;
+        strip_done_epoch_seen <= strip_done_epoch;
+    end
+
     for (genvar e = 0; e < 2; e++) begin : trackers
         set_tracker tracker (
             .clk(clk),
@@ -358,7 +373,7 @@ module set_sequencer (
             .stop(tracker_stop[e]),
             .clear(tracker_clear[e]),
             .strip_done(tracker_strip_done[e]),
-            .strip_lane(strip_done_lane),
+            .strip_lane(strip_done_lane_seen),
             .release_taken(tracker_release_taken[e]),
             .active(tracker_active[e]),
             .stopped(tracker_stopped[e]),
@@ -373,7 +388,7 @@ module set_sequencer (
             .set_gain(tracker_gain[e])
         );
 
-        assign tracker_strip_done[e] = strip_done && strip_done_epoch == 1'(e);
+        assign tracker_strip_done[e] = strip_done_seen && strip_done_epoch_seen == 1'(e);
     end
 
     // Abort sources, lowest reason first
