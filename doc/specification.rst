@@ -707,7 +707,7 @@ A left line stays N·234 + 160 + strip cycles, and a lane receives a new left li
 Next-set hold and line FIFO
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The worst allowed case is the linear reference geometry with steering at the tilt limit. The left-leaning angle reaches 159.5 columns left of its origin at the bottom row (z = 319), so R[s] = 16·s + 96 for s ≤ 5. Stripe 5 is released after u = 176, 15·N lines before the set ends, which leaves about 195 µs at N = 5 to drain it. Stripes 6 to 11 have R[s] = U − 1 and are released when the set's last strip completes, at most 160 + 1,216 = 1,376 cycles (15.3 µs) after its last line. The sequencer counts a completion two cycles after the arbiter grants the strip's last request and decides the release in the cycle after that, and these cycles are within the rounding.
+The worst allowed case is the linear reference geometry with steering at the tilt limit. The left-leaning angle reaches 159.5 columns left of its origin at the bottom row (z = 319), so R[s] = 16·s + 96 for s ≤ 5. Stripe 5 is released after u = 176, 15·N lines before the set ends, which leaves about 195 µs at N = 5 to drain it. Stripes 6 to 11 have R[s] = U − 1 and are released when the set's last strip completes, at most 160 + 1,216 = 1,376 cycles (15.3 µs) after its last line. The sequencer registers strip_done at its input, so it takes a completion two cycles after the arbiter grants the strip's last request. Such cycles are within the rounding.
 
 The right-leaning angle of set k + 1 reaches 2·u + 160 columns, so it first touches stripe s at u = 16·s − 79, which is u = 17 for stripe 6. At N = 5, the fastest case, that happens 86 lines (224 µs) after the last line of set k, and stripe 6 + j is reached 208·j µs later. With the host and the converter saturating their shares, the drain of set k finishes stripe 6 + j at 15.3 + 63.6·(j + 1) µs (see "SDRAM budget"), that is at 78.9 µs for stripe 6 and at 397.1 µs for stripe 11, against 224 µs and 1,264 µs at which set k + 1 reaches them. Every stripe is drained long before set k + 1 reaches it, so the normal hold is zero as long as the drain keeps this pace. The last strips of set k and the first strips of set k + 1 touch disjoint stripes (rule 2 of "Rules for the full line rate"). A PA frame between the sets stops the B-mode lines for 333 µs while the drain still advances, so it only adds margin.
 
