@@ -729,14 +729,14 @@ The worst hold uses 41% of what the FIFO absorbs, so the absorbed hold is 2.4 ti
 
 link_fc_p falls once the FIFO holds more than 860 words, that is, once it has room for fewer than two lines. During the worst hold the FIFO holds the revealing line and at most the five lines that open within 13.8 µs of its start (492 words), so link_fc_p stays high. It falls only during a hold of more than about 24.9 µs, in the tenth line after the revealing one. The rule stays consistent at any depth. A line that starts while link_fc_p is high finds at most 860 words, so the one more line that the rule allows after a fall finds at most 942 and fits. A beamformer that obeys the rule therefore loses no line however long the hold is.
 
-The case abort_all_blocks cuts a set at the full line rate after 940 of its 960 lines, when it has written all 32 blocks. The testbench counts the dirty blocks of every abort clear and fails the case unless one clear finds all 32. video_probe_swap cuts a set after 600 lines, which leaves 26 dirty blocks. The figures below come from ``make sim-full SIM_FULL_CASES=abort_all_blocks`` and ``make sim-full SIM_FULL_CASES=video_probe_swap`` (seed 1) with the twelve-line FIFO and the RTL of 5187901. With the six-line FIFO, link_fc_p fell for 2.0 µs in video_probe_swap (6085bab) and for 5.9 µs in abort_all_blocks (2c91079), and one line started while it was low in each.
+The case abort_all_blocks cuts a set at the full line rate after 940 of its 960 lines, when it has written all 32 blocks. The testbench counts the dirty blocks of every abort clear and fails the case unless one clear finds all 32. video_probe_swap cuts a set after 600 lines, which leaves 26 dirty blocks. The figures below come from ``make sim-full SIM_JOBS=2 SIM_FULL_CASES="abort_all_blocks video_probe_swap core_reset_twice first_cycle_sdram pa_overlay_sdram_reset"`` (seed 1) with the twelve-line FIFO on the RTL of cddc4ec, in which the drain registers its commands. The RTL of 5187901 gave 1,037 and 845 cycles from the abort to clear_done and a fill of 439 and 376 words. With the six-line FIFO, link_fc_p fell for 2.0 µs in video_probe_swap (6085bab) and for 5.9 µs in abort_all_blocks (2c91079), and one line started while it was low in each.
 
 ====================================== ================= =======================
 Measured                               abort_all_blocks  video_probe_swap
 ====================================== ================= =======================
 dirty blocks in the abort clear        32                26
-abort to clear_done                    1,037 cycles      845 cycles
-highest line FIFO fill                 439 words         376 words
+abort to clear_done                    1,040 cycles      848 cycles
+highest line FIFO fill                 440 words         378 words
 link_fc_p low after the link came up   never             only in the clock stops
 lines started while link_fc_p was low  0                 0
 next sets                              published, equal  published, equal
