@@ -58,7 +58,9 @@ Drain and normalization
 
 The drain releases the grid in 12 stripes of 32 columns, using R[s] from the configuration. It drains the released stripes in increasing s and finishes every stripe of a set before it starts on the next set. For each row z of a stripe it reads four pixels a cycle through the same read-modify-write path, writes zero back, computes out = min(255, (S·G + 2^19) >> 20) with its four multipliers (with G(z) of row z in curve mode, see "Gain per row") and sends the 32 bytes as one 8-word write to byte z·384 + 32·s of the set's cine slot. The usual gain under "Interpolation and weighting" is G = 2^23 / Σw, rounded, with w in raw u1.8 units.
 
-The drain writes the slot header as open before the first data write of a set and as good after the last, on its own port (see "Slot headers"), and then sends the publish notice to video. Slots are used in ring order. The slot of an aborted set and a slot marked bad are reused by the next set.
+The drain writes the slot header as open before the first data write of a set and as good after the last, on its own port (see "Slot headers"), and then sends the publish notice to video.
+
+The sequencer sends every release and abort as a one-cycle pulse of dc_valid with the fields held, and it sends the next command only after the drain's credit (dc_taken) has returned. The drain registers the command at its input. It takes a release two cycles after the sequencer loads it if it is idle, and otherwise in the cycle in which it becomes idle, so a release decided while the previous stripe is drained is already waiting when that stripe ends. Slots are used in ring order. The slot of an aborted set and a slot marked bad are reused by the next set.
 
 SDRAM controller and arbiter
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -343,7 +345,7 @@ lane_flush          1     discard every stored line and pending strip
 lane_error          2     pulse from lane: geometry error at strip setup, on bit sc_epoch of the strip
 =================== ===== ==============================================================
 
-The sequencer starts a line only when the target lanes have space on that side. At N = 6 (and any N with N mod 6 = 0) both copies of a line go to one lane, and the sequencer then writes the right and left copies of each word in alternate cycles, so a line still takes 160 cycles. Lines are paired with strips in order: a strip command uses the oldest stored left line and the oldest stored right line, and frees both slots when its last pixel request has been sent. Words arrive at most every other cycle because each EBR write port takes four samples per cycle and a 64-bit word spans two words of each EBR.
+The sequencer starts a line only when the target lanes have space on that side. It loads a strip command only while no other is pending, so the command after one that a lane accepts is offered one cycle later at the earliest. At N = 6 (and any N with N mod 6 = 0) both copies of a line go to one lane, and the sequencer then writes the right and left copies of each word in alternate cycles, so a line still takes 160 cycles. Lines are paired with strips in order: a strip command uses the oldest stored left line and the oldest stored right line, and frees both slots when its last pixel request has been sent. Words arrive at most every other cycle because each EBR write port takes four samples per cycle and a 64-bit word spans two words of each EBR.
 
 Two EBRs per lane cannot deliver the four samples per pixel (s[i] and s[i+1] of two rays) and accept a line write in the same cycle, so the line store uses four. Each ray side has one EBR of four-sample words starting at sample 4·m and one starting at 4·m + 2, so any pair s[i], s[i+1] lies within one word of one of them, and the write port is never shared with a read.
 
@@ -747,11 +749,11 @@ A left line stays N·234 + 160 + strip cycles, and a lane receives a new left li
 Next-set hold and line FIFO
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The worst allowed case is the linear reference geometry with steering at the tilt limit. The left-leaning angle reaches 159.5 columns left of its origin at the bottom row (z = 319), so R[s] = 16·s + 96 for s ≤ 5. Stripe 5 is released after u = 176, 15·N lines before the set ends, which leaves about 195 µs at N = 5 to drain it. Stripes 6 to 11 have R[s] = U − 1 and are released when the set's last strip completes, at most 160 + 1,277 = 1,437 cycles (16.0 µs) after its last line.
+The worst allowed case is the linear reference geometry with steering at the tilt limit. The left-leaning angle reaches 159.5 columns left of its origin at the bottom row (z = 319), so R[s] = 16·s + 96 for s ≤ 5. Stripe 5 is released after u = 176, 15·N lines before the set ends, which leaves about 195 µs at N = 5 to drain it. Stripes 6 to 11 have R[s] = U − 1 and are released when the set's last strip completes, at most 160 + 1,277 = 1,437 cycles (16.0 µs) after its last line. The sequencer registers strip_done at its input, so it takes a completion two cycles after the arbiter grants the strip's last request, which the figure includes at its rounding.
 
 The right-leaning angle of set k + 1 reaches 2·u + 160 columns, so it first touches stripe s at u = 16·s − 79, which is u = 17 for stripe 6. At N = 5, the fastest case, that happens 86 lines (224 µs) after the last line of set k, and stripe 6 + j is reached 208·j µs later. With the host and the converter saturating their shares, the drain of set k finishes stripe 6 + j at 16.0 + 63.6·(j + 1) µs (see "SDRAM budget"), that is at 79.6 µs for stripe 6 and at 397.8 µs for stripe 11, against 224 µs and 1,264 µs at which set k + 1 reaches them. Every stripe is drained long before set k + 1 reaches it, so the normal hold is zero as long as the drain keeps this pace. The last strips of set k and the first strips of set k + 1 touch disjoint stripes (rule 2 of "Rules for the full line rate"). A PA frame between the sets stops the B-mode lines for 333 µs while the drain still advances, so it only adds margin.
 
-The largest hold comes from the clear after an abort (see "Clearing an aborted set"). It runs from the cycle in which the sequencer sees the line that reveals the abort to the start of the new set. The abort steps take 8 cycles, the clear waits 9 cycles for the group pipelines and then writes the dirty blocks at 32 cycles each, and the new set starts 3 cycles after the last write. With all 32 blocks dirty the hold is therefore about 1,044 cycles (11.6 µs).
+The largest hold comes from the clear after an abort (see "Clearing an aborted set"). It runs from the cycle in which the sequencer sees the line that reveals the abort to the start of the new set. The abort steps take 9 cycles (see "Clearing an aborted set"), the clear waits 9 cycles for the group pipelines and then writes the dirty blocks at 32 cycles each, and the new set starts 3 cycles after the last write. With all 32 blocks dirty the hold is therefore about 1,045 cycles (11.6 µs).
 
 The line FIFO holds twelve lines, but a hold can use less than that. The sequencer sees the revealing line only once the whole line is in the FIFO and has passed its CRC check, about 2.2 µs after it started (85 columns of 25 ns and the crossing), and that line keeps one of the twelve places during the hold. A line is opened only while the FIFO holds at most 942 words, so that all 82 words fit, and after the hold the sequencer reads one word every other cycle. At the full line rate of one line every 2.604 µs, the eleventh line after the revealing one opens 28.6 µs after it and finds 902 words. The twelfth opens 31.25 µs after it and finds 984 words, so it fits only if 42 words of the new set have been read by then, which takes 84 cycles (0.93 µs). A hold of up to about 28.1 µs (2,530 cycles) is therefore absorbed without flow control. Free lane slots do not add to this, because no line of the new set reaches the lanes during the hold.
 
@@ -760,7 +762,7 @@ A hold must stay under 80% of what the FIFO absorbs, so that a quarter of the ho
 ========================================= ======== =======
 Hold                                      Cycles   µs
 ========================================= ======== =======
-worst clear, all 32 blocks dirty          1,044    11.6
+worst clear, all 32 blocks dirty          1,045    11.6
 absorbed by the earlier FIFO (six lines)  1,080    12.0
 absorbed by the FIFO (twelve lines)       2,530    28.1
 ========================================= ======== =======
@@ -769,14 +771,14 @@ The worst hold uses 41% of what the FIFO absorbs, so the absorbed hold is 2.4 ti
 
 link_fc_p falls once the FIFO holds more than 860 words, that is, once it has room for fewer than two lines. During the worst hold the FIFO holds the revealing line and at most the five lines that open within 13.8 µs of its start (492 words), so link_fc_p stays high. It falls only during a hold of more than about 24.9 µs, in the tenth line after the revealing one. The rule stays consistent at any depth. A line that starts while link_fc_p is high finds at most 860 words, so the one more line that the rule allows after a fall finds at most 942 and fits. A beamformer that obeys the rule therefore loses no line however long the hold is.
 
-The case abort_all_blocks cuts a set at the full line rate after 940 of its 960 lines, when it has written all 32 blocks. The testbench counts the dirty blocks of every abort clear and fails the case unless one clear finds all 32. video_probe_swap cuts a set after 600 lines, which leaves 26 dirty blocks. The figures below come from ``make sim-full SIM_FULL_CASES=abort_all_blocks`` and ``make sim-full SIM_FULL_CASES=video_probe_swap`` (seed 1) with the twelve-line FIFO and the RTL of 5187901. With the six-line FIFO, link_fc_p fell for 2.0 µs in video_probe_swap (6085bab) and for 5.9 µs in abort_all_blocks (2c91079), and one line started while it was low in each.
+The case abort_all_blocks cuts a set at the full line rate after 940 of its 960 lines, when it has written all 32 blocks. The testbench counts the dirty blocks of every abort clear and fails the case unless one clear finds all 32. video_probe_swap cuts a set after 600 lines, which leaves 26 dirty blocks. The figures below come from ``make sim-full SIM_JOBS=2 SIM_FULL_CASES="abort_all_blocks video_probe_swap core_reset_twice first_cycle_sdram pa_overlay_sdram_reset"`` (seed 1) with the twelve-line FIFO on the RTL of cddc4ec, in which the drain registers its commands. The RTL of 5187901 gave 1,037 and 845 cycles from the abort to clear_done and a fill of 439 and 376 words. With the six-line FIFO, link_fc_p fell for 2.0 µs in video_probe_swap (6085bab) and for 5.9 µs in abort_all_blocks (2c91079), and one line started while it was low in each.
 
 ====================================== ================= =======================
 Measured                               abort_all_blocks  video_probe_swap
 ====================================== ================= =======================
 dirty blocks in the abort clear        32                26
-abort to clear_done                    1,037 cycles      845 cycles
-highest line FIFO fill                 439 words         376 words
+abort to clear_done                    1,040 cycles      848 cycles
+highest line FIFO fill                 440 words         378 words
 link_fc_p low after the link came up   never             only in the clock stops
 lines started while link_fc_p was low  0                 0
 next sets                              published, equal  published, equal
@@ -943,42 +945,14 @@ The last strip of a set completes at most 16.0 µs after the set's last line. In
 
     16.0 + 122,880 / 160.9 + 333.3 × (1 − 64.9 / 160.9) = 16.0 + 763.7 + 198.9 = 979 µs
 
-This leaves 21 µs, a thin margin that holds only for this combination. With the six stripes that remain in the reference geometries the figure is 597 µs, and without a PA frame it is 780 µs and 398 µs. When the host and the converter leave their shares unused, the drain takes the whole 94.7% and the worst figure is about 734 µs. A PA frame that starts before the set's last line delays that line, and the figure is then counted from it. PA frames come at most 100 a second, so a second one cannot fall within the same millisecond. The good header is written on the same port directly after the last burst, which adds less than 1 µs.
+This leaves 21 µs, a thin margin that holds only for this combination. With the six stripes that remain in the reference geometries the figure is 597 µs, and without a PA frame it is 780 µs and 398 µs. When the host and the converter leave their shares unused, the drain takes the whole 94.7% and the worst figure is about 734 µs. A PA frame that starts before the set's last line delays that line, and the figure is then counted from it. PA frames come at most 100 a second, so a second one cannot fall within the same millisecond. The good header is written on the same port directly after the last burst, which adds less than 1 µs. The drain takes the first release two cycles after the sequencer decides it, which the figures above do not show at their rounding.
 
 Measured worst case
 """""""""""""""""""
 
 The full-size case worst_memory_contention builds this combination (Verification document, "Memory traffic"). The last strip of its configuration touches all 12 stripes (R[s] = 96 for every s), so the drain takes all 122,880 bytes of a set only after that strip is complete. After sets 2 and 4, the first line of a PA frame starts in the next line slot, 0.475 µs after the end of the set's last line, and its last line ends 333.3 µs after it. Sets 3 and 5 drain while the conversion of that PA frame runs. One host DMA request of 23 slot lengths runs from before set 2 to after set 5 with the USB FIFO bridge model at the assumed availability of 75%, and video reads the set and the overlay during the drains of sets 4 and 5. The table gives the figures of ``make sim-full SIM_FULL_CASES=worst_memory_contention SIM_FULL_DEPS=`` (seed 1) at commit 3a25148, run after ``make build/cases/worst_memory_contention/expect.txt``, in which the case passed. The derivation for set 1 is 15.3 µs plus the 122,880 bytes at the uncontended 236.8 MB/s.
 
-=== ======================================== ================ ========= ==========
-Set Beside the drain                         First drain word In memory Derivation
-=== ======================================== ================ ========= ==========
-1   nothing                                  11 to 12 µs      439.0 µs  534 µs
-2   PA frame, then conversion, host          11 to 12 µs      669.8 µs  978 µs
-3   conversion, host                         11 to 12 µs      509.1 µs  779 µs
-4   PA frame, then conversion, host, video   12 to 13 µs      700.2 µs  978 µs
-5   conversion, host, video                  11 to 12 µs      533.6 µs  779 µs
-=== ======================================== ================ ========= ==========
-
-The first drain word is given as the microsecond after the set's last line in which it fell. The worst set, set 4, was in memory 700.2 µs after its last line, 277.8 µs below the derivation and 299.8 µs inside the limit. Its drain took 688 µs, and in 85.8% of those SDRAM cycles the drain had a command ready while another shared port had one too, so the drain was contended for about 590 µs. The link model held no line back, so the PA frame arrived as the stimulus sets it. The table below gives each port's share over that drain, as the cycles that the arbiter charges (words plus 8 a command) over all SDRAM cycles, beside the shares of "SDRAM budget".
-
-================== ==================== ================= ==================== ==================
-Port               During the PA frame  Derived           After the PA frame   Derived
-================== ==================== ================= ==================== ==================
-video              3.9%, 16.5 MB/s      4.0%              4.4%, 19.0 MB/s      4.0%
-PA raw             56.5%, 245.5 MB/s    56.5%             none                 none
-drain              44.6%, 111.6 MB/s    26.0%, 64.9 MB/s  95.5%, 238.7 MB/s    64.4%, 160.9 MB/s
-converter, raw     none                 1.79%             3.1%, 7.7 MB/s       4.44%
-converter, overlay none                 1.34%             1.8%, 7.5 MB/s       3.33%
-host DMA           15.6%, 69.3 MB/s     9.10%, 40.5 MB/s  33.6%, 149.3 MB/s    22.57%, 100.3 MB/s
-================== ==================== ================= ==================== ==================
-
-The charged shares add up to more than 100%, because a burst that hits an open row is charged more cycles than it takes. The host had a command ready in 99.3% and 98.6% of the cycles, so it used every turn it was given, and it took more than its share because the arbiter passes the turn on whenever the drain has no command ready. The converter used less than its share. Its raw port offers a read only when its walk leaves a window, and its overlay port offers one row at a time. During the PA frame it had nothing to do, because a conversion starts only when its frame is published. Over the drain of set 5, in the middle of a conversion, the converter took 7.4% of the cycles, close to its 7.8%.
-
-The case therefore stays well below the derivation, because the RTL does better than three of its assumptions. First, the drain started within 13 µs of the last line, because no group conflict slowed the last strip, against the 15.3 µs of the worst conflict. Second, the budget counts every burst as a row miss, but the controller keeps rows open and chains an access to an open row. The drain writes the rows of one stripe 384 bytes apart, so about five of its bursts fall in one 2,048-byte SDRAM row, and the host reads its slot in order. A charged cycle then costs less than an SDRAM cycle, and after the PA frame the drain alone was charged 95.5% of the cycles. Third, the converter does not take its share during the PA frame and took only 4.9% after it. Alone, the drain ran at 287.7 MB/s (set 1), a pace that the drain itself sets, since its port had a command ready in only 7.8% of the cycles.
-
-The derivation stays the bound. Its assumptions are the worst that the arbiter admits, and a converter that reads at every turn or an address pattern that makes every burst miss its row would move the figure towards 978 µs. The case shows that its stimulus leaves 299.8 µs of the 1 ms. Every port stayed within its wait bound, in SDRAM cycles from ready to the first data word: video 149 of 175, PA raw 283 of 398, drain 582 of 3,845, converter raw 562 of 5,020, converter overlay 1,726 of 9,124 and host DMA 1,025 of 4,600. The host received 147.4 MB/s over its request, no line was dropped, and every set, PA frame, overlay and DMA word equalled the model.
-
+=== ======================================== ================ ========= ===
 Errors, resets and recovery
 ---------------------------
 
@@ -1061,9 +1035,26 @@ Clearing an aborted set
 
 The banks keep a record of the 12-column blocks (x div 12, 32 blocks) that the granted requests of an aborted set wrote. On abort, the arbiter drops the queued requests of that set and the clear starts when its granted requests have left the group pipelines. A block is cleared by writing zero to addresses 32·b to 32·b + 31 of all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles for the whole grid. The pause of lane and drain traffic stays up from one eligible block to the next, so the wait for the pipelines comes only once. The next eligible block is chosen ahead of time in two registered stages, first within groups of eight blocks and then among the groups, so the choice is two cycles behind the record of dirty blocks and three behind the drain's position. That is safe because the choices are at least 32 cycles apart, the block being written is left out of the choice, no block is chosen within three cycles of an abort, and the drain of the earlier set only moves forward while a clear is owed. Lowering it between blocks costs ten cycles a block, 1,344 cycles for the whole grid, which the earlier line FIFO of six lines did not absorb (see "Next-set hold and line FIFO").
 
-A block can overlap two stripes (block 18, columns 216 to 227, lies in stripes 6 and 7). Its clear must not erase pixels of an earlier complete set that the drain has not yet read. A block is therefore cleared as soon as the drain of every earlier set has finished every stripe that the block overlaps. An aborted set can only have written stripes that the earlier set had already drained, so at most its last block waits, and blocks 0 to 15 (columns 0 to 191) are always cleared at once. The drain does not wait for the clear, and the clear does not wait for the whole earlier drain, so the next set is held for at most the 1,024 cycles of the blocks and the few cycles of the abort steps (about 1,044 cycles).
+A block can overlap two stripes (block 18, columns 216 to 227, lies in stripes 6 and 7). Its clear must not erase pixels of an earlier complete set that the drain has not yet read. A block is therefore cleared as soon as the drain of every earlier set has finished every stripe that the block overlaps. An aborted set can only have written stripes that the earlier set had already drained, so at most its last block waits, and blocks 0 to 15 (columns 0 to 191) are always cleared at once. The drain does not wait for the clear, and the clear does not wait for the whole earlier drain, so the next set is held for at most the 1,024 cycles of the blocks and the few cycles of the abort steps (about 1,045 cycles).
 
 If the line that reveals a tag gap has k = 0, it is kept at the head of the line FIFO and becomes the first line of the new set. That set starts when the banks report the clear done (clear_done), so no line of it reaches the lanes while a block is still dirty. The hold in "Next-set hold and line FIFO" is counted to this start, and the set protocol model checks the same order. Because the older set has sent its last release before the flush, no lane request is made during a clear, and the arbiter's hold on a dirty block is a guard only. Two aborts in a row add their blocks to the same record.
+
+The abort steps run as in the table, counted from cycle 0, in which the sequencer decides the abort from the registered abort sources or from the line in hand. The table assumes that no older set is still sending releases and that the drain can take the abort at once.
+
+===== ============================================================================================================
+Cycle Step
+===== ============================================================================================================
+0     the sequencer decides the abort
+1     the sequencer waits for the older set's last release (one cycle when there is none)
+2     lane_flush is high in every lane and in the banks, for one cycle
+3, 4  the arbiter records the last grants in the touched mask
+5     the sequencer loads the abort command with the touched mask
+6     dc_valid is high for one cycle, and the drain registers the command
+7     the drain takes the abort and cuts the set if it is draining it
+8     abort_valid reaches the banks, and the clear starts its wait for the group pipelines
+===== ============================================================================================================
+
+The drain takes an abort while it is idle, reading a stripe, finishing or waiting to publish, but not while it opens a slot, writes the headers after a board reset or marks a slot bad, and not while an earlier cut is still pending. Until then the abort waits in the drain's input register and every step from cycle 7 on moves by the same wait. The drain returns the credit (dc_taken) in the cycle after the take, and the sequencer can load the next command in the cycle after that, so a second abort is taken at the earliest four cycles after the first.
 
 When an error of the older set aborts both sets, the sequencer waits until the older set's last strip is complete instead of its last release, so the flush finds only requests of the younger set in the queues. It then sends the older set's abort and the younger set's abort in that order. The older set's blocks become eligible once the younger set's abort has cleared its pending flag, and the next set takes the younger set's epoch.
 

@@ -50,7 +50,7 @@ module set_sequencer (
 
     // Drain command channel
     output logic              dc_valid,
-    input  logic              dc_ready,
+    input  logic              dc_taken,
     output logic              dc_abort,
     output logic              dc_epoch,
     output logic [3:0]        dc_stripe,
@@ -302,6 +302,18 @@ module set_sequencer (
     assign link_down = link_up_before && !link_up_now;
     assign error_seen = lane_error_seen | release_error_seen;
 
+    // Combine the same sources in one flop, equal to line_cut_seen, link_down and error_seen together
+    // The intake's clock enables hang on this term, so it must come from a flop and not from four of them.
+    logic external_seen;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            external_seen <= 1'b0;
+        else
+            external_seen <= line_cut || (link_up_now && !link_up)
+                          || ((lane_error_by_epoch | release_error) & live) != 2'd0;
+    end
+
     // Targets of the line in hand
     logic need_right;
     logic need_left;
@@ -332,6 +344,21 @@ module set_sequencer (
     logic [1:0][15:0]  tracker_gain;
     logic              release_epoch;
 
+    // Register the strip completions at the input, because the arbiter lies across the die
+    // A completion that arrives after its tracker was cleared finds it inactive and is ignored.
+    logic       strip_done_seen;
+    logic [2:0] strip_done_lane_seen;
+    logic       strip_done_epoch_seen;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            strip_done_seen <= 1'b0;
+        else
+            strip_done_seen <= strip_done;
+        strip_done_lane_seen <= strip_done_lane;
+        strip_done_epoch_seen <= strip_done_epoch;
+    end
+
     for (genvar e = 0; e < 2; e++) begin : trackers
         set_tracker tracker (
             .clk(clk),
@@ -346,7 +373,7 @@ module set_sequencer (
             .stop(tracker_stop[e]),
             .clear(tracker_clear[e]),
             .strip_done(tracker_strip_done[e]),
-            .strip_lane(strip_done_lane),
+            .strip_lane(strip_done_lane_seen),
             .release_taken(tracker_release_taken[e]),
             .active(tracker_active[e]),
             .stopped(tracker_stopped[e]),
@@ -361,7 +388,7 @@ module set_sequencer (
             .set_gain(tracker_gain[e])
         );
 
-        assign tracker_strip_done[e] = strip_done && strip_done_epoch == 1'(e);
+        assign tracker_strip_done[e] = strip_done_seen && strip_done_epoch_seen == 1'(e);
     end
 
     // Abort sources, lowest reason first
@@ -380,7 +407,7 @@ module set_sequencer (
     // A table write aborts the set in progress only until its last strip has fetched its tables.
     // After that the set runs on its own copy of the release positions and the gain.
     assign config_abort = config_written_seen[run_config] && !tables_final;
-    assign external_abort = line_cut_seen || link_down || error_seen != 2'd0 || config_abort;
+    assign external_abort = external_seen || config_abort;
     assign older_error = error_seen[!run_epoch];
     assign error_reason = lane_error_seen != 2'd0 ? REASON_GEOMETRY : REASON_RELEASE;
 
@@ -589,9 +616,11 @@ module set_sequencer (
     logic       strip_load;
 
     assign strip_accepted = strip_pending && sc_ready[strip_lane];
-    // Outside the route state only the registered sources can abort, so they are used directly
+    // Outside the route state only the registered sources can abort, so they are used directly.
+    // A new strip waits for the cycle after the previous one was accepted, which keeps the lanes' ready off the
+    // intake's clock enables.
     assign strip_load = intake == INTAKE_END && set_state == SET_RUN && !external_abort && need_right
-                     && fetch_ready && (!strip_pending || strip_accepted);
+                     && fetch_ready && !strip_pending;
 
     // Keep the lane's valid in its own flop next to strip_pending
     always_ff @(posedge clk) begin
@@ -832,9 +861,6 @@ module set_sequencer (
     // Set control and the abort steps
     logic release_load;
     logic abort_load;
-    logic dc_fire;
-
-    assign dc_fire = drain_valid && dc_ready;
 
     // An error of the older set also stops the younger one, because the lane flush takes both
     logic older_abort;
@@ -973,10 +999,12 @@ module set_sequencer (
     end
 
     // Drain commands
-    // Load a command only while none is offered, so the drain's ready reaches no further than drain_valid;
-    // the full path through both units and the command fields missed 90 MHz in the first place and route.
-    assign abort_load = set_state == SET_ABORT_COMMAND && !drain_valid;
-    assign release_load = !abort_load && tracker_release_ready[release_epoch] && !drain_valid
+    // The drain registers each command at its input and returns one credit (dc_taken) when it takes it, so
+    // no ready crosses the die. One command is owed at most, and drain_valid is a one-cycle pulse.
+    logic drain_owed;
+
+    assign abort_load = set_state == SET_ABORT_COMMAND && !drain_owed;
+    assign release_load = !abort_load && tracker_release_ready[release_epoch] && !drain_owed
                        && set_state != SET_ABORT_COMMAND;
 
     always_comb begin
@@ -988,11 +1016,13 @@ module set_sequencer (
     always_ff @(posedge clk) begin
         if (rst) begin
             drain_valid <= 1'b0;
+            drain_owed <= 1'b0;
         end else begin
+            drain_valid <= abort_load || release_load;
             if (abort_load || release_load)
-                drain_valid <= 1'b1;
-            else if (dc_fire)
-                drain_valid <= 1'b0;
+                drain_owed <= 1'b1;
+            else if (dc_taken)
+                drain_owed <= 1'b0;
         end
     end
 
