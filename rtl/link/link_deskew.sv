@@ -34,6 +34,8 @@ module link_deskew
   logic [LANES-1:0]      head_stop;
   logic [LANES-1:0]      pop;
   logic [LANES-1:0][9:0] head;
+  logic [LANES-1:0]      between;
+  logic [LANES-1:0]      started;
 
   // Lane FIFOs with a registered head, so the pop decision starts from flops rather
   // than from the distributed RAM read.
@@ -87,23 +89,27 @@ module link_deskew
   end
 
   // pop decision
+  logic [LANES-1:0] holding;
   logic all_ready;
   logic all_start;
   logic take_column;
   logic give_up;
 
+  // A lane that is not between lines is still passing the line the deskew gave up on, so it
+  // holds no start column.
+  assign holding = head_start & between;
   assign all_ready = empty == '0;
-  assign all_start = head_start == '1;
+  assign all_start = holding == '1;
 
   // Take a column at most every other cycle, which leaves two cycles for each column
   // downstream. The lanes deliver 0.4 columns a cycle, and the FIFOs absorb the difference.
   assign take_column = !column_valid && (state == HUNT ? all_start : all_ready);
-  assign give_up = state == HUNT && !all_start && head_start != '0
+  assign give_up = state == HUNT && !all_start && holding != '0
                 && wait_count == WAIT_BITS'(SKEW_LIMIT - 1);
 
   always_comb begin
     if (take_column) pop = '1;
-    else if (state == HUNT) pop = ~empty & (~head_start | {LANES{give_up}});
+    else if (state == HUNT) pop = ~empty & (~holding | {LANES{give_up}});
     else pop = '0;
   end
 
@@ -111,6 +117,8 @@ module link_deskew
     if (link_rst) begin
       state <= HUNT;
       wait_count <= '0;
+      between <= '1;
+      started <= '0;
       column_valid <= 1'b0;
       line_abort <= 1'b0;
       skew_error <= 1'b0;
@@ -123,19 +131,39 @@ module link_deskew
         if (state == LINE) line_abort <= 1'b1;
         state <= HUNT;
         wait_count <= '0;
+        between <= '1;
+        started <= '0;
       end else if (state == HUNT) begin
         // hold the lanes that show a start until every lane does
         if (all_start) begin
           if (take_column) state <= LINE;
           wait_count <= '0;
-        end else if (head_start != '0) begin
+        end else if (holding != '0) begin
           wait_count <= wait_count + 1'b1;
-          if (give_up) begin
-            wait_count <= '0;
-            skew_error <= 1'b1;
-          end
         end else begin
           wait_count <= '0;
+        end
+
+        // Give up on a line once, then pass every lane to the end of that line. A lane
+        // still showing idles must first pass a start or data code.
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (pop[lane] && !between[lane]) begin
+            if (!head_stop[lane]) started[lane] <= 1'b1;
+            else if (started[lane]) between[lane] <= 1'b1;
+          end
+        end
+
+        if (give_up) begin
+          wait_count <= '0;
+          if (between == '1) begin
+            skew_error <= 1'b1;
+            between <= '0;
+            started <= ~empty & ~head_stop;
+          end else begin
+            // A lane is still in the lost line while the next start column waits. Drop that
+            // start as well, and the next line is counted when its own hunt gives up.
+            between <= '1;
+          end
         end
       end else begin
         // pop in lock step until the end or an idle column
