@@ -301,14 +301,14 @@ Address  Access Content
 0x0110   R      lines committed to the line FIFO
 0x0114   R      lines with a CRC error
 0x0118   R      lines with a code or disparity error
-0x011C   R      lane alignment losses, one for each lane that loses alignment and one for each lane skew error
+0x011C   R      lane alignment losses, one for each lane that loses alignment and one for each line lost to lane skew
 0x0120   R      lines dropped for any cause
 0x0124   R      lines dropped because the line FIFO was full
 0x0128   R      link clock losses seen by the link monitor
 0x012C   R      highest line FIFO fill in words since the last clear, bits 10:0 (0 to 1,024)
 ======== ====== ========================================================================
 
-The lanes are trained together, so bits 15:8 of 0x0100 all read the same value. The taps in 0x0104 and 0x0108 move during training and hold still once it has ended. A line that is dropped is counted in 0x0120 and also in 0x0114, 0x0118 or 0x0124 when one of those is its cause. The other causes are a line cut by a start column or by idles, an end column out of place and a loss of lane alignment.
+The lanes are trained together, so bits 15:8 of 0x0100 all read the same value. The taps in 0x0104 and 0x0108 move during training and hold still once it has ended. A line that is dropped is counted in 0x0120 and also in 0x0114, 0x0118 or 0x0124 when one of those is its cause. The other causes are a line cut by a start column or by idles, an end column out of place, a loss of lane alignment and lane skew beyond the deskew range. A line lost to lane skew counts once in 0x011C, once in 0x0120 and once in the dropped-line count of the next committed line.
 
 Set sequencer
 ^^^^^^^^^^^^^

@@ -18,7 +18,7 @@ A line passes through the units in the order below. The link receiver runs on li
 Link receiver
 ^^^^^^^^^^^^^
 
-The receiver captures the eight lanes in IDDRX2F cells behind one DELAYF per lane. It trains each delay on the idle pattern, aligns every lane on commas, decodes 8b/10b and aligns the lanes to one another on a comma column. Up to four symbol times of skew between lanes are tolerated. It frames each line as in "Link line format", checks the CRC and writes the line into the line FIFO, where the line becomes visible to the sequencer only after the CRC has checked. A line that fails, or that does not fit in the FIFO, is dropped and counted in the dropped-line count of the next committed line. The receiver does not check tags.
+The receiver captures the eight lanes in IDDRX2F cells behind one DELAYF per lane. It trains each delay on the idle pattern, aligns every lane on commas, decodes 8b/10b and aligns the lanes to one another on a comma column. Up to four symbol times of skew between lanes are tolerated. The deskew waits at most 24 link_clk cycles (9.6 symbol times) for the last start column of a line, and a line that it gives up on is lost. That line is counted once, as one dropped line and one lane skew error, and every lane is passed to the end of that line before a start column is awaited again. If a lane is still in the lost line when the other lanes have held the next start column for 24 cycles, the next line is lost too and is counted when its own wait ends. It frames each line as in "Link line format", checks the CRC and writes the line into the line FIFO, where the line becomes visible to the sequencer only after the CRC has checked. A line that fails, or that does not fit in the FIFO, is dropped and counted in the dropped-line count of the next committed line. The receiver does not check tags.
 
 The line FIFO has four EBRs as 1,024 words of 64 bits (72 stored), so it holds twelve lines of 82 words. It also crosses from link_clk to core_clk with Gray-coded pointers. link_fc_p is high while link_up is high and the FIFO has room for at least two lines.
 
@@ -315,7 +315,7 @@ line_last         1     this word is the last sample word
 link_up           1     receiver trained and lane-aligned, synchronized to core_clk
 ================= ===== =====================================================
 
-Header word 1 byte 1 carries the number of lines that the receiver dropped (CRC, code or alignment error, or line FIFO full) since the previous committed line, saturating at 255. A nonzero count, or a tag that is not the previous tag plus one, is a tag gap.
+Header word 1 byte 1 carries the number of lines that the receiver dropped (CRC, code, alignment or lane skew error, or line FIFO full) since the previous committed line, saturating at 255. A nonzero count, or a tag that is not the previous tag plus one, is a tag gap.
 
 Sequencer to lane
 ^^^^^^^^^^^^^^^^^

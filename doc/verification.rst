@@ -289,12 +289,12 @@ The first four rows come from ``make sim-ci SIM_JOBS=4`` at c0d0b24, which passe
 
 Each case with sets sends a whole set first and a whole set last, which must be published, and between them one set per fault that is cut off six lines after the fault. The cut sets follow each other without the 1 ms gap, because the gap is counted from the start of the last whole set. lane_geometry_error is the lane fault of the table in "Errors, resets and recovery" of the specification. Its configuration 1 passes the commit check, because only inner ray 8 leans beyond the tilt limit (``ray_lean``), and the lane's strip setup reports the geometry error at the strip that line 42 of set 2 closes. The set is aborted with reason 3, and the sets before and after it in configuration 0 are published.
 
-Two cases fail, and they stay in the full-size suite as known misses until the RTL is changed:
+Two cases were known misses of the full-size suite. link_skew_fault passes since the change of the deskew below, and link_early_abort still fails and stays in the suite until the RTL is changed:
 
-- link_skew_fault. One line whose lane 3 starts 16 symbol times late gives two skew errors in the deskew, because it gives up once on the seven early start columns and again on the late one, and the framer counts a dropped line for each skew error whether or not a line is open. 0x011C and 0x0120 then read 2 where the interface document ("Link receiver" registers) asks for one dropped line, and the dropped-line count of the next committed line is 2. Every set is published or lost as the model expects.
+- link_skew_fault. Before 6bb9313 the deskew gave up twice on the one line whose lane 3 starts 16 symbol times late, once on the seven early start columns and again on the late one, and the framer counted a dropped line for each skew error whether or not a line was open. 0x011C and 0x0120 then read 2 where the interface document ("Link receiver" registers) asks for one dropped line, and the dropped-line count of the next committed line was 2. The deskew now gives up on a line once. Each lane is then passed to the end of the lost line, so a lane that still shows idles must first pass its own start column, and no lane holds a start column again before that (specification, "Link receiver"). At 6bb9313, ``make sim-full SIM_FULL_CASES=link_skew_fault SIM_JOBS=1`` passed the case in 79.6 s (1,862.3 µs simulated). 0x011C and 0x0120 read 1, 0x0110 read 185, set 2 was aborted with reason 1, and sets 1 and 3 were published equal to the model. The twelve link cases of CI (link_symbol_faults, link_frame_faults, link_alignment_faults, pa_link_faults, link_retrain, link_drift_150, link_drift_400, link_return_50us, link_soft_reset, link_stop_midset, crc_error_midset and gap_reveals_new_set) passed on the same commit with ``make sim-ci SIM_JOBS=1 SIM_CI_CASES="..."``, 12 passed and 0 failed, and ``make lint`` was clean. The testbench does not read the dropped-line count in the header of the next committed line. That count and 0x0120 advance on the same event, and 0x0120 read 1 over the whole case, so the count was 1.
 - link_early_abort. Set 2 starts on epoch 1, and the drain takes the releases of its stripes 0 and 1 at once, because the configuration has R[0] = R[1] = 0. Lane 3 slips in line 6, and link_up falls. The drain takes the abort of set 2 right after the release of stripe 1, while it reads the first row of that stripe (at 1,328.0 µs), and cuts the set. No strip of set 2 has written the banks yet, so the abort clear finds no dirty block and reports clear_done three cycles after the abort. Line 0 of set 3 is waiting and starts set 3 on epoch 1 at once, which sets the arbiter's count of taken releases of epoch 1 to zero. The drain's next read in the cut row comes 11 ns later and fails the arbiter's assertion "drain read in stripe 1 of epoch 1 before its release is counted", which stops the simulation. The sequence was read from a run with a monitor of these signals that is not kept. The faults at line 20 of the other cases leave dirty blocks, and their clear outlasts the cut row.
 
-The new reads were seen to fail on bad inputs. A copy of link_symbol_faults whose stim.txt expects reason 2 for set 3 and four dropped lines instead of three failed with exactly those two errors ("register 0x0214 read 0x00030001, expected 0x00030002" and "register 0x0120 read 0x00000003, expected 0x00000004"), and a copy with ``X parity`` in place of ``X disparity`` failed on that line, which cannot be parsed (``tb/run_cases.py --seed 1`` on the two changed case folders, testbench of c0d0b24). link_skew_fault itself fails on two counters. The generator refuses an unknown fault, ``long`` without columns, columns with any other fault, a ``long`` whose time out of alignment lies within 1 µs of the retraining time, and a ``ray_lean`` on the first or last ray or within the tilt limit (model/tests/test_link_faults.py).
+The new reads were seen to fail on bad inputs. A copy of link_symbol_faults whose stim.txt expects reason 2 for set 3 and four dropped lines instead of three failed with exactly those two errors ("register 0x0214 read 0x00030001, expected 0x00030002" and "register 0x0120 read 0x00000003, expected 0x00000004"), and a copy with ``X parity`` in place of ``X disparity`` failed on that line, which cannot be parsed (``tb/run_cases.py --seed 1`` on the two changed case folders, testbench of c0d0b24). link_skew_fault itself failed on two counters before the change of the deskew. The generator refuses an unknown fault, ``long`` without columns, columns with any other fault, a ``long`` whose time out of alignment lies within 1 µs of the retraining time, and a ``ray_lean`` on the first or last ray or within the tilt limit (model/tests/test_link_faults.py).
 
 Flow control and aborts
 -----------------------
@@ -571,7 +571,7 @@ The release run at 4bc1a67 (runs/2026-12-21-release-1.0) ran the 27 CI cases and
 
 The release set at 4ba625f (runs/2026-12-21-release-set) ran the same cases and cine_ring_wrap to its end on the coverage build and merged all 59 coverage files. It gave the same 95.1% of 5,134 lines, the same unit figures and the same 70 blocks, so the ring case reaches no line that the other cases leave, and ``make coverage-reasons`` passed with the same 43 rows matching no block.
 
-The link fault cases (see "Link faults") were then run on the coverage build. ``make coverage SIM_JOBS=4`` over the 31 CI cases at c0d0b24 and ``make coverage SIM_JOBS=3`` over the 33 CI cases at 4080773 passed every case and gave the figures below, in about 18 min and 24 min 50 s. The third column adds the coverage file of link_skew_fault, which fails on its counters but runs to its end, merged by hand with ``verilator_coverage --write-info`` and tb/coverage_summary.py. link_early_abort stops on an assertion and writes no coverage file, so a run of ``make full`` with it in the full-size suite fails the merge as well as the case.
+The link fault cases (see "Link faults") were then run on the coverage build. ``make coverage SIM_JOBS=4`` over the 31 CI cases at c0d0b24 and ``make coverage SIM_JOBS=3`` over the 33 CI cases at 4080773 passed every case and gave the figures below, in about 18 min and 24 min 50 s. The third column adds the coverage file of link_skew_fault, which then failed on its counters but ran to its end, merged by hand with ``verilator_coverage --write-info`` and tb/coverage_summary.py. link_early_abort stops on an assertion and writes no coverage file, so a run of ``make full`` with it in the full-size suite fails the merge as well as the case.
 
 ============== ============== ============== ======================
 Unit           31 CI cases    33 CI cases    and link_skew_fault
@@ -587,6 +587,8 @@ The release set gave the link 87.3% (566 points) and the lanes 89.0% (382).
 The cases covered every link block that the table named as needing a link fault (lines 134, 143, 152 and 162 of link_lane and 191 of link_framer), the retraining at line 139 of link_training and the geometry error at line 117 of lane_walk, and split off two default arms (line 169 of link_lane and line 145 of link_training), which now have rows of their own. ``make coverage-reasons`` on the list of the 33 cases passed with no row matching no block, after the 40 rows whose blocks the CI cases already covered were removed.
 
 Neither unit can reach 90% as Verilator counts lines. 62 of the link's 648 line points are the return arms of link_decoder and 43 of the lanes' 429 are the return arms of lane_setup (kind e), which are never counted. With the simulation-only block and the default arms left out as well, the most the link can reach is 581 points (89.7%), which the merge with link_skew_fault reaches, and the most the lanes can reach is 383 (89.3%), which the 33 cases reach. In the release set the full-size cases reached no link or lane line that the CI cases left, so a merge with them is not expected to change these two figures.
+
+The deskew change of 6bb9313 (see "Link faults") gives the link 661 line points against 648. ``make coverage`` was not run again after it. The coverage build of 6bb9313 ran link_alignment_faults and link_skew_fault (``tb/run_cases.py --seed 1 --jobs 2 --coverage``), and both passed. With link_alignment_faults alone the deskew leaves the blocks at lines 151, 157 and 173, as no CI case gives up on a line. link_skew_fault reaches the first two and leaves lines 162 to 165, the drop of a second line, which no case can reach. The table was changed to these blocks. tb/coverage_reasons.py passed on the deskew's blocks of each of the two merges, and ``make coverage-reasons`` over a whole merge was not run.
 
 Release positions in Verilator
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -636,8 +638,10 @@ rtl/link/link_decoder.sv:38          link    e    Return arms of ``decode_six()`
 rtl/link/link_decoder.sv:93          link    e    Return arms of ``value_four()``, which decodes every symbol.
 rtl/link/link_decoder.sv:106         link    e    Return arms of ``class_four()``, which decodes every symbol.
 rtl/link/link_delayf.sv:58           link    a    Simulation branch of the DELAYF wrapper.
-rtl/link/link_deskew.sv:134          link    c    link_skew_fault (full, a known miss), whose lane 3 starts 16 symbol times late.
-rtl/link/link_deskew.sv:145          link    b    Needs one lane 14 codes ahead of another inside a line. Every lane delivers one code each symbol time, and the start hunt gives up on a skew beyond 24 cycles (9.6 symbols), so the lanes never drift that far apart.
+rtl/link/link_deskew.sv:151          link    c    link_skew_fault (full), each lane passed to the end of the line lost to skew.
+rtl/link/link_deskew.sv:157          link    c    link_skew_fault (full), whose lane 3 starts 16 symbol times late.
+rtl/link/link_deskew.sv:162          link    c    Needs a lane still in a line lost to skew after the other lanes have held the next start column for 24 cycles. The link model's skewed lane catches up in the idles after the line.
+rtl/link/link_deskew.sv:173          link    b    Needs one lane 14 codes ahead of another inside a line. Every lane delivers one code each symbol time, and the start hunt gives up on a skew beyond 24 cycles (9.6 symbols), so the lanes never drift that far apart.
 rtl/link/link_lane.sv:169            link    b    Default arm of a state register that holds only 3 of its 4 encodings.
 rtl/link/link_training.sv:145        link    b    Default arm of a state register whose 8 encodings are all named states.
 rtl/sdram/sdram_engine.sv:345        sdram   c    Needs a read capture that never sees the calibration pattern, which no case sets up.

@@ -92,7 +92,7 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | Clock crossings within their bounds, routed | met | at most 3.41 ns (seed 3, link reset into the line FIFO's core-side reset synchronizer), every listed crossing within its bound | 4ba625f, runs/2026-12-21-release-set |
 | Floorplan | none applied | two lane floorplans were tried at 6085bab, where regions per lane stopped nextpnr's legaliser and anchored lanes lost core_clk. On the release RTL the anchored lanes gave core_clk 101.14, 96.64, 85.37 and 97.81 MHz on seeds 1 to 4 against 102.43 to 105.72 MHz free, and seed 1 missed sdram_clk at 123.05 MHz (specification, "Floorplan") | 4ba625f, `make seeds FLOORPLAN=constraints/floorplan_lanes.py`, runs/2026-12-21-floorplan |
 | Bitstream packs | met | ecppack packed seed 1 | 4ba625f, runs/2026-12-21-release-set |
-| Unit timing out of context at a third above the clock | met for the banks, converter, video and host; not met for the link out of context and the SDRAM controller | banks 130.16 MHz at fb47f9d (runs/2026-12-21-final-seeds); converter 122.96 to 125.68, video 131.3 (pixel) and 140.9 (core), host 162.23 and 158.63 MHz (usb_clk); SDRAM controller 165.37 and 163.85 MHz against 166.7; link 116.3 MHz out of context, 144.8 MHz with its pads placed | `make accum-timing`; runs/2026-12-20-unit-timing; runs/2026-12-21-usb-reset-strobes; runs/2026-12-21-sdram-arbitration; runs/2026-12-21-abort-hold |
+| Unit timing out of context at a third above the clock | met for the banks, converter, video and host; not met for the link out of context and the SDRAM controller | banks 130.16 MHz at fb47f9d (runs/2026-12-21-final-seeds); converter 122.96 to 125.68, video 131.3 (pixel) and 140.9 (core), host 162.23 and 158.63 MHz (usb_clk); SDRAM controller 165.37 and 163.85 MHz against 166.7; link 116.3 MHz out of context, 144.8 MHz with its pads placed; at 6bb9313 (seed 1) link_clk reached 123.1 MHz out of context (113.6 MHz at f53e953 in the same session) and 145.9 MHz with its pads placed (144.8 MHz at f53e953) | `make accum-timing`; runs/2026-12-20-unit-timing; runs/2026-12-21-usb-reset-strobes; runs/2026-12-21-sdram-arbitration; runs/2026-12-21-abort-hold; `make link-timing-ooc` and `make link-timing` at 6bb9313 and f53e953 |
 | Resources per unit against the plan | noted | in the specification, section "Resources" | 76632fa, `make units` |
 
 ## Known issues
@@ -111,7 +111,7 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | Video estimate against the testbench | thin | the model counts register accesses as taking no time, so in pa_overlay_speckle the lines came 176 to 180 µs later than its timeline, and with the first active line at 21 µs instead of 55 µs the stimulus stood about 210 µs late against the raster, beyond the 200 µs margin. No check failed from it, but a write or publish near a vertical sync can be judged on the wrong side of it. The model's video file covers the run only for the default `+end_wait_us`; a longer one can end in an error for a missing image. |
 | Four-state run | thin | `make sim-icarus` runs only four_state_short, one set of 20 lines. It has no DMA read, no PA frame or overlay, no video fetch from the SDRAM and no reset of one domain, so those paths never run in four-state logic. Internal enables and valids are not judged, and unknown levels while a domain is still in reset are not judged (Icarus shows them on the video, SDRAM and LED pins for the first clock edges, see the verification document). The arbiter of e5ccdbf broke the Icarus build with a packed array parameter, which 4e948c2 rewrote with an equivalence proof against df25ba8, and the release select of 29895d5 broke it again, so CI now builds the testbench in Icarus (`make sim-icarus-build`) but runs no case there. |
 | Line coverage | thin | the release set merged 27 CI cases and 32 full-size cases, cine_ring_wrap among them, into 95.1% of the RTL's lines (4ba625f, runs/2026-12-21-release-set). The ring case reaches no line that the other cases leave. Each of the 70 blocks left has a row with its kind and reason in the verification document ("Table of uncovered blocks"), and `make coverage-reasons` passed on them: 4 are simulation code, 24 cannot be reached, 4 have an outcome that the interface leaves open, 6 run in every case but are not counted, because Verilator counts no `return` arm of a case, and 32 are reachable and specified but need a case that does not exist, mostly a link fault that the link model cannot make or a timing that the stimulus cannot place. 43 rows match no block, because the cases now cover them. The link (87.3%) and the lanes (89.0%) are below 90% as units. The link fault cases and lane_geometry_error added since (verification document, "Link faults") raise them to 89.4% and 89.3% over the 33 CI cases, and the link to 89.7% with link_skew_fault (4080773, `make coverage`). Neither unit can reach 90%, because 62 of the link's points and 43 of the lanes' are `return` arms that Verilator never counts; 89.7% and 89.3% are the most with every reachable point covered. Verilator's line points leave out continuous assignments, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. |
-| Lane skew beyond the deskew limit | open | link_skew_fault (full) fails on two link counters. A line whose lane 3 starts 16 symbol times late makes the deskew give up twice, once on the seven early start columns and once on the late one, and the framer counts a dropped line for each skew error although no line is open. 0x011C and 0x0120 read 2 for one lost line, and the next committed line carries a dropped-line count of 2. The sets are published or lost as the model expects (verification document, "Link faults"). |
+| Lane skew beyond the deskew limit | fixed, full-size case only | before 6bb9313 a line whose lane 3 starts 16 symbol times late made the deskew give up twice, once on the seven early start columns and once on the late one, and each skew error counted a dropped line, so 0x011C and 0x0120 read 2 for one lost line and the next committed line carried a dropped-line count of 2. The deskew now gives up on a line once and passes every lane to the end of that line before it holds a start column again (specification, "Link receiver"). link_skew_fault (full) passes with 0x011C and 0x0120 at 1 (6bb9313, `make sim-full SIM_FULL_CASES=link_skew_fault SIM_JOBS=1`, 1,862.3 µs in 79.6 s), and the twelve link cases of CI pass on the same commit (verification document, "Link faults"). The testbench does not read the dropped-line count in the next line's header, which follows the same event as 0x0120. A lane that is still in the lost line while the next start column waits makes the deskew drop that line too, and no case covers it. |
 | Abort with no dirty block | open | link_early_abort (full) stops on the arbiter's assertion that the drain read a stripe before its release was counted. A set whose early-released stripe the drain is reading is aborted before any strip has written the banks, so the clear reports clear_done three cycles after the abort, the next set starts on the same epoch and clears the count of taken releases, and the drain's next read in the cut row fails the assertion (verification document, "Link faults"). The cases with faults later in a set leave dirty blocks and pass. |
 | Type byte other than 0x01 and 0x02 | not specified | the specification gives no rule for it. The sequencer checks the line's tag and skips the line, so the next line's k aborts the set with reason 5. link_frame_faults and pa_link_faults expect that. |
 | Release positions in Verilator | fixed in the release | Verilator 5.046 reads `8'(config_release[c] >> (8 * s))` as zero for every stripe above 0, while Icarus 13 and Yosys 0.69 give the byte (tests/cases/flow/cast_select_probe.sv). Every Verilator run up to 31ac2e3, the first release run among them, therefore checked the commit rule R[s] ≤ U − 1 for stripe 0 only and read back 0 for the other release positions. db9ab2c wraps the selected word in a concatenation, which Verilator sizes as the whole word, and keeps the netlist of the synthesized RTL. The two forms tried before it were rejected by Icarus (29895d5) and lost core_clk in place and route (4bc1a67). release_position_readback, commit_rejections and register_sweep pass in Verilator at db9ab2c, and the release set ran every case on this select at 4ba625f. |

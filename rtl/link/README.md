@@ -8,7 +8,7 @@ The sweep takes 3,191 cycles and the walk at most 255, so link_fc_p rises at mos
 
 Each lane then cuts its bit stream into 10-bit codes and aligns on the K28.5 comma. Four commas in place lock the lane. A comma out of place realigns it, and 255 codes without a comma in place unlock it. Both count as alignment losses. The link is up while all eight lanes are locked.
 
-The lanes meet in 16-entry FIFOs. Between lines each FIFO discards idle codes and holds a K27.7 start code until every lane shows one, and the start column then leaves all FIFOs together. A lane may lag the others by up to 24 link_clk cycles, which is 9.6 symbol times. The bench ran lanes 4.15 symbol times apart. Columns leave at most every other cycle, which gives the decoders and the CRC two cycles per column. Four 8b/10b decoders handle the lower lanes in the first cycle and the upper lanes in the second. Each lane's running disparity restarts on its start code. The framer checks the 85 columns of "Link line format", writes the 82 words into the line FIFO and computes the CRC-32 over the 16 header bytes and 640 samples as they arrive. It commits the line at its end column only when no code error, control character or CRC mismatch was seen. Otherwise the line is rolled back.
+The lanes meet in 16-entry FIFOs. Between lines each FIFO discards idle codes and holds a K27.7 start code until every lane shows one, and the start column then leaves all FIFOs together. A lane may lag the others by up to 24 link_clk cycles, which is 9.6 symbol times. The bench ran lanes 4.15 symbol times apart. When a lane lags further, the deskew reports one skew error and drops the line. Each lane is then passed without a hold until it has shown a start or data code followed by an end or idle code, and only then holds its next start code. A lane that has finished holds that start for at most another 24 cycles while a late lane is still in the lost line, and the deskew then drops that line too. Columns leave at most every other cycle, which gives the decoders and the CRC two cycles per column. Four 8b/10b decoders handle the lower lanes in the first cycle and the upper lanes in the second. Each lane's running disparity restarts on its start code. The framer checks the 85 columns of "Link line format", writes the 82 words into the line FIFO and computes the CRC-32 over the 16 header bytes and 640 samples as they arrive. It commits the line at its end column only when no code error, control character or CRC mismatch was seen. Otherwise the line is rolled back.
 
 ## Ports
 
@@ -63,8 +63,12 @@ You run the checks with `make link-lint` and `make link-timing`. The receiver is
 | in context, with wrapper | 146.4 MHz | 171.2 MHz | 4,485 | 2,683 | 2 |
 | in context, twelve-line FIFO | 144.8 MHz | 150.0 MHz | 4,520 | 2,698 | 4 |
 | out of context | 116.3 MHz, 50 hold failures | 177.4 MHz | 4,415 | | 2 |
+| in context, deskew that gives up once | 145.9 MHz | 163.1 MHz | 4,562 | 2,714 | 4 |
+| out of context, deskew that gives up once | 123.1 MHz, 79 hold failures | 182.7 MHz | 4,463 | 2,557 | 4 |
 
-Both rows come from seed 1 with the 25-cycle training sweep, from `make link-timing` and `make link-timing-ooc`, with the earlier line FIFO of two EBRs. Before the training change the same runs gave 140.3 MHz and 161.0 MHz in context, and 117.8 MHz with 41 hold failures and 177.1 MHz out of context. With the FIFO of four EBRs, `make link-timing` (seed 1) gave the third row on the RTL of 5187901, with no hold failure printed. The out-of-context run was not repeated.
+Both rows come from seed 1 with the 25-cycle training sweep, from `make link-timing` and `make link-timing-ooc`, with the earlier line FIFO of two EBRs. Before the training change the same runs gave 140.3 MHz and 161.0 MHz in context, and 117.8 MHz with 41 hold failures and 177.1 MHz out of context. With the FIFO of four EBRs, `make link-timing` (seed 1) gave the third row on the RTL of 5187901, with no hold failure printed. The out-of-context run was not repeated then.
+
+The last two rows come from `make link-timing` and `make link-timing-ooc` at 6bb9313 (seed 1), with the deskew that gives up on a line only once. The same two runs at f53e953, the commit before, gave 144.8 MHz and 150.0 MHz in context with 4,520 LUT sites and 2,698 flops, and 113.6 MHz with 36 hold failures and 182.0 MHz out of context with 4,412 LUT sites and 2,541 flops.
 
 link_eclk drives only the IDDRX2F and CLKDIVF cells, so nextpnr reports no fabric path for it. The capture window itself is not timed by nextpnr and rests on the training.
 
