@@ -157,20 +157,6 @@ module drain_unit (
         command_gain    <= dc_gain;
     end
 
-    // Return the credit one cycle after the take
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            command_valid <= 1'b0;
-            dc_taken      <= 1'b0;
-        end else begin
-            if (dc_valid)
-                command_valid <= 1'b1;
-            else if (release_take || abort_take)
-                command_valid <= 1'b0;
-            dc_taken <= release_take || abort_take;
-        end
-    end
-
     assign release_ok   = state == IDLE && !cut && ring_known && header_init_done;
     assign abort_ok     = (state == IDLE || state == READ || state == FINISH || state == PUBLISH)
                           && !cut && ring_known && header_init_done;
@@ -202,6 +188,34 @@ module drain_unit (
     assign dr_stripe_last = row == 9'd319 && column == 3'd7;
     assign read_take      = dr_valid && dr_ready;
     assign reserve        = state == READ && !row_started && !cut && !lost_in_set && reserve_ready;
+
+    // Return the credit one cycle after the take
+    // An abort that cuts the set in the middle of its reads keeps the credit until the row in hand has had
+    // its last read, because the sequencer starts the next set on the same epoch once the credit is back.
+    logic cut_reading;
+    logic abort_owed;
+
+    assign cut_reading = slot_open && open_epoch == command_epoch && state == READ;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            command_valid <= 1'b0;
+            dc_taken      <= 1'b0;
+            abort_owed    <= 1'b0;
+        end else begin
+            if (dc_valid)
+                command_valid <= 1'b1;
+            else if (release_take || abort_take)
+                command_valid <= 1'b0;
+
+            if (abort_take && cut_reading)
+                abort_owed <= 1'b1;
+            else if (!row_started)
+                abort_owed <= 1'b0;
+
+            dc_taken <= release_take || (abort_take && !cut_reading) || (abort_owed && !row_started);
+        end
+    end
 
     // Jobs for the port
     logic        job_push;

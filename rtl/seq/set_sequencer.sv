@@ -226,6 +226,7 @@ module set_sequencer (
     logic        abort_older;
     logic [1:0]  settle_count;
     logic        clear_seen;
+    logic        drain_left;
 
     // Line intake
     typedef enum logic [3:0] {
@@ -921,10 +922,13 @@ module set_sequencer (
             run_epoch <= 1'b1;
             release_epoch <= 1'b0;
             clear_seen <= 1'b0;
+            drain_left <= 1'b0;
             abort_older <= 1'b0;
         end else begin
             if (clear_done)
                 clear_seen <= 1'b1;
+            if (dc_taken)
+                drain_left <= 1'b1;
 
             // Follow the oldest set that still has releases to send
             if (route_start) begin
@@ -980,6 +984,7 @@ module set_sequencer (
                 // Abort the older set first, so the clear of its blocks waits for the younger set's abort
                 SET_ABORT_COMMAND: begin
                     clear_seen <= 1'b0;
+                    drain_left <= 1'b0;
                     if (abort_load && abort_older)
                         abort_older <= 1'b0;
                     else if (abort_load)
@@ -987,8 +992,11 @@ module set_sequencer (
                 end
 
                 // The set after an abort takes the aborted epoch, whose pending flag the abort cleared
+                // Wait for the abort's credit as well, which the drain returns only after its last read of the
+                // cut set. A clear with no dirty block ends before that read, and the new set's start would
+                // clear the arbiter's count of taken releases under it.
                 SET_ABORT_CLEAR: begin
-                    if (clear_seen || clear_done) begin
+                    if ((clear_seen || clear_done) && drain_left) begin
                         set_state <= SET_IDLE;
                         run_epoch <= !aborted_epoch;
                     end
