@@ -29,4 +29,6 @@ model:
 	  "request granted for an epoch that has not started" LINES_WAIT_FOR_START=false
 	$(MURPHI_CHECK) $(MURPHI_SOURCE)/set_protocol.m $(MURPHI_OUTPUT) set_protocol_early_release \
 	  "request into a stripe already released for its own set" EXACT_RELEASE_POSITIONS=false
+	$(MURPHI_CHECK) $(MURPHI_SOURCE)/set_protocol.m $(MURPHI_OUTPUT) set_protocol_start_before_cut \
+	  "drain read in a stripe before its release is counted" START_WAITS_FOR_CUT=false
 	@echo "model: all runs passed"

@@ -19,6 +19,7 @@ const
   HOLD_YOUNGER_SET_ONLY : true;
   LINES_WAIT_FOR_START : true;
   EXACT_RELEASE_POSITIONS : true;
+  START_WAITS_FOR_CUT : true;
 
 type
   set_id_t : 0..SET_IDS-1;
@@ -97,7 +98,7 @@ type
   end;
 
   -- Drain and SDRAM port
-  drain_state_t : enum { drain_bank_clear, drain_idle, drain_run, drain_mark_bad, drain_readback };
+  drain_state_t : enum { drain_bank_clear, drain_idle, drain_run, drain_cut, drain_mark_bad, drain_readback };
 
   port_kind_t : enum { port_open, port_data, port_good, port_bad };
 
@@ -163,6 +164,7 @@ var
   drain_after_bad : drain_state_t;
   drain_slot : slot_t;
   drain_in_flight : pipeline_count_t;
+  cut_credit : boolean;
 
   -- Bank clear after an abort
   dirty : array [stripe_t] of boolean;
@@ -374,6 +376,7 @@ begin
   undefine drain_after_bad;
   undefine drain_slot;
   drain_in_flight := 0;
+  cut_credit := false;
   for s : stripe_t do dirty[s] := false; end;
   clear_older := 0;
   clear_outstanding := false;
@@ -651,11 +654,9 @@ end;
 end;
 
 -- Arbiter grants a drain read
-rule "grant drain"
-  drain = drain_run & drain_next < drain_released & pipeline_count < PIPELINE_DEPTH
-  & (drain_discard | port_count + drain_in_flight < PORT_DEPTH)
-==>
+procedure grant_drain_read();
 begin
+  assert hold_taken[drain_epoch] > drain_next "drain read in a stripe before its release is counted";
   undefine pipeline[pipeline_count];
   pipeline[pipeline_count].drain := true;
   pipeline[pipeline_count].id := drain_id;
@@ -671,6 +672,36 @@ begin
     hold_pending[drain_epoch] := false;
     hold_behind[1 - drain_epoch] := false;
   end;
+end;
+
+rule "grant drain"
+  drain = drain_run & drain_next < drain_released & pipeline_count < PIPELINE_DEPTH
+  & (drain_discard | port_count + drain_in_flight < PORT_DEPTH)
+==>
+begin
+  grant_drain_read();
+end;
+
+-- Drain ends the row it was reading when it took the abort of its set
+-- The row may still owe a read, which is granted after the cut. The abort's credit comes back after it.
+rule "drain cut read"
+  drain = drain_cut & pipeline_count < PIPELINE_DEPTH
+  & (drain_discard | port_count + drain_in_flight < PORT_DEPTH)
+==>
+begin
+  grant_drain_read();
+  drain_after_bad := drain_idle;
+  drain := drain_mark_bad;
+  cut_credit := false;
+end;
+
+rule "drain cut end"
+  drain = drain_cut
+==>
+begin
+  drain_after_bad := drain_idle;
+  drain := drain_mark_bad;
+  cut_credit := false;
 end;
 
 -- Group pipeline retires an operation
@@ -702,7 +733,7 @@ end;
 -- Sequencer releases the next stripe
 rule "release stripe"
   tracker[release_epoch].active & !tracker[release_epoch].aborted
-  & channel_count < CHANNEL_DEPTH
+  & channel_count < CHANNEL_DEPTH & !cut_credit
   & forall u : strip_t do
       u > release_position(tracker[release_epoch].released) | tracker[release_epoch].complete[u]
     end
@@ -731,7 +762,7 @@ end;
 -- first, and the rule then fires again for the younger set. The flush comes two cycles after a set
 -- start at the earliest, one after the arbiter has taken the start, so it waits for start_sent to fall.
 rule "abort flush"
-  sequencer = seq_abort_wait & channel_count < CHANNEL_DEPTH & !start_sent
+  sequencer = seq_abort_wait & channel_count < CHANNEL_DEPTH & !cut_credit & !start_sent
   & (!tracker[1 - abort_epoch].active
      | (abort_older & forall u : strip_t do tracker[1 - abort_epoch].complete[u] end))
 ==>
@@ -761,8 +792,11 @@ begin
 end;
 
 -- Drain takes a channel message
+-- The drain takes a release at the earliest two cycles after the arbiter has taken its set's start, so a
+-- release that needs no strip is counted for its own set.
 rule "drain message"
   channel_count > 0
+  & !(channel[0].kind = ch_release & start_sent & channel[0].epoch = start_epoch)
   & (drain = drain_idle | (drain = drain_run & drain_released < STRIPES)
      | (channel[0].kind = ch_abort & (drain = drain_run | drain = drain_readback)))
   & !(channel[0].kind = ch_release & channel[0].stripe = 0 & !sdram_in_reset & port_count = PORT_DEPTH)
@@ -805,7 +839,10 @@ begin
     clear_outstanding := true;
     hold_pending[message.epoch] := false;
     hold_behind[1 - message.epoch] := false;
-    if drain = drain_run & drain_epoch = message.epoch then
+    if drain = drain_run & drain_epoch = message.epoch & drain_next < drain_released then
+      drain := drain_cut;
+      cut_credit := START_WAITS_FOR_CUT;
+    elsif drain = drain_run & drain_epoch = message.epoch then
       drain_after_bad := drain_idle;
       drain := drain_mark_bad;
     end;
@@ -880,8 +917,9 @@ end;
 end;
 
 -- Banks report the clear done, and the next set takes the aborted epoch
+-- The sequencer also waits for the abort's credit, so the drain has made its last read of the cut set.
 rule "clear done"
-  clear_outstanding & sequencer = seq_abort_clear & forall s : stripe_t do !dirty[s] end
+  clear_outstanding & sequencer = seq_abort_clear & !cut_credit & forall s : stripe_t do !dirty[s] end
 ==>
 begin
   clear_outstanding := false;
@@ -947,7 +985,7 @@ begin
   sdram_in_reset := true;
   empty_port();
   switch drain
-  case drain_run, drain_mark_bad:
+  case drain_run, drain_cut, drain_mark_bad:
     drain_discard := true;
   case drain_readback:
     drain_after_bad := drain_idle;
