@@ -104,11 +104,12 @@ Abort and clear
 
 A tag gap, link loss or lane geometry error aborts the set in progress. A lane geometry error or a request into a released stripe of a set whose lines are complete aborts that set as long as it has not sent its last release, and the younger set with it if one has started. The steps are ordered as follows.
 
-1. The sequencer stops issuing strips and line writes of the aborted set and discards its further lines. A line with k = 0 stays at the head of the line FIFO until step 5.
+1. The sequencer stops issuing strips and line writes of the aborted set and discards its further lines. A line with k = 0 stays at the head of the line FIFO until step 6.
 2. The sequencer waits until the older set, if there is one, has sent its last release. Its strips are then complete, so no lane holds work of that set. If the older set is aborted as well, the sequencer waits until its last strip is complete instead.
 3. The sequencer asserts ``lane_flush``. The lanes discard every line and strip, and the arbiter empties every lane queue and restores the credits. Every lane and the banks have their own copy of the flush flop, and all copies change on the same edge, because a request that a lane sends in the flush cycle is dropped by the queue and its credit returned.
 4. The sequencer sends an abort command to the drain with the mask of 12-column blocks that the aborted set touched, first for the older set if both are aborted. The arbiter sets bit x div 12 of that mask for every granted lane request of the epoch.
-5. The drain marks the slot of the aborted set bad if it was draining that set, and hands the abort to the banks at once, without waiting for the older set's drain. The banks add the mask to their dirty record and clear each dirty block once the older set's drain has passed every stripe that the block overlaps and no lane request is in any group pipeline (32 cycles per block, all 120 banks in parallel). When no block is dirty they pulse ``clear_done``. The sequencer then accepts the next line with k = 0, and that set takes the aborted epoch.
+5. The drain marks the slot of the aborted set bad if it was draining that set, and hands the abort to the banks at once, without waiting for the older set's drain. The banks add the mask to their dirty record and clear each dirty block once the older set's drain has passed every stripe that the block overlaps and no lane request is in any group pipeline (32 cycles per block, all 120 banks in parallel). When no block is dirty they pulse ``clear_done``.
+6. If the drain was reading a stripe of the aborted set, it still makes the reads of the row in hand and returns the abort's credit after the last of them. The sequencer accepts the next line with k = 0 once it has both ``clear_done`` and the credit, and that set takes the aborted epoch. Its start clears the count of taken releases of that epoch, so a read of the cut row after the start would fall into a stripe with no release counted.
 
 Publish
 ^^^^^^^
@@ -129,7 +130,7 @@ Link         The link monitor aborts the set in progress, and the line FIFO is e
 Signals
 ^^^^^^^
 
-The drain command channel runs from the sequencer to the drain, in the core clock domain, with one credit instead of a ready. The sequencer sends a command as a one-cycle pulse of dc_valid and holds the fields until the drain returns the credit. The drain registers the command at its input and pulses dc_taken in the cycle after it takes it, so exactly one command can be owed, as in the model.
+The drain command channel runs from the sequencer to the drain, in the core clock domain, with one credit instead of a ready. The sequencer sends a command as a one-cycle pulse of dc_valid and holds the fields until the drain returns the credit. The drain registers the command at its input and pulses dc_taken in the cycle after it takes it, so exactly one command can be owed, as in the model. The credit of an abort that cuts the set while the drain reads it comes back after the last read of the row in hand instead.
 
 =============== ===== ====================================================================
 Signal          Bits  Meaning
@@ -184,6 +185,8 @@ The checker explores every run with at most one fault, which can be a dropped li
 
 The arbiter takes a set start as a step of its own after the sequencer's start, and any other step can come between the two. The running set takes no further line and makes no flush until the arbiter has taken the start. These two guards stand for the RTL's timing, in which the next line of a set reaches the lanes a line time later and the flush comes two cycles after the start at the earliest. With this step the model has 4,751,537 states and passes in 123 s with two verifier threads (``make model`` on the working tree on top of 2c91079, committed as 3ba647b), against 4,081,291 states without it.
 
+The drain reads a stripe as one step. When it takes the abort of the set whose stripe it is reading, it can still make one read of that stripe, which stands for the rest of the row in hand, or end the row at once, and it returns the credit of the abort only then. Until the credit is back the sequencer sends no command and does not leave the abort steps. The drain takes a release only after the arbiter has taken its set's start, as in the RTL, where the take comes at least two cycles after it. Without that guard the planted early release ends on the drain's read of stripe 0 instead of the lane request. Every drain read is checked against the count of taken releases of its epoch. With these steps the model has 4,888,263 states and passes in 169 s, and the longest planted run, the symmetric hold, took 293 s of the 300 s limit while two simulations shared the machine (``make model`` at 8e4fa0c). The model before these steps stopped the drain's reads when it took the abort and checked no drain read, so it could not find a set that starts while the cut row is still read.
+
 ========================================== ============================================================
 Check                                      How it is expressed
 ========================================== ============================================================
@@ -193,6 +196,7 @@ Published frame is one complete set        When the good header is written, ever
 Displayed frame                            The slot that video shows always has a good header and a complete frame.
 Slot ownership                             The drain never opens or marks bad the slot that video shows, and frame data goes only to an open slot.
 Release                                    No request enters a stripe whose release the drain has taken for its own set.
+Drain read after its release               The drain reads a stripe only while the arbiter's count of taken releases of its epoch includes it.
 Set start before requests                  A lane request is granted only for an epoch whose pending flag is set.
 Resumption without host action             From every state, a publish is reachable. The model has no host actions.
 Deadlock                                   Every state has a successor.
@@ -220,5 +224,6 @@ No bank clear after a core reset   The next set's update lands on partial sums o
 Lane flush at once on abort        The older set loses its last strip and is never published (liveness).
 Hold on both sets                  The older set is held behind the younger one (liveness).
 Lines before the arbiter's start   The set's second line reaches a lane and its request is granted before the arbiter has taken the start ("request granted for an epoch that has not started or has ended").
+Start before the cut row ends      After a tag gap the drain takes the abort while it reads stripe 0 of the set, the clear is done and the next set starts on the same epoch, and the drain's last read of the cut row finds the count of taken releases cleared ("drain read in a stripe before its release is counted").
 Stripe 0 released at the set start A request of strip 1 into stripe 0 is granted after the drain has taken that stripe ("request into a stripe already released for its own set").
 ================================== =====================================================================

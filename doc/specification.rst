@@ -60,7 +60,7 @@ The drain releases the grid in 12 stripes of 32 columns, using R[s] from the con
 
 The drain writes the slot header as open before the first data write of a set and as good after the last, on its own port (see "Slot headers"), and then sends the publish notice to video.
 
-The sequencer sends every release and abort as a one-cycle pulse of dc_valid with the fields held, and it sends the next command only after the drain's credit (dc_taken) has returned. The drain registers the command at its input. It takes a release two cycles after the sequencer loads it if it is idle, and otherwise in the cycle in which it becomes idle, so a release decided while the previous stripe is drained is already waiting when that stripe ends. Slots are used in ring order. The slot of an aborted set and a slot marked bad are reused by the next set.
+The sequencer sends every release and abort as a one-cycle pulse of dc_valid with the fields held, and it sends the next command only after the drain's credit (dc_taken) has returned. The credit of an abort that cuts the set while the drain reads one of its rows returns only after the last read of that row (see "Clearing an aborted set"). The drain registers the command at its input. It takes a release two cycles after the sequencer loads it if it is idle, and otherwise in the cycle in which it becomes idle, so a release decided while the previous stripe is drained is already waiting when that stripe ends. Slots are used in ring order. The slot of an aborted set and a slot marked bad are reused by the next set.
 
 SDRAM controller and arbiter
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -753,7 +753,7 @@ The worst allowed case is the linear reference geometry with steering at the til
 
 The right-leaning angle of set k + 1 reaches 2·u + 160 columns, so it first touches stripe s at u = 16·s − 79, which is u = 17 for stripe 6. At N = 5, the fastest case, that happens 86 lines (224 µs) after the last line of set k, and stripe 6 + j is reached 208·j µs later. With the host and the converter saturating their shares, the drain of set k finishes stripe 6 + j at 16.0 + 63.6·(j + 1) µs (see "SDRAM budget"), that is at 79.6 µs for stripe 6 and at 397.8 µs for stripe 11, against 224 µs and 1,264 µs at which set k + 1 reaches them. Every stripe is drained long before set k + 1 reaches it, so the normal hold is zero as long as the drain keeps this pace. The last strips of set k and the first strips of set k + 1 touch disjoint stripes (rule 2 of "Rules for the full line rate"). A PA frame between the sets stops the B-mode lines for 333 µs while the drain still advances, so it only adds margin.
 
-The largest hold comes from the clear after an abort (see "Clearing an aborted set"). It runs from the cycle in which the sequencer sees the line that reveals the abort to the start of the new set. The abort steps take 9 cycles (see "Clearing an aborted set"), the clear waits 9 cycles for the group pipelines and then writes the dirty blocks at 32 cycles each, and the new set starts 3 cycles after the last write. With all 32 blocks dirty the hold is therefore about 1,045 cycles (11.6 µs).
+The largest hold comes from the clear after an abort (see "Clearing an aborted set"). It runs from the cycle in which the sequencer sees the line that reveals the abort to the start of the new set. The abort steps take 9 cycles (see "Clearing an aborted set"), the clear waits 9 cycles for the group pipelines and then writes the dirty blocks at 32 cycles each, and the new set starts 3 cycles after the last write, or 7 when the drain still owes reads of a row of the aborted set. With all 32 blocks dirty the hold is therefore about 1,049 cycles (11.7 µs).
 
 The line FIFO holds twelve lines, but a hold can use less than that. The sequencer sees the revealing line only once the whole line is in the FIFO and has passed its CRC check, about 2.2 µs after it started (85 columns of 25 ns and the crossing), and that line keeps one of the twelve places during the hold. A line is opened only while the FIFO holds at most 942 words, so that all 82 words fit, and after the hold the sequencer reads one word every other cycle. At the full line rate of one line every 2.604 µs, the eleventh line after the revealing one opens 28.6 µs after it and finds 902 words. The twelfth opens 31.25 µs after it and finds 984 words, so it fits only if 42 words of the new set have been read by then, which takes 84 cycles (0.93 µs). A hold of up to about 28.1 µs (2,530 cycles) is therefore absorbed without flow control. Free lane slots do not add to this, because no line of the new set reaches the lanes during the hold.
 
@@ -762,7 +762,7 @@ A hold must stay under 80% of what the FIFO absorbs, so that a quarter of the ho
 ========================================= ======== =======
 Hold                                      Cycles   µs
 ========================================= ======== =======
-worst clear, all 32 blocks dirty          1,045    11.6
+worst clear, all 32 blocks dirty          1,049    11.7
 absorbed by the earlier FIFO (six lines)  1,080    12.0
 absorbed by the FIFO (twelve lines)       2,530    28.1
 ========================================= ======== =======
@@ -1035,11 +1035,11 @@ Clearing an aborted set
 
 The banks keep a record of the 12-column blocks (x div 12, 32 blocks) that the granted requests of an aborted set wrote. On abort, the arbiter drops the queued requests of that set and the clear starts when its granted requests have left the group pipelines. A block is cleared by writing zero to addresses 32·b to 32·b + 31 of all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles for the whole grid. The pause of lane and drain traffic stays up from one eligible block to the next, so the wait for the pipelines comes only once. The next eligible block is chosen ahead of time in two registered stages, first within groups of eight blocks and then among the groups, so the choice is two cycles behind the record of dirty blocks and three behind the drain's position. That is safe because the choices are at least 32 cycles apart, the block being written is left out of the choice, no block is chosen within three cycles of an abort, and the drain of the earlier set only moves forward while a clear is owed. Lowering it between blocks costs ten cycles a block, 1,344 cycles for the whole grid, which the earlier line FIFO of six lines did not absorb (see "Next-set hold and line FIFO").
 
-A block can overlap two stripes (block 18, columns 216 to 227, lies in stripes 6 and 7). Its clear must not erase pixels of an earlier complete set that the drain has not yet read. A block is therefore cleared as soon as the drain of every earlier set has finished every stripe that the block overlaps. An aborted set can only have written stripes that the earlier set had already drained, so at most its last block waits, and blocks 0 to 15 (columns 0 to 191) are always cleared at once. The drain does not wait for the clear, and the clear does not wait for the whole earlier drain, so the next set is held for at most the 1,024 cycles of the blocks and the few cycles of the abort steps (about 1,045 cycles).
+A block can overlap two stripes (block 18, columns 216 to 227, lies in stripes 6 and 7). Its clear must not erase pixels of an earlier complete set that the drain has not yet read. A block is therefore cleared as soon as the drain of every earlier set has finished every stripe that the block overlaps. An aborted set can only have written stripes that the earlier set had already drained, so at most its last block waits, and blocks 0 to 15 (columns 0 to 191) are always cleared at once. The drain does not wait for the clear, and the clear does not wait for the whole earlier drain, so the next set is held for at most the 1,024 cycles of the blocks and the few cycles of the abort steps (about 1,049 cycles).
 
-If the line that reveals a tag gap has k = 0, it is kept at the head of the line FIFO and becomes the first line of the new set. That set starts when the banks report the clear done (clear_done), so no line of it reaches the lanes while a block is still dirty. The hold in "Next-set hold and line FIFO" is counted to this start, and the set protocol model checks the same order. Because the older set has sent its last release before the flush, no lane request is made during a clear, and the arbiter's hold on a dirty block is a guard only. Two aborts in a row add their blocks to the same record.
+If the line that reveals a tag gap has k = 0, it is kept at the head of the line FIFO and becomes the first line of the new set. That set starts once the banks have reported the clear done (clear_done) and the drain has returned the credit of the abort, so no line of it reaches the lanes while a block is still dirty, and the drain makes no read of the aborted set after the start. The hold in "Next-set hold and line FIFO" is counted to this start, and the set protocol model checks the same order. Because the older set has sent its last release before the flush, no lane request is made during a clear, and the arbiter's hold on a dirty block is a guard only. Two aborts in a row add their blocks to the same record.
 
-The abort steps run as in the table, counted from cycle 0, in which the sequencer decides the abort from the registered abort sources or from the line in hand. The table assumes that no older set is still sending releases and that the drain can take the abort at once.
+The abort steps run as in the table, counted from cycle 0, in which the sequencer decides the abort from the registered abort sources or from the line in hand. The table assumes that no older set is still sending releases, that the drain has returned the credit of every earlier command and that it can take the abort at once.
 
 ===== ============================================================================================================
 Cycle Step
@@ -1052,9 +1052,18 @@ Cycle Step
 6     dc_valid is high for one cycle, and the drain registers the command
 7     the drain takes the abort and cuts the set if it is draining it
 8     abort_valid reaches the banks, and the clear starts its wait for the group pipelines
+8     the drain returns the credit (dc_taken) unless it is reading a row of the aborted set
+9     the sequencer registers the credit
+10    the banks pulse clear_done if no block is dirty
+11    the sequencer leaves the abort steps and starts the new set with the waiting line
+12    the arbiter takes the start
 ===== ============================================================================================================
 
-The drain takes an abort while it is idle, reading a stripe, finishing or waiting to publish, but not while it opens a slot, writes the headers after a board reset or marks a slot bad, and not while an earlier cut is still pending. Until then the abort waits in the drain's input register and every step from cycle 7 on moves by the same wait. The drain returns the credit (dc_taken) in the cycle after the take, and the sequencer can load the next command in the cycle after that, so a second abort is taken at the earliest four cycles after the first.
+The drain cannot leave a row in the middle, because the row's eight words are already reserved in its port. When it takes the abort of the set whose stripe it is reading, it makes the remaining reads of the row in hand and returns the credit two cycles after the last of them. The row can have started in the cycle of the take, so its last read comes at cycle 15 at the latest. The sequencer registers the credit, leaves the abort steps in the cycle in which it has both the credit and clear_done, and starts the new set four cycles after the row's last read, at cycle 19 at the latest. This order is needed because the new set takes the aborted epoch, and its start clears the arbiter's count of taken releases for that epoch. A read of the cut row after the start would then fall into a stripe with no release counted, which the testbench reports. When no block is dirty, clear_done comes at cycle 10 and cannot cover the row. When blocks are dirty, the pause of the clear stops the drain's reads from cycle 13 on, so at most three reads of the row are left after the last block has been written, and the new set starts 7 cycles after the last write instead of 3.
+
+The drain takes an abort while it is idle, reading a stripe, finishing or waiting to publish, but not while it opens a slot, writes the headers after a board reset or marks a slot bad, and not while an earlier cut is still pending. Until then the abort waits in the drain's input register and every step from cycle 7 on moves by the same wait. An abort that does not cut a row in hand has its credit back in the cycle after the take, and the sequencer can load the next command in the cycle after that, so a second abort is taken at the earliest four cycles after the first.
+
+The sequencer loads the abort only after the credit of the command before it. A release of the aborted set that waits in the drain's input register while the drain finishes the stripe before it therefore delays the abort by up to the rest of that stripe, and a stripe takes the drain at least 2,560 cycles. This wait is not counted in the hold of "Next-set hold and line FIFO".
 
 When an error of the older set aborts both sets, the sequencer waits until the older set's last strip is complete instead of its last release, so the flush finds only requests of the younger set in the queues. It then sends the older set's abort and the younger set's abort in that order. The older set's blocks become eligible once the younger set's abort has cleared its pending flag, and the next set takes the younger set's epoch.
 

@@ -285,14 +285,14 @@ link_skew_fault        full   skew at line 20 of set 2                          
 link_early_abort       full   slip at line 6 of set 2                                             1,328.1   45.7
 ====================== ====== =================================================================== ========= =======
 
-The first four rows come from ``make sim-ci SIM_JOBS=4`` at c0d0b24, which passed all 31 CI cases in 17 min 2 s, and the others from ``tb/run_cases.py --seed 1`` with the testbench of that commit, two to four cases at a time on a loaded machine (link_retrain and lane_geometry_error with the cases of 4080773). link_early_abort stops at the time given, on the assertion described below. ``make sim-ci SIM_JOBS=3`` at 6601ac6 then passed all 33 CI cases, link_retrain and lane_geometry_error among them, in 22 min 7 s.
+The first four rows come from ``make sim-ci SIM_JOBS=4`` at c0d0b24, which passed all 31 CI cases in 17 min 2 s, and the others from ``tb/run_cases.py --seed 1`` with the testbench of that commit, two to four cases at a time on a loaded machine (link_retrain and lane_geometry_error with the cases of 4080773). link_early_abort stopped at the time given, on the assertion described below, and passes at 5603d9b. ``make sim-ci SIM_JOBS=3`` at 6601ac6 then passed all 33 CI cases, link_retrain and lane_geometry_error among them, in 22 min 7 s.
 
 Each case with sets sends a whole set first and a whole set last, which must be published, and between them one set per fault that is cut off six lines after the fault. The cut sets follow each other without the 1 ms gap, because the gap is counted from the start of the last whole set. lane_geometry_error is the lane fault of the table in "Errors, resets and recovery" of the specification. Its configuration 1 passes the commit check, because only inner ray 8 leans beyond the tilt limit (``ray_lean``), and the lane's strip setup reports the geometry error at the strip that line 42 of set 2 closes. The set is aborted with reason 3, and the sets before and after it in configuration 0 are published.
 
-Two cases fail, and they stay in the full-size suite as known misses until the RTL is changed:
+link_skew_fault fails and stays in the full-size suite as a known miss until the RTL is changed. link_early_abort failed up to 44ebe3c and passes at 5603d9b.
 
 - link_skew_fault. One line whose lane 3 starts 16 symbol times late gives two skew errors in the deskew, because it gives up once on the seven early start columns and again on the late one, and the framer counts a dropped line for each skew error whether or not a line is open. 0x011C and 0x0120 then read 2 where the interface document ("Link receiver" registers) asks for one dropped line, and the dropped-line count of the next committed line is 2. Every set is published or lost as the model expects.
-- link_early_abort. Set 2 starts on epoch 1, and the drain takes the releases of its stripes 0 and 1 at once, because the configuration has R[0] = R[1] = 0. Lane 3 slips in line 6, and link_up falls. The drain takes the abort of set 2 right after the release of stripe 1, while it reads the first row of that stripe (at 1,328.0 µs), and cuts the set. No strip of set 2 has written the banks yet, so the abort clear finds no dirty block and reports clear_done three cycles after the abort. Line 0 of set 3 is waiting and starts set 3 on epoch 1 at once, which sets the arbiter's count of taken releases of epoch 1 to zero. The drain's next read in the cut row comes 11 ns later and fails the arbiter's assertion "drain read in stripe 1 of epoch 1 before its release is counted", which stops the simulation. The sequence was read from a run with a monitor of these signals that is not kept. The faults at line 20 of the other cases leave dirty blocks, and their clear outlasts the cut row.
+- link_early_abort. Set 2 starts on epoch 1, and the drain takes the releases of its stripes 0 and 1 at once, because the configuration has R[0] = R[1] = 0. Lane 3 slips in line 6, and link_up falls. The drain takes the abort of set 2 right after the release of stripe 1, while it reads the first row of that stripe (at 1,328.0 µs), and cuts the set. No strip of set 2 has written the banks yet, so the abort clear finds no dirty block and reports clear_done three cycles after the abort. Line 0 of set 3 is waiting and starts set 3 on epoch 1 at once, which sets the arbiter's count of taken releases of epoch 1 to zero. The drain's next read in the cut row comes 11 ns later and fails the arbiter's assertion "drain read in stripe 1 of epoch 1 before its release is counted", which stops the simulation. The sequence was read from a run with a monitor of these signals that is not kept. The faults at line 20 of the other cases leave dirty blocks, and their clear outlasts the cut row. The drain now returns the credit of such an abort only after the last read of the cut row, and the sequencer starts the next set only when it has both clear_done and that credit (specification, "Clearing an aborted set"). At 5603d9b the case passes (``make sim-full SIM_FULL_CASES=link_early_abort``, 1,825.6 µs in 80.4 s), with set 3 published equal to the model. A monitor that is not kept showed the take of the abort at column 2 of row 0 of stripe 1, clear_done three cycles later, the last read of the row two cycles after clear_done and the start of set 3 four cycles after that read. The same monitor on abort_clear_during_drain showed the drain's last read before the pause of the clear at cycle 12 and the pause from cycle 13, counted as in the abort steps of the specification.
 
 The new reads were seen to fail on bad inputs. A copy of link_symbol_faults whose stim.txt expects reason 2 for set 3 and four dropped lines instead of three failed with exactly those two errors ("register 0x0214 read 0x00030001, expected 0x00030002" and "register 0x0120 read 0x00000003, expected 0x00000004"), and a copy with ``X parity`` in place of ``X disparity`` failed on that line, which cannot be parsed (``tb/run_cases.py --seed 1`` on the two changed case folders, testbench of c0d0b24). link_skew_fault itself fails on two counters. The generator refuses an unknown fault, ``long`` without columns, columns with any other fault, a ``long`` whose time out of alignment lies within 1 µs of the retraining time, and a ``ray_lean`` on the first or last ray or within the tilt limit (model/tests/test_link_faults.py).
 

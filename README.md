@@ -82,7 +82,7 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | Late errors, table writes and requests into a released stripe | met | release_error_last_strip and table_write_last_line fail on 9b6eae7 and pass; release_error_stripe_draining fails on 2c91079 (set 1 published with 2,647 bytes wrong) and passes with the abort | a4177a2, runs/2026-12-20-late-set-errors; 8584613, runs/2026-12-21-release-taken |
 | Worst group conflict at the full line rate | met | group_conflict_n9_full and group_conflict_n11_full (angles 0.016 degrees apart) match the model and drop no line | 4ba625f, runs/2026-12-21-release-set |
 | Reference model unit tests | met | 155 passed | 2ae8402, `make model-test` in CI, runs/2026-12-21-release-1.0 |
-| Protocol models | met | both pass, nine planted faults caught; the set model has the registered set start and the release count of the drain's takes | 3ba647b and 8584613, `make model`, runs/protocol-models.rst |
+| Protocol models | met | both pass, ten planted faults caught; the set model has the registered set start, the release count of the drain's takes and the drain's read of a cut row before the abort's credit returns. The group model took 264 s and the planted symmetric hold 293 s of the 300 s limit with two simulations beside them | 3ba647b and 8584613, `make model`, runs/protocol-models.rst; 8e4fa0c, `make model` |
 | Planted bugs | met | 7 live rows caught and 4 rows listed as equivalent, among them P010 in the SDRAM arbiter (caught by host_dma_slots) and P011 in the bank clear (caught by gap_reveals_new_set) | 2ae8402, `make planted` in CI, runs/2026-12-21-release-1.0 |
 | Pin plan and LPF | met | usb_clk on the PLL input ball A19 (URC_GPLL1T_IN) with its own PLL; every port with its ball and I/O standard; 11 of 11 checks of the pin plan's self-test | 2ae8402, `make pincheck` in CI, runs/2026-12-21-release-1.0 |
 | Clock crossings against the clock plan | met | 1,358 cell inputs take a signal from another clock, and all 52 rows of the clock plan's table match | 2ae8402, `make crosscheck` in CI, runs/2026-12-21-release-1.0 |
@@ -112,7 +112,8 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | Four-state run | thin | `make sim-icarus` runs only four_state_short, one set of 20 lines. It has no DMA read, no PA frame or overlay, no video fetch from the SDRAM and no reset of one domain, so those paths never run in four-state logic. Internal enables and valids are not judged, and unknown levels while a domain is still in reset are not judged (Icarus shows them on the video, SDRAM and LED pins for the first clock edges, see the verification document). The arbiter of e5ccdbf broke the Icarus build with a packed array parameter, which 4e948c2 rewrote with an equivalence proof against df25ba8, and the release select of 29895d5 broke it again, so CI now builds the testbench in Icarus (`make sim-icarus-build`) but runs no case there. |
 | Line coverage | thin | the release set merged 27 CI cases and 32 full-size cases, cine_ring_wrap among them, into 95.1% of the RTL's lines (4ba625f, runs/2026-12-21-release-set). The ring case reaches no line that the other cases leave. Each of the 70 blocks left has a row with its kind and reason in the verification document ("Table of uncovered blocks"), and `make coverage-reasons` passed on them: 4 are simulation code, 24 cannot be reached, 4 have an outcome that the interface leaves open, 6 run in every case but are not counted, because Verilator counts no `return` arm of a case, and 32 are reachable and specified but need a case that does not exist, mostly a link fault that the link model cannot make or a timing that the stimulus cannot place. 43 rows match no block, because the cases now cover them. The link (87.3%) and the lanes (89.0%) are below 90% as units. The link fault cases and lane_geometry_error added since (verification document, "Link faults") raise them to 89.4% and 89.3% over the 33 CI cases, and the link to 89.7% with link_skew_fault (4080773, `make coverage`). Neither unit can reach 90%, because 62 of the link's points and 43 of the lanes' are `return` arms that Verilator never counts; 89.7% and 89.3% are the most with every reachable point covered. Verilator's line points leave out continuous assignments, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. |
 | Lane skew beyond the deskew limit | open | link_skew_fault (full) fails on two link counters. A line whose lane 3 starts 16 symbol times late makes the deskew give up twice, once on the seven early start columns and once on the late one, and the framer counts a dropped line for each skew error although no line is open. 0x011C and 0x0120 read 2 for one lost line, and the next committed line carries a dropped-line count of 2. The sets are published or lost as the model expects (verification document, "Link faults"). |
-| Abort with no dirty block | open | link_early_abort (full) stops on the arbiter's assertion that the drain read a stripe before its release was counted. A set whose early-released stripe the drain is reading is aborted before any strip has written the banks, so the clear reports clear_done three cycles after the abort, the next set starts on the same epoch and clears the count of taken releases, and the drain's next read in the cut row fails the assertion (verification document, "Link faults"). The cases with faults later in a set leave dirty blocks and pass. |
+| Abort with no dirty block | fixed | link_early_abort (full) stopped on 44ebe3c on the arbiter's assertion that the drain read a stripe before its release was counted (`make sim-full SIM_FULL_CASES=link_early_abort`, at 1,328.1 µs). The drain took the abort of a set while it read the first row of an early-released stripe, no strip had written the banks, so the clear reported clear_done three cycles after the abort, the next set started on the same epoch and cleared the count of taken releases, and the drain's next read in the cut row failed the assertion. The drain now keeps the credit of an abort that cuts a row in hand until the row's last read, and the sequencer starts the next set only when it has both clear_done and that credit (specification, "Clearing an aborted set"). At 5603d9b link_early_abort passes with set 3 equal to the model (same command, 1,825.6 µs in 80.4 s), and abort_clear_during_drain, crc_error_midset, gap_reveals_new_set, release_error_stripe_draining and release_error_last_strip (`make sim-ci SIM_CI_CASES=...`) and the full-size abort_all_blocks (32 dirty blocks, clear of 1,040 cycles) and video_probe_swap pass on it. The worst hold after an abort grows on paper from about 1,045 to 1,049 cycles, because up to three reads of a cut row can be left when the last of 32 dirty blocks is written. No case cuts a row and dirties all 32 blocks at once. |
+| Abort behind an owed release | open | the sequencer loads an abort only after the credit of the command before it. In link_early_abort at 5603d9b the release of stripe 1 of the aborted set waited in the drain's input register while the drain finished stripe 0, so the abort was loaded 1,792 cycles after it was decided and the arbiter took the next set's start 1,804 cycles after it (read with a monitor of the sequencer, drain and clear signals that is not kept). A stripe takes the drain at least 2,560 cycles, and the hold derived in the specification ("Next-set hold and line FIFO") leaves this wait out, so a tag gap at the full line rate while a release is owed can hold the next set longer than the 2,530 cycles that the line FIFO absorbs, and link_fc_p then holds the link. No case measures it. |
 | Type byte other than 0x01 and 0x02 | not specified | the specification gives no rule for it. The sequencer checks the line's tag and skips the line, so the next line's k aborts the set with reason 5. link_frame_faults and pa_link_faults expect that. |
 | Release positions in Verilator | fixed in the release | Verilator 5.046 reads `8'(config_release[c] >> (8 * s))` as zero for every stripe above 0, while Icarus 13 and Yosys 0.69 give the byte (tests/cases/flow/cast_select_probe.sv). Every Verilator run up to 31ac2e3, the first release run among them, therefore checked the commit rule R[s] ≤ U − 1 for stripe 0 only and read back 0 for the other release positions. db9ab2c wraps the selected word in a concatenation, which Verilator sizes as the whole word, and keeps the netlist of the synthesized RTL. The two forms tried before it were rejected by Icarus (29895d5) and lost core_clk in place and route (4bc1a67). release_position_readback, commit_rejections and register_sweep pass in Verilator at db9ab2c, and the release set ran every case on this select at 4ba625f. |
 | Netlist smoke test | thin | one case only, point_linear_n5. It failed in the first release run because the bridge model took the FPGA's USB outputs at the pin edge while the netlist clocks them 0.625 ns earlier, and it passes with the model's output delay of f2ba67e; the RTL runs have no such lead, so the delay changes nothing there. The testbench's own verdict is still FAIL on 5 errors of the reset probe, which reads a port_lost that the shell ties low, and tb/netlist_verdict.py leaves the reset probe and port monitors unjudged. DP16KD, TRELLIS_IO, MULT18X18D and the clocking and DDR primitives run on stand-ins in tb/netlist_cells.sv, which follow Yosys's reading of the block RAM and the RTL's own simulation branches, so neither the primitives nor any timing are checked. 97 of the 248 internal names that the testbench reads have no wire left in the netlist and are tied low (72 of them the forwarding counters), so the port monitors, the forwarding counters and the reset probe judge nothing, and the cases that force a domain reset cannot run on it. |
@@ -129,7 +130,7 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | Skipped rows in a strip | noted | the specification bounds the cost of a strip narrower than one pixel on paper ("Group conflicts"); no case covers such a strip. |
 | Bank group forwarding in the top-level cases | thin | forward_next_set_hold (CI) reaches WR, RT and LT with 11,656, 10,188 and 5,644 operands in all 24 groups and every set equal to the model, but only as pairs of lanes of one set that a next-set hold of short sets sent back to back releases together. pileup_group adds one LT operand from a strip end that waited 207 cycles. No top-level case has a drain read or a clear as the older request of a pair. The specification ("Requests for one pixel in a group") argues that a drain read can be one only for a strip without a valid pixel in the 48 rows above row 319 of a stripe, and a clear never, and only `make group-test` and the Murphi model cover those pairs. The 31 full-size cases of the release run read zero on all three counters, so no full-rate case forwards an operand. |
 | Wait of a strip's last request | weak | the arbiter passes the strip-end token among the lanes whose queue head is a last request and leaves out the lane that held it the cycle before, so a last request is presented to its group only every other cycle and the rotation does not bound its wait. In pileup_group lane 4's last request waited 207 cycles while three other lanes took its group in a four-cycle rhythm (specification, "Requests for one pixel in a group"). The next longest gap before a last request in that case was 14 cycles. "Group conflicts" counts at most six cycles for a change of strip. The testbench now measures the wait in every case and fails it beyond 32 cycles, a limit of the testbench until the specification bounds it, so pileup_group fails in CI (206 cycles at eb8cde9); group_conflict_n9_full and group_conflict_n11_full waited at most 12 cycles at the full line rate (bf6a125, Verification document, "Wait of a strip's last request"). |
-| Group model run time | weak | the group model with the RG and LT stages takes 180 s to 206 s of the 300 s limit of `make model`, and it timed out once at 300 s while a place and route and a synthesis shared the machine. |
+| Group model run time | weak | the group model with the RG and LT stages takes 180 s to 206 s of the 300 s limit of `make model`, and it timed out once at 300 s while a place and route and a synthesis shared the machine. At 8e4fa0c, with two simulations beside it, `make model` passed with the group model at 264 s and the set model's planted symmetric hold at 293 s, 7 s below the limit; the set model grew from 4,751,537 to 4,888,263 states with the drain's read of a cut row. |
 | Unit sizes against the plan | noted | the specification's "Resources" lists every unit against the plan with the cause of each large difference; the sequencer (4,809 LUTs against 2,200), the banks (12,381 against 7,500), the link (4,457 against 3,000) and the converter (3,774 against 2,800) are above it. |
 | Converter timing under load | noted | a conversion took 3.4 to 3.7 ms in the unit bench; the testbench gives it 5 ms, a limit of the cases and not of the specification. A refused restart after a port loss leaves that buffer's header open, and a pixel domain held in reset can keep the converter waiting for a free buffer. |
 | Video fetch | noted | video keeps one row in flight and judges a row at the start of each line, so a row that arrives late gives a background line; registers 0x0518 and 0x051C are not checked by a case, and the background rows after an SDRAM-domain reset are not exercised. |
