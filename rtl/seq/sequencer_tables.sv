@@ -598,10 +598,36 @@ module sequencer_tables (
     assign decode_config = access_held_config;
 
     assign access_granted = !(fetch_running && fetch_selected == decode_config);
-    // Status reads go ahead during a commit, so the busy bit can be seen
-    assign access_go = access_state == ACCESS_WAIT
-                    && (!(commit_active && commit_config == decode_config)
-                        || (kind == KIND_STATUS && !decode_write));
+
+    // Decide access_go a cycle ahead from the next state, commit and request
+    // Status reads go ahead during a commit, so the busy bit can be seen. The flop keeps the commit's state
+    // decode off the clock enables of the header words. While the next state is the wait, no commit starts in
+    // this cycle, so the next commit_active is commit_busy and commit_config keeps its value.
+    logic wait_next;
+    logic config_next;
+    logic write_next;
+
+    assign wait_next = access_state == ACCESS_DECODE || (access_state == ACCESS_WAIT && !access_go);
+    assign config_next = access_start ? access_config : access_held_config;
+    assign write_next = access_start ? access_write : access_held_write;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            access_go <= 1'b0;
+        else
+            access_go <= wait_next && (!(commit_busy && commit_config == config_next)
+                                       || (kind_next == KIND_STATUS && !write_next));
+    end
+
+    // Check the flop against its sources
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+        if (!rst && access_go != (access_state == ACCESS_WAIT
+                                  && (!(commit_active && commit_config == decode_config)
+                                      || (kind == KIND_STATUS && !decode_write))))
+            $error("%m: access_go differs from its sources");
+    end
+`endif
 
     always_ff @(posedge clk) begin
         if (access_start) begin
