@@ -104,6 +104,8 @@ module pa_raw_path (
     logic [63:0] hold;
     logic        hold_full;
     logic        hold_high;
+    logic [63:0] spare;
+    logic        spare_full;
     logic        words_pending;
 
     // Board-reset header sweep, redone after any core reset that interrupts it
@@ -160,17 +162,20 @@ module pa_raw_path (
     assign line_ready = drop_line || take_line || start_frame;
 
     // Push words of the held line word, low half first
+    // Words are taken into the hold register and a spare, and word_ready comes from flops only, because a
+    // ready that followed the port's wr_ready reached the line FIFO's read enable in the same cycle.
     logic word_fire;
     logic write_fire;
     logic command_fire;
     logic in_line;
+    logic hold_emptied;
 
     assign in_line = state == WRITER_LINE_COMMAND || state == WRITER_LINE_DATA;
     assign write_fire = wr_valid && wr_ready;
     assign command_fire = cmd_valid && cmd_ready;
-    assign word_ready = (state == WRITER_DROP)
-                     || (in_line && !port_lost && (!hold_full || (hold_high && write_fire && state == WRITER_LINE_DATA)));
+    assign word_ready = state == WRITER_DROP || (in_line && !spare_full);
     assign word_fire = word_valid && word_ready;
+    assign hold_emptied = write_fire && hold_high && state == WRITER_LINE_DATA;
 
     // Port outputs
     logic [31:0] header_data;
@@ -242,6 +247,7 @@ module pa_raw_path (
             sweep_finished <= 1'b0;
             hold_full <= 1'b0;
             hold_high <= 1'b0;
+            spare_full <= 1'b0;
             bad_count <= '0;
         end else begin
             publish <= 1'b0;
@@ -286,15 +292,18 @@ module pa_raw_path (
                 words_pending <= 1'b0;
 
             // Drop everything on a port loss, but keep taking the words of an accepted line
+            // A line may end in this cycle, since word_ready no longer waits for the port.
             if (port_lost) begin
                 hold_full <= 1'b0;
                 hold_high <= 1'b0;
+                spare_full <= 1'b0;
                 sweep_slot <= '0;
                 if (state == WRITER_IDLE) begin
                     if (drop_line)
                         state <= WRITER_DROP;
                 end else if (state != WRITER_DROP) begin
-                    state <= writer_state_t'(words_pending ? WRITER_DROP : WRITER_IDLE);
+                    state <= writer_state_t'(words_pending && !((word_fire && word_last) || line_cut) ? WRITER_DROP
+                                                                                                       : WRITER_IDLE);
                 end else if ((word_fire && word_last) || line_cut) begin
                     state <= WRITER_IDLE;
                 end
@@ -417,17 +426,23 @@ module pa_raw_path (
                     default: state <= WRITER_IDLE;
                 endcase
 
-                // Hold register
+                // Hold register and its spare
                 if (state == WRITER_LINE_PAD || line_cut) begin
                     hold_full <= 1'b0;
                     hold_high <= 1'b0;
+                    spare_full <= 1'b0;
                 end else begin
-                    if (write_fire && state == WRITER_LINE_DATA) begin
+                    if (write_fire && state == WRITER_LINE_DATA)
                         hold_high <= !hold_high;
-                        if (hold_high)
-                            hold_full <= 1'b0;
-                    end
-                    if (word_fire && in_line) begin
+
+                    if (hold_emptied) begin
+                        hold <= spare_full ? spare : word_data;
+                        hold_full <= spare_full || (word_fire && in_line);
+                        spare_full <= 1'b0;
+                    end else if (word_fire && in_line && hold_full) begin
+                        spare <= word_data;
+                        spare_full <= 1'b1;
+                    end else if (word_fire && in_line) begin
                         hold <= word_data;
                         hold_full <= 1'b1;
                     end
