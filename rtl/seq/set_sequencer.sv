@@ -302,17 +302,7 @@ module set_sequencer (
     assign link_down = link_up_before && !link_up_now;
     assign error_seen = lane_error_seen | release_error_seen;
 
-    // Combine the same sources in one flop, equal to line_cut_seen, link_down and error_seen together
-    // The intake's clock enables hang on this term, so it must come from a flop and not from four of them.
     logic external_seen;
-
-    always_ff @(posedge clk) begin
-        if (rst)
-            external_seen <= 1'b0;
-        else
-            external_seen <= line_cut || (link_up_now && !link_up)
-                          || ((lane_error_by_epoch | release_error) & live) != 2'd0;
-    end
 
     // Targets of the line in hand
     logic need_right;
@@ -404,10 +394,7 @@ module set_sequencer (
     logic [7:0] error_reason;
     logic [15:0] abort_set;
 
-    // A table write aborts the set in progress only until its last strip has fetched its tables.
-    // After that the set runs on its own copy of the release positions and the gain.
-    assign config_abort = config_written_seen[run_config] && !tables_final;
-    assign external_abort = external_seen || config_abort;
+    assign external_abort = external_seen;
     assign older_error = error_seen[!run_epoch];
     assign error_reason = lane_error_seen != 2'd0 ? REASON_GEOMETRY : REASON_RELEASE;
 
@@ -677,6 +664,46 @@ module set_sequencer (
         else if (fetch_done && set_state == SET_RUN && last_line_of_set)
             tables_final <= 1'b1;
     end
+
+    // Form config_abort from the next run_config and tables_final
+    // A table write aborts the set in progress only until its last strip has fetched its tables, after which the
+    // set runs on its own copy of the release positions and the gain. The flop equals
+    // config_written_seen[run_config] && !tables_final, which kept run_config on the intake's clock enables.
+    logic run_config_next;
+    logic tables_final_next;
+    logic config_abort_next;
+
+    assign run_config_next = route_start ? header_config[0] : run_config;
+    assign tables_final_next = !route_start && (tables_final || (fetch_done && set_state == SET_RUN && last_line_of_set));
+    assign config_abort_next = config_written[run_config_next] && !tables_final_next;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            config_abort <= 1'b0;
+        else
+            config_abort <= config_abort_next;
+    end
+
+    // Combine the abort sources in one flop, equal to line_cut_seen, link_down, error_seen and config_abort together
+    // The intake's clock enables hang on this term, so it must come from one flop and not from several.
+    always_ff @(posedge clk) begin
+        if (rst)
+            external_seen <= 1'b0;
+        else
+            external_seen <= line_cut || (link_up_now && !link_up)
+                          || ((lane_error_by_epoch | release_error) & live) != 2'd0
+                          || config_abort_next;
+    end
+
+    // Check both flops against their sources
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+        if (!rst && config_abort != (config_written_seen[run_config] && !tables_final))
+            $error("%m: config_abort differs from its sources");
+        if (!rst && external_seen != (line_cut_seen || link_down || error_seen != 2'd0 || config_abort))
+            $error("%m: external_seen differs from its sources");
+    end
+`endif
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -1044,6 +1071,17 @@ module set_sequencer (
         end
     end
 
+    // Register the banks' hold flag at the input
+    // It feeds only the hold counters and the status word, so they count one cycle late.
+    logic request_held_seen;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            request_held_seen <= 1'b0;
+        else
+            request_held_seen <= request_held;
+    end
+
     // Counters of block 0x0200
     logic [31:0] sets_started;
     logic [31:0] sets_completed;
@@ -1082,7 +1120,7 @@ module set_sequencer (
                 pa_lines <= pa_lines + 32'd1;
             if (intake == INTAKE_CLASSIFY && !link_down && gap_now)
                 tag_gaps <= tag_gaps + 32'd1;
-            if (request_held) begin
+            if (request_held_seen) begin
                 if (held_cycles != '1)
                     held_cycles <= held_cycles + 32'd1;
                 if (hold_length != '1)
@@ -1120,7 +1158,7 @@ module set_sequencer (
 
     logic [31:0] status_word;
 
-    assign status_word = {20'd0, run_angles, 3'd0, run_config, request_held, !bank_clear_done,
+    assign status_word = {20'd0, run_angles, 3'd0, run_config, request_held_seen, !bank_clear_done,
                           set_state != SET_RUN, set_state == SET_RUN};
 
     always_ff @(posedge clk) begin
