@@ -435,7 +435,7 @@ The CI rows come from ``make sim-ci SIM_JOBS=3`` (seed 1) at eb8cde9, which ende
 Register bus time-out
 ---------------------
 
-The register decode answers an access that no block has answered within 1,024 core cycles with 0xDEAD_BEEF and counts it in 0x0018. A table access waits while its configuration's commit check runs, so an access issued without polling bit 2 of 0x00C meets the time-out only behind a check that runs longer than that. The engine's own check is shorter. For the largest tables, eleven convex angles with U = 192, it ran 685 core cycles, so no stimulus of the host protocol reaches the time-out this way. The step ``commit_hold_cycles`` (command ``A``, or ``+commit_hold_cycles``) therefore makes the testbench hold every later commit check for the given number of core cycles, by forcing ``commit_active`` of the sequencer's tables high from the commit's start. This is a stretch of the testbench, not a mode of the engine.
+The register decode answers an access that no block has answered within 1,024 core cycles with 0xDEAD_BEEF and counts it in 0x0018. A table access waits while its configuration's commit check runs, so an access issued without polling bit 2 of 0x00C meets the time-out only behind a check that runs longer than that. The engine's own check is shorter. For the largest tables, eleven convex angles with U = 192, it ran 685 core cycles, so no stimulus of the host protocol reaches the time-out this way. The step ``commit_hold_cycles`` (command ``A``, or ``+commit_hold_cycles``) therefore makes the testbench hold every later commit check for the given number of core cycles, by forcing ``commit_busy`` of the sequencer's tables high from the commit's start. This is a stretch of the testbench, not a mode of the engine.
 
 table_access_timeout (CI) holds the checks for 1,600 cycles and commits configuration 1, which holds the largest tables, twice. After each commit a read of the shape word (0x4000) is issued at once, waits behind the hold and meets the time-out. Its answer is not judged. The next access to the sequencer block must then be answered as if the time-out had not happened. After the first commit it is a read of the direction word of ray 100 (0x5648), which must return that word, and after the second it is a write of 0xAB to the taper of ray 100 (0x564C), which must land, as a read-back shows. 0x0018 must count two time-outs, so the case fails if the hold no longer reaches one. A set in configuration 0 is published before and after. The interface document of release 1.0 leaves the answer to the next access unspecified, so on that release the case judges a behaviour that is not promised.
 

@@ -432,9 +432,10 @@ module straiten_tb;
   endtask
 
   // Commit check stretched by the testbench
-  // Hold the tables' commit_active high for a given number of core cycles from each commit start, so that a
+  // Hold the tables' commit_busy high for a given number of core cycles from each commit start, so that a
   // table access waiting behind the check meets the register bus time-out of 1,024 cycles. The engine's own
   // check of the largest configuration ends well before that. Status reads still go ahead with bit 2 set.
+  // The tables decide an access from commit_busy a cycle ahead, so forcing commit_active would no longer hold it.
   int commit_hold_cycles;
   bit commit_hold_from_plusarg;
 
@@ -445,10 +446,10 @@ module straiten_tb;
     forever begin
       @(posedge dut.core_clk);
       if (commit_hold_cycles > 0 && dut.core_reset[0] === 1'b0 && dut.sequencer.tables.commit_start === 1'b1) begin
-        force dut.sequencer.tables.commit_active = 1'b1;
+        force dut.sequencer.tables.commit_busy = 1'b1;
         report_note($realtime, "commit", $sformatf("commit check held for %0d core cycles", commit_hold_cycles));
         repeat (commit_hold_cycles) @(posedge dut.core_clk);
-        release dut.sequencer.tables.commit_active;
+        release dut.sequencer.tables.commit_busy;
 
         // Show whether an access of the sequencer block was still waiting when the hold ended
         waiting = dut.sequencer.rb_valid === 1'b1 ? "waiting" : "idle";
@@ -457,7 +458,7 @@ module straiten_tb;
     end
   end
 
-  // Measure the engine's own check while the hold is in use
+  // Measure the engine's own check while the hold is in use, up to its result, since commit_busy is forced
   initial begin : commit_length
     int cycles;
     cycles = -1;
@@ -468,7 +469,7 @@ module straiten_tb;
         continue;
       end
       if (dut.sequencer.tables.commit_start === 1'b1) cycles = 0;
-      else if (cycles >= 0 && dut.sequencer.tables.commit_busy === 1'b1) cycles++;
+      else if (cycles >= 0 && dut.sequencer.tables.commit_finish !== 1'b1) cycles++;
       else if (cycles >= 0) begin
         report_note($realtime, "commit", $sformatf("commit check of configuration %0d ran %0d core cycles",
                     dut.sequencer.tables.commit_config, cycles));
