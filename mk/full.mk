@@ -7,6 +7,7 @@ FULL_DIR := $(BUILD)/full$(if $(FLOORPLAN),-floorplan)
 
 FULL_JOBS ?= 6
 FULL_RING_CASES ?= cine_ring_wrap
+FULL_LEAVE_OUT ?=
 
 # The release set: every full-size case, the four-state run, coverage merged over the CI and full-size cases,
 # the netlist smoke test, place and route on every seed judged together, the placement picture and the
@@ -14,7 +15,7 @@ FULL_RING_CASES ?= cine_ring_wrap
 # line of passed and failed counts, and fails if any check failed or did not run. The whole output of every
 # check is kept in $(BUILD)/full-logs.
 full:
-	$(PYTHON) scripts/run_checks.py --set full --jobs $(FULL_JOBS) --ring "$(FULL_RING_CASES)" --log-dir $(BUILD)/full-logs
+	$(PYTHON) scripts/run_checks.py --set full --jobs $(FULL_JOBS) --ring "$(FULL_RING_CASES)" --leave-out "$(FULL_LEAVE_OUT)" --log-dir $(BUILD)/full-logs
 
 # Place and route every seed side by side, then judge them together
 seeds: $(NETLIST)

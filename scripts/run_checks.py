@@ -83,11 +83,16 @@ def case_suite(suite):
     return names
 
 
-def full_checks(jobs, ring_cases, ring_timeout):
+def full_checks(jobs, ring_cases, ring_timeout, leave_out=()):
     # The release set. Every full-size case runs on the coverage build, so that the coverage check
     # merges them with the CI cases. The ring case is the longest (2.8 hours on the coverage build
     # here), so it starts at once on its own, with a time-out that keeps the whole run within five hours.
     full = case_suite("full")
+    unknown = [name for name in leave_out if name not in full]
+    if unknown:
+        raise SystemExit(f"run_checks: {' '.join(unknown)} is not a full-size case")
+    full = [name for name in full if name not in leave_out]
+    ring_cases = [name for name in ring_cases if name not in leave_out]
     missing = [name for name in ring_cases if name not in full]
     if missing:
         raise SystemExit(f"run_checks: {' '.join(missing)} is not a full-size case")
@@ -127,6 +132,12 @@ def full_checks(jobs, ring_cases, ring_timeout):
         Check("placement", "placement picture of seed 1", ["make", "placement", "SEED=1"], after=["seeds"]),
         Check("bit", "bitstream of seed 1", ["make", "bit", "SEED=1"], after=["seeds"]),
     ]
+
+    # Drop the ring check when every ring case is left out
+    if not ring_cases:
+        checks = [check for check in checks if check.key != "ring"]
+        for check in checks:
+            check.wait = [key for key in check.wait if key != "ring"]
 
     # Lower the priority of everything but the ring case, which sets the length of the run
     for check in checks:
@@ -233,6 +244,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=8, help="cases at a time in the release set")
     parser.add_argument("--ring", default="cine_ring_wrap", help="full-size cases that start at once on their own")
     parser.add_argument("--ring-timeout", type=int, default=17400, help="their time-out in seconds")
+    parser.add_argument("--leave-out", default="", help="full-size cases left out of this run, named in its summary")
     parser.add_argument("--log-dir", default="", help="folder for the whole output of every check")
     parser.add_argument("--self-test", action="store_true", help="check the runner itself")
     options = parser.parse_args()
@@ -243,7 +255,8 @@ def main():
     os.makedirs(os.environ.get("BUILD", "build"), exist_ok=True)
     if options.log_dir:
         os.makedirs(options.log_dir, exist_ok=True)
-    order = ci_checks() if options.set == "ci" else full_checks(options.jobs, options.ring.split(), options.ring_timeout)
+    order = ci_checks() if options.set == "ci" else full_checks(options.jobs, options.ring.split(), options.ring_timeout,
+                                                                       options.leave_out.split())
     if options.set == "full":
         raise_group_priority()
     checks = {check.key: check for check in order}
@@ -268,6 +281,8 @@ def main():
     passed = sum(check.counts[0] for check in order)
     failed = sum(check.counts[1] for check in order)
     print(f"checks finished in {time.time() - start:.0f} s")
+    if options.leave_out.split():
+        print(f"left out of this run: {options.leave_out}")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and passed > 0 and all(check.passed for check in order) else 1
 
