@@ -1,7 +1,7 @@
 Design review
 =============
 
-Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification" or in the testbench, except STRIP-END-TOKEN-WAIT, which stays open in the README's known issues. Rows ten to twelve come from cases worked through the fixed plan, rows thirteen and fourteen from the protocol models, and the rows after them from full-size cases and runs on the RTL. No requirement was eased. A test is a case in tests/cases or a make target. A test marked passed in the rows before NETLIST-USB-LEAD ran between commits 42d7c9a and 5573f02 with ``make sim-ci`` (short cases) or ``make sim-full`` (full-size cases), as recorded in runs/. The rows from NETLIST-USB-LEAD on name the commit and the run of each test. A test marked planned exists but has not run.
+Every fault below was shown on the plan of the engine with a concrete failing case, and every one is fixed in "Compounding engine specification", in the RTL or in the testbench. Rows ten to twelve come from cases worked through the fixed plan, rows thirteen and fourteen from the protocol models, and the rows after them from full-size cases and runs on the RTL. No requirement was eased. A test is a case in tests/cases or a make target. A test marked passed in the rows before NETLIST-USB-LEAD ran between commits 42d7c9a and 5573f02 with ``make sim-ci`` (short cases) or ``make sim-full`` (full-size cases), as recorded in runs/. The rows from NETLIST-USB-LEAD on name the commit and the run of each test. A test marked planned exists but has not run.
 
 .. list-table::
    :header-rows: 1
@@ -163,10 +163,10 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - The sequencer keeps the shift of the synthesized release and wraps the selected word in a concatenation, which Verilator sizes as the whole word. The netlist is that of 31ac2e3 apart from the source columns of two attributes. The margin of core_clk against such changes stays listed in the README's known issues.
      - make seeds (failed at 4bc1a67 in runs/2026-12-21-release-1.0, see the record for db9ab2c), scripts/check_equivalence.sh and release_position_readback at db9ab2c
    * - STRIP-END-TOKEN-WAIT
-     - The arbiter passes the strip-end token among the lanes whose queue head is a strip's last request and leaves out the lane that held it in the cycle before, so such a request is presented only every other cycle. In pileup_group lane 4's last request waited 207 cycles while three lanes took its group in a four-cycle rhythm, where "Group conflicts" counts at most six cycles for a change of strip.
+     - The arbiter passed the strip-end token among the lanes whose queue head is a strip's last request and left out the lane that held it in the cycle before, so such a request was presented only every other cycle. In pileup_group lane 4's last request waited 206 cycles while three lanes took its group in a four-cycle rhythm, where "Group conflicts" counted at most six cycles for a change of strip.
      - medium
-     - Not fixed. The testbench measures the longest wait of a last request in every case and fails it beyond 32 cycles, so pileup_group fails (206 cycles); the full-size group conflict cases wait at most 12 cycles at the full line rate. The wait is listed in the known issues.
-     - pileup_group with make forward-pairs (runs/2026-12-21-bank-forwarding); the wait check in make sim-ci at eb8cde9 and make sim-full of group_conflict_n9_full and group_conflict_n11_full at bf6a125
+     - The token stays with its lane until that lane's last request is granted or flushed and passes in rotation in the cycle after the strip end, so a last request is presented in every cycle. "Group conflicts" bounds its wait at 55 cycles and carries the bound into the lane budget (1,277 cycles after a backlog), the residencies and the release of the last stripes (16.0 µs). The testbench counts every wait from last_ready to the pop and fails a case beyond 55 cycles. With the token kept, forward_next_set_hold gives 86 LT operands instead of 5,644, and its LT floor is 50.
+     - pileup_group failed at 206 cycles on the old arbiter (make sim-ci at eb8cde9); make sim-ci at 44ebe3c, 35 passed, longest wait 6 cycles (pileup_group); group_conflict_n9_full and group_conflict_n11_full (make sim-full at e03a96f, 2 cycles each)
    * - LINK-DRIFT-RETRAIN
      - With drift that ends before the first line of a case, the lanes lost alignment in the idle and retrained while the link was held, and every set still matched the model, so a case judged on its frames alone did not see the drift-out.
      - low (testbench)
