@@ -666,12 +666,14 @@ module straiten_tb;
   realtime longest_strip_end_time;
   longint strip_ends_seen;
 
-  accum_pkg::entry_t [STRIP_END_LANES-1:0] strip_end_heads;
-  logic [STRIP_END_LANES-1:0]              strip_end_valid;
-  logic [STRIP_END_LANES-1:0]              strip_end_pop;
+  logic [STRIP_END_LANES-1:0] strip_end_valid;
+  logic [STRIP_END_LANES-1:0] strip_end_last;
+  logic [STRIP_END_LANES-1:0] strip_end_ready;
+  logic [STRIP_END_LANES-1:0] strip_end_pop;
 
-  assign strip_end_heads = dut.banks.arbiter.head;
   assign strip_end_valid = dut.banks.arbiter.head_valid;
+  assign strip_end_last = dut.banks.arbiter.head_last;
+  assign strip_end_ready = dut.banks.arbiter.last_ready;
   assign strip_end_pop = dut.banks.arbiter.pop;
 
   initial begin
@@ -682,23 +684,19 @@ module straiten_tb;
   initial begin : strip_end_watch
     bit waiting [STRIP_END_LANES];
     int cycles [STRIP_END_LANES];
-    accum_pkg::entry_t entry;
-
     for (int l = 0; l < STRIP_END_LANES; l++) waiting[l] = 0;
     forever begin
       @(posedge dut.banks.arbiter.clk);
       for (int l = 0; l < STRIP_END_LANES; l++) begin
-        entry = strip_end_heads[l];
-
         // Drop the wait on a reset, a lane flush or a head that is no last request
         if (dut.banks.arbiter.rst !== 1'b0 || dut.banks.arbiter.lane_flush === 1'b1 || strip_end_valid[l] !== 1'b1
-            || entry.last !== 1'b1) begin
+            || strip_end_last[l] !== 1'b1) begin
           waiting[l] = 0;
           continue;
         end
 
         // Start when the arbiter marks the request ready, and count every cycle but a clear's pause
-        if (!waiting[l] && dut.banks.arbiter.last_ready[l] === 1'b1) begin
+        if (!waiting[l] && strip_end_ready[l] === 1'b1) begin
           waiting[l] = 1;
           cycles[l] = 0;
         end else if (waiting[l] && dut.banks.arbiter.pause !== 1'b1) begin
@@ -706,7 +704,7 @@ module straiten_tb;
         end
 
         // Record the wait at the pop
-        if (waiting[l] && strip_end_pop[l] === 1'b1 && dut.banks.arbiter.head_last[l] === 1'b1) begin
+        if (waiting[l] && strip_end_pop[l] === 1'b1) begin
           waiting[l] = 0;
           strip_ends_seen++;
           if (cycles[l] > longest_strip_end_wait) begin
