@@ -181,9 +181,24 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - A table access that waits behind a commit check for longer than the register time-out is answered with 0xDEAD_BEEF, but the sequencer still answers it later, and the decode took that late answer as the answer to the next access to the sequencer. With stand-in blocks, the decode of dd9ab09 returned a timed-out write's late answer (zero) to the read that followed it and lost a write that followed a timed-out read. The check holds an access for at most 694 core cycles ("Commit checks"), so no top-level case reaches the time-out.
      - medium (latent)
      - The decode keeps a block whose access timed out owing its answer, discards that answer when it comes and gives the block no access meanwhile. An access to such a block waits within its own 1,024 cycles. Bit 6 of 0x0004 shows an owed answer ("Register bus").
-     - make decode-sim (21 passed at 876d702; 16 passed and 5 failed on the decode of dd9ab09), make decode-proof (passed at 672703b), make decode-sim-bad and make decode-proof-bad (the planted decode fails both), register_sweep and commit_rejections (make sim-ci at 26851d6, 27 passed)
+     - make decode-sim (21 passed at 876d702; 16 passed and 5 failed on the decode of dd9ab09), make decode-proof (passed at 672703b), make decode-sim-bad and make decode-proof-bad (the planted decode fails both), register_sweep and commit_rejections (make sim-ci at 26851d6, 27 passed); table_access_timeout holds the commit check in the testbench beyond the time-out and failed on the release RTL with the stale word and the lost write (make sim-ci at eb8cde9) and passes on the fix (make sim-ci at 44ebe3c, 35 passed)
    * - ABORT-CUT-ROW-START
      - link_early_abort: set 2 has R[0] = R[1] = 0, and the drain takes the abort of set 2 while it reads row 0 of stripe 1. No strip has written the banks, so the clear reports clear_done three cycles after the abort, set 3 starts on the same epoch and clears the arbiter's count of taken releases, and the drain's next read in the cut row stops the run on the assertion "drain read in stripe 1 of epoch 1 before its release is counted". Without the assertion, a cut row that ends a stripe would count a passed stripe for the new set.
      - medium (latent)
      - The drain keeps the credit of an abort that cuts a row in hand until two cycles after the row's last read, and the sequencer leaves the abort steps only when it has both clear_done and that credit ("Clearing an aborted set"). The worst hold after an abort grows on paper from about 1,045 to 1,049 cycles. The set protocol model lets the drain read once more after the cut and checks every drain read against the count of taken releases.
      - link_early_abort (make sim-full, failed at 44ebe3c, passed at 5603d9b), make model with the planted fault set_protocol_start_before_cut (passed at 8e4fa0c), abort_clear_during_drain, crc_error_midset, gap_reveals_new_set, release_error_stripe_draining and release_error_last_strip (make sim-ci, passed at 5603d9b), abort_all_blocks and video_probe_swap (make sim-full, passed at 5603d9b)
+   * - LINK-SKEW-COUNTED-TWICE
+     - link_skew_fault: lane 3 of one line starts 16 symbol times late. The deskew gave up on the seven early start columns and again on the late one, and the framer counted a dropped line for each skew error, so 0x011C and 0x0120 read 2 for one lost line and the next committed line carried a dropped-line count of 2.
+     - low
+     - After a skew error the deskew passes every lane to the end of the lost line before it holds a start column again, so a line lost to skew is counted once ("Link receiver").
+     - link_skew_fault (make sim-full, failed at f53e953, passed at 6bb9313), the twelve link cases of CI (make sim-ci, passed at 6bb9313)
+   * - LINK-MODEL-FAULTS
+     - The link model could make only CRC errors, tag gaps and clock stops, so the receiver's code, disparity, alignment, skew and framing branches ran in no case, and the link unit was at 87.3% line coverage in the release set.
+     - medium (verification)
+     - The link model makes every receiver fault of the specification on one lane and column, the generator adds a missing line and an unknown type byte, and the cases read the six link counters and the last abort reason back (Verification document, "Link faults").
+     - link_symbol_faults, link_frame_faults, link_alignment_faults, pa_link_faults and link_retrain (CI), link_skew_fault and link_early_abort (full size); make coverage over the 33 CI cases at 4080773 (link 89.4%, lanes 89.3%)
+   * - WORST-MEMORY-CONTENTION
+     - The derivation of "Frame in memory within 1 ms" gives 978 µs for every stripe undrained, a PA frame on the next line and the host and the converter at their shares, and no case came within 680 µs of it.
+     - medium (verification)
+     - worst_memory_contention builds that combination at the full line rate (R[s] = 96 for every stripe, a PA frame in the next line slot, a host DMA request over the whole run, conversions and video), reports every port's share over each drain and fails a set beyond 1 ms or a port beyond its wait bound. It reached 700.2 µs, because the controller keeps rows open and the converter does not use its share during a PA frame, so the derivation stays the bound and no share was changed.
+     - worst_memory_contention (make sim-full at 3a25148, passed, worst set 700.2 µs; with +frame_limit_us=400 it fails on set 1 at 439.0 µs)
