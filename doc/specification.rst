@@ -952,7 +952,35 @@ Measured worst case
 
 The full-size case worst_memory_contention builds this combination (Verification document, "Memory traffic"). The last strip of its configuration touches all 12 stripes (R[s] = 96 for every s), so the drain takes all 122,880 bytes of a set only after that strip is complete. After sets 2 and 4, the first line of a PA frame starts in the next line slot, 0.475 µs after the end of the set's last line, and its last line ends 333.3 µs after it. Sets 3 and 5 drain while the conversion of that PA frame runs. One host DMA request of 23 slot lengths runs from before set 2 to after set 5 with the USB FIFO bridge model at the assumed availability of 75%, and video reads the set and the overlay during the drains of sets 4 and 5. The table gives the figures of ``make sim-full SIM_FULL_CASES=worst_memory_contention SIM_FULL_DEPS=`` (seed 1) at commit 3a25148, run after ``make build/cases/worst_memory_contention/expect.txt``, in which the case passed. The derivation for set 1 is 15.3 µs plus the 122,880 bytes at the uncontended 236.8 MB/s.
 
-=== ======================================== ================ ========= ===
+=== ======================================== ================ ========= ==========
+Set Beside the drain                         First drain word In memory Derivation
+=== ======================================== ================ ========= ==========
+1   nothing                                  11 to 12 µs      439.0 µs  534 µs
+2   PA frame, then conversion, host          11 to 12 µs      669.8 µs  978 µs
+3   conversion, host                         11 to 12 µs      509.1 µs  779 µs
+4   PA frame, then conversion, host, video   12 to 13 µs      700.2 µs  978 µs
+5   conversion, host, video                  11 to 12 µs      533.6 µs  779 µs
+=== ======================================== ================ ========= ==========
+
+The first drain word is given as the microsecond after the set's last line in which it fell. The worst set, set 4, was in memory 700.2 µs after its last line, 277.8 µs below the derivation and 299.8 µs inside the limit. Its drain took 688 µs, and in 85.8% of those SDRAM cycles the drain had a command ready while another shared port had one too, so the drain was contended for about 590 µs. The link model held no line back, so the PA frame arrived as the stimulus sets it. The table below gives each port's share over that drain, as the cycles that the arbiter charges (words plus 8 a command) over all SDRAM cycles, beside the shares of "SDRAM budget".
+
+================== ==================== ================= ==================== ==================
+Port               During the PA frame  Derived           After the PA frame   Derived
+================== ==================== ================= ==================== ==================
+video              3.9%, 16.5 MB/s      4.0%              4.4%, 19.0 MB/s      4.0%
+PA raw             56.5%, 245.5 MB/s    56.5%             none                 none
+drain              44.6%, 111.6 MB/s    26.0%, 64.9 MB/s  95.5%, 238.7 MB/s    64.4%, 160.9 MB/s
+converter, raw     none                 1.79%             3.1%, 7.7 MB/s       4.44%
+converter, overlay none                 1.34%             1.8%, 7.5 MB/s       3.33%
+host DMA           15.6%, 69.3 MB/s     9.10%, 40.5 MB/s  33.6%, 149.3 MB/s    22.57%, 100.3 MB/s
+================== ==================== ================= ==================== ==================
+
+The charged shares add up to more than 100%, because a burst that hits an open row is charged more cycles than it takes. The host had a command ready in 99.3% and 98.6% of the cycles, so it used every turn it was given, and it took more than its share because the arbiter passes the turn on whenever the drain has no command ready. The converter used less than its share. Its raw port offers a read only when its walk leaves a window, and its overlay port offers one row at a time. During the PA frame it had nothing to do, because a conversion starts only when its frame is published. Over the drain of set 5, in the middle of a conversion, the converter took 7.4% of the cycles, close to its 7.8%.
+
+The case therefore stays well below the derivation, because the RTL does better than three of its assumptions. First, the drain started within 13 µs of the last line, because no group conflict slowed the last strip, against the 15.3 µs of the worst conflict. Second, the budget counts every burst as a row miss, but the controller keeps rows open and chains an access to an open row. The drain writes the rows of one stripe 384 bytes apart, so about five of its bursts fall in one 2,048-byte SDRAM row, and the host reads its slot in order. A charged cycle then costs less than an SDRAM cycle, and after the PA frame the drain alone was charged 95.5% of the cycles. Third, the converter does not take its share during the PA frame and took only 4.9% after it. Alone, the drain ran at 287.7 MB/s (set 1), a pace that the drain itself sets, since its port had a command ready in only 7.8% of the cycles.
+
+The derivation stays the bound. Its assumptions are the worst that the arbiter admits, and a converter that reads at every turn or an address pattern that makes every burst miss its row would move the figure towards 978 µs. The case shows that its stimulus leaves 299.8 µs of the 1 ms. Every port stayed within its wait bound, in SDRAM cycles from ready to the first data word: video 149 of 175, PA raw 283 of 398, drain 582 of 3,845, converter raw 562 of 5,020, converter overlay 1,726 of 9,124 and host DMA 1,025 of 4,600. The host received 147.4 MB/s over its request, no line was dropped, and every set, PA frame, overlay and DMA word equalled the model.
+
 Errors, resets and recovery
 ---------------------------
 
