@@ -432,10 +432,12 @@ module straiten_tb;
   endtask
 
   // Commit check stretched by the testbench
-  // Hold the tables' commit_busy high for a given number of core cycles from each commit start, so that a
-  // table access waiting behind the check meets the register bus time-out of 1,024 cycles. The engine's own
-  // check of the largest configuration ends well before that. Status reads still go ahead with bit 2 set.
-  // The tables decide an access from commit_busy a cycle ahead, so forcing commit_active would no longer hold it.
+  // Hold the tables' commit check for a given number of core cycles from each commit start, so that a table
+  // access waiting behind the check meets the register bus time-out of 1,024 cycles. The engine's own check of
+  // the largest configuration ends well before that. Status reads still go ahead with bit 2 set.
+  // The tables decide an access from commit_busy a cycle ahead, so commit_busy is forced from the cycle after
+  // the commit start and commit_active one cycle later than commit_busy, on and off. Forced together, the
+  // two would disagree for a cycle and stop the case on the tables' access_go check.
   int commit_hold_cycles;
   bit commit_hold_from_plusarg;
 
@@ -446,14 +448,19 @@ module straiten_tb;
     forever begin
       @(posedge dut.core_clk);
       if (commit_hold_cycles > 0 && dut.core_reset[0] === 1'b0 && dut.sequencer.tables.commit_start === 1'b1) begin
+        @(posedge dut.core_clk);
         force dut.sequencer.tables.commit_busy = 1'b1;
         report_note($realtime, "commit", $sformatf("commit check held for %0d core cycles", commit_hold_cycles));
-        repeat (commit_hold_cycles) @(posedge dut.core_clk);
+        @(posedge dut.core_clk);
+        force dut.sequencer.tables.commit_active = 1'b1;
+        repeat (commit_hold_cycles - 1) @(posedge dut.core_clk);
         release dut.sequencer.tables.commit_busy;
 
         // Show whether an access of the sequencer block was still waiting when the hold ended
         waiting = dut.sequencer.rb_valid === 1'b1 ? "waiting" : "idle";
         report_note($realtime, "commit", {"commit hold released, register access to the sequencer block ", waiting});
+        @(posedge dut.core_clk);
+        release dut.sequencer.tables.commit_active;
       end
     end
   end
