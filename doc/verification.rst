@@ -435,7 +435,7 @@ The CI rows come from ``make sim-ci SIM_JOBS=3`` (seed 1) at eb8cde9, which ende
 Register bus time-out
 ---------------------
 
-The register decode answers an access that no block has answered within 1,024 core cycles with 0xDEAD_BEEF and counts it in 0x0018. A table access waits while its configuration's commit check runs, so an access issued without polling bit 2 of 0x00C meets the time-out only behind a check that runs longer than that. The engine's own check is shorter. For the largest tables, eleven convex angles with U = 192, it ran 685 core cycles, so no stimulus of the host protocol reaches the time-out this way. The step ``commit_hold_cycles`` (command ``A``, or ``+commit_hold_cycles``) therefore makes the testbench hold every later commit check for the given number of core cycles, by forcing ``commit_busy`` of the sequencer's tables high from the commit's start. This is a stretch of the testbench, not a mode of the engine.
+The register decode answers an access that no block has answered within 1,024 core cycles with 0xDEAD_BEEF and counts it in 0x0018. A table access waits while its configuration's commit check runs, so an access issued without polling bit 2 of 0x00C meets the time-out only behind a check that runs longer than that. The engine's own check is shorter. For the largest tables, eleven convex angles with U = 192, it ran 685 core cycles, so no stimulus of the host protocol reaches the time-out this way. The step ``commit_hold_cycles`` (command ``A``, or ``+commit_hold_cycles``) therefore makes the testbench hold every later commit check for the given number of core cycles, by forcing ``commit_busy`` of the sequencer's tables high from the cycle after the commit's start and ``commit_active`` one cycle later than it. This is a stretch of the testbench, not a mode of the engine.
 
 table_access_timeout (CI) holds the checks for 1,600 cycles and commits configuration 1, which holds the largest tables, twice. After each commit a read of the shape word (0x4000) is issued at once, waits behind the hold and meets the time-out. Its answer is not judged. The next access to the sequencer block must then be answered as if the time-out had not happened. After the first commit it is a read of the direction word of ray 100 (0x5648), which must return that word, and after the second it is a write of 0xAB to the taper of ray 100 (0x564C), which must land, as a read-back shows. 0x0018 must count two time-outs, so the case fails if the hold no longer reaches one. A set in configuration 0 is published before and after. The interface document of release 1.0 leaves the answer to the next access unspecified, so on that release the case judges a behaviour that is not promised.
 
@@ -449,7 +449,7 @@ read-back of 0x564C, bits 8:0   0x0AB          0x100, the taper before the write
 0x0018, bits 15:0               2              2
 =============================== ============== ==================================================
 
-The verdict line was ``CASE table_access_timeout FAIL at 2201.176 us: 2 errors, first: stimulus: register 0x5648 read 0x0000c00b, expected 0x3ffe010d under mask 0xffffffff (stim.txt line 1076)``. The next access reaches the sequencer about 1,090 cycles after the commit, and the hold must end after that but less than 1,024 cycles later. In a trial with a hold of 3,000 cycles the next read met the time-out as well and read 0xDEAD_BEEF. The log notes at the end of each hold whether an access of the sequencer block was waiting, which it must be for the case to test anything, and at 9d2f54f both holds ended with one waiting. This margin was seen at seed 1 only.
+The verdict line was ``CASE table_access_timeout FAIL at 2201.176 us: 2 errors, first: stimulus: register 0x5648 read 0x0000c00b, expected 0x3ffe010d under mask 0xffffffff (stim.txt line 1076)``. The next access reaches the sequencer about 1,090 cycles after the commit, and the hold must end after that but less than 1,024 cycles later. In a trial with a hold of 3,000 cycles the next read met the time-out as well and read 0xDEAD_BEEF. The log notes at the end of each hold whether an access of the sequencer block was waiting, which it must be for the case to test anything, and at 9d2f54f both holds ended with one waiting. This margin was seen at seed 1 only. The register decode now hands no access to a block that owes an answer, so the next access waits in the decode and not at the sequencer. In ``make sim-ci SIM_CI_CASES=table_access_timeout`` at 1b03b1b both holds therefore ended with the note reading idle while the case passed with two time-outs counted, and the note no longer shows whether the margin holds.
 
 Resets of one domain
 --------------------
