@@ -99,10 +99,10 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 
 | Item | Kind | Reason |
 |---|---|---|
-| core_clk margin | weak | the routed core_clk on the four seeds of the release netlist is 12.9% to 17.5% above 90 MHz, against the third that the unit targets allow for. A change of two expressions in sequencer_tables that Yosys proves equal, but maps into a different netlist (4bc1a67), lost 8 to 24 MHz on every seed, and seeds 1 and 3 missed 90 MHz (86.69 and 81.61 MHz). The worst paths are long in routing between units placed apart, the arbiter, the set trackers and the drain, so any RTL change must be placed and routed on all four seeds again. |
+| core_clk margin | met on three seeds, missed on seed 4 | the long cross-unit paths of release 1.0 are registered at their receiving units and the resets re-registered in each unit (runs/2026-12-22-cross-unit-registers). On the RTL of 4311653 core_clk reaches 104.16, 108.45, 106.56 and 96.81 MHz on seeds 1 to 4 against 102.43, 101.58, 105.72 and 102.99 MHz at release 1.0, and the worst path of every seed starts and ends in one unit. Seed 4 misses the aim of 99 MHz (a tenth above 90): its worst path runs from the overlay converter walk's zero_more flag through eight logic levels (2.01 ns) and 8.32 ns of routing to the write data of the EBR that holds the converter's rays, and a register on that write data, not made, is the fix it points to (runs/2026-12-22-robust-closure). An RTL change still needs all four seeds again. |
 | Host rate under the whole memory traffic | assumed | the 100 MB/s rests on an assumed availability of the USB FIFO bridge. The bridge sends at most one word every other usb_clk cycle, so 100 MB/s needs usb_txe_n low in at least half of the write slots. With continuous host reads over USB 3 the bridge is assumed to pass at least 150 MB/s to the host, which gives 75%. Neither figure comes from a data sheet or a board. Under the testbench's own stall pattern (spells of 1 to 32 cycles starting with probability 1/16, usb_txe_n low 49.2% of the time) full_rate_traffic gives the host 98.1 MB/s (runs/2026-12-21-sdram-arbitration) and pa_host_traffic 98.4 MB/s (the same figure again on the RTL of 0b9a9f2, runs/2026-12-21-host-rate), below the floor, because that pattern is below the 50% needed. The two cases now use a pattern of 75% and pass at 147.2 and 149.4 MB/s. The pattern's spells are 1 to 31 cycles long, far shorter than a bridge buffer would give, and no case runs long spells at the same availability. |
 | Port waits against the budget | thin | the specification derives a bound for every port from ready to the first data word, and the testbench fails a case above it. In full_rate_traffic under the assumed USB availability video reached 144 of its 175 cycles, and the shared ports 11% to 18% of their bounds, so no case approaches their worst cases, such as the overlay port paying back a debt over eight turns during a PA frame (runs/2026-12-21-host-rate). |
-| Frame in memory within 1 ms under full contention | thin | with every stripe undrained, a PA frame on the next line and the host and the converter saturating their shares, the drain's 67.97% share gives 978 µs, 22 µs under the limit; no case saturates the host and the converter together with the worst geometry. |
+| Frame in memory within 1 ms under full contention | thin on paper | with every stripe undrained, a PA frame on the next line and the host and the converter saturating their shares, the drain's 67.97% share gives 979 µs, 21 µs under the limit. worst_memory_contention builds that combination at the full line rate and reached 700.2 µs, because the controller keeps rows open and the converter does not use its share during a PA frame (3a25148, specification, "Measured worst case"), so the derivation stays the bound and no share was changed. |
 | Hold after an abort | noted | the line FIFO holds twelve lines in four EBRs, so it absorbs 2.4 times the worst clear; the clear itself still takes 32 cycles a block. `make units` and `make link-timing` were not run again with the two added EBRs, and the link unit's core-side figure out of context fell from 171.2 to 150.0 MHz with them for a cause that was not analysed. |
 | Link model and flow control | noted | the link model holds a line back after link_fc_p falls, at the latest point the rule allows, and decides each line start one column (25 ns) before the wire. A hold moves the rest of the stimulus later, which the reference model's timing does not include. The cases that held the link, and their runs with `+link_ignore_fc`, are listed in the verification document ("Flow control and aborts"). |
 | Request cut by a usb-domain reset | open | the bridge discards the request words it has taken, including one that the USB FIFO bridge hands over at the first edge of the reset. A request cut between its words leaves the rest of them in the USB FIFO bridge, and the bridge reads the first of them as a command word after the reset. The interface document tells you to clear that FIFO first, and the bridge has no way to find the next command word by itself. |
@@ -128,8 +128,8 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | Request into a stripe being drained | guarded at run time | the commit check compares R[s] only with U − 1, so an R[s] below the geometry's value is accepted. The arbiter reports a request into every stripe whose release the drain has taken, also while the drain still reads it, and the set is aborted with reason 4 instead of being published with a request missing. Whether such a set is aborted or published intact depends on how far the drain has got. release_error_stripe_draining (CI) shows the abort while the drain reads the stripe. A commit check of R[s] against the column spans of the strips was not built. |
 | Table write at a set's end | noted | a write aborts the set in progress until its last strip has fetched its rays, and later writes leave the set on its own tables. table_write_last_line relies on the write arriving after that fetch, which holds only while the line FIFO has no backlog. |
 | Skipped rows in a strip | noted | the specification bounds the cost of a strip narrower than one pixel on paper ("Group conflicts"); no case covers such a strip. |
-| Bank group forwarding in the top-level cases | thin | forward_next_set_hold (CI) reaches WR, RT and LT with 11,656, 10,188 and 5,644 operands in all 24 groups and every set equal to the model, but only as pairs of lanes of one set that a next-set hold of short sets sent back to back releases together. pileup_group adds one LT operand from a strip end that waited 207 cycles. No top-level case has a drain read or a clear as the older request of a pair. The specification ("Requests for one pixel in a group") argues that a drain read can be one only for a strip without a valid pixel in the 48 rows above row 319 of a stripe, and a clear never, and only `make group-test` and the Murphi model cover those pairs. The 31 full-size cases of the release run read zero on all three counters, so no full-rate case forwards an operand. |
-| Wait of a strip's last request | weak | the arbiter passes the strip-end token among the lanes whose queue head is a last request and leaves out the lane that held it the cycle before, so a last request is presented to its group only every other cycle and the rotation does not bound its wait. In pileup_group lane 4's last request waited 207 cycles while three other lanes took its group in a four-cycle rhythm (specification, "Requests for one pixel in a group"). The next longest gap before a last request in that case was 14 cycles. "Group conflicts" counts at most six cycles for a change of strip. The testbench now measures the wait in every case and fails it beyond 32 cycles, a limit of the testbench until the specification bounds it, so pileup_group fails in CI (206 cycles at eb8cde9); group_conflict_n9_full and group_conflict_n11_full waited at most 12 cycles at the full line rate (bf6a125, Verification document, "Wait of a strip's last request"). |
+| Bank group forwarding in the top-level cases | thin | forward_next_set_hold (CI) reaches WR, RT and LT with 16,556, 5,076 and 86 operands in all 24 groups and every set equal to the model (`make sim-ci` at 44ebe3c), but only as pairs of lanes of one set that a next-set hold of short sets sent back to back releases together. With the strip-end token kept by its lane the held lanes walk closer together, LT fell from 5,644 to 86, and the case's LT floor was lowered from 1,000 to 50 (32f11cf); at 1,000 it failed with every set equal to the model. No top-level case has a drain read or a clear as the older request of a pair. The specification ("Requests for one pixel in a group") argues that a drain read can be one only for a strip without a valid pixel in the 48 rows above row 319 of a stripe, and a clear never, and only `make group-test` and the Murphi model cover those pairs. The 31 full-size cases of the release run read zero on all three counters, so no full-rate case forwards an operand. |
+| Wait of a strip's last request | fixed | the strip-end token now stays with its lane until that lane's last request is granted, so a last request is presented in every cycle, and "Group conflicts" bounds its wait at 55 cycles, counted in the lane, residency and release budgets. The testbench counts every wait from the arbiter's last_ready to the pop and fails a case beyond 55 cycles. On the old arbiter pileup_group waited 206 cycles and failed (eb8cde9); on the new one the longest wait over the 35 CI cases is 6 cycles in pileup_group (`make sim-ci` at 44ebe3c) and 2 cycles in group_conflict_n9_full and group_conflict_n11_full (e03a96f). Nothing asserts that a hold never returns to a request at a queue head, on which the bound rests. |
 | Group model run time | weak | the group model with the RG and LT stages takes 180 s to 206 s of the 300 s limit of `make model`, and it timed out once at 300 s while a place and route and a synthesis shared the machine. At 8e4fa0c, with two simulations beside it, `make model` passed with the group model at 264 s and the set model's planted symmetric hold at 293 s, 7 s below the limit; the set model grew from 4,751,537 to 4,888,263 states with the drain's read of a cut row. |
 | Unit sizes against the plan | noted | the specification's "Resources" lists every unit against the plan with the cause of each large difference; the sequencer (4,809 LUTs against 2,200), the banks (12,381 against 7,500), the link (4,457 against 3,000) and the converter (3,774 against 2,800) are above it. |
 | Converter timing under load | noted | a conversion took 3.4 to 3.7 ms in the unit bench; the testbench gives it 5 ms, a limit of the cases and not of the specification. A refused restart after a port loss leaves that buffer's header open, and a pixel domain held in reset can keep the converter waiting for a free buffer. |
@@ -138,5 +138,7 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | DMA reference | noted | DMA words are compared with the model's expected frames and headers, not with the SDRAM model's contents. |
 | Planted bugs P002, P003, P008 and P009 | equivalent | P002 writes pad words only into a slot already marked bad; P003 changes a lint-only sink; P008 selects five port lengths into a field of four, which keeps the same four; P009 drops the pause during the clear after reset, when no lane or drain request exists. All four stay listed, and P010 and P011 were drawn from the same two files as P008 and P009 and are caught. |
 | Interface findings | noted | a reading of the interface document as a new user found these points where the RTL does something the specification does not say, now written in the interface document: a write of a commit register with bit 0 clear does nothing (the specification says it clears the valid status); 0x061C clears on any non-zero write; a clear and an increment in the same cycle lose the clear for 0x060C but win for the other counters; an SDRAM-domain reset after a counter clear makes 0x0404 and 0x0410 to 0x0424 read wrapped values; a core-domain reset can clear the link counters when an odd number of clears was written; 0x0204 has no defined value before the first set; the fields of 0x0400 beyond bit 0 are not in the specification; vid_scl and vid_sda are never driven, so the video transmitter is not set up by the FPGA. |
-| Register bus time-out | fixed, case to be run on the fix | a block that times out now owes its answer: the register decode discards the late answer and gives the block no access until it has come, and bit 6 of 0x0004 shows it (interface document, "Register time-out"). The longest wait of a table access behind a commit check is derived as 694 core cycles against the time-out of 1,024 (specification, "Commit checks"), so table_access_timeout (CI) holds the check in the testbench to reach the time-out; on release 1.0 it fails with the stale word and the lost write (Verification document, "Register bus time-out"). `make decode-sim` checks the outcomes with stand-in blocks (21 of 21 at 876d702), the decode of dd9ab09 failed 5 of them, a check in the decode reports any answer taken for another access in simulation, and `make decode-proof` proves with SymbiYosys that the host only reads the answer to its own access. |
+| Register bus time-out | fixed | a block that times out now owes its answer: the register decode discards the late answer and gives the block no access until it has come, and bit 6 of 0x0004 shows it (interface document, "Register time-out"). The longest wait of a table access behind a commit check is derived as 694 core cycles against the time-out of 1,024 (specification, "Commit checks"), so table_access_timeout (CI) holds the check in the testbench to reach the time-out. On release 1.0 it fails with the stale word and the lost write (eb8cde9), and on the fix it passes with both time-outs counted (`make sim-ci` at 44ebe3c and at 1b03b1b). Since the owed answers, the testbench's note at the end of each hold reads idle, so it no longer shows how much room the case has. `make decode-sim` checks the outcomes with stand-in blocks (21 of 21 at 876d702), the decode of dd9ab09 failed 5 of them, a check in the decode reports any answer taken for another access in simulation, and `make decode-proof` proves with SymbiYosys that the host only reads the answer to its own access. |
+| Clear wait of a second abort | not analysed | when two aborts follow each other, a clear_done of the first abort could in principle end the sequencer's wait for the second abort's clear. It was seen in no case and not checked in the set model. |
+| Growth left for release 2.0 | noted | the registering of this work already takes part of the tenth that release 2.0 may add: against the release 1.0 baseline the sequencer is 3.6% larger, the link 2.9%, the registers and resets 2.4% and the banks 1.7% in LUTs (`make growth` in runs/2026-12-22-robust-closure). |
 | Floorplan comparison | noted | only one floorplan, the anchored lanes, was placed and routed on the release RTL, and the region floorplan was tried at 6085bab only, where the legaliser stopped. |
