@@ -85,6 +85,8 @@ PA raw path and overlay converter
 
 PA lines bypass the lanes. A PA frame starts at a PA line with k = 0 and is complete at k = 127 when its 128 lines arrived with consecutive tags. The raw path writes the frame into the next raw slot, line l at byte 640·l, with the open and good headers as for cine slots. A tag gap, link loss or SDRAM-domain reset inside the frame, a missing PA line, or a B-mode line between two of its lines marks the slot bad and cancels its conversion. The next PA frame starts a fresh slot. PA frames are accepted at up to 100 a second. A PA frame of 128 lines and a B-mode frame of 192 lines, interleaved and shown superimposed, match the hybrid mode described in "An open real-time photoacoustic imaging scanner", Section II.D, where the photoacoustic frame rate follows the laser at 10 Hz (Section II.C).
 
+The raw path takes each 64-bit sample word of a PA line into a hold register, or into a spare register while the hold register is full, and writes it to port 1 as two 32-bit words, low half first. While it writes a line it asks the sequencer for a word whenever the spare register is empty, so its ready follows only its own flops and never the port's ready in the same cycle. It therefore holds up to two words, and it reads a line from the line FIFO at one word every two cycles while the port takes a word every cycle.
+
 When a raw slot is published and its configuration is valid, the converter reads it back and produces an overlay of 384 × 320 bytes. PA line l is the ray of lateral position pa_first + l of the configuration that the PA frame names, without rotation, taper or weight, with sample pitch P_pa (see "Added table words"). The PA rays run from pa_first to U − 1, at most 128 of them, and PA lines beyond the last PA ray are not used. Each overlay pixel uses the membership and interpolation rules of the lanes with t and w replaced by 256, and its value is min(255, (v + 8) >> 4). Pixels that no PA strip covers, or where a ray is invalid, are zero, so the overlay is zero left of the first PA ray and right of the last.
 
 The converter copies the PA rays out of the configuration tables before the first row. It reads the tables only in cycles in which no strip fetch, commit check or register access uses them, and then works from its copy, so a table write after the copy does not change the overlay. The frame is not converted, and is counted in the cancelled conversions, in these cases:
@@ -754,6 +756,8 @@ The worst allowed case is the linear reference geometry with steering at the til
 The right-leaning angle of set k + 1 reaches 2·u + 160 columns, so it first touches stripe s at u = 16·s − 79, which is u = 17 for stripe 6. At N = 5, the fastest case, that happens 86 lines (224 µs) after the last line of set k, and stripe 6 + j is reached 208·j µs later. With the host and the converter saturating their shares, the drain of set k finishes stripe 6 + j at 16.0 + 63.6·(j + 1) µs (see "SDRAM budget"), that is at 79.6 µs for stripe 6 and at 397.8 µs for stripe 11, against 224 µs and 1,264 µs at which set k + 1 reaches them. Every stripe is drained long before set k + 1 reaches it, so the normal hold is zero as long as the drain keeps this pace. The last strips of set k and the first strips of set k + 1 touch disjoint stripes (rule 2 of "Rules for the full line rate"). A PA frame between the sets stops the B-mode lines for 333 µs while the drain still advances, so it only adds margin.
 
 The largest hold comes from the clear after an abort (see "Clearing an aborted set"). It runs from the cycle in which the sequencer sees the line that reveals the abort to the start of the new set. The abort steps take 9 cycles (see "Clearing an aborted set"), the clear waits 9 cycles for the group pipelines and then writes the dirty blocks at 32 cycles each, and the new set starts 3 cycles after the last write. With all 32 blocks dirty the hold is therefore about 1,045 cycles (11.6 µs).
+
+You can read the held cycles and the longest hold in registers 0x0220 and 0x0224, and whether a lane request is held now in bit 3 of 0x0200. The sequencer registers lane_held at its input, so these follow the banks one cycle late. A finished hold is counted at its full length.
 
 The line FIFO holds twelve lines, but a hold can use less than that. The sequencer sees the revealing line only once the whole line is in the FIFO and has passed its CRC check, about 2.2 µs after it started (85 columns of 25 ns and the crossing), and that line keeps one of the twelve places during the hold. A line is opened only while the FIFO holds at most 942 words, so that all 82 words fit, and after the hold the sequencer reads one word every other cycle. At the full line rate of one line every 2.604 µs, the eleventh line after the revealing one opens 28.6 µs after it and finds 902 words. The twelfth opens 31.25 µs after it and finds 984 words, so it fits only if 42 words of the new set have been read by then, which takes 84 cycles (0.93 µs). A hold of up to about 28.1 µs (2,530 cycles) is therefore absorbed without flow control. Free lane slots do not add to this, because no line of the new set reaches the lanes during the hold.
 

@@ -120,3 +120,113 @@ Seed 4 reached 95.08 MHz, below the 99 MHz aimed for, and seed 1 reached 99.93. 
 - shorten the table commit's enable path in sequencer_tables (seed 4).
 
 link_clk fell to 109.96 MHz on seed 2 (137.19 at 1.0) in the line FIFO's write side (room_for_line), and usb_clk to 103.71 MHz on seed 3 (129.92) on the route from host.port.next_valid to the pin register of usb_data[29]. Neither unit was changed, so both follow from placement. An earlier run of all four seeds on 953534f, without the strip completion register, was stopped during placement so that the seeds could run on cddc4ec.
+
+Second round
+============
+
+The second round makes the four fixes listed above and places the RTL of 6010b7e on the same four seeds. Every changed path keeps its cycle, apart from the hold counters.
+
+Changes
+-------
+
+- The sequencer forms config_abort in its own flop from the next values of run_config, tables_final and config_written, and external_seen takes the same term, so the intake's clock enables hang on one flop. Both flops take the value that the former expressions had in the same cycle, so the abort steps of "Clearing an aborted set" are unchanged. A testbench assertion compares each flop with its former expression in every cycle.
+- The sequencer registers lane_held (its input request_held) before the hold counters (0x0220, 0x0224) and bit 3 of the status word, which therefore follow the banks one cycle late. The other hold inputs from the banks were registered already (epoch_pending) or end in flops of the drain command (touched).
+- The PA raw path takes its words into the hold register and a new spare register, and word_ready depends only on the writer state and the spare register. The SDRAM port's wr_ready no longer reaches the line FIFO's read enable. A port loss in the cycle that takes a line's last word or cuts the line now sends the writer to idle. Before, the writer went to the drop state and waited for a last word that had already passed.
+- sequencer_tables decides access_go in a flop from the next access state, commit_busy and the next request. In the cycles in which the access waits, no commit starts, so commit_active of the next cycle equals commit_busy of this one. The header words' clock enables (config_release among them) now start from flops. A testbench assertion compares the flop with the former expression. The register decode and the owed answers of the table access path are unchanged.
+
+The testbench stretches a commit check for table_access_timeout by forcing internal nets. Forcing commit_active no longer held a table access, and the new assertion stopped the case on the first run. The testbench now forces commit_busy from the cycle after the commit start and commit_active a cycle later than commit_busy, and it measures the engine's own check up to commit_finish.
+
+Lines changed in rtl/seq/set_sequencer.sv, against 44ebe3c: the former external_seen block (old lines 305 to 315, keeping its declaration) and the config_abort assignment with its comment (old 407 to 410) were removed, the config_abort and external_seen flops with their assertions follow the tables_final block (new 668 to 706), the request_held flop precedes the counters (new 1074 to 1083), and the counters and the status word read request_held_seen (new 1123 and 1161). Nothing in the set start, the abort steps, the drain command or the clear changed.
+
+Runs
+----
+
+=================================================================== ========= ==============================================================
+Command                                                             Commit    Result
+=================================================================== ========= ==============================================================
+``make lint``                                                       6010b7e   lint clean
+``make sim-ci SIM_JOBS=3``                                          6010b7e   34 passed, 1 failed (table_access_timeout), 31 min
+``make sim-full SIM_JOBS=3 SIM_FULL_CASES=...``                     64d8d5b   4 passed, 1 failed (table_access_timeout)
+``make sim-ci SIM_CI_CASES=table_access_timeout SIM_JOBS=1``        1b03b1b   1 passed, 0 failed
+planted faults on the three assertions (``scripts/plant.py run``)   6010b7e   3 of 3 caught by their assertion
+``make pnr SEED=n``, ``make timing SEED=n``, ``make paths SEED=n``  6010b7e   seeds 1, 3 and 4, see "Second round result"
+=================================================================== ========= ==============================================================
+
+The full-size run named video_probe_swap, table_access_timeout, pa_stop_line60, abort_all_blocks and pa_midset. Its table_access_timeout ran the testbench of 64d8d5b, which forced only commit_busy, and stopped on the access_go assertion as before. 64d8d5b changes no RTL. abort_all_blocks cleared 32 blocks in 1,040 cycles with a line FIFO fill of 440 words, and video_probe_swap 26 blocks in 848 cycles with 378 words, the figures of cddc4ec. pa_stop_line60 passed with 3 PA headers judged and 2 lines started while link_fc_p was low, after 2 holds of the link (longest 13.12 µs). The machine ran at a load average of 11 to 42 throughout.
+
+In table_access_timeout at 1b03b1b the engine's own check ran 685 cycles and 0x0018 counted both time-outs. The planted faults were rows of a table kept in the build folder and run by ``scripts/plant.py run --ids`` on copies of the tree, each with point_linear_n5 after a passing unmutated run. Dropping the negation of link_up in external_seen's input stopped the case at 44.5 µs with ``external_seen differs from its sources``, inverting config_abort's input stopped it at 21.7 µs with ``config_abort differs from its sources``, and leaving access_go's next wait state set after the go stopped it at 22.4 µs with ``access_go differs from its sources``.
+
+Second round result
+-------------------
+
+Place and route ran from one synthesis of 6010b7e with the options of the first round, all four seeds side by side. After packing the design takes 52,599 LUT4 and carry cells (62.9%) and 45,223 flip-flops (54.1%), against 52,846 and 45,143 at cddc4ec. Every routed seed met every clock, and no hold violation was printed.
+
+Fmax in MHz and the 20 worst core_clk paths of each seed, before (cddc4ec) and after (6010b7e). The worst path gives its total, logic and route delay in ns.
+
+Seed 1:
+
+=============================== ==================================== =====================================
+Figure                          cddc4ec                              6010b7e
+=============================== ==================================== =====================================
+core_clk                        99.93                                104.34
+sdram_clk                       157.23                               155.69
+link_clk                        144.65                               142.86
+usb_clk                         132.50                               116.29
+pixel_clk                       103.76                               107.23
+worst core_clk path             sequencer.run_config to lane_left    lanes[1] pixel stage, slope_4 to
+                                (CE), 10.01, 1.67, 8.34              along_5, 9.58, 4.17, 5.42
+20 worst by unit pair           sequencer 19, SDRAM to sequencer 1   lanes 14, sequencer 5, banks 1
+=============================== ==================================== =====================================
+
+Seed 3:
+
+=============================== ==================================== =====================================
+Figure                          cddc4ec                              6010b7e
+=============================== ==================================== =====================================
+core_clk                        103.01                               101.74
+sdram_clk                       160.05                               161.55
+link_clk                        148.63                               145.43
+usb_clk                         103.71                               126.73
+pixel_clk                       115.19                               114.19
+worst core_clk path             banks.queues[5].queue.head_valid     sequencer.tables.commit_config to
+                                to sequencer.longest_hold (CE),      the table EBR read address,
+                                9.71, 1.61, 8.09                     9.83, 1.84, 7.99
+20 worst by unit pair           banks to sequencer 18, SDRAM to      sequencer 20
+                                link 2
+=============================== ==================================== =====================================
+
+Seed 4:
+
+=============================== ==================================== =====================================
+Figure                          cddc4ec                              6010b7e
+=============================== ==================================== =====================================
+core_clk                        95.08                                106.20
+sdram_clk                       155.98                               152.23
+link_clk                        143.04                               144.32
+usb_clk                         129.58                               123.02
+pixel_clk                       116.16                               104.93
+worst core_clk path             sequencer.tables.commit_state to     sequencer.run_lines to the reset of
+                                tables.config_release (CE),          tables.fetch_step, 9.42, 2.37, 7.05
+                                10.52, 1.84, 8.68
+20 worst by unit pair           sequencer 20                         lanes 10, converter 6, sequencer 4
+=============================== ==================================== =====================================
+
+Seed 2 was still routing when this record was written, at 485,000 router iterations with 17,716 wires overused after 6,696 s of routing, against about 430,000 iterations for the other seeds. Its figures are not given here.
+
+On the three routed seeds core_clk is at least 101.74 MHz, and the worst path of each seed starts and ends in one unit. The fixed paths left the 20 worst: no path from the banks, the SDRAM ports or run_config reaches the sequencer's clock enables among them, and config_release is not an endpoint of any of them. Over every endpoint the worst cross-unit pair is decode to sequencer on seeds 1 and 3 (2.242 and 2.376 ns of slack) and banks to drain on seed 4 (2.734 ns), against 1.527, 1.282 and 1.695 ns for the worst path. What now limits each seed:
+
+- seed 1: the lanes' pixel stage, a multiplier into the along register (2 levels, 4.17 ns of logic), the group that release 1.0 showed in lane 4,
+- seed 3: the read address of the table EBRs, whose port select compares commit_config with the configuration and then chooses between the fetch, commit, access and ray addresses (7 levels over the sequencer),
+- seed 4: fetch_start, formed from run_lines through need_left and space_ok, into the synchronous reset of the tables' fetch_step and of fetch_ready (6 levels).
+
+The other clocks passed with margin. Their worst paths lie inside one unit and need no change for their targets. On link_clk the line FIFO's peak fill and the framer's clean-line check lead with 3.0 to 3.1 ns of slack. On usb_clk the path from host.port.next_valid through send to the output registers of usb_data[27] to usb_data[31] leads on every seed (1.40, 2.11 and 1.87 ns of slack on seeds 1, 3 and 4, 0.36 ns on seed 3 at cddc4ec), with 1.2 ns of logic and 6.7 to 7.4 ns of routing to pins on one edge. It is the path nearest its target of all clocks and follows placement alone. On pixel_clk the EBR read of the overlay and B-mode row buffers, without the output register, into the scaler leads with 3.9 to 4.7 ns of slack.
+
+Unchecked in the second round
+-----------------------------
+
+- Seed 2 had not finished routing, so its Fmax and paths are missing, and the aim of 99 MHz on every seed is shown for three seeds only.
+- ``make sim-ci`` was not run again after 6010b7e. The later commits change only the testbench's commit hold and documents, and the one case that uses the hold passed alone.
+- ``make sim-icarus``, ``make coverage``, ``make model``, ``make planted`` and ``make sdram-timing`` were not run on this RTL.
+- The equality of the three new flops with their former expressions rests on the testbench assertions over the cases that ran and on the reasoning above, not on a proof. Under the testbench's commit hold commit_active is forced, so its equality with commit_busy or commit_finish of the cycle before is not checked by itself.
+- The note at the end of each commit hold reads idle since the owed answers of the register decode, so it no longer shows whether table_access_timeout keeps its margin (see "Register bus time-out" in the Verification document).
+- bank_clear_done still enters the sequencer's intake unregistered. It belongs to the abort clear, which was not changed here.
