@@ -211,7 +211,7 @@ worst core_clk path             sequencer.tables.commit_state to     sequencer.r
 20 worst by unit pair           sequencer 20                         lanes 10, converter 6, sequencer 4
 =============================== ==================================== =====================================
 
-Seed 2 was still routing when this record was written, at 485,000 router iterations with 17,716 wires overused after 6,696 s of routing, against about 430,000 iterations for the other seeds. Its figures are not given here.
+Seed 2 was still routing when this record was written, at 485,000 router iterations with 17,716 wires overused after 6,696 s of routing, while the other seeds finished routing after 398,168 to 441,104 iterations in 1,480 to 3,444 s. Its figures are not given here.
 
 On the three routed seeds core_clk is at least 101.74 MHz, and the worst path of each seed starts and ends in one unit. The fixed paths left the 20 worst: no path from the banks, the SDRAM ports or run_config reaches the sequencer's clock enables among them, and config_release is not an endpoint of any of them. Over every endpoint the worst cross-unit pair is decode to sequencer on seeds 1 and 3 (2.242 and 2.376 ns of slack) and banks to drain on seed 4 (2.734 ns), against 1.527, 1.282 and 1.695 ns for the worst path. What now limits each seed:
 
