@@ -202,3 +202,8 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - medium (verification)
      - worst_memory_contention builds that combination at the full line rate (R[s] = 96 for every stripe, a PA frame in the next line slot, a host DMA request over the whole run, conversions and video), reports every port's share over each drain and fails a set beyond 1 ms or a port beyond its wait bound. It reached 700.2 µs, because the controller keeps rows open and the converter does not use its share during a PA frame, so the derivation stays the bound and no share was changed.
      - worst_memory_contention (make sim-full at 3a25148, passed, worst set 700.2 µs; with +frame_limit_us=400 it fails on set 1 at 439.0 µs)
+   * - CROSS-UNIT-PATHS
+     - On the four seeds of release 1.0 the worst core_clk paths were routes across the die between units, about 1.5 ns of logic and 8 ns of routing: the sequencer's drain_valid into the drain's abort count, link_up_before into the sequencer's intake enables and the SDRAM copy of the core reset into the converter's walk. An equal-function netlist change had lost up to 24 MHz. Registering a ready on such a path would let the drain take a paused cycle of an abort clear as an accepted read.
+     - high (timing)
+     - Valid and data are registered at the receiving unit. The drain command channel is a registered pulse with a one-credit return, each core-side SDRAM port has its own core reset flop, the sequencer takes its abort sources, strip completions and lane_held through flops, the PA raw path drives its ready from flops with a spare word, and the table access decides its go a cycle ahead. No ready is delayed by a plain register. The cycle figures of the abort steps, the hold and the releases are restated ("Clearing an aborted set"), and the set model was rerun.
+     - make paths on the release seeds (runs/2026-12-22-worst-paths); make seeds at 4311653 (core_clk 104.16, 108.45, 106.56 and 96.81 MHz, every worst path inside one unit, runs/2026-12-22-robust-closure); abort_clear_during_drain (CI), make model (passed at 8e4fa0c)
