@@ -619,9 +619,9 @@ rtl/convert/overlay_walk.sv:233      convert c    Needs a new case with a table 
 rtl/convert/overlay_walk.sv:550      convert b    Default arm of a state register whose 4 encodings are all named states.
 rtl/convert/overlay_walk.sv:736      convert b    Default arm of a state register that holds only 5 of its 8 encodings.
 rtl/drain/drain_port.sv:152          drain   b    Default arm of a state register that holds only 3 of its 4 encodings.
-rtl/drain/drain_unit.sv:275          drain   c    Needs an SDRAM-domain reset while the last headers of the marking after a reset are written, which the stimulus cannot time.
-rtl/drain/drain_unit.sv:334          drain   d    An SDRAM-domain reset between the good header and the publish, whose outcome the interface leaves open.
-rtl/drain/drain_unit.sv:360          drain   b    Default arm of a state register that holds only 9 of its 16 encodings.
+rtl/drain/drain_unit.sv:337          drain   c    Needs an SDRAM-domain reset while the last headers of the marking after a reset are written, which the stimulus cannot time.
+rtl/drain/drain_unit.sv:396          drain   d    An SDRAM-domain reset between the good header and the publish, whose outcome the interface leaves open.
+rtl/drain/drain_unit.sv:422          drain   b    Default arm of a state register that holds only 9 of its 16 encodings.
 rtl/host/host_bridge.sv:186          host    b    Default arm of a state register that holds only 6 of its 8 encodings.
 rtl/host/host_bridge.sv:215          host    c    host_dma_sdram_reset, a DMA read that ends in error.
 rtl/host/host_dma.sv:120             host    c    host_dma_sdram_reset, an SDRAM-domain reset during a DMA read.
@@ -649,30 +649,31 @@ rtl/sdram/sdram_engine.sv:370        sdram   c    Needs a port hold while that p
 rtl/sdram/sdram_engine.sv:383        sdram   c    Needs a port hold while that port's command waits for an activate, which the stimulus cannot time.
 rtl/sdram/sdram_engine.sv:460        sdram   c    Needs a port hold while that port's command is split at a row end, which the stimulus cannot time.
 rtl/seq/pa_raw_path.sv:142           seq     c    first_cycle_sdram, PA lines at the full rate through an SDRAM-domain reset.
-rtl/seq/pa_raw_path.sv:262           seq     d    An SDRAM-domain reset between the good header and the raw publish, whose outcome the interface leaves open.
-rtl/seq/pa_raw_path.sv:278           seq     d    An SDRAM-domain reset between the last PA line and its good header, whose outcome the interface leaves open.
+rtl/seq/pa_raw_path.sv:268           seq     d    An SDRAM-domain reset between the good header and the raw publish, whose outcome the interface leaves open.
+rtl/seq/pa_raw_path.sv:284           seq     d    An SDRAM-domain reset between the last PA line and its good header, whose outcome the interface leaves open.
 rtl/seq/pa_raw_path.sv:295           seq     c    first_cycle_sdram, a PA line while port 1 is lost.
-rtl/seq/pa_raw_path.sv:374           seq     c    Needs link_up to fall while a PA line waits for its command on port 1, which the stimulus cannot time.
-rtl/seq/pa_raw_path.sv:417           seq     b    Default arm of a state register that holds only 7 of its 8 encodings.
+rtl/seq/pa_raw_path.sv:306           seq     c    Needs an SDRAM-domain reset in the cycle that takes a PA line's last word or cuts the line, which the stimulus cannot time.
+rtl/seq/pa_raw_path.sv:383           seq     c    Needs link_up to fall while a PA line waits for its command on port 1, which the stimulus cannot time.
+rtl/seq/pa_raw_path.sv:426           seq     b    Default arm of a state register that holds only 7 of its 8 encodings.
 rtl/seq/sequencer_tables.sv:561      seq     b    Default arm of a state register that holds only 9 of its 16 encodings.
-rtl/seq/sequencer_tables.sv:763      seq     b    Default arm of a state register that holds only 6 of its 8 encodings.
-rtl/seq/set_sequencer.sv:395         seq     b    The line FIFO hands over only whole lines of 82 words, so no first word arrives inside a line.
-rtl/seq/set_sequencer.sv:419         seq     c    Needs an error of the older set after the younger one has started, whose timing the case generator refuses, and only the set protocol model checks it.
+rtl/seq/sequencer_tables.sv:789      seq     b    Default arm of a state register that holds only 6 of its 8 encodings.
+rtl/seq/set_sequencer.sv:410         seq     b    The line FIFO hands over only whole lines of 82 words, so no first word arrives inside a line.
+rtl/seq/set_sequencer.sv:434         seq     c    Needs an error of the older set after the younger one has started, whose timing the case generator refuses, and only the set protocol model checks it.
 rtl/seq/set_sequencer.sv:475         seq     c    pa_error_line60, a PA line that reveals a gap inside a set.
-rtl/seq/set_sequencer.sv:683         seq     c    Needs link_up to fall between the two header words of a line, which the stimulus cannot time.
-rtl/seq/set_sequencer.sv:687         seq     b    A first word as the second header word needs a line of one word, and the line FIFO hands over whole lines.
-rtl/seq/set_sequencer.sv:706         seq     c    Needs link_up to fall in the cycle a line is routed, which the stimulus cannot time.
-rtl/seq/set_sequencer.sv:721         seq     c    Needs link_up to fall or a set to end while a line waits for lane space, which the stimulus cannot time.
-rtl/seq/set_sequencer.sv:768         seq     b    Default arm of write_phase, which is only ever set to 0 or 1.
-rtl/seq/set_sequencer.sv:780         seq     c    Needs link_up to fall while a PA line waits for the raw path, which the stimulus cannot time.
-rtl/seq/set_sequencer.sv:796         seq     b    Default arm of a state register that holds only 11 of its 16 encodings.
-rtl/seq/set_sequencer.sv:868         seq     c    As for line 419.
-rtl/seq/set_sequencer.sv:870         seq     c    As for line 419.
-rtl/seq/set_sequencer.sv:874         seq     c    As for line 419.
-rtl/seq/set_sequencer.sv:937         seq     c    As for line 419.
-rtl/seq/set_sequencer.sv:957         seq     c    As for line 419.
-rtl/seq/set_sequencer.sv:970         seq     b    Default arm of a state register that holds only 7 of its 8 encodings.
-rtl/seq/set_sequencer.sv:1076        seq     c    As for line 419.
+rtl/seq/set_sequencer.sv:740         seq     c    Needs link_up to fall between the two header words of a line, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:744         seq     b    A first word as the second header word needs a line of one word, and the line FIFO hands over whole lines.
+rtl/seq/set_sequencer.sv:763         seq     c    Needs link_up to fall in the cycle a line is routed, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:778         seq     c    Needs link_up to fall or a set to end while a line waits for lane space, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:825         seq     b    Default arm of write_phase, which is only ever set to 0 or 1.
+rtl/seq/set_sequencer.sv:837         seq     c    Needs link_up to fall while a PA line waits for the raw path, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:853         seq     b    Default arm of a state register that holds only 11 of its 16 encodings.
+rtl/seq/set_sequencer.sv:922         seq     c    As for line 434.
+rtl/seq/set_sequencer.sv:924         seq     c    As for line 434.
+rtl/seq/set_sequencer.sv:928         seq     c    As for line 434.
+rtl/seq/set_sequencer.sv:994         seq     c    As for line 434.
+rtl/seq/set_sequencer.sv:1015        seq     c    As for line 434.
+rtl/seq/set_sequencer.sv:1031        seq     b    Default arm of a state register that holds only 7 of its 8 encodings.
+rtl/seq/set_sequencer.sv:1152        seq     c    As for line 434.
 rtl/top/clock_pll.sv:125             top     a    Behavioural PLL dropping lock when osc25_clk stops, which the testbench never does.
 rtl/top/global_registers.sv:99       top     c    register_sweep (new, CI) reads 0x0018 and an unlisted offset.
 rtl/top/register_decode.sv:107       top     c    Needs an access to a block that still owes the answer to an access that timed out, which no case makes.
