@@ -61,6 +61,27 @@ Build products go to `build/`, keyed on the content of their inputs. Make `build
 
 Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set passed as one run of `make full` from a clean clone with an empty build folder: 70 passed, 0 failed in 10,195 s (runs/2026-12-21-release-set). Later commits change documents and the label of one check in the check runner. Two earlier release runs did not pass: at 3bdbd15 (runs/2026-12-21-release-trial) and at 4bc1a67, where place and route missed core_clk on two seeds and the ring case, then 485.45 ms long, could not end within its time-out (runs/2026-12-21-release-1.0). Every figure below names the commit and the run that produced it.
 
+Since release 1.0 the long cross-unit paths are registered at their receiving units, the strip-end token keeps its lane until the last request is granted, the register decode keeps a timed-out block owing its answer, the deskew counts a skewed line once, and an abort that cuts a drained row keeps its credit until the row's last read. The link model makes every receiver fault of the specification, and new cases cover the register time-out, an abort clear during a drain, the link faults and the worst memory contention. The RTL of the current commit is that of 4311653, which ran `make full FULL_LEAVE_OUT=cine_ring_wrap` on a clean clone (runs/2026-12-22-robust-closure). That run is not a release: the ring case was left out, and pa_overlay_10hz had not ended when the session stopped. The first table gives the current RTL, and the second keeps release 1.0.
+
+| Item | State | Figure | Commit and run |
+|---|---|---|---|
+| CI (`make test` on a clean clone, empty HOME) | met, above the aim of 20 minutes | 119 passed, 0 failed in 1,802 s with a `make full` run beside it on the machine; the planted-bug chain is the longest at 1,801 s | 205341a, `.ci/run` |
+| Full-size cases | met in the cases run | 33 of 35 full-size cases passed on the coverage build, among them worst_memory_contention, link_skew_fault and link_early_abort. cine_ring_wrap was left out, and pa_overlay_10hz had reached 49.4 ms of its 105.7 ms when the session stopped; both passed at release 1.0 | 4311653, runs/2026-12-22-robust-closure |
+| CI cases on the coverage build | met | 33 of 35 passed in the run, and the other two failed for causes outside the RTL: table_access_timeout stopped on the assertion that the testbench's first commit hold tripped (the hold was changed in 1b03b1b), and video_first_switch reached the wall-clock limit of 1,200 s under the load of the run. Both pass on the coverage build at 205341a, whose RTL is the same | 4311653, runs/2026-12-22-robust-closure; 205341a, `tb/run_cases.py --coverage` |
+| Frame in memory within 1 ms of the set's last line | met in the cases run | at most 702.6 µs in worst_memory_contention and 295.1 µs in every other full-size case | 4311653, runs/2026-12-22-robust-closure |
+| Full rate drops no line | met in the cases run | no line dropped; the link model held the link only after a clock stop, in core_reset_twice, pa_stop_line60 and video_link_stop, as at release 1.0 | 4311653, runs/2026-12-22-robust-closure |
+| Wait of a strip's last request | met | at most 3 cycles in the full-size cases and 6 in the CI cases, against the bound of 55 cycles ("Group conflicts") | 4311653, runs/2026-12-22-robust-closure; 44ebe3c, `make sim-ci` |
+| Line coverage | met overall, missed for the link and the lanes | 95.5% of 5,247 RTL lines merged over the 35 CI cases and the 34 full-size cases of the run, without cine_ring_wrap, which reached no line of its own at release 1.0. The link reaches 89.6% and the lanes 89.3%, below the 90% that each unit should reach: at 4080773, 62 of the link's 648 line points and 43 of the lanes' 429 were `return` arms of functions, which Verilator creates and never counts, and with every reachable point covered the link could reach at most 89.7% and the lanes 89.3% (Verification document, "Link faults"). The deskew added 13 points since, among them the drop of a second line, which no case reaches. All 64 uncovered blocks have a row with their reason (`tb/coverage_reasons.py` on the merge) | 4311653, runs/2026-12-22-robust-closure, with table_access_timeout and video_first_switch from the coverage build of 205341a |
+| core_clk at 90 MHz and every other clock, routed | met on all four seeds, 99 MHz missed on seed 4 | core_clk 104.16, 108.45, 106.56 and 96.81 MHz on seeds 1 to 4, every worst path inside one unit; sdram_clk 152.60 to 162.60, link_clk 134.26 to 141.70, usb_clk 112.78 to 129.25 and pixel_clk 106.17 to 115.75 MHz; judge: committed seed 1 met, 3 of 3 other seeds met; `make paths` agreed with every endpoint of nextpnr's report | 4311653, runs/2026-12-22-robust-closure |
+| Hold and routed crossings | met where the tool reports it | no hold violation on any seed; widest crossing 3.36 ns (seed 1), every listed crossing within its bound | 4311653, runs/2026-12-22-robust-closure |
+| Utilization | met | 52,499 LUT and carry cells (62.8%), 45,454 flip-flops, 166 EBR and 63 multipliers on seed 1 | 4311653, runs/2026-12-22-robust-closure |
+| Unit growth against release 1.0 | met | every unit within 110% of the baseline; the largest growth is the sequencer's, 3.6% in LUTs | 4311653, `make growth` in runs/2026-12-22-robust-closure |
+| No unknown control output after reset (Icarus) | met in one short case | four_state_short passed in 1,751 s | 4311653, runs/2026-12-22-robust-closure |
+| Smoke test on the synthesized netlist | met, with the reset probe and port monitors unjudged | point_linear_n5 published 2 of 2 sets equal to the model. In the run of 4311653 the testbench did not build on the netlist, because the strip-end monitor read the arbiter's package; e321391 reads its heads through two wires instead | e321391, `make sim-netlist` and `make sim-netlist-bad` |
+| Bitstream and placement picture | met | ecppack packed seed 1 | 4311653, runs/2026-12-22-robust-closure |
+
+Release 1.0:
+
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
 | CI (`make test` on a clean clone, empty HOME) | met | 86 passed, 0 failed in 20 min 54 s at b24fc12 and in 25 min 38 s at eeb2faa, each with one simulation beside it on the machine. The planted-bug chain is the longest at 1,252 s | b24fc12 and eeb2faa (RTL of db9ab2c), `.ci/run`, runs/2026-12-21-release-set |
@@ -141,4 +162,7 @@ Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set pas
 | Register bus time-out | fixed | a block that times out now owes its answer: the register decode discards the late answer and gives the block no access until it has come, and bit 6 of 0x0004 shows it (interface document, "Register time-out"). The longest wait of a table access behind a commit check is derived as 694 core cycles against the time-out of 1,024 (specification, "Commit checks"), so table_access_timeout (CI) holds the check in the testbench to reach the time-out. On release 1.0 it fails with the stale word and the lost write (eb8cde9), and on the fix it passes with both time-outs counted (`make sim-ci` at 44ebe3c and at 1b03b1b). Since the owed answers, the testbench's note at the end of each hold reads idle, so it no longer shows how much room the case has. `make decode-sim` checks the outcomes with stand-in blocks (21 of 21 at 876d702), the decode of dd9ab09 failed 5 of them, a check in the decode reports any answer taken for another access in simulation, and `make decode-proof` proves with SymbiYosys that the host only reads the answer to its own access. |
 | Clear wait of a second abort | not analysed | when two aborts follow each other, a clear_done of the first abort could in principle end the sequencer's wait for the second abort's clear. It was seen in no case and not checked in the set model. |
 | Growth left for release 2.0 | noted | the registering of this work already takes part of the tenth that release 2.0 may add: against the release 1.0 baseline the sequencer is 3.6% larger, the link 2.9%, the registers and resets 2.4% and the banks 1.7% in LUTs (`make growth` in runs/2026-12-22-robust-closure). |
+| Commit write during the other configuration's check | not analysed | reading sequencer_tables suggests that a commit write to one configuration while the check of the other runs reloads commit_config in the middle of that check. No case writes both commit registers so close together, and the point was not simulated. |
+| PA line longer than 80 words | not analysed | reading pa_raw_path suggests that a PA line longer than 80 words can leave a stale word in the hold register for the next line, before and after the spare word was added. No case sends such a line. |
+| Unregistered clear_done at the sequencer | noted | bank_clear_done still enters the sequencer's intake without a register; it did not appear among the 20 worst core_clk paths of any seed at 4311653. |
 | Floorplan comparison | noted | only one floorplan, the anchored lanes, was placed and routed on the release RTL, and the region floorplan was tried at 6085bab only, where the legaliser stopped. |
