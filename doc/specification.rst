@@ -704,7 +704,7 @@ total                                                                           
 
 A start in the middle of another lane's holding time gives at most 54 cycles, because that holding time replaces the first row and one of the five.
 
-The cases stay far below the bound. ``make sim-full`` at seed 1 on the RTL of commit e03a96f, with a measuring module bound into the arbiter that counts every wait by the rule above and is not part of the repository, gave a longest wait of 6 cycles over the 420 strip ends of pileup_group, 2 cycles over the 3,438 of group_conflict_n9_full and 2 cycles over the 4,202 of group_conflict_n11_full. In forward_next_set_hold (``tb/run_cases.py`` on the same build) it gave 5 cycles. With the arbiter of commit dd9ab09, which passed the token on in every cycle, the same module gave 206 cycles in pileup_group and 11 cycles in forward_next_set_hold, so it does report a wait above the bound. A testbench check of the bound must fail a case in which any wait exceeds 55 cycles.
+The cases stay far below the bound. ``make sim-full`` at seed 1 on the RTL of commit e03a96f, with a measuring module bound into the arbiter that counts every wait by the rule above and is not part of the repository, gave a longest wait of 6 cycles over the 420 strip ends of pileup_group, 2 cycles over the 3,438 of group_conflict_n9_full and 2 cycles over the 4,202 of group_conflict_n11_full. In forward_next_set_hold (``tb/run_cases.py`` on the same build) it gave 5 cycles. With the arbiter of commit dd9ab09, which passed the token on in every cycle, the same module gave 206 cycles in pileup_group and 11 cycles in forward_next_set_hold, so it does report a wait above the bound. The testbench now counts every wait by this rule in every case and fails a case in which any wait exceeds 55 cycles. Over the 34 full-size cases of the run of 4311653 (runs/2026-12-22-robust-closure) the longest wait was 3 cycles.
 
 A row inside a strip can only be empty where the strip is narrower than one pixel, because a span of one pixel or more always holds a pixel centre, and the valid depth only ends a strip at its bottom. Such a strip has at most one member pixel a row and at most 159 skipped rows. With the change of strip and the wait of its last request it takes at most 64 + 320 + 6 × 160 + 55 = 1,399 cycles, which is below 1,404 cycles but leaves no room for the losses of the worst case above. No case covers such a strip. A count with the reference model's membership rule found no empty row between two member rows, and no two consecutive requests in one group, in any strip of the linear geometry at ±12° (N = 5 and 11) and ±26.5° (N = 11), the convex geometry at ±6.5° (N = 5 and 11) and the two sets of the full-size cases above. For these the only repeat is at the change of strip. Counting six cycles for it and the whole 55 cycles of the last request's wait, a strip takes at most 1,216 + 6 + 55 = 1,277 cycles after a backlog, 127 cycles below 1,404. The residencies of "Line store residency" use this figure.
 

@@ -408,13 +408,13 @@ A request whose stage is tied off falls through to an older stage or to the bank
 Wait of a strip's last request
 ------------------------------
 
-Every case measures the wait of each strip's last request in the bank arbiter, as the testbench guide describes under "Strip-end wait". The wait runs from the first cycle in which the request heads its lane queue and can be granted, that is, it is neither held by the next-set hold or a dirty block nor blocked by a drain read in its group, to its pop. At the end of the case the testbench prints the longest wait, for example::
+Every case measures the wait of each strip's last request in the bank arbiter, as the testbench guide describes under "Strip-end wait". The wait runs from the first cycle in which the arbiter marks the request ready (last_ready of its lane) to its pop, as "Group conflicts" of the specification defines it. Cycles in which a clear pauses the banks are not counted, and a lane flush drops the wait. At the end of the case the testbench prints the longest wait, for example::
 
        2789.408 us  strip end: longest wait of a last request 206 cycles, lane 4, granted at 1618.399 us, over 420 last requests, limit 32 cycles
 
-and fails the case when the longest wait exceeds the limit. The limit is 32 cycles, the localparam ``STRIP_END_WAIT_LIMIT`` of the testbench, and ``+strip_end_wait_limit=N`` overrides it. The specification gives no bound yet for the wait of a last request, whose presentation every other cycle the rotation does not cover ("Requests for one pixel in a group").
+and fails the case when the longest wait exceeds the limit. The limit is the specification's bound of 55 cycles, the localparam ``STRIP_END_WAIT_LIMIT`` of the testbench, and ``+strip_end_wait_limit=N`` overrides it. The first version of the check, on the RTL of release 1.0, counted from the first cycle in which the request could be granted and used a limit of 32 cycles, because the specification had no bound then.
 
-The table gives the longest waits on the RTL of release 1.0. pileup_group shows the 207-cycle wait of "Requests for one pixel in a group" as 206 cycles, since the count starts at the first cycle in which the request can be granted, and it fails the limit. That is the check failing on a bad input, and the case stays in CI as a listed miss.
+On the arbiter of release 1.0 the longest waits were as in the table below, measured by the first version of the check. pileup_group shows the 207-cycle wait of "Requests for one pixel in a group" as 206 cycles, since the count starts at the first cycle in which the request can be granted, and it fails the limit. That is the check failing on a bad input, and the case stays in CI as a listed miss.
 
 =============================== ======== ===== ============ ============= =======
 Case                            Longest  Lane  Granted at   Last requests Check
@@ -430,7 +430,9 @@ probe_swap                      4        3     1,466.284    376           passes
 pa_overlay_points               none                                      passes
 =============================== ======== ===== ============ ============= =======
 
-The CI rows come from ``make sim-ci SIM_JOBS=3`` (seed 1) at eb8cde9, which ended 27 passed, 2 failed, the failures being pileup_group on this check and table_access_timeout (see "Register bus time-out"). pa_overlay_points sends only PA lines, so it has no last request to judge. pileup_group gave the same figures from ``tb/run_cases.py --seed 1 --jobs 1`` at bf6a125, and at 9d2f54f it passed with ``--plusarg=+strip_end_wait_limit=206``. The two full-size cases come from ``make sim-full SIM_FULL_CASES="group_conflict_n9_full group_conflict_n11_full"`` (seed 1) at bf6a125, which passed both in 418 s and 506 s of wall time. The other full-size cases were not run with the check.
+The CI rows come from ``make sim-ci SIM_JOBS=3`` (seed 1) at eb8cde9, which ended 27 passed, 2 failed, the failures being pileup_group on this check and table_access_timeout (see "Register bus time-out"). pa_overlay_points sends only PA lines, so it has no last request to judge. pileup_group gave the same figures from ``tb/run_cases.py --seed 1 --jobs 1`` at bf6a125, and at 9d2f54f it passed with ``--plusarg=+strip_end_wait_limit=206``. The two full-size cases come from ``make sim-full SIM_FULL_CASES="group_conflict_n9_full group_conflict_n11_full"`` (seed 1) at bf6a125, which passed both in 418 s and 506 s of wall time. The other full-size cases were not run with that version of the check.
+
+With the token kept by its lane and the check counting from last_ready, the longest wait over the 35 CI cases was 6 cycles, in pileup_group (``make sim-ci`` at 44ebe3c), and over the 34 full-size cases of runs/2026-12-22-robust-closure it was 3 cycles (4311653), against the limit of 55.
 
 Register bus time-out
 ---------------------
