@@ -40,7 +40,25 @@ Seed 4 stays below the aim of 99 MHz. Its path runs through eight logic levels (
 Cases
 -----
 
-The full-size cases, the CI cases on the coverage build, the coverage merge, the Icarus four-state run and the netlist smoke test of the same run are given in the README with this record's name. cine_ring_wrap was left out, because it takes about 2.8 hours and the run had to end within the session.
+The run ended 76 passed, 6 failed in 6,166 s. Every failure lies outside the RTL.
+
+==================================================== ============================= ==========================================================
+Check                                                Result                        Note
+==================================================== ============================= ==========================================================
+full-size cases on the coverage build                34 passed, 0 failed           cine_ring_wrap left out; pa_overlay_10hz took 5,945 s
+CI cases on the coverage build                       33 passed, 2 failed           see below
+line coverage merged                                 failed                        the runner status of the CI cases was not 0
+a reason for every uncovered block                   not run                       followed the merge
+four-state run in Icarus                             passed                        1,751 s
+synthesis, growth, seeds, paths, picture, bitstream  passed
+netlist smoke test and its wrong-frame check         failed, not run               the testbench did not build on the netlist
+==================================================== ============================= ==========================================================
+
+table_access_timeout stopped on the sequencer tables' assertion that access_go equals its sources, which the testbench's commit hold tripped by forcing commit_active, and video_first_switch reached its wall-clock limit of 1,200 s while the machine was loaded. 1b03b1b changes the hold to force commit_busy and then commit_active a cycle later. Both cases then passed on the coverage build of 205341a, whose RTL is that of 4311653 (``tb/run_cases.py --coverage``, 125.5 s and 699.8 s). Their coverage files merged with the 33 other CI cases and the 34 full-size cases of the run (``verilator_coverage --write-info`` and tb/coverage_summary.py, as ``make coverage`` does) gave 95.5% of 5,247 lines, with the link at 89.6% and the lanes at 89.3%. After the rows of the uncovered blocks had been moved to their new line numbers, tb/coverage_reasons.py found a row for all 64 blocks.
+
+The strip-end monitor read the arbiter's package, which the netlist build does not compile. e321391 reads the heads through head_valid and head_last. ``make sim-netlist`` then published 2 of 2 sets equal to the model, and ``make sim-netlist-bad`` caught the changed frame, both at e321391 with the RTL of 4311653.
+
+Among the full-size cases, worst_memory_contention put a set in memory 702.6 µs after its last line and every other case at most 295.1 µs. The longest wait of a strip's last request was 3 cycles. The link model held the link only after a clock stop, as at release 1.0.
 
 .. image:: placement-seed-1.png
 
