@@ -61,12 +61,12 @@ Build products go to `build/`, keyed on the content of their inputs. Make `build
 
 Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set passed as one run of `make full` from a clean clone with an empty build folder: 70 passed, 0 failed in 10,195 s (runs/2026-12-21-release-set). Later commits change documents and the label of one check in the check runner. Two earlier release runs did not pass: at 3bdbd15 (runs/2026-12-21-release-trial) and at 4bc1a67, where place and route missed core_clk on two seeds and the ring case, then 485.45 ms long, could not end within its time-out (runs/2026-12-21-release-1.0). Every figure below names the commit and the run that produced it.
 
-Since release 1.0 the long cross-unit paths are registered at their receiving units, the strip-end token keeps its lane until the last request is granted, the register decode keeps a timed-out block owing its answer, the deskew counts a skewed line once, and an abort that cuts a drained row keeps its credit until the row's last read. The link model makes every receiver fault of the specification, and new cases cover the register time-out, an abort clear during a drain, the link faults and the worst memory contention. The RTL of the current commit is that of 4311653, which ran `make full FULL_LEAVE_OUT=cine_ring_wrap` on a clean clone (runs/2026-12-22-robust-closure). That run is not a release: the ring case was left out, and pa_overlay_10hz had not ended when the session stopped. The first table gives the current RTL, and the second keeps release 1.0.
+Since release 1.0 the long cross-unit paths are registered at their receiving units, the strip-end token keeps its lane until the last request is granted, the register decode keeps a timed-out block owing its answer, the deskew counts a skewed line once, and an abort that cuts a drained row keeps its credit until the row's last read. The link model makes every receiver fault of the specification, and new cases cover the register time-out, an abort clear during a drain, the link faults and the worst memory contention. The RTL of the current commit is that of 4311653, which ran `make full FULL_LEAVE_OUT=cine_ring_wrap` on a clean clone (runs/2026-12-22-robust-closure). That run is not a release, because the ring case was left out. The first table gives the current RTL, and the second keeps release 1.0.
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
 | CI (`make test` on a clean clone, empty HOME) | met, above the aim of 20 minutes | 119 passed, 0 failed in 1,802 s with a `make full` run beside it on the machine; the planted-bug chain is the longest at 1,801 s | 205341a, `.ci/run` |
-| Full-size cases | met in the cases run | 33 of 35 full-size cases passed on the coverage build, among them worst_memory_contention, link_skew_fault and link_early_abort. cine_ring_wrap was left out, and pa_overlay_10hz had reached 49.4 ms of its 105.7 ms when the session stopped; both passed at release 1.0 | 4311653, runs/2026-12-22-robust-closure |
+| Full-size cases | met in the cases run | 34 of the 35 full-size cases ran and passed on the coverage build, among them worst_memory_contention, link_skew_fault and link_early_abort. cine_ring_wrap was left out; it passed at release 1.0 | 4311653, runs/2026-12-22-robust-closure |
 | CI cases on the coverage build | met | 33 of 35 passed in the run, and the other two failed for causes outside the RTL: table_access_timeout stopped on the assertion that the testbench's first commit hold tripped (the hold was changed in 1b03b1b), and video_first_switch reached the wall-clock limit of 1,200 s under the load of the run. Both pass on the coverage build at 205341a, whose RTL is the same | 4311653, runs/2026-12-22-robust-closure; 205341a, `tb/run_cases.py --coverage` |
 | Frame in memory within 1 ms of the set's last line | met in the cases run | at most 702.6 µs in worst_memory_contention and 295.1 µs in every other full-size case | 4311653, runs/2026-12-22-robust-closure |
 | Full rate drops no line | met in the cases run | no line dropped; the link model held the link only after a clock stop, in core_reset_twice, pa_stop_line60 and video_link_stop, as at release 1.0 | 4311653, runs/2026-12-22-robust-closure |
