@@ -38,7 +38,7 @@ Outside CI:
 | Target | Runs |
 |---|---|
 | make model | the two Murphi models with their planted faults (needs Debian's rumur) |
-| make full | the release set, side by side: every full-size case on the coverage build (cine_ring_wrap starts at once with a time-out of 4 h 50 min and took 10,025 s in the release set at 4ba625f), the CI cases on the coverage build and line coverage merged over all of them, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, the placement picture and the bitstream, and a check that every uncovered line block has a row with its reason. It does not stop at a failure, ends with one line `N passed, N failed`, fails if any check failed or did not run, and keeps every check's output in `build/full-logs` |
+| make full | the release set, side by side: every full-size case on the coverage build (cine_ring_wrap starts at once with a time-out of 4 h 50 min and took 10,025 s in the release set at 4ba625f), the CI cases on the coverage build and line coverage merged over all of them, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, the placement picture and the bitstream, and a check that every uncovered line block has a row with its reason. It does not stop at a failure, ends with one line `N passed, N failed`, fails if any check failed or did not run, and keeps every check's output in `build/full-logs`. `FULL_LEAVE_OUT` names full-size cases to leave out of a run, which its summary then lists; a release leaves none out |
 | make coverage | line coverage of the RTL over the CI cases, judged against 90%; `make coverage-cases` runs the cases only, and `SIM_COVERAGE_RUN=0` merges without running them |
 | make sim-netlist, sim-netlist-bad | point_linear_n5 on the synthesized netlist, and the same case against a wrong expected frame |
 | make sim-full SIM_FULL_CASES="..." | chosen full-size cases |
