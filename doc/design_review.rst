@@ -186,7 +186,7 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - link_early_abort: set 2 has R[0] = R[1] = 0, and the drain takes the abort of set 2 while it reads row 0 of stripe 1. No strip has written the banks, so the clear reports clear_done three cycles after the abort, set 3 starts on the same epoch and clears the arbiter's count of taken releases, and the drain's next read in the cut row stops the run on the assertion "drain read in stripe 1 of epoch 1 before its release is counted". Without the assertion, a cut row that ends a stripe would count a passed stripe for the new set.
      - medium (latent)
      - The drain keeps the credit of an abort that cuts a row in hand until two cycles after the row's last read, and the sequencer leaves the abort steps only when it has both clear_done and that credit ("Clearing an aborted set"). The worst hold after an abort grows on paper from about 1,045 to 1,049 cycles. The set protocol model lets the drain read once more after the cut and checks every drain read against the count of taken releases.
-     - link_early_abort (make sim-full, failed at 44ebe3c, passed at 5603d9b), make model with the planted fault set_protocol_start_before_cut (passed at 8e4fa0c), abort_clear_during_drain, crc_error_midset, gap_reveals_new_set, release_error_stripe_draining and release_error_last_strip (make sim-ci, passed at 5603d9b), abort_all_blocks and video_probe_swap (make sim-full, passed at 5603d9b)
+     - link_early_abort (make sim-full, failed at 44ebe3c, passed at 5603d9b), make model with the planted fault set_protocol_start_before_cut (passed at 8e4fa0c), abort_clear_during_drain, crc_error_midset, gap_reveals_new_set, release_error_stripe_draining and release_error_last_strip (make sim-ci, passed at 5603d9b), abort_all_blocks and video_probe_swap (make sim-full, passed at 5603d9b), make sim-ci at 5603d9b (23 of 35 passed, none failed, stopped unfinished)
    * - LINK-SKEW-COUNTED-TWICE
      - link_skew_fault: lane 3 of one line starts 16 symbol times late. The deskew gave up on the seven early start columns and again on the late one, and the framer counted a dropped line for each skew error, so 0x011C and 0x0120 read 2 for one lost line and the next committed line carried a dropped-line count of 2.
      - low

@@ -292,7 +292,7 @@ Each case with sets sends a whole set first and a whole set last, which must be 
 Two cases were known misses of the full-size suite, and both pass since the changes below.
 
 - link_skew_fault. Before 6bb9313 the deskew gave up twice on the one line whose lane 3 starts 16 symbol times late, once on the seven early start columns and again on the late one, and the framer counted a dropped line for each skew error whether or not a line was open. 0x011C and 0x0120 then read 2 where the interface document ("Link receiver" registers) asks for one dropped line, and the dropped-line count of the next committed line was 2. The deskew now gives up on a line once. Each lane is then passed to the end of the lost line, so a lane that still shows idles must first pass its own start column, and no lane holds a start column again before that (specification, "Link receiver"). At 6bb9313, ``make sim-full SIM_FULL_CASES=link_skew_fault SIM_JOBS=1`` passed the case in 79.6 s (1,862.3 µs simulated). 0x011C and 0x0120 read 1, 0x0110 read 185, set 2 was aborted with reason 1, and sets 1 and 3 were published equal to the model. The twelve link cases of CI (link_symbol_faults, link_frame_faults, link_alignment_faults, pa_link_faults, link_retrain, link_drift_150, link_drift_400, link_return_50us, link_soft_reset, link_stop_midset, crc_error_midset and gap_reveals_new_set) passed on the same commit with ``make sim-ci SIM_JOBS=1 SIM_CI_CASES="..."``, 12 passed and 0 failed, and ``make lint`` was clean. The testbench does not read the dropped-line count in the header of the next committed line. That count and 0x0120 advance on the same event, and 0x0120 read 1 over the whole case, so the count was 1.
-- link_early_abort. Set 2 starts on epoch 1, and the drain takes the releases of its stripes 0 and 1 at once, because the configuration has R[0] = R[1] = 0. Lane 3 slips in line 6, and link_up falls. The drain takes the abort of set 2 right after the release of stripe 1, while it reads the first row of that stripe (at 1,328.0 µs), and cuts the set. No strip of set 2 has written the banks yet, so the abort clear finds no dirty block and reports clear_done three cycles after the abort. Line 0 of set 3 is waiting and starts set 3 on epoch 1 at once, which sets the arbiter's count of taken releases of epoch 1 to zero. The drain's next read in the cut row comes 11 ns later and fails the arbiter's assertion "drain read in stripe 1 of epoch 1 before its release is counted", which stops the simulation. The sequence was read from a run with a monitor of these signals that is not kept. The faults at line 20 of the other cases leave dirty blocks, and their clear outlasts the cut row. The drain now returns the credit of such an abort only after the last read of the cut row, and the sequencer starts the next set only when it has both clear_done and that credit (specification, "Clearing an aborted set"). At 5603d9b the case passes (``make sim-full SIM_FULL_CASES=link_early_abort``, 1,825.6 µs in 80.4 s), with set 3 published equal to the model. A monitor that is not kept showed the take of the abort at column 2 of row 0 of stripe 1, clear_done three cycles later, the last read of the row two cycles after clear_done and the start of set 3 four cycles after that read. The same monitor on abort_clear_during_drain showed the drain's last read before the pause of the clear at cycle 12 and the pause from cycle 13, counted as in the abort steps of the specification.
+- link_early_abort. Set 2 starts on epoch 1, and the drain takes the releases of its stripes 0 and 1 at once, because the configuration has R[0] = R[1] = 0. Lane 3 slips in line 6, and link_up falls. The drain takes the abort of set 2 right after the release of stripe 1, while it reads the first row of that stripe (at 1,328.0 µs), and cuts the set. No strip of set 2 has written the banks yet, so the abort clear finds no dirty block and reports clear_done three cycles after the abort. Line 0 of set 3 is waiting and starts set 3 on epoch 1 at once, which sets the arbiter's count of taken releases of epoch 1 to zero. The drain's next read in the cut row comes 11 ns later and fails the arbiter's assertion "drain read in stripe 1 of epoch 1 before its release is counted", which stops the simulation. The sequence was read from a run with a monitor of these signals that is not kept. The faults at line 20 of the other cases leave dirty blocks, and their clear outlasts the cut row. The drain now returns the credit of such an abort only after the last read of the cut row, and the sequencer starts the next set only when it has both clear_done and that credit (specification, "Clearing an aborted set"). At 5603d9b the case passes (``make sim-full SIM_FULL_CASES=link_early_abort``, 1,825.6 µs in 80.4 s), with set 3 published equal to the model, and it passes with seeds 2 and 3 (``tb/run_cases.py --seed 2`` and ``--seed 3``, in 105.8 s and 100.1 s). A monitor that is not kept showed the take of the abort at column 2 of row 0 of stripe 1, clear_done three cycles later, the last read of the row two cycles after clear_done and the start of set 3 four cycles after that read. The same monitor on abort_clear_during_drain showed the drain's last read before the pause of the clear at cycle 12 and the pause from cycle 13, counted as in the abort steps of the specification.
 
 The new reads were seen to fail on bad inputs. A copy of link_symbol_faults whose stim.txt expects reason 2 for set 3 and four dropped lines instead of three failed with exactly those two errors ("register 0x0214 read 0x00030001, expected 0x00030002" and "register 0x0120 read 0x00000003, expected 0x00000004"), and a copy with ``X parity`` in place of ``X disparity`` failed on that line, which cannot be parsed (``tb/run_cases.py --seed 1`` on the two changed case folders, testbench of c0d0b24). link_skew_fault itself failed on two counters before the change of the deskew. The generator refuses an unknown fault, ``long`` without columns, columns with any other fault, a ``long`` whose time out of alignment lies within 1 µs of the retraining time, and a ``ray_lean`` on the first or last ray or within the tilt limit (model/tests/test_link_faults.py).
 
