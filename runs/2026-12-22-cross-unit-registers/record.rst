@@ -178,6 +178,21 @@ worst core_clk path             sequencer.run_config to lane_left    lanes[1] pi
 20 worst by unit pair           sequencer 19, SDRAM to sequencer 1   lanes 14, sequencer 5, banks 1
 =============================== ==================================== =====================================
 
+Seed 2:
+
+=============================== ==================================== =====================================
+Figure                          cddc4ec                              6010b7e
+=============================== ==================================== =====================================
+core_clk                        104.98                               101.87
+sdram_clk                       165.40                               150.11
+link_clk                        109.96                               143.20
+usb_clk                         116.86                               122.09
+pixel_clk                       101.18                               122.94
+worst core_clk path             sequencer.run_config to lane_left    lanes[3] pixel stage, divider stage
+                                (CE), 9.53, 1.67, 7.86               7 to taper_product, 9.82, 3.46, 6.36
+20 worst by unit pair           sequencer 16, lanes 4                sequencer 13, lanes 6, banks 1
+=============================== ==================================== =====================================
+
 Seed 3:
 
 =============================== ==================================== =====================================
@@ -211,22 +226,23 @@ worst core_clk path             sequencer.tables.commit_state to     sequencer.r
 20 worst by unit pair           sequencer 20                         lanes 10, converter 6, sequencer 4
 =============================== ==================================== =====================================
 
-Seed 2 was still routing when this record was written, at 485,000 router iterations with 17,716 wires overused after 6,696 s of routing, while the other seeds finished routing after 398,168 to 441,104 iterations in 1,480 to 3,444 s. Its figures are not given here.
+Seed 2 took 550,942 router iterations and 7,595 s of routing, against 398,168 to 441,104 iterations and 1,480 to 3,444 s for the other seeds, at a load average of up to 42.
 
-On the three routed seeds core_clk is at least 101.74 MHz, and the worst path of each seed starts and ends in one unit. The fixed paths left the 20 worst: no path from the banks, the SDRAM ports or run_config reaches the sequencer's clock enables among them, and config_release is not an endpoint of any of them. Over every endpoint the worst cross-unit pair is decode to sequencer on seeds 1 and 3 (2.242 and 2.376 ns of slack) and banks to drain on seed 4 (2.734 ns), against 1.527, 1.282 and 1.695 ns for the worst path. What now limits each seed:
+On every seed core_clk is at least 101.74 MHz, and the worst path of each seed starts and ends in one unit. The fixed paths left the 20 worst: no path from the banks, the SDRAM ports or run_config reaches the sequencer's clock enables among them, and config_release is not an endpoint of any of them. Over every endpoint the worst cross-unit pair is decode to sequencer on seeds 1, 2 and 3 (2.242, 2.397 and 2.376 ns of slack) and banks to drain on seed 4 (2.734 ns), against 1.527, 1.295, 1.282 and 1.695 ns for the worst path. What now limits each seed:
 
 - seed 1: the lanes' pixel stage, a multiplier into the along register (2 levels, 4.17 ns of logic), the group that release 1.0 showed in lane 4,
+- seed 2: the same pixel stage in lane 3, from the divider's last stage into the taper multiplier (1 level, 6.36 ns of routing), followed within 0.1 ns by the table EBR address of seed 3,
 - seed 3: the read address of the table EBRs, whose port select compares commit_config with the configuration and then chooses between the fetch, commit, access and ray addresses (7 levels over the sequencer),
 - seed 4: fetch_start, formed from run_lines through need_left and space_ok, into the synchronous reset of the tables' fetch_step and of fetch_ready (6 levels).
 
-The other clocks passed with margin. Their worst paths lie inside one unit and need no change for their targets. On link_clk the line FIFO's peak fill and the framer's clean-line check lead with 3.0 to 3.1 ns of slack. On usb_clk the path from host.port.next_valid through send to the output registers of usb_data[27] to usb_data[31] leads on every seed (1.40, 2.11 and 1.87 ns of slack on seeds 1, 3 and 4, 0.36 ns on seed 3 at cddc4ec), with 1.2 ns of logic and 6.7 to 7.4 ns of routing to pins on one edge. It is the path nearest its target of all clocks and follows placement alone. On pixel_clk the EBR read of the overlay and B-mode row buffers, without the output register, into the scaler leads with 3.9 to 4.7 ns of slack.
+The other clocks passed with margin on every seed. On seeds 1, 3 and 4 their worst paths lie inside one unit and need no change for their targets. On link_clk the line FIFO's peak fill and the framer's clean-line check lead with 3.0 to 3.1 ns of slack. On usb_clk the path from host.port.next_valid through send to the output registers of usb_data[27] to usb_data[31] leads on seeds 1, 3 and 4 (1.40, 2.11 and 1.87 ns of slack, against 0.36 ns on seed 3 at cddc4ec), with 1.2 ns of logic and 6.7 to 7.4 ns of routing to pins on one edge. It is the path nearest its target of all clocks and follows placement alone. On pixel_clk the EBR read of the overlay and B-mode row buffers, without the output register, into the scaler leads with 3.9 to 4.7 ns of slack.
 
 Unchecked in the second round
 -----------------------------
 
-- Seed 2 had not finished routing, so its Fmax and paths are missing, and the aim of 99 MHz on every seed is shown for three seeds only.
+- The worst paths of link_clk, usb_clk and pixel_clk were listed for seeds 1, 3 and 4 only. Seed 2 met those clocks at 143.20, 122.09 and 122.94 MHz.
 - ``make sim-ci`` was not run again after 6010b7e. The later commits change only the testbench's commit hold and documents, and the one case that uses the hold passed alone.
 - ``make sim-icarus``, ``make coverage``, ``make model``, ``make planted`` and ``make sdram-timing`` were not run on this RTL.
-- The equality of the three new flops with their former expressions rests on the testbench assertions over the cases that ran and on the reasoning above, not on a proof. Under the testbench's commit hold commit_active is forced, so its equality with commit_busy or commit_finish of the cycle before is not checked by itself.
+- The equality of the three new flops with their former expressions rests on the testbench assertions over the cases that ran and on the reasoning above, not on a proof. While the testbench holds a commit check, it forces commit_busy and commit_active, so in those cycles the access_go assertion checks the order of the forces and not the RTL.
 - The note at the end of each commit hold reads idle since the owed answers of the register decode, so it no longer shows whether table_access_timeout keeps its margin (see "Register bus time-out" in the Verification document).
 - bank_clear_done still enters the sequencer's intake unregistered. It belongs to the abort clear, which was not changed here.
