@@ -39,7 +39,7 @@ link_clk is the forwarded 200 MHz clock divided by two. core_clk and sdram_clk c
 
 Every domain has its own reset. The board reset (reset_n low, or power-on) resets every domain. The link domain leaves reset 10.4 µs after reset_n rises, and the core, SDRAM and pixel domains 20.7 µs after it, each once its PLL is locked. The usb domain leaves reset once the USB FIFO bridge runs usb_clk after usb_reset_n rises and the USB PLL has been locked for 256 osc25_clk cycles. A PLL that loses lock resets its own domain until 258 osc25_clk cycles (10.3 µs) after the lock returns. The link domain is also reset while the forwarded clock is absent (see "Link monitor" in the specification). A pulse on reset_n shorter than one osc25_clk cycle (40 ns) can be missed.
 
-You reset the link, core, SDRAM and pixel domains yourself through register 0x0008. Each set bit asserts that domain's reset for 64 osc25_clk cycles (2.56 µs), and the domain leaves reset four cycles of its own clock later. The usb domain has no bit. Bits written together are asserted and released together. A write while an earlier software reset is still asserted gives a second pulse after the first has ended. The write of a core-domain reset is acknowledged to the host before the reset is asserted, and the register bus takes no other access until the reset has arrived.
+You reset the link, core, SDRAM and pixel domains yourself through register 0x0008. Each set bit asserts that domain's reset for 64 osc25_clk cycles (2.56 µs), and the domain leaves reset four cycles of its own clock later. The usb domain has no bit. Bits written together are asserted and released together. A write while an earlier software reset of the same domain is pending or asserted extends it, so the domain leaves reset 64 osc25_clk cycles after the later write and counts as one reset. The write of a core-domain reset is acknowledged to the host before the reset is asserted, and the register bus takes no other access until the reset has arrived.
 
 The table gives what you see during and after a reset of each domain. "What a domain reset clears" in "Clock and reset plan" lists the logic that each reset clears and keeps.
 
@@ -557,8 +557,8 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The register request waits until the last word of the read has been sent and the core domain holds the new DMA status.
    * - a register request and a core-domain reset
      - The request waits in the host bridge until the reset ends.
-   * - a software reset write and a software reset still asserted
-     - The second write gives a second pulse once the first has ended. Bits written together are asserted and released together.
+   * - a software reset write and a software reset still pending or asserted
+     - The later write extends the earlier reset of the same domain, so the domain leaves reset 64 osc25_clk cycles after the later write and counts as one reset. Bits written together are asserted and released together.
    * - a core-domain or SDRAM-domain reset and the publish of a set whose lines are complete
      - From the set's last line until its publish, which can take up to about 1 ms, the set is either published or lost. Which one is not specified.
    * - resets of two domains at once
