@@ -162,7 +162,7 @@ After power-on, after the forwarded clock returns and after a link-domain reset,
 
 The link is up when every lane is word-aligned and the core domain sees the link clock, and bit 0 of the link status register (0x0100) and of the global status register (0x0004) then read 1. The link goes down when a lane loses its alignment, when the link clock has not toggled for 64 core cycles (0.71 µs) or when the link domain is reset. Lines that arrive while the link is down are lost and are not counted.
 
-The engine takes lines at the full rate of 2,000 steered frames a second, one line every 2.604 µs on average, for every N and both geometries within "Geometry limits". Short bursts of lines at the link's own rate of one line every 2.125 µs are absorbed by the line FIFO, which holds 1,024 words, that is twelve lines.
+The engine takes lines at the full rate of 2,000 steered frames a second, one line every 2.604 µs on average, for every N and every geometry within "Geometry limits" whose tables keep the "Rules for the full line rate" in the specification. Short bursts of lines at the link's own rate of one line every 2.125 µs are absorbed by the line FIFO, which holds 1,024 words, that is twelve lines.
 
 Flow-control return pair
 ^^^^^^^^^^^^^^^^^^^^^^^^

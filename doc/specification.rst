@@ -243,12 +243,13 @@ A convex probe has its origins on an arc of radius Rc about an apex at or above 
 Rules for the full line rate
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Two further rules are not checked by the engine. The tables generator keeps them, and the rates under "Rates and budgets" rely on them. A table that breaks rule 1 gives pixel values that are not specified, but every set still completes or aborts. A table that breaks rule 2 gives correct frames, but the next set can be held longer than the line FIFO absorbs, which aborts that set.
+Three further rules are not checked by the engine. The tables generator keeps them, and the rates under "Rates and budgets" rely on them. A table that breaks rule 1 gives pixel values that are not specified, but every set still completes or aborts. A table that breaks rule 2 gives correct frames, but the next set can be held longer than the line FIFO absorbs, which aborts that set.
 
 1. Rays of one angle do not cross inside the grid, and neighbouring rays are less than 256 pixels apart everywhere in it, so the divisor nL − nR of the lateral fraction stays below 2^16.
 2. The strips with u ≤ 1 of every angle touch only stripes 0 to 5, and the strips with u ≥ U − 2 touch only stripes 6 to 11.
+3. Every strip costs at most 1,404 core cycles with setup, as in both reference geometries at U = 192.
 
-Both reference geometries meet both rules. In the linear geometry at the tilt limit, the strip at u = 1 reaches column 161 (stripe 5) and the strip at u = 190 comes down to column 219 (stripe 6).
+Both reference geometries meet rules 1 and 2. In the linear geometry at the tilt limit, the strip at u = 1 reaches column 161 (stripe 5) and the strip at u = 190 comes down to column 219 (stripe 6).
 
 Commit checks
 ^^^^^^^^^^^^^
@@ -945,7 +946,7 @@ Every wait is within its bound. In both cases no line was dropped, no port FIFO 
 Frame in memory within 1 ms
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The last strip of a set completes at most 16.0 µs after the set's last line. In the worst geometry every stripe is still undrained at that point (122,880 bytes). This can happen within the tilt limit when every stripe is touched by the last strips, for example with a narrow aperture that breaks rule 2 of "Rules for the full line rate". The worst case also has the host and the converter saturating their shares, so the drain runs at 160.9 MB/s (see "SDRAM budget"). A PA frame that starts on the next line takes the SDRAM for 333.3 µs, during which the drain runs at 64.9 MB/s. The frame is then in memory after::
+The last strip of a set completes at most 16.0 µs after the set's last line when the tables keep rule 3 of "Rules for the full line rate". In the worst geometry every stripe is still undrained at that point (122,880 bytes). This can happen within the tilt limit when every stripe is touched by the last strips, for example with a narrow aperture that breaks rule 2 of "Rules for the full line rate". The worst case also has the host and the converter saturating their shares, so the drain runs at 160.9 MB/s (see "SDRAM budget"). A PA frame that starts on the next line takes the SDRAM for 333.3 µs, during which the drain runs at 64.9 MB/s. The frame is then in memory after::
 
     16.0 + 122,880 / 160.9 + 333.3 × (1 − 64.9 / 160.9) = 16.0 + 763.7 + 198.9 = 979 µs
 
