@@ -236,13 +236,13 @@ The table lists each crossing by the instance path of its receiving flops in str
    * - link.line_fifo.write_gray_meta
      - link_line_fifo
      - link, core
-     - 10
+     - 11
      - Gray
      - 10.0 ns
    * - link.line_fifo.read_gray_meta
      - link_line_fifo
      - core, link
-     - 10
+     - 11
      - Gray
      - 10.0 ns
    * - link.line_fifo.write_reset_sync
