@@ -560,7 +560,7 @@ Word   Content
 4–7    zero
 ====== =================================================================
 
-The drain writes its slot's header as open before the first data write of a set, and as good after the last data write, on the same port, so the SDRAM holds every byte of a frame before its header says good. A frame is published when its good header is written. The raw PA path and the converter do the same for their slots, and all three send their publish notice only after their port reports idle. An overlay header carries the PA frame number in word 1 and the configuration in word 2, with N and U zero.
+The drain writes its slot's header as open before the first data write of a set, and as good after the last data write, on the same port, so the SDRAM holds every byte of a frame before its header says good. A frame is published when its good header is written. The raw PA path and the converter do the same for their slots, and all three send their publish notice only after their port reports idle. An overlay header carries the PA frame number in word 1 and the configuration in word 2, with N and U zero. A raw PA header carries N = 0 and U = 128 in word 2.
 
 Slot ownership and publish
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
