@@ -37,7 +37,7 @@ osc25  osc25_clk   25      reset controller
 
 link_clk is the forwarded 200 MHz clock divided by two. core_clk and sdram_clk come from osc25_clk through PLLs, pixel_clk from osc27_clk, and usb_clk from the USB FIFO bridge through the USB PLL.
 
-Every domain has its own reset. The board reset (reset_n low, or power-on) resets every domain. The link domain leaves reset 10.4 µs after reset_n rises, and the core, SDRAM and pixel domains 20.7 µs after it, each once its PLL is locked. The usb domain leaves reset once the USB FIFO bridge runs usb_clk after usb_reset_n rises and the USB PLL has been locked for 256 osc25_clk cycles. A PLL that loses lock resets its own domain until 258 osc25_clk cycles (10.3 µs) after the lock returns. The link domain is also reset while the forwarded clock is absent (see "Link monitor" in the specification). A pulse on reset_n shorter than one osc25_clk cycle (40 ns) can be missed.
+Every domain has its own reset. The board reset (reset_n low, or power-on) resets every domain. The SDRAM waits its 200 µs power-up time only after configuration. A later board reset initializes it without the wait. The link domain leaves reset 10.4 µs after reset_n rises, and the core, SDRAM and pixel domains 20.7 µs after it, each once its PLL is locked. The usb domain leaves reset once the USB FIFO bridge runs usb_clk after usb_reset_n rises and the USB PLL has been locked for 256 osc25_clk cycles. A PLL that loses lock resets its own domain until 258 osc25_clk cycles (10.3 µs) after the lock returns. The link domain is also reset while the forwarded clock is absent (see "Link monitor" in the specification). A pulse on reset_n shorter than one osc25_clk cycle (40 ns) can be missed.
 
 You reset the link, core, SDRAM and pixel domains yourself through register 0x0008. Each set bit asserts that domain's reset for 64 osc25_clk cycles (2.56 µs), and the domain leaves reset four cycles of its own clock later. The usb domain has no bit. Bits written together are asserted and released together. A write while an earlier software reset of the same domain is pending or asserted extends it, so the domain leaves reset 64 osc25_clk cycles after the later write and counts as one reset. The write of a core-domain reset is acknowledged to the host before the reset is asserted, and the register bus takes no other access until the reset has arrived.
 
