@@ -324,7 +324,7 @@ Address  Access Content
 0x020C   R      sets whose strips all completed
 0x0210   R      sets aborted, counting both sets when an error of the older set aborts the younger one
 0x0214   R      last abort: reason (bits 7:0), set number (bits 31:16). When an error of the older set aborts the younger set too, this names the older set. Reason 0 means no abort since the core-domain reset.
-0x0218   R      B-mode lines discarded outside a set
+0x0218   R      B-mode lines discarded outside a set, and a line with k ≠ 0 that aborts the set in progress
 0x021C   R      PA lines passed to the PA raw path
 0x0220   R      core cycles in which at least one lane request was held (saturating)
 0x0224   R      longest hold in core cycles since the last clear (saturating)
