@@ -308,7 +308,7 @@ Address  Access Content
 0x012C   R      highest line FIFO fill in words since the last clear, bits 10:0 (0 to 1,024)
 ======== ====== ========================================================================
 
-The lanes are trained together, so bits 15:8 of 0x0100 all read the same value. The taps in 0x0104 and 0x0108 move during training and hold still once it has ended. A line that is dropped is counted in 0x0120 and also in 0x0114, 0x0118 or 0x0124 when one of those is its cause. The other causes are a line cut by a start column or by idles, an end column out of place, a loss of lane alignment and lane skew beyond the deskew range. A line lost to lane skew counts once in 0x011C, once in 0x0120 and once in the dropped-line count of the next committed line.
+The lanes are trained together, so bits 15:8 of 0x0100 all read the same value. The taps in 0x0104 and 0x0108 move during training and hold still once it has ended. A line that is dropped is counted in 0x0120 and also in 0x0114, 0x0118 or 0x0124 when one of those is its cause. The other causes are a line cut by a start column or by idles, a control character inside the line, an end column out of place, a loss of lane alignment and lane skew beyond the deskew range. A start column inside a line also opens a new line, which its early end column drops, so 0x0120 counts two lines. A line lost to lane skew counts once in 0x011C, once in 0x0120 and once in the dropped-line count of the next committed line.
 
 Set sequencer
 ^^^^^^^^^^^^^
