@@ -480,7 +480,7 @@ total              1,650          750
 
 This is the CEA-861 timing of 720p60. vid_hsync and vid_vsync are high during their sync intervals, and vid_vsync changes together with the leading edge of vid_hsync. Because a line here starts at its first active pixel, vid_hsync is high at pixels 1,390 to 1,429 of every line, and vid_vsync rises at pixel 1,390 of line 724 and falls at pixel 1,390 of line 729. Vertical sync therefore spans five lines, the first of which is line 725. vid_de is high on active pixels only, and vid_rgb is zero while vid_de is low. vid_rgb carries red in bits 23:16, green in bits 15:8 and blue in bits 7:0. vid_rgb changes on the falling edge of vid_clk, and the transmitter captures it on the rising edge (see "Video output" under "External timing budgets").
 
-Active pixel (X, Y) shows image pixel (X − x0, Y − y0) of the 768 × 640 image when that lies inside the image, and the background colour otherwise. The image pixel values follow "Video" under "Units". Video changes its cine slot and overlay buffer only at the first line of vertical sync, which is line 725. Until video has switched to a cine slot for the first time, the image area shows zero, or the overlay laid over zero. A line whose source rows did not arrive in time shows the background colour over its image area.
+Active pixel (X, Y) shows image pixel (X − x0, Y − y0) of the 768 × 640 image when that lies inside the image, and the background colour otherwise. The image pixel values follow "Video" under "Units". Video changes its cine slot and overlay buffer only at the first line of vertical sync, which is line 725. Until video has switched to a cine slot for the first time, the image area shows zero, or the overlay laid over zero. Video sends no command on port 0 before its first publish notice. A line whose source rows did not arrive in time shows the background colour over its image area.
 
 Where requests meet
 -------------------
