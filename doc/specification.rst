@@ -297,7 +297,7 @@ Column Content       Bytes (lane 0 first)
 84     end           K29.7 on every lane
 ====== ============= ==============================================================
 
-A line takes 85 symbol times per lane, 2.125 µs, against 2.604 µs between lines at 2,000 steered frames a second. The type byte is 0x01 for a steered B-mode line and 0x02 for a PA line. For a PA line the set number field is the PA frame number and k runs from 0 to 127. The tag increments by one for every line of either type, modulo 2^16, so a missing line shows as a tag gap. The CRC is the IEEE 802.3 CRC-32 (reflected, initial value 0xFFFFFFFF, final inversion) over the 16 header bytes and the 640 samples in column order. The beamformer sends the dropped-line count as zero. The receiver overwrites it.
+A line takes 85 symbol times per lane, 2.125 µs, against 2.604 µs between lines at 2,000 steered frames a second. The type byte is 0x01 for a steered B-mode line and 0x02 for a PA line. A line with another type byte advances the tag and is otherwise discarded. The engine ignores the flags byte. For a PA line the set number field is the PA frame number and k runs from 0 to 127. The tag increments by one for every line of either type, modulo 2^16, so a missing line shows as a tag gap. The CRC is the IEEE 802.3 CRC-32 (reflected, initial value 0xFFFFFFFF, final inversion) over the 16 header bytes and the 640 samples in column order. The beamformer sends the dropped-line count as zero. The receiver overwrites it.
 
 Internal interfaces
 -------------------
