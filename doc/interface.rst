@@ -534,7 +534,7 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - a lane geometry error or a request into a released stripe and a set whose lines are complete
      - The set is aborted if it has not released its last stripe. If it is the older of two sets, the younger set is aborted as well, because the lane flush discards both.
    * - a commit and a set start that names the configuration
-     - The configuration is not valid until the commit has passed, so a set that starts earlier is discarded.
+     - The configuration is not valid until the commit has passed, so a set that starts earlier is discarded. The configuration is judged when the sequencer takes the set's k = 0 line, which can wait at the head of the line FIFO while the sequencer ends the abort of the set before it and its clear.
    * - link_fc_p falling and a line start
      - The line is received when the line FIFO holds at most 942 words at its start column, and is otherwise dropped and counted in 0x0120 and 0x0124. Because link_fc_p falls at 861 words, the line in progress and one more always fit.
    * - a colour table write and the video read of that entry
