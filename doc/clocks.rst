@@ -131,7 +131,7 @@ power-on and reset_n      every domain, usb_reset_n  4 cycles after reset_n     
 PLL lock loss             core, SDRAM, pixel, usb    4 cycles after LOCK falls   258 cycles after LOCK returns      a lock must hold for 256 cycles,
                           (one PLL each)                                                                            and the count starts only after the
                                                                                                                     board reset ends
-software reset, 0x0008    link, core, SDRAM, pixel   4 cycles after the core     64 cycles after it was asserted    a write while the reset is pending
+software reset, 0x0008    link, core, SDRAM, pixel   4 cycles after the core     64 cycles after the last request   a write while the reset is pending
                           (bits 0 to 3)              raises the request                                             or asserted extends it to 64 cycles
                                                                                                                     after the later write, and the usb
                                                                                                                     domain has no bit

@@ -243,7 +243,7 @@ A convex probe has its origins on an arc of radius Rc about an apex at or above 
 Rules for the full line rate
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Three further rules are not checked by the engine. The tables generator keeps them, and the rates under "Rates and budgets" rely on them. A table that breaks rule 1 gives pixel values that are not specified, but every set still completes or aborts. A table that breaks rule 2 gives correct frames, but the next set can be held longer than the line FIFO absorbs, which aborts that set.
+Three further rules are not checked by the engine. The tables generator rejects a table that breaks rule 1 and reports one that breaks rule 2, and the rates under "Rates and budgets" rely on all three. A table that breaks rule 1 gives pixel values that are not specified, but every set still completes or aborts. A table that breaks rule 2 gives correct frames, but the next set can be held longer than the line FIFO absorbs, which aborts that set. A table that breaks rule 3 gives correct frames, but link_fc_p holds the link while a lane works through the costly strip.
 
 1. Rays of one angle do not cross inside the grid, and neighbouring rays are less than 256 pixels apart everywhere in it, so the divisor nL − nR of the lateral fraction stays below 2^16.
 2. The strips with u ≤ 1 of every angle touch only stripes 0 to 5, and the strips with u ≥ U − 2 touch only stripes 6 to 11.
