@@ -1271,7 +1271,7 @@ Video output
 
 vid_rgb, vid_hsync, vid_vsync and vid_de leave registers in the I/O cells on the rising edge of pixel_clk. vid_clk leaves an ODDRX1F with D0 = 0 and D1 = 1, so its rising edge comes half a pixel period (6.73 ns) after the data change. The transmitter must capture on the rising edge of vid_clk.
 
-The output registers (rgb_q, hsync_q, vsync_q and de_q in video_output) are TRELLIS_FF cells marked syn_useioff, and nextpnr-ecp5 moves them into the I/O logic when it packs. The pack log of ``make pack`` at df25ba8 lists 28 IOLOGIC components under video.output_stage, one for each of the 24 bits of vid_rgb, one each for vid_hsync, vid_vsync and vid_de, and the ODDRX1F of vid_clk at X0/Y77/PIOA. A flop that is not moved into the I/O logic stays in the fabric without a message, so ``make ioregcheck`` (in CI) reads the pack log and fails when any of the 28 pins has no IOLOGIC of video.output_stage at its site. Its self-test removes the IOLOGIC of vid_rgb[5] from the log and must see the log rejected.
+The output registers (rgb_q, hsync_q, vsync_q and de_q in video_output) are TRELLIS_FF cells marked syn_useioff, and nextpnr-ecp5 moves them into the I/O logic when it packs. The pack log of ``make pack`` at df25ba8 lists 28 IOLOGIC components under video.output_stage, one for each of the 24 bits of vid_rgb, one each for vid_hsync, vid_vsync and vid_de, and the ODDRX1F of vid_clk at X0/Y77/PIOA. A register that is not marked, or a pin that is driven from the fabric, stays in the fabric without a message, so ``make ioregcheck`` (in CI) checks these pins together with those of the SDRAM and the USB FIFO bridge (see "I/O register check" in the Verification document).
 
 ================================================= ================= ==========
 Figure                                            Value             Status

@@ -505,6 +505,45 @@ The figures come from ``make sim-netlist`` and ``make sim-netlist-bad`` run side
 
 ``make sim-netlist-bad`` runs the same case against a copy whose first expected frame has one byte changed (tb/corrupt_frame.py). It passes only if the case reaches a failing verdict that reports exactly one differing byte and tb/netlist_verdict.py fails the log, which shows both that the comparison catches a wrong frame and that every other byte of the netlist's frame was equal to the model. In the run above it reported pixel x 184, z 40 at 0x79 against the changed 0x78, and 1 of 122,880 bytes differing, and tb/netlist_verdict.py failed that log.
 
+I/O register check
+------------------
+
+The timing budgets of "Video output", "SDRAM interface" and "USB FIFO bridge" in the specification hold only while the pin registers sit in the I/O logic of their pins. ``make ioregcheck`` (in CI, after ``make pack``) checks this for every such pin. nextpnr-ecp5 names only the first register that opens an IOLOGIC in its pack log and is silent about the registers that join it later, so the pack run also writes its netlist (straiten_top_packed.json in the pack folder), and the check reads the registers from there. It takes the ports from the LOCATE lines of the LPF and the site of each port from the pin lines of the pack log, and it needs the IOLOGIC line of that site in the log.
+
+================================ ========================================================================== =========== =================
+Group                            Ports                                                                      Register    Clock
+================================ ========================================================================== =========== =================
+video data and sync              vid_rgb, vid_hsync, vid_vsync, vid_de                                      output      pixel_clk
+video clock                      vid_clk                                                                    ODDRX1F     pixel_clk
+SDRAM clock                      sdram_clk                                                                  ODDRX1F     sdram_clock_shift
+SDRAM command, address and DQM   sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba,     output      sdram_clock
+                                 sdram_a, sdram_dqm
+SDRAM DQ output                  sdram_dq                                                                   output      sdram_clock
+SDRAM DQ tristate                sdram_dq                                                                   tristate    sdram_clock
+SDRAM DQ input                   sdram_dq                                                                   input       sdram_clock
+USB data output                  usb_data                                                                   output      usb_clock
+USB data tristate                usb_data                                                                   tristate    usb_clock
+USB data input                   usb_data                                                                   input       usb_clock
+USB byte-enable tristate         usb_be                                                                     tristate    usb_clock
+USB strobes                      usb_wr_n, usb_rd_n, usb_oe_n                                               output      usb_clock
+USB flags                        usb_txe_n, usb_rxf_n                                                       input       usb_clock
+================================ ========================================================================== =========== =================
+
+A register counts as packed when the IOLOGIC or SIOLOGIC cell at the pin's site carries it as below, is clocked by the group's clock, and its output reaches the pad through the PIO multiplexer named.
+
+=========== ====================================== ===================================== ====================
+Register    IOLOGIC parameter                      IOLOGIC ports connected               PIO multiplexer
+=========== ====================================== ===================================== ====================
+output      OUTREG.OUTREGMODE = FF                 TXDATA0, IOLDO                        DATAMUX_OREG = IOLDO
+tristate    TSREG.OUTREGMODE = FF                  TSDATA0, IOLTO                        TRIMUX_TSREG = IOLTO
+input       FF.INREGMODE = FF                      PADDI from the pad, INFF              none
+ODDRX1F     MODE = IDDRX1_ODDRX1                   TXDATA0, TXDATA1, IOLDO               DATAMUX_ODDR = IOLDO
+=========== ====================================== ===================================== ====================
+
+The check fails when a pin line, an IOLOGIC line or a pad buffer line of the log does not parse, when the log has no pin lines or does not end with the packer's normal finish, when a group finds no port in the LPF, and when the IOLOGIC and SIOLOGIC counts of the log differ from those of the netlist, which would mean that the two come from different runs. Bus ports must be placed from bit 0 without a gap.
+
+Its self-test takes one register out of a copy for every group, on the first pin of the group that passes, and requires the check to name that pin. It also removes the IOLOGIC line of vid_rgb[5], all pin lines and the finish line from the log, changes the format of one pin line, drops usb_be from the LPF and changes one netlist count, and each copy must be rejected. A group in which no pin passes has nothing to take out, and its case then fails.
+
 Line coverage
 -------------
 

@@ -37,8 +37,9 @@ $(NETLIST): | $(EBR_DECLARATION)
 # Packing
 NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1)
 PACK_OPTIONS := $(DEVICE) --lpf $(LPF) --pack-only
-PACK_KEY := $(call flow_key,$(LPF),$(SYNTH_KEY) $(PACK_OPTIONS) $(NEXTPNR_VERSION))
+PACK_KEY := $(call flow_key,$(LPF),$(SYNTH_KEY) $(PACK_OPTIONS) --write $(NEXTPNR_VERSION))
 PACK_DIR := $(FLOW)/pack-$(PACK_KEY)
+PACKED := $(PACK_DIR)/$(TOP)_packed.json
 
 pack: $(PACK_DIR)/pack.log
 	@echo "pack: $(PACK_DIR)"
@@ -47,7 +48,8 @@ pack: $(PACK_DIR)/pack.log
 $(PACK_DIR)/pack.log: | $(NETLIST)
 	@echo "pack: running nextpnr-ecp5 --pack-only into $(PACK_DIR)"
 	rm -rf $(PACK_DIR).partial && mkdir -p $(PACK_DIR).partial
-	nextpnr-ecp5 $(PACK_OPTIONS) --json $(NETLIST) --threads $(THREADS) -q -l $(PACK_DIR).partial/pack.log
+	nextpnr-ecp5 $(PACK_OPTIONS) --json $(NETLIST) --threads $(THREADS) -q -l $(PACK_DIR).partial/pack.log \
+		--write $(PACK_DIR).partial/$(TOP)_packed.json
 	mv $(PACK_DIR).partial $(PACK_DIR)
 
 # Place and route
@@ -128,10 +130,10 @@ clockcheck: $(NETLIST)
 	$(PYTHON) scripts/check_clocks.py --self-test $(HOLD_PROBE)
 	$(PYTHON) scripts/check_clocks.py --netlist $(NETLIST) --top $(TOP)
 
-# Video output registers: a flop marked syn_useioff that nextpnr does not pack into
-# the I/O logic stays in the fabric without a warning
+# I/O registers of the pin budgets. The pack log names only the first register that
+# opens an IOLOGIC, so the registers are read from the packed netlist.
 ioregcheck: $(PACK_DIR)/pack.log
-	$(PYTHON) scripts/check_ioregs.py --self-test --pack-log $(PACK_DIR)/pack.log
+	$(PYTHON) scripts/check_ioregs.py --self-test --pack-log $(PACK_DIR)/pack.log --netlist $(PACKED) --lpf $(LPF)
 
 # Resources per unit, from a synthesis that keeps the hierarchy. Units are not
 # optimized across their boundaries here, so the total is above the flat netlist's.

@@ -49,7 +49,7 @@ def ci_checks():
             ("clockcheck", "clock sources", ["make", "clockcheck"]),
             ("crosscheck", "clock crossings", ["make", "crosscheck"]),
             ("pack", "packing", ["make", "pack"]),
-            ("ioregcheck", "video output registers", ["make", "ioregcheck"]),
+            ("ioregcheck", "I/O registers of the pin budgets", ["make", "ioregcheck"]),
         ],
         [("planted", "planted bugs", ["make", "planted"])],
         [("group-test", "bank group forwarding", ["make", "group-test"])],

@@ -27,7 +27,7 @@ It runs six chains of checks side by side and ends with a line `N passed, N fail
 | Chain | Checks |
 |---|---|
 | 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, the 35 short cases of the top-level testbench (six at a time, longest first), and point_linear_n5 at both edges of the SDRAM clock window and just outside them (`make sdram-window`) |
-| 2 | synthesis of the whole design with Yosys, the clock source check, the check of every clock crossing against the clock plan, packing with nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381, and the check that every video output register is packed into the I/O logic of its pin |
+| 2 | synthesis of the whole design with Yosys, the clock source check, the check of every clock crossing against the clock plan, packing with nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381, and the check that every pin register of the video, SDRAM and USB budgets is packed into the I/O logic of its pin |
 | 3 | the self-tests of the flow and timing checks and the planted-bug table |
 | 4 | the bank group forwarding testbench |
 | 5 | the self-tests of the testbench's checkers and of the check runner (scripts/run_checks.py against checks that pass, fail, crash, report too few results or follow a failure), and the testbench build in Icarus |
