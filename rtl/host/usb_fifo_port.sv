@@ -56,16 +56,23 @@ module usb_fifo_port #(
 
     // Register every pin in its I/O cell
     // WR# and the data registers load straight from the send decision, so the bridge's answer to one word is known
-    // before the next word is launched.
+    // before the next word is launched. Every bus pin has its own tristate register, because the I/O cell register
+    // can only drive its own pad.
     for (genvar i = 0; i < 32; i++) begin : data_pin
-        usb_bidir_pin pin (.pad(usb_data[i]), .out(data_at_pin[i]), .tristate(!drive_at_pin), .in(data_from_pin[i]));
+        logic tristate_bit;
+
+        usb_bidir_pin pin (.pad(usb_data[i]), .out(data_at_pin[i]), .tristate(tristate_bit), .in(data_from_pin[i]));
         usb_input_register capture (.clock(clock), .d(data_from_pin[i]), .q(data_in[i]));
         usb_output_register #(.INIT(1'b0)) launch (.clock(clock), .d(data_next[i]), .q(data_at_pin[i]));
+        usb_output_register #(.INIT(1'b1)) enable (.clock(clock), .d(!drive), .q(tristate_bit));
     end
 
     for (genvar i = 0; i < 4; i++) begin : enable_pin
+        logic tristate_bit;
         logic unused_in;
-        usb_bidir_pin pin (.pad(usb_be[i]), .out(1'b1), .tristate(!drive_at_pin), .in(unused_in));
+
+        usb_bidir_pin pin (.pad(usb_be[i]), .out(1'b1), .tristate(tristate_bit), .in(unused_in));
+        usb_output_register #(.INIT(1'b1)) enable (.clock(clock), .d(!drive), .q(tristate_bit));
     end
 
     usb_input_register rxf_register (.clock(clock), .d(usb_rxf_n), .q(rxf_n));
