@@ -544,6 +544,8 @@ The check fails when a pin line, an IOLOGIC line or a pad buffer line of the log
 
 Its self-test takes one register out of a copy for every group, on the first pin of the group that passes, and requires the check to name that pin. It also removes the IOLOGIC line of vid_rgb[5], all pin lines and the finish line from the log, changes the format of one pin line, drops usb_be from the LPF and changes one netlist count, and each copy must be rejected. A group in which no pin passes has nothing to take out, and its case then fails.
 
+On the pack of aa83872 every pin of all 13 groups has its register in the I/O logic (254 registers on 126 pins), and the self-test passes 19 of 19 cases (runs/2026-12-23-io-registers).
+
 Line coverage
 -------------
 

@@ -1,0 +1,63 @@
+I/O registers of the pin budgets
+================================
+
+``make ioregcheck`` now checks every pin register that the budgets of "Video output", "SDRAM interface" and "USB FIFO bridge" put in the I/O logic, read from the netlist that the pack run writes (see "I/O register check" in the Verification document). It was run on the pack of the RTL of d1806d7 (commit 9885250, synthesis key 05e692b8add812b1, pack-60708a44ac89e6b9) and again after the fix (commit aa83872, synthesis key d9abb2130feb4d7d, pack-17ea144cbfc99b08), each with ``make ioregcheck``.
+
+Cause
+-----
+
+The enables of usb_data and usb_be came from ``drive_at_pin``, a single fabric flop in usb_fifo_port whose inverted output drove the T input of all 36 bus pads along the top edge. No bus pin therefore had a tristate register in its SIOLOGIC. The data pins had their input and output registers there, and the byte-enable pins, whose output is a constant, had no IOLOGIC at all. The pack log showed nothing wrong, because a pin driven from the fabric gives no message:
+
+.. code-block:: text
+
+   check_ioregs: USB data tristate: usb_data[0] at X54/Y0/PIOA keeps its tristate register out of the I/O logic (host.port.data_pin[0].pin.buffer$IOL has TSREG.OUTREGMODE = 'unset', not 'FF')
+   check_ioregs: USB byte-enable tristate: usb_be[0] at X18/Y0/PIOA has no IOLOGIC line in the pack log
+   check_ioregs: USB data tristate: 0 of 32 pins have their tristate register in I/O logic
+   check_ioregs: USB byte-enable tristate: 0 of 4 pins have their tristate register in I/O logic
+
+Fix
+---
+
+Every data and byte-enable pin now has its own tristate register, a usb_output_register with INIT 1 loaded from ``!drive``, as every SDRAM DQ pin has. It holds the inverse of ``drive_at_pin`` in every cycle, including the cycles of a usb-domain reset, because neither has a reset. ``drive_at_pin`` stays as the fabric copy that the control logic, the simulation check of the port and the testbench read.
+
+.. code-block:: text
+
+   Info: IOLOGIC component host.port.enable_pin[0].enable.set_type.register_cell connected to PIO Bel X18/Y0/PIOA
+   check_ioregs: USB data tristate: 32 of 32 pins have their tristate register in I/O logic
+   check_ioregs: USB byte-enable tristate: 4 of 4 pins have their tristate register in I/O logic
+   check_ioregs self-test: 19 passed, 0 failed
+
+Results
+-------
+
+=============================== ==================== ====================
+Group                           9885250              aa83872
+=============================== ==================== ====================
+video data and sync             27 of 27             27 of 27
+video clock (ODDRX1F)           1 of 1               1 of 1
+SDRAM clock (ODDRX1F)           1 of 1               1 of 1
+SDRAM command, address and DQM  24 of 24             24 of 24
+SDRAM DQ output                 32 of 32             32 of 32
+SDRAM DQ tristate               32 of 32             32 of 32
+SDRAM DQ input                  32 of 32             32 of 32
+USB data output                 32 of 32             32 of 32
+USB data tristate               0 of 32              32 of 32
+USB data input                  32 of 32             32 of 32
+USB byte-enable tristate        0 of 4               4 of 4
+USB strobes                     3 of 3               3 of 3
+USB flags                       2 of 2               2 of 2
+self-test                       17 passed, 2 failed  19 passed, 0 failed
+check                           failed               passed
+SIOLOGIC in the pack log        37                   41
+TRELLIS_FF after synthesis      45,454               45,493
+logic LUTs before packing       35,249               35,595
+=============================== ==================== ====================
+
+The two self-test cases that failed on 9885250 are those of the two USB tristate groups, which had no register to take out. The fix adds 36 flip-flops, but synthesis gave 39 more, and 346 more logic LUTs, 152 more L6MUX21 and 201 more PFUMX. The cause of these differences was not traced.
+
+``make lint`` was clean and ``make host-sim`` passed 29 of 29 checks on aa83872.
+
+Not checked
+-----------
+
+Only synthesis and packing were run. Placement, routing, timing, the bitstream and the netlist run were not, so it is not yet shown that nextpnr-ecp5 and ecppack accept the tristate register in the SIOLOGIC of the top edge, nor what the extra LUTs do to the core_clk margins. No figure of the USB budget was measured, and the board was not used.
