@@ -235,7 +235,6 @@ def without_register(netlist, bel, kind):
     spec = KINDS[kind]
     if kind == "ODDRX1F":
         site.pop("iologic")
-        broken["counts"]["IOLOGIC"] -= 1
         return broken
     site["iologic"]["params"].pop(spec["param"][0], None)
     for port in spec["inputs"]:
