@@ -53,9 +53,23 @@ TRELLIS_FF after synthesis      45,454               45,493
 logic LUTs before packing       35,249               35,595
 =============================== ==================== ====================
 
-The two self-test cases that failed on 9885250 are those of the two USB tristate groups, which had no register to take out. The fix adds 36 flip-flops, but synthesis gave 39 more, and 346 more logic LUTs, 152 more L6MUX21 and 201 more PFUMX. The cause of these differences was not traced.
+The two self-test cases that failed on 9885250 are those of the two USB tristate groups, which had no register to take out. After 0e385a4 changed the ODDRX1F case of the self-test, ``make ioregcheck`` gave the same result on the pack of aa83872. The fix adds 36 flip-flops, but synthesis of the whole design gave 39 more, and 346 more logic LUTs, 152 more L6MUX21 and 201 more PFUMX. usb_fifo_port synthesized alone with its pin modules (``synth_ecp5 -top usb_fifo_port``, both versions) grew from 162 to 198 TRELLIS_FF with 89 LUT4 in each, so the other differences arise elsewhere in the flattened design. Where was not traced.
 
-``make lint`` was clean and ``make host-sim`` passed 29 of 29 checks on aa83872.
+Other runs on aa83872:
+
+====================================================== =====================================================
+Command                                                Result
+====================================================== =====================================================
+``make lint``                                          clean
+``make host-sim``                                      29 passed, 0 failed
+``tb/run_cases.py`` with first_cycle_usb and           both passed (seed 1), 69.5 s and 69.8 s
+host_dma_usb_reset
+``make sim-ci``                                        stopped after 7 of 35 cases, all 7 passed
+``scripts/check_flow.py`` and its ``--self-test``      4 passed; 13 passed
+``scripts/run_checks.py --self-test``                  6 passed
+====================================================== =====================================================
+
+``make sim-ci`` was stopped because the shared machine ran it at about 100 s a case. The seven cases that passed were core_reset_midset, crc_error_midset, first_cycle_core, video_first_switch, link_return_50us, probe_swap and release_error_last_strip. Every case reaches the registers through the host bridge, so each one drives usb_data through the new registers. The four-state run in Icarus was not made. Its check of the USB output enable reads ``drive_at_pin``, which is now a copy of the 36 pin registers and not the registers themselves.
 
 Not checked
 -----------
