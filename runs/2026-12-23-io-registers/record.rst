@@ -74,4 +74,13 @@ host_dma_usb_reset
 Not checked
 -----------
 
-Only synthesis and packing were run. Placement, routing, timing, the bitstream and the netlist run were not, so it is not yet shown that nextpnr-ecp5 and ecppack accept the tristate register in the SIOLOGIC of the top edge, nor what the extra LUTs do to the core_clk margins. No figure of the USB budget was measured, and the board was not used.
+The design itself was only synthesized and packed. Placement, routing, timing, the bitstream and the netlist run were not made, so what the extra LUTs do to the core_clk margins is not known. A probe with one bus pin at the site of usb_data[0] (X54/Y0/PIOA) and all three registers (tests/cases/flow/siologic_tristate_probe.sv and .lpf) went through synthesis, nextpnr-ecp5 and ecppack without a warning, and its configuration sets IOLOGICA.TSREG.OUTREGMODE, IOLOGICA.OUTREG.OUTREGMODE and IOLOGICA.FF.INREGMODE to FF, so the top-edge SIOLOGIC takes the tristate register. The commands were::
+
+    yosys -p "read_verilog -lib -specify +/ecp5/cells_sim.v; read_slang -D SYNTHESIS --empty-blackboxes \
+        -v /usr/local/share/yosys/ecp5/cells_bb.v tests/cases/flow/siologic_tristate_probe.sv --top siologic_tristate_probe; \
+        synth_ecp5 -top siologic_tristate_probe -json probe.json"
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf tests/cases/flow/siologic_tristate_probe.lpf --json probe.json \
+        --textcfg probe.config -q -l pnr.log
+    ecppack --input probe.config --bit probe.bit
+
+No figure of the USB budget was measured, and the board was not used.
