@@ -69,7 +69,7 @@ host_dma_usb_reset
 ``scripts/run_checks.py --self-test``                  6 passed
 ====================================================== =====================================================
 
-``make sim-ci`` was stopped because the shared machine ran it at about 100 s a case. The seven cases that passed were core_reset_midset, crc_error_midset, first_cycle_core, video_first_switch, link_return_50us, probe_swap and release_error_last_strip. Every case reaches the registers through the host bridge, so each one drives usb_data through the new registers. The four-state run in Icarus was not made. Its check of the USB output enable reads ``drive_at_pin``, which is now a copy of the 36 pin registers and not the registers themselves.
+``make sim-ci`` was stopped because the loaded machine ran it at about 100 s a case. The seven cases that passed were core_reset_midset, crc_error_midset, first_cycle_core, video_first_switch, link_return_50us, probe_swap and release_error_last_strip. first_cycle_usb and host_dma_usb_reset send DMA words to the host, so they drive usb_data and usb_be through the new registers, and first_cycle_usb raises the usb-domain reset while the bus is driven. The four-state run in Icarus was not made. Its check of the USB output enable reads ``drive_at_pin``, which is now a copy of the 36 pin registers and not the registers themselves.
 
 Not checked
 -----------
