@@ -163,6 +163,7 @@ module overlay_converter (
     logic [1:0]  last_buffer;
     logic [31:0] next_sequence;
     logic [1:0]  sweep_buffer;
+    logic        job_taken;
 
     assign job_take     = state == CONVERT_IDLE && pending && !lost;
     assign table_config = job_config;
@@ -253,6 +254,7 @@ module overlay_converter (
             conversions_cancelled <= '0;
             last_buffer           <= NO_BUFFER;
             next_sequence         <= 32'd1;
+            job_taken             <= 1'b0;
         end else begin
             sweep_finished <= 1'b0;
             header_start   <= 1'b0;
@@ -299,6 +301,7 @@ module overlay_converter (
 
                     CONVERT_IDLE: begin
                         if (job_take) begin
+                            job_taken  <= 1'b1;
                             job_slot   <= pending_slot;
                             job_frame  <= pending_frame;
                             job_config <= pending_config;
@@ -363,9 +366,12 @@ module overlay_converter (
                     end
 
                     // Abandon the port traffic and start the same conversion again
+                    // The ports also report lost during their own handshake after a core-domain reset, and then the
+                    // job registers hold an earlier job or power-up contents, so only a job taken since the reset
+                    // is restarted.
                     CONVERT_LOST: begin
                         if (!lost && !walk_busy)
-                            state <= convert_state_t'(sweep_needed ? CONVERT_SWEEP : ring_known ? CONVERT_SETUP : CONVERT_RING);
+                            state <= convert_state_t'(sweep_needed ? CONVERT_SWEEP : job_taken ? CONVERT_SETUP : CONVERT_RING);
                     end
 
                     default: state <= CONVERT_IDLE;

@@ -28,6 +28,7 @@ module overlay_converter_tb;
     logic [31:0] overlay_memory [3][BUFFER_WORDS];
     logic [31:0] header_memory [3][8];
     int          header_writes [3];
+    int          words_written;
     int          errors;
 
     logic clk = 1'b0;
@@ -71,6 +72,8 @@ module overlay_converter_tb;
     logic        overlay_wr_ready;
     logic [31:0] overlay_wr_data;
     logic        port_lost;
+    logic        sdram_lost;
+    logic        handshake_lost;
     logic        overlay_port_idle;
     logic        overlay_notice_request;
     logic        overlay_notice_acknowledge;
@@ -227,9 +230,26 @@ module overlay_converter_tb;
 
     assign overlay_port_idle = idle_count >= 4 && !port_lost;
 
+    // Report both ports lost from a core reset until 40 cycles after it, as their reset handshakes do
+    int handshake_count;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            handshake_lost  <= 1'b1;
+            handshake_count <= 40;
+        end else if (handshake_count != 0) begin
+            handshake_count <= handshake_count - 1;
+        end else begin
+            handshake_lost <= 1'b0;
+        end
+    end
+
+    assign port_lost = sdram_lost || handshake_lost;
+
     // Place one written word
     function automatic void store(input int address, input logic [31:0] data);
         int offset;
+        words_written++;
         if (address >= HEADER_BASE && address < HEADER_BASE + 24) begin
             offset = address - HEADER_BASE;
             header_memory[offset / 8][offset % 8] = data;
@@ -305,22 +325,40 @@ module overlay_converter_tb;
 
     // Lose the SDRAM ports once while a chosen row is written
     initial begin
-        port_lost = 1'b0;
+        sdram_lost = 1'b0;
         if ($value$plusargs("lose_row=%d", lose_row)) begin
             wait (dut.writer == dut.WRITER_ROW_DATA && int'(dut.row) == lose_row);
             repeat (20) @(posedge clk);
             $display("convert tb: SDRAM ports lost at row %0d", lose_row);
-            port_lost = 1'b1;
+            sdram_lost = 1'b1;
             repeat (200) @(posedge clk);
-            port_lost = 1'b0;
+            sdram_lost = 1'b0;
         end
     end
+
+    // Reset the core and check that nothing is written until the next publish
+    task automatic reset_core(input int wait_cycles);
+        int written;
+        rst = 1'b1;
+        repeat (10) @(posedge clk);
+        rst = 1'b0;
+        written = words_written;
+        repeat (wait_cycles) @(posedge clk);
+        if (words_written != written) begin
+            $display("convert tb: ERROR %0d words written after the core reset without a publish",
+                     words_written - written);
+            errors++;
+        end else begin
+            $display("convert tb: nothing written in %0d cycles after the core reset", wait_cycles);
+        end
+    endtask
 
     initial begin
         int cycles;
         int buffer;
         int sequence_number;
         errors = 0;
+        words_written = 0;
         for (int b = 0; b < 3; b++) header_writes[b] = 0;
         if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = ".";
         if (!$value$plusargs("lines=%d", lines)) lines = 192;
@@ -358,6 +396,11 @@ module overlay_converter_tb;
             expect_header(b, 32'h0000_0302, 0, 0, 0);
         end
         $display("convert tb: headers marked bad after the board reset");
+
+        if (core_reset == 3) begin
+            $display("convert tb: core reset before the first publish");
+            reset_core(40000);
+        end
 
         if (drop_valid) begin
             // A table write while the rays are copied cancels the frame, and the next one converts
@@ -419,16 +462,18 @@ module overlay_converter_tb;
             end
         end
 
-        if (core_reset && !refuse) begin
-            // Reset the core in mid-conversion, which loses that frame
+        if ((core_reset == 1 || core_reset == 2) && !refuse) begin
+            // Reset the core in mid-conversion or while idle, which loses any conversion
             repeat (2 * VSYNC_CYCLES) @(posedge clk);
-            publish(16'h0124);
-            repeat (20000) @(posedge clk);
-            $display("convert tb: core reset during the conversion of frame 0124");
-            rst = 1'b1;
-            repeat (10) @(posedge clk);
-            rst = 1'b0;
-            repeat (2000) @(posedge clk);
+            if (core_reset == 2) begin
+                $display("convert tb: core reset while idle, with buffer %0d held", video_held_overlay);
+                reset_core(40000);
+            end else begin
+                publish(16'h0124);
+                repeat (20000) @(posedge clk);
+                $display("convert tb: core reset during the conversion of frame 0124");
+                reset_core(40000);
+            end
             publish(16'h0125);
             wait_publish(2, 2000000, cycles);
             buffer = int'(overlay_buffer);

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 # Runs on a vector folder, some with an SDRAM reset in mid-frame, newer frames during a conversion, a core reset
-# or a table write while the rays are copied
+# during a conversion, while idle or before the first publish, or a table write while the rays are copied
 RUNS = [
     ("point_linear", ""),
     ("speckle_convex", ""),
@@ -17,6 +17,8 @@ RUNS = [
     ("speckle_convex", "+lose_row=150"),
     ("point_linear", "+republish=1"),
     ("speckle_linear_short", "+core_reset=1"),
+    ("speckle_linear_short", "+core_reset=2"),
+    ("point_linear", "+core_reset=3"),
     ("speckle_convex", "+drop_valid=1"),
 ]
 
@@ -31,7 +33,7 @@ def run_one(simulator, folder, extra, timeout):
     except subprocess.TimeoutExpired:
         return False, f"no verdict within {timeout} s"
     for line in result.stdout.splitlines():
-        if line.startswith("convert tb:") and "header of" not in line:
+        if line.startswith("convert tb:") and ("header of" not in line or "ERROR" in line):
             print(f"  {line}", flush=True)
     verdicts = [line for line in result.stdout.splitlines() if line.startswith("convert tb: PASS")
                 or line.startswith("convert tb: FAIL")]
