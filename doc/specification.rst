@@ -1048,7 +1048,7 @@ Cine ring after a core reset
 
 A core-domain reset also loses the drain's ring position. After the release the drain reads video_held_slot and video_held_sequence back from the pixel domain and starts at slot (video_held_slot + 1) mod 481 with the next sequence number. video_held_slot is the newest notice that video holds, which is the slot it will latch at the next vertical sync, not only the slot on screen. Starting after it therefore leaves both the slot on screen and the slot about to be shown untouched. If video holds no notice, the ring starts at slot 0. A notice that was in flight when the reset asserted was either taken by video, and is then skipped, or lost, and its slot is then overwritten without ever being shown.
 
-The overlay converter chooses its next buffer the same way and continues from video_held_overlay_seq + 1. It writes a buffer that is neither video_held_overlay nor video_shown_overlay, which among three buffers always exists.
+The overlay converter chooses its next buffer the same way and continues from video_held_overlay_seq + 1. It writes a buffer that is neither video_held_overlay nor video_shown_overlay, which among three buffers always exists. A conversion that the reset cuts is lost, and the converter converts nothing until the next raw publish. Its ports report port_lost for a few tens of cycles after the release, but it restarts a conversion after port_lost only if it took that conversion's job after the reset.
 
 SDRAM reset during a drain
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
