@@ -334,9 +334,10 @@ Overlay converter testbench
 
 The overlay converter has its own testbench in tb/unit/convert, because the top-level cases only log overlay headers. ``make unit-convert`` writes the vectors with the reference model (the table entries, one raw PA frame along the PA rays and the expected overlay from ``overlay_frame``), builds the testbench with Verilator and runs every case. It prints the verdict of each run and ends with ``N passed, N failed``. A run without a verdict line, a missing vector file, a failed build or a run that exceeds 600 s counts as failed.
 
-The testbench drives the converter alone. The table port is busy one cycle in four, port 3 takes commands at random and returns the words of each 12 to 42 core cycles later, and port 4 queues commands and words and writes a command at random once all its words are in. The pixel side is the notice holder that stands in for video. Each run checks that the three overlay headers are written bad once after the board reset, that the published buffer has the good header with frame number, configuration and sequence number, and that all 122,880 bytes equal the model.
+The testbench drives the converter alone. The table port is busy one cycle in four, port 3 takes commands at random and returns the words of each 12 to 42 core cycles later, and port 4 queues commands and words and writes a command at random once all its words are in. Both ports report port_lost from a core reset until 40 cycles after its release, as their reset handshakes do. The pixel side is the notice holder that stands in for video. Each run checks that the three overlay headers are written bad once after the board reset, that the published buffer has the good header with frame number, configuration and sequence number, and that all 122,880 bytes equal the model. The core reset runs also check that no word is written in the 40,000 cycles after the reset, before the next raw publish.
 
-====================================== =============================================================Run                                    Shows
+====================================== ==================================================================================
+Run                                    Shows
 ====================================== ==================================================================================
 point_linear                           point targets, linear reference geometry, 128 PA rays
 speckle_convex                         speckle, convex reference geometry
@@ -346,6 +347,8 @@ speckle_convex_narrow                  U = 12 and pa_first = 3 (9 PA rays), so t
 speckle_convex +lose_row=150           both SDRAM ports lost for 200 cycles while row 150 is written, after which the conversion restarts into the same buffer and still equals the model
 point_linear +republish=1              two newer frames during a conversion, of which the first is skipped and counted and the second is converted into the next buffer with sequence number 2
 speckle_linear_short +core_reset=1     a core reset during a second conversion, which loses that frame, and the next frame in buffer 1, after the buffer 0 that video holds, with sequence number 2
+speckle_linear_short +core_reset=2     a core reset while the converter is idle and video holds buffer 0, after which buffer 0 is not written again and the next frame goes to buffer 1 with sequence number 2
+point_linear +core_reset=3             a core reset before the first raw publish, with the job registers never loaded, after which nothing is read or written until the first frame
 speckle_convex +drop_valid=1           the configuration loses its valid status for 20 cycles while the rays are copied, which cancels one conversion, and the next frame converts
 ====================================== ==================================================================================
 
