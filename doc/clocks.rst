@@ -363,6 +363,12 @@ The table lists each crossing by the instance path of its receiving flops in str
      - 1
      - toggle
      - 8.00 ns
+   * - sdram.core.status.reset_to_core
+     - sdram_sync_bit
+     - SDRAM, core
+     - 1
+     - two-flop
+     - 8.00 ns
    * - sdram.core.status.copy
      - sdram_status
      - SDRAM, core

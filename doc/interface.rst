@@ -424,6 +424,8 @@ Address  Access Content
 
 An SDRAM-domain reset clears bits 0 and 1 of 0x0400, and bit 0 rises again when initialization has ended. A command is one read or write burst of up to 64 words as the port sends it, counted once even when the controller splits it at a row. The clear of 0x0404 and 0x0410 to 0x0424 takes effect on the copy, so an event in the last fraction of a microsecond before the clear can be counted or lost. The values of these counters after an SDRAM-domain reset that follows a clear are not specified, so write 0x040C after such a reset before you use them.
 
+0x0408 counts the SDRAM-domain resets that assert while the core domain is out of reset, whether they come from 0x0008 or from a loss of lock of the SDRAM PLL. A reset of the core, pixel or usb domain is never counted, although it also holds the SDRAM ports of its domain. 0x0408 reads 0 after the board reset and after a core-domain reset, because both clear it and an SDRAM-domain reset that is already asserted when the core domain leaves reset is not counted.
+
 Video
 ^^^^^
 

@@ -354,6 +354,11 @@ speckle_convex +drop_valid=1           the configuration loses its valid status 
 
 The testbench does not cover a pixel-domain reset or the converter on the real table port and SDRAM controller. The top-level cases under "Overlays" run those.
 
+SDRAM status testbench
+----------------------
+
+``make unit-sdram-status`` runs the status block of the SDRAM controller alone, with a 125 MHz SDRAM clock and a 94 MHz core clock, and reads 0x0408 after each step. The board reset releases the SDRAM domain 1 µs after the core domain, which is the order in which a count is most easily taken by mistake. The run expects 0 after the board reset and after a core-domain reset, 1 and 2 after two SDRAM-domain resets, 0 after a write to 0x040C, and 0 after an SDRAM-domain reset asserted together with a core-domain reset. It ends with ``status tb: PASS`` or ``status tb: FAIL`` and the make target fails without the PASS line. It is not part of ``make test``.
+
 Register decode testbench
 -------------------------
 

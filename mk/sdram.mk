@@ -1,4 +1,4 @@
-# SDRAM core timing out of context
+# SDRAM core timing out of context and the status unit testbench
 
 .PHONY: sdram-timing
 
@@ -21,3 +21,18 @@ sdram-timing:
 		--sdc rtl/sdram/timing/sdram_timing.sdc --seed $(SDRAM_SEED) --threads $(THREADS) \
 		--report $(SDRAM_BUILD)/report.json -q -l $(SDRAM_BUILD)/nextpnr.log
 	@grep -E "Max frequency" $(SDRAM_BUILD)/nextpnr.log
+
+# Reset count of the status block
+.PHONY: unit-sdram-status
+
+SDRAM_STATUS_BUILD := $(BUILD)/unit/sdram_status
+SDRAM_STATUS_RTL ?= rtl/sdram/sdram_sync_bit.sv rtl/sdram/sdram_status.sv
+
+unit-sdram-status:
+	@rm -rf $(SDRAM_STATUS_BUILD) && mkdir -p $(SDRAM_STATUS_BUILD)
+	@echo "unit-sdram-status: building the testbench, log $(SDRAM_STATUS_BUILD)/build.log"
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 2 --timescale 1ns/1ps \
+		--top-module sdram_status_tb -Mdir $(SDRAM_STATUS_BUILD)/obj -o Vtb $(SDRAM_STATUS_RTL) tb/unit/sdram/sdram_status_tb.sv \
+		> $(SDRAM_STATUS_BUILD)/build.log 2>&1 || { tail -n 20 $(SDRAM_STATUS_BUILD)/build.log; exit 1; }
+	$(SDRAM_STATUS_BUILD)/obj/Vtb | tee $(SDRAM_STATUS_BUILD)/run.log
+	@grep -qx "status tb: PASS" $(SDRAM_STATUS_BUILD)/run.log || { echo "unit-sdram-status: FAIL"; exit 1; }

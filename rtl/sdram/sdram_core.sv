@@ -233,12 +233,11 @@ module sdram_core #(
 
     // Status
     sdram_status #(.PORTS(PORTS)) status (
-        .clk(clk), .init_done(init_done), .calibration_error(calibration_error),
+        .clk(clk), .rst(rst), .init_done(init_done), .calibration_error(calibration_error),
         .read_latency(read_latency), .hold(hold), .refresh_count(refresh_count),
         .command_count(command_count),
         .core_clk(core_clk), .core_rst(core_rst), .rb_valid(rb_valid), .rb_write(rb_write),
-        .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_ready(rb_ready), .rb_rdata(rb_rdata),
-        .core_port_lost(port_lost[2])
+        .rb_addr(rb_addr), .rb_wdata(rb_wdata), .rb_ready(rb_ready), .rb_rdata(rb_rdata)
     );
 
 endmodule

@@ -5,6 +5,7 @@ module sdram_status #(
     parameter logic [7:0] BLOCK = 8'h04
 ) (
     input  logic                   clk,
+    input  logic                   rst,
     input  logic                   init_done,
     input  logic                   calibration_error,
     input  logic [3:0]             read_latency,
@@ -14,7 +15,6 @@ module sdram_status #(
 
     input  logic                   core_clk,
     input  logic                   core_rst,
-    input  logic                   core_port_lost,
     input  logic                   rb_valid,
     input  logic                   rb_write,
     input  logic [15:0]            rb_addr,
@@ -41,13 +41,17 @@ module sdram_status #(
     logic [31:0]      refresh_base;
     logic [PORTS-1:0][31:0] count_base;
     logic [31:0]      resets_seen;
-    logic             lost_before;
+    logic             resetting;
+    logic             resetting_seen;
+    logic             resetting_before;
     logic             clear;
 
     initial begin
         request = 1'b0;
         acknowledge = 1'b0;
         snapshot = '0;
+        resetting = 1'b1;
+        resetting_before = 1'b1;
     end
 
     // Take a snapshot in the SDRAM domain on every new request
@@ -87,18 +91,19 @@ module sdram_status #(
     logic unused_wdata;
     assign unused_wdata = ^rb_wdata[31:1];
 
-    // Count SDRAM-domain resets by the rising edges of a core-side port_lost
+    // Count SDRAM-domain resets by the rising edges of the reset itself
+    // The port_lost outputs also rise for a reset of the client domain, so they cannot tell the two apart. A reset
+    // that is already running when the core domain leaves its own reset is not counted, so the board reset reads 0.
+    always_ff @(posedge clk) resetting <= rst;
+
+    sdram_sync_bit #(.INIT(1'b1)) reset_to_core (.clk(core_clk), .in(resetting), .out(resetting_seen));
+
     always_ff @(posedge core_clk) begin
-        if (core_rst) begin
-            lost_before <= 1'b0;
+        resetting_before <= resetting_seen;
+        if (core_rst || clear)
             resets_seen <= '0;
-        end else begin
-            lost_before <= core_port_lost;
-            if (clear)
-                resets_seen <= '0;
-            else if (core_port_lost && !lost_before)
-                resets_seen <= resets_seen + 1'b1;
-        end
+        else if (resetting_seen && !resetting_before)
+            resets_seen <= resets_seen + 1'b1;
     end
 
     // Clear the SDRAM-domain counters by keeping their values at the clear as a base
