@@ -51,7 +51,7 @@ Outside CI:
 | make link-drift, link-drift-bisect | link_drift_400 with 900 ps of edge drift on every lane, later and earlier, where it must fail, and the bisection of the drift that the trained link delays tolerate (`LINK_DRIFT_BISECT` picks the lanes, directions and range) |
 | make crosscheck | every clock crossing in the synthesized netlist against the table of doc/clocks.rst, with the check's self-test |
 | make accum-timing, video-timing, convert-timing, host-timing, link-timing, sdram-timing | one unit out of context at a third above its clocks |
-| make video-unit, unit-convert, host-sim, decode-sim | the unit testbenches of video, the overlay converter, the host bridge and the register decode |
+| make video-unit, unit-convert, unit-sdram-status, host-sim, decode-sim | the unit testbenches of video, the overlay converter, the SDRAM status block, the host bridge and the register decode |
 | make forward-bad | forward_next_set_hold with its sets 1 ms apart, which must fail on its forwarding floor alone |
 | make forward-pairs | the forwarding pairs of forward_next_set_hold (or `FORWARD_PAIRS_CASE`) from a log of every bank grant, checked against the testbench's counters |
 
@@ -92,7 +92,7 @@ Release 1.0:
 | Full rate drops no line | met in the cases run | no line dropped at the full line rate. In the full-size cases the link model held the link only after a clock stop or a reset, once in core_reset_twice and video_link_stop (14.65 µs), once in cine_ring_wrap (14.60 µs) and twice in pa_stop_line60 (13.12 µs); every case that held it also passes with `+link_ignore_fc` (cine_ring_wrap at eeb2faa, the others at 5187901) | 4ba625f, runs/2026-12-21-release-set; 5187901, runs/2026-12-21-abort-hold |
 | Hold after an abort | met | the twelve-line FIFO absorbs about 2,530 cycles at the full line rate, 2.4 times the worst clear of 1,044 cycles (all 32 blocks); abort_all_blocks cuts a set with all 32 blocks dirty and publishes the next two sets equal to the model | 5187901, runs/2026-12-21-abort-hold; 4ba625f, runs/2026-12-21-release-set |
 | Video on screen | met in the cases run | every active pixel of every displayed frame equals the model in video_first_switch (CI) and in every full-size video case | 4ba625f, runs/2026-12-21-release-set |
-| PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI) and in every full-size converter case; 9 of 9 unit cases (`make unit-convert`) | 4ba625f, runs/2026-12-21-release-set; 8553969, `make unit-convert` |
+| PA overlay converter, bit-exact | met | every overlay equals the model in pa_overlay_points (CI) and in every full-size converter case; 11 of 11 unit cases (`make unit-convert`), three of them with a core reset | 4ba625f, runs/2026-12-21-release-set; f980819, runs/2026-12-23-domain-reset-faults |
 | Host DMA | met in the cases run | every word correct in host_dma_slots (CI), host_dma_sdram_reset, host_dma_usb_reset, full_rate_traffic and pa_host_traffic; 29 of 29 unit checks (`make host-sim`) | 4ba625f, runs/2026-12-21-release-set; 0b9a9f2, runs/2026-12-21-usb-reset-strobes |
 | Host rate of 100 MB/s under the whole memory traffic | met under the assumed USB availability | 147.2 MB/s in full_rate_traffic and 149.4 MB/s in pa_host_traffic, with usb_txe_n low 75% of the time (the assumed availability of the specification, "Host rate"); 98.1 and 98.4 MB/s under the testbench's default stall pattern, 49.2% available (see the known issues) | 4ba625f, runs/2026-12-21-release-set; runs/2026-12-21-sdram-arbitration and 714227f, runs/2026-12-21-host-rate |
 | Reset of one domain in mid-traffic | met | first_cycle_link, first_cycle_core and first_cycle_pixel in CI; first_cycle_sdram and first_cycle_usb full size | 4ba625f, runs/2026-12-21-release-set |
