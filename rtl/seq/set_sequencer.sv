@@ -891,10 +891,12 @@ module set_sequencer (
     logic abort_load;
 
     // An error of the older set also stops the younger one, because the lane flush takes both
+    // The error stays in error_seen for a cycle after its tracker stops, so a set already marked in
+    // abort_older is not aborted a second time.
     logic older_abort;
     logic flush_now;
 
-    assign older_abort = set_state == SET_ABORT_WAIT && error_seen[!aborted_epoch];
+    assign older_abort = set_state == SET_ABORT_WAIT && error_seen[!aborted_epoch] && !abort_older;
     assign flush_now = set_state == SET_ABORT_WAIT
                     && (!tracker_active[!aborted_epoch] || (abort_older && tracker_finished[!aborted_epoch]));
 
