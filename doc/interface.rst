@@ -248,7 +248,7 @@ Counters are 32 bits and wrap, unless marked otherwise. A counter is cleared by 
 Register time-out
 ^^^^^^^^^^^^^^^^^
 
-A register block answers an access within a few core cycles. The one exception is a table access, which waits while a commit check or a strip fetch of the same configuration reads the tables. The longest such wait is given in "Commit checks" in the specification, and it is shorter than the time-out, so the time-out is not reached in normal operation. It guards the bus against a block that answers too late.
+A register block answers an access within a few core cycles. The one exception is a table access, which waits while a commit check or a strip fetch of the same configuration reads the tables, or, for a commit write, while a check of either configuration runs. The longest such wait is given in "Commit checks" in the specification, and it is shorter than the time-out, so the time-out is not reached in normal operation. It guards the bus against a block that answers too late.
 
 The register decode gives each access 1,024 core cycles (11.4 µs), counted from the cycle in which it takes the access. When they run out, you get 0xDEAD_BEEF and bits 15:0 of 0x0018 count the access. A block that was given the access still carries it out, and it owes its answer until it has done so. The decode discards that late answer and gives the block no new access until it has come, so an answer that you read always belongs to your own access. An access to a block that owes an answer waits for that answer, and the wait counts against its own 1,024 cycles. Accesses to the other blocks are not delayed. The outcome for each case is given below.
 
@@ -352,7 +352,7 @@ The tables of configuration 0 are at 0x2000 and those of configuration 1 at 0x40
 
 Offset 0x00C is the commit register of the configuration. A write with bit 0 set starts the commit check, and a write with bit 0 clear has no effect. A read returns bit 0 valid, bit 1 rejected, bit 2 check running and the reason code in bits 15:8. A write to any table word, or a commit, clears bits 0, 1 and 15:8 at once. The check ends within the time given in "Commit checks" in the specification and then sets either bit 0 or bit 1 with the reason. A commit in progress when the core domain is reset is abandoned, and the configuration then reads not valid.
 
-While the check runs, every access to the same configuration waits until it ends, except a read of offset 0x00C. Even the longest check ends before such an access meets the time-out, so you need not poll bit 2 before you access other words of that configuration. If an access should time out all the same, the next access to the sequencer waits for it as described in "Register time-out". Accesses to the other configuration are not delayed.
+While the check runs, every access to the same configuration waits until it ends, except a read of offset 0x00C. A commit write to the other configuration waits as well, because one check runs at a time, and it is answered when its own check starts. Other accesses to the other configuration are not delayed. Even the longest check ends before a waiting access meets the time-out, so you need not poll bit 2 before you access other words of that configuration or commit the other one. If an access should time out all the same, the next access to the sequencer waits for it as described in "Register time-out".
 
 The reason code in bits 15:8 of 0x00C names the first check that failed, in the order of the table. Each check is defined under "Commit checks" in the specification.
 

@@ -276,6 +276,8 @@ A check that passes takes 10 + 44·N + U core cycles from the cycle of the commi
 
 Every access to the same configuration waits for the check, except a read of offset 0x00C. A table read of the check also yields to a strip fetch of that configuration, which takes 8 cycles. The commit write makes the configuration not valid, so it aborts a set that uses it (unless that set has fetched its last strip) and a set can no longer start on it two cycles later. A fetch can therefore meet the check only if it started in the cycle of the write or the next, and it delays the first reads by at most 8 cycles. A table access is thus held for at most 686 + 8 = 694 core cycles (7.7 µs), which leaves 330 cycles of the register time-out of 1,024 cycles for the bus and the access itself (see "Register bus").
 
+One check runs at a time. A commit write therefore also waits while the other configuration's check runs, and it is answered in the cycle after its own check starts. The worst case is a commit write that arrives just after a check of the largest configuration has started. It waits for that check, at most 694 cycles, and is then answered, so it stays within the same 694 cycles. An access to the newly committed configuration that follows waits for the new check, at most another 694 cycles, but that is a separate access with its own time-out. No single access waits for two checks, because a check starts only from a commit write and the sequencer takes one register access at a time.
+
 The lane checks the tilt limit of both rays of every strip at setup as well, so a middle ray outside the limit aborts the set without corrupting the frame.
 
 A configuration loses its valid status as soon as you write any of its table words or its commit register. If the set in progress names it, that set is aborted at once (reason 6), unless the set's last strip has already fetched its rays. From that fetch on the set reads no more table words, because it keeps its own copy of R[s] and G from its first line and every strip takes P together with its rays. In curve mode the set also copies the gain curve at its first line, and every strip takes its weight curve together with its rays (see "Table writes in curve mode"). Such a set, and every set whose lines are complete, is computed and drained with the tables it started with. You can tell the two outcomes apart by the sets aborted count (0x0210). A write that you issue after the set's last line has been sent arrives after that fetch when the line FIFO holds no backlog, because the fetch starts as soon as the line has passed its CRC check. With a backlog it can arrive earlier and abort the set.

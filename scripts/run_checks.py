@@ -64,6 +64,10 @@ def ci_checks():
             ("decode-proof", "register decode proof", ["make", "decode-proof"]),
             ("decode-proof-bad", "register decode proof without owed answers", ["make", "decode-proof-bad"]),
         ],
+        [
+            ("tables-sim", "configuration table unit testbench", ["make", "tables-sim"]),
+            ("tables-sim-bad", "commit overtaking a running check", ["make", "tables-sim-bad"]),
+        ],
     ]
     checks = []
     for chain in chains:

@@ -603,29 +603,37 @@ module sequencer_tables (
     // Status reads go ahead during a commit, so the busy bit can be seen. The flop keeps the commit's state
     // decode off the clock enables of the header words. While the next state is the wait, no commit starts in
     // this cycle, so the next commit_active is commit_busy and commit_config keeps its value.
+    // A commit write waits for a check of either configuration, because one check runs at a time and its
+    // result goes to commit_config, which the new commit would overwrite.
     logic wait_next;
     logic config_next;
     logic write_next;
+    logic commit_next;
 
     assign wait_next = access_state == ACCESS_DECODE || (access_state == ACCESS_WAIT && !access_go);
     assign config_next = access_start ? access_config : access_held_config;
     assign write_next = access_start ? access_write : access_held_write;
+    assign commit_next = write_next && kind_next == KIND_STATUS && value[0];
 
     always_ff @(posedge clk) begin
         if (rst)
             access_go <= 1'b0;
         else
-            access_go <= wait_next && (!(commit_busy && commit_config == config_next)
-                                       || (kind_next == KIND_STATUS && !write_next));
+            access_go <= wait_next && !(commit_busy && commit_next)
+                         && (!(commit_busy && commit_config == config_next)
+                             || (kind_next == KIND_STATUS && !write_next));
     end
 
     // Check the flop against its sources
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
         if (!rst && access_go != (access_state == ACCESS_WAIT
+                                  && !(commit_active && decode_write && kind == KIND_STATUS && value[0])
                                   && (!(commit_active && commit_config == decode_config)
                                       || (kind == KIND_STATUS && !decode_write))))
             $error("%m: access_go differs from its sources");
+        if (!rst && commit_start && commit_active)
+            $error("%m: commit started while a check runs");
     end
 `endif
 
