@@ -7,15 +7,18 @@ module drain_unit (
 
     input  logic             dc_valid,
     output logic             dc_taken,
-    input  logic             dc_abort,
     input  logic             dc_epoch,
     input  logic [3:0]       dc_stripe,
     input  logic [15:0]      dc_set,
     input  logic [3:0]       dc_angles,
     input  logic             dc_config,
     input  logic [7:0]       dc_lines,
-    input  logic [31:0]      dc_touched,
     input  logic [15:0]      dc_gain,
+
+    input  logic             da_valid,
+    output logic             da_taken,
+    input  logic             da_epoch,
+    input  logic [31:0]      da_touched,
 
     output logic             release_valid,
     output logic             release_epoch,
@@ -129,39 +132,43 @@ module drain_unit (
     logic       release_ok;
     logic       abort_ok;
     logic       release_take;
+    logic       release_drop;
     logic       abort_take;
 
-    // Command register at the input
+    // Command registers at the input, one for releases and one for aborts
     // The sequencer sends a one-cycle valid and holds the fields until the credit returns, so the fields
     // are copied in every cycle without an enable, to keep the valid off a wide fan-out across the die.
     logic        command_valid;
-    logic        command_abort;
     logic        command_epoch;
     logic [3:0]  command_stripe;
     logic [15:0] command_set;
     logic [3:0]  command_angles;
     logic        command_config;
     logic [7:0]  command_lines;
-    logic [31:0] command_touched;
     logic [15:0] command_gain;
+    logic        abort_valid_in;
+    logic        abort_command_epoch;
+    logic [31:0] abort_command_touched;
 
     always_ff @(posedge clk) begin
-        command_abort   <= dc_abort;
         command_epoch   <= dc_epoch;
         command_stripe  <= dc_stripe;
         command_set     <= dc_set;
         command_angles  <= dc_angles;
         command_config  <= dc_config;
         command_lines   <= dc_lines;
-        command_touched <= dc_touched;
         command_gain    <= dc_gain;
+        abort_command_epoch   <= da_epoch;
+        abort_command_touched <= da_touched;
     end
 
     assign release_ok   = state == IDLE && !cut && ring_known && header_init_done;
     assign abort_ok     = (state == IDLE || state == READ || state == FINISH || state == PUBLISH)
                           && !cut && ring_known && header_init_done;
-    assign release_take = command_valid && !command_abort && release_ok;
-    assign abort_take   = command_valid && command_abort && abort_ok;
+    // Take a waiting abort first, and drop a waiting release of the set that it aborts, which is never drained
+    assign release_take = command_valid && release_ok && !abort_valid_in;
+    assign abort_take   = abort_valid_in && abort_ok;
+    assign release_drop = abort_take && command_valid && command_epoch == abort_command_epoch;
 
     // Pass each take of a release to the arbiter's count
     assign release_valid  = release_take;
@@ -195,25 +202,33 @@ module drain_unit (
     logic cut_reading;
     logic abort_owed;
 
-    assign cut_reading = slot_open && open_epoch == command_epoch && state == READ;
+    assign cut_reading = slot_open && open_epoch == abort_command_epoch && state == READ;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            command_valid <= 1'b0;
-            dc_taken      <= 1'b0;
-            abort_owed    <= 1'b0;
+            command_valid  <= 1'b0;
+            abort_valid_in <= 1'b0;
+            dc_taken       <= 1'b0;
+            da_taken       <= 1'b0;
+            abort_owed     <= 1'b0;
         end else begin
             if (dc_valid)
                 command_valid <= 1'b1;
-            else if (release_take || abort_take)
+            else if (release_take || release_drop)
                 command_valid <= 1'b0;
+
+            if (da_valid)
+                abort_valid_in <= 1'b1;
+            else if (abort_take)
+                abort_valid_in <= 1'b0;
 
             if (abort_take && cut_reading)
                 abort_owed <= 1'b1;
             else if (!row_started)
                 abort_owed <= 1'b0;
 
-            dc_taken <= release_take || (abort_take && !cut_reading) || (abort_owed && !row_started);
+            dc_taken <= release_take || release_drop;
+            da_taken <= (abort_take && !cut_reading) || (abort_owed && !row_started);
         end
     end
 
@@ -305,10 +320,10 @@ module drain_unit (
             // Hand an abort to the banks and cut the set if it is the one being drained
             if (abort_take) begin
                 abort_valid   <= 1'b1;
-                abort_epoch   <= command_epoch;
-                abort_touched <= command_touched;
+                abort_epoch   <= abort_command_epoch;
+                abort_touched <= abort_command_touched;
                 abort_count   <= abort_count + 32'd1;
-                if (slot_open && open_epoch == command_epoch) cut <= 1'b1;
+                if (slot_open && open_epoch == abort_command_epoch) cut <= 1'b1;
             end
 
             if (slot_open && port_lost) lost_in_set <= 1'b1;
@@ -564,7 +579,10 @@ module drain_unit (
             expected_stripe <= '0;
         end
         if (!rst && dr_data_valid && in_flight == 5'd0) $error("%m: drain data without a read");
-        if (!rst && dc_valid && command_valid) $error("%m: drain command sent while one is owed");
+        if (!rst && dc_valid && command_valid) $error("%m: drain release sent while one is owed");
+        if (!rst && da_valid && abort_valid_in) $error("%m: drain abort sent while one is owed");
+        if (!rst && dc_valid && abort_valid_in && dc_epoch == abort_command_epoch)
+            $error("%m: release of epoch %0d sent while its abort waits", dc_epoch);
     end
 `endif
 

@@ -48,10 +48,9 @@ module set_sequencer (
     input  logic [1:0]        epoch_pending,
     input  logic              request_held,
 
-    // Drain command channel
+    // Drain release channel
     output logic              dc_valid,
     input  logic              dc_taken,
-    output logic              dc_abort,
     output logic              dc_epoch,
     output logic [3:0]        dc_stripe,
     output logic [15:0]       dc_set,
@@ -59,7 +58,12 @@ module set_sequencer (
     output logic              dc_config,
     output logic [7:0]        dc_lines,
     output logic [15:0]       dc_gain,
-    output logic [31:0]       dc_touched,
+
+    // Drain abort channel
+    output logic              da_valid,
+    input  logic              da_taken,
+    output logic              da_epoch,
+    output logic [31:0]       da_touched,
     input  logic              clear_done,
     input  logic              bank_clear_done,
 
@@ -565,6 +569,7 @@ module set_sequencer (
     logic [5:0] write_valid;
     logic [5:0] command_valid;
     logic       drain_valid;
+    logic       abort_valid;
     logic       register_ready;
     logic [6:0] flush;
     logic       start_pulse;
@@ -574,6 +579,7 @@ module set_sequencer (
     assign lw_valid = write_valid;
     assign sc_valid = command_valid;
     assign dc_valid = drain_valid && !rst;
+    assign da_valid = abort_valid && !rst;
     assign rb_ready = register_ready && !rst;
     assign lane_flush = flush[5:0];
     assign bank_flush = flush[6];
@@ -898,7 +904,7 @@ module set_sequencer (
 
     assign older_abort = set_state == SET_ABORT_WAIT && error_seen[!aborted_epoch] && !abort_older;
     assign flush_now = set_state == SET_ABORT_WAIT
-                    && (!tracker_active[!aborted_epoch] || (abort_older && tracker_finished[!aborted_epoch]));
+                    && (!tracker_active[!aborted_epoch] || tracker_finished[!aborted_epoch]);
 
     // Give every lane and the banks their own flush flop
     // The copies are kept apart, so each sits near its own loads instead of one net spanning the die.
@@ -956,7 +962,7 @@ module set_sequencer (
         end else begin
             if (clear_done)
                 clear_seen <= 1'b1;
-            if (dc_taken)
+            if (da_taken)
                 drain_left <= 1'b1;
 
             // Follow the oldest set that still has releases to send
@@ -988,9 +994,9 @@ module set_sequencer (
                     end
                 end
 
-                // Let the older set send its last release, then flush the lanes.
-                // An aborted older set sends none, so its last strip is awaited instead, which leaves
-                // only requests of the younger set in the queues that the flush empties.
+                // Wait for the older set's last strip, then flush the lanes
+                // The flush then finds only requests of the younger set in the queues. The older set's
+                // remaining releases are not awaited, because they can wait for the drain for whole stripes.
                 SET_ABORT_WAIT: begin
                     if (older_abort)
                         abort_older <= 1'b1;
@@ -1036,13 +1042,15 @@ module set_sequencer (
     end
 
     // Drain commands
-    // The drain registers each command at its input and returns one credit (dc_taken) when it takes it, so
-    // no ready crosses the die. One command is owed at most, and drain_valid is a one-cycle pulse.
+    // Releases and aborts have their own channels, each with one credit (dc_taken, da_taken), so an abort is
+    // never held behind a release that waits for the drain. The drain registers each command at its input and
+    // drops a waiting release of the set that it aborts. The valids are one-cycle pulses, and the fields are
+    // held until the credit returns, so no ready crosses the die.
     logic drain_owed;
+    logic abort_owed;
 
-    assign abort_load = set_state == SET_ABORT_COMMAND && !drain_owed;
-    assign release_load = !abort_load && tracker_release_ready[release_epoch] && !drain_owed
-                       && set_state != SET_ABORT_COMMAND;
+    assign abort_load = set_state == SET_ABORT_COMMAND && !abort_owed;
+    assign release_load = tracker_release_ready[release_epoch] && !drain_owed;
 
     always_comb begin
         tracker_release_taken = '0;
@@ -1054,22 +1062,29 @@ module set_sequencer (
         if (rst) begin
             drain_valid <= 1'b0;
             drain_owed <= 1'b0;
+            abort_valid <= 1'b0;
+            abort_owed <= 1'b0;
         end else begin
-            drain_valid <= abort_load || release_load;
-            if (abort_load || release_load)
+            drain_valid <= release_load;
+            if (release_load)
                 drain_owed <= 1'b1;
             else if (dc_taken)
                 drain_owed <= 1'b0;
+
+            abort_valid <= abort_load;
+            if (abort_load)
+                abort_owed <= 1'b1;
+            else if (da_taken)
+                abort_owed <= 1'b0;
         end
     end
 
     always_ff @(posedge clk) begin
         if (abort_load) begin
-            dc_abort <= 1'b1;
-            dc_epoch <= abort_older ? !aborted_epoch : aborted_epoch;
-            dc_touched <= touched;
-        end else if (release_load) begin
-            dc_abort <= 1'b0;
+            da_epoch <= abort_older ? !aborted_epoch : aborted_epoch;
+            da_touched <= touched;
+        end
+        if (release_load) begin
             dc_epoch <= release_epoch;
             dc_stripe <= tracker_stripe[release_epoch];
             dc_set <= tracker_set[release_epoch];
@@ -1077,7 +1092,6 @@ module set_sequencer (
             dc_config <= tracker_config[release_epoch];
             dc_lines <= tracker_lines[release_epoch];
             dc_gain <= tracker_gain[release_epoch];
-            dc_touched <= '0;
         end
     end
 

@@ -364,7 +364,6 @@ module straiten_top #(
     logic                    clear_done;
     logic                    dc_valid;
     logic                    dc_taken;
-    logic                    dc_abort;
     logic                    dc_epoch;
     logic [3:0]              dc_stripe;
     logic [15:0]             dc_set;
@@ -372,7 +371,10 @@ module straiten_top #(
     logic                    dc_config;
     logic [7:0]              dc_lines;
     logic [15:0]             dc_gain;
-    logic [31:0]             dc_touched;
+    logic                    da_valid;
+    logic                    da_taken;
+    logic                    da_epoch;
+    logic [31:0]             da_touched;
     logic                    drain_release;
     logic                    drain_release_epoch;
     logic [3:0]              drain_release_stripe;
@@ -470,7 +472,6 @@ module straiten_top #(
         .request_held(lane_held),
         .dc_valid(dc_valid),
         .dc_taken(dc_taken),
-        .dc_abort(dc_abort),
         .dc_epoch(dc_epoch),
         .dc_stripe(dc_stripe),
         .dc_set(dc_set),
@@ -478,7 +479,10 @@ module straiten_top #(
         .dc_config(dc_config),
         .dc_lines(dc_lines),
         .dc_gain(dc_gain),
-        .dc_touched(dc_touched),
+        .da_valid(da_valid),
+        .da_taken(da_taken),
+        .da_epoch(da_epoch),
+        .da_touched(da_touched),
         .clear_done(clear_done),
         .bank_clear_done(bank_clear_done),
         .raw_cmd_valid(raw_cmd_valid),
@@ -628,15 +632,17 @@ module straiten_top #(
         .board_rst(core_board_reset),
         .dc_valid(dc_valid),
         .dc_taken(dc_taken),
-        .dc_abort(dc_abort),
         .dc_epoch(dc_epoch),
         .dc_stripe(dc_stripe),
         .dc_set(dc_set),
         .dc_angles(dc_angles),
         .dc_config(dc_config),
         .dc_lines(dc_lines),
-        .dc_touched(dc_touched),
         .dc_gain(dc_gain),
+        .da_valid(da_valid),
+        .da_taken(da_taken),
+        .da_epoch(da_epoch),
+        .da_touched(da_touched),
         .release_valid(drain_release),
         .release_epoch(drain_release_epoch),
         .release_stripe(drain_release_stripe),
