@@ -105,10 +105,10 @@ Abort and clear
 A tag gap, link loss or lane geometry error aborts the set in progress. A lane geometry error or a request into a released stripe of a set whose lines are complete aborts that set as long as it has not sent its last release, and the younger set with it if one has started. The steps are ordered as follows.
 
 1. The sequencer stops issuing strips and line writes of the aborted set and discards its further lines. A line with k = 0 stays at the head of the line FIFO until step 6.
-2. The sequencer waits until the older set, if there is one, has sent its last release. Its strips are then complete, so no lane holds work of that set. If the older set is aborted as well, the sequencer waits until its last strip is complete instead.
+2. The sequencer waits until the last strip of the older set, if there is one, is complete, so no lane holds work of that set. It does not wait for the older set's remaining releases, which go on after the abort in stripe order.
 3. The sequencer asserts ``lane_flush``. The lanes discard every line and strip, and the arbiter empties every lane queue and restores the credits. Every lane and the banks have their own copy of the flush flop, and all copies change on the same edge, because a request that a lane sends in the flush cycle is dropped by the queue and its credit returned.
-4. The sequencer sends an abort command to the drain with the mask of 12-column blocks that the aborted set touched, first for the older set if both are aborted. The arbiter sets bit x div 12 of that mask for every granted lane request of the epoch.
-5. The drain marks the slot of the aborted set bad if it was draining that set, and hands the abort to the banks at once, without waiting for the older set's drain. The banks add the mask to their dirty record and clear each dirty block once the older set's drain has passed every stripe that the block overlaps and no lane request is in any group pipeline (32 cycles per block, all 120 banks in parallel). When no block is dirty they pulse ``clear_done``.
+4. The sequencer sends an abort command to the drain on the abort channel with the mask of 12-column blocks that the aborted set touched, first for the older set if both are aborted. The arbiter sets bit x div 12 of that mask for every granted lane request of the epoch.
+5. The drain takes a waiting abort before a waiting release and drops a waiting release of the aborted set. It marks the slot of the aborted set bad if it was draining that set, and hands the abort to the banks at once, without waiting for the older set's drain. The banks add the mask to their dirty record and clear each dirty block once the older set's drain has passed every stripe that the block overlaps and no lane request is in any group pipeline (32 cycles per block, all 120 banks in parallel). When no block is dirty they pulse ``clear_done``.
 6. If the drain was reading a stripe of the aborted set, it still makes the reads of the row in hand and returns the abort's credit after the last of them. The sequencer accepts the next line with k = 0 once it has both ``clear_done`` and the credit, and that set takes the aborted epoch. Its start clears the count of taken releases of that epoch, so a read of the cut row after the start would fall into a stripe with no release counted.
 
 Publish
@@ -130,22 +130,26 @@ Link         The link monitor aborts the set in progress, and the line FIFO is e
 Signals
 ^^^^^^^
 
-The drain command channel runs from the sequencer to the drain, in the core clock domain, with one credit instead of a ready. The sequencer sends a command as a one-cycle pulse of dc_valid and holds the fields until the drain returns the credit. The drain registers the command at its input and pulses dc_taken in the cycle after it takes it, so exactly one command can be owed, as in the model. The credit of an abort that cuts the set while the drain reads it comes back after the last read of the row in hand instead.
+Releases and aborts go from the sequencer to the drain on two channels in the core clock domain, each with one credit instead of a ready. The sequencer sends a command as a one-cycle pulse of dc_valid (release) or da_valid (abort) and holds the fields until the drain returns that channel's credit. The drain registers each channel at its input and pulses dc_taken or da_taken in the cycle after it takes the command, so at most one release and one abort can be owed, as in the model. The credit of an abort that cuts the set while the drain reads it comes back after the last read of the row in hand instead.
+
+An abort therefore never waits for a release that the drain has not yet taken. When both wait, the drain takes the abort first. A waiting release of the aborted set is then dropped and its credit returned, because the drain never needs it. The set is not published, and the sequencer sends no release of the set after it has decided the abort. A waiting release of the older set stays and is taken after the abort.
 
 =============== ===== ====================================================================
 Signal          Bits  Meaning
 =============== ===== ====================================================================
-dc_valid        1     command
-dc_taken        1     credit from the drain, a pulse from a flop
-dc_abort        1     0 release, 1 abort
+dc_valid        1     release
+dc_taken        1     credit of the release, a pulse from a flop of the drain
 dc_epoch        1     epoch of the set
 dc_stripe       4     stripe released, 0 to 11, in order
 dc_set          16    set number, valid with stripe 0
 dc_angles       4     N, valid with stripe 0
 dc_config       1     configuration, valid with stripe 0
 dc_lines        8     U, valid with stripe 0
-dc_touched      32    abort: 12-column blocks to clear, bit b covers columns 12·b to 12·b + 11
 dc_gain         16    gain G (u1.15), valid with stripe 0
+da_valid        1     abort
+da_taken        1     credit of the abort, a pulse from a flop of the drain
+da_epoch        1     epoch of the aborted set
+da_touched      32    12-column blocks to clear, bit b covers columns 12·b to 12·b + 11
 =============== ===== ====================================================================
 
 The other signals that the protocol needs are listed below.
@@ -179,13 +183,13 @@ port_idle        1    SDRAM, drain         every accepted command and word of th
 Model and sizes
 ^^^^^^^^^^^^^^^
 
-The model (``formal/murphi/set_protocol.m``) uses two lanes, one angle and three lateral positions, so a set has lines 0 to 2 and strips 1 and 2 on lanes 1 and 0. The grid has two stripes with R = (1, 2). Strip 1 covers both stripes and strip 2 only stripe 1, which gives the tilt that makes the hold necessary. The cine ring has three slots. The line FIFO holds one line, the group pipelines two operations, the drain command channel one command and the port FIFO two entries. Set numbers are kept modulo 3.
+The model (``formal/murphi/set_protocol.m``) uses two lanes, one angle and three lateral positions, so a set has lines 0 to 2 and strips 1 and 2 on lanes 1 and 0. The grid has two stripes with R = (1, 2). Strip 1 covers both stripes and strip 2 only stripe 1, which gives the tilt that makes the hold necessary. The cine ring has three slots. The line FIFO holds one line, the group pipelines two operations, the release channel and the abort channel one command each and the port FIFO two entries. Set numbers are kept modulo 3.
 
 The checker explores every run with at most one fault, which can be a dropped line (tag gap), link loss, a lane geometry error while the set receives lines or after its last line, a core reset or an SDRAM reset. After link loss the link may return at any line of a set.
 
 The arbiter takes a set start as a step of its own after the sequencer's start, and any other step can come between the two. The running set takes no further line and makes no flush until the arbiter has taken the start. These two guards stand for the RTL's timing, in which the next line of a set reaches the lanes a line time later and the flush comes two cycles after the start at the earliest. With this step the model has 4,751,537 states and passes in 123 s with two verifier threads (``make model`` on the working tree on top of 2c91079, committed as 3ba647b), against 4,081,291 states without it.
 
-The drain reads a stripe as one step. When it takes the abort of the set whose stripe it is reading, it can still make one read of that stripe, which stands for the rest of the row in hand, or end the row at once, and it returns the credit of the abort only then. Until the credit is back the sequencer sends no command and does not leave the abort steps. The drain takes a release only after the arbiter has taken its set's start, as in the RTL, where the take comes at least two cycles after it. Without that guard the planted early release ends on the drain's read of stripe 0 instead of the lane request. Every drain read is checked against the count of taken releases of its epoch. With these steps the model has 4,888,263 states and passes in 169 s, and the longest planted run, the symmetric hold, took 293 s of the 300 s limit while two simulations shared the machine (``make model`` at 8e4fa0c). The model before these steps stopped the drain's reads when it took the abort and checked no drain read, so it could not find a set that starts while the cut row is still read.
+The drain reads a stripe as one step. When it takes the abort of the set whose stripe it is reading, it can still make one read of that stripe, which stands for the rest of the row in hand, or end the row at once, and it returns the credit of the abort only then. Until the credit is back the sequencer sends no further abort and does not leave the abort steps, while releases go on over their own channel. The drain takes a release only after the arbiter has taken its set's start, as in the RTL, where the take comes at least two cycles after it. Without that guard the planted early release ends on the drain's read of stripe 0 instead of the lane request. Every drain read is checked against the count of taken releases of its epoch. With these steps the model has 4,888,263 states and passes in 169 s, and the longest planted run, the symmetric hold, took 293 s of the 300 s limit while two simulations shared the machine (``make model`` at 8e4fa0c). The model before these steps stopped the drain's reads when it took the abort and checked no drain read, so it could not find a set that starts while the cut row is still read.
 
 ========================================== ============================================================
 Check                                      How it is expressed
@@ -205,7 +209,7 @@ Deadlock                                   Every state has a successor.
 What it leaves out
 ^^^^^^^^^^^^^^^^^^
 
-Time and rates are not modelled, so the line FIFO depth that the hold needs is not checked. Note that after an abort the next set waits for the clear, which in turn waits for the older set's drain to pass the dirty stripes, and the line FIFO must absorb that wait. Line stores and the pixel walk are left out, and the model grants requests in any order instead of by priority. Only one fault occurs per run. A request into a released stripe is not raised as a fault, because the model's release positions are correct, so the late error is represented by the lane geometry error. A wrong release position is only a planted fault. Video latches the newest publish before the drain may publish again, which stands in for a ring of 481 slots that video follows at every vertical sync. The pixel domain is not reset, the host is absent, PA lines are not part of the model, and a tag gap is a flag rather than a tag value.
+Time and rates are not modelled, so the line FIFO depth that the hold needs is not checked. The model's drain can take a release while it still reads the stripe before, where the RTL's drain takes it only when idle, so the model cannot show how long a release waits in the drain's input register. Note that after an abort the next set waits for the clear, which in turn waits for the older set's drain to pass the dirty stripes, and the line FIFO must absorb that wait. Line stores and the pixel walk are left out, and the model grants requests in any order instead of by priority. Only one fault occurs per run. A request into a released stripe is not raised as a fault, because the model's release positions are correct, so the late error is represented by the lane geometry error. A wrong release position is only a planted fault. Video latches the newest publish before the drain may publish again, which stands in for a ring of 481 slots that video follows at every vertical sync. The pixel domain is not reset, the host is absent, PA lines are not part of the model, and a tag gap is a flag rather than a tag value.
 
 Counterexamples
 ^^^^^^^^^^^^^^^
@@ -226,4 +230,5 @@ Hold on both sets                  The older set is held behind the younger one 
 Lines before the arbiter's start   The set's second line reaches a lane and its request is granted before the arbiter has taken the start ("request granted for an epoch that has not started or has ended").
 Start before the cut row ends      After a tag gap the drain takes the abort while it reads stripe 0 of the set, the clear is done and the next set starts on the same epoch, and the drain's last read of the cut row finds the count of taken releases cleared ("drain read in a stripe before its release is counted").
 Stripe 0 released at the set start A request of strip 1 into stripe 0 is granted after the drain has taken that stripe ("request into a stripe already released for its own set").
+Aborted set's release kept         A tag gap aborts a set whose release of stripe 0 still waits in the channel. The drain takes the abort and then the release, opens a slot for the aborted set, and once the next set has started on the same epoch its first read finds the count of taken releases cleared ("drain read in a stripe before its release is counted").
 ================================== =====================================================================

@@ -60,7 +60,7 @@ The drain releases the grid in 12 stripes of 32 columns, using R[s] from the con
 
 The drain writes the slot header as open before the first data write of a set and as good after the last, on its own port (see "Slot headers"), and then sends the publish notice to video.
 
-The sequencer sends every release and abort as a one-cycle pulse of dc_valid with the fields held, and it sends the next command only after the drain's credit (dc_taken) has returned. The credit of an abort that cuts the set while the drain reads one of its rows returns only after the last read of that row (see "Clearing an aborted set"). The drain registers the command at its input. It takes a release two cycles after the sequencer loads it if it is idle, and otherwise in the cycle in which it becomes idle, so a release decided while the previous stripe is drained is already waiting when that stripe ends. Slots are used in ring order. The slot of an aborted set and a slot marked bad are reused by the next set.
+The sequencer sends releases and aborts on two channels, each as a one-cycle pulse (dc_valid, da_valid) with the fields held, and on each channel it sends the next command only after the drain's credit (dc_taken, da_taken) has returned. The credit of an abort that cuts the set while the drain reads one of its rows returns only after the last read of that row (see "Clearing an aborted set"). The drain registers each channel at its input. It takes a release two cycles after the sequencer loads it if it is idle, and otherwise in the cycle in which it becomes idle, so a release decided while the previous stripe is drained is already waiting when that stripe ends. Slots are used in ring order. The slot of an aborted set and a slot marked bad are reused by the next set.
 
 SDRAM controller and arbiter
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -759,6 +759,18 @@ The right-leaning angle of set k + 1 reaches 2·u + 160 columns, so it first tou
 
 The largest hold comes from the clear after an abort (see "Clearing an aborted set"). It runs from the cycle in which the sequencer sees the line that reveals the abort to the start of the new set. The abort steps take 9 cycles (see "Clearing an aborted set"), the clear waits 9 cycles for the group pipelines and then writes the dirty blocks at 32 cycles each, and the new set starts 3 cycles after the last write, or 7 when the drain still owes reads of a row of the aborted set. With all 32 blocks dirty the hold is therefore about 1,049 cycles (11.7 µs).
 
+Step 1 of the abort also waits until the older set's last strip is complete, which happens at most 1,437 cycles after the sequencer took the older set's last line. Releases add nothing, because aborts have their own channel. In a single abort the drain takes the abort within a cycle, since it is then idle, reading, finishing or publishing, or it has just taken a stripe 0 after a publish and opens the slot in one cycle. The wait for the older set's last strip matters only when it meets a held line with k = 0. That line follows the whole aborted set on the link, at least ten line times after the older set's last line (21.3 µs even at the link's own rate), so without a backlog in the line FIFO the older set's last strip is complete long before, and the wait is zero. With a backlog the sequencer reads lines one word every other cycle, 164 cycles a line. If the sequencer took j lines of the aborted set, the held line is taken at least 164·(j + 1) cycles after the older set's last line, which leaves a wait of at most 1,437 − 164·(j + 1) cycles. A strip needs line N + 1 of its set, so an aborted set with one line has no strip and no dirty block, and from j = 8 on the wait is zero. While the older set is still incomplete the drain cannot be reading the aborted set, so no cut row adds to the clear. The table counts the wait, then 9 + 9 cycles of abort steps and pipeline wait, 32 cycles a dirty block and 3 cycles to the start, and it takes all 32 blocks as dirty whenever the aborted set has a strip.
+
+=============================================== ========================= ========= =======
+Case                                            Wait and blocks           Hold      µs
+=============================================== ========================= ========= =======
+all 32 blocks dirty, older set complete         0 and 32                  1,049     11.7
+aborted set of one line (j = 1), no strip       1,109 and 0               1,121     12.5
+aborted set of seven lines (j = 7)              125 and at most 32        1,170     13.0
+=============================================== ========================= ========= =======
+
+The worst hold is therefore about 1,170 cycles (13.0 µs), and it needs a backlog in the line FIFO when the abort starts.
+
 You can read the held cycles and the longest hold in registers 0x0220 and 0x0224, and whether a lane request is held now in bit 3 of 0x0200. The sequencer registers lane_held at its input, so these follow the banks one cycle late. A finished hold is counted at its full length.
 
 The line FIFO holds twelve lines, but a hold can use less than that. The sequencer sees the revealing line only once the whole line is in the FIFO and has passed its CRC check, about 2.2 µs after it started (85 columns of 25 ns and the crossing), and that line keeps one of the twelve places during the hold. A line is opened only while the FIFO holds at most 942 words, so that all 82 words fit, and after the hold the sequencer reads one word every other cycle. At the full line rate of one line every 2.604 µs, the eleventh line after the revealing one opens 28.6 µs after it and finds 902 words. The twelfth opens 31.25 µs after it and finds 984 words, so it fits only if 42 words of the new set have been read by then, which takes 84 cycles (0.93 µs). A hold of up to about 28.1 µs (2,530 cycles) is therefore absorbed without flow control. Free lane slots do not add to this, because no line of the new set reaches the lanes during the hold.
@@ -769,13 +781,16 @@ A hold must stay under 80% of what the FIFO absorbs, so that a quarter of the ho
 Hold                                      Cycles   µs
 ========================================= ======== =======
 worst clear, all 32 blocks dirty          1,049    11.7
+worst hold, with the older set's strip    1,170    13.0
 absorbed by the earlier FIFO (six lines)  1,080    12.0
 absorbed by the FIFO (twelve lines)       2,530    28.1
 ========================================= ======== =======
 
-The worst hold uses 41% of what the FIFO absorbs, so the absorbed hold is 2.4 times the worst hold. A clear of up to 62 cycles a block would still keep the margin.
+The worst hold uses 46% of what the FIFO absorbs, so the absorbed hold is 2.2 times the worst hold. A clear of up to 62 cycles a block would still keep the margin.
 
-link_fc_p falls once the FIFO holds more than 860 words, that is, once it has room for fewer than two lines. During the worst hold the FIFO holds the revealing line and at most the five lines that open within 13.8 µs of its start (492 words), so link_fc_p stays high. It falls only during a hold of more than about 24.9 µs, in the tenth line after the revealing one. The rule stays consistent at any depth. A line that starts while link_fc_p is high finds at most 860 words, so the one more line that the rule allows after a fall finds at most 942 and fits. A beamformer that obeys the rule therefore loses no line however long the hold is.
+link_fc_p falls once the FIFO holds more than 860 words, that is, once it has room for fewer than two lines. During the worst hold the FIFO holds the revealing line and at most the five lines that open within 15.2 µs of its start (492 words), so link_fc_p stays high. The same five lines cover every hold up to 13.4 µs (1,206 cycles). It falls only during a hold of more than about 24.9 µs, in the tenth line after the revealing one. The rule stays consistent at any depth. A line that starts while link_fc_p is high finds at most 860 words, so the one more line that the rule allows after a fall finds at most 942 and fits. A beamformer that obeys the rule therefore loses no line however long the hold is.
+
+The fill above starts from a FIFO that holds only the revealing line, which is the case at the full line rate, where the wait for the older set's strip is zero. A hold above 1,049 cycles needs a backlog from a burst at the link's own rate or from an earlier hold, and the lines of that backlog add to the fill. They are not bounded here.
 
 The case abort_all_blocks cuts a set at the full line rate after 940 of its 960 lines, when it has written all 32 blocks. The testbench counts the dirty blocks of every abort clear and fails the case unless one clear finds all 32. video_probe_swap cuts a set after 600 lines, which leaves 26 dirty blocks. The figures below come from ``make sim-full SIM_JOBS=2 SIM_FULL_CASES="abort_all_blocks video_probe_swap core_reset_twice first_cycle_sdram pa_overlay_sdram_reset"`` (seed 1) with the twelve-line FIFO on the RTL of cddc4ec, in which the drain registers its commands. The RTL of 5187901 gave 1,037 and 845 cycles from the abort to clear_done and a fill of 439 and 376 words. With the six-line FIFO, link_fc_p fell for 2.0 µs in video_probe_swap (6085bab) and for 5.9 µs in abort_all_blocks (2c91079), and one line started while it was low in each.
 
@@ -1069,24 +1084,24 @@ Clearing an aborted set
 
 The banks keep a record of the 12-column blocks (x div 12, 32 blocks) that the granted requests of an aborted set wrote. On abort, the arbiter drops the queued requests of that set and the clear starts when its granted requests have left the group pipelines. A block is cleared by writing zero to addresses 32·b to 32·b + 31 of all 120 banks in parallel, 32 cycles a block and at most 1,024 cycles for the whole grid. The pause of lane and drain traffic stays up from one eligible block to the next, so the wait for the pipelines comes only once. The next eligible block is chosen ahead of time in two registered stages, first within groups of eight blocks and then among the groups, so the choice is two cycles behind the record of dirty blocks and three behind the drain's position. That is safe because the choices are at least 32 cycles apart, the block being written is left out of the choice, no block is chosen within three cycles of an abort, and the drain of the earlier set only moves forward while a clear is owed. Lowering it between blocks costs ten cycles a block, 1,344 cycles for the whole grid, which the earlier line FIFO of six lines did not absorb (see "Next-set hold and line FIFO").
 
-A block can overlap two stripes (block 18, columns 216 to 227, lies in stripes 6 and 7). Its clear must not erase pixels of an earlier complete set that the drain has not yet read. A block is therefore cleared as soon as the drain of every earlier set has finished every stripe that the block overlaps. An aborted set can only have written stripes that the earlier set had already drained, so at most its last block waits, and blocks 0 to 15 (columns 0 to 191) are always cleared at once. The drain does not wait for the clear, and the clear does not wait for the whole earlier drain, so the next set is held for at most the 1,024 cycles of the blocks and the few cycles of the abort steps (about 1,049 cycles).
+A block can overlap two stripes (block 18, columns 216 to 227, lies in stripes 6 and 7). Its clear must not erase pixels of an earlier complete set that the drain has not yet read. A block is therefore cleared as soon as the drain of every earlier set has finished every stripe that the block overlaps. An aborted set can only have written stripes that the earlier set had already drained, so at most its last block waits, and blocks 0 to 15 (columns 0 to 191) are always cleared at once. The drain does not wait for the clear, and the clear does not wait for the whole earlier drain, so the next set is held for at most the wait for the older set's last strip, the 1,024 cycles of the blocks and the few cycles of the abort steps (see "Next-set hold and line FIFO").
 
 If the line that reveals a tag gap has k = 0, it is kept at the head of the line FIFO and becomes the first line of the new set. That set starts once the banks have reported the clear done (clear_done) and the drain has returned the credit of the abort, so no line of it reaches the lanes while a block is still dirty, and the drain makes no read of the aborted set after the start. The hold in "Next-set hold and line FIFO" is counted to this start, and the set protocol model checks the same order. Because the older set has sent its last release before the flush, no lane request is made during a clear, and the arbiter's hold on a dirty block is a guard only. Two aborts in a row add their blocks to the same record.
 
-The abort steps run as in the table, counted from cycle 0, in which the sequencer decides the abort from the registered abort sources or from the line in hand. The table assumes that no older set is still sending releases, that the drain has returned the credit of every earlier command and that it can take the abort at once.
+The abort steps run as in the table, counted from cycle 0, in which the sequencer decides the abort from the registered abort sources or from the line in hand. The table assumes that the older set's last strip is complete and that the drain can take the abort at once. Releases do not delay it, because they have their own channel.
 
 ===== ============================================================================================================
 Cycle Step
 ===== ============================================================================================================
 0     the sequencer decides the abort
-1     the sequencer waits for the older set's last release (one cycle when there is none)
+1     the sequencer waits for the older set's last strip (one cycle when it is complete or there is none)
 2     lane_flush is high in every lane and in the banks, for one cycle
 3, 4  the arbiter records the last grants in the touched mask
 5     the sequencer loads the abort command with the touched mask
-6     dc_valid is high for one cycle, and the drain registers the command
+6     da_valid is high for one cycle, and the drain registers the abort
 7     the drain takes the abort and cuts the set if it is draining it
 8     abort_valid reaches the banks, and the clear starts its wait for the group pipelines
-8     the drain returns the credit (dc_taken) unless it is reading a row of the aborted set
+8     the drain returns the abort's credit (da_taken) unless it is reading a row of the aborted set
 9     the sequencer registers the credit
 10    the banks pulse clear_done if no block is dirty
 11    the sequencer leaves the abort steps and starts the new set with the waiting line
@@ -1097,9 +1112,9 @@ The drain cannot leave a row in the middle, because the row's eight words are al
 
 The drain takes an abort while it is idle, reading a stripe, finishing or waiting to publish, but not while it opens a slot, writes the headers after a board reset or marks a slot bad, and not while an earlier cut is still pending. Until then the abort waits in the drain's input register and every step from cycle 7 on moves by the same wait. An abort that does not cut a row in hand has its credit back in the cycle after the take, and the sequencer can load the next command in the cycle after that, so a second abort is taken at the earliest four cycles after the first.
 
-The sequencer loads the abort only after the credit of the command before it. A release of the aborted set that waits in the drain's input register while the drain finishes the stripe before it therefore delays the abort by up to the rest of that stripe, and a stripe takes the drain at least 2,560 cycles. This wait is not counted in the hold of "Next-set hold and line FIFO".
+A release can wait in the drain's input register for a whole stripe, because the drain takes it only once it has finished the stripe before. The abort does not wait for it. When the drain has both, it takes the abort first. A waiting release of the aborted set is dropped with the abort and its credit returned. The drain never needs that release. The abort cuts the set or finds its slot not yet open, so the set is never published, and the sequencer loads no release of the set after the cycle in which it decides the abort (cycle 0), so every release of the set is in the drain's input register, or already taken, by cycle 2, long before the abort arrives. A waiting release of the older set is kept and taken after the abort, and the older set's later releases follow it in order.
 
-When an error of the older set aborts both sets, the sequencer waits until the older set's last strip is complete instead of its last release, so the flush finds only requests of the younger set in the queues. It then sends the older set's abort and the younger set's abort in that order. The older set's blocks become eligible once the younger set's abort has cleared its pending flag, and the next set takes the younger set's epoch.
+The sequencer flushes once the older set's last strip is complete, so the flush finds only requests of the younger set in the queues. It does not wait for the older set's remaining releases. When an error of the older set aborts both sets, the sequencer sends the older set's abort and the younger set's abort in that order. The older set's blocks become eligible once the younger set's abort has cleared its pending flag, and the next set takes the younger set's epoch.
 
 Link monitor
 ^^^^^^^^^^^^

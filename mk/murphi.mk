@@ -31,4 +31,6 @@ model:
 	  "request into a stripe already released for its own set" EXACT_RELEASE_POSITIONS=false
 	$(MURPHI_CHECK) $(MURPHI_SOURCE)/set_protocol.m $(MURPHI_OUTPUT) set_protocol_start_before_cut \
 	  "drain read in a stripe before its release is counted" START_WAITS_FOR_CUT=false
+	$(MURPHI_CHECK) $(MURPHI_SOURCE)/set_protocol.m $(MURPHI_OUTPUT) set_protocol_aborted_release_kept \
+	  "drain read in a stripe before its release is counted" ABORT_DROPS_OWN_RELEASE=false
 	@echo "model: all runs passed"

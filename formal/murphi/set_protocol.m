@@ -20,6 +20,7 @@ const
   LINES_WAIT_FOR_START : true;
   EXACT_RELEASE_POSITIONS : true;
   START_WAITS_FOR_CUT : true;
+  ABORT_DROPS_OWN_RELEASE : true;
 
 type
   set_id_t : 0..SET_IDS-1;
@@ -150,9 +151,11 @@ var
   pipeline_count : pipeline_count_t;
   pipeline : array [0..PIPELINE_DEPTH-1] of operation_t;
 
-  -- Sequencer to drain channel
+  -- Sequencer to drain channels, one for releases and one for aborts, each with its own credit
   channel_count : channel_count_t;
   channel : array [0..CHANNEL_DEPTH-1] of channel_message_t;
+  abort_sent : boolean;
+  abort_message : channel_message_t;
 
   -- Drain
   drain : drain_state_t;
@@ -366,6 +369,8 @@ begin
   pipeline_count := 0;
   undefine channel;
   channel_count := 0;
+  abort_sent := false;
+  undefine abort_message;
 
   drain := drain_bank_clear;
   undefine drain_epoch;
@@ -733,7 +738,7 @@ end;
 -- Sequencer releases the next stripe
 rule "release stripe"
   tracker[release_epoch].active & !tracker[release_epoch].aborted
-  & channel_count < CHANNEL_DEPTH & !cut_credit
+  & channel_count < CHANNEL_DEPTH
   & forall u : strip_t do
       u > release_position(tracker[release_epoch].released) | tracker[release_epoch].complete[u]
     end
@@ -758,13 +763,14 @@ begin
 end;
 
 -- Sequencer flushes the aborted set
--- An aborted older set sends no last release, so its strips are awaited instead. Its abort is sent
--- first, and the rule then fires again for the younger set. The flush comes two cycles after a set
--- start at the earliest, one after the arbiter has taken the start, so it waits for start_sent to fall.
+-- The older set's strips are awaited, not its releases, which may still wait for the drain. An aborted
+-- older set has its abort sent first, and the rule then fires again for the younger set. The flush comes
+-- two cycles after a set start at the earliest, one after the arbiter has taken the start, so it waits
+-- for start_sent to fall.
 rule "abort flush"
-  sequencer = seq_abort_wait & channel_count < CHANNEL_DEPTH & !cut_credit & !start_sent
+  sequencer = seq_abort_wait & !abort_sent & !cut_credit & !start_sent
   & (!tracker[1 - abort_epoch].active
-     | (abort_older & forall u : strip_t do tracker[1 - abort_epoch].complete[u] end))
+     | forall u : strip_t do tracker[1 - abort_epoch].complete[u] end)
 ==>
 var
   e : epoch_t;
@@ -772,13 +778,13 @@ begin
   for l : lane_t do clear_lane(l); end;
   if abort_older then e := 1 - abort_epoch; else e := abort_epoch; end;
 
-  undefine channel[channel_count];
-  channel[channel_count].kind := ch_abort;
-  channel[channel_count].epoch := e;
+  undefine abort_message;
+  abort_message.kind := ch_abort;
+  abort_message.epoch := e;
   for s : stripe_t do
-    channel[channel_count].touched[s] := touched[e][s];
+    abort_message.touched[s] := touched[e][s];
   end;
-  channel_count := channel_count + 1;
+  abort_sent := true;
 
   clear_tracker(e);
   if release_epoch = e then
@@ -791,62 +797,69 @@ begin
   end;
 end;
 
--- Drain takes a channel message
+-- Drain takes a release
 -- The drain takes a release at the earliest two cycles after the arbiter has taken its set's start, so a
--- release that needs no strip is counted for its own set.
-rule "drain message"
-  channel_count > 0
-  & !(channel[0].kind = ch_release & start_sent & channel[0].epoch = start_epoch)
-  & (drain = drain_idle | (drain = drain_run & drain_released < STRIPES)
-     | (channel[0].kind = ch_abort & (drain = drain_run | drain = drain_readback)))
-  & !(channel[0].kind = ch_release & channel[0].stripe = 0 & !sdram_in_reset & port_count = PORT_DEPTH)
+-- release that needs no strip is counted for its own set. A waiting abort goes first.
+rule "drain release"
+  channel_count > 0 & !abort_sent
+  & !(start_sent & channel[0].epoch = start_epoch)
+  & (drain = drain_idle | (drain = drain_run & drain_released < STRIPES))
+  & !(channel[0].stripe = 0 & !sdram_in_reset & port_count = PORT_DEPTH)
 ==>
 var
   message : channel_message_t;
 begin
   message := channel[0];
-  switch message.kind
-
-  case ch_release:
-    hold_taken[message.epoch] := message.stripe + 1;
-    if message.stripe = 0 then
-      assert drain = drain_idle "first stripe of a set while the drain is busy";
-      pop_channel();
-      drain := drain_run;
-      drain_epoch := message.epoch;
-      drain_id := message.id;
-      drain_released := 1;
-      drain_next := 0;
-      drain_discard := sdram_in_reset;
-      if !drain_discard then
-        assert !video_valid | drain_slot != video_slot "drain opens the slot that video shows";
-        push_port(port_open);
-      end;
-    else
-      assert drain = drain_run & message.epoch = drain_epoch & message.stripe = drain_released
-        "stripe release that the drain does not expect";
-      pop_channel();
-      drain_released := drain_released + 1;
-    end;
-
-  -- Cut the aborted set if the drain holds it, and hand its stripes to the bank clear
-  case ch_abort:
+  hold_taken[message.epoch] := message.stripe + 1;
+  if message.stripe = 0 then
+    assert drain = drain_idle "first stripe of a set while the drain is busy";
     pop_channel();
-    for s : stripe_t do
-      dirty[s] := dirty[s] | message.touched[s];
+    drain := drain_run;
+    drain_epoch := message.epoch;
+    drain_id := message.id;
+    drain_released := 1;
+    drain_next := 0;
+    drain_discard := sdram_in_reset;
+    if !drain_discard then
+      assert !video_valid | drain_slot != video_slot "drain opens the slot that video shows";
+      push_port(port_open);
     end;
-    clear_older := 1 - message.epoch;
-    clear_outstanding := true;
-    hold_pending[message.epoch] := false;
-    hold_behind[1 - message.epoch] := false;
-    if drain = drain_run & drain_epoch = message.epoch & drain_next < drain_released then
-      drain := drain_cut;
-      cut_credit := START_WAITS_FOR_CUT;
-    elsif drain = drain_run & drain_epoch = message.epoch then
-      drain_after_bad := drain_idle;
-      drain := drain_mark_bad;
-    end;
+  else
+    assert drain = drain_run & message.epoch = drain_epoch & message.stripe = drain_released
+      "stripe release that the drain does not expect";
+    pop_channel();
+    drain_released := drain_released + 1;
+  end;
+end;
 
+-- Drain takes an abort
+-- It cuts the aborted set if it holds it, hands the set's stripes to the bank clear and drops a waiting
+-- release of the set, which the drain never needs.
+rule "drain abort"
+  abort_sent & (drain = drain_idle | drain = drain_run | drain = drain_readback)
+==>
+var
+  message : channel_message_t;
+begin
+  message := abort_message;
+  abort_sent := false;
+  undefine abort_message;
+  if ABORT_DROPS_OWN_RELEASE & channel_count > 0 & channel[0].epoch = message.epoch then
+    pop_channel();
+  end;
+  for s : stripe_t do
+    dirty[s] := dirty[s] | message.touched[s];
+  end;
+  clear_older := 1 - message.epoch;
+  clear_outstanding := true;
+  hold_pending[message.epoch] := false;
+  hold_behind[1 - message.epoch] := false;
+  if drain = drain_run & drain_epoch = message.epoch & drain_next < drain_released then
+    drain := drain_cut;
+    cut_credit := START_WAITS_FOR_CUT;
+  elsif drain = drain_run & drain_epoch = message.epoch then
+    drain_after_bad := drain_idle;
+    drain := drain_mark_bad;
   end;
 end;
 
