@@ -189,7 +189,7 @@ The checker explores every run with at most one fault, which can be a dropped li
 
 The arbiter takes a set start as a step of its own after the sequencer's start, and any other step can come between the two. The running set takes no further line and makes no flush until the arbiter has taken the start. These two guards stand for the RTL's timing, in which the next line of a set reaches the lanes a line time later and the flush comes two cycles after the start at the earliest. With this step the model has 4,751,537 states and passes in 123 s with two verifier threads (``make model`` on the working tree on top of 2c91079, committed as 3ba647b), against 4,081,291 states without it.
 
-The drain reads a stripe as one step. When it takes the abort of the set whose stripe it is reading, it can still make one read of that stripe, which stands for the rest of the row in hand, or end the row at once, and it returns the credit of the abort only then. Until the credit is back the sequencer sends no further abort and does not leave the abort steps, while releases go on over their own channel. The drain takes a release only after the arbiter has taken its set's start, as in the RTL, where the take comes at least two cycles after it. Without that guard the planted early release ends on the drain's read of stripe 0 instead of the lane request. Every drain read is checked against the count of taken releases of its epoch. With these steps the model has 4,888,263 states and passes in 169 s, and the longest planted run, the symmetric hold, took 293 s of the 300 s limit while two simulations shared the machine (``make model`` at 8e4fa0c). The model before these steps stopped the drain's reads when it took the abort and checked no drain read, so it could not find a set that starts while the cut row is still read.
+The drain reads a stripe as one step. When it takes the abort of the set whose stripe it is reading, it can still make one read of that stripe, which stands for the rest of the row in hand, or end the row at once, and it returns the credit of the abort only then. Until the credit is back the sequencer sends no further abort and does not leave the abort steps, while releases go on over their own channel. The drain takes a release only after the arbiter has taken its set's start, as in the RTL, where the take comes at least two cycles after it. Without that guard the planted early release ends on the drain's read of stripe 0 instead of the lane request. Every drain read is checked against the count of taken releases of its epoch. With these steps the model has 4,888,263 states and passes in 169 s, and the longest planted run, the symmetric hold, took 293 s of the 300 s limit while two simulations shared the machine (``make model`` at 8e4fa0c). The model before these steps stopped the drain's reads when it took the abort and checked no drain read, so it could not find a set that starts while the cut row is still read. With the separate abort channel and the flush at the older set's last strip the model has 5,664,017 states and passes in 113 s, and the ten runs of ``make model`` took about ten minutes (``make model`` on the working tree on top of 847ec55, committed as a0aa75a).
 
 ========================================== ============================================================
 Check                                      How it is expressed

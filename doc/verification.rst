@@ -360,6 +360,8 @@ At 876d702 ``make decode-sim`` passed 21 of 21 checks, and ``make decode-sim-bad
 
 ``make decode-proof`` proves the same rule with SymbiYosys (abc pdr) for every sequence of accesses, resets and answer times. The harness in formal/decode numbers every access that the decode takes, and each stand-in block takes an access only while it is idle, as the sequencer does, and answers it once at any later cycle with the number of that access. The proof asserts that an answer taken by the decode carries the number of the access in progress, that the host reads either that number or 0xDEAD_BEEF, and that at most one rb_valid bit is high. It runs with three blocks and a time-out of 3 cycles and with the top level's seven blocks and 1,024 cycles. ``make decode-proof-bad`` runs it on the planted decode of ``make decode-sim-bad`` and passes only when an assertion fails. At 672703b (RTL of 26851d6) both proofs passed in a few seconds, and the planted decode failed the first assertion at step 8.
 
+The configuration tables have their own testbench in tb/unit/tables, because no top-level case commits one configuration while the other's check runs. It takes each configuration's result alone and then requires the same result when the other configuration is committed 90 to 680 cycles into the largest check, in both orders and with a configuration rejected for a taper of 300 (reason 4). ``make tables-sim`` runs it in CI, and ``make tables-sim-bad`` runs it on a copy of the tables in which a commit write does not wait for a running check. At 5df4fe6 ``make tables-sim`` passed 23 of 23 checks with a longest access of 596 cycles, and ``make tables-sim-bad`` failed 8, with configuration 0 reading 0x00000000 after the second commit.
+
 Bank group forwarding
 ---------------------
 

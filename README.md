@@ -22,7 +22,7 @@ Spatial compounding engine for the compounding board of a hybrid ultrasound and 
 make test
 ```
 
-It runs six chains of checks side by side and ends with a line `N passed, N failed`. CI runs it through `.ci/run` on a clean checkout.
+It runs seven chains of checks side by side and ends with a line `N passed, N failed`. CI runs it through `.ci/run` on a clean checkout.
 
 | Chain | Checks |
 |---|---|
@@ -32,6 +32,7 @@ It runs six chains of checks side by side and ends with a line `N passed, N fail
 | 4 | the bank group forwarding testbench |
 | 5 | the self-tests of the testbench's checkers and of the check runner (scripts/run_checks.py against checks that pass, fail, crash, report too few results or follow a failure), and the testbench build in Icarus |
 | 6 | the register decode testbench (`make decode-sim`) and its proof (`make decode-proof`), each also run on a decode that hands a block an access while the block still owes an answer, where they must fail (`make decode-sim-bad`, `make decode-proof-bad`) |
+| 7 | the configuration table testbench (`make tables-sim`), also run on tables that let a commit overtake a running check, where it must fail (`make tables-sim-bad`) |
 
 Outside CI:
 
@@ -51,7 +52,7 @@ Outside CI:
 | make link-drift, link-drift-bisect | link_drift_400 with 900 ps of edge drift on every lane, later and earlier, where it must fail, and the bisection of the drift that the trained link delays tolerate (`LINK_DRIFT_BISECT` picks the lanes, directions and range) |
 | make crosscheck | every clock crossing in the synthesized netlist against the table of doc/clocks.rst, with the check's self-test |
 | make accum-timing, video-timing, convert-timing, host-timing, link-timing, sdram-timing | one unit out of context at a third above its clocks |
-| make video-unit, unit-convert, host-sim, decode-sim | the unit testbenches of video, the overlay converter, the host bridge and the register decode |
+| make video-unit, unit-convert, host-sim, decode-sim, tables-sim | the unit testbenches of video, the overlay converter, the host bridge, the register decode and the configuration tables |
 | make forward-bad | forward_next_set_hold with its sets 1 ms apart, which must fail on its forwarding floor alone |
 | make forward-pairs | the forwarding pairs of forward_next_set_hold (or `FORWARD_PAIRS_CASE`) from a log of every bank grant, checked against the testbench's counters |
 
@@ -61,7 +62,7 @@ Build products go to `build/`, keyed on the content of their inputs. Make `build
 
 Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set passed as one run of `make full` from a clean clone with an empty build folder: 70 passed, 0 failed in 10,195 s (runs/2026-12-21-release-set). Later commits change documents and the label of one check in the check runner. Two earlier release runs did not pass: at 3bdbd15 (runs/2026-12-21-release-trial) and at 4bc1a67, where place and route missed core_clk on two seeds and the ring case, then 485.45 ms long, could not end within its time-out (runs/2026-12-21-release-1.0). Every figure below names the commit and the run that produced it.
 
-Since release 1.0 the long cross-unit paths are registered at their receiving units, the strip-end token keeps its lane until the last request is granted, the register decode keeps a timed-out block owing its answer, the deskew counts a skewed line once, and an abort that cuts a drained row keeps its credit until the row's last read. The link model makes every receiver fault of the specification, and new cases cover the register time-out, an abort clear during a drain, the link faults and the worst memory contention. The RTL of the current commit is that of 4311653, which ran `make full FULL_LEAVE_OUT=cine_ring_wrap` on a clean clone (runs/2026-12-22-robust-closure). That run is not a release, because the ring case was left out. The first table gives the current RTL, and the second keeps release 1.0.
+Since release 1.0 the long cross-unit paths are registered at their receiving units, the strip-end token keeps its lane until the last request is granted, the register decode keeps a timed-out block owing its answer, the deskew counts a skewed line once, and an abort that cuts a drained row keeps its credit until the row's last read. The link model makes every receiver fault of the specification, and new cases cover the register time-out, an abort clear during a drain, the link faults and the worst memory contention. The RTL of the current commit is that of 4311653, which ran `make full FULL_LEAVE_OUT=cine_ring_wrap` on a clean clone (runs/2026-12-22-robust-closure), with three changes since: a commit write waits for a running check of either configuration, aborts reach the drain on their own channel, and sets aborted counts each set once (runs/2026-12-23-commit-and-abort). These have passed `make sim-ci` but not `make full` or place and route. That run is not a release, because the ring case was left out. The first table gives the current RTL, and the second keeps release 1.0.
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
