@@ -75,11 +75,20 @@ total       53,475       53,248       46,174     46,178
 
 The flat netlist of ``make synth`` grew by 185 LUT4 and 4 flip-flops.
 
+A probe build, a copy of e9d9eb2 with $display lines at the drain's abort take and release drop and at the sequencer's flush, ran nine of the CI cases (``make sim-ci`` with ``BUILD`` outside the tree, SIM_JOBS=3), and all nine passed. In abort_clear_during_drain the sequencer flushed while the older set still had stripe 9 to release, loaded the abort while a release was owed, and the drain took the abort of epoch 1 ahead of a waiting release of epoch 0, 7 cycles after the abort was decided. In the second abort of crc_error_midset the drain dropped the waiting release of stripe 2 of the aborted set. The copy was not kept.
+
+::
+
+    PROBE 559489000 flush with the older set active, its next release stripe 9
+    PROBE 559534000 abort loaded while a release is owed
+    PROBE 559556000 drain takes abort of epoch 1 ahead of a release of epoch 0
+    PROBE 2346825000 drain drops release of stripe 2 epoch 1
+
 Not run
 -------
 
 - No out-of-context timing target exists for the sequencer or the drain, and place and route was not run, so the effect of the new channel on core_clk is not known. Every new signal between the two units starts and ends at a flop, as the release channel's do.
-- No top-level case commits one configuration during the other's check, drives an abort while a release waits in the drain, or aborts both sets with a late error of the older one. sim-ci passed, but none of its cases was built for these faults, and no run shows that the flush or the drop took place in it. link_early_abort, abort_all_blocks and the other full-size cases were not run, so the "Measured" figures of "Next-set hold and line FIFO" are still those of cddc4ec.
+- No top-level case commits one configuration during the other's check, measures the hold of an abort that meets a waiting release, or aborts both sets with a late error of the older one, so the count of 0x0210 in that case was not run. None of the sim-ci cases was built for these faults. link_early_abort, abort_all_blocks and the other full-size cases were not run, so the "Measured" figures of "Next-set hold and line FIFO" are still those of cddc4ec.
 - The hold with a backlog in the line FIFO takes all 32 blocks as dirty once the aborted set has a strip, and it relies on the bound of 1,437 cycles from the older set's last line to its last strip, which the specification derives for the reference geometry. The fill that a backlog adds is not bounded.
 - The model's drain takes a release while it reads the stripe before, so the model cannot show the timing fault itself, only that the two channels and the drop keep every safety and liveness check.
 - rumur was not installed on this machine and was installed from Debian's packages for these runs.
