@@ -208,6 +208,9 @@ module checker_selftest;
     publish.busy_publishes = publish.newer_during_conversion + 1;
     publish.report_missing_overlays();
     expect_errors("too few raw publishes during a conversion", 1);
+
+    conversion(7, 2, 0, 9, -1);
+    expect_errors("conversion into the buffer of the newest overlay", 1);
   endtask
 
   // DMA checks

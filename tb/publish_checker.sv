@@ -58,6 +58,11 @@ module publish_checker #(
   bit overlay_word_written [CINE_SLOT_BYTES / 4];
   int overlay_words_written;
 
+  // Overlay buffer of the newest good overlay header, which video holds or is about to
+  int held_overlay = -1;
+  int held_overlay_frame;
+  bit held_overlay_reported;
+
   // Memory traffic floors: bytes per port and the host's rate
   longint port_minimum [6];
   int port_wait_bound [6];
@@ -134,6 +139,16 @@ module publish_checker #(
                      overlay_frames[i], deadline / 1.0e6, (deadline - raw_good_time[16'(overlay_frames[i])]) / 1.0e6));
       end
     end
+  endfunction
+
+  // A core-domain reset loses the conversion in progress
+  function automatic void note_core_reset();
+    if (converting_buffer >= 0)
+      report_note($realtime, "publish", $sformatf("core-domain reset during the conversion of PA frame %0d into overlay buffer %0d",
+                  converting_frame, converting_buffer));
+    converting_buffer = -1;
+    converting_hit_by_reset = 0;
+    converting_restarted = 0;
   endfunction
 
   // An SDRAM-domain reset, from the stimulus
@@ -526,6 +541,13 @@ module publish_checker #(
       end
     end
 
+    // Overlay publish, in every case
+    if (expected_kind == 3 && status == 1) begin
+      held_overlay = index;
+      held_overlay_frame = number;
+      held_overlay_reported = 0;
+    end
+
     // Skip the bad marks written to every header after a board reset, which carry number and sequence zero
     if (status == 2 && number == 0 && words[3] == 0)
       return;
@@ -564,9 +586,24 @@ module publish_checker #(
     end
   endtask
 
+  // Report the first write into the overlay buffer that holds the newest published overlay
+  function automatic void check_held_overlay(int unsigned word);
+    int buffer;
+    buffer = -1;
+    if (word >= OVERLAY_BASE / 4 && word < OVERLAY_BASE / 4 + OVERLAY_BUFFERS * CINE_SLOT_BYTES / 4)
+      buffer = (word - OVERLAY_BASE / 4) / (CINE_SLOT_BYTES / 4);
+    else if (word >= HEADER_FIRST_WORD + 8 * FIRST_OVERLAY_HEADER && word < HEADER_FIRST_WORD + 8 * (FIRST_OVERLAY_HEADER + OVERLAY_BUFFERS))
+      buffer = (word - HEADER_FIRST_WORD) / 8 - FIRST_OVERLAY_HEADER;
+    if (buffer < 0 || buffer != held_overlay || held_overlay_reported) return;
+    held_overlay_reported = 1;
+    report_error($realtime, "publish", $sformatf("%s of overlay buffer %0d written while it holds the newest published overlay, of PA frame %0d",
+                 word >= OVERLAY_BASE / 4 ? "data" : "header", buffer, held_overlay_frame));
+  endfunction
+
   // Collect header writes, judge a header once all eight words are in
   always @(write_toggle) begin
     int slot;
+    check_held_overlay(write_word);
     if (overlays_checked && write_word >= OVERLAY_BASE / 4 && write_word < OVERLAY_BASE / 4 + OVERLAY_BUFFERS * CINE_SLOT_BYTES / 4)
       check_overlay_write(write_word);
     if (write_word >= HEADER_FIRST_WORD && write_word < HEADER_FIRST_WORD + HEADER_BYTES / 4) begin

@@ -489,6 +489,26 @@ module straiten_tb;
     if (dut.link.line_fifo.write_reset === 1'b0 && int'(dut.link.line_fifo.used) > highest_fifo_fill)
       highest_fifo_fill = int'(dut.link.line_fifo.used);
 
+  // Flow control that must never hold the link
+  int fifo_fill_limit = -1;
+
+  task automatic judge_flow_control();
+    bit [31:0] fill;
+    bit valid;
+
+    usb.register_read(16'h012C, fill, valid);
+    report_note($realtime, "flow", $sformatf("link_fc_p fell %0d times after its first rise, highest line FIFO fill %0d words, 0x012C read %0d, limit %0d words",
+                link.drift_downs, highest_fifo_fill, fill[10:0], fifo_fill_limit));
+    if (link.drift_downs > 0)
+      report_error($realtime, "flow", $sformatf("link_fc_p fell %0d times after its first rise, it must stay high", link.drift_downs));
+    if (highest_fifo_fill > fifo_fill_limit)
+      report_error($realtime, "flow", $sformatf("line FIFO filled to %0d words, beyond %0d", highest_fifo_fill, fifo_fill_limit));
+    if (!valid)
+      report_error($realtime, "flow", "read of 0x012C had no answer");
+    else if (fill[10:0] > fifo_fill_limit)
+      report_error($realtime, "flow", $sformatf("0x012C read %0d words, beyond %0d", fill[10:0], fifo_fill_limit));
+  endtask
+
   // Bank group forwarding
   // Every group counts in simulation the operands that its adder takes from WR, RT and LT, so the
   // testbench only reads the 72 counters at the end. The group indices are written out because
@@ -1188,6 +1208,7 @@ module straiten_tb;
             if (address == 32'h0008)
               report_note($realtime, "stimulus", $sformatf("software reset 0x%0h", data));
             usb.register_write(address[15:0], data);
+            if (address == 32'h0008 && data[1]) publish.note_core_reset();
             if (address == 32'h0008 && data[2]) begin
               publish.note_sdram_reset();
               usb.sdram_reset_seen();
@@ -1343,6 +1364,12 @@ module straiten_tb;
           else required_clear_overlap = 1;
         end
 
+        // link_fc_p never falls after its first rise, and the line FIFO stays within a fill
+        "J": begin
+          if ($sscanf(text, "J %d", value) != 1 || value < 0 || value > 1024) parse_error(line_number, text);
+          else fifo_fill_limit = value;
+        end
+
         // Least number of operands from WR, RT and LT over all bank groups
         "G": begin
           if ($sscanf(text, "G %d %d %d", required_write_forwards, required_retire_forwards, required_last_forwards) != 3
@@ -1453,6 +1480,7 @@ module straiten_tb;
     bits = (domain == "link") ? 32'h1 : (domain == "core") ? 32'h2 : (domain == "sdram") ? 32'h4 : 32'h8;
     report_note($realtime, "stimulus", $sformatf("software reset 0x%0h in mid-traffic", bits));
     usb.register_write(16'h0008, bits);
+    if (domain == "core") publish.note_core_reset();
   endtask
 
   task automatic reset_in_traffic(string domain);
@@ -1823,6 +1851,7 @@ module straiten_tb;
       report_error($realtime, "case", "host requests still unanswered at the end of the case");
     if (!abort_requested) publish.report_missing_overlays();
     if (!abort_requested && (link.drift_ps != 0.0 || link.capture_window_ps > 0.0)) check_link_after_training();
+    if (!abort_requested && fifo_fill_limit >= 0) judge_flow_control();
     if (!abort_requested && publish.pa_frames.size() > 0)
       report_error($realtime, "case", $sformatf("raw header of PA frame %0d not written within %0.0f us of the end of the stimulus (%0d missing)",
                    publish.pa_frames[0], end_wait_ps / 1.0e6, publish.pa_frames.size()));
