@@ -288,6 +288,26 @@ def write_references(builder, records, output_folder, frames):
     return len(written)
 
 
+def cut_by_core_reset(builder, good, index):
+    """Whether a core-domain reset surely cuts the conversion of good[index], which then never publishes.
+
+    A reset after the raw publish and before the shortest conversion ends cuts a conversion that started at once,
+    and a reset after the longest conversion leaves the overlay published. Any other reset is refused.
+    """
+    record = good[index]
+    published_ns = record.last_ns
+    idle = index == 0 or published_ns - good[index - 1].last_ns > 2 * CONVERSION_LIMIT_NS
+    for at, domain in builder.resets:
+        if domain != "core" or at < published_ns:
+            continue
+        if idle and published_ns + RAW_PUBLISH_LIMIT_NS < at < published_ns + CONVERSION_FLOOR_NS:
+            return True
+        if at < published_ns + RAW_PUBLISH_LIMIT_NS + CONVERSION_LIMIT_NS:
+            raise HostError(f"PA frame {record.number:04x}: core reset at {at / 1000:.1f} us may fall before, inside "
+                            f"or after its conversion")
+    return False
+
+
 def overlay_entries(builder, records, store, folder):
     """O entries: every good raw frame whose overlay must or may be published, in order."""
     from .video import overlay_frame  # imported here for the same reason as above
@@ -297,10 +317,12 @@ def overlay_entries(builder, records, store, folder):
                 for record in published(records, "pa") if record.tables is not None}
     good = [record for record in published(records, "pa") if overlays.get(record.number) is not None]
     resets = [at for at, domain in builder.resets if domain == "sdram"]
+    good = [record for index, record in enumerate(good) if not cut_by_core_reset(builder, good, index)]
     entries = []
     for index, record in enumerate(good):
         published_ns = record.last_ns
-        idle = index == 0 or published_ns - good[index - 1].last_ns > 2 * CONVERSION_LIMIT_NS
+        idle = (index == 0 or published_ns - good[index - 1].last_ns > 2 * CONVERSION_LIMIT_NS
+                or any(good[index - 1].last_ns < at < published_ns for at, domain in builder.resets if domain == "core"))
         last = index == len(good) - 1 or good[index + 1].last_ns - published_ns > CONVERSION_LIMIT_NS
         rule = "must" if idle or last else "may"
         name = store.add(folder, f"overlay_{record.number:04x}", overlays[record.number])
