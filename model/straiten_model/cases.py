@@ -197,6 +197,19 @@ def forwarding_command(case):
     return "G " + " ".join(str(forwarding[path]) for path in FORWARD_PATHS)
 
 
+LINE_FIFO_WORDS = 1024
+
+
+def flow_control_command(case):
+    """Require link_fc_p high from its first rise and a line FIFO fill of at most the given words, or None."""
+    flow = case.get("flow_control")
+    if flow is None:
+        return None
+    if not isinstance(flow, dict) or set(flow) != {"fifo_words"}:
+        raise CaseError("flow_control must give exactly fifo_words")
+    return f"J {whole_number(flow['fifo_words'], 'flow_control fifo_words', 0, LINE_FIFO_WORDS)}"
+
+
 LINK_DRIFT_PS = (-5000, 5000)
 LINK_DRIFT_RAMP_US = (0, 100000)
 LINK_CAPTURE_WINDOW_PS = (0, 1500)
@@ -278,6 +291,10 @@ def build_case(case_path, output_folder, report=print):
     if forward_command:
         builder.commands.insert(1, forward_command)
         report(f"  forwarding floor: {forward_command[2:]} operands from WR, RT and LT")
+    flow_command = flow_control_command(case)
+    if flow_command:
+        builder.commands.insert(1, flow_command)
+        report(f"  link_fc_p must stay high, line FIFO fill at most {flow_command[2:]} words")
     stall_command = usb_stall_command(case)
     if stall_command:
         builder.commands.insert(1, stall_command)

@@ -79,6 +79,16 @@ REASON_LINK = 2
 REASON_GEOMETRY = 3
 REASON_UNEXPECTED = 5
 REASON_CONFIG = 6
+SETS_STARTED_ADDRESS = 0x0208
+SETS_ABORTED_ADDRESS = 0x0210
+# A younger set that is aborted with the older one must start in the line slot after the older set's last line.
+YOUNGER_START_NS = 3_000
+# A lane takes at least 0.556 requests a cycle with all six lanes active, after a setup of 64 cycles.
+LANE_REQUESTS_PER_CYCLE = 0.556
+STRIP_SETUP_CYCLES = 64
+# A passing commit check takes 10 + 44 N + U core cycles from the commit write. A line whose end lies within
+# COMMIT_MARGIN_NS of the end of the check may meet the check or not, so the generator refuses it.
+COMMIT_MARGIN_NS = 1_000
 
 
 HOST_WORDS_MAX = 4
@@ -154,6 +164,7 @@ class CaseBuilder:
                           if "table_override" in spec}
         self.leans = {name: {int(ray): float(degrees) for ray, degrees in spec["ray_lean"].items()}
                       for name, spec in case["configurations"].items() if "ray_lean" in spec}
+        self.late_errors = {name for name, spec in case["configurations"].items() if spec.get("late_release_error")}
 
         # stimulus state
         self.commands = []
@@ -178,6 +189,8 @@ class CaseBuilder:
         self.resets = []
         self.drain_free_ns = 0
         self.late_abort_ns = None
+        self.check_end_ns = {}
+        self.younger_abort = None
 
     # stimulus primitives
 
@@ -297,6 +310,14 @@ class CaseBuilder:
             candidate.reason = f"configuration {slot} is not valid"
             candidate.code = REASON_CONFIG
             return
+        if kind == "set" and self.in_commit_check(slot, end_ns):
+            candidate.state = "aborted"
+            candidate.reason = f"first line ends while configuration {slot} is checked"
+            candidate.code = REASON_CONFIG
+            return
+        if kind == "set" and self.younger_abort is not None:
+            self.abort_with_older(candidate, start_ns, end_ns)
+            return
         candidate.received = 0
         if kind == "set":
             self.open_set = candidate
@@ -304,6 +325,46 @@ class CaseBuilder:
             self.open_pa = candidate
         self.accept(candidate, start_ns, end_ns)
         self.check_geometry(candidate, k)
+
+    def in_commit_check(self, slot, end_ns):
+        """Whether a line that ends at end_ns meets the commit check of the slot, which makes it not valid."""
+        start_ns, check_end_ns = self.check_end_ns.get(slot, (None, None))
+        if start_ns is None or end_ns < start_ns:
+            return False
+        if abs(end_ns - check_end_ns) < COMMIT_MARGIN_NS:
+            raise CaseError(f"a line of configuration {slot} ends at {end_ns / 1000:.1f} us, too close to the end of "
+                            f"its commit check at {check_end_ns / 1000:.1f} us")
+        return end_ns < check_end_ns
+
+    def commit(self, slot):
+        """Commit a configuration again without writing its tables. The check aborts the set that names it."""
+        if slot not in self.slots or not self.slots[slot].valid:
+            raise CaseError(f"commit of configuration {slot}, which holds no valid tables")
+        tables = self.slots[slot].tables
+        cycles = 10 + 44 * tables.angles + tables.lines
+        if self.open_set is not None and self.open_set.slot == slot:
+            self.abort(self.open_set, f"configuration {slot} committed", REASON_CONFIG)
+            self.open_set = None
+        self.emit(f"# commit configuration {slot}, a check of {cycles} core cycles")
+        self.write(CONFIGURATION_BASE[slot] + COMMIT_OFFSET, 1)
+        self.check_end_ns[slot] = (self.time_ns, self.time_ns + cycles / CORE_CLOCK_HZ * 1e9)
+
+    def check_sets(self, counters):
+        """Read the sets started and the started sets aborted since the last core-domain reset."""
+        if self.late_abort_ns is not None and self.late_abort_ns > self.time_ns:
+            self.emit("# wait until a late release error has surely come")
+            self.wait(self.late_abort_ns - self.time_ns)
+        since = max([at for at, domain in self.resets if domain == "core"], default=0)
+        started = [record for record in self.records
+                   if record.kind == "set" and record.first_ns is not None and record.first_ns > since]
+        counts = {"started": (SETS_STARTED_ADDRESS, len(started)),
+                  "aborted": (SETS_ABORTED_ADDRESS, sum(1 for record in started if record.state == "aborted"))}
+        for counter in [counters] if isinstance(counters, str) else counters:
+            if counter not in counts:
+                raise CaseError(f"check_sets: unknown counter {counter!r}")
+            address, value = counts[counter]
+            self.emit(f"# sets {counter}: {value}")
+            self.read(address, value, 0xFFFFFFFF)
 
     def check_geometry(self, record, k):
         """Abort a set at the line whose strip has a ray beyond the tilt limit, which the lane reports."""
@@ -342,12 +403,51 @@ class CaseBuilder:
                 record.latest_ns = end_ns + PA_PUBLISH_LIMIT_NS
                 self.open_pa = None
 
+    def abort_with_older(self, record, start_ns, end_ns):
+        """Start a set that the late release error of the older set aborts together with it."""
+        older, bound_ns = self.younger_abort
+        self.younger_abort = None
+        if start_ns - older.last_ns > YOUNGER_START_NS:
+            raise CaseError(f"set {record.number:04x} starts {(start_ns - older.last_ns) / 1000:.1f} us after the last "
+                            f"line of set {older.number:04x}, so its late release error may come first")
+        self.accept(record, start_ns, end_ns)
+        self.abort(record, f"aborted with set {older.number:04x} by its late release error", REASON_RELEASE)
+        self.late_abort_ns = bound_ns
+
+    def late_release_error(self, record, early):
+        """Abort a set of a configuration whose strips reach early-released stripes only after the next set has
+        started, and have the next set aborted with it."""
+        tables = record.tables
+        zero = np.zeros((tables.angles, tables.lines, SAMPLES), dtype=np.uint8)
+        pixels = 0
+        reached = False
+        for angle in range(tables.angles):
+            detail = angle_detail(tables, angle, zero)
+            stripe_of = (detail["pixel"] % WIDTH) // STRIPE_WIDTH
+            pixels += detail["strip"].size
+            for stripe in early:
+                reached |= bool(((stripe_of == stripe) & (detail["strip"] > tables.release[stripe])).any())
+        if not reached:
+            raise CaseError(f"set {record.number:04x}: late_release_error, but no strip reaches an early-released stripe")
+
+        # the error has surely come once every strip of the set could have run on one lane
+        strips = tables.angles * (tables.lines - 1)
+        strips_ns = (STRIP_SETUP_CYCLES * strips + pixels / LANE_REQUESTS_PER_CYCLE) / CORE_CLOCK_HZ * 1e9
+        record.state = "aborted"
+        record.release_abort = True
+        record.code = REASON_RELEASE
+        record.reason = f"late request into an early-released stripe, {pixels} member pixels in {strips} strips"
+        self.younger_abort = (record, record.last_ns + int(strips_ns) + STRIP_LIMIT_NS)
+
     def check_release(self, record):
         """Abort a set whose strip sends a request into a stripe that the drain has already taken."""
         tables = record.tables
         true_release = release_positions(tables)
         early = [stripe for stripe in range(STRIPES) if tables.release[stripe] < true_release[stripe]]
         if not early:
+            return
+        if self.slots[record.slot].name in self.late_errors:
+            self.late_release_error(record, early)
             return
         angles = tables.angles
         start_ns = record.line_ns[0][0]
@@ -434,7 +534,9 @@ class CaseBuilder:
             raise CaseError(f"{name} breaks the tilt limit only on inner rays, which the commit check does not see")
 
         # a set must not follow this configuration until the previous set has drained
-        holds = [message for rule, message in full_rate_rules(tables) if rule == 2] if not reason else []
+        # a set of a configuration with a late release error is aborted, so no set waits for its drain
+        holds = [message for rule, message in full_rate_rules(tables) if rule == 2] \
+            if not reason and name not in self.late_errors else []
         if holds and self.set_period_us(tables) < DRAINED_PERIOD_US:
             raise CaseError(f"{name}: {holds[0]}, so its sets need set_period_us of at least {DRAINED_PERIOD_US}")
 
@@ -642,6 +744,10 @@ class CaseBuilder:
         elif "wait_us" in step:
             self.emit(f"# wait {step['wait_us']} us")
             self.wait(step["wait_us"] * 1000)
+        elif "commit" in step:
+            self.commit(int(step["commit"]))
+        elif "check_sets" in step:
+            self.check_sets(step["check_sets"])
         elif "load" in step:
             self.load(int(step["load"]["slot"]), step["load"]["configuration"])
         elif step.get("check_abort") == "release":

@@ -30,6 +30,7 @@ COMMAND_PATTERNS = {
     "G": re.compile(r"^G ([0-9]+) ([0-9]+) ([0-9]+)$"),
     "K": re.compile(r"^K$"),
     "A": re.compile(r"^A ([0-9]+)$"),
+    "J": re.compile(r"^J ([0-9]+)$"),
     "H": re.compile(rf"^H ({HEX}(?: {HEX}){{0,3}})$"),
     "E": re.compile(r"^E (-?[0-9]+) ([0-9]+) ([-+0]{8})$"),
     "C": re.compile(r"^C ([0-9]+) ([0-9]+)$"),
