@@ -589,15 +589,19 @@ module publish_checker #(
   // Report the first write into the overlay buffer that holds the newest published overlay
   function automatic void check_held_overlay(int unsigned word);
     int buffer;
+    bit header;
     buffer = -1;
-    if (word >= OVERLAY_BASE / 4 && word < OVERLAY_BASE / 4 + OVERLAY_BUFFERS * CINE_SLOT_BYTES / 4)
+    header = 0;
+    if (word >= OVERLAY_BASE / 4 && word < OVERLAY_BASE / 4 + OVERLAY_BUFFERS * CINE_SLOT_BYTES / 4) begin
       buffer = (word - OVERLAY_BASE / 4) / (CINE_SLOT_BYTES / 4);
-    else if (word >= HEADER_FIRST_WORD + 8 * FIRST_OVERLAY_HEADER && word < HEADER_FIRST_WORD + 8 * (FIRST_OVERLAY_HEADER + OVERLAY_BUFFERS))
+    end else if (word >= HEADER_FIRST_WORD + 8 * FIRST_OVERLAY_HEADER && word < HEADER_FIRST_WORD + 8 * (FIRST_OVERLAY_HEADER + OVERLAY_BUFFERS)) begin
       buffer = (word - HEADER_FIRST_WORD) / 8 - FIRST_OVERLAY_HEADER;
+      header = 1;
+    end
     if (buffer < 0 || buffer != held_overlay || held_overlay_reported) return;
     held_overlay_reported = 1;
     report_error($realtime, "publish", $sformatf("%s of overlay buffer %0d written while it holds the newest published overlay, of PA frame %0d",
-                 word >= OVERLAY_BASE / 4 ? "data" : "header", buffer, held_overlay_frame));
+                 header ? "header" : "data", buffer, held_overlay_frame));
   endfunction
 
   // Collect header writes, judge a header once all eight words are in
