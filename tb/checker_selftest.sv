@@ -211,6 +211,11 @@ module checker_selftest;
 
     conversion(7, 2, 0, 9, -1);
     expect_errors("conversion into the buffer of the newest overlay", 1);
+
+    publish.note_core_reset();
+    #(1.0e6);
+    store_header(FIRST_OVERLAY_HEADER, 32'h0300, 7, 32'd0, 32'd0);
+    expect_errors("conversion after a core-domain reset of an older frame", 1);
   endtask
 
   // DMA checks

@@ -62,6 +62,7 @@ module publish_checker #(
   int held_overlay = -1;
   int held_overlay_frame;
   bit held_overlay_reported;
+  realtime core_reset_time = -1.0;
 
   // Memory traffic floors: bytes per port and the host's rate
   longint port_minimum [6];
@@ -143,6 +144,7 @@ module publish_checker #(
 
   // A core-domain reset loses the conversion in progress
   function automatic void note_core_reset();
+    core_reset_time = $realtime;
     if (converting_buffer >= 0)
       report_note($realtime, "publish", $sformatf("core-domain reset during the conversion of PA frame %0d into overlay buffer %0d",
                   converting_frame, converting_buffer));
@@ -355,6 +357,9 @@ module publish_checker #(
       if (!raw_good_seen[16'(number)])
         report_error($realtime, "publish", $sformatf("overlay buffer %0d opened for PA frame %0d, whose raw slot was never published good",
                      buffer, number));
+      else if (core_reset_time >= 0.0 && raw_good_time[16'(number)] < core_reset_time)
+        report_error($realtime, "publish", $sformatf("overlay buffer %0d opened for PA frame %0d, whose raw publish came before the core-domain reset at %0.1f us",
+                     buffer, number, core_reset_time / 1.0e6));
       if (converting_buffer >= 0 && converting_frame == number && converting_hit_by_reset) begin
         if (buffer != converting_buffer)
           report_error($realtime, "publish", $sformatf("conversion of PA frame %0d restarted in overlay buffer %0d, not in buffer %0d",
