@@ -39,6 +39,7 @@ U one_in(dec) longest(dec)                  from here on, each stall spell of th
 G write(dec) retire(dec) last(dec)          the case fails unless the bank groups together take at least these many operands from WR, RT and LT
 K                                           the case fails unless one abort clear writes a block while the drain of an earlier set is still owed and has read the banks since the abort
 A cycles(dec)                               from here on, the testbench holds every commit check for that many core cycles (see "Register bus time-out")
+J words(dec)                                the case fails if link_fc_p falls after its first rise, or if the line FIFO fill or 0x012C read at the end exceeds words
 H word [word ...]                           send one to four raw words to the USB bridge with no answer expected, such as a command word with an unknown code
 C window(dec) jitter(dec)                    before the link is up: each data edge of the link model lands window/2 ps before or after its place at random, and its uniform jitter is ±jitter ps
 E ps(dec) ramp(dec) signs                   from the first rise of link_fc_p, the data edges of the lanes move by ps (may be negative) against the forwarded clock in a ramp of ramp µs, and signs gives ``+``, ``-`` or ``0`` for each of lanes 0 to 7
@@ -90,6 +91,7 @@ preload             configuration slot (``"0"``, ``"1"``) to geometry name, load
 scene               ``{"kind": "points", "targets": [[x, z], ...], "drift": [dx, dz]}`` or ``{"kind": "speckle"}``
 steps               the timeline (below)
 tag_start           first tag (default 0)
+first_set           number of the first set (default 1)
 set_period_us       least time from one complete set's first line to the next set's first line
 pa_scene            ``{"noise": n, "absorbers": [{"x", "z", "radius", "level"}, ...]}`` for the PA frames (Rayleigh noise of scale n, default 6, and bright discs)
 converter           true to expect an overlay for every good PA frame (``O`` entries), whose headers are otherwise only logged
@@ -101,9 +103,10 @@ forwarding          ``{"WR": n, "RT": n, "LT": n}``, the least operands that the
 clear_during_drain  true to require an abort clear beside the drain of an earlier set (command ``K``, see "Flow control and aborts"), in a case that cuts a set or sends a line error
 link_eye            ``{"capture_window_ps": w, "data_jitter_ps": j}``, a capture window of w ps (0 to 1,500) and data jitter of ±j ps (0 to 500) in the link model (command ``C``), instead of no window and ±75 ps
 link_drift          ``{"ps": d, "ramp_us": r, "lanes": "+-+-+-+-"}``, edge drift of d ps (−5,000 to 5,000) after training, ramped over r µs, with a sign for each lane from lane 0 (command ``E``)
+flow_control        ``{"fifo_words": n}``, link_fc_p must stay high from its first rise and the line FIFO must hold at most n words (command ``J``, see "Flow control and aborts")
 =================== ===========================================================================
 
-A geometry has ``geometry`` (``linear`` or ``convex``), ``lines`` (U, default 192, a centred window of the 192-line probe), ``angles`` and ``span`` (N angles evenly spread over ±span degrees) or an explicit ``steering`` list, and optionally ``first_line``, ``pitch`` (linear, 2 px), ``radius`` (convex, 300 px), ``apex_x`` (convex, 192), ``sector`` (convex half-angle, default 26.5 degrees less the largest steering), ``weights``, ``pa_first`` (default (U − 128)/2, at least 0), ``beyond_limit`` (load it even though it breaks the tilt limit, to test the rejection), ``release`` (stripe to R[s], written instead of the computed value, for example ``{"7": 0}``) ``table_override`` (``angles``, ``lines`` or ``pitch`` written in place of the computed word, and ``weight`` or ``taper`` as index to value, for example ``{"taper": {"15": 257}}``). and ``ray_lean`` (inner ray to its lean in degrees before steering, written in place of the computed direction, for example ``{"8": 30.0}``). The generator refuses a ``table_override`` that leaves the configuration valid, because it exists for the commit check's rejections. A ``ray_lean`` must put a rotated inner ray beyond the tilt limit and leave the first and last rays within it, so the configuration is valid and the first strip that takes the ray fails its setup. The generator then expects every set in that configuration to be aborted with reason 3 at the line that closes that strip. The defaults give the reference geometries of the specification: linear rays at ox = 2u + 0.5, convex rays on an arc of radius 300 about (192, −300) with a sector half-angle of 20 degrees at ±6.5 degrees of steering. PA line l follows probe element first_line + pa_first + l, unsteered, also beyond the U rays of a short frame.
+A geometry has ``geometry`` (``linear`` or ``convex``), ``lines`` (U, default 192, a centred window of the 192-line probe), ``angles`` and ``span`` (N angles evenly spread over ±span degrees) or an explicit ``steering`` list, and optionally ``first_line``, ``pitch`` (linear, 2 px), ``radius`` (convex, 300 px), ``apex_x`` (convex, 192), ``sector`` (convex half-angle, default 26.5 degrees less the largest steering), ``weights``, ``pa_first`` (default (U − 128)/2, at least 0), ``beyond_limit`` (load it even though it breaks the tilt limit, to test the rejection), ``release`` (stripe to R[s], written instead of the computed value, for example ``{"7": 0}``) ``table_override`` (``angles``, ``lines`` or ``pitch`` written in place of the computed word, and ``weight`` or ``taper`` as index to value, for example ``{"taper": {"15": 257}}``). and ``ray_lean`` (inner ray to its lean in degrees before steering, written in place of the computed direction, for example ``{"8": 30.0}``). The generator refuses a ``table_override`` that leaves the configuration valid, because it exists for the commit check's rejections. A ``ray_lean`` must put a rotated inner ray beyond the tilt limit and leave the first and last rays within it, so the configuration is valid and the first strip that takes the ray fails its setup. The generator then expects every set in that configuration to be aborted with reason 3 at the line that closes that strip. A configuration with ``late_release_error`` must have a ``release`` below the computed R[s] and strips so wide that their requests into an early-released stripe come only after the next set has started (see the rules below). The defaults give the reference geometries of the specification: linear rays at ox = 2u + 0.5, convex rays on an arc of radius 300 about (192, −300) with a sector half-angle of 20 degrees at ±6.5 degrees of steering. PA line l follows probe element first_line + pa_first + l, unsteered, also beyond the U rays of a short frame.
 
 ============================================== ===========================================================
 Step                                           Stimulus
@@ -120,6 +123,8 @@ Step                                           Stimulus
 ``{"reset": d, "access": "first-cycle"}``      reset of domain d (link, core, sdram, pixel, usb) in mid-traffic, with no wait, as the command Z
 ``{"wait_us": t}``                             idle on the link
 ``{"load": {"slot": c, "configuration": n}}``  load and commit, wait 20 µs, read the status back
+``{"commit": c}``                              write 1 to the commit register of configuration c with no table write and no wait
+``{"check_sets": ["started", "aborted"]}``     read 0x0208 and 0x0210 for the sets started and the started sets aborted since the last core reset, after any late release error has surely come
 ``{"check_abort": "release"}``                 wait until the model's last aborted set, which a request into a released stripe must have aborted, is surely aborted, then read 0x0214 for its number and reason 4
 ``{"repeat": n, "steps": [...]}``              repeat the inner steps
 ``{"dma": "cine" | "raw", "number": n}``       wait until set or PA frame n is surely published, read its slot's header, data and header again, wait for the answers and read the DMA status
@@ -146,6 +151,10 @@ The expected results follow these rules. A set is published only if all its N·U
 
 A load of a configuration aborts the set in progress that names it. A set whose last line was sent before the load keeps the tables it started with, which assumes that the line FIFO holds no backlog when the load arrives.
 
+A ``commit`` step aborts the set in progress that names the configuration with reason 6, and the check then runs for 10 + 44·N + U core cycles from the write (specification, "Commit checks"). A set whose line 0 ends during the check is discarded and never started, and the generator refuses a line 0 that ends within 1 µs of the end of the check.
+
+The generator cannot bound when the requests of a wide strip reach an early-released stripe, because such a strip takes longer than the 15.3 µs of a strip at the full line rate. For a configuration with ``late_release_error`` it therefore takes every complete set as aborted with reason 4, and the set that follows in the next line slot as aborted with it, which is the rule for a younger set in "Where requests meet" of the interface document. It refuses a younger set that starts later, and any set that starts before every strip of the older set could have run on one lane at 0.556 requests a cycle. Such a configuration is exempt from the refusal under rule 2, because no set waits for the drain of an aborted set.
+
 With a ``release`` entry below the computed R[s], a strip with u > R[s] can send requests into stripe s after its release. The set is then never published if such a strip's line starts after the drain must have taken the stripe's release, that is, later than the stripe's release plus 110 µs for every stripe before s (and after the previous set's publish window). The stripe's release is taken as the end of the line that completes the strips up to R[s], plus 15.3 µs, or the end of the set's first line plus 15.3 µs when R[s] is 0. The set is unaffected if the strip is complete before the drain can take the stripe, at 2,560 core cycles per stripe after the earliest release, which is the set's first line when R[s] is 0. The generator refuses any other timing, because the outcome then depends on how far the drain has got. It also refuses a set that starts within 15.3 µs of the end of the line whose strip causes such an abort, because that set is aborted with the older one only if it has started before the error arrives. release_error_last_strip and release_error_stripe_draining use this rule, the first with requests after the drain has passed the stripe and the second with requests while the drain still reads it.
 
 With ``dirty_blocks``, the generator counts for every cut set the blocks written by its strips that were complete 15.3 µs before its last line ended, and it refuses the case if no cut set reaches the number. This count is a lower bound taken from the model. The testbench's count of the banks' own record decides the case.
@@ -159,9 +168,13 @@ A case with ``converter`` expects an overlay for every PA frame that is stored g
 
 A conversion must take at most 5 ms, which is half the PA frame period at 100 frames a second. A converter that is busy when a frame is published finishes the current conversion and then converts the newest frame, so an overlay is due within 10 ms of its raw publish. The testbench adds 5 ms for each SDRAM-domain reset after the raw publish, because the conversion restarts.
 
+A core-domain reset that falls after the raw publish of an idle converter's frame (100 µs after its last line) and before the shortest conversion has ended (409.6 µs) cuts the conversion, and that frame's overlay is never expected. A reset after 5.1 ms leaves the overlay published, and the generator refuses a reset in between. The first good frame after a core-domain reset finds the converter idle.
+
 The model marks a frame ``must`` when it is the last good frame, when no good frame is published within 5 ms after it, or when no good frame is published within 10 ms before it, since the converter is then surely idle. Every other frame is ``may``, because a newer frame can replace it while it waits.
 
 A conversion reads and writes 51,200 words, which takes at least 409.6 µs at one word a cycle. A reset that comes more than 100 µs (the longest raw publish) and less than 409.6 µs after the frame's last line therefore falls inside the conversion, and the model marks the entry ``restart``. By the same bound, a good frame that follows the previous good frame by less than 359.6 µs (409.6 µs less 50 µs for the spread of raw publish times) is surely published while some conversion runs, since a converter that was idle starts on the earlier frame. The model counts such frames in the ``C`` entry, so a case meant to publish frames during a conversion cannot pass without doing so.
+
+In every case the testbench fails the first write into the data or the header of the overlay buffer that holds the newest good overlay, because the converter skips the buffer that it published last (specification, "PA raw path and overlay converter"). A software reset of the core domain ends the conversion that the testbench follows, so the next open header starts a new one, and that header must name a frame whose raw publish came after the reset.
 
 DMA reads
 ^^^^^^^^^
@@ -327,6 +340,8 @@ abort_clear_during_drain (CI) cuts a set while the drain of the set before it st
 
 In ``make sim-ci`` (seed 1) at eb8cde9 the case passed. The clear's first block write came at 678.5 µs with 11 of the 12 stripes of the first set passed and 5 drain reads since the abort. The clear wrote 2 blocks in 80 cycles from the abort, and the drain read twice more before clear_done. As in forward_next_set_hold, the link was held three times, at most for 90.28 µs, with one line started after each fall of link_fc_p as the rule allows, and the line FIFO reached 980 words. The case was not run with ``+link_ignore_fc``. The overlap is thin. Variants cut at lines 24, 32 and 36 (``tb/run_cases.py`` on copies in the build folder, not committed) gave the same picture, with the abort always in the first set's last stripe, because the second set's lines reach the sequencer only as the held lanes move. No case overlaps a clear with an earlier stripe of a drain.
 
+A case with ``flow_control`` fails if link_fc_p falls after its first rise, or if the highest line FIFO fill that the testbench sees or register 0x012C read at the end of the case exceeds its limit. abort_owed_release_rate uses a limit of 492 words, the revealing line and the five lines of the worst hold in "Next-set hold and line FIFO" of the specification (see "Cases that the RTL fails").
+
 The check was seen to fail on a bad input. crc_error_midset with ``clear_during_drain`` added (a copy in the build folder) has its sets 1 ms apart, so both of its aborts came after the earlier drain had finished. It failed with the one error "no abort clear wrote a block while the drain of an earlier set was still reading the banks".
 
 Overlay converter testbench
@@ -471,6 +486,41 @@ first_cycle_usb    full   usb_rd_n, usb_wr_n and usb_oe_n are high from the seco
 The SDRAM case checks every port against the signals that the specification gives for it. The drain and the PA raw path place their own commands on ports 1 and 2, video reads on port 0 and the host DMA on port 5; the testbench places no command of its own.
 
 first_cycle_sdram and first_cycle_usb are in the full suite. When they were written, both failed on one register each: the SDRAM controller had no register 0x0408, and the global registers kept the refused DMA count in 0x0010. Commits b39786c and a2cb293 added 0x0408 and moved the counts to the addresses of the interface document, and first_cycle_sdram passed at 58140d8. first_cycle_usb still failed there, because the bridge wrote one word with usb_be 0000 to the host as the forced usb reset began (runs/2026-12-21-full-size-cases). The strobe registers of the USB pins loaded the send decision made before the reset while the bus enable was reset, so usb_wr_n fell with the bus released. With the strobes gated by the reset and the bus enable left to follow its control bit, first_cycle_usb passed at 0b9a9f2 with ``make sim-full SIM_FULL_CASES=first_cycle_usb`` (runs/2026-12-21-usb-reset-strobes).
+
+Cases that the RTL fails
+------------------------
+
+Seven CI cases judge rules of the documents that the RTL breaks. Each was run on the RTL of d1806d7 and fails there for the cause named in the table, so each stays in CI as a listed miss until its cause is mended. Every other check of these cases passed in those runs.
+
+============================= ====== ==================================================================================================
+Case                          Suite  Checked
+============================= ====== ==================================================================================================
+commit_during_other_check     ci     Configuration 0 (N = 11, U = 192, a check of 686 cycles) and configuration 1 (N = 5, U = 100) are committed 1 µs and one register write apart, and both must read valid. After the two are swapped, configuration 1 runs the long check and configuration 0, given a taper of 300 on ray 10, is committed during it and must read rejected with reason 4, while configuration 1 reads valid. A set in configuration 1 is published in between.
+abort_owed_release_rate       ci     The linear reference geometry at the tilt limit at the full line rate. Set 2 is cut by a missing tag after 20 lines while the last six stripes of set 1 drain. link_fc_p must stay high from its first rise, and the line FIFO and 0x012C must stay at or below 492 words (``flow_control``). Sets 1 and 3 are published and set 2 never is, and 0x0214 names set 2 with reason 1.
+abort_owed_release_commit     ci     A commit of configuration 0 aborts set 1 after 9 lines, while the drain reads a stripe that set 1 released at its first line. Line 0 of set 2 ends about 2.7 µs later, during the check, so set 2 is discarded. 0x0208 must read 1 and 0x0214 must name set 1 with reason 6. A set in configuration 1 is published afterwards.
+older_error_abort_count       ci     Set 10 has strips of about 14,000 pixels and every R[s] written as 0, so its strips at u = 1 request stripe 2 after the drain has taken it, at least 160 µs after their line. Set 11 follows in the next line slot and is aborted with it (``late_release_error``). Neither set is published, 0x0208 and 0x0210 must both read 2, and 0x0214 must name set 10 with reason 4.
+overlay_core_reset_held       ci     The overlay of PA frame 1 is published in buffer 0, and a core-domain reset follows 5.2 ms after the frame with nothing sent for 1 ms after it. No overlay buffer may be opened or written, which the checks of the newest overlay buffer and of a conversion after a core-domain reset judge.
+overlay_core_reset_converting ci     A core-domain reset 200 µs after the last line of PA frame 1 cuts its conversion, and PA frame 2 follows the bank clear into raw slot 0. Only the overlay of frame 2 may be published, equal to the model.
+core_reset_sdram_count        ci     After a core-domain reset 0x0408 must read 0, and after an SDRAM-domain reset 1. A set is published afterwards.
+============================= ====== ==================================================================================================
+
+abort_owed_release_rate needs sets of U = 192, because a shorter aperture at the tilt limit breaks rule 2 of the full-rate rules, and the generator then keeps its sets 1 ms apart. It still takes only about 2.6 min of wall time, so it runs in CI. older_error_abort_count takes its outcome for the two sets from ``late_release_error`` and not from a timing that the generator derives (see "Case descriptions"). If the engine took set 11 as started only after the error, set 11 would be published and the case would fail on that publish.
+
+The failing lines below come from ``tb/run_cases.py --seed 1`` with the Verilator testbench of 1aac662 on the RTL of d1806d7, two cases at a time.
+
+============================= ========= ======== ====================================================================================================
+Case                          Sim (µs)  Wall (s) Errors on the RTL of d1806d7
+============================= ========= ======== ====================================================================================================
+commit_during_other_check     2,202.7   54.3     0x200C read 0x00000000 (expected valid); after the swap 0x200C read 0x00000001 (expected 0x0402 under 0xFF07) and 0x400C read 0x00000000 (expected valid)
+abort_owed_release_rate       5,812.7   142.8    link_fc_p fell once after its first rise (a hold of 105.3 µs); line FIFO filled to 980 words and 0x012C read 980, beyond 492
+abort_owed_release_commit     1,040.6   27.1     0x0208 read 0x00000002, expected 0x00000001
+older_error_abort_count       6,841.3   162.0    0x0210 read 0x00000003, expected 0x00000002
+overlay_core_reset_held       6,985.8   159.9    header of overlay buffer 0 written while it holds the newest published overlay, of PA frame 1 (92 µs after the reset); overlay buffer 0 opened for PA frame 1, whose raw publish came before the core-domain reset
+overlay_core_reset_converting 7,648.5   185.5    overlay buffer 0 opened for PA frame 1, whose raw publish came before the core-domain reset; unexpected overlay of PA frame 1 in buffer 0
+core_reset_sdram_count        836.4     23.8     0x0408 read 0x00000001, expected 0; after the SDRAM-domain reset read 0x00000002, expected 1
+============================= ========= ======== ====================================================================================================
+
+In every run the sets and frames that the model expects were published equal to the model and the others were not, 0x0214 read as expected, and no other check failed. In overlay_core_reset_converting the overlay of frame 2 was published in buffer 1 equal to the model. older_error_abort_count held the link once for 62.6 µs, while set 11 waited behind the wide strips of set 10, and one line started after the fall, as the rule allows. With the five angles of older_error_abort_count spread from 8 to 24 degrees, the same two sets were aborted but 0x0210 read 2, so the case depends on requests of several lanes meeting a drained stripe in consecutive cycles (runs/2026-12-23-fault-cases).
 
 Netlist run
 -----------

@@ -66,6 +66,7 @@ Since release 1.0 the long cross-unit paths are registered at their receiving un
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
 | CI (`make test` on a clean clone, empty HOME) | met, above the aim of 20 minutes | 119 passed, 0 failed in 1,519 s on an otherwise idle machine, and in 1,802 s at 205341a with a `make full` run beside it; the planted-bug chain is the longest (1,519 s), and the 35 short cases take 1,231 s | b94754c and 205341a, `.ci/run` |
+| Cases of open RTL faults | seven CI cases fail | commit_during_other_check, abort_owed_release_rate, abort_owed_release_commit, older_error_abort_count, overlay_core_reset_held, overlay_core_reset_converting and core_reset_sdram_count judge rules that the RTL of d1806d7 breaks, and each fails there for its own cause (verification document, "Cases that the RTL fails"), so the simulation chain of `make test` fails until the RTL is mended. The 35 other CI cases passed with the testbench that judges them | 1aac662, runs/2026-12-23-fault-cases |
 | Full-size cases | met in the cases run | 34 of the 35 full-size cases ran and passed on the coverage build, among them worst_memory_contention, link_skew_fault and link_early_abort. cine_ring_wrap was left out; it passed at release 1.0 | 4311653, runs/2026-12-22-robust-closure |
 | CI cases on the coverage build | met | 33 of 35 passed in the run, and the other two failed for causes outside the RTL: table_access_timeout stopped on the assertion that the testbench's first commit hold tripped (the hold was changed in 1b03b1b), and video_first_switch reached the wall-clock limit of 1,200 s under the load of the run. Both pass on the coverage build at 205341a, whose RTL is the same | 4311653, runs/2026-12-22-robust-closure; 205341a, `tb/run_cases.py --coverage` |
 | Frame in memory within 1 ms of the set's last line | met in the cases run | at most 702.6 µs in worst_memory_contention and 295.1 µs in every other full-size case | 4311653, runs/2026-12-22-robust-closure |
@@ -134,7 +135,7 @@ Release 1.0:
 | Line coverage | thin | the release set merged 27 CI cases and 32 full-size cases, cine_ring_wrap among them, into 95.1% of the RTL's lines (4ba625f, runs/2026-12-21-release-set). The ring case reaches no line that the other cases leave. Each of the 70 blocks left has a row with its kind and reason in the verification document ("Table of uncovered blocks"), and `make coverage-reasons` passed on them: 4 are simulation code, 24 cannot be reached, 4 have an outcome that the interface leaves open, 6 run in every case but are not counted, because Verilator counts no `return` arm of a case, and 32 are reachable and specified but need a case that does not exist, mostly a link fault that the link model cannot make or a timing that the stimulus cannot place. 43 rows match no block, because the cases now cover them. The link (87.3%) and the lanes (89.0%) are below 90% as units. The link fault cases and lane_geometry_error added since (verification document, "Link faults") raise them to 89.4% and 89.3% over the 33 CI cases, and the link to 89.7% with link_skew_fault (4080773, `make coverage`). Neither unit can reach 90%, because 62 of the link's points and 43 of the lanes' are `return` arms that Verilator never counts; 89.7% and 89.3% are the most with every reachable point covered. Verilator's line points leave out continuous assignments, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. |
 | Lane skew beyond the deskew limit | fixed, full-size case only | before 6bb9313 a line whose lane 3 starts 16 symbol times late made the deskew give up twice, once on the seven early start columns and once on the late one, and each skew error counted a dropped line, so 0x011C and 0x0120 read 2 for one lost line and the next committed line carried a dropped-line count of 2. The deskew now gives up on a line once and passes every lane to the end of that line before it holds a start column again (specification, "Link receiver"). link_skew_fault (full) passes with 0x011C and 0x0120 at 1 (6bb9313, `make sim-full SIM_FULL_CASES=link_skew_fault SIM_JOBS=1`, 1,862.3 µs in 79.6 s), and the twelve link cases of CI pass on the same commit (verification document, "Link faults"). The testbench does not read the dropped-line count in the next line's header, which follows the same event as 0x0120. A lane that is still in the lost line while the next start column waits makes the deskew drop that line too, and no case covers it. |
 | Abort with no dirty block | fixed | link_early_abort (full) stopped on 44ebe3c on the arbiter's assertion that the drain read a stripe before its release was counted (`make sim-full SIM_FULL_CASES=link_early_abort`, at 1,328.1 µs). The drain took the abort of a set while it read the first row of an early-released stripe, no strip had written the banks, so the clear reported clear_done three cycles after the abort, the next set started on the same epoch and cleared the count of taken releases, and the drain's next read in the cut row failed the assertion. The drain now keeps the credit of an abort that cuts a row in hand until the row's last read, and the sequencer starts the next set only when it has both clear_done and that credit (specification, "Clearing an aborted set"). At 5603d9b link_early_abort passes with set 3 equal to the model (same command, 1,825.6 µs in 80.4 s), and with seeds 2 and 3 (`tb/run_cases.py`). abort_clear_during_drain, crc_error_midset, gap_reveals_new_set, release_error_stripe_draining and release_error_last_strip (`make sim-ci` with those five in `SIM_CI_CASES`) and the full-size abort_all_blocks (32 dirty blocks, clear of 1,040 cycles) and video_probe_swap (`make sim-full`) pass on it. A whole `make sim-ci SIM_JOBS=2` on a loaded machine passed the first 23 of the 35 CI cases in 48 min and was stopped unfinished. Of the other 12, abort_clear_during_drain and release_error_stripe_draining passed in the run of five, and the remaining 10 did not run on this RTL. The worst hold after an abort grows on paper from about 1,045 to 1,049 cycles, because up to three reads of a cut row can be left when the last of 32 dirty blocks is written. No case cuts a row and dirties all 32 blocks at once. |
-| Abort behind an owed release | open | the sequencer loads an abort only after the credit of the command before it. In link_early_abort at 5603d9b the release of stripe 1 of the aborted set waited in the drain's input register while the drain finished stripe 0, so the abort was loaded 1,792 cycles after it was decided and the arbiter took the next set's start 1,804 cycles after it (read with a monitor of the sequencer, drain and clear signals that is not kept). A stripe takes the drain at least 2,560 cycles, and the hold derived in the specification ("Next-set hold and line FIFO") leaves this wait out, so a tag gap at the full line rate while a release is owed can hold the next set longer than the 2,530 cycles that the line FIFO absorbs, and link_fc_p then holds the link. No case measures it. |
+| Abort behind an owed release | open | the sequencer loads an abort only after the credit of the command before it. In link_early_abort at 5603d9b the release of stripe 1 of the aborted set waited in the drain's input register while the drain finished stripe 0, so the abort was loaded 1,792 cycles after it was decided and the arbiter took the next set's start 1,804 cycles after it (read with a monitor of the sequencer, drain and clear signals that is not kept). A stripe takes the drain at least 2,560 cycles, and the hold derived in the specification ("Next-set hold and line FIFO") leaves this wait out, so a tag gap at the full line rate while a release is owed can hold the next set longer than the 2,530 cycles that the line FIFO absorbs, and link_fc_p then holds the link. abort_owed_release_rate and abort_owed_release_commit (CI) measure it and fail on the RTL of d1806d7 (verification document, "Cases that the RTL fails"). |
 | Type byte other than 0x01 and 0x02 | not specified | the specification gives no rule for it. The sequencer checks the line's tag and skips the line, so the next line's k aborts the set with reason 5. link_frame_faults and pa_link_faults expect that. |
 | Release positions in Verilator | fixed in the release | Verilator 5.046 reads `8'(config_release[c] >> (8 * s))` as zero for every stripe above 0, while Icarus 13 and Yosys 0.69 give the byte (tests/cases/flow/cast_select_probe.sv). Every Verilator run up to 31ac2e3, the first release run among them, therefore checked the commit rule R[s] ≤ U − 1 for stripe 0 only and read back 0 for the other release positions. db9ab2c wraps the selected word in a concatenation, which Verilator sizes as the whole word, and keeps the netlist of the synthesized RTL. The two forms tried before it were rejected by Icarus (29895d5) and lost core_clk in place and route (4bc1a67). release_position_readback, commit_rejections and register_sweep pass in Verilator at db9ab2c, and the release set ran every case on this select at 4ba625f. |
 | Netlist smoke test | thin | one case only, point_linear_n5. It failed in the first release run because the bridge model took the FPGA's USB outputs at the pin edge while the netlist clocks them 0.625 ns earlier, and it passes with the model's output delay of f2ba67e; the RTL runs have no such lead, so the delay changes nothing there. The testbench's own verdict is still FAIL on 5 errors of the reset probe, which reads a port_lost that the shell ties low, and tb/netlist_verdict.py leaves the reset probe and port monitors unjudged. DP16KD, TRELLIS_IO, MULT18X18D and the clocking and DDR primitives run on stand-ins in tb/netlist_cells.sv, which follow Yosys's reading of the block RAM and the RTL's own simulation branches, so neither the primitives nor any timing are checked. 97 of the 248 internal names that the testbench reads have no wire left in the netlist and are tied low (72 of them the forwarding counters), so the port monitors, the forwarding counters and the reset probe judge nothing, and the cases that force a domain reset cannot run on it. |
