@@ -498,7 +498,7 @@ Case                          Suite  Checked
 commit_during_other_check     ci     Configuration 0 (N = 11, U = 192, a check of 686 cycles) and configuration 1 (N = 5, U = 100) are committed 1 µs and one register write apart, and both must read valid. After the two are swapped, configuration 1 runs the long check and configuration 0, given a taper of 300 on ray 10, is committed during it and must read rejected with reason 4, while configuration 1 reads valid. A set in configuration 1 is published in between.
 abort_owed_release_rate       ci     The linear reference geometry at the tilt limit at the full line rate. Set 2 is cut by a missing tag after 20 lines while the last six stripes of set 1 drain. link_fc_p must stay high from its first rise, and the line FIFO and 0x012C must stay at or below 492 words (``flow_control``). Sets 1 and 3 are published and set 2 never is, and 0x0214 names set 2 with reason 1.
 abort_owed_release_commit     ci     A commit of configuration 0 aborts set 1 after 9 lines, while the drain reads a stripe that set 1 released at its first line. Line 0 of set 2 ends about 2.7 µs later, during the check, so set 2 is discarded. 0x0208 must read 1 and 0x0214 must name set 1 with reason 6. A set in configuration 1 is published afterwards.
-older_error_abort_count       ci     Set 10 has strips of about 14,000 pixels and every R[s] written as 0, so its strips at u = 1 request stripe 2 after the drain has taken it, at least 160 µs after their line. Set 11 follows in the next line slot and is aborted with it (``late_release_error``). Neither set is published, 0x0208 and 0x0210 must both read 2, and 0x0214 must name set 10 with reason 4.
+older_error_abort_count       ci     Set 10 has U = 4, five angles all about 20 degrees to the left, strips of about 14,000 pixels and every R[s] written as 0, so its strips meet stripes that the drain has taken from several lanes at once, and not before the drain reaches stripe 3 at 84 µs. Set 11 (N = 5, U = 192) follows in the next line slot, still receives lines when the error comes and is aborted with set 10 (``late_release_error``). Neither set is published, 0x0208 and 0x0210 must both read 2, and 0x0214 must name set 10 with reason 4.
 overlay_core_reset_held       ci     The overlay of PA frame 1 is published in buffer 0, and a core-domain reset follows 5.2 ms after the frame with nothing sent for 1 ms after it. No overlay buffer may be opened or written, which the checks of the newest overlay buffer and of a conversion after a core-domain reset judge.
 overlay_core_reset_converting ci     A core-domain reset 200 µs after the last line of PA frame 1 cuts its conversion, and PA frame 2 follows the bank clear into raw slot 0. Only the overlay of frame 2 may be published, equal to the model.
 core_reset_sdram_count        ci     After a core-domain reset 0x0408 must read 0, and after an SDRAM-domain reset 1. A set is published afterwards.
@@ -511,13 +511,13 @@ The failing lines below come from ``tb/run_cases.py --seed 1`` with the Verilato
 ============================= ========= ======== ====================================================================================================
 Case                          Sim (µs)  Wall (s) Errors on the RTL of d1806d7
 ============================= ========= ======== ====================================================================================================
-commit_during_other_check     2,202.7   54.3     0x200C read 0x00000000 (expected valid); after the swap 0x200C read 0x00000001 (expected 0x0402 under 0xFF07) and 0x400C read 0x00000000 (expected valid)
-abort_owed_release_rate       5,812.7   142.8    link_fc_p fell once after its first rise (a hold of 105.3 µs); line FIFO filled to 980 words and 0x012C read 980, beyond 492
+commit_during_other_check     2,202.7   54.3     0x200C read 0x00000000 (expected valid), and after the swap 0x200C read 0x00000001 (expected 0x0402 under 0xFF07) and 0x400C read 0x00000000 (expected valid)
+abort_owed_release_rate       5,812.7   142.8    link_fc_p fell once after its first rise (a hold of 105.3 µs), and the line FIFO filled to 980 words and 0x012C read 980, beyond 492
 abort_owed_release_commit     1,040.6   27.1     0x0208 read 0x00000002, expected 0x00000001
 older_error_abort_count       6,841.3   162.0    0x0210 read 0x00000003, expected 0x00000002
-overlay_core_reset_held       6,985.8   159.9    header of overlay buffer 0 written while it holds the newest published overlay, of PA frame 1 (92 µs after the reset); overlay buffer 0 opened for PA frame 1, whose raw publish came before the core-domain reset
-overlay_core_reset_converting 7,648.5   185.5    overlay buffer 0 opened for PA frame 1, whose raw publish came before the core-domain reset; unexpected overlay of PA frame 1 in buffer 0
-core_reset_sdram_count        836.4     23.8     0x0408 read 0x00000001, expected 0; after the SDRAM-domain reset read 0x00000002, expected 1
+overlay_core_reset_held       6,985.8   159.9    header of overlay buffer 0 written while it holds the newest published overlay, of PA frame 1 (92 µs after the reset), and overlay buffer 0 opened for PA frame 1, whose raw publish came before the core-domain reset
+overlay_core_reset_converting 7,648.5   185.5    overlay buffer 0 opened for PA frame 1, whose raw publish came before the core-domain reset, then an unexpected overlay of PA frame 1 in buffer 0
+core_reset_sdram_count        836.4     23.8     0x0408 read 0x00000001, expected 0, and after the SDRAM-domain reset 0x00000002, expected 1
 ============================= ========= ======== ====================================================================================================
 
 In every run the sets and frames that the model expects were published equal to the model and the others were not, 0x0214 read as expected, and no other check failed. In overlay_core_reset_converting the overlay of frame 2 was published in buffer 1 equal to the model. older_error_abort_count held the link once for 62.6 µs, while set 11 waited behind the wide strips of set 10, and one line started after the fall, as the rule allows. With the five angles of older_error_abort_count spread from 8 to 24 degrees, the same two sets were aborted but 0x0210 read 2, so the case depends on requests of several lanes meeting a drained stripe in consecutive cycles (runs/2026-12-23-fault-cases).

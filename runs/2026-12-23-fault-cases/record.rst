@@ -16,13 +16,13 @@ Results on the RTL of d1806d7
 ============================= ========= ======== ====================================================================================================
 Case                          Sim (µs)  Wall (s) Errors on the RTL of d1806d7
 ============================= ========= ======== ====================================================================================================
-commit_during_other_check     2,202.7   54.3     0x200C read 0x00000000 (expected valid); after the swap 0x200C read 0x00000001 (expected 0x0402 under 0xFF07) and 0x400C read 0x00000000 (expected valid)
-abort_owed_release_rate       5,812.7   142.8    link_fc_p fell once after its first rise (a hold of 105.3 µs); line FIFO filled to 980 words and 0x012C read 980, beyond 492
+commit_during_other_check     2,202.7   54.3     0x200C read 0x00000000 (expected valid), and after the swap 0x200C read 0x00000001 (expected 0x0402 under 0xFF07) and 0x400C read 0x00000000 (expected valid)
+abort_owed_release_rate       5,812.7   142.8    link_fc_p fell once after its first rise (a hold of 105.3 µs), and the line FIFO filled to 980 words and 0x012C read 980, beyond 492
 abort_owed_release_commit     1,040.6   27.1     0x0208 read 0x00000002, expected 0x00000001
 older_error_abort_count       6,841.3   162.0    0x0210 read 0x00000003, expected 0x00000002
-overlay_core_reset_held       6,985.8   159.9    header of overlay buffer 0 written while it holds the newest published overlay, of PA frame 1 (92 µs after the reset); overlay buffer 0 opened for PA frame 1, whose raw publish came before the core-domain reset
-overlay_core_reset_converting 7,648.5   185.5    overlay buffer 0 opened for PA frame 1, whose raw publish came before the core-domain reset; unexpected overlay of PA frame 1 in buffer 0
-core_reset_sdram_count        836.4     23.8     0x0408 read 0x00000001, expected 0; after the SDRAM-domain reset read 0x00000002, expected 1
+overlay_core_reset_held       6,985.8   159.9    header of overlay buffer 0 written while it holds the newest published overlay, of PA frame 1 (92 µs after the reset), and overlay buffer 0 opened for PA frame 1, whose raw publish came before the core-domain reset
+overlay_core_reset_converting 7,648.5   185.5    overlay buffer 0 opened for PA frame 1, whose raw publish came before the core-domain reset, then an unexpected overlay of PA frame 1 in buffer 0
+core_reset_sdram_count        836.4     23.8     0x0408 read 0x00000001, expected 0, and after the SDRAM-domain reset 0x00000002, expected 1
 ============================= ========= ======== ====================================================================================================
 
 Lines from the logs:
