@@ -506,7 +506,7 @@ core_reset_sdram_count        ci     After a core-domain reset 0x0408 must read 
 
 abort_owed_release_rate needs sets of U = 192, because a shorter aperture at the tilt limit breaks rule 2 of the full-rate rules, and the generator then keeps its sets 1 ms apart. It still takes only about 2.6 min of wall time, so it runs in CI. older_error_abort_count takes its outcome for the two sets from ``late_release_error`` and not from a timing that the generator derives (see "Case descriptions"). If the engine took set 11 as started only after the error, set 11 would be published and the case would fail on that publish.
 
-The failing lines below come from ``tb/run_cases.py --seed 1`` with the Verilator testbench of 1aac662 on the RTL of d1806d7, two cases at a time.
+The failing lines below come from ``tb/run_cases.py --seed 1`` with the Verilator testbench of 1aac662 on the RTL of d1806d7, two cases at a time. ``make sim-ci SIM_JOBS=5`` at ee955b8 gave the same first error for each of them and passed the 35 other CI cases.
 
 ============================= ========= ======== ====================================================================================================
 Case                          Sim (µs)  Wall (s) Errors on the RTL of d1806d7

@@ -39,7 +39,9 @@ The first form of older_error_abort_count steered its five angles 8 to 24 degree
 Regression
 ----------
 
-``make sim-ci SIM_JOBS=3 SIM_CI_CASES=<the 35 CI cases of d1806d7>`` on the testbench of fc57be7 passed 35 of 35. The testbench changes after it act only in overlay cases with a core-domain reset, which none of the 35 has, or change the label of one report. The generator of 1aac662 writes the same stim.txt and expect.txt for all 35 as the run used. The full-size converter cases pa_overlay_100hz and pa_overlay_sdram_reset were run on the testbench of 422805d to see that the check of the newest overlay buffer holds there (pa_overlay_100hz passed, 27,442.5 µs in 635.2 s, and pa_overlay_sdram_reset passed, 16,643.7 µs in 388.7 s).
+``make sim-ci SIM_JOBS=3 SIM_CI_CASES=<the 35 CI cases of d1806d7>`` on the testbench of fc57be7 passed 35 of 35. The testbench changes after it act only in overlay cases with a core-domain reset, which none of the 35 has, or change the label of one report. The generator of 1aac662 writes the same stim.txt and expect.txt for all 35 as the run used. ``make sim-ci SIM_JOBS=5`` at ee955b8 ran all 42 CI cases, rebuilt by the generator of that commit, and ended ``35 passed, 7 failed`` in 12 min 1 s. The seven failures are the new cases, each with the same first error as in the table above, and the 35 others passed.
+
+The full-size converter cases pa_overlay_100hz and pa_overlay_sdram_reset were run on the testbench of 422805d to see that the check of the newest overlay buffer holds there (pa_overlay_100hz passed, 27,442.5 µs in 635.2 s, and pa_overlay_sdram_reset passed, 16,643.7 µs in 388.7 s).
 
 Not run
 -------
