@@ -58,6 +58,12 @@ module publish_checker #(
   bit overlay_word_written [CINE_SLOT_BYTES / 4];
   int overlay_words_written;
 
+  // Overlay buffer of the newest good overlay header, which video holds or is about to
+  int held_overlay = -1;
+  int held_overlay_frame;
+  bit held_overlay_reported;
+  realtime core_reset_time = -1.0;
+
   // Memory traffic floors: bytes per port and the host's rate
   longint port_minimum [6];
   int port_wait_bound [6];
@@ -134,6 +140,17 @@ module publish_checker #(
                      overlay_frames[i], deadline / 1.0e6, (deadline - raw_good_time[16'(overlay_frames[i])]) / 1.0e6));
       end
     end
+  endfunction
+
+  // A core-domain reset loses the conversion in progress
+  function automatic void note_core_reset();
+    core_reset_time = $realtime;
+    if (converting_buffer >= 0)
+      report_note($realtime, "publish", $sformatf("core-domain reset during the conversion of PA frame %0d into overlay buffer %0d",
+                  converting_frame, converting_buffer));
+    converting_buffer = -1;
+    converting_hit_by_reset = 0;
+    converting_restarted = 0;
   endfunction
 
   // An SDRAM-domain reset, from the stimulus
@@ -340,6 +357,9 @@ module publish_checker #(
       if (!raw_good_seen[16'(number)])
         report_error($realtime, "publish", $sformatf("overlay buffer %0d opened for PA frame %0d, whose raw slot was never published good",
                      buffer, number));
+      else if (core_reset_time >= 0.0 && raw_good_time[16'(number)] < core_reset_time)
+        report_error($realtime, "publish", $sformatf("overlay buffer %0d opened for PA frame %0d, whose raw publish came before the core-domain reset at %0.1f us",
+                     buffer, number, core_reset_time / 1.0e6));
       if (converting_buffer >= 0 && converting_frame == number && converting_hit_by_reset) begin
         if (buffer != converting_buffer)
           report_error($realtime, "publish", $sformatf("conversion of PA frame %0d restarted in overlay buffer %0d, not in buffer %0d",
@@ -526,6 +546,13 @@ module publish_checker #(
       end
     end
 
+    // Overlay publish, in every case
+    if (expected_kind == 3 && status == 1) begin
+      held_overlay = index;
+      held_overlay_frame = number;
+      held_overlay_reported = 0;
+    end
+
     // Skip the bad marks written to every header after a board reset, which carry number and sequence zero
     if (status == 2 && number == 0 && words[3] == 0)
       return;
@@ -564,9 +591,28 @@ module publish_checker #(
     end
   endtask
 
+  // Report the first write into the overlay buffer that holds the newest published overlay
+  function automatic void check_held_overlay(int unsigned word);
+    int buffer;
+    bit header;
+    buffer = -1;
+    header = 0;
+    if (word >= OVERLAY_BASE / 4 && word < OVERLAY_BASE / 4 + OVERLAY_BUFFERS * CINE_SLOT_BYTES / 4) begin
+      buffer = (word - OVERLAY_BASE / 4) / (CINE_SLOT_BYTES / 4);
+    end else if (word >= HEADER_FIRST_WORD + 8 * FIRST_OVERLAY_HEADER && word < HEADER_FIRST_WORD + 8 * (FIRST_OVERLAY_HEADER + OVERLAY_BUFFERS)) begin
+      buffer = (word - HEADER_FIRST_WORD) / 8 - FIRST_OVERLAY_HEADER;
+      header = 1;
+    end
+    if (buffer < 0 || buffer != held_overlay || held_overlay_reported) return;
+    held_overlay_reported = 1;
+    report_error($realtime, "publish", $sformatf("%s of overlay buffer %0d written while it holds the newest published overlay, of PA frame %0d",
+                 header ? "header" : "data", buffer, held_overlay_frame));
+  endfunction
+
   // Collect header writes, judge a header once all eight words are in
   always @(write_toggle) begin
     int slot;
+    check_held_overlay(write_word);
     if (overlays_checked && write_word >= OVERLAY_BASE / 4 && write_word < OVERLAY_BASE / 4 + OVERLAY_BUFFERS * CINE_SLOT_BYTES / 4)
       check_overlay_write(write_word);
     if (write_word >= HEADER_FIRST_WORD && write_word < HEADER_FIRST_WORD + HEADER_BYTES / 4) begin
