@@ -497,10 +497,10 @@ The SDRAM case checks every port against the signals that the specification give
 
 first_cycle_sdram and first_cycle_usb are in the full suite. When they were written, both failed on one register each: the SDRAM controller had no register 0x0408, and the global registers kept the refused DMA count in 0x0010. Commits b39786c and a2cb293 added 0x0408 and moved the counts to the addresses of the interface document, and first_cycle_sdram passed at 58140d8. first_cycle_usb still failed there, because the bridge wrote one word with usb_be 0000 to the host as the forced usb reset began (runs/2026-12-21-full-size-cases). The strobe registers of the USB pins loaded the send decision made before the reset while the bus enable was reset, so usb_wr_n fell with the bus released. With the strobes gated by the reset and the bus enable left to follow its control bit, first_cycle_usb passed at 0b9a9f2 with ``make sim-full SIM_FULL_CASES=first_cycle_usb`` (runs/2026-12-21-usb-reset-strobes).
 
-Cases that the RTL fails
-------------------------
+Commit, abort and reset faults
+------------------------------
 
-Seven CI cases judge rules of the documents that the RTL breaks. Each was run on the RTL of d1806d7 and fails there for the cause named in the table, so each stays in CI as a listed miss until its cause is mended. Every other check of these cases passed in those runs.
+Seven CI cases judge rules of the documents that the RTL of d1806d7 broke. Each fails on that RTL for the cause named in the second table and passes on the mended RTL.
 
 ============================= ====== ==================================================================================================
 Case                          Suite  Checked
@@ -531,6 +531,8 @@ core_reset_sdram_count        836.4     23.8     0x0408 read 0x00000001, expecte
 ============================= ========= ======== ====================================================================================================
 
 In every run the sets and frames that the model expects were published equal to the model and the others were not, 0x0214 read as expected, and no other check failed. In overlay_core_reset_converting the overlay of frame 2 was published in buffer 1 equal to the model. older_error_abort_count held the link once for 62.6 µs, while set 11 waited behind the wide strips of set 10, and one line started after the fall, as the rule allows. With the five angles of older_error_abort_count spread from 8 to 24 degrees, the same two sets were aborted but 0x0210 read 2, so the case depends on requests of several lanes meeting a drained stripe in consecutive cycles (runs/2026-12-23-fault-cases).
+
+On the mended RTL of ac1746c all seven passed (``make sim-ci`` with the seven cases in ``SIM_CI_CASES``, four at a time). abort_owed_release_rate kept link_fc_p high with a highest line FIFO fill of 237 words, and older_error_abort_count again held the link once for 62.6 µs, because its strips of about 14,000 pixels break rule 3 of the full-rate rules.
 
 Netlist run
 -----------
@@ -712,9 +714,9 @@ Block                                Unit    Kind Reason or case
 ==================================== ======= ==== ============================================================
 rtl/accum/accum_clear.sv:194         accum   b    Default arm of a state register that holds only 5 of its 8 encodings.
 rtl/accum/accum_group.sv:222         accum   a    Report of ``+forward_counts`` under ``ifndef SYNTHESIS``, printed only with that plusarg.
-rtl/convert/overlay_converter.sv:279 convert b    Only the board reset sets sweep_needed, and a core-domain reset holds port_lost past its release, so the sweep is left through CONVERT_LOST.
-rtl/convert/overlay_converter.sv:371 convert b    Default arm of a state register that holds only 11 of its 16 encodings.
-rtl/convert/overlay_converter.sv:493 convert b    Default arm of a state register that holds only 6 of its 8 encodings.
+rtl/convert/overlay_converter.sv:281 convert b    Only the board reset sets sweep_needed, and a core-domain reset holds port_lost past its release, so the sweep is left through CONVERT_LOST.
+rtl/convert/overlay_converter.sv:377 convert b    Default arm of a state register that holds only 11 of its 16 encodings.
+rtl/convert/overlay_converter.sv:499 convert b    Default arm of a state register that holds only 6 of its 8 encodings.
 rtl/convert/overlay_ray_setup.sv:36  convert e    Return arms of ``schedule()``, which every conversion runs (pa_overlay_points).
 rtl/convert/overlay_walk.sv:212      convert c    Needs a new case with an inner PA ray beyond the tilt limit, which the case generator cannot describe (the unit run point_convex_tilt has one).
 rtl/convert/overlay_walk.sv:228      convert b    Default arm of a state register that holds only 7 of its 8 encodings.
@@ -722,9 +724,9 @@ rtl/convert/overlay_walk.sv:233      convert c    Needs a new case with a table 
 rtl/convert/overlay_walk.sv:550      convert b    Default arm of a state register whose 4 encodings are all named states.
 rtl/convert/overlay_walk.sv:736      convert b    Default arm of a state register that holds only 5 of its 8 encodings.
 rtl/drain/drain_port.sv:152          drain   b    Default arm of a state register that holds only 3 of its 4 encodings.
-rtl/drain/drain_unit.sv:337          drain   c    Needs an SDRAM-domain reset while the last headers of the marking after a reset are written, which the stimulus cannot time.
-rtl/drain/drain_unit.sv:396          drain   d    An SDRAM-domain reset between the good header and the publish, whose outcome the interface leaves open.
-rtl/drain/drain_unit.sv:422          drain   b    Default arm of a state register that holds only 9 of its 16 encodings.
+rtl/drain/drain_unit.sv:352          drain   c    Needs an SDRAM-domain reset while the last headers of the marking after a reset are written, which the stimulus cannot time.
+rtl/drain/drain_unit.sv:411          drain   d    An SDRAM-domain reset between the good header and the publish, whose outcome the interface leaves open.
+rtl/drain/drain_unit.sv:437          drain   b    Default arm of a state register that holds only 9 of its 16 encodings.
 rtl/host/host_bridge.sv:186          host    b    Default arm of a state register that holds only 6 of its 8 encodings.
 rtl/host/host_bridge.sv:215          host    c    host_dma_sdram_reset, a DMA read that ends in error.
 rtl/host/host_dma.sv:120             host    c    host_dma_sdram_reset, an SDRAM-domain reset during a DMA read.
@@ -732,7 +734,7 @@ rtl/host/host_dma.sv:205             host    c    host_dma_sdram_reset, the zero
 rtl/host/register_crossing.sv:90     host    c    Needs a new case with a register request raised before a core-domain reset arrives, which the stimulus cannot time (line 95 is a default arm).
 rtl/host/register_crossing.sv:143    host    b    Default arm of a state register that holds only 3 of its 4 encodings.
 rtl/host/usb_clock_pll.sv:126        host    a    Behavioural PLL dropping lock when usb_clk stops, which the testbench never does.
-rtl/host/usb_fifo_port.sv:206        host    b    Default arm of a state register that holds only 3 of its 4 encodings.
+rtl/host/usb_fifo_port.sv:213        host    b    Default arm of a state register that holds only 3 of its 4 encodings.
 rtl/lane/lane_ray_setup.sv:74        lane    b    Default arm of an operand select whose 8 codes are all named.
 rtl/lane/lane_setup.sv:64            lane    e    Return arms of ``schedule()``, which every strip runs.
 rtl/lane/lane_setup.sv:158           lane    b    Default arm of a state register that holds only 3 of its 4 encodings.
@@ -759,24 +761,24 @@ rtl/seq/pa_raw_path.sv:306           seq     c    Needs an SDRAM-domain reset in
 rtl/seq/pa_raw_path.sv:383           seq     c    Needs link_up to fall while a PA line waits for its command on port 1, which the stimulus cannot time.
 rtl/seq/pa_raw_path.sv:426           seq     b    Default arm of a state register that holds only 7 of its 8 encodings.
 rtl/seq/sequencer_tables.sv:561      seq     b    Default arm of a state register that holds only 9 of its 16 encodings.
-rtl/seq/sequencer_tables.sv:789      seq     b    Default arm of a state register that holds only 6 of its 8 encodings.
-rtl/seq/set_sequencer.sv:410         seq     b    The line FIFO hands over only whole lines of 82 words, so no first word arrives inside a line.
-rtl/seq/set_sequencer.sv:434         seq     c    Needs an error of the older set after the younger one has started, whose timing the case generator refuses, and only the set protocol model checks it.
-rtl/seq/set_sequencer.sv:475         seq     c    pa_error_line60, a PA line that reveals a gap inside a set.
-rtl/seq/set_sequencer.sv:740         seq     c    Needs link_up to fall between the two header words of a line, which the stimulus cannot time.
-rtl/seq/set_sequencer.sv:744         seq     b    A first word as the second header word needs a line of one word, and the line FIFO hands over whole lines.
-rtl/seq/set_sequencer.sv:763         seq     c    Needs link_up to fall in the cycle a line is routed, which the stimulus cannot time.
-rtl/seq/set_sequencer.sv:778         seq     c    Needs link_up to fall or a set to end while a line waits for lane space, which the stimulus cannot time.
-rtl/seq/set_sequencer.sv:825         seq     b    Default arm of write_phase, which is only ever set to 0 or 1.
-rtl/seq/set_sequencer.sv:837         seq     c    Needs link_up to fall while a PA line waits for the raw path, which the stimulus cannot time.
-rtl/seq/set_sequencer.sv:853         seq     b    Default arm of a state register that holds only 11 of its 16 encodings.
-rtl/seq/set_sequencer.sv:922         seq     c    As for line 434.
-rtl/seq/set_sequencer.sv:924         seq     c    As for line 434.
-rtl/seq/set_sequencer.sv:928         seq     c    As for line 434.
-rtl/seq/set_sequencer.sv:994         seq     c    As for line 434.
-rtl/seq/set_sequencer.sv:1015        seq     c    As for line 434.
-rtl/seq/set_sequencer.sv:1031        seq     b    Default arm of a state register that holds only 7 of its 8 encodings.
-rtl/seq/set_sequencer.sv:1152        seq     c    As for line 434.
+rtl/seq/sequencer_tables.sv:797      seq     b    Default arm of a state register that holds only 6 of its 8 encodings.
+rtl/seq/set_sequencer.sv:414         seq     b    The line FIFO hands over only whole lines of 82 words, so no first word arrives inside a line.
+rtl/seq/set_sequencer.sv:438         seq     c    Needs an error of the older set after the younger one has started, whose timing the case generator refuses, and only the set protocol model checks it.
+rtl/seq/set_sequencer.sv:479         seq     c    pa_error_line60, a PA line that reveals a gap inside a set.
+rtl/seq/set_sequencer.sv:746         seq     c    Needs link_up to fall between the two header words of a line, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:750         seq     b    A first word as the second header word needs a line of one word, and the line FIFO hands over whole lines.
+rtl/seq/set_sequencer.sv:769         seq     c    Needs link_up to fall in the cycle a line is routed, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:784         seq     c    Needs link_up to fall or a set to end while a line waits for lane space, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:831         seq     b    Default arm of write_phase, which is only ever set to 0 or 1.
+rtl/seq/set_sequencer.sv:843         seq     c    Needs link_up to fall while a PA line waits for the raw path, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:859         seq     b    Default arm of a state register that holds only 11 of its 16 encodings.
+rtl/seq/set_sequencer.sv:930         seq     c    As for line 434.
+rtl/seq/set_sequencer.sv:932         seq     c    As for line 434.
+rtl/seq/set_sequencer.sv:936         seq     c    As for line 434.
+rtl/seq/set_sequencer.sv:1002        seq     c    As for line 434.
+rtl/seq/set_sequencer.sv:1023        seq     c    As for line 434.
+rtl/seq/set_sequencer.sv:1039        seq     b    Default arm of a state register that holds only 7 of its 8 encodings.
+rtl/seq/set_sequencer.sv:1168        seq     c    As for line 434.
 rtl/top/clock_pll.sv:125             top     a    Behavioural PLL dropping lock when osc25_clk stops, which the testbench never does.
 rtl/top/global_registers.sv:99       top     c    register_sweep (new, CI) reads 0x0018 and an unlisted offset.
 rtl/top/register_decode.sv:107       top     c    Needs an access to a block that still owes the answer to an access that timed out, which no case makes.

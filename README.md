@@ -67,7 +67,6 @@ Since release 1.0 the long cross-unit paths are registered at their receiving un
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
 | CI (`make test` on a clean clone, empty HOME) | met, above the aim of 20 minutes | 119 passed, 0 failed in 1,519 s on an otherwise idle machine, and in 1,802 s at 205341a with a `make full` run beside it; the planted-bug chain is the longest (1,519 s), and the 35 short cases take 1,231 s | b94754c and 205341a, `.ci/run` |
-| Cases of open RTL faults | seven CI cases fail | commit_during_other_check, abort_owed_release_rate, abort_owed_release_commit, older_error_abort_count, overlay_core_reset_held, overlay_core_reset_converting and core_reset_sdram_count judge rules that the RTL of d1806d7 breaks, and each fails there for its own cause (verification document, "Cases that the RTL fails"), so the simulation chain of `make test` fails until the RTL is mended. `make sim-ci SIM_JOBS=5` ended 35 passed, 7 failed in 12 min 1 s, the seven being these cases | ee955b8, runs/2026-12-23-fault-cases |
 | Full-size cases | met in the cases run | 34 of the 35 full-size cases ran and passed on the coverage build, among them worst_memory_contention, link_skew_fault and link_early_abort. cine_ring_wrap was left out; it passed at release 1.0 | 4311653, runs/2026-12-22-robust-closure |
 | CI cases on the coverage build | met | 33 of 35 passed in the run, and the other two failed for causes outside the RTL: table_access_timeout stopped on the assertion that the testbench's first commit hold tripped (the hold was changed in 1b03b1b), and video_first_switch reached the wall-clock limit of 1,200 s under the load of the run. Both pass on the coverage build at 205341a, whose RTL is the same | 4311653, runs/2026-12-22-robust-closure; 205341a, `tb/run_cases.py --coverage` |
 | Frame in memory within 1 ms of the set's last line | met in the cases run | at most 702.6 µs in worst_memory_contention and 295.1 µs in every other full-size case | 4311653, runs/2026-12-22-robust-closure |
