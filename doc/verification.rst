@@ -340,7 +340,7 @@ abort_clear_during_drain (CI) cuts a set while the drain of the set before it st
 
 In ``make sim-ci`` (seed 1) at eb8cde9 the case passed. The clear's first block write came at 678.5 µs with 11 of the 12 stripes of the first set passed and 5 drain reads since the abort. The clear wrote 2 blocks in 80 cycles from the abort, and the drain read twice more before clear_done. As in forward_next_set_hold, the link was held three times, at most for 90.28 µs, with one line started after each fall of link_fc_p as the rule allows, and the line FIFO reached 980 words. The case was not run with ``+link_ignore_fc``. The overlap is thin. Variants cut at lines 24, 32 and 36 (``tb/run_cases.py`` on copies in the build folder, not committed) gave the same picture, with the abort always in the first set's last stripe, because the second set's lines reach the sequencer only as the held lanes move. No case overlaps a clear with an earlier stripe of a drain.
 
-A case with ``flow_control`` fails if link_fc_p falls after its first rise, or if the highest line FIFO fill that the testbench sees or register 0x012C read at the end of the case exceeds its limit. abort_owed_release_rate uses a limit of 492 words, the revealing line and the five lines of the worst hold in "Next-set hold and line FIFO" of the specification (see "Cases that the RTL fails").
+A case with ``flow_control`` fails if link_fc_p falls after its first rise, or if the highest line FIFO fill that the testbench sees or register 0x012C read at the end of the case exceeds its limit. abort_owed_release_rate uses a limit of 492 words, the revealing line and the five lines of the worst hold in "Next-set hold and line FIFO" of the specification (see "Commit, abort and reset faults").
 
 The check was seen to fail on a bad input. crc_error_midset with ``clear_during_drain`` added (a copy in the build folder) has its sets 1 ms apart, so both of its aborts came after the earlier drain had finished. It failed with the one error "no abort clear wrote a block while the drain of an earlier set was still reading the banks".
 

@@ -34,7 +34,7 @@ class Check:
 
 
 def ci_checks():
-    # Six chains: each chain runs in order, and the chains run side by side.
+    # Seven chains: each chain runs in order, and the chains run side by side.
     # Synthesis and the planted-bug table share no build products with the testbench chain.
     chains = [
         [
@@ -67,6 +67,8 @@ def ci_checks():
         [
             ("tables-sim", "configuration table unit testbench", ["make", "tables-sim"]),
             ("tables-sim-bad", "commit overtaking a running check", ["make", "tables-sim-bad"]),
+            ("unit-convert", "overlay converter unit testbench", ["make", "unit-convert"]),
+            ("unit-sdram-status", "SDRAM status unit testbench", ["make", "unit-sdram-status"]),
         ],
     ]
     checks = []
