@@ -207,3 +207,33 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - high (timing)
      - Valid and data are registered at the receiving unit. The drain command channel is a registered pulse with a one-credit return, each core-side SDRAM port has its own core reset flop, the sequencer takes its abort sources, strip completions and lane_held through flops, the PA raw path drives its ready from flops with a spare word, and the table access decides its go a cycle ahead. No ready is delayed by a plain register. The cycle figures of the abort steps, the hold and the releases are restated ("Clearing an aborted set"), and the set model was rerun.
      - make paths on the release seeds (runs/2026-12-22-worst-paths); make seeds at 4311653 (core_clk 104.16, 108.45, 106.56 and 96.81 MHz, every worst path inside one unit, runs/2026-12-22-robust-closure); abort_clear_during_drain (CI), make model (passed at 8e4fa0c)
+   * - COMMIT-DURING-OTHER-CHECK
+     - A commit write to one configuration while the other configuration's check ran reloaded the commit target, so the running check finished into the wrong status word. The first configuration read neither valid nor rejected for good, and a configuration that broke the commit rules could read valid.
+     - high (correctness)
+     - A commit write waits in the access wait until a running check of either configuration has ended. It waits for at most one check, so it stays within the 694 cycles that "Commit checks" derives against the time-out of 1,024 cycles, and the interface document names the accesses that wait.
+     - commit_during_other_check (CI, failed on the RTL of d1806d7, passed at ac1746c); make tables-sim and make tables-sim-bad (CI)
+   * - ABORT-BEHIND-RELEASE
+     - The sequencer loaded an abort only after the drain had returned the credit of the command before it, and the drain takes a release only when idle, so a release of the older or the aborted set that waited in the drain's input register held the abort for the rest of a stripe. At the tilt limit a tag gap then made link_fc_p fall with 980 words in the line FIFO, and a k = 0 line that came during a commit check started a set on the new tables.
+     - high (correctness)
+     - Aborts have their own channel and credit to the drain (da_valid, da_taken). The drain takes a waiting abort first, drops a waiting release of the aborted set and keeps the older set's releases, and the flush waits for the older set's last strip instead of its last release. The remaining wait is counted in "Next-set hold and line FIFO" (1,049 cycles without a backlog, about 1,170 with one), and the set model has a planted fault that keeps the aborted set's release.
+     - abort_owed_release_rate and abort_owed_release_commit (CI, each failed on the RTL of d1806d7 and passed at ac1746c); make model
+   * - OLDER-ABORT-COUNTED-TWICE
+     - When a late error of the older set aborted both sets, the error was still seen in the cycle after the abort, so sets aborted (0x0210) counted the older set a second time.
+     - low (status)
+     - The older set is counted only while it is not yet marked as aborted.
+     - older_error_abort_count (CI, failed on the RTL of d1806d7, passed at ac1746c)
+   * - CONVERTER-REPLAY-AFTER-RESET
+     - After a core-domain reset the ports report port_lost during their own reset handshake, and the converter took that for an SDRAM-domain reset during a conversion. It restarted the job in its unreset job registers, so it rewrote the overlay buffer that video held or published an overlay of a PA frame from the lines of a later frame.
+     - high (correctness)
+     - The converter restarts a conversion after port_lost only if it took that job after the last core-domain reset. The PA raw path, the drain, video and the host DMA were read for the same confusion and found not to have it.
+     - overlay_core_reset_held and overlay_core_reset_converting (CI, each failed on the RTL of d1806d7 and passed at ac1746c); make unit-convert (CI)
+   * - SDRAM-RESET-COUNT
+     - 0x0408 counted rising edges of the drain port's port_lost, which a core-domain reset also raises, so a core-domain reset was counted as an SDRAM-domain reset.
+     - low (status)
+     - The SDRAM reset itself is registered in the SDRAM domain and brought into the core domain through a synchronizer with its own row in the crossing table. 0x0408 reads 0 after the board reset and after a core-domain reset.
+     - core_reset_sdram_count (CI, failed on the RTL of d1806d7, passed at ac1746c); make unit-sdram-status (CI); make crosscheck (CI)
+   * - IO-REGISTER-CHECK
+     - Only the 28 video pins were checked for their registers in the I/O logic, although the SDRAM and USB budgets rest on I/O registers too. The 36 tristate enables of usb_data and usb_be came from one fabric flop.
+     - medium (timing)
+     - The check reads the packed netlist and covers every pin register of the video, SDRAM and USB budgets (Verification document, "I/O register check"), and every usb_data and usb_be pin has its own tristate register.
+     - make ioregcheck (CI), with a self-test that removes one register of each group (runs/2026-12-23-io-registers)
