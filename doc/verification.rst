@@ -334,7 +334,7 @@ abort_clear_during_drain ci     3      90.28      3             not run
 
 The first five also passed with ``+link_ignore_fc``, so none of their passes depends on the beamformer waiting. cine_ring_wrap, shortened to twelve-line sets, held the link once after its clock stop (39184d7, and in the release set at 4ba625f). With ``+link_ignore_fc`` (``make sim-full SIM_FULL_CASES=cine_ring_wrap SIM_PLUSARGS=+link_ignore_fc`` on a clean clone of eeb2faa, plain build, 9,460 s) it passed with 483 sets published equal to the model and 7 lines started while link_fc_p was low, so its pass does not depend on the beamformer waiting either. Without the hold, 7 lines (14 in pa_stop_line60) started while link_fc_p was low, during the training, as in the runs before the link model obeyed the rule. forward_next_set_hold does depend on it. With ``+link_ignore_fc`` (``tb/run_cases.py --plusarg=+link_ignore_fc``, seed 1, at db6a7dc) 49 lines started while link_fc_p was low, the line FIFO reached 980 words, sets 2 and 3 were not published, and the case failed, as it must for a beamformer that ignores link_fc_p. Its row comes from that run and from ``make sim-ci`` at the same commit.
 
-first_cycle_link and first_cycle_core each start the one line that they line up with the reset release while link_fc_p is low, as the rule allows, and hold nothing. No other case run with the twelve-line FIFO held the link or started a line while link_fc_p was low, so no other of their passes depends on the beamformer waiting. The full-size cases that were not run with it are listed in runs/2026-12-21-abort-hold. That includes abort_all_blocks and video_probe_swap, where link_fc_p stayed high through the abort clear.
+first_cycle_link and first_cycle_core each start the one line that they line up with the reset release while link_fc_p is low, as the rule allows, and hold nothing. No other case run with the twelve-line FIFO held the link or started a line while link_fc_p was low, except older_error_abort_count, whose strips break rule 3 of the full-rate rules (see "Commit, abort and reset faults"), so no other of their passes depends on the beamformer waiting. The full-size cases that were not run with it are listed in runs/2026-12-21-abort-hold. That includes abort_all_blocks and video_probe_swap, where link_fc_p stayed high through the abort clear.
 
 abort_clear_during_drain (CI) cuts a set while the drain of the set before it still reads the banks, so that the abort clear and that drain overlap. Its sets are those of forward_next_set_hold, six angles within ±0.05 degrees and eight lines, sent back to back, so the second set is held behind the drain of the first at stripes 5 and 6. Line 40 of the second set has a CRC error, and line 41 reveals the gap once the hold has let that set write its first blocks. The case sets ``clear_during_drain``, and the testbench fails it unless one abort clear wrote a block while the earlier set's drain was still owed (``pending`` of the clear) and had read the banks since the abort. The second set must never be published, and the first, third and fourth sets must be published equal to the model.
 
