@@ -26,13 +26,13 @@ It runs seven chains of checks side by side and ends with a line `N passed, N fa
 
 | Chain | Checks |
 |---|---|
-| 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, the 35 short cases of the top-level testbench (six at a time, longest first), and point_linear_n5 at both edges of the SDRAM clock window and just outside them (`make sdram-window`) |
+| 1 | Verilator lint of the whole RTL, the reference model's unit tests, the pin plan and the LPF, the 42 short cases of the top-level testbench (six at a time, longest first), and point_linear_n5 at both edges of the SDRAM clock window and just outside them (`make sdram-window`) |
 | 2 | synthesis of the whole design with Yosys, the clock source check, the check of every clock crossing against the clock plan, packing with nextpnr-ecp5 for the LFE5U-85F-8 in CABGA381, and the check that every pin register of the video, SDRAM and USB budgets is packed into the I/O logic of its pin |
 | 3 | the self-tests of the flow and timing checks and the planted-bug table |
 | 4 | the bank group forwarding testbench |
 | 5 | the self-tests of the testbench's checkers and of the check runner (scripts/run_checks.py against checks that pass, fail, crash, report too few results or follow a failure), and the testbench build in Icarus |
 | 6 | the register decode testbench (`make decode-sim`) and its proof (`make decode-proof`), each also run on a decode that hands a block an access while the block still owes an answer, where they must fail (`make decode-sim-bad`, `make decode-proof-bad`) |
-| 7 | the configuration table testbench (`make tables-sim`), also run on tables that let a commit overtake a running check, where it must fail (`make tables-sim-bad`) |
+| 7 | the configuration table testbench (`make tables-sim`), also run on tables that let a commit overtake a running check, where it must fail (`make tables-sim-bad`), and the unit testbenches of the overlay converter (`make unit-convert`) and the SDRAM status block (`make unit-sdram-status`) |
 
 Outside CI:
 
@@ -62,24 +62,27 @@ Build products go to `build/`, keyed on the content of their inputs. Make `build
 
 Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set passed as one run of `make full` from a clean clone with an empty build folder: 70 passed, 0 failed in 10,195 s (runs/2026-12-21-release-set). Later commits change documents and the label of one check in the check runner. Two earlier release runs did not pass: at 3bdbd15 (runs/2026-12-21-release-trial) and at 4bc1a67, where place and route missed core_clk on two seeds and the ring case, then 485.45 ms long, could not end within its time-out (runs/2026-12-21-release-1.0). Every figure below names the commit and the run that produced it.
 
-Since release 1.0 the long cross-unit paths are registered at their receiving units, the strip-end token keeps its lane until the last request is granted, the register decode keeps a timed-out block owing its answer, the deskew counts a skewed line once, and an abort that cuts a drained row keeps its credit until the row's last read. The link model makes every receiver fault of the specification, and new cases cover the register time-out, an abort clear during a drain, the link faults and the worst memory contention. The RTL of the current commit is that of 4311653, which ran `make full FULL_LEAVE_OUT=cine_ring_wrap` on a clean clone (runs/2026-12-22-robust-closure), with three changes since: a commit write waits for a running check of either configuration, aborts reach the drain on their own channel, and sets aborted counts each set once (runs/2026-12-23-commit-and-abort). These have passed `make sim-ci` but not `make full` or place and route. That run is not a release, because the ring case was left out. The first table gives the current RTL, and the second keeps release 1.0.
+Since release 1.0 the long cross-unit paths are registered at their receiving units, the strip-end token keeps its lane until the last request is granted, the register decode keeps a timed-out block owing its answer, the deskew counts a skewed line once, and an abort that cuts a drained row keeps its credit until the row's last read. Since then, too, a commit write waits while the other configuration's check runs, aborts reach the drain on their own channel, sets aborted counts each set once, the overlay converter restarts after a port loss only a job taken since the last core-domain reset, 0x0408 counts only SDRAM-domain resets, and every usb_data and usb_be pin has its tristate register in its I/O cell. The RTL of the current commit is that of 8992436, which ran `make full FULL_LEAVE_OUT=cine_ring_wrap` on a clean clone, with cine_ring_wrap run beside it from a second clean clone (runs/2026-12-23-fault-mends). No ECO or metal patch exists in the tree; every layout is a full place and route. The first table gives the current RTL, and the second keeps release 1.0.
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
-| CI (`make test` on a clean clone, empty HOME) | met, above the aim of 20 minutes | 119 passed, 0 failed in 1,519 s on an otherwise idle machine, and in 1,802 s at 205341a with a `make full` run beside it; the planted-bug chain is the longest (1,519 s), and the 35 short cases take 1,231 s | b94754c and 205341a, `.ci/run` |
-| Full-size cases | met in the cases run | 34 of the 35 full-size cases ran and passed on the coverage build, among them worst_memory_contention, link_skew_fault and link_early_abort. cine_ring_wrap was left out; it passed at release 1.0 | 4311653, runs/2026-12-22-robust-closure |
-| CI cases on the coverage build | met | 33 of 35 passed in the run, and the other two failed for causes outside the RTL: table_access_timeout stopped on the assertion that the testbench's first commit hold tripped (the hold was changed in 1b03b1b), and video_first_switch reached the wall-clock limit of 1,200 s under the load of the run. Both pass on the coverage build at 205341a, whose RTL is the same | 4311653, runs/2026-12-22-robust-closure; 205341a, `tb/run_cases.py --coverage` |
-| Frame in memory within 1 ms of the set's last line | met in the cases run | at most 702.6 µs in worst_memory_contention and 295.1 µs in every other full-size case | 4311653, runs/2026-12-22-robust-closure |
-| Full rate drops no line | met in the cases run | no line dropped; the link model held the link only after a clock stop, in core_reset_twice, pa_stop_line60 and video_link_stop, as at release 1.0 | 4311653, runs/2026-12-22-robust-closure |
-| Wait of a strip's last request | met | at most 3 cycles in the full-size cases and 6 in the CI cases, against the bound of 55 cycles ("Group conflicts") | 4311653, runs/2026-12-22-robust-closure; 44ebe3c, `make sim-ci` |
-| Line coverage | met overall, missed for the link and the lanes | 95.5% of 5,247 RTL lines merged over the 35 CI cases and the 34 full-size cases of the run, without cine_ring_wrap, which reached no line of its own at release 1.0. The link reaches 89.6% and the lanes 89.3%, below the 90% that each unit should reach: at 4080773, 62 of the link's 648 line points and 43 of the lanes' 429 were `return` arms of functions, which Verilator creates and never counts, and with every reachable point covered the link could reach at most 89.7% and the lanes 89.3% (Verification document, "Link faults"). The deskew added 13 points since, among them the drop of a second line, which no case reaches. All 64 uncovered blocks have a row with their reason (`tb/coverage_reasons.py` on the merge) | 4311653, runs/2026-12-22-robust-closure, with table_access_timeout and video_first_switch from the coverage build of 205341a |
-| core_clk at 90 MHz and every other clock, routed | met on all four seeds, 99 MHz missed on seed 4 | core_clk 104.16, 108.45, 106.56 and 96.81 MHz on seeds 1 to 4, every worst path inside one unit; sdram_clk 152.60 to 162.60, link_clk 134.26 to 141.70, usb_clk 112.78 to 129.25 and pixel_clk 106.17 to 115.75 MHz; judge: committed seed 1 met, 3 of 3 other seeds met; `make paths` agreed with every endpoint of nextpnr's report | 4311653, runs/2026-12-22-robust-closure |
-| Hold and routed crossings | met where the tool reports it | no hold violation on any seed; widest crossing 3.36 ns (seed 1), every listed crossing within its bound | 4311653, runs/2026-12-22-robust-closure |
-| Utilization | met | 52,499 LUT and carry cells (62.8%), 45,454 flip-flops, 166 EBR and 63 multipliers on seed 1 | 4311653, runs/2026-12-22-robust-closure |
-| Unit growth against release 1.0 | met | every unit within 110% of the baseline; the largest growth is the sequencer's, 3.6% in LUTs | 4311653, `make growth` in runs/2026-12-22-robust-closure |
-| No unknown control output after reset (Icarus) | met in one short case | four_state_short passed in 1,751 s | 4311653, runs/2026-12-22-robust-closure |
-| Smoke test on the synthesized netlist | met, with the reset probe and port monitors unjudged | point_linear_n5 published 2 of 2 sets equal to the model. In the run of 4311653 the testbench did not build on the netlist, because the strip-end monitor read the arbiter's package; e321391 reads its heads through two wires instead | e321391, `make sim-netlist` and `make sim-netlist-bad` |
-| Bitstream and placement picture | met | ecppack packed seed 1 | 4311653, runs/2026-12-22-robust-closure |
+| CI (`make test` on a clean clone, empty HOME) | met | 164 passed, 0 failed in 751 s, beside the `make full` run and the ring case; the planted-bug chain is the longest (744 s), and the 42 short cases take 686 s | 59d8fe7, `.ci/run` |
+| Release set (`make full`) | met except the ring case, which ran beside it | 89 passed, 0 failed in 3,048 s with cine_ring_wrap left out: the expected results, synthesis and growth, the 34 full-size cases and 42 CI cases on the coverage build, line coverage and a reason for every uncovered block, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, `make paths`, the placement picture and the bitstream. cine_ring_wrap, run beside it on the plain build from a second clean clone of the same commit, passed in 5,880.3 s: 483 sets published equal to the model, the ring wrapped (sets 482 and 483 in slots 0 and 1), every set in memory within 274.6 µs of its last line, and the set cut by the clock stop never published (`make sim-full SIM_FULL_CASES=cine_ring_wrap`). Every check of the release set therefore passed on this RTL, but not as one run of `make full`. | 8992436, runs/2026-12-23-fault-mends |
+| Full-size cases | met | 34 of 34 passed on the coverage build, the longest pa_overlay_10hz in 2,946.6 s; cine_ring_wrap passed on the plain build in a run of its own on the same commit (483 sets equal to the model, 5,880.3 s) | 8992436, runs/2026-12-23-fault-mends |
+| CI cases on the coverage build | met | 42 of 42 passed, the seven fault cases among them | 8992436, runs/2026-12-23-fault-mends |
+| Commit, abort and reset faults | fixed | commit_during_other_check, abort_owed_release_rate, abort_owed_release_commit, older_error_abort_count, overlay_core_reset_held, overlay_core_reset_converting and core_reset_sdram_count (CI) each fail on the RTL of d1806d7 for their own fault and pass on the mended RTL; abort_owed_release_rate keeps link_fc_p high with a line FIFO fill of 237 words where d1806d7 reached 980 (Verification document, "Commit, abort and reset faults") | d1806d7 with the testbench of 1aac662, runs/2026-12-23-fault-cases; ac1746c, `make sim-ci` |
+| Frame in memory within 1 ms of the set's last line | met in the cases run | at most 702.6 µs in worst_memory_contention and 295.1 µs in every other full-size case | 8992436, runs/2026-12-23-fault-mends |
+| Full rate drops no line | met in the cases run | no line dropped; in the full-size cases the link model held the link only after a clock stop, in core_reset_twice, pa_stop_line60 and video_link_stop, as at release 1.0 | 8992436, runs/2026-12-23-fault-mends |
+| Wait of a strip's last request | met | at most 3 cycles in the full-size cases, against the bound of 55 cycles ("Group conflicts") | 8992436, runs/2026-12-23-fault-mends |
+| Line coverage | met overall, missed for the link and the lanes | 95.7% of 5,263 RTL lines merged over the 42 CI cases and the 34 full-size cases. The link reaches 89.6% and the lanes 89.3%, below the 90% that each unit should reach, because 62 of the link's line points and 43 of the lanes' are `return` arms of functions that Verilator creates and never counts (Verification document, "Link faults"). All 60 uncovered blocks have a row with their reason, and 18 rows match no block | 8992436, runs/2026-12-23-fault-mends |
+| core_clk at 90 MHz and every other clock, routed | met on all four seeds, 99 MHz missed on seed 2 | core_clk 102.42, 93.21, 102.00 and 101.93 MHz on seeds 1 to 4, every worst path inside the sequencer (run_lines to the strip fetch of the tables); sdram_clk 141.46 to 157.70, link_clk 137.89 to 141.22, usb_clk 121.08 to 138.26 and pixel_clk 110.20 to 112.03 MHz; judge: committed seed 1 met, 3 of 3 other seeds met; `make paths` agreed with every endpoint of nextpnr's report | 8992436, runs/2026-12-23-fault-mends |
+| Hold and routed crossings | met where the tool reports it | no hold violation on any seed; widest crossing 4.03 ns (seed 2, the link reset into the line FIFO's core-side reset, bound 10 ns), every listed crossing within its bound | 8992436, runs/2026-12-23-fault-mends |
+| I/O registers of the pin budgets | met | all 254 registers on 126 pins of the video, SDRAM and USB budgets are in the I/O logic of their pins, in 13 groups; the self-test rejects a netlist with one register removed from each group (19 of 19). At d1806d7 the 36 tristate enables of usb_data and usb_be were in the fabric | 8992436, `make ioregcheck` in CI; runs/2026-12-23-io-registers |
+| Utilization | met | 52,673 LUT and carry cells (63.0%), 45,249 flip-flops (54.1%), 166 EBR and 63 multipliers on seed 1 | 8992436, runs/2026-12-23-fault-mends |
+| Unit growth against release 1.0 | met | every unit within 110% of the baseline; the largest growth is the sequencer's, 3.0% in LUTs | 8992436, `make growth` in runs/2026-12-23-fault-mends |
+| No unknown control output after reset (Icarus) | met in one short case | four_state_short passed in 414.6 s | 8992436, runs/2026-12-23-fault-mends |
+| Smoke test on the synthesized netlist | met, with the reset probe and port monitors unjudged | point_linear_n5 published 2 of 2 sets equal to the model, and `make sim-netlist-bad` caught the changed frame | 8992436, runs/2026-12-23-fault-mends |
+| Bitstream and placement picture | met | ecppack packed seed 1 | 8992436, runs/2026-12-23-fault-mends |
 
 Release 1.0:
 
@@ -135,7 +138,7 @@ Release 1.0:
 | Line coverage | thin | the release set merged 27 CI cases and 32 full-size cases, cine_ring_wrap among them, into 95.1% of the RTL's lines (4ba625f, runs/2026-12-21-release-set). The ring case reaches no line that the other cases leave. Each of the 70 blocks left has a row with its kind and reason in the verification document ("Table of uncovered blocks"), and `make coverage-reasons` passed on them: 4 are simulation code, 24 cannot be reached, 4 have an outcome that the interface leaves open, 6 run in every case but are not counted, because Verilator counts no `return` arm of a case, and 32 are reachable and specified but need a case that does not exist, mostly a link fault that the link model cannot make or a timing that the stimulus cannot place. 43 rows match no block, because the cases now cover them. The link (87.3%) and the lanes (89.0%) are below 90% as units. The link fault cases and lane_geometry_error added since (verification document, "Link faults") raise them to 89.4% and 89.3% over the 33 CI cases, and the link to 89.7% with link_skew_fault (4080773, `make coverage`). Neither unit can reach 90%, because 62 of the link's points and 43 of the lanes' are `return` arms that Verilator never counts; 89.7% and 89.3% are the most with every reachable point covered. Verilator's line points leave out continuous assignments, and the simulation branches of the primitive wrappers and the checks under `ifndef SYNTHESIS` count as RTL. |
 | Lane skew beyond the deskew limit | fixed, full-size case only | before 6bb9313 a line whose lane 3 starts 16 symbol times late made the deskew give up twice, once on the seven early start columns and once on the late one, and each skew error counted a dropped line, so 0x011C and 0x0120 read 2 for one lost line and the next committed line carried a dropped-line count of 2. The deskew now gives up on a line once and passes every lane to the end of that line before it holds a start column again (specification, "Link receiver"). link_skew_fault (full) passes with 0x011C and 0x0120 at 1 (6bb9313, `make sim-full SIM_FULL_CASES=link_skew_fault SIM_JOBS=1`, 1,862.3 µs in 79.6 s), and the twelve link cases of CI pass on the same commit (verification document, "Link faults"). The testbench does not read the dropped-line count in the next line's header, which follows the same event as 0x0120. A lane that is still in the lost line while the next start column waits makes the deskew drop that line too, and no case covers it. |
 | Abort with no dirty block | fixed | link_early_abort (full) stopped on 44ebe3c on the arbiter's assertion that the drain read a stripe before its release was counted (`make sim-full SIM_FULL_CASES=link_early_abort`, at 1,328.1 µs). The drain took the abort of a set while it read the first row of an early-released stripe, no strip had written the banks, so the clear reported clear_done three cycles after the abort, the next set started on the same epoch and cleared the count of taken releases, and the drain's next read in the cut row failed the assertion. The drain now keeps the credit of an abort that cuts a row in hand until the row's last read, and the sequencer starts the next set only when it has both clear_done and that credit (specification, "Clearing an aborted set"). At 5603d9b link_early_abort passes with set 3 equal to the model (same command, 1,825.6 µs in 80.4 s), and with seeds 2 and 3 (`tb/run_cases.py`). abort_clear_during_drain, crc_error_midset, gap_reveals_new_set, release_error_stripe_draining and release_error_last_strip (`make sim-ci` with those five in `SIM_CI_CASES`) and the full-size abort_all_blocks (32 dirty blocks, clear of 1,040 cycles) and video_probe_swap (`make sim-full`) pass on it. A whole `make sim-ci SIM_JOBS=2` on a loaded machine passed the first 23 of the 35 CI cases in 48 min and was stopped unfinished. Of the other 12, abort_clear_during_drain and release_error_stripe_draining passed in the run of five, and the remaining 10 did not run on this RTL. The worst hold after an abort grows on paper from about 1,045 to 1,049 cycles, because up to three reads of a cut row can be left when the last of 32 dirty blocks is written. No case cuts a row and dirties all 32 blocks at once. |
-| Abort behind an owed release | mended, top-level case outstanding | aborts now have their own channel and credit to the drain (da_valid, da_taken), the drain takes a waiting abort first and drops a waiting release of the aborted set, and the flush waits for the older set's last strip rather than its last release (specification, "Clearing an aborted set"). Before the mend, link_early_abort at 5603d9b loaded an abort 1,792 cycles after it was decided, because the release of stripe 1 of the aborted set waited in the drain's input register while the drain finished stripe 0. The remaining wait, for the older set's last strip, is counted in "Next-set hold and line FIFO" (worst hold about 1,170 cycles with a backlog in the line FIFO, 1,049 without). `make model` checks the two channels with a planted fault that keeps the aborted set's release, and `make sim-ci` passed on the mended RTL, where a probe build showed abort_clear_during_drain taking an abort ahead of the older set's waiting release and crc_error_midset dropping a waiting release of the aborted set (runs/2026-12-23-commit-and-abort). No case measures the hold of such an abort, and link_early_abort was not run again. |
+| Hold after an abort with a backlog | weak | aborts reach the drain on their own channel, so no release holds them, but step 1 of an abort still waits for the older set's last strip. That wait is zero at the full line rate and raises the worst hold from 1,049 to about 1,170 cycles when the line FIFO already holds a backlog (specification, "Next-set hold and line FIFO"). The lines of such a backlog add to the fill and are not bounded there, the bound takes all 32 blocks as dirty and rests on the 1,437-cycle figure of the reference geometry, and no case measures an abort that meets a waiting release or a backlog. A second abort still waits for the cut row and bad-header write of the first, during an SDRAM-domain reset until the port returns, and the clear of a block that straddles a stripe the older set has not drained waits for the drain. The set model's drain takes a release while it still reads the stripe before, so the model shows that the two channels keep every safety and liveness rule but cannot show the wait itself. |
 | Release positions in Verilator | fixed in the release | Verilator 5.046 reads `8'(config_release[c] >> (8 * s))` as zero for every stripe above 0, while Icarus 13 and Yosys 0.69 give the byte (tests/cases/flow/cast_select_probe.sv). Every Verilator run up to 31ac2e3, the first release run among them, therefore checked the commit rule R[s] ≤ U − 1 for stripe 0 only and read back 0 for the other release positions. db9ab2c wraps the selected word in a concatenation, which Verilator sizes as the whole word, and keeps the netlist of the synthesized RTL. The two forms tried before it were rejected by Icarus (29895d5) and lost core_clk in place and route (4bc1a67). release_position_readback, commit_rejections and register_sweep pass in Verilator at db9ab2c, and the release set ran every case on this select at 4ba625f. |
 | Netlist smoke test | thin | one case only, point_linear_n5. It failed in the first release run because the bridge model took the FPGA's USB outputs at the pin edge while the netlist clocks them 0.625 ns earlier, and it passes with the model's output delay of f2ba67e; the RTL runs have no such lead, so the delay changes nothing there. The testbench's own verdict is still FAIL on 5 errors of the reset probe, which reads a port_lost that the shell ties low, and tb/netlist_verdict.py leaves the reset probe and port monitors unjudged. DP16KD, TRELLIS_IO, MULT18X18D and the clocking and DDR primitives run on stand-ins in tb/netlist_cells.sv, which follow Yosys's reading of the block RAM and the RTL's own simulation branches, so neither the primitives nor any timing are checked. 97 of the 248 internal names that the testbench reads have no wire left in the netlist and are tied low (72 of them the forwarding counters), so the port monitors, the forwarding counters and the reset probe judge nothing, and the cases that force a domain reset cannot run on it. |
 | Release 2.0 (depth-dependent weights) | not built | the specification fixes the table words, accumulator widths, commit checks and interfaces ("Depth-dependent weights (release 2.0)"), and the reference model, its tables generator and `make model-curves` cover curve mode, but no RTL and no top-level case does. The growth baseline of release 1.0 is committed and `make growth` judges every unit against 110% of it. |
@@ -161,8 +164,13 @@ Release 1.0:
 | Interface findings | noted | a reading of the interface document as a new user found these points where the RTL does something the specification does not say, now written in the interface document: a write of a commit register with bit 0 clear does nothing (the specification says it clears the valid status); 0x061C clears on any non-zero write; a clear and an increment in the same cycle lose the clear for 0x060C but win for the other counters; an SDRAM-domain reset after a counter clear makes 0x0404 and 0x0410 to 0x0424 read wrapped values; a core-domain reset can clear the link counters when an odd number of clears was written; 0x0204 has no defined value before the first set; the fields of 0x0400 beyond bit 0 are not in the specification; vid_scl and vid_sda are never driven, so the video transmitter is not set up by the FPGA. |
 | Register bus time-out | fixed | a block that times out now owes its answer: the register decode discards the late answer and gives the block no access until it has come, and bit 6 of 0x0004 shows it (interface document, "Register time-out"). The longest wait of a table access behind a commit check is derived as 694 core cycles against the time-out of 1,024 (specification, "Commit checks"), so table_access_timeout (CI) holds the check in the testbench to reach the time-out. On release 1.0 it fails with the stale word and the lost write (eb8cde9), and on the fix it passes with both time-outs counted (`make sim-ci` at 44ebe3c and at 1b03b1b). Since the owed answers, the testbench's note at the end of each hold reads idle, so it no longer shows how much room the case has. `make decode-sim` checks the outcomes with stand-in blocks (21 of 21 at 876d702), the decode of dd9ab09 failed 5 of them, a check in the decode reports any answer taken for another access in simulation, and `make decode-proof` proves with SymbiYosys that the host only reads the answer to its own access. |
 | Clear wait of a second abort | not analysed | when two aborts follow each other, a clear_done of the first abort could in principle end the sequencer's wait for the second abort's clear. It was seen in no case and not checked in the set model. |
-| Growth left for release 2.0 | noted | the registering of this work already takes part of the tenth that release 2.0 may add: against the release 1.0 baseline the sequencer is 3.6% larger, the link 2.9%, the registers and resets 2.4% and the banks 1.7% in LUTs (`make growth` in runs/2026-12-22-robust-closure). |
-| Commit write during the other configuration's check | not analysed | reading sequencer_tables suggests that a commit write to one configuration while the check of the other runs reloads commit_config in the middle of that check. No case writes both commit registers so close together, and the point was not simulated. |
+| Growth left for release 2.0 | noted | the registering and the mends since release 1.0 already take part of the tenth that release 2.0 may add: the sequencer is 3.0% larger in LUTs, the link 2.5%, the registers and resets 2.4% and video 0.5% (`make growth` at 8992436, runs/2026-12-23-fault-mends). Between two syntheses of the same unit the LUT count moved by up to 172, so differences below about 4% of a unit are within that noise. |
+| Fault cases | thin | older_error_abort_count reaches the double count only when requests of several lanes meet a drained stripe in consecutive cycles, which happens at seed 1; with its angles spread from 8 to 24 degrees the same two sets were aborted without it. It takes its outcome from the case field `late_release_error`, because the model cannot time wide strips. abort_owed_release_commit starts its rays at 143.75 with steering within ±8 degrees instead of the fault's 150.5 and ±10, and only the line that ends 2.7 µs after the commit is judged. The replay of a converter job from power-up contents is not reached by a top-level case, and 0x0408 after the board reset is judged only in `make unit-sdram-status`. The check of writes into the overlay buffer that video holds takes the buffer of the newest good overlay header, so a write into an older buffer still on screen would pass. A case with `flow_control` counts every fall of link_fc_p, so it suits only cases without a link reset or clock stop, and its limit of 492 words leaves out the lines that arrive during the clear. |
+| Port loss after a core reset | noted | the drain copies port_lost when it opens a slot, which is safe only because the sequencer releases nothing until the bank clear of 1,024 cycles after a core-domain reset, long after the ports' handshake ends; no document states this coupling. An SDRAM-domain reset written together with a core-domain reset (6 to 0x0008) is not counted in 0x0408, as the interface document says. The converter testbench models the ports' lost window after a core reset as a fixed 40 cycles. |
+| I/O register check | noted | `make ioregcheck` reads the packed netlist and the pack log, but which ports need which register on which clock is written in the script, and only the bits come from the LPF. It does not check where a register's input comes from or its clock enable and reset settings, and its self-test removes registers from a summary of the netlist, so the netlist reader itself is tried only on the real file and on a missing one. The four-state check of the USB bus enable reads drive_at_pin, which is now a fabric copy of the 36 pin registers. The USB bus enable has no row of its own in the specification's USB budget table. |
+| core_clk margin of seed 2 | weak | seed 2 meets 90 MHz at 93.21 MHz. Its worst path, like that of every seed, runs from the sequencer's run_lines to the strip fetch flops of the configuration tables, with 8.49 ns of routing (runs/2026-12-23-fault-mends). A registered copy of the fetch start inside the tables was not tried. |
+| Synthesis key | noted | the key of the synthesis stage includes the path of the block RAM declaration file, so giving `BUILD` as an absolute path synthesizes identical RTL again. |
+| Commit to the other configuration | noted | a commit write waits while the other configuration's check runs, up to 694 cycles, and that configuration stays valid until its own check starts, so a set can start on it during the wait and is then aborted with reason 6 when the commit lands. commit_during_other_check tries one gap of 1 µs with a first check that passes, and the swapped order with reason 4. The tables testbench (`make tables-sim`) ties off the strip fetches, so the 8-cycle fetch delay of the budget is not simulated there. |
 | PA line longer than 80 words | not analysed | reading pa_raw_path suggests that a PA line longer than 80 words can leave a stale word in the hold register for the next line, before and after the spare word was added. No case sends such a line. |
 | Unregistered clear_done at the sequencer | noted | bank_clear_done still enters the sequencer's intake without a register; it did not appear among the 20 worst core_clk paths of any seed at 4311653. |
 | Floorplan comparison | noted | only one floorplan, the anchored lanes, was placed and routed on the release RTL, and the region floorplan was tried at 6085bab only, where the legaliser stopped. |
