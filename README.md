@@ -148,7 +148,7 @@ Release 1.0:
 | link_eclk | not timed by the tool | it drives only the IDDRX2F edge-clock pins; the capture window is budgeted on paper in the specification ("Link capture"). |
 | Lines during link training | noted | the stop cases send the rest of an interrupted set 20 µs after the clock returns, during training. The link model now sends only the one line that the flow-control rule allows and holds the rest until link_fc_p rises, but the receiver still trains on that line's data. |
 | Link delay tracking | assumed | each lane's input delay is trained once and not tracked, and a lane retrains only after it loses alignment. The specification ("Link capture") derives that the trained point tolerates 670 ps of drift when its window is whole and 491 ps when the window is cut at both ends of the sweep, against the 150 ps assumed, so tracking is not built. The link model now narrows the eye to the budget's (1,365 ps, because the IDDRX2F model has no setup or hold window of its own) and drifts the lanes after training. link_drift_150 and link_drift_400 (CI) pass with no alignment loss, the bisection at seed 305 held 652 ps with whole windows and 481 ps in the worst placement (`make link-drift-bisect`), and 900 ps on every lane fails (`make link-drift`). The eye and the 150 ps are the budget's assumptions and not device figures, the drift of the DELAYF itself at high taps is not checked against the device's timing model, and only one placement of each kind was bisected. A drift-out that ends before the first line can be repaired by retraining while the link is held, so a case with drift also reads the alignment-loss and dropped-line counters at its end; cases without drift do not. The CI cases never reach the worst placement, which needs `+link_skew_fraction=0.14`, and the model's clock jitter is 125 ps peak to peak against the budget's 100 ps. link_drift_400 keeps only 140 ps of margin on lane 5. |
-| Late error of the older set | weak | a late lane geometry error or a request into a released stripe aborts its set; when it belongs to the older of two sets, the younger set is aborted as well, because the lane flush cannot keep one set's work. Only the late request into a released stripe with no younger set has testbench cases (release_error_last_strip and release_error_stripe_draining); the rest is checked in the set protocol model only. |
+| Late error of the older set | weak | a late lane geometry error or a request into a released stripe aborts its set; when it belongs to the older of two sets, the younger set is aborted as well, because the lane flush cannot keep one set's work. A late request into a released stripe has testbench cases with no younger set (release_error_last_strip and release_error_stripe_draining) and with a younger set that is aborted as well (older_error_abort_count, which takes the outcome from its case field rather than from a timing the model derives). A late lane geometry error of the older set is checked in the set protocol model only. |
 | Request into a stripe being drained | guarded at run time | the commit check compares R[s] only with U − 1, so an R[s] below the geometry's value is accepted. The arbiter reports a request into every stripe whose release the drain has taken, also while the drain still reads it, and the set is aborted with reason 4 instead of being published with a request missing. Whether such a set is aborted or published intact depends on how far the drain has got. release_error_stripe_draining (CI) shows the abort while the drain reads the stripe. A commit check of R[s] against the column spans of the strips was not built. |
 | Table write at a set's end | noted | a write aborts the set in progress until its last strip has fetched its rays, and later writes leave the set on its own tables. table_write_last_line relies on the write arriving after that fetch, which holds only while the line FIFO has no backlog. |
 | Skipped rows in a strip | noted | the specification bounds the cost of a strip narrower than one pixel on paper ("Group conflicts"); no case covers such a strip. |
