@@ -66,7 +66,7 @@ Since release 1.0 the long cross-unit paths are registered at their receiving un
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
-| CI (`make test` on a clean clone, empty HOME) | met | 164 passed, 0 failed in 751 s, beside the `make full` run and the ring case; the planted-bug chain is the longest (744 s), and the 42 short cases take 686 s | 59d8fe7, `.ci/run` |
+| CI (`make test` on a clean clone, empty HOME) | met | 164 passed, 0 failed in 726 s on an otherwise idle machine, and in 751 s at 59d8fe7 beside the `make full` run and the ring case, where the planted-bug chain was the longest (744 s) and the 42 short cases took 686 s | 261898b and 59d8fe7, `.ci/run` |
 | Release set (`make full`) | met except the ring case, which ran beside it | 89 passed, 0 failed in 3,048 s with cine_ring_wrap left out: the expected results, synthesis and growth, the 34 full-size cases and 42 CI cases on the coverage build, line coverage and a reason for every uncovered block, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, `make paths`, the placement picture and the bitstream. cine_ring_wrap, run beside it on the plain build from a second clean clone of the same commit, passed in 5,880.3 s: 483 sets published equal to the model, the ring wrapped (sets 482 and 483 in slots 0 and 1), every set in memory within 274.6 µs of its last line, and the set cut by the clock stop never published (`make sim-full SIM_FULL_CASES=cine_ring_wrap`). Every check of the release set therefore passed on this RTL, but not as one run of `make full`. | 8992436, runs/2026-12-23-fault-mends |
 | Full-size cases | met | 34 of 34 passed on the coverage build, the longest pa_overlay_10hz in 2,946.6 s; cine_ring_wrap passed on the plain build in a run of its own on the same commit (483 sets equal to the model, 5,880.3 s) | 8992436, runs/2026-12-23-fault-mends |
 | CI cases on the coverage build | met | 42 of 42 passed, the seven fault cases among them | 8992436, runs/2026-12-23-fault-mends |
