@@ -275,7 +275,7 @@ The check reads one table word a cycle through port B of the configuration's mem
 
 A check that passes takes 10 + 44·N + U core cycles from the cycle of the commit write. Two cycles start it, the N weights and the U tapers are read at one a cycle, and 7 cycles wait for the last of them and read the first and last ray directions. Each angle then takes 43 cycles, 3 for its rotation read and 20 for each of the two tilt checks, which form one multiplier bit a cycle. A failing check stops earlier. The largest configuration (N = 11, U = 192) therefore takes 10 + 484 + 192 = 686 cycles (7.6 µs at 90 MHz).
 
-Every access to the same configuration waits for the check, except a read of offset 0x00C. A table read of the check also yields to a strip fetch of that configuration, which takes 8 cycles. The commit write makes the configuration not valid, so it aborts a set that uses it (unless that set has fetched its last strip) and a set can no longer start on it two cycles later. A fetch can therefore meet the check only if it started in the cycle of the write or the next, and it delays the first reads by at most 8 cycles. A table access is thus held for at most 686 + 8 = 694 core cycles (7.7 µs), which leaves 330 cycles of the register time-out of 1,024 cycles for the bus and the access itself (see "Register bus").
+Every access to the same configuration waits for the check, except a read of offset 0x00C. A table read of the check also yields to a strip fetch of that configuration, which takes 8 cycles. The commit write makes the configuration not valid, so it aborts a set that uses it (unless that set has fetched its last strip) and a set can no longer start on it two cycles later. A fetch can therefore meet the check only if it was requested in the cycle of the write or the next, and it delays the first reads by at most 8 cycles. A table access is thus held for at most 686 + 8 = 694 core cycles (7.7 µs), which leaves 330 cycles of the register time-out of 1,024 cycles for the bus and the access itself (see "Register bus").
 
 One check runs at a time. A commit write therefore also waits while the other configuration's check runs, and it is answered in the cycle after its own check starts. The worst case is a commit write that arrives just after a check of the largest configuration has started. It waits for that check, at most 694 cycles, and is then answered, so it stays within the same 694 cycles. An access to the newly committed configuration that follows waits for the new check, at most another 694 cycles, but that is a separate access with its own time-out. No single access waits for two checks, because a check starts only from a commit write and the sequencer takes one register access at a time.
 
@@ -530,6 +530,8 @@ Entry            Content
 ================ ==============================================================================
 
 The two EBRs of a configuration run in true dual-port mode, 1,024 × 18 bits on each port. Port B is the read port of release 1.0. It serves the strip fetch of the rays first, then the commit check, register reads and the overlay converter. Port A takes register writes and, in curve mode, the curve reads of the sequencer (see "Curves in the tables"). A curve read goes ahead of a write, which waits for it.
+
+The sequencer requests a strip fetch when both target slots of a B-mode line are free, and the tables start reading one cycle after the request. The fetch reads the eight words of the strip's two rays and angle at one a cycle, and fetch_done is asserted for one cycle, 11 cycles after the request. A request while a fetch runs replaces it. The tables drop every return of the replaced fetch from the cycle after the request, so only a completion already on its way can still arrive, in that same cycle, and the sequencer ignores a fetch_done in the cycle after its request. A strip is loaded only with the words of a fetch requested for its own line.
 
 SDRAM memory map
 ----------------

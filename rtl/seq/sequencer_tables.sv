@@ -215,6 +215,7 @@ module sequencer_tables (
     end
 
     // Strip fetch, which always owns the read port of its configuration
+    logic       fetch_requested;
     logic       fetch_running;
     logic [2:0] fetch_step;
     logic       fetch_returning;
@@ -238,17 +239,22 @@ module sequencer_tables (
         endcase
     end
 
+    // Start the fetch a cycle after its request, which keeps the sequencer's line decode off these flops.
+    // The position, angle and configuration hold until fetch_done, because the line cannot end before it
+    // unless the set is aborted. A request replaces a fetch still running, so its returns are dropped.
     always_ff @(posedge clk) begin
         if (rst) begin
+            fetch_requested <= 1'b0;
             fetch_running <= 1'b0;
             fetch_step <= '0;
             fetch_returning <= 1'b0;
             fetch_done <= 1'b0;
         end else begin
-            fetch_done <= fetch_returning && fetch_return_step == 3'd7;
-            fetch_returning <= fetch_running;
+            fetch_requested <= fetch_start;
+            fetch_done <= fetch_returning && fetch_return_step == 3'd7 && !fetch_requested;
+            fetch_returning <= fetch_running && !fetch_requested;
             fetch_return_step <= fetch_step;
-            if (fetch_start) begin
+            if (fetch_requested) begin
                 fetch_running <= 1'b1;
                 fetch_step <= '0;
                 fetch_selected <= fetch_config;

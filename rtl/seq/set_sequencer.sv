@@ -316,10 +316,14 @@ module set_sequencer (
     logic last_line_of_set;
     logic space_ok;
 
-    assign need_right = line_position != 8'd0;
-    assign need_left = line_position != run_lines - 8'd1;
+    logic first_position;
+    logic last_position;
+    logic last_angle;
+
+    assign need_right = !first_position;
+    assign need_left = !last_position;
     assign same_lane = need_right && need_left && lane_right == lane_left;
-    assign last_line_of_set = line_position == run_lines - 8'd1 && line_angle == run_angles - 4'd1;
+    assign last_line_of_set = last_position && last_angle;
     assign space_ok = (!need_right || lw_space_right[lane_right]) && (!need_left || lw_space_left[lane_left]);
 
     // Trackers, one per epoch
@@ -658,6 +662,38 @@ module set_sequencer (
     assign line_cut = (intake == INTAKE_SPACE || (intake == INTAKE_WRITE && !last_taken)) && line_valid && line_first;
     assign fetch_start = intake == INTAKE_SPACE && set_state == SET_RUN && space_ok && need_right && !line_cut;
 
+    // Ignore a fetch_done in the cycle after a new request
+    // The tables start a fetch a cycle after its request and drop the returns of the fetch it replaces from
+    // then on, but a completion already on its way still arrives in that cycle.
+    logic fetch_asked;
+    logic fetch_finished;
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            fetch_asked <= 1'b0;
+        else
+            fetch_asked <= fetch_start;
+    end
+
+    assign fetch_finished = fetch_done && !fetch_asked;
+
+    // Check that a strip takes the tables of its own line
+`ifndef SYNTHESIS
+    logic [7:0] asked_position;
+    logic [3:0] asked_angle;
+    logic       asked_config;
+
+    always_ff @(posedge clk) begin
+        if (fetch_start) begin
+            asked_position <= line_position;
+            asked_angle <= line_angle;
+            asked_config <= run_config;
+        end
+        if (!rst && strip_load && {asked_position, asked_angle, asked_config} != {line_position, line_angle, run_config})
+            $error("%m: strip loaded with the tables of another line");
+    end
+`endif
+
     // Take the pitch with the rays, so a strip reads the tables only during its fetch
     always_ff @(posedge clk) begin
         if (fetch_start)
@@ -668,7 +704,7 @@ module set_sequencer (
     always_ff @(posedge clk) begin
         if (rst || route_start)
             tables_final <= 1'b0;
-        else if (fetch_done && set_state == SET_RUN && last_line_of_set)
+        else if (fetch_finished && set_state == SET_RUN && last_line_of_set)
             tables_final <= 1'b1;
     end
 
@@ -681,7 +717,7 @@ module set_sequencer (
     logic config_abort_next;
 
     assign run_config_next = route_start ? header_config[0] : run_config;
-    assign tables_final_next = !route_start && (tables_final || (fetch_done && set_state == SET_RUN && last_line_of_set));
+    assign tables_final_next = !route_start && (tables_final || (fetch_finished && set_state == SET_RUN && last_line_of_set));
     assign config_abort_next = config_written[run_config_next] && !tables_final_next;
 
     always_ff @(posedge clk) begin
@@ -722,7 +758,7 @@ module set_sequencer (
         end else begin
             if (fetch_start)
                 fetch_ready <= 1'b0;
-            else if (fetch_done)
+            else if (fetch_finished)
                 fetch_ready <= 1'b1;
 
             if (link_down)
@@ -867,6 +903,8 @@ module set_sequencer (
     assign angles_mod_six = config_angles[header_config[0]] >= 4'd6 ? 3'(config_angles[header_config[0]] - 4'd6)
                                                                      : 3'(config_angles[header_config[0]]);
 
+    // Keep the first and last position flags with the position, so the intake's space and fetch decode starts
+    // at flops and not at a subtraction from run_lines. Each flag is set from the value its source takes.
     always_ff @(posedge clk) begin
         if (route_start) begin
             run_set <= header_set;
@@ -876,6 +914,9 @@ module set_sequencer (
             expected_k <= '0;
             line_position <= '0;
             line_angle <= '0;
+            first_position <= 1'b1;
+            last_position <= config_lines[header_config[0]] == 8'd1;
+            last_angle <= config_angles[header_config[0]] == 4'd1;
             lane_right <= '0;
             lane_left <= angles_mod_six;
         end else if (line_end && set_state == SET_RUN && !external_abort) begin
@@ -883,14 +924,32 @@ module set_sequencer (
             expected_k <= expected_k + 16'd1;
             lane_right <= lane_right == 3'd5 ? 3'd0 : lane_right + 3'd1;
             lane_left <= lane_left == 3'd5 ? 3'd0 : lane_left + 3'd1;
-            if (line_angle == run_angles - 4'd1) begin
+            if (last_angle) begin
                 line_angle <= '0;
                 line_position <= line_position + 8'd1;
+                first_position <= line_position == 8'd255;
+                last_position <= line_position == run_lines - 8'd2;
+                last_angle <= run_angles == 4'd1;
             end else begin
                 line_angle <= line_angle + 4'd1;
+                last_angle <= line_angle == run_angles - 4'd2;
             end
         end
     end
+
+    // Check the flags against their sources while a set runs
+`ifndef SYNTHESIS
+    always_ff @(posedge clk) begin
+        if (!rst && set_state == SET_RUN) begin
+            if (first_position != (line_position == 8'd0))
+                $error("%m: first_position differs from line_position");
+            if (last_position != (line_position == run_lines - 8'd1))
+                $error("%m: last_position differs from line_position and run_lines");
+            if (last_angle != (line_angle == run_angles - 4'd1))
+                $error("%m: last_angle differs from line_angle and run_angles");
+        end
+    end
+`endif
 
     // Set control and the abort steps
     logic release_load;
