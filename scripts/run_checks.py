@@ -67,6 +67,8 @@ def ci_checks():
         [
             ("tables-sim", "configuration table unit testbench", ["make", "tables-sim"]),
             ("tables-sim-bad", "commit overtaking a running check", ["make", "tables-sim-bad"]),
+            ("tables-fetch-sim", "strip fetch unit testbench", ["make", "tables-fetch-sim"]),
+            ("tables-fetch-bad", "strip fetch keeping a replaced fetch's returns", ["make", "tables-fetch-bad"]),
             ("unit-convert", "overlay converter unit testbench", ["make", "unit-convert"]),
             ("unit-sdram-status", "SDRAM status unit testbench", ["make", "unit-sdram-status"]),
         ],
