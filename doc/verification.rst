@@ -385,6 +385,8 @@ At 876d702 ``make decode-sim`` passed 21 of 21 checks, and ``make decode-sim-bad
 
 The configuration tables have their own testbench in tb/unit/tables, because no top-level case commits one configuration while the other's check runs. It takes each configuration's result alone and then requires the same result when the other configuration is committed 90 to 680 cycles into the largest check, in both orders and with a configuration rejected for a taper of 300 (reason 4). ``make tables-sim`` runs it in CI, and ``make tables-sim-bad`` runs it on a copy of the tables in which a commit write does not wait for a running check. At 5df4fe6 ``make tables-sim`` passed 23 of 23 checks with a longest access of 596 cycles, and ``make tables-sim-bad`` failed 8, with configuration 0 reading 0x00000000 after the second commit.
 
+The strip fetch has a second testbench in the same folder. It writes every ray and angle word of both configurations and requests fetches as the sequencer does, single ones and a second request 1 to 12 cycles after the first, to the other configuration and to the same one. It requires one fetch_done 11 cycles after each request that is not replaced, the words of the requested line in every field, and no completion of a replaced fetch later than the cycle after the new request ("Table size" in the specification). ``make tables-fetch-sim`` runs it in CI, and ``make tables-fetch-bad`` runs it on a copy of the tables that keeps the returns of a replaced fetch. At f1f1be3 ``make tables-fetch-sim`` passed 121 of 121 checks, with a completion in the cycle after the second request only at a spacing of 10 cycles, and ``make tables-fetch-bad`` failed 8, with a late completion at spacings of 8 and 9 cycles. The sequencer's side, which ignores that one completion, is checked in the top-level cases by two assertions: the position flags must equal line_position and line_angle compared with run_lines and run_angles, and a loaded strip must belong to the line its fetch was requested for.
+
 Bank group forwarding
 ---------------------
 
@@ -760,25 +762,25 @@ rtl/seq/pa_raw_path.sv:295           seq     c    first_cycle_sdram, a PA line w
 rtl/seq/pa_raw_path.sv:306           seq     c    Needs an SDRAM-domain reset in the cycle that takes a PA line's last word or cuts the line, which the stimulus cannot time.
 rtl/seq/pa_raw_path.sv:383           seq     c    Needs link_up to fall while a PA line waits for its command on port 1, which the stimulus cannot time.
 rtl/seq/pa_raw_path.sv:426           seq     b    Default arm of a state register that holds only 7 of its 8 encodings.
-rtl/seq/sequencer_tables.sv:561      seq     b    Default arm of a state register that holds only 9 of its 16 encodings.
-rtl/seq/sequencer_tables.sv:797      seq     b    Default arm of a state register that holds only 6 of its 8 encodings.
-rtl/seq/set_sequencer.sv:414         seq     b    The line FIFO hands over only whole lines of 82 words, so no first word arrives inside a line.
-rtl/seq/set_sequencer.sv:438         seq     c    Needs an error of the older set after the younger one has started, whose timing the case generator refuses, and only the set protocol model checks it.
-rtl/seq/set_sequencer.sv:479         seq     c    pa_error_line60, a PA line that reveals a gap inside a set.
-rtl/seq/set_sequencer.sv:746         seq     c    Needs link_up to fall between the two header words of a line, which the stimulus cannot time.
-rtl/seq/set_sequencer.sv:750         seq     b    A first word as the second header word needs a line of one word, and the line FIFO hands over whole lines.
-rtl/seq/set_sequencer.sv:769         seq     c    Needs link_up to fall in the cycle a line is routed, which the stimulus cannot time.
-rtl/seq/set_sequencer.sv:784         seq     c    Needs link_up to fall or a set to end while a line waits for lane space, which the stimulus cannot time.
-rtl/seq/set_sequencer.sv:831         seq     b    Default arm of write_phase, which is only ever set to 0 or 1.
-rtl/seq/set_sequencer.sv:843         seq     c    Needs link_up to fall while a PA line waits for the raw path, which the stimulus cannot time.
-rtl/seq/set_sequencer.sv:859         seq     b    Default arm of a state register that holds only 11 of its 16 encodings.
-rtl/seq/set_sequencer.sv:930         seq     c    As for line 434.
-rtl/seq/set_sequencer.sv:932         seq     c    As for line 434.
-rtl/seq/set_sequencer.sv:936         seq     c    As for line 434.
-rtl/seq/set_sequencer.sv:1002        seq     c    As for line 434.
-rtl/seq/set_sequencer.sv:1023        seq     c    As for line 434.
-rtl/seq/set_sequencer.sv:1039        seq     b    Default arm of a state register that holds only 7 of its 8 encodings.
-rtl/seq/set_sequencer.sv:1168        seq     c    As for line 434.
+rtl/seq/sequencer_tables.sv:567      seq     b    Default arm of a state register that holds only 9 of its 16 encodings.
+rtl/seq/sequencer_tables.sv:803      seq     b    Default arm of a state register that holds only 6 of its 8 encodings.
+rtl/seq/set_sequencer.sv:418         seq     b    The line FIFO hands over only whole lines of 82 words, so no first word arrives inside a line.
+rtl/seq/set_sequencer.sv:442         seq     c    Needs an error of the older set after the younger one has started, whose timing the case generator refuses, and only the set protocol model checks it.
+rtl/seq/set_sequencer.sv:483         seq     c    pa_error_line60, a PA line that reveals a gap inside a set.
+rtl/seq/set_sequencer.sv:782         seq     c    Needs link_up to fall between the two header words of a line, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:786         seq     b    A first word as the second header word needs a line of one word, and the line FIFO hands over whole lines.
+rtl/seq/set_sequencer.sv:805         seq     c    Needs link_up to fall in the cycle a line is routed, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:820         seq     c    Needs link_up to fall or a set to end while a line waits for lane space, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:867         seq     b    Default arm of write_phase, which is only ever set to 0 or 1.
+rtl/seq/set_sequencer.sv:879         seq     c    Needs link_up to fall while a PA line waits for the raw path, which the stimulus cannot time.
+rtl/seq/set_sequencer.sv:895         seq     b    Default arm of a state register that holds only 11 of its 16 encodings.
+rtl/seq/set_sequencer.sv:989         seq     c    As for line 442.
+rtl/seq/set_sequencer.sv:991         seq     c    As for line 442.
+rtl/seq/set_sequencer.sv:995         seq     c    As for line 442.
+rtl/seq/set_sequencer.sv:1061        seq     c    As for line 442.
+rtl/seq/set_sequencer.sv:1082        seq     c    As for line 442.
+rtl/seq/set_sequencer.sv:1098        seq     b    Default arm of a state register that holds only 7 of its 8 encodings.
+rtl/seq/set_sequencer.sv:1227        seq     c    As for line 442.
 rtl/top/clock_pll.sv:125             top     a    Behavioural PLL dropping lock when osc25_clk stops, which the testbench never does.
 rtl/top/global_registers.sv:99       top     c    register_sweep (new, CI) reads 0x0018 and an unlisted offset.
 rtl/top/register_decode.sv:107       top     c    Needs an access to a block that still owes the answer to an access that timed out, which no case makes.
