@@ -237,3 +237,8 @@ Every fault below was shown on the plan of the engine with a concrete failing ca
      - medium (timing)
      - The check reads the packed netlist and covers every pin register of the video, SDRAM and USB budgets (Verification document, "I/O register check"), and every usb_data and usb_be pin has its own tristate register.
      - make ioregcheck (CI), with a self-test that removes one register of each group (runs/2026-12-23-io-registers)
+   * - FETCH-START-DECODE
+     - After the commit, abort and reset mends, core_clk fell to 93.21 MHz on seed 2 and below 102.5 MHz on the others. The worst path of every seed ran from the sequencer's run_lines through the subtraction of need_left, the lanes' space flags and the decode of fetch_start into the strip fetch flops of the configuration tables, seven logic levels with up to 8.5 ns of routing.
+     - medium (timing)
+     - The sequencer keeps first and last position flags with the line position, and the tables start a fetch a cycle after its request. A request replaces a running fetch, whose returns the tables drop, and the sequencer ignores fetch_done in the cycle after its request ("Table size").
+     - make full at 6373c5f, whose RTL is that of f1f1be3 (core_clk 101.64, 111.46, 99.77 and 110.83 MHz, runs/2026-12-23-fetch-start); make tables-fetch-sim and make tables-fetch-bad (CI); two sequencer assertions, each failed once on a planted fault

@@ -32,7 +32,7 @@ It runs seven chains of checks side by side and ends with a line `N passed, N fa
 | 4 | the bank group forwarding testbench |
 | 5 | the self-tests of the testbench's checkers and of the check runner (scripts/run_checks.py against checks that pass, fail, crash, report too few results or follow a failure), and the testbench build in Icarus |
 | 6 | the register decode testbench (`make decode-sim`) and its proof (`make decode-proof`), each also run on a decode that hands a block an access while the block still owes an answer, where they must fail (`make decode-sim-bad`, `make decode-proof-bad`) |
-| 7 | the configuration table testbench (`make tables-sim`), also run on tables that let a commit overtake a running check, where it must fail (`make tables-sim-bad`), and the unit testbenches of the overlay converter (`make unit-convert`) and the SDRAM status block (`make unit-sdram-status`) |
+| 7 | the configuration table testbench (`make tables-sim`), also run on tables that let a commit overtake a running check, where it must fail (`make tables-sim-bad`), the strip fetch testbench (`make tables-fetch-sim`), also run on tables that keep the returns of a replaced fetch, where it must fail (`make tables-fetch-bad`), and the unit testbenches of the overlay converter (`make unit-convert`) and the SDRAM status block (`make unit-sdram-status`) |
 
 Outside CI:
 
@@ -51,8 +51,8 @@ Outside CI:
 | make hold-probe | the design that shows which hold failures nextpnr does not report |
 | make link-drift, link-drift-bisect | link_drift_400 with 900 ps of edge drift on every lane, later and earlier, where it must fail, and the bisection of the drift that the trained link delays tolerate (`LINK_DRIFT_BISECT` picks the lanes, directions and range) |
 | make crosscheck | every clock crossing in the synthesized netlist against the table of doc/clocks.rst, with the check's self-test |
-| make accum-timing, video-timing, convert-timing, host-timing, link-timing, sdram-timing | one unit out of context at a third above its clocks |
-| make video-unit, unit-convert, unit-sdram-status, host-sim, decode-sim, tables-sim | the unit testbenches of video, the overlay converter, the SDRAM status block, the host bridge, the register decode and the configuration tables |
+| make accum-timing, seq-timing, video-timing, convert-timing, host-timing, link-timing, sdram-timing | one unit out of context at a third above its clocks |
+| make video-unit, unit-convert, unit-sdram-status, host-sim, decode-sim, tables-sim, tables-fetch-sim | the unit testbenches of video, the overlay converter, the SDRAM status block, the host bridge, the register decode, and the commit order and strip fetch of the configuration tables |
 | make forward-bad | forward_next_set_hold with its sets 1 ms apart, which must fail on its forwarding floor alone |
 | make forward-pairs | the forwarding pairs of forward_next_set_hold (or `FORWARD_PAIRS_CASE`) from a log of every bank grant, checked against the testbench's counters |
 
@@ -62,27 +62,28 @@ Build products go to `build/`, keyed on the content of their inputs. Make `build
 
 Release 1.0 is commit 4ba625f, whose RTL is that of db9ab2c. Its release set passed as one run of `make full` from a clean clone with an empty build folder: 70 passed, 0 failed in 10,195 s (runs/2026-12-21-release-set). Later commits change documents and the label of one check in the check runner. Two earlier release runs did not pass: at 3bdbd15 (runs/2026-12-21-release-trial) and at 4bc1a67, where place and route missed core_clk on two seeds and the ring case, then 485.45 ms long, could not end within its time-out (runs/2026-12-21-release-1.0). Every figure below names the commit and the run that produced it.
 
-Since release 1.0 the long cross-unit paths are registered at their receiving units, the strip-end token keeps its lane until the last request is granted, the register decode keeps a timed-out block owing its answer, the deskew counts a skewed line once, and an abort that cuts a drained row keeps its credit until the row's last read. Since then, too, a commit write waits while the other configuration's check runs, aborts reach the drain on their own channel, sets aborted counts each set once, the overlay converter restarts after a port loss only a job taken since the last core-domain reset, 0x0408 counts only SDRAM-domain resets, and every usb_data and usb_be pin has its tristate register in its I/O cell. The RTL of the current commit is that of 8992436, which ran `make full FULL_LEAVE_OUT=cine_ring_wrap` on a clean clone, with cine_ring_wrap run beside it from a second clean clone (runs/2026-12-23-fault-mends). No ECO or metal patch exists in the tree; every layout is a full place and route. The first table gives the current RTL, and the second keeps release 1.0.
+Since release 1.0 the long cross-unit paths are registered at their receiving units, the strip-end token keeps its lane until the last request is granted, the register decode keeps a timed-out block owing its answer, the deskew counts a skewed line once, and an abort that cuts a drained row keeps its credit until the row's last read. Since then, too, a commit write waits while the other configuration's check runs, aborts reach the drain on their own channel, sets aborted counts each set once, the overlay converter restarts after a port loss only a job taken since the last core-domain reset, 0x0408 counts only SDRAM-domain resets, and every usb_data and usb_be pin has its tristate register in its I/O cell. The sequencer now keeps its line position flags in flops, and the tables start a strip fetch a cycle after its request. The RTL of the current commit is that of f1f1be3. `make full FULL_LEAVE_OUT=cine_ring_wrap` ran on a clean clone of 0b545c9, which differs from f1f1be3 only in the verification document, and cine_ring_wrap ran beside it from a clean clone of f1f1be3 (runs/2026-12-23-fetch-start). No ECO or metal patch exists in the tree; every layout is a full place and route. The first table gives the current RTL, and the second keeps release 1.0.
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
 | CI (`make test` on a clean clone, empty HOME) | met | 164 passed, 0 failed in 726 s on an otherwise idle machine, and in 751 s at 59d8fe7 beside the `make full` run and the ring case, where the planted-bug chain was the longest (744 s) and the 42 short cases took 686 s | 261898b and 59d8fe7, `.ci/run` |
-| Release set (`make full`) | met except the ring case, which ran beside it | 89 passed, 0 failed in 3,048 s with cine_ring_wrap left out: the expected results, synthesis and growth, the 34 full-size cases and 42 CI cases on the coverage build, line coverage and a reason for every uncovered block, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, `make paths`, the placement picture and the bitstream. cine_ring_wrap, run beside it on the plain build from a second clean clone of the same commit, passed in 5,880.3 s: 483 sets published equal to the model, the ring wrapped (sets 482 and 483 in slots 0 and 1), every set in memory within 274.6 µs of its last line, and the set cut by the clock stop never published (`make sim-full SIM_FULL_CASES=cine_ring_wrap`). Every check of the release set therefore passed on this RTL, but not as one run of `make full`. | 8992436, runs/2026-12-23-fault-mends |
-| Full-size cases | met | 34 of 34 passed on the coverage build, the longest pa_overlay_10hz in 2,946.6 s; cine_ring_wrap passed on the plain build in a run of its own on the same commit (483 sets equal to the model, 5,880.3 s) | 8992436, runs/2026-12-23-fault-mends |
-| CI cases on the coverage build | met | 42 of 42 passed, the seven fault cases among them | 8992436, runs/2026-12-23-fault-mends |
+| Release set (`make full`) | met, with the ring case run beside it | 89 passed, 0 failed in 3,340 s with cine_ring_wrap left out: the expected results, synthesis and growth, the 34 full-size cases and 42 CI cases on the coverage build, line coverage and a reason for every uncovered block, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, `make paths`, the placement picture and the bitstream. cine_ring_wrap, run from a clean clone of f1f1be3 on the plain build, passed in 6,908.9 s: 483 sets published equal to the model, the ring wrapped (sets 482 and 483 in slots 0 and 1), every set in memory within 274.6 µs of its last line, and the set cut by the clock stop never published (`make sim-full SIM_FULL_CASES=cine_ring_wrap`). Every check of the release set therefore passed on this RTL, but not as one run of `make full` | 6373c5f, runs/2026-12-23-fetch-start; f1f1be3 for the ring case |
+| Full-size cases | met | 34 of 34 passed on the coverage build, the longest pa_overlay_10hz in 3,223.4 s; cine_ring_wrap passed on the plain build in a run of its own on the same RTL (483 sets equal to the model, 6,908.9 s) | 6373c5f, runs/2026-12-23-fetch-start |
+| CI cases on the coverage build | met | 42 of 42 passed, the seven fault cases among them, with the sequencer's checks of its position flags and of the line of each loaded strip | 6373c5f, runs/2026-12-23-fetch-start |
 | Commit, abort and reset faults | fixed | commit_during_other_check, abort_owed_release_rate, abort_owed_release_commit, older_error_abort_count, overlay_core_reset_held, overlay_core_reset_converting and core_reset_sdram_count (CI) each fail on the RTL of d1806d7 for their own fault and pass on the mended RTL; abort_owed_release_rate keeps link_fc_p high with a line FIFO fill of 237 words where d1806d7 reached 980 (Verification document, "Commit, abort and reset faults") | d1806d7 with the testbench of 1aac662, runs/2026-12-23-fault-cases; ac1746c, `make sim-ci` |
-| Frame in memory within 1 ms of the set's last line | met in the cases run | at most 702.6 µs in worst_memory_contention and 295.1 µs in every other full-size case | 8992436, runs/2026-12-23-fault-mends |
-| Full rate drops no line | met in the cases run | no line dropped; in the full-size cases the link model held the link only after a clock stop, in core_reset_twice, pa_stop_line60 and video_link_stop, as at release 1.0 | 8992436, runs/2026-12-23-fault-mends |
-| Wait of a strip's last request | met | at most 3 cycles in the full-size cases, against the bound of 55 cycles ("Group conflicts") | 8992436, runs/2026-12-23-fault-mends |
-| Line coverage | met overall, missed for the link and the lanes | 95.7% of 5,263 RTL lines merged over the 42 CI cases and the 34 full-size cases. The link reaches 89.6% and the lanes 89.3%, below the 90% that each unit should reach, because 62 of the link's line points and 43 of the lanes' are `return` arms of functions that Verilator creates and never counts (Verification document, "Link faults"). All 60 uncovered blocks have a row with their reason, and 18 rows match no block | 8992436, runs/2026-12-23-fault-mends |
-| core_clk at 90 MHz and every other clock, routed | met on all four seeds, 99 MHz missed on seed 2 | core_clk 102.42, 93.21, 102.00 and 101.93 MHz on seeds 1 to 4, every worst path inside the sequencer (run_lines to the strip fetch of the tables); sdram_clk 141.46 to 157.70, link_clk 137.89 to 141.22, usb_clk 121.08 to 138.26 and pixel_clk 110.20 to 112.03 MHz; judge: committed seed 1 met, 3 of 3 other seeds met; `make paths` agreed with every endpoint of nextpnr's report | 8992436, runs/2026-12-23-fault-mends |
-| Hold and routed crossings | met where the tool reports it | no hold violation on any seed; widest crossing 4.03 ns (seed 2, the link reset into the line FIFO's core-side reset, bound 10 ns), every listed crossing within its bound | 8992436, runs/2026-12-23-fault-mends |
-| I/O registers of the pin budgets | met | all 254 registers on 126 pins of the video, SDRAM and USB budgets are in the I/O logic of their pins, in 13 groups; the self-test rejects a netlist with one register removed from each group (19 of 19). At d1806d7 the 36 tristate enables of usb_data and usb_be were in the fabric | 8992436, `make ioregcheck` in CI; runs/2026-12-23-io-registers |
-| Utilization | met | 52,673 LUT and carry cells (63.0%), 45,249 flip-flops (54.1%), 166 EBR and 63 multipliers on seed 1 | 8992436, runs/2026-12-23-fault-mends |
-| Unit growth against release 1.0 | met | every unit within 110% of the baseline; the largest growth is the sequencer's, 3.0% in LUTs | 8992436, `make growth` in runs/2026-12-23-fault-mends |
-| No unknown control output after reset (Icarus) | met in one short case | four_state_short passed in 414.6 s | 8992436, runs/2026-12-23-fault-mends |
-| Smoke test on the synthesized netlist | met, with the reset probe and port monitors unjudged | point_linear_n5 published 2 of 2 sets equal to the model, and `make sim-netlist-bad` caught the changed frame | 8992436, runs/2026-12-23-fault-mends |
-| Bitstream and placement picture | met | ecppack packed seed 1 | 8992436, runs/2026-12-23-fault-mends |
+| Frame in memory within 1 ms of the set's last line | met in the cases run | at most 702.6 µs in worst_memory_contention and 295.1 µs in every other full-size case | 6373c5f, runs/2026-12-23-fetch-start |
+| Full rate drops no line | met in the cases run | no line dropped; in the full-size cases the link model held the link only after a clock stop, in core_reset_twice, pa_stop_line60 and video_link_stop, and once in cine_ring_wrap, as at release 1.0 | 6373c5f, runs/2026-12-23-fetch-start |
+| Wait of a strip's last request | met | at most 3 cycles in the full-size cases and 2 cycles in cine_ring_wrap, against the bound of 55 cycles ("Group conflicts") | 6373c5f, runs/2026-12-23-fetch-start |
+| Line coverage | met overall, missed for the link and the lanes | 95.7% of 5,287 RTL lines merged over the 42 CI cases and the 34 full-size cases. The link reaches 89.6% and the lanes 89.3%, below the 90% that each unit should reach, because 62 of the link's line points and 43 of the lanes' are `return` arms of functions that Verilator creates and never counts (Verification document, "Link faults"). All 60 uncovered blocks have a row with their reason, and 18 rows match no block | 6373c5f, runs/2026-12-23-fetch-start |
+| core_clk at 90 MHz and every other clock, routed | met on all four seeds, and the 99 MHz aim on every seed | core_clk 101.64, 111.46, 99.77 and 110.83 MHz on seeds 1 to 4, against 102.42, 93.21, 102.00 and 101.93 MHz at 8992436; the worst paths lie in the converter walk (seed 1), the tables' register read (seed 2) and lane 4's walk (seeds 3 and 4); sdram_clk 147.58 to 154.18, link_clk 141.10 to 143.66, usb_clk 107.72 to 125.72 and pixel_clk 109.12 to 119.29 MHz; judge: committed seed 1 met, 3 of 3 other seeds met; `make paths` agreed with every endpoint of nextpnr's report | 6373c5f, runs/2026-12-23-fetch-start |
+| Hold and routed crossings | met where the tool reports it | no hold violation on any seed; widest crossing 3.15 ns (seed 1, the link reset into the line FIFO's core-side reset, bound 10 ns), every listed crossing within its bound | 6373c5f, runs/2026-12-23-fetch-start |
+| Sequencer timing out of context at 120 MHz | met on seeds 2 and 3, missed on seed 1 | 118.18, 132.40 and 128.77 MHz on seeds 1 to 3, against 123.84, 116.12 and 131.34 MHz on the RTL of d8c4e78; the worst paths run to the address of the table EBRs (seeds 1 and 2) and to the tag gap count (seed 3) | f1f1be3 (RTL of ba2604a), `make seq-timing`, runs/2026-12-23-fetch-start |
+| I/O registers of the pin budgets | met | all 254 registers on 126 pins of the video, SDRAM and USB budgets are in the I/O logic of their pins, in 13 groups; the self-test rejects a netlist with one register removed from each group (19 of 19). At d1806d7 the 36 tristate enables of usb_data and usb_be were in the fabric | CICOMMIT, `make ioregcheck` in CI; runs/2026-12-23-io-registers |
+| Utilization | met | 52,803 LUT and carry cells (63.1%), 45,253 flip-flops (54.1%), 166 EBR and 63 multipliers on seed 1 | 6373c5f, runs/2026-12-23-fetch-start |
+| Unit growth against release 1.0 | met | every unit within 110% of the baseline; the largest growth is the link's, 2.6% in LUTs, and the sequencer's is 2.5% | 6373c5f, `make growth` in runs/2026-12-23-fetch-start |
+| No unknown control output after reset (Icarus) | met in one short case | four_state_short passed in 576.0 s | 6373c5f, runs/2026-12-23-fetch-start |
+| Smoke test on the synthesized netlist | met, with the reset probe and port monitors unjudged | point_linear_n5 published 2 of 2 sets equal to the model, and `make sim-netlist-bad` caught the changed frame | 6373c5f, runs/2026-12-23-fetch-start |
+| Bitstream and placement picture | met | ecppack packed seed 1 | 6373c5f, runs/2026-12-23-fetch-start |
 
 Release 1.0:
 
@@ -124,7 +125,8 @@ Release 1.0:
 
 | Item | Kind | Reason |
 |---|---|---|
-| core_clk margin | met on three seeds, missed on seed 4 | the long cross-unit paths of release 1.0 are registered at their receiving units and the resets re-registered in each unit (runs/2026-12-22-cross-unit-registers). On the RTL of 4311653 core_clk reaches 104.16, 108.45, 106.56 and 96.81 MHz on seeds 1 to 4 against 102.43, 101.58, 105.72 and 102.99 MHz at release 1.0, and the worst path of every seed starts and ends in one unit. Seed 4 misses the aim of 99 MHz (a tenth above 90): its worst path runs from the overlay converter walk's zero_more flag through eight logic levels (2.01 ns) and 8.32 ns of routing to the write data of the EBR that holds the converter's rays, and a register on that write data, not made, is the fix it points to (runs/2026-12-22-robust-closure). An RTL change still needs all four seeds again. |
+| core_clk margin | met on all four seeds, thin on seed 3 | on the RTL of f1f1be3 core_clk reaches 101.64, 111.46, 99.77 and 110.83 MHz on seeds 1 to 4, each above the aim of 99 MHz (a tenth above 90), with no path from the sequencer's line decode or the strip fetch among the 20 worst paths of any seed (runs/2026-12-23-fetch-start). Seed 3 is 0.8% above the aim. Its worst path is the enable of lane 4's walk (pixel_z), 4 logic levels with 8.91 ns of routing, and that of seed 1 runs from the converter walk's step_row to the write data of the EBR that holds the converter's rays, with 8.06 ns of routing. A register on that write data, not made, is the fix it points to. Seeds 1 and 3 are 0.8 and 2.2 MHz below their figures of 8992436, and every RTL change still needs all four seeds again. |
+| Sequencer out of context | missed on seed 1 | `make seq-timing` places the sequencer alone at 120 MHz, a third above core_clk. It reached 118.18, 132.40 and 128.77 MHz on seeds 1 to 3 (runs/2026-12-23-fetch-start), and seeds 1 and 2 end at the read address of the table EBRs, which selects among the strip fetch, the commit check, the register access and the converter. A register on that address would add a cycle to every table read and was not made. |
 | Host rate under the whole memory traffic | assumed | the 100 MB/s rests on an assumed availability of the USB FIFO bridge. The bridge sends at most one word every other usb_clk cycle, so 100 MB/s needs usb_txe_n low in at least half of the write slots. With continuous host reads over USB 3 the bridge is assumed to pass at least 150 MB/s to the host, which gives 75%. Neither figure comes from a data sheet or a board. Under the testbench's own stall pattern (spells of 1 to 32 cycles starting with probability 1/16, usb_txe_n low 49.2% of the time) full_rate_traffic gives the host 98.1 MB/s (runs/2026-12-21-sdram-arbitration) and pa_host_traffic 98.4 MB/s (the same figure again on the RTL of 0b9a9f2, runs/2026-12-21-host-rate), below the floor, because that pattern is below the 50% needed. The two cases now use a pattern of 75% and pass at 147.2 and 149.4 MB/s. The pattern's spells are 1 to 31 cycles long, far shorter than a bridge buffer would give, and no case runs long spells at the same availability. |
 | Port waits against the budget | thin | the specification derives a bound for every port from ready to the first data word, and the testbench fails a case above it. In full_rate_traffic under the assumed USB availability video reached 144 of its 175 cycles, and the shared ports 11% to 18% of their bounds, so no case approaches their worst cases, such as the overlay port paying back a debt over eight turns during a PA frame (runs/2026-12-21-host-rate). |
 | Frame in memory within 1 ms under full contention | thin on paper | with every stripe undrained, a PA frame on the next line and the host and the converter saturating their shares, the drain's 67.97% share gives 979 µs, 21 µs under the limit. worst_memory_contention builds that combination at the full line rate and reached 700.2 µs, because the controller keeps rows open and the converter does not use its share during a PA frame (3a25148, specification, "Measured worst case"), so the derivation stays the bound and no share was changed. |
@@ -164,13 +166,12 @@ Release 1.0:
 | Interface findings | noted | a reading of the interface document as a new user found these points where the RTL does something the specification does not say, now written in the interface document: a write of a commit register with bit 0 clear does nothing (the specification says it clears the valid status); 0x061C clears on any non-zero write; a clear and an increment in the same cycle lose the clear for 0x060C but win for the other counters; an SDRAM-domain reset after a counter clear makes 0x0404 and 0x0410 to 0x0424 read wrapped values; a core-domain reset can clear the link counters when an odd number of clears was written; 0x0204 has no defined value before the first set; the fields of 0x0400 beyond bit 0 are not in the specification; vid_scl and vid_sda are never driven, so the video transmitter is not set up by the FPGA. |
 | Register bus time-out | fixed | a block that times out now owes its answer: the register decode discards the late answer and gives the block no access until it has come, and bit 6 of 0x0004 shows it (interface document, "Register time-out"). The longest wait of a table access behind a commit check is derived as 694 core cycles against the time-out of 1,024 (specification, "Commit checks"), so table_access_timeout (CI) holds the check in the testbench to reach the time-out. On release 1.0 it fails with the stale word and the lost write (eb8cde9), and on the fix it passes with both time-outs counted (`make sim-ci` at 44ebe3c and at 1b03b1b). Since the owed answers, the testbench's note at the end of each hold reads idle, so it no longer shows how much room the case has. `make decode-sim` checks the outcomes with stand-in blocks (21 of 21 at 876d702), the decode of dd9ab09 failed 5 of them, a check in the decode reports any answer taken for another access in simulation, and `make decode-proof` proves with SymbiYosys that the host only reads the answer to its own access. |
 | Clear wait of a second abort | not analysed | when two aborts follow each other, a clear_done of the first abort could in principle end the sequencer's wait for the second abort's clear. It was seen in no case and not checked in the set model. |
-| Growth left for release 2.0 | noted | the registering and the mends since release 1.0 already take part of the tenth that release 2.0 may add: the sequencer is 3.0% larger in LUTs, the link 2.5%, the registers and resets 2.4% and video 0.5% (`make growth` at 8992436, runs/2026-12-23-fault-mends). Between two syntheses of the same unit the LUT count moved by up to 172, so differences below about 4% of a unit are within that noise. |
+| Growth left for release 2.0 | noted | the registering and the mends since release 1.0 already take part of the tenth that release 2.0 may add: the link is 2.6% larger in LUTs, the sequencer 2.5% and the registers and resets 2.4% (`make growth` at 6373c5f, runs/2026-12-23-fetch-start). Between two syntheses of the same unit the LUT count moved by up to 172, so differences below about 4% of a unit are within that noise. |
 | Fault cases | thin | older_error_abort_count reaches the double count only when requests of several lanes meet a drained stripe in consecutive cycles, which happens at seed 1; with its angles spread from 8 to 24 degrees the same two sets were aborted without it. It takes its outcome from the case field `late_release_error`, because the model cannot time wide strips. abort_owed_release_commit starts its rays at 143.75 with steering within ±8 degrees instead of the fault's 150.5 and ±10, and only the line that ends 2.7 µs after the commit is judged. The replay of a converter job from power-up contents is not reached by a top-level case, and 0x0408 after the board reset is judged only in `make unit-sdram-status`. The check of writes into the overlay buffer that video holds takes the buffer of the newest good overlay header, so a write into an older buffer still on screen would pass. A case with `flow_control` counts every fall of link_fc_p, so it suits only cases without a link reset or clock stop, and its limit of 492 words leaves out the lines that arrive during the clear. |
 | Port loss after a core reset | noted | the drain copies port_lost when it opens a slot, which is safe only because the sequencer releases nothing until the bank clear of 1,024 cycles after a core-domain reset, long after the ports' handshake ends; no document states this coupling. An SDRAM-domain reset written together with a core-domain reset (6 to 0x0008) is not counted in 0x0408, as the interface document says. The converter testbench models the ports' lost window after a core reset as a fixed 40 cycles. |
 | I/O register check | noted | `make ioregcheck` reads the packed netlist and the pack log, but which ports need which register on which clock is written in the script, and only the bits come from the LPF. It does not check where a register's input comes from or its clock enable and reset settings, and its self-test removes registers from a summary of the netlist, so the netlist reader itself is tried only on the real file and on a missing one. The four-state check of the USB bus enable reads drive_at_pin, which is now a fabric copy of the 36 pin registers. The USB bus enable has no row of its own in the specification's USB budget table. |
-| core_clk margin of seed 2 | weak | seed 2 meets 90 MHz at 93.21 MHz. Its worst path, like that of every seed, runs from the sequencer's run_lines to the strip fetch flops of the configuration tables, with 8.49 ns of routing (runs/2026-12-23-fault-mends). A registered copy of the fetch start inside the tables was not tried. |
 | Synthesis key | noted | the key of the synthesis stage includes the path of the block RAM declaration file, so giving `BUILD` as an absolute path synthesizes identical RTL again. |
-| Commit to the other configuration | noted | a commit write waits while the other configuration's check runs, up to 694 cycles, and that configuration stays valid until its own check starts, so a set can start on it during the wait and is then aborted with reason 6 when the commit lands. commit_during_other_check tries one gap of 1 µs with a first check that passes, and the swapped order with reason 4. The tables testbench (`make tables-sim`) ties off the strip fetches, so the 8-cycle fetch delay of the budget is not simulated there. |
+| Commit to the other configuration | noted | a commit write waits while the other configuration's check runs, up to 694 cycles, and that configuration stays valid until its own check starts, so a set can start on it during the wait and is then aborted with reason 6 when the commit lands. commit_during_other_check tries one gap of 1 µs with a first check that passes, and the swapped order with reason 4. The commit order testbench (`make tables-sim`) ties off the strip fetches and the strip fetch testbench runs no commit check, so the 8-cycle fetch delay of the budget is not simulated. |
 | PA line longer than 80 words | not analysed | reading pa_raw_path suggests that a PA line longer than 80 words can leave a stale word in the hold register for the next line, before and after the spare word was added. No case sends such a line. |
 | Unregistered clear_done at the sequencer | noted | bank_clear_done still enters the sequencer's intake without a register; it did not appear among the 20 worst core_clk paths of any seed at 4311653. |
 | Floorplan comparison | noted | only one floorplan, the anchored lanes, was placed and routed on the release RTL, and the region floorplan was tried at 6085bab only, where the legaliser stopped. |
