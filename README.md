@@ -66,7 +66,7 @@ Since release 1.0 the long cross-unit paths are registered at their receiving un
 
 | Item | State | Figure | Commit and run |
 |---|---|---|---|
-| CI (`make test` on a clean clone, empty HOME) | met | 164 passed, 0 failed in 726 s on an otherwise idle machine, and in 751 s at 59d8fe7 beside the `make full` run and the ring case, where the planted-bug chain was the longest (744 s) and the 42 short cases took 686 s | 261898b and 59d8fe7, `.ci/run` |
+| CI (`make test` on a clean clone, empty HOME) | met | 286 passed, 0 failed in 747 s on an otherwise idle machine; the strip fetch testbench adds 121 of the results | e63a8b4, `.ci/run` |
 | Release set (`make full`) | met, with the ring case run beside it | 89 passed, 0 failed in 3,340 s with cine_ring_wrap left out: the expected results, synthesis and growth, the 34 full-size cases and 42 CI cases on the coverage build, line coverage and a reason for every uncovered block, the Icarus four-state run, the netlist smoke test and its wrong-frame check, place and route on seeds 1 to 4 judged together, `make paths`, the placement picture and the bitstream. cine_ring_wrap, run from a clean clone of f1f1be3 on the plain build, passed in 6,908.9 s: 483 sets published equal to the model, the ring wrapped (sets 482 and 483 in slots 0 and 1), every set in memory within 274.6 µs of its last line, and the set cut by the clock stop never published (`make sim-full SIM_FULL_CASES=cine_ring_wrap`). Every check of the release set therefore passed on this RTL, but not as one run of `make full` | 6373c5f, runs/2026-12-23-fetch-start; f1f1be3 for the ring case |
 | Full-size cases | met | 34 of 34 passed on the coverage build, the longest pa_overlay_10hz in 3,223.4 s; cine_ring_wrap passed on the plain build in a run of its own on the same RTL (483 sets equal to the model, 6,908.9 s) | 6373c5f, runs/2026-12-23-fetch-start |
 | CI cases on the coverage build | met | 42 of 42 passed, the seven fault cases among them, with the sequencer's checks of its position flags and of the line of each loaded strip | 6373c5f, runs/2026-12-23-fetch-start |
@@ -78,7 +78,7 @@ Since release 1.0 the long cross-unit paths are registered at their receiving un
 | core_clk at 90 MHz and every other clock, routed | met on all four seeds, and the 99 MHz aim on every seed | core_clk 101.64, 111.46, 99.77 and 110.83 MHz on seeds 1 to 4, against 102.42, 93.21, 102.00 and 101.93 MHz at 8992436; the worst paths lie in the converter walk (seed 1), the tables' register read (seed 2) and lane 4's walk (seeds 3 and 4); sdram_clk 147.58 to 154.18, link_clk 141.10 to 143.66, usb_clk 107.72 to 125.72 and pixel_clk 109.12 to 119.29 MHz; judge: committed seed 1 met, 3 of 3 other seeds met; `make paths` agreed with every endpoint of nextpnr's report | 6373c5f, runs/2026-12-23-fetch-start |
 | Hold and routed crossings | met where the tool reports it | no hold violation on any seed; widest crossing 3.15 ns (seed 1, the link reset into the line FIFO's core-side reset, bound 10 ns), every listed crossing within its bound | 6373c5f, runs/2026-12-23-fetch-start |
 | Sequencer timing out of context at 120 MHz | met on seeds 2 and 3, missed on seed 1 | 118.18, 132.40 and 128.77 MHz on seeds 1 to 3, against 123.84, 116.12 and 131.34 MHz on the RTL of d8c4e78; the worst paths run to the address of the table EBRs (seeds 1 and 2) and to the tag gap count (seed 3) | f1f1be3 (RTL of ba2604a), `make seq-timing`, runs/2026-12-23-fetch-start |
-| I/O registers of the pin budgets | met | all 254 registers on 126 pins of the video, SDRAM and USB budgets are in the I/O logic of their pins, in 13 groups; the self-test rejects a netlist with one register removed from each group (19 of 19). At d1806d7 the 36 tristate enables of usb_data and usb_be were in the fabric | CICOMMIT, `make ioregcheck` in CI; runs/2026-12-23-io-registers |
+| I/O registers of the pin budgets | met | all 254 registers on 126 pins of the video, SDRAM and USB budgets are in the I/O logic of their pins, in 13 groups; the self-test rejects a netlist with one register removed from each group (19 of 19). At d1806d7 the 36 tristate enables of usb_data and usb_be were in the fabric | e63a8b4, `make ioregcheck` in CI; runs/2026-12-23-io-registers |
 | Utilization | met | 52,803 LUT and carry cells (63.1%), 45,253 flip-flops (54.1%), 166 EBR and 63 multipliers on seed 1 | 6373c5f, runs/2026-12-23-fetch-start |
 | Unit growth against release 1.0 | met | every unit within 110% of the baseline; the largest growth is the link's, 2.6% in LUTs, and the sequencer's is 2.5% | 6373c5f, `make growth` in runs/2026-12-23-fetch-start |
 | No unknown control output after reset (Icarus) | met in one short case | four_state_short passed in 576.0 s | 6373c5f, runs/2026-12-23-fetch-start |
@@ -127,6 +127,7 @@ Release 1.0:
 |---|---|---|
 | core_clk margin | met on all four seeds, thin on seed 3 | on the RTL of f1f1be3 core_clk reaches 101.64, 111.46, 99.77 and 110.83 MHz on seeds 1 to 4, each above the aim of 99 MHz (a tenth above 90), with no path from the sequencer's line decode or the strip fetch among the 20 worst paths of any seed (runs/2026-12-23-fetch-start). Seed 3 is 0.8% above the aim. Its worst path is the enable of lane 4's walk (pixel_z), 4 logic levels with 8.91 ns of routing, and that of seed 1 runs from the converter walk's step_row to the write data of the EBR that holds the converter's rays, with 8.06 ns of routing. A register on that write data, not made, is the fix it points to. Seeds 1 and 3 are 0.8 and 2.2 MHz below their figures of 8992436, and every RTL change still needs all four seeds again. |
 | Sequencer out of context | missed on seed 1 | `make seq-timing` places the sequencer alone at 120 MHz, a third above core_clk. It reached 118.18, 132.40 and 128.77 MHz on seeds 1 to 3 (runs/2026-12-23-fetch-start), and seeds 1 and 2 end at the read address of the table EBRs, which selects among the strip fetch, the commit check, the register access and the converter. A register on that address would add a cycle to every table read and was not made. |
+| Strip fetch replacement | thin | a request while a fetch runs replaces it, and the sequencer ignores fetch_done in the cycle after its request. By a count of the abort steps in the RTL, not simulated, a new set's first request comes at least 10 cycles after the cut set's, so no fetch is replaced at the top level, and the completion that the sequencer ignores can arrive only at exactly that spacing. Whether any case comes that close was not measured. The strip fetch testbench (`make tables-fetch-sim`) drives the tables alone. It accepts one or two completions at a spacing of 10 cycles without checking the words of the early one, its planted fault shows only at spacings of 8 and 9 cycles, it runs no fetch beside a commit check, a register access or the converter, and it leaves out position 0 and angles 11 to 15. |
 | Host rate under the whole memory traffic | assumed | the 100 MB/s rests on an assumed availability of the USB FIFO bridge. The bridge sends at most one word every other usb_clk cycle, so 100 MB/s needs usb_txe_n low in at least half of the write slots. With continuous host reads over USB 3 the bridge is assumed to pass at least 150 MB/s to the host, which gives 75%. Neither figure comes from a data sheet or a board. Under the testbench's own stall pattern (spells of 1 to 32 cycles starting with probability 1/16, usb_txe_n low 49.2% of the time) full_rate_traffic gives the host 98.1 MB/s (runs/2026-12-21-sdram-arbitration) and pa_host_traffic 98.4 MB/s (the same figure again on the RTL of 0b9a9f2, runs/2026-12-21-host-rate), below the floor, because that pattern is below the 50% needed. The two cases now use a pattern of 75% and pass at 147.2 and 149.4 MB/s. The pattern's spells are 1 to 31 cycles long, far shorter than a bridge buffer would give, and no case runs long spells at the same availability. |
 | Port waits against the budget | thin | the specification derives a bound for every port from ready to the first data word, and the testbench fails a case above it. In full_rate_traffic under the assumed USB availability video reached 144 of its 175 cycles, and the shared ports 11% to 18% of their bounds, so no case approaches their worst cases, such as the overlay port paying back a debt over eight turns during a PA frame (runs/2026-12-21-host-rate). |
 | Frame in memory within 1 ms under full contention | thin on paper | with every stripe undrained, a PA frame on the next line and the host and the converter saturating their shares, the drain's 67.97% share gives 979 µs, 21 µs under the limit. worst_memory_contention builds that combination at the full line rate and reached 700.2 µs, because the controller keeps rows open and the converter does not use its share during a PA frame (3a25148, specification, "Measured worst case"), so the derivation stays the bound and no share was changed. |
